@@ -1,0 +1,32 @@
+# ============================================================================
+# tools.mk  Commands of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+THREADS ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis: gatesyn runs tools/synth.tcl on the variables of the caller
+# ----------------------------------------------------------------------------
+SYNTH_EFFORT ?= medium
+SYNTH_RUN     = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout: laypnr runs OpenROAD Tcl with a pinned thread count
+# ----------------------------------------------------------------------------
+PNR_RUN = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# Log lines that stop the flow although laypnr went on
+PNR_LOG_CHECK = tools/pnr_log_check.sh
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+SIM_RUN   = poppy
+
+# EQUIV_RUN TOP NETLIST STAGES WORKDIR RTL..: eqcheck against the RTL
+EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck_run.sh
+
+endif
