@@ -1,0 +1,103 @@
+# ============================================================================
+# floorplan.tcl  Slice outline, macro columns, keep-outs and taps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline from the netlist's area at the planned utilization
+# ----------------------------------------------------------------------------
+proc area_um2 {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# Flops count at the size of their scan twins, which replace them later;
+# port buffers and repair add area_growth on top
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} { set master [[ord::get_db] findMaster $twin] }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+}
+
+set site_width 0.054
+set row_height 0.27
+set core_area  [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
+set core_width  [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
+
+set macro_width  16.72
+set macro_height 21.60
+set column_height [expr {4 * $macro_height}]
+set strip [expr {$core_height - $column_height - [lindex $macro_halo 1]}]
+if {$strip < 10.0} {
+    error "floorplan: the core is [format %.1f $core_height] um high, too low for four macros and an interface strip"
+}
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site $kit_site \
+    -die_area  [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+    -core_area [list $x0 $y0 $x1 $y1]
+source $kit_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, strip %.1f um" \
+    $cell_area $macro_area $core_width $core_height $strip]
+
+# ----------------------------------------------------------------------------
+# Macro columns on the south side, away from the pin edge
+# ----------------------------------------------------------------------------
+# A is flush with the west edge, B follows the LP read path, and C stands
+# back to back with B; what is left east of C holds the FP compare logic
+set free_width [expr {$core_width - 3 * $macro_width}]
+set read_path  [expr {$site_width * round($free_width * $read_path_share / $site_width)}]
+set column_x [dict create \
+    A $x0 \
+    B [expr {$x0 + $macro_width + $read_path}] \
+    C [expr {$x0 + 2 * $macro_width + $read_path}]]
+
+set placed 0
+foreach {column spec} $macro_columns {
+    set x [dict get $column_x $column]
+    set y [expr {$y0 + $column_height}]
+    foreach pattern [dict get $spec pattern] {
+        set cells [get_cells -filter "ref_name == fakeram7_128x64" $pattern]
+        if {[llength $cells] != 1} {
+            error "floorplan: $pattern names [llength $cells] macros in column $column"
+        }
+        set y [expr {$y - $macro_height}]
+        place_macro -macro_name [get_full_name $cells] -location [list $x $y] \
+            -orientation [dict get $spec orient] -exact
+        incr placed
+    }
+}
+if {$placed != [llength [macro_insts]]} {
+    error "floorplan: $placed of [llength [macro_insts]] macros are in a column"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs: no rows in the halos, half density at the pin edges
+# ----------------------------------------------------------------------------
+# The strips start past the row-end cells, which stay outside blockages;
+# rows start on the site grid, up to a site past the halo
+lassign $macro_halo halo_x halo_y
+set row_end [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster $kit_tap] getWidth]] + 2 * $site_width}]
+foreach {column spec} $macro_columns {
+    set x [dict get $column_x $column]
+    if {[dict get $spec pins] eq "east"} {
+        set from [expr {$x + $macro_width + $halo_x + $row_end}]
+    } else {
+        set from [expr {$x - $halo_x - $row_end - $pin_keepout}]
+    }
+    create_blockage -region [list $from $y0 [expr {$from + $pin_keepout}] [expr {$y0 + $column_height}]] \
+        -max_density $pin_keepout_density
+}
+
+tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
+    -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,71 @@
+# ============================================================================
+# settings.tcl  Layout settings of the slice
+# ============================================================================
+
+set top          dtc_slice
+set flow_sdc     constraints/dtc_slice_func.sdc
+set scan_enable  scan_en
+set corners      {ss ff}
+set blocks       {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization            0.56
+set utilization_tolerance  0.015
+set aspect_ratio           [expr {111.0 / 114.0}]
+set read_path_share        0.55
+set macro_halo             {1.08 0.54}
+set pin_keepout            3.0
+set pin_keepout_density    50
+
+# Port buffers and repair grew the cell area by 8% on the first placements
+set area_growth            1.08
+
+# 2.16 um is a whole number of rows and of M4 tracks, so the macros' M4
+# pins stand on tracks
+set core_margin            2.16
+
+# Macro columns, west to east, each listed north to south
+set macro_columns {
+    A {orient MY pins east pattern {u_lp_w0_h0* u_lp_w0_h1* u_lp_w1_h0* u_lp_w1_h1*}}
+    B {orient R0 pins west pattern {u_lp_w2_h0* u_lp_w2_h1* u_lp_w3_h0* u_lp_w3_h1*}}
+    C {orient MY pins east back_to_back B pattern {u_fp_w0_h0* u_fp_w0_h1* u_fp_w1_h0* u_fp_w1_h1*}}
+}
+
+# ----------------------------------------------------------------------------
+# Pins by interface: edge and span as shares of the edge, west to east
+# ----------------------------------------------------------------------------
+set pin_layers {hor M4 ver M5}
+set pin_groups {
+    lp    {top 0.00 0.36 {rq_lookup_* rs_lookup_credit rq_begin_* rs_begin_credit
+                          rs_read_* rq_read_credit}}
+    mshr  {top 0.36 0.78 {rq_complete_* rs_complete_credit rq_walkword_* rq_accepted_*
+                          rq_compare_* rq_command_* rs_walk_* rq_walk_credit rs_write_*
+                          rq_write_credit rs_refcnt_* rq_refcnt_credit rs_done rs_ready
+                          clk rst_n scan_*}}
+    fp    {top 0.78 1.00 {rq_fplookup_* rs_fplookup_credit rq_fpinsert_* rs_fpinsert_credit
+                          rs_fpresult_* rq_fpresult_credit}}
+}
+
+# ----------------------------------------------------------------------------
+# Routing: M7 stays free for the top
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density  0.60
+
+# ----------------------------------------------------------------------------
+# Scan: chains per clock, blocks on them, ports, and flops left out
+# ----------------------------------------------------------------------------
+set scan_chains       {clk 4}
+set scan_blocks       {}
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_exempt       {}
+set sync_first_stage  {*_sync.stage1*}
+set sync_second_stage {stage1 stage2}
