@@ -1,0 +1,103 @@
+================================
+Kokshetau-DTC integration notes
+================================
+
+1 Hand-off views
+================
+
+Kokshetau-DTC is handed over as the dtc_top level with its eight dtc_slice partitions hardened inside it. The slice views are handed over as well, because the top's netlist and parasitics refer to them. The following table gives the views, which make builds from a clean checkout with the target handoff.
+
++------------------+------------------------------------------------------+----------------------------+
+| View             | Content                                              | Location under build/      |
++==================+======================================================+============================+
+| GDS              | routed and merged layout of each level               | handoff/<level>/           |
++------------------+------------------------------------------------------+----------------------------+
+| LEF              | abstract of each level, pins and blockages           | handoff/<level>/           |
++------------------+------------------------------------------------------+----------------------------+
+| Liberty          | timing view of each level for the slow (SS, 0.63 V,  | handoff/<level>/           |
+|                  | 100 C) and fast (FF, 0.77 V) corners, each written   |                            |
+|                  | in its own session                                   |                            |
++------------------+------------------------------------------------------+----------------------------+
+| Netlist          | routed Verilog netlist with scan stitched            | handoff/<level>/           |
++------------------+------------------------------------------------------+----------------------------+
+| SPEF             | extracted parasitics of each level at each corner    | handoff/<level>/           |
++------------------+------------------------------------------------------+----------------------------+
+| SDC              | constraints of the func and shift modes              | handoff/<level>/           |
++------------------+------------------------------------------------------+----------------------------+
+
+The macro Liberty view is typical only, so timing views and figures that rest on it are estimates. The state of sign-off and the measured figures are given in the README.
+
+2 Clocks and resets
+===================
+
+The chip must provide the clocks and resets in the following table.
+
++--------------+------------------------------------------------------------------+
+| Port         | Requirement                                                      |
++==============+==================================================================+
+| clk          | 800 MHz, a quarter of the DDR5-6400 channel clock, delivered     |
+|              | already divided at the block's boundary.                         |
++--------------+------------------------------------------------------------------+
+| pclk         | 100 MHz, with no phase relation to clk.                          |
++--------------+------------------------------------------------------------------+
+| rst_n        | Active low, asserted asynchronously and held for at least 16 clk |
+|              | cycles with clk running. It must also reset the walk responder.  |
++--------------+------------------------------------------------------------------+
+| presetn      | Active low, held for at least 4 pclk cycles with pclk running.   |
+|              | It may be asserted alone.                                        |
++--------------+------------------------------------------------------------------+
+| scan_en,     | Tied low in functional use. Both are high for scan shift, with   |
+| scan_mode    | clk and pclk at 100 MHz.                                         |
++--------------+------------------------------------------------------------------+
+
+The five scan chains run from scan_in to scan_out. Chains 0 to 3 are on clk and chain 4 is on pclk. Their lengths are given in the README.
+
+3 Walk responder
+================
+
+The walk responder serves the DRAM reads and writes of the pointer table. Its duties, given in Kokshetau-DTC interface specification, section 5.3, are the following.
+
+- Answer every walk read once with the whole 64-byte line, in any order, with the read's id.
+- Apply every walk write, a posted write of the 32-bit word walk_req_word of the line, with no response.
+- Return, for a walk read, every walk write to the same DRAM line that was accepted on walk_req before it. A DRAM scheduler that serves reads ahead of queued writes must check them against the queued writes.
+- Share the core reset, so that no response to a request made before rst_n falls arrives after it.
+
+walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64.
+
+4 Data path
+===========
+
+The data path holds the write lines, writes them to storage and confirms duplicate candidates. Its duties are the following.
+
+- Write the data of a translated write with dup low to line sch_wr_ptr.
+- For a translated write with dup high, compare the write data with line sch_wr_ptr and return one result on sch_cmp. The results come in the order of the dup handshakes on sch_wr, each after the handshake that it answers.
+- After a result of 0, expect a second translated write with the same tag, a fresh pointer and dup low, and write the data there. The write data must be kept until then.
+- Set tl_wr_unique for a write that must never share its line.
+
+Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
+
+The reference-count keeper applies every sch_rc update. Updates of different lines are not ordered, so a count may reach 0 and then rise again. A line with a count of 0 must therefore be returned to use only through software, which gives it back in a new region after FP_INVALIDATE.
+
+5 Software
+==========
+
+After a core reset, software starts the block with the following sequence.
+
+1. Poll STATUS until an access completes without pslverr and INIT_DONE reads 1.
+2. Write TABLE_BASE.
+3. Write ALLOC_BASE and then ALLOC_LIMIT, which loads the region.
+4. Write CTRL with ENABLE set.
+
+Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0. To leave the table complete, software clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. A different table needs a core reset.
+
+6 Power grid
+============
+
+Each slice has its VDD and VSS pins on its M6 straps. The top carries an M8 and M9 mesh with via stacks down to those pins and M5 and M6 straps over its own area. The chip feeds the top mesh from bumps at most 50 um apart for each rail, which on the 538 x 269 um die is a grid of 11 x 5 points per rail. The top's IR drop share of 1.5% assumes bumps at that spacing or closer (Kokshetau-DTC specification, section 5.4). The block uses every routing layer, M8 and M9 for power only, so no chip signal may cross it.
+
+7 Known limitation
+==================
+
+Cases SP-1 and SP-2 of Kokshetau-DTC design review are open. A remap that waits for its walk or its compare result while 128 or more later writes are accepted can lose its hold on later reads of its line. Until SP-1 is settled, walk reads and compare results should return within about 100 cycles while writes arrive at the full rate.
+
+While every entry of a slice is busy, a read can also return the pointer of a write to its line that was accepted after it (SP-2).

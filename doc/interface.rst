@@ -1,0 +1,688 @@
+=======================================
+Kokshetau-DTC interface specification
+=======================================
+
+1 Overview
+==========
+
+The block dtc_top has six traffic interfaces on clk, an APB register interface on pclk, and clock, reset and test ports. Every traffic interface is a valid and ready link, and every output is driven from a register. Host reads and writes enter on the west edge (tl_rd, tl_wr). Translated reads, translated writes, compare results and reference-count updates are exchanged with the schedulers and the data path on the east edge (sch_rd, sch_wr, sch_cmp, sch_rc), as are the table walks (walk_req, walk_rsp). The function and the internal structure are given in Kokshetau-DTC specification.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table gives the clock, reset and test ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| clk              | in    | 1      |           | Core clock, 800 MHz (1.25 ns).               |
++------------------+-------+--------+-----------+----------------------------------------------+
+| rst_n            | in    | 1      | clk       | Core reset, active low, asserted             |
+|                  |       |        |           | asynchronously and released through a        |
+|                  |       |        |           | synchronizer.                                |
++------------------+-------+--------+-----------+----------------------------------------------+
+| pclk             | in    | 1      |           | APB clock, 100 MHz (10 ns), asynchronous to  |
+|                  |       |        |           | clk.                                         |
++------------------+-------+--------+-----------+----------------------------------------------+
+| presetn          | in    | 1      | pclk      | APB reset, active low, asserted              |
+|                  |       |        |           | asynchronously and released through a        |
+|                  |       |        |           | synchronizer.                                |
++------------------+-------+--------+-----------+----------------------------------------------+
+| scan_en          | in    | 1      | clk, pclk | Scan shift enable. Low in func.              |
++------------------+-------+--------+-----------+----------------------------------------------+
+| scan_mode        | in    | 1      | clk, pclk | Test mode, which bypasses the reset          |
+|                  |       |        |           | synchronizers. Low in func.                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| scan_in          | in    | 5      | clk, pclk | Chains 0 to 3 on clk (through the slices)    |
+|                  |       |        |           | and chain 4 on pclk.                         |
++------------------+-------+--------+-----------+----------------------------------------------+
+| scan_out         | out   | 5      | clk, pclk | Chain outputs. Tied low in the RTL and       |
+|                  |       |        |           | connected when the chains are stitched.      |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.2 Read requests
+-----------------
+
+The following table gives the read request ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| tl_rd_valid      | in    | 1      | clk       | A read request is offered.                   |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_rd_ready      | out   | 1      | clk       | The block takes the request.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_rd_addr       | in    | 40     | clk       | Host line address (byte address bits         |
+|                  |       |        |           | [45:6]).                                     |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_rd_tag        | in    | 12     | clk       | Returned unchanged on sch_rd_tag.            |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.3 Write requests
+------------------
+
+The following table gives the write request ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| tl_wr_valid      | in    | 1      | clk       | A write request is offered.                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_wr_ready      | out   | 1      | clk       | The block takes the request.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_wr_addr       | in    | 40     | clk       | Host line address.                           |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_wr_tag        | in    | 12     | clk       | Returned unchanged on sch_wr_tag.            |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_wr_unique     | in    | 1      | clk       | Skip the FP lookup and take a fresh line,    |
+|                  |       |        |           | which is then inserted into the FP cache.    |
++------------------+-------+--------+-----------+----------------------------------------------+
+| tl_wr_data       | in    | 512    | clk       | The write line. It is only hashed and is not |
+|                  |       |        |           | stored.                                      |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.4 Translated reads
+--------------------
+
+The following table gives the translated read ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| sch_rd_valid     | out   | 1      | clk       | A translated read is offered.                |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rd_ready     | in    | 1      | clk       | The scheduler takes it.                      |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rd_ptr       | out   | 32     | clk       | Pointer of the host line, 0 when unmapped.   |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rd_tag       | out   | 12     | clk       | The read's tl_rd_tag.                        |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rd_unmapped  | out   | 1      | clk       | High when sch_rd_ptr is 0.                   |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.5 Translated writes and compare results
+-----------------------------------------
+
+The following table gives the translated write ports and the compare result ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| sch_wr_valid     | out   | 1      | clk       | A translated write is offered.               |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_wr_ready     | in    | 1      | clk       | The data path takes it.                      |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_wr_ptr       | out   | 32     | clk       | The line to which the data is written, or    |
+|                  |       |        |           | with which it is compared when dup is high.  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_wr_tag       | out   | 12     | clk       | The write's tl_wr_tag.                       |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_wr_dup       | out   | 1      | clk       | The pointer is a duplicate candidate. The    |
+|                  |       |        |           | data path compares the bytes and returns one |
+|                  |       |        |           | result on sch_cmp.                           |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_cmp_valid    | in    | 1      | clk       | A compare result is offered.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_cmp_ready    | out   | 1      | clk       | The block takes it.                          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_cmp_match    | in    | 1      | clk       | 1 when the bytes are equal. 0 when they      |
+|                  |       |        |           | differ, and the block then sends the write   |
+|                  |       |        |           | again with a fresh pointer.                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.6 Reference-count updates
+---------------------------
+
+The following table gives the reference-count update ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| sch_rc_valid     | out   | 1      | clk       | An update is offered.                        |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rc_ready     | in    | 1      | clk       | The reference-count keeper takes it.         |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rc_inc_valid | out   | 1      | clk       | sch_rc_inc_ptr gains one reference.          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rc_inc_ptr   | out   | 32     | clk       | Line that gains a reference.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rc_dec_valid | out   | 1      | clk       | sch_rc_dec_ptr loses one reference.          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| sch_rc_dec_ptr   | out   | 32     | clk       | Line that loses a reference.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.7 Table walks
+---------------
+
+The following table gives the walk request and walk response ports.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| walk_req_valid   | out   | 1      | clk       | A walk request is offered.                   |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_ready   | in    | 1      | clk       | The walk responder takes it.                 |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_addr    | out   | 40     | clk       | DRAM line address.                           |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_write   | out   | 1      | clk       | 1 for a posted write of one 32-bit word,     |
+|                  |       |        |           | which gets no response. 0 for a read of the  |
+|                  |       |        |           | whole line.                                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_word    | out   | 4      | clk       | Word index within the line. Used only by     |
+|                  |       |        |           | writes.                                      |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_wdata   | out   | 32     | clk       | Word to write. Used only by writes.          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_req_id      | out   | 8      | clk       | Walk id {slice[2:0], entry[4:0]}.            |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_rsp_valid   | in    | 1      | clk       | A read response is offered.                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_rsp_ready   | out   | 1      | clk       | The block takes it.                          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_rsp_id      | in    | 8      | clk       | The id of the read that it answers.          |
++------------------+-------+--------+-----------+----------------------------------------------+
+| walk_rsp_data    | in    | 512    | clk       | The whole line. Word w is data[32w+31:32w].  |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+2.8 APB
+-------
+
+The register interface is an APB slave with wait states and error responses, as the following table gives.
+
++------------------+-------+--------+-----------+----------------------------------------------+
+| Name             | Dir   | Width  | Clock     | Description                                  |
++==================+=======+========+===========+==============================================+
+| apb_psel         | in    | 1      | pclk      | Select.                                      |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_penable      | in    | 1      | pclk      | Access phase.                                |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_pwrite       | in    | 1      | pclk      | 1 for a write.                               |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_paddr        | in    | 12     | pclk      | Byte address. Bits [1:0] are ignored.        |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_pwdata       | in    | 32     | pclk      | Write data.                                  |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_prdata       | out   | 32     | pclk      | Read data, valid with pready.                |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_pready       | out   | 1      | pclk      | Ends the access.                             |
++------------------+-------+--------+-----------+----------------------------------------------+
+| apb_pslverr      | out   | 1      | pclk      | Error response, valid with pready.           |
++------------------+-------+--------+-----------+----------------------------------------------+
+
+3 Handshake rule
+================
+
+A transfer takes place on a rising clk edge at which valid and ready are both high. Once valid is high it stays high, with its payload unchanged, until the transfer. The block obeys this on its outputs, and the environment must obey it on the block's inputs. A ready may rise and fall in any cycle, whether valid is high or not. The block's readys come from registers and never depend on a valid in the same cycle. The only exception is a core reset, which drops every output in flight (section 7).
+
+An APB access follows the usual setup and access phases. An access completes within 16 pclk cycles of its access phase while clk runs, because the bridge crosses into clk and back.
+
+4 Translation
+=============
+
+4.1 Address and fingerprint split
+---------------------------------
+
+The LP cache is indexed by the host line address and the FP cache by the write line's fingerprint, as the following table gives.
+
++------------------------+--------------------------------+--------------------------------+
+| Field                  | LP cache (address addr)        | FP cache (fingerprint fp)      |
++========================+================================+================================+
+| Slice                  | addr[2:0]                      | fp[2:0]                        |
++------------------------+--------------------------------+--------------------------------+
+| Set (256)              | addr[10:3]                     | fp[10:3]                       |
++------------------------+--------------------------------+--------------------------------+
+| Macro half and word    | half addr[10], word addr[9:3]  | half fp[10], word fp[9:3]      |
++------------------------+--------------------------------+--------------------------------+
+| Stored key             | tag addr[39:11], 29 bits       | partial fingerprint fp[40:11], |
+|                        |                                | 30 bits                        |
++------------------------+--------------------------------+--------------------------------+
+| Ways                   | 4                              | 2                              |
++------------------------+--------------------------------+--------------------------------+
+| Miss-status key        | addr[39:3], 37 bits            | none                           |
++------------------------+--------------------------------+--------------------------------+
+
+The fingerprint fp[63:0] is the CRC-64 of tl_wr_data with the ECMA-182 polynomial 0x42F0E1EBA9EA3693, an initial value of 0, no reflection and no final XOR. The message bits are taken from data[511] down to data[0]. Bit by bit, with d the next message bit, the feedback is fb = crc[63] ^ d, and the new value is {crc[62:0], 1'b0}, XORed with the polynomial when fb is 1. The following table gives test vectors. The bytes of the second and third vectors are listed from data[511:504] down.
+
++------------------------------------+------------------------+------------------------+
+| tl_wr_data                         | fp                     | Slice, set, partial    |
++====================================+========================+========================+
+| 512'h1                             | 0x42F0E1EBA9EA3693     | 3, 0xD2, 0x3D753D46    |
++------------------------------------+------------------------+------------------------+
+| bytes 0x00, 0x01, ..., 0x3F        | 0x30EC7F7B5EA3BD0B     | 3, 0xA1, 0x2F6BD477    |
++------------------------------------+------------------------+------------------------+
+| every byte 0xA5                    | 0xF9CCDAD786F01AE5     | 5, 0x5C, 0x1AF0DE03    |
++------------------------------------+------------------------+------------------------+
+
+4.2 Reads
+---------
+
+A read returns the line's pointer as of the read's acceptance, counting every write accepted before it. A read and a write accepted in the same cycle are ordered read first. sch_rd_unmapped is high exactly when the pointer is 0. The tag is returned unchanged, and the block does not require tags to be unique.
+
+4.3 Writes
+----------
+
+The old pointer of a write is the line's pointer after every earlier write to the line. The new pointer is the FP candidate when the fingerprint hits (dup high), or a fresh pointer from the allocator when it misses or the write is unique (dup low). After an FP miss or a unique write the fresh pointer is inserted into the FP cache under the write's fingerprint. The write then gives the following outputs.
+
+- One translated write on sch_wr {ptr = new, tag, dup}.
+- One reference-count update on sch_rc {inc new, dec old}. The decrement is dropped when old is 0. Both halves are dropped when new equals old, and then no update is sent.
+
+The order between sch_wr and sch_rc of one write is free. The writes of one line are applied in acceptance order.
+
+4.4 Duplicate compare
+---------------------
+
+Every sch_wr handshake with dup high is answered by exactly one sch_cmp transfer, and the results come in the order of those handshakes. The data path sends a result only after the handshake that it answers. A result of 1 ends the write. A result of 0 makes the block take a fresh pointer Q and send a second translated write {ptr = Q, the same tag, dup low} and an update {inc Q, dec P}, where P is the candidate. The line's pointer is then Q. Q is not inserted into the FP cache.
+
+Reads of the line and later writes to it wait until the write's last sch_wr handshake, and for a dup write until its result of 1 or the handshake of its second write.
+
+4.5 Allocator
+-------------
+
+The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region.
+
+4.6 Latency and throughput
+--------------------------
+
+The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache, is not held and meets no older read in the merge has a hit latency of 8 while sch_rd_ready is high. The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
+
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000.
+
+5 Pointer table and walks
+=========================
+
+5.1 Table format
+----------------
+
+The pointer table has two levels in DRAM, with sixteen 32-bit words in each 64-byte line. TABLE_BASE holds bits [39:8] of the level-1 table's DRAM line address, so the table is aligned to 256 lines. The following table gives the two reads of a walk.
+
++----------+------------------------------------------+--------------+----------------------+
+| Level    | DRAM line address                        | Word         | Word holds           |
++==========+==========================================+==============+======================+
+| 1        | {TABLE_BASE + addr[39:16], addr[15:8]}   | addr[7:4]    | V1, the line address |
+|          | (a 32-bit add)                           |              | of a level-2 line    |
++----------+------------------------------------------+--------------+----------------------+
+| 2        | {8'b0, V1}                               | addr[3:0]    | the host line's      |
+|          |                                          |              | pointer              |
++----------+------------------------------------------+--------------+----------------------+
+
+V1 = 0 means that the whole level-2 line is absent. Every host line that it would cover is unmapped, and no level-2 read is made. The following example walks addr = 0x123456789A with TABLE_BASE = 0x00100000.
+
++--------------------------------+------------------------------------------+
+| Item                           | Value                                    |
++================================+==========================================+
+| LP slice, set, tag             | 2, 0x13, 0x2468ACF                       |
++--------------------------------+------------------------------------------+
+| Level-1 line and word          | 0x0022345678, word 9                     |
++--------------------------------+------------------------------------------+
+| Level-2 line and word          | {8'b0, V1}, word 0xA                     |
++--------------------------------+------------------------------------------+
+
+5.2 Walk requests
+-----------------
+
+A read miss, and a write whose line misses, read level 1 and then level 2 unless V1 is 0. A write-back reads level 1 and then sends a posted write of its pointer to the level-2 word (walk_req_write high, walk_req_word = addr[3:0], walk_req_wdata = pointer). If V1 is 0, the write is dropped and STATUS.TABLE_ERR is set.
+
+The walk id is {slice, entry}, and the entry is below MSHR_ENTRIES. An id has at most one read outstanding and is used again only after its response has been taken or after a core reset. Walk writes carry the id of their entry but get no response. The walk requests of one slice leave in the order the slice makes them, and the order across slices is free.
+
+5.3 Walk responder duties
+-------------------------
+
+The walk responder must answer every walk read once, with the whole line. Responses may come in any order, with one exception. A walk read must return every walk write to the same DRAM line that was accepted on walk_req before it. The responder shares the core reset, so that no response to a request made before rst_n falls arrives after it. The block takes and drops a response whose id has no read outstanding.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are in the clk domain and are reached over APB. The following table gives the map.
+
++----------+----------------+------------------+--------------+----------------------------+
+| Offset   | Name           | Access           | Reset        | Content                    |
++==========+================+==================+==============+============================+
+| 0x000    | CTRL           | RW               | 0x00000000   | control                    |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x004    | CMD            | WO, reads 0      | 0x00000000   | commands                   |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x008    | STATUS         | RO, bit 4 W1C    | 0x00000000   | status                     |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x00C    | TABLE_BASE     | RW               | 0x00000000   | level-1 table base         |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x010    | ALLOC_BASE     | RW               | 0x00000000   | next region's first        |
+|          |                |                  |              | pointer                    |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x014    | ALLOC_LIMIT    | RW               | 0x00000000   | region end, exclusive      |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x018    | ALLOC_NEXT     | RO               | 0x00000000   | next pointer               |
++----------+----------------+------------------+--------------+----------------------------+
+| 0x01C    | ID             | RO               | 0x44544301   | block identity             |
++----------+----------------+------------------+--------------+----------------------------+
+
+Every other offset reads 0, ignores writes and responds with pslverr. Reserved bits read 0 and ignore writes. Writes to read-only registers and bits are ignored without an error.
+
+6.2 Fields
+----------
+
+The following table gives the fields of each register.
+
++--------------+----------+------------------+----------+--------------------------------------+
+| Register     | Bits     | Field            | Access   | Description                          |
++==============+==========+==================+==========+======================================+
+| CTRL         | 0        | ENABLE           | RW       | Opens tl_rd and tl_wr. Cleared by a  |
+|              |          |                  |          | core reset.                          |
++--------------+----------+------------------+----------+--------------------------------------+
+| CMD          | 0        | LP_FLUSH         | W1S      | Write 1 to write back every dirty LP |
+|              |          |                  |          | entry.                               |
++--------------+----------+------------------+----------+--------------------------------------+
+| CMD          | 1        | FP_INVALIDATE    | W1S      | Write 1 to clear the FP caches.      |
++--------------+----------+------------------+----------+--------------------------------------+
+| STATUS       | 0        | INIT_DONE        | RO       | The initialization sweep has         |
+|              |          |                  |          | finished.                            |
++--------------+----------+------------------+----------+--------------------------------------+
+| STATUS       | 1        | LP_FLUSH_BUSY    | RO       | LP_FLUSH is running.                 |
++--------------+----------+------------------+----------+--------------------------------------+
+| STATUS       | 2        | FP_INV_BUSY      | RO       | FP_INVALIDATE is running.            |
++--------------+----------+------------------+----------+--------------------------------------+
+| STATUS       | 3        | ALLOC_LOW        | RO       | tl_wr_ready is held low by the       |
+|              |          |                  |          | allocator (section 4.5).             |
++--------------+----------+------------------+----------+--------------------------------------+
+| STATUS       | 4        | TABLE_ERR        | W1C      | A write-back found V1 = 0 and was    |
+|              |          |                  |          | dropped. Sticky.                     |
++--------------+----------+------------------+----------+--------------------------------------+
+| TABLE_BASE   | 31:0     | TABLE_BASE       | RW       | Level-1 table DRAM line address bits |
+|              |          |                  |          | [39:8].                              |
++--------------+----------+------------------+----------+--------------------------------------+
+| ALLOC_BASE   | 31:0     | ALLOC_BASE       | RW       | Shadow of the first pointer of the   |
+|              |          |                  |          | next region. Reads return the        |
+|              |          |                  |          | shadow.                              |
++--------------+----------+------------------+----------+--------------------------------------+
+| ALLOC_LIMIT  | 31:0     | ALLOC_LIMIT      | RW       | End of the region in use. A write    |
+|              |          |                  |          | loads the region.                    |
++--------------+----------+------------------+----------+--------------------------------------+
+| ALLOC_NEXT   | 31:0     | ALLOC_NEXT       | RO       | The next pointer to be handed out.   |
++--------------+----------+------------------+----------+--------------------------------------+
+| ID           | 31:0     | ID               | RO       | 0x44544301.                          |
++--------------+----------+------------------+----------+--------------------------------------+
+
+6.3 Access rules
+----------------
+
+A register write takes effect in clk before pready is returned for it. A STATUS read after a CMD write therefore shows the command busy until it is done. A write to ALLOC_LIMIT loads base (from the ALLOC_BASE shadow), limit and next = base in one clk cycle. The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
+
++--------------------------+------------------------------------------------+
+| Access                   | Refused when                                   |
++==========================+================================================+
+| Any access               | The core is in reset or INIT_DONE is 0.        |
++--------------------------+------------------------------------------------+
+| Any access               | The offset is not in the map.                  |
++--------------------------+------------------------------------------------+
+| CMD write                | A command written 1 is already busy. Neither   |
+|                          | command then starts.                           |
++--------------------------+------------------------------------------------+
+| TABLE_BASE write         | ENABLE is 1.                                   |
++--------------------------+------------------------------------------------+
+| ALLOC_BASE write         | FP_INV_BUSY is 1.                              |
++--------------------------+------------------------------------------------+
+| ALLOC_LIMIT write        | FP_INV_BUSY is 1, the ALLOC_BASE shadow is 0,  |
+|                          | or the shadow is greater than the value        |
+|                          | written.                                       |
++--------------------------+------------------------------------------------+
+
+A region with base equal to limit is empty and is accepted. TABLE_BASE is written after a core reset and before ENABLE is set. The cached mappings belong to that table, and no command invalidates the LP cache, so a different table needs a core reset.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The following table gives the behaviour of each domain.
+
++--------------------+--------------------------------+--------------------------------+
+| Event              | Core (clk)                     | APB (pclk)                     |
++====================+================================+================================+
+| rst_n low          | Every entry, queue, buffer and | The slave keeps working. Every |
+|                    | register is cleared,           | access completes with pslverr  |
+|                    | CTRL.ENABLE included. Walks in | high and prdata 0.             |
+|                    | flight are discarded, and      |                                |
+|                    | outputs in flight are dropped. |                                |
+|                    | tl_rd_ready, tl_wr_ready,      |                                |
+|                    | walk_rsp_ready and             |                                |
+|                    | sch_cmp_ready are low and      |                                |
+|                    | every output valid is low.     |                                |
++--------------------+--------------------------------+--------------------------------+
+| After rst_n rises  | The slices sweep every macro   | Accesses complete with pslverr |
+|                    | word to 0, and INIT_DONE rises | until INIT_DONE is seen in     |
+|                    | within 200 clk cycles. The     | pclk.                          |
+|                    | traffic ports stay closed and  |                                |
+|                    | the outputs idle until         |                                |
+|                    | INIT_DONE is 1 and ENABLE has  |                                |
+|                    | been written 1.                |                                |
++--------------------+--------------------------------+--------------------------------+
+| presetn low        | Unchanged. Traffic goes on.    | The slave and the pclk half of |
+|                    |                                | the bridge return to idle, and |
+|                    |                                | pready is low. Registers keep  |
+|                    |                                | their values.                  |
++--------------------+--------------------------------+--------------------------------+
+| After presetn      | Unchanged.                     | The next access is served      |
+| rises              |                                | normally. One that starts in   |
+|                    |                                | the first cycle waits, with    |
+|                    |                                | pready low, for the            |
+|                    |                                | synchronized reset to be       |
+|                    |                                | released.                      |
++--------------------+--------------------------------+--------------------------------+
+
+Clearing ENABLE later closes tl_rd and tl_wr only. Work already accepted, walks and commands go on, so software can stop traffic and then run LP_FLUSH.
+
+8 Ordering
+==========
+
+The following table gives the outcome wherever requests can meet on one line, pointer, walk id or resource, or states that the order is free. A line means a host line address, and the reads and writes named are accepted in the order named unless said otherwise.
+
++-------+--------------------------------+-----------------------------------------------+
+| Id    | Case                           | Outcome                                       |
++=======+================================+===============================================+
+| O1    | Read and write to one line     | The read is ordered first and returns the old |
+|       | accepted in one cycle          | pointer.                                      |
++-------+--------------------------------+-----------------------------------------------+
+| O2    | Read after a write to its line | Held. It returns the write's final pointer,   |
+|       | that has not had its last      | and its sch_rd handshake comes after that     |
+|       | sch_wr handshake               | write's last sch_wr handshake.                |
++-------+--------------------------------+-----------------------------------------------+
+| O3    | Read after a dup write to its  | Held until a result of 1, or until the        |
+|       | line that awaits its compare   | handshake of the second write after a result  |
+|       | result                         | of 0. It returns P or Q.                      |
++-------+--------------------------------+-----------------------------------------------+
+| O4    | Two reads to one line          | The order of their sch_rd handshakes is free. |
+|       |                                | Each returns the pointer as of its own        |
+|       |                                | acceptance.                                   |
++-------+--------------------------------+-----------------------------------------------+
+| O5    | Read or write behind a read    | Held until the miss has sent its translated   |
+|       | miss of its line, including    | read. The line is walked once.                |
+|       | one still in the macro stage   |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O6    | Two writes to one line         | Applied in acceptance order. The later        |
+|       |                                | write's old pointer is the earlier write's    |
+|       |                                | final pointer, and the sch_wr handshakes and  |
+|       |                                | sch_rc updates of the two come in acceptance  |
+|       |                                | order.                                        |
++-------+--------------------------------+-----------------------------------------------+
+| O7    | Dup write followed by a host   | The second write waits. Its old pointer is P  |
+|       | write to the same line before  | after a result of 1, or Q after a result of   |
+|       | the compare result             | 0, and its sch_wr follows the first write's   |
+|       |                                | last sch_wr.                                  |
++-------+--------------------------------+-----------------------------------------------+
+| O8    | Two writes with one            | Both may miss and take fresh lines, and both  |
+|       | fingerprint in flight          | may be inserted. The mapping is correct, and  |
+|       |                                | the duplicate is not found.                   |
++-------+--------------------------------+-----------------------------------------------+
+| O9    | Writes to different lines      | The order of their sch_wr handshakes is free, |
+|       |                                | and so is the order of their sch_rc updates.  |
+|       |                                | A count may therefore reach 0 before an       |
+|       |                                | increment of another line arrives.            |
++-------+--------------------------------+-----------------------------------------------+
+| O10   | sch_wr and sch_rc of one write | The order is free.                            |
++-------+--------------------------------+-----------------------------------------------+
+| O11   | Old pointer equals new pointer | No sch_rc update.                             |
++-------+--------------------------------+-----------------------------------------------+
+| O12   | Read or write of a dirty line  | Held from the install cycle until the         |
+|       | that is being evicted (the     | victim's write-back has been issued. The      |
+|       | victim)                        | request then misses and walks. Its level-2    |
+|       |                                | read reaches walk_req after the write-back's  |
+|       |                                | walk write, so it returns the written pointer |
+|       |                                | (section 5.3).                                |
++-------+--------------------------------+-----------------------------------------------+
+| O13   | Walk read after a walk write   | The read returns the written word (responder  |
+|       | to the same DRAM line          | duty, section 5.3).                           |
++-------+--------------------------------+-----------------------------------------------+
+| O14   | Read during LP_FLUSH           | Returns the line's pointer. It may be held    |
+|       |                                | while that line's write-back is in flight.    |
+|       |                                | The order of reads and the flush is free.     |
++-------+--------------------------------+-----------------------------------------------+
+| O15   | Write during LP_FLUSH          | Applied normally. The line may be dirty again |
+|       |                                | when LP_FLUSH_BUSY falls.                     |
++-------+--------------------------------+-----------------------------------------------+
+| O16   | Two misses to one set          | Both are installed, in different ways, in     |
+|       |                                | either order. A dirty victim is written back. |
+|       |                                | A way pinned by an entry is never chosen, and |
+|       |                                | no set holds one tag twice.                   |
++-------+--------------------------------+-----------------------------------------------+
+| O17   | Install into a set whose four  | Waits until a way is unpinned.                |
+|       | ways are all pinned            |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O18   | FP lookup and FP insert to one | The order is free. The lookup may or may not  |
+|       | set                            | see the insert.                               |
++-------+--------------------------------+-----------------------------------------------+
+| O19   | FP lookup whose partial        | Either candidate may be returned.             |
+|       | fingerprint is in both ways    |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O20   | FP lookup racing FP_INVALIDATE | A candidate read before its set was cleared   |
+|       |                                | may be used until FP_INV_BUSY falls. After    |
+|       |                                | that no candidate older than the command is   |
+|       |                                | returned.                                     |
++-------+--------------------------------+-----------------------------------------------+
+| O21   | FP insert racing FP_INVALIDATE | An insert that reaches its set after the      |
+|       |                                | clear stays.                                  |
++-------+--------------------------------+-----------------------------------------------+
+| O22   | Walk responses out of order    | Allowed. Each is matched by its id.           |
++-------+--------------------------------+-----------------------------------------------+
+| O23   | Walk requests of one slice and | One slice's requests leave in its order. The  |
+|       | of different slices            | order across slices is free.                  |
++-------+--------------------------------+-----------------------------------------------+
+| O24   | Walk response for an id with   | Taken and dropped.                            |
+|       | no read outstanding            |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O25   | Walk id reuse                  | An id is used again only after its response   |
+|       |                                | has been taken or after a core reset.         |
++-------+--------------------------------+-----------------------------------------------+
+| O26   | Region change while traffic is | The ALLOC_LIMIT write loads base, limit and   |
+|       | enabled                        | next in one cycle. Pointers handed out before |
+|       |                                | it come from the old region and after it from |
+|       |                                | the new one, and no other pointer is handed   |
+|       |                                | out.                                          |
++-------+--------------------------------+-----------------------------------------------+
+| O27   | Region write while             | Refused with pslverr.                         |
+|       | FP_INVALIDATE is busy          |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O28   | Region nearly empty            | tl_wr_ready falls before any accepted write   |
+|       |                                | could wait for a pointer. Reads go on, and    |
+|       |                                | ALLOC_LOW is set.                             |
++-------+--------------------------------+-----------------------------------------------+
+| O29   | Second CMD write while that    | Refused with pslverr. The running command is  |
+|       | command is busy                | not disturbed.                                |
++-------+--------------------------------+-----------------------------------------------+
+| O30   | Core reset with walks in       | The walks are discarded, and no response to   |
+|       | flight                         | them arrives after rst_n falls.               |
++-------+--------------------------------+-----------------------------------------------+
+| O31   | Core reset with outputs in     | Every output valid falls, and those transfers |
+|       | flight                         | are lost.                                     |
++-------+--------------------------------+-----------------------------------------------+
+| O32   | Core reset with an APB access  | The access completes, either normally or with |
+|       | in flight                      | pslverr and prdata 0. After the reset every   |
+|       |                                | register holds its reset value.               |
++-------+--------------------------------+-----------------------------------------------+
+| O33   | APB reset with an access in    | The access completes in the register file or  |
+|       | flight                         | not at all. No pready is given for it, and    |
+|       |                                | the next access after presetn rises is served |
+|       |                                | normally.                                     |
++-------+--------------------------------+-----------------------------------------------+
+| O34   | ENABLE cleared during traffic  | tl_rd_ready and tl_wr_ready fall. Work        |
+|       |                                | already accepted completes, and walks and     |
+|       |                                | commands go on.                               |
++-------+--------------------------------+-----------------------------------------------+
+
+9 Slice boundary channels
+=========================
+
+9.1 Credit rule
+---------------
+
+This section describes the internal interface between dtc_top and each dtc_slice. All channels are on clk and are registered on both sides, and no ready crosses the boundary. A channel with a credit works as follows. The sender keeps a counter that a core reset sets to the receiver's queue depth, sends only while the counter is above 0 and subtracts one for each transfer. The receiver pulses the credit for one cycle each time it frees a slot, and the sender adds one. The credits of request channels are slice outputs named ``rs_<channel>_credit``, and the credits of response channels are slice inputs named ``rq_<channel>_credit``. Channels without a credit are always taken.
+
+9.2 Requests
+------------
+
+The top sends the requests in the following table to a slice.
+
++------------------+--------------------------------------------+------------------------+
+| Channel          | Fields                                     | Credit                 |
++==================+============================================+========================+
+| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0],    | LOOKUP_CREDITS (8)     |
+|                  | wseq[7:0]                                  |                        |
++------------------+--------------------------------------------+------------------------+
+| rq_begin         | valid, key[36:0], tag[11:0], seq[7:0]      | BEGIN_CREDITS (8)      |
++------------------+--------------------------------------------+------------------------+
+| rq_complete      | valid, seq[7:0], ptr[31:0], dup            | COMPLETE_CREDITS (8)   |
++------------------+--------------------------------------------+------------------------+
+| rq_fplookup      | valid, set[7:0], pfp[29:0], seq[7:0]       | FPLOOKUP_CREDITS (8)   |
++------------------+--------------------------------------------+------------------------+
+| rq_fpinsert      | valid, set[7:0], pfp[29:0], ptr[31:0]      | FPINSERT_CREDITS (8)   |
++------------------+--------------------------------------------+------------------------+
+| rq_walkword      | valid, entry[4:0], word[31:0]              | none                   |
++------------------+--------------------------------------------+------------------------+
+| rq_accepted      | valid, entry[4:0]                          | none                   |
++------------------+--------------------------------------------+------------------------+
+| rq_compare       | valid, entry[4:0], match, ptr[31:0] (fresh | none                   |
+|                  | pointer when match is 0)                   |                        |
++------------------+--------------------------------------------+------------------------+
+| rq_command       | valid, op[1:0] (1 LP_FLUSH, 2              | none, one command at a |
+|                  | FP_INVALIDATE)                             | time until rs_done     |
++------------------+--------------------------------------------+------------------------+
+
+rq_lookup carries the read's age (rseq) and the seq of the next write at the read's acceptance (wseq). rq_accepted is sent in the cycle that sch_wr accepts the slice's translated write. rq_compare is sent for each sch_cmp transfer to the slice that owns the write.
+
+9.3 Responses
+-------------
+
+A slice sends the responses in the following table to the top.
+
++------------------+--------------------------------------------+------------------------+
+| Channel          | Fields                                     | Credit                 |
++==================+============================================+========================+
+| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,     | READ_CREDITS (8)       |
+|                  | rseq[7:0]                                  |                        |
++------------------+--------------------------------------------+------------------------+
+| rs_write         | valid, ptr[31:0], tag[11:0], dup,          | WRITE_CREDITS (4)      |
+|                  | entry[4:0]                                 |                        |
++------------------+--------------------------------------------+------------------------+
+| rs_refcnt        | valid, inc_valid, inc_ptr[31:0],           | REFCNT_CREDITS (4)     |
+|                  | dec_valid, dec_ptr[31:0]                   |                        |
++------------------+--------------------------------------------+------------------------+
+| rs_fpresult      | valid, seq[7:0], hit, ptr[31:0]            | FPRESULT_CREDITS (4)   |
++------------------+--------------------------------------------+------------------------+
+| rs_walk          | valid, entry[4:0], level2, write,          | WALK_CREDITS (4)       |
+|                  | key[36:0], base[31:0], wdata[31:0]         |                        |
++------------------+--------------------------------------------+------------------------+
+| rs_done          | a one-cycle pulse per command              | none                   |
++------------------+--------------------------------------------+------------------------+
+| rs_ready         | a level, high once the initialization      | none                   |
+|                  | sweep has finished                         |                        |
++------------------+--------------------------------------------+------------------------+
+
+FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
+
+9.4 Timing at the boundary
+--------------------------
+
+Every slice input and output is a register, and each side may use 40% of the period from its register to the pin. For a read hit, rq_lookup_valid is high at the slice in cycle 2 of the read and rs_read_valid is high in cycle 6 (Kokshetau-DTC specification, section 3.1). The slice takes no request before rs_ready is high, and the top sends none.
