@@ -1,0 +1,439 @@
+// ============================================================================
+// dtc_ingress.sv  Request ports, order numbers and FP lookup queue
+// ============================================================================
+module dtc_ingress
+  import dtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                traffic_enable,
+
+  // Read requests
+  input  logic                tl_rd_valid,
+  output logic                tl_rd_ready,
+  input  logic [ADDR_W-1:0]   tl_rd_addr,
+  input  logic [TAG_W-1:0]    tl_rd_tag,
+
+  // Write requests
+  input  logic                tl_wr_valid,
+  output logic                tl_wr_ready,
+  input  logic [ADDR_W-1:0]   tl_wr_addr,
+  input  logic [TAG_W-1:0]    tl_wr_tag,
+  input  logic                tl_wr_unique,
+  input  logic [LINE_W-1:0]   tl_wr_data,
+
+  // Credits held by the router
+  input  logic [SLICES-1:0]   lookup_ok,
+  input  logic [SLICES-1:0]   begin_ok,
+  input  logic [SLICES-1:0]   fplookup_ok,
+
+  // Read lookup to the router
+  output logic                lookup_send,
+  output logic [SLICE_W-1:0]  lookup_slice,
+  output logic [KEY_W-1:0]    lookup_key,
+  output logic [TAG_W-1:0]    lookup_tag,
+  output logic [RSEQ_W-1:0]   lookup_rseq,
+  output logic [SEQ_W-1:0]    lookup_wseq,
+
+  // Remap begin to the router
+  output logic                begin_send,
+  output logic [SLICE_W-1:0]  begin_slice,
+  output logic [KEY_W-1:0]    begin_key,
+  output logic [TAG_W-1:0]    begin_tag,
+  output logic [SEQ_W-1:0]    begin_seq,
+
+  // FP lookup to the router
+  output logic                fplookup_send,
+  output logic [SLICE_W-1:0]  fplookup_slice,
+  output logic [SET_W-1:0]    fplookup_set,
+  output logic [PFP_W-1:0]    fplookup_pfp,
+  output logic [SEQ_W-1:0]    fplookup_seq,
+
+  // Write description to the reorder buffer, one cycle after the FP queue
+  output logic                rob_info_valid,
+  output logic [SEQ_W-1:0]    rob_info_seq,
+  output logic                rob_info_unique,
+  output logic [SLICE_W-1:0]  rob_info_lp_slice,
+  output logic [SLICE_W-1:0]  rob_info_fp_slice,
+  output logic [SET_W-1:0]    rob_info_set,
+  output logic [PFP_W-1:0]    rob_info_pfp,
+
+  // Reorder buffer and allocator
+  input  logic                rob_retire,
+  input  logic                alloc_slack_ge1,
+  input  logic                alloc_slack_ge2,
+  input  logic                alloc_slack_ge3,
+  output logic                write_accepted,
+  output logic [SEQ_W-1:0]    write_seq
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int RD_FIFO   = 4;
+  localparam int WR_FIFO   = 4;
+  localparam int FPQ_DEPTH = 8;
+  localparam int ROB_DEPTH = 32;
+  localparam int SIDE_W    = SEQ_W + 1 + SLICE_W;
+  localparam int FPQ_W     = 41 + SIDE_W;
+  localparam int CNT_W     = 7;
+
+  typedef struct packed {
+    logic [ADDR_W-1:0] addr;
+    logic [TAG_W-1:0]  tag;
+    logic [RSEQ_W-1:0] rseq;
+    logic [SEQ_W-1:0]  wseq;
+  } read_entry_t;
+
+  typedef struct packed {
+    logic [ADDR_W-1:0] addr;
+    logic [TAG_W-1:0]  tag;
+    logic [SEQ_W-1:0]  seq;
+    logic [RSEQ_W-1:0] rmark;
+    logic              after_read;
+  } write_entry_t;
+
+  localparam int RD_W = $bits(read_entry_t);
+  localparam int WR_W = $bits(write_entry_t);
+
+  // ==========================================================================
+  // Handshakes and order numbers
+  // ==========================================================================
+  logic                rd_accept;
+  logic                wr_accept;
+  logic [RSEQ_W-1:0]   rd_in_seq;
+  logic [SEQ_W-1:0]    wr_in_seq;
+  logic [RSEQ_W-1:0]   rd_out_seq;
+  logic [SEQ_W-1:0]    wr_out_seq;
+
+  assign rd_accept = tl_rd_valid & tl_rd_ready;
+  assign write_seq = wr_in_seq;
+  assign wr_accept = tl_wr_valid & tl_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_in_seq  <= '0;
+      wr_in_seq  <= '0;
+      rd_out_seq <= '0;
+      wr_out_seq <= '0;
+    end else begin
+      if (rd_accept) begin
+        rd_in_seq <= rd_in_seq + 1'b1;
+      end
+      if (wr_accept) begin
+        wr_in_seq <= wr_in_seq + 1'b1;
+      end
+      if (lookup_send) begin
+        rd_out_seq <= rd_out_seq + 1'b1;
+      end
+      if (begin_send) begin
+        wr_out_seq <= wr_out_seq + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read queue: head register and overflow FIFO
+  // ==========================================================================
+  logic                rd_head_valid;
+  read_entry_t         rd_head;
+  read_entry_t         rd_in_entry;
+  logic                rd_fifo_push;
+  logic                rd_fifo_pop;
+  read_entry_t         rd_fifo_data;
+  logic                rd_fifo_empty;
+  logic                rd_fifo_full;
+  logic [$clog2(RD_FIFO+1)-1:0] rd_fifo_count;
+  logic                rd_leave;
+  logic                rd_head_free;
+  logic [SEQ_W-1:0]    rd_older_writes;
+
+  assign rd_in_entry.addr = tl_rd_addr;
+  assign rd_in_entry.tag  = tl_rd_tag;
+  assign rd_in_entry.rseq = rd_in_seq;
+  assign rd_in_entry.wseq = wr_in_seq;
+  assign rd_head_free = !rd_head_valid | rd_leave;
+  assign rd_fifo_pop  = rd_head_free & !rd_fifo_empty;
+  assign rd_fifo_push = rd_accept & (!rd_head_free | !rd_fifo_empty);
+
+  dtc_gated_fifo #(
+    .WIDTH (RD_W),
+    .DEPTH (RD_FIFO)
+  ) u_rd_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (rd_fifo_push),
+    .push_data (rd_in_entry),
+    .pop       (rd_fifo_pop),
+    .pop_data  (rd_fifo_data),
+    .empty     (rd_fifo_empty),
+    .full      (rd_fifo_full),
+    .count     (rd_fifo_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_head_valid <= 1'b0;
+    end else if (rd_head_free) begin
+      rd_head_valid <= rd_accept | !rd_fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_head_free) begin
+      rd_head <= rd_fifo_empty ? rd_in_entry : rd_fifo_data;
+    end
+  end
+
+  // Every write accepted before the read must have left first
+  assign rd_older_writes = rd_head.wseq - wr_out_seq;
+
+  assign lookup_slice = rd_head.addr[SLICE_W-1:0];
+  assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
+  assign lookup_tag   = rd_head.tag;
+  assign lookup_rseq  = rd_head.rseq;
+  assign lookup_wseq  = rd_head.wseq;
+  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & (rd_older_writes[SEQ_W-1] | (rd_older_writes == '0));
+  assign lookup_send  = rd_leave;
+
+  // ==========================================================================
+  // Write queue: head register and overflow FIFO
+  // ==========================================================================
+  logic                wr_head_valid;
+  write_entry_t        wr_head;
+  write_entry_t        wr_in_entry;
+  logic                wr_fifo_push;
+  logic                wr_fifo_pop;
+  write_entry_t        wr_fifo_data;
+  logic                wr_fifo_empty;
+  logic                wr_fifo_full;
+  logic [$clog2(WR_FIFO+1)-1:0] wr_fifo_count;
+  logic                wr_leave;
+  logic                wr_head_free;
+  logic [RSEQ_W-1:0]   wr_older_reads;
+  logic                wr_reads_done;
+
+  assign wr_in_entry.addr  = tl_wr_addr;
+  assign wr_in_entry.tag   = tl_wr_tag;
+  assign wr_in_entry.seq   = wr_in_seq;
+  assign wr_in_entry.rmark = rd_in_seq;
+
+  // A write accepted beside a read is ordered after it; the flag is added
+  // at the head, so the read handshake does not pass through an adder here.
+  assign wr_in_entry.after_read = rd_accept;
+  assign wr_head_free = !wr_head_valid | wr_leave;
+  assign wr_fifo_pop  = wr_head_free & !wr_fifo_empty;
+  assign wr_fifo_push = wr_accept & (!wr_head_free | !wr_fifo_empty);
+
+  dtc_gated_fifo #(
+    .WIDTH (WR_W),
+    .DEPTH (WR_FIFO)
+  ) u_wr_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (wr_fifo_push),
+    .push_data (wr_in_entry),
+    .pop       (wr_fifo_pop),
+    .pop_data  (wr_fifo_data),
+    .empty     (wr_fifo_empty),
+    .full      (wr_fifo_full),
+    .count     (wr_fifo_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_head_valid <= 1'b0;
+    end else if (wr_head_free) begin
+      wr_head_valid <= wr_accept | !wr_fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_head_free) begin
+      wr_head <= wr_fifo_empty ? wr_in_entry : wr_fifo_data;
+    end
+  end
+
+  // A write also waits for every older read, so that a stalled read can
+  // never see the remap of a younger write. The read at the head may leave
+  // in the same cycle.
+  assign wr_older_reads = wr_head.rmark + RSEQ_W'(wr_head.after_read) - rd_out_seq;
+  assign wr_reads_done  = wr_older_reads[RSEQ_W-1] | (wr_older_reads == '0) | ((wr_older_reads == RSEQ_W'(1)) & rd_leave);
+
+  assign begin_slice = wr_head.addr[SLICE_W-1:0];
+  assign begin_key   = wr_head.addr[ADDR_W-1:SLICE_W];
+  assign begin_tag   = wr_head.tag;
+  assign begin_seq   = wr_head.seq;
+  assign wr_leave    = wr_head_valid & begin_ok[begin_slice] & wr_reads_done;
+  assign begin_send  = wr_leave;
+
+  // ==========================================================================
+  // Fingerprint
+  // ==========================================================================
+  logic                hash_valid;
+  logic [FP_W-1:0]     hash_fp;
+  logic [SIDE_W-1:0]   hash_side;
+
+  dtc_hash #(
+    .SIDE_W (SIDE_W)
+  ) u_hash (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (wr_accept),
+    .in_data   (tl_wr_data),
+    .in_side   ({wr_in_seq, tl_wr_unique, tl_wr_addr[SLICE_W-1:0]}),
+    .out_valid (hash_valid),
+    .out_fp    (hash_fp),
+    .out_side  (hash_side)
+  );
+
+  // ==========================================================================
+  // FP lookup queue
+  // ==========================================================================
+  logic                fpq_pop;
+  logic [FPQ_W-1:0]    fpq_data;
+  logic                fpq_empty;
+  logic                fpq_full;
+  logic [$clog2(FPQ_DEPTH+1)-1:0] fpq_count;
+  logic [40:0]         fpq_fp;
+  logic [SEQ_W-1:0]    fpq_seq;
+  logic                fpq_unique;
+  logic [SLICE_W-1:0]  fpq_lp_slice;
+  logic [SEQ_W-1:0]    fpq_left;
+  logic                fpq_begun;
+
+  dtc_gated_fifo #(
+    .WIDTH (FPQ_W),
+    .DEPTH (FPQ_DEPTH)
+  ) u_fpq (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (hash_valid),
+    .push_data ({hash_fp[40:0], hash_side}),
+    .pop       (fpq_pop),
+    .pop_data  (fpq_data),
+    .empty     (fpq_empty),
+    .full      (fpq_full),
+    .count     (fpq_count)
+  );
+
+  assign fpq_fp       = fpq_data[FPQ_W-1 -: 41];
+  assign fpq_seq      = fpq_data[SIDE_W-1 -: SEQ_W];
+  assign fpq_unique   = fpq_data[SLICE_W];
+  assign fpq_lp_slice = fpq_data[SLICE_W-1:0];
+
+  // The lookup follows the remap begin of its write by at least one cycle
+  assign fpq_left  = wr_out_seq - fpq_seq;
+  assign fpq_begun = !fpq_left[SEQ_W-1] & (fpq_left != '0);
+  assign fpq_pop   = !fpq_empty & fpq_begun & (fpq_unique | fplookup_ok[fpq_fp[2:0]]);
+
+  assign fplookup_send  = fpq_pop & !fpq_unique;
+  assign fplookup_slice = fpq_fp[2:0];
+  assign fplookup_set   = fpq_fp[10:3];
+  assign fplookup_pfp   = fpq_fp[40:11];
+  assign fplookup_seq   = fpq_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_info_valid <= 1'b0;
+    end else begin
+      rob_info_valid <= fpq_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rob_info_seq      <= fpq_seq;
+    rob_info_unique   <= fpq_unique;
+    rob_info_lp_slice <= fpq_lp_slice;
+    rob_info_fp_slice <= fpq_fp[2:0];
+    rob_info_set      <= fpq_fp[10:3];
+    rob_info_pfp      <= fpq_fp[40:11];
+  end
+
+  // ==========================================================================
+  // Write admission counters
+  // ==========================================================================
+  // Writes from acceptance to the reorder buffer's retirement, and writes
+  // from acceptance to the FP queue's issue. Retirements arrive one cycle
+  // late, which only makes the limit conservative.
+  logic [CNT_W-1:0]    rob_inflight;
+  logic [CNT_W-1:0]    rob_inflight_base;
+  logic [CNT_W-1:0]    fp_pending;
+  logic [CNT_W-1:0]    fp_pending_base;
+
+  assign rob_inflight_base = rob_inflight - CNT_W'(rob_retire);
+  assign fp_pending_base   = fp_pending - CNT_W'(fpq_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rob_inflight        <= '0;
+      fp_pending          <= '0;
+      write_accepted      <= 1'b0;
+    end else begin
+      rob_inflight        <= rob_inflight_base + CNT_W'(wr_accept);
+      fp_pending          <= fp_pending_base + CNT_W'(wr_accept);
+      write_accepted      <= wr_accept;
+    end
+  end
+
+  // ==========================================================================
+  // Registered ready signals
+  // ==========================================================================
+  // Each limit is evaluated for both outcomes of this cycle's handshake, so
+  // that the port input only selects between two registered-side results.
+  logic [$clog2(RD_FIFO+1):0] rd_queued_base;
+  logic                rd_room_if_accept;
+  logic                rd_room_if_idle;
+  logic [$clog2(WR_FIFO+1):0] wr_queued_base;
+  logic                wr_room_if_accept;
+  logic                wr_room_if_idle;
+  logic                alloc_room_if_accept;
+  logic                alloc_room_if_idle;
+
+  assign rd_queued_base    = ($clog2(RD_FIFO+1)+1)'(rd_fifo_count) + ($clog2(RD_FIFO+1)+1)'(rd_head_valid & !rd_leave);
+  assign rd_room_if_accept = (rd_queued_base + 2) <= ($clog2(RD_FIFO+1)+1)'(RD_FIFO + 1);
+  assign rd_room_if_idle   = (rd_queued_base + 1) <= ($clog2(RD_FIFO+1)+1)'(RD_FIFO + 1);
+
+  assign wr_queued_base    = ($clog2(WR_FIFO+1)+1)'(wr_fifo_count) + ($clog2(WR_FIFO+1)+1)'(wr_head_valid & !wr_leave);
+  assign wr_room_if_accept = ((wr_queued_base + 2) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
+                             ((rob_inflight_base + 2) <= CNT_W'(ROB_DEPTH)) &
+                             ((fp_pending_base + 2) <= CNT_W'(FPQ_DEPTH));
+  assign wr_room_if_idle   = ((wr_queued_base + 1) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
+                             ((rob_inflight_base + 1) <= CNT_W'(ROB_DEPTH)) &
+                             ((fp_pending_base + 1) <= CNT_W'(FPQ_DEPTH));
+
+  // The allocator's slack lags acceptances: last cycle's one (registered
+  // here) is not in it yet, nor is this cycle's.
+  assign alloc_room_if_accept = write_accepted ? alloc_slack_ge3 : alloc_slack_ge2;
+  assign alloc_room_if_idle   = write_accepted ? alloc_slack_ge2 : alloc_slack_ge1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tl_rd_ready <= 1'b0;
+      tl_wr_ready <= 1'b0;
+    end else begin
+      tl_rd_ready <= traffic_enable & (rd_accept ? rd_room_if_accept : rd_room_if_idle);
+      tl_wr_ready <= traffic_enable & (wr_accept ? (wr_room_if_accept & alloc_room_if_accept) : (wr_room_if_idle & alloc_room_if_idle));
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_fifo_push & rd_fifo_full & !rd_fifo_pop)) else $error("read FIFO overflow");
+      assert (!(wr_fifo_push & wr_fifo_full & !wr_fifo_pop)) else $error("write FIFO overflow");
+      assert (!(hash_valid & fpq_full & !fpq_pop)) else $error("FP queue overflow");
+      assert (CNT_W'(fpq_count) <= fp_pending) else $error("FP queue holds a write that was never accepted");
+      assert (rob_inflight <= CNT_W'(ROB_DEPTH)) else $error("reorder buffer over-subscribed");
+      assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
+      assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1203 @@
+// ============================================================================
+// dtc_mshr.sv  Miss-status file and LP access control
+// ============================================================================
+module dtc_mshr
+  import dtc_pkg::*;
+#(
+  parameter int ENTRIES = MSHR_ENTRIES
+) (
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
+  input  logic                      init_active,
+
+  // New reads
+  input  logic                      read_valid,
+  input  logic                      read_fresh,
+  input  logic [KEY_W-1:0]          read_key,
+  input  logic [TAG_W-1:0]          read_tag,
+  input  logic [RSEQ_W-1:0]         read_rseq,
+  input  logic [SEQ_W-1:0]          read_wseq,
+  output logic                      read_take,
+
+  // Replayed reads
+  input  logic                      replay_valid,
+  input  logic                      replay_urgent,
+  input  logic [$clog2(HELD_SLOTS)-1:0] replay_slot,
+  input  logic [KEY_W-1:0]          replay_key,
+  input  logic [TAG_W-1:0]          replay_tag,
+  input  logic [RSEQ_W-1:0]         replay_rseq,
+  input  logic [SEQ_W-1:0]          replay_wseq,
+  output logic                      replay_take,
+
+  // Held-read slots
+  input  logic                      slot_available,
+  input  logic [$clog2(HELD_SLOTS)-1:0] slot_index,
+  input  logic                      replay_older_begin,
+  input  logic                      replay_older_restart,
+  output logic [SEQ_W-1:0]          restart_seq,
+  output logic                      slot_reserve,
+  output logic                      outcome_valid,
+  output logic [$clog2(HELD_SLOTS)-1:0] outcome_slot,
+  output logic                      outcome_replay,
+  output logic                      outcome_held,
+  output logic [$clog2(ENTRIES)-1:0] outcome_entry,
+  output logic                      outcome_victim,
+  output logic                      outcome_released,
+  output logic [KEY_W-1:0]          outcome_key,
+  output logic [TAG_W-1:0]          outcome_tag,
+  output logic [RSEQ_W-1:0]         outcome_rseq,
+  output logic [SEQ_W-1:0]          outcome_wseq,
+  output logic [ENTRIES-1:0]        release_primary,
+  output logic [ENTRIES-1:0]        release_all,
+
+  // Remap begins
+  input  logic                      begin_valid,
+  input  logic                      begin_backlog,
+  input  logic [KEY_W-1:0]          begin_key,
+  input  logic [TAG_W-1:0]          begin_tag,
+  input  logic [SEQ_W-1:0]          begin_seq,
+  output logic                      begin_take,
+
+  // Remap completes
+  input  logic                      complete_valid,
+  input  logic [SEQ_W-1:0]          complete_seq,
+  input  logic [PTR_W-1:0]          complete_ptr,
+  input  logic                      complete_dup,
+  output logic                      complete_take,
+
+  // Notices
+  input  logic                      walkword_valid,
+  input  logic [ENTRY_W-1:0]        walkword_entry,
+  input  logic [PTR_W-1:0]          walkword_word,
+  input  logic                      accepted_valid,
+  input  logic [ENTRY_W-1:0]        accepted_entry,
+  input  logic                      compare_valid,
+  input  logic [ENTRY_W-1:0]        compare_entry,
+  input  logic                      compare_match,
+  input  logic [PTR_W-1:0]          compare_ptr,
+
+  // Flush command
+  input  logic                      flush_start,
+  output logic                      flush_done,
+
+  // LP read lane
+  output logic                      lp_read_fire,
+  output logic                      lp_read_half,
+  output logic [WORD_W-1:0]         lp_read_word,
+  output logic [LP_TAG_W-1:0]       lp_read_lp_tag,
+  output logic                      lp_read_respond,
+  output logic [TAG_W-1:0]          lp_read_tag,
+  output logic [RSEQ_W-1:0]         lp_read_rseq,
+  input  logic                      lp_read_hit,
+
+  // LP auxiliary lane
+  output logic                      lp_aux_fire,
+  output logic                      lp_aux_half,
+  output logic [WORD_W-1:0]         lp_aux_word,
+  output logic                      lp_aux_write,
+  output logic [3:0]                lp_aux_way_mask,
+  output logic [63:0]               lp_aux_wdata,
+  output logic [LP_TAG_W-1:0]       lp_aux_lp_tag,
+  output logic [3:0]                lp_aux_pinned,
+  input  logic                      lp_aux_hit,
+  input  logic [1:0]                lp_aux_hit_way,
+  input  logic [PTR_W-1:0]          lp_aux_hit_ptr,
+  input  logic                      lp_victim_ok,
+  input  logic [1:0]                lp_victim_way,
+  input  logic                      lp_victim_dirty,
+  input  logic [LP_TAG_W-1:0]       lp_victim_tag,
+  input  logic [PTR_W-1:0]          lp_victim_ptr,
+  input  logic                      lp_flush_found,
+  input  logic [1:0]                lp_flush_way,
+  input  logic [LP_TAG_W-1:0]       lp_flush_tag,
+  input  logic [PTR_W-1:0]          lp_flush_ptr,
+  input  logic                      lp_flush_blocked,
+
+  // Response queues
+  input  logic                      read_space,
+  output logic                      read_in_flight,
+  output logic                      fill_valid,
+  output logic [PTR_W-1:0]          fill_ptr,
+  output logic [TAG_W-1:0]          fill_tag,
+  output logic [RSEQ_W-1:0]         fill_rseq,
+  output logic                      fill_unmapped,
+  input  logic                      fill_grant,
+  output logic                      write_valid,
+  output logic [PTR_W-1:0]          write_ptr,
+  output logic [TAG_W-1:0]          write_tag,
+  output logic                      write_dup,
+  output logic [ENTRY_W-1:0]        write_entry,
+  output logic                      refcnt_needed,
+  output logic                      refcnt_inc_valid,
+  output logic [PTR_W-1:0]          refcnt_inc_ptr,
+  output logic                      refcnt_dec_valid,
+  output logic [PTR_W-1:0]          refcnt_dec_ptr,
+  input  logic                      write_grant,
+  output logic                      walk_valid,
+  output logic [ENTRY_W-1:0]        walk_entry,
+  output logic                      walk_level2,
+  output logic                      walk_write,
+  output logic [KEY_W-1:0]          walk_key,
+  output logic [PTR_W-1:0]          walk_base,
+  output logic [PTR_W-1:0]          walk_wdata,
+  input  logic                      walk_grant
+);
+
+  localparam int SLOT_W   = $clog2(HELD_SLOTS);
+  localparam int WAIT_W   = $clog2(BOUND_WAIT + 1);
+  localparam int IDX_W    = $clog2(ENTRIES);
+
+  // ==========================================================================
+  // Encodings
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    KIND_READ  = 2'd0,
+    KIND_REMAP = 2'd1,
+    KIND_WB    = 2'd2
+  } kind_t;
+
+  typedef enum logic [3:0] {
+    S_WAIT     = 4'd0,
+    S_LOOKUP   = 4'd1,
+    S_WALK1    = 4'd2,
+    S_WALK1W   = 4'd3,
+    S_WALK2    = 4'd4,
+    S_WALK2W   = 4'd5,
+    S_FILL     = 4'd6,
+    S_SENDRD   = 4'd7,
+    S_PARK     = 4'd8,
+    S_APPLY    = 4'd9,
+    S_SENDWR   = 4'd10,
+    S_WACC     = 4'd11,
+    S_WCMP     = 4'd12,
+    S_WBWRITE  = 4'd13
+  } state_t;
+
+  typedef enum logic [2:0] {
+    OP_BEGIN_READ    = 3'd0,
+    OP_INSTALL_READ  = 3'd1,
+    OP_INSTALL_WRITE = 3'd2,
+    OP_APPLY_WRITE   = 3'd3,
+    OP_FLUSH_READ    = 3'd4,
+    OP_FLUSH_WRITE   = 3'd5
+  } op_t;
+
+  typedef enum logic [1:0] {
+    FL_IDLE  = 2'd0,
+    FL_READ  = 2'd1,
+    FL_BUSY  = 2'd2,
+    FL_DRAIN = 2'd3
+  } flush_state_t;
+
+  // LP word layout: {reserved, dirty, valid, pointer, tag}
+  function automatic logic [63:0] lp_word(input logic dirty,
+                                          input logic [PTR_W-1:0] pointer,
+                                          input logic [LP_TAG_W-1:0] tag);
+    lp_word = {1'b0, dirty, 1'b1, pointer, tag};
+  endfunction
+
+  // First true on an 8-bit modular sequence: first was taken before second
+  function automatic logic older(input logic [SEQ_W-1:0] first,
+                                 input logic [SEQ_W-1:0] second);
+    logic [SEQ_W-1:0] distance;
+    distance = second - first;
+    older = (distance != '0) && !distance[SEQ_W-1];
+  endfunction
+
+  function automatic logic [IDX_W-1:0] lowest(input logic [ENTRIES-1:0] vector);
+    lowest = '0;
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
+      if (vector[index]) begin
+        lowest = IDX_W'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [IDX_W-1:0] highest(input logic [ENTRIES-1:0] vector);
+    highest = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (vector[index]) begin
+        highest = IDX_W'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] onehot(input logic [IDX_W-1:0] index);
+    onehot = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (index == IDX_W'(entry)) begin
+        onehot[entry] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Entry registers
+  // ==========================================================================
+  logic [ENTRIES-1:0]   e_valid;
+  logic [ENTRIES-1:0]   e_reserved;
+  logic [ENTRIES-1:0]   e_waiting;
+  logic [ENTRIES-1:0]   e_restart;
+  logic [ENTRIES-1:0]   e_wait_victim;
+  logic [ENTRIES-1:0]   e_succ_primary;
+  logic [ENTRIES-1:0]   e_succ_victim;
+  logic [ENTRIES-1:0]   e_pin_valid;
+  logic [ENTRIES-1:0]   e_complete;
+  logic [ENTRIES-1:0]   e_dup;
+  logic [ENTRIES-1:0]   e_victim_valid;
+  logic [ENTRIES-1:0]   e_flush;
+  logic [ENTRIES-1:0]   e_lp_busy;
+  kind_t                e_kind       [ENTRIES];
+  state_t               e_state      [ENTRIES];
+  logic [IDX_W-1:0]   e_wait_on    [ENTRIES];
+  logic [1:0]           e_pin_way    [ENTRIES];
+
+  // Payload, clock gated per entry
+  logic [KEY_W-1:0]     e_key        [ENTRIES];
+  logic [TAG_W-1:0]     e_tag        [ENTRIES];
+  logic [SEQ_W-1:0]     e_order      [ENTRIES];
+  logic [PTR_W-1:0]     e_old        [ENTRIES];
+  logic [PTR_W-1:0]     e_new        [ENTRIES];
+  logic [PTR_W-1:0]     e_level1     [ENTRIES];
+  logic [KEY_W-1:0]     e_victim_key [ENTRIES];
+
+  // ==========================================================================
+  // Arrival stage: candidates
+  // ==========================================================================
+  logic                 r_valid;
+  logic                 r_replay;
+  logic [KEY_W-1:0]     r_key;
+  logic [TAG_W-1:0]     r_tag;
+  logic [RSEQ_W-1:0]    r_rseq;
+  logic [SEQ_W-1:0]     r_wseq;
+  logic                 r_half;
+
+  logic                 restart_valid;
+  logic [IDX_W-1:0]   restart_entry;
+  logic [KEY_W-1:0]     restart_key;
+  logic                 b_restart;
+  logic [KEY_W-1:0]     b_key;
+  logic                 b_go;
+
+  assign r_replay = replay_valid && (replay_urgent || !read_valid);
+  assign r_valid  = read_valid || replay_valid;
+  assign r_key    = r_replay ? replay_key  : read_key;
+  assign r_tag    = r_replay ? replay_tag  : read_tag;
+  assign r_rseq   = r_replay ? replay_rseq : read_rseq;
+  assign r_wseq   = r_replay ? replay_wseq : read_wseq;
+  assign r_half   = r_key[SET_W-1];
+
+  // The begin compare serves a new begin or a restart, the new begin first
+  logic                 ba_ready;
+  logic                 ba_go;
+  logic                 rs_ready;
+  logic                 rs_priority;
+  logic                 rs_go;
+  logic                 read_older_begin;
+  logic                 read_older_restart;
+
+  assign read_older_begin   = read_valid && !older(begin_seq, read_wseq);
+  assign read_older_restart = read_valid && !older(restart_seq, read_wseq);
+  assign ba_ready  = begin_valid && !init_active && any_free && !replay_older_begin && !read_older_begin;
+  assign rs_ready  = restart_valid && !init_active && !lock && !replay_older_restart && !read_older_restart;
+  assign b_restart = restart_valid && (rs_priority || !ba_ready);
+  assign b_key     = b_restart ? restart_key : begin_key;
+  assign ba_go     = ba_ready && !b_restart;
+
+  // Free entries: begins and flushes take the lowest, reads reserve the highest
+  logic [ENTRIES-1:0]   free_vector;
+  logic                 any_free;
+  logic                 two_free;
+  logic [IDX_W-1:0]   low_free;
+  logic [IDX_W-1:0]   high_free;
+
+  assign free_vector = ~e_valid & ~e_reserved;
+  assign any_free    = |free_vector;
+  assign low_free    = lowest(free_vector);
+  assign high_free   = highest(free_vector);
+  assign two_free    = any_free && (low_free != high_free);
+
+  // ==========================================================================
+  // Arrival compare
+  // ==========================================================================
+  logic [ENTRIES-1:0]   key_match_r;
+  logic [ENTRIES-1:0]   victim_match_r;
+  logic [ENTRIES-1:0]   age_match_r;
+  logic [ENTRIES-1:0]   match_r;
+  logic [ENTRIES-1:0]   key_match_b;
+  logic [ENTRIES-1:0]   victim_match_b;
+  logic [ENTRIES-1:0]   self_b;
+  logic [ENTRIES-1:0]   match_b;
+  logic [ENTRIES-1:0]   tail_b;
+  logic [ENTRIES-1:0]   remap_vector;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      key_match_r[entry]    = (e_key[entry] == r_key);
+      victim_match_r[entry] = e_victim_valid[entry] && (e_victim_key[entry] == r_key);
+      age_match_r[entry]    = (e_kind[entry] != KIND_REMAP) || older(e_order[entry], r_wseq);
+      key_match_b[entry]    = (e_key[entry] == b_key);
+      victim_match_b[entry] = e_victim_valid[entry] && (e_victim_key[entry] == b_key);
+      remap_vector[entry]   = (e_kind[entry] == KIND_REMAP);
+    end
+  end
+
+  // A restarting remap skips waiting entries, which are all younger entries of its line
+  assign self_b  = b_restart ? (onehot(restart_entry) | e_waiting) : '0;
+  assign match_r = e_valid & ((key_match_r & age_match_r) | victim_match_r);
+  assign match_b = e_valid & ~self_b & (key_match_b | victim_match_b);
+  assign tail_b  = e_valid & ~self_b & ((key_match_b & ~e_succ_primary)
+                                       | (victim_match_b & ~e_succ_victim));
+
+  // Macro-stage read registers
+  logic                 m_valid;
+  logic                 m_replay;
+  logic [SLOT_W-1:0]    m_slot;
+  logic [IDX_W-1:0]   m_entry;
+  logic                 m_held;
+  logic [IDX_W-1:0]   m_hold_entry;
+  logic                 m_hold_victim;
+  logic                 m_released;
+  logic [KEY_W-1:0]     m_key;
+  logic [TAG_W-1:0]     m_tag;
+  logic [RSEQ_W-1:0]    m_rseq;
+  logic [SEQ_W-1:0]     m_wseq;
+
+  // A read that misses in the macro stage owns its line from the next edge
+  logic                 m_allocates;
+  logic                 follow_r;
+  logic                 follow_b;
+  logic                 same_cycle_r;
+
+  assign m_allocates = m_valid && !m_held && !lp_read_hit;
+  assign follow_r    = m_allocates && (m_key == r_key);
+  assign follow_b    = m_allocates && (m_key == b_key);
+
+  // Hold decisions
+  logic                 r_hold;
+  logic [IDX_W-1:0]   r_match_index;
+  logic [IDX_W-1:0]   r_target;
+  logic                 r_target_victim;
+  logic                 r_target_released;
+  logic                 b_hold;
+  logic [IDX_W-1:0]   b_tail_index;
+  logic [IDX_W-1:0]   b_target;
+  logic                 b_target_victim;
+  logic                 b_target_released;
+
+  assign same_cycle_r      = ba_go && (begin_key == r_key) && older(begin_seq, r_wseq);
+  assign r_match_index     = lowest(match_r);
+  assign r_hold            = (|match_r) || same_cycle_r || follow_r;
+  assign r_target          = (|match_r) ? r_match_index : (same_cycle_r ? low_free : m_entry);
+  assign r_target_victim   = (|match_r) && victim_match_r[r_match_index];
+  assign r_target_released = (|match_r)
+                           && (release_all[r_match_index]
+                               || (release_primary[r_match_index] && !r_target_victim));
+
+  // Remaps of a line form one chain, and a new begin joins its end
+  assign b_tail_index      = (|(tail_b & remap_vector)) ? lowest(tail_b & remap_vector) : lowest(tail_b);
+  assign b_hold            = (|match_b) || follow_b;
+  assign b_target          = follow_b ? m_entry : b_tail_index;
+  assign b_target_victim   = !follow_b && victim_match_b[b_tail_index];
+  assign b_target_released = !follow_b
+                           && (release_all[b_tail_index]
+                               || (release_primary[b_tail_index] && !b_target_victim));
+
+  // ==========================================================================
+  // Arrival stage: issue
+  // ==========================================================================
+  logic                 ax_valid;
+  op_t                  ax_op;
+  logic [IDX_W-1:0]   ax_entry;
+  logic                 ax_half;
+  logic [WORD_W-1:0]    ax_word;
+  logic                 ax_write;
+  logic [3:0]           ax_way_mask;
+  logic [63:0]          ax_wdata;
+  logic [WAIT_W-1:0]    ax_wait;
+  logic [WAIT_W-1:0]    rs_wait;
+  logic                 lock;
+
+  logic                 entry_ok;
+  logic                 ax_ready;
+  logic                 ax_urgent;
+  logic                 ax_conflict;
+  logic                 rs_conflict;
+  logic                 ax_can;
+  logic                 rs_can;
+  logic                 ax_first;
+  logic                 ax_fire;
+  logic                 steal;
+  logic                 order_block;
+  logic                 aux_takes_entry;
+  logic                 r_go;
+
+  // The last free entry goes to a begin or flush read, so a read never blocks them
+  assign entry_ok    = any_free;
+  assign ax_ready    = ax_valid && !init_active && ((ax_op != OP_FLUSH_READ) || entry_ok);
+  assign ax_urgent   = (ax_wait >= WAIT_W'(BOUND_WAIT));
+  assign rs_priority = (rs_wait >= WAIT_W'(BOUND_WAIT));
+  assign ax_conflict = r_valid && (r_half == ax_half);
+  assign rs_conflict = r_valid && (r_half == restart_key[SET_W-1]);
+  assign ax_can      = ax_ready && (!ax_conflict || ax_urgent);
+  assign rs_can      = b_restart && rs_ready && (!rs_conflict || rs_priority);
+  assign ax_first    = (ax_op == OP_INSTALL_WRITE) || (ax_op == OP_FLUSH_WRITE) || ax_urgent;
+  assign ax_fire     = ax_can && (ax_first || !rs_can);
+  assign rs_go       = rs_can && !ax_fire;
+  assign b_go        = ba_go || rs_go;
+  assign steal       = (ax_fire && ax_conflict) || (rs_go && rs_conflict);
+
+  // No read passes an older remap begin that has not taken its entry
+  assign order_block = begin_valid && older(begin_seq, r_wseq) && (!ba_go || begin_backlog);
+
+  assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));
+  assign r_go = r_valid && !init_active && !steal && (two_free || (any_free && !aux_takes_entry)) && read_space
+             && (r_replay || slot_available) && !order_block;
+
+  assign read_take   = r_go && !r_replay;
+  assign replay_take = r_go && r_replay;
+  assign begin_take  = ba_go;
+  assign slot_reserve = r_go && !r_replay;
+
+  // LP lanes
+  assign lp_read_fire    = r_go;
+  assign lp_read_half    = r_half;
+  assign lp_read_word    = r_key[WORD_W-1:0];
+  assign lp_read_lp_tag  = r_key[KEY_W-1:SET_W];
+
+  assign lp_aux_fire     = ax_fire || rs_go;
+  assign lp_aux_half     = rs_go ? restart_key[SET_W-1] : ax_half;
+  assign lp_aux_word     = rs_go ? restart_key[WORD_W-1:0] : ax_word;
+  assign lp_aux_write    = !rs_go && ax_write;
+  assign lp_aux_way_mask = ax_way_mask;
+  assign lp_aux_wdata    = ax_wdata;
+  assign lp_aux_lp_tag   = rs_go ? restart_key[KEY_W-1:SET_W] : ax_wdata[LP_TAG_W-1:0];
+
+  // ==========================================================================
+  // Macro stage: read lane
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= r_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_replay      <= r_replay;
+    m_slot        <= r_replay ? replay_slot : slot_index;
+    m_entry       <= high_free;
+    m_held        <= r_hold;
+    m_hold_entry  <= r_target;
+    m_hold_victim <= r_target_victim;
+    m_released    <= r_target_released;
+    m_key         <= r_key;
+    m_tag         <= r_tag;
+    m_rseq        <= r_rseq;
+    m_wseq        <= r_wseq;
+  end
+
+  assign lp_read_respond = m_valid && !m_held;
+  assign lp_read_tag     = m_tag;
+  assign lp_read_rseq    = m_rseq;
+  assign read_in_flight  = m_valid;
+
+  assign outcome_valid    = m_valid;
+  assign outcome_slot     = m_slot;
+  assign outcome_replay   = m_replay;
+  assign outcome_held     = m_held;
+  assign outcome_entry    = m_hold_entry;
+  assign outcome_victim   = m_hold_victim;
+  assign outcome_released = m_released;
+  assign outcome_key      = m_key;
+  assign outcome_tag      = m_tag;
+  assign outcome_rseq     = m_rseq;
+  assign outcome_wseq     = m_wseq;
+
+  // ==========================================================================
+  // Macro stage: auxiliary lane
+  // ==========================================================================
+  logic                 axm_valid;
+  op_t                  axm_op;
+  logic [IDX_W-1:0]   axm_entry;
+  logic                 axm_held;
+  logic [SET_W-1:0]     axm_set;
+  logic [63:0]          axm_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      axm_valid <= 1'b0;
+    end else begin
+      axm_valid <= rs_go || (ax_fire && ((ax_op == OP_INSTALL_READ) || (ax_op == OP_FLUSH_READ)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rs_go) begin
+      axm_op    <= OP_BEGIN_READ;
+      axm_entry <= restart_entry;
+      axm_set   <= restart_key[SET_W-1:0];
+    end else begin
+      axm_op    <= ax_op;
+      axm_entry <= (ax_op == OP_FLUSH_READ) ? low_free : ax_entry;
+      axm_set   <= {ax_half, ax_word};
+    end
+    axm_held  <= b_hold;
+    axm_wdata <= ax_wdata;
+  end
+
+  // Ways pinned in the set being read
+  logic [ENTRIES-1:0]   pin_match;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pin_match[entry] = e_pin_valid[entry] && (e_key[entry][SET_W-1:0] == axm_set);
+    end
+    for (int way = 0; way < 4; way++) begin
+      lp_aux_pinned[way] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        lp_aux_pinned[way] = lp_aux_pinned[way] || (pin_match[entry] && (e_pin_way[entry] == 2'(way)));
+      end
+    end
+  end
+
+  logic                 begin_result;
+  logic                 install_result;
+  logic                 flush_result;
+
+  assign begin_result   = axm_valid && (axm_op == OP_BEGIN_READ) && !axm_held;
+  assign install_result = axm_valid && (axm_op == OP_INSTALL_READ);
+  assign flush_result   = axm_valid && (axm_op == OP_FLUSH_READ);
+
+  // ==========================================================================
+  // Auxiliary request register
+  // ==========================================================================
+  // A flush read gives the register back while no entry is free, because fills
+  // that would free one need the register
+  logic [ENTRIES-1:0]   lp_request;
+  logic [IDX_W-1:0]   lp_pick;
+  logic                 flush_request;
+  logic                 flush_yield;
+  logic                 flush_turn;
+  logic                 choose_flush;
+  logic                 ax_load;
+  logic                 lock_set;
+  logic                 lock_clear;
+
+  flush_state_t         fl_state;
+  logic [SET_W-1:0]     fl_set;
+  logic [IDX_W:0]       fl_count;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lp_request[entry] = e_valid[entry] && !e_lp_busy[entry]
+                        && ((e_state[entry] == S_FILL)
+                            || ((e_state[entry] == S_PARK) && e_complete[entry])
+                            || (e_state[entry] == S_APPLY));
+    end
+  end
+
+  assign lp_pick       = lowest(lp_request);
+  assign flush_request = (fl_state == FL_READ) && any_free;
+  assign flush_yield   = ax_valid && (ax_op == OP_FLUSH_READ) && !any_free;
+  assign choose_flush  = flush_request && (flush_turn || !(|lp_request));
+  assign ax_load       = !ax_valid && !lock && !init_active && ((|lp_request) || flush_request);
+  assign lock_set      = ax_fire && ((ax_op == OP_INSTALL_READ) || (ax_op == OP_FLUSH_READ));
+  assign lock_clear    = (ax_fire && ((ax_op == OP_INSTALL_WRITE) || (ax_op == OP_FLUSH_WRITE)))
+                       || (install_result && !lp_victim_ok)
+                       || (flush_result && !lp_flush_found);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ax_valid   <= 1'b0;
+      lock       <= 1'b0;
+      ax_wait    <= '0;
+      rs_wait    <= '0;
+      flush_turn <= 1'b0;
+    end else begin
+      if ((install_result && lp_victim_ok) || (flush_result && lp_flush_found) || ax_load) begin
+        ax_valid <= 1'b1;
+      end else if (ax_fire || flush_yield) begin
+        ax_valid <= 1'b0;
+      end
+      if (lock_set) begin
+        lock <= 1'b1;
+      end else if (lock_clear) begin
+        lock <= 1'b0;
+      end
+      if (ax_valid && !ax_fire && !ax_urgent) begin
+        ax_wait <= ax_wait + 1'b1;
+      end else if (!ax_valid || ax_fire) begin
+        ax_wait <= '0;
+      end
+      if (rs_ready && !rs_go && !rs_priority) begin
+        rs_wait <= rs_wait + 1'b1;
+      end else if (!rs_ready || rs_go) begin
+        rs_wait <= '0;
+      end
+      if (ax_load && flush_request && (|lp_request)) begin
+        flush_turn <= !choose_flush;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (install_result && lp_victim_ok) begin
+      ax_op       <= OP_INSTALL_WRITE;
+      ax_entry    <= axm_entry;
+      ax_half     <= axm_set[SET_W-1];
+      ax_word     <= axm_set[WORD_W-1:0];
+      ax_write    <= 1'b1;
+      ax_way_mask <= 4'b0001 << lp_victim_way;
+      ax_wdata    <= axm_wdata;
+    end else if (flush_result && lp_flush_found) begin
+      ax_op       <= OP_FLUSH_WRITE;
+      ax_entry    <= axm_entry;
+      ax_half     <= axm_set[SET_W-1];
+      ax_word     <= axm_set[WORD_W-1:0];
+      ax_write    <= 1'b1;
+      ax_way_mask <= 4'b0001 << lp_flush_way;
+      ax_wdata    <= lp_word(1'b0, lp_flush_ptr, lp_flush_tag);
+    end else if (ax_load && choose_flush) begin
+      ax_op       <= OP_FLUSH_READ;
+      ax_entry    <= '0;
+      ax_half     <= fl_set[SET_W-1];
+      ax_word     <= fl_set[WORD_W-1:0];
+      ax_write    <= 1'b0;
+      ax_way_mask <= 4'b0000;
+      ax_wdata    <= '0;
+    end else if (ax_load) begin
+      ax_op       <= e_pin_valid[lp_pick] ? OP_APPLY_WRITE : OP_INSTALL_READ;
+      ax_entry    <= lp_pick;
+      ax_half     <= e_key[lp_pick][SET_W-1];
+      ax_word     <= e_key[lp_pick][WORD_W-1:0];
+      ax_write    <= e_pin_valid[lp_pick];
+      ax_way_mask <= 4'b0001 << e_pin_way[lp_pick];
+      ax_wdata    <= lp_word(e_kind[lp_pick] == KIND_REMAP,
+                             (e_kind[lp_pick] == KIND_REMAP) ? e_new[lp_pick] : e_old[lp_pick],
+                             e_key[lp_pick][KEY_W-1:SET_W]);
+    end
+  end
+
+  // ==========================================================================
+  // Flush sweep
+  // ==========================================================================
+  logic [ENTRIES-1:0]   flush_complete;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fl_state   <= FL_IDLE;
+      fl_set     <= '0;
+      fl_count   <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      fl_count   <= fl_count + (IDX_W+1)'(flush_result && lp_flush_found)
+                  - (IDX_W+1)'(|flush_complete);
+      case (fl_state)
+        FL_IDLE: begin
+          if (flush_start) begin
+            fl_state <= FL_READ;
+            fl_set   <= '0;
+          end
+        end
+        FL_READ: begin
+          if (ax_load && choose_flush) begin
+            fl_state <= FL_BUSY;
+          end
+        end
+        FL_BUSY: begin
+          if (flush_yield) begin
+            fl_state <= FL_READ;
+          end else if (flush_result) begin
+            if (lp_flush_found || lp_flush_blocked) begin
+              fl_state <= FL_READ;
+            end else if (fl_set == '1) begin
+              fl_state <= FL_DRAIN;
+            end else begin
+              fl_state <= FL_READ;
+              fl_set   <= fl_set + 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (fl_count == '0) begin
+            fl_state   <= FL_IDLE;
+            flush_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Restart register
+  // ==========================================================================
+  logic [ENTRIES-1:0]   restart_candidates;
+  logic [IDX_W-1:0]   restart_pick;
+  logic                 restart_load;
+
+  assign restart_candidates = e_valid & e_waiting & e_restart;
+  assign restart_pick       = lowest(restart_candidates);
+  assign restart_load       = !restart_valid && (|restart_candidates) && !init_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restart_valid <= 1'b0;
+    end else begin
+      if (restart_load) begin
+        restart_valid <= 1'b1;
+      end else if (rs_go) begin
+        restart_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart_load) begin
+      restart_entry <= restart_pick;
+      restart_key   <= e_key[restart_pick];
+      restart_seq   <= e_order[restart_pick];
+    end
+  end
+
+  // ==========================================================================
+  // Response requests
+  // ==========================================================================
+  logic [ENTRIES-1:0]   walk_request;
+  logic [ENTRIES-1:0]   fill_request;
+  logic [ENTRIES-1:0]   write_request;
+  logic [IDX_W-1:0]   walk_pick;
+  logic [IDX_W-1:0]   fill_pick;
+  logic [IDX_W-1:0]   write_pick;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      walk_request[entry]  = e_valid[entry] && ((e_state[entry] == S_WALK1) || (e_state[entry] == S_WALK2)
+                                                || (e_state[entry] == S_WBWRITE));
+      fill_request[entry]  = e_valid[entry] && (e_state[entry] == S_SENDRD);
+      write_request[entry] = e_valid[entry] && (e_state[entry] == S_SENDWR);
+    end
+  end
+
+  assign walk_pick  = lowest(walk_request);
+  assign fill_pick  = lowest(fill_request);
+  assign write_pick = lowest(write_request);
+
+  assign walk_valid  = |walk_request;
+  assign walk_entry  = ENTRY_W'(walk_pick);
+  assign walk_level2 = (e_state[walk_pick] != S_WALK1);
+  assign walk_write  = (e_state[walk_pick] == S_WBWRITE);
+  assign walk_key    = e_key[walk_pick];
+  assign walk_base   = e_level1[walk_pick];
+  assign walk_wdata  = e_old[walk_pick];
+
+  assign fill_valid    = |fill_request;
+  assign fill_ptr      = e_old[fill_pick];
+  assign fill_tag      = e_tag[fill_pick];
+  assign fill_rseq     = e_order[fill_pick];
+  assign fill_unmapped = (e_old[fill_pick] == '0);
+
+  assign write_valid      = |write_request;
+  assign write_ptr        = e_new[write_pick];
+  assign write_tag        = e_tag[write_pick];
+  assign write_dup        = e_dup[write_pick];
+  assign write_entry      = ENTRY_W'(write_pick);
+  assign refcnt_inc_valid = (e_new[write_pick] != e_old[write_pick]);
+  assign refcnt_inc_ptr   = e_new[write_pick];
+  assign refcnt_dec_valid = (e_new[write_pick] != e_old[write_pick]) && (e_old[write_pick] != '0);
+  assign refcnt_dec_ptr   = e_old[write_pick];
+  assign refcnt_needed    = refcnt_inc_valid || refcnt_dec_valid;
+
+  // Remap completes find their entry by sequence number
+  logic [ENTRIES-1:0]   park_match;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      park_match[entry] = e_valid[entry] && (e_kind[entry] == KIND_REMAP) && !e_complete[entry]
+                        && (e_order[entry] == complete_seq);
+    end
+  end
+
+  assign complete_take = complete_valid && (|park_match);
+
+  // ==========================================================================
+  // Entry events
+  // ==========================================================================
+  logic [IDX_W-1:0]     walkword_index;
+  logic [IDX_W-1:0]     accepted_index;
+  logic [IDX_W-1:0]     compare_index;
+
+  assign walkword_index = IDX_W'(walkword_entry);
+  assign accepted_index = IDX_W'(accepted_entry);
+  assign compare_index  = IDX_W'(compare_entry);
+
+  logic [ENTRIES-1:0]   alloc_begin;
+  logic [ENTRIES-1:0]   alloc_read;
+  logic [ENTRIES-1:0]   alloc_flush;
+  logic [ENTRIES-1:0]   restart_go;
+  logic [ENTRIES-1:0]   begin_done;
+  logic [ENTRIES-1:0]   install_ok;
+  logic [ENTRIES-1:0]   install_fail;
+  logic [ENTRIES-1:0]   write_fired;
+  logic [ENTRIES-1:0]   ax_loaded;
+  logic [ENTRIES-1:0]   walk_sent;
+  logic [ENTRIES-1:0]   read_sent;
+  logic [ENTRIES-1:0]   write_sent;
+  logic [ENTRIES-1:0]   word_in;
+  logic [ENTRIES-1:0]   accept_in;
+  logic [ENTRIES-1:0]   compare_in;
+  logic [ENTRIES-1:0]   park;
+  logic [ENTRIES-1:0]   accepted;
+  logic [ENTRIES-1:0]   matched;
+  logic [ENTRIES-1:0]   mismatched;
+  logic [ENTRIES-1:0]   finish;
+  logic [ENTRIES-1:0]   writeback_done;
+  logic [ENTRIES-1:0]   handover;
+  logic [ENTRIES-1:0]   complete;
+  logic [ENTRIES-1:0]   wake;
+  logic [ENTRIES-1:0]   set_succ_primary;
+  logic [ENTRIES-1:0]   set_succ_victim;
+  logic [ENTRIES-1:0]   reserve_set;
+  logic [ENTRIES-1:0]   reserve_clear;
+
+  assign alloc_begin  = ba_go ? onehot(low_free) : '0;
+  assign restart_go   = rs_go ? onehot(restart_entry) : '0;
+  assign alloc_read   = m_allocates ? onehot(m_entry) : '0;
+  assign alloc_flush  = (flush_result && lp_flush_found) ? onehot(axm_entry) : '0;
+  assign begin_done   = begin_result ? onehot(axm_entry) : '0;
+  assign install_ok   = (install_result && lp_victim_ok) ? onehot(axm_entry) : '0;
+  assign install_fail = (install_result && !lp_victim_ok) ? onehot(axm_entry) : '0;
+  assign write_fired  = (ax_fire && ((ax_op == OP_INSTALL_WRITE) || (ax_op == OP_APPLY_WRITE)))
+                      ? onehot(ax_entry) : '0;
+  assign ax_loaded    = (ax_load && !choose_flush) ? onehot(lp_pick) : '0;
+  assign walk_sent    = walk_grant ? onehot(walk_pick) : '0;
+  assign read_sent    = fill_grant ? onehot(fill_pick) : '0;
+  assign write_sent   = write_grant ? onehot(write_pick) : '0;
+  assign word_in      = walkword_valid ? onehot(walkword_index) : '0;
+  assign accept_in    = accepted_valid ? onehot(accepted_index) : '0;
+  assign compare_in   = compare_valid ? onehot(compare_index) : '0;
+  assign park         = complete_take ? onehot(lowest(park_match)) : '0;
+  assign reserve_set  = (r_go ? onehot(high_free) : '0)
+                      | ((ax_fire && (ax_op == OP_FLUSH_READ)) ? onehot(low_free) : '0);
+  assign reserve_clear = (m_valid ? onehot(m_entry) : '0) | (flush_result ? onehot(axm_entry) : '0);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      accepted[entry]       = accept_in[entry] && (e_state[entry] == S_WACC);
+      matched[entry]        = compare_in[entry] && (e_state[entry] == S_WCMP) && compare_match;
+      mismatched[entry]     = compare_in[entry] && (e_state[entry] == S_WCMP) && !compare_match;
+      writeback_done[entry] = walk_sent[entry] && (e_state[entry] == S_WBWRITE);
+    end
+  end
+
+  assign finish          = read_sent | accepted | matched;
+  assign handover        = finish & e_victim_valid;
+  assign complete        = (finish & ~e_victim_valid) | writeback_done;
+  assign flush_complete  = writeback_done & e_flush;
+  assign release_primary = handover;
+  assign release_all     = complete;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      wake[entry] = e_waiting[entry]
+                  && (release_all[e_wait_on[entry]]
+                      || (release_primary[e_wait_on[entry]] && !e_wait_victim[entry]));
+    end
+  end
+
+  assign set_succ_primary = (b_go && b_hold && !b_target_victim) ? onehot(b_target) : '0;
+  assign set_succ_victim  = (b_go && b_hold && b_target_victim) ? onehot(b_target) : '0;
+
+  // ==========================================================================
+  // Entry control state
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      e_valid        <= '0;
+      e_reserved     <= '0;
+      e_waiting      <= '0;
+      e_restart      <= '0;
+      e_wait_victim  <= '0;
+      e_succ_primary <= '0;
+      e_succ_victim  <= '0;
+      e_pin_valid    <= '0;
+      e_complete     <= '0;
+      e_dup          <= '0;
+      e_victim_valid <= '0;
+      e_flush        <= '0;
+      e_lp_busy      <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        e_kind[entry]    <= KIND_READ;
+        e_state[entry]   <= S_WAIT;
+        e_wait_on[entry] <= '0;
+        e_pin_way[entry] <= '0;
+      end
+    end else begin
+      e_reserved <= (e_reserved & ~reserve_clear) | reserve_set;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (alloc_begin[entry] || alloc_read[entry] || alloc_flush[entry]) begin
+          e_valid[entry]        <= 1'b1;
+          e_waiting[entry]      <= alloc_begin[entry];
+          e_restart[entry]      <= alloc_begin[entry] && (!b_hold || b_target_released);
+          e_wait_on[entry]      <= b_target;
+          e_wait_victim[entry]  <= b_target_victim;
+          e_succ_primary[entry] <= set_succ_primary[entry];
+          e_succ_victim[entry]  <= 1'b0;
+          e_pin_valid[entry]    <= 1'b0;
+          e_complete[entry]     <= 1'b0;
+          e_dup[entry]          <= 1'b0;
+          e_victim_valid[entry] <= 1'b0;
+          e_flush[entry]        <= alloc_flush[entry];
+          e_lp_busy[entry]      <= 1'b0;
+          if (alloc_begin[entry]) begin
+            e_kind[entry]  <= KIND_REMAP;
+            e_state[entry] <= S_WAIT;
+          end else if (alloc_read[entry]) begin
+            e_kind[entry]  <= KIND_READ;
+            e_state[entry] <= S_WALK1;
+          end else begin
+            e_kind[entry]  <= KIND_WB;
+            e_state[entry] <= S_WALK1;
+          end
+        end else if (complete[entry]) begin
+          e_valid[entry]        <= 1'b0;
+          e_waiting[entry]      <= 1'b0;
+          e_restart[entry]      <= 1'b0;
+          e_succ_primary[entry] <= 1'b0;
+          e_succ_victim[entry]  <= 1'b0;
+          e_pin_valid[entry]    <= 1'b0;
+          e_complete[entry]     <= 1'b0;
+          e_victim_valid[entry] <= 1'b0;
+          e_flush[entry]        <= 1'b0;
+          e_lp_busy[entry]      <= 1'b0;
+        end else begin
+          // Hand-over to the dirty victim's write-back
+          if (handover[entry]) begin
+            e_kind[entry]         <= KIND_WB;
+            e_state[entry]        <= S_WALK1;
+            e_victim_valid[entry] <= 1'b0;
+            e_pin_valid[entry]    <= 1'b0;
+            e_complete[entry]     <= 1'b0;
+            e_succ_primary[entry] <= e_succ_victim[entry] || set_succ_victim[entry];
+            e_succ_victim[entry]  <= 1'b0;
+          end else begin
+            e_succ_primary[entry] <= e_succ_primary[entry] || set_succ_primary[entry];
+            e_succ_victim[entry]  <= e_succ_victim[entry] || set_succ_victim[entry];
+          end
+
+          // Waiting remaps
+          if (restart_load && (restart_pick == IDX_W'(entry))) begin
+            e_restart[entry] <= 1'b0;
+          end else if (wake[entry]) begin
+            e_restart[entry] <= 1'b1;
+          end
+          if (restart_go[entry]) begin
+            e_waiting[entry]     <= b_hold;
+            e_restart[entry]     <= b_hold && b_target_released;
+            e_wait_on[entry]     <= b_target;
+            e_wait_victim[entry] <= b_target_victim;
+            e_state[entry]       <= b_hold ? S_WAIT : S_LOOKUP;
+          end
+
+          // LP lookup of a remap
+          if (begin_done[entry]) begin
+            if (lp_aux_hit) begin
+              e_pin_valid[entry] <= 1'b1;
+              e_pin_way[entry]   <= lp_aux_hit_way;
+              e_state[entry]     <= S_PARK;
+            end else begin
+              e_state[entry]     <= S_WALK1;
+            end
+          end
+
+          // Table walk
+          if (walk_sent[entry]) begin
+            if (e_state[entry] == S_WALK1) begin
+              e_state[entry] <= S_WALK1W;
+            end else if (e_state[entry] == S_WALK2) begin
+              e_state[entry] <= S_WALK2W;
+            end
+          end
+          if (word_in[entry]) begin
+            if (e_state[entry] == S_WALK1W) begin
+              if (e_kind[entry] == KIND_WB) begin
+                e_state[entry] <= S_WBWRITE;
+              end else if (walkword_word != '0) begin
+                e_state[entry] <= S_WALK2;
+              end else if (e_kind[entry] == KIND_READ) begin
+                e_state[entry] <= S_FILL;
+              end else begin
+                e_state[entry] <= S_PARK;
+              end
+            end else if (e_state[entry] == S_WALK2W) begin
+              e_state[entry] <= (e_kind[entry] == KIND_READ) ? S_FILL : S_PARK;
+            end
+          end
+
+          // LP install and apply
+          if (ax_loaded[entry]) begin
+            e_lp_busy[entry] <= 1'b1;
+          end
+          if (install_ok[entry]) begin
+            e_pin_valid[entry]    <= 1'b1;
+            e_pin_way[entry]      <= lp_victim_way;
+            e_victim_valid[entry] <= lp_victim_dirty;
+          end
+          if (install_fail[entry]) begin
+            e_lp_busy[entry] <= 1'b0;
+          end
+          if (write_fired[entry]) begin
+            e_lp_busy[entry] <= 1'b0;
+            e_state[entry]   <= (e_kind[entry] == KIND_READ) ? S_SENDRD : S_SENDWR;
+          end
+
+          // Translated write and its results
+          if (write_sent[entry]) begin
+            e_state[entry] <= e_dup[entry] ? S_WCMP : S_WACC;
+          end
+          if (mismatched[entry]) begin
+            e_dup[entry]   <= 1'b0;
+            e_state[entry] <= S_APPLY;
+          end
+          if (park[entry]) begin
+            e_complete[entry] <= 1'b1;
+            e_dup[entry]      <= complete_dup;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry payload, one clock gate per entry
+  // ==========================================================================
+  logic [ENTRIES-1:0]   payload_load;
+  logic [ENTRIES-1:0]   gated_clock;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      payload_load[entry] = alloc_begin[entry] || alloc_read[entry] || alloc_flush[entry]
+                          || (begin_done[entry] && lp_aux_hit) || word_in[entry] || handover[entry]
+                          || mismatched[entry] || park[entry] || install_ok[entry];
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    logic [KEY_W-1:0]   key;
+    logic [TAG_W-1:0]   tag;
+    logic [SEQ_W-1:0]   order;
+    logic [PTR_W-1:0]   old_ptr;
+    logic [PTR_W-1:0]   new_ptr;
+    logic [PTR_W-1:0]   level1;
+    logic [KEY_W-1:0]   victim_key;
+    logic [PTR_W-1:0]   victim_ptr;
+
+    dtc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (payload_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (gated_clock[entry])
+    );
+
+    always_ff @(posedge gated_clock[entry]) begin
+      // Line key and requester
+      if (alloc_begin[entry]) begin
+        key   <= begin_key;
+        tag   <= begin_tag;
+        order <= begin_seq;
+      end else if (alloc_read[entry]) begin
+        key   <= m_key;
+        tag   <= m_tag;
+        order <= m_rseq;
+      end else if (alloc_flush[entry]) begin
+        key   <= {lp_flush_tag, axm_set};
+      end else if (handover[entry]) begin
+        key   <= victim_key;
+      end
+
+      // Old pointer, or the pointer to write back
+      if (alloc_flush[entry]) begin
+        old_ptr <= lp_flush_ptr;
+      end else if (handover[entry]) begin
+        old_ptr <= victim_ptr;
+      end else if (begin_done[entry] && lp_aux_hit) begin
+        old_ptr <= lp_aux_hit_ptr;
+      end else if (mismatched[entry]) begin
+        old_ptr <= new_ptr;
+      end else if (word_in[entry] && (e_state[entry] == S_WALK2W)) begin
+        old_ptr <= walkword_word;
+      end else if (word_in[entry] && (e_state[entry] == S_WALK1W) && (e_kind[entry] != KIND_WB)
+                   && (walkword_word == '0)) begin
+        old_ptr <= '0;
+      end
+
+      // Level-1 word
+      if (word_in[entry] && (e_state[entry] == S_WALK1W)) begin
+        level1 <= walkword_word;
+      end
+
+      // New pointer
+      if (park[entry]) begin
+        new_ptr <= complete_ptr;
+      end else if (mismatched[entry]) begin
+        new_ptr <= compare_ptr;
+      end
+
+      // Dirty victim
+      if (install_ok[entry]) begin
+        victim_key <= {lp_victim_tag, axm_set};
+        victim_ptr <= lp_victim_ptr;
+      end
+    end
+
+    assign e_key[entry]        = key;
+    assign e_tag[entry]        = tag;
+    assign e_order[entry]      = order;
+    assign e_old[entry]        = old_ptr;
+    assign e_new[entry]        = new_ptr;
+    assign e_level1[entry]     = level1;
+    assign e_victim_key[entry] = victim_key;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      // No two valid non-waiting entries share a key
+      for (int first = 0; first < ENTRIES; first++) begin
+        for (int second = first + 1; second < ENTRIES; second++) begin
+          assert (!(e_valid[first] && !e_waiting[first] && e_valid[second] && !e_waiting[second]
+                    && (e_key[first] == e_key[second])))
+            else $error("entries %0d and %0d share a key", first, second);
+        end
+      end
+
+      // An install never finds its own line already in the set
+      assert (!(install_result && lp_aux_hit))
+        else $error("install of a line already present in its set");
+
+      // A fresh read issues in its arrival cycle unless ordering or resources stop it
+      assert (!(read_fresh && !r_replay && !init_active && !steal && !order_block && two_free
+                && read_space && slot_available && !r_go))
+        else $error("read not issued in its arrival cycle");
+
+      assert (!(ba_go && r_go && (low_free == high_free)))
+        else $error("begin and read given one entry");
+      assert (!(b_go && (|match_b) && !follow_b && !(|tail_b)))
+        else $error("remap begin found its line without a last entry");
+      assert (!(walkword_valid && (e_state[walkword_index] != S_WALK1W)
+                && (e_state[walkword_index] != S_WALK2W)))
+        else $error("walk word for entry %0d not waiting for one", walkword_entry);
+      assert (!(accepted_valid && (e_state[accepted_index] != S_WACC)
+                && (e_state[accepted_index] != S_WCMP)))
+        else $error("write accepted for entry %0d not waiting for it", accepted_entry);
+      assert (!(compare_valid && (e_state[compare_index] != S_WCMP)))
+        else $error("compare result for entry %0d not waiting for it", compare_entry);
+    end
+  end
+
+endmodule

@@ -1,0 +1,259 @@
+// ============================================================================
+// dtc_regs.sv  Control and status registers and command sequencer
+// ============================================================================
+module dtc_regs
+  import dtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Register access from the bridge, answered in the same cycle
+  input  logic                access_valid,
+  input  logic                access_write,
+  input  logic [9:0]          access_addr,
+  input  logic [31:0]         access_wdata,
+  output logic [31:0]         access_rdata,
+  output logic                access_error,
+
+  // Slices
+  input  logic [SLICES-1:0]   slice_ready,
+  input  logic [SLICES-1:0]   slice_done,
+  output logic                command_send,
+  output logic [1:0]          command_op,
+
+  // Allocator
+  input  logic [PTR_W-1:0]    alloc_limit,
+  input  logic [PTR_W-1:0]    alloc_next,
+  input  logic                alloc_low,
+  output logic                region_load,
+  output logic [PTR_W-1:0]    region_base,
+  output logic [PTR_W-1:0]    region_limit,
+
+  // Progress of writes, for the end of FP_INVALIDATE
+  input  logic [SEQ_W-1:0]    write_seq,
+  input  logic [SEQ_W-1:0]    retire_seq,
+
+  input  logic                table_error,
+  output logic [PTR_W-1:0]    table_base,
+  output logic                init_done,
+  output logic                traffic_enable
+);
+
+  // ==========================================================================
+  // Map
+  // ==========================================================================
+  localparam logic [9:0]  CTRL        = 10'h000;
+  localparam logic [9:0]  CMD         = 10'h001;
+  localparam logic [9:0]  STATUS      = 10'h002;
+  localparam logic [9:0]  TABLE_BASE  = 10'h003;
+  localparam logic [9:0]  ALLOC_BASE  = 10'h004;
+  localparam logic [9:0]  ALLOC_LIMIT = 10'h005;
+  localparam logic [9:0]  ALLOC_NEXT  = 10'h006;
+  localparam logic [9:0]  ID          = 10'h007;
+  localparam logic [31:0] ID_VALUE    = 32'h4454_4301;
+
+  logic             enable;
+  logic [PTR_W-1:0] shadow_base;
+  logic             table_error_flag;
+  logic             flush_busy;
+  logic             invalidate_busy;
+
+  logic             write_ctrl;
+  logic             write_cmd;
+  logic             write_status;
+  logic             write_table;
+  logic             write_base;
+  logic             write_limit;
+  logic             cmd_error;
+  logic             table_refused;
+  logic             base_refused;
+  logic             limit_refused;
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+  assign write_ctrl   = access_valid & access_write & init_done & (access_addr == CTRL);
+  assign write_cmd    = access_valid & access_write & init_done & (access_addr == CMD);
+  assign write_status = access_valid & access_write & init_done & (access_addr == STATUS);
+  assign write_table  = access_valid & access_write & init_done & (access_addr == TABLE_BASE);
+  assign write_base   = access_valid & access_write & init_done & (access_addr == ALLOC_BASE);
+  assign write_limit  = access_valid & access_write & init_done & (access_addr == ALLOC_LIMIT);
+
+  assign cmd_error     = (access_wdata[0] & flush_busy) | (access_wdata[1] & invalidate_busy);
+  assign table_refused = enable;
+  assign base_refused  = invalidate_busy;
+  assign limit_refused = invalidate_busy | (shadow_base == '0) | (shadow_base > access_wdata);
+
+  always_comb begin
+    access_rdata = '0;
+    access_error = 1'b0;
+    if (!init_done) begin
+      access_error = 1'b1;
+    end else begin
+      case (access_addr)
+        CTRL: begin
+          access_rdata = {31'b0, enable};
+        end
+        CMD: begin
+          access_error = access_write & cmd_error;
+        end
+        STATUS: begin
+          access_rdata = {27'b0, table_error_flag, alloc_low, invalidate_busy, flush_busy, init_done};
+        end
+        TABLE_BASE: begin
+          access_rdata = table_base;
+          access_error = access_write & table_refused;
+        end
+        ALLOC_BASE: begin
+          access_rdata = shadow_base;
+          access_error = access_write & base_refused;
+        end
+        ALLOC_LIMIT: begin
+          access_rdata = alloc_limit;
+          access_error = access_write & limit_refused;
+        end
+        ALLOC_NEXT: begin
+          access_rdata = alloc_next;
+        end
+        ID: begin
+          access_rdata = ID_VALUE;
+        end
+        default: begin
+          access_error = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable           <= 1'b0;
+      table_base       <= '0;
+      shadow_base      <= '0;
+      table_error_flag <= 1'b0;
+      region_load      <= 1'b0;
+      init_done        <= 1'b0;
+      traffic_enable   <= 1'b0;
+    end else begin
+      if (write_ctrl) begin
+        enable <= access_wdata[0];
+      end
+      if (write_table & !table_refused) begin
+        table_base <= access_wdata;
+      end
+      if (write_base & !base_refused) begin
+        shadow_base <= access_wdata;
+      end
+      if (table_error) begin
+        table_error_flag <= 1'b1;
+      end else if (write_status & access_wdata[4]) begin
+        table_error_flag <= 1'b0;
+      end
+      region_load    <= write_limit & !limit_refused;
+      init_done      <= &slice_ready;
+      traffic_enable <= init_done & enable;
+    end
+  end
+
+  // Base, limit and next are loaded together in the allocator
+  always_ff @(posedge clk) begin
+    if (write_limit) begin
+      region_base  <= shadow_base;
+      region_limit <= access_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Command sequencer
+  // ==========================================================================
+  // The slices take one command at a time. FP_INVALIDATE stays busy after
+  // the slices are done until every write accepted before then has left the
+  // reorder buffer, so no FP result read before the clear is still unused.
+  logic              flush_pending;
+  logic              invalidate_pending;
+  logic              active;
+  logic [1:0]        active_op;
+  logic [SLICES-1:0] done_seen;
+  logic [SLICES-1:0] done_seen_next;
+  logic              all_done;
+  logic              draining;
+  logic [SEQ_W-1:0]  drain_mark;
+  logic [SEQ_W-1:0]  drain_distance;
+  logic              start_flush;
+  logic              start_invalidate;
+  logic              send_next;
+
+  assign start_flush      = write_cmd & !cmd_error & access_wdata[0];
+  assign start_invalidate = write_cmd & !cmd_error & access_wdata[1];
+  assign done_seen_next   = done_seen | slice_done;
+  assign all_done         = active & (done_seen_next == '1);
+  assign send_next        = !active & !command_send & (flush_pending | invalidate_pending);
+  assign drain_distance   = retire_seq - drain_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_busy         <= 1'b0;
+      invalidate_busy    <= 1'b0;
+      flush_pending      <= 1'b0;
+      invalidate_pending <= 1'b0;
+      active             <= 1'b0;
+      active_op          <= '0;
+      done_seen          <= '0;
+      draining           <= 1'b0;
+      drain_mark         <= '0;
+      command_send       <= 1'b0;
+      command_op         <= '0;
+    end else begin
+      command_send <= send_next;
+
+      if (send_next) begin
+        command_op <= flush_pending ? CMD_LP_FLUSH : CMD_FP_INVALIDATE;
+        active_op  <= flush_pending ? CMD_LP_FLUSH : CMD_FP_INVALIDATE;
+        active     <= 1'b1;
+        done_seen  <= '0;
+        if (flush_pending) begin
+          flush_pending <= 1'b0;
+        end else begin
+          invalidate_pending <= 1'b0;
+        end
+      end else if (all_done) begin
+        active    <= 1'b0;
+        done_seen <= '0;
+      end else if (active) begin
+        done_seen <= done_seen_next;
+      end
+
+      if (start_flush) begin
+        flush_busy    <= 1'b1;
+        flush_pending <= 1'b1;
+      end else if (all_done & (active_op == CMD_LP_FLUSH)) begin
+        flush_busy <= 1'b0;
+      end
+
+      if (all_done & (active_op == CMD_FP_INVALIDATE)) begin
+        draining   <= 1'b1;
+        drain_mark <= write_seq;
+      end else if (draining & !drain_distance[SEQ_W-1]) begin
+        draining <= 1'b0;
+      end
+
+      if (start_invalidate) begin
+        invalidate_busy    <= 1'b1;
+        invalidate_pending <= 1'b1;
+      end else if (draining & !drain_distance[SEQ_W-1]) begin
+        invalidate_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
+      assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
+    end
+  end
+
+endmodule

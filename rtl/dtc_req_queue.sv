@@ -1,0 +1,92 @@
+// ============================================================================
+// dtc_req_queue.sv  Credited request queue with arrival register
+// ============================================================================
+module dtc_req_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+
+  input  logic             take,
+  output logic             stage_valid,
+  output logic             stage_fresh,
+  output logic [WIDTH-1:0] stage_data,
+  output logic             backlog,
+  output logic [$clog2(DEPTH+2)-1:0] pending,
+  output logic             credit
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic             stage_open;
+  logic             fifo_empty;
+  logic             fifo_full;
+  logic             fifo_push;
+  logic             fifo_pop;
+  logic [WIDTH-1:0] fifo_head;
+  logic [COUNT_W-1:0] fifo_count;
+
+  // The arrival register is the oldest request, so it always loads first
+  assign stage_open = !stage_valid || take;
+  assign fifo_pop   = stage_open && !fifo_empty;
+  assign fifo_push  = in_valid && !(stage_open && fifo_empty);
+  assign backlog    = !fifo_empty;
+  assign pending    = $bits(pending)'(fifo_count) + $bits(pending)'(stage_valid);
+
+  dtc_fifo #(
+    .WIDTH (WIDTH),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .push      (fifo_push),
+    .push_data (in_data),
+    .pop       (fifo_pop),
+    .pop_data  (fifo_head),
+    .empty     (fifo_empty),
+    .full      (fifo_full),
+    .count     (fifo_count)
+  );
+
+  // Arrival register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+      stage_fresh <= 1'b0;
+      credit      <= 1'b0;
+    end else begin
+      credit <= take;
+      if (stage_open) begin
+        stage_valid <= fifo_pop || in_valid;
+        stage_fresh <= !fifo_pop && in_valid;
+      end else begin
+        stage_fresh <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_open) begin
+      if (fifo_pop) begin
+        stage_data <= fifo_head;
+      end else if (in_valid) begin
+        stage_data <= in_data;
+      end
+    end
+  end
+
+  // Queue checks
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(fifo_push && fifo_full && !fifo_pop))
+        else $error("request queue overflow");
+      assert (!(take && !stage_valid))
+        else $error("request queue taken while empty");
+    end
+  end
+
+endmodule

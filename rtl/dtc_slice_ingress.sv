@@ -1,0 +1,265 @@
+// ============================================================================
+// dtc_slice_ingress.sv  Request registers and queues of one slice
+// ============================================================================
+module dtc_slice_ingress
+  import dtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset_n,
+
+  // Request ports
+  input  logic                rq_lookup_valid,
+  input  logic [KEY_W-1:0]    rq_lookup_key,
+  input  logic [TAG_W-1:0]    rq_lookup_tag,
+  input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
+  input  logic [SEQ_W-1:0]    rq_lookup_wseq,
+  output logic                rs_lookup_credit,
+  input  logic                rq_begin_valid,
+  input  logic [KEY_W-1:0]    rq_begin_key,
+  input  logic [TAG_W-1:0]    rq_begin_tag,
+  input  logic [SEQ_W-1:0]    rq_begin_seq,
+  output logic                rs_begin_credit,
+  input  logic                rq_complete_valid,
+  input  logic [SEQ_W-1:0]    rq_complete_seq,
+  input  logic [PTR_W-1:0]    rq_complete_ptr,
+  input  logic                rq_complete_dup,
+  output logic                rs_complete_credit,
+  input  logic                rq_fplookup_valid,
+  input  logic [SET_W-1:0]    rq_fplookup_set,
+  input  logic [PFP_W-1:0]    rq_fplookup_pfp,
+  input  logic [SEQ_W-1:0]    rq_fplookup_seq,
+  output logic                rs_fplookup_credit,
+  input  logic                rq_fpinsert_valid,
+  input  logic [SET_W-1:0]    rq_fpinsert_set,
+  input  logic [PFP_W-1:0]    rq_fpinsert_pfp,
+  input  logic [PTR_W-1:0]    rq_fpinsert_ptr,
+  output logic                rs_fpinsert_credit,
+  input  logic                rq_walkword_valid,
+  input  logic [ENTRY_W-1:0]  rq_walkword_entry,
+  input  logic [PTR_W-1:0]    rq_walkword_word,
+  input  logic                rq_accepted_valid,
+  input  logic [ENTRY_W-1:0]  rq_accepted_entry,
+  input  logic                rq_compare_valid,
+  input  logic [ENTRY_W-1:0]  rq_compare_entry,
+  input  logic                rq_compare_match,
+  input  logic [PTR_W-1:0]    rq_compare_ptr,
+  input  logic                rq_command_valid,
+  input  logic [1:0]          rq_command_op,
+  input  logic                rq_read_credit,
+  input  logic                rq_write_credit,
+  input  logic                rq_refcnt_credit,
+  input  logic                rq_fpresult_credit,
+  input  logic                rq_walk_credit,
+
+  // New reads
+  output logic                read_valid,
+  output logic                read_fresh,
+  output logic [KEY_W-1:0]    read_key,
+  output logic [TAG_W-1:0]    read_tag,
+  output logic [RSEQ_W-1:0]   read_rseq,
+  output logic [SEQ_W-1:0]    read_wseq,
+  input  logic                read_take,
+
+  // Remap begins
+  output logic                begin_valid,
+  output logic                begin_backlog,
+  output logic [KEY_W-1:0]    begin_key,
+  output logic [TAG_W-1:0]    begin_tag,
+  output logic [SEQ_W-1:0]    begin_seq,
+  input  logic                begin_take,
+
+  // Remap completes
+  output logic                complete_valid,
+  output logic [SEQ_W-1:0]    complete_seq,
+  output logic [PTR_W-1:0]    complete_ptr,
+  output logic                complete_dup,
+  input  logic                complete_take,
+
+  // FP lookups
+  output logic                fplookup_valid,
+  output logic [SET_W-1:0]    fplookup_set,
+  output logic [PFP_W-1:0]    fplookup_pfp,
+  output logic [SEQ_W-1:0]    fplookup_seq,
+  input  logic                fplookup_take,
+
+  // FP inserts
+  output logic                fpinsert_valid,
+  output logic [SET_W-1:0]    fpinsert_set,
+  output logic [PFP_W-1:0]    fpinsert_pfp,
+  output logic [PTR_W-1:0]    fpinsert_ptr,
+  output logic [$clog2(FPINSERT_CREDITS+2)-1:0] fpinsert_pending,
+  input  logic                fpinsert_take,
+
+  // Notices, always taken
+  output logic                walkword_valid,
+  output logic [ENTRY_W-1:0]  walkword_entry,
+  output logic [PTR_W-1:0]    walkword_word,
+  output logic                accepted_valid,
+  output logic [ENTRY_W-1:0]  accepted_entry,
+  output logic                compare_valid,
+  output logic [ENTRY_W-1:0]  compare_entry,
+  output logic                compare_match,
+  output logic [PTR_W-1:0]    compare_ptr,
+  output logic                flush_start,
+  output logic                invalidate_start,
+
+  // Returned credits
+  output logic                read_credit,
+  output logic                write_credit,
+  output logic                refcnt_credit,
+  output logic                fpresult_credit,
+  output logic                walk_credit
+);
+
+  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + SEQ_W;
+  localparam int BEGIN_W    = KEY_W + TAG_W + SEQ_W;
+  localparam int COMPLETE_W = SEQ_W + PTR_W + 1;
+  localparam int FPLOOKUP_W = SET_W + PFP_W + SEQ_W;
+  localparam int FPINSERT_W = SET_W + PFP_W + PTR_W;
+
+  logic lookup_backlog;
+  logic [$clog2(LOOKUP_CREDITS+2)-1:0]   lookup_pending;
+  logic [$clog2(BEGIN_CREDITS+2)-1:0]    begin_pending;
+  logic [$clog2(COMPLETE_CREDITS+2)-1:0] complete_pending;
+  logic [$clog2(FPLOOKUP_CREDITS+2)-1:0] fplookup_pending;
+  logic complete_backlog;
+  logic complete_fresh;
+  logic fplookup_backlog;
+  logic fplookup_fresh;
+  logic fpinsert_backlog;
+  logic fpinsert_fresh;
+  logic begin_fresh;
+
+  // Read lookups
+  dtc_req_queue #(
+    .WIDTH (LOOKUP_W),
+    .DEPTH (LOOKUP_CREDITS)
+  ) u_lookup_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .in_valid    (rq_lookup_valid),
+    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, rq_lookup_wseq}),
+    .take        (read_take),
+    .stage_valid (read_valid),
+    .stage_fresh (read_fresh),
+    .stage_data  ({read_key, read_tag, read_rseq, read_wseq}),
+    .backlog     (lookup_backlog),
+    .pending     (lookup_pending),
+    .credit      (rs_lookup_credit)
+  );
+
+  // Remap begins
+  dtc_req_queue #(
+    .WIDTH (BEGIN_W),
+    .DEPTH (BEGIN_CREDITS)
+  ) u_begin_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .in_valid    (rq_begin_valid),
+    .in_data     ({rq_begin_key, rq_begin_tag, rq_begin_seq}),
+    .take        (begin_take),
+    .stage_valid (begin_valid),
+    .stage_fresh (begin_fresh),
+    .stage_data  ({begin_key, begin_tag, begin_seq}),
+    .backlog     (begin_backlog),
+    .pending     (begin_pending),
+    .credit      (rs_begin_credit)
+  );
+
+  // Remap completes
+  dtc_req_queue #(
+    .WIDTH (COMPLETE_W),
+    .DEPTH (COMPLETE_CREDITS)
+  ) u_complete_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .in_valid    (rq_complete_valid),
+    .in_data     ({rq_complete_seq, rq_complete_ptr, rq_complete_dup}),
+    .take        (complete_take),
+    .stage_valid (complete_valid),
+    .stage_fresh (complete_fresh),
+    .stage_data  ({complete_seq, complete_ptr, complete_dup}),
+    .backlog     (complete_backlog),
+    .pending     (complete_pending),
+    .credit      (rs_complete_credit)
+  );
+
+  // FP lookups
+  dtc_req_queue #(
+    .WIDTH (FPLOOKUP_W),
+    .DEPTH (FPLOOKUP_CREDITS)
+  ) u_fplookup_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .in_valid    (rq_fplookup_valid),
+    .in_data     ({rq_fplookup_set, rq_fplookup_pfp, rq_fplookup_seq}),
+    .take        (fplookup_take),
+    .stage_valid (fplookup_valid),
+    .stage_fresh (fplookup_fresh),
+    .stage_data  ({fplookup_set, fplookup_pfp, fplookup_seq}),
+    .backlog     (fplookup_backlog),
+    .pending     (fplookup_pending),
+    .credit      (rs_fplookup_credit)
+  );
+
+  // FP inserts
+  dtc_req_queue #(
+    .WIDTH (FPINSERT_W),
+    .DEPTH (FPINSERT_CREDITS)
+  ) u_fpinsert_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .in_valid    (rq_fpinsert_valid),
+    .in_data     ({rq_fpinsert_set, rq_fpinsert_pfp, rq_fpinsert_ptr}),
+    .take        (fpinsert_take),
+    .stage_valid (fpinsert_valid),
+    .stage_fresh (fpinsert_fresh),
+    .stage_data  ({fpinsert_set, fpinsert_pfp, fpinsert_ptr}),
+    .backlog     (fpinsert_backlog),
+    .pending     (fpinsert_pending),
+    .credit      (rs_fpinsert_credit)
+  );
+
+  // Notice and credit registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walkword_valid   <= 1'b0;
+      accepted_valid   <= 1'b0;
+      compare_valid    <= 1'b0;
+      flush_start      <= 1'b0;
+      invalidate_start <= 1'b0;
+      read_credit      <= 1'b0;
+      write_credit     <= 1'b0;
+      refcnt_credit    <= 1'b0;
+      fpresult_credit  <= 1'b0;
+      walk_credit      <= 1'b0;
+    end else begin
+      walkword_valid   <= rq_walkword_valid;
+      accepted_valid   <= rq_accepted_valid;
+      compare_valid    <= rq_compare_valid;
+      flush_start      <= rq_command_valid && (rq_command_op == CMD_LP_FLUSH);
+      invalidate_start <= rq_command_valid && (rq_command_op == CMD_FP_INVALIDATE);
+      read_credit      <= rq_read_credit;
+      write_credit     <= rq_write_credit;
+      refcnt_credit    <= rq_refcnt_credit;
+      fpresult_credit  <= rq_fpresult_credit;
+      walk_credit      <= rq_walk_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walkword_entry <= rq_walkword_entry;
+    walkword_word  <= rq_walkword_word;
+    accepted_entry <= rq_accepted_entry;
+    compare_entry  <= rq_compare_entry;
+    compare_match  <= rq_compare_match;
+    compare_ptr    <= rq_compare_ptr;
+  end
+
+  logic unused_status;
+  assign unused_status = lookup_backlog ^ complete_backlog ^ complete_fresh
+                       ^ fplookup_backlog ^ fplookup_fresh ^ fpinsert_backlog ^ fpinsert_fresh
+                       ^ begin_fresh ^ (^lookup_pending) ^ (^begin_pending) ^ (^complete_pending)
+                       ^ (^fplookup_pending);
+
+endmodule
