@@ -1,0 +1,194 @@
+# ============================================================================
+# top_common.tcl  Settings, unit regions and loading for the top's stages
+# ============================================================================
+
+source $flow_dir/top_settings.tcl
+source $flow_dir/scan_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+# scan_en changes only in scan shift. The stages leave it free of case
+# analysis, so that it gets a buffer tree, and bound its paths to the shift
+# period, as the shift mode's constraints do, rather than to a core period.
+proc relax_scan_enable {} {
+    global scan_enable
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports $scan_enable]
+    set_false_path -hold -from [get_ports $scan_enable]
+}
+
+proc load_top_stage {name} {
+    load_stage $name
+    relax_scan_enable
+}
+
+# The netlist comes from the top's own synthesis run, TOP_NETLIST
+proc load_top_netlist {} {
+    global top
+    read_views
+    read_verilog $::env(TOP_NETLIST)
+    link_design $top
+    read_constraints
+    relax_scan_enable
+}
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# A cell can join a region if it is movable logic: no slice, tap or fixed cell
+proc region_candidate {inst} {
+    expr {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM FIXED COVER LOCKED}
+          && [[$inst getMaster] getType] ne "CORE_WELLTAP"}
+}
+
+# Region of a named cell: the first pattern that its name matches
+proc unit_region {name} {
+    global region_units
+    set name [string map [list "\\" ""] $name]
+    foreach {pattern region} $region_units {
+        if {[string match $pattern $name]} { return $region }
+    }
+    return ""
+}
+
+# Signal nets narrow enough to carry a unit's logic
+proc unit_nets {inst} {
+    global region_fanout
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] > $region_fanout} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc make_region {name boxes} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    }
+    return [odb::dbGroup_create $region $name]
+}
+
+# Region of every logic cell: named units seed their regions, the logic
+# between units joins the region that reaches it first, breadth first
+# through the netlist, and what no unit reaches stays free
+proc unit_members {} {
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![region_candidate $inst]} continue
+        set region [unit_region [$inst getName]]
+        if {$region eq ""} continue
+        set member($inst) $region
+        lappend queue $inst
+    }
+    for {set at 0} {$at < [llength $queue]} {incr at} {
+        set inst [lindex $queue $at]
+        foreach net [unit_nets $inst] {
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {[info exists member($other)] || ![region_candidate $other]} continue
+                set member($other) $member($inst)
+                lappend queue $other
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[region_candidate $inst] && ![info exists member($inst)]} { set member($inst) free }
+    }
+    return [array get member]
+}
+
+# Cell area of each region, flops at the size of their scan twins
+proc region_areas {members} {
+    set areas [dict create]
+    dict for {inst region} $members {
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} { set master [[ord::get_db] findMaster $twin] }
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[dict exists $areas $region]} { set area [expr {$area + [dict get $areas $region]}] }
+        dict set areas $region $area
+    }
+    return $areas
+}
+
+# Only regions that have members are made; free cells join none
+proc fill_regions {members boxes} {
+    set counts [dict create]
+    dict for {inst region} $members { dict incr counts $region }
+    set groups [dict create]
+    dict for {name list} $boxes {
+        if {[dict exists $counts $name]} { dict set groups $name [make_region $name $list] }
+    }
+    dict for {inst region} $members {
+        if {[dict exists $groups $region]} { [dict get $groups $region] addInst $inst }
+    }
+    puts "regions: members $counts"
+}
+
+# With a spine region every row is fenced, and cells of no region have no room
+proc all_rows_fenced {} {
+    expr {[[ord::get_db_block] findGroup spine] ne "NULL"}
+}
+
+# Every region is closed to cells of no region, so each cell that a repair
+# adds joins the region it was put in, which keeps the buffers of a long net
+# along its route. Others stay free, unless every row is fenced: then one put
+# outside every region (over a slice or in a channel) joins the region of its
+# driver, else of a load, else the spine.
+proc adopt_new_cells {} {
+    set block [ord::get_db_block]
+    set fenced [all_rows_fenced]
+    set placed 0
+    set by_net 0
+    foreach inst [$block getInsts] {
+        if {![region_candidate $inst] || [$inst getGroup] ne "NULL"} continue
+        set group [region_at $inst]
+        if {$group ne "NULL"} {
+            $group addInst $inst
+            incr placed
+            continue
+        }
+        if {!$fenced} continue
+        set group [neighbour_region $inst]
+        if {$group eq "NULL"} { set group [$block findGroup spine] }
+        $group addInst $inst
+        incr by_net
+    }
+    puts "regions: new cells adopted, $placed where they stand, $by_net by their nets"
+}
+
+proc neighbour_region {inst} {
+    foreach side {INPUT OUTPUT} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne $side || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getGroup] ne "NULL"} { return [$neighbour getGroup] }
+            }
+        }
+    }
+    return "NULL"
+}
+
+proc region_at {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach boundary [$region getBoundaries] {
+            if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+                return $group
+            }
+        }
+    }
+    return "NULL"
+}

@@ -1,0 +1,20 @@
+# ============================================================================
+# top_gpl.tcl  Global placement of the top within its unit regions
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/top_common.tcl
+
+load_top_stage top_swap
+setup_layers
+
+# Timing-driven placement adds buffers that join no region, so it runs only
+# where some rows are left free of fences; repair follows in top_place
+if {[all_rows_fenced]} {
+    global_placement -density $place_density -routability_driven
+} else {
+    global_placement -density $place_density -routability_driven -timing_driven
+}
+
+report_stage top_gpl
+save_stage top_gpl

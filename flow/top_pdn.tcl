@@ -1,0 +1,80 @@
+# ============================================================================
+# top_pdn.tcl  Power grid of the top: rails, straps, mesh and slice stacks
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/top_common.tcl
+
+load_top_stage top_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Top's own area: rails, M5 and M6 straps
+# ----------------------------------------------------------------------------
+# The slices' obstructions cut the M5 and M6 straps. Both have wide pitches,
+# because the spine's buses need M4 and M6, and every M5 strap takes a via
+# stack from the rails through M3 and M4 in each row.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 4.2   -pitch 8.64 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 2.0
+
+# ----------------------------------------------------------------------------
+# Mesh over the whole die
+# ----------------------------------------------------------------------------
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M9}
+add_pdn_connect -grid top -layers {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Slices: via stacks from the M9 straps to their M6 supply pins
+# ----------------------------------------------------------------------------
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells dtc_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M9}
+
+pdngen
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Bump points
+# ----------------------------------------------------------------------------
+# Each rail's bumps stand on its M9 straps on a square grid no coarser than
+# bump_pitch; the list is what sign-off is given as the rails' sources.
+set bumps [open $reports/top_bumps.txt w]
+foreach net {VDD VSS} {
+    set xs {}
+    set ys {}
+    foreach swire [[[block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            lappend xs [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            lappend ys [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set step [expr {max(1, int($bump_pitch / $mesh_pitch))}]
+    set count 0
+    for {set i 0} {$i < [llength $xs]} {incr i $step} {
+        for {set y [expr {$y0 + $bump_pitch / 4}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
+            puts $bumps [format "%s M9 %.3f %.3f" $net [lindex $xs $i] $y]
+            incr count
+        }
+    }
+    puts "pdn: $count bump points for $net"
+}
+close $bumps
+
+save_stage top_pdn

@@ -1,0 +1,94 @@
+# ============================================================================
+# top_settings.tcl  Settings of the top's own layout stages
+# ============================================================================
+
+# Read after flow/dtc_top/settings.tcl, whose outline sizes, slice rows,
+# corners and scan settings stand; what follows adds to them or narrows them.
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# TOP_SLICE_VIEWS points the top at other views of the slice, such as a
+# stand-in abstract made before the slice flow has placed a slice.
+if {[info exists ::env(TOP_SLICE_VIEWS)] && $::env(TOP_SLICE_VIEWS) ne ""} {
+    set slice_views $::env(TOP_SLICE_VIEWS)
+}
+set blocks [list [list dtc_slice $slice_views/dtc_slice.lef \
+    [dict create ss $slice_views/dtc_slice_ss.lib ff $slice_views/dtc_slice_ff.lib]]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set row_height     0.27
+set site_width     0.054
+
+# Slice columns stand on a common multiple of the site and the M5 pitch, so
+# that the slices' M5 pins stay on the top's tracks in both orientations
+set column_grid    0.432
+
+# Rows are cut this far from the slices
+set slice_halo     {1.0 0.54}
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# Cells by name, the first pattern that fits deciding; the logic between
+# named cells joins the nearest one through the netlist. Regions are closed
+# fences here. Only the logic on the two 512-bit buses is fenced: the hash in
+# the west block and the walk-response word select in the east block. The
+# rest is free, and timing-driven placement puts it in the spine beside the
+# slices' pin edges, since the blockages leave it no other room. Fencing
+# every unit to its block (spine, west_block and east_block for the plan's
+# units) is possible here too, but the units talk across the die within one
+# cycle, and that placement missed the clock by 1.9 ns against 0.17 ns.
+set region_units {
+    u_ingress.u_hash.*      west_block
+    u_hash.*                west_block
+    u_walker.walkword_*     east_block
+    u_*                     free
+}
+
+# Nets wider than this (clocks, resets, enables) join no units
+set region_fanout  32
+
+# ----------------------------------------------------------------------------
+# Pins by interface: edge, and span (the middle channel or the whole edge)
+# ----------------------------------------------------------------------------
+set pin_groups {
+    apb   {top    channel {apb_* pclk presetn}}
+    test  {bottom channel {clk rst_n scan_*}}
+    tl    {left   edge    {tl_*}}
+    sch   {right  edge    {sch_* walk_*}}
+}
+
+# Pins keep this far from the slices on either side of the channel. The
+# APB's 83 pins need two vertical layers to fit in a 10 um channel; M7 is
+# the top's own layer over the slices too.
+set pin_channel_clearance 1.0
+set pin_layers {hor M4 ver {M5 M7}}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The spine's own logic is spread thin and placed for routing, since the
+# buses of every column share its tracks; at 0.4 the spine kept a few
+# gcells over capacity, and the clock was missed by 168 ps against 58
+set place_density  0.30
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Mesh pitch of each layer, one strap of each rail per pitch
+set mesh_pitch     20.0
+set mesh_width     1.6
+
+# Bumps land on the M9 straps, each rail on a square grid of this pitch
+set bump_pitch     40.0
+
+# ----------------------------------------------------------------------------
+# Routing check
+# ----------------------------------------------------------------------------
+# The kit's global routing keeps a quarter of each layer's tracks back for
+# the detailed router
+set route_layers      M2-M7
+set route_adjustment  0.25
