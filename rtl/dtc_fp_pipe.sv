@@ -6,6 +6,7 @@ module dtc_fp_pipe
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // Initialization sweep
   input  logic                init_active,
@@ -224,12 +225,13 @@ module dtc_fp_pipe
   // ==========================================================================
   assign fifo_push = fm_valid && fm_lookup;
 
-  dtc_fifo #(
+  dtc_gated_fifo #(
     .WIDTH (RESULT_W),
     .DEPTH (RESULT_DEPTH)
   ) u_result_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data ({fm_seq, set_hit, hit_ptr}),
     .pop       (result_grant),

@@ -208,12 +208,10 @@ module dtc_held_reads
     );
 
     always_ff @(posedge gated_clock[slot]) begin
-      if (payload_load[slot]) begin
-        key  <= outcome_key;
-        tag  <= outcome_tag;
-        rseq <= outcome_rseq;
-        wseq <= outcome_wseq;
-      end
+      key  <= outcome_key;
+      tag  <= outcome_tag;
+      rseq <= outcome_rseq;
+      wseq <= outcome_wseq;
     end
 
     assign slot_key[slot]  = key;
@@ -227,20 +225,24 @@ module dtc_held_reads
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      replay_valid <= 1'b0;
-      replay_wait  <= '0;
+      replay_valid  <= 1'b0;
+      replay_wait   <= '0;
+      replay_urgent <= 1'b0;
     end else begin
       if (replay_load) begin
         replay_valid <= 1'b1;
       end else if (replay_take) begin
         replay_valid <= 1'b0;
       end
+      // Registered priority keeps the counter off the arrival compare path
       if (replay_valid && !replay_take) begin
         if (!replay_urgent) begin
           replay_wait <= replay_wait + 1'b1;
         end
+        replay_urgent <= (replay_wait >= WAIT_W'(BOUND_WAIT - 1));
       end else begin
-        replay_wait <= '0;
+        replay_wait   <= '0;
+        replay_urgent <= 1'b0;
       end
     end
   end
@@ -255,7 +257,6 @@ module dtc_held_reads
     end
   end
 
-  assign replay_urgent = (replay_wait >= WAIT_W'(BOUND_WAIT));
 
   // ==========================================================================
   // Replays accepted before a remap begin

@@ -223,6 +223,30 @@ module dtc_mshr
     end
   endfunction
 
+  // Lowest set bit as a one-hot vector, and its index
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] vector);
+    first_one = vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [IDX_W-1:0] encode(input logic [ENTRIES-1:0] vector);
+    encode = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (vector[index]) begin
+        encode = encode | IDX_W'(index);
+      end
+    end
+  endfunction
+
+  // Round robin: the first request above the last grant, else the lowest
+  function automatic logic [IDX_W-1:0] after(input logic [ENTRIES-1:0] vector,
+                                             input logic [IDX_W-1:0]   last);
+    logic [ENTRIES-1:0] upper;
+    for (int index = 0; index < ENTRIES; index++) begin
+      upper[index] = vector[index] && (IDX_W'(index) > last);
+    end
+    after = (|upper) ? lowest(upper) : lowest(vector);
+  endfunction
+
   function automatic logic [ENTRIES-1:0] onehot(input logic [IDX_W-1:0] index);
     onehot = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -259,8 +283,11 @@ module dtc_mshr
   logic [SEQ_W-1:0]     e_order      [ENTRIES];
   logic [PTR_W-1:0]     e_old        [ENTRIES];
   logic [PTR_W-1:0]     e_new        [ENTRIES];
-  logic [PTR_W-1:0]     e_level1     [ENTRIES];
-  logic [KEY_W-1:0]     e_victim_key [ENTRIES];
+  logic [LP_TAG_W-1:0]  e_victim_tag [ENTRIES];
+
+  // Entry releases, and the same a cycle later
+  logic [ENTRIES-1:0]   release_primary_q;
+  logic [ENTRIES-1:0]   release_all_q;
 
   // ==========================================================================
   // Arrival stage: candidates
@@ -288,23 +315,6 @@ module dtc_mshr
   assign r_wseq   = r_replay ? replay_wseq : read_wseq;
   assign r_half   = r_key[SET_W-1];
 
-  // The begin compare serves a new begin or a restart, the new begin first
-  logic                 ba_ready;
-  logic                 ba_go;
-  logic                 rs_ready;
-  logic                 rs_priority;
-  logic                 rs_go;
-  logic                 read_older_begin;
-  logic                 read_older_restart;
-
-  assign read_older_begin   = read_valid && !older(begin_seq, read_wseq);
-  assign read_older_restart = read_valid && !older(restart_seq, read_wseq);
-  assign ba_ready  = begin_valid && !init_active && any_free && !replay_older_begin && !read_older_begin;
-  assign rs_ready  = restart_valid && !init_active && !lock && !replay_older_restart && !read_older_restart;
-  assign b_restart = restart_valid && (rs_priority || !ba_ready);
-  assign b_key     = b_restart ? restart_key : begin_key;
-  assign ba_go     = ba_ready && !b_restart;
-
   // Free entries: begins and flushes take the lowest, reads reserve the highest
   logic [ENTRIES-1:0]   free_vector;
   logic                 any_free;
@@ -318,9 +328,30 @@ module dtc_mshr
   assign high_free   = highest(free_vector);
   assign two_free    = any_free && (low_free != high_free);
 
+  logic                 lock;
+
+  // The begin compare serves a new begin or a restart, the new begin first
+  logic                 ba_ready;
+  logic                 ba_go;
+  logic                 rs_ready;
+  logic                 rs_priority;
+  logic                 rs_go;
+  logic                 read_older_begin;
+  logic                 read_older_restart;
+
+  assign read_older_begin   = read_valid && !older(begin_seq, read_wseq);
+  assign read_older_restart = read_valid && !older(restart_seq, read_wseq);
+  assign ba_ready  = begin_valid && !init_active && any_free && !replay_older_begin && !read_older_begin;
+  assign rs_ready  = restart_valid && !init_active && !lock && !replay_older_restart && !read_older_restart;
+  assign b_restart = restart_valid && (rs_priority || !begin_valid);
+  assign b_key     = b_restart ? restart_key : begin_key;
+  assign ba_go     = ba_ready && !b_restart;
+
   // ==========================================================================
   // Arrival compare
   // ==========================================================================
+  logic [ENTRIES-1:0]   set_match_r;
+  logic [ENTRIES-1:0]   set_match_b;
   logic [ENTRIES-1:0]   key_match_r;
   logic [ENTRIES-1:0]   victim_match_r;
   logic [ENTRIES-1:0]   age_match_r;
@@ -330,16 +361,19 @@ module dtc_mshr
   logic [ENTRIES-1:0]   self_b;
   logic [ENTRIES-1:0]   match_b;
   logic [ENTRIES-1:0]   tail_b;
-  logic [ENTRIES-1:0]   remap_vector;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      key_match_r[entry]    = (e_key[entry] == r_key);
-      victim_match_r[entry] = e_victim_valid[entry] && (e_victim_key[entry] == r_key);
+      // A dirty victim shares its set with the entry's own line
+      set_match_r[entry]    = (e_key[entry][SET_W-1:0] == r_key[SET_W-1:0]);
+      set_match_b[entry]    = (e_key[entry][SET_W-1:0] == b_key[SET_W-1:0]);
+      key_match_r[entry]    = set_match_r[entry] && (e_key[entry][KEY_W-1:SET_W] == r_key[KEY_W-1:SET_W]);
+      victim_match_r[entry] = e_victim_valid[entry] && set_match_r[entry]
+                            && (e_victim_tag[entry] == r_key[KEY_W-1:SET_W]);
       age_match_r[entry]    = (e_kind[entry] != KIND_REMAP) || older(e_order[entry], r_wseq);
-      key_match_b[entry]    = (e_key[entry] == b_key);
-      victim_match_b[entry] = e_victim_valid[entry] && (e_victim_key[entry] == b_key);
-      remap_vector[entry]   = (e_kind[entry] == KIND_REMAP);
+      key_match_b[entry]    = set_match_b[entry] && (e_key[entry][KEY_W-1:SET_W] == b_key[KEY_W-1:SET_W]);
+      victim_match_b[entry] = e_victim_valid[entry] && set_match_b[entry]
+                            && (e_victim_tag[entry] == b_key[KEY_W-1:SET_W]);
     end
   end
 
@@ -358,7 +392,6 @@ module dtc_mshr
   logic                 m_held;
   logic [IDX_W-1:0]   m_hold_entry;
   logic                 m_hold_victim;
-  logic                 m_released;
   logic [KEY_W-1:0]     m_key;
   logic [TAG_W-1:0]     m_tag;
   logic [RSEQ_W-1:0]    m_rseq;
@@ -379,30 +412,26 @@ module dtc_mshr
   logic [IDX_W-1:0]   r_match_index;
   logic [IDX_W-1:0]   r_target;
   logic                 r_target_victim;
-  logic                 r_target_released;
   logic                 b_hold;
   logic [IDX_W-1:0]   b_tail_index;
+  logic [ENTRIES-1:0]   b_tail_vector;
+  logic [ENTRIES-1:0]   b_target_vector;
   logic [IDX_W-1:0]   b_target;
   logic                 b_target_victim;
-  logic                 b_target_released;
 
   assign same_cycle_r      = ba_go && (begin_key == r_key) && older(begin_seq, r_wseq);
   assign r_match_index     = lowest(match_r);
   assign r_hold            = (|match_r) || same_cycle_r || follow_r;
   assign r_target          = (|match_r) ? r_match_index : (same_cycle_r ? low_free : m_entry);
   assign r_target_victim   = (|match_r) && victim_match_r[r_match_index];
-  assign r_target_released = (|match_r)
-                           && (release_all[r_match_index]
-                               || (release_primary[r_match_index] && !r_target_victim));
 
-  // Remaps of a line form one chain, and a new begin joins its end
-  assign b_tail_index      = (|(tail_b & remap_vector)) ? lowest(tail_b & remap_vector) : lowest(tail_b);
+  // Waiting remaps of a line form one chain after its active entry, and a new begin joins its end
+  assign b_tail_vector     = first_one((|(tail_b & e_waiting)) ? (tail_b & e_waiting) : tail_b);
+  assign b_tail_index      = encode(b_tail_vector);
+  assign b_target_vector   = follow_b ? onehot(m_entry) : b_tail_vector;
   assign b_hold            = (|match_b) || follow_b;
   assign b_target          = follow_b ? m_entry : b_tail_index;
-  assign b_target_victim   = !follow_b && victim_match_b[b_tail_index];
-  assign b_target_released = !follow_b
-                           && (release_all[b_tail_index]
-                               || (release_primary[b_tail_index] && !b_target_victim));
+  assign b_target_victim   = !follow_b && (|(victim_match_b & b_tail_vector));
 
   // ==========================================================================
   // Arrival stage: issue
@@ -417,7 +446,6 @@ module dtc_mshr
   logic [63:0]          ax_wdata;
   logic [WAIT_W-1:0]    ax_wait;
   logic [WAIT_W-1:0]    rs_wait;
-  logic                 lock;
 
   logic                 entry_ok;
   logic                 ax_ready;
@@ -435,7 +463,7 @@ module dtc_mshr
 
   // The last free entry goes to a begin or flush read, so a read never blocks them
   assign entry_ok    = any_free;
-  assign ax_ready    = ax_valid && !init_active && ((ax_op != OP_FLUSH_READ) || entry_ok);
+  assign ax_ready    = ax_valid && !init_active && ((ax_op != OP_FLUSH_READ) || (entry_ok && !ba_go));
   assign ax_urgent   = (ax_wait >= WAIT_W'(BOUND_WAIT));
   assign rs_priority = (rs_wait >= WAIT_W'(BOUND_WAIT));
   assign ax_conflict = r_valid && (r_half == ax_half);
@@ -492,7 +520,6 @@ module dtc_mshr
     m_held        <= r_hold;
     m_hold_entry  <= r_target;
     m_hold_victim <= r_target_victim;
-    m_released    <= r_target_released;
     m_key         <= r_key;
     m_tag         <= r_tag;
     m_rseq        <= r_rseq;
@@ -510,7 +537,9 @@ module dtc_mshr
   assign outcome_held     = m_held;
   assign outcome_entry    = m_hold_entry;
   assign outcome_victim   = m_hold_victim;
-  assign outcome_released = m_released;
+  // A target that released while the read was in its arrival stage
+  assign outcome_released = release_all_q[m_hold_entry]
+                          || (release_primary_q[m_hold_entry] && !m_hold_victim);
   assign outcome_key      = m_key;
   assign outcome_tag      = m_tag;
   assign outcome_rseq     = m_rseq;
@@ -548,13 +577,19 @@ module dtc_mshr
     axm_wdata <= ax_wdata;
   end
 
-  // Ways pinned in the set being read
+  // Ways pinned in the set being read. Installs and flush reads come from the
+  // request register, so its set is matched a cycle ahead.
+  logic [ENTRIES-1:0]   pin_set_match;
   logic [ENTRIES-1:0]   pin_match;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pin_match[entry] = e_pin_valid[entry] && (e_key[entry][SET_W-1:0] == axm_set);
+      pin_set_match[entry] <= (e_key[entry][SET_W-1:0] == {ax_half, ax_word});
     end
+  end
+
+  always_comb begin
+    pin_match = e_pin_valid & pin_set_match;
     for (int way = 0; way < 4; way++) begin
       lp_aux_pinned[way] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -578,6 +613,7 @@ module dtc_mshr
   // that would free one need the register
   logic [ENTRIES-1:0]   lp_request;
   logic [IDX_W-1:0]   lp_pick;
+  logic [IDX_W-1:0]   lp_last;
   logic                 flush_request;
   logic                 flush_yield;
   logic                 flush_turn;
@@ -599,7 +635,7 @@ module dtc_mshr
     end
   end
 
-  assign lp_pick       = lowest(lp_request);
+  assign lp_pick       = after(lp_request, lp_last);
   assign flush_request = (fl_state == FL_READ) && any_free;
   assign flush_yield   = ax_valid && (ax_op == OP_FLUSH_READ) && !any_free;
   assign choose_flush  = flush_request && (flush_turn || !(|lp_request));
@@ -615,6 +651,7 @@ module dtc_mshr
       lock       <= 1'b0;
       ax_wait    <= '0;
       rs_wait    <= '0;
+      lp_last    <= '0;
       flush_turn <= 1'b0;
     end else begin
       if ((install_result && lp_victim_ok) || (flush_result && lp_flush_found) || ax_load) begin
@@ -636,6 +673,9 @@ module dtc_mshr
         rs_wait <= rs_wait + 1'b1;
       end else if (!rs_ready || rs_go) begin
         rs_wait <= '0;
+      end
+      if (ax_load && !choose_flush) begin
+        lp_last <= lp_pick;
       end
       if (ax_load && flush_request && (|lp_request)) begin
         flush_turn <= !choose_flush;
@@ -735,21 +775,28 @@ module dtc_mshr
   // ==========================================================================
   // Restart register
   // ==========================================================================
+  // A remap that cannot start gives the register back, so other lines are not held up
   logic [ENTRIES-1:0]   restart_candidates;
   logic [IDX_W-1:0]   restart_pick;
   logic                 restart_load;
+  logic                 restart_drop;
 
   assign restart_candidates = e_valid & e_waiting & e_restart;
-  assign restart_pick       = lowest(restart_candidates);
+  assign restart_pick       = after(restart_candidates, restart_entry);
   assign restart_load       = !restart_valid && (|restart_candidates) && !init_active;
+  assign restart_drop       = restart_valid && !rs_ready && !init_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       restart_valid <= 1'b0;
+      restart_entry <= '0;
     end else begin
       if (restart_load) begin
+        restart_entry <= restart_pick;
+      end
+      if (restart_load) begin
         restart_valid <= 1'b1;
-      end else if (rs_go) begin
+      end else if (rs_go || restart_drop) begin
         restart_valid <= 1'b0;
       end
     end
@@ -757,7 +804,6 @@ module dtc_mshr
 
   always_ff @(posedge clk) begin
     if (restart_load) begin
-      restart_entry <= restart_pick;
       restart_key   <= e_key[restart_pick];
       restart_seq   <= e_order[restart_pick];
     end
@@ -772,6 +818,9 @@ module dtc_mshr
   logic [IDX_W-1:0]   walk_pick;
   logic [IDX_W-1:0]   fill_pick;
   logic [IDX_W-1:0]   write_pick;
+  logic [IDX_W-1:0]   walk_last;
+  logic [IDX_W-1:0]   fill_last;
+  logic [IDX_W-1:0]   write_last;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -782,16 +831,34 @@ module dtc_mshr
     end
   end
 
-  assign walk_pick  = lowest(walk_request);
-  assign fill_pick  = lowest(fill_request);
-  assign write_pick = lowest(write_request);
+  assign walk_pick  = after(walk_request, walk_last);
+  assign fill_pick  = after(fill_request, fill_last);
+  assign write_pick = after(write_request, write_last);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_last  <= '0;
+      fill_last  <= '0;
+      write_last <= '0;
+    end else begin
+      if (walk_grant) begin
+        walk_last <= walk_pick;
+      end
+      if (fill_grant) begin
+        fill_last <= fill_pick;
+      end
+      if (write_grant) begin
+        write_last <= write_pick;
+      end
+    end
+  end
 
   assign walk_valid  = |walk_request;
   assign walk_entry  = ENTRY_W'(walk_pick);
   assign walk_level2 = (e_state[walk_pick] != S_WALK1);
   assign walk_write  = (e_state[walk_pick] == S_WBWRITE);
   assign walk_key    = e_key[walk_pick];
-  assign walk_base   = e_level1[walk_pick];
+  assign walk_base   = (e_kind[walk_pick] == KIND_WB) ? e_new[walk_pick] : e_old[walk_pick];
   assign walk_wdata  = e_old[walk_pick];
 
   assign fill_valid    = |fill_request;
@@ -900,16 +967,34 @@ module dtc_mshr
   assign release_primary = handover;
   assign release_all     = complete;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      wake[entry] = e_waiting[entry]
-                  && (release_all[e_wait_on[entry]]
-                      || (release_primary[e_wait_on[entry]] && !e_wait_victim[entry]));
+  // Releases are also seen a cycle late, for entries that started waiting on a
+  // target in the cycle it released
+  logic [ENTRIES-1:0]   released_all;
+  logic [ENTRIES-1:0]   released_primary;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_primary_q <= '0;
+      release_all_q     <= '0;
+    end else begin
+      release_primary_q <= release_primary;
+      release_all_q     <= release_all;
     end
   end
 
-  assign set_succ_primary = (b_go && b_hold && !b_target_victim) ? onehot(b_target) : '0;
-  assign set_succ_victim  = (b_go && b_hold && b_target_victim) ? onehot(b_target) : '0;
+  assign released_all     = release_all | release_all_q;
+  assign released_primary = release_primary | release_primary_q;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      wake[entry] = e_waiting[entry]
+                  && (released_all[e_wait_on[entry]]
+                      || (released_primary[e_wait_on[entry]] && !e_wait_victim[entry]));
+    end
+  end
+
+  assign set_succ_primary = (b_go && b_hold && !b_target_victim) ? b_target_vector : '0;
+  assign set_succ_victim  = (b_go && b_hold && b_target_victim) ? b_target_vector : '0;
 
   // ==========================================================================
   // Entry control state
@@ -941,7 +1026,7 @@ module dtc_mshr
         if (alloc_begin[entry] || alloc_read[entry] || alloc_flush[entry]) begin
           e_valid[entry]        <= 1'b1;
           e_waiting[entry]      <= alloc_begin[entry];
-          e_restart[entry]      <= alloc_begin[entry] && (!b_hold || b_target_released);
+          e_restart[entry]      <= alloc_begin[entry] && !b_hold;
           e_wait_on[entry]      <= b_target;
           e_wait_victim[entry]  <= b_target_victim;
           e_succ_primary[entry] <= set_succ_primary[entry];
@@ -991,12 +1076,12 @@ module dtc_mshr
           // Waiting remaps
           if (restart_load && (restart_pick == IDX_W'(entry))) begin
             e_restart[entry] <= 1'b0;
-          end else if (wake[entry]) begin
+          end else if (wake[entry] || (restart_drop && (restart_entry == IDX_W'(entry)))) begin
             e_restart[entry] <= 1'b1;
           end
           if (restart_go[entry]) begin
             e_waiting[entry]     <= b_hold;
-            e_restart[entry]     <= b_hold && b_target_released;
+            e_restart[entry]     <= 1'b0;
             e_wait_on[entry]     <= b_target;
             e_wait_victim[entry] <= b_target_victim;
             e_state[entry]       <= b_hold ? S_WAIT : S_LOOKUP;
@@ -1072,85 +1157,113 @@ module dtc_mshr
   end
 
   // ==========================================================================
-  // Entry payload, one clock gate per entry
+  // Entry payload, clock gated per entry and field group
   // ==========================================================================
-  logic [ENTRIES-1:0]   payload_load;
-  logic [ENTRIES-1:0]   gated_clock;
+  // The level-1 word is kept in the old pointer of a read or remap and in the
+  // new pointer of a write-back, which do not need those fields during the walk
+  logic [PTR_W-1:0]     aux_ptr;
+  logic [ENTRIES-1:0]   line_load;
+  logic [ENTRIES-1:0]   old_load;
+  logic [ENTRIES-1:0]   new_load;
+  logic [ENTRIES-1:0]   line_clock;
+  logic [ENTRIES-1:0]   old_clock;
+  logic [ENTRIES-1:0]   new_clock;
+  logic [ENTRIES-1:0]   victim_clock;
+
+  assign aux_ptr = flush_result ? lp_flush_ptr : lp_aux_hit_ptr;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      payload_load[entry] = alloc_begin[entry] || alloc_read[entry] || alloc_flush[entry]
-                          || (begin_done[entry] && lp_aux_hit) || word_in[entry] || handover[entry]
-                          || mismatched[entry] || park[entry] || install_ok[entry];
+      logic walk_word;
+      walk_word         = word_in[entry]
+                        && ((e_state[entry] == S_WALK1W) || (e_state[entry] == S_WALK2W));
+      line_load[entry]  = alloc_begin[entry] || alloc_read[entry] || alloc_flush[entry] || handover[entry];
+      old_load[entry]   = alloc_flush[entry] || handover[entry] || (begin_done[entry] && lp_aux_hit)
+                        || mismatched[entry] || (walk_word && (e_kind[entry] != KIND_WB));
+      new_load[entry]   = park[entry] || mismatched[entry] || (walk_word && (e_kind[entry] == KIND_WB));
     end
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
-    logic [KEY_W-1:0]   key;
-    logic [TAG_W-1:0]   tag;
-    logic [SEQ_W-1:0]   order;
-    logic [PTR_W-1:0]   old_ptr;
-    logic [PTR_W-1:0]   new_ptr;
-    logic [PTR_W-1:0]   level1;
-    logic [KEY_W-1:0]   victim_key;
-    logic [PTR_W-1:0]   victim_ptr;
+    logic [KEY_W-1:0]     key;
+    logic [TAG_W-1:0]     tag;
+    logic [SEQ_W-1:0]     order;
+    logic [PTR_W-1:0]     old_ptr;
+    logic [PTR_W-1:0]     new_ptr;
+    logic [LP_TAG_W-1:0]  victim_tag;
+    logic [PTR_W-1:0]     victim_ptr;
 
-    dtc_clock_gate u_gate (
+    dtc_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (payload_load[entry]),
+      .enable      (line_load[entry]),
       .test_enable (scan_en),
-      .gclk        (gated_clock[entry])
+      .gclk        (line_clock[entry])
     );
 
-    always_ff @(posedge gated_clock[entry]) begin
-      // Line key and requester
-      if (alloc_begin[entry]) begin
-        key   <= begin_key;
-        tag   <= begin_tag;
-        order <= begin_seq;
-      end else if (alloc_read[entry]) begin
-        key   <= m_key;
-        tag   <= m_tag;
-        order <= m_rseq;
-      end else if (alloc_flush[entry]) begin
-        key   <= {lp_flush_tag, axm_set};
-      end else if (handover[entry]) begin
-        key   <= victim_key;
-      end
+    dtc_clock_gate u_old_gate (
+      .clk         (clk),
+      .enable      (old_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (old_clock[entry])
+    );
 
-      // Old pointer, or the pointer to write back
-      if (alloc_flush[entry]) begin
-        old_ptr <= lp_flush_ptr;
+    dtc_clock_gate u_new_gate (
+      .clk         (clk),
+      .enable      (new_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (new_clock[entry])
+    );
+
+    dtc_clock_gate u_victim_gate (
+      .clk         (clk),
+      .enable      (install_ok[entry]),
+      .test_enable (scan_en),
+      .gclk        (victim_clock[entry])
+    );
+
+    // Line key and requester
+    always_ff @(posedge line_clock[entry]) begin
+      if (alloc_begin[entry]) begin
+        key <= begin_key;
+      end else if (alloc_read[entry]) begin
+        key <= m_key;
+      end else if (alloc_flush[entry]) begin
+        key <= {lp_flush_tag, axm_set};
+      end else begin
+        key <= {victim_tag, key[SET_W-1:0]};
+      end
+      tag   <= alloc_begin[entry] ? begin_tag : m_tag;
+      order <= alloc_begin[entry] ? begin_seq : m_rseq;
+    end
+
+    // Old pointer, the pointer to write back, or the level-1 word
+    always_ff @(posedge old_clock[entry]) begin
+      if (alloc_flush[entry] || begin_done[entry]) begin
+        old_ptr <= aux_ptr;
       end else if (handover[entry]) begin
         old_ptr <= victim_ptr;
-      end else if (begin_done[entry] && lp_aux_hit) begin
-        old_ptr <= lp_aux_hit_ptr;
       end else if (mismatched[entry]) begin
         old_ptr <= new_ptr;
-      end else if (word_in[entry] && (e_state[entry] == S_WALK2W)) begin
+      end else begin
         old_ptr <= walkword_word;
-      end else if (word_in[entry] && (e_state[entry] == S_WALK1W) && (e_kind[entry] != KIND_WB)
-                   && (walkword_word == '0)) begin
-        old_ptr <= '0;
       end
+    end
 
-      // Level-1 word
-      if (word_in[entry] && (e_state[entry] == S_WALK1W)) begin
-        level1 <= walkword_word;
-      end
-
-      // New pointer
+    // New pointer, or the level-1 word of a write-back
+    always_ff @(posedge new_clock[entry]) begin
       if (park[entry]) begin
         new_ptr <= complete_ptr;
       end else if (mismatched[entry]) begin
         new_ptr <= compare_ptr;
+      end else begin
+        new_ptr <= walkword_word;
       end
+    end
 
-      // Dirty victim
-      if (install_ok[entry]) begin
-        victim_key <= {lp_victim_tag, axm_set};
-        victim_ptr <= lp_victim_ptr;
-      end
+    // Dirty victim
+    always_ff @(posedge victim_clock[entry]) begin
+      victim_tag <= lp_victim_tag;
+      victim_ptr <= lp_victim_ptr;
     end
 
     assign e_key[entry]        = key;
@@ -1158,8 +1271,7 @@ module dtc_mshr
     assign e_order[entry]      = order;
     assign e_old[entry]        = old_ptr;
     assign e_new[entry]        = new_ptr;
-    assign e_level1[entry]     = level1;
-    assign e_victim_key[entry] = victim_key;
+    assign e_victim_tag[entry] = victim_tag;
   end
 
   // ==========================================================================
@@ -1187,6 +1299,8 @@ module dtc_mshr
 
       assert (!(ba_go && r_go && (low_free == high_free)))
         else $error("begin and read given one entry");
+      assert (!(ba_go && ax_fire && (ax_op == OP_FLUSH_READ)))
+        else $error("begin and flush given one entry");
       assert (!(b_go && (|match_b) && !follow_b && !(|tail_b)))
         else $error("remap begin found its line without a last entry");
       assert (!(walkword_valid && (e_state[walkword_index] != S_WALK1W)

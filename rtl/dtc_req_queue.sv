@@ -7,6 +7,7 @@ module dtc_req_queue #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -37,12 +38,13 @@ module dtc_req_queue #(
   assign backlog    = !fifo_empty;
   assign pending    = $bits(pending)'(fifo_count) + $bits(pending)'(stage_valid);
 
-  dtc_fifo #(
+  dtc_gated_fifo #(
     .WIDTH (WIDTH),
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data (in_data),
     .pop       (fifo_pop),
@@ -69,14 +71,21 @@ module dtc_req_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_open) begin
-      if (fifo_pop) begin
-        stage_data <= fifo_head;
-      end else if (in_valid) begin
-        stage_data <= in_data;
-      end
-    end
+  // Arrival register payload, clocked only when loaded
+  logic stage_load;
+  logic stage_clock;
+
+  assign stage_load = stage_open && (fifo_pop || in_valid);
+
+  dtc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data <= fifo_pop ? fifo_head : in_data;
   end
 
   // Queue checks

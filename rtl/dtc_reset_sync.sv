@@ -22,7 +22,9 @@ module dtc_reset_sync (
     end
   end
 
-  // The reset port drives the tree directly in scan mode, so shift is not disturbed
-  assign sync_rst_n = scan_mode ? async_rst_n : stage2;
+  // Scan mode passes the reset port through. Written as an AND rather than a
+  // multiplexer so that synthesis adds no consensus term, through which the raw
+  // reset would otherwise reach the reset tree in functional mode.
+  assign sync_rst_n = stage2 & (async_rst_n | ~scan_mode);
 
 endmodule

@@ -184,15 +184,11 @@ module dtc_slice
   logic [PTR_W-1:0]     compare_ptr;
   logic                 flush_start;
   logic                 invalidate_start;
-  logic                 read_credit;
-  logic                 write_credit;
-  logic                 refcnt_credit;
-  logic                 fpresult_credit;
-  logic                 walk_credit;
 
   dtc_slice_ingress u_ingress (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .rq_lookup_valid    (rq_lookup_valid),
     .rq_lookup_key      (rq_lookup_key),
     .rq_lookup_tag      (rq_lookup_tag),
@@ -230,11 +226,6 @@ module dtc_slice
     .rq_compare_ptr     (rq_compare_ptr),
     .rq_command_valid   (rq_command_valid),
     .rq_command_op      (rq_command_op),
-    .rq_read_credit     (rq_read_credit),
-    .rq_write_credit    (rq_write_credit),
-    .rq_refcnt_credit   (rq_refcnt_credit),
-    .rq_fpresult_credit (rq_fpresult_credit),
-    .rq_walk_credit     (rq_walk_credit),
     .read_valid         (read_valid),
     .read_fresh         (read_fresh),
     .read_key           (read_key),
@@ -274,12 +265,7 @@ module dtc_slice
     .compare_match      (compare_match),
     .compare_ptr        (compare_ptr),
     .flush_start        (flush_start),
-    .invalidate_start   (invalidate_start),
-    .read_credit        (read_credit),
-    .write_credit       (write_credit),
-    .refcnt_credit      (refcnt_credit),
-    .fpresult_credit    (fpresult_credit),
-    .walk_credit        (walk_credit)
+    .invalidate_start   (invalidate_start)
   );
 
   // ==========================================================================
@@ -697,6 +683,7 @@ module dtc_slice
   dtc_fp_pipe u_fp (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .init_active      (init_active),
     .init_word        (init_word),
     .random           (random[2]),
@@ -767,6 +754,7 @@ module dtc_slice
   dtc_slice_egress u_egress (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .result_valid        (result_valid),
     .result_ptr          (result_ptr),
     .result_tag          (result_tag),
@@ -804,11 +792,11 @@ module dtc_slice
     .fp_hit              (fp_hit),
     .fp_ptr              (fp_ptr),
     .fp_grant            (fp_grant),
-    .read_credit         (read_credit),
-    .write_credit        (write_credit),
-    .refcnt_credit       (refcnt_credit),
-    .fpresult_credit     (fpresult_credit),
-    .walk_credit         (walk_credit),
+    .read_credit         (rq_read_credit),
+    .write_credit        (rq_write_credit),
+    .refcnt_credit       (rq_refcnt_credit),
+    .fpresult_credit     (rq_fpresult_credit),
+    .walk_credit         (rq_walk_credit),
     .rs_read_valid       (rs_read_valid),
     .rs_read_ptr         (rs_read_ptr),
     .rs_read_tag         (rs_read_tag),

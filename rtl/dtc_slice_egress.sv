@@ -6,6 +6,7 @@ module dtc_slice_egress
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // Read hits from the result register
   input  logic                result_valid,
@@ -126,12 +127,13 @@ module dtc_slice_egress
   assign read_space = (32'(fifo_count) + (read_in_flight ? 32'd1 : 32'd0)
                        + (result_valid ? 32'd1 : 32'd0)) < READ_DEPTH;
 
-  dtc_fifo #(
+  dtc_gated_fifo #(
     .WIDTH (READ_W),
     .DEPTH (READ_DEPTH)
   ) u_read_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data ({result_ptr, result_tag, result_rseq, result_unmapped}),
     .pop       (fifo_pop),

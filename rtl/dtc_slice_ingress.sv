@@ -6,6 +6,7 @@ module dtc_slice_ingress
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // Request ports
   input  logic                rq_lookup_valid,
@@ -45,11 +46,6 @@ module dtc_slice_ingress
   input  logic [PTR_W-1:0]    rq_compare_ptr,
   input  logic                rq_command_valid,
   input  logic [1:0]          rq_command_op,
-  input  logic                rq_read_credit,
-  input  logic                rq_write_credit,
-  input  logic                rq_refcnt_credit,
-  input  logic                rq_fpresult_credit,
-  input  logic                rq_walk_credit,
 
   // New reads
   output logic                read_valid,
@@ -101,14 +97,7 @@ module dtc_slice_ingress
   output logic                compare_match,
   output logic [PTR_W-1:0]    compare_ptr,
   output logic                flush_start,
-  output logic                invalidate_start,
-
-  // Returned credits
-  output logic                read_credit,
-  output logic                write_credit,
-  output logic                refcnt_credit,
-  output logic                fpresult_credit,
-  output logic                walk_credit
+  output logic                invalidate_start
 );
 
   localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + SEQ_W;
@@ -137,6 +126,7 @@ module dtc_slice_ingress
   ) u_lookup_queue (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (rq_lookup_valid),
     .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, rq_lookup_wseq}),
     .take        (read_take),
@@ -155,6 +145,7 @@ module dtc_slice_ingress
   ) u_begin_queue (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (rq_begin_valid),
     .in_data     ({rq_begin_key, rq_begin_tag, rq_begin_seq}),
     .take        (begin_take),
@@ -173,6 +164,7 @@ module dtc_slice_ingress
   ) u_complete_queue (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (rq_complete_valid),
     .in_data     ({rq_complete_seq, rq_complete_ptr, rq_complete_dup}),
     .take        (complete_take),
@@ -191,6 +183,7 @@ module dtc_slice_ingress
   ) u_fplookup_queue (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (rq_fplookup_valid),
     .in_data     ({rq_fplookup_set, rq_fplookup_pfp, rq_fplookup_seq}),
     .take        (fplookup_take),
@@ -209,6 +202,7 @@ module dtc_slice_ingress
   ) u_fpinsert_queue (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .in_valid    (rq_fpinsert_valid),
     .in_data     ({rq_fpinsert_set, rq_fpinsert_pfp, rq_fpinsert_ptr}),
     .take        (fpinsert_take),
@@ -220,7 +214,7 @@ module dtc_slice_ingress
     .credit      (rs_fpinsert_credit)
   );
 
-  // Notice and credit registers
+  // Notice registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walkword_valid   <= 1'b0;
@@ -228,22 +222,12 @@ module dtc_slice_ingress
       compare_valid    <= 1'b0;
       flush_start      <= 1'b0;
       invalidate_start <= 1'b0;
-      read_credit      <= 1'b0;
-      write_credit     <= 1'b0;
-      refcnt_credit    <= 1'b0;
-      fpresult_credit  <= 1'b0;
-      walk_credit      <= 1'b0;
     end else begin
       walkword_valid   <= rq_walkword_valid;
       accepted_valid   <= rq_accepted_valid;
       compare_valid    <= rq_compare_valid;
       flush_start      <= rq_command_valid && (rq_command_op == CMD_LP_FLUSH);
       invalidate_start <= rq_command_valid && (rq_command_op == CMD_FP_INVALIDATE);
-      read_credit      <= rq_read_credit;
-      write_credit     <= rq_write_credit;
-      refcnt_credit    <= rq_refcnt_credit;
-      fpresult_credit  <= rq_fpresult_credit;
-      walk_credit      <= rq_walk_credit;
     end
   end
 
