@@ -2,32 +2,32 @@
   "top": "dtc_top",
   "files": [
     "rtl/dtc_pkg.sv",
-    "rtl/dtc_fifo.sv",
-    "rtl/dtc_req_queue.sv",
     "rtl/dtc_clock_gate.sv",
-    "rtl/dtc_sram_128x64.sv",
-    "rtl/dtc_lfsr.sv",
-    "rtl/dtc_slice_ingress.sv",
-    "rtl/dtc_held_reads.sv",
-    "rtl/dtc_mshr.sv",
-    "rtl/dtc_lp_pipe.sv",
-    "rtl/dtc_fp_pipe.sv",
-    "rtl/dtc_slice_egress.sv",
-    "rtl/dtc_slice.sv",
-    "rtl/dtc_sync.sv",
-    "rtl/dtc_reset_sync.sv",
     "rtl/dtc_gated_fifo.sv",
-    "rtl/dtc_chain.sv",
+    "rtl/dtc_fp_pipe.sv",
+    "rtl/dtc_held_reads.sv",
+    "rtl/dtc_lfsr.sv",
+    "rtl/dtc_lp_pipe.sv",
+    "rtl/dtc_mshr.sv",
+    "rtl/dtc_slice_egress.sv",
+    "rtl/dtc_req_queue.sv",
+    "rtl/dtc_slice_ingress.sv",
+    "rtl/dtc_sram_128x64.sv",
+    "rtl/dtc_slice.sv",
+    "rtl/dtc_alloc.sv",
+    "rtl/dtc_sync.sv",
+    "rtl/dtc_apb.sv",
     "rtl/dtc_out_stage.sv",
+    "rtl/dtc_egress.sv",
     "rtl/dtc_hash.sv",
     "rtl/dtc_ingress.sv",
-    "rtl/dtc_router.sv",
-    "rtl/dtc_rob.sv",
-    "rtl/dtc_alloc.sv",
-    "rtl/dtc_walker.sv",
-    "rtl/dtc_apb.sv",
     "rtl/dtc_regs.sv",
-    "rtl/dtc_egress.sv",
+    "rtl/dtc_reset_sync.sv",
+    "rtl/dtc_rob.sv",
+    "rtl/dtc_chain.sv",
+    "rtl/dtc_fifo.sv",
+    "rtl/dtc_router.sv",
+    "rtl/dtc_walker.sv",
     "rtl/dtc_top.sv"
   ],
   "inc": [],
@@ -65,14 +65,27 @@
       "tb/dtc_tb_walk.sv",
       "tb/dtc_tb_apb.sv",
       "tb/dtc_tb_monitor.sv",
+      "tb/dtc_tb_test.sv",
       "tb/dtc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=apb",
+      "+test=latency",
+      "+test=miss",
+      "+test=fp",
+      "+test=remap",
+      "+test=ordering",
+      "+test=writeback",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dtc_ref_pkg.sv",

@@ -151,6 +151,7 @@ package dtc_ref_pkg;
     bit       done;
     ptr_t     final_ptr;
     longint   done_cycle;
+    int       later_writes;
   endclass
 
   class dtc_read;
@@ -235,7 +236,6 @@ package dtc_ref_pkg;
     int     fresh_sends;
     int     unique_sends;
     int     rc_seen;
-    int     rc_inc_only;
     int     rc_dec_dropped;
 
     function new();
@@ -420,6 +420,9 @@ package dtc_ref_pkg;
         return;
       end
       write = dup_queue.pop_front();
+      if (match != write.expect_match)
+        error($sformatf("bench data path answered %0d for write tag %03h, its bytes say %0d",
+                        match, write.tag, write.expect_match));
       write.cmp_done = 1'b1;
       write.cmp_match = match;
       write.cmp_cycle = cycle;
@@ -436,6 +439,7 @@ package dtc_ref_pkg;
       write.done = 1'b1;
       write.final_ptr = ptr;
       write.done_cycle = cycle;
+      write.later_writes = write_count - write.index - 1;
       write_by_tag.delete(write.tag);
       writes_done++;
     endfunction
@@ -536,11 +540,11 @@ package dtc_ref_pkg;
         if (state == 1) continue;
         if (final_check) begin
           if (state == 2)
-            error($sformatf("write tag %03h got FP candidate %08h inserted before a finished FP_INVALIDATE",
-                            candidates[i].tag, candidates[i].first_ptr));
+            errors.push_back($sformatf("write tag %03h got FP candidate %08h inserted before a finished FP_INVALIDATE",
+                                       candidates[i].tag, candidates[i].first_ptr));
           else
-            error($sformatf("write tag %03h got FP candidate %08h that no earlier write with its fingerprint took",
-                            candidates[i].tag, candidates[i].first_ptr));
+            errors.push_back($sformatf("write tag %03h got FP candidate %08h that no earlier write with its fingerprint took",
+                                       candidates[i].tag, candidates[i].first_ptr));
         end else begin
           keep.push_back(candidates[i]);
         end
@@ -686,7 +690,7 @@ package dtc_ref_pkg;
       ptr_t now;
       resolve_candidates(1'b1);
       foreach (last_write[addr]) begin
-        start = table_ptr(addr);
+        start = epoch_dram.lookup(addr);
         now = last_write[addr].final_ptr;
         if (start == now) continue;
         if (start != 0) begin
@@ -699,26 +703,28 @@ package dtc_ref_pkg;
       foreach (rc_delta[ptr]) begin
         if (!expected.exists(ptr)) expected[ptr] = 0;
         if (rc_delta[ptr] != expected[ptr])
-          error($sformatf("reference count of %08h moved by %0d, the line map by %0d",
-                          ptr, rc_delta[ptr], expected[ptr]));
+          errors.push_back($sformatf("reference count of %08h moved by %0d, the line map by %0d",
+                                     ptr, rc_delta[ptr], expected[ptr]));
         expected.delete(ptr);
       end
       foreach (expected[ptr])
         if (expected[ptr] != 0)
-          error($sformatf("reference count of %08h moved by 0, the line map by %0d",
-                          ptr, expected[ptr]));
+          errors.push_back($sformatf("reference count of %08h moved by 0, the line map by %0d",
+                                     ptr, expected[ptr]));
     endfunction
 
     // The DRAM table after a flush holds every written line's pointer
     function int table_check();
-      int checked;
+      int   checked;
+      ptr_t found;
       checked = 0;
       foreach (last_write[addr]) begin
         if (lost_line.exists(addr)) continue;
+        found = dram.lookup(addr);
+        if (found != last_write[addr].final_ptr)
+          errors.push_back($sformatf("table word of line %010h holds %08h after the flush, expected %08h",
+                                     addr, found, last_write[addr].final_ptr));
         checked++;
-        if (dram.lookup(addr) != last_write[addr].final_ptr)
-          error($sformatf("table word of line %010h holds %08h after the flush, expected %08h",
-                          addr, dram.lookup(addr), last_write[addr].final_ptr));
       end
       return checked;
     endfunction
@@ -740,7 +746,7 @@ package dtc_ref_pkg;
         records = fresh_by_ptr[ptr];
         if (records[records.size()-1].cycle < region.cycle) continue;
         if (ptr >= next)
-          error($sformatf("fresh pointer %08h at or above ALLOC_NEXT %08h", ptr, next));
+          errors.push_back($sformatf("fresh pointer %08h at or above ALLOC_NEXT %08h", ptr, next));
         else
           count++;
       end

@@ -19,10 +19,6 @@ module dtc_tb_apb
 
   localparam int PREADY_WAIT_MAX = 16;
 
-  int  accesses;
-  int  longest_wait;
-  bit  busy;
-
   initial begin
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -31,61 +27,59 @@ module dtc_tb_apb
     apb_pwdata  = '0;
   end
 
-  // One access; done is 0 when presetn cut it off
-  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit slverr, output bit done);
-    int waits;
-    string kind;
-    kind   = write ? "write" : "read";
-    rdata  = '0;
-    slverr = 1'b0;
-    done   = 1'b0;
-    while (busy) @(posedge pclk);
-    busy = 1'b1;
+  // One access per request, in order; done stays 0 when presetn cuts it off
+  initial begin
+    apb_req_t request;
+    apb_rsp_t response;
+    int       waits;
+    forever begin
+      wait (apb_req_q.size() != 0);
+      request = apb_req_q[0];
+      response.rdata  = '0;
+      response.slverr = 1'b0;
+      response.done   = 1'b0;
 
-    @(posedge pclk);
-    if (presetn) begin
-      apb_psel    <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite  <= write;
-      apb_paddr   <= addr;
-      apb_pwdata  <= wdata;
-
-      // Access phase
+      // Setup phase
       @(posedge pclk);
       if (presetn) begin
-        apb_penable <= 1'b1;
-        waits = 0;
-        forever begin
-          @(posedge pclk);
-          if (!presetn) break;
-          if (apb_pready) begin
-            rdata  = apb_prdata;
-            slverr = apb_pslverr;
-            done   = 1'b1;
-            break;
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= request.write;
+        apb_paddr   <= request.addr;
+        apb_pwdata  <= request.wdata;
+
+        // Access phase
+        @(posedge pclk);
+        if (presetn) begin
+          apb_penable <= 1'b1;
+          waits = 0;
+          forever begin
+            @(posedge pclk);
+            if (!presetn) break;
+            if (apb_pready) begin
+              response.rdata  = apb_prdata;
+              response.slverr = apb_pslverr;
+              response.done   = 1'b1;
+              break;
+            end
+            waits++;
+            if (waits > PREADY_WAIT_MAX) begin
+              fail($sformatf("APB access of %03h: pready low for more than %0d pclk cycles",
+                             request.addr, PREADY_WAIT_MAX));
+              break;
+            end
           end
-          waits++;
-          if (waits > PREADY_WAIT_MAX) begin
-            fail($sformatf("APB %s of %03h: pready low for more than %0d pclk cycles",
-                           kind, addr, PREADY_WAIT_MAX));
-            break;
-          end
+          if (waits > apb_longest_wait) apb_longest_wait = waits;
         end
-        if (waits > longest_wait) longest_wait = waits;
       end
+
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_accesses++;
+      apb_rsp[request.ticket] = response;
+      void'(apb_req_q.pop_front());
+      apb_served++;
     end
-
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    accesses++;
-    busy = 1'b0;
-  endtask
-
-  // The APB reset returns the requester to idle at once
-  always @(negedge presetn) begin
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
   end
 
 endmodule

@@ -68,10 +68,9 @@ module dtc_tb_host
       void'(host_rd_q.pop_front());
       tl_rd_valid <= 1'b0;
     end
-    if ((!tl_rd_valid || taken) && host_rd_q.size() > (taken ? 1 : 0) && !host_hold &&
-        !chance(rd_gap_pct)) begin
+    if ((!tl_rd_valid || taken) && host_rd_q.size() != 0 && !host_hold && !chance(rd_gap_pct)) begin
       tl_rd_valid <= 1'b1;
-      tl_rd_addr  <= host_rd_q[taken ? 1 : 0].addr;
+      tl_rd_addr  <= host_rd_q[0].addr;
       tl_rd_tag   <= free_rd_tag();
     end
   end
@@ -84,12 +83,11 @@ module dtc_tb_host
       void'(host_wr_q.pop_front());
       tl_wr_valid <= 1'b0;
     end
-    if ((!tl_wr_valid || taken) && host_wr_q.size() > (taken ? 1 : 0) && !host_hold &&
-        !chance(wr_gap_pct)) begin
+    if ((!tl_wr_valid || taken) && host_wr_q.size() != 0 && !host_hold && !chance(wr_gap_pct)) begin
       tl_wr_valid  <= 1'b1;
-      tl_wr_addr   <= host_wr_q[taken ? 1 : 0].addr;
-      tl_wr_data   <= host_wr_q[taken ? 1 : 0].data;
-      tl_wr_unique <= host_wr_q[taken ? 1 : 0].unique_write;
+      tl_wr_addr   <= host_wr_q[0].addr;
+      tl_wr_data   <= host_wr_q[0].data;
+      tl_wr_unique <= host_wr_q[0].unique_write;
       tl_wr_tag    <= free_wr_tag();
     end
   end

@@ -68,12 +68,7 @@ module dtc_tb_monitor
   logic [85:0]  walk_payload;
 
   int     reset_cycles;
-  longint rd_handshakes;
-  longint wr_handshakes;
-  longint rc_handshakes;
-  longint cmp_handshakes;
-  longint walk_handshakes;
-  longint window_walks;
+  bit     trace;
 
   // Payload held by an output that has not been taken
   function automatic void check_stable(string name, logic pend, logic valid, logic [127:0] was,
@@ -84,6 +79,7 @@ module dtc_tb_monitor
   endfunction
 
   initial begin
+    trace     = $test$plusargs("trace");
     rd_pend   = 1'b0;
     wr_pend   = 1'b0;
     rc_pend   = 1'b0;
@@ -129,6 +125,24 @@ module dtc_tb_monitor
                        sch_rd_valid, sch_wr_valid, sch_rc_valid, walk_req_valid));
     end
 
+    // Transfers, one line each, for debugging a failing run
+    if (trace && rst_n) begin
+      if (tl_rd_valid && tl_rd_ready) $display("TRACE %0d tl_rd %010h tag %03h", cycle, tl_rd_addr, tl_rd_tag);
+      if (tl_wr_valid && tl_wr_ready)
+        $display("TRACE %0d tl_wr %010h tag %03h unique %0b fp %016h", cycle, tl_wr_addr, tl_wr_tag,
+                 tl_wr_unique, crc64(tl_wr_data));
+      if (sch_rd_valid && sch_rd_ready) $display("TRACE %0d sch_rd tag %03h ptr %08h", cycle, sch_rd_tag, sch_rd_ptr);
+      if (sch_wr_valid && sch_wr_ready)
+        $display("TRACE %0d sch_wr tag %03h ptr %08h dup %0b", cycle, sch_wr_tag, sch_wr_ptr, sch_wr_dup);
+      if (sch_cmp_valid && sch_cmp_ready) $display("TRACE %0d sch_cmp match %0b", cycle, sch_cmp_match);
+      if (sch_rc_valid && sch_rc_ready)
+        $display("TRACE %0d sch_rc inc %0b %08h dec %0b %08h", cycle, sch_rc_inc_valid, sch_rc_inc_ptr,
+                 sch_rc_dec_valid, sch_rc_dec_ptr);
+      if (walk_req_valid && walk_req_ready)
+        $display("TRACE %0d walk_req %010h write %0b word %0d wdata %08h id %02h", cycle, walk_req_addr,
+                 walk_req_write, walk_req_word, walk_req_wdata, walk_req_id);
+    end
+
     if (rst_n) begin
 
       // Output protocol
@@ -140,7 +154,6 @@ module dtc_tb_monitor
       // Translated writes
       if (sch_wr_valid && !wr_pend) model.write_show(sch_wr_tag, sch_wr_ptr, sch_wr_dup, cycle);
       if (sch_wr_valid && sch_wr_ready) begin
-        wr_handshakes++;
         if (model.write_accepted(sch_wr_tag, sch_wr_ptr, sch_wr_dup, cycle)) begin
           result.match = model.compare_expected();
           result.due   = cycle + (cmp_delay_once > 0 ? cmp_delay_once :
@@ -152,13 +165,11 @@ module dtc_tb_monitor
 
       // Compare results
       if (sch_cmp_valid && sch_cmp_ready) begin
-        cmp_handshakes++;
         model.compare_result(sch_cmp_match, cycle);
       end
 
       // Reference-count updates
       if (sch_rc_valid && sch_rc_ready) begin
-        rc_handshakes++;
         model.rc_update(sch_rc_inc_valid, sch_rc_inc_ptr, sch_rc_dec_valid, sch_rc_dec_ptr);
       end
 
@@ -177,18 +188,15 @@ module dtc_tb_monitor
         end
       end
       if (sch_rd_valid && sch_rd_ready) begin
-        rd_handshakes++;
         model.read_done(sch_rd_tag, cycle);
       end
 
       // Walk requests
-      if (walk_req_valid && walk_req_ready) begin
-        walk_handshakes++;
-        if (window_on) window_walks++;
-      end
+      if (walk_req_valid && walk_req_ready && window_on) window_walks++;
 
       // Accepted requests, the read first when both are taken in one cycle
       if (tl_rd_valid && tl_rd_ready) begin
+        last_rd_accept = cycle;
         model.read_accept(tl_rd_addr, tl_rd_tag, cycle);
         if (window_on) begin
           window_reads++;
@@ -196,6 +204,7 @@ module dtc_tb_monitor
         end
       end
       if (tl_wr_valid && tl_wr_ready) begin
+        last_wr_accept = cycle;
         model.write_accept(tl_wr_addr, tl_wr_tag, tl_wr_data, tl_wr_unique, cycle);
         if (window_on) window_writes++;
       end

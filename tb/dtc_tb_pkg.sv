@@ -77,7 +77,6 @@ package dtc_tb_pkg;
   dtc_ref model;
   longint cycle;
   bit     enable_allowed;
-  bit     quiet_ports;
 
   // Requests waiting to be offered
   typedef struct {
@@ -93,6 +92,8 @@ package dtc_tb_pkg;
   rd_req_t host_rd_q[$];
   wr_req_t host_wr_q[$];
   bit      host_hold;
+  int      host_rd_pushed;
+  int      host_wr_pushed;
 
   // Compare results waiting to be driven
   typedef struct {
@@ -108,6 +109,7 @@ package dtc_tb_pkg;
   longint window_writes;
   int     window_latency_max;
   int     window_hits;
+  longint window_walks;
   int     latency_histogram[int];
 
   // Latency of the last read shown on sch_rd
@@ -115,13 +117,133 @@ package dtc_tb_pkg;
   int     latency_max_unheld;
 
   // ==========================================================================
+  // Time, resets and port state shared with the test program
+  // ==========================================================================
+
+  real    period_ns = 1.25;
+  longint pclk_count;
+  bit     drive_rst_n;
+  bit     drive_presetn;
+  longint walk_req_last;
+  longint reset_release_cycle;
+  bit     init_check_pending;
+  longint watchdog_limit = 60000;
+  bit     stop_now;
+  longint last_rd_accept;
+  longint last_wr_accept;
+
+  // ==========================================================================
+  // APB requests served by the APB agent
+  // ==========================================================================
+
+  typedef struct {
+    int          ticket;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } apb_req_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+  } apb_rsp_t;
+
+  apb_req_t apb_req_q[$];
+  apb_rsp_t apb_rsp[int];
+  int       apb_tickets;
+  int       apb_served;
+  int       apb_accesses;
+  int       apb_longest_wait;
+
+  // ==========================================================================
+  // Walk responder state
+  // ==========================================================================
+
+  typedef struct {
+    logic [7:0] id;
+    line_t      data;
+    longint     due;
+  } walk_rsp_t;
+
+  typedef struct {
+    addr_t      addr;
+    logic [3:0] word;
+    ptr_t       wdata;
+    longint     due;
+  } walk_posted_t;
+
+  walk_rsp_t    walk_responses[$];
+  walk_posted_t walk_posted[$];
+  bit           walk_outstanding[256];
+  int           walk_reads;
+  int           walk_writes;
+  int           walk_level1_reads;
+  int           walk_level2_reads;
+  int           walk_max_outstanding;
+  int           walk_strays;
+  int           walk_reads_by_line[addr_t];
+  int           walk_writes_by_line[addr_t];
+
+  function automatic int walk_outstanding_count();
+    int count;
+    count = 0;
+    foreach (walk_outstanding[i]) count += walk_outstanding[i];
+    return count;
+  endfunction
+
+  // Posted writes reach the table, oldest first
+  function automatic void walk_apply_posted(addr_t only_addr, bit every_line, bit only_due);
+    walk_posted_t keep[$];
+    foreach (walk_posted[i]) begin
+      if ((every_line || walk_posted[i].addr == only_addr) && (!only_due || walk_posted[i].due <= cycle))
+        model.dram.set_word(walk_posted[i].addr, int'(walk_posted[i].word), walk_posted[i].wdata);
+      else
+        keep.push_back(walk_posted[i]);
+    end
+    walk_posted = keep;
+  endfunction
+
+  function automatic void walk_drain_posted();
+    walk_apply_posted('0, 1'b1, 1'b0);
+  endfunction
+
+  function automatic int walk_line_reads(addr_t line_addr);
+    return walk_reads_by_line.exists(line_addr) ? walk_reads_by_line[line_addr] : 0;
+  endfunction
+
+  function automatic int walk_line_writes(addr_t line_addr);
+    return walk_writes_by_line.exists(line_addr) ? walk_writes_by_line[line_addr] : 0;
+  endfunction
+
+  // Reads outstanding on the walk ids of one slice, {slice, entry}
+  function automatic int walk_outstanding_in_slice(int slice);
+    int count;
+    count = 0;
+    for (int entry = 0; entry < 32; entry++) count += walk_outstanding[slice * 32 + entry];
+    return count;
+  endfunction
+
+  // A response for an id that no entry can hold (entry 31), which the block must take and drop
+  function automatic void walk_inject_stray(int slice);
+    walk_rsp_t response;
+    response.id   = {3'(slice), 5'd31};
+    response.data = rand_line();
+    response.due  = cycle;
+    walk_responses.push_back(response);
+    walk_strays++;
+  endfunction
+
+  // ==========================================================================
   // Errors
   // ==========================================================================
 
   int    error_count;
   string first_error;
+  bit    verdict_given;
 
   function automatic void fail(string text);
+    if (verdict_given) return;
     if (error_count == 0) first_error = text;
     error_count++;
     if (error_count <= 40) $display("ERROR [cycle %0d] %s", cycle, text);
@@ -130,6 +252,20 @@ package dtc_tb_pkg;
 
   function automatic void note(string text);
     $display("NOTE [cycle %0d] %s", cycle, text);
+  endfunction
+
+  // What is still in flight, as errors
+  function automatic void issues_to_errors(string what);
+    string issues[$];
+    model.idle_issues(issues);
+    if (cmp_q.size() != 0) issues.push_back($sformatf("%0d compare results not driven", cmp_q.size()));
+    if (host_rd_q.size() != 0 || host_wr_q.size() != 0)
+      issues.push_back($sformatf("host still holds %0d reads and %0d writes",
+                                 host_rd_q.size(), host_wr_q.size()));
+    if (walk_outstanding_count() != 0 || walk_responses.size() != 0)
+      issues.push_back($sformatf("walk responder: %0d reads outstanding, %0d responses queued",
+                                 walk_outstanding_count(), walk_responses.size()));
+    foreach (issues[i]) fail($sformatf("%s: %s", what, issues[i]));
   endfunction
 
   // Drain the reference model's findings
