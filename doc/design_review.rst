@@ -5,174 +5,307 @@ Kokshetau-DTC design review
 1 Findings
 ==========
 
-The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6), and two more cases (SP-1 and SP-2) were found while the specification was written. The fixes of the DR and SR cases are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification.
+The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-6 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
 
-None of the tests or runs named below has been run yet, so every row is open. A row becomes covered when its test passes on the design and the run is recorded. The run names are those of the testbench, and the other entries are runs of the flow.
+The status of each case is one of those in the following table.
+
++----------------+--------------------------------------------------------------+
+| Status         | Meaning                                                      |
++================+==============================================================+
+| fixed          | The design implements the fix, and no run has yet shown it   |
+|                | on the design as it stands.                                  |
++----------------+--------------------------------------------------------------+
+| covered        | A run has shown the fix on the design as it stands.          |
++----------------+--------------------------------------------------------------+
+| still open     | The design has no fix, or its fix leaves part of the case.   |
++----------------+--------------------------------------------------------------+
+| not built yet  | The part that the case concerns is not yet built.            |
++----------------+--------------------------------------------------------------+
+
+The testbench runs (test=NAME) were last made on an earlier copy of the RTL, and their results are given in Kokshetau-DTC verification, section 7. A row becomes covered only when its run passes on the RTL as it stands. The directed cases mc1 to mc9 are not yet in the testbench. The flow runs named are the top layout run and a slice layout run.
 
 The following table gives each case, its severity, its fix and the test or run that covers it.
 
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| Id     | Failing case                         | Severity | Fix or reason for none               | Covered by                 | Status |
-+========+======================================+==========+======================================+============================+========+
-| DR-01  | Sets are full of dirty lines, and    | serious  | The filling or remapping entry       | mshr_stress (sets filled   | open   |
-|        | misses to new lines take every entry |          | becomes its victim's write-back once | dirty, 64 missing writes   |        |
-|        | of one slice. Each fill then needs a |          | its own work is done, so an install  | and 16 missing reads to    |        |
-|        | second entry for its victim's        |          | never needs a free entry.            | slice 0 with 200-cycle     |        |
-|        | write-back, none is free, and both   |          |                                      | walks, all done within     |        |
-|        | request ports stay closed for good.  |          |                                      | 5,000 cycles), protocol    |        |
-|        |                                      |          |                                      | models                     |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-02  | A read and a write to one uncached   | serious  | The arrival compare also covers the  | ordering (same-cycle read  | open   |
-|        | line, accepted together, reach the   |          | request in the macro stage, and a    | and write to an uncached   |        |
-|        | slice a cycle apart. The read's miss |          | request that follows a miss or remap | line, then reads),         |        |
-|        | is known only after its macro stage, |          | of its line there is held.           | assertions A1 and A2,      |        |
-|        | so the write is not held, and the    |          | Remap-begins allocate on arrival,    | protocol models            |        |
-|        | line is walked twice and lands in    |          | and flush entries when their word is |                            |        |
-|        | two ways.                            |          | read.                                |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-03  | Two writes to one line have          | serious  | Writes carry a seq, the top returns  | ordering (the first        | open   |
-|        | fingerprints in different slices and |          | FP results in write order, a held    | write's FP result stalled  |        |
-|        | get their FP results out of order.   |          | remap-begin takes its own waiting    | three cycles, then a read  |        |
-|        | The later write's complete lands on  |          | entry, and the slice applies the     | and a count balance),      |        |
-|        | the earlier remap, so a write is     |          | remaps of one line in seq order.     | assertion A5, protocol     |        |
-|        | lost or a pointer is decremented     |          |                                      | models                     |        |
-|        | twice.                               |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-04  | A read held behind a remap is        | serious  | The egress returns a write-accepted  | remap_hold (sch_wr_ready   | open   |
-|        | replayed as soon as the top's        |          | notice on every sch_wr handshake,    | low for 20 to 30 cycles),  |        |
-|        | register takes the translated write. |          | and a remap entry completes only on  | backpressure               |        |
-|        | It leaves on sch_rd while the        |          | it.                                  |                            |        |
-|        | scheduler still holds sch_wr_ready   |          |                                      |                            |        |
-|        | low.                                 |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-05  | With reads and remap-begins in one   | serious  | A read always takes its LP half in   | workload                   | open   |
-|        | queue per slice, a read behind a     |          | its arrival cycle, other accesses    | (hit_latency_max),         |        |
-|        | remap-begin loses a cycle. The       |          | use the cycles that reads leave      | hit_latency, assertion A3  |        |
-|        | one-per-cycle output never recovers  |          | free, remap-begins allocate on       |                            |        |
-|        | it, and the hit latency drifts past  |          | arrival, and the read merge is       |                            |        |
-|        | 9 cycles.                            |          | age-ordered.                         |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-06  | A core reset clears TABLE_BASE and   | serious  | CTRL.ENABLE, cleared by a core       | resets (core reset in      | open   |
-|        | the region, and the ports reopen     |          | reset, keeps the traffic ports       | traffic with tl_rd_valid   |        |
-|        | after the sweep, before software has |          | closed after the sweep. TABLE_BASE   | held high, no transfer or  |        |
-|        | rewritten them. The first miss walks |          | can be written only while ENABLE is  | walk before ENABLE, first  |        |
-|        | from address 0 and later writes back |          | 0.                                   | read checked)              |        |
-|        | into unrelated DRAM.                 |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-07  | After a core reset the responder     | serious  | The walk responder shares the core   | resets (core reset with 20 | open   |
-|        | still returns walks issued before    |          | reset, the walker takes no response  | or more walks outstanding  |        |
-|        | it, and a new miss that reuses the   |          | in reset, and responses to ids with  | and responses out of       |        |
-|        | id takes the stale line.             |          | no read outstanding are dropped.     | order)                     |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-08  | FP_INVALIDATE had no path to the     | serious  | A command channel and a done channel | writeback_cmds             | open   |
-|        | slices and no completion point. A    |          | to the slices. The command stays     | (FP_INVALIDATE and a       |        |
-|        | region of freed lines could be       |          | busy until every slice is done and   | region write back to back  |        |
-|        | handed out while older FP results    |          | every older FP result has been used, | in traffic), alloc_region  |        |
-|        | still offered those lines as         |          | and region writes while it is busy   |                            |        |
-|        | candidates.                          |          | are refused.                         |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-09  | Per-slice read buses, response       | serious  | A 42 um spine, the ingress and hash  | global route of the top    | open   |
-|        | channels, broadcast requests and the |          | in a west block, the walker and      | (DR-09), with zero         |        |
-|        | 512-bit write line need 870 to 1,700 |          | egress in an east block, response    | overflow on M4 and M6 in   |        |
-|        | wires at one cut, against about 850  |          | channels chained with one register   | the spine and a count of   |        |
-|        | usable tracks in a 26 um spine.      |          | per column, and a die of about 538 x | nets crossing each column  |        |
-|        |                                      |          | 269 um.                              | boundary                   |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-10  | A plain parallel CRC-64 over 512     | serious  | The hash shares terms (about 8,000   | synthesis of the hash      | open   |
-|        | bits is about 16,500 XOR2, and the   |          | XOR2), the top is budgeted by unit,  | (DR-10), and the cell      |        |
-|        | named registers add about 4,600      |          | and its planned size is corrected    | counts of both levels at   |        |
-|        | flops, so the top's estimate of      |          | after the first synthesis.           | the first synthesis        |        |
-|        | 17,000 instances is far short.       |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-11  | The die draws about 1.5 to 1.9       | serious  | 0.5% of the IR drop in the slice and | IR drop run (DR-11, next   | open   |
-|        | W/mm2. A top grid fed from bumps 50  |          | 1.5% at the top, with sources at     | stage)                     |        |
-|        | um apart drops about 1.3% at 1.6     |          | bump points at most 50 um apart per  |                            |        |
-|        | W/mm2, so a top share of 1% fails.   |          | rail.                                |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-12  | When the region runs dry, writes     | minor    | tl_wr_ready falls while the pointers | alloc_region (ALLOC_LIMIT  | open   |
-|        | keep arriving and hold remap entries |          | left are no more than the writes     | = ALLOC_BASE + 10 with     |        |
-|        | while they wait for pointers. Every  |          | that still need one.                 | mixed traffic, reads keep  |        |
-|        | entry fills, and reads stop too.     |          |                                      | their rate)                |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| DR-13  | DFFHQx4 and DFFLQx4 have no scan     | minor    | Synthesis does not use the two       | floorplan and scan check   | open   |
-|        | version, the kit's scan flops have   |          | flops, the kit set-up allows the     | script (DR-13)             |        |
-|        | only QN, and the stock platform bars |          | scan and clock-gate cells, and the   |                            |        |
-|        | the scan and clock-gate cells.       |          | swap and stitching are the project's |                            |        |
-|        |                                      |          | own scripts.                         |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-1   | A write of D to line Y hits in FP on | serious  | The sch_cmp interface returns each   | fp_writes (mismatch, with  | open   |
-|        | P, which an earlier write has taken  |          | compare result. A dup write's entry  | a write and a read to the  |        |
-|        | but not yet written, so the byte     |          | is held until its result, and on a   | same line before the       |        |
-|        | compare fails. Before the data       |          | mismatch the block sends the write   | result), ordering,         |        |
-|        | path's resend the host writes E to   |          | again with a reserved fresh pointer  | protocol models            |        |
-|        | Y, the resend is applied after it,   |          | before anything held is released.    |                            |        |
-|        | and E is lost. A read of Y meanwhile |          |                                      |                            |        |
-|        | gets P.                              |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-2   | X is in way 1, and a remap of X has  | serious  | A pinned way is never evicted or     | mshr_stress and ordering   | open   |
-|        | hit it and waits for its FP result.  |          | flushed. Each install chooses its    | (two misses to one set,    |        |
-|        | A fill of Y into the same set        |          | way from a set read immediately      | all four ways pinned),     |        |
-|        | chooses way 1, and the remap of X    |          | before its write, with no other      | assertion A4, protocol     |        |
-|        | then overwrites Y's dirty mapping    |          | write to the set in between.         | models                     |        |
-|        | without a write-back. Two misses     |          |                                      |                            |        |
-|        | that saw the same invalid way fail   |          |                                      |                            |        |
-|        | likewise.                            |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-3   | A dirty victim is in neither the     | serious  | The installing entry keeps the       | writeback_cmds (sch_wr     | open   |
-|        | cache nor an entry until the         |          | victim's key and pointer from the    | stalled for 300 cycles,    |        |
-|        | write-back takes over. With sch_wr   |          | install cycle, and arriving requests | then a read of the         |        |
-|        | stalled, a read of the victim walks  |          | are matched on that key too.         | victim), backpressure      |        |
-|        | the table, gets the stale pointer    |          |                                      |                            |        |
-|        | and installs it.                     |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-4   | With every entry of a slice in use,  | serious  | A read leaves the ingress only after | mshr_stress (every entry   | open   |
-|        | a write's remap-begin waits for an   |          | every earlier write has left. In the | in use, a write and then a |        |
-|        | entry while a later read of the same |          | slice, reads newer than a waiting    | read of a cached line),    |        |
-|        | line, on its own channel, hits and   |          | remap-begin wait too.                | ordering, protocol models  |        |
-|        | leaves with the old pointer. The     |          |                                      |                            |        |
-|        | same happens when the begin credits  |          |                                      |                            |        |
-|        | run out at the ingress.              |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-5   | The region takes two APB writes, and | serious  | ALLOC_BASE is a shadow, and the      | alloc_region (regions      | open   |
-|        | either order exposes live lines      |          | ALLOC_LIMIT write loads base, limit  | above and below the old    |        |
-|        | between them. Writing the limit      |          | and next together in one clk cycle.  | one while traffic runs)    |        |
-|        | first makes the lines above the old  |          |                                      |                            |        |
-|        | limit look free, and writing the     |          |                                      |                            |        |
-|        | base first does the same for a lower |          |                                      |                            |        |
-|        | region.                              |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SR-6   | Nothing ordered a posted table write | serious  | A walk read must return every        | writeback_cmds, random,    | open   |
-|        | before a later walk read of the same |          | earlier walk write to its DRAM line. | ordering                   |        |
-|        | line. A responder that serves reads  |          | The testbench's responder delays     |                            |        |
-|        | first returns the pointer from       |          | writes and reorders everything else  |                            |        |
-|        | before the write-back, and the stale |          | within that rule.                    |                            |        |
-|        | pointer is installed.                |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SP-1   | A remap whose line missed waits      | serious  | None yet. The rule must be settled   | mshr_stress or random with | open   |
-|        | about 200 cycles for its walk while  |          | in the RTL, for example by marking   | walks longer than 128      |        |
-|        | writes to other lines complete at    |          | an entry older than every read once  | cycles and a write on      |        |
-|        | one per cycle. Once 128 writes have  |          | the write counter has moved 64 past  | every cycle (to be added)  |        |
-|        | passed, the 8-bit compare of a new   |          | its seq.                             |                            |        |
-|        | read's wseq with the entry's seq     |          |                                      |                            |        |
-|        | reads the entry as newer, so the     |          |                                      |                            |        |
-|        | read is not held. It walks the line  |          |                                      |                            |        |
-|        | again and can install it twice, or   |          |                                      |                            |        |
-|        | it returns the remap's pointer       |          |                                      |                            |        |
-|        | before the remap's sch_wr. A late    |          |                                      |                            |        |
-|        | compare result has the same effect.  |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
-| SP-2   | A read waits for a lookup credit or  | serious  | None yet. For example, a write could | mshr_stress or ordering    | open   |
-|        | for an entry reservation, because    |          | leave the ingress only after every   | with every entry busy, a   |        |
-|        | every entry of its slice is busy. A  |          | earlier read, and a remap-begin      | read and then a write to   |        |
-|        | write to the same line accepted      |          | could allocate only after the older  | one cached line (to be     |        |
-|        | after it leaves the ingress, takes   |          | reads in its slice have entered the  | added)                     |        |
-|        | the next free entry, applies its     |          | macro stage.                         |                            |        |
-|        | remap and writes the new pointer.    |          |                                      |                            |        |
-|        | The read then arrives, does not      |          |                                      |                            |        |
-|        | match the newer remap, and returns   |          |                                      |                            |        |
-|        | the newer pointer, whose write was   |          |                                      |                            |        |
-|        | accepted after it.                   |          |                                      |                            |        |
-+--------+--------------------------------------+----------+--------------------------------------+----------------------------+--------+
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| Id     | Failing case                       | Severity | Fix or reason for none                 | Covered by               | Status     |
++========+====================================+==========+========================================+==========================+============+
+| DR-01  | Sets are full of dirty lines, and  | serious  | The filling or remapping entry becomes | test=writeback at 16     | fixed      |
+|        | misses to new lines take every     |          | its victim's write-back once its own   | entries (passed on the   |            |
+|        | entry of one slice. Each fill then |          | work is done, so an install never      | earlier copy), protocol  |            |
+|        | needs a second entry for its       |          | needs a free entry.                    | models                   |            |
+|        | victim's write-back, none is free, |          |                                        |                          |            |
+|        | and both request ports stay closed |          |                                        |                          |            |
+|        | for good.                          |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-02  | A read and a write to one uncached | serious  | The arrival compare also covers the    | test=miss (passed on the | fixed      |
+|        | line, accepted together, reach the |          | read in the macro stage, and a request | earlier copy),           |            |
+|        | slice a cycle apart. The read's    |          | that follows a miss of its line there  | assertions A1 and A2,    |            |
+|        | miss is known only after its macro |          | is held. Remap-begins start only       | protocol models          |            |
+|        | stage, so the write is not held,   |          | through the start compare, and flush   |                          |            |
+|        | and the line is walked twice and   |          | entries are allocated at the end of    |                          |            |
+|        | lands in two ways.                 |          | the flush read's macro stage.          |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-03  | Two writes to one line have        | serious  | Writes carry a seq, the reorder buffer | test=fp (passed on the   | fixed      |
+|        | fingerprints in different slices   |          | returns completes in write order, a    | earlier copy), assertion |            |
+|        | and get their FP results out of    |          | held remap-begin takes its own waiting | A5, protocol models      |            |
+|        | order. The later write's complete  |          | entry, and the slice applies the       |                          |            |
+|        | lands on the earlier remap, so a   |          | remaps of one line in seq order.       |                          |            |
+|        | write is lost or a pointer is      |          |                                        |                          |            |
+|        | decremented twice.                 |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-04  | A read held behind a remap is      | serious  | The egress returns a write-accepted    | test=remap (passed on    | fixed      |
+|        | replayed as soon as the top's      |          | notice on every sch_wr handshake, and  | the earlier copy).       |            |
+|        | register takes the translated      |          | a remap entry completes only on it.    | test=backpressure failed |            |
+|        | write. It leaves on sch_rd while   |          |                                        | on that copy in one      |            |
+|        | the scheduler still holds          |          |                                        | simulator with a held    |            |
+|        | sch_wr_ready low.                  |          |                                        | read that never left,    |            |
+|        |                                    |          |                                        | cause not yet found.     |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-05  | With reads and remap-begins in one | serious  | A read always takes its LP half in its | test=latency (passed on  | still open |
+|        | queue per slice, a read behind a   |          | arrival cycle, other accesses use the  | the earlier copy),       |            |
+|        | remap-begin loses a cycle. The     |          | cycles that reads leave free,          | test=workload            |            |
+|        | one-per-cycle output never         |          | remap-begins allocate without an LP    | (hit_latency_max 114 on  |            |
+|        | recovers it, and the hit latency   |          | access, and the merge puts on-time     | that copy), assertion A3 |            |
+|        | drifts past 9 cycles.              |          | reads first (SP-3).                    |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-06  | A core reset clears TABLE_BASE and | serious  | CTRL.ENABLE, cleared by a core reset,  | test=reset, which failed | fixed      |
+|        | the region, and the ports reopen   |          | keeps the traffic ports closed after   | on the earlier copy on   |            |
+|        | after the sweep, before software   |          | the sweep. TABLE_BASE can be written   | SP-6                     |            |
+|        | has rewritten them. The first miss |          | only while ENABLE is 0.                |                          |            |
+|        | walks from address 0 and later     |          |                                        |                          |            |
+|        | writes back into unrelated DRAM.   |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-07  | After a core reset the responder   | serious  | The walk responder shares the core     | test=reset, which failed | fixed      |
+|        | still returns walks issued before  |          | reset, the walker takes no response in | on the earlier copy on   |            |
+|        | it, and a new miss that reuses the |          | reset, and responses to ids with no    | SP-6                     |            |
+|        | id takes the stale line.           |          | read outstanding are dropped.          |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-08  | FP_INVALIDATE had no path to the   | serious  | A command channel and a done channel   | test=writeback, test=fp  | fixed      |
+|        | slices and no completion point. A  |          | to the slices. The command stays busy  | and test=apb (passed on  |            |
+|        | region of freed lines could be     |          | until every slice is done and every    | the earlier copy)        |            |
+|        | handed out while older FP results  |          | older write has left the reorder       |                          |            |
+|        | still offered those lines as       |          | buffer, and region writes while it is  |                          |            |
+|        | candidates.                        |          | busy are refused. Inserts sent before  |                          |            |
+|        |                                    |          | the command are applied before the     |                          |            |
+|        |                                    |          | clear (MC-2).                          |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Global route of the top  | fixed      |
+|        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | layout run on an earlier |            |
+|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | copy of the RTL, with no |            |
+|        | 1,700 wires at one cut, against    |          | response channels chained with one     | overflow in the spine on |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die of      | M2 to M7 and 1,269 nets  |            |
+|        | spine.                             |          | about 704 x 352 um.                    | across the widest column |            |
+|        |                                    |          |                                        | boundary                 |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | The first synthesis      | still open |
+|        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | counts, 37,108 cells per |            |
+|        | named registers add about 4,600    |          | is corrected after the first           | slice and about 38,754   |            |
+|        | flops, so the top's estimate of    |          | synthesis.                             | instances at the top     |            |
+|        | 17,000 instances is far short.     |          |                                        | (Kokshetau-DTC           |            |
+|        |                                    |          |                                        | specification, section   |            |
+|        |                                    |          |                                        | 8). The hash's XOR2      |            |
+|        |                                    |          |                                        | count is not yet         |            |
+|        |                                    |          |                                        | reported.                |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | IR drop run of the next  | still open |
+|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | stage, not yet made      |            |
+|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   |                          |            |
+|        | 1.6 W/mm2, so a top share of 1%    |          |                                        |                          |            |
+|        | fails.                             |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-12  | When the region runs dry, writes   | minor    | tl_wr_ready falls while the pointers   | test=apb (passed on the  | fixed      |
+|        | keep arriving and hold remap       |          | left are no more than the writes that  | earlier copy)            |            |
+|        | entries while they wait for        |          | still need one.                        |                          |            |
+|        | pointers. Every entry fills, and   |          |                                        |                          |            |
+|        | reads stop too.                    |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| DR-13  | DFFHQx4 and DFFLQx4 have no scan   | minor    | Synthesis does not use the two flops,  | Floorplan and scan check | fixed      |
+|        | version, the kit's scan flops have |          | the kit set-up allows the scan and     | of a slice layout run on |            |
+|        | only QN, and the stock platform    |          | clock-gate cells, and the swap and     | an earlier copy of the   |            |
+|        | bars the scan and clock-gate       |          | stitching are the project's own        | RTL, which passed all 19 |            |
+|        | cells.                             |          | scripts.                               | items                    |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-1   | A write of D to line Y hits in FP  | serious  | The sch_cmp interface returns each     | test=fp (passed on the   | fixed      |
+|        | on P, which an earlier write has   |          | compare result. A dup write's entry is | earlier copy), protocol  |            |
+|        | taken but not yet written, so the  |          | held until its result, and on a        | models                   |            |
+|        | byte compare fails. Before the     |          | mismatch the block sends the write     |                          |            |
+|        | data path's resend the host writes |          | again with a reserved fresh pointer    |                          |            |
+|        | E to Y, the resend is applied      |          | before anything held is released.      |                          |            |
+|        | after it, and E is lost. A read of |          |                                        |                          |            |
+|        | Y meanwhile gets P.                |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-2   | X is in way 1, and a remap of X    | serious  | A pinned way is never evicted or       | test=remap (passed on    | fixed      |
+|        | has hit it and waits for its FP    |          | flushed. Each install chooses its way  | the earlier copy),       |            |
+|        | result. A fill of Y into the same  |          | from a set read made under the lane    | protocol models          |            |
+|        | set chooses way 1, and the remap   |          | lock, with no other LP write between   |                          |            |
+|        | of X then overwrites Y's dirty     |          | the read and its write.                |                          |            |
+|        | mapping without a write-back. Two  |          |                                        |                          |            |
+|        | misses that saw the same invalid   |          |                                        |                          |            |
+|        | way fail likewise.                 |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-3   | A dirty victim is in neither the   | serious  | The installing entry keeps the         | test=remap (passed on    | fixed      |
+|        | cache nor an entry until the       |          | victim's key and pointer from its set  | the earlier copy)        |            |
+|        | write-back takes over. With sch_wr |          | read's macro stage, and arriving       |                          |            |
+|        | stalled, a read of the victim      |          | requests are matched on that key too.  |                          |            |
+|        | walks the table, gets the stale    |          |                                        |                          |            |
+|        | pointer and installs it.           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only after   | test=ordering (passed on | fixed      |
+|        | use, a write's remap-begin waits   |          | every earlier write has left. In the   | the earlier copy),       |            |
+|        | for an entry while a later read of |          | slice no read issues while an older    | protocol models          |            |
+|        | the same line, on its own channel, |          | remap-begin has not allocated. The     |                          |            |
+|        | hits and leaves with the old       |          | compare is modular, so SP-1 remains.   |                          |            |
+|        | pointer. The same happens when the |          |                                        |                          |            |
+|        | begin credits run out at the       |          |                                        |                          |            |
+|        | ingress.                           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-5   | The region takes two APB writes,   | serious  | ALLOC_BASE is a shadow, and the        | test=apb (passed on the  | fixed      |
+|        | and either order exposes live      |          | ALLOC_LIMIT write loads base, limit    | earlier copy)            |            |
+|        | lines between them. Writing the    |          | and next together in one clk cycle.    |                          |            |
+|        | limit first makes the lines above  |          |                                        |                          |            |
+|        | the old limit look free, and       |          |                                        |                          |            |
+|        | writing the base first does the    |          |                                        |                          |            |
+|        | same for a lower region.           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SR-6   | Nothing ordered a posted table     | serious  | A walk read must return every earlier  | test=writeback (passed   | fixed      |
+|        | write before a later walk read of  |          | walk write to its DRAM line, and walk  | on the earlier copy),    |            |
+|        | the same line. A responder that    |          | writes to one line are applied in      | test=random (failed on   |            |
+|        | serves reads first returns the     |          | order (MC-5). The testbench's          | that copy on SP-1)       |            |
+|        | pointer from before the            |          | responder delays writes and reorders   |                          |            |
+|        | write-back, and the stale pointer  |          | everything else within that rule.      |                          |            |
+|        | is installed.                      |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-1   | A remap whose line missed waits    | serious  | Partly. The top's own order windows    | test=ordering (passed on | still open |
+|        | about 200 cycles for its walk      |          | are bounded (the ingress heads, the    | the earlier copy).       |            |
+|        | while writes to other lines are    |          | read window of 128 read numbers, the   | test=random seed=1 and   |            |
+|        | accepted at one per cycle. Once    |          | reorder window of 32), and the slice   | seed=2, and              |            |
+|        | 128 writes have passed, the 8-bit  |          | keeps reads and begins in arrival      | test=workload in the     |            |
+|        | compare of a new read's wseq with  |          | order. The slice's read-to-remap and   | simulator, failed on     |            |
+|        | the entry's seq reads the entry as |          | read-to-begin compares are still       | that copy with this      |            |
+|        | newer, so the read is not held. It |          | modular, and nothing bounds the life   | fault.                   |            |
+|        | walks the line again and can       |          | of an entry or a held read. A rule is  |                          |            |
+|        | install it twice, or it returns    |          | still needed, for example marking an   |                          |            |
+|        | the remap's pointer before the     |          | entry older than every read once the   |                          |            |
+|        | remap's sch_wr. A late compare     |          | write counter has moved 64 past its    |                          |            |
+|        | result, a begin that waits long    |          | seq.                                   |                          |            |
+|        | for an entry, and a long-held      |          |                                        |                          |            |
+|        | replay do the same.                |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-2   | A read waits for a lookup credit   | serious  | A write leaves the ingress only after  | test=ordering (passed on | fixed      |
+|        | or an entry reservation. A write   |          | every read accepted before it. In the  | the earlier copy),       |            |
+|        | to the same line accepted after it |          | slice a new begin does not allocate    | directed testbench cases |            |
+|        | leaves the ingress, takes a free   |          | and a remap does not start while an    | mc1 and mc4 (planned)    |            |
+|        | entry, applies its remap and       |          | older read waits in the read arrival   |                          |            |
+|        | writes the new pointer. The read   |          | register or an older held read is      |                          |            |
+|        | then arrives, does not match the   |          | ready or in replay. The compares are   |                          |            |
+|        | newer remap and returns the newer  |          | modular (SP-1).                        |                          |            |
+|        | pointer.                           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-3   | Under the sustained workload       | serious  | The merge picks on-time reads (8 read  | test=workload, not yet   | fixed      |
+|        | sch_rd takes a read every cycle,   |          | numbers old or less) first, lets late  | run on the present merge |            |
+|        | so no cycle is left for a read     |          | reads take the cycles that no on-time  |                          |            |
+|        | that was held. An age-ordered      |          | read takes, and sends a read first     |                          |            |
+|        | merge always picks that read       |          | once it is 64 read numbers old. A read |                          |            |
+|        | first, and every later hit waits   |          | that slips out of its window still     |                          |            |
+|        | behind it without bound            |          | waits for a free cycle or that bound,  |                          |            |
+|        | (test=workload gave                |          | so a hit that the slice delays can     |                          |            |
+|        | hit_latency_max 114).              |          | still count in hit_latency_max.        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-4   | The top keeps one buffer place per | serious  | READ_CREDITS reduced to 4 and the      | Cell count of the top    | still open |
+|        | slice for every response credit.   |          | other response credits to 2. The top   | layout run               |            |
+|        | With 8 read credits and 4 on the   |          | layout run still has about 38,754      |                          |            |
+|        | other channels the first top       |          | instances, above the ceiling.          |                          |            |
+|        | synthesis gave about 49,800 cells  |          |                                        |                          |            |
+|        | (21,500 registers), against the    |          |                                        |                          |            |
+|        | planned 17,000 and the             |          |                                        |                          |            |
+|        | specification's ceiling of 34,000. |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-5   | Clearing CTRL.ENABLE also drops    | serious  | None yet. Either the two readys follow | None yet                 | still open |
+|        | walk_rsp_ready and sch_cmp_ready.  |          | INIT_DONE alone, or software keeps     |                          |            |
+|        | Software that clears ENABLE and    |          | ENABLE set until the flush is done, as |                          |            |
+|        | then writes LP_FLUSH waits for     |          | Kokshetau-DTC integration notes,       |                          |            |
+|        | ever while a dirty line is cached, |          | section 5 now asks.                    |                          |            |
+|        | because each write-back needs a    |          |                                        |                          |            |
+|        | level-1 walk response. Misses and  |          |                                        |                          |            |
+|        | dup writes in flight wait          |          |                                        |                          |            |
+|        | likewise.                          |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-6   | After presetn rises alone, the     | minor    | None yet. For example the pclk side    | test=reset, which failed | still open |
+|        | pclk side synchronizes the core    |          | could hold such an access with pready  | on the earlier copy with |            |
+|        | status again, and an access whose  |          | low until the status has settled.      | this fault               |            |
+|        | access phase starts within about   |          |                                        |                          |            |
+|        | four pclk cycles completes with    |          |                                        |                          |            |
+|        | pslverr and prdata 0 although the  |          |                                        |                          |            |
+|        | core is ready.                     |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | directed testbench case  | fixed      |
+|        | or an entry while a write to its   |          | form. The ingress holds every write    | mc1 (planned)            |            |
+|        | line accepted after it leaves the  |          | behind older reads, and the slice      |                          |            |
+|        | ingress and allocates its remap    |          | holds begins and starts behind an      |                          |            |
+|        | entry. The read then does not      |          | older read or replay of any line. The  |                          |            |
+|        | match the newer entry, misses and  |          | compares are modular (SP-1).           |                          |            |
+|        | takes a second entry for the line. |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-2   | An FP insert still in the slice's  | serious  | INSERTS_BEFORE_CLEAR. Built. The slice | directed testbench case  | fixed      |
+|        | queue is applied after             |          | writes the inserts queued when the     | mc2 (planned)            |            |
+|        | FP_INVALIDATE has cleared its set, |          | command arrives before it clears,      |                          |            |
+|        | so a pointer handed out before the |          | later inserts wait for the clear, and  |                          |            |
+|        | command is still a candidate after |          | every insert sent before the CMD write |                          |            |
+|        | the command ends.                  |          | is queued by then.                     |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-3   | A remap-begin of a dirty line      | serious  | PIN_BY_KEY. Not built. Instead a begin | directed testbench case  | still open |
+|        | allocates, and before its LP read  |          | allocates without an LP access, and    | mc3 (planned)            |            |
+|        | a fill of another line of the set  |          | its start repeats the compare, victim  |                          |            |
+|        | evicts the line, which nothing     |          | keys included, in the cycle of its LP  |                          |            |
+|        | pins yet. The remap misses, two    |          | read and never while an install or     |                          |            |
+|        | entries hold the line, and the     |          | flush holds the lane. The models do    |                          |            |
+|        | remap's walk returns the stale     |          | not check this rule.                   |                          |            |
+|        | table pointer.                     |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-4   | A held read is released into the   | serious  | OLDER_READ_FIRST, replay part. Built.  | directed testbench case  | fixed      |
+|        | replay queue by an older entry of  |          | A new begin does not allocate and a    | mc4 (planned)            |            |
+|        | its line while a newer write's     |          | remap does not start while an older    |                          |            |
+|        | remap-begin allocates, or a        |          | held read is ready or in replay. The   |                          |            |
+|        | waiting remap of the line starts   |          | compares are modular (SP-1).           |                          |            |
+|        | again. The replay then sees the    |          |                                        |                          |            |
+|        | newer remap and returns its        |          |                                        |                          |            |
+|        | pointer.                           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-5   | LP_FLUSH writes line X back with   | serious  | TABLE_WRITES_IN_ORDER. A duty of the   | directed testbench case  | fixed      |
+|        | P1, a later eviction writes it     |          | walk responder (Kokshetau-DTC          | mc5 (planned)            |            |
+|        | back with P2, and a responder that |          | interface specification, section 5.3). |                          |            |
+|        | applies the two posted writes out  |          | The block sends the walk writes of one |                          |            |
+|        | of order leaves P1 in the table.   |          | host line from one slice, in order.    |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-6   | A replay waits for a free entry,   | serious  | REPLAY_BLOCKS_OWN_LINE. Not built, and | directed testbench case  | still open |
+|        | every remap that is ready to apply |          | neither is the global rule that it     | mc6 (planned)            |            |
+|        | waits for the replay queue, and    |          | replaced. No apply waits for replays,  |                          |            |
+|        | the last entry is a fill that      |          | and a begin or start waits instead for |                          |            |
+|        | waits for a way pinned by a        |          | older pending replays. The models do   |                          |            |
+|        | waiting remap. Nothing completes.  |          | not check this rule.                   |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-7   | The flush allocates its write-back | serious  | FLUSH_IN_MACRO_STAGE. The allocation   | directed testbench case  | still open |
+|        | entry in the cycle it reads dirty  |          | at the end of the macro stage, with an | mc7 (planned)            |            |
+|        | line X, and a remap-begin of X     |          | entry reserved at the read, is built.  |                          |            |
+|        | that arrives in that cycle does    |          | The hold of a same-cycle request is    |                          |            |
+|        | not see it, so two entries hold X. |          | not. A same-cycle begin is caught by   |                          |            |
+|        |                                    |          | its start compare, and a same-cycle    |                          |            |
+|        |                                    |          | read hits.                             |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-8   | An entry releases its held reads   | serious  | SAME_CYCLE_RELEASE. Built for held     | directed testbench case  | fixed      |
+|        | in the cycle a read of its line is |          | reads and waiting remaps, which see a  | mc8 (planned)            |            |
+|        | compared with it. The read is held |          | release in its own cycle and in the    |                          |            |
+|        | on the entry after the release and |          | next. Dropping the late check as an    |                          |            |
+|        | waits for ever.                    |          | injected fault was caught only by a    |                          |            |
+|        |                                    |          | random slice-level run.                |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| MC-9   | Between the flush's read of dirty  | serious  | FLUSH_TAKES_LOCK. Built. The flush     | directed testbench case  | fixed      |
+|        | line X and its clean write, a fill |          | locks the whole auxiliary lane from    | mc9 (planned)            |            |
+|        | takes X's way and keeps X as its   |          | its read to its clean write.           |                          |            |
+|        | victim. Two write-backs then hold  |          |                                        |                          |            |
+|        | X, and the clean write puts X back |          |                                        |                          |            |
+|        | over the fill.                     |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 
 2 Found sound
 =============

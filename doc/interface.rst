@@ -126,7 +126,9 @@ The following table gives the translated write ports and the compare result port
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_valid    | in    | 1      | clk       | A compare result is offered.                 |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| sch_cmp_ready    | out   | 1      | clk       | The block takes it.                          |
+| sch_cmp_ready    | out   | 1      | clk       | The block takes it. High only while a result |
+|                  |       |        |           | is owed, the compare relay has a place and   |
+|                  |       |        |           | ENABLE is 1 (section 4.4).                   |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_match    | in    | 1      | clk       | 1 when the bytes are equal. 0 when they      |
 |                  |       |        |           | differ, and the block then sends the write   |
@@ -181,7 +183,8 @@ The following table gives the walk request and walk response ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_valid   | in    | 1      | clk       | A read response is offered.                  |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| walk_rsp_ready   | out   | 1      | clk       | The block takes it.                          |
+| walk_rsp_ready   | out   | 1      | clk       | The block takes it. High while INIT_DONE and |
+|                  |       |        |           | ENABLE are 1.                                |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_id      | in    | 8      | clk       | The id of the read that it answers.          |
 +------------------+-------+--------+-----------+----------------------------------------------+
@@ -277,19 +280,21 @@ The order between sch_wr and sch_rc of one write is free. The writes of one line
 
 Every sch_wr handshake with dup high is answered by exactly one sch_cmp transfer, and the results come in the order of those handshakes. The data path sends a result only after the handshake that it answers. A result of 1 ends the write. A result of 0 makes the block take a fresh pointer Q and send a second translated write {ptr = Q, the same tag, dup low} and an update {inc Q, dec P}, where P is the candidate. The line's pointer is then Q. Q is not inserted into the FP cache.
 
+The block holds up to 16 results owed. A dup write is offered on sch_wr only while fewer than 16 results are owed, so a further dup write, and every translated write behind it, waits until a result has been taken. sch_cmp_ready is high only while a result is owed, the compare relay has a place and ENABLE is 1. A result offered while none is owed is not taken.
+
 Reads of the line and later writes to it wait until the write's last sch_wr handshake, and for a dup write until its result of 1 or the handshake of its second write.
 
 4.5 Allocator
 -------------
 
-The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region.
+The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state, and from a core reset until a region is loaded. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region.
 
 4.6 Latency and throughput
 --------------------------
 
-The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache, is not held and meets no older read in the merge has a hit latency of 8 while sch_rd_ready is high. The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
+The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache, is not held and is picked by the translated-read merge within its on-time window has a hit latency of 8 while sch_rd_ready is high (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000.
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36).
 
 5 Pointer table and walks
 =========================
@@ -331,7 +336,12 @@ The walk id is {slice, entry}, and the entry is below MSHR_ENTRIES. An id has at
 5.3 Walk responder duties
 -------------------------
 
-The walk responder must answer every walk read once, with the whole line. Responses may come in any order, with one exception. A walk read must return every walk write to the same DRAM line that was accepted on walk_req before it. The responder shares the core reset, so that no response to a request made before rst_n falls arrives after it. The block takes and drops a response whose id has no read outstanding.
+The walk responder must answer every walk read once, with the whole line. Responses may come in any order, with two rules on writes.
+
+- A walk read must return every walk write to the same DRAM line that was accepted on walk_req before it.
+- Walk writes to one DRAM line must be applied in the order in which they were accepted on walk_req. A responder may delay writes but never reorder two writes of one line.
+
+The responder shares the core reset, so that no response to a request made before rst_n falls arrives after it. The block takes and drops a response whose id has no read outstanding.
 
 6 Registers
 ===========
@@ -341,82 +351,113 @@ The walk responder must answer every walk read once, with the whole line. Respon
 
 The registers are in the clk domain and are reached over APB. The following table gives the map.
 
-+----------+----------------+------------------+--------------+----------------------------+
-| Offset   | Name           | Access           | Reset        | Content                    |
-+==========+================+==================+==============+============================+
-| 0x000    | CTRL           | RW               | 0x00000000   | control                    |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x004    | CMD            | WO, reads 0      | 0x00000000   | commands                   |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x008    | STATUS         | RO, bit 4 W1C    | 0x00000000   | status                     |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x00C    | TABLE_BASE     | RW               | 0x00000000   | level-1 table base         |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x010    | ALLOC_BASE     | RW               | 0x00000000   | next region's first        |
-|          |                |                  |              | pointer                    |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x014    | ALLOC_LIMIT    | RW               | 0x00000000   | region end, exclusive      |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x018    | ALLOC_NEXT     | RO               | 0x00000000   | next pointer               |
-+----------+----------------+------------------+--------------+----------------------------+
-| 0x01C    | ID             | RO               | 0x44544301   | block identity             |
-+----------+----------------+------------------+--------------+----------------------------+
++----------+----------------+------------------+------------+----------------------------+
+| Offset   | Name           | Access           | Reset      | Content                    |
++==========+================+==================+============+============================+
+| 0x000    | CTRL           | RW               | 0x00000000 | control                    |
++----------+----------------+------------------+------------+----------------------------+
+| 0x004    | CMD            | WO, reads 0      | 0x00000000 | commands                   |
++----------+----------------+------------------+------------+----------------------------+
+| 0x008    | STATUS         | RO, bit 4 W1C    | 0x00000008 | status                     |
++----------+----------------+------------------+------------+----------------------------+
+| 0x00C    | TABLE_BASE     | RW               | 0x00000000 | level-1 table base         |
++----------+----------------+------------------+------------+----------------------------+
+| 0x010    | ALLOC_BASE     | RW               | 0x00000000 | next region's first        |
+|          |                |                  |            | pointer                    |
++----------+----------------+------------------+------------+----------------------------+
+| 0x014    | ALLOC_LIMIT    | RW               | 0x00000000 | region end, exclusive      |
++----------+----------------+------------------+------------+----------------------------+
+| 0x018    | ALLOC_NEXT     | RO               | 0x00000000 | next pointer               |
++----------+----------------+------------------+------------+----------------------------+
+| 0x01C    | ID             | RO               | 0x44544301 | block identity             |
++----------+----------------+------------------+------------+----------------------------+
 
-Every other offset reads 0, ignores writes and responds with pslverr. Reserved bits read 0 and ignore writes. Writes to read-only registers and bits are ignored without an error.
+Every other offset reads 0, ignores writes and responds with pslverr. Reserved bits read 0 and ignore writes. Writes to read-only registers and bits are ignored without an error. STATUS reads 0x00000009 once INIT_DONE is set and until a region is loaded, because ALLOC_LOW is set while no pointer is left.
 
 6.2 Fields
 ----------
 
 The following table gives the fields of each register.
 
-+--------------+----------+------------------+----------+--------------------------------------+
-| Register     | Bits     | Field            | Access   | Description                          |
-+==============+==========+==================+==========+======================================+
-| CTRL         | 0        | ENABLE           | RW       | Opens tl_rd and tl_wr. Cleared by a  |
-|              |          |                  |          | core reset.                          |
-+--------------+----------+------------------+----------+--------------------------------------+
-| CMD          | 0        | LP_FLUSH         | W1S      | Write 1 to write back every dirty LP |
-|              |          |                  |          | entry.                               |
-+--------------+----------+------------------+----------+--------------------------------------+
-| CMD          | 1        | FP_INVALIDATE    | W1S      | Write 1 to clear the FP caches.      |
-+--------------+----------+------------------+----------+--------------------------------------+
-| STATUS       | 0        | INIT_DONE        | RO       | The initialization sweep has         |
-|              |          |                  |          | finished.                            |
-+--------------+----------+------------------+----------+--------------------------------------+
-| STATUS       | 1        | LP_FLUSH_BUSY    | RO       | LP_FLUSH is running.                 |
-+--------------+----------+------------------+----------+--------------------------------------+
-| STATUS       | 2        | FP_INV_BUSY      | RO       | FP_INVALIDATE is running.            |
-+--------------+----------+------------------+----------+--------------------------------------+
-| STATUS       | 3        | ALLOC_LOW        | RO       | tl_wr_ready is held low by the       |
-|              |          |                  |          | allocator (section 4.5).             |
-+--------------+----------+------------------+----------+--------------------------------------+
-| STATUS       | 4        | TABLE_ERR        | W1C      | A write-back found V1 = 0 and was    |
-|              |          |                  |          | dropped. Sticky.                     |
-+--------------+----------+------------------+----------+--------------------------------------+
-| TABLE_BASE   | 31:0     | TABLE_BASE       | RW       | Level-1 table DRAM line address bits |
-|              |          |                  |          | [39:8].                              |
-+--------------+----------+------------------+----------+--------------------------------------+
-| ALLOC_BASE   | 31:0     | ALLOC_BASE       | RW       | Shadow of the first pointer of the   |
-|              |          |                  |          | next region. Reads return the        |
-|              |          |                  |          | shadow.                              |
-+--------------+----------+------------------+----------+--------------------------------------+
-| ALLOC_LIMIT  | 31:0     | ALLOC_LIMIT      | RW       | End of the region in use. A write    |
-|              |          |                  |          | loads the region.                    |
-+--------------+----------+------------------+----------+--------------------------------------+
-| ALLOC_NEXT   | 31:0     | ALLOC_NEXT       | RO       | The next pointer to be handed out.   |
-+--------------+----------+------------------+----------+--------------------------------------+
-| ID           | 31:0     | ID               | RO       | 0x44544301.                          |
-+--------------+----------+------------------+----------+--------------------------------------+
++--------------+--------+----------------+----------+--------------------------------------+
+| Register     | Bits   | Field          | Access   | Description                          |
++==============+========+================+==========+======================================+
+| CTRL         | 0      | ENABLE         | RW       | Opens tl_rd, tl_wr, walk_rsp_ready   |
+|              |        |                |          | and sch_cmp_ready. Cleared by a core |
+|              |        |                |          | reset.                               |
++--------------+--------+----------------+----------+--------------------------------------+
+| CMD          | 0      | LP_FLUSH       | W1S      | Write 1 to write back every dirty LP |
+|              |        |                |          | entry.                               |
++--------------+--------+----------------+----------+--------------------------------------+
+| CMD          | 1      | FP_INVALIDATE  | W1S      | Write 1 to clear the FP caches.      |
++--------------+--------+----------------+----------+--------------------------------------+
+| STATUS       | 0      | INIT_DONE      | RO       | The initialization sweep has         |
+|              |        |                |          | finished.                            |
++--------------+--------+----------------+----------+--------------------------------------+
+| STATUS       | 1      | LP_FLUSH_BUSY  | RO       | LP_FLUSH is running.                 |
++--------------+--------+----------------+----------+--------------------------------------+
+| STATUS       | 2      | FP_INV_BUSY    | RO       | FP_INVALIDATE is running.            |
++--------------+--------+----------------+----------+--------------------------------------+
+| STATUS       | 3      | ALLOC_LOW      | RO       | tl_wr_ready is held low by the       |
+|              |        |                |          | allocator (section 4.5). Set after a |
+|              |        |                |          | core reset.                          |
++--------------+--------+----------------+----------+--------------------------------------+
+| STATUS       | 4      | TABLE_ERR      | W1C      | A write-back found V1 = 0 and was    |
+|              |        |                |          | dropped. Sticky.                     |
++--------------+--------+----------------+----------+--------------------------------------+
+| TABLE_BASE   | 31:0   | TABLE_BASE     | RW       | Level-1 table DRAM line address bits |
+|              |        |                |          | [39:8].                              |
++--------------+--------+----------------+----------+--------------------------------------+
+| ALLOC_BASE   | 31:0   | ALLOC_BASE     | RW       | Shadow of the first pointer of the   |
+|              |        |                |          | next region. Reads return the        |
+|              |        |                |          | shadow.                              |
++--------------+--------+----------------+----------+--------------------------------------+
+| ALLOC_LIMIT  | 31:0   | ALLOC_LIMIT    | RW       | End of the region in use. Reads      |
+|              |        |                |          | return the limit of the last         |
+|              |        |                |          | accepted load, not a refused value.  |
++--------------+--------+----------------+----------+--------------------------------------+
+| ALLOC_NEXT   | 31:0   | ALLOC_NEXT     | RO       | The next pointer to be handed out.   |
++--------------+--------+----------------+----------+--------------------------------------+
+| ID           | 31:0   | ID             | RO       | 0x44544301.                          |
++--------------+--------+----------------+----------+--------------------------------------+
 
 6.3 Access rules
 ----------------
 
-A register write takes effect in clk before pready is returned for it. A STATUS read after a CMD write therefore shows the command busy until it is done. A write to ALLOC_LIMIT loads base (from the ALLOC_BASE shadow), limit and next = base in one clk cycle. The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
+A register write takes effect in clk before pready is returned for it. A STATUS read after a CMD write therefore shows the command busy until it is done. The following table gives the side effects of the writes.
+
++------------------+--------------------------------------------------------------+
+| Write            | Effect                                                       |
++==================+==============================================================+
+| CTRL             | ENABLE takes bit 0. tl_rd_ready, tl_wr_ready, walk_rsp_ready |
+|                  | and sch_cmp_ready follow it within three clk cycles of the   |
+|                  | write.                                                       |
++------------------+--------------------------------------------------------------+
+| CMD              | Starts each command written 1. When both are written,        |
+|                  | LP_FLUSH runs first and FP_INVALIDATE follows once it is     |
+|                  | done. Both show busy from the write.                         |
++------------------+--------------------------------------------------------------+
+| STATUS           | Bit 4 written 1 clears TABLE_ERR, unless a dropped           |
+|                  | write-back sets it in the same cycle. Other bits are         |
+|                  | ignored.                                                     |
++------------------+--------------------------------------------------------------+
+| TABLE_BASE       | Loads the table base.                                        |
++------------------+--------------------------------------------------------------+
+| ALLOC_BASE       | Loads the shadow only.                                       |
++------------------+--------------------------------------------------------------+
+| ALLOC_LIMIT      | Loads base from the shadow, limit from the write and next =  |
+|                  | base together, in the clk cycle after the access.            |
++------------------+--------------------------------------------------------------+
+| ALLOC_NEXT, ID   | None, without an error.                                      |
++------------------+--------------------------------------------------------------+
+
+The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
 
 +--------------------------+------------------------------------------------+
 | Access                   | Refused when                                   |
 +==========================+================================================+
-| Any access               | The core is in reset or INIT_DONE is 0.        |
+| Any access               | The core is in reset or INIT_DONE is 0, as     |
+|                          | seen in pclk.                                  |
 +--------------------------+------------------------------------------------+
 | Any access               | The offset is not in the map.                  |
 +--------------------------+------------------------------------------------+
@@ -432,48 +473,50 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 |                          | written.                                       |
 +--------------------------+------------------------------------------------+
 
-A region with base equal to limit is empty and is accepted. TABLE_BASE is written after a core reset and before ENABLE is set. The cached mappings belong to that table, and no command invalidates the LP cache, so a different table needs a core reset.
+A region with base equal to limit is empty and is accepted. A CMD read returns 0 without an error. TABLE_BASE is written after a core reset and before ENABLE is set. The cached mappings belong to that table, and no command invalidates the LP cache, so a different table needs a core reset.
 
 7 Resets
 ========
 
 Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The following table gives the behaviour of each domain.
 
-+--------------------+--------------------------------+--------------------------------+
-| Event              | Core (clk)                     | APB (pclk)                     |
-+====================+================================+================================+
-| rst_n low          | Every entry, queue, buffer and | The slave keeps working. Every |
-|                    | register is cleared,           | access completes with pslverr  |
-|                    | CTRL.ENABLE included. Walks in | high and prdata 0.             |
-|                    | flight are discarded, and      |                                |
-|                    | outputs in flight are dropped. |                                |
-|                    | tl_rd_ready, tl_wr_ready,      |                                |
-|                    | walk_rsp_ready and             |                                |
-|                    | sch_cmp_ready are low and      |                                |
-|                    | every output valid is low.     |                                |
-+--------------------+--------------------------------+--------------------------------+
-| After rst_n rises  | The slices sweep every macro   | Accesses complete with pslverr |
-|                    | word to 0, and INIT_DONE rises | until INIT_DONE is seen in     |
-|                    | within 200 clk cycles. The     | pclk.                          |
-|                    | traffic ports stay closed and  |                                |
-|                    | the outputs idle until         |                                |
-|                    | INIT_DONE is 1 and ENABLE has  |                                |
-|                    | been written 1.                |                                |
-+--------------------+--------------------------------+--------------------------------+
-| presetn low        | Unchanged. Traffic goes on.    | The slave and the pclk half of |
-|                    |                                | the bridge return to idle, and |
-|                    |                                | pready is low. Registers keep  |
-|                    |                                | their values.                  |
-+--------------------+--------------------------------+--------------------------------+
-| After presetn      | Unchanged.                     | The next access is served      |
-| rises              |                                | normally. One that starts in   |
-|                    |                                | the first cycle waits, with    |
-|                    |                                | pready low, for the            |
-|                    |                                | synchronized reset to be       |
-|                    |                                | released.                      |
-+--------------------+--------------------------------+--------------------------------+
++------------------+--------------------------------+--------------------------------+
+| Event            | Core (clk)                     | APB (pclk)                     |
++==================+================================+================================+
+| rst_n low        | Every entry, queue, buffer and | The slave keeps working. Every |
+|                  | register is cleared,           | access completes with pslverr  |
+|                  | CTRL.ENABLE included. Walks in | high and prdata 0, and an      |
+|                  | flight are discarded, and      | access that waits for the core |
+|                  | outputs in flight are dropped. | is ended the same way.         |
+|                  | tl_rd_ready, tl_wr_ready,      |                                |
+|                  | walk_rsp_ready and             |                                |
+|                  | sch_cmp_ready are low and      |                                |
+|                  | every output valid is low.     |                                |
++------------------+--------------------------------+--------------------------------+
+| After rst_n      | The slices sweep every macro   | Accesses complete with pslverr |
+| rises            | word to 0, and INIT_DONE rises | until INIT_DONE is seen in     |
+|                  | within 200 clk cycles. The     | pclk.                          |
+|                  | traffic ports stay closed and  |                                |
+|                  | the outputs idle until         |                                |
+|                  | INIT_DONE is 1 and ENABLE has  |                                |
+|                  | been written 1.                |                                |
++------------------+--------------------------------+--------------------------------+
+| presetn low      | Unchanged. Traffic goes on.    | The slave and the pclk half of |
+|                  |                                | the bridge return to idle, and |
+|                  |                                | pready is low. Registers keep  |
+|                  |                                | their values.                  |
++------------------+--------------------------------+--------------------------------+
+| After presetn    | Unchanged.                     | The core status is             |
+| rises            |                                | synchronized into pclk again.  |
+|                  |                                | An access whose access phase   |
+|                  |                                | starts within about four pclk  |
+|                  |                                | cycles of the rise completes   |
+|                  |                                | with pslverr and prdata 0.     |
+|                  |                                | Later accesses are served      |
+|                  |                                | normally.                      |
++------------------+--------------------------------+--------------------------------+
 
-Clearing ENABLE later closes tl_rd and tl_wr only. Work already accepted, walks and commands go on, so software can stop traffic and then run LP_FLUSH.
+Clearing ENABLE closes tl_rd and tl_wr, and also walk_rsp_ready and sch_cmp_ready. The outputs go on draining, but a miss, a write-back and a dup write that need a walk response or a compare result wait until ENABLE is set again. If any dirty line is cached, LP_FLUSH therefore completes only while ENABLE is 1. This is open case SP-5 of Kokshetau-DTC design review, and the refused access after presetn is open case SP-6.
 
 8 Ordering
 ==========
@@ -526,7 +569,7 @@ The following table gives the outcome wherever requests can meet on one line, po
 +-------+--------------------------------+-----------------------------------------------+
 | O11   | Old pointer equals new pointer | No sch_rc update.                             |
 +-------+--------------------------------+-----------------------------------------------+
-| O12   | Read or write of a dirty line  | Held from the install cycle until the         |
+| O12   | Read or write of a dirty line  | Held from the install's set read until the    |
 |       | that is being evicted (the     | victim's write-back has been issued. The      |
 |       | victim)                        | request then misses and walks. Its level-2    |
 |       |                                | read reaches walk_req after the write-back's  |
@@ -554,16 +597,20 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O18   | FP lookup and FP insert to one | The order is free. The lookup may or may not  |
 |       | set                            | see the insert.                               |
 +-------+--------------------------------+-----------------------------------------------+
-| O19   | FP lookup whose partial        | Either candidate may be returned.             |
-|       | fingerprint is in both ways    |                                               |
+| O19   | FP lookup whose partial        | Either candidate may be returned. An insert   |
+|       | fingerprint is in both ways    | overwrites a way that holds its partial       |
+|       |                                | fingerprint, so inserts do not create such a  |
+|       |                                | pair.                                         |
 +-------+--------------------------------+-----------------------------------------------+
 | O20   | FP lookup racing FP_INVALIDATE | A candidate read before its set was cleared   |
 |       |                                | may be used until FP_INV_BUSY falls. After    |
 |       |                                | that no candidate older than the command is   |
 |       |                                | returned.                                     |
 +-------+--------------------------------+-----------------------------------------------+
-| O21   | FP insert racing FP_INVALIDATE | An insert that reaches its set after the      |
-|       |                                | clear stays.                                  |
+| O21   | FP insert racing FP_INVALIDATE | An insert sent before the CMD write is        |
+|       |                                | applied before the clear and is cleared. An   |
+|       |                                | insert that reaches the slice after the       |
+|       |                                | command waits for the clear and stays.        |
 +-------+--------------------------------+-----------------------------------------------+
 | O22   | Walk responses out of order    | Allowed. Each is matched by its id.           |
 +-------+--------------------------------+-----------------------------------------------+
@@ -589,8 +636,8 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       |                                | could wait for a pointer. Reads go on, and    |
 |       |                                | ALLOC_LOW is set.                             |
 +-------+--------------------------------+-----------------------------------------------+
-| O29   | Second CMD write while that    | Refused with pslverr. The running command is  |
-|       | command is busy                | not disturbed.                                |
+| O29   | CMD write while a command      | Refused with pslverr, whole. The running      |
+|       | written 1 is busy              | command is not disturbed.                     |
 +-------+--------------------------------+-----------------------------------------------+
 | O30   | Core reset with walks in       | The walks are discarded, and no response to   |
 |       | flight                         | them arrives after rst_n falls.               |
@@ -603,14 +650,35 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       |                                | register holds its reset value.               |
 +-------+--------------------------------+-----------------------------------------------+
 | O33   | APB reset with an access in    | The access completes in the register file or  |
-|       | flight                         | not at all. No pready is given for it, and    |
-|       |                                | the next access after presetn rises is served |
-|       |                                | normally.                                     |
+|       | flight                         | not at all. No pready is given for it. An     |
+|       |                                | access that starts within about four pclk     |
+|       |                                | cycles after presetn rises completes with     |
+|       |                                | pslverr (section 7).                          |
 +-------+--------------------------------+-----------------------------------------------+
-| O34   | ENABLE cleared during traffic  | tl_rd_ready and tl_wr_ready fall. Work        |
-|       |                                | already accepted completes, and walks and     |
-|       |                                | commands go on.                               |
+| O34   | ENABLE cleared during traffic  | tl_rd_ready, tl_wr_ready, walk_rsp_ready and  |
+|       |                                | sch_cmp_ready fall. Outputs drain, commands   |
+|       |                                | go on, and work that needs a walk response or |
+|       |                                | a compare result waits for ENABLE (section    |
+|       |                                | 7).                                           |
 +-------+--------------------------------+-----------------------------------------------+
+| O35   | Two walk writes to one DRAM    | Applied in acceptance order (responder duty,  |
+|       | line                           | section 5.3). The walk writes of one host     |
+|       |                                | line come from one slice and leave in its     |
+|       |                                | order.                                        |
++-------+--------------------------------+-----------------------------------------------+
+| O36   | Read that stays in flight, for | Read acceptance stops once 96 to 127 later    |
+|       | example held behind a remap    | reads have been accepted, and resumes when it |
+|       |                                | leaves.                                       |
++-------+--------------------------------+-----------------------------------------------+
+| O37   | More than 16 dup writes        | The 17th dup write and every translated write |
+|       | awaiting their compare results | behind it wait before sch_wr until a result   |
+|       |                                | is taken (section 4.4).                       |
++-------+--------------------------------+-----------------------------------------------+
+| O38   | Compare result offered while   | Not taken. sch_cmp_ready stays low.           |
+|       | no result is owed              |                                               |
++-------+--------------------------------+-----------------------------------------------+
+
+O1 to O7 and O12 hold while no remap, waiting remap-begin or held read of the line lives through 128 or more later write acceptances. Beyond that the slice's 8-bit order compares wrap, and a read can pass a write of its line (open case SP-1 of Kokshetau-DTC design review).
 
 9 Slice boundary channels
 =========================
@@ -625,62 +693,61 @@ This section describes the internal interface between dtc_top and each dtc_slice
 
 The top sends the requests in the following table to a slice.
 
-+------------------+--------------------------------------------+------------------------+
-| Channel          | Fields                                     | Credit                 |
-+==================+============================================+========================+
-| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0],    | LOOKUP_CREDITS (8)     |
-|                  | wseq[7:0]                                  |                        |
-+------------------+--------------------------------------------+------------------------+
-| rq_begin         | valid, key[36:0], tag[11:0], seq[7:0]      | BEGIN_CREDITS (8)      |
-+------------------+--------------------------------------------+------------------------+
-| rq_complete      | valid, seq[7:0], ptr[31:0], dup            | COMPLETE_CREDITS (8)   |
-+------------------+--------------------------------------------+------------------------+
-| rq_fplookup      | valid, set[7:0], pfp[29:0], seq[7:0]       | FPLOOKUP_CREDITS (8)   |
-+------------------+--------------------------------------------+------------------------+
-| rq_fpinsert      | valid, set[7:0], pfp[29:0], ptr[31:0]      | FPINSERT_CREDITS (8)   |
-+------------------+--------------------------------------------+------------------------+
-| rq_walkword      | valid, entry[4:0], word[31:0]              | none                   |
-+------------------+--------------------------------------------+------------------------+
-| rq_accepted      | valid, entry[4:0]                          | none                   |
-+------------------+--------------------------------------------+------------------------+
-| rq_compare       | valid, entry[4:0], match, ptr[31:0] (fresh | none                   |
-|                  | pointer when match is 0)                   |                        |
-+------------------+--------------------------------------------+------------------------+
-| rq_command       | valid, op[1:0] (1 LP_FLUSH, 2              | none, one command at a |
-|                  | FP_INVALIDATE)                             | time until rs_done     |
-+------------------+--------------------------------------------+------------------------+
++------------------+----------------------------------------------+------------------------+
+| Channel          | Fields                                       | Credit                 |
++==================+==============================================+========================+
+| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0],      | LOOKUP_CREDITS (8)     |
+|                  | wseq[7:0]                                    |                        |
++------------------+----------------------------------------------+------------------------+
+| rq_begin         | valid, key[36:0], tag[11:0], seq[7:0]        | BEGIN_CREDITS (8)      |
++------------------+----------------------------------------------+------------------------+
+| rq_complete      | valid, seq[7:0], ptr[31:0], dup              | COMPLETE_CREDITS (8)   |
++------------------+----------------------------------------------+------------------------+
+| rq_fplookup      | valid, set[7:0], pfp[29:0], seq[7:0]         | FPLOOKUP_CREDITS (8)   |
++------------------+----------------------------------------------+------------------------+
+| rq_fpinsert      | valid, set[7:0], pfp[29:0], ptr[31:0]        | FPINSERT_CREDITS (8)   |
++------------------+----------------------------------------------+------------------------+
+| rq_walkword      | valid, entry[4:0], word[31:0]                | none                   |
++------------------+----------------------------------------------+------------------------+
+| rq_accepted      | valid, entry[4:0]                            | none                   |
++------------------+----------------------------------------------+------------------------+
+| rq_compare       | valid, entry[4:0], match, ptr[31:0] (fresh   | none                   |
+|                  | pointer when match is 0)                     |                        |
++------------------+----------------------------------------------+------------------------+
+| rq_command       | valid, op[1:0] (1 LP_FLUSH, 2 FP_INVALIDATE) | none, one command at a |
+|                  |                                              | time until rs_done     |
++------------------+----------------------------------------------+------------------------+
 
-rq_lookup carries the read's age (rseq) and the seq of the next write at the read's acceptance (wseq). rq_accepted is sent in the cycle that sch_wr accepts the slice's translated write. rq_compare is sent for each sch_cmp transfer to the slice that owns the write.
+rq_lookup carries the read's age (rseq) and the seq of the next write at the read's acceptance (wseq), which the slice's order compares use. The lookup and begin requests of one slice are sent in acceptance order, with the read first when both leave in one cycle. rq_complete is sent in seq order. rq_accepted reaches the slice 3 cycles after the sch_wr handshake of its write, and rq_compare of the same write always arrives later. rq_command FP_INVALIDATE is sent after every FP insert sent before the CMD write.
 
 9.3 Responses
 -------------
 
 A slice sends the responses in the following table to the top.
 
-+------------------+--------------------------------------------+------------------------+
-| Channel          | Fields                                     | Credit                 |
-+==================+============================================+========================+
-| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,     | READ_CREDITS (8)       |
-|                  | rseq[7:0]                                  |                        |
-+------------------+--------------------------------------------+------------------------+
-| rs_write         | valid, ptr[31:0], tag[11:0], dup,          | WRITE_CREDITS (4)      |
-|                  | entry[4:0]                                 |                        |
-+------------------+--------------------------------------------+------------------------+
-| rs_refcnt        | valid, inc_valid, inc_ptr[31:0],           | REFCNT_CREDITS (4)     |
-|                  | dec_valid, dec_ptr[31:0]                   |                        |
-+------------------+--------------------------------------------+------------------------+
-| rs_fpresult      | valid, seq[7:0], hit, ptr[31:0]            | FPRESULT_CREDITS (4)   |
-+------------------+--------------------------------------------+------------------------+
-| rs_walk          | valid, entry[4:0], level2, write,          | WALK_CREDITS (4)       |
-|                  | key[36:0], base[31:0], wdata[31:0]         |                        |
-+------------------+--------------------------------------------+------------------------+
-| rs_done          | a one-cycle pulse per command              | none                   |
-+------------------+--------------------------------------------+------------------------+
-| rs_ready         | a level, high once the initialization      | none                   |
-|                  | sweep has finished                         |                        |
-+------------------+--------------------------------------------+------------------------+
++------------------+----------------------------------------------+------------------------+
+| Channel          | Fields                                       | Credit                 |
++==================+==============================================+========================+
+| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (4)       |
+|                  | rseq[7:0]                                    |                        |
++------------------+----------------------------------------------+------------------------+
+| rs_write         | valid, ptr[31:0], tag[11:0], dup, entry[4:0] | WRITE_CREDITS (2)      |
++------------------+----------------------------------------------+------------------------+
+| rs_refcnt        | valid, inc_valid, inc_ptr[31:0], dec_valid,  | REFCNT_CREDITS (2)     |
+|                  | dec_ptr[31:0]                                |                        |
++------------------+----------------------------------------------+------------------------+
+| rs_fpresult      | valid, seq[7:0], hit, ptr[31:0]              | FPRESULT_CREDITS (2)   |
++------------------+----------------------------------------------+------------------------+
+| rs_walk          | valid, entry[4:0], level2, write, key[36:0], | WALK_CREDITS (2)       |
+|                  | base[31:0], wdata[31:0]                      |                        |
++------------------+----------------------------------------------+------------------------+
+| rs_done          | a one-cycle pulse per command                | none                   |
++------------------+----------------------------------------------+------------------------+
+| rs_ready         | a level, high once the initialization sweep  | none                   |
+|                  | has finished                                 |                        |
++------------------+----------------------------------------------+------------------------+
 
-FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
+rs_refcnt leaves in the same cycle as the rs_write of its write, and a write with an update is sent only with both credits. The rs_read order of a slice is free, because a fill response gives way to hit results. FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
 
 9.4 Timing at the boundary
 --------------------------

@@ -5,7 +5,7 @@ Kokshetau-DTC macro map
 1 Arrays and macros
 ===================
 
-The new SRAM release withdraws fakeram_256x128, on which the caches were first laid out. Each slice now carries twelve fakeram7_128x64 macros (128 words of 64 bits, 16.72 x 21.6 um, pins on one 21.6 um edge on M4). Every cache way is split two deep on the set index, so each macro holds one way of one half of the sets. The following table maps the old arrays to the new macros of one slice.
+The new SRAM release withdraws fakeram_256x128, on which the caches were first laid out. Each slice now carries twelve fakeram7_128x64 macros (128 words of 64 bits, 16.72 x 21.6 um, signal pins on one 21.6 um edge on M4). Every cache way is split two deep on the set index, so each macro holds one way of one half of the sets. The following table maps the old arrays to the new macros of one slice.
 
 +--------------------+----------------------------+------------------------------+------------------------+
 | Array              | Old arrays                 | New macros                   | Instances              |
@@ -66,7 +66,7 @@ An LP word holds the tag, the pointer and three state bits, and an FP word the p
 4 Access and latency
 ====================
 
-A read or remap-begin enables the four LP macros of its half in one cycle, one for each way, and leaves the other half disabled. The read path selects each way's word from the two halves by the registered set bit 7 and then compares the four tags and selects the way, as the old two-way macros did. The half select is one 2:1 multiplexer per way and fits in the cycle-4 read path (Kokshetau-DTC specification, section 6.2), so no cycle is added and the read hit still takes 8 cycles. An FP lookup enables the two FP macros of its half. An install, a remap write or an FP insert enables only the macro of the way it writes.
+A read, or the LP read of a remap start, install or flush, enables the four LP macros of its half in one cycle, one for each way, and leaves the other half disabled. The read lane and the auxiliary lane can use the two halves in the same cycle. The read path selects each way's word from the two halves by the registered set bit 7 and then compares the four tags and selects the way, as the old two-way macros did. The half select is one 2:1 multiplexer per way and fits in the cycle-4 read path (Kokshetau-DTC specification, section 6.2), so no cycle is added and the read hit still takes 8 cycles. An FP lookup or an FP insert's read enables the two FP macros of its half. An install, apply or flush write enables the four LP macros of its half and asserts the write enable of its own way only, and an FP insert's write does the same on the two FP macros of its half. The initialization sweep and the FP_INVALIDATE clear write one word of every macro concerned in each cycle.
 
 5 Placement
 ===========
@@ -85,6 +85,11 @@ The macros of a slice stand in three columns of four on the side away from the p
 | C          | u_fp_w0_h0, u_fp_w0_h1, u_fp_w1_h0,  | east, to the FP compare logic  |
 |            | u_fp_w1_h1                           |                                |
 +------------+--------------------------------------+--------------------------------+
+
+5.1 Supplies
+------------
+
+Each macro has its VDD and VSS pins as M4 straps across its full width. The slice's M5 straps cross the macros and connect to those straps, and they keep 0.3 um clear of each macro's pin edge, where the M4 signal pins leave the macro and no via fits under a strap. The slice's own supply pins, also named VDD and VSS, are its M6 straps (Kokshetau-DTC specification, section 5.4).
 
 6 Withdrawn shape
 =================

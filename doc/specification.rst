@@ -28,9 +28,11 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Memories                   | 96 fakeram7_128x64 macros, 12 per slice              |
 +----------------------------+------------------------------------------------------+
-| Die                        | about 538 x 269 um (section 5.2)                     |
+| Die                        | about 704 x 352 um in the top layout run (section    |
+|                            | 5.2)                                                 |
 +----------------------------+------------------------------------------------------+
-| Placed instances           | about 201,000 planned                                |
+| Cells                      | 201,000 placed instances planned, about 335,600 at   |
+|                            | the first synthesis (section 8)                      |
 +----------------------------+------------------------------------------------------+
 
 2 Units
@@ -41,97 +43,107 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 
 The design is built in two levels, which the following table names. The sign-off limits use these names.
 
-+--------------------------+------------------+------------------------+------------------------------+
-| Level                    | Module           | Instances              | Planned size                 |
-+==========================+==================+========================+==============================+
-| Slice partition          | dtc_slice        | u_slice_0 to u_slice_7 | 23,000 placed instances and  |
-| (hardened)               |                  |                        | 12 macros                    |
-+--------------------------+------------------+------------------------+------------------------------+
-| Top                      | dtc_top          | 1                      | 17,000 placed instances of   |
-|                          |                  |                        | its own                      |
-+--------------------------+------------------+------------------------+------------------------------+
++------------------+------------+--------------+----------------------+--------------------+
+| Level            | Module     | Instances    | Planned size         | First synthesis    |
++==================+============+==============+======================+====================+
+| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed        | 37,108 cells at    |
+| (hardened)       |            | u_slice_7    | instances and 12     | MSHR_ENTRIES 16    |
+|                  |            |              | macros               |                    |
++------------------+------------+--------------+----------------------+--------------------+
+| Top              | dtc_top    | 1            | 17,000 placed        | about 38,754       |
+|                  |            |              | instances of its own | instances          |
++------------------+------------+--------------+----------------------+--------------------+
 
-A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
+The first synthesis figures and the runs that made them are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
 
 2.2 Top units
 -------------
 
-The top contains the units in the following table, placed from west to east along the spine.
+The top contains the units in the following table. The block column names the floorplan region that each unit is meant for (section 5.2).
 
-+------------------------+------------------------------------------------------------+
-| Unit                   | Function                                                   |
-+========================+============================================================+
-| Ingress (west block)   | Port registers and short FIFOs for tl_rd and tl_wr. Each   |
-|                        | write gets an 8-bit sequence number (seq). Each read gets  |
-|                        | a read age (rseq) and the seq that the next write will get |
-|                        | (wseq).                                                    |
-+------------------------+------------------------------------------------------------+
-| Hash (west block)      | CRC-64 of the 512-bit write line as a parallel XOR network |
-|                        | with shared terms, in three pipeline stages. The           |
-|                        | fingerprint is valid in the third cycle after the write    |
-|                        | leaves the ingress.                                        |
-+------------------------+------------------------------------------------------------+
-| FP queue and reorder   | Sends FP lookups to the FP slice and puts the results back |
-| buffer (spine)         | in write order in a 32-entry reorder buffer indexed by     |
-|                        | seq[4:0].                                                  |
-+------------------------+------------------------------------------------------------+
-| Router (spine)         | Broadcast request buses with a valid per slice, one credit |
-|                        | counter per slice and channel, a translated-read bus from  |
-|                        | each slice, and the other response channels chained with   |
-|                        | one register per column.                                   |
-+------------------------+------------------------------------------------------------+
-| Allocator (spine)      | Hands out pointers next, next+1 and so on from             |
-|                        | [ALLOC_BASE, ALLOC_LIMIT) and reserves them for the writes |
-|                        | in flight (section 3.2).                                   |
-+------------------------+------------------------------------------------------------+
-| Registers and bridge   | APB slave in pclk, a four-phase request and acknowledge    |
-| (spine)                | bridge, and the register file in clk.                      |
-+------------------------+------------------------------------------------------------+
-| Walker (east block)    | Arbitrates the walk requests of the eight slices, keeping  |
-|                        | each slice's order, forms DRAM line addresses from         |
-|                        | TABLE_BASE, keeps the word index of each of the 256 walk   |
-|                        | ids and returns the selected word to the owning slice.     |
-+------------------------+------------------------------------------------------------+
-| Egress (east block)    | Per-slice translated-read buffers with an age-ordered      |
-|                        | merge, the output registers and skid buffers of sch_rd,    |
-|                        | sch_wr, sch_rc and walk_req, the write-accepted notice and |
-|                        | the compare FIFO.                                          |
-+------------------------+------------------------------------------------------------+
++------------------+----------------+---------+------------------------------------------+
+| Instance         | Module         | Block   | Function                                 |
++==================+================+=========+==========================================+
+| u_ingress        | dtc_ingress    | west    | Port registers and queues of tl_rd and   |
+|                  |                |         | tl_wr, order numbers, the order of reads |
+|                  |                |         | and writes, the read window, admission   |
+|                  |                |         | of writes and the FP lookup queue        |
+|                  |                |         | (section 3.8)                            |
++------------------+----------------+---------+------------------------------------------+
+| u_ingress.u_hash | dtc_hash       | west    | CRC-64 of tl_wr_data, taken from the     |
+|                  |                |         | port, in three register stages           |
++------------------+----------------+---------+------------------------------------------+
+| u_router         | dtc_router     | spine   | Request taps per column, request credit  |
+|                  |                |         | counters, the response chains of         |
+|                  |                |         | translated writes, reference-count       |
+|                  |                |         | updates and FP results, the compare      |
+|                  |                |         | relay, and the done and ready relays     |
++------------------+----------------+---------+------------------------------------------+
+| u_rob            | dtc_rob        | spine   | 32-entry reorder buffer of FP results,   |
+|                  |                |         | indexed by seq[4:0]                      |
++------------------+----------------+---------+------------------------------------------+
+| u_alloc          | dtc_alloc      | spine   | Pointer allocator with reservation       |
+|                  |                |         | (section 3.9)                            |
++------------------+----------------+---------+------------------------------------------+
+| u_apb            | dtc_apb        | spine   | APB slave in pclk and the four-phase     |
+|                  |                |         | bridge                                   |
++------------------+----------------+---------+------------------------------------------+
+| u_regs           | dtc_regs       | spine   | Register file and command sequencer in   |
+|                  |                |         | clk                                      |
++------------------+----------------+---------+------------------------------------------+
+| u_walker         | dtc_walker     | east    | Walk chain, address forming, walk_req    |
+|                  |                |         | port stage, word index and walk          |
+|                  |                |         | responses (section 3.10)                 |
++------------------+----------------+---------+------------------------------------------+
+| u_egress         | dtc_egress     | east    | Per-slice translated-read buffers and    |
+|                  |                |         | the merge, the sch_rd, sch_wr and sch_rc |
+|                  |                |         | port stages, the write-accepted notice   |
+|                  |                |         | and the compare queue (section 3.11)     |
++------------------+----------------+---------+------------------------------------------+
+| u_reset_west,    | dtc_reset_sync | each    | rst_n synchronized once per block        |
+| u_reset_spine,   |                | block   |                                          |
+| u_reset_east     |                |         |                                          |
++------------------+----------------+---------+------------------------------------------+
+| u_reset_apb      | dtc_reset_sync | spine   | presetn synchronized in pclk             |
++------------------+----------------+---------+------------------------------------------+
 
 2.3 Slice units
 ---------------
 
-Each slice contains the units in the following table.
+Each slice contains the units in the following table. The twelve macros are instantiated in dtc_slice itself.
 
-+------------------------+------------------------------------------------------------+
-| Unit                   | Function                                                   |
-+========================+============================================================+
-| Request queues         | One queue per request channel, sized by the credits that   |
-|                        | the top holds (Kokshetau-DTC interface specification,      |
-|                        | section 9).                                                |
-+------------------------+------------------------------------------------------------+
-| Miss-status file       | MSHR_ENTRIES entries (16, within 8 to 20 as set by the     |
-| (MSHR)                 | first synthesis). An entry tracks a read miss, a remap or  |
-|                        | a write-back.                                              |
-+------------------------+------------------------------------------------------------+
-| Held-read buffer       | 16 slots of reads that wait on an entry, and the replay    |
-|                        | queue.                                                     |
-+------------------------+------------------------------------------------------------+
-| LP pipeline            | Eight macros (four ways by two set halves), the arrival    |
-|                        | compare, the LP port arbiter, the install and victim       |
-|                        | logic, and the flush sweep.                                |
-+------------------------+------------------------------------------------------------+
-| FP pipeline            | Four macros (two ways by two set halves), FP lookup and    |
-|                        | insert, and the invalidation sweep.                        |
-+------------------------+------------------------------------------------------------+
-| Response queues        | The output registers of the six response channels, sent    |
-|                        | with credits.                                              |
-+------------------------+------------------------------------------------------------+
-| Initialization         | Sweeps every word of the twelve macros to 0 after a core   |
-|                        | reset, then raises rs_ready.                               |
-+------------------------+------------------------------------------------------------+
++------------------------+-------------------+----------------------------------------+
+| Instance               | Module            | Function                               |
++========================+===================+========================================+
+| u_ingress              | dtc_slice_ingress | Arrival registers and request queues   |
+|                        |                   | (dtc_req_queue), registered notices    |
+|                        |                   | and request credits                    |
++------------------------+-------------------+----------------------------------------+
+| u_mshr                 | dtc_mshr          | Miss-status entries, arrival compare,  |
+|                        |                   | read and auxiliary issue, restart      |
+|                        |                   | register, flush sweep                  |
++------------------------+-------------------+----------------------------------------+
+| u_held                 | dtc_held_reads    | 16 held-read slots, their age order    |
+|                        |                   | and the replay register                |
++------------------------+-------------------+----------------------------------------+
+| u_lp                   | dtc_lp_pipe       | LP macro control, half select, tag     |
+|                        |                   | compare, way select, result register,  |
+|                        |                   | victim and flush choice                |
++------------------------+-------------------+----------------------------------------+
+| u_fp                   | dtc_fp_pipe       | FP lookup, insert and invalidate, FP   |
+|                        |                   | result queue                           |
++------------------------+-------------------+----------------------------------------+
+| u_egress               | dtc_slice_egress  | Response output registers, the 8-deep  |
+|                        |                   | translated-read queue, response credit |
+|                        |                   | counters                               |
++------------------------+-------------------+----------------------------------------+
+| u_lfsr                 | dtc_lfsr          | 16-bit LFSR for the victim choice      |
++------------------------+-------------------+----------------------------------------+
+| u_lp_w{0..3}_h{0,1},   | dtc_sram_128x64   | The twelve macros                      |
+| u_fp_w{0,1}_h{0,1}     |                   |                                        |
++------------------------+-------------------+----------------------------------------+
 
-The macros, their word layouts and their instance names are given in Kokshetau-DTC macro map.
+Each request channel with a credit has an 8-deep queue in front of an arrival register, which loads straight from the port when no older request waits. The arrival register of rq_lookup is the slice input register of the read-hit pipeline. A request credit leaves one cycle after a request leaves its arrival register. The macros, their word layouts and their instance names are given in Kokshetau-DTC macro map. After a core reset the slice sweeps every word of its twelve macros to 0 in 128 cycles and then raises rs_ready.
 
 3 Pipeline
 ==========
@@ -141,171 +153,381 @@ The macros, their word layouts and their instance names are given in Kokshetau-D
 
 A read hit takes 8 cycles from its acceptance to its translated read, against the specification's limit of 9. The following table gives each cycle. Cycle 0 is the cycle of the tl_rd handshake, and each register named loads at the end of its cycle.
 
-+---------+----------------+-----------------------------------------------------------+
-| Cycle   | Place          | Work                                                      |
-+=========+================+===========================================================+
-| 0       | Ingress        | Handshake. The port register loads.                       |
-+---------+----------------+-----------------------------------------------------------+
-| 1       | Spine          | Slice decode. The column tap register loads, so           |
-|         |                | rq_lookup_valid is high at the slice in cycle 2.          |
-+---------+----------------+-----------------------------------------------------------+
-| 2       | Slice edge     | The slice input register loads.                           |
-+---------+----------------+-----------------------------------------------------------+
-| 3       | Slice          | Arrival compare against the MSHR. The address and enables |
-|         |                | of the four macros of the selected half are registered by |
-|         |                | the macros.                                               |
-+---------+----------------+-----------------------------------------------------------+
-| 4       | Slice          | Macro read (218 ps typical), half select, four tag        |
-|         |                | compares and way select. The result register loads.       |
-+---------+----------------+-----------------------------------------------------------+
-| 5       | Slice          | Response queue. The slice output register loads, so       |
-|         |                | rs_read_valid is high in cycle 6.                         |
-+---------+----------------+-----------------------------------------------------------+
-| 6       | Spine          | The egress merge register loads.                          |
-+---------+----------------+-----------------------------------------------------------+
-| 7       | Egress         | The sch_rd output register loads.                         |
-+---------+----------------+-----------------------------------------------------------+
-| 8       | Port           | sch_rd_valid is high with the read.                       |
-+---------+----------------+-----------------------------------------------------------+
++--------+-------------+-------------------------------------------------------------+
+| Cycle  | Place       | Work                                                        |
++========+=============+=============================================================+
+| 0      | Ingress     | Handshake. The read head register loads, straight from the  |
+|        |             | port when the read queue is empty.                          |
++--------+-------------+-------------------------------------------------------------+
+| 1      | Spine       | The read leaves the ingress when its slice has a lookup     |
+|        |             | credit and every write accepted before it has left. The     |
+|        |             | lookup tap register of the slice's column loads.            |
++--------+-------------+-------------------------------------------------------------+
+| 2      | Slice edge  | rq_lookup_valid is high. The arrival register loads.        |
++--------+-------------+-------------------------------------------------------------+
+| 3      | Slice       | Candidate select (new read or replay), arrival compare      |
+|        |             | (section 4.3), issue. The macros of the selected half       |
+|        |             | register the address and enables.                           |
++--------+-------------+-------------------------------------------------------------+
+| 4      | Slice       | Macro read (218 ps typical), half select, four 29-bit tag   |
+|        |             | compares and way select. The result register loads.         |
++--------+-------------+-------------------------------------------------------------+
+| 5      | Slice       | The rs_read output register loads when a read credit is     |
+|        |             | free and no older result waits.                             |
++--------+-------------+-------------------------------------------------------------+
+| 6      | Egress      | rs_read_valid is high. The read is written into its slice's |
+|        |             | read buffer in the egress.                                  |
++--------+-------------+-------------------------------------------------------------+
+| 7      | Egress      | The merge picks the read, and the sch_rd port register      |
+|        |             | loads.                                                      |
++--------+-------------+-------------------------------------------------------------+
+| 8      | Port        | sch_rd_valid is high with the read.                         |
++--------+-------------+-------------------------------------------------------------+
 
-Each slice holds 1/8 of the reads, so it sees on average 1/8 read, 1/8 remap-begin read and 1/8 remap write per cycle on its LP port (3/8 in all), and 1/8 FP lookup and up to 1/8 FP insert on its FP port. A read waits for another access only when that access has waited BOUND_WAIT cycles for the half (section 4.2), so the hit latency stays at 8 except under a long run of reads to one half of one slice.
+The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_valid in both halves, for 64 back-to-back hits and for a hit that arrives together with a remap-begin of another line in the same half. The translated-read bus of each slice runs from its column to the read buffers in the east block in cycle 6. Whether the buses of the far columns need a register of their own, which would add a ninth cycle, is not yet settled. This table changes if one is added.
 
 3.2 Write
 ---------
 
-A write is accepted in cycle 0 and given its seq. It leaves the ingress only when a remap-begin credit, a place in the reorder buffer and a place in the FP queue are all available. It then goes to its LP slice as a remap-begin and into the hash in the same cycle. The LP slice allocates an MSHR entry, reads the LP set and takes the old pointer from a hit, or walks the table for it on a miss.
+A write is accepted in cycle 0 and given its seq. tl_wr_data goes straight from the port into the hash, whose first XOR levels sit before its first register stage, so the line is never held in a register. The fingerprint is valid in cycle 3 and waits in the FP queue. The write itself waits in the write queue and leaves the ingress as a remap-begin to its LP slice when that slice has a begin credit and every read accepted before it has left (section 3.8). The FP lookup leaves the FP queue only after its write's remap-begin has left, at least one cycle later, and only with an FP lookup credit of the FP slice. A unique write skips the lookup and enters the reorder buffer as a miss.
 
-The fingerprint is ready three cycles after the write leaves the ingress, and the FP lookup is sent to the FP slice. The slice reads both ways of the set and returns a hit with the candidate pointer, or a miss. Unique writes skip the lookup. The reorder buffer releases writes in seq order. A hit leaves as a remap-complete with the candidate and dup set. A miss or a unique write takes a fresh pointer from the allocator and leaves as a remap-complete with dup clear, and the FP slice is sent an insert of that pointer under the write's fingerprint.
+FP results return on two chains, the west half from columns 0 and 1 and the east half from columns 3 and 2, into two write ports of the reorder buffer. The oldest entry is copied into a head register and retires in seq order once its LP slice has a complete credit and, for a miss or a unique write, the FP slice has an insert credit and the allocator has a pointer. Retirement sends rq_complete {seq, pointer, dup}. A hit sends its candidate with dup set. A miss or a unique write sends a fresh pointer with dup clear and also sends rq_fpinsert of that pointer under the write's fingerprint.
 
-The LP slice parks the remap-complete in the entry with its seq until the old pointer is known, then applies it. Applying writes the LP entry dirty with the new pointer and sends the translated write and one reference-count update. The entry completes when the egress reports that sch_wr has accepted the translated write (dup clear), or when the data path reports a byte match (dup set).
+The LP slice finds the entry by seq and parks the remap-complete there until the old pointer is known, then applies it (section 4.4). Applying writes the LP entry dirty with the new pointer and sends rs_write, with rs_refcnt in the same cycle. A write that has an update needs a credit on both channels. The entry completes on rq_accepted when dup is clear, or on a compare match when dup is set.
 
-The allocator counts a reservation for every accepted write that has no pointer yet and for every dup write that waits for its compare result. tl_wr_ready is low while the pointers left in the region are no more than the reservations, so that an accepted write never waits for a pointer. STATUS.ALLOC_LOW shows this state.
+tl_wr_ready is registered. It falls when, counting the handshake of the cycle, one more write would make the allocator's reservation exceed the pointers left (section 3.9), would put more than 32 writes between acceptance and retirement from the reorder buffer or more than 8 fingerprints in the hash and the FP queue, or would overflow the write queue.
 
 3.3 Duplicate compare
 ---------------------
 
-For every sch_wr handshake with dup set, the egress pushes the slice and entry into the compare FIFO (8 x MSHR_ENTRIES deep, which every dup write in flight fits). Each sch_cmp transfer pops it and is sent to that slice. On a match the entry completes. On a mismatch the top takes a fresh pointer, which was reserved while the result was awaited, and the entry writes it to its pinned way, sends a second translated write with dup clear and a reference-count update that moves the reference from the candidate to the fresh line. The entry then completes on that write's acceptance. Reads of the line and later writes to it stay held until the entry completes.
+On every sch_wr handshake the egress registers a write-accepted notice {slice, entry}. It passes a relay register in the spine and the column tap, so the slice sees rq_accepted 3 cycles after the handshake. A handshake with dup set also pushes {slice, entry} into the compare queue, which has 16 places. A dup write enters the sch_wr port register only while fewer than 16 results are owed, counting the write already in the port register. A further dup write, and every translated write behind it, waits in the port stage until a result is taken.
+
+sch_cmp_ready is registered and is high only while a result is owed, the compare relay in the spine has a place (4 places) and ENABLE is set. Each sch_cmp handshake pops the compare queue into a register and then into the relay. A failed compare takes its fresh pointer from the allocator at the head of the relay and leaves for the slice as rq_compare {entry, match, pointer}. The compare path is at least one cycle longer than the notice path, so a slice sees rq_accepted before rq_compare of the same write.
+
+On a match the entry completes. On a mismatch the entry writes the fresh pointer to its pinned way, sends a second rs_write with dup clear and rs_refcnt {inc fresh, dec candidate}, and completes on that write's rq_accepted. Reads of the line and later writes to it stay held until the entry completes.
 
 3.4 Read miss
 -------------
 
-A read miss allocates its entry at the end of its macro stage and walks level 1 of the table. If the level-1 word is non-zero it walks level 2 for the pointer, and otherwise the pointer is 0 without a second read. The entry then installs the line clean (pointer 0 included), sends the translated read and completes. Reads held on it are replayed.
+A read miss allocates its reserved entry at the end of its macro stage and walks level 1 of the table. If the level-1 word is non-zero it walks level 2 for the pointer, and otherwise the pointer is 0 without a second read. The entry then installs the line clean, pointer 0 included (section 4.6), sends the translated read and completes, or hands over to its dirty victim's write-back. A fill response waits in its entry and takes rs_read only when no hit result or queued result competes, so the rs_read order of a slice is not the rseq order.
 
 3.5 Write-back
 --------------
 
-A dirty victim is written back by the entry that installed over it, once that entry's own work is done and its held reads are released (section 4.5). The write-back walks level 1 for the table line and sends a posted level-2 write of the victim's pointer. It completes once the walk write has been sent. If the level-1 word is 0, the top drops the write and sets STATUS.TABLE_ERR.
+A dirty victim is written back by the entry that installed over it, once that entry's own work is done (section 4.6). The write-back walks level 1 for the table line and sends a posted level-2 write of the victim's pointer. It completes once the walk write has left the slice with a walk credit. If the level-1 word is 0, the walker drops the write and sets STATUS.TABLE_ERR. LP_FLUSH allocates write-back entries of its own (section 4.7).
 
 3.6 Commands
 ------------
 
-LP_FLUSH and FP_INVALIDATE reach the slices on the command channel, and STATUS shows each busy until every slice has reported done. The top sends one command to the slices at a time and waits for every slice's rs_done.
-
-LP_FLUSH sweeps every set of the LP cache in the cycles that reads leave free. A dirty way gets a write-back entry in the cycle its word is read and is written back clean. A dirty way that is pinned by an entry makes the sweep wait on that set until it is unpinned. A slice reports done when the sweep is over and all its write-backs have been sent.
-
-FP_INVALIDATE clears all 128 words of the four FP macros of every slice. A slice reports done when the clear is over and every FP result read before the clear has been sent. The top keeps the command busy until those results have also left the reorder buffer, so that no candidate older than the command is used after STATUS.FP_INV_BUSY falls.
+LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls when every slice has reported done. STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer, so no FP result read before a clear is still unused. The slice's part of each command is given in sections 4.7 and 4.8.
 
 3.7 Initialization
 ------------------
 
-After a core reset each slice writes 0 to every word of its twelve macros in 128 cycles and then raises rs_ready. STATUS.INIT_DONE rises once every slice is ready. The traffic ports open when INIT_DONE and CTRL.ENABLE are both set.
+After a core reset each slice writes 0 to every word of its twelve macros in 128 cycles and then raises rs_ready. STATUS.INIT_DONE rises once every slice is ready. tl_rd_ready, tl_wr_ready, walk_rsp_ready and sch_cmp_ready follow INIT_DONE and CTRL.ENABLE, so the traffic ports open when both are set.
+
+3.8 Ingress order and read window
+---------------------------------
+
+The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves only after every write accepted before it has left. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. The lookup and remap-begin taps of one slice are therefore loaded in acceptance order, with the read first when both leave in one cycle. These order compares are made between the two queue heads, whose distance is bounded by the queue depths, so they never wrap.
+
+Reads are counted in epochs of 32 read numbers until they leave the merge. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read in flight is therefore more than 128 read numbers old, and the merge's ages never wrap. A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted.
+
+3.9 Reorder buffer and allocator
+--------------------------------
+
+The reorder buffer takes the write's description from the FP queue and the FP result from either chain into the entry seq[4:0]. At most 32 writes lie between acceptance and retirement, so an entry is never written twice.
+
+The allocator keeps next, the number of pointers left, the reservation and the slack, which is the pointers left minus the reservation. The reservation counts accepted writes without a pointer and dup writes that wait for their compare result. The allocator hands out up to two pointers a cycle, to the compare relay first and then to the reorder buffer. Acceptances reach it one cycle late, and the ingress adds them back in, so the limit of section 3.2 is exact. Compare results reach it 2 to 3 cycles late, which only keeps tl_wr_ready low a little longer. STATUS.ALLOC_LOW is slack <= 0, and it reads 1 after a core reset until a region is loaded. A region load with fewer pointers than the reservation leaves accepted writes waiting, because no pointer at or beyond the limit is handed out.
+
+3.10 Walker
+-----------
+
+A slice's walk request is packed at the slice boundary into 76 bits (level, write, entry, the key or {base, key[0]}, data) and waits in a 2-place buffer of its slice. A chain with one register per column carries it to the east block, where one register stage forms the address and a port stage with 6 places behind its port register drives walk_req. The level-1 line is {TABLE_BASE + addr[39:16], addr[15:8]} with word addr[7:4], and the level-2 line is {8'b0, base} with word addr[3:0]. A level-2 write with base 0 is dropped there and sets STATUS.TABLE_ERR. Each slice has one buffer and the chain and port stage keep their order, so the walks of one slice leave in the order the slice makes them.
+
+A read walk records its word index and sets its outstanding flag when its address is formed. The index has SLICES x MSHR_ENTRIES entries (128), because no entry number at or above MSHR_ENTRIES is used. The response's word is selected straight from walk_rsp_data at the port and registered, and reaches the slice as rq_walkword through a relay register and the column tap. A response whose id has no walk outstanding is taken and dropped. walk_rsp_ready follows ENABLE (section 3.7).
+
+3.11 Egress
+-----------
+
+Each slice has its own translated-read bus into a read buffer in the egress, with one place per read credit. The merge picks among the buffer heads one cycle later, so no wire from a far column reaches the pick. The age of a read is the number of reads accepted since it, taken from a copy of the ingress counter one cycle old. The merge orders the heads by the classes in the following table and picks the first.
+
++------------+------------------------+----------------------------------------------+
+| Class      | Age in read numbers    | Order within the class                       |
++============+========================+==============================================+
+| Starving   | 64 or more             | Oldest first, ahead of every other class     |
++------------+------------------------+----------------------------------------------+
+| On time    | 8 or less              | Youngest first, ahead of late reads          |
++------------+------------------------+----------------------------------------------+
+| Late       | 9 to 63                | Oldest first, in the cycles that no on-time  |
+|            |                        | read takes                                   |
++------------+------------------------+----------------------------------------------+
+
+A hit that was never held arrives with an age of at most 5 and is picked at an age of at most 6. An arriving read that is not late is written at the front of its slice's buffer and a late one at the back, so an on-time read never waits behind a late one. While sch_rd takes one read every cycle, a read that slips out of its on-time window yields to the reads that arrive on time, so a slip does not spread to later reads. It then waits for a free cycle or for the starvation bound. The merge has 3 credits for the sch_rd port stage (its register and 2 places), because a place comes back three cycles after the pick.
+
+Every other response channel uses a chain with one register per column, from column 0 in the west to column 3 in the east, with a buffer of WRITE_CREDITS, REFCNT_CREDITS, FPRESULT_CREDITS or WALK_CREDITS places (2) per slice. A column injects from its two slice buffers in turn, and only into an empty slot. An item on the chain always moves on, so no ready crosses a column. The sch_wr, sch_rc and walk_req port stages raise a registered stop, which holds every column in the same cycle, while fewer than 5 places (6 for walk_req) are free, because up to that many items are still on the chain. The FP result chains never stop, because the reorder buffer always has the entry. The credit of a slice buffer returns one cycle after an item leaves it.
+
+3.12 Buffer and credit sizes
+----------------------------
+
+The following table gives the buffers of the top and the reason for each depth.
+
++--------------------------+-------------------+--------------------------------------+
+| Buffer                   | Depth             | Reason                               |
++==========================+===================+======================================+
+| Read queue, write queue  | 1 + 4 each        | The registered readys need one spare |
+|                          |                   | place, and short credit stalls are   |
+|                          |                   | covered                              |
++--------------------------+-------------------+--------------------------------------+
+| FP queue                 | 8                 | Fingerprints of accepted writes      |
+|                          |                   | whose lookup has not left, the 3     |
+|                          |                   | hash stages included                 |
++--------------------------+-------------------+--------------------------------------+
+| Reorder buffer           | 32                | Indexed by seq[4:0]                  |
++--------------------------+-------------------+--------------------------------------+
+| Translated-read buffer,  | READ_CREDITS (4)  | One place per credit                 |
+| per slice                |                   |                                      |
++--------------------------+-------------------+--------------------------------------+
+| Write, refcnt, FP result | 2 each (the       | One place per credit                 |
+| and walk buffers, per    | response credits) |                                      |
+| slice                    |                   |                                      |
++--------------------------+-------------------+--------------------------------------+
+| sch_rd port stage        | 1 + 2             | 3 merge credits cover the loop from  |
+|                          |                   | the pick to the port and back        |
++--------------------------+-------------------+--------------------------------------+
+| sch_wr and sch_rc port   | 1 + 5 each        | The chain may deliver up to 5 items  |
+| stages                   |                   | after the stop rises                 |
++--------------------------+-------------------+--------------------------------------+
+| walk_req port stage      | 1 + 6             | As above, with the forming register  |
++--------------------------+-------------------+--------------------------------------+
+| Compare queue            | 16                | Results owed. A further dup write    |
+|                          |                   | waits in the sch_wr port stage.      |
++--------------------------+-------------------+--------------------------------------+
+| Compare relay            | 4                 | Credits of the egress                |
++--------------------------+-------------------+--------------------------------------+
+| Request credit counters, | 8 (the request    | Each slice request queue has 8       |
+| per slice and channel    | credits)          | places                               |
++--------------------------+-------------------+--------------------------------------+
+| Walk word index          | 128               | SLICES x MSHR_ENTRIES walk ids       |
++--------------------------+-------------------+--------------------------------------+
+
+The first synthesis of the top gave about 49,800 cells with 8 read credits and 4 on every other response channel. The credits were reduced to READ_CREDITS = 4 and 2 for the others (Kokshetau-DTC design review, SP-4). With 4 read credits, one hit per cycle from one slice is kept only if the merge picks each read in the cycle after its rs_read_valid, because the credit loop is three cycles plus the top's own delay.
 
 4 Miss-status rules and ordering
 ================================
 
-The rules below keep one owner for every line in flight, keep writes of one line in acceptance order and keep the MSHR free of deadlock. They are the rules that the protocol models check (section 9).
+The rules below are those of the slice RTL. They keep one owner for every line in flight, keep the writes of one line in acceptance order and keep the slice free of deadlock. Section 4.12 compares them with the rules that the protocol models check.
 
 4.1 Entries
 -----------
 
-An entry is one of the kinds in the following table.
+An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. The last free entry goes to a begin or a flush read before a read. The following table gives the entry states.
 
-+---------------+--------------------------+-------------------------------------------+
-| Kind          | Allocated                | Completes                                 |
-+===============+==========================+===========================================+
-| Read miss     | At the end of the read's | After its translated read is sent, or it  |
-|               | macro stage.             | becomes the write-back of its dirty       |
-|               |                          | victim.                                   |
-+---------------+--------------------------+-------------------------------------------+
-| Remap         | On arrival of the        | On rq_accepted (dup clear) or on a match  |
-|               | remap-begin, before its  | (dup set). After a mismatch, on           |
-|               | LP read. It is marked    | rq_accepted of the second write. It may   |
-|               | waiting if an older      | then become the write-back of its dirty   |
-|               | entry holds its line.    | victim.                                   |
-+---------------+--------------------------+-------------------------------------------+
-| Write-back    | By LP_FLUSH, in the      | When its level-2 walk write has been      |
-|               | cycle its dirty word is  | sent.                                     |
-|               | read, or by handover     |                                           |
-|               | from the installing      |                                           |
-|               | entry.                   |                                           |
-+---------------+--------------------------+-------------------------------------------+
++-----------------+--------------+---------------------------------------------------+
+| State           | Kinds        | Leaves on                                         |
++=================+==============+===================================================+
+| WAIT            | remap        | Woken and started without a hold (to LOOKUP)      |
++-----------------+--------------+---------------------------------------------------+
+| LOOKUP          | remap        | LP result. A hit pins the way and goes to PARK, a |
+|                 |              | miss goes to WALK1.                               |
++-----------------+--------------+---------------------------------------------------+
+| WALK1, WALK1W   | all          | Level-1 request sent, word returned. V1 = 0 skips |
+|                 |              | level 2 with pointer 0.                           |
++-----------------+--------------+---------------------------------------------------+
+| WALK2, WALK2W   | read, remap  | Level-2 request sent, word returned               |
++-----------------+--------------+---------------------------------------------------+
+| FILL            | read         | Install read and write done (to SENDRD)           |
++-----------------+--------------+---------------------------------------------------+
+| SENDRD          | read         | rs_read sent, and the entry's own work is done    |
++-----------------+--------------+---------------------------------------------------+
+| PARK            | remap        | Complete parked and old pointer known. Apply with |
+|                 |              | a pinned write, or with an install read and       |
+|                 |              | write.                                            |
++-----------------+--------------+---------------------------------------------------+
+| APPLY           | remap        | After a compare mismatch, pinned write of the     |
+|                 |              | fresh pointer                                     |
++-----------------+--------------+---------------------------------------------------+
+| SENDWR          | remap        | rs_write sent, with rs_refcnt in the same cycle.  |
+|                 |              | To WACC for dup = 0, WCMP for dup = 1.            |
++-----------------+--------------+---------------------------------------------------+
+| WACC            | remap        | rq_accepted, and the entry's own work is done     |
++-----------------+--------------+---------------------------------------------------+
+| WCMP            | remap        | rq_compare. Match: own work done. Mismatch: to    |
+|                 |              | APPLY.                                            |
++-----------------+--------------+---------------------------------------------------+
+| WBWRITE         | write-back   | Posted level-2 write sent, and the entry          |
+|                 |              | completes                                         |
++-----------------+--------------+---------------------------------------------------+
 
-A read enters the macro stage only when a free entry and a held-read slot are reserved for it, so a miss or a hold found in the macro stage never stalls the pipeline. A remap-begin that finds no free entry waits in its queue.
+When its own work is done, an entry with a dirty victim hands over to the victim's write-back (section 4.6), and otherwise it completes. The level-1 word is kept in the old-pointer field of a read or remap and in the new-pointer field of a write-back. The victim is kept as its tag and pointer, since it shares the entry's set. The walk, fill-response, write-response, auxiliary-load and restart arbiters are round robin over the entries.
 
-4.2 LP port
------------
+4.2 LP lanes
+------------
 
-A read uses its LP half in its arrival cycle, which is the cycle after it enters the slice input register. Every other LP access uses the cycles that reads leave free in that half. These are remap-begin reads, remap writes, install reads and writes, fills, flush reads and writes, write-back reads and replays of held reads. An access that has waited BOUND_WAIT (8) cycles takes the half, and the arriving read then waits one cycle.
+Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A replay takes the read lane when no new read is present, or after it has waited 8 cycles.
 
-4.3 Arrival compare
--------------------
+A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue and no older remap-begin that has not allocated (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
 
-In its arrival cycle the 37-bit key of a read or remap-begin is compared with the key of every valid entry, with the victim key of every entry that holds one, and with the request in the macro stage. The request is held if it matches, or if it follows a request to its line in the macro stage that misses or is a remap. The macro read is started in any case, and its result is dropped for a held request.
+4.3 Arrival order and arrival compare
+-------------------------------------
 
-A read matches a remap entry only if that entry's write is older than the read. The read's wseq and the entry's seq are compared modulo 256, and the entry is older when (wseq - seq) mod 256 is between 1 and 127. The same compare decides whether a read that follows a remap in the macro stage is held. A read always matches read-miss and write-back entries and victim keys. A remap-begin matches every entry of its line.
+Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8), and the slice keeps that order by three rules. The rules compare a read's wseq with a begin's seq modulo 256.
 
-The compare is exact only while no remap entry is 128 or more writes older than the newest accepted write. A remap that waits for a long walk or a late compare result can exceed this while other writes complete, and nothing in the design prevents it yet. This is open case SP-1 of Kokshetau-DTC design review.
+- A read, new or replayed, does not issue while an older remap-begin waits unallocated in the begin arrival register. It may issue in the cycle that begin allocates if no other begin waits behind it, and it is then compared with that begin as well.
+- A new remap-begin does not allocate while an older read waits in the read arrival register, or an older held read is ready to replay or in the replay register.
+- A remap does not start from the restart register while such an older read or replay is pending (section 4.4).
 
-4.4 Held reads and remaps
--------------------------
+Together these keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-2).
 
-A held read waits in the held-read buffer against one entry. When that entry completes, or hands over to its victim's write-back, its held reads move to the replay queue and go through the arrival compare again, oldest first. No remap entry applies its LP write while the replay queue is not empty, so a replayed read never sees a write that is newer than itself.
+In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A read matches a remap entry, and a same-cycle begin, only if that write's seq is older than the read's wseq. It matches read-miss and write-back entries and victim keys always. A matching read is held on the lowest-numbered match, else on the same-cycle begin's entry, else on the entry of the read miss in the macro stage. The macro read starts in any case, and its result is dropped for a held read.
 
-A held remap-begin still takes its own entry, marked waiting. It starts when the older entry of its line completes and then runs the arrival compare again. Remap-completes arrive in seq order for each slice and are matched to their entry by seq, so the writes of one line are applied in acceptance order.
+The modular compares of this section are exact only while the two numbers are less than 128 writes apart. The top bounds its own order windows (section 3.8), but nothing bounds how long a remap entry, a waiting begin or a held read lives while later writes are accepted. A remap that waits for a long walk or a late compare result while 128 or more later writes are taken can then be missed by a read of its line. This is open case SP-1 of Kokshetau-DTC design review.
 
-4.5 Installs, pinning and victims
+4.4 Remap begins, starts and chains
+-----------------------------------
+
+A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or an older read or replay stops gives the restart register back, so other lines are not held up.
+
+Allocating without the LP read keeps the arrival cycle of a same-slice read free. When the begin read the LP on arrival, a read behind a same-cycle begin in its half waited 8 cycles (13 cycles instead of 4 in the slice-level testbench).
+
+Waiting remaps of one line form a chain. A new begin waits on the youngest waiting remap of its line, else on the active entry of the line or on the entry that holds it as a victim. Each entry keeps one successor flag for its key and one for its victim key. When an entry completes or hands over, its direct successor on its key is woken and goes through the restart register again. A successor on the victim key is woken only when the write-back completes. A release is seen in its own cycle and in the next, so an entry that starts to wait on a target in the cycle the target releases is still woken.
+
+A start whose LP read hits pins the way and takes the old pointer. A miss walks the table for the old pointer and installs nothing yet. Remap-completes arrive in seq order for each slice and are matched to their entry by seq. A complete whose begin has not allocated waits at the head of its queue. Once the complete is parked and the old pointer is known, a remap that hit writes its pinned way and one that missed installs its line (section 4.6), both dirty with the new pointer.
+
+4.5 Held reads and replays
+--------------------------
+
+Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read held on an entry that releases in the read's arrival cycle or in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
+
+No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the begin and start rules of section 4.3, so no remap younger than a pending replay can start.
+
+4.6 Installs, pins, set lock and hand-over
+------------------------------------------
+
+An install (a fill, or a remap whose line missed) reads its set on the auxiliary lane and locks the lane. In the read's macro stage it chooses an invalid unpinned way, else a pseudo-random unpinned way from the LFSR. If all four ways are pinned it unlocks and retries later. The pin of the chosen way and a dirty victim's tag and pointer are recorded at the end of that macro stage, and arriving requests are compared with the victim key from then on. The write follows in a later cycle, and no other auxiliary access (a start, an apply, a flush access or another install) runs between the read and the write.
+
+An entry pins the way of its line from the macro stage of the LP read that found it, or of its install read, until it completes or hands over. No install evicts and no flush writes back a pinned way. A remap whose LP read hit writes its pinned way directly on apply, without a second read.
+
+When an entry's own work is done (a fill's rs_read is sent, a remap's write is accepted or its compare matched) and it holds a dirty victim, it hands over. It releases the reads held on its own key and wakes its key successor, drops its pin, takes the victim's key and pointer and walks as the victim's write-back. An install therefore never needs a second entry.
+
+4.7 Flush
+---------
+
+LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. The slice reports done when the sweep is over and all its write-backs have sent their walk writes.
+
+A remap-begin that arrives in the flush's macro-stage cycle does not see the new write-back entry. It starts only through the restart register, which waits while the flush holds the lane, and its start compare then finds the write-back entry and waits on it. A read of the line in that cycle hits, because the line is still in the set.
+
+4.8 FP pipeline
+---------------
+
+The FP macros serve one access per cycle. Lookups and inserts alternate when both wait. A lookup reads both ways of its set, compares the partial fingerprint with the valid ways and issues only with room in the 4-deep result queue. Results leave in lookup arrival order with FP result credits. An insert reads its set, then writes the way that holds the same partial fingerprint, else an invalid way, else a pseudo-random way, and no other FP access runs between the read and the write.
+
+FP_INVALIDATE first writes the inserts that were queued when the command arrived, while lookups go on. Inserts that arrive later wait. It then clears the 128 words of all four macros, with no lookups, waits until the result queue is empty and pulses rs_done. The top sends the command only after the CMD write, so every insert sent before the CMD write is in the slice's queue when the command arrives and is cleared.
+
+4.9 Order across the two channels
 ---------------------------------
 
-An install (a fill, or a remap whose line missed) reads its set immediately before it writes, with no other write to that set in between. The victim is an invalid way, else a way chosen by an LFSR, but never a way pinned by a valid entry. If all four ways are pinned, the install retries later. An entry pins the way of its line from the cycle it finds the line or installs it until it completes. A remap whose LP read hit writes its pinned way directly, without a second read.
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). Both hold only within the 128-write window of SP-1.
 
-An entry that evicts a dirty victim stores the victim's key and pointer from the install cycle, and arriving requests are compared with that key as well. Once the entry's own work is done and its held reads are released, it becomes the victim's write-back. An install therefore never needs a second entry.
-
-4.6 Order across the two channels
----------------------------------
-
-Reads and remap-begins reach a slice on separate channels. A read leaves the ingress only once every write accepted before it has left. In the slice, while a remap-begin waits for a free entry, every queued read whose wseq is newer than that remap-begin's seq waits too, and older reads go on. No read therefore passes an older write to its line that has not yet allocated its entry. The opposite case, a newer write that passes an older read of its line while the read waits for a lookup credit or a reservation, is not covered by these rules. It is open case SP-2 of Kokshetau-DTC design review.
-
-4.7 Freedom from deadlock
--------------------------
+4.10 Freedom from deadlock
+--------------------------
 
 Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
-- A read enters the macro stage only with an entry and a held-read slot reserved for it.
+- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved.
+- A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
-- The allocator closes tl_wr_ready before an accepted write could wait for a pointer, so entries are not filled by writes that cannot finish.
-- The compare FIFO holds every dup write in flight, so the data path can always return its results.
+- No apply waits for replays (section 4.5).
+- The allocator closes tl_wr_ready before an accepted write could wait for a pointer.
+- A dup write enters sch_wr only with a place in the compare queue, so every result can be taken.
 
-The data path must return every compare result and the walk responder every walk response, and the outputs must be drained, for the entries to complete.
+The data path must return every compare result, the walk responder must answer every walk read, the outputs must be drained, and ENABLE must stay set, because walk responses and compare results are taken only while ENABLE is 1.
 
-4.8 Assertions
---------------
+4.11 Assertions
+---------------
 
 The RTL and the testbench check the invariants in the following table.
 
-+--------+--------------------------------------------------------------------------+
-| Id     | Invariant                                                                |
-+========+==========================================================================+
-| A1     | No two valid entries that are not waiting share a key.                   |
-+--------+--------------------------------------------------------------------------+
-| A2     | No LP set holds one valid tag in two ways.                               |
-+--------+--------------------------------------------------------------------------+
-| A3     | A read hit issues its macro read in its arrival cycle.                   |
-+--------+--------------------------------------------------------------------------+
-| A4     | No pinned way is chosen as a victim or written back by the flush.        |
-+--------+--------------------------------------------------------------------------+
-| A5     | The remaps of one line are applied in seq order.                         |
-+--------+--------------------------------------------------------------------------+
++-------+----------------------------------------------+-----------------------------+
+| Id    | Invariant                                    | Checked by                  |
++=======+==============================================+=============================+
+| A1    | No two valid entries that are not waiting    | RTL assertion in dtc_mshr   |
+|       | share a key.                                 |                             |
++-------+----------------------------------------------+-----------------------------+
+| A2    | No LP set holds one valid tag in two ways.   | RTL assertion that an       |
+|       |                                              | install never finds its own |
+|       |                                              | line in its set             |
++-------+----------------------------------------------+-----------------------------+
+| A3    | A read hit issues its macro read in its      | RTL assertion in dtc_mshr   |
+|       | arrival cycle, unless an auxiliary access    |                             |
+|       | takes the half, an older begin has not       |                             |
+|       | allocated, a resource is not free or a       |                             |
+|       | replay has priority.                         |                             |
++-------+----------------------------------------------+-----------------------------+
+| A4    | No pinned way is chosen as a victim or       | By construction of the      |
+|       | written back by the flush.                   | victim and flush choice,    |
+|       |                                              | with no assertion           |
++-------+----------------------------------------------+-----------------------------+
+| A5    | The remaps of one line are applied in seq    | The testbench's check of    |
+|       | order.                                       | translated writes           |
++-------+----------------------------------------------+-----------------------------+
+
+The RTL also asserts that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
+
+4.12 Model findings and the rules as built
+------------------------------------------
+
+The protocol models found nine counterexamples and a rule for each (Kokshetau-DTC protocol models, section 5). The following table gives, for each, the rule that the RTL implements. The status of each is kept in Kokshetau-DTC design review.
+
++------------+------------------------+----------------------------------------------+
+| Case       | Model's rule           | Rule as built                                |
++============+========================+==============================================+
+| MC-1, MC-4 | OLDER_READ_FIRST       | A wider rule. The ingress holds a write      |
+|            |                        | until every older read has left. A new begin |
+|            |                        | does not allocate and a remap does not start |
+|            |                        | while an older read or replay of any line is |
+|            |                        | pending (section 4.3). The order compares    |
+|            |                        | are modular (SP-1).                          |
++------------+------------------------+----------------------------------------------+
+| MC-2       | INSERTS_BEFORE_CLEAR   | As the model. The slice writes the inserts   |
+|            |                        | queued at the command before it clears       |
+|            |                        | (section 4.8).                               |
++------------+------------------------+----------------------------------------------+
+| MC-3       | PIN_BY_KEY             | Not built. A begin allocates without an LP   |
+|            |                        | access, and its start repeats the compare,   |
+|            |                        | victim keys included, in the cycle of its LP |
+|            |                        | read and never while an install holds the    |
+|            |                        | lane (section 4.4). The models do not check  |
+|            |                        | this rule.                                   |
++------------+------------------------+----------------------------------------------+
+| MC-5       | TABLE_WRITES_IN_ORDER  | A duty of the walk responder (Kokshetau-DTC  |
+|            |                        | interface specification, section 5.3). The   |
+|            |                        | walks of one slice, and so all walk writes   |
+|            |                        | of one host line, leave in order.            |
++------------+------------------------+----------------------------------------------+
+| MC-6       | REPLAY_BLOCKS_OWN_LINE | Not built, and neither is the rule it        |
+|            |                        | replaced. No apply waits for replays, and no |
+|            |                        | remap younger than a pending replay starts   |
+|            |                        | (section 4.5). The models do not check this  |
+|            |                        | rule.                                        |
++------------+------------------------+----------------------------------------------+
+| MC-7       | FLUSH_IN_MACRO_STAGE   | The allocation at the end of the macro       |
+|            |                        | stage, with an entry reserved at the read,   |
+|            |                        | is built. The hold of a same-cycle request   |
+|            |                        | is not. A same-cycle begin is caught by its  |
+|            |                        | start compare (section 4.7).                 |
++------------+------------------------+----------------------------------------------+
+| MC-8       | SAME_CYCLE_RELEASE     | As the model, for held reads and for waiting |
+|            |                        | remaps. A release is seen in its own cycle   |
+|            |                        | and in the next (sections 4.4 and 4.5).      |
++------------+------------------------+----------------------------------------------+
+| MC-9       | FLUSH_TAKES_LOCK       | As the model. The flush locks the whole      |
+|            |                        | auxiliary lane from its read to its clean    |
+|            |                        | write (section 4.7).                         |
++------------+------------------------+----------------------------------------------+
+
+The RTL also differs from decisions that the models made where the specification was silent (Kokshetau-DTC protocol models, section 6). An entry that hands over drops its pin at once instead of keeping it until the write-back completes. An install locks the whole auxiliary lane instead of its set and chooses its way in the read's macro stage, which no pin can change before the write. New reads go before replays, and a replay takes the lane after 8 cycles, while the model's arbiter served replays first and no other arbiter was checked.
 
 5 Floorplan
 ===========
@@ -313,9 +535,9 @@ The RTL and the testbench check the invariants in the following table.
 5.1 Slice
 ---------
 
-A slice holds about 7,100 um2 of cells and macros, of which the twelve macros take 4,334 um2 (16.72 x 21.6 um each). At the specification's 56% utilization the core needs 7,100 / 0.56 = 12,680 um2, so the slice outline is 114 x 111 um (12,654 um2, 56.1%). The standard cells have 8,320 um2 outside the macros for 2,766 um2 of cells, a local density of 33%. The outline is fixed from the measured area at RTL freeze, and the area measured in the first synthesis is given in the results table of the README.
+The outline of the slice is derived from the area of its netlist at the specification's 56% utilization, counting each flop at the size of its scan twin. The plan assumed about 7,100 um2 of cells and macros and an outline of 114 x 111 um. The first synthesis at MSHR_ENTRIES 16 gave 37,108 cells (section 8), and the slice outline used by the top layout run is about 155 x 151 um. The outline is fixed from the measured area at RTL freeze.
 
-The pin edge faces the spine. An interface strip of about 22 um along it holds the request queues, the MSHR and the response queues. The twelve macros stand in three columns of four on the side away from the pin edge, as the following sketch shows for a slice in the south row.
+The pin edge faces the spine. An interface strip along it holds the request queues, the MSHR and the response queues. The twelve macros stand in three columns of four on the side away from the pin edge, as the following sketch shows for a slice in the south row.
 
 ::
 
@@ -327,39 +549,37 @@ The pin edge faces the spine. An interface strip of about 22 um along it holds t
    | pins ->|            |<- pins | pins ->|         |
    +--------+------------+--------+--------+---------+
 
-The macros have their pins on one 21.6 um edge, the west edge when placed R0. Column A (LP ways 0 and 1) is placed MY, so that its pins face east. Column B (LP ways 2 and 3) is placed R0 and faces west, so both LP columns face the LP read path between them. Column C (FP ways 0 and 1) is placed MY, back to back with column B, and faces the FP compare logic at the east edge. A column is 4 x 21.6 = 86.4 um tall, which with the 22 um strip leaves 2.6 um of the 111 um height for the edge keep-out. The three columns take 50.2 um of the width, and the LP read path and FP compare logic share the other 63.8 um.
+The macros have their signal pins on one 21.6 um edge, the west edge when placed R0. Column A (LP ways 0 and 1) is placed MY, so that its pins face east. Column B (LP ways 2 and 3) is placed R0 and faces west, so both LP columns face the LP read path between them. Column C (FP ways 0 and 1) is placed MY, back to back with column B, and faces the FP compare logic at the east edge. A column is 4 x 21.6 = 86.4 um tall, plus the gaps between macros.
 
-The pin edge carries about 720 signal pins in 114 um, an average spacing of 160 nm against the 48 nm track pitch of M5. Slice signals route on M1 to M6. Slice supplies stay at or below M6, so M7 stays free over the slice for the top's north-south wires.
+Slice signals route on M1 to M6. Slice supplies stay at or below M6, so M7 stays free over the slice for the top's north-south wires.
 
 5.2 Top
 -------
 
-The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The following table derives the outline.
+The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The following table gives the outline of the top layout run, with the slice outline of section 5.1.
 
-+------------------------------+----------------+--------------------------------------+
-| Part                         | Size           | Note                                 |
-+==============================+================+======================================+
-| Width                        | 538 um         | 26 + 4 x 114 + 3 x 10 + 26           |
-+------------------------------+----------------+--------------------------------------+
-| West block                   | 26 um          | ingress and hash, full height        |
-+------------------------------+----------------+--------------------------------------+
-| Slices in a row              | 4 x 114 um     |                                      |
-+------------------------------+----------------+--------------------------------------+
-| Channels between slices      | 10 um          | the specification's maximum          |
-+------------------------------+----------------+--------------------------------------+
-| East block                   | 26 um          | walker and egress, full height       |
-+------------------------------+----------------+--------------------------------------+
-| Height                       | 269 um         | width / 2                            |
-+------------------------------+----------------+--------------------------------------+
-| Two slice rows and spine     | 2 x 111 + 42 = |                                      |
-|                              | 264 um         |                                      |
-+------------------------------+----------------+--------------------------------------+
-| Edge margin                  | 2.5 um         | north and south of the rows          |
-+------------------------------+----------------+--------------------------------------+
-| Die area                     | 144,722 um2    | slices take 101,232 um2 (70%)        |
-+------------------------------+----------------+--------------------------------------+
++--------------------------+------------------+--------------------------------------+
+| Part                     | Size             | Note                                 |
++==========================+==================+======================================+
+| Width                    | 704.16 um        | 26.35 + 4 x 155.41 + 3 x 9.9 + 26.46 |
++--------------------------+------------------+--------------------------------------+
+| West block               | 26.35 um         | Ingress and hash, full height        |
++--------------------------+------------------+--------------------------------------+
+| Slices in a row          | 4 x 155.41 um    |                                      |
++--------------------------+------------------+--------------------------------------+
+| Channels between slices  | 9.9 um           | The specification's maximum is 10 um |
++--------------------------+------------------+--------------------------------------+
+| East block               | 26.46 um         | Walker and egress, full height       |
++--------------------------+------------------+--------------------------------------+
+| Height                   | 352.08 um        | 2 x 151.47 + 49.14, width / 2        |
++--------------------------+------------------+--------------------------------------+
+| Spine                    | 49.14 um         | Router, reorder buffer, allocator,   |
+|                          |                  | APB and registers                    |
++--------------------------+------------------+--------------------------------------+
+| Die area                 | 247,921 um2      | The slices take 188,322 um2 (76%)    |
++--------------------------+------------------+--------------------------------------+
 
-The top's own area is the spine (42 x 486 um) and the two blocks (26 x 269 um each), 34,400 um2 in all. Its 17,000 to 19,000 instances need about 2,300 um2 at the slices' mean cell area, about 7% of that area, so the top's size is set by its wires and not by its cells.
+The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine. The die grew with the slice, and it is fixed with the slice outline at RTL freeze.
 
 ::
 
@@ -367,18 +587,18 @@ The top's own area is the spine (42 x 486 um) and the two blocks (26 x 269 um ea
    +-------+--------+--+--------+--+--------+--+--------+-------+
    |       | S4 (MX)|  | S5 (MX)|  | S6 (MX)|  | S7 (MX)|       |
    | west  +--------+--+--------+--+--------+--+--------+ east  |
-   | block |   spine: router, allocator, APB, merges    | block |
+   | block |   spine: router, allocator, APB, registers | block |
    | tl_*  +--------+--+--------+--+--------+--+--------+ sch_* |
    |       | S0 (R0)|  | S1 (R0)|  | S2 (R0)|  | S3 (R0)| walk_*|
    +-------+--------+--+--------+--+--------+--+--------+-------+
    south edge: clk, rst_n, scan_*
 
-The port groups sit on the edges shown. The 512-bit write line never leaves the west block, and the 512-bit walk response enters the east block directly. The west edge carries about 620 pins and the east edge about 770, an average spacing of 435 nm and 350 nm along 269 um. The top routes signals on M1 to M7. Over a slice only M7 is free, and it runs north-south, so every east-west bus stays in the spine and the APB wires reach it across the north row on M7. M8 and M9 carry power only.
+The port groups sit on the edges shown, the APB and test pins in the middle channel of their edge. The 512-bit write line never leaves the west block, and the 512-bit walk response enters the east block directly. The top routes signals on M1 to M7. Over a slice only M7 is free, and it runs north-south, so every east-west bus stays in the spine and the APB wires reach it across the north row on M7. M8 and M9 carry power only.
 
 5.3 Spine wiring
 ----------------
 
-The spine carries the request buses, the read buses and the chained response channels. The horizontal tracks that a 42 um spine offers are given in the following table.
+The spine carries the request buses, the read buses and the chained response channels. The plan counted the horizontal tracks of a 42 um spine as given in the following table.
 
 +----------+--------------+--------------------------+------------------+
 | Layer    | Direction    | Pitch                    | Tracks in 42 um  |
@@ -392,32 +612,32 @@ The spine carries the request buses, the read buses and the chained response cha
 | Total    |              |                          | 2,620            |
 +----------+--------------+--------------------------+------------------+
 
-The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as usable gives about 1,550 tracks for the buses. The widest cut is between columns 2 and 3, which the read buses of six slices cross. The following table counts the wires there from the channel widths of section 9 of Kokshetau-DTC interface specification, taking every valid and credit as crossing.
+The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as usable gives about 1,550 tracks for the buses. The widest cut was expected between columns 2 and 3, which the read buses of six slices cross. The following table counts the wires there from the channel widths of section 9 of Kokshetau-DTC interface specification, taking every valid and credit as crossing.
 
-+------------------------------------------------+------------+
-| Group                                          | Wires      |
-+================================================+============+
-| Broadcast requests (361 payload bits and 72    | 433        |
-| valids)                                        |            |
-+------------------------------------------------+------------+
-| Translated-read buses of six slices (54 each)  | 324        |
-+------------------------------------------------+------------+
-| Chained write, refcnt, FP result and walk      | 275        |
-| channels                                       |            |
-+------------------------------------------------+------------+
-| Credits, done and ready of the eight slices    | 94         |
-+------------------------------------------------+------------+
-| Total                                          | 1,126      |
-+------------------------------------------------+------------+
++--------------------------------------------------+------------+
+| Group                                            | Wires      |
++==================================================+============+
+| Broadcast requests (361 payload bits and 72      | 433        |
+| valids)                                          |            |
++--------------------------------------------------+------------+
+| Translated-read buses of six slices (54 each)    | 324        |
++--------------------------------------------------+------------+
+| Chained write, refcnt, FP result and walk        | 275        |
+| channels                                         |            |
++--------------------------------------------------+------------+
+| Credits, done and ready of the eight slices      | 94         |
++--------------------------------------------------+------------+
+| Total                                            | 1,126      |
++--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The chained write and walk channels carry the slice number (3 bits) beside their fields. The global route of the top checks this count (Kokshetau-DTC design review, DR-09).
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The global route of the top layout run, with its 49.1 um spine, found no overflow in the spine on M2 to M7. It counted 1,269 nets across the widest column boundary, between columns 1 and 2 (Kokshetau-DTC design review, DR-09).
 
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that are the slice's supply pins. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M5 and M6 straps over its own area. The mesh is fed at bump points at most 50 um apart for each rail, which on this die is a grid of 11 x 5 points per rail.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail. The top layout run places them 40 um apart on the M9 straps, 162 points for VDD and 171 for VSS.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The macros alone draw 96 x 1.2 mW = 115 mW, 0.80 W/mm2 over the die, and with the logic about 1.5 to 1.9 W/mm2 is expected. The drops are measured in the IR drop run of the next stage and will be given in the results table of the README.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The macros alone draw 96 x 1.2 mW = 115 mW, 0.46 W/mm2 over the die of the top layout run. The drops are measured in the IR drop run of the next stage.
 
 6 Clocks, resets and test
 =========================
@@ -436,7 +656,7 @@ The two clocks are asynchronous to each other. The following table gives them in
 | pclk     | 10 ns      | 10 ns      | 40 ps setup, 8 ps hold           |
 +----------+------------+------------+----------------------------------+
 
-The only crossings are the APB bridge and the core status. The bridge passes a request and its acknowledge through a dtc_sync in each direction. The address, write data and read data are held stable from before the request rises until the acknowledge returns, so their paths are bounded to one period of the receiving clock and not timed as synchronous. The core-reset and initialization status reaches pclk through a dtc_sync.
+The only crossings are the APB bridge and the core status. The bridge passes a request and its acknowledge through a dtc_sync in each direction. The address, write data and read data are held stable from before the request rises until the acknowledge returns, so their paths are bounded to one period of the receiving clock and not timed as synchronous. The core status (INIT_DONE) reaches pclk through a dtc_sync. An access takes 4 to 6 pclk cycles in its access phase.
 
 6.2 Timing budgets
 ------------------
@@ -456,7 +676,7 @@ Every port is registered. The following table gives the port budgets and what th
 | ``apb_`` (pclk)            | 4 ns           | 5.96 ns                        |
 +----------------------------+----------------+--------------------------------+
 
-The slice boundary is registered on both sides, and each side may use 40% of the period (500 ps) from its register to the pin. The slice's pin edge faces the spine, so the wire between the two sides is short.
+tl_wr_data feeds the first XOR levels of the hash before its first register, which the 585 ps left inside must hold. The slice boundary is registered on both sides, and each side may use 40% of the period (500 ps) from its register to the pin. The slice's pin edge faces the spine, so the wire between the two sides is short.
 
 The slowest slice path is the cycle-4 read path from the macro clock to the result register. The following table gives its estimate at the slow corner, with the macro's typical figure derated by 10%, because its Liberty view is typical only.
 
@@ -482,7 +702,7 @@ The slowest slice path is the cycle-4 read path from the macro clock to the resu
 
 Against 1,210 ps after uncertainty this leaves about 510 ps. The half select is the only step that the move to 128x64 macros added.
 
-The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the macro-stage request). The 8-bit seq compare of each entry runs in parallel with the key compare and is joined at the end.
+The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the read in the macro stage). The 8-bit seq compare of each entry runs in parallel with the key compare and is joined at the end.
 
 +--------------------------------------------------+------------+
 | Step                                             | Delay      |
@@ -505,70 +725,97 @@ The arrival compare runs in cycle 3, beside the macro address path. The followin
 | Total                                            | 510 ps     |
 +--------------------------------------------------+------------+
 
-This leaves about 700 ps. With 20 entries the fan-out grows by one buffer stage. Both paths are measured after placement, and their slacks are given in the results table of the README.
+This leaves about 700 ps. With 20 entries the fan-out grows by one buffer stage. The begin candidate has a second set of comparators of the same size. The compare and the macro-stage decisions are kept short as follows.
+
+- The begin candidate (new begin or start) is chosen from registered signals only.
+- The replay priority and the set match for the pinned-way mask are registered a cycle ahead.
+- Entry releases are registered. A waiting entry wakes on a release in the current or the previous cycle, and a held read checks the previous cycle's releases in its macro stage. An entry allocated in a cycle cannot release in that cycle, so the late check sees exactly the releases that the compare missed.
+- Successor flags are set from the one-hot chain end, not from an encoded index.
+- Response credits from the top go straight into the credit counters.
+
+The slice's flat synthesis at MSHR_ENTRIES 16 estimated its layout to meet the clock with 1 ps to spare (6 ps at 8 entries and 2 ps at 20). Both paths are measured after placement.
 
 6.3 Clock gating
 ----------------
 
-Clock gates are the kit's integrated clock gate behind the wrapper dtc_clock_gate, with its test enable on scan_en, so every gated clock runs in shift. They are placed in the RTL on register groups with one load enable, and synthesis may infer more.
+Clock gates are the kit's integrated clock gate behind the wrapper dtc_clock_gate, with its test enable on scan_en, so every gated clock runs in shift. They are placed in the RTL on register groups with one load enable. These are each queue row, arrival register, held-read slot and entry field group in the slice, and each entry of the reorder buffer, the compare queue, the word index, the read buffers and every FIFO built on dtc_gated_fifo in the top. Such registers carry no hold multiplexer. Synthesis may infer more gates.
 
 6.4 Resets
 ----------
 
-rst_n and presetn are asserted asynchronously and released through a dtc_reset_sync in their own domain (two flops). The top distributes the synchronized core reset to the slices, which register it again. All other flops have synchronous resets, because no scan flop of the kit has an asynchronous one. Each clock must therefore run while its reset is low. In scan_mode the reset synchronizers are bypassed, so the reset ports drive the trees directly. The behaviour of each domain in reset is given in Kokshetau-DTC interface specification, section 7.
+rst_n and presetn are asserted asynchronously and released through a dtc_reset_sync in their own domain (two flops). The top synchronizes rst_n once per block (west, spine and east), so that no release net spans the die. The blocks may leave reset one cycle apart while every port is still closed. The slices take the spine's reset and register it again. All other flops have synchronous resets, because no scan flop of the kit has an asynchronous one. Each clock must therefore run while its reset is low. In scan_mode the reset synchronizers are bypassed, so the reset ports drive the trees directly. The behaviour of each domain in reset is given in Kokshetau-DTC interface specification, section 7.
 
 6.5 Scan
 --------
 
-Every flop is a scan flop except those of the reset synchronizers. The kit's scan flops have only an inverted output, and DFFHQx4 and DFFLQx4, which have no scan version, are not used. Flops are swapped for scan flops and chains are stitched by location after global placement, by the project's own scripts. Each slice has four chains on clk. Top chain k (0 to 3) runs through chain k of all eight slices and a share of the top's own clk flops. Chain 4 holds the pclk flops. No chain ends on the first stage of a synchronizer, and scan_en is driven by a buffer tree. Chain lengths are measured after stitching and given in the results table of the README.
+Every flop is a scan flop except those of the reset synchronizers. The kit's scan flops have only an inverted output, and DFFHQx4 and DFFLQx4, which have no scan version, are not used. Flops are swapped for scan flops and chains are stitched by location after global placement, by the project's own scripts. Each slice has four chains on clk. Top chain k (0 to 3) runs through chain k of all eight slices and a share of the top's own clk flops. Chain 4 holds the pclk flops. No chain ends on the first stage of a synchronizer, and scan_en is driven by a buffer tree.
 
 7 Power
 =======
 
-The macros draw 115 mW by the specification's count of 1.2 mW per macro. The logic power is taken from the activity of the sustained workload run of the testbench. The total is measured in the first power run and given in the results table of the README. Clock gating of the wide registers and the half select of the macros, which enables four of the eight LP macros per access, keep the dynamic power down.
+The macros draw 115 mW by the specification's count of 1.2 mW per macro. The logic power is taken from the activity of the sustained workload run of the testbench. Clock gating of the wide registers and the half select of the macros, which enables four of the eight LP macros per access, keep the dynamic power down.
 
 8 Budgets
 =========
 
-The main budgets are collected in the following table. Each measured figure is given in the results table of the README with the run that made it.
+The first synthesis figures are given in the following table. They are first synthesis figures, made before the RTL freeze, and each names its run.
 
-+------------------------+------------------------------------+--------------------------------+
-| Budget                 | Value                              | Basis                          |
-+========================+====================================+================================+
-| Placed instances       | 8 x 23,000 + 17,000 = 201,000      | MSHR_ENTRIES is set after the  |
-|                        |                                    | first synthesis                |
-+------------------------+------------------------------------+--------------------------------+
-| Slice utilization      | 56%                                | cells, taps and macros over    |
-|                        |                                    | the core                       |
-+------------------------+------------------------------------+--------------------------------+
-| Read hit latency       | 8 cycles planned, 9 allowed        | section 3.1                    |
-+------------------------+------------------------------------+--------------------------------+
-| Throughput             | 1 read and 1 write per cycle       | 3/8 LP and 2/8 FP accesses per |
-|                        |                                    | slice per cycle                |
-+------------------------+------------------------------------+--------------------------------+
-| Spine wires            | about 1,130 at the widest cut      | 1,550 usable tracks (section   |
-|                        |                                    | 5.3)                           |
-+------------------------+------------------------------------+--------------------------------+
-| Top cells              | hash about 8,000, flops about      | 17,000 to 19,000 in all        |
-|                        | 4,600, walker index and merges     |                                |
-|                        | about 4,000                        |                                |
-+------------------------+------------------------------------+--------------------------------+
-| Port budgets           | ``tl_`` 500 ps, tl_wr_data 625 ps, | the specification's            |
-|                        | ``sch_`` and ``walk_`` 560 ps,     |                                |
-|                        | ``apb_`` 4 ns                      |                                |
-+------------------------+------------------------------------+--------------------------------+
-| Slice boundary         | 40% of the period on each side     | registered on both sides       |
-+------------------------+------------------------------------+--------------------------------+
-| Cycle-4 read path      | about 700 ps of 1,210 ps           | section 6.2                    |
-+------------------------+------------------------------------+--------------------------------+
-| Arrival compare        | about 510 ps of 1,210 ps           | section 6.2                    |
-+------------------------+------------------------------------+--------------------------------+
-| Static IR drop         | 0.5% in the slice, 1.5% at the top | 2% per rail in all             |
-+------------------------+------------------------------------+--------------------------------+
-| SLVT cells             | at most 35% at each level          | the specification's            |
-+------------------------+------------------------------------+--------------------------------+
++---------+---------------+--------------------------+----------------------------------+
+| Level   | MSHR_ENTRIES  | Cells                    | Run                              |
++=========+===============+==========================+==================================+
+| Slice   | 8             | 25,457                   | Flat synthesis of the slice, SS, |
+|         |               |                          | RVT and LVT, 1.25 ns             |
++---------+---------------+--------------------------+----------------------------------+
+| Slice   | 16            | 37,108 (9,044 registers, | The same                         |
+|         |               | 9,116 um2 with the       |                                  |
+|         |               | macros)                  |                                  |
++---------+---------------+--------------------------+----------------------------------+
+| Slice   | 20            | 42,575                   | The same                         |
++---------+---------------+--------------------------+----------------------------------+
+| Top     | 16            | about 38,754 instances   | Floorplan of the top layout run, |
+|         |               |                          | with READ_CREDITS 4 and the      |
+|         |               |                          | other response credits 2         |
++---------+---------------+--------------------------+----------------------------------+
+
+The slice comes to about 1.6 times its planned 23,000 at 16 entries. Most of it is storage, 9,044 registers, and every flop of the kit has only an inverted output, so most need an inverter. The top comes to about 2.3 times its planned 17,000 and above its ceiling of 34,000 (Kokshetau-DTC design review, SP-4). The count nearest 23,000 is at 8 entries, but there the slice-level testbench failed its dr01 run (the last translated response after about 6,300 cycles against 5,000, with 3,324 at 16 entries) and hits waited for entries in its stream run. MSHR_ENTRIES therefore stays 16. With these levels the die grew to about 704 x 352 um from a slice of about 155 x 151 um (section 5.2).
+
+The main budgets are collected in the following table.
+
++--------------------+------------------------------------+--------------------------+
+| Budget             | Value                              | Basis                    |
++====================+====================================+==========================+
+| Placed instances   | 8 x 23,000 + 17,000 = 201,000      | MSHR_ENTRIES 16          |
+|                    | planned, about 8 x 37,108 + 38,754 |                          |
+|                    | = 335,600 at the first synthesis   |                          |
++--------------------+------------------------------------+--------------------------+
+| Slice utilization  | 56%                                | Cells, taps and macros   |
+|                    |                                    | over the core            |
++--------------------+------------------------------------+--------------------------+
+| Read hit latency   | 8 cycles, 9 allowed                | Section 3.1              |
++--------------------+------------------------------------+--------------------------+
+| Throughput         | 1 read and 1 write per cycle       | 3/8 LP and 2/8 FP        |
+|                    |                                    | accesses per slice per   |
+|                    |                                    | cycle                    |
++--------------------+------------------------------------+--------------------------+
+| Spine wires        | 1,269 at the widest column         | No overflow in the spine |
+|                    | boundary in the top layout run     | (section 5.3)            |
++--------------------+------------------------------------+--------------------------+
+| Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
+|                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
+|                    | ``apb_`` 4 ns                      |                          |
++--------------------+------------------------------------+--------------------------+
+| Slice boundary     | 40% of the period on each side     | Registered on both sides |
++--------------------+------------------------------------+--------------------------+
+| Cycle-4 read path  | About 700 ps of 1,210 ps           | Section 6.2              |
++--------------------+------------------------------------+--------------------------+
+| Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
++--------------------+------------------------------------+--------------------------+
+| Static IR drop     | 0.5% in the slice, 1.5% at the top | 2% per rail in all       |
++--------------------+------------------------------------+--------------------------+
+| SLVT cells         | At most 35% at each level          | The specification's      |
++--------------------+------------------------------------+--------------------------+
 
 9 Protocol models
 =================
 
-The MSHR and ordering rules of section 4 are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. No model result is recorded here yet. Each finding will be entered in section 4 with the rule that it changed, and each counterexample becomes a testbench case.
+The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample becomes a directed testbench case. The models do not cover the 8-bit order numbers, so they do not check SP-1.
