@@ -60,7 +60,7 @@ module dtc_alloc
   // Reservation
   // ==========================================================================
   // Reserved counts accepted writes without a pointer and duplicate writes
-  // still waiting for their compare; slack is pointers left minus reserved.
+  // still waiting for their compare. Slack is pointers left minus reserved.
   assign reserved_next = reserved + RESERVE_W'(write_accepted) - RESERVE_W'(rob_take) - RESERVE_W'(compare_done);
   assign slack_next    = region_load ? (SLACK_W'(available_next) - SLACK_W'(reserved_next))
                                      : (slack - SLACK_W'(write_accepted) + SLACK_W'(compare_done & compare_match));

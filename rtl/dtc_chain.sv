@@ -13,7 +13,7 @@ module dtc_chain #(
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // Sources in column order from the far end; source 2*k+r is row r of column k
+  // Source 2*k+r is row r of column k, counted from the far end
   input  logic                in_valid  [SOURCES],
   input  logic [WIDTH-1:0]    in_data   [SOURCES],
   output logic                credit    [SOURCES],
@@ -71,21 +71,13 @@ module dtc_chain #(
   end
 
   // ==========================================================================
-  // Stop seen by each column, one register per column back from the end
+  // Stop seen by every column
   // ==========================================================================
-  logic stop_seen [COLUMNS];
+  // The stop register drives every column in the same cycle, so at most
+  // COLUMNS items (those already in the stage registers) arrive after it rises.
+  logic stop_seen;
 
-  assign stop_seen[COLUMNS-1] = USE_STOP & stop;
-
-  for (genvar k = 0; k < COLUMNS - 1; k++) begin : g_stop
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stop_seen[k] <= 1'b0;
-      end else begin
-        stop_seen[k] <= stop_seen[k+1];
-      end
-    end
-  end
+  assign stop_seen = USE_STOP & stop;
 
   // ==========================================================================
   // Column stages
@@ -109,7 +101,7 @@ module dtc_chain #(
       assign upstream_valid = stage_valid[k-1];
     end
 
-    assign inject    = !upstream_valid & !stop_seen[k];
+    assign inject    = !upstream_valid & !stop_seen;
     assign take_row0 = inject & !buffer_empty[2*k] & (!row_turn | buffer_empty[2*k+1]);
     assign take_row1 = inject & !buffer_empty[2*k+1] & (row_turn | buffer_empty[2*k]);
 

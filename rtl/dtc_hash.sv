@@ -22,7 +22,8 @@ module dtc_hash
   // CRC-64/ECMA-182 as a linear map
   // ==========================================================================
   // Message bit 0 is shifted in last, so its column is x^64 mod P (the
-  // polynomial itself); every higher bit multiplies the column by x once more.
+  // polynomial itself), and every higher bit multiplies the column by x once
+  // more.
   localparam logic [FP_W-1:0] POLY   = 64'h42F0_E1EB_A9EA_3693;
   localparam int              PARTS  = 4;
   localparam int              PART_W = LINE_W / PARTS;

@@ -59,6 +59,11 @@ module dtc_ingress
   output logic [SET_W-1:0]    rob_info_set,
   output logic [PFP_W-1:0]    rob_info_pfp,
 
+  // Read counter to the merge, and reads that left the merge
+  output logic [RSEQ_W-1:0]   read_count,
+  input  logic                read_done,
+  input  logic [RSEQ_W-1:0]   read_done_rseq,
+
   // Reorder buffer and allocator
   input  logic                rob_retire,
   input  logic                alloc_slack_ge1,
@@ -74,7 +79,6 @@ module dtc_ingress
   localparam int RD_FIFO   = 4;
   localparam int WR_FIFO   = 4;
   localparam int FPQ_DEPTH = 8;
-  localparam int ROB_DEPTH = 32;
   localparam int SIDE_W    = SEQ_W + 1 + SLICE_W;
   localparam int FPQ_W     = 41 + SIDE_W;
   localparam int CNT_W     = 7;
@@ -107,9 +111,10 @@ module dtc_ingress
   logic [RSEQ_W-1:0]   rd_out_seq;
   logic [SEQ_W-1:0]    wr_out_seq;
 
-  assign rd_accept = tl_rd_valid & tl_rd_ready;
-  assign write_seq = wr_in_seq;
-  assign wr_accept = tl_wr_valid & tl_wr_ready;
+  assign rd_accept  = tl_rd_valid & tl_rd_ready;
+  assign read_count = rd_in_seq;
+  assign write_seq  = wr_in_seq;
+  assign wr_accept  = tl_wr_valid & tl_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +192,9 @@ module dtc_ingress
     end
   end
 
-  // Every write accepted before the read must have left first
+  // Every write accepted before the read must have left first. No younger
+  // write leaves before the read, so the distance lies between 0 and the
+  // places of the write queue.
   assign rd_older_writes = rd_head.wseq - wr_out_seq;
 
   assign lookup_slice = rd_head.addr[SLICE_W-1:0];
@@ -220,7 +227,7 @@ module dtc_ingress
   assign wr_in_entry.seq   = wr_in_seq;
   assign wr_in_entry.rmark = rd_in_seq;
 
-  // A write accepted beside a read is ordered after it; the flag is added
+  // A write accepted beside a read is ordered after it. The flag is added
   // at the head, so the read handshake does not pass through an adder here.
   assign wr_in_entry.after_read = rd_accept;
   assign wr_head_free = !wr_head_valid | wr_leave;
@@ -259,7 +266,8 @@ module dtc_ingress
 
   // A write also waits for every older read, so that a stalled read can
   // never see the remap of a younger write. The read at the head may leave
-  // in the same cycle.
+  // in the same cycle. The distance lies between 0 and the places of the
+  // read queue.
   assign wr_older_reads = wr_head.rmark + RSEQ_W'(wr_head.after_read) - rd_out_seq;
   assign wr_reads_done  = wr_older_reads[RSEQ_W-1] | (wr_older_reads == '0) | ((wr_older_reads == RSEQ_W'(1)) & rd_leave);
 
@@ -289,6 +297,11 @@ module dtc_ingress
     .out_fp    (hash_fp),
     .out_side  (hash_side)
   );
+
+  // Only fp[40:0] selects the FP slice, set and partial fingerprint
+  logic unused_fp;
+
+  assign unused_fp = ^hash_fp[FP_W-1:41];
 
   // ==========================================================================
   // FP lookup queue
@@ -326,7 +339,8 @@ module dtc_ingress
   assign fpq_unique   = fpq_data[SLICE_W];
   assign fpq_lp_slice = fpq_data[SLICE_W-1:0];
 
-  // The lookup follows the remap begin of its write by at least one cycle
+  // The lookup follows the remap begin of its write by at least one cycle.
+  // The distance lies within the writes accepted and not yet issued here.
   assign fpq_left  = wr_out_seq - fpq_seq;
   assign fpq_begun = !fpq_left[SEQ_W-1] & (fpq_left != '0);
   assign fpq_pop   = !fpq_empty & fpq_begun & (fpq_unique | fplookup_ok[fpq_fp[2:0]]);
@@ -381,6 +395,85 @@ module dtc_ingress
   end
 
   // ==========================================================================
+  // Read window
+  // ==========================================================================
+  // Reads are counted per epoch of 32 read numbers until they leave the
+  // merge. A read that opens an epoch is accepted only once every read of
+  // the epoch four back has left, so no read in flight is more than
+  // READ_WINDOW numbers old and the merge's ages never wrap.
+  localparam int EPOCH_W     = 3;
+  localparam int EPOCHS      = 1 << EPOCH_W;
+  localparam int EPOCH_SIZE  = (1 << RSEQ_W) / EPOCHS;
+  localparam int EPOCH_BACK  = READ_WINDOW / EPOCH_SIZE;
+  localparam int EPOCH_CNT_W = $clog2(EPOCH_SIZE + 1);
+
+  logic                   accept_seen;
+  logic [EPOCH_W-1:0]     accept_epoch;
+  logic                   done_seen;
+  logic [EPOCH_W-1:0]     done_epoch;
+  logic [EPOCH_CNT_W-1:0] epoch_count      [EPOCHS];
+  logic [EPOCH_CNT_W-1:0] epoch_left       [EPOCHS];
+  logic [EPOCH_CNT_W-1:0] epoch_count_next [EPOCHS];
+  logic [EPOCHS-1:0]      epoch_drained;
+  logic [RSEQ_W-1:0]      number_if_accept;
+  logic [EPOCH_W-1:0]     accept_back;
+  logic                   window_if_accept;
+  logic                   window_if_idle;
+  logic                   unused_done_rseq;
+
+  // Acceptances are counted one cycle late, so the port handshake does not
+  // reach the counters. Only the epoch being counted up sees the delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_seen <= 1'b0;
+      done_seen   <= 1'b0;
+    end else begin
+      accept_seen <= rd_accept;
+      done_seen   <= read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_epoch <= rd_in_seq[RSEQ_W-1 -: EPOCH_W];
+    done_epoch   <= read_done_rseq[RSEQ_W-1 -: EPOCH_W];
+  end
+
+  assign unused_done_rseq = ^read_done_rseq[RSEQ_W-EPOCH_W-1:0];
+
+  for (genvar e = 0; e < EPOCHS; e++) begin : g_epoch
+    assign epoch_left[e]       = epoch_count[e] - EPOCH_CNT_W'(done_seen & (done_epoch == EPOCH_W'(e)));
+    assign epoch_count_next[e] = epoch_left[e] + EPOCH_CNT_W'(accept_seen & (accept_epoch == EPOCH_W'(e)));
+    assign epoch_drained[e]    = epoch_left[e] == '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        epoch_count[e] <= '0;
+      end else begin
+        epoch_count[e] <= epoch_count_next[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(done_seen & (done_epoch == EPOCH_W'(e)) & (epoch_count[e] == '0))) else $error("read of epoch %0d left twice", e);
+        assert (epoch_count[e] <= EPOCH_CNT_W'(EPOCH_SIZE)) else $error("epoch %0d holds more reads than numbers", e);
+      end
+    end
+  end
+
+  // The epoch four back is never the one being counted up.
+  function automatic logic window_open(input logic [RSEQ_W-1:0] number, input logic [EPOCHS-1:0] drained);
+    logic [EPOCH_W-1:0] back;
+    back = number[RSEQ_W-1 -: EPOCH_W] - EPOCH_W'(EPOCH_BACK);
+    return (number[RSEQ_W-EPOCH_W-1:0] != '0) | drained[back];
+  endfunction
+
+  assign number_if_accept = rd_in_seq + 1'b1;
+  assign accept_back      = rd_in_seq[RSEQ_W-1 -: EPOCH_W] - EPOCH_W'(EPOCH_BACK);
+  assign window_if_accept = window_open(number_if_accept, epoch_drained);
+  assign window_if_idle   = window_open(rd_in_seq, epoch_drained);
+
+  // ==========================================================================
   // Registered ready signals
   // ==========================================================================
   // Each limit is evaluated for both outcomes of this cycle's handshake, so
@@ -400,14 +493,14 @@ module dtc_ingress
 
   assign wr_queued_base    = ($clog2(WR_FIFO+1)+1)'(wr_fifo_count) + ($clog2(WR_FIFO+1)+1)'(wr_head_valid & !wr_leave);
   assign wr_room_if_accept = ((wr_queued_base + 2) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
-                             ((rob_inflight_base + 2) <= CNT_W'(ROB_DEPTH)) &
+                             ((rob_inflight_base + 2) <= CNT_W'(ROB_ENTRIES)) &
                              ((fp_pending_base + 2) <= CNT_W'(FPQ_DEPTH));
   assign wr_room_if_idle   = ((wr_queued_base + 1) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
-                             ((rob_inflight_base + 1) <= CNT_W'(ROB_DEPTH)) &
+                             ((rob_inflight_base + 1) <= CNT_W'(ROB_ENTRIES)) &
                              ((fp_pending_base + 1) <= CNT_W'(FPQ_DEPTH));
 
-  // The allocator's slack lags acceptances: last cycle's one (registered
-  // here) is not in it yet, nor is this cycle's.
+  // The allocator's slack does not yet count last cycle's acceptance
+  // (registered here) or this cycle's, so both are added back in.
   assign alloc_room_if_accept = write_accepted ? alloc_slack_ge3 : alloc_slack_ge2;
   assign alloc_room_if_idle   = write_accepted ? alloc_slack_ge2 : alloc_slack_ge1;
 
@@ -416,7 +509,7 @@ module dtc_ingress
       tl_rd_ready <= 1'b0;
       tl_wr_ready <= 1'b0;
     end else begin
-      tl_rd_ready <= traffic_enable & (rd_accept ? rd_room_if_accept : rd_room_if_idle);
+      tl_rd_ready <= traffic_enable & (rd_accept ? (rd_room_if_accept & window_if_accept) : (rd_room_if_idle & window_if_idle));
       tl_wr_ready <= traffic_enable & (wr_accept ? (wr_room_if_accept & alloc_room_if_accept) : (wr_room_if_idle & alloc_room_if_idle));
     end
   end
@@ -430,9 +523,13 @@ module dtc_ingress
       assert (!(wr_fifo_push & wr_fifo_full & !wr_fifo_pop)) else $error("write FIFO overflow");
       assert (!(hash_valid & fpq_full & !fpq_pop)) else $error("FP queue overflow");
       assert (CNT_W'(fpq_count) <= fp_pending) else $error("FP queue holds a write that was never accepted");
-      assert (rob_inflight <= CNT_W'(ROB_DEPTH)) else $error("reorder buffer over-subscribed");
+      assert (rob_inflight <= CNT_W'(ROB_ENTRIES)) else $error("reorder buffer over-subscribed");
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
+      assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
+      assert (!wr_head_valid | (wr_older_reads <= RSEQ_W'(RD_FIFO + 1))) else $error("write head %0d reads ahead of the read queue", wr_older_reads);
+      assert (fpq_empty | (fpq_left <= SEQ_W'(FPQ_DEPTH))) else $error("FP queue head %0d writes behind its remap begin", fpq_left);
+      assert (!(rd_accept & (rd_in_seq[RSEQ_W-EPOCH_W-1:0] == '0) & (epoch_count[accept_back] != '0))) else $error("read accepted outside the read window");
     end
   end
 

@@ -2,10 +2,11 @@
 // dtc_out_stage.sv  Output port register with skid buffer
 // ============================================================================
 module dtc_out_stage #(
-  parameter int WIDTH  = 32,
-  parameter int DEPTH  = 8,
-  parameter int MARGIN = 8,
-  parameter bit CREDIT = 1'b0
+  parameter int WIDTH    = 32,
+  parameter int DEPTH    = 8,
+  parameter int MARGIN   = 8,
+  parameter bit CREDIT   = 1'b0,
+  parameter int HOLD_BIT = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +18,9 @@ module dtc_out_stage #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
+
+  // Items with bit HOLD_BIT set wait in the skid while hold is high
+  input  logic             hold,
 
   // Either a stop level (fewer than MARGIN free places) or, for a credit
   // sender, one pulse per transfer
@@ -40,11 +44,15 @@ module dtc_out_stage #(
   logic [OCCUPY_W-1:0] occupied;
   logic               stop;
   logic               released;
+  logic [WIDTH-1:0]   next_data;
+  logic               held;
 
   assign transfer    = out_valid & out_ready;
   assign out_free    = !out_valid | transfer;
-  assign load_buffer = out_free & !skid_empty;
-  assign load_input  = out_free & skid_empty & in_valid;
+  assign next_data   = skid_empty ? in_data : skid_data;
+  assign held        = hold & next_data[HOLD_BIT];
+  assign load_buffer = out_free & !skid_empty & !held;
+  assign load_input  = out_free & skid_empty & in_valid & !held;
   assign skid_push   = in_valid & !load_input;
 
   dtc_gated_fifo #(
@@ -85,15 +93,16 @@ module dtc_out_stage #(
   // ==========================================================================
   // Stop and release
   // ==========================================================================
-  // The port's ready only picks one of two precomputed levels.
-  assign occupied = OCCUPY_W'(skid_count) + OCCUPY_W'(out_valid) + OCCUPY_W'(in_valid);
+  // The port's ready only picks one of two precomputed levels. A held item
+  // counts as if it filled the port register, so the margin stays the same.
+  assign occupied = OCCUPY_W'(skid_count) + OCCUPY_W'(out_valid | held) + OCCUPY_W'(in_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop     <= 1'b0;
       released <= 1'b0;
     end else begin
-      stop     <= transfer ? (occupied > OCCUPY_W'(STOP_LEVEL + 1)) : (occupied > OCCUPY_W'(STOP_LEVEL));
+      stop     <= (transfer & !held) ? (occupied > OCCUPY_W'(STOP_LEVEL + 1)) : (occupied > OCCUPY_W'(STOP_LEVEL));
       released <= transfer;
     end
   end

@@ -24,6 +24,12 @@ package dtc_pkg;
   localparam int SEQ_W  = 8;
   localparam int RSEQ_W = 8;
 
+  // No read in flight is more than this many read numbers old
+  localparam int READ_WINDOW = 128;
+
+  // Writes between acceptance and retirement from the reorder buffer
+  localparam int ROB_ENTRIES = 32;
+
   // Slices and walk ids
   localparam int SLICES  = 8;
   localparam int SLICE_W = 3;
@@ -37,11 +43,11 @@ package dtc_pkg;
   localparam int FPINSERT_CREDITS = 8;
 
   // Top response buffers per slice (credits held by the slice)
-  localparam int READ_CREDITS     = 8;
-  localparam int WRITE_CREDITS    = 4;
-  localparam int REFCNT_CREDITS   = 4;
-  localparam int FPRESULT_CREDITS = 4;
-  localparam int WALK_CREDITS     = 4;
+  localparam int READ_CREDITS     = 4;
+  localparam int WRITE_CREDITS    = 2;
+  localparam int REFCNT_CREDITS   = 2;
+  localparam int FPRESULT_CREDITS = 2;
+  localparam int WALK_CREDITS     = 2;
 
   // Slice commands
   localparam logic [1:0] CMD_LP_FLUSH      = 2'd1;

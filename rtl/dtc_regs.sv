@@ -36,7 +36,8 @@ module dtc_regs
   input  logic                table_error,
   output logic [PTR_W-1:0]    table_base,
   output logic                init_done,
-  output logic                traffic_enable
+  output logic                traffic_enable,
+  output logic                responses_open
 );
 
   // ==========================================================================
@@ -137,6 +138,7 @@ module dtc_regs
       region_load      <= 1'b0;
       init_done        <= 1'b0;
       traffic_enable   <= 1'b0;
+      responses_open   <= 1'b0;
     end else begin
       if (write_ctrl) begin
         enable <= access_wdata[0];
@@ -155,6 +157,11 @@ module dtc_regs
       region_load    <= write_limit & !limit_refused;
       init_done      <= &slice_ready;
       traffic_enable <= init_done & enable;
+      // Walk responses and compare results stay open once traffic has started,
+      // so work accepted before ENABLE is cleared can still finish
+      if (init_done & enable) begin
+        responses_open <= 1'b1;
+      end
     end
   end
 
@@ -172,6 +179,8 @@ module dtc_regs
   // The slices take one command at a time. FP_INVALIDATE stays busy after
   // the slices are done until every write accepted before then has left the
   // reorder buffer, so no FP result read before the clear is still unused.
+  // At most ROB_ENTRIES writes are accepted and not retired, so the
+  // distance to the mark stays far from the wrap of the order numbers.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -182,6 +191,7 @@ module dtc_regs
   logic              draining;
   logic [SEQ_W-1:0]  drain_mark;
   logic [SEQ_W-1:0]  drain_distance;
+  logic [SEQ_W-1:0]  drain_left;
   logic              start_flush;
   logic              start_invalidate;
   logic              send_next;
@@ -192,6 +202,7 @@ module dtc_regs
   assign all_done         = active & (done_seen_next == '1);
   assign send_next        = !active & !command_send & (flush_pending | invalidate_pending);
   assign drain_distance   = retire_seq - drain_mark;
+  assign drain_left       = drain_mark - retire_seq;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,6 +264,7 @@ module dtc_regs
     if (rst_n) begin
       assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
       assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
+      assert (!draining | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
     end
   end
 

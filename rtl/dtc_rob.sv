@@ -8,7 +8,7 @@ module dtc_rob
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // Write description from the FP queue; unique writes carry their result
+  // Write description from the FP queue, with the result of a unique write
   input  logic                info_valid,
   input  logic [SEQ_W-1:0]    info_seq,
   input  logic                info_unique,
@@ -53,93 +53,119 @@ module dtc_rob
   output logic [SEQ_W-1:0]    retire_seq
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = ROB_ENTRIES;
   localparam int INDEX_W = $clog2(ENTRIES);
 
-  typedef struct packed {
-    logic [SLICE_W-1:0] lp_slice;
-    logic [SLICE_W-1:0] fp_slice;
-    logic [SET_W-1:0]   set;
-    logic [PFP_W-1:0]   pfp;
-  } info_t;
+  // A hit needs only its candidate pointer, a miss or unique write only the
+  // set and partial fingerprint of its FP insert, so both share one field.
+  // The description always arrives before the FP result, which overwrites
+  // the field on a hit.
+  localparam int SHARED_W = SET_W + PFP_W;
 
   typedef struct packed {
-    logic               hit;
-    logic [PTR_W-1:0]   ptr;
-  } result_t;
+    logic [SLICE_W-1:0]  lp_slice;
+    logic [SLICE_W-1:0]  fp_slice;
+  } route_t;
 
   // ==========================================================================
   // Entries
   // ==========================================================================
   logic [ENTRIES-1:0]  result_valid;
   logic [ENTRIES-1:0]  result_clear;
-  result_t             result [ENTRIES];
-  info_t               info   [ENTRIES];
-  info_t               info_in;
+  logic [ENTRIES-1:0]  described;
+  logic                hit      [ENTRIES];
+  route_t              route    [ENTRIES];
+  logic [SHARED_W-1:0] shared   [ENTRIES];
+  route_t              route_in;
 
-  assign info_in.lp_slice = info_lp_slice;
-  assign info_in.fp_slice = info_fp_slice;
-  assign info_in.set      = info_set;
-  assign info_in.pfp      = info_pfp;
+  assign route_in.lp_slice = info_lp_slice;
+  assign route_in.fp_slice = info_fp_slice;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic    write_west;
-    logic    write_east;
-    logic    write_unique;
-    logic    write_info;
-    logic    result_clk;
-    logic    info_clk;
-    result_t result_value;
-    info_t   info_value;
+    logic                write_west;
+    logic                write_east;
+    logic                write_unique;
+    logic                write_info;
+    logic                write_result;
+    logic                write_pointer;
+    logic                route_clk;
+    logic                shared_clk;
+    logic                hit_value;
+    route_t              route_value;
+    logic [SHARED_W-1:0] shared_value;
 
-    assign write_west   = west_valid & (west_seq[INDEX_W-1:0] == INDEX_W'(e));
-    assign write_east   = east_valid & (east_seq[INDEX_W-1:0] == INDEX_W'(e));
-    assign write_info   = info_valid & (info_seq[INDEX_W-1:0] == INDEX_W'(e));
-    assign write_unique = write_info & info_unique;
+    assign write_west    = west_valid & (west_seq[INDEX_W-1:0] == INDEX_W'(e));
+    assign write_east    = east_valid & (east_seq[INDEX_W-1:0] == INDEX_W'(e));
+    assign write_info    = info_valid & (info_seq[INDEX_W-1:0] == INDEX_W'(e));
+    assign write_unique  = write_info & info_unique;
+    assign write_result  = write_west | write_east | write_unique;
+    assign write_pointer = (write_west & west_hit) | (write_east & east_hit);
 
-    dtc_clock_gate u_result_gate (
-      .clk         (clk),
-      .enable      (write_west | write_east | write_unique),
-      .test_enable (scan_en),
-      .gclk        (result_clk)
-    );
-
-    dtc_clock_gate u_info_gate (
+    dtc_clock_gate u_route_gate (
       .clk         (clk),
       .enable      (write_info),
       .test_enable (scan_en),
-      .gclk        (info_clk)
+      .gclk        (route_clk)
     );
 
+    dtc_clock_gate u_shared_gate (
+      .clk         (clk),
+      .enable      (write_info | write_pointer),
+      .test_enable (scan_en),
+      .gclk        (shared_clk)
+    );
+
+    always_ff @(posedge route_clk) begin
+      route_value <= route_in;
+    end
+
+    always_ff @(posedge shared_clk) begin
+      if (write_info) begin
+        shared_value <= {info_set, info_pfp};
+      end else begin
+        shared_value <= SHARED_W'(write_west ? west_ptr : east_ptr);
+      end
+    end
+
     // A unique write takes a fresh pointer like an FP miss
-    always_ff @(posedge result_clk) begin
-      result_value.hit <= (write_west & west_hit) | (write_east & east_hit);
-      result_value.ptr <= write_west ? west_ptr : east_ptr;
+    always_ff @(posedge clk) begin
+      if (write_result) begin
+        hit_value <= write_pointer;
+      end
     end
 
-    always_ff @(posedge info_clk) begin
-      info_value <= info_in;
-    end
-
-    assign result[e] = result_value;
-    assign info[e]   = info_value;
+    assign hit[e]    = hit_value;
+    assign route[e]  = route_value;
+    assign shared[e] = shared_value;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         result_valid[e] <= 1'b0;
-      end else if (write_west | write_east | write_unique) begin
+      end else if (write_result) begin
         result_valid[e] <= 1'b1;
       end else if (result_clear[e]) begin
         result_valid[e] <= 1'b0;
       end
     end
 
+    // Only checked: the description is in place before the result
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        described[e] <= 1'b0;
+      end else if (write_info) begin
+        described[e] <= 1'b1;
+      end else if (result_clear[e]) begin
+        described[e] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!((write_west | write_east | write_unique) & result_valid[e])) else $error("reorder buffer entry %0d written twice", e);
+        assert (!(write_result & result_valid[e])) else $error("reorder buffer entry %0d written twice", e);
         assert (!(write_west & write_east)) else $error("reorder buffer entry %0d written by both halves", e);
-        assert (!(write_west & (info[e].fp_slice != west_slice))) else $error("FP result for entry %0d from the wrong slice", e);
-        assert (!(write_east & (info[e].fp_slice != east_slice))) else $error("FP result for entry %0d from the wrong slice", e);
+        assert (!((write_west | write_east) & (write_info | !described[e]))) else $error("FP result for entry %0d before its description", e);
+        assert (!(write_west & (route[e].fp_slice != west_slice))) else $error("FP result for entry %0d from the wrong slice", e);
+        assert (!(write_east & (route[e].fp_slice != east_slice))) else $error("FP result for entry %0d from the wrong slice", e);
       end
     end
   end
@@ -155,8 +181,9 @@ module dtc_rob
   logic                retire;
   logic                head_valid;
   logic [SEQ_W-1:0]    head_seq;
-  result_t             head_result;
-  info_t               head_info;
+  logic                head_hit;
+  route_t              head_route;
+  logic [SHARED_W-1:0] head_shared;
 
   assign load_index = load_seq[INDEX_W-1:0];
   assign load       = (!head_valid | retire) & result_valid[load_index];
@@ -186,29 +213,29 @@ module dtc_rob
   always_ff @(posedge clk) begin
     if (load) begin
       head_seq    <= load_seq;
-      head_result <= result[load_index];
-      head_info   <= info[load_index];
+      head_hit    <= hit[load_index];
+      head_route  <= route[load_index];
+      head_shared <= shared[load_index];
     end
   end
 
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  assign retire = head_valid & complete_ok[head_info.lp_slice] &
-                  (head_result.hit | (fpinsert_ok[head_info.fp_slice] & alloc_ready));
+  assign retire = head_valid & complete_ok[head_route.lp_slice] &
+                  (head_hit | (fpinsert_ok[head_route.fp_slice] & alloc_ready));
 
-  assign alloc_take     = retire & !head_result.hit;
+  assign alloc_take     = retire & !head_hit;
 
   assign complete_send  = retire;
-  assign complete_slice = head_info.lp_slice;
+  assign complete_slice = head_route.lp_slice;
   assign complete_seq   = head_seq;
-  assign complete_ptr   = head_result.hit ? head_result.ptr : alloc_ptr;
-  assign complete_dup   = head_result.hit;
+  assign complete_ptr   = head_hit ? head_shared[PTR_W-1:0] : alloc_ptr;
+  assign complete_dup   = head_hit;
 
-  assign fpinsert_send  = retire & !head_result.hit;
-  assign fpinsert_slice = head_info.fp_slice;
-  assign fpinsert_set   = head_info.set;
-  assign fpinsert_pfp   = head_info.pfp;
+  assign fpinsert_send  = retire & !head_hit;
+  assign fpinsert_slice = head_route.fp_slice;
+  assign {fpinsert_set, fpinsert_pfp} = head_shared;
   assign fpinsert_ptr   = alloc_ptr;
 
   // ==========================================================================

@@ -172,7 +172,7 @@ module dtc_router
   // ==========================================================================
   // Request taps, one register set per column
   // ==========================================================================
-  // Valids are kept per slice; payloads are loaded every cycle and shared by
+  // Valids are kept per slice. Payloads are loaded every cycle and shared by
   // the two slices of a column.
   logic [KEY_W-1:0]   lookup_key_tap   [COLUMNS];
   logic [TAG_W-1:0]   lookup_tag_tap   [COLUMNS];
@@ -460,8 +460,8 @@ module dtc_router
   // ==========================================================================
   // Response chains
   // ==========================================================================
-  // Sources are listed from the far end: columns 0 to 3 for the chains to
-  // the east block, and each half of the spine for the FP results.
+  // Sources are listed from the far end, columns 0 to 3 for the chains to
+  // the east block and each half of the spine for the FP results.
   localparam int WRITE_W    = PTR_W + TAG_W + 1 + ENTRY_W;
   localparam int REFCNT_W   = 2 * PTR_W + 2;
   localparam int FPRESULT_W = SEQ_W + 1 + PTR_W;
@@ -476,6 +476,8 @@ module dtc_router
   logic [REFCNT_W-1:0]    refcnt_in_data   [SLICES];
   logic                   refcnt_credit    [SLICES];
   logic [REFCNT_W-1:0]    refcnt_out_data;
+  logic [SLICE_W-1:0]     refcnt_out_source;
+  logic                   unused_refcnt_source;
   logic                   west_in_valid    [2*HALF];
   logic [FPRESULT_W-1:0]  west_in_data     [2*HALF];
   logic                   west_credit      [2*HALF];
@@ -500,7 +502,7 @@ module dtc_router
       assign refcnt_in_data[J]   = {rs_refcnt_inc_valid[S], rs_refcnt_inc_ptr[S], rs_refcnt_dec_valid[S], rs_refcnt_dec_ptr[S]};
       assign rq_refcnt_credit[S] = refcnt_credit[J];
 
-      // West half: columns 0 and 1; east half: columns 3 and 2, far end first
+      // West half from column 0, east half from column 3
       if (c < HALF) begin : g_west
         localparam int K = 2 * c + r;
         assign west_in_valid[K]      = rs_fpresult_valid[S];
@@ -552,10 +554,11 @@ module dtc_router
     .stop       (refcnt_stop),
     .out_valid  (refcnt_valid),
     .out_data   (refcnt_out_data),
-    .out_source ()
+    .out_source (refcnt_out_source)
   );
 
   assign {refcnt_inc_valid, refcnt_inc_ptr, refcnt_dec_valid, refcnt_dec_ptr} = refcnt_out_data;
+  assign unused_refcnt_source = ^refcnt_out_source;
 
   // The reorder buffer never refuses a result, so these chains need no stop
   dtc_chain #(
@@ -594,7 +597,7 @@ module dtc_router
     .out_source (east_out_source)
   );
 
-  // West source 2*c+r is slice c + 4*r; east source 2*p+r is slice 3 - p + 4*r
+  // Slice of a west source 2*c+r is c + 4*r, of an east source 2*p+r 3 - p + 4*r
   assign fpresult_west_slice = {west_out_source[0], 1'b0, west_out_source[1]};
   assign fpresult_east_slice = {east_out_source[0], 1'b1, !east_out_source[1]};
   assign {fpresult_west_seq, fpresult_west_hit, fpresult_west_ptr} = west_out_data;

@@ -85,7 +85,7 @@ module dtc_top
   // Resets
   // ==========================================================================
   // The core reset is synchronized once per block, so no release net spans
-  // the die; the blocks may leave reset one cycle apart while every port is
+  // the die. The blocks may leave reset one cycle apart while every port is
   // still closed.
   logic rst_west_n;
   logic rst_spine_n;
@@ -198,6 +198,7 @@ module dtc_top
   // Unit connections
   // ==========================================================================
   logic                traffic_enable;
+  logic                responses_open;
   logic                init_done;
   logic [PTR_W-1:0]    table_base;
 
@@ -235,6 +236,9 @@ module dtc_top
   logic [SEQ_W-1:0]    rob_retire_seq;
   logic [SEQ_W-1:0]    write_seq;
   logic                write_accepted;
+  logic [RSEQ_W-1:0]   read_count;
+  logic                read_done;
+  logic [RSEQ_W-1:0]   read_done_rseq;
 
   logic                complete_send;
   logic [SLICE_W-1:0]  complete_slice;
@@ -360,6 +364,9 @@ module dtc_top
     .rob_info_fp_slice (rob_info_fp_slice),
     .rob_info_set      (rob_info_set),
     .rob_info_pfp      (rob_info_pfp),
+    .read_count        (read_count),
+    .read_done         (read_done),
+    .read_done_rseq    (read_done_rseq),
     .rob_retire        (rob_retired),
     .alloc_slack_ge1   (alloc_slack_ge1),
     .alloc_slack_ge2   (alloc_slack_ge2),
@@ -617,7 +624,8 @@ module dtc_top
     .table_error    (table_error),
     .table_base     (table_base),
     .init_done      (init_done),
-    .traffic_enable (traffic_enable)
+    .traffic_enable (traffic_enable),
+    .responses_open (responses_open)
   );
 
   // ==========================================================================
@@ -627,7 +635,7 @@ module dtc_top
     .clk            (clk),
     .rst_n          (rst_east_n),
     .scan_en        (scan_en),
-    .traffic_enable (traffic_enable),
+    .traffic_enable (responses_open),
     .table_base     (table_base),
     .rs_walk_valid  (rs_walk_valid),
     .rs_walk_entry  (rs_walk_entry),
@@ -659,13 +667,16 @@ module dtc_top
     .clk              (clk),
     .rst_n            (rst_east_n),
     .scan_en          (scan_en),
-    .traffic_enable   (traffic_enable),
+    .traffic_enable   (responses_open),
     .rs_read_valid    (rs_read_valid),
     .rs_read_ptr      (rs_read_ptr),
     .rs_read_tag      (rs_read_tag),
     .rs_read_unmapped (rs_read_unmapped),
     .rs_read_rseq     (rs_read_rseq),
     .rq_read_credit   (rq_read_credit),
+    .read_count       (read_count),
+    .read_done        (read_done),
+    .read_done_rseq   (read_done_rseq),
     .sch_rd_valid     (sch_rd_valid),
     .sch_rd_ready     (sch_rd_ready),
     .sch_rd_ptr       (sch_rd_ptr),
@@ -711,7 +722,7 @@ module dtc_top
   // ==========================================================================
   // Slices
   // ==========================================================================
-  // Scan chains 0 to 3 run through the slices in order; the flow stitches
+  // Scan chains 0 to 3 run through the slices in order. The flow stitches
   // the top's own registers and chain 4.
   logic [3:0] slice_scan [SLICES];
 
@@ -1339,6 +1350,10 @@ module dtc_top
     .rs_ready             (rs_ready[7])
   );
 
-  assign scan_out = '0;
+  // Chain 4 (pclk) is stitched by the flow
+  logic unused_scan;
+
+  assign unused_scan = scan_in[4];
+  assign scan_out    = '0;
 
 endmodule

@@ -49,8 +49,8 @@ module dtc_walker
   // ==========================================================================
   // Walk chain
   // ==========================================================================
-  // A level-1 walk needs the key; a level-2 walk needs its base, the lowest
-  // key bit and the data, so both fit one 69-bit payload.
+  // A level-1 walk needs the key, and a level-2 walk its base, the lowest
+  // key bit and the data, so both fit one payload.
   typedef struct packed {
     logic               level2;
     logic               write;
@@ -165,16 +165,16 @@ module dtc_walker
   // ==========================================================================
   // Walk port
   // ==========================================================================
-  // Nine places: the column chain and the forming register may deliver
-  // eight more walks after the stop is raised.
+  // Six places: the column stages and the forming register may deliver
+  // five more walks after the stop is raised.
   localparam int REQ_W = ADDR_W + 1 + 4 + PTR_W + WALK_ID_W;
 
   logic [REQ_W-1:0] request_data;
 
   dtc_out_stage #(
     .WIDTH  (REQ_W),
-    .DEPTH  (9),
-    .MARGIN (9)
+    .DEPTH  (6),
+    .MARGIN (6)
   ) u_request (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -184,6 +184,7 @@ module dtc_walker
     .out_valid (walk_req_valid),
     .out_data  (request_data),
     .out_ready (walk_req_ready),
+    .hold      (1'b0),
     .flow      (walk_stop)
   );
 
