@@ -26,6 +26,10 @@ PNR_LOG_CHECK = tools/pnr_log_check.sh
 # ----------------------------------------------------------------------------
 SIM_RUN   = poppy
 
+# SIM_NETLIST ARGS..: a layout netlist from X, with the cell models' timing
+# left out
+SIM_NETLIST = $(SIM_RUN) sim -nospecify --threads $(THREADS) --seed 1
+
 # EQUIV_RUN TOP NETLIST STAGES WORKDIR RTL..: eqcheck against the RTL
 EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck_run.sh
 
