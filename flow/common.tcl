@@ -43,7 +43,14 @@ proc read_constraints {} {
     unset_case_analysis [get_ports $::scan_enable]
 
     source $kit_rc_script
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
     set_dont_use [kit_dont_use]
+
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -138,9 +145,10 @@ proc check_constrained {} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-proc report_stage {name} {
+# Parasitics: placement, global_routing, or none where extracted ones are read
+proc report_stage {name {parasitics placement}} {
     global reports
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} { estimate_parasitics -$parasitics }
     set file $reports/$name.timing.txt
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $file
@@ -150,7 +158,11 @@ proc report_stage {name} {
     report_worst_slack -min -digits 1 >> $file
     report_tns -digits 1 >> $file
     report_design_area >> $file
-    puts "$name: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        report_clock_skew -digits 1 >> $file
+    }
+    puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
 # ----------------------------------------------------------------------------

@@ -25,7 +25,36 @@ VIEW_CORNERS := ss ff tt
 SLICE_VIEWS  := $(BUILD)/dtc_slice/views/dtc_slice.lef \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/dtc_slice/views/dtc_slice_$(corner).lib)
 
+# Hand-off views of the routed slice
+HANDOFF_DIR   := $(BUILD)/dtc_slice/handoff
+SLICE_HANDOFF := $(addprefix $(HANDOFF_DIR)/dtc_slice,.lef .v .spef .sdc .gds \
+                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A checkout brings new file dates while build/ keeps the old results, so a
+# stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp that holds the sha256 of its inputs and of
+# the settings given as text, and is rewritten only when that changes.
+FORCE:
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+stamp = $(BUILD)/$(1)/stamps/$(2)
+
+# Inputs of every layout stage besides its own script and checkpoint; the
+# tool's command line goes in as text
+LAYOUT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan_cells.tcl \
+                tools/pnr_log_check.sh $(KIT_DIR)/config.mk
+level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints/$(1)_*.sdc))
+
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
+        slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
         top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
         slice-check top-check slice-early top-early slice-equiv check-withdrawn check-withdrawn-bad \
         check-floorplan-bad slice-picture top-picture slice-views flow-ci
@@ -35,13 +64,21 @@ SLICE_VIEWS  := $(BUILD)/dtc_slice/views/dtc_slice.lef \
 # ----------------------------------------------------------------------------
 kit: $(KIT_DIR)/config.mk
 
-$(KIT_DIR)/config.mk: $(FLOW_DIR)/kit_setup.py
+# The kit's stamp stands beside it, since the set-up renews the whole folder
+$(BUILD)/stamps/kit: $(FLOW_DIR)/kit_setup.py FORCE
+	$(call write_stamp,$(PLATFORM))
+
+$(KIT_DIR)/config.mk: $(BUILD)/stamps/kit
 	$(PYTHON) $(FLOW_DIR)/kit_setup.py --platform $(PLATFORM) --out $(KIT_DIR)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(BUILD)/dtc_slice/1_synth.v: $(DTC_SLICE_RTL) constraints/dtc_slice_func.sdc tools/synth.tcl $(FLOW_DIR)/kit.tcl | kit
+$(call stamp,dtc_slice,1_synth): $(DTC_SLICE_RTL) constraints/dtc_slice_func.sdc tools/synth.tcl \
+                                 $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk FORCE
+	$(call write_stamp,$(DTC_SLICE_RTL) $(SYNTH_RUN))
+
+$(BUILD)/dtc_slice/1_synth.v: $(call stamp,dtc_slice,1_synth)
 	@mkdir -p $(@D)/logs
 	@test -n "$(DTC_SLICE_RTL)" || (echo "dtc_slice: no RTL files; $(call design_file,dtc_slice) lists them"; false)
 	SYNTH_TOP=dtc_slice SYNTH_RTL="$(DTC_SLICE_RTL)" SYNTH_SDC=constraints/dtc_slice_func.sdc \
@@ -49,8 +86,11 @@ $(BUILD)/dtc_slice/1_synth.v: $(DTC_SLICE_RTL) constraints/dtc_slice_func.sdc to
 	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	@grep -E 'FLOW-040' $(@D)/logs/1_synth.log || true
 
-$(BUILD)/dtc_top/1_synth.v: $(DTC_TOP_RTL) constraints/dtc_top_func.sdc tools/synth.tcl $(FLOW_DIR)/kit.tcl \
-                            $(SLICE_VIEWS) | kit
+$(call stamp,dtc_top,1_synth): $(DTC_TOP_RTL) $(wildcard constraints/dtc_top_*.sdc) tools/synth.tcl \
+                               $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk $(SLICE_VIEWS) FORCE
+	$(call write_stamp,$(DTC_TOP_RTL) $(DTC_TOP_BOXES) $(SYNTH_RUN))
+
+$(BUILD)/dtc_top/1_synth.v: $(call stamp,dtc_top,1_synth)
 	@mkdir -p $(@D)/logs
 	@test -n "$(DTC_TOP_RTL)" || (echo "dtc_top: no RTL files; $(call design_file,dtc_top) lists them"; false)
 	SYNTH_TOP=dtc_top SYNTH_RTL="$(DTC_TOP_RTL)" SYNTH_SDC=constraints/dtc_top_func.sdc \
@@ -63,7 +103,10 @@ $(BUILD)/dtc_top/1_synth.v: $(DTC_TOP_RTL) constraints/dtc_top_func.sdc tools/sy
 # Layout stages: each reads the checkpoint before it
 # ----------------------------------------------------------------------------
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(1)/*.tcl)
+$(call stamp,$(1),$(2)): $(BUILD)/$(1)/$(3) $(FLOW_DIR)/$(2).tcl $(LAYOUT_INPUTS) $(call level_inputs,$(1)) FORCE
+	$$(call write_stamp,$(PNR_RUN))
+
+$(BUILD)/$(1)/$(2).odb: $(call stamp,$(1),$(2))
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(BUILD)/$(1) \
 	$(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
@@ -78,6 +121,10 @@ $(eval $(call stage_rule,$(1),4_scan_swap,3_pdn.odb))
 $(eval $(call stage_rule,$(1),5_global_place,4_scan_swap.odb))
 $(eval $(call stage_rule,$(1),6_scan_stitch,5_global_place.odb))
 $(eval $(call stage_rule,$(1),7_place,6_scan_stitch.odb))
+$(eval $(call stage_rule,$(1),8_cts,7_place.odb))
+$(eval $(call stage_rule,$(1),9_global_route,8_cts.odb))
+$(eval $(call stage_rule,$(1),10_detail_route,9_global_route.odb))
+$(eval $(call stage_rule,$(1),11_finish,10_detail_route.odb))
 endef
 $(eval $(call level_rules,dtc_slice))
 $(eval $(call level_rules,dtc_top))
@@ -89,6 +136,11 @@ slice-scan:      $(BUILD)/dtc_slice/4_scan_swap.odb
 slice-gpl:       $(BUILD)/dtc_slice/5_global_place.odb
 slice-stitch:    $(BUILD)/dtc_slice/6_scan_stitch.odb
 slice-place:     $(BUILD)/dtc_slice/7_place.odb
+slice-cts:       $(BUILD)/dtc_slice/8_cts.odb
+slice-grt:       $(BUILD)/dtc_slice/9_global_route.odb
+slice-route:     $(BUILD)/dtc_slice/10_detail_route.odb
+slice-finish:    $(BUILD)/dtc_slice/11_finish.odb
+slice-gds:       $(BUILD)/dtc_slice/12_gds.gds
 
 top-synth:       $(BUILD)/dtc_top/1_synth.v
 top-floorplan:   $(BUILD)/dtc_top/2_floorplan.odb
@@ -97,6 +149,35 @@ top-scan:        $(BUILD)/dtc_top/4_scan_swap.odb
 top-gpl:         $(BUILD)/dtc_top/5_global_place.odb
 top-stitch:      $(BUILD)/dtc_top/6_scan_stitch.odb
 top-place:       $(BUILD)/dtc_top/7_place.odb
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF streamed with the cells' layouts
+# ----------------------------------------------------------------------------
+# The kit has no layout of fakeram7_128x64: it stays an empty cell, placed
+# by name, and is judged as a black box by its LEF
+KIT_FLAVOURS  ?= R L
+GDS_LEFS       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavour,$(KIT_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                 $(KIT_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS      = $(foreach flavour,$(KIT_FLAVOURS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_EMPTY     ?= fakeram7_*
+
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+$(call stamp,dtc_slice,12_gds): $(BUILD)/dtc_slice/11_finish.def $(FLOW_DIR)/gds_merge.py $(KIT_DIR)/config.mk FORCE
+	$(call write_stamp,$(KIT_FLAVOURS) $(GDS_EMPTY))
+
+$(BUILD)/dtc_slice/12_gds.gds: $(call stamp,dtc_slice,12_gds)
+	$(PYTHON) $(FLOW_DIR)/gds_merge.py --def $(BUILD)/dtc_slice/11_finish.def \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty '$(GDS_EMPTY)' --out $@ > $(BUILD)/dtc_slice/logs/12_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/dtc_slice/logs/12_gds.log; exit 1; }
+	@# A lost via or cell is only a warning of the reader, so every warning
+	@# fails the stream but the one on the DEF's units, which are converted
+	@if grep -i 'warning' $(BUILD)/dtc_slice/logs/12_gds.log | grep -v -q 'DEF UNITS does not match reader DBU'; then \
+	    grep -i 'warning' $(BUILD)/dtc_slice/logs/12_gds.log | sort | uniq -c | sort -rn | head; \
+	    rm -f $@; echo "12_gds: the stream gave warnings"; exit 1; fi
+	@tail -1 $(BUILD)/dtc_slice/logs/12_gds.log
 
 # ----------------------------------------------------------------------------
 # The withdrawn 256x128 macro: absent from the kit copy and from every
@@ -131,7 +212,9 @@ check-withdrawn-bad:
 # ----------------------------------------------------------------------------
 FLOORPLAN_CASE := tests/cases/floorplan_check
 
-slice-check: $(BUILD)/dtc_slice/7_place.odb
+# The slice is held on its finished layout, since its outline is sized for
+# the utilization after the tree, hold buffers and repair
+slice-check: $(BUILD)/dtc_slice/11_finish.odb
 	LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< \
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_slice/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_slice/reports/check_floorplan.log; exit $$code
@@ -170,26 +253,124 @@ slice-early: $(BUILD)/dtc_slice/7_place.odb
 top-early: $(BUILD)/dtc_top/1_synth.v
 	signoff run signoff/dtc_top.toml --early $< --out $(BUILD)/signoff/early_top
 
-%.png: %.def
+define draw_picture
 	KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) BLOCK_LEFS="$(wildcard $(BUILD)/dtc_slice/views/*.lef)" \
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(@:.png=.picture.log) 2>&1
+endef
 
-slice-picture: $(BUILD)/dtc_slice/7_place.png
-top-picture:   $(BUILD)/dtc_top/7_place.png
+%.png: %.def
+	$(draw_picture)
+
+$(BUILD)/dtc_slice/final.png: $(BUILD)/dtc_slice/11_finish.def $(FLOW_DIR)/picture.tcl
+	$(draw_picture)
+
+slice-picture:       $(BUILD)/dtc_slice/7_place.png
+slice-final-picture: $(BUILD)/dtc_slice/final.png
+top-picture:         $(BUILD)/dtc_top/7_place.png
 
 # ----------------------------------------------------------------------------
 # Views of the slice for the top: abstract and one Liberty view per corner
 # ----------------------------------------------------------------------------
 slice-views: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS) &: $(BUILD)/dtc_slice/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl
+# VIEWS_RUN STAGE FOLDER LOGNAME: one session a corner, so that each view
+# gets its own corner's clock-to-output
+define views_run
+	@mkdir -p $(2)
 	@for corner in $(VIEW_CORNERS); do \
 	    LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(BUILD)/dtc_slice \
-	    VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
-	    $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/dtc_slice/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/dtc_slice/logs/views_$$corner.log; exit 1; }; \
-	    $(PNR_LOG_CHECK) $(BUILD)/dtc_slice/logs/views_$$corner.log || exit 1; done
+	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/dtc_slice/logs/$(3)_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/dtc_slice/logs/$(3)_$$corner.log; exit 1; }; \
+	    $(PNR_LOG_CHECK) $(BUILD)/dtc_slice/logs/$(3)_$$corner.log || exit 1; done
+endef
+
+$(call stamp,dtc_slice,views): $(BUILD)/dtc_slice/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(LAYOUT_INPUTS) \
+                               $(call level_inputs,dtc_slice) FORCE
+	$(call write_stamp,$(VIEW_STAGE) $(VIEW_CORNERS) $(PNR_RUN))
+
+$(SLICE_VIEWS) &: $(call stamp,dtc_slice,views)
+	$(call views_run,$(VIEW_STAGE),$(BUILD)/dtc_slice/views,views)
+
+# ----------------------------------------------------------------------------
+# Hand-off of the routed slice: GDS, abstract, Liberty per corner, netlist,
+# parasitics and constraints
+# ----------------------------------------------------------------------------
+slice-handoff: $(SLICE_HANDOFF)
+
+$(call stamp,dtc_slice,handoff): $(BUILD)/dtc_slice/11_finish.odb $(BUILD)/dtc_slice/12_gds.gds \
+                                 $(FLOW_DIR)/views.tcl $(LAYOUT_INPUTS) $(call level_inputs,dtc_slice) FORCE
+	$(call write_stamp,$(VIEW_CORNERS) $(PNR_RUN))
+
+$(SLICE_HANDOFF) &: $(call stamp,dtc_slice,handoff)
+	$(call views_run,11_finish,$(HANDOFF_DIR),handoff)
+	cp $(BUILD)/dtc_slice/12_gds.gds $(HANDOFF_DIR)/dtc_slice.gds
+
+# ----------------------------------------------------------------------------
+# Checks of the finished slice that the sign-off command does not make, and
+# each one's bad case
+# ----------------------------------------------------------------------------
+CHECK_DIR     := $(BUILD)/dtc_slice/checks
+LAYOUT_CHECK  := $(PYTHON) $(FLOW_DIR)/layout_checks.py
+SLICE_FINAL   := $(BUILD)/dtc_slice/11_finish
+SIM_CELLS      = $(addprefix $(KIT_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+                     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                     asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_MODELS    := model/fakeram7_128x64.sv
+UTIL_TARGET   := 56
+UTIL_TOLERANCE := 1.5
+LAYOUT_CASES  := tests/cases/layout_checks
+SCAN_CASE     := tests/cases/scan_shift
+
+.PHONY: slice-scan-sim slice-vt slice-utilization slice-layers slice-own-checks \
+        check-scan-sim-bad check-layout-checks-bad
+
+# SCAN_SIM NETLIST CHAINS FOLDER: shift a pattern through every chain; a
+# broken chain, a failed build or a run that reports no chain fails
+scan_sim = $(PYTHON) $(FLOW_DIR)/scan_shift.py --netlist $(1) --chains $(2) --cells $(SIM_CELLS) \
+               --models $(SIM_MODELS) --flavours $(KIT_FLAVOURS) --out $(3) \
+           && cd $(3) && { $(SIM_NETLIST) -f files.f --top scan_shift_tb > sim.log 2>&1; code=$$?; \
+               grep -E '^chain|rror' sim.log | head -20; \
+               grep -q '^chain' sim.log || { echo "scan sim: no chain was reported"; code=2; }; exit $$code; }
+
+slice-scan-sim: $(SLICE_FINAL).odb
+	$(call scan_sim,$(SLICE_FINAL).v,$(BUILD)/dtc_slice/reports/scan_chains.txt,$(CHECK_DIR)/scan_shift)
+
+slice-vt: $(SLICE_FINAL).odb
+	$(LAYOUT_CHECK) vt --netlist $(SLICE_FINAL).v --limit 35
+
+slice-utilization: $(SLICE_FINAL).odb
+	$(LAYOUT_CHECK) utilization --def $(SLICE_FINAL).def --lef $(GDS_LEFS) \
+	    --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)
+
+slice-layers: $(SLICE_FINAL).odb
+	$(LAYOUT_CHECK) layers --def $(SLICE_FINAL).def --top-layer M6 --top-supply-layer M6
+
+# Each runs on although an earlier one failed, and the target fails at the end
+slice-own-checks:
+	@failed=""; for check in slice-scan-sim slice-vt slice-utilization slice-layers; do \
+	    $(MAKE) -f $(FLOW_DIR)/flow.mk --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# A chain cut in the routed netlist must fail the simulation
+check-scan-sim-bad: $(SLICE_FINAL).odb
+	@mkdir -p $(BUILD)/tests/scan_shift
+	$(PYTHON) $(SCAN_CASE)/break_chain.py $(SLICE_FINAL).v $(BUILD)/tests/scan_shift/broken.v
+	@if ( $(call scan_sim,$(BUILD)/tests/scan_shift/broken.v,$(BUILD)/dtc_slice/reports/scan_chains.txt,$(BUILD)/tests/scan_shift/sim) ); then \
+	    echo "check-scan-sim-bad: the broken chain passed"; exit 1; fi
+	@grep -q 'bits wrong' $(BUILD)/tests/scan_shift/sim/sim.log \
+	    || { echo "check-scan-sim-bad: the simulation failed, but not on a chain"; exit 1; }
+	@echo "check-scan-sim-bad: the simulation failed on the broken chain, as it must"
+
+# Each layout check must fail on its bad input
+check-layout-checks-bad: kit
+	@for args in "vt --netlist $(LAYOUT_CASES)/slvt_heavy.v --limit 35" \
+	    "utilization --def $(LAYOUT_CASES)/crowded.def --lef $(GDS_LEFS) --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)" \
+	    "layers --def $(LAYOUT_CASES)/m7_wire.def --top-layer M6 --top-supply-layer M6"; do \
+	    $(LAYOUT_CHECK) $$args; code=$$?; \
+	    if [ $$code -ne 1 ]; then echo "check-layout-checks-bad: '$${args%% *}' gave $$code, not 1"; exit 1; fi; done
+	@echo "check-layout-checks-bad: every check failed on its bad input, as it must"
 
 # ----------------------------------------------------------------------------
 # The flow's part of continuous integration
@@ -197,4 +378,4 @@ $(SLICE_VIEWS) &: $(BUILD)/dtc_slice/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl
 # Run one after the other: every step takes all eight threads
 .NOTPARALLEL: flow-ci
 flow-ci: slice-place slice-check check-floorplan-bad slice-equiv slice-early top-early \
-         check-withdrawn check-withdrawn-bad
+         check-withdrawn check-withdrawn-bad check-layout-checks-bad

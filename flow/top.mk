@@ -5,27 +5,56 @@
 BUILD    ?= build
 KIT_DIR  ?= $(BUILD)/kit
 FLOW_DIR ?= flow
+PYTHON   ?= python3
 
 TOP_DIR         ?= $(BUILD)/dtc_top
-TOP_SLICE_VIEWS ?= $(BUILD)/dtc_slice/views
 TOP_RTL         ?= $(DTC_TOP_RTL)
 TOP_SYNTH_DIR   := $(TOP_DIR)/top_synth
 TOP_NETLIST     := $(TOP_SYNTH_DIR)/1_synth.v
 TOP_SDC         := $(wildcard constraints/dtc_top_*.sdc)
 TOP_SCRIPTS     := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan_cells.tcl \
-                   $(FLOW_DIR)/dtc_top/settings.tcl $(FLOW_DIR)/top_common.tcl $(FLOW_DIR)/top_settings.tcl
+                   $(FLOW_DIR)/dtc_top/settings.tcl $(FLOW_DIR)/top_common.tcl $(FLOW_DIR)/top_settings.tcl \
+                   tools/pnr_log_check.sh $(KIT_DIR)/config.mk
+
+# The top is built on a copy of the routed slice's hand-off views, taken
+# when their content changes, so that its layout, GDS and sign-off keep to
+# one slice while the slice is rebuilt
+TOP_SLICE_SOURCE ?= $(BUILD)/dtc_slice/handoff
+TOP_SLICE_VIEWS  ?= $(TOP_DIR)/slice
+TOP_SLICE_KINDS  := .lef .gds .v .spef .sdc _ss.lib _ff.lib _tt.lib
+TOP_SLICE_COPY   := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
 
 TOP_ENV = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_DIR) \
           TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
 
+top_stamp = $(TOP_DIR)/stamps/$(1)
+
 .PHONY: toplevel toplevel-synth toplevel-floorplan toplevel-pdn toplevel-swap toplevel-gpl \
         toplevel-stitch toplevel-place toplevel-route toplevel-crossings toplevel-dr09 \
-        toplevel-early toplevel-picture
+        toplevel-early toplevel-picture toplevel-slice toplevel-cts toplevel-grt toplevel-drt \
+        toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
+        toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+$(call top_stamp,slice): $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) FORCE
+	$(call write_stamp,$(TOP_SLICE_SOURCE))
+
+$(TOP_SLICE_COPY) &: $(call top_stamp,slice)
+	@mkdir -p $(TOP_SLICE_VIEWS)
+	cp $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) $(TOP_SLICE_VIEWS)/
+
+toplevel-slice: $(TOP_SLICE_COPY)
 
 # ----------------------------------------------------------------------------
 # Synthesis against the slice's slow-corner view
 # ----------------------------------------------------------------------------
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_DIR)/kit.tcl $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib | kit
+$(call top_stamp,top_synth): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk \
+                             $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib FORCE
+	$(call write_stamp,$(TOP_RTL) $(SYNTH_RUN))
+
+$(TOP_NETLIST): $(call top_stamp,top_synth)
 	@mkdir -p $(@D)
 	@test -n "$(TOP_RTL)" || (echo "dtc_top: no RTL files; design.json lists them"; false)
 	SYNTH_TOP=dtc_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/dtc_top_func.sdc \
@@ -37,8 +66,14 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_DIR)/kit.tcl $(TOP_
 # ----------------------------------------------------------------------------
 # Layout stages: each reads the checkpoint before it and writes its own
 # ----------------------------------------------------------------------------
+# TOP_STAGE NAME INPUTS: the stage reruns when the content of its inputs,
+# its script or the shared scripts changes
 define top_stage
-$(TOP_DIR)/$(1).odb: $(2) $(FLOW_DIR)/$(1).tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS)/dtc_slice.lef
+$(call top_stamp,$(1)): $(2) $(FLOW_DIR)/$(1).tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
+                        $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib $(TOP_SLICE_VIEWS)/dtc_slice_ff.lib FORCE
+	$$(call write_stamp,$(PNR_RUN))
+
+$(TOP_DIR)/$(1).odb: $(call top_stamp,$(1))
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(TOP_DIR)/logs/$(1).log; false)
@@ -51,6 +86,10 @@ $(eval $(call top_stage,top_swap,$(TOP_DIR)/top_pdn.odb))
 $(eval $(call top_stage,top_gpl,$(TOP_DIR)/top_swap.odb))
 $(eval $(call top_stage,top_stitch,$(TOP_DIR)/top_gpl.odb))
 $(eval $(call top_stage,top_place,$(TOP_DIR)/top_stitch.odb))
+$(eval $(call top_stage,top_cts,$(TOP_DIR)/top_place.odb))
+$(eval $(call top_stage,top_grt,$(TOP_DIR)/top_cts.odb))
+$(eval $(call top_stage,top_drt,$(TOP_DIR)/top_grt.odb))
+$(eval $(call top_stage,top_finish,$(TOP_DIR)/top_drt.odb))
 
 toplevel-synth:     $(TOP_NETLIST)
 toplevel-floorplan: $(TOP_DIR)/top_floorplan.odb
@@ -59,7 +98,89 @@ toplevel-swap:      $(TOP_DIR)/top_swap.odb
 toplevel-gpl:       $(TOP_DIR)/top_gpl.odb
 toplevel-stitch:    $(TOP_DIR)/top_stitch.odb
 toplevel-place:     $(TOP_DIR)/top_place.odb
-toplevel:           toplevel-place
+toplevel-cts:       $(TOP_DIR)/top_cts.odb
+toplevel-grt:       $(TOP_DIR)/top_grt.odb
+toplevel-drt:       $(TOP_DIR)/top_drt.odb
+toplevel-finish:    $(TOP_DIR)/top_finish.odb
+toplevel:           toplevel-handoff
+
+# ----------------------------------------------------------------------------
+# GDS: the finished top with the cells' and the slices' layouts
+# ----------------------------------------------------------------------------
+TOP_GDS := $(TOP_DIR)/top_final.gds
+
+$(call top_stamp,top_gds): $(TOP_DIR)/top_finish.def $(TOP_SLICE_VIEWS)/dtc_slice.gds $(TOP_SLICE_VIEWS)/dtc_slice.lef \
+                           $(FLOW_DIR)/top_gds_merge.py $(KIT_DIR)/config.mk FORCE
+	$(call write_stamp,$(KIT_FLAVOURS) $(GDS_EMPTY))
+
+$(TOP_GDS): $(call top_stamp,top_gds)
+	$(PYTHON) $(FLOW_DIR)/top_gds_merge.py --def $(TOP_DIR)/top_finish.def \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
+	    --gds $(GDS_CELLS) --block-gds $(TOP_SLICE_VIEWS)/dtc_slice.gds \
+	    --allow-empty '$(GDS_EMPTY)' --out $@ > $(TOP_DIR)/logs/top_gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/top_gds.log; exit 1; }
+	@# A lost via or cell is only a warning of the reader, so every warning
+	@# fails the stream but the one on the DEF's units, which are converted
+	@if grep -i 'warning' $(TOP_DIR)/logs/top_gds.log | grep -v -q 'DEF UNITS does not match reader DBU'; then \
+	    grep -i 'warning' $(TOP_DIR)/logs/top_gds.log | sort | uniq -c | sort -rn | head; \
+	    rm -f $@; echo "top_gds: the stream gave warnings"; exit 1; fi
+	@tail -1 $(TOP_DIR)/logs/top_gds.log
+
+toplevel-gds: $(TOP_GDS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed top: netlist, parasitics and constraints per
+# corner, abstract and GDS
+# ----------------------------------------------------------------------------
+TOP_HANDOFF_DIR     := $(TOP_DIR)/handoff
+TOP_HANDOFF_CORNERS := ss ff tt
+TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/dtc_top,.v .lef .gds _func.sdc _shift.sdc \
+                   $(foreach corner,$(TOP_HANDOFF_CORNERS),_$(corner).spef))
+
+$(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(TOP_SCRIPTS) \
+                           $(TOP_SDC) FORCE
+	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(PNR_RUN))
+
+# One session a corner, as for the slice's views, and one a mode
+$(TOP_HANDOFF) &: $(call top_stamp,handoff)
+	@mkdir -p $(TOP_HANDOFF_DIR)
+	@for view in $(addprefix VIEW_CORNER=,$(TOP_HANDOFF_CORNERS)) VIEW_MODE=func VIEW_MODE=shift; do \
+	    log=$(TOP_DIR)/logs/top_views_$${view#*=}.log; \
+	    env $(TOP_ENV) VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_FIRST=$(firstword $(TOP_HANDOFF_CORNERS)) $$view \
+	        $(PNR_RUN) $(FLOW_DIR)/top_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    $(PNR_LOG_CHECK) $$log || exit 1; done
+	cp $(TOP_GDS) $(TOP_HANDOFF_DIR)/dtc_top.gds
+
+toplevel-handoff: $(TOP_HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Flat timing through the slices' own netlists and parasitics, both modes,
+# slow and fast corners; the bad case must fail
+# ----------------------------------------------------------------------------
+FLAT_DIR  := $(TOP_DIR)/flat_timing
+FLAT_CASE := tests/cases/flat_timing
+
+# FLAT_RUN SLICE_SPEF FOLDER: both modes, each in a session of its own;
+# code ends as 1 if any failed, 2 if any gave no result
+flat_run = code=0; for mode in func shift; do \
+               $(TOP_ENV) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_HANDOFF_DIR)/dtc_top.v \
+               FLAT_TOP_SPEF=$(TOP_HANDOFF_DIR)/dtc_top_ss.spef FLAT_SLICE_NETLIST=$(TOP_SLICE_VIEWS)/dtc_slice.v \
+               FLAT_SLICE_SPEF=$(1) FLAT_DIR=$(2) $(PNR_RUN) $(FLOW_DIR)/top_flat_timing.tcl > $(2)/$$mode.log 2>&1; \
+               result=$$?; grep -E '^flat timing' $(2)/$$mode.log; \
+               grep -q "^flat timing: $$mode " $(2)/$$mode.log || { echo "flat timing: $$mode gave no result; see $(2)/$$mode.log"; result=2; }; \
+               [ $$result -gt $$code ] && code=$$result; done
+
+toplevel-flat-timing: $(TOP_HANDOFF)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_run,$(TOP_SLICE_VIEWS)/dtc_slice.spef,$(FLAT_DIR)); exit $$code
+
+toplevel-flat-timing-bad: $(TOP_HANDOFF)
+	@mkdir -p $(BUILD)/tests/flat_timing
+	@$(call flat_run,$(FLAT_CASE)/cut_slice.spef,$(BUILD)/tests/flat_timing); \
+	    if [ $$code -ne 1 ]; then echo "toplevel-flat-timing-bad: the script gave $$code, not 1"; exit 1; fi; \
+	    grep -q 'not annotated' $(BUILD)/tests/flat_timing/func.log \
+	        || { echo "toplevel-flat-timing-bad: it failed, but not on the missing parasitics"; exit 1; }; \
+	    echo "toplevel-flat-timing-bad: the script failed on the cut parasitics, as it must"
 
 # ----------------------------------------------------------------------------
 # Spine routing: global route with the overflow in the spine, which fails on
@@ -84,14 +205,29 @@ toplevel-crossings: $(TOP_DIR)/reports/top_crossings.txt
 toplevel-dr09:      toplevel-crossings toplevel-route
 
 # ----------------------------------------------------------------------------
-# Early sign-off of the placed top, and its picture
+# Sign-off of the top: the layout's items first, then the whole run
 # ----------------------------------------------------------------------------
 toplevel-early: $(TOP_DIR)/top_place.odb
 	signoff run signoff/dtc_top.toml --early $(TOP_DIR)/top_place.def --out $(BUILD)/signoff/early_top_placed
 
-$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/picture.tcl
-	KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) BLOCK_LEFS="$(TOP_SLICE_VIEWS)/dtc_slice.lef" \
-	PICTURE_DEF=$(TOP_DIR)/top_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(TOP_DIR)/logs/top_place.picture.log 2>&1
+toplevel-signoff-layout: $(TOP_GDS)
+	signoff run signoff/dtc_top.toml --only slack,electrical,placement,routing,grid --out $(BUILD)/signoff/top_layout
 
-toplevel-picture: $(TOP_DIR)/top_place.png
+toplevel-signoff: $(TOP_HANDOFF)
+	signoff run signoff/dtc_top.toml --out $(BUILD)/signoff/dtc_top_full
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed and the routed top
+# ----------------------------------------------------------------------------
+top_picture = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) BLOCK_LEFS="$(TOP_SLICE_VIEWS)/dtc_slice.lef" \
+              PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(2) 2>&1
+
+$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/picture.tcl
+	$(call top_picture,$(TOP_DIR)/top_place.def,$(TOP_DIR)/logs/top_place.picture.log)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/top_finish.odb $(FLOW_DIR)/picture.tcl
+	$(call top_picture,$(TOP_DIR)/top_finish.def,$(TOP_DIR)/logs/final.picture.log)
+
+toplevel-picture:       $(TOP_DIR)/top_place.png
+toplevel-final-picture: $(TOP_DIR)/final.png

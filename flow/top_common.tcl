@@ -192,3 +192,41 @@ proc region_at {inst} {
     }
     return "NULL"
 }
+
+# ----------------------------------------------------------------------------
+# Constrained endpoints
+# ----------------------------------------------------------------------------
+# As check_constrained, but input ports that drive nothing are let pass:
+# apb_paddr[1:0] are unused, and once the port budgets count from a
+# register's clock pin (-reference_pin) the timer lists them as unconstrained
+proc idle_input {name} {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} { return 0 }
+    set net [[block] findNet $name]
+    expr {$net ne "NULL" && [llength [$net getITerms]] == 0}
+}
+
+proc check_top_constrained {} {
+    with_output_to_variable found {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    }
+    set kept {}
+    set idle {}
+    foreach line [split $found "\n"] {
+        if {[regexp {^Warning: There (is|are) } $line]} {
+            set heading $line
+            continue
+        }
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        if {[string match "*unconstrained endpoint*" $heading] && [idle_input $name]} {
+            lappend idle $name
+        } else {
+            lappend kept "$heading $name"
+        }
+    }
+    if {[llength $idle]} { puts "check_setup: idle inputs let pass: $idle" }
+    if {[llength $kept] || ([regexp {Warning: There (is|are) } $found] && ![llength $idle])} {
+        puts $found
+        error "check_setup found unconstrained endpoints, unclocked registers or loops"
+    }
+}

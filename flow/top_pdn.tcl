@@ -34,24 +34,28 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9}
-add_pdn_connect -grid top -layers {M8 M9}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ----------------------------------------------------------------------------
 # Slices: via stacks from the M9 straps to their M6 supply pins
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dtc_slice -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M9}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
 check_supplies
 
 # ----------------------------------------------------------------------------
-# Bump points
+# Bump points and power sources
 # ----------------------------------------------------------------------------
 # Each rail's bumps stand on its M9 straps on a square grid no coarser than
-# bump_pitch; the list is what sign-off is given as the rails' sources.
+# bump_pitch, the ground's rows half a pitch from the supply's, so that no
+# two pads meet. A bump feeds its strap along the whole pad, not at one point,
+# so each bump gives sign-off a source point at every offset of bump_points.
 set bumps [open $reports/top_bumps.txt w]
+set sources [open $reports/top_sources.toml w]
+puts $sources "# Written by flow/top_pdn.tcl: points on the M9 straps under each bump pad"
 foreach net {VDD VSS} {
     set xs {}
     set ys {}
@@ -66,15 +70,24 @@ foreach net {VDD VSS} {
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
     set step [expr {max(1, int($bump_pitch / $mesh_pitch))}]
+    set row_offset [expr {$net eq "VSS" ? $bump_pitch / 2 : 0.0}]
     set count 0
+    set points {}
     for {set i 0} {$i < [llength $xs]} {incr i $step} {
-        for {set y [expr {$y0 + $bump_pitch / 4}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            puts $bumps [format "%s M9 %.3f %.3f" $net [lindex $xs $i] $y]
+        set x [lindex $xs $i]
+        for {set y [expr {$y0 + $bump_pitch / 4 + $row_offset}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
+            puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
             incr count
+            foreach offset $bump_points {
+                set point [expr {$y + $offset}]
+                if {$point > $y0 && $point < $y1} { lappend points [format {["M9", %.3f, %.3f]} $x $point] }
+            }
         }
     }
-    puts "pdn: $count bump points for $net"
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "pdn: $count bump points and [llength $points] source points for $net"
 }
 close $bumps
+close $sources
 
 save_stage top_pdn

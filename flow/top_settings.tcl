@@ -13,8 +13,8 @@
 if {[info exists ::env(TOP_SLICE_VIEWS)] && $::env(TOP_SLICE_VIEWS) ne ""} {
     set slice_views $::env(TOP_SLICE_VIEWS)
 }
-set blocks [list [list dtc_slice $slice_views/dtc_slice.lef \
-    [dict create ss $slice_views/dtc_slice_ss.lib ff $slice_views/dtc_slice_ff.lib]]]
+set blocks [list [list dtc_slice $slice_views/dtc_slice.lef [dict create ss $slice_views/dtc_slice_ss.lib \
+    ff $slice_views/dtc_slice_ff.lib tt $slice_views/dtc_slice_tt.lib]]]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -82,8 +82,14 @@ set place_density  0.30
 set mesh_pitch     20.0
 set mesh_width     1.6
 
-# Bumps land on the M9 straps, each rail on a square grid of this pitch
+# Bumps land on the M9 straps, each rail on a square grid of this pitch.
+# Each feeds its strap at these offsets along it, within a 16 um pad.
 set bump_pitch     40.0
+set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
+
+# Cut pitch of the via stacks from M6 up: pdngen's own pitch is closer than
+# the spacing rules of V6 and V8 allow
+set stack_cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # Routing check
@@ -92,3 +98,34 @@ set bump_pitch     40.0
 # the detailed router
 set route_layers      M2-M7
 set route_adjustment  0.25
+
+# The layout's own global route keeps less back above M2, as the slice does:
+# at 0.25 the spine kept 75 gcell edges one or two tracks over
+set grt_adjustment    {M2 0.20 M3-M7 0.15}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Tree wires are estimated at M5's resistance, where the trunks run, rather
+# than at the kit's mean of 51 ohm/um
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_skew     30
+set clock_max_slew     45
+set clock_max_wire     60
+
+# Hold is repaired at both corners, the fast one binding, with these margins
+# over the Liberty checks, after the tree and on global routes. The slices'
+# own trees scale more from the slow to the fast corner than the top's
+# wire-heavy one, so a tree balanced at the slow corner starts them early at
+# the fast one, and every slice output needs hold padding; a smaller margin
+# on global routes keeps that padding out of the spine's tracks.
+set setup_margin       0
+set hold_margin        10
+set route_hold_margin  5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

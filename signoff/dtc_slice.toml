@@ -6,7 +6,8 @@ design = "designs/dtc_slice.json"
 
 [files]
 synth = "build/dtc_slice/1_synth.v"
-def = "build/dtc_slice/7_place.def"
+def = "build/dtc_slice/11_finish.def"
+gds = "build/dtc_slice/12_gds.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -10,7 +10,7 @@ proc area_um2 {master} {
 }
 
 # Flops count at the size of their scan twins, which replace them later;
-# port buffers and repair add area_growth on top
+# port buffers, repair, the clock tree and hold buffers add area_growth
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -32,7 +32,7 @@ set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_he
 
 set macro_width  16.72
 set macro_height 21.60
-set column_height [expr {4 * $macro_height}]
+set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
 set strip [expr {$core_height - $column_height - [lindex $macro_halo 1]}]
 if {$strip < 10.0} {
     error "floorplan: the core is [format %.1f $core_height] um high, too low for four macros and an interface strip"
@@ -74,6 +74,7 @@ foreach {column spec} $macro_columns {
         set y [expr {$y - $macro_height}]
         place_macro -macro_name [get_full_name $cells] -location [list $x $y] \
             -orientation [dict get $spec orient] -exact
+        set y [expr {$y - $macro_gap}]
         incr placed
     }
 }
@@ -85,7 +86,9 @@ if {$placed != [llength [macro_insts]]} {
 # Keep-outs: no rows in the halos, half density at the pin edges
 # ----------------------------------------------------------------------------
 # The strips start past the row-end cells, which stay outside blockages;
-# rows start on the site grid, up to a site past the halo
+# rows start on the site grid, up to a site past the halo. They run on past
+# the column tops, where the macros' buses turn north to the strip: global
+# routing overflowed at those corners while cells stood there at full density.
 lassign $macro_halo halo_x halo_y
 set row_end [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster $kit_tap] getWidth]] + 2 * $site_width}]
 foreach {column spec} $macro_columns {
@@ -95,7 +98,8 @@ foreach {column spec} $macro_columns {
     } else {
         set from [expr {$x - $halo_x - $row_end - $pin_keepout}]
     }
-    create_blockage -region [list $from $y0 [expr {$from + $pin_keepout}] [expr {$y0 + $column_height}]] \
+    create_blockage -region [list $from $y0 [expr {$from + $pin_keepout}] \
+        [expr {$y0 + $column_height + [lindex $macro_halo 1] + $pin_keepout_above}]] \
         -max_density $pin_keepout_density
 }
 

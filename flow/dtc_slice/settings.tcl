@@ -18,13 +18,20 @@ set read_path_share        0.55
 set macro_halo             {1.08 0.54}
 set pin_keepout            3.0
 set pin_keepout_density    50
+set pin_keepout_above      8.0
 
-# Port buffers and repair grew the cell area by 8% on the first placements
-set area_growth            1.08
+# Port buffers, repair, the clock tree and hold buffers grew the cell area
+# by 13% from the scan netlist to the first routed slice, which then stood
+# at 57.8% with an outline sized for 8%
+set area_growth            1.13
 
 # 2.16 um is a whole number of rows and of M4 tracks, so the macros' M4
 # pins stand on tracks
 set core_margin            2.16
+
+# Macros of a column stand this far apart: abutted, the wire from a lower
+# macro's top pin broke M4 spacing to the obstruction of the one above
+set macro_gap              2.16
 
 # Macro columns, west to east, each listed north to south
 set macro_columns {
@@ -53,11 +60,44 @@ set pin_groups {
 # ----------------------------------------------------------------------------
 set signal_layers  M2-M6
 set clock_layers   M4-M6
+set top_layer      M6
+
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Share of each layer's tracks that global routing keeps back for the
+# detailed router. M2 carries the pin access and keeps more. At 0.25 on every
+# layer a few gcells beside the FP column stayed one track over, and at 0.15
+# above M2 one or two in the interface strip did, while detailed routing
+# closed every layout without a marker in under a minute.
+set route_adjustment {M2 0.20 M3-M6 0.10}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density  0.60
+# At 0.60 global routing overflowed by 76 tracks in the LP read path and at
+# the column tops; 0.50 spreads the logic over the free core (47% full)
+set place_density  0.50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Tree wires are estimated at M5's resistance, where the tree is routed,
+# rather than at the kit's mean of 51 ohm/um
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_max_skew     30
+set clock_max_slew     45
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+
+# Hold is repaired at both corners, the fast one binding, with this margin
+# over the Liberty's checks (50 ps at every macro input), after the tree and
+# again on global routes. With 5 ps on global routes, sign-off read 2 ps of
+# hold slack at FF on the routed slice.
+set hold_margin        10
+set route_hold_margin  10
+set setup_margin       0
 
 # ----------------------------------------------------------------------------
 # Scan: chains per clock, blocks on them, ports, and flops left out

@@ -1,0 +1,34 @@
+# ============================================================================
+# 10_detail_route.tcl  Detailed route on the global guides
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+set clock_tree_built 1
+load_stage 9_global_route
+setup_layers
+read_guides $out_dir/9_global_route.guide
+
+# ----------------------------------------------------------------------------
+# Route: every marker left stops the flow
+# ----------------------------------------------------------------------------
+set markers $reports/10_drc.rpt
+detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_layer -verbose 1
+
+set left [finish_route]
+puts "detailed route: $left markers left"
+if {$left} {
+    write_db $out_dir/10_detail_route.failed.odb
+    error "detailed route: $left markers left; see $markers"
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+set faults [check_wiring]
+if {$faults} { error "detailed route: check_wiring found $faults faults" }
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+report_stage 10_detail_route none
+save_stage 10_detail_route

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+# ============================================================================
+# layout_checks.py  Threshold share, utilization and layers of a layout
+# ============================================================================
+"""Checks of a finished level that the sign-off command does not make.
+
+Each prints one line per item, PASS or FAIL, and exits 1 on a miss and 2
+when the input can't be read.
+"""
+
+import argparse
+import re
+import sys
+
+CELL = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$")
+
+
+def fail_to_read(text):
+    print(f"ERROR  {text}")
+    sys.exit(2)
+
+
+def verdict(item, ok, text):
+    print(f"{'PASS' if ok else 'FAIL'}  {item:<14} {text}")
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Threshold share of a netlist
+# ----------------------------------------------------------------------------
+def netlist_cells(path):
+    counts = {}
+    instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(", re.MULTILINE)
+    with open(path) as handle:
+        text = handle.read()
+    if not re.search(r"^\s*module\s", text, re.MULTILINE):
+        fail_to_read(f"{path} holds no module")
+    for master, _ in instance.findall(text):
+        if master in {"module", "input", "output", "wire", "inout", "assign"}:
+            continue
+        counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def check_vt(args):
+    counts = netlist_cells(args.netlist)
+    flavours = {}
+    others = 0
+    for master, count in counts.items():
+        match = CELL.match(master)
+        if match:
+            flavours[match.group(2)] = flavours.get(match.group(2), 0) + count
+        else:
+            others += count
+    cells = sum(flavours.values())
+    if not cells:
+        fail_to_read(f"{args.netlist} has no cell of the kit")
+    share = 100.0 * flavours.get("SL", 0) / cells
+    detail = ", ".join(f"{name} {flavours.get(name, 0)}" for name in ("R", "L", "SL"))
+    ok = verdict("slvt share", share <= args.limit,
+                 f"{share:.1f}% of {cells} cells (limit {args.limit:g}%; {detail}; {others} other instances)")
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# DEF and LEF reading
+# ----------------------------------------------------------------------------
+def lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.MULTILINE | re.DOTALL):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z]+)(\s+[A-Z]+)?", body)
+            if size:
+                sizes[name] = float(size.group(1)) * float(size.group(2))
+            if kind:
+                classes[name] = (kind.group(1) + (kind.group(2) or "")).split()
+    return sizes, classes
+
+
+def def_sections(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        fail_to_read(f"{path} has no UNITS line")
+    return text, int(units.group(1))
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.MULTILINE | re.DOTALL)
+    return match.group(1) if match else None
+
+
+# ----------------------------------------------------------------------------
+# Utilization: cells, taps and macros over the core, fillers left out
+# ----------------------------------------------------------------------------
+def check_utilization(args):
+    text, dbu = def_sections(args.def_file)
+    sizes, classes = lef_sizes(args.lef)
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.MULTILINE)
+    if not rows:
+        fail_to_read(f"{args.def_file} has no rows")
+    site_box = []
+    for site, x, y, count_x, count_y, step_x, step_y in rows:
+        x, y = int(x), int(y)
+        width = int(count_x) * int(step_x) if int(step_x) else 0
+        height = int(count_y) * int(step_y) if int(step_y) else 0
+        site_box.append((x, y, x + max(width, int(step_x)), y + max(height, int(step_y))))
+    x0 = min(box[0] for box in site_box)
+    y0 = min(box[1] for box in site_box)
+    x1 = max(box[2] for box in site_box)
+    # Row height is the site's: taken from the row spacing
+    ys = sorted({box[1] for box in site_box})
+    row_height = min(b - a for a, b in zip(ys, ys[1:])) if len(ys) > 1 else 0
+    y1 = max(box[1] for box in site_box) + row_height
+    core = (x1 - x0) * (y1 - y0) / dbu / dbu
+
+    components = section(text, "COMPONENTS")
+    if components is None:
+        fail_to_read(f"{args.def_file} has no COMPONENTS")
+    used = 0.0
+    counted = {"cells": 0, "taps": 0, "macros": 0, "fillers": 0}
+    unknown = set()
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.MULTILINE):
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        kind = classes.get(master, [])
+        if "SPACER" in kind or re.match(args.filler, master):
+            counted["fillers"] += 1
+            continue
+        used += sizes[master]
+        if kind and kind[0] == "BLOCK":
+            counted["macros"] += 1
+        elif "WELLTAP" in kind or re.match(args.tap, master):
+            counted["taps"] += 1
+        else:
+            counted["cells"] += 1
+    if unknown:
+        fail_to_read(f"no LEF size for {sorted(unknown)[:5]}")
+    share = 100.0 * used / core
+    detail = ", ".join(f"{count} {kind}" for kind, count in counted.items())
+    return verdict("utilization", abs(share - args.target) <= args.tolerance,
+                   f"{share:.1f}% of a {core:.0f} um2 core (target {args.target:g} +- {args.tolerance:g}; {detail})")
+
+
+# ----------------------------------------------------------------------------
+# Layers: signal and supply wiring at or below the top layers
+# ----------------------------------------------------------------------------
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def wired_layers(block):
+    lengths = {}
+    if block is None:
+        return lengths
+    for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", block):
+        lengths[layer] = lengths.get(layer, 0) + 1
+    for layer in re.findall(r"\+\s+(?:PORT\s+\+\s+)?LAYER\s+(\w+)", block):
+        lengths[layer] = lengths.get(layer, 0) + 1
+    for layer in re.findall(r"(?:RECT|POLYGON)\s+(\w+)\s", block):
+        lengths[layer] = lengths.get(layer, 0) + 1
+    return lengths
+
+
+def above(layer, top):
+    if layer not in LAYER_ORDER:
+        return False
+    return LAYER_ORDER.index(layer) > LAYER_ORDER.index(top)
+
+
+def check_layers(args):
+    text, _ = def_sections(args.def_file)
+    nets = section(text, "NETS")
+    special = section(text, "SPECIALNETS")
+    pins = section(text, "PINS")
+    if nets is None:
+        fail_to_read(f"{args.def_file} has no NETS")
+    ok = True
+    signal = wired_layers(nets)
+    if not signal:
+        fail_to_read(f"{args.def_file} has no routed signal wire")
+    for layer in list(signal) + list(wired_layers(pins)):
+        if layer not in LAYER_ORDER and not layer.startswith("V"):
+            fail_to_read(f"unknown layer {layer}")
+    high = sorted({layer for layer in signal if above(layer, args.top_layer)})
+    ok &= verdict("signal layers", not high,
+                  f"{' '.join(f'{layer}:{signal[layer]}' for layer in sorted(signal))} (at most {args.top_layer}"
+                  + (f"; above it: {' '.join(high)})" if high else ")"))
+    pin_layers = wired_layers(pins)
+    high = sorted({layer for layer in pin_layers if above(layer, args.top_layer)})
+    ok &= verdict("pin layers", not high, f"{' '.join(sorted(pin_layers))}" + (f"; above {args.top_layer}: {' '.join(high)}" if high else ""))
+    supply = wired_layers(special)
+    high = sorted({layer for layer in supply if above(layer, args.top_supply_layer)})
+    ok &= verdict("supply layers", not high,
+                  f"{' '.join(f'{layer}:{supply[layer]}' for layer in sorted(supply))} (at most {args.top_supply_layer}"
+                  + (f"; above it: {' '.join(high)})" if high else ")"))
+    return ok
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    vt = commands.add_parser("vt", help="share of SLVT cells in a netlist")
+    vt.add_argument("--netlist", required=True)
+    vt.add_argument("--limit", type=float, default=35.0, help="largest share in percent")
+
+    utilization = commands.add_parser("utilization", help="cells, taps and macros over the core")
+    utilization.add_argument("--def", dest="def_file", required=True)
+    utilization.add_argument("--lef", nargs="+", required=True)
+    utilization.add_argument("--target", type=float, required=True, help="percent")
+    utilization.add_argument("--tolerance", type=float, required=True, help="percentage points")
+    utilization.add_argument("--filler", default=r"^(FILLER|DECAP)")
+    utilization.add_argument("--tap", default=r"^TAPCELL")
+
+    layers = commands.add_parser("layers", help="routing and supply layers")
+    layers.add_argument("--def", dest="def_file", required=True)
+    layers.add_argument("--top-layer", required=True)
+    layers.add_argument("--top-supply-layer", required=True)
+
+    args = parser.parse_args()
+    ok = {"vt": check_vt, "utilization": check_utilization, "layers": check_layers}[args.command](args)
+    sys.exit(0 if ok else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,108 @@
+# ============================================================================
+# top_flat_timing.tcl  Flat timing of the top through the slices' netlists
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/top_common.tcl
+
+set mode      $::env(FLAT_MODE)
+set flat_dir  $::env(FLAT_DIR)
+file mkdir $flat_dir
+set failed {}
+
+# ----------------------------------------------------------------------------
+# Netlists: the top's and the slice's, linked; the slice's own cells and
+# macros are timed by their libraries, not by the slice's Liberty view
+# ----------------------------------------------------------------------------
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file [concat [kit_cell_libs $corner] $kit_macro_libs] {
+        read_liberty -corner $corner $file
+    }
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_SLICE_NETLIST)
+link_design $top
+
+set slices [lsort [lmap cell [get_cells -filter "ref_name == dtc_slice" *] { get_full_name $cell }]]
+if {[llength $slices] != 8} { error "flat timing: the linked top has [llength $slices] slices" }
+
+# ----------------------------------------------------------------------------
+# Parasitics: the top's file, and the slice's file for each copy by its path
+# ----------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so each corner reads the same files
+foreach corner $corners {
+    read_spef -corner $corner $::env(FLAT_TOP_SPEF)
+    foreach slice $slices {
+        read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF)
+    }
+}
+
+# Every driver with wires must be annotated in full: a slice read without
+# its parasitics would time as if its wires were free
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set handle [open $flat_dir/$mode.annotation.txt w]
+puts $handle $annotation
+close $handle
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {![regexp {unannotated drivers} $annotation]} {
+    error "flat timing: no annotation summary; see $flat_dir/$mode.annotation.txt"
+}
+if {$unannotated || $partial} {
+    lappend failed [format "%d drivers not annotated, %d in part" $unannotated $partial]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode on the built trees
+# ----------------------------------------------------------------------------
+set clock_tree_built 1
+read_sdc constraints/${top}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The macro has a typical view only, so it takes twice the derate, as in the
+# slice's own constraints
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# ----------------------------------------------------------------------------
+# Setup at the slow corner, hold at both
+# ----------------------------------------------------------------------------
+proc worst_slack {corner delay file} {
+    with_output_to_variable paths {
+        report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 1
+    }
+    set handle [open $file a]
+    puts $handle $paths
+    close $handle
+    set worst ""
+    foreach line [split $paths "\n"] {
+        if {[regexp {\s(-?\d+\.\d)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "flat timing: no $delay path at $corner; see $file" }
+    return $worst
+}
+
+set summary [open $flat_dir/$mode.summary.txt w]
+puts $summary [format "%-6s %-6s %-6s %12s" Mode Corner Check "Slack (ps)"]
+foreach {corner delay check} {ss max setup ss min hold ff min hold ff max setup} {
+    set file $flat_dir/$mode.$corner.$check.txt
+    file delete -force $file
+    set slack [worst_slack $corner $delay $file]
+    puts $summary [format "%-6s %-6s %-6s %12.1f" $mode $corner $check $slack]
+    if {$slack < 0} { lappend failed "$check at $corner $slack ps" }
+    report_checks -path_delay $delay -scenes $corner -group_path_count 10 -format full_clock_expanded \
+        -digits 1 >> $file
+}
+close $summary
+puts [exec cat $flat_dir/$mode.summary.txt]
+
+if {[llength $failed]} {
+    puts "flat timing: $mode FAIL: [join $failed {; }]"
+    exit 1
+}
+puts "flat timing: $mode PASS"
