@@ -34,6 +34,8 @@ module dtc_apb (
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        core_ready_sync;
+  logic [1:0]  status_settle;
+  logic        status_known;
   logic [31:0] core_rdata;
   logic        core_error;
 
@@ -58,6 +60,19 @@ module dtc_apb (
     .sync_out (core_ready_sync)
   );
 
+  // The APB reset also clears the status synchronizer. Its output means
+  // nothing until two pclk edges after the release, and an access that
+  // starts earlier waits with pready low.
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      status_settle <= '0;
+    end else begin
+      status_settle <= {status_settle[0], 1'b1};
+    end
+  end
+
+  assign status_known = status_settle[1];
+
   // ==========================================================================
   // APB side
   // ==========================================================================
@@ -75,7 +90,8 @@ module dtc_apb (
   logic [31:0] held_wdata;
   logic        access_start;
 
-  assign access_start = apb_psel & apb_penable & !apb_pready & (state == IDLE) & !acknowledge_sync;
+  assign access_start = apb_psel & apb_penable & !apb_pready & (state == IDLE) & !acknowledge_sync
+                      & status_known;
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
@@ -126,6 +142,11 @@ module dtc_apb (
       endcase
     end
   end
+
+  // Accesses are word aligned
+  logic unused_paddr;
+
+  assign unused_paddr = ^apb_paddr[1:0];
 
   always_ff @(posedge pclk) begin
     if (access_start) begin

@@ -27,7 +27,6 @@ module dtc_held_reads
   input  logic [KEY_W-1:0]          outcome_key,
   input  logic [TAG_W-1:0]          outcome_tag,
   input  logic [RSEQ_W-1:0]         outcome_rseq,
-  input  logic [SEQ_W-1:0]          outcome_wseq,
 
   // Entry releases
   input  logic [ENTRIES-1:0]        release_primary,
@@ -40,14 +39,12 @@ module dtc_held_reads
   output logic [KEY_W-1:0]          replay_key,
   output logic [TAG_W-1:0]          replay_tag,
   output logic [RSEQ_W-1:0]         replay_rseq,
-  output logic [SEQ_W-1:0]          replay_wseq,
   input  logic                      replay_take,
 
-  // Ordering against remap begins
-  input  logic [SEQ_W-1:0]          begin_seq,
-  input  logic [SEQ_W-1:0]          restart_seq,
-  output logic                      replay_older_begin,
-  output logic                      replay_older_restart
+  // Released reads of the restarting remap's line
+  input  logic                      restart_valid,
+  input  logic [KEY_W-1:0]          restart_key,
+  output logic                      replay_line_clear
 );
 
   localparam int SLOT_W = $clog2(SLOTS);
@@ -69,7 +66,6 @@ module dtc_held_reads
   logic [KEY_W-1:0]     slot_key     [SLOTS];
   logic [TAG_W-1:0]     slot_tag     [SLOTS];
   logic [RSEQ_W-1:0]    slot_rseq    [SLOTS];
-  logic [SEQ_W-1:0]     slot_wseq    [SLOTS];
 
   logic [SLOTS-1:0]     free_vector;
   logic [SLOTS-1:0]     ready_vector;
@@ -78,8 +74,10 @@ module dtc_held_reads
   logic [SLOTS-1:0]     wake;
   logic [SLOTS-1:0]     newly_held;
   logic [SLOTS-1:0]     payload_load;
-  logic [SLOTS-1:0]     older_begin;
-  logic [SLOTS-1:0]     older_restart;
+  logic [SLOTS-1:0]     pending;
+  logic [SLOTS-1:0]     pending_q;
+  logic [SLOTS-1:0]     line_busy;
+  logic                 line_busy_q;
   logic [SLOTS-1:0]     gated_clock;
   logic                 replay_load;
   logic [SLOT_W-1:0]    replay_pick;
@@ -198,7 +196,6 @@ module dtc_held_reads
     logic [KEY_W-1:0]   key;
     logic [TAG_W-1:0]   tag;
     logic [RSEQ_W-1:0]  rseq;
-    logic [SEQ_W-1:0]   wseq;
 
     dtc_clock_gate u_gate (
       .clk         (clk),
@@ -211,13 +208,11 @@ module dtc_held_reads
       key  <= outcome_key;
       tag  <= outcome_tag;
       rseq <= outcome_rseq;
-      wseq <= outcome_wseq;
     end
 
     assign slot_key[slot]  = key;
     assign slot_tag[slot]  = tag;
     assign slot_rseq[slot] = rseq;
-    assign slot_wseq[slot] = wseq;
   end
 
   // ==========================================================================
@@ -253,29 +248,34 @@ module dtc_held_reads
       replay_key  <= slot_key[replay_pick];
       replay_tag  <= slot_tag[replay_pick];
       replay_rseq <= slot_rseq[replay_pick];
-      replay_wseq <= slot_wseq[replay_pick];
     end
   end
 
 
   // ==========================================================================
-  // Replays accepted before a remap begin
+  // Released reads of the restarting remap's line
   // ==========================================================================
+  // A released read that has not passed its replay compare is older than every
+  // waiting remap of its line. The key compare is registered, so a slot that
+  // was released in the last cycle also holds the restart for a cycle.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic              waiting;
-      logic [SEQ_W-1:0]  begin_distance;
-      logic [SEQ_W-1:0]  restart_distance;
-      waiting          = (slot_state[slot] == SLOT_READY) || (slot_state[slot] == SLOT_REPLAY);
-      begin_distance   = slot_wseq[slot] - begin_seq;
-      restart_distance = slot_wseq[slot] - restart_seq;
-      older_begin[slot]   = waiting && !((begin_distance != '0) && !begin_distance[SEQ_W-1]);
-      older_restart[slot] = waiting && !((restart_distance != '0) && !restart_distance[SEQ_W-1]);
+      pending[slot]   = (slot_state[slot] == SLOT_READY) || (slot_state[slot] == SLOT_REPLAY);
+      line_busy[slot] = pending[slot] && (slot_key[slot] == restart_key);
     end
   end
 
-  assign replay_older_begin   = |older_begin;
-  assign replay_older_restart = |older_restart;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_q   <= '0;
+      line_busy_q <= 1'b0;
+    end else begin
+      pending_q   <= pending;
+      line_busy_q <= restart_valid && (|line_busy);
+    end
+  end
+
+  assign replay_line_clear = !line_busy_q && !(|(pending & ~pending_q));
 
   // Slot checks
   always_ff @(posedge clk) begin

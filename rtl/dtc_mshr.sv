@@ -14,10 +14,11 @@ module dtc_mshr
   // New reads
   input  logic                      read_valid,
   input  logic                      read_fresh,
+  input  logic                      read_turn,
+  input  logic                      read_next,
   input  logic [KEY_W-1:0]          read_key,
   input  logic [TAG_W-1:0]          read_tag,
   input  logic [RSEQ_W-1:0]         read_rseq,
-  input  logic [SEQ_W-1:0]          read_wseq,
   output logic                      read_take,
 
   // Replayed reads
@@ -27,15 +28,14 @@ module dtc_mshr
   input  logic [KEY_W-1:0]          replay_key,
   input  logic [TAG_W-1:0]          replay_tag,
   input  logic [RSEQ_W-1:0]         replay_rseq,
-  input  logic [SEQ_W-1:0]          replay_wseq,
   output logic                      replay_take,
 
   // Held-read slots
   input  logic                      slot_available,
   input  logic [$clog2(HELD_SLOTS)-1:0] slot_index,
-  input  logic                      replay_older_begin,
-  input  logic                      replay_older_restart,
-  output logic [SEQ_W-1:0]          restart_seq,
+  input  logic                      replay_line_clear,
+  output logic                      restart_valid,
+  output logic [KEY_W-1:0]          restart_key,
   output logic                      slot_reserve,
   output logic                      outcome_valid,
   output logic [$clog2(HELD_SLOTS)-1:0] outcome_slot,
@@ -47,13 +47,11 @@ module dtc_mshr
   output logic [KEY_W-1:0]          outcome_key,
   output logic [TAG_W-1:0]          outcome_tag,
   output logic [RSEQ_W-1:0]         outcome_rseq,
-  output logic [SEQ_W-1:0]          outcome_wseq,
   output logic [ENTRIES-1:0]        release_primary,
   output logic [ENTRIES-1:0]        release_all,
 
   // Remap begins
-  input  logic                      begin_valid,
-  input  logic                      begin_backlog,
+  input  logic                      begin_turn,
   input  logic [KEY_W-1:0]          begin_key,
   input  logic [TAG_W-1:0]          begin_tag,
   input  logic [SEQ_W-1:0]          begin_seq,
@@ -197,14 +195,6 @@ module dtc_mshr
     lp_word = {1'b0, dirty, 1'b1, pointer, tag};
   endfunction
 
-  // First true on an 8-bit modular sequence: first was taken before second
-  function automatic logic older(input logic [SEQ_W-1:0] first,
-                                 input logic [SEQ_W-1:0] second);
-    logic [SEQ_W-1:0] distance;
-    distance = second - first;
-    older = (distance != '0) && !distance[SEQ_W-1];
-  endfunction
-
   function automatic logic [IDX_W-1:0] lowest(input logic [ENTRIES-1:0] vector);
     lowest = '0;
     for (int index = ENTRIES - 1; index >= 0; index--) begin
@@ -297,22 +287,24 @@ module dtc_mshr
   logic [KEY_W-1:0]     r_key;
   logic [TAG_W-1:0]     r_tag;
   logic [RSEQ_W-1:0]    r_rseq;
-  logic [SEQ_W-1:0]     r_wseq;
   logic                 r_half;
 
-  logic                 restart_valid;
   logic [IDX_W-1:0]   restart_entry;
-  logic [KEY_W-1:0]     restart_key;
   logic                 b_restart;
+  logic                 restart_settled;
   logic [KEY_W-1:0]     b_key;
   logic                 b_go;
 
-  assign r_replay = replay_valid && (replay_urgent || !read_valid);
-  assign r_valid  = read_valid || replay_valid;
+  // A new read goes only in its arrival turn, or together with the begin ahead
+  // of it, so it never passes an older begin
+  logic                 read_candidate;
+
+  assign read_candidate = read_turn || read_next;
+  assign r_replay = replay_valid && (replay_urgent || !read_candidate);
+  assign r_valid  = read_candidate || replay_valid;
   assign r_key    = r_replay ? replay_key  : read_key;
   assign r_tag    = r_replay ? replay_tag  : read_tag;
   assign r_rseq   = r_replay ? replay_rseq : read_rseq;
-  assign r_wseq   = r_replay ? replay_wseq : read_wseq;
   assign r_half   = r_key[SET_W-1];
 
   // Free entries: begins and flushes take the lowest, reads reserve the highest
@@ -330,20 +322,18 @@ module dtc_mshr
 
   logic                 lock;
 
-  // The begin compare serves a new begin or a restart, the new begin first
+  // The begin compare serves a new begin or a restart, the new begin first.
+  // A begin leaves one entry free for reads and replays. A restart waits while
+  // a released read of its line has not replayed, because that read is older.
   logic                 ba_ready;
   logic                 ba_go;
   logic                 rs_ready;
   logic                 rs_priority;
   logic                 rs_go;
-  logic                 read_older_begin;
-  logic                 read_older_restart;
 
-  assign read_older_begin   = read_valid && !older(begin_seq, read_wseq);
-  assign read_older_restart = read_valid && !older(restart_seq, read_wseq);
-  assign ba_ready  = begin_valid && !init_active && any_free && !replay_older_begin && !read_older_begin;
-  assign rs_ready  = restart_valid && !init_active && !lock && !replay_older_restart && !read_older_restart;
-  assign b_restart = restart_valid && (rs_priority || !begin_valid);
+  assign ba_ready  = begin_turn && !init_active && two_free;
+  assign rs_ready  = restart_valid && restart_settled && !init_active && !lock && replay_line_clear;
+  assign b_restart = restart_valid && (rs_priority || !begin_turn);
   assign b_key     = b_restart ? restart_key : begin_key;
   assign ba_go     = ba_ready && !b_restart;
 
@@ -354,8 +344,9 @@ module dtc_mshr
   logic [ENTRIES-1:0]   set_match_b;
   logic [ENTRIES-1:0]   key_match_r;
   logic [ENTRIES-1:0]   victim_match_r;
-  logic [ENTRIES-1:0]   age_match_r;
+  logic [ENTRIES-1:0]   line_match_r;
   logic [ENTRIES-1:0]   match_r;
+  logic [ENTRIES-1:0]   tail_r;
   logic [ENTRIES-1:0]   key_match_b;
   logic [ENTRIES-1:0]   victim_match_b;
   logic [ENTRIES-1:0]   self_b;
@@ -370,7 +361,8 @@ module dtc_mshr
       key_match_r[entry]    = set_match_r[entry] && (e_key[entry][KEY_W-1:SET_W] == r_key[KEY_W-1:SET_W]);
       victim_match_r[entry] = e_victim_valid[entry] && set_match_r[entry]
                             && (e_victim_tag[entry] == r_key[KEY_W-1:SET_W]);
-      age_match_r[entry]    = (e_kind[entry] != KIND_REMAP) || older(e_order[entry], r_wseq);
+      // Older remaps of a replayed read's line have completed and younger ones must not be seen
+      line_match_r[entry]   = key_match_r[entry] && (!r_replay || (e_kind[entry] != KIND_REMAP));
       key_match_b[entry]    = set_match_b[entry] && (e_key[entry][KEY_W-1:SET_W] == b_key[KEY_W-1:SET_W]);
       victim_match_b[entry] = e_victim_valid[entry] && set_match_b[entry]
                             && (e_victim_tag[entry] == b_key[KEY_W-1:SET_W]);
@@ -379,7 +371,8 @@ module dtc_mshr
 
   // A restarting remap skips waiting entries, which are all younger entries of its line
   assign self_b  = b_restart ? (onehot(restart_entry) | e_waiting) : '0;
-  assign match_r = e_valid & ((key_match_r & age_match_r) | victim_match_r);
+  assign match_r = e_valid & (line_match_r | victim_match_r);
+  assign tail_r  = e_valid & ((line_match_r & ~e_succ_primary) | (victim_match_r & ~e_succ_victim));
   assign match_b = e_valid & ~self_b & (key_match_b | victim_match_b);
   assign tail_b  = e_valid & ~self_b & ((key_match_b & ~e_succ_primary)
                                        | (victim_match_b & ~e_succ_victim));
@@ -395,7 +388,6 @@ module dtc_mshr
   logic [KEY_W-1:0]     m_key;
   logic [TAG_W-1:0]     m_tag;
   logic [RSEQ_W-1:0]    m_rseq;
-  logic [SEQ_W-1:0]     m_wseq;
 
   // A read that misses in the macro stage owns its line from the next edge
   logic                 m_allocates;
@@ -409,7 +401,8 @@ module dtc_mshr
 
   // Hold decisions
   logic                 r_hold;
-  logic [IDX_W-1:0]   r_match_index;
+  logic [ENTRIES-1:0]   r_match_pick;
+  logic [ENTRIES-1:0]   r_match_vector;
   logic [IDX_W-1:0]   r_target;
   logic                 r_target_victim;
   logic                 b_hold;
@@ -419,11 +412,17 @@ module dtc_mshr
   logic [IDX_W-1:0]   b_target;
   logic                 b_target_victim;
 
-  assign same_cycle_r      = ba_go && (begin_key == r_key) && older(begin_seq, r_wseq);
-  assign r_match_index     = lowest(match_r);
-  assign r_hold            = (|match_r) || same_cycle_r || follow_r;
-  assign r_target          = (|match_r) ? r_match_index : (same_cycle_r ? low_free : m_entry);
-  assign r_target_victim   = (|match_r) && victim_match_r[r_match_index];
+  // A new read waits on the youngest entry of its line, the end of its chain of
+  // waiting remaps. A replay meets at most one owner of its line.
+  assign r_match_pick      = r_replay                  ? match_r
+                           : (|(tail_r & e_waiting)) ? (tail_r & e_waiting)
+                           : (|tail_r)               ? tail_r
+                           :                           match_r;
+  assign r_match_vector    = first_one(r_match_pick);
+  assign same_cycle_r      = ba_go && !r_replay && (begin_key == r_key);
+  assign r_hold            = (|match_r) || follow_r || same_cycle_r;
+  assign r_target          = same_cycle_r ? low_free : ((|match_r) ? encode(r_match_vector) : m_entry);
+  assign r_target_victim   = !same_cycle_r && (|(victim_match_r & r_match_vector));
 
   // Waiting remaps of a line form one chain after its active entry, and a new begin joins its end
   assign b_tail_vector     = first_one((|(tail_b & e_waiting)) ? (tail_b & e_waiting) : tail_b);
@@ -476,12 +475,12 @@ module dtc_mshr
   assign b_go        = ba_go || rs_go;
   assign steal       = (ax_fire && ax_conflict) || (rs_go && rs_conflict);
 
-  // No read passes an older remap begin that has not taken its entry
-  assign order_block = begin_valid && older(begin_seq, r_wseq) && (!ba_go || begin_backlog);
+  // A new read waits for every older remap begin of its slice
+  assign order_block = read_valid && !read_turn && !(read_next && ba_go);
 
   assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));
   assign r_go = r_valid && !init_active && !steal && (two_free || (any_free && !aux_takes_entry)) && read_space
-             && (r_replay || slot_available) && !order_block;
+             && (r_replay || (slot_available && !order_block));
 
   assign read_take   = r_go && !r_replay;
   assign replay_take = r_go && r_replay;
@@ -523,7 +522,6 @@ module dtc_mshr
     m_key         <= r_key;
     m_tag         <= r_tag;
     m_rseq        <= r_rseq;
-    m_wseq        <= r_wseq;
   end
 
   assign lp_read_respond = m_valid && !m_held;
@@ -543,7 +541,6 @@ module dtc_mshr
   assign outcome_key      = m_key;
   assign outcome_tag      = m_tag;
   assign outcome_rseq     = m_rseq;
-  assign outcome_wseq     = m_wseq;
 
   // ==========================================================================
   // Macro stage: auxiliary lane
@@ -775,7 +772,9 @@ module dtc_mshr
   // ==========================================================================
   // Restart register
   // ==========================================================================
-  // A remap that cannot start gives the register back, so other lines are not held up
+  // A remap that cannot start gives the register back, so other lines are not
+  // held up. The replay check is registered, so a remap waits one cycle after
+  // its load before it starts or gives the register back.
   logic [ENTRIES-1:0]   restart_candidates;
   logic [IDX_W-1:0]   restart_pick;
   logic                 restart_load;
@@ -784,13 +783,15 @@ module dtc_mshr
   assign restart_candidates = e_valid & e_waiting & e_restart;
   assign restart_pick       = after(restart_candidates, restart_entry);
   assign restart_load       = !restart_valid && (|restart_candidates) && !init_active;
-  assign restart_drop       = restart_valid && !rs_ready && !init_active;
+  assign restart_drop       = restart_valid && restart_settled && !rs_ready && !init_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      restart_valid <= 1'b0;
-      restart_entry <= '0;
+      restart_valid   <= 1'b0;
+      restart_settled <= 1'b0;
+      restart_entry   <= '0;
     end else begin
+      restart_settled <= restart_valid && !rs_go && !restart_drop;
       if (restart_load) begin
         restart_entry <= restart_pick;
       end
@@ -805,7 +806,6 @@ module dtc_mshr
   always_ff @(posedge clk) begin
     if (restart_load) begin
       restart_key   <= e_key[restart_pick];
-      restart_seq   <= e_order[restart_pick];
     end
   end
 
@@ -1277,6 +1277,14 @@ module dtc_mshr
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic [ENTRIES-1:0]   remap_vector;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      remap_vector[entry] = (e_kind[entry] == KIND_REMAP);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
       // No two valid non-waiting entries share a key
@@ -1297,12 +1305,18 @@ module dtc_mshr
                 && read_space && slot_available && !r_go))
         else $error("read not issued in its arrival cycle");
 
+      // A replay follows every older remap of its line and precedes the start of every younger one
+      assert (!(r_go && r_replay && (|(e_valid & ~e_waiting & key_match_r & remap_vector))))
+        else $error("replayed read met a started remap of its line");
+
       assert (!(ba_go && r_go && (low_free == high_free)))
         else $error("begin and read given one entry");
       assert (!(ba_go && ax_fire && (ax_op == OP_FLUSH_READ)))
         else $error("begin and flush given one entry");
       assert (!(b_go && (|match_b) && !follow_b && !(|tail_b)))
         else $error("remap begin found its line without a last entry");
+      assert (!(r_go && !r_replay && (|match_r) && !(|tail_r)))
+        else $error("read found its line without a last entry");
       assert (!(walkword_valid && (e_state[walkword_index] != S_WALK1W)
                 && (e_state[walkword_index] != S_WALK2W)))
         else $error("walk word for entry %0d not waiting for one", walkword_entry);

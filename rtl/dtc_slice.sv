@@ -149,10 +149,10 @@ module dtc_slice
   logic [KEY_W-1:0]     read_key;
   logic [TAG_W-1:0]     read_tag;
   logic [RSEQ_W-1:0]    read_rseq;
-  logic [SEQ_W-1:0]     read_wseq;
+  logic                 read_turn;
+  logic                 read_next;
   logic                 read_take;
-  logic                 begin_valid;
-  logic                 begin_backlog;
+  logic                 begin_turn;
   logic [KEY_W-1:0]     begin_key;
   logic [TAG_W-1:0]     begin_tag;
   logic [SEQ_W-1:0]     begin_seq;
@@ -228,13 +228,13 @@ module dtc_slice
     .rq_command_op      (rq_command_op),
     .read_valid         (read_valid),
     .read_fresh         (read_fresh),
+    .read_turn          (read_turn),
+    .read_next          (read_next),
     .read_key           (read_key),
     .read_tag           (read_tag),
     .read_rseq          (read_rseq),
-    .read_wseq          (read_wseq),
     .read_take          (read_take),
-    .begin_valid        (begin_valid),
-    .begin_backlog      (begin_backlog),
+    .begin_turn         (begin_turn),
     .begin_key          (begin_key),
     .begin_tag          (begin_tag),
     .begin_seq          (begin_seq),
@@ -295,7 +295,6 @@ module dtc_slice
   logic [KEY_W-1:0]         outcome_key;
   logic [TAG_W-1:0]         outcome_tag;
   logic [RSEQ_W-1:0]        outcome_rseq;
-  logic [SEQ_W-1:0]         outcome_wseq;
   logic [MSHR_ENTRIES-1:0]  release_primary;
   logic [MSHR_ENTRIES-1:0]  release_all;
   logic                     replay_valid;
@@ -304,11 +303,10 @@ module dtc_slice
   logic [KEY_W-1:0]         replay_key;
   logic [TAG_W-1:0]         replay_tag;
   logic [RSEQ_W-1:0]        replay_rseq;
-  logic [SEQ_W-1:0]         replay_wseq;
   logic                     replay_take;
-  logic                     replay_older_begin;
-  logic                     replay_older_restart;
-  logic [SEQ_W-1:0]         restart_seq;
+  logic                     replay_line_clear;
+  logic                     restart_valid;
+  logic [KEY_W-1:0]         restart_key;
 
   dtc_held_reads #(
     .ENTRIES (MSHR_ENTRIES),
@@ -330,7 +328,6 @@ module dtc_slice
     .outcome_key      (outcome_key),
     .outcome_tag      (outcome_tag),
     .outcome_rseq     (outcome_rseq),
-    .outcome_wseq     (outcome_wseq),
     .release_primary  (release_primary),
     .release_all      (release_all),
     .replay_valid     (replay_valid),
@@ -338,13 +335,11 @@ module dtc_slice
     .replay_slot      (replay_slot),
     .replay_key       (replay_key),
     .replay_tag       (replay_tag),
-    .replay_rseq      (replay_rseq),
-    .replay_wseq      (replay_wseq),
-    .replay_take      (replay_take),
-    .begin_seq            (begin_seq),
-    .restart_seq          (restart_seq),
-    .replay_older_begin   (replay_older_begin),
-    .replay_older_restart (replay_older_restart)
+    .replay_rseq       (replay_rseq),
+    .replay_take       (replay_take),
+    .restart_valid     (restart_valid),
+    .restart_key       (restart_key),
+    .replay_line_clear (replay_line_clear)
   );
 
   // ==========================================================================
@@ -417,10 +412,11 @@ module dtc_slice
     .init_active       (init_active),
     .read_valid        (read_valid),
     .read_fresh        (read_fresh),
+    .read_turn         (read_turn),
+    .read_next         (read_next),
     .read_key          (read_key),
     .read_tag          (read_tag),
     .read_rseq         (read_rseq),
-    .read_wseq         (read_wseq),
     .read_take         (read_take),
     .replay_valid      (replay_valid),
     .replay_urgent     (replay_urgent),
@@ -428,13 +424,12 @@ module dtc_slice
     .replay_key        (replay_key),
     .replay_tag        (replay_tag),
     .replay_rseq       (replay_rseq),
-    .replay_wseq       (replay_wseq),
     .replay_take       (replay_take),
     .slot_available    (slot_available),
     .slot_index        (slot_index),
-    .replay_older_begin   (replay_older_begin),
-    .replay_older_restart (replay_older_restart),
-    .restart_seq       (restart_seq),
+    .replay_line_clear (replay_line_clear),
+    .restart_valid     (restart_valid),
+    .restart_key       (restart_key),
     .slot_reserve      (slot_reserve),
     .outcome_valid     (outcome_valid),
     .outcome_slot      (outcome_slot),
@@ -446,11 +441,9 @@ module dtc_slice
     .outcome_key       (outcome_key),
     .outcome_tag       (outcome_tag),
     .outcome_rseq      (outcome_rseq),
-    .outcome_wseq      (outcome_wseq),
     .release_primary   (release_primary),
     .release_all       (release_all),
-    .begin_valid       (begin_valid),
-    .begin_backlog     (begin_backlog),
+    .begin_turn        (begin_turn),
     .begin_key         (begin_key),
     .begin_tag         (begin_tag),
     .begin_seq         (begin_seq),

@@ -50,15 +50,15 @@ module dtc_slice_ingress
   // New reads
   output logic                read_valid,
   output logic                read_fresh,
+  output logic                read_turn,
+  output logic                read_next,
   output logic [KEY_W-1:0]    read_key,
   output logic [TAG_W-1:0]    read_tag,
   output logic [RSEQ_W-1:0]   read_rseq,
-  output logic [SEQ_W-1:0]    read_wseq,
   input  logic                read_take,
 
   // Remap begins
-  output logic                begin_valid,
-  output logic                begin_backlog,
+  output logic                begin_turn,
   output logic [KEY_W-1:0]    begin_key,
   output logic [TAG_W-1:0]    begin_tag,
   output logic [SEQ_W-1:0]    begin_seq,
@@ -100,7 +100,7 @@ module dtc_slice_ingress
   output logic                invalidate_start
 );
 
-  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + SEQ_W;
+  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W;
   localparam int BEGIN_W    = KEY_W + TAG_W + SEQ_W;
   localparam int COMPLETE_W = SEQ_W + PTR_W + 1;
   localparam int FPLOOKUP_W = SET_W + PFP_W + SEQ_W;
@@ -118,6 +118,8 @@ module dtc_slice_ingress
   logic fpinsert_backlog;
   logic fpinsert_fresh;
   logic begin_fresh;
+  logic begin_backlog;
+  logic begin_valid;
 
   // Read lookups
   dtc_req_queue #(
@@ -128,11 +130,11 @@ module dtc_slice_ingress
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (rq_lookup_valid),
-    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, rq_lookup_wseq}),
+    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq}),
     .take        (read_take),
     .stage_valid (read_valid),
     .stage_fresh (read_fresh),
-    .stage_data  ({read_key, read_tag, read_rseq, read_wseq}),
+    .stage_data  ({read_key, read_tag, read_rseq}),
     .backlog     (lookup_backlog),
     .pending     (lookup_pending),
     .credit      (rs_lookup_credit)
@@ -214,6 +216,56 @@ module dtc_slice_ingress
     .credit      (rs_fpinsert_credit)
   );
 
+  // ==========================================================================
+  // Arrival order of reads and remap begins
+  // ==========================================================================
+  // One kind bit per request waiting in either queue, oldest at position 0
+  // (1 = remap begin). A read and a begin that arrive together are recorded
+  // read first, because the top sends them together only in that order. A
+  // begin and the read after it may leave together.
+  localparam int ORDER_DEPTH = LOOKUP_CREDITS + BEGIN_CREDITS;
+  localparam int ORDER_W     = $clog2(ORDER_DEPTH + 1);
+
+  logic [ORDER_DEPTH-1:0] order_kind;
+  logic [ORDER_W-1:0]     order_count;
+  logic                   order_valid;
+  logic                   order_pair;
+  logic [1:0]             order_pop;
+  logic [ORDER_W-1:0]     order_base;
+  logic [ORDER_W-1:0]     order_count_next;
+
+  assign order_pop        = 2'(read_take) + 2'(begin_take);
+  assign order_base       = order_count - ORDER_W'(order_pop);
+  assign order_count_next = order_base + ORDER_W'(rq_lookup_valid) + ORDER_W'(rq_begin_valid);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      order_kind  <= '0;
+      order_count <= '0;
+      order_valid <= 1'b0;
+      order_pair  <= 1'b0;
+    end else begin
+      for (int place = 0; place < ORDER_DEPTH; place++) begin
+        if (rq_lookup_valid && (order_base == ORDER_W'(place))) begin
+          order_kind[place] <= 1'b0;
+        end else if (rq_begin_valid && (order_base + ORDER_W'(rq_lookup_valid) == ORDER_W'(place))) begin
+          order_kind[place] <= 1'b1;
+        end else if (order_pop == 2'd1) begin
+          order_kind[place] <= (place < ORDER_DEPTH - 1) ? order_kind[(place + 1) % ORDER_DEPTH] : 1'b0;
+        end else if (order_pop == 2'd2) begin
+          order_kind[place] <= (place < ORDER_DEPTH - 2) ? order_kind[(place + 2) % ORDER_DEPTH] : 1'b0;
+        end
+      end
+      order_count <= order_count_next;
+      order_valid <= (order_count_next != '0);
+      order_pair  <= (order_count_next > ORDER_W'(1));
+    end
+  end
+
+  assign read_turn  = order_valid && !order_kind[0];
+  assign begin_turn = order_valid && order_kind[0];
+  assign read_next  = order_pair && order_kind[0] && !order_kind[1];
+
   // Notice registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -240,10 +292,28 @@ module dtc_slice_ingress
     compare_ptr    <= rq_compare_ptr;
   end
 
+  // The slice keeps arrival order, so a read's write number is only checked
   logic unused_status;
   assign unused_status = lookup_backlog ^ complete_backlog ^ complete_fresh
                        ^ fplookup_backlog ^ fplookup_fresh ^ fpinsert_backlog ^ fpinsert_fresh
-                       ^ begin_fresh ^ (^lookup_pending) ^ (^begin_pending) ^ (^complete_pending)
-                       ^ (^fplookup_pending);
+                       ^ begin_fresh ^ begin_backlog ^ (^lookup_pending) ^ (^begin_pending)
+                       ^ (^complete_pending) ^ (^fplookup_pending) ^ (^rq_lookup_wseq);
+
+  // Order checks
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(read_turn && !read_valid) && !(begin_turn && !begin_valid))
+        else $error("arrival order names a request that is not waiting");
+      assert (!(read_next && !read_valid))
+        else $error("arrival order names a request that is not waiting");
+      assert (!(read_take && !read_turn && !(read_next && begin_take)) && !(begin_take && !begin_turn))
+        else $error("request taken out of arrival order");
+      assert (order_count <= ORDER_W'(ORDER_DEPTH))
+        else $error("arrival order overflow");
+      // A begin arrives beside a read only when its write was accepted after the read
+      assert (!(rq_lookup_valid && rq_begin_valid && !((rq_begin_seq - rq_lookup_wseq) < SEQ_W'(128))))
+        else $error("remap begin arrived beside a younger read");
+    end
+  end
 
 endmodule
