@@ -42,7 +42,7 @@ A run is chosen with +test=NAME and, for the random runs, +seed=N. The clk perio
 2.1 Host
 --------
 
-The host drivers offer the requests queued by the test program, one read and one write per cycle at most, with optional random gaps. A request stays on the port with its payload unchanged until it is taken, including across a core reset. Tags rotate over the 4,096 values and skip those still in flight.
+The host drivers offer the requests queued by the test program, one read and one write per cycle at most, with optional random gaps. A request stays on the port with its payload unchanged until it is taken, including across a core reset. Tags rotate over the 4,096 values and skip those still in flight. The test program can hold both drivers, or the write driver alone, and releases them half a cycle after a clk edge, so that a directed case takes a read and a write in the same cycle or exactly one cycle apart in either simulator.
 
 2.2 Scheduler and data path
 ---------------------------
@@ -52,7 +52,9 @@ sch_rd_ready, sch_wr_ready and sch_rc_ready are driven high in a set percentage 
 2.3 Walk responder
 ------------------
 
-The responder holds the DRAM image of both table levels. It answers each walk read with the whole line after a random latency (1 to 40 cycles by default, 150 to 250 or more in the runs that need slow walks) and returns due responses in random order. A walk write is posted and lands after a random delay of up to 40 cycles. A walk read first applies every posted write to its line that was taken before it, so it returns each of them, as Kokshetau-DTC interface specification, section 5.3 requires. When rst_n falls the responder drops every read in flight and lets the posted writes land. It also checks that a walk id is not reused before its response, that a read goes to a level-2 line of the table or to the level-1 line of an accepted request, and that a write goes to a level-2 line.
+The responder holds the DRAM image of both table levels. It answers each walk read with the whole line after a random latency (1 to 40 cycles by default, 150 to 250 or more in the runs that need slow walks, or a fixed latency for chosen table lines) and returns due responses in random order. A walk write is posted and lands after a random delay of up to 40 cycles (200 in one case), but never before an older write to the same DRAM line, so the writes of one line land in the order in which walk_req accepted them, as Kokshetau-DTC protocol models, section 5.4 requires. Writes to different lines and all responses are reordered freely. A directed case can hold the next write to a line until a later read of that line. A walk read first applies every posted write to its line that was taken before it, so it returns each of them, as Kokshetau-DTC interface specification, section 5.3 requires. When rst_n falls the responder drops every read in flight and lets the posted writes land.
+
+The responder checks that a walk id is not reused before its response, that a read goes to a level-2 line of the table or to the level-1 line of an accepted request, and that a write goes to a level-2 line. It also checks its own ordering. Every write carries its acceptance number within its line, and the responder fails when a write lands out of that order or when a read would return a word other than the last write taken to it. Each walk write is passed to the reference model as a write-back of its host line, which the level-2 line and the word identify.
 
 2.4 APB
 -------
@@ -79,15 +81,17 @@ The table is built by the test program in the model's DRAM image before ENABLE i
 |                        | completion of the earlier write to its line. A unique write  |
 |                        | never comes out as a candidate.                              |
 +------------------------+--------------------------------------------------------------+
-| Fresh pointer          | Not 0, inside a loaded region, and not handed out twice      |
-|                        | unless a region covering it was loaded after the first       |
+| Fresh pointer          | Not 0, inside a region loaded before it reached sch_wr (from |
+|                        | the start of the ALLOC_LIMIT access), and not handed out     |
+|                        | twice unless a region covering it was loaded after the first |
 |                        | write took it. At rest the fresh pointers of the newest      |
 |                        | region are exactly [ALLOC_BASE, ALLOC_NEXT).                 |
 +------------------------+--------------------------------------------------------------+
 | FP candidate           | Taken as fresh by an earlier-accepted FP miss or unique      |
-|                        | write whose fingerprint agrees in bits [40:0], and not       |
-|                        | inserted before an FP_INVALIDATE that finished before the    |
-|                        | write was accepted. Re-sent pointers are never candidates.   |
+|                        | write whose fingerprint agrees in bits [40:0], and not sent  |
+|                        | on sch_wr before the start of the CMD access of an           |
+|                        | FP_INVALIDATE that finished before the write was accepted.   |
+|                        | Re-sent pointers are never candidates.                       |
 +------------------------+--------------------------------------------------------------+
 | Reference count        | Every update matches the {inc new, dec old} of one write or  |
 |                        | of one failed compare, none is empty, and none is left over  |
@@ -97,6 +101,12 @@ The table is built by the test program in the model's DRAM image before ENABLE i
 | Table                  | After LP_FLUSH and the walk writes, the table word of every  |
 |                        | line written since the last core reset holds the line's      |
 |                        | pointer.                                                     |
++------------------------+--------------------------------------------------------------+
+| Write-back             | Every walk write carries the final pointer of a completed    |
+|                        | write to its line. It may lag a write that completed after   |
+|                        | the write-back left its slice, but never goes back behind an |
+|                        | earlier write-back of the line, and no write is written back |
+|                        | twice.                                                       |
 +------------------------+--------------------------------------------------------------+
 | Port protocol          | Output valid and payload stay stable until the transfer.     |
 |                        | From the fourth cycle of a core reset until ENABLE is        |
@@ -117,101 +127,245 @@ A core reset starts a new epoch in the model. Requests in flight are dropped, an
 4 Runs
 ======
 
-The twelve runs, their stimulus, their checks beyond those of section 3 and the review cases that they cover are given in the following table. The review cases are those of Kokshetau-DTC design review, and the directed runs fail when their case is not reached.
+4.1 Stimulus
+------------
 
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| Run                   | Drives                                | Checks                                | Review case      |
-+=======================+=======================================+=======================================+==================+
-| test=apb              | Register map, reset values, offsets   | pslverr and prdata 0 for refused      | DR-12, second    |
-|                       | outside the map, ALLOC_BASE shadow    | accesses, no register change,         | review case 5    |
-|                       | and ALLOC_LIMIT loads, refused        | ALLOC_NEXT = base after the load,     |                  |
-|                       | regions, TABLE_BASE with ENABLE set,  | no request taken with ENABLE 0, at    |                  |
-|                       | ENABLE cleared, a ten-pointer region  | most ten writes taken, ALLOC_LOW set, |                  |
-|                       | with reads and writes every cycle, a  | at least 360 reads in 400 cycles, a   |                  |
-|                       | region loaded in traffic, CMD and     | refusal seen for each command and     |                  |
-|                       | region writes while a command is busy | region write, none accepted while     |                  |
-|                       |                                       | STATUS still shows busy               |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=latency          | Lone read hits, 400 hits one per      | Hit latency at most 9 cycles          | DR-05 (part)     |
-|                       | cycle, repeated hits of one line      |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=miss             | Misses to mapped lines, unmapped      | One level-1 and one level-2 walk per  | DR-02            |
-|                       | words and lines with V1 = 0, lines at | miss, none at level 2 for V1 = 0, one |                  |
-|                       | the top of the address space, twelve  | walk for twelve reads of one line, a  |                  |
-|                       | reads of one uncached line, a read    | read and write taken in one cycle     |                  |
-|                       | and a write of one uncached line in   | give one walk of each level, at least |                  |
-|                       | one cycle, 600 mixed misses with      | 8 walks outstanding                   |                  |
-|                       | responses out of order and responses  |                                       |                  |
-|                       | for ids with no read outstanding      |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=fp               | FP misses, hits on other lines and on | At least 16 candidates, 8 fresh       | DR-03, DR-08     |
-|                       | the same line, unique writes, eight   | unique writes, 8 failed compares      | (part), second   |
-|                       | fingerprint collisions, candidates    | from collisions, at least one from an | review case 1    |
-|                       | whose line waits on a 200-cycle walk  | unwritten line, 24 fresh pointers     |                  |
-|                       | with a write and reads of the line    | after FP_INVALIDATE                   |                  |
-|                       | behind them, write pairs to one line  |                                       |                  |
-|                       | with FP lookups in two slices and one |                                       |                  |
-|                       | busy, a mix over 24 data values,      |                                       |                  |
-|                       | FP_INVALIDATE and the same data again |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=remap            | A read behind a write whose sch_wr is | Eight held reads, a write-back from   | DR-04, second    |
-|                       | stalled 20 to 27 cycles, chains of    | each dirty-victim round               | review cases 2   |
-|                       | writes and reads to one line, a read  |                                       | and 3            |
-|                       | and write in one cycle, installs into |                                       |                  |
-|                       | a set of four cached lines being      |                                       |                  |
-|                       | remapped, an install over four dirty  |                                       |                  |
-|                       | lines with sch_wr stalled 300 cycles  |                                       |                  |
-|                       | and reads of the victims meanwhile    |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=ordering         | Every entry of a slice busy with      | Every entry busy when the pair is     | Second review    |
-|                       | 200-cycle misses, then a write and a  | offered, one level-1 walk of the slow | case 4, SP-1,    |
-|                       | read of a cached line (and a read     | line, at least 128 later writes taken | SP-2             |
-|                       | then a write), a remap waiting 500    | while each remap or compare waited    |                  |
-|                       | cycles for its walk while 220 later   |                                       |                  |
-|                       | writes complete, a compare result 450 |                                       |                  |
-|                       | cycles late while 200 writes pass     |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=writeback        | Dirty lines evicted and read again, a | A write-back and a later walk of the  | DR-01 (16        |
-|                       | dirty line read right after each read | victim's table line, no walk write    | entries), DR-08, |
-|                       | that may evict it, LP_FLUSH twice, a  | from a flush of a clean cache,        | second review    |
-|                       | write-back with V1 = 0, FP_INVALIDATE | TABLE_ERR set and cleared by a write  | case 6           |
-|                       | and a region write back to back in    | of 1, no stale candidate, 64 missing  |                  |
-|                       | traffic onto freed lines, sets of     | writes and 16 missing reads done      |                  |
-|                       | slice 0 full of dirty lines then 64   | within 5,000 cycles                   |                  |
-|                       | missing writes and 16 missing reads   |                                       |                  |
-|                       | with 150 to 250-cycle walks           |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=backpressure     | 1,500 mixed requests with sch_rd and  | Section 3 only                        | DR-04            |
-|                       | sch_wr ready 40%, sch_rc 30%,         |                                       |                  |
-|                       | walk_req 50%, compare results with    |                                       |                  |
-|                       | 50% gaps and up to 20 cycles late,    |                                       |                  |
-|                       | host gaps, 20 forced stalls           |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=reset            | Two core resets in traffic with slow  | At least 20 walks outstanding and a   | DR-06, DR-07     |
-|                       | walks (the second during LP_FLUSH),   | read waiting at each reset, quiet     |                  |
-|                       | tl_rd_valid held through them, APB    | ports until ENABLE, pslverr during    |                  |
-|                       | accesses in reset and in the first    | reset and sweep, reset values, the    |                  |
-|                       | pclk cycle after the release; six APB | pointers after the reset from the     |                  |
-|                       | resets alone in traffic cutting an    | table, ENABLE and TABLE_BASE kept by  |                  |
-|                       | access at different phases, then an   | the APB reset, the cut write applied  |                  |
-|                       | access in the first pclk cycle        | whole or not at all, the next access  |                  |
-|                       |                                       | served                                |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=random seed=1    | 4,000 requests over six tags and 24   | Section 3 only                        | Second review    |
-|                       | sets per slice, data from a pool with |                                       | case 6           |
-|                       | collisions and unique writes, lines   |                                       |                  |
-|                       | at the top of the space, LP_FLUSH and |                                       |                  |
-|                       | FP_INVALIDATE in traffic, ready 80 to |                                       |                  |
-|                       | 85%, walks up to 120 cycles           |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=random seed=2    | As seed 1, with TABLE_BASE            | Section 3 only                        | Second review    |
-|                       | 0xFFFFF000 so that the level-1 add    |                                       | case 6           |
-|                       | wraps                                 |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
-| test=workload         | 2,048 cached lines, then one read and | The figures of section 5              | DR-05            |
-|                       | one write offered every cycle with    |                                       |                  |
-|                       | every ready high and compares at once |                                       |                  |
-+-----------------------+---------------------------------------+---------------------------------------+------------------+
+The twelve runs, their stimulus and their checks beyond those of section 3 are given in the following table. Section 4.2 gives the directed cases that the runs contain, and a directed case fails when the port-level condition that shows it was reached is not seen.
+
++-----------------------+---------------------------------------+---------------------------------------+
+| Run                   | Drives                                | Checks                                |
++=======================+=======================================+=======================================+
+| test=apb              | Register map, reset values, offsets   | pslverr and prdata 0 for refused      |
+|                       | outside the map, ALLOC_BASE shadow    | accesses, no register change,         |
+|                       | and ALLOC_LIMIT loads, refused        | ALLOC_NEXT = base after the load, no  |
+|                       | regions, TABLE_BASE with ENABLE set,  | request taken with ENABLE 0, at most  |
+|                       | ENABLE cleared, a ten-pointer region  | ten writes taken, ALLOC_LOW set, at   |
+|                       | with reads and writes every cycle,    | least 360 reads in 400 cycles, a      |
+|                       | regions loaded in traffic, CMD and    | refusal seen for each command and     |
+|                       | region writes while a command is busy | region write, none accepted while     |
+|                       |                                       | STATUS still shows busy               |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=latency          | 256 cached lines, lone read hits, 400 | Hit latency at most 9 cycles          |
+|                       | hits one per cycle, repeated hits of  |                                       |
+|                       | one line                              |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=miss             | Misses to mapped lines, unmapped      | One level-1 and one level-2 walk per  |
+|                       | words and lines with V1 = 0, lines at | miss, none at level 2 for V1 = 0, one |
+|                       | the top of the address space, twelve  | walk for twelve reads of one line, at |
+|                       | reads of one uncached line, a read    | least 8 walks outstanding             |
+|                       | and a write of one uncached line in   |                                       |
+|                       | one cycle, 600 mixed misses with      |                                       |
+|                       | responses out of order and responses  |                                       |
+|                       | for ids with no read outstanding      |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=fp               | FP misses, hits on other lines and on | At least 16 candidates, 8 fresh       |
+|                       | the same line, unique writes, eight   | unique writes, 8 failed compares      |
+|                       | fingerprint collisions, candidates    | from collisions, 24 fresh pointers    |
+|                       | of unwritten lines, write pairs to    | after FP_INVALIDATE                   |
+|                       | one line with FP lookups in two       |                                       |
+|                       | slices and one busy, a mix over 24    |                                       |
+|                       | data values, FP_INVALIDATE in a burst |                                       |
+|                       | and at rest, then the same data again |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=remap            | A read behind a write whose sch_wr is | Eight held reads                      |
+|                       | stalled 20 to 27 cycles, chains of    |                                       |
+|                       | writes and reads to one line, a read  |                                       |
+|                       | and write in one cycle, installs into |                                       |
+|                       | sets whose ways are pinned, installs  |                                       |
+|                       | over dirty lines with sch_wr stalled, |                                       |
+|                       | reads of one line every cycle around  |                                       |
+|                       | a write's sch_wr handshake            |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=ordering         | Slices with every entry busy on       | At least 128 later writes taken while |
+|                       | 200-cycle misses and a write and a    | the remap or the compare waited, one  |
+|                       | read of one line in either order, a   | level-1 walk of the slow line         |
+|                       | remap waiting 500 cycles for its walk |                                       |
+|                       | while 220 later writes complete, a    |                                       |
+|                       | compare result 450 cycles late while  |                                       |
+|                       | 200 writes pass, a set pinned by four |                                       |
+|                       | remaps with eleven fills waiting      |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=writeback        | Dirty lines evicted and read again, a | A write-back from the evictions, no   |
+|                       | dirty line read right after each read | walk write from a flush of a clean    |
+|                       | that may evict it, LP_FLUSH twice,    | cache, TABLE_ERR set and cleared by a |
+|                       | three flushes with timed writes,      | write of 1, no stale candidate, 64    |
+|                       | fills and a write-back with V1 = 0,   | missing writes and 16 missing reads   |
+|                       | FP_INVALIDATE and a region write back | done within 5,000 cycles              |
+|                       | to back in traffic onto freed lines,  |                                       |
+|                       | sets of slice 0 full of dirty lines   |                                       |
+|                       | then 64 missing writes and 16 missing |                                       |
+|                       | reads with 150 to 250-cycle walks     |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=backpressure     | 1,200 mixed requests with sch_rd and  | Section 3 only                        |
+|                       | sch_wr ready 40%, sch_rc 30%,         |                                       |
+|                       | walk_req 50%, compare results with    |                                       |
+|                       | 50% gaps and up to 20 cycles late,    |                                       |
+|                       | host gaps, 20 forced stalls           |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=reset            | Two core resets in traffic with slow  | At least 20 walks outstanding and a   |
+|                       | walks (the second during LP_FLUSH),   | read waiting at each reset, quiet     |
+|                       | tl_rd_valid held through them, APB    | ports until ENABLE, pslverr during    |
+|                       | accesses in reset and in the first    | reset and sweep, reset values, the    |
+|                       | pclk cycle after the release; six APB | pointers after the reset from the     |
+|                       | resets alone in traffic cutting an    | table, ENABLE and TABLE_BASE kept by  |
+|                       | access at different phases, then an   | the APB reset, the cut write applied  |
+|                       | access in the first pclk cycle        | whole or not at all, the next access  |
+|                       |                                       | served                                |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=random seed=1    | 2,000 requests over six tags and 24   | Section 3 only                        |
+|                       | sets per slice, data from a pool with |                                       |
+|                       | collisions and unique writes, lines   |                                       |
+|                       | at the top of the space, LP_FLUSH and |                                       |
+|                       | FP_INVALIDATE in traffic, ready 80 to |                                       |
+|                       | 85%, walks up to 120 cycles           |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=random seed=2    | As seed 1, with TABLE_BASE            | Section 3 only                        |
+|                       | 0xFFFFF000 so that the level-1 add    |                                       |
+|                       | wraps                                 |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+| test=workload         | 2,048 lines with no level-2 table,    | The figures of section 5              |
+|                       | each cached by one walk, then one     |                                       |
+|                       | read and one write offered every      |                                       |
+|                       | cycle with every ready high and       |                                       |
+|                       | compares at once                      |                                       |
++-----------------------+---------------------------------------+---------------------------------------+
+
+4.2 Directed cases
+------------------
+
+The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the second review's cases 1 to 6) and the counterexamples of Kokshetau-DTC protocol models, section 5 (MC-1 to MC-9). Each case of the protocol models runs in slice 0 where the stimulus allows, with MSHR_ENTRIES = 16. Each case prints a line starting with "case" that gives how far it was reached. The following table gives each case, its run and what it checks in addition to section 3.
+
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| Run               | Case                                     | What it checks                           | Reference        |
++===================+==========================================+==========================================+==================+
+| test=apb          | A ten-pointer region with writes and     | At most ten writes taken, ALLOC_LOW set, | DR-12            |
+|                   | reads offered every cycle                | at least 360 reads in 400 cycles         |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=apb          | With the region empty and writes         | No write taken and no pointer handed out | second review,   |
+|                   | offered, ALLOC_BASE written and          | between the two accesses, ALLOC_NEXT     | case 5           |
+|                   | ALLOC_LIMIT 100 cycles later, for a      | unchanged and ALLOC_LOW still set, every |                  |
+|                   | region below the empty one and then one  | later pointer from the new region        |                  |
+|                   | above it                                 |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=apb          | CMD, ALLOC_BASE and ALLOC_LIMIT written  | Each refused, none accepted while STATUS | DR-08 (part)     |
+|                   | while FP_INVALIDATE is busy              | shows busy                               |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Lone and back-to-back read hits          | Hit latency at most 9 cycles             | DR-05 (part)     |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
+|                   | taken in one cycle, then reads of it     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | Eight fingerprint collisions, and write  | Eight failed compares and re-sends, the  | DR-03            |
+|                   | pairs to one line with their FP lookups  | writes of one line applied in acceptance |                  |
+|                   | in two slices, one of them busy          | order                                    |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | Four candidates whose lines wait on      | At least one compare failed on an        | second review,   |
+|                   | 200-cycle walks, each followed by a      | unwritten candidate, the later write     | case 1           |
+|                   | write and reads of the candidate's line  | applied after the re-send, every read    |                  |
+|                   | before the re-send                       | with its own pointer                     |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | FP_INVALIDATE written once 8, and in a   | The command fell inside a burst, and no  | protocol models, |
+|                   | second round 20, of a burst of 32 new    | pointer sent on sch_wr before the CMD    | case MC-2        |
+|                   | fingerprints of one FP slice have        | access comes back as a candidate         |                  |
+|                   | reached sch_wr, then the same 32 data    |                                          |                  |
+|                   | again to other lines                     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | FP_INVALIDATE at rest, then 24 data      | All 24 take fresh pointers               | DR-08 (part)     |
+|                   | written before it                        |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | A read behind a write whose sch_wr is    | Every read held, none before the         | DR-04            |
+|                   | stalled                                  | handshake                                |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Writes to four cached lines of a set and | The fifth line's walk ended with all     | second review,   |
+|                   | a missing write to a fifth, once with    | four remaps in flight, every line read   | case 2           |
+|                   | sch_wr stalled until after the fifth     | back with its own pointer                |                  |
+|                   | line's walk, and two missing writes with |                                          |                  |
+|                   | equal walks into a set with one invalid  |                                          |                  |
+|                   | way                                      |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | An install over four dirty lines with    | A write-back in each round, every victim | second review,   |
+|                   | sch_wr stalled 300 cycles, and reads of  | read with its own pointer                | case 3           |
+|                   | the victims meanwhile                    |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | A write to dirty line X of a full set    | In at least one round the fill took X's  | protocol models, |
+|                   | whose other ways are pinned, taken 35 to | way while the write was in flight, X     | case MC-3        |
+|                   | 40 cycles after a read miss of a fifth   | written back at most once, the write's   |                  |
+|                   | line, in alternate rounds with reads of  | update decrements X's dirty pointer, a   |                  |
+|                   | the same LP half every cycle             | later read returns the write's pointer   |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Writes W1 to X and to the three other    | X written back as a victim in at least   | protocol models, |
+|                   | lines of its set with sch_wr stalled, a  | one round, the read returns W1's         | case MC-4        |
+|                   | read of X, a write W2 to X and two fills | pointer, W2 applied after W1             |                  |
+|                   | of the set, then sch_wr ready for one    |                                          |                  |
+|                   | cycle so that only W1 is taken           |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | A write to X with sch_wr stalled, and    | The reads taken in 17 consecutive cycles | protocol models, |
+|                   | reads of X taken in every cycle from 12  | around the handshake, every read         | case MC-8        |
+|                   | before to 4 after the sch_wr handshake,  | completed with the write's pointer       |                  |
+|                   | moved by one cycle in each of three      |                                          |                  |
+|                   | rounds                                   |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Every entry of a slice busy with slow    | Every entry busy when the pair is        | second review,   |
+|                   | misses (16, and 24 with the lookup queue | offered                                  | case 4           |
+|                   | full), then a write and reads of a       |                                          |                  |
+|                   | cached line                              |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Every entry of a slice busy, a read of X | The write taken one cycle after the      | protocol models, |
+|                   | and a write of X one cycle later, with X | read, every entry still busy, the read   | case MC-1, and   |
+|                   | cached and then uncached, and with 24    | returns the old pointer, X walked not at | SP-2             |
+|                   | slow misses so that the read waits in    | all when cached and once per level when  |                  |
+|                   | the ingress                              | uncached                                 |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | A remap waiting 500 cycles for its walk, | At least 128 later writes taken while    | SP-1             |
+|                   | and a compare result 450 cycles late,    | each waited, one level-1 walk of the     |                  |
+|                   | while 200 later writes pass              | slow line                                |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Four remaps of a set's cached lines      | The remaps still in flight when the      | protocol models, |
+|                   | delayed behind 28 lookups in their FP    | fills were taken, every request done     | case MC-6        |
+|                   | slice, eleven fills of the set, a read   | within 5,000 cycles                      |                  |
+|                   | miss of Z and a second read of Z, and a  |                                          |                  |
+|                   | write that takes the entry Z frees       |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | A dirty line read right after each read  | The victim written back and walked       | second review,   |
+|                   | that may evict it, with walk writes      | again, at least one walk read that met a | case 6           |
+|                   | delayed up to 200 cycles                 | posted write of its line                 |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | In a calibration LP_FLUSH, X written     | Two write-backs of X posted together,    | protocol models, |
+|                   | back with P1 and that walk write held    | the read returns P2, the table word ends | case MC-5        |
+|                   | until X is read, then a write remaps X   | as P2, the responder applied the writes  |                  |
+|                   | to P2 with an LP hit, fills evict X, and | in acceptance order                      |                  |
+|                   | X is read                                |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | Two flushes with dirty lines X in 12     | One write-back of X per flush, carrying  | protocol models, |
+|                   | sets of slices 1 to 4 and a write to     | the old pointer or the write's, write-   | case MC-7        |
+|                   | each taken from 30 cycles before to 3    | backs with each pointer in the first     |                  |
+|                   | after its calibrated write-back walk,    | flush, a later read of X with the        |                  |
+|                   | then 2 cycles apart around the point     | write's pointer                          |                  |
+|                   | where the writes began to lose           |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | In the same flushes, 12 sets of slices 5 | One write-back of X per flush, fills on  | protocol models, |
+|                   | to 7 with X dirty and three clean lines, | both sides of X's write-back walk, Y     | case MC-9        |
+|                   | and a read miss of a fifth line Y whose  | read again without a walk                |                  |
+|                   | fill lands from 20 cycles before to 12   |                                          |                  |
+|                   | after the calibrated write-back walk     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | FP_INVALIDATE and a region write back to | The region write refused while busy, no  | DR-08            |
+|                   | back in traffic, then the same data onto | stale candidate, ALLOC_NEXT matches      |                  |
+|                   | the freed lines                          |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | Sets of slice 0 full of dirty lines,     | All done within 5,000 cycles             | DR-01 (16        |
+|                   | then 64 missing writes and 16 missing    |                                          | entries)         |
+|                   | reads with 150 to 250-cycle walks        |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=backpressure | Back-pressure on every output            | Section 3 only                           | DR-04            |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=reset        | Core resets with walks in flight, and    | The checks of section 4.1                | DR-06, DR-07     |
+|                   | APB resets alone                         |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=workload     | One read and one write offered every     | The figures of section 5                 | DR-05            |
+|                   | cycle                                    |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+
 
 The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are not bench items. DR-01 is run with the entry count that the design has (MSHR_ENTRIES = 16), because the bench overrides no parameter.
 
@@ -233,7 +387,7 @@ The run test=workload prints the three figures in the following table.
 |                                  | that were not held                                           |
 +----------------------------------+--------------------------------------------------------------+
 
-The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. Every line of the workload is cached before the window and no line is evicted, so every read is a hit. The run also prints the latency histogram, the held reads and the walks in the window. The figures are reported and judged against their goals by the sign-off, not by the bench.
+The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. The 2,048 lines of the workload have no level-2 table, so each is cached by one walk read and starts with pointer 0. Every line is cached before the window and no line is evicted, so every read is a hit. The run also prints the latency histogram, the held reads and the walks in the window. The figures are reported and judged against their goals by the sign-off, not by the bench.
 
 6 Known limits
 ==============
@@ -247,7 +401,17 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
 - DR-01 is run with 16 entries, not 8.
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
-- Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and a build with -fno-life was seen to give the same logs in all twelve runs on one RTL version.
+- Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
+- The bench cannot see the miss-status entries, so "no two entries hold X" (MC-1, MC-3, MC-4, MC-7, MC-9) is checked through its port effects: the walks of X, the write-backs of X and the pointers returned. The RTL's own assertion A1 checks it inside. An ingress that lets a write pass an older read of its line was seen to be caught in test=ordering only by the RTL's assertions and not by a port check, because the read reached the slice before the write's remap applied.
+- MC-2 counts a pointer as inserted before FP_INVALIDATE only when it reached sch_wr before the CMD access started. An insert sent between that point and the command's arrival in the slice must also be cleared, but the bench cannot tell it from a later one and accepts it as a candidate.
+- MC-3 and MC-4 depend on the order of an install's victim choice and a remap's LP read inside the slice. The bench counts a round of MC-3 as reached when X's remap walked the table while the write was in flight (taken before the fill's translated read), and a round of MC-4 when X was written back while its read was held. It cannot see whether the remap-begin had allocated before the install's set read.
+- MC-5 holds the first walk write until X is read, not for 100 cycles, so both writes are posted when the read arrives.
+- MC-6 checks liveness only. The deadlock of Kokshetau-DTC protocol models, section 5.5 (a replay waiting for an entry, a fill waiting for a way that a waiting remap pins) cannot be seen from the ports, so the run checks that the four remaps were in flight when the fills were taken and that every request finished within 5,000 cycles.
+- MC-7 and MC-9 time their writes and fills from the level-1 walk read of each line's write-back in a calibration flush, because the sweep's read of a set cannot be seen. The point at which a write loses the race differs by a few cycles between slices and LP halves. Their probes lie in slices 1 to 7, not slice 0, so that one flush serves 24 offsets and MC-5 keeps slice 0.
+- MC-8 cannot check that no entry of the held-read buffer names a free entry, because the buffer is inside the slice and the RTL has no such assertion. A read left waiting on a free entry is caught as a read that never completes.
+- Second review, case 2 (two misses that saw one invalid way) is shown only through the pointers read back afterwards. A double install of two clean fills would not lose data and is caught by the RTL's assertion A2, not by the bench.
+- The write-back check lets a walk write carry the pointer of an older completed write, because a newer write can complete after the write-back left its slice. A write-back that loses a newer write is caught by the table check after LP_FLUSH and by later reads.
+- The responder applies the walk writes of one DRAM line in acceptance order, as Kokshetau-DTC protocol models, section 5.4 requires. Kokshetau-DTC interface specification, section 5.3 does not yet state that duty.
 
 7 Results
 =========

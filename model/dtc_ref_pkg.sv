@@ -152,6 +152,7 @@ package dtc_ref_pkg;
     ptr_t     final_ptr;
     longint   done_cycle;
     int       later_writes;
+    bit       written_back;
   endclass
 
   class dtc_read;
@@ -204,6 +205,7 @@ package dtc_ref_pkg;
     dtc_write candidates[$];
     bit       lost_line[addr_t];
     bit       level1_used[addr_t];
+    dtc_write last_writeback[addr_t];
 
     // Storage lines behind the pointers
     line_t    storage[ptr_t];
@@ -237,6 +239,7 @@ package dtc_ref_pkg;
     int     unique_sends;
     int     rc_seen;
     int     rc_dec_dropped;
+    int     writebacks_seen;
 
     function new();
       dram = new();
@@ -266,6 +269,7 @@ package dtc_ref_pkg;
       rc_unmatched.delete();
       rc_delta.delete();
       lost_line.delete();
+      last_writeback.delete();
       epoch_dram = dram.copy();
       epoch++;
     endfunction
@@ -445,6 +449,35 @@ package dtc_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Write-backs
+    // ------------------------------------------------------------------------
+
+    // A walk write carries the pointer of a completed write to its line. It may lag a newer write
+    // that completed after the write-back left its slice, but it never goes back behind an earlier
+    // write-back of the line, and no write is written back twice.
+    function void writeback(addr_t host, ptr_t ptr, longint cycle);
+      dtc_write write;
+      writebacks_seen++;
+      write = last_write.exists(host) ? last_write[host] : null;
+      while (write != null && !(write.done && write.final_ptr == ptr)) write = write.prev;
+      if (write == null) begin
+        error($sformatf("walk write of line %010h carries %08h, which no completed write to the line gave",
+                        host, ptr));
+        return;
+      end
+      if (write.written_back) begin
+        error($sformatf("line %010h written back twice with %08h from write tag %03h",
+                        host, ptr, write.tag));
+        return;
+      end
+      if (last_writeback.exists(host) && last_writeback[host].index > write.index)
+        error($sformatf("line %010h written back with %08h of write tag %03h after the newer %08h of tag %03h",
+                        host, ptr, write.tag, last_writeback[host].final_ptr, last_writeback[host].tag));
+      write.written_back = 1'b1;
+      last_writeback[host] = write;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Allocator and FP candidates
     // ------------------------------------------------------------------------
 
@@ -499,6 +532,11 @@ package dtc_ref_pkg;
       inval = new();
       inval.cmd_cycle = cycle;
       invalidates.push_back(inval);
+    endfunction
+
+    // The cycle in which the CMD write's APB access started, which is no later than the command
+    function void invalidate_issued(longint cycle);
+      if (invalidates.size() != 0) invalidates[invalidates.size()-1].cmd_cycle = cycle;
     endfunction
 
     function void invalidate_done(longint cycle);

@@ -42,6 +42,7 @@ module dtc_tb_apb
       // Setup phase
       @(posedge pclk);
       if (presetn) begin
+        apb_setup_cycle = cycle;
         apb_psel    <= 1'b1;
         apb_penable <= 1'b0;
         apb_pwrite  <= request.write;

@@ -83,7 +83,8 @@ module dtc_tb_host
       void'(host_wr_q.pop_front());
       tl_wr_valid <= 1'b0;
     end
-    if ((!tl_wr_valid || taken) && host_wr_q.size() != 0 && !host_hold && !chance(wr_gap_pct)) begin
+    if ((!tl_wr_valid || taken) && host_wr_q.size() != 0 && !host_hold && !host_hold_wr &&
+        !chance(wr_gap_pct)) begin
       tl_wr_valid  <= 1'b1;
       tl_wr_addr   <= host_wr_q[0].addr;
       tl_wr_data   <= host_wr_q[0].data;

@@ -188,6 +188,7 @@ module dtc_tb_monitor
         end
       end
       if (sch_rd_valid && sch_rd_ready) begin
+        if (model.read_by_tag.exists(sch_rd_tag)) read_done_last[model.read_by_tag[sch_rd_tag].addr] = cycle;
         model.read_done(sch_rd_tag, cycle);
       end
 
@@ -197,6 +198,8 @@ module dtc_tb_monitor
       // Accepted requests, the read first when both are taken in one cycle
       if (tl_rd_valid && tl_rd_ready) begin
         last_rd_accept = cycle;
+        read_accept_last[tl_rd_addr] = cycle;
+        if (read_log_on) read_log.push_back(cycle);
         model.read_accept(tl_rd_addr, tl_rd_tag, cycle);
         if (window_on) begin
           window_reads++;

@@ -92,6 +92,7 @@ package dtc_tb_pkg;
   rd_req_t host_rd_q[$];
   wr_req_t host_wr_q[$];
   bit      host_hold;
+  bit      host_hold_wr;
   int      host_rd_pushed;
   int      host_wr_pushed;
 
@@ -131,6 +132,10 @@ package dtc_tb_pkg;
   bit     stop_now;
   longint last_rd_accept;
   longint last_wr_accept;
+  longint read_accept_last[addr_t];
+  longint read_done_last[addr_t];
+  bit     read_log_on;
+  longint read_log[$];
 
   // ==========================================================================
   // APB requests served by the APB agent
@@ -155,6 +160,7 @@ package dtc_tb_pkg;
   int       apb_served;
   int       apb_accesses;
   int       apb_longest_wait;
+  longint   apb_setup_cycle;
 
   // ==========================================================================
   // Walk responder state
@@ -162,6 +168,7 @@ package dtc_tb_pkg;
 
   typedef struct {
     logic [7:0] id;
+    addr_t      addr;
     line_t      data;
     longint     due;
   } walk_rsp_t;
@@ -171,10 +178,31 @@ package dtc_tb_pkg;
     logic [3:0] word;
     ptr_t       wdata;
     longint     due;
+    int         order;
   } walk_posted_t;
+
+  typedef struct {
+    longint cycle;
+    ptr_t   ptr;
+  } writeback_t;
 
   walk_rsp_t    walk_responses[$];
   walk_posted_t walk_posted[$];
+
+  // Posted writes of one table line land in acceptance order
+  int           walk_line_accepted[addr_t];
+  int           walk_line_applied[addr_t];
+  longint       walk_line_due[addr_t];
+  int           walk_hold_next[addr_t];
+  ptr_t         walk_written[addr_t][int];
+  int           walk_writes_behind;
+  int           walk_reads_behind;
+
+  // Last read request and last response taken of each table line by slice, and the write-backs
+  // of each host line
+  longint       walk_read_by_slice[addr_t][int];
+  longint       walk_rsp_by_slice[addr_t][int];
+  writeback_t   writebacks[addr_t][$];
   bit           walk_outstanding[256];
   int           walk_reads;
   int           walk_writes;
@@ -192,16 +220,50 @@ package dtc_tb_pkg;
     return count;
   endfunction
 
-  // Posted writes reach the table, oldest first
+  // Posted writes reach the table, oldest first. The due cycles of one line never fall, so its
+  // writes land in acceptance order, and the order number checks that.
   function automatic void walk_apply_posted(addr_t only_addr, bit every_line, bit only_due);
     walk_posted_t keep[$];
     foreach (walk_posted[i]) begin
-      if ((every_line || walk_posted[i].addr == only_addr) && (!only_due || walk_posted[i].due <= cycle))
+      if ((every_line || walk_posted[i].addr == only_addr) && (!only_due || walk_posted[i].due <= cycle)) begin
+        if (!walk_line_applied.exists(walk_posted[i].addr)) walk_line_applied[walk_posted[i].addr] = 0;
+        if (walk_posted[i].order != walk_line_applied[walk_posted[i].addr])
+          fail($sformatf("walk responder applied write %0d of table line %010h as number %0d",
+                         walk_posted[i].order, walk_posted[i].addr, walk_line_applied[walk_posted[i].addr]));
+        walk_line_applied[walk_posted[i].addr] = walk_posted[i].order + 1;
         model.dram.set_word(walk_posted[i].addr, int'(walk_posted[i].word), walk_posted[i].wdata);
-      else
+      end else begin
         keep.push_back(walk_posted[i]);
+      end
     end
     walk_posted = keep;
+  endfunction
+
+  function automatic int walk_posted_count(addr_t line_addr);
+    int count;
+    count = 0;
+    foreach (walk_posted[i]) if (walk_posted[i].addr == line_addr) count++;
+    return count;
+  endfunction
+
+  // Write-backs of a host line taken at or after a cycle
+  function automatic int writebacks_since(addr_t host, longint from_cycle);
+    writeback_t seen[$];
+    int count;
+    count = 0;
+    if (writebacks.exists(host)) seen = writebacks[host];
+    foreach (seen[i]) if (seen[i].cycle >= from_cycle) count++;
+    return count;
+  endfunction
+
+  function automatic longint walk_read_cycle(addr_t line_addr, int slice);
+    if (!walk_read_by_slice.exists(line_addr) || !walk_read_by_slice[line_addr].exists(slice)) return -1;
+    return walk_read_by_slice[line_addr][slice];
+  endfunction
+
+  function automatic longint walk_rsp_cycle(addr_t line_addr, int slice);
+    if (!walk_rsp_by_slice.exists(line_addr) || !walk_rsp_by_slice[line_addr].exists(slice)) return -1;
+    return walk_rsp_by_slice[line_addr][slice];
   endfunction
 
   function automatic void walk_drain_posted();
@@ -228,6 +290,7 @@ package dtc_tb_pkg;
   function automatic void walk_inject_stray(int slice);
     walk_rsp_t response;
     response.id   = {3'(slice), 5'd31};
+    response.addr = '0;
     response.data = rand_line();
     response.due  = cycle;
     walk_responses.push_back(response);

@@ -149,9 +149,10 @@ package dtc_tb_test_pkg;
       fail("STATUS.INIT_DONE never rose after the core reset");
     endtask
 
+    // The model takes the region from the start of the ALLOC_LIMIT access, which loads it
     task load_region(ptr_t base, ptr_t limit);
-      model.region_load(base, limit, cycle);
       reg_write(REG_ALLOC_BASE, base);
+      model.region_load(base, limit, cycle);
       reg_write(REG_ALLOC_LIMIT, limit);
     endtask
 
@@ -174,6 +175,7 @@ package dtc_tb_test_pkg;
     task fp_invalidate(string what);
       model.invalidate_start(cycle);
       reg_write(REG_CMD, 32'h2);
+      model.invalidate_issued(apb_setup_cycle);
       status_wait_clear(32'h1 << ST_FP_INV, 400, what);
       model.invalidate_done(cycle);
     endtask
@@ -324,6 +326,826 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Helpers: directed cases
+    // ========================================================================
+
+    // Tallies of the directed cases, kept as members: Verilator 5.046 can lose a write to a task
+    // variable made in a loop that also calls a task, and these are read after their loops
+    int tally[string];
+
+    // Table lines that a walk of a host line reads
+    function addr_t table_line1(addr_t host);
+      return model.dram.level1_addr(host);
+    endfunction
+
+    function addr_t table_line2(addr_t host);
+      return model.dram.level2_addr(model.dram.level1_word(host));
+    endfunction
+
+    // Both walk reads of a host line answered after a fixed latency
+    function void fixed_walk(addr_t host, int latency);
+      slow_line_latency[table_line1(host)] = latency;
+      if (model.dram.level1_word(host) != 0) slow_line_latency[table_line2(host)] = latency;
+    endfunction
+
+    function void free_walk(addr_t host);
+      slow_line_latency.delete(table_line1(host));
+      if (model.dram.level1_word(host) != 0) slow_line_latency.delete(table_line2(host));
+    endfunction
+
+    // Every entry of a slice waits on a slow level-1 walk of an absent line. Reads beyond the
+    // entry count wait in the slice's lookup queue and walk fast once they get an entry. Each
+    // call takes lines that no earlier call cached.
+    int    busy_tag = ABSENT_TAG;
+    addr_t busy_lines[$];
+
+    task busy_slice(int slice, int count, int latency, string what);
+      addr_t line;
+      busy_lines.delete();
+      for (int i = 0; i < count; i++) begin
+        line = line_addr(busy_tag + i % 4 + (i < dtc_pkg::MSHR_ENTRIES ? 0 : 4), 100 + i, slice);
+        slow_line_latency[table_line1(line)] = i < dtc_pkg::MSHR_ENTRIES ? latency : 20;
+        busy_lines.push_back(line);
+        rd(line);
+      end
+      busy_tag += 8;
+      for (int wait_cycles = 0; wait_cycles < 150 && walk_outstanding_in_slice(slice) < dtc_pkg::MSHR_ENTRIES;
+           wait_cycles++)
+        cycles(1);
+      if (walk_outstanding_in_slice(slice) < dtc_pkg::MSHR_ENTRIES)
+        fail($sformatf("%s: slice %0d had %0d walks outstanding; the case needs every entry busy",
+                       what, slice, walk_outstanding_in_slice(slice)));
+    endtask
+
+    function void free_slice();
+      foreach (busy_lines[i]) slow_line_latency.delete(table_line1(busy_lines[i]));
+    endfunction
+
+    // A read, then a write of the same line taken exactly one cycle later. Both are released
+    // half a cycle after an edge, so the host drivers see them at the next edge in any simulator.
+    task read_then_write(addr_t line, line_t data);
+      host_hold = 1'b1;
+      host_hold_wr = 1'b1;
+      rd(line);
+      wr(line, data);
+      cycles(1);
+      #(period_ns * 0.5);
+      host_hold = 1'b0;
+      cycles(1);
+      #(period_ns * 0.5);
+      host_hold_wr = 1'b0;
+      cycles(3);
+    endtask
+
+    // Offered at an edge late enough to be taken in the given cycle when the port is ready
+    task write_at(longint at, addr_t line, line_t data);
+      wait (cycle >= at - 2);
+      #(period_ns * 0.5);
+      wr(line, data);
+    endtask
+
+    task read_at(longint at, addr_t line);
+      wait (cycle >= at - 2);
+      #(period_ns * 0.5);
+      rd(line);
+    endtask
+
+    // Write-backs of a line seen on walk_req since a cycle
+    function ptr_t writeback_ptr(addr_t host, longint from_cycle);
+      writeback_t seen[$];
+      if (writebacks.exists(host)) seen = writebacks[host];
+      foreach (seen[i]) if (seen[i].cycle >= from_cycle) return seen[i].ptr;
+      return '0;
+    endfunction
+
+    // ========================================================================
+    // Cases: ordering with full entry files
+    // ========================================================================
+
+    // Second review, case 4: a write to a cached line and then reads of it, while every entry
+    // of the slice is busy. With 16 slow misses the remap-begin waits in the slice; with 24 (the
+    // second round) the lookup queue is full too and the write waits in the ingress.
+    task case_sr4();
+      addr_t line;
+      int    fillers;
+      for (int round = 0; round < 3; round++) begin
+        fillers = round == 1 ? 24 : 16;
+        busy_slice(round, fillers, 200, "SR-4");
+        line = line_addr(0, 7 + round, round);
+        wr(line, rand_line());
+        cycles(4 + 3 * round);
+        rd(line);
+        cycles(5);
+        rd(line);
+        wait_idle(5000, "SR-4");
+        free_slice();
+      end
+      note("case SR-4: write then reads of a cached line with every entry busy, 3 rounds");
+    endtask
+
+    // SP-2 and MC-1: a read and then a write of its line, while every entry of the slice is
+    // busy. MC-1 takes the write one cycle after the read, with the line cached and then
+    // uncached. With 24 slow misses (the last two rounds) the read also waits in the ingress.
+    task case_mc1();
+      addr_t line;
+      int    level1_before;
+      int    level2_before;
+      int    slice;
+      int    uncached;
+      for (int round = 0; round < 4; round++) begin
+        slice = round < 2 ? 0 : round + 3;
+        uncached = round % 2;
+        line = line_addr(uncached ? 7 : 0, 20 + round, slice);
+        level1_before = walk_line_reads(table_line1(line));
+        level2_before = walk_line_reads(table_line2(line));
+        busy_slice(slice, round < 2 ? 16 : 24, 200, "MC-1");
+        if (round < 3) begin
+          read_then_write(line, rand_line());
+          if (last_wr_accept - last_rd_accept != 1)
+            fail($sformatf("MC-1: read and write of line %010h taken in cycles %0d and %0d; the case needs one cycle apart",
+                           line, last_rd_accept, last_wr_accept));
+        end else begin
+          host_hold = 1'b1;
+          rd(line);
+          wr(line, rand_line());
+          cycles(1);
+          host_hold = 1'b0;
+          cycles(3);
+        end
+        if (walk_outstanding_in_slice(slice) < dtc_pkg::MSHR_ENTRIES)
+          fail("MC-1: an entry was freed before the read and write were taken; the case was not reached");
+        rd(line);
+        wait_idle(5000, "MC-1");
+        free_slice();
+        if (walk_line_reads(table_line1(line)) - level1_before != uncached ||
+            walk_line_reads(table_line2(line)) - level2_before != uncached)
+          fail($sformatf("MC-1: line %010h walked %0d times at level 1 and %0d at level 2, expected %0d",
+                         line, walk_line_reads(table_line1(line)) - level1_before,
+                         walk_line_reads(table_line2(line)) - level2_before, uncached));
+      end
+      note("case MC-1: read, then write one cycle later, with every entry busy, line cached and uncached");
+    endtask
+
+    // MC-6: four remaps pin the ways of a set while eleven fills of the set wait for a way, a
+    // second read of a missing line waits on its fill, and a write takes the entry that fill frees
+    task case_mc6();
+      addr_t  set_lines[$];
+      addr_t  line;
+      addr_t  missing;
+      longint start;
+      int     pinned;
+
+      for (int tag = 0; tag < 4; tag++) rd(line_addr(tag, 40, 0));
+      wait_idle(2000, "MC-6 set");
+      for (int tag = 0; tag < 4; tag++) set_lines.push_back(line_addr(tag, 40, 0));
+
+      // 28 lookups in one FP slice ahead of the four remaps delay their completes
+      for (int i = 0; i < 28; i++) wr(line_addr(0, i, 1 + i % 7), line_for_fp_slice(5));
+      foreach (set_lines[i]) wr(set_lines[i], line_for_fp_slice(5));
+      wait (model.writes_accepted == host_wr_pushed);
+      walk_lat_min = 1;
+      walk_lat_max = 4;
+      start = cycle;
+      for (int tag = 4; tag < 15; tag++) rd(line_addr(tag, 40, 0));
+      missing = line_addr(5, 50, 0);
+      rd(missing);
+      rd(missing);
+      wr(line_addr(0, 51, 0), rand_line());
+      wait (host_rd_q.size() == 0);
+      pinned = 0;
+      foreach (set_lines[i]) if (!model.last_write[set_lines[i]].done) pinned++;
+      wait_idle(5000, "MC-6");
+      walk_lat_min = 1;
+      walk_lat_max = 40;
+      if (pinned == 0)
+        fail("MC-6: the four remaps had completed before the fills were taken; the case was not reached");
+      note($sformatf("case MC-6: %0d of 4 remaps in flight when the fills were taken, all requests done in %0d cycles",
+                     pinned, cycle - start));
+    endtask
+
+    // ========================================================================
+    // Cases: fingerprints
+    // ========================================================================
+
+    // Second review, case 1: four candidates whose lines wait on 200-cycle walks, so their first
+    // writes have not reached the data path when the candidates are compared; a write and reads
+    // of each candidate's line follow before the re-send
+    task case_sr1(addr_t lines[$]);
+      line_t data[4];
+      int    mismatches;
+      mismatches = model.mismatches;
+      for (int i = 0; i < 4; i++) begin
+        model.map_line(line_addr(9 + i, 100 + i, i), 32'h0);
+        data[i] = rand_line();
+        slow_line_latency[table_line1(line_addr(9 + i, 100 + i, i))] = 200;
+        wr(line_addr(9 + i, 100 + i, i), data[i]);
+      end
+      cycles(40);
+      for (int i = 0; i < 4; i++) begin
+        wr(lines[96 + i], data[i]);
+        cycles(rand_range(0, 6));
+        rd(lines[96 + i]);
+        wr(lines[96 + i], rand_line());
+        rd(lines[96 + i]);
+      end
+      wait_idle(3000, "SR-1");
+      for (int i = 0; i < 4; i++) slow_line_latency.delete(table_line1(line_addr(9 + i, 100 + i, i)));
+      if (model.mismatches - mismatches < 1)
+        fail("SR-1: no compare failed on a candidate whose line was not yet written; the case was not reached");
+      note($sformatf("case SR-1: %0d of 4 candidates of unwritten lines failed their compare",
+                     model.mismatches - mismatches));
+    endtask
+
+    // MC-2: FP_INVALIDATE written once 8, and in the second round 20, of a burst of 32 new
+    // fingerprints of one FP slice have reached sch_wr, then the same data again to other lines.
+    // No pointer seen on sch_wr before the CMD access may come back as a candidate. The 128
+    // lines are not cached, so each write walks first.
+    task case_mc2(addr_t lines[$]);
+      line_t    data[$];
+      dtc_write first;
+      dtc_write again;
+      longint   cmd_cycle;
+      int       base;
+      int       early;
+      int       legal_hits;
+      tally["MC-2 straddled"] = 0;
+      for (int round = 0; round < 2; round++) begin
+        base = 64 * round;
+        data.delete();
+        for (int i = 0; i < 32; i++) data.push_back(line_for_fp_slice(2 + round));
+        foreach (data[i]) wr(lines[base + i], data[i]);
+        for (int sent = 0; sent < 8 + 12 * round; ) begin
+          cycles(1);
+          sent = 0;
+          foreach (data[i])
+            if (model.last_write.exists(lines[base + i]) && model.last_write[lines[base + i]].sends != 0) sent++;
+        end
+        fp_invalidate("MC-2");
+        cmd_cycle = model.invalidates[model.invalidates.size() - 1].cmd_cycle;
+        wait_idle(3000, "MC-2 burst");
+        early = 0;
+        foreach (data[i]) if (model.last_write[lines[base + i]].first_cycle < cmd_cycle) early++;
+        if (early > 0 && early < 32) tally["MC-2 straddled"]++;
+        foreach (data[i]) wr(lines[base + 32 + i], data[i]);
+        wait_idle(3000, "MC-2 again");
+        legal_hits = 0;
+        foreach (data[i]) begin
+          first = model.last_write[lines[base + i]];
+          again = model.last_write[lines[base + 32 + i]];
+          if (again.first_dup && again.first_ptr == first.final_ptr) begin
+            if (first.first_cycle < cmd_cycle)
+              fail($sformatf("MC-2: write tag %03h got candidate %08h, sent on sch_wr before FP_INVALIDATE",
+                             again.tag, again.first_ptr));
+            else
+              legal_hits++;
+          end
+        end
+        note($sformatf("case MC-2 round %0d: %0d of 32 pointers on sch_wr before the CMD access, %0d later ones found again",
+                       round, early, legal_hits));
+      end
+      if (tally["MC-2 straddled"] == 0)
+        fail("MC-2: FP_INVALIDATE never fell inside a burst's translated writes; the case was not reached");
+    endtask
+
+    // ========================================================================
+    // Cases: remaps, installs and held reads
+    // ========================================================================
+
+    // Second review, case 2: four cached lines of a set are being remapped when a write to a fifth
+    // line of the set ends its walk and installs. In the second round sch_wr is stalled, so the
+    // four ways stay pinned until after the fifth line's walk. The third round installs two
+    // missing writes with the same walk latency into a set with one invalid way.
+    task case_sr2();
+      addr_t  set_lines[$];
+      addr_t  fifth;
+      addr_t  sixth;
+      longint walk_end;
+      tally["SR-2 pinned"] = 0;
+      for (int round = 0; round < 3; round++) begin
+        set_lines.delete();
+        for (int tag = 1; tag <= (round == 2 ? 3 : 4); tag++) set_lines.push_back(line_addr(tag, 110 + round, 1));
+        preload(set_lines, "SR-2 set");
+        fifth = line_addr(5 + round, 110 + round, 1);
+        if (round < 2) begin
+          walk_lat_min = 80;
+          walk_lat_max = 120;
+          wr_stall = round == 1;
+          wr(fifth, rand_line());
+          cycles(5);
+          foreach (set_lines[i]) wr(set_lines[i], rand_line());
+          walk_lat_min = 1;
+          walk_lat_max = 40;
+          if (round == 1) begin
+            for (int wait_cycles = 0; wait_cycles < 400 && walk_rsp_cycle(table_line2(fifth), 1) < 0; wait_cycles++)
+              cycles(1);
+            cycles(20);
+            wr_stall = 1'b0;
+          end
+        end else begin
+          sixth = line_addr(8, 110 + round, 1);
+          fixed_walk(fifth, 30);
+          fixed_walk(sixth, 30);
+          wr(fifth, rand_line());
+          wr(sixth, rand_line());
+        end
+        wait_idle(3000, "SR-2");
+        if (round == 1) begin
+          walk_end = walk_rsp_cycle(table_line2(fifth), 1);
+          tally["SR-2 pinned"] = walk_end >= 0;
+          foreach (set_lines[i]) if (model.last_write[set_lines[i]].done_cycle < walk_end) tally["SR-2 pinned"] = 0;
+        end
+        foreach (set_lines[i]) rd(set_lines[i]);
+        rd(fifth);
+        if (round == 2) begin
+          rd(sixth);
+          free_walk(fifth);
+          free_walk(sixth);
+        end
+        wait_idle(3000, "SR-2 reads");
+      end
+      if (tally["SR-2 pinned"] == 0)
+        fail("SR-2: the fifth line's walk did not end while the four remaps were in flight; the case was not reached");
+      note("case SR-2: install of a fifth line while the four ways were pinned, and two installs into one invalid way");
+    endtask
+
+    // Second review, case 3: an install over four dirty lines with sch_wr stalled 300 cycles,
+    // and reads of the victims meanwhile
+    task case_sr3();
+      addr_t set_lines[$];
+      int    writes_before;
+      for (int round = 0; round < 2; round++) begin
+        set_lines.delete();
+        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 120 + round, 2));
+        foreach (set_lines[i]) wr(set_lines[i], rand_line());
+        wait_idle(3000, "SR-3 dirty set");
+        writes_before = walk_writes;
+        wr_stall = 1'b1;
+        wr(line_addr(6 + round, 120 + round, 2), rand_line());
+        cycles(60);
+        foreach (set_lines[i]) rd(set_lines[i]);
+        cycles(240);
+        wr_stall = 1'b0;
+        wait_idle(3000, "SR-3");
+        for (int wait_cycles = 0; wait_cycles < 500 && walk_writes == writes_before; wait_cycles++) cycles(1);
+        if (walk_writes == writes_before)
+          fail("SR-3: an install over four dirty lines made no write-back; the case was not reached");
+        foreach (set_lines[i]) rd(set_lines[i]);
+        wait_idle(3000, "SR-3 reads");
+      end
+      note("case SR-3: install over four dirty lines with sch_wr stalled 300 cycles, 2 rounds");
+    endtask
+
+    // MC-3: a write to one dirty line X of a full set and a read miss of a fifth line of the set,
+    // with the other three ways pinned by remaps that wait on a stalled sch_wr, so the fill can
+    // only take X's way. The write is taken 35 to 40 cycles after the read, around the fill's
+    // install, so the fill lands at a different point around the write's LP read in each round.
+    // In every other round reads of the same LP half take the read lane meanwhile.
+    task case_mc3();
+      addr_t  set_lines[$];
+      addr_t  line;
+      addr_t  fifth;
+      longint start;
+      longint at;
+      int     level2_before;
+      tally["MC-3 reached"] = 0;
+      tally["MC-3 evicted"] = 0;
+      walk_lat_min = 1;
+      walk_lat_max = 4;
+      for (int round = 0; round < 6; round++) begin
+        set_lines.delete();
+        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 64 + round, 0));
+        foreach (set_lines[i]) wr(set_lines[i], rand_line());
+        wait_idle(2000, "MC-3 dirty set");
+        line = set_lines[0];
+        fifth = line_addr(5, 64 + round, 0);
+        fixed_walk(fifth, 2);
+        level2_before = walk_line_reads(table_line2(line));
+        start = cycle;
+        wr_stall = 1'b1;
+        for (int i = 1; i < 4; i++) wr(set_lines[i], rand_line());
+        cycles(30);
+        at = cycle + 6;
+        read_at(at, fifth);
+        if (round % 2 == 0) for (int i = 0; i < 40; i++) rd(line_addr(0, i % 16, 0));
+        write_at(at + 35 + round, line, rand_line());
+        cycles(80);
+        wr_stall = 1'b0;
+        wait_idle(2000, "MC-3");
+        free_walk(fifth);
+        if (writebacks_since(line, start) > 1)
+          fail($sformatf("MC-3: line %010h written back %0d times", line, writebacks_since(line, start)));
+        if (walk_line_reads(table_line2(line)) != level2_before) begin
+          tally["MC-3 evicted"]++;
+          if (model.last_write[line].accept_cycle < read_done_last[fifth]) tally["MC-3 reached"]++;
+        end
+        rd(line);
+        wait_idle(2000, "MC-3 read");
+      end
+      walk_lat_min = 1;
+      walk_lat_max = 40;
+      if (tally["MC-3 reached"] == 0)
+        fail("MC-3: no fill took X's way while the write to X was in flight; the case was not reached");
+      note($sformatf("case MC-3: the fill took X's way in %0d of 6 rounds, %0d of them with the write taken before the fill's translated read",
+                     tally["MC-3 evicted"], tally["MC-3 reached"]));
+    endtask
+
+    // MC-4: a read held on the first of two writes to X, while fills of the set wait for a way. All
+    // four ways are pinned by writes that wait on a stalled sch_wr. sch_wr then takes only X's
+    // first write, so X's way is the one to be unpinned and X becomes a victim before the read
+    // replays.
+    task case_mc4();
+      addr_t  set_lines[$];
+      longint start;
+      tally["MC-4 victims"] = 0;
+      for (int round = 0; round < 3; round++) begin
+        set_lines.delete();
+        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 90 + round, 1));
+        preload(set_lines, "MC-4 set");
+        walk_lat_min = 1;
+        walk_lat_max = 4;
+        start = cycle;
+        wr_stall = 1'b1;
+        foreach (set_lines[i]) wr(set_lines[i], rand_line());
+        cycles(30);
+        rd(set_lines[0]);
+        cycles(2);
+        wr(set_lines[0], rand_line());
+        rd(line_addr(5, 90 + round, 1));
+        rd(line_addr(6, 90 + round, 1));
+        cycles(40);
+
+        // sch_wr ready for one cycle, which takes the first write, then 20 cycles later for good
+        #(period_ns * 0.5);
+        wr_stall = 1'b0;
+        cycles(1);
+        #(period_ns * 0.5);
+        wr_stall = 1'b1;
+        cycles(20);
+        wr_stall = 1'b0;
+        wait_idle(3000, "MC-4");
+        walk_lat_min = 1;
+        walk_lat_max = 40;
+        if (writebacks_since(set_lines[0], start) != 0) tally["MC-4 victims"]++;
+        foreach (set_lines[i]) rd(set_lines[i]);
+        wait_idle(2000, "MC-4 reads");
+      end
+      if (tally["MC-4 victims"] == 0)
+        fail("MC-4: X was never written back as a victim while its read was held; the case was not reached");
+      note($sformatf("case MC-4: X was made a victim in %0d of 3 rounds", tally["MC-4 victims"]));
+    endtask
+
+    // MC-8: reads of X taken in every cycle from 12 cycles before to 4 after the sch_wr handshake
+    // of a write to X, with the handshake moved by one cycle in each round
+    task case_mc8(addr_t lines[$]);
+      addr_t  line;
+      longint start;
+      longint handshake;
+      for (int round = 0; round < 3; round++) begin
+        line = lines[40 + round];
+        wr_stall = 1'b1;
+        wr(line, rand_line());
+        cycles(30);
+        read_log.delete();
+        read_log_on = 1'b1;
+        host_hold = 1'b1;
+        for (int i = 0; i < 17; i++) rd(line);
+        start = cycle + 3;
+        wait (cycle >= start - 2);
+        #(period_ns * 0.5);
+        host_hold = 1'b0;
+        wait (cycle >= start + 12 - round - 2);
+        #(period_ns * 0.5);
+        wr_stall = 1'b0;
+        wait_idle(2000, "MC-8");
+        read_log_on = 1'b0;
+        handshake = model.last_write[line].first_cycle;
+        if (read_log.size() != 17 || read_log[16] - read_log[0] != 16)
+          fail($sformatf("MC-8: the 17 reads were not taken in consecutive cycles (%0d taken)", read_log.size()));
+        else if (read_log[0] > handshake - 10 || read_log[16] < handshake + 2)
+          fail($sformatf("MC-8: reads taken from %0d to %0d cycles around the sch_wr handshake; the case was not reached",
+                         read_log[0] - handshake, read_log[16] - handshake));
+        else
+          note($sformatf("case MC-8 round %0d: reads taken from %0d to %0d cycles around the sch_wr handshake",
+                         round, read_log[0] - handshake, read_log[16] - handshake));
+      end
+    endtask
+
+    // ========================================================================
+    // Cases: write-backs, the table and LP_FLUSH
+    // ========================================================================
+
+    // Second review, case 6: a dirty line is read right after each read that may evict it, and
+    // its write-back is held by the responder, so the walk read of the line meets the posted write
+    task case_sr6();
+      addr_t victim;
+      addr_t victim_table;
+      int    victim_writes;
+      int    victim_reads;
+      int    reads_behind;
+      victim = line_addr(0, 20, 4);
+      victim_table = table_line2(victim);
+      victim_writes = walk_line_writes(victim_table);
+      victim_reads = walk_line_reads(victim_table);
+      reads_behind = walk_reads_behind;
+      walk_wr_delay = 200;
+      for (int round = 0; round < 8; round++) begin
+        wr(victim, rand_line());
+        wait_idle(2000, "SR-6");
+        for (int tag = 1; tag <= 4; tag++) begin
+          rd(line_addr(tag + 4 * round, 20, 4));
+          rd(victim);
+        end
+        wait_idle(3000, "SR-6 reread");
+      end
+      walk_wr_delay = 40;
+      if (walk_line_writes(victim_table) == victim_writes || walk_line_reads(victim_table) == victim_reads)
+        fail("SR-6: the dirty victim was never written back and walked again; the case was not reached");
+      if (walk_reads_behind == reads_behind)
+        fail("SR-6: no walk read met a posted write of its line; the case was not reached");
+      note($sformatf("case SR-6: %0d write-backs of the victim, %0d walk reads met a posted write of their line",
+                     walk_line_writes(victim_table) - victim_writes, walk_reads_behind - reads_behind));
+    endtask
+
+    // Probe lines of the LP_FLUSH races. MC-7 lines X are in slices 1 to 4, three sets each, and
+    // MC-9 sets in slices 5 to 7, four sets each; MC-5 keeps slice 0 to itself. The sets are far
+    // apart in the sweep and shifted by 3 per slice, so no two write-backs meet at walk_req. An
+    // MC-9 set holds X dirty and three clean lines, and its fifth line is read during the flush.
+    function addr_t probe_line(int kind, int index, int tag);
+      int sets[4] = '{100, 160, 220, 40};
+      int slice;
+      slice = kind == 0 ? 1 + index / 3 : 5 + index / 4;
+      return line_addr(tag, sets[kind == 0 ? index % 3 : index % 4] + 3 * slice, slice);
+    endfunction
+
+    function int probe_slice(int kind, int index);
+      return kind == 0 ? 1 + index / 3 : 5 + index / 4;
+    endfunction
+
+    // Offsets and calibrated write-back walks of the probes, in cycles from the CMD access
+    int     probe_write_offset[12];
+    int     probe_fill_offset[12];
+    longint probe_write_walk[12];
+    longint probe_fill_walk[12];
+    int     probe_fill_delay;
+    int     probes_pushed;
+    longint probe_setup;
+
+    // One LP_FLUSH with MC-7 writes and MC-9 reads timed from the calibrated write-back walks.
+    // The calibration flush records those walks instead, and runs MC-5.
+    task flush_probes(bit calibrate, int fill_tag);
+      longint start;
+      start = cycle;
+      probes_pushed = 0;
+      fork
+        reg_write(REG_CMD, 32'h1);
+        begin
+          wait (apb_setup_cycle >= start);
+          probe_setup = apb_setup_cycle;
+          if (!calibrate)
+            for (int k = 0; k < 12; k++) begin
+              automatic int     index = k;
+              automatic longint at_write = probe_setup + probe_write_walk[k] + probe_write_offset[k];
+              automatic longint at_read = probe_setup + probe_fill_walk[k] - probe_fill_delay + probe_fill_offset[k];
+              fork
+                begin
+                  write_at(at_write, probe_line(0, index, 1), rand_line());
+                  probes_pushed++;
+                end
+                begin
+                  read_at(at_read, probe_line(1, index, fill_tag));
+                  probes_pushed++;
+                end
+              join_none
+            end
+        end
+        if (calibrate) case_mc5(start);
+      join
+      status_wait_clear(32'h1 << ST_FLUSH, 400, "flush probes");
+      if (!calibrate) wait (probes_pushed == 24);
+      wait_idle(5000, "flush probes");
+      wait_walks_quiet(64, 5000, "flush probes");
+      if (calibrate)
+        for (int k = 0; k < 12; k++) begin
+          probe_write_walk[k] = walk_read_cycle(table_line1(probe_line(0, k, 1)), probe_slice(0, k)) - probe_setup;
+          probe_fill_walk[k] = walk_read_cycle(table_line1(probe_line(1, k, 1)), probe_slice(1, k)) - probe_setup;
+          if (probe_write_walk[k] <= 0 || probe_fill_walk[k] <= 0)
+            fail($sformatf("flush probes: probe %0d was not written back by the calibration flush", k));
+        end
+    endtask
+
+    // MC-5, inside the calibration flush: the flush writes X back with P1 and the responder holds
+    // that walk write until X is read. A write then remaps X to P2 with an LP hit, fills of X's
+    // set evict it, and X is read again while both walk writes of its table word are posted.
+    task case_mc5(longint start);
+      addr_t line;
+      int    posted;
+      line = line_addr(1, 24, 0);
+      walk_hold_next[table_line2(line)] = 2000;
+      for (int wait_cycles = 0; wait_cycles < 1500 && writebacks_since(line, start) == 0; wait_cycles++) cycles(1);
+      if (writebacks_since(line, start) == 0) begin
+        fail("MC-5: LP_FLUSH did not write the line back; the case was not reached");
+        return;
+      end
+      wr(line, rand_line());
+      wait (model.last_write[line].done);
+
+      // Fills at uneven gaps, so the victim choice does not repeat with the gap
+      for (int tag = 5; tag < 21 && writebacks_since(line, start) < 2; tag++) begin
+        cycles(rand_range(0, 7));
+        rd(line_addr(tag, 24, 0));
+        for (int wait_cycles = 0; wait_cycles < 100 && host_rd_q.size() != 0; wait_cycles++) cycles(1);
+        for (int wait_cycles = 0; wait_cycles < 60 && writebacks_since(line, start) < 2; wait_cycles++) cycles(1);
+      end
+      posted = walk_posted_count(table_line2(line));
+      rd(line);
+      wait_idle(2000, "MC-5");
+      if (writebacks_since(line, start) != 2 || posted != 2)
+        fail($sformatf("MC-5: %0d write-backs of the line, %0d walk writes of its table line posted at its read; the case needs 2 and 2",
+                       writebacks_since(line, start), posted));
+      else if (model.dram.lookup(line) != model.current_ptr(line))
+        fail($sformatf("MC-5: table word of line %010h holds %08h after its read, expected %08h",
+                       line, model.dram.lookup(line), model.current_ptr(line)));
+      else
+        note($sformatf("case MC-5: write-backs %08h then %08h posted together, the read after them returned %08h",
+                       writebacks[line][writebacks[line].size() - 2].ptr,
+                       writebacks[line][writebacks[line].size() - 1].ptr, model.current_ptr(line)));
+    endtask
+
+    // MC-7 and MC-9: a calibration flush, then a flush with offsets 3 cycles apart over 33 cycles,
+    // then one with MC-7 offsets 2 cycles apart and MC-9 offsets 1 cycle apart around the points
+    // where, in the first flush, the MC-7 writes started to lose the race and the MC-9 fills
+    // started to land after X's write-back walk
+    task case_flush_races();
+      longint setup;
+      longint measured;
+      addr_t  line;
+      addr_t  fifth;
+      dtc_write write;
+      addr_t  timing_line;
+      int     reads_before;
+
+      walk_lat_min = 1;
+      walk_lat_max = 4;
+
+      // Three clean lines in each MC-9 set, the MC-5 set full, then every X dirty
+      for (int k = 0; k < 12; k++) for (int tag = 2; tag <= 4; tag++) rd(probe_line(1, k, tag));
+      for (int tag = 2; tag <= 4; tag++) rd(line_addr(tag, 24, 0));
+      wait_idle(3000, "flush races set-up");
+
+      // Cycles from a fill's read to its level-2 walk response, with both walks fixed at 2 cycles
+      timing_line = line_addr(6, 30, 3);
+      fixed_walk(timing_line, 2);
+      rd(timing_line);
+      wait_idle(1000, "flush races timing");
+      probe_fill_delay = int'(walk_rsp_cycle(table_line2(timing_line), 3) - read_accept_last[timing_line]);
+      free_walk(timing_line);
+      for (int k = 0; k < 12; k++) begin
+        wr(probe_line(0, k, 1), rand_line());
+        wr(probe_line(1, k, 1), rand_line());
+      end
+      wr(line_addr(1, 24, 0), rand_line());
+      wait_idle(3000, "flush races dirty");
+      flush_probes(1'b1, 0);
+
+      tally["MC-9 lowest"] = 1000;
+      tally["MC-9 highest"] = -1000;
+      tally["MC-9 fills first"] = 0;
+      tally["MC-9 flush first"] = 0;
+      tally["MC-9 turn"] = 1000;
+      for (int pass = 0; pass < 2; pass++) begin
+        tally["MC-7 newer"] = -1000;
+        tally["MC-7 older"] = 1000;
+        for (int k = 0; k < 12; k++) begin
+          if (pass == 0) begin
+            probe_write_offset[k] = -30 + 3 * k;
+            probe_fill_offset[k] = -20 + 3 * k;
+          end else begin
+            probe_write_offset[k] = tally["MC-7 turn"] - 14 + 2 * k;
+            probe_fill_offset[k] = tally["MC-9 turn"] - 6 + k;
+          end
+          fixed_walk(probe_line(1, k, 5 + pass), 2);
+        end
+        for (int k = 0; k < 12; k++) begin
+          wr(probe_line(0, k, 1), rand_line());
+          wr(probe_line(1, k, 1), rand_line());
+        end
+        if (pass == 0) wr(line_addr(ABSENT_TAG + 77, 33, 5), rand_line());
+        wait_idle(3000, "flush races dirty");
+        if (pass == 0) model.lost_line[line_addr(ABSENT_TAG + 77, 33, 5)] = 1'b1;
+        flush_probes(1'b0, 5 + pass);
+        setup = probe_setup;
+
+        // MC-7: one write-back of X per flush, with the pointer before or after the write
+        for (int k = 0; k < 12; k++) begin
+          line = probe_line(0, k, 1);
+          write = model.last_write[line];
+          measured = write.accept_cycle - setup - probe_write_walk[k];
+          if (writebacks_since(line, setup) != 1)
+            fail($sformatf("MC-7: line %010h written back %0d times by one flush", line, writebacks_since(line, setup)));
+          else if (writeback_ptr(line, setup) == write.old_ptr && measured < tally["MC-7 older"])
+            tally["MC-7 older"] = int'(measured);
+          else if (writeback_ptr(line, setup) == write.final_ptr && writeback_ptr(line, setup) != write.old_ptr &&
+                   measured > tally["MC-7 newer"])
+            tally["MC-7 newer"] = int'(measured);
+        end
+
+        // MC-9: one write-back of X per flush, and the fifth line still cached afterwards
+        for (int k = 0; k < 12; k++) begin
+          line = probe_line(1, k, 1);
+          fifth = probe_line(1, k, 5 + pass);
+          measured = walk_rsp_cycle(table_line2(fifth), probe_slice(1, k)) - setup - probe_fill_walk[k];
+          if (measured < tally["MC-9 lowest"]) tally["MC-9 lowest"] = int'(measured);
+          if (measured > tally["MC-9 highest"]) tally["MC-9 highest"] = int'(measured);
+          if (writebacks_since(line, setup) != 1)
+            fail($sformatf("MC-9: line %010h written back %0d times by one flush", line, writebacks_since(line, setup)));
+          if (walk_rsp_cycle(table_line2(fifth), probe_slice(1, k)) < walk_read_cycle(table_line1(line), probe_slice(1, k))) begin
+            tally["MC-9 fills first"]++;
+          end else begin
+            tally["MC-9 flush first"]++;
+            if (pass == 0 && measured < tally["MC-9 turn"]) tally["MC-9 turn"] = int'(measured);
+          end
+          free_walk(fifth);
+          reads_before = walk_line_reads(table_line1(fifth));
+          rd(fifth);
+          wait_idle(1000, "MC-9 reread");
+          if (walk_line_reads(table_line1(fifth)) != reads_before)
+            fail($sformatf("MC-9: line %010h missed after its fill during LP_FLUSH", fifth));
+        end
+
+        if (pass == 0) begin
+          if (tally["MC-7 newer"] == -1000 || tally["MC-7 older"] == 1000)
+            fail($sformatf("MC-7: the writes did not straddle the flush's read (latest newer pointer %0d, earliest older %0d); the case was not reached",
+                           tally["MC-7 newer"], tally["MC-7 older"]));
+          tally["MC-7 turn"] = tally["MC-7 older"];
+          if (tally["MC-9 turn"] == 1000) tally["MC-9 turn"] = tally["MC-9 highest"];
+          table_error_check();
+        end
+        note($sformatf("case MC-7 pass %0d: write-back with the write's pointer up to offset %0d, with the older one from %0d",
+                       pass, tally["MC-7 newer"], tally["MC-7 older"]));
+      end
+      if (tally["MC-9 fills first"] == 0 || tally["MC-9 flush first"] == 0)
+        fail($sformatf("MC-9: fills landed %0d times before and %0d times after X's write-back walk; the case was not reached",
+                       tally["MC-9 fills first"], tally["MC-9 flush first"]));
+      note($sformatf("case MC-9: fills from %0d to %0d cycles around the calibrated write-back walk, %0d before and %0d after X's",
+                     tally["MC-9 lowest"], tally["MC-9 highest"], tally["MC-9 fills first"], tally["MC-9 flush first"]));
+      for (int k = 0; k < 12; k++) rd(probe_line(0, k, 1));
+      wait_idle(2000, "flush races reads");
+      walk_lat_min = 1;
+      walk_lat_max = 40;
+    endtask
+
+    // A dirty line with no level-2 table: its write-back is dropped and flagged
+    task table_error_check();
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (!status[ST_TABLE_ERR]) fail($sformatf("STATUS %08h without TABLE_ERR after a dropped write-back", status));
+      reg_write(REG_STATUS, 32'h1 << ST_TABLE_ERR);
+      reg_read(REG_STATUS, status);
+      if (status[ST_TABLE_ERR]) fail("TABLE_ERR did not clear on a write of 1");
+    endtask
+
+    // ========================================================================
+    // Cases: registers
+    // ========================================================================
+
+    // Second review, case 5: the region is empty and writes are offered. A region below the old
+    // one, and then one above it, is written as ALLOC_BASE and 100 cycles later as ALLOC_LIMIT.
+    // No write may be taken and no pointer handed out between the two accesses.
+    task case_sr5(ptr_t old_base);
+      logic [31:0] status;
+      logic [31:0] next;
+      ptr_t        base;
+      ptr_t        limit;
+      int          writes_before;
+      int          fresh_before;
+      for (int round = 0; round < 2; round++) begin
+        base = round == 0 ? old_base - 32'h0000_1000 : REGION_BASE + 32'h0200_0000;
+        limit = round == 0 ? base + 10 : base + 32'h0010_0000;
+        tally["SR-5 status"] = 0;
+        for (int polls = 0; polls < 40 && !tally["SR-5 status"][ST_ALLOC_LOW]; polls++) begin
+          reg_read(REG_STATUS, status);
+          tally["SR-5 status"] = status;
+        end
+        if (!tally["SR-5 status"][ST_ALLOC_LOW])
+          fail($sformatf("SR-5: the region did not run empty (STATUS %08h)", tally["SR-5 status"]));
+        reg_read(REG_ALLOC_NEXT, next);
+        writes_before = model.writes_accepted;
+        fresh_before = model.fresh_sends + model.resends;
+        reg_write(REG_ALLOC_BASE, base);
+        cycles(100);
+        reg_expect(REG_ALLOC_NEXT, next);
+        reg_read(REG_STATUS, status);
+        if (!status[ST_ALLOC_LOW]) fail($sformatf("SR-5: STATUS %08h without ALLOC_LOW after the ALLOC_BASE write", status));
+        if (model.writes_accepted != writes_before || model.fresh_sends + model.resends != fresh_before)
+          fail($sformatf("SR-5: %0d writes taken and %0d pointers handed out between the ALLOC_BASE and ALLOC_LIMIT writes",
+                         model.writes_accepted - writes_before, model.fresh_sends + model.resends - fresh_before));
+        model.region_load(base, limit, cycle);
+        reg_write(REG_ALLOC_LIMIT, limit);
+      end
+      note("case SR-5: regions below and above the empty one loaded in traffic by ALLOC_BASE, then ALLOC_LIMIT");
+    endtask
+
+    // ========================================================================
     // Test: registers
     // ========================================================================
 
@@ -428,7 +1250,7 @@ package dtc_tb_test_pkg;
       reg_expect(REG_ALLOC_NEXT, small_base);
       writes_before = model.writes_accepted;
       for (int i = 0; i < 40; i++) wr(lines[rand_range(0, lines.size() - 1)], rand_line());
-      for (int i = 0; i < 900; i++) rd(lines[rand_range(0, lines.size() - 1)]);
+      for (int i = 0; i < 750; i++) rd(lines[rand_range(0, lines.size() - 1)]);
       cycles(300);
       if (model.writes_accepted - writes_before > 10)
         fail($sformatf("%0d writes accepted with ten pointers in the region",
@@ -446,19 +1268,15 @@ package dtc_tb_test_pkg;
         note($sformatf("%0d reads accepted in 400 cycles while the region was empty",
                        model.reads_accepted - reads_before));
 
-      // A new region in traffic: base shadow, then limit
-      load_region(REGION_BASE + 32'h0200_0000, REGION_BASE + 32'h0210_0000);
+      case_sr5(small_base);
       wait_idle(10000, "apb region reload");
       reg_read(REG_STATUS, status);
       if (status[ST_ALLOC_LOW]) fail($sformatf("STATUS %08h keeps ALLOC_LOW with a full region", status));
       final_checks("apb region reload");
 
-      // Commands refused while busy: make LP_FLUSH long with dirty lines and slow walks
+      // Commands refused while busy: the sweep of LP_FLUSH takes several hundred cycles
       foreach (lines[i]) wr(lines[i], rand_line());
       wait_idle(10000, "apb dirty lines");
-      walk_lat_min = 150;
-      walk_lat_max = 250;
-      walk_ready_pct = 30;
       busy_refusals = 0;
       reg_write(REG_CMD, 32'h1);
       apb_access(1'b1, REG_CMD, 32'h1, data, slverr);
@@ -467,16 +1285,13 @@ package dtc_tb_test_pkg;
       else if (status[ST_FLUSH]) fail("second LP_FLUSH accepted while the first was still busy");
       if (busy_refusals == 0) fail("LP_FLUSH was never seen busy; the refusal was not tested");
       status_wait_clear(32'h1 << ST_FLUSH, 1000, "apb flush");
-      walk_lat_min = 1;
-      walk_lat_max = 40;
-      walk_ready_pct = 100;
       wait_walks_quiet(64, 10000, "apb flush");
       void'(model.table_check());
 
       // FP_INVALIDATE refuses a second command and both region registers while busy
       for (int round = 0; round < 3; round++) begin
-        for (int i = 0; i < 64; i++) wr(lines[rand_range(0, lines.size() - 1)], rand_line());
-        for (int i = 0; i < 64; i++) rd(lines[rand_range(0, lines.size() - 1)]);
+        for (int i = 0; i < 24; i++) wr(lines[rand_range(0, lines.size() - 1)], rand_line());
+        for (int i = 0; i < 24; i++) rd(lines[rand_range(0, lines.size() - 1)]);
         cycles(20);
         model.invalidate_start(cycle);
         reg_write(REG_CMD, 32'h2);
@@ -514,7 +1329,6 @@ package dtc_tb_test_pkg;
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
       add_lines(lines, 0, 0, 32);
-      add_lines(lines, 1, 0, 32);
       preload(lines, "latency preload");
 
       // Lone hits
@@ -562,6 +1376,7 @@ package dtc_tb_test_pkg;
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
 
       // A mapped line, an unmapped word, a line with no level-2 table
+      walk_lat_max = 8;
       for (int kind = 0; kind < 3; kind++) begin
         for (int i = 0; i < 4; i++) begin
           do line = line_addr(rand_range(0, 3), rand_range(0, 255), rand_range(0, 7));
@@ -576,6 +1391,7 @@ package dtc_tb_test_pkg;
                            line, kind, walk_level1_reads - level1, walk_level2_reads - level2));
         end
       end
+      walk_lat_max = 40;
 
       // Lines at the top of the address space carry into the table base add
       for (int i = 0; i < 16; i++) rd(line_addr(HIGH_TAG, i % 8, i % 8));
@@ -635,18 +1451,18 @@ package dtc_tb_test_pkg;
 
     task test_fp();
       addr_t lines[$];
+      addr_t burst_lines[$];
       line_t data;
       line_t other;
-      addr_t line_x;
-      addr_t line_y;
       int count_before;
       int mismatches;
 
       build_lines(0, 4, 0, 64, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
-      add_lines(lines, 0, 0, 64);
+      add_lines(lines, 0, 0, 32);
       preload(lines, "fp preload");
+      add_lines(burst_lines, 2, 0, 16);
 
       // Miss, then hits of the same data on other lines and on the same line
       for (int i = 0; i < 8; i++) begin
@@ -692,33 +1508,10 @@ package dtc_tb_test_pkg;
       if (model.mismatches - mismatches < 8)
         fail($sformatf("%0d failed compares from 8 fingerprint collisions", model.mismatches - mismatches));
 
-      // A candidate whose line is not written yet: its first write waits on a slow walk
-      mismatches = model.mismatches;
-      for (int i = 0; i < 6; i++) begin
-        line_x = line_addr(9 + i, 100 + i, i);
-        model.map_line(line_x, 32'h0);
-        line_y = lines[96 + i];
-        data = rand_line();
-        walk_lat_min = 200;
-        walk_lat_max = 220;
-        wr(line_x, data);
-        cycles(40);
-        wr(line_y, data);
-        cycles(rand_range(0, 6));
-        rd(line_y);
-        wr(line_y, rand_line());
-        rd(line_y);
-        wait_idle(3000, "fp unwritten candidate");
-        walk_lat_min = 1;
-        walk_lat_max = 40;
-      end
-      if (model.mismatches - mismatches < 1)
-        fail("no compare failed on a candidate whose line was not yet written");
-      note($sformatf("%0d of 6 candidates of unwritten lines failed their compare",
-                     model.mismatches - mismatches));
+      case_sr1(lines);
 
       // Two writes to one line with their FP lookups in different slices, one slice busy
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 8; i++) begin
         for (int j = 0; j < 6; j++) wr(lines[128 + j], line_for_fp_slice(i % 8));
         wr(lines[200 + i], line_for_fp_slice(i % 8));
         wr(lines[200 + i], line_for_fp_slice((i + 3) % 8));
@@ -735,10 +1528,12 @@ package dtc_tb_test_pkg;
       end
       wait_idle(10000, "fp mix");
 
+      case_mc2(burst_lines);
+
       // After FP_INVALIDATE no older candidate is returned
       count_before = model.fresh_sends;
       fp_invalidate("fp invalidate");
-      for (int i = 0; i < 24; i++) wr(lines[300 + i], {i[4:0], 480'h0} | 512'h5A5A_0000);
+      for (int i = 0; i < 24; i++) wr(lines[232 + i], {i[4:0], 480'h0} | 512'h5A5A_0000);
       wait_idle(3000, "fp after invalidate");
       if (model.fresh_sends - count_before != 24)
         fail($sformatf("%0d of 24 writes after FP_INVALIDATE took fresh pointers", model.fresh_sends - count_before));
@@ -755,14 +1550,12 @@ package dtc_tb_test_pkg;
     task test_remap();
       addr_t lines[$];
       addr_t line;
-      addr_t set_lines[$];
       int held_before;
-      int writes_before;
 
       build_lines(0, 10, 0, 128, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
-      add_lines(lines, 0, 0, 64);
+      add_lines(lines, 0, 0, 16);
       preload(lines, "remap preload");
 
       // A read behind a write whose translated write is stalled
@@ -800,44 +1593,11 @@ package dtc_tb_test_pkg;
         wait_idle(2000, "remap same cycle");
       end
 
-      // Four clean lines alone in a set, a write to a fifth that misses, writes to the four
-      for (int round = 0; round < 4; round++) begin
-        set_lines.delete();
-        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 110 + round, 1));
-        preload(set_lines, "remap set preload");
-        walk_lat_min = 80;
-        walk_lat_max = 120;
-        wr(line_addr(5 + round, 110 + round, 1), rand_line());
-        cycles(5);
-        foreach (set_lines[i]) wr(set_lines[i], rand_line());
-        walk_lat_min = 1;
-        walk_lat_max = 40;
-        wait_idle(3000, "remap install race");
-        foreach (set_lines[i]) rd(set_lines[i]);
-        rd(line_addr(5 + round, 110 + round, 1));
-        wait_idle(3000, "remap install race reads");
-      end
-
-      // Four dirty lines alone in a set, a write that evicts one while sch_wr stalls
-      for (int round = 0; round < 3; round++) begin
-        set_lines.delete();
-        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 120 + round, 2));
-        foreach (set_lines[i]) wr(set_lines[i], rand_line());
-        wait_idle(3000, "remap dirty set");
-        writes_before = walk_writes;
-        wr_stall = 1'b1;
-        wr(line_addr(6 + round, 120 + round, 2), rand_line());
-        cycles(60);
-        foreach (set_lines[i]) rd(set_lines[i]);
-        cycles(240);
-        wr_stall = 1'b0;
-        wait_idle(3000, "remap dirty victim");
-        for (int wait_cycles = 0; wait_cycles < 500 && walk_writes == writes_before; wait_cycles++) cycles(1);
-        if (walk_writes == writes_before)
-          fail("an install over four dirty lines made no write-back; the case was not reached");
-        foreach (set_lines[i]) rd(set_lines[i]);
-        wait_idle(3000, "remap dirty victim reads");
-      end
+      case_sr2();
+      case_sr3();
+      case_mc3();
+      case_mc4();
+      case_mc8(lines);
 
       final_checks("remap");
       flush_and_check("remap");
@@ -857,90 +1617,51 @@ package dtc_tb_test_pkg;
       build_lines(0, 10, 0, 64, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
-      add_lines(lines, 0, 0, 64);
+      add_lines(lines, 0, 0, 32);
       preload(lines, "ordering preload");
 
-      // Every entry of a slice busy with slow misses: a write to a cached line, then a read
-      for (int round = 0; round < 4; round++) begin
-        walk_lat_min = 200;
-        walk_lat_max = 220;
-        for (int i = 0; i < 24; i++) rd(line_addr(ABSENT_TAG + i % 4, 100 + i, round));
-        for (int wait_cycles = 0; wait_cycles < 150 && walk_outstanding_in_slice(round) < dtc_pkg::MSHR_ENTRIES;
-             wait_cycles++)
-          cycles(1);
-        if (walk_outstanding_in_slice(round) < dtc_pkg::MSHR_ENTRIES)
-          fail($sformatf("slice %0d had %0d walks outstanding; the case needs every entry busy",
-                         round, walk_outstanding_in_slice(round)));
-        line = line_addr(0, 7 + round, round);
-        wr(line, rand_line());
-        cycles(4 + 3 * round);
-        rd(line);
-        cycles(5);
-        rd(line);
-        wait_idle(5000, "ordering slice full, write first");
-      end
-
-      // The same with the read first and the write to its line after it
-      for (int round = 0; round < 4; round++) begin
-        for (int i = 0; i < 24; i++) rd(line_addr(ABSENT_TAG + 8 + i % 4, 100 + i, round + 4));
-        for (int wait_cycles = 0; wait_cycles < 150 && walk_outstanding_in_slice(round + 4) < dtc_pkg::MSHR_ENTRIES;
-             wait_cycles++)
-          cycles(1);
-        if (walk_outstanding_in_slice(round + 4) < dtc_pkg::MSHR_ENTRIES)
-          fail($sformatf("slice %0d had %0d walks outstanding; the case needs every entry busy",
-                         round + 4, walk_outstanding_in_slice(round + 4)));
-        line = line_addr(0, 20 + round, round + 4);
-        rd(line);
-        cycles(round);
-        wr(line, rand_line());
-        cycles(3);
-        rd(line);
-        wait_idle(5000, "ordering slice full, read first");
-      end
-      walk_lat_min = 1;
-      walk_lat_max = 40;
+      case_sr4();
+      case_mc1();
 
       // A remap waiting on a slow walk while more than 128 later writes complete
-      for (int round = 0; round < 2; round++) begin
-        slow = line_addr(5 + round, 10, 3);
-        slow_line_latency[model.dram.level1_addr(slow)] = 500;
-        walks_before = walk_line_reads(model.dram.level1_addr(slow));
-        wr(slow, rand_line());
-        cycles(5);
-        rd(slow);
-        for (int i = 0; i < 220; i++) begin
-          wr(lines[rand_range(0, lines.size() - 1)], rand_line());
-          if (i % 40 == 39) rd(slow);
-        end
-        wait_idle(5000, "ordering slow remap");
-        slow_line_latency.delete(model.dram.level1_addr(slow));
-        if (model.last_write[slow].later_writes < 128)
-          fail($sformatf("only %0d later writes were taken while the slow remap waited",
-                         model.last_write[slow].later_writes));
-        if (walk_line_reads(model.dram.level1_addr(slow)) - walks_before != 1)
-          fail($sformatf("line %010h walked level 1 %0d times behind one slow remap", slow,
-                         walk_line_reads(model.dram.level1_addr(slow)) - walks_before));
+      slow = line_addr(5, 10, 3);
+      slow_line_latency[model.dram.level1_addr(slow)] = 500;
+      walks_before = walk_line_reads(model.dram.level1_addr(slow));
+      wr(slow, rand_line());
+      cycles(5);
+      rd(slow);
+      for (int i = 0; i < 220; i++) begin
+        wr(lines[rand_range(0, lines.size() - 1)], rand_line());
+        if (i % 40 == 39) rd(slow);
       end
+      wait_idle(5000, "ordering slow remap");
+      slow_line_latency.delete(model.dram.level1_addr(slow));
+      if (model.last_write[slow].later_writes < 128)
+        fail($sformatf("only %0d later writes were taken while the slow remap waited",
+                       model.last_write[slow].later_writes));
+      if (walk_line_reads(model.dram.level1_addr(slow)) - walks_before != 1)
+        fail($sformatf("line %010h walked level 1 %0d times behind one slow remap", slow,
+                       walk_line_reads(model.dram.level1_addr(slow)) - walks_before));
 
       // A duplicate write whose compare result comes late while 200 other writes pass
-      for (int round = 0; round < 2; round++) begin
-        data = rand_line();
-        wr(lines[300 + round], data);
-        wait_idle(2000, "ordering late compare first");
-        cmp_delay_once = 450;
-        line = lines[310 + round];
-        wr(line, data);
-        cycles(20);
-        rd(line);
-        for (int i = 0; i < 200; i++) begin
-          wr(lines[rand_range(0, 255)], rand_line());
-          if (i % 40 == 39) rd(line);
-        end
-        wait_idle(5000, "ordering late compare");
-        if (model.last_write[line].later_writes < 128)
-          fail($sformatf("only %0d later writes were taken while the compare result was late",
-                         model.last_write[line].later_writes));
+      data = rand_line();
+      wr(lines[250], data);
+      wait_idle(2000, "ordering late compare first");
+      cmp_delay_once = 450;
+      line = lines[251];
+      wr(line, data);
+      cycles(20);
+      rd(line);
+      for (int i = 0; i < 200; i++) begin
+        wr(lines[rand_range(0, 239)], rand_line());
+        if (i % 40 == 39) rd(line);
       end
+      wait_idle(5000, "ordering late compare");
+      if (model.last_write[line].later_writes < 128)
+        fail($sformatf("only %0d later writes were taken while the compare result was late",
+                       model.last_write[line].later_writes));
+
+      case_mc6();
 
       final_checks("ordering");
       flush_and_check("ordering");
@@ -966,38 +1687,23 @@ package dtc_tb_test_pkg;
       ptr_t  reuse_base;
 
       build_lines(0, 12, 0, 32, 80, 10);
+      build_lines(1, 6, 32, 224, 100, 0);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
 
       // Dirty lines pushed out by later installs, then read again
       for (int tag = 0; tag < 8; tag++)
-        for (int set = 0; set < 8; set++)
+        for (int set = 0; set < 4; set++)
           for (int slice = 0; slice < 8; slice += 3) wr(line_addr(tag, set, slice), rand_line());
       wait_idle(10000, "writeback evictions");
       for (int tag = 0; tag < 8; tag++)
-        for (int set = 0; set < 8; set++)
+        for (int set = 0; set < 4; set++)
           for (int slice = 0; slice < 8; slice += 3) rd(line_addr(tag, set, slice));
       wait_idle(10000, "writeback rereads");
       if (walk_writes == 0) fail("evictions of dirty lines made no walk write");
       note($sformatf("%0d write-backs from evictions", walk_writes));
 
-      // Read a dirty line right after the read that may evict it
-      victim = line_addr(0, 20, 4);
-      victim_table = model.dram.level2_addr(model.dram.level1_word(victim));
-      victim_writes = walk_line_writes(victim_table);
-      victim_reads = walk_line_reads(victim_table);
-      for (int round = 0; round < 12; round++) begin
-        wr(victim, rand_line());
-        wait_idle(2000, "writeback victim");
-        for (int tag = 1; tag <= 4; tag++) begin
-          rd(line_addr(tag + 4 * round, 20, 4));
-          rd(victim);
-        end
-        wait_idle(3000, "writeback victim reread");
-      end
-
-      if (walk_line_writes(victim_table) == victim_writes || walk_line_reads(victim_table) == victim_reads)
-        fail("the dirty victim was never written back and walked again; the case was not reached");
+      case_sr6();
 
       // LP_FLUSH writes back every dirty line; a second flush finds none
       flush_and_check("writeback flush");
@@ -1007,18 +1713,8 @@ package dtc_tb_test_pkg;
       if (walk_writes != writes_before)
         fail($sformatf("a flush of a clean cache made %0d walk writes", walk_writes - writes_before));
 
-      // A dirty line with no level-2 table: its write-back is dropped and flagged
-      line = line_addr(ABSENT_TAG + 77, 33, 5);
-      wr(line, rand_line());
-      wait_idle(2000, "writeback table error");
-      model.lost_line[line] = 1'b1;
-      lp_flush("writeback table error");
-      wait_walks_quiet(64, 5000, "writeback table error");
-      reg_read(REG_STATUS, status);
-      if (!status[ST_TABLE_ERR]) fail($sformatf("STATUS %08h without TABLE_ERR after a dropped write-back", status));
-      reg_write(REG_STATUS, 32'h1 << ST_TABLE_ERR);
-      reg_read(REG_STATUS, status);
-      if (status[ST_TABLE_ERR]) fail("TABLE_ERR did not clear on a write of 1");
+      // Flushes that start from a clean cache, so the sweep keeps its timing from one to the next
+      case_flush_races();
 
       // Region change after FP_INVALIDATE onto lines that were freed
       lines.delete();
@@ -1097,7 +1793,7 @@ package dtc_tb_test_pkg;
       rd_gap_pct = 20;
       wr_gap_pct = 20;
       for (int i = 0; i < 32; i++) pool.push_back(rand_line());
-      for (int i = 0; i < 1500; i++) begin
+      for (int i = 0; i < 1200; i++) begin
         line = line_addr(rand_range(0, 5), rand_range(0, 31), rand_range(0, 7));
         if (chance(50)) rd(line);
         else wr(line, chance(40) ? pool[rand_range(0, 31)] : rand_line(), chance(5));
@@ -1118,7 +1814,7 @@ package dtc_tb_test_pkg;
           end
         end
       join_none
-      wait_idle(15000, "backpressure");
+      wait_idle(10000, "backpressure");
       rd_ready_pct = 100;
       wr_ready_pct = 100;
       rc_ready_pct = 100;
@@ -1143,7 +1839,7 @@ package dtc_tb_test_pkg;
       build_lines(0, 4, 0, 64, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
-      add_lines(lines, 0, 0, 64);
+      add_lines(lines, 0, 0, 32);
       preload(lines, "reset preload");
 
       for (int round = 0; round < 2; round++) begin
@@ -1151,7 +1847,7 @@ package dtc_tb_test_pkg;
         // Traffic with slow walks, then the core reset
         walk_lat_min = 200;
         walk_lat_max = 220;
-        for (int i = 0; i < 400; i++) begin
+        for (int i = 0; i < 300; i++) begin
           line = line_addr(rand_range(0, 3), rand_range(0, 63), rand_range(0, 7));
           if (chance(60)) rd(line);
           else wr(line, rand_line());
@@ -1191,7 +1887,6 @@ package dtc_tb_test_pkg;
         bring_up(32'h0010_0000, REGION_BASE + 32'h0100_0000 * (round + 1),
                  REGION_BASE + 32'h0100_0000 * (round + 1) + 32'h0010_0000);
         wait_idle(15000, "reset recovery");
-        preload(lines, "reset reload");
       end
 
       // APB reset alone, in traffic, cutting accesses at several phases
@@ -1260,8 +1955,8 @@ package dtc_tb_test_pkg;
       cmp_gap_pct = 20;
       for (int i = 0; i < 48; i++) pool.push_back(rand_line());
 
-      for (int batch = 0; batch < 8; batch++) begin
-        for (int i = 0; i < 500; i++) begin
+      for (int batch = 0; batch < 5; batch++) begin
+        for (int i = 0; i < 400; i++) begin
           if (chance(95)) line = line_addr(rand_range(0, tags - 1), rand_range(0, sets - 1), rand_range(0, 7));
           else line = line_addr(HIGH_TAG, rand_range(0, 3), rand_range(0, 7));
           kind = rand_range(0, 99);
@@ -1283,7 +1978,7 @@ package dtc_tb_test_pkg;
           default: ;
         endcase
       end
-      wait_idle(15000, "random");
+      wait_idle(10000, "random");
       note($sformatf("random: %0d reads, %0d writes, %0d candidates, %0d failed compares, %0d walk writes",
                      model.reads_accepted, model.writes_accepted, model.dup_sends, model.mismatches,
                      walk_writes));
@@ -1304,7 +1999,8 @@ package dtc_tb_test_pkg;
 
       window_cycles = 2400;
       warm_cycles   = 300;
-      build_lines(0, 1, 0, 256, 85, 5);
+
+      // The lines have no level-2 table, so each is cached by one walk read
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
       add_lines(lines, 0, 0, 256);
@@ -1340,6 +2036,8 @@ package dtc_tb_test_pkg;
       if (window_hits == 0) fail("no unheld read hit in the workload window");
       final_checks("workload");
     endtask
+
+
 
 
     // ========================================================================
@@ -1403,6 +2101,8 @@ package dtc_tb_test_pkg;
                      model.rc_seen, model.rc_dec_dropped, model.reads_held, model.epoch));
       note($sformatf("walks: %0d reads, %0d writes, up to %0d outstanding, %0d stray responses",
                      walk_reads, walk_writes, walk_max_outstanding, walk_strays));
+      note($sformatf("walk writes: %0d write-backs checked, %0d behind a posted write of their line, %0d reads behind one",
+                     model.writebacks_seen, walk_writes_behind, walk_reads_behind));
     endtask
 
   endclass

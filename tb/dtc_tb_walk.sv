@@ -22,6 +22,9 @@ module dtc_tb_walk
   output logic [511:0] walk_rsp_data
 );
 
+  // Table line of the response on the port
+  addr_t taken_addr;
+
   initial begin
     walk_req_ready = 1'b0;
     walk_rsp_valid = 1'b0;
@@ -44,6 +47,9 @@ module dtc_tb_walk
     longint       latency;
     walk_rsp_t    response;
     walk_posted_t write;
+    writeback_t   record;
+    addr_t        host;
+    ptr_t         written[int];
 
     if (walk_req_valid) walk_req_last = cycle;
 
@@ -60,13 +66,34 @@ module dtc_tb_walk
           walk_writes++;
           if (!walk_writes_by_line.exists(walk_req_addr)) walk_writes_by_line[walk_req_addr] = 0;
           walk_writes_by_line[walk_req_addr]++;
-          if (!model.dram.level2.exists(walk_req_addr))
+          if (!model.dram.level2.exists(walk_req_addr)) begin
             fail($sformatf("walk write to %010h word %0d, which holds no level-2 table",
                            walk_req_addr, walk_req_word));
+          end else begin
+            host = model.dram.level2_group[walk_req_addr] | addr_t'(walk_req_word);
+            record.cycle = cycle;
+            record.ptr   = walk_req_wdata;
+            writebacks[host].push_back(record);
+            model.writeback(host, walk_req_wdata, cycle);
+          end
+
+          // A random delay, never ahead of an older write to the same line
+          if (!walk_line_accepted.exists(walk_req_addr)) walk_line_accepted[walk_req_addr] = 0;
+          if (walk_posted_count(walk_req_addr) != 0) walk_writes_behind++;
           write.addr  = walk_req_addr;
           write.word  = walk_req_word;
           write.wdata = walk_req_wdata;
+          write.order = walk_line_accepted[walk_req_addr];
           write.due   = cycle + rand_range(0, walk_wr_delay);
+          if (walk_hold_next.exists(walk_req_addr)) begin
+            write.due = cycle + walk_hold_next[walk_req_addr];
+            walk_hold_next.delete(walk_req_addr);
+          end
+          if (walk_line_due.exists(walk_req_addr) && walk_line_due[walk_req_addr] > write.due)
+            write.due = walk_line_due[walk_req_addr];
+          walk_line_due[walk_req_addr] = write.due;
+          walk_line_accepted[walk_req_addr]++;
+          walk_written[walk_req_addr][int'(walk_req_word)] = walk_req_wdata;
           walk_posted.push_back(write);
         end else begin
           walk_reads++;
@@ -79,12 +106,24 @@ module dtc_tb_walk
           if (walk_outstanding[walk_req_id])
             fail($sformatf("walk id %02h issued again before its response", walk_req_id));
           walk_outstanding[walk_req_id] = 1'b1;
+          walk_read_by_slice[walk_req_addr][int'(walk_req_id[7:5])] = cycle;
+
+          // Every write to the line taken before the read is in its response
+          if (walk_posted_count(walk_req_addr) != 0) walk_reads_behind++;
           walk_apply_posted(walk_req_addr, 1'b0, 1'b0);
           latency = slow_line_latency.exists(walk_req_addr) ? slow_line_latency[walk_req_addr] :
                     rand_range(walk_lat_min, walk_lat_max);
           response.id   = walk_req_id;
+          response.addr = walk_req_addr;
           response.data = model.dram.read_line(walk_req_addr);
           response.due  = cycle + latency;
+          if (walk_written.exists(walk_req_addr)) begin
+            written = walk_written[walk_req_addr];
+            foreach (written[word])
+              if (response.data[32*word +: 32] != written[word])
+                fail($sformatf("walk read of %010h returns %08h in word %0d, the last write taken gave %08h",
+                               walk_req_addr, response.data[32*word +: 32], word, written[word]));
+          end
           walk_responses.push_back(response);
           if (walk_outstanding_count() > walk_max_outstanding)
             walk_max_outstanding = walk_outstanding_count();
@@ -97,6 +136,7 @@ module dtc_tb_walk
       taken = walk_rsp_valid && walk_rsp_ready;
       if (taken) begin
         walk_outstanding[walk_rsp_id] = 1'b0;
+        walk_rsp_by_slice[taken_addr][int'(walk_rsp_id[7:5])] = cycle;
         walk_rsp_valid <= 1'b0;
       end
       if (!walk_rsp_valid || taken) begin
@@ -112,6 +152,7 @@ module dtc_tb_walk
             end
           end
           walk_rsp_valid <= 1'b1;
+          taken_addr     <= walk_responses[chosen].addr;
           walk_rsp_id    <= walk_responses[chosen].id;
           walk_rsp_data  <= walk_responses[chosen].data;
           walk_responses.delete(chosen);
