@@ -7,10 +7,11 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help model bench bench-slice mutants ci signoff
+.PHONY: help model bench bench-slice mutants ci signoff signoff-slice signoff-top
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -27,11 +28,13 @@ model:
 # ----------------------------------------------------------------------------
 # Testbench and mutants through the sign-off command
 # ----------------------------------------------------------------------------
+# Coverage joined at the RTL freeze
 bench:
-	signoff run signoff/dtc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
-	signoff run signoff/dtc_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_slice
+	signoff run signoff/dtc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
+	signoff run signoff/dtc_slice.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_slice
 
 mutants:
+	signoff run signoff/dtc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_slice
 	signoff run signoff/dtc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_top
 
 # ----------------------------------------------------------------------------
@@ -40,3 +43,21 @@ mutants:
 .NOTPARALLEL: ci
 ci: bench mutants flow-ci
 	@echo "ci: every check passed"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off from a clean checkout, outside CI
+# ----------------------------------------------------------------------------
+# Every level is built to GDS and its hand-off views first. Each step runs on
+# after an earlier one failed, and the target fails at the end.
+signoff-slice: slice-handoff
+	signoff run signoff/dtc_slice.toml --out $(SIGNOFF_OUT)/dtc_slice_full
+
+signoff-top: slice-handoff toplevel-handoff
+	signoff run signoff/dtc_top.toml --out $(SIGNOFF_OUT)/dtc_top_full
+
+signoff:
+	@failed=""; for step in signoff-slice signoff-top own-checks; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	    echo "signoff: every level passed"
+

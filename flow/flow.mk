@@ -55,9 +55,9 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
-        top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
+        top-synth \
         slice-check top-check slice-early top-early slice-equiv check-withdrawn check-withdrawn-bad \
-        check-floorplan-bad slice-picture top-picture slice-views flow-ci
+        check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
 # Kit copy
@@ -127,7 +127,6 @@ $(eval $(call stage_rule,$(1),10_detail_route,9_global_route.odb))
 $(eval $(call stage_rule,$(1),11_finish,10_detail_route.odb))
 endef
 $(eval $(call level_rules,dtc_slice))
-$(eval $(call level_rules,dtc_top))
 
 slice-synth:     $(BUILD)/dtc_slice/1_synth.v
 slice-floorplan: $(BUILD)/dtc_slice/2_floorplan.odb
@@ -143,12 +142,6 @@ slice-finish:    $(BUILD)/dtc_slice/11_finish.odb
 slice-gds:       $(BUILD)/dtc_slice/12_gds.gds
 
 top-synth:       $(BUILD)/dtc_top/1_synth.v
-top-floorplan:   $(BUILD)/dtc_top/2_floorplan.odb
-top-pdn:         $(BUILD)/dtc_top/3_pdn.odb
-top-scan:        $(BUILD)/dtc_top/4_scan_swap.odb
-top-gpl:         $(BUILD)/dtc_top/5_global_place.odb
-top-stitch:      $(BUILD)/dtc_top/6_scan_stitch.odb
-top-place:       $(BUILD)/dtc_top/7_place.odb
 
 # ----------------------------------------------------------------------------
 # GDS: the routed DEF streamed with the cells' layouts
@@ -219,7 +212,7 @@ slice-check: $(BUILD)/dtc_slice/11_finish.odb
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_slice/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_slice/reports/check_floorplan.log; exit $$code
 
-top-check: $(BUILD)/dtc_top/7_place.odb
+top-check: $(BUILD)/dtc_top/top_place.odb
 	LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< \
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_top/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_top/reports/check_floorplan.log; exit $$code
@@ -267,7 +260,6 @@ $(BUILD)/dtc_slice/final.png: $(BUILD)/dtc_slice/11_finish.def $(FLOW_DIR)/pictu
 
 slice-picture:       $(BUILD)/dtc_slice/7_place.png
 slice-final-picture: $(BUILD)/dtc_slice/final.png
-top-picture:         $(BUILD)/dtc_top/7_place.png
 
 # ----------------------------------------------------------------------------
 # Views of the slice for the top: abstract and one Liberty view per corner
