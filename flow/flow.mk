@@ -55,7 +55,7 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
-        top-synth \
+        top-synth hash-count \
         slice-check top-check slice-early top-early slice-equiv check-withdrawn check-withdrawn-bad \
         check-floorplan-bad slice-picture slice-views flow-ci
 
@@ -98,6 +98,22 @@ $(BUILD)/dtc_top/1_synth.v: $(call stamp,dtc_top,1_synth)
 	SYNTH_OUT=$(@D) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
 	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	@grep -E 'FLOW-040' $(@D)/logs/1_synth.log || true
+
+# The hash alone, for its count of XOR2 equivalents (design-review case DR-10)
+HASH_DIR := $(BUILD)/dtc_hash
+
+$(call stamp,dtc_hash,1_synth): rtl/dtc_pkg.sv rtl/dtc_hash.sv constraints/dtc_hash_count.sdc tools/synth.tcl \
+                                $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk FORCE
+	$(call write_stamp,$(SYNTH_RUN))
+
+$(HASH_DIR)/1_synth.v: $(call stamp,dtc_hash,1_synth)
+	@mkdir -p $(@D)/logs
+	SYNTH_TOP=dtc_hash SYNTH_RTL="rtl/dtc_pkg.sv rtl/dtc_hash.sv" SYNTH_SDC=constraints/dtc_hash_count.sdc \
+	SYNTH_OUT=$(@D) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
+
+hash-count: $(HASH_DIR)/1_synth.v $(FLOW_DIR)/hash_count.py
+	$(PYTHON) $(FLOW_DIR)/hash_count.py --cells $(HASH_DIR)/reports/synth_cells.txt --out $(HASH_DIR)/hash_count.txt
 
 # ----------------------------------------------------------------------------
 # Layout stages: each reads the checkpoint before it
