@@ -331,7 +331,7 @@ SCAN_CASE     := tests/cases/scan_shift
 scan_sim = $(PYTHON) $(FLOW_DIR)/scan_shift.py --netlist $(1) --chains $(2) --cells $(SIM_CELLS) \
                --models $(SIM_MODELS) --flavours $(KIT_FLAVOURS) --out $(3) \
            && cd $(3) && { $(SIM_NETLIST) -f files.f --top scan_shift_tb > sim.log 2>&1; code=$$?; \
-               grep -E '^chain|rror' sim.log | head -20; \
+               grep -iE '^chain|error' sim.log | head -20; \
                grep -q '^chain' sim.log || { echo "scan sim: no chain was reported"; code=2; }; exit $$code; }
 
 slice-scan-sim: $(SLICE_FINAL).odb

@@ -5,7 +5,8 @@
 """Write a testbench that shifts a pattern through every scan chain of a
 netlist and fails on any chain whose output is not the pattern, delayed by
 the chain's length and inverted once for each flop (the kit's scan flops
-have only QN).
+have only QN). A chain of the top runs through the same chain of every slice
+that it lists, so the blocks' chain lengths are added to its own.
 
 It also writes the cell models that the simulation reads: the kit's, copied
 for each flavour, with a small delay on every flop output, since a zero-delay
@@ -38,7 +39,7 @@ def ports(netlist):
     return header.group(1), found
 
 
-def chain_lengths(report):
+def chain_lengths(report, block_report=None):
     lengths = []
     with open(report) as handle:
         for line in handle:
@@ -47,6 +48,19 @@ def chain_lengths(report):
                 if int(match.group(2)):
                     sys.exit("scan_shift: chains through blocks are not simulated here")
                 lengths.append(int(match.group(3)))
+                continue
+
+            # A top chain passes the same chain of each slice that it lists
+            match = re.match(r"chain (\d+): (\d+) flops, slices (.*?), from ", line)
+            if match:
+                slices = [] if match.group(3) == "none" else match.group(3).split()
+                if slices and block_report is None:
+                    sys.exit(f"scan_shift: chain {match.group(1)} passes slices, but no block chain report was given")
+                index = int(match.group(1))
+                block = chain_lengths(block_report) if slices else []
+                if slices and index >= len(block):
+                    sys.exit(f"scan_shift: the blocks have no chain {index}")
+                lengths.append(int(match.group(2)) + len(slices) * (block[index] if slices else 0))
     if not lengths:
         sys.exit(f"scan_shift: {report} lists no chain")
     return lengths
@@ -71,9 +85,9 @@ def write_models(cells, flavours, folder):
     return written
 
 
-def write_bench(top, found, lengths, folder, clock, enable, scan_in, scan_out):
+def write_bench(top, found, lengths, folder, clocks, enable, scan_in, scan_out, holds):
     chains = len(lengths)
-    for name in (clock, enable, scan_in, scan_out):
+    for name in clocks + [enable, scan_in, scan_out] + list(holds):
         if name not in found:
             sys.exit(f"scan_shift: {top} has no port {name}")
     if found[scan_in][1] != chains or found[scan_out][1] != chains:
@@ -81,8 +95,10 @@ def write_bench(top, found, lengths, folder, clock, enable, scan_in, scan_out):
     cycles = max(lengths) + 256
     connections = []
     for name, (direction, size) in sorted(found.items()):
-        if name == clock:
+        if name in clocks:
             connections.append(f".{name}(clk)")
+        elif name in holds:
+            connections.append(f".{name}({size}'d{holds[name]})")
         elif name == enable:
             connections.append(f".{name}(1'b1)")
         elif name == scan_in:
@@ -160,7 +176,10 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's cell models")
     parser.add_argument("--models", nargs="*", default=[], help="models of the project's own")
     parser.add_argument("--flavours", nargs="+", default=["R", "L"])
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", nargs="+", default=["clk"], help="clock ports, all driven by the shift clock")
+    parser.add_argument("--hold", nargs="*", default=[], help="NAME=VALUE for inputs held other than at 0")
+    parser.add_argument("--block-chains", help="the stitcher's chain report of the blocks that top chains pass")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layout netlists of those blocks")
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -169,12 +188,13 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     top, found = ports(args.netlist)
-    lengths = chain_lengths(args.chains)
+    lengths = chain_lengths(args.chains, args.block_chains)
+    holds = dict(item.split("=") for item in args.hold)
     models = write_models(args.cells, args.flavours, args.out)
-    bench = write_bench(top, found, lengths, args.out, args.clock, args.enable, args.scan_in, args.scan_out)
+    bench = write_bench(top, found, lengths, args.out, args.clock, args.enable, args.scan_in, args.scan_out, holds)
     with open(os.path.join(args.out, "files.f"), "w") as handle:
         for path in models + [os.path.abspath(model) for model in args.models] + \
-                [os.path.abspath(args.netlist), bench]:
+                [os.path.abspath(block) for block in args.blocks] + [os.path.abspath(args.netlist), bench]:
             handle.write(os.path.abspath(path) + "\n")
     print(f"scan_shift: {len(lengths)} chains of {lengths} flops, bench in {args.out}")
 
