@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layout_checks.py  Threshold share, utilization and layers of a layout
+# layout_checks.py  Threshold share, utilization, layers, sizes and outline
 # ============================================================================
 """Checks of a finished level that the sign-off command does not make.
 
@@ -203,6 +203,124 @@ def check_layers(args):
     return ok
 
 
+# ----------------------------------------------------------------------------
+# Placed instances of the whole design: the top's own and each slice's
+# ----------------------------------------------------------------------------
+def placed_kinds(def_file, lefs, filler, tap):
+    text, _ = def_sections(def_file)
+    _, classes = lef_sizes(lefs)
+    components = section(text, "COMPONENTS")
+    if components is None:
+        fail_to_read(f"{def_file} has no COMPONENTS")
+    counted = {"cells": 0, "taps": 0, "fillers": 0, "blocks": 0, "unplaced": 0}
+    unknown = set()
+    for master, rest in re.findall(r"^\s*-\s+\S+\s+(\S+)([^;]*);", components, re.MULTILINE):
+        status = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b", rest)
+        status = status.group(1) if status else None
+        if master not in classes:
+            unknown.add(master)
+            continue
+        kind = classes[master]
+        if status not in ("PLACED", "FIXED", "COVER"):
+            counted["unplaced"] += 1
+        elif kind[0] == "BLOCK":
+            counted["blocks"] += 1
+        elif "SPACER" in kind or re.match(filler, master):
+            counted["fillers"] += 1
+        elif "WELLTAP" in kind or re.match(tap, master):
+            counted["taps"] += 1
+        else:
+            counted["cells"] += 1
+    if unknown:
+        fail_to_read(f"{def_file}: no LEF class for {sorted(unknown)[:5]}")
+    return counted
+
+
+def check_instances(args):
+    slice_counts = placed_kinds(args.slice_def, args.lef, args.filler, args.tap)
+    top_counts = placed_kinds(args.top_def, args.lef, args.filler, args.tap)
+    ok = True
+    for name, counts, plan in (("slice", slice_counts, args.slice_plan), ("top", top_counts, args.top_plan)):
+        if counts["unplaced"]:
+            ok &= verdict(f"{name} placed", False, f"{counts['unplaced']} instances are not placed")
+        if not counts["cells"]:
+            fail_to_read(f"the {name} DEF has no placed cell")
+        print(f"NOTE  {name + ' cells':<14} {counts['cells']} against {plan} planned ({100.0 * counts['cells'] / plan - 100:+.0f}%); "
+              f"besides: {counts['taps']} taps, {counts['fillers']} fillers and decaps, {counts['blocks']} blocks")
+    total = top_counts["cells"] + args.slices * slice_counts["cells"]
+    with_taps = total + top_counts["taps"] + args.slices * slice_counts["taps"]
+    plan = args.top_plan + args.slices * args.slice_plan
+    low = args.target * (1 - args.below / 100)
+    high = args.target * (1 + args.above / 100)
+    ok &= verdict("design cells", low <= total <= high,
+                  f"{total} = {top_counts['cells']} + {args.slices} x {slice_counts['cells']} "
+                  f"({100.0 * total / args.target - 100:+.0f}% of {args.target}; band {low:.0f} to {high:.0f}; "
+                  f"plan {plan}; {with_taps} with taps)")
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Outline of the top: die aspect and the channels between slices in a row
+# ----------------------------------------------------------------------------
+def check_outline(args):
+    text, dbu = def_sections(args.def_file)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
+    if not die:
+        fail_to_read(f"{args.def_file} has no rectangular DIEAREA")
+    x0, y0, x1, y1 = (int(value) / dbu for value in die.groups())
+    width, height = x1 - x0, y1 - y0
+    sizes = {}
+    with open(args.block_lef) as handle:
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", handle.read(), re.MULTILINE | re.DOTALL):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+
+    ok = verdict("die aspect", abs(height * args.aspect - width) <= args.aspect_tolerance * args.aspect,
+                 f"{width:.3f} x {height:.3f} um, {width / height:.4f}:1 (target {args.aspect:g}:1, height within "
+                 f"{args.aspect_tolerance:g} um of width / {args.aspect:g})")
+
+    components = section(text, "COMPONENTS")
+    if components is None:
+        fail_to_read(f"{args.def_file} has no COMPONENTS")
+    boxes = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+            components, re.MULTILINE):
+        if not re.fullmatch(args.blocks, name):
+            continue
+        if master not in sizes:
+            fail_to_read(f"{name} is a {master}, which {args.block_lef} does not size")
+        size_x, size_y = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        left, bottom = int(x) / dbu, int(y) / dbu
+        boxes[name] = (left, bottom, left + size_x, bottom + size_y)
+    if len(boxes) != args.count:
+        fail_to_read(f"{len(boxes)} placed instances match {args.blocks}, not {args.count}")
+
+    # Slices whose vertical spans overlap stand in one row
+    rows = []
+    for name in sorted(boxes, key=lambda item: boxes[item][1]):
+        box = boxes[name]
+        for row in rows:
+            if box[1] < boxes[row[0]][3] and boxes[row[0]][1] < box[3]:
+                row.append(name)
+                break
+        else:
+            rows.append([name])
+    for row in rows:
+        row.sort(key=lambda item: boxes[item][0])
+        gaps = [(left, right, boxes[right][0] - boxes[left][2]) for left, right in zip(row, row[1:])]
+        text = ", ".join(f"{left}-{right} {gap:.3f}" for left, right, gap in gaps) or "a single slice"
+        widest = max((gap for _, _, gap in gaps), default=0.0)
+        narrowest = min((gap for _, _, gap in gaps), default=0.0)
+        ok &= verdict("channels", narrowest >= 0 and widest <= args.channel + 0.0005,
+                      f"row at y {boxes[row[0]][1]:.3f}: {text} um (at most {args.channel:g}"
+                      + ("; slices overlap)" if narrowest < 0 else ")"))
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -224,8 +342,31 @@ def main():
     layers.add_argument("--top-layer", required=True)
     layers.add_argument("--top-supply-layer", required=True)
 
+    instances = commands.add_parser("instances", help="placed cells of the top and the slices against the plan")
+    instances.add_argument("--top-def", required=True)
+    instances.add_argument("--slice-def", required=True)
+    instances.add_argument("--lef", nargs="+", required=True)
+    instances.add_argument("--slices", type=int, default=8)
+    instances.add_argument("--slice-plan", type=int, required=True)
+    instances.add_argument("--top-plan", type=int, required=True)
+    instances.add_argument("--target", type=int, required=True, help="the design's figure")
+    instances.add_argument("--below", type=float, required=True, help="band under the target, percent")
+    instances.add_argument("--above", type=float, required=True, help="band over the target, percent")
+    instances.add_argument("--filler", default=r"^(FILLER|DECAP)")
+    instances.add_argument("--tap", default=r"^TAPCELL")
+
+    outline = commands.add_parser("outline", help="die aspect and channels between blocks in a row")
+    outline.add_argument("--def", dest="def_file", required=True)
+    outline.add_argument("--block-lef", required=True)
+    outline.add_argument("--blocks", default=r"u_slice_\d+", help="instance names, a regular expression")
+    outline.add_argument("--count", type=int, default=8)
+    outline.add_argument("--aspect", type=float, default=2.0, help="width over height")
+    outline.add_argument("--aspect-tolerance", type=float, required=True, help="um of height")
+    outline.add_argument("--channel", type=float, required=True, help="widest channel, um")
+
     args = parser.parse_args()
-    ok = {"vt": check_vt, "utilization": check_utilization, "layers": check_layers}[args.command](args)
+    ok = {"vt": check_vt, "utilization": check_utilization, "layers": check_layers,
+          "instances": check_instances, "outline": check_outline}[args.command](args)
     sys.exit(0 if ok else 1)
 
 
