@@ -1,0 +1,204 @@
+# ============================================================================
+# checks.mk  Own checks of both levels and their bad cases
+# ============================================================================
+
+# Read after flow/flow.mk and flow/top.mk, whose kit, cell model and RTL
+# variables the recipes use.
+
+CHECK_SLICE   ?= $(BUILD)/dtc_slice
+CHECK_TOP     ?= $(BUILD)/dtc_top
+CHECKS_OUT    ?= $(BUILD)/checks
+CASES_OUT     ?= $(BUILD)/tests
+
+SLICE_ROUTED  := $(CHECK_SLICE)/11_finish
+SLICE_CHAINS  := $(CHECK_SLICE)/reports/scan_chains.txt
+TOP_ROUTED    := $(CHECK_TOP)/top_finish
+TOP_PLACED    := $(CHECK_TOP)/top_place
+TOP_CHAINS    := $(CHECK_TOP)/reports/top_scan_chains.txt
+
+# The slice's netlist and abstract that the top was built on
+TOP_SLICE_NETLIST ?= $(CHECK_TOP)/slice/dtc_slice.v
+TOP_SLICE_LEF     ?= $(CHECK_TOP)/slice/dtc_slice.lef
+
+.PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
+        top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
+        check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad
+
+# ----------------------------------------------------------------------------
+# Reset from X: control outputs known from the release of reset on
+# ----------------------------------------------------------------------------
+RESET_X       := $(PYTHON) $(FLOW_DIR)/reset_x.py
+RESET_CASE    := tests/cases/reset_x
+SLICE_RESETS  := --clock clk=1.25 --reset rst_n=low
+TOP_RESETS    := --clock clk=1.25 pclk=10 --reset rst_n=low presetn=low
+NETLIST_CELLS  = --cells $(SIM_CELLS) --flavours $(KIT_FLAVOURS) --models $(SIM_MODELS)
+RTL_MODELS    := --models model/fakeram7_128x64.sv model/ICGx1_ASAP7_75t_R.sv
+
+# RESET_X_RUN TOP SOURCES OPTIONS FOLDER SIMULATOR: a failed build or a run
+# with no verdict line gives 2, an unknown control output or any error 1
+reset_x_run = $(RESET_X) --top $(1) --sources $(2) $(3) --out $(4) > /dev/null \
+              && cd $(4) && { $(5) -f files.f --top reset_x_tb > sim.log 2>&1; code=$$?; \
+                  grep -E '^(FAIL|ERROR|reset x)' sim.log | head -12; \
+                  grep -q '^reset x:' sim.log || { echo "reset x: no verdict; see $(4)/sim.log"; code=2; }; exit $$code; }
+
+slice-reset-x:
+	@$(call reset_x_run,dtc_slice,$(DTC_SLICE_RTL),$(SLICE_RESETS) $(RTL_MODELS),$(CHECKS_OUT)/reset_x_slice,$(SIM_RTL))
+
+top-reset-x:
+	@$(call reset_x_run,dtc_top,$(DTC_TOP_RTL),$(TOP_RESETS) $(RTL_MODELS),$(CHECKS_OUT)/reset_x_top,$(SIM_RTL))
+
+slice-reset-x-netlist: $(SLICE_ROUTED).odb
+	@$(call reset_x_run,dtc_slice,$(SLICE_ROUTED).v,$(SLICE_RESETS) $(NETLIST_CELLS),$(CHECKS_OUT)/reset_x_slice_netlist,$(SIM_NETLIST))
+
+top-reset-x-netlist: $(TOP_ROUTED).odb
+	@$(call reset_x_run,dtc_top,$(TOP_ROUTED).v $(TOP_SLICE_NETLIST),$(TOP_RESETS) $(NETLIST_CELLS),$(CHECKS_OUT)/reset_x_top_netlist,$(SIM_NETLIST))
+
+# Each level's RTL copy loses one control register's reset, and the routed
+# slice netlist loses the reset of the flop behind rs_read_valid; each run
+# must fail on exactly that output
+check-reset-x-bad:
+	@rm -rf $(CASES_OUT)/reset_x && mkdir -p $(CASES_OUT)/reset_x
+	@for case in slice:rs_read_valid:slice_read_valid top:tl_rd_ready:top_rd_ready; do \
+	    IFS=: read level port patch <<< "$$case"; \
+	    copy=$(CASES_OUT)/reset_x/$${level}_rtl; mkdir -p $$copy; cp -r rtl $$copy/; \
+	    patch -s -p1 -d $$copy < $(RESET_CASE)/$$patch.patch || exit 1; \
+	    if [ $$level = slice ]; then \
+	        files="$(addprefix $$copy/,$(DTC_SLICE_RTL))"; options="$(SLICE_RESETS)"; top=dtc_slice; \
+	    else \
+	        files="$(addprefix $$copy/,$(DTC_TOP_RTL))"; options="$(TOP_RESETS)"; top=dtc_top; fi; \
+	    ( $(call reset_x_run,$$top,$$files,$$options $(RTL_MODELS),$(CASES_OUT)/reset_x/$$level,$(SIM_RTL)) ) \
+	        > $(CASES_OUT)/reset_x/$$level.txt; code=$$?; \
+	    grep "^FAIL  $$port " $(CASES_OUT)/reset_x/$$level.txt; \
+	    if [ $$code -ne 1 ]; then echo "check-reset-x-bad: the $$level RTL gave $$code, not 1"; exit 1; fi; \
+	    grep -q "^FAIL  $$port " $(CASES_OUT)/reset_x/$$level.txt \
+	        || { echo "check-reset-x-bad: $$port of the $$level RTL was not caught"; exit 1; }; \
+	done
+	@$(PYTHON) $(RESET_CASE)/unreset_flop.py $(SLICE_ROUTED).v rs_read_valid $(CASES_OUT)/reset_x/unreset.v
+	@( $(call reset_x_run,dtc_slice,$(CASES_OUT)/reset_x/unreset.v,$(SLICE_RESETS) $(NETLIST_CELLS),$(CASES_OUT)/reset_x/netlist,$(SIM_NETLIST)) ) \
+	    > $(CASES_OUT)/reset_x/netlist.txt; code=$$?; \
+	    grep "^FAIL  rs_read_valid " $(CASES_OUT)/reset_x/netlist.txt; \
+	    if [ $$code -ne 1 ] || ! grep -q "^FAIL  rs_read_valid " $(CASES_OUT)/reset_x/netlist.txt; then \
+	        echo "check-reset-x-bad: the netlist gave $$code without rs_read_valid unknown"; exit 1; fi
+	@echo "check-reset-x-bad: each run failed on the output whose reset was taken, as it must"
+
+# ----------------------------------------------------------------------------
+# Placed instances of the whole design against the plan
+# ----------------------------------------------------------------------------
+# Cells are every placed standard cell, buffers, inverters, clock and hold
+# buffers, tie cells and clock gates included; taps, fillers, decaps, macros
+# and the slices themselves are counted apart. The band is what the
+# accepted miss-status sizes give (flow/README.rst, own checks).
+DESIGN_CELLS  := 200000
+SLICE_PLAN    := 23000
+TOP_PLAN      := 17000
+CELLS_BELOW   := 26
+CELLS_ABOVE   := 17
+COUNT_LEFS     = $(GDS_LEFS) $(TOP_SLICE_LEF)
+TOP_COUNT_DEF ?= $(TOP_ROUTED).def
+COUNT_CASE    := tests/cases/instance_count
+
+count_run = $(LAYOUT_CHECK) instances --top-def $(1) --slice-def $(2) --lef $(3) --slice-plan $(SLICE_PLAN) \
+                --top-plan $(TOP_PLAN) --target $(4) --below $(CELLS_BELOW) --above $(CELLS_ABOVE)
+
+design-instances: $(SLICE_ROUTED).odb $(TOP_COUNT_DEF)
+	$(call count_run,$(TOP_COUNT_DEF),$(SLICE_ROUTED).def,$(COUNT_LEFS),$(DESIGN_CELLS))
+
+# The small pair misses the design's figure, and meets its own count of 26,
+# which shows that taps, fillers and blocks are left out
+check-instances-bad: kit
+	@$(call count_run,$(COUNT_CASE)/small_top.def,$(COUNT_CASE)/small_slice.def,$(GDS_LEFS) $(COUNT_CASE)/slice_block.lef,$(DESIGN_CELLS)); \
+	    code=$$?; if [ $$code -ne 1 ]; then echo "check-instances-bad: the check gave $$code, not 1"; exit 1; fi
+	@$(call count_run,$(COUNT_CASE)/small_top.def,$(COUNT_CASE)/small_slice.def,$(GDS_LEFS) $(COUNT_CASE)/slice_block.lef,26) \
+	    | grep '^PASS  design cells' || { echo "check-instances-bad: the pair does not count 26 cells"; exit 1; }
+	@echo "check-instances-bad: the count failed on the small pair, as it must"
+
+# ----------------------------------------------------------------------------
+# Top outline: 2:1 die and channels between the slices of a row
+# ----------------------------------------------------------------------------
+# The die is a whole number of rows high, so its height may miss half its
+# width by at most one row (0.27 um)
+OUTLINE_CASE  := tests/cases/top_outline
+outline_run    = $(LAYOUT_CHECK) outline --def $(1) --block-lef $(2) --blocks 'u_slice_[0-7]' --count 8 \
+                     --aspect 2 --aspect-tolerance 0.27 --channel 10
+
+top-outline: $(TOP_PLACED).odb
+	$(call outline_run,$(TOP_PLACED).def,$(TOP_SLICE_LEF))
+
+check-outline-bad:
+	@mkdir -p $(CASES_OUT)
+	@$(call outline_run,$(OUTLINE_CASE)/wide_channel.def,$(OUTLINE_CASE)/slice_block.lef) > $(CASES_OUT)/outline.txt; \
+	    code=$$?; cat $(CASES_OUT)/outline.txt; \
+	    if [ $$code -ne 1 ]; then echo "check-outline-bad: the check gave $$code, not 1"; exit 1; fi; \
+	    for item in 'die aspect' 'channels       row at y 0.000'; do \
+	        grep -q "^FAIL  $$item" $(CASES_OUT)/outline.txt \
+	            || { echo "check-outline-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "check-outline-bad: the check failed on the aspect and the wide channel, as it must"
+
+# ----------------------------------------------------------------------------
+# The top's own instances of the slice's checks
+# ----------------------------------------------------------------------------
+TOP_LAYERS_CASE := tests/cases/top_layers
+TOP_SCAN_CASE   := tests/cases/top_scan_shift
+
+# Both clocks shift, and each raw reset stays high past its bypassed synchronizer
+top_scan_sim = $(PYTHON) $(FLOW_DIR)/scan_shift.py --netlist $(1) --chains $(TOP_CHAINS) \
+                   --block-chains $(SLICE_CHAINS) --blocks $(TOP_SLICE_NETLIST) --clock clk pclk \
+                   --hold scan_mode=1 rst_n=1 presetn=1 --cells $(SIM_CELLS) --models $(SIM_MODELS) \
+                   --flavours $(KIT_FLAVOURS) --out $(2) \
+               && cd $(2) && { $(SIM_NETLIST) -f files.f --top scan_shift_tb > sim.log 2>&1; code=$$?; \
+                   grep -iE '^chain|error' sim.log | head -20; \
+                   grep -q '^chain' sim.log || { echo "scan sim: no chain was reported"; code=2; }; exit $$code; }
+
+top-vt: $(TOP_ROUTED).odb
+	$(LAYOUT_CHECK) vt --netlist $(TOP_ROUTED).v --limit 35
+
+top-layers: $(TOP_ROUTED).odb
+	$(LAYOUT_CHECK) layers --def $(TOP_ROUTED).def --top-layer M7 --top-supply-layer M9
+
+top-scan-sim: $(TOP_ROUTED).odb
+	@$(call top_scan_sim,$(TOP_ROUTED).v,$(CHECKS_OUT)/top_scan_shift)
+
+check-top-layers-bad:
+	@mkdir -p $(CASES_OUT)
+	@$(LAYOUT_CHECK) layers --def $(TOP_LAYERS_CASE)/m8_wire.def --top-layer M7 --top-supply-layer M9 \
+	    > $(CASES_OUT)/top_layers.txt; code=$$?; cat $(CASES_OUT)/top_layers.txt; \
+	    if [ $$code -ne 1 ] || ! grep -q '^FAIL  signal layers' $(CASES_OUT)/top_layers.txt \
+	        || ! grep -q '^PASS  supply layers' $(CASES_OUT)/top_layers.txt; then \
+	        echo "check-top-layers-bad: the M8 signal was not caught alone"; exit 1; fi
+	@echo "check-top-layers-bad: the check failed on the M8 signal and passed the M8 and M9 supply, as it must"
+
+# Tying one slice's scan input low cuts chain 0 where it enters that slice
+check-top-scan-sim-bad: $(TOP_ROUTED).odb
+	@mkdir -p $(CASES_OUT)/top_scan_shift
+	$(PYTHON) $(TOP_SCAN_CASE)/cut_slice_link.py $(TOP_ROUTED).v u_slice_3 $(CASES_OUT)/top_scan_shift/cut.v
+	@if ( $(call top_scan_sim,$(CASES_OUT)/top_scan_shift/cut.v,$(CASES_OUT)/top_scan_shift/sim) ); then \
+	    echo "check-top-scan-sim-bad: the cut chain passed"; exit 1; fi
+	@grep -q '^ERROR.*chain 0: .* bits wrong' $(CASES_OUT)/top_scan_shift/sim/sim.log \
+	    || { echo "check-top-scan-sim-bad: the simulation failed, but not on chain 0"; exit 1; }
+	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
+
+# ----------------------------------------------------------------------------
+# Every own check and every bad case, each run whatever the others gave
+# ----------------------------------------------------------------------------
+OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
+              slice-reset-x-netlist check-withdrawn top-check top-reset-x top-reset-x-netlist \
+              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing
+OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
+              check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
+              check-top-scan-sim-bad toplevel-flat-timing-bad
+
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@failed=""; for check in $(OWN_CHECKS); do echo "== $$check"; \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	    echo "own checks: all $(words $(OWN_CHECKS)) passed"
+
+own-checks-bad:
+	@mkdir -p $(CASES_OUT)
+	@failed=""; for check in $(OWN_BAD); do echo "== $$check"; \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
+	    if [ -n "$$failed" ]; then echo "bad cases not shown to fail:$$failed"; exit 1; fi; \
+	    echo "own checks: all $(words $(OWN_BAD)) bad cases failed as they must"
