@@ -21,6 +21,7 @@ module dtc_egress
   input  logic [RSEQ_W-1:0]   read_count,
   output logic                read_done,
   output logic [RSEQ_W-1:0]   read_done_rseq,
+  output logic                read_skip,
 
   output logic                sch_rd_valid,
   input  logic                sch_rd_ready,
@@ -75,13 +76,54 @@ module dtc_egress
 );
 
   // ==========================================================================
+  // Acceptance marks
+  // ==========================================================================
+  // A hit is due 8 cycles after its acceptance, the last pick that keeps its
+  // latency within 9 cycles. Deadlines count cycles, not reads, so the marks
+  // follow the ingress counter with a fixed lag: a read numbered below the
+  // fresh mark was accepted 8 or more cycles ago, and one below the due mark
+  // 9 or more cycles ago.
+  localparam int DUE_LAG    = 8;
+  localparam int ACCEPT_LAG = DUE_LAG - 3;
+
+  logic [RSEQ_W-1:0]     count_seen;
+  logic [RSEQ_W-1:0]     count_last;
+  logic [ACCEPT_LAG-1:0] accept_line;
+  logic [RSEQ_W-1:0]     fresh_mark;
+  logic [RSEQ_W-1:0]     due_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_seen  <= '0;
+      count_last  <= '0;
+      accept_line <= '0;
+      fresh_mark  <= '0;
+      due_mark    <= '0;
+    end else begin
+      count_seen  <= read_count;
+      count_last  <= count_seen;
+      accept_line <= {accept_line[ACCEPT_LAG-2:0], count_seen != count_last};
+      fresh_mark  <= fresh_mark + RSEQ_W'(accept_line[ACCEPT_LAG-1]);
+      due_mark    <= fresh_mark;
+    end
+  end
+
+  // True when the read was accepted before the cycle that the mark belongs
+  // to. Reads in flight lie at most READ_WINDOW numbers below the counter.
+  function automatic logic accepted_before(input logic [RSEQ_W-1:0] number, input logic [RSEQ_W-1:0] mark);
+    logic [RSEQ_W-1:0] distance;
+    distance = mark - number - 1'b1;
+    return !distance[RSEQ_W-1];
+  endfunction
+
+  // ==========================================================================
   // Translated read buffers
   // ==========================================================================
-  // Every read lands in a small double-ended queue of its slice, one place
-  // per credit, and the merge picks among the queue heads one cycle later,
-  // so no wire from a far column feeds the merge. A read that is not late
-  // (on time or starving) lands at the front, a late one at the back, so
-  // an on-time read never waits behind a late one.
+  // Every read lands in a buffer of its slice, one place per credit, and the
+  // merge picks among the buffer heads one cycle later, so no wire from a far
+  // column feeds the merge. An order list of place numbers keeps the reads
+  // that can still make their deadline at the front, earliest first, and the
+  // late reads behind them. The places are written only on arrival.
   typedef struct packed {
     logic [PTR_W-1:0]  ptr;
     logic [TAG_W-1:0]  tag;
@@ -92,78 +134,84 @@ module dtc_egress
   localparam int PLACES   = READ_CREDITS;
   localparam int PLACE_W  = $clog2(PLACES);
   localparam int RD_COUNT = $clog2(PLACES + 1);
-
-  // Age classes
-  localparam int ON_TIME  = 8;
   localparam int STARVE   = 64;
   localparam int KEY_BITS = RSEQ_W + 2;
 
-  logic [RSEQ_W-1:0]   count_seen;
   read_t               read_in      [SLICES];
   read_t               read_head    [SLICES];
-  logic [RSEQ_W-1:0]   arrival_age  [SLICES];
   logic [RSEQ_W-1:0]   head_age     [SLICES];
+  logic [SLICES-1:0]   head_due;
+  logic [SLICES-1:0]   head_late;
   logic [KEY_BITS-1:0] head_key     [SLICES];
   logic [RD_COUNT-1:0] buffer_count [SLICES];
   logic [SLICES-1:0]   read_ready;
   logic [SLICES-1:0]   grant;
-
-  // The age of a read is the number of reads accepted since it, from a
-  // copy of the ingress counter one cycle old. The key orders the heads:
-  //   starving  older than STARVE      oldest first, ahead of all others
-  //   on time   ON_TIME old or less    youngest first
-  //   late      the rest               oldest first, in the free slots
-  // A hit that was never held lands at an age of 5 at most and is picked at
-  // 6 at most. With sch_rd full, a read that slips behind its time yields to
-  // the one that arrives on time, so a slip never spreads to later reads.
-  function automatic logic [KEY_BITS-1:0] age_key(input logic [RSEQ_W-1:0] age);
-    logic on_time;
-    on_time = age <= RSEQ_W'(ON_TIME);
-    return {age >= RSEQ_W'(STARVE), on_time, on_time ? ~age : age};
-  endfunction
-
-  always_ff @(posedge clk) begin
-    count_seen <= read_count;
-  end
+  logic                merge_ok;
+  logic                merge_blocked;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_read
-    logic [PLACE_W-1:0] head_place;
-    logic [PLACE_W-1:0] write_place;
-    logic               arrival_late;
-    logic               push_front;
-    read_t              store [PLACES];
+    logic [PLACE_W-1:0]  order       [PLACES];
+    logic [PLACE_W-1:0]  rest        [PLACES];
+    logic [PLACE_W-1:0]  order_next  [PLACES];
+    logic [RD_COUNT-1:0] rest_count;
+    logic [PLACE_W-1:0]  free_place;
+    logic [RD_COUNT-1:0] insert_at;
+    logic                arrival_fresh;
+    logic                head_fresh;
+    logic                second_fresh;
+    logic                front_fresh;
+    read_t               store       [PLACES];
 
     assign read_in[s].ptr      = rs_read_ptr[s];
     assign read_in[s].tag      = rs_read_tag[s];
     assign read_in[s].unmapped = rs_read_unmapped[s];
     assign read_in[s].rseq     = rs_read_rseq[s];
 
-    assign arrival_age[s] = count_seen - rs_read_rseq[s];
-    assign arrival_late   = (arrival_age[s] > RSEQ_W'(ON_TIME)) & (arrival_age[s] < RSEQ_W'(STARVE));
-    assign push_front     = rs_read_valid[s] & !arrival_late;
+    // Positions from buffer_count on hold the free places, so the place
+    // that a pick frees goes to the back.
+    assign free_place = order[buffer_count[s][PLACE_W-1:0]];
+    assign rest_count = buffer_count[s] - RD_COUNT'(grant[s]);
 
     always_comb begin
-      if (!push_front) begin
-        write_place = head_place + PLACE_W'(buffer_count[s]);
-      end else if (grant[s]) begin
-        write_place = head_place;
-      end else begin
-        write_place = head_place - 1'b1;
+      for (int k = 0; k < PLACES; k++) begin
+        rest[k] = grant[s] ? order[(k + 1) % PLACES] : order[k];
       end
     end
 
-    // Places and count
+    // Still able to make the deadline in the next cycle
+    assign arrival_fresh = !accepted_before(rs_read_rseq[s], fresh_mark);
+    assign head_fresh    = !accepted_before(read_head[s].rseq, fresh_mark);
+    assign second_fresh  = !accepted_before(store[order[1]].rseq, fresh_mark);
+    assign front_fresh   = grant[s] ? ((buffer_count[s] > RD_COUNT'(1)) & second_fresh)
+                                    : ((buffer_count[s] != '0) & head_fresh);
+
+    // A fresh read goes behind a fresh read that is due before it, and a
+    // late read goes to the back.
+    assign insert_at = !arrival_fresh ? rest_count : (front_fresh ? RD_COUNT'(1) : '0);
+
+    always_comb begin
+      for (int k = 0; k < PLACES; k++) begin
+        if (!rs_read_valid[s] || (RD_COUNT'(k) < insert_at)) begin
+          order_next[k] = rest[k];
+        end else if (RD_COUNT'(k) == insert_at) begin
+          order_next[k] = free_place;
+        end else if (RD_COUNT'(k) <= rest_count) begin
+          order_next[k] = rest[(k + PLACES - 1) % PLACES];
+        end else begin
+          order_next[k] = rest[k];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_place      <= '0;
         buffer_count[s] <= '0;
-      end else begin
-        if (push_front & !grant[s]) begin
-          head_place <= head_place - 1'b1;
-        end else if (grant[s] & !push_front) begin
-          head_place <= head_place + 1'b1;
+        for (int k = 0; k < PLACES; k++) begin
+          order[k] <= PLACE_W'(k);
         end
-        buffer_count[s] <= buffer_count[s] + RD_COUNT'(rs_read_valid[s]) - RD_COUNT'(grant[s]);
+      end else begin
+        buffer_count[s] <= rest_count + RD_COUNT'(rs_read_valid[s]);
+        order           <= order_next;
       end
     end
 
@@ -174,7 +222,7 @@ module dtc_egress
 
       dtc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rs_read_valid[s] & (write_place == PLACE_W'(e))),
+        .enable      (rs_read_valid[s] & (free_place == PLACE_W'(e))),
         .test_enable (scan_en),
         .gclk        (place_clk)
       );
@@ -186,10 +234,12 @@ module dtc_egress
       assign store[e] = place_value;
     end
 
-    assign read_head[s]  = store[head_place];
+    assign read_head[s]  = store[order[0]];
     assign read_ready[s] = buffer_count[s] != '0;
     assign head_age[s]   = count_seen - read_head[s].rseq;
-    assign head_key[s]   = age_key(head_age[s]);
+    assign head_late[s]  = accepted_before(read_head[s].rseq, due_mark);
+    assign head_due[s]   = !head_late[s] & accepted_before(read_head[s].rseq, fresh_mark);
+    assign head_key[s]   = {head_due[s], head_late[s], head_age[s]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -203,8 +253,13 @@ module dtc_egress
       if (rst_n) begin
         assert (!(rs_read_valid[s] & (buffer_count[s] == RD_COUNT'(PLACES)) & !grant[s])) else $error("read buffer of slice %0d overflow", s);
         assert (buffer_count[s] <= RD_COUNT'(PLACES)) else $error("read buffer of slice %0d count out of range", s);
-        assert (!rs_read_valid[s] | ((arrival_age[s] != '0) & (arrival_age[s] <= RSEQ_W'(READ_WINDOW)))) else $error("read of slice %0d arrived with age %0d", s, arrival_age[s]);
+        assert (!rs_read_valid[s] | ((count_seen - rs_read_rseq[s] != '0) & (count_seen - rs_read_rseq[s] <= RSEQ_W'(READ_WINDOW)))) else $error("read of slice %0d arrived with age %0d", s, count_seen - rs_read_rseq[s]);
         assert (!read_ready[s] | ((head_age[s] != '0) & (head_age[s] <= RSEQ_W'(READ_WINDOW)))) else $error("read buffered for slice %0d has age %0d", s, head_age[s]);
+        for (int k = 1; k < PLACES; k++) begin
+          assert (merge_blocked | (RD_COUNT'(k) >= buffer_count[s])
+                  | accepted_before(store[order[k]].rseq, due_mark) | !accepted_before(store[order[k]].rseq, fresh_mark))
+            else $error("read due in slice %0d waits behind the head", s);
+        end
       end
     end
   end
@@ -216,14 +271,20 @@ module dtc_egress
   // ==========================================================================
   // Read merge
   // ==========================================================================
-  // Ages are exact and distinct because the ingress keeps every read within
-  // READ_WINDOW numbers, so exactly one ready head beats all others. The
-  // pick goes straight into the sch_rd port stage.
+  // The heads are ordered by their key:
+  //   due     accepted 8 cycles ago           first, at most one
+  //   late    accepted 9 or more cycles ago   oldest first
+  //   early   accepted 7 cycles ago           at most one
+  // A late read takes only a cycle in which no read is due. The early read
+  // then leaves a cycle later, still within its deadline, so a late read
+  // never pushes a hit past 9 cycles. Ages are exact and distinct because
+  // the ingress keeps every read within READ_WINDOW numbers, so exactly one
+  // ready head beats all others. The pick goes straight into the sch_rd
+  // port stage.
   localparam int OUT_CREDITS = 3;
   localparam int OC_W        = $clog2(OUT_CREDITS + 1);
 
   logic [SLICES-1:0]  beats_all;
-  logic               merge_ok;
   logic               issue;
   logic [OC_W-1:0]    merge_credits;
   logic [OC_W-1:0]    merge_credits_next;
@@ -269,6 +330,46 @@ module dtc_egress
 
   always_ff @(posedge clk) begin
     read_done_rseq <= merge_pick.rseq;
+  end
+
+  // Only a cycle without a pick can leave a due read behind its head
+  always_ff @(posedge clk) begin
+    merge_blocked <= !merge_ok;
+  end
+
+  // ==========================================================================
+  // Skipped read acceptance
+  // ==========================================================================
+  // While sch_rd takes a read every cycle, a late read finds a free cycle
+  // only where a held read or an idle tl_rd cycle left one. A late head 64
+  // read numbers old asks the ingress to skip one read acceptance, which
+  // frees a cycle of the merge 8 cycles later. The requests are spaced by
+  // the time that one takes to arrive.
+  localparam int SKIP_GAP = 12;
+  localparam int GAP_W    = $clog2(SKIP_GAP);
+
+  logic               starving;
+  logic [GAP_W-1:0]   skip_wait;
+
+  always_comb begin
+    starving = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      starving = starving | (read_ready[s] & head_late[s] & (head_age[s] >= RSEQ_W'(STARVE)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_skip <= 1'b0;
+      skip_wait <= '0;
+    end else begin
+      read_skip <= starving & (skip_wait == '0);
+      if (starving & (skip_wait == '0)) begin
+        skip_wait <= GAP_W'(SKIP_GAP - 1);
+      end else if (skip_wait != '0) begin
+        skip_wait <= skip_wait - 1'b1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -445,6 +546,7 @@ module dtc_egress
       assert (!(compare_push & compare_full & !compare_pop)) else $error("compare queue overflow");
       assert (!(compare_pop & compare_empty)) else $error("compare result without a duplicate write");
       assert ($onehot0(grant)) else $error("read merge granted two slices");
+      assert ($onehot0(read_ready & head_due)) else $error("two reads due in one cycle");
       assert (!(merge_ok & (read_ready != '0) & (beats_all == '0))) else $error("read merge found no head to pick");
       assert (compare_owed <= CMP_COUNT_W'(CMP_DEPTH)) else $error("more duplicate writes than compare places");
       assert (!(issue & (merge_credits == '0))) else $error("read merge issued without a place");

@@ -63,6 +63,7 @@ module dtc_ingress
   output logic [RSEQ_W-1:0]   read_count,
   input  logic                read_done,
   input  logic [RSEQ_W-1:0]   read_done_rseq,
+  input  logic                read_skip,
 
   // Reorder buffer and allocator
   input  logic                rob_retire,
@@ -504,12 +505,17 @@ module dtc_ingress
   assign alloc_room_if_accept = write_accepted ? alloc_slack_ge3 : alloc_slack_ge2;
   assign alloc_room_if_idle   = write_accepted ? alloc_slack_ge2 : alloc_slack_ge1;
 
+  // A skip request from the merge closes tl_rd_ready for one cycle
+  logic                skip_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skip_seen   <= 1'b0;
       tl_rd_ready <= 1'b0;
       tl_wr_ready <= 1'b0;
     end else begin
-      tl_rd_ready <= traffic_enable & (rd_accept ? (rd_room_if_accept & window_if_accept) : (rd_room_if_idle & window_if_idle));
+      skip_seen   <= read_skip;
+      tl_rd_ready <= traffic_enable & !skip_seen & (rd_accept ? (rd_room_if_accept & window_if_accept) : (rd_room_if_idle & window_if_idle));
       tl_wr_ready <= traffic_enable & (wr_accept ? (wr_room_if_accept & alloc_room_if_accept) : (wr_room_if_idle & alloc_room_if_idle));
     end
   end

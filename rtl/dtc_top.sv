@@ -239,6 +239,7 @@ module dtc_top
   logic [RSEQ_W-1:0]   read_count;
   logic                read_done;
   logic [RSEQ_W-1:0]   read_done_rseq;
+  logic                read_skip;
 
   logic                complete_send;
   logic [SLICE_W-1:0]  complete_slice;
@@ -367,6 +368,7 @@ module dtc_top
     .read_count        (read_count),
     .read_done         (read_done),
     .read_done_rseq    (read_done_rseq),
+    .read_skip         (read_skip),
     .rob_retire        (rob_retired),
     .alloc_slack_ge1   (alloc_slack_ge1),
     .alloc_slack_ge2   (alloc_slack_ge2),
@@ -677,6 +679,7 @@ module dtc_top
     .read_count       (read_count),
     .read_done        (read_done),
     .read_done_rseq   (read_done_rseq),
+    .read_skip        (read_skip),
     .sch_rd_valid     (sch_rd_valid),
     .sch_rd_ready     (sch_rd_ready),
     .sch_rd_ptr       (sch_rd_ptr),
