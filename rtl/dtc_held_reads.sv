@@ -23,7 +23,6 @@ module dtc_held_reads
   input  logic                      outcome_held,
   input  logic [$clog2(ENTRIES)-1:0] outcome_entry,
   input  logic                      outcome_victim,
-  input  logic                      outcome_released,
   input  logic [KEY_W-1:0]          outcome_key,
   input  logic [TAG_W-1:0]          outcome_tag,
   input  logic [RSEQ_W-1:0]         outcome_rseq,
@@ -144,7 +143,7 @@ module dtc_held_reads
         end else if (outcome_valid && (outcome_slot == SLOT_W'(slot))) begin
           if (!outcome_held) begin
             slot_state[slot] <= SLOT_FREE;
-          end else if (outcome_released || release_all[outcome_entry]
+          end else if (release_all[outcome_entry]
                        || (release_primary[outcome_entry] && !outcome_victim)) begin
             slot_state[slot] <= SLOT_READY;
           end else begin

@@ -43,7 +43,6 @@ module dtc_mshr
   output logic                      outcome_held,
   output logic [$clog2(ENTRIES)-1:0] outcome_entry,
   output logic                      outcome_victim,
-  output logic                      outcome_released,
   output logic [KEY_W-1:0]          outcome_key,
   output logic [TAG_W-1:0]          outcome_tag,
   output logic [RSEQ_W-1:0]         outcome_rseq,
@@ -389,13 +388,24 @@ module dtc_mshr
   logic [TAG_W-1:0]     m_tag;
   logic [RSEQ_W-1:0]    m_rseq;
 
+  // A read whose target released in its arrival cycle is not held. The
+  // target's line was final in the LP by then, so the read's own macro read
+  // is used, and a miss allocates the reserved entry. A replay would add
+  // three cycles to a read taken just after its write left on sch_wr.
+  logic                 m_released;
+  logic                 m_waits;
+
+  assign m_released = release_all_q[m_hold_entry]
+                    || (release_primary_q[m_hold_entry] && !m_hold_victim);
+  assign m_waits    = m_held && !m_released;
+
   // A read that misses in the macro stage owns its line from the next edge
   logic                 m_allocates;
   logic                 follow_r;
   logic                 follow_b;
   logic                 same_cycle_r;
 
-  assign m_allocates = m_valid && !m_held && !lp_read_hit;
+  assign m_allocates = m_valid && !m_waits && !lp_read_hit;
   assign follow_r    = m_allocates && (m_key == r_key);
   assign follow_b    = m_allocates && (m_key == b_key);
 
@@ -524,7 +534,7 @@ module dtc_mshr
     m_rseq        <= r_rseq;
   end
 
-  assign lp_read_respond = m_valid && !m_held;
+  assign lp_read_respond = m_valid && !m_waits;
   assign lp_read_tag     = m_tag;
   assign lp_read_rseq    = m_rseq;
   assign read_in_flight  = m_valid;
@@ -532,12 +542,9 @@ module dtc_mshr
   assign outcome_valid    = m_valid;
   assign outcome_slot     = m_slot;
   assign outcome_replay   = m_replay;
-  assign outcome_held     = m_held;
+  assign outcome_held     = m_waits;
   assign outcome_entry    = m_hold_entry;
   assign outcome_victim   = m_hold_victim;
-  // A target that released while the read was in its arrival stage
-  assign outcome_released = release_all_q[m_hold_entry]
-                          || (release_primary_q[m_hold_entry] && !m_hold_victim);
   assign outcome_key      = m_key;
   assign outcome_tag      = m_tag;
   assign outcome_rseq     = m_rseq;

@@ -291,7 +291,6 @@ module dtc_slice
   logic                     outcome_held;
   logic [$clog2(MSHR_ENTRIES)-1:0] outcome_entry;
   logic                     outcome_victim;
-  logic                     outcome_released;
   logic [KEY_W-1:0]         outcome_key;
   logic [TAG_W-1:0]         outcome_tag;
   logic [RSEQ_W-1:0]        outcome_rseq;
@@ -324,7 +323,6 @@ module dtc_slice
     .outcome_held     (outcome_held),
     .outcome_entry    (outcome_entry),
     .outcome_victim   (outcome_victim),
-    .outcome_released (outcome_released),
     .outcome_key      (outcome_key),
     .outcome_tag      (outcome_tag),
     .outcome_rseq     (outcome_rseq),
@@ -437,7 +435,6 @@ module dtc_slice
     .outcome_held      (outcome_held),
     .outcome_entry     (outcome_entry),
     .outcome_victim    (outcome_victim),
-    .outcome_released  (outcome_released),
     .outcome_key       (outcome_key),
     .outcome_tag       (outcome_tag),
     .outcome_rseq      (outcome_rseq),
