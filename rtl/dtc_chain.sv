@@ -80,6 +80,31 @@ module dtc_chain #(
   assign stop_seen = USE_STOP & stop;
 
   // ==========================================================================
+  // Slot owners
+  // ==========================================================================
+  // Each slot carries the column that owns it, assigned in turn at the far
+  // end. A column leaves an empty slot alone while the slot's owner, further
+  // down the chain, has an item waiting. Every column is so sure of a share
+  // of the slots, and the columns nearest the destination are not starved
+  // while the chain runs full.
+  localparam int COLUMN_W = (COLUMNS > 1) ? $clog2(COLUMNS) : 1;
+
+  logic [COLUMN_W-1:0] next_owner;
+  logic [COLUMNS-1:0]  waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_owner <= '0;
+      waiting    <= '0;
+    end else begin
+      next_owner <= (next_owner == COLUMN_W'(COLUMNS - 1)) ? '0 : next_owner + 1'b1;
+      for (int k = 0; k < COLUMNS; k++) begin
+        waiting[k] <= !buffer_empty[2*k] | !buffer_empty[2*k+1];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Column stages
   // ==========================================================================
   // An item already on the chain always moves on, so a column injects only
@@ -87,23 +112,29 @@ module dtc_chain #(
   logic                stage_valid  [COLUMNS];
   logic [WIDTH-1:0]    stage_data   [COLUMNS];
   logic [SOURCE_W-1:0] stage_source [COLUMNS];
+  logic [COLUMN_W-1:0] stage_owner  [COLUMNS];
 
   for (genvar k = 0; k < COLUMNS; k++) begin : g_column
-    logic       upstream_valid;
-    logic       row_turn;
-    logic       take_row0;
-    logic       take_row1;
-    logic       inject;
+    logic                upstream_valid;
+    logic [COLUMN_W-1:0] upstream_owner;
+    logic                owner_waits;
+    logic                row_turn;
+    logic                take_row0;
+    logic                take_row1;
+    logic                inject;
 
     if (k == 0) begin : g_first
       assign upstream_valid = 1'b0;
+      assign upstream_owner = next_owner;
     end else begin : g_next
       assign upstream_valid = stage_valid[k-1];
+      assign upstream_owner = stage_owner[k-1];
     end
 
-    assign inject    = !upstream_valid & !stop_seen;
-    assign take_row0 = inject & !buffer_empty[2*k] & (!row_turn | buffer_empty[2*k+1]);
-    assign take_row1 = inject & !buffer_empty[2*k+1] & (row_turn | buffer_empty[2*k]);
+    assign owner_waits = (upstream_owner > COLUMN_W'(k)) & waiting[upstream_owner];
+    assign inject      = !upstream_valid & !stop_seen & !owner_waits;
+    assign take_row0   = inject & !buffer_empty[2*k] & (!row_turn | buffer_empty[2*k+1]);
+    assign take_row1   = inject & !buffer_empty[2*k+1] & (row_turn | buffer_empty[2*k]);
 
     assign buffer_pop[2*k]   = take_row0;
     assign buffer_pop[2*k+1] = take_row1;
@@ -111,9 +142,11 @@ module dtc_chain #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_valid[k] <= 1'b0;
+        stage_owner[k] <= '0;
         row_turn       <= 1'b0;
       end else begin
         stage_valid[k] <= upstream_valid | take_row0 | take_row1;
+        stage_owner[k] <= upstream_owner;
         if (take_row0) begin
           row_turn <= 1'b1;
         end else if (take_row1) begin
