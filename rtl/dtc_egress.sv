@@ -168,8 +168,8 @@ module dtc_egress
     assign read_in[s].rseq     = rs_read_rseq[s];
 
     // Positions from buffer_count on hold the free places, so the place
-    // that a pick frees goes to the back.
-    assign free_place = order[buffer_count[s][PLACE_W-1:0]];
+    // that a pick frees goes to the back. A full buffer takes no read.
+    assign free_place = order[(buffer_count[s] == RD_COUNT'(PLACES)) ? '0 : PLACE_W'(buffer_count[s])];
     assign rest_count = buffer_count[s] - RD_COUNT'(grant[s]);
 
     always_comb begin
@@ -262,10 +262,6 @@ module dtc_egress
         end
       end
     end
-  end
-
-  if ((1 << PLACE_W) != PLACES) begin : g_places_check
-    $error("the read buffer needs a power-of-two number of places");
   end
 
   // ==========================================================================

@@ -43,7 +43,7 @@ package dtc_pkg;
   localparam int FPINSERT_CREDITS = 8;
 
   // Top response buffers per slice (credits held by the slice)
-  localparam int READ_CREDITS     = 4;
+  localparam int READ_CREDITS     = 5;
   localparam int WRITE_CREDITS    = 2;
   localparam int REFCNT_CREDITS   = 2;
   localparam int FPRESULT_CREDITS = 2;
