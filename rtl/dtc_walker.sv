@@ -203,16 +203,47 @@ module dtc_walker
   assign record    = chain_valid & !chain_walk.write & record_ok;
   assign record_id = ID_W'(chain_slice) * ID_W'(MSHR_ENTRIES) + ID_W'(chain_walk.entry);
 
-  // Response side, decoded at the port
+  // Response register. The id and the line are registered at the port, and
+  // the word is selected from the register, because the index look-up and
+  // the word select behind the port did not fit the port budget.
+  logic                 response_valid;
+  logic [WALK_ID_W-1:0] response_id;
+  logic [LINE_W-1:0]    response_data;
+  logic                 response_load;
+  logic                 response_clk;
+
+  assign response_load = walk_rsp_valid & walk_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= response_load;
+    end
+  end
+
+  dtc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_id   <= walk_rsp_id;
+    response_data <= walk_rsp_data;
+  end
+
+  // Response side, decoded from the response register
   logic [SLICE_W-1:0]   port_slice;
   logic [ENTRY_W-1:0]   port_entry;
   logic [ID_W-1:0]      port_index;
   logic                 port_live;
 
-  assign port_slice = walk_rsp_id[WALK_ID_W-1 -: SLICE_W];
-  assign port_entry = walk_rsp_id[ENTRY_W-1:0];
+  assign port_slice = response_id[WALK_ID_W-1 -: SLICE_W];
+  assign port_entry = response_id[ENTRY_W-1:0];
   assign port_index = ID_W'(port_slice) * ID_W'(MSHR_ENTRIES) + ID_W'(port_entry);
-  assign port_live  = walk_rsp_valid & walk_rsp_ready & (port_entry < ENTRY_W'(MSHR_ENTRIES)) & outstanding[port_index];
+  assign port_live  = response_valid & (port_entry < ENTRY_W'(MSHR_ENTRIES)) & outstanding[port_index];
 
   for (genvar i = 0; i < IDS; i++) begin : g_index
     logic       index_clk;
@@ -245,9 +276,7 @@ module dtc_walker
   // ==========================================================================
   // Responses
   // ==========================================================================
-  // The word is selected straight from the port, so only 32 of the 512
-  // data bits are registered. Responses for an id with no walk outstanding
-  // are taken and dropped.
+  // Responses for an id with no walk outstanding are taken and dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_rsp_ready <= 1'b0;
@@ -261,7 +290,7 @@ module dtc_walker
   always_ff @(posedge clk) begin
     walkword_slice <= port_slice;
     walkword_entry <= port_entry;
-    walkword_word  <= walk_rsp_data[PTR_W*word_index[port_index] +: PTR_W];
+    walkword_word  <= response_data[PTR_W*word_index[port_index] +: PTR_W];
   end
 
   // ==========================================================================
