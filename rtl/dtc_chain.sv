@@ -131,7 +131,12 @@ module dtc_chain #(
       assign upstream_owner = stage_owner[k-1];
     end
 
-    assign owner_waits = (upstream_owner > COLUMN_W'(k)) & waiting[upstream_owner];
+    if (k == COLUMNS - 1) begin : g_last_owner
+      assign owner_waits = 1'b0;
+    end else begin : g_owner
+      assign owner_waits = (upstream_owner > COLUMN_W'(k)) & waiting[upstream_owner];
+    end
+
     assign inject      = !upstream_valid & !stop_seen & !owner_waits;
     assign take_row0   = inject & !buffer_empty[2*k] & (!row_turn | buffer_empty[2*k+1]);
     assign take_row1   = inject & !buffer_empty[2*k+1] & (row_turn | buffer_empty[2*k]);
