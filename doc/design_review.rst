@@ -61,12 +61,12 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | sch_wr_ready low.                  |          |                                        | read that never left,    |            |
 |        |                                    |          |                                        | cause not yet found.     |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-05  | With reads and remap-begins in one | serious  | A read always takes its LP half in its | test=latency (passed on  | still open |
-|        | queue per slice, a read behind a   |          | arrival cycle, other accesses use the  | the earlier copy),       |            |
-|        | remap-begin loses a cycle. The     |          | cycles that reads leave free,          | test=workload            |            |
-|        | one-per-cycle output never         |          | remap-begins allocate without an LP    | (hit_latency_max 114 on  |            |
-|        | recovers it, and the hit latency   |          | access, and the merge puts on-time     | that copy), assertion A3 |            |
-|        | drifts past 9 cycles.              |          | reads first (SP-3).                    |                          |            |
+| DR-05  | With reads and remap-begins in one | serious  | A read always takes its LP half in its | test=workload, passed on | covered    |
+|        | queue per slice, a read behind a   |          | arrival cycle, other accesses use the  | this RTL with            |            |
+|        | remap-begin loses a cycle. The     |          | cycles that reads leave free,          | hit_latency_max 9,       |            |
+|        | one-per-cycle output never         |          | remap-begins allocate without an LP    | assertion A3             |            |
+|        | recovers it, and the hit latency   |          | access, and the merge orders reads by  |                          |            |
+|        | drifts past 9 cycles.              |          | deadline (SP-3).                       |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-06  | A core reset clears TABLE_BASE and | serious  | CTRL.ENABLE, cleared by a core reset,  | test=reset, which failed | fixed      |
 |        | the region, and the ports reopen   |          | keeps the traffic ports closed after   | on the earlier copy on   |            |
@@ -201,22 +201,26 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | newer remap and returns the newer  |          | modular (SP-1).                        |                          |            |
 |        | pointer.                           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-3   | Under the sustained workload       | serious  | The merge picks on-time reads (8 read  | test=workload, not yet   | fixed      |
-|        | sch_rd takes a read every cycle,   |          | numbers old or less) first, lets late  | run on the present merge |            |
-|        | so no cycle is left for a read     |          | reads take the cycles that no on-time  |                          |            |
-|        | that was held. An age-ordered      |          | read takes, and sends a read first     |                          |            |
-|        | merge always picks that read       |          | once it is 64 read numbers old. A read |                          |            |
-|        | first, and every later hit waits   |          | that slips out of its window still     |                          |            |
-|        | behind it without bound            |          | waits for a free cycle or that bound,  |                          |            |
-|        | (test=workload gave                |          | so a hit that the slice delays can     |                          |            |
-|        | hit_latency_max 114).              |          | still count in hit_latency_max.        |                          |            |
+| SP-3   | Under the sustained workload       | serious  | The merge picks the read due 8 cycles  | test=workload, passed on | covered    |
+|        | sch_rd takes a read every cycle,   |          | after its acceptance first, a late     | this RTL with            |            |
+|        | so no cycle is left for a read     |          | read only in a cycle with no read due, | hit_latency_max 9 and    |            |
+|        | that was held. An age-ordered      |          | and the early read then at its         | read_accepts_per_kcycle  |            |
+|        | merge always picks that read       |          | deadline. A late read 64 read numbers  | 995                      |            |
+|        | first, and every later hit waits   |          | old makes the ingress skip one read    |                          |            |
+|        | behind it without bound            |          | acceptance. READ_CREDITS is 5, so one  |                          |            |
+|        | (hit_latency_max 114). The merge   |          | slice can keep a read a cycle at 9     |                          |            |
+|        | that followed sent a read first at |          | cycles.                                |                          |            |
+|        | 64 read numbers, which pushed a    |          |                                        |                          |            |
+|        | hit out of its window, and that    |          |                                        |                          |            |
+|        | hit waited 64 read numbers in turn |          |                                        |                          |            |
+|        | (112).                             |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SP-4   | The top keeps one buffer place per | serious  | READ_CREDITS reduced to 4 and the      | Cell count of the top    | still open |
 |        | slice for every response credit.   |          | other response credits to 2. The top   | layout run               |            |
 |        | With 8 read credits and 4 on the   |          | layout run still has about 38,754      |                          |            |
 |        | other channels the first top       |          | instances, above the ceiling.          |                          |            |
-|        | synthesis gave about 49,800 cells  |          |                                        |                          |            |
-|        | (21,500 registers), against the    |          |                                        |                          |            |
+|        | synthesis gave about 49,800 cells  |          | READ_CREDITS is now 5 (SP-3), and the  |                          |            |
+|        | (21,500 registers), against the    |          | walk response register adds 520 flops. |                          |            |
 |        | planned 17,000 and the             |          |                                        |                          |            |
 |        | specification's ceiling of 34,000. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
@@ -237,6 +241,28 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | four pclk cycles completes with    |          |                                        |                          |            |
 |        | pslverr and prdata 0 although the  |          |                                        |                          |            |
 |        | core is ready.                     |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-7   | Under the sustained workload each  | serious  | Partly. The response chains give each  | test=workload with seeds | still open |
+|        | write holds an entry of its LP     |          | column a share of the slots, so the    | 1 to 33 in Verilator,    |            |
+|        | slice for about 40 cycles, about 5 |          | writes no longer collect in the east   | run outside the bench    |            |
+|        | entries per slice on average. A    |          | columns. With the fifth read credit    |                          |            |
+|        | burst of writes to one slice (15   |          | (SP-3), runs above 9 cycles in seeds 1 |                          |            |
+|        | of about 55 writes in              |          | to 33 went from 8 to 2. A hit of       |                          |            |
+|        | test=workload seed 27) fills its   |          | another line could pass a waiting      |                          |            |
+|        | 16 entries, a remap-begin waits    |          | begin, which the slice does not do,    |                          |            |
+|        | for two free ones, and the hits    |          | and a remap starts at most once in 3   |                          |            |
+|        | behind it in arrival order wait    |          | cycles.                                |                          |            |
+|        | too (seed 2: 58 cycles, seed 27:   |          |                                        |                          |            |
+|        | 14).                               |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| SP-8   | A held read needs a cycle of       | minor    | None. The skipped read acceptance of   | test=workload            | still open |
+|        | sch_rd, but the hits around it     |          | SP-3 makes the free cycles, at about 3 |                          |            |
+|        | leave only one cycle of slack      |          | to 8 reads per 1,000 in the workload   |                          |            |
+|        | between 8 and 9 cycles. Where two  |          | (read_accepts_per_kcycle 997 in seed   |                          |            |
+|        | held reads overlap, the second     |          | 1, 992 to 997 in seeds 1 to 33).       |                          |            |
+|        | finds no free cycle, so one read   |          |                                        |                          |            |
+|        | and one write per cycle cannot     |          |                                        |                          |            |
+|        | both hold with held reads present. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | directed testbench case  | fixed      |
 |        | or an entry while a write to its   |          | form. The ingress holds every write    | mc1 (planned)            |            |

@@ -292,9 +292,9 @@ The allocator hands out pointers next, next+1 and so on from the region [ALLOC_B
 4.6 Latency and throughput
 --------------------------
 
-The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache, is not held and is picked by the translated-read merge within its on-time window has a hit latency of 8 while sch_rd_ready is high (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
+The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36).
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held.
 
 5 Pointer table and walks
 =========================
@@ -677,6 +677,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O38   | Compare result offered while   | Not taken. sch_cmp_ready stays low.           |
 |       | no result is owed              |                                               |
 +-------+--------------------------------+-----------------------------------------------+
+| O39   | Read waiting for a free cycle  | tl_rd_ready falls for one cycle, at most once |
+|       | of sch_rd after 64 or more     | in 12 cycles, while such a read waits.        |
+|       | later reads were accepted      |                                               |
++-------+--------------------------------+-----------------------------------------------+
 
 O1 to O7 and O12 hold while no remap, waiting remap-begin or held read of the line lives through 128 or more later write acceptances. Beyond that the slice's 8-bit order compares wrap, and a read can pass a write of its line (open case SP-1 of Kokshetau-DTC design review).
 
@@ -728,7 +732,7 @@ A slice sends the responses in the following table to the top.
 +------------------+----------------------------------------------+------------------------+
 | Channel          | Fields                                       | Credit                 |
 +==================+==============================================+========================+
-| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (4)       |
+| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (5)       |
 |                  | rseq[7:0]                                    |                        |
 +------------------+----------------------------------------------+------------------------+
 | rs_write         | valid, ptr[31:0], tag[11:0], dup, entry[4:0] | WRITE_CREDITS (2)      |

@@ -20,7 +20,7 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Throughput                 | one read and one write accepted per cycle            |
 +----------------------------+------------------------------------------------------+
-| Read hit latency           | 8 cycles (the specification's limit is 9)            |
+| Read hit latency           | 8 or 9 cycles (the specification's limit is 9)       |
 +----------------------------+------------------------------------------------------+
 | Misses in flight           | 8 x MSHR_ENTRIES (128 at 16 entries)                 |
 +----------------------------+------------------------------------------------------+
@@ -151,7 +151,7 @@ Each request channel with a credit has an 8-deep queue in front of an arrival re
 3.1 Read hit
 ------------
 
-A read hit takes 8 cycles from its acceptance to its translated read, against the specification's limit of 9. The following table gives each cycle. Cycle 0 is the cycle of the tl_rd handshake, and each register named loads at the end of its cycle.
+A read hit takes 8 cycles from its acceptance to its translated read, or 9 after the merge has given a cycle to a late read (section 3.11), against the specification's limit of 9. The following table gives each cycle of the 8-cycle case. Cycle 0 is the cycle of the tl_rd handshake, and each register named loads at the end of its cycle.
 
 +--------+-------------+-------------------------------------------------------------+
 | Cycle  | Place       | Work                                                        |
@@ -179,7 +179,8 @@ A read hit takes 8 cycles from its acceptance to its translated read, against th
 |        |             | read buffer in the egress.                                  |
 +--------+-------------+-------------------------------------------------------------+
 | 7      | Egress      | The merge picks the read, and the sch_rd port register      |
-|        |             | loads.                                                      |
+|        |             | loads. The pick moves to cycle 8 when a late read took      |
+|        |             | cycle 7.                                                    |
 +--------+-------------+-------------------------------------------------------------+
 | 8      | Port        | sch_rd_valid is high with the read.                         |
 +--------+-------------+-------------------------------------------------------------+
@@ -231,7 +232,7 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 
 The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves only after every write accepted before it has left. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. The lookup and remap-begin taps of one slice are therefore loaded in acceptance order, with the read first when both leave in one cycle. These order compares are made between the two queue heads, whose distance is bounded by the queue depths, so they never wrap.
 
-Reads are counted in epochs of 32 read numbers until they leave the merge. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read in flight is therefore more than 128 read numbers old, and the merge's ages never wrap. A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted.
+Reads are counted in epochs of 32 read numbers until they leave the merge. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read in flight is therefore more than 128 read numbers old, and the merge's ages never wrap. A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted. A skip request from the merge (section 3.11) is registered in the ingress and holds tl_rd_ready low for one cycle.
 
 3.9 Reorder buffer and allocator
 --------------------------------
@@ -245,27 +246,29 @@ The allocator keeps next, the number of pointers left, the reservation and the s
 
 A slice's walk request is packed at the slice boundary into 76 bits (level, write, entry, the key or {base, key[0]}, data) and waits in a 2-place buffer of its slice. A chain with one register per column carries it to the east block, where one register stage forms the address and a port stage with 6 places behind its port register drives walk_req. The level-1 line is {TABLE_BASE + addr[39:16], addr[15:8]} with word addr[7:4], and the level-2 line is {8'b0, base} with word addr[3:0]. A level-2 write with base 0 is dropped there and sets STATUS.TABLE_ERR. Each slice has one buffer and the chain and port stage keep their order, so the walks of one slice leave in the order the slice makes them.
 
-A read walk records its word index and sets its outstanding flag when its address is formed. The index has SLICES x MSHR_ENTRIES entries (128), because no entry number at or above MSHR_ENTRIES is used. The response's word is selected straight from walk_rsp_data at the port and registered, and reaches the slice as rq_walkword through a relay register and the column tap. A response whose id has no walk outstanding is taken and dropped. walk_rsp_ready follows ENABLE (section 3.7).
+A read walk records its word index and sets its outstanding flag when its address is formed. The index has SLICES x MSHR_ENTRIES entries (128), because no entry number at or above MSHR_ENTRIES is used. The response's id and line are registered at the port behind one clock gate, which loads on the handshake. The word is selected from that register and registered again, and reaches the slice as rq_walkword through a relay register and the column tap. The index look-up and the word select did not fit behind the port's 560 ps budget in the top layout run (about 6 ps short at the slow corner). The register adds 520 gated flops to the top. A response whose id has no walk outstanding is taken and dropped. walk_rsp_ready follows ENABLE (section 3.7).
 
 3.11 Egress
 -----------
 
-Each slice has its own translated-read bus into a read buffer in the egress, with one place per read credit. The merge picks among the buffer heads one cycle later, so no wire from a far column reaches the pick. The age of a read is the number of reads accepted since it, taken from a copy of the ingress counter one cycle old. The merge orders the heads by the classes in the following table and picks the first.
+Each slice has its own translated-read bus into a read buffer in the egress, with one place per read credit. The merge picks among the buffer heads one cycle later, so no wire from a far column reaches the pick. A hit meets the specification's limit only if it is picked no later than 8 cycles after its acceptance, which is its deadline. The merge counts deadlines in cycles, from two marks that follow the ingress read counter 7 and 8 cycles late, and orders the heads by the classes in the following table.
 
-+------------+------------------------+----------------------------------------------+
-| Class      | Age in read numbers    | Order within the class                       |
-+============+========================+==============================================+
-| Starving   | 64 or more             | Oldest first, ahead of every other class     |
-+------------+------------------------+----------------------------------------------+
-| On time    | 8 or less              | Youngest first, ahead of late reads          |
-+------------+------------------------+----------------------------------------------+
-| Late       | 9 to 63                | Oldest first, in the cycles that no on-time  |
-|            |                        | read takes                                   |
-+------------+------------------------+----------------------------------------------+
++------------+-----------------------------+------------------------------------------+
+| Class      | Accepted                    | Order                                    |
++============+=============================+==========================================+
+| Due        | 8 cycles ago                | First. At most one read is due.          |
++------------+-----------------------------+------------------------------------------+
+| Late       | 9 or more cycles ago        | Oldest first, by the number of reads     |
+|            |                             | accepted since                           |
++------------+-----------------------------+------------------------------------------+
+| Early      | 7 cycles ago                | Last. At most one read is early.         |
++------------+-----------------------------+------------------------------------------+
 
-A hit that was never held arrives with an age of at most 5 and is picked at an age of at most 6. An arriving read that is not late is written at the front of its slice's buffer and a late one at the back, so an on-time read never waits behind a late one. While sch_rd takes one read every cycle, a read that slips out of its on-time window yields to the reads that arrive on time, so a slip does not spread to later reads. It then waits for a free cycle or for the starvation bound. The merge has 3 credits for the sch_rd port stage (its register and 2 places), because a place comes back three cycles after the pick.
+A late read (a replay, a fill, or a hit that its slice delayed) therefore takes only a cycle in which no read is due. The early read of that cycle is then picked a cycle later, at its deadline, and later hits follow at 9 cycles until a cycle without a read lets the stream return to 8. A late read never pushes a hit past its deadline. Each read buffer keeps an order list of its place numbers, with the reads that can still make their deadline at the front, earliest first, and the late reads behind them, so a due read is always at a head. The places are written only on arrival.
 
-Every other response channel uses a chain with one register per column, from column 0 in the west to column 3 in the east, with a buffer of WRITE_CREDITS, REFCNT_CREDITS, FPRESULT_CREDITS or WALK_CREDITS places (2) per slice. A column injects from its two slice buffers in turn, and only into an empty slot. An item on the chain always moves on, so no ready crosses a column. The sch_wr, sch_rc and walk_req port stages raise a registered stop, which holds every column in the same cycle, while fewer than 5 places (6 for walk_req) are free, because up to that many items are still on the chain. The FP result chains never stop, because the reorder buffer always has the entry. The credit of a slice buffer returns one cycle after an item leaves it.
+While sch_rd takes a read every cycle, a late read finds a free cycle only where a held read or an idle tl_rd cycle left one. A late head that is 64 or more read numbers old therefore asks the ingress to skip one read acceptance, which frees a cycle of the merge 8 cycles later. The requests are at least 12 cycles apart, the time that one takes to arrive. The merge has 3 credits for the sch_rd port stage (its register and 2 places), because a place comes back three cycles after the pick.
+
+Every other response channel uses a chain with one register per column, from column 0 in the west to column 3 in the east, with a buffer of WRITE_CREDITS, REFCNT_CREDITS, FPRESULT_CREDITS or WALK_CREDITS places (2) per slice. A column injects from its two slice buffers in turn, and only into an empty slot. An item on the chain always moves on, so no ready crosses a column. Each slot carries an owner, assigned to the four columns in turn at the west end, and a column leaves an empty slot alone while its owner, further east, has an item waiting. The waiting flags are registered and reach every column like the stop. In this way every column is sure of a quarter of the slots while the chain runs full, as the sch_wr and sch_rc chains do when one write is accepted every cycle, and it takes any slot that its owner does not need. Before this rule the east columns got only the slots that the others left, and their writes took up to about 115 cycles to sch_wr against at most about 55 in the other columns (test=workload, seed 8). The sch_wr, sch_rc and walk_req port stages raise a registered stop, which holds every column in the same cycle, while fewer than 5 places (6 for walk_req) are free, because up to that many items are still on the chain. The FP result chains never stop, because the reorder buffer always has the entry. The credit of a slice buffer returns one cycle after an item leaves it.
 
 3.12 Buffer and credit sizes
 ----------------------------
@@ -285,7 +288,7 @@ The following table gives the buffers of the top and the reason for each depth.
 +--------------------------+-------------------+--------------------------------------+
 | Reorder buffer           | 32                | Indexed by seq[4:0]                  |
 +--------------------------+-------------------+--------------------------------------+
-| Translated-read buffer,  | READ_CREDITS (4)  | One place per credit                 |
+| Translated-read buffer,  | READ_CREDITS (5)  | One place per credit                 |
 | per slice                |                   |                                      |
 +--------------------------+-------------------+--------------------------------------+
 | Write, refcnt, FP result | 2 each (the       | One place per credit                 |
@@ -311,7 +314,7 @@ The following table gives the buffers of the top and the reason for each depth.
 | Walk word index          | 128               | SLICES x MSHR_ENTRIES walk ids       |
 +--------------------------+-------------------+--------------------------------------+
 
-The first synthesis of the top gave about 49,800 cells with 8 read credits and 4 on every other response channel. The credits were reduced to READ_CREDITS = 4 and 2 for the others (Kokshetau-DTC design review, SP-4). With 4 read credits, one hit per cycle from one slice is kept only if the merge picks each read in the cycle after its rs_read_valid, because the credit loop is three cycles plus the top's own delay.
+The first synthesis of the top gave about 49,800 cells with 8 read credits and 4 on every other response channel. The credits were reduced to READ_CREDITS = 4 and 2 for the others (Kokshetau-DTC design review, SP-4). READ_CREDITS is 5 again, because at 9 cycles a read is picked two cycles after its rs_read_valid and its credit returns five cycles after the slice sent it. With 4 credits, four hits in a row to one slice, or three beside a late read in its buffer, held the next hit in the slice (test=workload in Verilator, seeds 7, 16, 17 and 28 of 33, 10 to 78 cycles). The fifth place adds 53 flops per slice to the egress.
 
 4 Miss-status rules and ordering
 ================================
@@ -397,7 +400,7 @@ A start whose LP read hits pins the way and takes the old pointer. A miss walks 
 4.5 Held reads and replays
 --------------------------
 
-Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read held on an entry that releases in the read's arrival cycle or in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
+Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
 
 No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the begin and start rules of section 4.3, so no remap younger than a pending replay can start.
 
@@ -527,7 +530,7 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 |            |                        | write (section 4.7).                         |
 +------------+------------------------+----------------------------------------------+
 
-The RTL also differs from decisions that the models made where the specification was silent (Kokshetau-DTC protocol models, section 6). An entry that hands over drops its pin at once instead of keeping it until the write-back completes. An install locks the whole auxiliary lane instead of its set and chooses its way in the read's macro stage, which no pin can change before the write. New reads go before replays, and a replay takes the lane after 8 cycles, while the model's arbiter served replays first and no other arbiter was checked.
+The RTL also differs from decisions that the models made where the specification was silent (Kokshetau-DTC protocol models, section 6). An entry that hands over drops its pin at once instead of keeping it until the write-back completes. An install locks the whole auxiliary lane instead of its set and chooses its way in the read's macro stage, which no pin can change before the write. New reads go before replays, and a replay takes the lane after 8 cycles, while the model's arbiter served replays first and no other arbiter was checked. A read whose target releases in its arrival cycle uses its own macro read in the RTL, while the model replays it.
 
 5 Floorplan
 ===========
@@ -791,7 +794,7 @@ The main budgets are collected in the following table.
 | Slice utilization  | 56%                                | Cells, taps and macros   |
 |                    |                                    | over the core            |
 +--------------------+------------------------------------+--------------------------+
-| Read hit latency   | 8 cycles, 9 allowed                | Section 3.1              |
+| Read hit latency   | 8 or 9 cycles, 9 allowed           | Section 3.1              |
 +--------------------+------------------------------------+--------------------------+
 | Throughput         | 1 read and 1 write per cycle       | 3/8 LP and 2/8 FP        |
 |                    |                                    | accesses per slice per   |
