@@ -442,7 +442,14 @@ module dtc_egress
     .flow      (refcnt_stop)
   );
 
-  assign {sch_rc_inc_valid, sch_rc_inc_ptr, sch_rc_dec_valid, sch_rc_dec_ptr} = refcnt_port;
+  logic refcnt_port_inc;
+  logic refcnt_port_dec;
+
+  // The update flags leave qualified by the port's valid, so that they are
+  // never unknown after reset, since the stage's data registers have none
+  assign {refcnt_port_inc, sch_rc_inc_ptr, refcnt_port_dec, sch_rc_dec_ptr} = refcnt_port;
+  assign sch_rc_inc_valid = sch_rc_valid & refcnt_port_inc;
+  assign sch_rc_dec_valid = sch_rc_valid & refcnt_port_dec;
 
   // ==========================================================================
   // Write-accepted notice

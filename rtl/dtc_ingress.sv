@@ -34,7 +34,6 @@ module dtc_ingress
   output logic [KEY_W-1:0]    lookup_key,
   output logic [TAG_W-1:0]    lookup_tag,
   output logic [RSEQ_W-1:0]   lookup_rseq,
-  output logic [SEQ_W-1:0]    lookup_wseq,
 
   // Remap begin to the router
   output logic                begin_send,
@@ -202,7 +201,6 @@ module dtc_ingress
   assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
   assign lookup_tag   = rd_head.tag;
   assign lookup_rseq  = rd_head.rseq;
-  assign lookup_wseq  = rd_head.wseq;
   assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & (rd_older_writes[SEQ_W-1] | (rd_older_writes == '0));
   assign lookup_send  = rd_leave;
 
@@ -532,6 +530,9 @@ module dtc_ingress
       assert (rob_inflight <= CNT_W'(ROB_ENTRIES)) else $error("reorder buffer over-subscribed");
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
+      // The slices record a read and a begin that arrive together read first
+      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128))))
+        else $error("remap begin sent beside a younger read");
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
       assert (!wr_head_valid | (wr_older_reads <= RSEQ_W'(RD_FIFO + 1))) else $error("write head %0d reads ahead of the read queue", wr_older_reads);
       assert (fpq_empty | (fpq_left <= SEQ_W'(FPQ_DEPTH))) else $error("FP queue head %0d writes behind its remap begin", fpq_left);

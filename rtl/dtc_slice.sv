@@ -19,7 +19,6 @@ module dtc_slice
   input  logic [KEY_W-1:0]    rq_lookup_key,
   input  logic [TAG_W-1:0]    rq_lookup_tag,
   input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
-  input  logic [SEQ_W-1:0]    rq_lookup_wseq,
   output logic                rs_lookup_credit,
 
   // Remap begin
@@ -193,7 +192,6 @@ module dtc_slice
     .rq_lookup_key      (rq_lookup_key),
     .rq_lookup_tag      (rq_lookup_tag),
     .rq_lookup_rseq     (rq_lookup_rseq),
-    .rq_lookup_wseq     (rq_lookup_wseq),
     .rs_lookup_credit   (rs_lookup_credit),
     .rq_begin_valid     (rq_begin_valid),
     .rq_begin_key       (rq_begin_key),

@@ -173,9 +173,7 @@ module dtc_slice_egress
       rs_write_tag        <= write_tag;
       rs_write_dup        <= write_dup;
       rs_write_entry      <= write_entry;
-      rs_refcnt_inc_valid <= refcnt_inc_valid;
       rs_refcnt_inc_ptr   <= refcnt_inc_ptr;
-      rs_refcnt_dec_valid <= refcnt_dec_valid;
       rs_refcnt_dec_ptr   <= refcnt_dec_ptr;
     end
     if (walk_grant) begin
@@ -190,6 +188,18 @@ module dtc_slice_egress
       rs_fpresult_seq <= fp_seq;
       rs_fpresult_hit <= fp_hit;
       rs_fpresult_ptr <= fp_ptr;
+    end
+  end
+
+  // The two update flags are reset, so that they are never unknown at the
+  // port, although the top reads them only with rs_refcnt_valid
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rs_refcnt_inc_valid <= 1'b0;
+      rs_refcnt_dec_valid <= 1'b0;
+    end else if (write_grant) begin
+      rs_refcnt_inc_valid <= refcnt_inc_valid;
+      rs_refcnt_dec_valid <= refcnt_dec_valid;
     end
   end
 

@@ -13,7 +13,6 @@ module dtc_slice_ingress
   input  logic [KEY_W-1:0]    rq_lookup_key,
   input  logic [TAG_W-1:0]    rq_lookup_tag,
   input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
-  input  logic [SEQ_W-1:0]    rq_lookup_wseq,
   output logic                rs_lookup_credit,
   input  logic                rq_begin_valid,
   input  logic [KEY_W-1:0]    rq_begin_key,
@@ -292,12 +291,11 @@ module dtc_slice_ingress
     compare_ptr    <= rq_compare_ptr;
   end
 
-  // The slice keeps arrival order, so a read's write number is only checked
   logic unused_status;
   assign unused_status = lookup_backlog ^ complete_backlog ^ complete_fresh
                        ^ fplookup_backlog ^ fplookup_fresh ^ fpinsert_backlog ^ fpinsert_fresh
                        ^ begin_fresh ^ begin_backlog ^ (^lookup_pending) ^ (^begin_pending)
-                       ^ (^complete_pending) ^ (^fplookup_pending) ^ (^rq_lookup_wseq);
+                       ^ (^complete_pending) ^ (^fplookup_pending);
 
   // Order checks
   always_ff @(posedge clk) begin
@@ -310,9 +308,6 @@ module dtc_slice_ingress
         else $error("request taken out of arrival order");
       assert (order_count <= ORDER_W'(ORDER_DEPTH))
         else $error("arrival order overflow");
-      // A begin arrives beside a read only when its write was accepted after the read
-      assert (!(rq_lookup_valid && rq_begin_valid && !((rq_begin_seq - rq_lookup_wseq) < SEQ_W'(128))))
-        else $error("remap begin arrived beside a younger read");
     end
   end
 

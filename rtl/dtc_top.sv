@@ -127,7 +127,6 @@ module dtc_top
   logic [KEY_W-1:0]      rq_lookup_key        [SLICES];
   logic [TAG_W-1:0]      rq_lookup_tag        [SLICES];
   logic [RSEQ_W-1:0]     rq_lookup_rseq       [SLICES];
-  logic [SEQ_W-1:0]      rq_lookup_wseq       [SLICES];
   logic                  rs_lookup_credit     [SLICES];
   logic                  rq_begin_valid       [SLICES];
   logic [KEY_W-1:0]      rq_begin_key         [SLICES];
@@ -213,7 +212,6 @@ module dtc_top
   logic [KEY_W-1:0]    lookup_key;
   logic [TAG_W-1:0]    lookup_tag;
   logic [RSEQ_W-1:0]   lookup_rseq;
-  logic [SEQ_W-1:0]    lookup_wseq;
   logic                begin_send;
   logic [SLICE_W-1:0]  begin_slice;
   logic [KEY_W-1:0]    begin_key;
@@ -347,7 +345,6 @@ module dtc_top
     .lookup_key        (lookup_key),
     .lookup_tag        (lookup_tag),
     .lookup_rseq       (lookup_rseq),
-    .lookup_wseq       (lookup_wseq),
     .begin_send        (begin_send),
     .begin_slice       (begin_slice),
     .begin_key         (begin_key),
@@ -389,7 +386,6 @@ module dtc_top
     .lookup_key          (lookup_key),
     .lookup_tag          (lookup_tag),
     .lookup_rseq         (lookup_rseq),
-    .lookup_wseq         (lookup_wseq),
     .lookup_ok           (lookup_ok),
     .begin_send          (begin_send),
     .begin_slice         (begin_slice),
@@ -438,7 +434,6 @@ module dtc_top
     .rq_lookup_key       (rq_lookup_key),
     .rq_lookup_tag       (rq_lookup_tag),
     .rq_lookup_rseq      (rq_lookup_rseq),
-    .rq_lookup_wseq      (rq_lookup_wseq),
     .rs_lookup_credit    (rs_lookup_credit),
     .rq_begin_valid      (rq_begin_valid),
     .rq_begin_key        (rq_begin_key),
@@ -739,7 +734,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[0]),
     .rq_lookup_tag        (rq_lookup_tag[0]),
     .rq_lookup_rseq       (rq_lookup_rseq[0]),
-    .rq_lookup_wseq       (rq_lookup_wseq[0]),
     .rs_lookup_credit     (rs_lookup_credit[0]),
     .rq_begin_valid       (rq_begin_valid[0]),
     .rq_begin_key         (rq_begin_key[0]),
@@ -817,7 +811,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[1]),
     .rq_lookup_tag        (rq_lookup_tag[1]),
     .rq_lookup_rseq       (rq_lookup_rseq[1]),
-    .rq_lookup_wseq       (rq_lookup_wseq[1]),
     .rs_lookup_credit     (rs_lookup_credit[1]),
     .rq_begin_valid       (rq_begin_valid[1]),
     .rq_begin_key         (rq_begin_key[1]),
@@ -895,7 +888,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[2]),
     .rq_lookup_tag        (rq_lookup_tag[2]),
     .rq_lookup_rseq       (rq_lookup_rseq[2]),
-    .rq_lookup_wseq       (rq_lookup_wseq[2]),
     .rs_lookup_credit     (rs_lookup_credit[2]),
     .rq_begin_valid       (rq_begin_valid[2]),
     .rq_begin_key         (rq_begin_key[2]),
@@ -973,7 +965,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[3]),
     .rq_lookup_tag        (rq_lookup_tag[3]),
     .rq_lookup_rseq       (rq_lookup_rseq[3]),
-    .rq_lookup_wseq       (rq_lookup_wseq[3]),
     .rs_lookup_credit     (rs_lookup_credit[3]),
     .rq_begin_valid       (rq_begin_valid[3]),
     .rq_begin_key         (rq_begin_key[3]),
@@ -1051,7 +1042,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[4]),
     .rq_lookup_tag        (rq_lookup_tag[4]),
     .rq_lookup_rseq       (rq_lookup_rseq[4]),
-    .rq_lookup_wseq       (rq_lookup_wseq[4]),
     .rs_lookup_credit     (rs_lookup_credit[4]),
     .rq_begin_valid       (rq_begin_valid[4]),
     .rq_begin_key         (rq_begin_key[4]),
@@ -1129,7 +1119,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[5]),
     .rq_lookup_tag        (rq_lookup_tag[5]),
     .rq_lookup_rseq       (rq_lookup_rseq[5]),
-    .rq_lookup_wseq       (rq_lookup_wseq[5]),
     .rs_lookup_credit     (rs_lookup_credit[5]),
     .rq_begin_valid       (rq_begin_valid[5]),
     .rq_begin_key         (rq_begin_key[5]),
@@ -1207,7 +1196,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[6]),
     .rq_lookup_tag        (rq_lookup_tag[6]),
     .rq_lookup_rseq       (rq_lookup_rseq[6]),
-    .rq_lookup_wseq       (rq_lookup_wseq[6]),
     .rs_lookup_credit     (rs_lookup_credit[6]),
     .rq_begin_valid       (rq_begin_valid[6]),
     .rq_begin_key         (rq_begin_key[6]),
@@ -1285,7 +1273,6 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[7]),
     .rq_lookup_tag        (rq_lookup_tag[7]),
     .rq_lookup_rseq       (rq_lookup_rseq[7]),
-    .rq_lookup_wseq       (rq_lookup_wseq[7]),
     .rs_lookup_credit     (rs_lookup_credit[7]),
     .rq_begin_valid       (rq_begin_valid[7]),
     .rq_begin_key         (rq_begin_key[7]),
