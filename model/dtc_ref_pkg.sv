@@ -50,8 +50,13 @@ package dtc_ref_pkg;
       next_level2 = 32'h0080_0000;
     endfunction
 
+    // An absent line is tested before it is read. The simulator reads a wide
+    // operand of ?: ahead of the test, which adds the line with the array's
+    // default value, and that default is random when the bench starts from a
+    // random state.
     function line_t read_line(addr_t line_addr);
-      return lines.exists(line_addr) ? lines[line_addr] : '0;
+      if (!lines.exists(line_addr)) return '0;
+      return lines[line_addr];
     endfunction
 
     function ptr_t get_word(addr_t line_addr, int word);
