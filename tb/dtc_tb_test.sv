@@ -2047,7 +2047,12 @@ package dtc_tb_test_pkg;
     task run();
       logic [31:0] data;
 
-      // Both resets from time zero; an APB access while the core is still in reset
+      // Both resets fall just after time zero, then an APB access while the core is still in
+      // reset. A reset that is low from time zero gives the synchronizers no falling edge, so
+      // from a random start they would release the blocks before the first clk edge.
+      drive_rst_n   = 1'b1;
+      drive_presetn = 1'b1;
+      #0.1;
       drive_rst_n   = 1'b0;
       drive_presetn = 1'b0;
       pclk_cycles(5);
