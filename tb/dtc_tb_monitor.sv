@@ -177,6 +177,7 @@ module dtc_tb_monitor
       if (sch_rd_valid && !rd_pend) begin
         read = model.read_show(sch_rd_tag, sch_rd_ptr, sch_rd_unmapped, cycle);
         if (read != null) begin
+          if (read_log_on) read_shown_log.push_back('{read.addr, read.accept_cycle, read.latency});
           last_latency = read.latency;
           if (!read.held && read.latency > latency_max_unheld) latency_max_unheld = read.latency;
           if (read.marked && !read.held) begin

@@ -137,6 +137,15 @@ package dtc_tb_pkg;
   bit     read_log_on;
   longint read_log[$];
 
+  // Translated reads in the order sch_rd first shows them, while read_log_on is set
+  typedef struct {
+    addr_t  addr;
+    longint accept_cycle;
+    int     latency;
+  } read_shown_t;
+
+  read_shown_t read_shown_log[$];
+
   // ==========================================================================
   // APB requests served by the APB agent
   // ==========================================================================

@@ -1146,6 +1146,296 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Cases: entry chains, pins, replay order and queued inserts
+    // ========================================================================
+
+    // A remap waiting behind an earlier remap of its line starts when that remap completes. Ten
+    // unrelated remaps walking slowly in the lowest entries must not hold it up, and the pair
+    // takes entries 10 and 11.
+    task case_chain_wake();
+      addr_t slow[$];
+      addr_t line;
+      line = line_addr(0, 3, 7);
+      for (int i = 0; i < 10; i++) slow.push_back(line_addr(8, 32 + i, 7));
+      wait_idle(3000, "chain wake set-up");
+      slow_line_latency[table_line1(slow[0])] = 600;
+      foreach (slow[i]) wr(slow[i], rand_line(), 1'b1);
+      cycles(30);
+      wr(line, rand_line(), 1'b1);
+      wr(line, rand_line(), 1'b1);
+      wait (model.writes_accepted == host_wr_pushed);
+      for (int wait_cycles = 0; wait_cycles < 300 && !model.last_write[line].done; wait_cycles++) cycles(1);
+      if (!model.last_write[line].done)
+        fail($sformatf("chain wake: the second write to %010h did not complete within 300 cycles of being taken", line));
+      else if (model.last_write[slow[9]].done)
+        fail("chain wake: the slow remaps completed first; the case was not reached");
+      else
+        note($sformatf("case chain wake: the second write completed %0d cycles after the first, ten slow remaps still walking",
+                       model.last_write[line].done_cycle - model.last_write[line].prev.done_cycle));
+      slow_line_latency.delete(table_line1(slow[0]));
+      wait_idle(3000, "chain wake");
+    endtask
+
+    // A remap that wakes must wait again on a read miss of its line that its start compare finds.
+    // X is dirty in a set whose other ways are pinned by remaps on a stalled sch_wr, so the fill of
+    // a fifth line F evicts X and writes it back over a slow walk. A read R and a write W of X
+    // then wait on that write-back. Once it completes, R replays first and misses, and W's start
+    // finds R's entry. Ten slow remaps put W in entry 13, and a slow read G moves F below the
+    // entry that R takes.
+    task case_restart_rewait();
+      addr_t set_lines[$];
+      addr_t fillers[$];
+      addr_t line_x;
+      addr_t line_f;
+      addr_t line_g;
+      longint start;
+      int    level2_before;
+      line_x = line_addr(1, 50, 4);
+      line_f = line_addr(5, 50, 4);
+      line_g = line_addr(6, 52, 4);
+      for (int tag = 2; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 50, 4));
+      for (int i = 0; i < 10; i++) fillers.push_back(line_addr(8, 32 + i, 4));
+      wr(line_x, rand_line());
+      foreach (set_lines[i]) rd(set_lines[i]);
+      wait_idle(2000, "re-wait set-up");
+
+      // Three ways pinned, ten slow remaps, the slow read G and the fill of F
+      start = cycle;
+      wr_stall = 1'b1;
+      foreach (set_lines[i]) wr(set_lines[i], rand_line());
+      slow_line_latency[table_line1(fillers[0])] = 500;
+      foreach (fillers[i]) wr(fillers[i], rand_line(), 1'b1);
+      fixed_walk(line_g, 75);
+      fixed_walk(line_f, 2);
+      slow_line_latency[table_line1(line_x)] = 200;
+      cycles(30);
+      rd(line_g);
+      cycles(5);
+      rd(line_f);
+      for (int wait_cycles = 0; wait_cycles < 300 && !read_done_last.exists(line_f); wait_cycles++) cycles(1);
+      cycles(10);
+      level2_before = walk_line_reads(table_line2(line_x));
+      rd(line_x);
+      wr(line_x, rand_line());
+      for (int wait_cycles = 0; wait_cycles < 600 && walk_line_reads(table_line2(line_x)) == level2_before;
+           wait_cycles++)
+        cycles(1);
+      cycles(100);
+      wr_stall = 1'b0;
+      wait_idle(3000, "re-wait");
+      slow_line_latency.delete(table_line1(fillers[0]));
+      slow_line_latency.delete(table_line1(line_x));
+      free_walk(line_g);
+      free_walk(line_f);
+      if (writebacks_since(line_x, start) == 0 || walk_line_reads(table_line2(line_x)) == level2_before)
+        fail("re-wait: X was not written back and walked again by its read; the case was not reached");
+      else
+        note("case re-wait: a woken remap waited again on the read miss of its line");
+      rd(line_x);
+      wait_idle(2000, "re-wait read");
+    endtask
+
+    // LP_FLUSH while two remaps of dirty lines wait on a stalled sch_wr with their ways pinned.
+    // The sweep must not write a pinned way back, so it stays busy until sch_wr is released.
+    // Earlier remaps leave other pin ways in the entries, so a pin read from the wrong entry
+    // shows up as a write-back of a pinned line.
+    task case_pinned_flush();
+      addr_t set_s[$];
+      addr_t set_t[$];
+      logic [31:0] status;
+      longint start;
+      for (int tag = 1; tag <= 4; tag++) begin
+        set_t.push_back(line_addr(tag, 101, 3));
+        set_s.push_back(line_addr(tag, 100, 3));
+      end
+
+      // Both sets filled one line at a time, ways 0 to 3 in tag order
+      foreach (set_t[i]) begin
+        rd(set_t[i]);
+        wait_idle(1000, "pinned flush fill");
+      end
+      foreach (set_s[i]) begin
+        rd(set_s[i]);
+        wait_idle(1000, "pinned flush fill");
+      end
+
+      // Six remaps at once take entries 0 to 5 and pin ways 0, 1, 2, 3, 1 and 3
+      wr_stall = 1'b1;
+      foreach (set_t[i]) wr(set_t[i], rand_line());
+      wr(set_s[1], rand_line());
+      wr(set_s[3], rand_line());
+      cycles(80);
+      wr_stall = 1'b0;
+      wait_idle(2000, "pinned flush burst");
+
+      // Two remaps pin way 1 of one set and way 0 of the other, then the flush
+      wr_stall = 1'b1;
+      wr(set_t[1], rand_line());
+      wr(set_s[0], rand_line());
+      cycles(60);
+      start = cycle;
+      reg_write(REG_CMD, 32'h1);
+      cycles(300);
+      reg_read(REG_STATUS, status);
+      if (!status[ST_FLUSH])
+        fail("pinned flush: LP_FLUSH finished while two dirty lines were pinned by stalled remaps");
+      if (writebacks_since(set_s[0], start) != 0 || writebacks_since(set_t[1], start) != 0)
+        fail("pinned flush: a pinned line was written back while its remap waited on sch_wr");
+      wr_stall = 1'b0;
+      status_wait_clear(32'h1 << ST_FLUSH, 400, "pinned flush");
+      wait_idle(3000, "pinned flush");
+      wait_walks_quiet(64, 3000, "pinned flush");
+      if (writebacks_since(set_s[0], start) == 0)
+        fail("pinned flush: the pinned line was not written back once its remap completed");
+      foreach (set_s[i]) rd(set_s[i]);
+      foreach (set_t[i]) rd(set_t[i]);
+      wait_idle(2000, "pinned flush reads");
+      note("case pinned flush: the sweep waited for two pinned dirty lines");
+    endtask
+
+    // Reads of one line held behind one write replay oldest first. They are made older than 64
+    // reads before the release, so the merge also passes them on oldest first.
+    longint replay_last_accept;
+
+    task case_replay_order();
+      addr_t line;
+      int    held_before;
+      line = line_addr(0, 12, 5);
+      wait_idle(2000, "replay order set-up");
+      held_before = model.reads_held;
+      read_shown_log.delete();
+      wr_stall = 1'b1;
+      wr(line, rand_line());
+      cycles(30);
+      read_log_on = 1'b1;
+      for (int i = 0; i < 12; i++) rd(line);
+      cycles(40);
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      wait (host_rd_q.size() == 0);
+      cycles(40);
+      wr_stall = 1'b0;
+      wait_idle(2000, "replay order");
+      read_log_on = 1'b0;
+      if (model.reads_held - held_before < 12)
+        fail($sformatf("replay order: only %0d of 12 reads were held; the case was not reached",
+                       model.reads_held - held_before));
+      tally["replay shown"] = 0;
+      replay_last_accept = -1;
+      foreach (read_shown_log[i]) begin
+        if (read_shown_log[i].addr != line) continue;
+        if (read_shown_log[i].accept_cycle <= replay_last_accept)
+          fail($sformatf("replay order: a read of %010h taken in cycle %0d left after one taken in cycle %0d",
+                         line, read_shown_log[i].accept_cycle, replay_last_accept));
+        replay_last_accept = read_shown_log[i].accept_cycle;
+        tally["replay shown"]++;
+      end
+      if (tally["replay shown"] != 12)
+        fail($sformatf("replay order: %0d of 12 held reads seen on sch_rd", tally["replay shown"]));
+      note("case replay order: 12 held reads of one line left in the order they were taken");
+    endtask
+
+    // A held-read slot freed by a replay is taken by a younger read while an older read still
+    // waits in a higher slot. Both are released together and must replay oldest first. Six reads
+    // of A fill the lower slots, B's read the next and C's read the one above it. sch_wr then
+    // takes only B's write, and a second read of C takes B's slot.
+    task case_slot_reuse();
+      addr_t line_a;
+      addr_t line_b;
+      addr_t line_c;
+      line_a = line_addr(0, 13, 5);
+      line_b = line_addr(0, 14, 5);
+      line_c = line_addr(0, 15, 5);
+      wait_idle(2000, "slot reuse set-up");
+      read_shown_log.delete();
+      wr_stall = 1'b1;
+      wr(line_b, rand_line());
+      cycles(10);
+      wr(line_a, rand_line());
+      wr(line_c, rand_line());
+      cycles(40);
+      read_log_on = 1'b1;
+      for (int i = 0; i < 6; i++) rd(line_a);
+      rd(line_b);
+      rd(line_c);
+      cycles(30);
+
+      // sch_wr ready for one cycle takes B's write only
+      #(period_ns * 0.5);
+      wr_stall = 1'b0;
+      cycles(1);
+      #(period_ns * 0.5);
+      wr_stall = 1'b1;
+      for (int wait_cycles = 0; wait_cycles < 200 && !model.last_write[line_b].done; wait_cycles++) cycles(1);
+      cycles(30);
+      if (model.last_write[line_a].done || model.last_write[line_c].done)
+        fail("slot reuse: sch_wr took more than B's write; the case was not reached");
+      rd(line_c);
+      cycles(30);
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      wait (host_rd_q.size() == 0);
+      cycles(40);
+      wr_stall = 1'b0;
+      wait_idle(2000, "slot reuse");
+      read_log_on = 1'b0;
+      tally["slot reuse shown"] = 0;
+      replay_last_accept = -1;
+      foreach (read_shown_log[i]) begin
+        if (read_shown_log[i].addr != line_c) continue;
+        if (read_shown_log[i].accept_cycle <= replay_last_accept)
+          fail($sformatf("slot reuse: a read of %010h taken in cycle %0d left after one taken in cycle %0d",
+                         line_c, read_shown_log[i].accept_cycle, replay_last_accept));
+        replay_last_accept = read_shown_log[i].accept_cycle;
+        tally["slot reuse shown"]++;
+      end
+      if (tally["slot reuse shown"] != 2)
+        fail($sformatf("slot reuse: %0d of 2 reads of C seen on sch_rd", tally["slot reuse shown"]));
+      note("case slot reuse: the older read of C replayed before the younger one in B's freed slot");
+    endtask
+
+    // Unique writes taken while FP_INVALIDATE runs queue their inserts in the FP slice until the
+    // clear is over. Each fingerprint has an FP set of its own, so nothing evicts it, and the same
+    // data written again must come out as a candidate of the unique write's pointer.
+    line_t queued_data[$];
+    bit    queued_set_used[int];
+    line_t queued_candidate;
+
+    task case_queued_inserts(addr_t lines[$]);
+      dtc_write first;
+      dtc_write again;
+      fp_t   fp;
+      while (queued_data.size() < 16) begin
+        queued_candidate = line_for_fp_slice(6);
+        fp = crc64(queued_candidate);
+        if (!queued_set_used.exists(int'(fp[10:3]))) begin
+          queued_set_used[int'(fp[10:3])] = 1'b1;
+          queued_data.push_back(queued_candidate);
+        end
+      end
+      wait_idle(3000, "queued inserts set-up");
+      model.invalidate_start(cycle);
+      reg_write(REG_CMD, 32'h2);
+      model.invalidate_issued(apb_setup_cycle);
+      foreach (queued_data[i]) wr(lines[100 + i], queued_data[i], 1'b1);
+      status_wait_clear(32'h1 << ST_FP_INV, 400, "queued inserts");
+      model.invalidate_done(cycle);
+      wait_idle(3000, "queued inserts unique");
+      foreach (queued_data[i]) wr(lines[116 + i], queued_data[i]);
+      wait_idle(3000, "queued inserts again");
+      tally["queued found"] = 0;
+      foreach (queued_data[i]) begin
+        first = model.last_write[lines[100 + i]];
+        again = model.last_write[lines[116 + i]];
+        if (!again.first_dup || again.first_ptr != first.final_ptr)
+          fail($sformatf("queued inserts: write tag %03h was sent with %08h dup %0b, expected candidate %08h",
+                         again.tag, again.first_ptr, again.first_dup, first.final_ptr));
+        else
+          tally["queued found"]++;
+      end
+      note($sformatf("case queued inserts: %0d of 16 inserts queued during FP_INVALIDATE found again",
+                     tally["queued found"]));
+    endtask
+
+    // ========================================================================
     // Test: registers
     // ========================================================================
 
@@ -1537,6 +1827,7 @@ package dtc_tb_test_pkg;
       wait_idle(3000, "fp after invalidate");
       if (model.fresh_sends - count_before != 24)
         fail($sformatf("%0d of 24 writes after FP_INVALIDATE took fresh pointers", model.fresh_sends - count_before));
+      case_queued_inserts(lines);
       note($sformatf("%0d candidates, %0d failed compares, %0d re-sends in all",
                      model.dup_sends, model.mismatches, model.resends));
       final_checks("fp");
@@ -1598,6 +1889,9 @@ package dtc_tb_test_pkg;
       case_mc3();
       case_mc4();
       case_mc8(lines);
+      case_replay_order();
+      case_slot_reuse();
+      case_pinned_flush();
 
       final_checks("remap");
       flush_and_check("remap");
@@ -1662,6 +1956,8 @@ package dtc_tb_test_pkg;
                        model.last_write[line].later_writes));
 
       case_mc6();
+      case_chain_wake();
+      case_restart_rewait();
 
       final_checks("ordering");
       flush_and_check("ordering");
@@ -1864,6 +2160,18 @@ package dtc_tb_test_pkg;
           fail($sformatf("only %0d walks outstanding at the core reset", outstanding));
         note($sformatf("core reset with %0d walks outstanding and %0d requests queued",
                        outstanding, host_rd_q.size() + host_wr_q.size()));
+        if (round == 1) begin
+
+          // An access that already waits for the core when rst_n falls ends with pslverr
+          fork
+            reg_read(REG_ID, data, 1'b1);
+            begin
+              pclk_cycles(3);
+              #0.6;
+              drive_rst_n = 1'b0;
+            end
+          join
+        end
         fork
           core_reset(80);
           begin
@@ -2006,10 +2314,12 @@ package dtc_tb_test_pkg;
       add_lines(lines, 0, 0, 256);
       preload(lines, "workload preload");
 
-      // One read and one write offered every cycle, past the end of the window
+      // One read and one write offered every cycle, past the end of the window. Reads take the
+      // lines of even sets and writes those of odd sets, so no read waits for a remap of its own
+      // line, while both still share every slice and LP half.
       for (int i = 0; i < warm_cycles + window_cycles + 200; i++) begin
-        rd(lines[rand_range(0, lines.size() - 1)]);
-        wr(lines[rand_range(0, lines.size() - 1)], rand_line());
+        rd(line_addr(0, 2 * rand_range(0, 127), rand_range(0, 7)));
+        wr(line_addr(0, 2 * rand_range(0, 127) + 1, rand_range(0, 7)), rand_line());
       end
       cycles(warm_cycles);
       window_reads = 0;
@@ -2034,6 +2344,9 @@ package dtc_tb_test_pkg;
       foreach (latency_histogram[latency])
         note($sformatf("hit latency %0d cycles: %0d reads", latency, latency_histogram[latency]));
       if (window_hits == 0) fail("no unheld read hit in the workload window");
+      if (model.reads_held != held_before)
+        fail($sformatf("%0d reads held in the workload window, whose reads and writes share no line",
+                       model.reads_held - held_before));
       final_checks("workload");
     endtask
 
