@@ -1392,6 +1392,59 @@ package dtc_tb_test_pkg;
       note("case slot reuse: the older read of C replayed before the younger one in B's freed slot");
     endtask
 
+    // While new reads reach a slice in every cycle, a replay takes the read lane only after
+    // waiting 8 cycles. Two reads of X held behind one write replay into a stream of hits of the
+    // same slice, and each replay delays the later hits by one cycle, so the hits between the
+    // first and the second delay number at least 8. Both held reads are made older than 64 reads
+    // before they replay, so the merge passes them on at once and adds no delay of its own.
+    int replay_base_latency;
+    int replay_first_step;
+    int replay_second_step;
+
+    task case_replay_bound();
+      addr_t line;
+      int    index;
+      line = line_addr(0, 9, 6);
+      wait_idle(2000, "replay bound set-up");
+      wr_stall = 1'b1;
+      wr(line, rand_line());
+      cycles(30);
+      rd(line);
+      rd(line);
+      cycles(30);
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      wait (host_rd_q.size() == 0);
+      cycles(40);
+      read_shown_log.delete();
+      read_log_on = 1'b1;
+      for (int i = 0; i < 48; i++) rd(line_addr(0, i % 9, 6));
+      cycles(12);
+      wr_stall = 1'b0;
+      wait_idle(2000, "replay bound");
+      read_log_on = 1'b0;
+      replay_base_latency = -1;
+      replay_first_step = -1;
+      replay_second_step = -1;
+      tally["replay bound index"] = 0;
+      foreach (read_shown_log[i]) begin
+        if (read_shown_log[i].addr == line) continue;
+        index = tally["replay bound index"];
+        if (replay_base_latency < 0) replay_base_latency = read_shown_log[i].latency;
+        if (replay_first_step < 0 && read_shown_log[i].latency > replay_base_latency) replay_first_step = index;
+        if (replay_second_step < 0 && read_shown_log[i].latency > replay_base_latency + 1) replay_second_step = index;
+        tally["replay bound index"]++;
+      end
+      if (replay_first_step < 0 || replay_second_step < 0)
+        fail($sformatf("replay bound: the hits were delayed at reads %0d and %0d; the case needs two delays",
+                       replay_first_step, replay_second_step));
+      else if (replay_second_step - replay_first_step < 8)
+        fail($sformatf("replay bound: %0d hits between the two replays; a replay must wait 8 cycles for them",
+                       replay_second_step - replay_first_step));
+      else
+        note($sformatf("case replay bound: %0d hits between the two replays, delays from read %0d",
+                       replay_second_step - replay_first_step, replay_first_step));
+    endtask
+
     // Unique writes taken while FP_INVALIDATE runs queue their inserts in the FP slice until the
     // clear is over. Each fingerprint has an FP set of its own, so nothing evicts it, and the same
     // data written again must come out as a candidate of the unique write's pointer.
@@ -1891,6 +1944,7 @@ package dtc_tb_test_pkg;
       case_mc8(lines);
       case_replay_order();
       case_slot_reuse();
+      case_replay_bound();
       case_pinned_flush();
 
       final_checks("remap");
