@@ -159,31 +159,42 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | for ids with no read outstanding      |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=fp               | FP misses, hits on other lines and on | At least 16 candidates, 8 fresh       |
-|                       | the same line, unique writes, eight   | unique writes, 8 failed compares      |
-|                       | fingerprint collisions, candidates    | from collisions, 24 fresh pointers    |
-|                       | of unwritten lines, write pairs to    | after FP_INVALIDATE                   |
-|                       | one line with FP lookups in two       |                                       |
-|                       | slices and one busy, a mix over 24    |                                       |
-|                       | data values, FP_INVALIDATE in a burst |                                       |
-|                       | and at rest, then the same data again |                                       |
+|                       | the same line, unique writes, eight   | unique writes, 8 failed compares from |
+|                       | fingerprint collisions, candidates of | collisions, 24 fresh pointers after   |
+|                       | unwritten lines, write pairs to one   | FP_INVALIDATE, the 16 inserts queued  |
+|                       | line with FP lookups in two slices    | during FP_INVALIDATE found again as   |
+|                       | and one busy, a mix over 24 data      | candidates                            |
+|                       | values, FP_INVALIDATE in a burst and  |                                       |
+|                       | at rest, then the same data again,    |                                       |
+|                       | then 16 unique writes of one FP slice |                                       |
+|                       | taken while FP_INVALIDATE runs and    |                                       |
+|                       | their data again                      |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
-| test=remap            | A read behind a write whose sch_wr is | Eight held reads                      |
-|                       | stalled 20 to 27 cycles, chains of    |                                       |
-|                       | writes and reads to one line, a read  |                                       |
-|                       | and write in one cycle, installs into |                                       |
-|                       | sets whose ways are pinned, installs  |                                       |
+| test=remap            | A read behind a write whose sch_wr is | Eight held reads, held reads of one   |
+|                       | stalled 20 to 27 cycles, chains of    | line on sch_rd in acceptance order,   |
+|                       | writes and reads to one line, a read  | at least 8 hits between two replays,  |
+|                       | and write in one cycle, installs into | LP_FLUSH busy while the lines are     |
+|                       | sets whose ways are pinned, installs  | pinned                                |
 |                       | over dirty lines with sch_wr stalled, |                                       |
 |                       | reads of one line every cycle around  |                                       |
-|                       | a write's sch_wr handshake            |                                       |
+|                       | a write's sch_wr handshake, twelve    |                                       |
+|                       | reads held on one write, a held-read  |                                       |
+|                       | slot reused by a younger read, two    |                                       |
+|                       | replays into a stream of hits,        |                                       |
+|                       | LP_FLUSH against two pinned dirty     |                                       |
+|                       | lines                                 |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=ordering         | Slices with every entry busy on       | At least 128 later writes taken while |
 |                       | 200-cycle misses and a write and a    | the remap or the compare waited, one  |
-|                       | read of one line in either order, a   | level-1 walk of the slow line         |
-|                       | remap waiting 500 cycles for its walk |                                       |
-|                       | while 220 later writes complete, a    |                                       |
+|                       | read of one line in either order, a   | level-1 walk of the slow line, the    |
+|                       | remap waiting 500 cycles for its walk | second remap of the line done within  |
+|                       | while 220 later writes complete, a    | 300 cycles                            |
 |                       | compare result 450 cycles late while  |                                       |
 |                       | 200 writes pass, a set pinned by four |                                       |
-|                       | remaps with eleven fills waiting      |                                       |
+|                       | remaps with eleven fills waiting, two |                                       |
+|                       | remaps of one line behind ten slow    |                                       |
+|                       | remaps, a woken remap that meets the  |                                       |
+|                       | read miss of its line                 |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=writeback        | Dirty lines evicted and read again, a | A write-back from the evictions, no   |
 |                       | dirty line read right after each read | walk write from a flush of a clean    |
@@ -205,12 +216,12 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 | test=reset            | Two core resets in traffic with slow  | At least 20 walks outstanding and a   |
 |                       | walks (the second during LP_FLUSH),   | read waiting at each reset, quiet     |
 |                       | tl_rd_valid held through them, APB    | ports until ENABLE, pslverr during    |
-|                       | accesses in reset and in the first    | reset and sweep, reset values, the    |
-|                       | pclk cycle after the release; six APB | pointers after the reset from the     |
-|                       | resets alone in traffic cutting an    | table, ENABLE and TABLE_BASE kept by  |
-|                       | access at different phases, then an   | the APB reset, the cut write applied  |
-|                       | access in the first pclk cycle        | whole or not at all, the next access  |
-|                       |                                       | served                                |
+|                       | accesses in reset, waiting when rst_n | reset and sweep and for the waiting   |
+|                       | falls and in the first pclk cycle     | access, reset values, the pointers    |
+|                       | after the release; six APB resets     | after the reset from the table,       |
+|                       | alone in traffic cutting an access at | ENABLE and TABLE_BASE kept by the APB |
+|                       | different phases, then an access in   | reset, the cut write applied whole or |
+|                       | the first pclk cycle                  | not at all, the next access served    |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=random seed=1    | 2,000 requests over six tags and 24   | Section 3 only                        |
 |                       | sets per slice, data from a pool with |                                       |
@@ -223,10 +234,11 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | 0xFFFFF000 so that the level-1 add    |                                       |
 |                       | wraps                                 |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
-| test=workload         | 2,048 lines with no level-2 table,    | The figures of section 5              |
-|                       | each cached by one walk, then one     |                                       |
-|                       | read and one write offered every      |                                       |
-|                       | cycle with every ready high and       |                                       |
+| test=workload         | 2,048 lines with no level-2 table,    | The figures of section 5, no read     |
+|                       | each cached by one walk, then one     | held in the window                    |
+|                       | read offered every cycle to the lines |                                       |
+|                       | of even sets and one write to those   |                                       |
+|                       | of odd sets with every ready high and |                                       |
 |                       | compares at once                      |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 
@@ -273,6 +285,12 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 | test=fp           | FP_INVALIDATE at rest, then 24 data      | All 24 take fresh pointers               | DR-08 (part)     |
 |                   | written before it                        |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | 16 unique writes whose fingerprints fall | Every second write is sent as a          | specification,   |
+|                   | in one FP slice, each in an FP set of    | candidate of its unique write's pointer, | section 4.8      |
+|                   | its own, taken while FP_INVALIDATE runs, | so no insert queued during the command   |                  |
+|                   | then the same data written to other      | was lost                                 |                  |
+|                   | lines                                    |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | A read behind a write whose sch_wr is    | Every read held, none before the         | DR-04            |
 |                   | stalled                                  | handshake                                |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -305,6 +323,25 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | moved by one cycle in each of three      |                                          |                  |
 |                   | rounds                                   |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Twelve reads of X held behind one write  | The twelve reads leave sch_rd in         | specification,   |
+|                   | with sch_wr stalled, made older than 64  | acceptance order                         | section 4.5      |
+|                   | reads before the release                 |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Six reads of A, a read of B and a read   | The older read of C leaves before the    | specification,   |
+|                   | of C held on three stalled writes.       | younger one                              | section 4.5      |
+|                   | sch_wr takes only B's write for one      |                                          |                  |
+|                   | cycle, and a second read of C takes B's  |                                          |                  |
+|                   | freed slot                               |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Two reads of X held on one write,        | At least 8 hits issue between the two    | specification,   |
+|                   | replayed into hits of X's slice offered  | replays, each of which delays the later  | section 4.2      |
+|                   | every cycle                              | hits by one cycle                        |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | Two remaps of dirty lines wait on a      | STATUS.LP_FLUSH_BUSY still set after 300 | specification,   |
+|                   | stalled sch_wr with their ways pinned,   | cycles, no write-back of either line     | section 4.7      |
+|                   | after earlier remaps left other pin ways | before sch_wr is released, one after it  |                  |
+|                   | in the entries, then LP_FLUSH            |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=ordering     | Every entry of a slice busy with slow    | Every entry busy when the pair is        | second review,   |
 |                   | misses (16, and 24 with the lookup queue | offered                                  | case 4           |
 |                   | full), then a write and reads of a       |                                          |                  |
@@ -325,6 +362,16 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | slice, eleven fills of the set, a read   | within 5,000 cycles                      |                  |
 |                   | miss of Z and a second read of Z, and a  |                                          |                  |
 |                   | write that takes the entry Z frees       |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Two remaps of one cached line in entries | The second remap done within 300 cycles, | specification,   |
+|                   | 10 and 11, behind ten remaps waiting 500 | while the slow remaps still walk         | section 4.4      |
+|                   | cycles for their walks                   |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | A remap of X in entry 13 waits with a    | X written back and walked again, every   | specification,   |
+|                   | read of X on the write-back of X, which  | request done within 3,000 cycles         | section 4.4      |
+|                   | a fill made over a slow walk. The read   |                                          |                  |
+|                   | replays, misses and walks X again before |                                          |                  |
+|                   | the remap starts                         |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=writeback    | A dirty line read right after each read  | The victim written back and walked       | second review,   |
 |                   | that may evict it, with walk writes      | again, at least one walk read that met a | case 6           |
@@ -362,6 +409,10 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 | test=reset        | Core resets with walks in flight, and    | The checks of section 4.1                | DR-06, DR-07     |
 |                   | APB resets alone                         |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=reset        | An APB read that waits for the core when | pslverr and prdata 0                     | interface        |
+|                   | rst_n falls                              |                                          | specification,   |
+|                   |                                          |                                          | section 7        |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=workload     | One read and one write offered every     | The figures of section 5                 | DR-05            |
 |                   | cycle                                    |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -387,7 +438,7 @@ The run test=workload prints the three figures in the following table.
 |                                  | that were not held                                           |
 +----------------------------------+--------------------------------------------------------------+
 
-The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. The 2,048 lines of the workload have no level-2 table, so each is cached by one walk read and starts with pointer 0. Every line is cached before the window and no line is evicted, so every read is a hit. The run also prints the latency histogram, the held reads and the walks in the window. The figures are reported and judged against their goals by the sign-off, not by the bench.
+The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. The 2,048 lines of the workload have no level-2 table, so each is cached by one walk read and starts with pointer 0. Every line is cached before the window and no line is evicted, so every read is a hit. Reads go to the 1,024 lines of even sets and writes to the 1,024 lines of odd sets, both spread over every slice and LP half. No read therefore waits for a write to its own line, and the run fails if a read in the window was held. Reads and writes still meet in the LP macros, the slice lanes and the egress. The run also prints the latency histogram, the held reads and the walks in the window. The figures are reported and judged against their goals by the sign-off, not by the bench.
 
 6 Known limits
 ==============
@@ -411,42 +462,110 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - MC-8 cannot check that no entry of the held-read buffer names a free entry, because the buffer is inside the slice and the RTL has no such assertion. A read left waiting on a free entry is caught as a read that never completes.
 - Second review, case 2 (two misses that saw one invalid way) is shown only through the pointers read back afterwards. A double install of two clean fills would not lose data and is caught by the RTL's assertion A2, not by the bench.
 - The write-back check lets a walk write carry the pointer of an older completed write, because a newer write can complete after the write-back left its slice. A write-back that loses a newer write is caught by the table check after LP_FLUSH and by later reads.
+- The order in which the fills of one slice take rs_read is not checked, because it is free at the ports. A fill arbiter that is not round robin is caught only if it starves a read past the test's time limit.
+- The entry cases of section 4.2 (two remaps in entries 10 and 11, a remap in entry 13, pins in entries 0, 1 and 5) place their requests by the allocation rule of Kokshetau-DTC specification, section 4.1, and the pinned-flush case assumes that fills of an empty set take its ways in order. If the design allocates otherwise, each case still checks its port conditions but may no longer reach the entry it was written for.
+- The replay-bound and replay-order cases read the order and latency of translated reads, so they need sch_rd ready in every cycle and no traffic in other slices while they run.
 - The responder applies the walk writes of one DRAM line in acceptance order, as Kokshetau-DTC protocol models, section 5.4 requires. Kokshetau-DTC interface specification, section 5.3 does not yet state that duty.
 
 7 Results
 =========
 
-The bench was run in Verilator 5.046 and in the project's simulator at 1.25 ns, on one frozen copy of the RTL that was still being written. The twelve Verilator runs took 31 seconds together. The runs test=apb, test=latency, test=miss, test=fp, test=remap, test=ordering and test=writeback passed in both simulators. The two simulators order same-time events differently, so the random draws and the traffic timing differ between them, and they found different instances of the same faults. The following table gives each failure, its cause as diagnosed from the +trace output, and whether the cause lies in the design or in the bench.
+7.1 Runs
+--------
 
-+-----------------------+---------------------------------------------------------------+--------+
-| Run                   | Failure and cause                                             | Side   |
-+=======================+===============================================================+========+
-| test=reset            | The first APB access after presetn rises completes with       | design |
-|                       | pslverr and prdata 0, in both simulators and in all six       |        |
-|                       | rounds. Kokshetau-DTC interface specification, section 7      |        |
-|                       | requires it to wait with pready low and then be served.       |        |
-+-----------------------+---------------------------------------------------------------+--------+
-| test=random seed=1    | Reads leave before the write to their line that was accepted  | design |
-|                       | before them, with the pointer of the write before it. Each    |        |
-|                       | such write waited behind an earlier write to its line while   |        |
-|                       | at least 128 later writes were taken, so the 8-bit order      |        |
-|                       | compare reads its entry as newer than the read (SP-1). In     |        |
-|                       | the simulator the run hangs instead, with reads held and      |        |
-|                       | writes never sent.                                            |        |
-+-----------------------+---------------------------------------------------------------+--------+
-| test=random seed=2    | The design's assertion in dtc_mshr fires (two entries of one  | design |
-|                       | slice share a key) and Verilator stops. The simulator also    |        |
-|                       | shows the SP-1 fault.                                         |        |
-+-----------------------+---------------------------------------------------------------+--------+
-| test=backpressure     | In Verilator, after a write to a line completes, the read     | design |
-|                       | held behind it and the next write to that line never leave,   |        |
-|                       | and tl_rd_ready stays low. The run passes in the simulator.   |        |
-+-----------------------+---------------------------------------------------------------+--------+
-| test=workload         | In Verilator the run passes with read_accepts_per_kcycle 992, | design |
-|                       | write_accepts_per_kcycle 1000 and hit_latency_max 114, against|        |
-|                       | goals of 1000, 1000 and 9. In the simulator a read leaves     |        |
-|                       | before a write to its line taken exactly 128 writes earlier   |        |
-|                       | (SP-1).                                                       |        |
-+-----------------------+---------------------------------------------------------------+--------+
+The bench was run at 1.25 ns in Verilator 5.046, through the sign-off command, and in the project's simulator, on the RTL of commit 1b8ed6c. All twelve runs pass in both simulators. In the sign-off build the twelve Verilator runs took 17.8 seconds together (run logs in build/signoff/cov_slice/bench), against 15.7 seconds before the cases for entry chains, pins, replay order and queued inserts were added (build/signoff/cov_slice_base/bench).
 
-No failure was traced to the bench on this RTL. The model's own self-test, with one bad input for each check, was run outside the repository.
+The runs test=reset, test=random seed=1, test=random seed=2 and test=backpressure, which failed on the earlier copy of the RTL, pass on this one. test=workload gives the figures in the following table. In both simulators every read of the window was an unheld hit.
+
++-----------------------------+-------------------------------+-------------------------------+
+| Figure                      | Verilator, in                 | Simulator, in build/simulator |
+|                             | build/signoff/cov_slice       |                               |
++=============================+===============================+===============================+
+| read_accepts_per_kcycle     | 1000                          | 1000                          |
++-----------------------------+-------------------------------+-------------------------------+
+| write_accepts_per_kcycle    | 1000                          | 1000                          |
++-----------------------------+-------------------------------+-------------------------------+
+| hit_latency_max             | 104                           | 8                             |
++-----------------------------+-------------------------------+-------------------------------+
+
+In Verilator 2,395 of the 2,400 reads of the window took 8 cycles and five took 16, 21, 29, 66 and 104 cycles. The two simulators draw different traffic from one seed, because they order same-time events differently. The long latencies are a design matter (Kokshetau-DTC design review, DR-05 and SP-3) and are not traced here. Before the read and write lines of the window were made disjoint, the run gave 990 reads per 1,000 cycles and hit_latency_max 112 in Verilator (build/signoff/cov_slice_base).
+
+7.2 Coverage and mutants
+------------------------
+
+The following table gives the coverage of the slice and of the top, and the mutants caught in the slice, before and after the cases of section 4.2 that were added for the survivors. Both columns were run on the same RTL.
+
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Figure                       | Before          | After           | Runs (before, after)                 |
++==============================+=================+=================+======================================+
+| Slice lines                  | 100% (853/853)  | 100% (853/853)  | build/signoff/cov_slice_base,        |
+|                              |                 |                 | build/signoff/cov_slice              |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Slice branches               | 99.2% (380/383) | 99.2% (380/383) | build/signoff/cov_slice_base,        |
+|                              |                 |                 | build/signoff/cov_slice              |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Top lines                    | 99.5%           | 99.9%           | build/signoff/cov_top_base,          |
+|                              | (1492/1500)     | (1498/1500)     | build/signoff/cov_top                |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Top branches                 | 99.2% (635/640) | 99.4% (636/640) | build/signoff/cov_top_base,          |
+|                              |                 |                 | build/signoff/cov_top                |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Slice mutants, all           | 86.7% (26/30)   | 93.3% (28/30)   | build/signoff/mut_slice_base,        |
+|                              |                 |                 | build/signoff/mut_slice              |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Slice mutants, control       | 70% (14/20)     | 90% (18/20)     | build/signoff/mut_slice_base,        |
+|                              |                 |                 | build/signoff/mut_slice              |
++------------------------------+-----------------+-----------------+--------------------------------------+
+
+The branches that no run reaches are given in the following table, with the reason that no input reaches them. No exclusion was written for them.
+
++-------------------------------+------------------------------------------------------------------+
+| Branch                        | Reason                                                           |
++===============================+==================================================================+
+| dtc_fp_pipe.sv:281, else      | The result queue is still full when the clear of FP_INVALIDATE   |
+|                               | ends. No lookup issues during the 128 cycles of the clear, and   |
+|                               | the 4-deep queue drains with FP result credits that the top      |
+|                               | returns within a few cycles, because the FP result chains never  |
+|                               | stop.                                                            |
++-------------------------------+------------------------------------------------------------------+
+| dtc_mshr.sv:1105, else        | A walk grant to an entry that is in neither WALK1 nor WALK2.     |
+|                               | The only other walk request comes from WBWRITE, whose grant      |
+|                               | completes the entry, and the complete branch above takes that    |
+|                               | cycle.                                                           |
++-------------------------------+------------------------------------------------------------------+
+| dtc_mshr.sv:1120, else        | A walk word for an entry that is in neither WALK1W nor WALK2W.   |
+|                               | The walker returns a word only for a read walk that it recorded  |
+|                               | as outstanding, and the RTL's own assertion forbids the case.    |
++-------------------------------+------------------------------------------------------------------+
+| dtc_apb.sv:139, default       | state_t has three values in two bits, and every assignment of    |
+|                               | state is one of them.                                            |
++-------------------------------+------------------------------------------------------------------+
+
+Six mutants that survived the earlier bench are caught by the new cases: 13 and 101 (the wait target of entries 11 and 13) by the chain-wake and re-wait cases, 30 (the pin way read for entry 1) by the pinned-flush case through the RTL's assertion A1 and the bench's write-back check, 96 (the clock gate of place 1 of the FP insert queue) by the queued-insert case, 97 (the age matrix of held-read slot 7) by the slot-reuse case through the scoreboard, and 110 (the replay wait counter) by the replay-bound case. The survivors of the draw are given in the following table. The first three were judged by reading the RTL, not proved.
+
++--------+------------------------------------+-------------------------------------------------+
+| Mutant | Change                             | Reason it survives                              |
++========+====================================+=================================================+
+| 1      | dtc_lp_pipe.sv:211, the valid bit  | No reachable difference. Every LP word is       |
+|        | of the victim read from way        | written with valid set or as all zeros, so a    |
+|        | victim_way with bit 0 forced to 1  | dirty word is always valid and victim_dirty     |
+|        |                                    | equals the dirty bit alone.                     |
++--------+------------------------------------+-------------------------------------------------+
+| 16     | dtc_mshr.sv:1063, the successor    | No reachable difference. The flag is read only  |
+|        | flag on the victim key of entry 10 | to find the end of a line's chain, where a      |
+|        | lost                               | waiting entry is always taken first, and every  |
+|        |                                    | entry that has a successor has it waiting.      |
++--------+------------------------------------+-------------------------------------------------+
+| 108    | dtc_mshr.sv:1050, the pin way of   | No reachable difference. The pin way is loaded  |
+|        | entry 1 loaded in the cycle the    | with an unused value only while the entry's pin |
+|        | entry allocates or completes       | is invalid, and it is read only with a valid    |
+|        |                                    | pin.                                            |
++--------+------------------------------------+-------------------------------------------------+
+| 107    | dtc_mshr.sv:848, the last grant of | The fill arbiter serves the lowest entry first  |
+|        | the fill arbiter never updated     | instead of in turn. Function is unchanged, and  |
+|        |                                    | the order of fills is free at the ports (section|
+|        |                                    | 6). Only a sustained stream of misses could     |
+|        |                                    | starve one fill long enough to be seen.         |
++--------+------------------------------------+-------------------------------------------------+
+
+Each new check was seen to fail once: the chain-wake, re-wait, pinned-flush, queued-insert and replay-bound checks on mutants 13, 101, 30, 96 and 110, and the replay-order, slot-reuse and held-read checks of the workload on a copy of the test program that reversed the order of translated reads or sent the writes to the read lines. The reference model's self-test with one bad input per check was not repeated for this bench.
