@@ -30,6 +30,13 @@ set core_area  [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
 
+# The frozen outline replaces the estimate; the estimate is still printed
+set estimate [format "%.2f x %.2f um" $core_width $core_height]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts "floorplan: frozen core $core_width x $core_height um, the netlist's estimate $estimate"
+}
+
 set macro_width  16.72
 set macro_height 21.60
 set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
@@ -85,23 +92,59 @@ if {$placed != [llength [macro_insts]]} {
 # ----------------------------------------------------------------------------
 # Keep-outs: no rows in the halos, half density at the pin edges
 # ----------------------------------------------------------------------------
-# The strips start past the row-end cells, which stay outside blockages;
-# rows start on the site grid, up to a site past the halo. They run on past
-# the column tops, where the macros' buses turn north to the strip: global
-# routing overflowed at those corners while cells stood there at full density.
+# The strips start past the row-end cells, which stay outside blockages,
+# so they are drawn after the taps from where the row ends really stand:
+# rows start on the site grid, up to a site past the halo, and the end cell
+# can stand further in. They run on past the column tops, where the macros'
+# buses turn north to the strip: global routing overflowed at those corners
+# while cells stood there at full density.
 lassign $macro_halo halo_x halo_y
-set row_end [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster $kit_tap] getWidth]] + 2 * $site_width}]
+tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+set tap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $kit_tap] getWidth]]
+set tap_x {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $kit_tap} {
+        lappend tap_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    }
+}
+
 foreach {column spec} $macro_columns {
     set x [dict get $column_x $column]
     if {[dict get $spec pins] eq "east"} {
-        set from [expr {$x + $macro_width + $halo_x + $row_end}]
+        set edge [expr {$x + $macro_width + $halo_x}]
+        set from $edge
+        foreach tap $tap_x {
+            if {$tap >= $edge - 0.01 && $tap < $edge + 1.0} {
+                set from [expr {max($from, $tap + $tap_width)}]
+            }
+        }
     } else {
-        set from [expr {$x - $halo_x - $row_end - $pin_keepout}]
+        set edge [expr {$x - $halo_x}]
+        set to $edge
+        foreach tap $tap_x {
+            if {$tap + $tap_width <= $edge + 0.01 && $tap + $tap_width > $edge - 1.0} {
+                set to [expr {min($to, $tap)}]
+            }
+        }
+        set from [expr {$to - $pin_keepout}]
     }
     create_blockage -region [list $from $y0 [expr {$from + $pin_keepout}] \
         [expr {$y0 + $column_height + [lindex $macro_halo 1] + $pin_keepout_above}]] \
         -max_density $pin_keepout_density
 }
 
-tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
-    -halo_width_x $halo_x -halo_width_y $halo_y
+# Half density above the seam of the back-to-back columns, where the east-west
+# nets between the LP read path and the FP logic cross just above the column
+# tops: the frozen outline left three gcell edges there one track over the
+# adjusted capacity
+foreach {column spec} $macro_columns {
+    if {![dict exists $spec back_to_back]} continue
+    set seam [dict get $column_x $column]
+    set top  [expr {$y0 + $column_height + $halo_y}]
+    create_blockage -region [list [expr {$seam - $seam_keepout_width / 2.0}] $top \
+        [expr {$seam + $seam_keepout_width / 2.0}] [expr {$top + $seam_keepout_height}]] \
+        -max_density $pin_keepout_density
+}
+

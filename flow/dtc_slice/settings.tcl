@@ -19,11 +19,19 @@ set macro_halo             {1.08 0.54}
 set pin_keepout            3.0
 set pin_keepout_density    50
 set pin_keepout_above      8.0
+set seam_keepout_width     6.0
+set seam_keepout_height    12.0
 
 # Port buffers, repair, the clock tree and hold buffers grew the cell area
 # by 13% from the scan netlist to the first routed slice, which then stood
 # at 57.8% with an outline sized for 8%
 set area_growth            1.13
+
+# Outline fixed at the RTL freeze. The routed slice of the frozen RTL stood
+# at 57.3% of a 144.02 x 140.13 um core, so the core is grown to 56% at the
+# same aspect ratio, on whole sites and rows: 20,644 um2 of core and a die of
+# 149.958 x 146.070 um (21,904 um2)
+set frozen_core            {145.638 141.75}
 
 # 2.16 um is a whole number of rows and of M4 tracks, so the macros' M4
 # pins stand on tracks
