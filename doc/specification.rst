@@ -28,11 +28,13 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Memories                   | 96 fakeram7_128x64 macros, 12 per slice              |
 +----------------------------+------------------------------------------------------+
-| Die                        | about 704 x 352 um in the top layout run (section    |
-|                            | 5.2)                                                 |
+| Slice outline              | 149.958 x 146.070 um, fixed at the RTL freeze        |
+|                            | (section 5.1)                                        |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 201,000 placed instances planned, about 335,600 at   |
-|                            | the first synthesis (section 8)                      |
+| Die                        | 2:1, to be stated with the routed top (section 5.2)  |
++----------------------------+------------------------------------------------------+
+| Cells                      | about 200,000 placed cells planned, about 414,000 to |
+|                            | 429,000 placed (section 8)                           |
 +----------------------------+------------------------------------------------------+
 
 2 Units
@@ -44,17 +46,17 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 The design is built in two levels, which the following table names. The sign-off limits use these names.
 
 +------------------+------------+--------------+----------------------+--------------------+
-| Level            | Module     | Instances    | Planned size         | First synthesis    |
+| Level            | Module     | Instances    | Planned size         | Frozen RTL         |
 +==================+============+==============+======================+====================+
-| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed        | 37,108 cells at    |
-| (hardened)       |            | u_slice_7    | instances and 12     | MSHR_ENTRIES 16    |
-|                  |            |              | macros               |                    |
+| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed        | 35,704 cells after |
+| (hardened)       |            | u_slice_7    | instances and 12     | synthesis, 44,358  |
+|                  |            |              | macros               | placed             |
 +------------------+------------+--------------+----------------------+--------------------+
-| Top              | dtc_top    | 1            | 17,000 placed        | about 38,754       |
-|                  |            |              | instances of its own | instances          |
+| Top              | dtc_top    | 1            | 17,000 placed        | 40,455 cells after |
+|                  |            |              | instances of its own | synthesis          |
 +------------------+------------+--------------+----------------------+--------------------+
 
-The first synthesis figures and the runs that made them are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
+The runs that made these figures are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
 
 2.2 Top units
 -------------
@@ -538,7 +540,17 @@ The RTL also differs from decisions that the models made where the specification
 5.1 Slice
 ---------
 
-The outline of the slice is derived from the area of its netlist at the specification's 56% utilization, counting each flop at the size of its scan twin. The plan assumed about 7,100 um2 of cells and macros and an outline of 114 x 111 um. The first synthesis at MSHR_ENTRIES 16 gave 37,108 cells (section 8), and the slice outline used by the top layout run is about 155 x 151 um. The outline is fixed from the measured area at RTL freeze.
+The slice outline was fixed at the RTL freeze from the routed slice of the frozen RTL, which stood at 57.3% utilization on a core of 144.02 x 140.13 um. The core was grown to the specification's 56% at the same aspect ratio, on whole sites (0.054 um) and whole rows (0.27 um), with the core margin of 2.16 um on each side. The following table gives the outline, which the slice layout settings hold as the frozen core.
+
++--------------------------+----------------------------+----------------------+
+| Item                     | Size                       | Area                 |
++==========================+============================+======================+
+| Core                     | 145.638 x 141.75 um        | 20,644 um2           |
++--------------------------+----------------------------+----------------------+
+| Die (slice abstract)     | 149.958 x 146.070 um       | 21,904 um2           |
++--------------------------+----------------------------+----------------------+
+
+The plan assumed an outline of 114 x 111 um for about 7,100 um2 of cells and macros. The slice grew with its cell count (section 8).
 
 The pin edge faces the spine. An interface strip along it holds the request queues, the MSHR and the response queues. The twelve macros stand in three columns of four on the side away from the pin edge, as the following sketch shows for a slice in the south row.
 
@@ -559,30 +571,27 @@ Slice signals route on M1 to M6. Slice supplies stay at or below M6, so M7 stays
 5.2 Top
 -------
 
-The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The following table gives the outline of the top layout run, with the slice outline of section 5.1.
+The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The top's outline is derived from the slice abstract, the channels and the top's own area, as the following table gives.
 
-+--------------------------+------------------+--------------------------------------+
-| Part                     | Size             | Note                                 |
-+==========================+==================+======================================+
-| Width                    | 704.16 um        | 26.35 + 4 x 155.41 + 3 x 9.9 + 26.46 |
-+--------------------------+------------------+--------------------------------------+
-| West block               | 26.35 um         | Ingress and hash, full height        |
-+--------------------------+------------------+--------------------------------------+
-| Slices in a row          | 4 x 155.41 um    |                                      |
-+--------------------------+------------------+--------------------------------------+
-| Channels between slices  | 9.9 um           | The specification's maximum is 10 um |
-+--------------------------+------------------+--------------------------------------+
-| East block               | 26.46 um         | Walker and egress, full height       |
-+--------------------------+------------------+--------------------------------------+
-| Height                   | 352.08 um        | 2 x 151.47 + 49.14, width / 2        |
-+--------------------------+------------------+--------------------------------------+
-| Spine                    | 49.14 um         | Router, reorder buffer, allocator,   |
-|                          |                  | APB and registers                    |
-+--------------------------+------------------+--------------------------------------+
-| Die area                 | 247,921 um2      | The slices take 188,322 um2 (76%)    |
-+--------------------------+------------------+--------------------------------------+
++--------------------------+----------------------------------------------------+
+| Part                     | Derivation                                         |
++==========================+====================================================+
+| Width                    | West block + 4 x slice width + 3 channels + east   |
+|                          | block                                              |
++--------------------------+----------------------------------------------------+
+| West and east blocks     | At least 26 um each, full height. West: ingress    |
+|                          | and hash. East: walker and egress.                 |
++--------------------------+----------------------------------------------------+
+| Channels between slices  | At most 10 um (the specification's maximum)        |
++--------------------------+----------------------------------------------------+
+| Height                   | Width / 2, rounded up to whole rows (0.27 um)      |
++--------------------------+----------------------------------------------------+
+| Spine                    | Height - 2 x slice height, at least 42 um, for     |
+|                          | the router, reorder buffer, allocator, APB and     |
+|                          | registers                                          |
++--------------------------+----------------------------------------------------+
 
-The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine. The die grew with the slice, and it is fixed with the slice outline at RTL freeze.
+**Top outline on the frozen slice.** The width, height, spine and die area of the top on the frozen slice outline of section 5.1 are to be stated with the routed top. The last floorplan of the top was made on an earlier slice abstract of 148.338 x 144.450 um and had a die of 675.540 x 337.770 um. The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine.
 
 ::
 
@@ -633,14 +642,14 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The global route of the top layout run, with its 49.1 um spine, found no overflow in the spine on M2 to M7. It counted 1,269 nets across the widest column boundary, between columns 1 and 2 (Kokshetau-DTC design review, DR-09).
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) of the top placed on the earlier 148.338 x 144.450 um slice, with a spine of 48.9 um, counted 1,317 nets across the widest column boundary, between columns 1 and 2. Its global route left 4, 4 and 5 tracks of overflow in the spine on M2, M4 and M6, where the review's test asks for none on M4 and M6 (Kokshetau-DTC design review, DR-09). The check has not been run on the frozen slice outline.
 
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail. The top layout run places them 40 um apart on the M9 straps, 162 points for VDD and 171 for VSS.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The macros alone draw 96 x 1.2 mW = 115 mW, 0.46 W/mm2 over the die of the top layout run. The drops are measured in the IR drop run of the next stage.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the fourth slice layout measured a static drop of 0.39% (2.7 mV) in the slice. The top's drop has not yet been measured.
 
 6 Clocks, resets and test
 =========================
@@ -822,3 +831,8 @@ The main budgets are collected in the following table.
 =================
 
 The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample becomes a directed testbench case. The models do not cover the 8-bit order numbers, so they do not check SP-1.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 968177d. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Every later change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
