@@ -147,11 +147,13 @@ The following table gives the reference-count update ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_rc_ready     | in    | 1      | clk       | The reference-count keeper takes it.         |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| sch_rc_inc_valid | out   | 1      | clk       | sch_rc_inc_ptr gains one reference.          |
+| sch_rc_inc_valid | out   | 1      | clk       | sch_rc_inc_ptr gains one reference. Low      |
+|                  |       |        |           | whenever sch_rc_valid is low.                |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_rc_inc_ptr   | out   | 32     | clk       | Line that gains a reference.                 |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| sch_rc_dec_valid | out   | 1      | clk       | sch_rc_dec_ptr loses one reference.          |
+| sch_rc_dec_valid | out   | 1      | clk       | sch_rc_dec_ptr loses one reference. Low      |
+|                  |       |        |           | whenever sch_rc_valid is low.                |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_rc_dec_ptr   | out   | 32     | clk       | Line that loses a reference.                 |
 +------------------+-------+--------+-----------+----------------------------------------------+
@@ -682,8 +684,6 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       | later reads were accepted      |                                               |
 +-------+--------------------------------+-----------------------------------------------+
 
-O1 to O7 and O12 hold while no remap, waiting remap-begin or held read of the line lives through 128 or more later write acceptances. Beyond that the slice's 8-bit order compares wrap, and a read can pass a write of its line (open case SP-1 of Kokshetau-DTC design review).
-
 9 Slice boundary channels
 =========================
 
@@ -700,8 +700,7 @@ The top sends the requests in the following table to a slice.
 +------------------+----------------------------------------------+------------------------+
 | Channel          | Fields                                       | Credit                 |
 +==================+==============================================+========================+
-| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0],      | LOOKUP_CREDITS (8)     |
-|                  | wseq[7:0]                                    |                        |
+| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0]       | LOOKUP_CREDITS (8)     |
 +------------------+----------------------------------------------+------------------------+
 | rq_begin         | valid, key[36:0], tag[11:0], seq[7:0]        | BEGIN_CREDITS (8)      |
 +------------------+----------------------------------------------+------------------------+
@@ -722,7 +721,7 @@ The top sends the requests in the following table to a slice.
 |                  |                                              | time until rs_done     |
 +------------------+----------------------------------------------+------------------------+
 
-rq_lookup carries the read's age (rseq) and the seq of the next write at the read's acceptance (wseq), which the slice's order compares use. The lookup and begin requests of one slice are sent in acceptance order, with the read first when both leave in one cycle. rq_complete is sent in seq order. rq_accepted reaches the slice 3 cycles after the sch_wr handshake of its write, and rq_compare of the same write always arrives later. rq_command FP_INVALIDATE is sent after every FP insert sent before the CMD write.
+rq_lookup carries the read's number (rseq), which returns with its translated read. The lookup and begin requests of one slice are sent in acceptance order, with the read first when both leave in one cycle. The slice keeps that order by itself and compares no write numbers with reads (Kokshetau-DTC specification, section 4.3). rq_complete is sent in seq order. rq_accepted reaches the slice 3 cycles after the sch_wr handshake of its write, and rq_compare of the same write always arrives later. rq_command FP_INVALIDATE is sent after every FP insert sent before the CMD write.
 
 9.3 Responses
 -------------
@@ -751,7 +750,7 @@ A slice sends the responses in the following table to the top.
 |                  | has finished                                 |                        |
 +------------------+----------------------------------------------+------------------------+
 
-rs_refcnt leaves in the same cycle as the rs_write of its write, and a write with an update is sent only with both credits. The rs_read order of a slice is free, because a fill response gives way to hit results. FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
+rs_refcnt leaves in the same cycle as the rs_write of its write, and a write with an update is sent only with both credits. inc_valid and dec_valid are low after a core reset, and the top reads them only with rs_refcnt_valid. The rs_read order of a slice is free, because a fill response gives way to hit results. FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
 
 9.4 Timing at the boundary
 --------------------------

@@ -84,7 +84,7 @@ The top, the FP path and the data path are left to the environment. A remap-comp
 The models are cut down to the smallest size at which requests collide, and further to keep each model under five minutes on two threads. The following are not modelled.
 
 - More than one slice, more than one LP set, and the 4-way set. Both models run with one way and two lines that share it, so every second line evicts the first. "No line in two ways" is then true by construction, and a double install shows as two owners instead.
-- The wrap of the 8-bit seq and wseq. The compare is exact in the models, so open case SP-1 of Kokshetau-DTC design review is not covered.
+- The wrap of the 8-bit seq and wseq. The order is exact in the models. The slice as built compares no order numbers between reads and remaps, because it keeps their arrival order in a kind queue (Kokshetau-DTC specification, section 4.3).
 - Credits of the response channels, WALK_CREDITS, the held-read slots (never full at two reads) and the 8-deep request queues, which are 1 deep in the message model and 2 deep in the pipeline model.
 - tl_wr_unique, the ALLOC_LOW back-pressure (the region is one pointer per write, so it never runs dry), level-1 entries of 0 and TABLE_ERR, registers, APB, resets and walks in flight at a core reset.
 - The level-1 walk in the message model. The level-2 read is taken as issued when the walk starts, which is safe only while no other entry writes that table line, and ownership is checked separately.
@@ -225,7 +225,7 @@ The models found the nine counterexamples below in the rules as the specificatio
 5.1 MC-1 and MC-4: a newer write passes an older read of its line
 -----------------------------------------------------------------
 
-This is open case SP-2 of Kokshetau-DTC design review. A read R of line X waits in the ingress or the lookup queue, and a write W to X accepted after it leaves the ingress and allocates its remap entry. R then reaches the arrival compare. It does not match W's entry, which is newer, so it misses and takes a second entry for X (MC-1), or it hits and returns W's pointer once W has applied. MC-4 is the same case for a read in the replay queue, which is released by an older entry of X while W's remap-begin allocates or a waiting remap of X starts again.
+This is case SP-2 of Kokshetau-DTC design review. A read R of line X waits in the ingress or the lookup queue, and a write W to X accepted after it leaves the ingress and allocates its remap entry. R then reaches the arrival compare. It does not match W's entry, which is newer, so it misses and takes a second entry for X (MC-1), or it hits and returns W's pointer once W has applied. MC-4 is the same case for a read in the replay queue, which is released by an older entry of X while W's remap-begin allocates or a waiting remap of X starts again.
 
 Rule OLDER_READ_FIRST: a write does not leave the ingress ahead of an older read of its line, and a remap-begin, new or waiting, runs its arrival compare only while no older read of its line is in the lookup queue or the replay queue.
 

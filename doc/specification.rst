@@ -118,15 +118,17 @@ Each slice contains the units in the following table. The twelve macros are inst
 | Instance               | Module            | Function                               |
 +========================+===================+========================================+
 | u_ingress              | dtc_slice_ingress | Arrival registers and request queues   |
-|                        |                   | (dtc_req_queue), registered notices    |
+|                        |                   | (dtc_req_queue), the arrival order of  |
+|                        |                   | reads and begins, registered notices   |
 |                        |                   | and request credits                    |
 +------------------------+-------------------+----------------------------------------+
 | u_mshr                 | dtc_mshr          | Miss-status entries, arrival compare,  |
 |                        |                   | read and auxiliary issue, restart      |
 |                        |                   | register, flush sweep                  |
 +------------------------+-------------------+----------------------------------------+
-| u_held                 | dtc_held_reads    | 16 held-read slots, their age order    |
-|                        |                   | and the replay register                |
+| u_held                 | dtc_held_reads    | 16 held-read slots, their age order,   |
+|                        |                   | the replay register and the line check |
+|                        |                   | of the restart register                |
 +------------------------+-------------------+----------------------------------------+
 | u_lp                   | dtc_lp_pipe       | LP macro control, half select, tag     |
 |                        |                   | compare, way select, result register,  |
@@ -326,7 +328,7 @@ The rules below are those of the slice RTL. They keep one owner for every line i
 4.1 Entries
 -----------
 
-An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. The last free entry goes to a begin or a flush read before a read. The following table gives the entry states.
+An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. A begin allocates only while at least two entries are free, so one is always left for a read or a replay, which a restart of its line may be waiting for (section 4.3). The last free entry goes to a flush read before a read. The following table gives the entry states.
 
 +-----------------+--------------+---------------------------------------------------+
 | State           | Kinds        | Leaves on                                         |
@@ -376,22 +378,20 @@ A read issues only with a free entry reserved for a miss, a held-read slot reser
 4.3 Arrival order and arrival compare
 -------------------------------------
 
-Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8), and the slice keeps that order by three rules. The rules compare a read's wseq with a begin's seq modulo 256.
+Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8). The slice ingress records their arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first, because the top sends them together only in that order, which the top's ingress asserts. The slice keeps the order by three rules.
 
-- A read, new or replayed, does not issue while an older remap-begin waits unallocated in the begin arrival register. It may issue in the cycle that begin allocates if no other begin waits behind it, and it is then compared with that begin as well.
-- A new remap-begin does not allocate while an older read waits in the read arrival register, or an older held read is ready to replay or in the replay register.
-- A remap does not start from the restart register while such an older read or replay is pending (section 4.4).
+- A new read issues only in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
+- A new remap-begin allocates only in its arrival turn, so every older read has issued.
+- A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
-Together these keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-2).
+No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1 and SP-2).
 
-In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A read matches a remap entry, and a same-cycle begin, only if that write's seq is older than the read's wseq. It matches read-miss and write-back entries and victim keys always. A matching read is held on the lowest-numbered match, else on the same-cycle begin's entry, else on the entry of the read miss in the macro stage. The macro read starts in any case, and its result is dropped for a held read.
-
-The modular compares of this section are exact only while the two numbers are less than 128 writes apart. The top bounds its own order windows (section 3.8), but nothing bounds how long a remap entry, a waiting begin or a held read lives while later writes are accepted. A remap that waits for a long walk or a late compare result while 128 or more later writes are taken can then be missed by a read of its line. This is open case SP-1 of Kokshetau-DTC design review.
+In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
 
 4.4 Remap begins, starts and chains
 -----------------------------------
 
-A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or an older read or replay stops gives the restart register back, so other lines are not held up.
+A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
 
 Allocating without the LP read keeps the arrival cycle of a same-slice read free. When the begin read the LP on arrival, a read behind a same-cycle begin in its half waited 8 cycles (13 cycles instead of 4 in the slice-level testbench).
 
@@ -404,7 +404,7 @@ A start whose LP read hits pins the way and takes the old pointer. A miss walks 
 
 Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
 
-No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the begin and start rules of section 4.3, so no remap younger than a pending replay can start.
+No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the start rule of section 4.3, so no remap of the line of a pending replay can start.
 
 4.6 Installs, pins, set lock and hand-over
 ------------------------------------------
@@ -432,7 +432,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). Both hold only within the 128-write window of SP-1.
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2).
 
 4.10 Freedom from deadlock
 --------------------------
@@ -440,7 +440,7 @@ The top sends every read to its slice no later than the remap-begin of any write
 Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
-- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved.
+- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves one entry free for them.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - No apply waits for replays (section 4.5).
@@ -478,7 +478,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that reads and begins are taken in arrival order, that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------
@@ -489,11 +489,11 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 | Case       | Model's rule           | Rule as built                                |
 +============+========================+==============================================+
 | MC-1, MC-4 | OLDER_READ_FIRST       | A wider rule. The ingress holds a write      |
-|            |                        | until every older read has left. A new begin |
-|            |                        | does not allocate and a remap does not start |
-|            |                        | while an older read or replay of any line is |
-|            |                        | pending (section 4.3). The order compares    |
-|            |                        | are modular (SP-1).                          |
+|            |                        | until every older read has left, and the     |
+|            |                        | slice lets a begin allocate only after every |
+|            |                        | older read of any line has issued. A remap   |
+|            |                        | does not start while a released read of its  |
+|            |                        | line waits to replay (section 4.3).          |
 +------------+------------------------+----------------------------------------------+
 | MC-2       | INSERTS_BEFORE_CLEAR   | As the model. The slice writes the inserts   |
 |            |                        | queued at the command before it clears       |
@@ -512,10 +512,11 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 |            |                        | of one host line, leave in order.            |
 +------------+------------------------+----------------------------------------------+
 | MC-6       | REPLAY_BLOCKS_OWN_LINE | Not built, and neither is the rule it        |
-|            |                        | replaced. No apply waits for replays, and no |
-|            |                        | remap younger than a pending replay starts   |
-|            |                        | (section 4.5). The models do not check this  |
-|            |                        | rule.                                        |
+|            |                        | replaced. No apply waits for replays, no     |
+|            |                        | remap starts while a replay of its line is   |
+|            |                        | pending, and a begin leaves one entry free   |
+|            |                        | (sections 4.1 and 4.5). The models do not    |
+|            |                        | check this rule.                             |
 +------------+------------------------+----------------------------------------------+
 | MC-7       | FLUSH_IN_MACRO_STAGE   | The allocation at the end of the macro       |
 |            |                        | stage, with an entry reserved at the read,   |
@@ -714,7 +715,7 @@ The slowest slice path is the cycle-4 read path from the macro clock to the resu
 
 Against 1,210 ps after uncertainty this leaves about 510 ps. The half select is the only step that the move to 128x64 macros added.
 
-The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the read in the macro stage). The 8-bit seq compare of each entry runs in parallel with the key compare and is joined at the end.
+The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the read in the macro stage).
 
 +--------------------------------------------------+------------+
 | Step                                             | Delay      |
@@ -726,7 +727,7 @@ The arrival compare runs in cycle 3, beside the macro address path. The followin
 +--------------------------------------------------+------------+
 | 37-bit equality                                  | 150 ps     |
 +--------------------------------------------------+------------+
-| Join with valid, kind and seq age                | 30 ps      |
+| Join with valid and kind                         | 30 ps      |
 +--------------------------------------------------+------------+
 | OR of the matches                                | 80 ps      |
 +--------------------------------------------------+------------+
@@ -745,7 +746,7 @@ This leaves about 700 ps. With 20 entries the fan-out grows by one buffer stage.
 - Successor flags are set from the one-hot chain end, not from an encoded index.
 - Response credits from the top go straight into the credit counters.
 
-The slice's flat synthesis at MSHR_ENTRIES 16 estimated its layout to meet the clock with 1 ps to spare (6 ps at 8 entries and 2 ps at 20). Both paths are measured after placement.
+The whole sign-off of the fourth slice layout measured a setup slack of +84 ps at the slow corner and a hold slack of +6.2 ps at the fast corner.
 
 6.3 Clock gating
 ----------------
@@ -830,7 +831,7 @@ The main budgets are collected in the following table.
 9 Protocol models
 =================
 
-The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample becomes a directed testbench case. The models do not cover the 8-bit order numbers, so they do not check SP-1.
+The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample is a directed testbench case. The models keep order exactly, as the slice's kind queue does, but they check the models' own rules of section 4.12, not the rules as built, and they have not been changed since they were written.
 
 10 RTL freeze
 =============
