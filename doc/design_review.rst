@@ -5,7 +5,7 @@ Kokshetau-DTC design review
 1 Findings
 ==========
 
-The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-6 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
+The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-8 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
 
 The status of each case is one of those in the following table.
 
@@ -22,99 +22,112 @@ The status of each case is one of those in the following table.
 | not built yet  | The part that the case concerns is not yet built.            |
 +----------------+--------------------------------------------------------------+
 
-The testbench runs (test=NAME) were last made on an earlier copy of the RTL, and their results are given in Kokshetau-DTC verification, section 7. A row becomes covered only when its run passes on the RTL as it stands. The directed cases mc1 to mc9 are not yet in the testbench. The flow runs named are the top layout run and a slice layout run.
+The twelve testbench runs (test=NAME) pass on commit 968177d, the RTL freeze, in the simulator (Verilator), with the RTL's assertions on. The sign-off bench check of make ci on a clean clone passed all 15 items at the slice and all 16 at the top. The directed cases SR-1 to SR-6 and MC-1 to MC-9 are part of those runs (Kokshetau-DTC verification, section 4.2). A row is covered only when its run passes on the RTL as it stands. The protocol models check the models' own rules, not the RTL. Each flow run is named in its row.
 
 The following table gives each case, its severity, its fix and the test or run that covers it.
 
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | Id     | Failing case                       | Severity | Fix or reason for none                 | Covered by               | Status     |
 +========+====================================+==========+========================================+==========================+============+
-| DR-01  | Sets are full of dirty lines, and  | serious  | The filling or remapping entry becomes | test=writeback at 16     | fixed      |
-|        | misses to new lines take every     |          | its victim's write-back once its own   | entries (passed on the   |            |
-|        | entry of one slice. Each fill then |          | work is done, so an install never      | earlier copy), protocol  |            |
-|        | needs a second entry for its       |          | needs a free entry.                    | models                   |            |
-|        | victim's write-back, none is free, |          |                                        |                          |            |
-|        | and both request ports stay closed |          |                                        |                          |            |
+| DR-01  | Sets are full of dirty lines, and  | serious  | The filling or remapping entry becomes | test=writeback at 16     | covered    |
+|        | misses to new lines take every     |          | its victim's write-back once its own   | entries, not the         |            |
+|        | entry of one slice. Each fill then |          | work is done, so an install never      | review's 8, because the  |            |
+|        | needs a second entry for its       |          | needs a free entry.                    | testbench overrides no   |            |
+|        | victim's write-back, none is free, |          |                                        | parameter. Protocol      |            |
+|        | and both request ports stay closed |          |                                        | models.                  |            |
 |        | for good.                          |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-02  | A read and a write to one uncached | serious  | The arrival compare also covers the    | test=miss (passed on the | fixed      |
-|        | line, accepted together, reach the |          | read in the macro stage, and a request | earlier copy),           |            |
-|        | slice a cycle apart. The read's    |          | that follows a miss of its line there  | assertions A1 and A2,    |            |
-|        | miss is known only after its macro |          | is held. Remap-begins start only       | protocol models          |            |
+| DR-02  | A read and a write to one uncached | serious  | The arrival compare also covers the    | test=miss, assertions A1 | covered    |
+|        | line, accepted together, reach the |          | read in the macro stage, and a request | and A2, protocol models  |            |
+|        | slice a cycle apart. The read's    |          | that follows a miss of its line there  |                          |            |
+|        | miss is known only after its macro |          | is held. Remap-begins start only       |                          |            |
 |        | stage, so the write is not held,   |          | through the start compare, and flush   |                          |            |
 |        | and the line is walked twice and   |          | entries are allocated at the end of    |                          |            |
 |        | lands in two ways.                 |          | the flush read's macro stage.          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-03  | Two writes to one line have        | serious  | Writes carry a seq, the reorder buffer | test=fp (passed on the   | fixed      |
-|        | fingerprints in different slices   |          | returns completes in write order, a    | earlier copy), assertion |            |
-|        | and get their FP results out of    |          | held remap-begin takes its own waiting | A5, protocol models      |            |
+| DR-03  | Two writes to one line have        | serious  | Writes carry a seq, the reorder buffer | test=fp, assertion A5,   | covered    |
+|        | fingerprints in different slices   |          | returns completes in write order, a    | protocol models          |            |
+|        | and get their FP results out of    |          | held remap-begin takes its own waiting |                          |            |
 |        | order. The later write's complete  |          | entry, and the slice applies the       |                          |            |
 |        | lands on the earlier remap, so a   |          | remaps of one line in seq order.       |                          |            |
 |        | write is lost or a pointer is      |          |                                        |                          |            |
 |        | decremented twice.                 |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-04  | A read held behind a remap is      | serious  | The egress returns a write-accepted    | test=remap (passed on    | fixed      |
-|        | replayed as soon as the top's      |          | notice on every sch_wr handshake, and  | the earlier copy).       |            |
-|        | register takes the translated      |          | a remap entry completes only on it.    | test=backpressure failed |            |
-|        | write. It leaves on sch_rd while   |          |                                        | on that copy in one      |            |
-|        | the scheduler still holds          |          |                                        | simulator with a held    |            |
-|        | sch_wr_ready low.                  |          |                                        | read that never left,    |            |
-|        |                                    |          |                                        | cause not yet found.     |            |
+| DR-04  | A read held behind a remap is      | serious  | The egress returns a write-accepted    | test=remap and           | covered    |
+|        | replayed as soon as the top's      |          | notice on every sch_wr handshake, and  | test=backpressure        |            |
+|        | register takes the translated      |          | a remap entry completes only on it.    |                          |            |
+|        | write. It leaves on sch_rd while   |          |                                        |                          |            |
+|        | the scheduler still holds          |          |                                        |                          |            |
+|        | sch_wr_ready low.                  |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-05  | With reads and remap-begins in one | serious  | A read always takes its LP half in its | test=workload, passed on | covered    |
-|        | queue per slice, a read behind a   |          | arrival cycle, other accesses use the  | this RTL with            |            |
+| DR-05  | With reads and remap-begins in one | serious  | A read always takes its LP half in its | test=workload on commit  | covered    |
+|        | queue per slice, a read behind a   |          | arrival cycle, other accesses use the  | 968177d with             |            |
 |        | remap-begin loses a cycle. The     |          | cycles that reads leave free,          | hit_latency_max 9,       |            |
 |        | one-per-cycle output never         |          | remap-begins allocate without an LP    | assertion A3             |            |
 |        | recovers it, and the hit latency   |          | access, and the merge orders reads by  |                          |            |
 |        | drifts past 9 cycles.              |          | deadline (SP-3).                       |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-06  | A core reset clears TABLE_BASE and | serious  | CTRL.ENABLE, cleared by a core reset,  | test=reset, which failed | fixed      |
-|        | the region, and the ports reopen   |          | keeps the traffic ports closed after   | on the earlier copy on   |            |
-|        | after the sweep, before software   |          | the sweep. TABLE_BASE can be written   | SP-6                     |            |
+| DR-06  | A core reset clears TABLE_BASE and | serious  | CTRL.ENABLE, cleared by a core reset,  | test=reset               | covered    |
+|        | the region, and the ports reopen   |          | keeps the traffic ports closed after   |                          |            |
+|        | after the sweep, before software   |          | the sweep. TABLE_BASE can be written   |                          |            |
 |        | has rewritten them. The first miss |          | only while ENABLE is 0.                |                          |            |
 |        | walks from address 0 and later     |          |                                        |                          |            |
 |        | writes back into unrelated DRAM.   |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-07  | After a core reset the responder   | serious  | The walk responder shares the core     | test=reset, which failed | fixed      |
-|        | still returns walks issued before  |          | reset, the walker takes no response in | on the earlier copy on   |            |
-|        | it, and a new miss that reuses the |          | reset, and responses to ids with no    | SP-6                     |            |
+| DR-07  | After a core reset the responder   | serious  | The walk responder shares the core     | test=reset               | covered    |
+|        | still returns walks issued before  |          | reset, the walker takes no response in |                          |            |
+|        | it, and a new miss that reuses the |          | reset, and responses to ids with no    |                          |            |
 |        | id takes the stale line.           |          | read outstanding are dropped.          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-08  | FP_INVALIDATE had no path to the   | serious  | A command channel and a done channel   | test=writeback, test=fp  | fixed      |
-|        | slices and no completion point. A  |          | to the slices. The command stays busy  | and test=apb (passed on  |            |
-|        | region of freed lines could be     |          | until every slice is done and every    | the earlier copy)        |            |
+| DR-08  | FP_INVALIDATE had no path to the   | serious  | A command channel and a done channel   | test=writeback, test=fp  | covered    |
+|        | slices and no completion point. A  |          | to the slices. The command stays busy  | and test=apb             |            |
+|        | region of freed lines could be     |          | until every slice is done and every    |                          |            |
 |        | handed out while older FP results  |          | older write has left the reorder       |                          |            |
 |        | still offered those lines as       |          | buffer, and region writes while it is  |                          |            |
 |        | candidates.                        |          | busy are refused. Inserts sent before  |                          |            |
 |        |                                    |          | the command are applied before the     |                          |            |
 |        |                                    |          | clear (MC-2).                          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Global route of the top  | fixed      |
-|        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | layout run on an earlier |            |
-|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | copy of the RTL, with no |            |
-|        | 1,700 wires at one cut, against    |          | response channels chained with one     | overflow in the spine on |            |
-|        | about 850 usable tracks in a 26 um |          | register per column, and a die of      | M2 to M7 and 1,269 nets  |            |
-|        | spine.                             |          | about 704 x 352 um.                    | across the widest column |            |
-|        |                                    |          |                                        | boundary                 |            |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
+|        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) of the    |            |
+|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | top placed on the        |            |
+|        | 1,700 wires at one cut, against    |          | response channels chained with one     | earlier 148.338 x        |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | 144.450 um slice: 4, 4   |            |
+|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | and 5 tracks of overflow |            |
+|        |                                    |          | specification, section 5.2).           | in the spine on M2, M4   |            |
+|        |                                    |          |                                        | and M6, and 1,317 nets   |            |
+|        |                                    |          |                                        | across the widest column |            |
+|        |                                    |          |                                        | boundary. Not yet run on |            |
+|        |                                    |          |                                        | the frozen slice         |            |
+|        |                                    |          |                                        | outline.                 |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | The first synthesis      | still open |
-|        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | counts, 37,108 cells per |            |
-|        | named registers add about 4,600    |          | is corrected after the first           | slice and about 38,754   |            |
-|        | flops, so the top's estimate of    |          | synthesis.                             | instances at the top     |            |
-|        | 17,000 instances is far short.     |          |                                        | (Kokshetau-DTC           |            |
-|        |                                    |          |                                        | specification, section   |            |
-|        |                                    |          |                                        | 8). The hash's XOR2      |            |
-|        |                                    |          |                                        | count is not yet         |            |
-|        |                                    |          |                                        | reported.                |            |
+| DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
+|        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |
+|        | named registers add about 4,600    |          | is corrected after the first           | 6,683 XOR2 equivalents,  |            |
+|        | flops, so the top's estimate of    |          | synthesis.                             | a full adder's sum       |            |
+|        | 17,000 instances is far short.     |          |                                        | counted as a three-input |            |
+|        |                                    |          |                                        | XOR. Synthesis of the    |            |
+|        |                                    |          |                                        | frozen RTL: 35,704 cells |            |
+|        |                                    |          |                                        | (8,927 registers) per    |            |
+|        |                                    |          |                                        | slice and 40,455 (15,626 |            |
+|        |                                    |          |                                        | registers) at the top,   |            |
+|        |                                    |          |                                        | against the plan's       |            |
+|        |                                    |          |                                        | 23,000 and 17,000 and    |            |
+|        |                                    |          |                                        | the specification's      |            |
+|        |                                    |          |                                        | ceilings of 46,000 and   |            |
+|        |                                    |          |                                        | 34,000. The top is over  |            |
+|        |                                    |          |                                        | its ceiling (SP-4).      |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | IR drop run of the next  | still open |
-|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | stage, not yet made      |            |
-|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   |                          |            |
-|        | 1.6 W/mm2, so a top share of 1%    |          |                                        |                          |            |
-|        | fails.                             |          |                                        |                          |            |
+| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | Whole sign-off of the    | still open |
+|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | fourth slice layout:     |            |
+|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   | 0.39% static drop (2.7   |            |
+|        | 1.6 W/mm2, so a top share of 1%    |          |                                        | mV) in the slice,        |            |
+|        | fails.                             |          |                                        | against its 0.5% share.  |            |
+|        |                                    |          |                                        | The top's drop is not    |            |
+|        |                                    |          |                                        | yet measured.            |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-12  | When the region runs dry, writes   | minor    | tl_wr_ready falls while the pointers   | test=apb (passed on the  | fixed      |
-|        | keep arriving and hold remap       |          | left are no more than the writes that  | earlier copy)            |            |
+| DR-12  | When the region runs dry, writes   | minor    | tl_wr_ready falls while the pointers   | test=apb                 | covered    |
+|        | keep arriving and hold remap       |          | left are no more than the writes that  |                          |            |
 |        | entries while they wait for        |          | still need one.                        |                          |            |
 |        | pointers. Every entry fills, and   |          |                                        |                          |            |
 |        | reads stop too.                    |          |                                        |                          |            |
@@ -125,87 +138,87 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | bars the scan and clock-gate       |          | stitching are the project's own        | RTL, which passed all 19 |            |
 |        | cells.                             |          | scripts.                               | items                    |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-1   | A write of D to line Y hits in FP  | serious  | The sch_cmp interface returns each     | test=fp (passed on the   | fixed      |
-|        | on P, which an earlier write has   |          | compare result. A dup write's entry is | earlier copy), protocol  |            |
-|        | taken but not yet written, so the  |          | held until its result, and on a        | models                   |            |
+| SR-1   | A write of D to line Y hits in FP  | serious  | The sch_cmp interface returns each     | test=fp, case SR-1,      | covered    |
+|        | on P, which an earlier write has   |          | compare result. A dup write's entry is | protocol models          |            |
+|        | taken but not yet written, so the  |          | held until its result, and on a        |                          |            |
 |        | byte compare fails. Before the     |          | mismatch the block sends the write     |                          |            |
 |        | data path's resend the host writes |          | again with a reserved fresh pointer    |                          |            |
 |        | E to Y, the resend is applied      |          | before anything held is released.      |                          |            |
 |        | after it, and E is lost. A read of |          |                                        |                          |            |
 |        | Y meanwhile gets P.                |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-2   | X is in way 1, and a remap of X    | serious  | A pinned way is never evicted or       | test=remap (passed on    | fixed      |
-|        | has hit it and waits for its FP    |          | flushed. Each install chooses its way  | the earlier copy),       |            |
-|        | result. A fill of Y into the same  |          | from a set read made under the lane    | protocol models          |            |
+| SR-2   | X is in way 1, and a remap of X    | serious  | A pinned way is never evicted or       | test=remap, case SR-2,   | covered    |
+|        | has hit it and waits for its FP    |          | flushed. Each install chooses its way  | assertion A2, protocol   |            |
+|        | result. A fill of Y into the same  |          | from a set read made under the lane    | models                   |            |
 |        | set chooses way 1, and the remap   |          | lock, with no other LP write between   |                          |            |
 |        | of X then overwrites Y's dirty     |          | the read and its write.                |                          |            |
 |        | mapping without a write-back. Two  |          |                                        |                          |            |
 |        | misses that saw the same invalid   |          |                                        |                          |            |
 |        | way fail likewise.                 |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-3   | A dirty victim is in neither the   | serious  | The installing entry keeps the         | test=remap (passed on    | fixed      |
-|        | cache nor an entry until the       |          | victim's key and pointer from its set  | the earlier copy)        |            |
+| SR-3   | A dirty victim is in neither the   | serious  | The installing entry keeps the         | test=remap, case SR-3    | covered    |
+|        | cache nor an entry until the       |          | victim's key and pointer from its set  |                          |            |
 |        | write-back takes over. With sch_wr |          | read's macro stage, and arriving       |                          |            |
 |        | stalled, a read of the victim      |          | requests are matched on that key too.  |                          |            |
 |        | walks the table, gets the stale    |          |                                        |                          |            |
 |        | pointer and installs it.           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only after   | test=ordering (passed on | fixed      |
-|        | use, a write's remap-begin waits   |          | every earlier write has left. In the   | the earlier copy),       |            |
-|        | for an entry while a later read of |          | slice no read issues while an older    | protocol models          |            |
-|        | the same line, on its own channel, |          | remap-begin has not allocated. The     |                          |            |
-|        | hits and leaves with the old       |          | compare is modular, so SP-1 remains.   |                          |            |
-|        | pointer. The same happens when the |          |                                        |                          |            |
-|        | begin credits run out at the       |          |                                        |                          |            |
+| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only after   | test=ordering, case      | covered    |
+|        | use, a write's remap-begin waits   |          | every earlier write has left. In the   | SR-4, protocol models    |            |
+|        | for an entry while a later read of |          | slice a read issues only in its        |                          |            |
+|        | the same line, on its own channel, |          | arrival turn, so after every older     |                          |            |
+|        | hits and leaves with the old       |          | remap-begin has allocated, by the kind |                          |            |
+|        | pointer. The same happens when the |          | queue of the slice ingress. No write   |                          |            |
+|        | begin credits run out at the       |          | numbers are compared.                  |                          |            |
 |        | ingress.                           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-5   | The region takes two APB writes,   | serious  | ALLOC_BASE is a shadow, and the        | test=apb (passed on the  | fixed      |
-|        | and either order exposes live      |          | ALLOC_LIMIT write loads base, limit    | earlier copy)            |            |
+| SR-5   | The region takes two APB writes,   | serious  | ALLOC_BASE is a shadow, and the        | test=apb, case SR-5      | covered    |
+|        | and either order exposes live      |          | ALLOC_LIMIT write loads base, limit    |                          |            |
 |        | lines between them. Writing the    |          | and next together in one clk cycle.    |                          |            |
 |        | limit first makes the lines above  |          |                                        |                          |            |
 |        | the old limit look free, and       |          |                                        |                          |            |
 |        | writing the base first does the    |          |                                        |                          |            |
 |        | same for a lower region.           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-6   | Nothing ordered a posted table     | serious  | A walk read must return every earlier  | test=writeback (passed   | fixed      |
-|        | write before a later walk read of  |          | walk write to its DRAM line, and walk  | on the earlier copy),    |            |
-|        | the same line. A responder that    |          | writes to one line are applied in      | test=random (failed on   |            |
-|        | serves reads first returns the     |          | order (MC-5). The testbench's          | that copy on SP-1)       |            |
+| SR-6   | Nothing ordered a posted table     | serious  | A walk read must return every earlier  | test=writeback, case     | covered    |
+|        | write before a later walk read of  |          | walk write to its DRAM line, and walk  | SR-6                     |            |
+|        | the same line. A responder that    |          | writes to one line are applied in      |                          |            |
+|        | serves reads first returns the     |          | order (MC-5). The testbench's          |                          |            |
 |        | pointer from before the            |          | responder delays writes and reorders   |                          |            |
 |        | write-back, and the stale pointer  |          | everything else within that rule.      |                          |            |
 |        | is installed.                      |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-1   | A remap whose line missed waits    | serious  | Partly. The top's own order windows    | test=ordering (passed on | still open |
-|        | about 200 cycles for its walk      |          | are bounded (the ingress heads, the    | the earlier copy).       |            |
-|        | while writes to other lines are    |          | read window of 128 read numbers, the   | test=random seed=1 and   |            |
-|        | accepted at one per cycle. Once    |          | reorder window of 32), and the slice   | seed=2, and              |            |
-|        | 128 writes have passed, the 8-bit  |          | keeps reads and begins in arrival      | test=workload in the     |            |
-|        | compare of a new read's wseq with  |          | order. The slice's read-to-remap and   | simulator, failed on     |            |
-|        | the entry's seq reads the entry as |          | read-to-begin compares are still       | that copy with this      |            |
-|        | newer, so the read is not held. It |          | modular, and nothing bounds the life   | fault.                   |            |
-|        | walks the line again and can       |          | of an entry or a held read. A rule is  |                          |            |
-|        | install it twice, or it returns    |          | still needed, for example marking an   |                          |            |
-|        | the remap's pointer before the     |          | entry older than every read once the   |                          |            |
-|        | remap's sch_wr. A late compare     |          | write counter has moved 64 past its    |                          |            |
-|        | result, a begin that waits long    |          | seq.                                   |                          |            |
-|        | for an entry, and a long-held      |          |                                        |                          |            |
+| SP-1   | A remap whose line missed waits    | serious  | The slice compares no write numbers    | test=ordering, with a    | covered    |
+|        | about 200 cycles for its walk      |          | with reads. It keeps reads and         | remap and a compare      |            |
+|        | while writes to other lines are    |          | remap-begins in arrival order in a     | result each waiting      |            |
+|        | accepted at one per cycle. Once    |          | kind queue, a new read matches every   | while at least 128 later |            |
+|        | 128 writes have passed, the 8-bit  |          | entry of its line, a replay matches no | writes are taken.        |            |
+|        | compare of a new read's wseq with  |          | remap entry, and a remap does not      | test=random seed=1 and   |            |
+|        | the entry's seq reads the entry as |          | start while a released read of its     | seed=2 and               |            |
+|        | newer, so the read is not held. It |          | line waits to replay (Kokshetau-DTC    | test=workload, which     |            |
+|        | walks the line again and can       |          | specification, section 4.3). The one   | failed with this fault   |            |
+|        | install it twice, or it returns    |          | seq compare left in the slice, of a    | on an earlier copy.      |            |
+|        | the remap's pointer before the     |          | remap-complete with its entry, is an   |                          |            |
+|        | remap's sch_wr. A late compare     |          | equality, and completes arrive in seq  |                          |            |
+|        | result, a begin that waits long    |          | order within the reorder buffer's 32   |                          |            |
+|        | for an entry, and a long-held      |          | writes.                                |                          |            |
 |        | replay do the same.                |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-2   | A read waits for a lookup credit   | serious  | A write leaves the ingress only after  | test=ordering (passed on | fixed      |
-|        | or an entry reservation. A write   |          | every read accepted before it. In the  | the earlier copy),       |            |
-|        | to the same line accepted after it |          | slice a new begin does not allocate    | directed testbench cases |            |
-|        | leaves the ingress, takes a free   |          | and a remap does not start while an    | mc1 and mc4 (planned)    |            |
-|        | entry, applies its remap and       |          | older read waits in the read arrival   |                          |            |
-|        | writes the new pointer. The read   |          | register or an older held read is      |                          |            |
-|        | then arrives, does not match the   |          | ready or in replay. The compares are   |                          |            |
-|        | newer remap and returns the newer  |          | modular (SP-1).                        |                          |            |
+| SP-2   | A read waits for a lookup credit   | serious  | A write leaves the ingress only after  | test=ordering, case      | covered    |
+|        | or an entry reservation. A write   |          | every read accepted before it. In the  | MC-1, and test=remap,    |            |
+|        | to the same line accepted after it |          | slice a new begin allocates only after | case MC-4                |            |
+|        | leaves the ingress, takes a free   |          | every older read has issued, and a     |                          |            |
+|        | entry, applies its remap and       |          | remap does not start while a released  |                          |            |
+|        | writes the new pointer. The read   |          | read of its line waits to replay.      |                          |            |
+|        | then arrives, does not match the   |          |                                        |                          |            |
+|        | newer remap and returns the newer  |          |                                        |                          |            |
 |        | pointer.                           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-3   | Under the sustained workload       | serious  | The merge picks the read due 8 cycles  | test=workload, passed on | covered    |
-|        | sch_rd takes a read every cycle,   |          | after its acceptance first, a late     | this RTL with            |            |
+| SP-3   | Under the sustained workload       | serious  | The merge picks the read due 8 cycles  | test=workload on commit  | covered    |
+|        | sch_rd takes a read every cycle,   |          | after its acceptance first, a late     | 968177d with             |            |
 |        | so no cycle is left for a read     |          | read only in a cycle with no read due, | hit_latency_max 9 and    |            |
 |        | that was held. An age-ordered      |          | and the early read then at its         | read_accepts_per_kcycle  |            |
-|        | merge always picks that read       |          | deadline. A late read 64 read numbers  | 995                      |            |
+|        | merge always picks that read       |          | deadline. A late read 64 read numbers  | 997                      |            |
 |        | first, and every later hit waits   |          | old makes the ingress skip one read    |                          |            |
 |        | behind it without bound            |          | acceptance. READ_CREDITS is 5, so one  |                          |            |
 |        | (hit_latency_max 114). The merge   |          | slice can keep a read a cycle at 9     |                          |            |
@@ -215,12 +228,12 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | hit waited 64 read numbers in turn |          |                                        |                          |            |
 |        | (112).                             |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-4   | The top keeps one buffer place per | serious  | READ_CREDITS reduced to 4 and the      | Cell count of the top    | still open |
-|        | slice for every response credit.   |          | other response credits to 2. The top   | layout run               |            |
-|        | With 8 read credits and 4 on the   |          | layout run still has about 38,754      |                          |            |
-|        | other channels the first top       |          | instances, above the ceiling.          |                          |            |
-|        | synthesis gave about 49,800 cells  |          | READ_CREDITS is now 5 (SP-3), and the  |                          |            |
-|        | (21,500 registers), against the    |          | walk response register adds 520 flops. |                          |            |
+| SP-4   | The top keeps one buffer place per | serious  | READ_CREDITS reduced to 4 and the      | Synthesis of the frozen  | still open |
+|        | slice for every response credit.   |          | other response credits to 2.           | RTL: 40,455 cells        |            |
+|        | With 8 read credits and 4 on the   |          | READ_CREDITS is now 5 (SP-3), and the  | (15,626 registers) at    |            |
+|        | other channels the first top       |          | walk response register adds 520 flops. | the top, above the       |            |
+|        | synthesis gave about 49,800 cells  |          |                                        | ceiling                  |            |
+|        | (21,500 registers), against the    |          |                                        |                          |            |
 |        | planned 17,000 and the             |          |                                        |                          |            |
 |        | specification's ceiling of 34,000. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
@@ -234,10 +247,10 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | dup writes in flight wait          |          |                                        |                          |            |
 |        | likewise.                          |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-6   | After presetn rises alone, the     | minor    | None yet. For example the pclk side    | test=reset, which failed | still open |
-|        | pclk side synchronizes the core    |          | could hold such an access with pready  | on the earlier copy with |            |
-|        | status again, and an access whose  |          | low until the status has settled.      | this fault               |            |
-|        | access phase starts within about   |          |                                        |                          |            |
+| SP-6   | After presetn rises alone, the     | minor    | The APB slave holds an access that     | test=reset, with an      | covered    |
+|        | pclk side synchronizes the core    |          | starts before the core status has      | access in the first pclk |            |
+|        | status again, and an access whose  |          | passed its synchronizer with pready    | cycle after each APB     |            |
+|        | access phase starts within about   |          | low, and serves it afterwards.         | reset                    |            |
 |        | four pclk cycles completes with    |          |                                        |                          |            |
 |        | pslverr and prdata 0 although the  |          |                                        |                          |            |
 |        | core is ready.                     |          |                                        |                          |            |
@@ -264,69 +277,71 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | and one write per cycle cannot     |          |                                        |                          |            |
 |        | both hold with held reads present. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | directed testbench case  | fixed      |
-|        | or an entry while a write to its   |          | form. The ingress holds every write    | mc1 (planned)            |            |
-|        | line accepted after it leaves the  |          | behind older reads, and the slice      |                          |            |
-|        | ingress and allocates its remap    |          | holds begins and starts behind an      |                          |            |
-|        | entry. The read then does not      |          | older read or replay of any line. The  |                          |            |
-|        | match the newer entry, misses and  |          | compares are modular (SP-1).           |                          |            |
-|        | takes a second entry for the line. |          |                                        |                          |            |
+| MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | test=ordering, case      | covered    |
+|        | or an entry while a write to its   |          | form. The ingress holds every write    | MC-1, protocol models    |            |
+|        | line accepted after it leaves the  |          | behind older reads, the slice lets a   |                          |            |
+|        | ingress and allocates its remap    |          | begin allocate only after every older  |                          |            |
+|        | entry. The read then does not      |          | read has issued, and a remap does not  |                          |            |
+|        | match the newer entry, misses and  |          | start while a released read of its     |                          |            |
+|        | takes a second entry for the line. |          | line waits to replay.                  |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-2   | An FP insert still in the slice's  | serious  | INSERTS_BEFORE_CLEAR. Built. The slice | directed testbench case  | fixed      |
-|        | queue is applied after             |          | writes the inserts queued when the     | mc2 (planned)            |            |
+| MC-2   | An FP insert still in the slice's  | serious  | INSERTS_BEFORE_CLEAR. Built. The slice | test=fp, case MC-2,      | covered    |
+|        | queue is applied after             |          | writes the inserts queued when the     | protocol models          |            |
 |        | FP_INVALIDATE has cleared its set, |          | command arrives before it clears,      |                          |            |
 |        | so a pointer handed out before the |          | later inserts wait for the clear, and  |                          |            |
 |        | command is still a candidate after |          | every insert sent before the CMD write |                          |            |
 |        | the command ends.                  |          | is queued by then.                     |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-3   | A remap-begin of a dirty line      | serious  | PIN_BY_KEY. Not built. Instead a begin | directed testbench case  | still open |
-|        | allocates, and before its LP read  |          | allocates without an LP access, and    | mc3 (planned)            |            |
-|        | a fill of another line of the set  |          | its start repeats the compare, victim  |                          |            |
-|        | evicts the line, which nothing     |          | keys included, in the cycle of its LP  |                          |            |
-|        | pins yet. The remap misses, two    |          | read and never while an install or     |                          |            |
+| MC-3   | A remap-begin of a dirty line      | serious  | PIN_BY_KEY. Not built. Instead a begin | test=remap, case MC-3,   | fixed      |
+|        | allocates, and before its LP read  |          | allocates without an LP access, and    | which cannot see whether |            |
+|        | a fill of another line of the set  |          | its start repeats the compare, victim  | the begin had allocated  |            |
+|        | evicts the line, which nothing     |          | keys included, in the cycle of its LP  | before the install's set |            |
+|        | pins yet. The remap misses, two    |          | read and never while an install or     | read                     |            |
 |        | entries hold the line, and the     |          | flush holds the lane. The models do    |                          |            |
 |        | remap's walk returns the stale     |          | not check this rule.                   |                          |            |
 |        | table pointer.                     |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-4   | A held read is released into the   | serious  | OLDER_READ_FIRST, replay part. Built.  | directed testbench case  | fixed      |
-|        | replay queue by an older entry of  |          | A new begin does not allocate and a    | mc4 (planned)            |            |
-|        | its line while a newer write's     |          | remap does not start while an older    |                          |            |
-|        | remap-begin allocates, or a        |          | held read is ready or in replay. The   |                          |            |
-|        | waiting remap of the line starts   |          | compares are modular (SP-1).           |                          |            |
+| MC-4   | A held read is released into the   | serious  | OLDER_READ_FIRST, replay part. Built.  | test=remap, case MC-4,   | covered    |
+|        | replay queue by an older entry of  |          | A remap does not start while a         | protocol models          |            |
+|        | its line while a newer write's     |          | released read of its line is ready or  |                          |            |
+|        | remap-begin allocates, or a        |          | in replay, and a replay matches no     |                          |            |
+|        | waiting remap of the line starts   |          | remap entry.                           |                          |            |
 |        | again. The replay then sees the    |          |                                        |                          |            |
 |        | newer remap and returns its        |          |                                        |                          |            |
 |        | pointer.                           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-5   | LP_FLUSH writes line X back with   | serious  | TABLE_WRITES_IN_ORDER. A duty of the   | directed testbench case  | fixed      |
-|        | P1, a later eviction writes it     |          | walk responder (Kokshetau-DTC          | mc5 (planned)            |            |
+| MC-5   | LP_FLUSH writes line X back with   | serious  | TABLE_WRITES_IN_ORDER. A duty of the   | test=writeback, case     | covered    |
+|        | P1, a later eviction writes it     |          | walk responder (Kokshetau-DTC          | MC-5                     |            |
 |        | back with P2, and a responder that |          | interface specification, section 5.3). |                          |            |
 |        | applies the two posted writes out  |          | The block sends the walk writes of one |                          |            |
 |        | of order leaves P1 in the table.   |          | host line from one slice, in order.    |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-6   | A replay waits for a free entry,   | serious  | REPLAY_BLOCKS_OWN_LINE. Not built, and | directed testbench case  | still open |
-|        | every remap that is ready to apply |          | neither is the global rule that it     | mc6 (planned)            |            |
-|        | waits for the replay queue, and    |          | replaced. No apply waits for replays,  |                          |            |
-|        | the last entry is a fill that      |          | and a begin or start waits instead for |                          |            |
-|        | waits for a way pinned by a        |          | older pending replays. The models do   |                          |            |
-|        | waiting remap. Nothing completes.  |          | not check this rule.                   |                          |            |
+| MC-6   | A replay waits for a free entry,   | serious  | REPLAY_BLOCKS_OWN_LINE. Not built, and | test=ordering, case      | covered    |
+|        | every remap that is ready to apply |          | neither is the global rule that it     | MC-6, which checks       |            |
+|        | waits for the replay queue, and    |          | replaced. No apply waits for replays,  | liveness only            |            |
+|        | the last entry is a fill that      |          | a start waits instead for pending      |                          |            |
+|        | waits for a way pinned by a        |          | replays of its line, and a begin       |                          |            |
+|        | waiting remap. Nothing completes.  |          | leaves one entry free for reads and    |                          |            |
+|        |                                    |          | replays. The models do not check this  |                          |            |
+|        |                                    |          | rule.                                  |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-7   | The flush allocates its write-back | serious  | FLUSH_IN_MACRO_STAGE. The allocation   | directed testbench case  | still open |
-|        | entry in the cycle it reads dirty  |          | at the end of the macro stage, with an | mc7 (planned)            |            |
+| MC-7   | The flush allocates its write-back | serious  | FLUSH_IN_MACRO_STAGE. The allocation   | test=writeback, case     | covered    |
+|        | entry in the cycle it reads dirty  |          | at the end of the macro stage, with an | MC-7                     |            |
 |        | line X, and a remap-begin of X     |          | entry reserved at the read, is built.  |                          |            |
 |        | that arrives in that cycle does    |          | The hold of a same-cycle request is    |                          |            |
 |        | not see it, so two entries hold X. |          | not. A same-cycle begin is caught by   |                          |            |
 |        |                                    |          | its start compare, and a same-cycle    |                          |            |
 |        |                                    |          | read hits.                             |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-8   | An entry releases its held reads   | serious  | SAME_CYCLE_RELEASE. Built for held     | directed testbench case  | fixed      |
-|        | in the cycle a read of its line is |          | reads and waiting remaps, which see a  | mc8 (planned)            |            |
+| MC-8   | An entry releases its held reads   | serious  | SAME_CYCLE_RELEASE. Built for held     | test=remap, case MC-8    | covered    |
+|        | in the cycle a read of its line is |          | reads and waiting remaps, which see a  |                          |            |
 |        | compared with it. The read is held |          | release in its own cycle and in the    |                          |            |
 |        | on the entry after the release and |          | next. Dropping the late check as an    |                          |            |
 |        | waits for ever.                    |          | injected fault was caught only by a    |                          |            |
 |        |                                    |          | random slice-level run.                |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| MC-9   | Between the flush's read of dirty  | serious  | FLUSH_TAKES_LOCK. Built. The flush     | directed testbench case  | fixed      |
-|        | line X and its clean write, a fill |          | locks the whole auxiliary lane from    | mc9 (planned)            |            |
+| MC-9   | Between the flush's read of dirty  | serious  | FLUSH_TAKES_LOCK. Built. The flush     | test=writeback, case     | covered    |
+|        | line X and its clean write, a fill |          | locks the whole auxiliary lane from    | MC-9                     |            |
 |        | takes X's way and keeps X as its   |          | its read to its clean write.           |                          |            |
 |        | victim. Two write-backs then hold  |          |                                        |                          |            |
 |        | X, and the clean write puts X back |          |                                        |                          |            |
