@@ -771,35 +771,40 @@ The macros draw 115 mW by the specification's count of 1.2 mW per macro. The log
 8 Budgets
 =========
 
-The first synthesis figures are given in the following table. They are first synthesis figures, made before the RTL freeze, and each names its run.
+The cell counts of the frozen RTL are given in the following table, against the plan and the specification's ceilings. Synthesis counts cells of the netlist, and the placed count is every placed standard cell of the finished layout (buffers, clock-tree and hold cells included, taps and fillers not).
 
-+---------+---------------+--------------------------+----------------------------------+
-| Level   | MSHR_ENTRIES  | Cells                    | Run                              |
-+=========+===============+==========================+==================================+
-| Slice   | 8             | 25,457                   | Flat synthesis of the slice, SS, |
-|         |               |                          | RVT and LVT, 1.25 ns             |
-+---------+---------------+--------------------------+----------------------------------+
-| Slice   | 16            | 37,108 (9,044 registers, | The same                         |
-|         |               | 9,116 um2 with the       |                                  |
-|         |               | macros)                  |                                  |
-+---------+---------------+--------------------------+----------------------------------+
-| Slice   | 20            | 42,575                   | The same                         |
-+---------+---------------+--------------------------+----------------------------------+
-| Top     | 16            | about 38,754 instances   | Floorplan of the top layout run, |
-|         |               |                          | with READ_CREDITS 4 and the      |
-|         |               |                          | other response credits 2         |
-+---------+---------------+--------------------------+----------------------------------+
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Level   | Synthesis              | Placed cells | Plan    | Ceiling  | Runs                           |
++=========+========================+==============+=========+==========+================================+
+| Slice   | 35,704 cells (8,927    | 44,358       | 23,000  | 46,000   | Synthesis of the frozen RTL.   |
+|         | registers)             |              |         |          | Placed cells from the fourth   |
+|         |                        |              |         |          | slice layout.                  |
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Top     | 40,455 cells (15,626   | 59,108       | 17,000  | 34,000   | Synthesis of the frozen RTL.   |
+|         | registers)             |              |         |          | Placed cells from the top's    |
+|         |                        |              |         |          | clock-tree stage on the        |
+|         |                        |              |         |          | earlier slice.                 |
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Hash    | 7,135 cells (487       |              |         |          | make hash-count                |
+| (top)   | registers), 6,683 XOR2 |              |         |          |                                |
+|         | equivalents            |              |         |          |                                |
++---------+------------------------+--------------+---------+----------+--------------------------------+
 
-The slice comes to about 1.6 times its planned 23,000 at 16 entries. Most of it is storage, 9,044 registers, and every flop of the kit has only an inverted output, so most need an inverter. The top comes to about 2.3 times its planned 17,000 and above its ceiling of 34,000 (Kokshetau-DTC design review, SP-4). The count nearest 23,000 is at 8 entries, but there the slice-level testbench failed its dr01 run (the last translated response after about 6,300 cycles against 5,000, with 3,324 at 16 entries) and hits waited for entries in its stream run. MSHR_ENTRIES therefore stays 16. With these levels the die grew to about 704 x 352 um from a slice of about 155 x 151 um (section 5.2).
+The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the plan. The slice is within its ceiling. The top is 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+
+The whole design places about 414,000 to 429,000 cells by the project's own instance count (make design-instances), against the plan's about 200,000 (8 x 23,000 + 17,000). The count on the fourth slice layout and the top's clock-tree stage of the same commit read 413,972, which is 59,108 cells of the top and 8 x 44,358 of the slices. This misses the plan by a factor of about 2.1. The miss has three causes.
+
+- The miss-status file. Trial synthesis of the slice before the freeze, with only MSHR_ENTRIES changed, gave 25,192 cells at MSHR_ENTRIES 8, 35,337 at 16 and 41,687 at 20, so each entry costs about 1,300 to 1,600 cells. MSHR_ENTRIES stays 16, because at 8 entries a slice-level testbench of an earlier RTL missed the DR-01 limit (the last response after about 6,300 cycles against 5,000) and hits waited for entries in its stream run.
+- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's flops have only an inverted output, so most also carry an inverter. Placement and the clock tree then added about 26% to the 35,325 synthesized cells of the fourth slice layout.
+- The plan's estimate. The planned 23,000 and 17,000 were set before any synthesis. The top's left out the hash (DR-10) and a buffer place per slice for every response credit (SP-4).
 
 The main budgets are collected in the following table.
 
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed instances   | 8 x 23,000 + 17,000 = 201,000      | MSHR_ENTRIES 16          |
-|                    | planned, about 8 x 37,108 + 38,754 |                          |
-|                    | = 335,600 at the first synthesis   |                          |
+| Placed cells       | About 200,000 planned, about       | MSHR_ENTRIES 16, missed  |
+|                    | 414,000 to 429,000 placed          | (see above)              |
 +--------------------+------------------------------------+--------------------------+
 | Slice utilization  | 56%                                | Cells, taps and macros   |
 |                    |                                    | over the core            |
@@ -810,8 +815,9 @@ The main budgets are collected in the following table.
 |                    |                                    | accesses per slice per   |
 |                    |                                    | cycle                    |
 +--------------------+------------------------------------+--------------------------+
-| Spine wires        | 1,269 at the widest column         | No overflow in the spine |
-|                    | boundary in the top layout run     | (section 5.3)            |
+| Spine wires        | 1,317 at the widest column         | No overflow on M4 and M6 |
+|                    | boundary, with overflow in the     | in the spine, not yet    |
+|                    | spine (section 5.3)                | met                      |
 +--------------------+------------------------------------+--------------------------+
 | Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
 |                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
@@ -823,7 +829,9 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
 +--------------------+------------------------------------+--------------------------+
-| Static IR drop     | 0.5% in the slice, 1.5% at the top | 2% per rail in all       |
+| Static IR drop     | 0.5% in the slice (0.39% measured, | 2% per rail in all       |
+|                    | section 5.4), 1.5% at the top (not |                          |
+|                    | yet measured)                      |                          |
 +--------------------+------------------------------------+--------------------------+
 | SLVT cells         | At most 35% at each level          | The specification's      |
 +--------------------+------------------------------------+--------------------------+
