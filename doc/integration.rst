@@ -21,7 +21,7 @@ Kokshetau-DTC is handed over as the dtc_top level with its eight dtc_slice parti
 |                | slice                                        |                      |
 +----------------+----------------------------------------------+----------------------+
 
-Each corner's Liberty view is written in its own session, so that each gets its own corner's clock-to-output. The top is built through placement and a global-route check of its spine (toplevel-place, toplevel-dr09), and its own hand-off views are not built yet. The macro Liberty view is typical only, so timing views and figures that rest on it are estimates. The state of sign-off and the measured figures are given in the README.
+Each corner's Liberty view is written in its own session, so that each gets its own corner's clock-to-output. make toplevel-handoff builds the top's views in the same way (netlist, abstract, GDS, SDC per mode and SPEF per corner). No top has yet been routed on the frozen slice outline, so no top view of it is handed over yet. The macro Liberty view is typical only, so timing views and figures that rest on it are estimates. The state of sign-off and the measured figures are given in the README.
 
 2 Clocks and resets
 ===================
@@ -42,8 +42,8 @@ The chip must provide the clocks and resets in the following table.
 +--------------------+--------------------------------------------------------------+
 | presetn            | Active low, held for at least 4 pclk cycles with pclk        |
 |                    | running. It may be asserted alone. An access that starts     |
-|                    | within about four pclk cycles after it rises completes with  |
-|                    | pslverr (Kokshetau-DTC design review, SP-6).                 |
+|                    | within about four pclk cycles after it rises waits with      |
+|                    | pready low.                                                  |
 +--------------------+--------------------------------------------------------------+
 | scan_en, scan_mode | Tied low in functional use. Both are high for scan shift,    |
 |                    | with clk and pclk at 100 MHz.                                |
@@ -96,13 +96,11 @@ To leave the table complete, software stops the host's requests at their source,
 6 Power grid
 ============
 
-Each slice has its supply pins VDD and VSS on its M6 straps. The top carries an M8 and M9 mesh with via stacks down to those pins, and M1, M2, M5 and M6 over its own area. The chip feeds the top mesh from bumps at most 50 um apart for each rail. The top layout run places them 40 um apart on the M9 straps of its 704 x 352 um die, 162 points for VDD and 171 for VSS. The top's IR drop share of 1.5% assumes bumps at 50 um or closer (Kokshetau-DTC specification, section 5.4). The block uses every routing layer, M8 and M9 for power only, so no chip signal may cross it.
+Each slice has its supply pins VDD and VSS on its M6 straps. The top carries an M8 and M9 mesh with via stacks down to those pins, and M1, M2, M5 and M6 over its own area. The chip feeds the top mesh from bumps at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps. The top's IR drop share of 1.5% assumes bumps at 50 um or closer (Kokshetau-DTC specification, section 5.4). The block uses every routing layer, M8 and M9 for power only, so no chip signal may cross it.
 
 7 Known limitations
 ===================
 
-The open cases of Kokshetau-DTC design review that concern integration are the following.
+The open case of Kokshetau-DTC design review that concerns integration is the following.
 
-- SP-1. A remap that waits for its walk or its compare result while 128 or more later writes are accepted can lose its hold on later reads of its line, and a remap-begin that waits that long for a free entry can be passed by a later read. Until it is settled, walk reads and compare results should return within about 100 cycles while writes arrive at the full rate.
 - SP-5. ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 5).
-- SP-6. After presetn rises alone, software waits about four pclk cycles before its first access, or retries an access that returns pslverr.

@@ -509,16 +509,15 @@ Each reset is asserted asynchronously and released two edges of its own clock af
 |                  |                                | their values.                  |
 +------------------+--------------------------------+--------------------------------+
 | After presetn    | Unchanged.                     | The core status is             |
-| rises            |                                | synchronized into pclk again.  |
-|                  |                                | An access whose access phase   |
-|                  |                                | starts within about four pclk  |
-|                  |                                | cycles of the rise completes   |
-|                  |                                | with pslverr and prdata 0.     |
-|                  |                                | Later accesses are served      |
-|                  |                                | normally.                      |
+| rises            |                                | synchronized into pclk again,  |
+|                  |                                | which takes about four pclk    |
+|                  |                                | cycles. An access whose access |
+|                  |                                | phase starts before then waits |
+|                  |                                | with pready low and is then    |
+|                  |                                | served.                        |
 +------------------+--------------------------------+--------------------------------+
 
-Clearing ENABLE closes tl_rd and tl_wr, and also walk_rsp_ready and sch_cmp_ready. The outputs go on draining, but a miss, a write-back and a dup write that need a walk response or a compare result wait until ENABLE is set again. If any dirty line is cached, LP_FLUSH therefore completes only while ENABLE is 1. This is open case SP-5 of Kokshetau-DTC design review, and the refused access after presetn is open case SP-6.
+Clearing ENABLE closes tl_rd and tl_wr, and also walk_rsp_ready and sch_cmp_ready. The outputs go on draining, but a miss, a write-back and a dup write that need a walk response or a compare result wait until ENABLE is set again. If any dirty line is cached, LP_FLUSH therefore completes only while ENABLE is 1. This is open case SP-5 of Kokshetau-DTC design review.
 
 8 Ordering
 ==========
@@ -654,8 +653,8 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O33   | APB reset with an access in    | The access completes in the register file or  |
 |       | flight                         | not at all. No pready is given for it. An     |
 |       |                                | access that starts within about four pclk     |
-|       |                                | cycles after presetn rises completes with     |
-|       |                                | pslverr (section 7).                          |
+|       |                                | cycles after presetn rises waits with pready  |
+|       |                                | low and is then served (section 7).           |
 +-------+--------------------------------+-----------------------------------------------+
 | O34   | ENABLE cleared during traffic  | tl_rd_ready, tl_wr_ready, walk_rsp_ready and  |
 |       |                                | sch_cmp_ready fall. Outputs drain, commands   |
