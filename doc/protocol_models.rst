@@ -220,7 +220,7 @@ Two runs outside the script were also made with the present rules and passed: th
 5 Counterexamples and rules added
 =================================
 
-The models found the nine counterexamples below in the rules as the specification gives them. Each was fixed by the rule named with it, which is a constant of the models, and the run was repeated. The traces are kept in ``tests/cases/protocol_models``. Each case is also given as a directed testbench test, with its stimulus and its expected outcome, for slice 0 and MSHR_ENTRIES = 16. The rules must be entered in Kokshetau-DTC specification, section 4.
+The models found the nine counterexamples below in the rules as the specification gives them. Each was fixed by the rule named with it, which is a constant of the models, and the run was repeated. The traces are kept in ``tests/cases/protocol_models``. Each case is also given as a directed testbench test, with its stimulus and its expected outcome, for slice 0 and MSHR_ENTRIES = 16. The testbench cases as built differ from these in places and are given in Kokshetau-DTC verification, section 4.2. The rules must be entered in Kokshetau-DTC specification, section 4.
 
 5.1 MC-1 and MC-4: a newer write passes an older read of its line
 -----------------------------------------------------------------

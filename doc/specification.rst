@@ -189,7 +189,7 @@ A read hit takes 8 cycles from its acceptance to its translated read, or 9 after
 | 8      | Port        | sch_rd_valid is high with the read.                         |
 +--------+-------------+-------------------------------------------------------------+
 
-The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_valid in both halves, for 64 back-to-back hits and for a hit that arrives together with a remap-begin of another line in the same half. The translated-read bus of each slice runs from its column to the read buffers in the east block in cycle 6. Whether the buses of the far columns need a register of their own, which would add a ninth cycle, is not yet settled. This table changes if one is added.
+The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_valid in both halves, for 64 back-to-back hits and for a hit that arrives together with a remap-begin of another line in the same half. The translated-read bus of each slice runs from its column to the read buffers in the east block in cycle 6. The frozen RTL has no register of its own on the buses of the far columns. Whether they need one, which would add a ninth cycle, is settled by the timing of the routed top.
 
 3.2 Write
 ---------
