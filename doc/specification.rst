@@ -45,16 +45,19 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 
 The design is built in two levels, which the following table names. The sign-off limits use these names.
 
-+------------------+------------+--------------+----------------------+--------------------+
-| Level            | Module     | Instances    | Planned size         | Frozen RTL         |
-+==================+============+==============+======================+====================+
-| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed        | 35,704 cells after |
-| (hardened)       |            | u_slice_7    | instances and 12     | synthesis, 44,358  |
-|                  |            |              | macros               | placed             |
-+------------------+------------+--------------+----------------------+--------------------+
-| Top              | dtc_top    | 1            | 17,000 placed        | 40,455 cells after |
-|                  |            |              | instances of its own | synthesis          |
-+------------------+------------+--------------+----------------------+--------------------+
++------------------+------------+--------------+--------------------+------------------------+
+| Level            | Module     | Instances    | Planned size       | Measured               |
++==================+============+==============+====================+========================+
+| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed      | 35,704 cells after     |
+| (hardened)       |            | u_slice_7    | instances and 12   | synthesis of the       |
+|                  |            |              | macros             | frozen RTL, 44,358     |
+|                  |            |              |                    | placed in the fourth   |
+|                  |            |              |                    | slice layout           |
++------------------+------------+--------------+--------------------+------------------------+
+| Top              | dtc_top    | 1            | 17,000 placed      | 40,455 cells after     |
+|                  |            |              | instances of its   | synthesis of the       |
+|                  |            |              | own                | frozen RTL             |
++------------------+------------+--------------+--------------------+------------------------+
 
 The runs that made these figures are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
 
@@ -650,7 +653,7 @@ The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine
 
 The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the fourth slice layout measured a static drop of 0.39% (2.7 mV) in the slice. The top's drop has not yet been measured.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the fourth slice layout, made before the RTL freeze, measured a static drop of 0.39% (2.7 mV) in the slice. The top's drop has not yet been measured.
 
 6 Clocks, resets and test
 =========================
@@ -746,7 +749,7 @@ This leaves about 700 ps. With 20 entries the fan-out grows by one buffer stage.
 - Successor flags are set from the one-hot chain end, not from an encoded index.
 - Response credits from the top go straight into the credit counters.
 
-The whole sign-off of the fourth slice layout measured a setup slack of +84 ps at the slow corner and a hold slack of +6.2 ps at the fast corner.
+The whole sign-off of the fourth slice layout, made before the RTL freeze, measured a setup slack of +84 ps at the slow corner and a hold slack of +6.2 ps at the fast corner.
 
 6.3 Clock gating
 ----------------
