@@ -1,0 +1,64 @@
+====================
+Kokshetau-DTC runs
+====================
+
+1 Table of runs
+===============
+
+The following table lists the layout runs that decided something, slice first and then the
+top. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
+at global route, and DRC counts the router's markers after detailed routing. Area is the die,
+with the utilization the flow's legalizer or the own utilization check reports.
+
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| Run | Sources                   | Stage     | WNS ps  | TNS ps    | Hold ps    | Overflow | DRC  | Area                   |
++=====+===========================+===========+=========+===========+============+==========+======+========================+
+| S3  | slice RTL of e0b4a5b      | sign-off  | +61.4   | 0         | +8.5       | 0        | 0    | 21,649.6 um2, 56.5%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| S4  | slice RTL of 1b8ed6c,     | place     | +65.8   | 0         | +3.5       |          |      | 54.4%                  |
+|     | outline from the netlist  +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | cts       | +45.7   | 0         | +10.0      |          |      | 57.0%                  |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | route     | +68.3   | 0         | +7.4       | 0        | 0    |                        |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | sign-off  | +84.0   | 0         | +6.2       | 0        | 0    | 21,419.6 um2, 57.5%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| S5  | frozen slice RTL          | place     | +61.2   | 0         | +3.6       |          |      |                        |
+|     | (968177d), outline from   +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | the netlist               | route     | +45.2   | 0         | +7.0       | 0        | 0    | 20,181 um2 core, 57.3% |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| S6  | frozen RTL, frozen        | place     | +65.9   | 0         | +3.4       |          |      | 54.5%                  |
+|     | outline, strips from      +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | assumed row ends          | route     | fails   |           |            | 3        |      |                        |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| S7  | frozen RTL and outline,   | place     | +56.0   | 0         | +2.2       |          |      | 54.5%                  |
+|     | seam keep-out (ee7bda1)   +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | cts       | +44.0   | 0         | +10.0      |          |      | 55.6%                  |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | route     | +35.6   | 0         | +9.4       | 0        | 0    | 21,904.4 um2, 56.0%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+
+2 Records
+=========
+
+The following records hold the report lines, the diagnosis and the fix of each deciding run.
+
++----------------------------------+-------------------------------------------------------------+
+| Record                           | Run                                                         |
++==================================+=============================================================+
+| ``slice_signoff_1.txt`` to       | whole sign-offs of the first three slice layouts            |
+| ``slice_signoff_3.txt``          |                                                             |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_timing_1.txt``,          | timing and power runs between the first layouts             |
+| ``slice_power_1.txt``            |                                                             |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_4.txt``          | S4, whole sign-off with the slice's own arrival order       |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_outline.rst``            | S5 to S7, the frozen outline and its two layout faults      |
++----------------------------------+-------------------------------------------------------------+
+| ``workload.rst``                 | the sustained workload from 112 to 8 cycles                 |
++----------------------------------+-------------------------------------------------------------+
+
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
+sign-off command writes it with ``--record``.
