@@ -38,6 +38,8 @@ with the utilization the flow's legalizer or the own utilization check reports.
 |     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
 |     |                           | route     | +35.6   | 0         | +9.4       | 0        | 0    | 21,904.4 um2, 56.0%    |
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | sign-off  | +44.8   | 0         | +7.2       | 0        | 0    | 21,904.4 um2, 56.0%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 
 2 Records
 =========
@@ -54,6 +56,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``slice_power_1.txt``            |                                                             |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_4.txt``          | S4, whole sign-off with the slice's own arrival order       |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_5.txt``          | S7, whole sign-off of the frozen slice: SIGNOFF PASS        |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_outline.rst``            | S5 to S7, the frozen outline and its two layout faults      |
 +----------------------------------+-------------------------------------------------------------+
