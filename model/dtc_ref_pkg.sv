@@ -34,6 +34,27 @@ package dtc_ref_pkg;
     return data ^ (pattern << shift);
   endfunction
 
+  // The CRC is linear, so two message bits whose own fingerprints agree in bits [10:0] but not
+  // in bits [40:11], flipped together, move a line to the other way of its FP set. Bit 0 is
+  // shifted in last, so its fingerprint is the polynomial, and each higher bit multiplies by x.
+  int same_set_bits[2] = '{-1, -1};
+
+  function automatic line_t crc_same_set(line_t data);
+    fp_t   column[512];
+    line_t pattern;
+    if (same_set_bits[0] < 0) begin
+      column[0] = CRC_POLY;
+      for (int i = 1; i < 512; i++)
+        column[i] = {column[i-1][62:0], 1'b0} ^ (column[i-1][63] ? CRC_POLY : 64'h0);
+      for (int i = 0; i < 512 && same_set_bits[0] < 0; i++)
+        for (int j = i + 1; j < 512 && same_set_bits[0] < 0; j++)
+          if (column[i][10:0] == column[j][10:0] && column[i][40:11] != column[j][40:11])
+            same_set_bits = '{i, j};
+    end
+    pattern = (line_t'(1) << same_set_bits[0]) | (line_t'(1) << same_set_bits[1]);
+    return data ^ pattern;
+  endfunction
+
   // ==========================================================================
   // DRAM with both table levels
   // ==========================================================================
@@ -158,6 +179,8 @@ package dtc_ref_pkg;
     longint   done_cycle;
     int       later_writes;
     bit       written_back;
+    dtc_write expect_from;
+    int       fp_set_pfps;
   endclass
 
   class dtc_read;
@@ -221,6 +244,13 @@ package dtc_ref_pkg;
     dtc_write      fresh_owner[ptr_t];
     dtc_invalidate invalidates[$];
 
+    // FP cache contents that a lookup must find: the newest inserted write of each fingerprint
+    // (bits [40:0]) and the partial fingerprints offered to each FP set since its last clear
+    dtc_write fp_inserted[logic [40:0]];
+    bit       fp_set_pfps[logic [10:0]][logic [29:0]];
+    dtc_write fp_window[$];
+    int       fp_hits_expected;
+
     // Reference-count updates
     int rc_expected[string];
     int rc_unmatched[string];
@@ -275,6 +305,9 @@ package dtc_ref_pkg;
       rc_delta.delete();
       lost_line.delete();
       last_writeback.delete();
+      fp_inserted.delete();
+      fp_set_pfps.delete();
+      fp_window.delete();
       epoch_dram = dram.copy();
       epoch++;
     endfunction
@@ -348,6 +381,7 @@ package dtc_ref_pkg;
       write.unique_write = unique_write;
       write.accept_cycle = cycle;
       write.prev = last_write.exists(addr) ? last_write[addr] : null;
+      fp_expect(write);
       last_write[addr] = write;
       write_by_tag[tag] = write;
       level1_used[dram.level1_addr(addr)] = 1'b1;
@@ -393,6 +427,7 @@ package dtc_ref_pkg;
         write.first_ptr = ptr;
         write.first_dup = dup;
         write.first_cycle = cycle;
+        fp_expect_check(write, dup);
         if (dup) begin
           dup_sends++;
           if (write.unique_write)
@@ -529,6 +564,7 @@ package dtc_ref_pkg;
       record.write_index = write.index;
       record.cycle = cycle;
       fresh_by_ptr[ptr].push_back(record);
+      if (inserted) fp_inserted[write.fp[40:0]] = write;
       resolve_candidates(1'b0);
     endfunction
 
@@ -549,6 +585,57 @@ package dtc_ref_pkg;
       if (invalidates[invalidates.size()-1].done) return;
       invalidates[invalidates.size()-1].done = 1'b1;
       invalidates[invalidates.size()-1].done_cycle = cycle;
+      fp_window_restart(invalidates[invalidates.size()-1].cmd_cycle);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // FP hits that the cache must give
+    // ------------------------------------------------------------------------
+    // A lookup must hit when an earlier write of the same fingerprint took a fresh pointer that
+    // was inserted, no FP_INVALIDATE has run since that write was accepted, and its FP set has
+    // been offered at most two partial fingerprints, so no insert can have evicted it (two ways).
+    // The insert is sent at retirement, before that write's sch_wr, and the margin covers its
+    // queue in the FP slice.
+    localparam int FP_INSERT_MARGIN = 100;
+
+    function void fp_expect(dtc_write write);
+      dtc_write earlier;
+      logic [10:0] set;
+      set = write.fp[10:0];
+      fp_window.push_back(write);
+      fp_set_pfps[set][write.fp[40:11]] = 1'b1;
+      write.fp_set_pfps = fp_set_pfps[set].num();
+      if (write.unique_write || !fp_inserted.exists(write.fp[40:0])) return;
+      earlier = fp_inserted[write.fp[40:0]];
+      if (earlier.first_cycle + FP_INSERT_MARGIN >= write.accept_cycle) return;
+      if (write.fp_set_pfps > 2) return;
+      write.expect_from = earlier;
+    endfunction
+
+    function void fp_expect_check(dtc_write write, bit dup);
+      dtc_write earlier;
+      earlier = write.expect_from;
+      if (earlier == null) return;
+      foreach (invalidates[i])
+        if (!(invalidates[i].done && invalidates[i].done_cycle < earlier.accept_cycle)) return;
+      fp_hits_expected++;
+      if (!dup)
+        error($sformatf("write tag %03h (fingerprint %016h) missed in the FP cache, where write tag %03h inserted %08h in cycle %0d and its set holds %0d partial fingerprints",
+                        write.tag, write.fp, earlier.tag, earlier.first_ptr, earlier.first_cycle,
+                        write.fp_set_pfps));
+    endfunction
+
+    // After a clear only the inserts sent after the command started can be in the FP cache
+    function void fp_window_restart(longint cmd_cycle);
+      dtc_write keep[$];
+      fp_set_pfps.delete();
+      fp_inserted.delete();
+      foreach (fp_window[i])
+        if (fp_window[i].sends == 0 || fp_window[i].first_cycle >= cmd_cycle) begin
+          keep.push_back(fp_window[i]);
+          fp_set_pfps[fp_window[i].fp[10:0]][fp_window[i].fp[40:11]] = 1'b1;
+        end
+      fp_window = keep;
     endfunction
 
     // 0: no record yet, 1: legal, 2: only records older than a finished FP_INVALIDATE

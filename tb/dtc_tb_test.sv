@@ -1488,6 +1488,65 @@ package dtc_tb_test_pkg;
                      tally["queued found"]));
     endtask
 
+    // Every half of every FP slice gets three sets whose two ways both hold a fingerprint: a
+    // line and its partner from crc_same_set. Written once, each takes a fresh pointer, and
+    // written again each must come out as the candidate of that pointer. After FP_INVALIDATE
+    // all of them take fresh pointers, and a fourth round finds the new ones. The sets are
+    // chosen empty since the last clear, so no third fingerprint can evict one, and the six
+    // writes of one slice half are offered back to back, so their lookups follow each other.
+    line_t way_data[$];
+    line_t way_candidate;
+    ptr_t  way_ptr[$];
+
+    task case_fp_ways(addr_t lines[$]);
+      dtc_write again;
+      fp_t      fp;
+      way_data.delete();
+      for (int group = 0; group < 48; group++) begin
+        do begin
+          way_candidate = rand_line();
+          fp = crc64(way_candidate);
+        end while (int'(fp[2:0]) != group / 6 || int'(fp[10]) != (group / 3) % 2 ||
+                   model.fp_set_pfps.exists(fp[10:0]) || tally.exists($sformatf("way set %03h", fp[10:0])));
+        tally[$sformatf("way set %03h", fp[10:0])] = 1;
+        way_data.push_back(way_candidate);
+        way_data.push_back(crc_same_set(way_candidate));
+      end
+      wait_idle(3000, "FP ways set-up");
+      for (int round = 0; round < 4; round++) begin
+        if (round == 2) fp_invalidate("FP ways");
+        foreach (way_data[i]) wr(lines[(round % 2) * 96 + i], way_data[i]);
+        wait_idle(5000, "FP ways");
+        cycles(120);
+        tally["ways as expected"] = 0;
+        foreach (way_data[i]) begin
+          again = model.last_write[lines[(round % 2) * 96 + i]];
+          if (round % 2 == 0) begin
+            if (again.first_dup)
+              fail($sformatf("FP ways round %0d: write tag %03h got candidate %08h from a cleared FP cache",
+                             round, again.tag, again.first_ptr));
+            else
+              tally["ways as expected"]++;
+          end else if (!again.first_dup || again.first_ptr != way_ptr[i]) begin
+            fail($sformatf("FP ways round %0d: write tag %03h was sent with %08h dup %0b, expected candidate %08h",
+                           round, again.tag, again.first_ptr, again.first_dup, way_ptr[i]));
+          end else begin
+            tally["ways as expected"]++;
+          end
+        end
+        if (round % 2 == 0) begin
+          way_ptr.delete();
+          foreach (way_data[i]) way_ptr.push_back(model.last_write[lines[i]].final_ptr);
+        end
+        if (round % 2 == 0)
+          note($sformatf("case FP ways round %0d: %0d of %0d writes took fresh pointers", round,
+                         tally["ways as expected"], way_data.size()));
+        else
+          note($sformatf("case FP ways round %0d: %0d of %0d writes found their candidate", round,
+                         tally["ways as expected"], way_data.size()));
+      end
+    endtask
+
     // ========================================================================
     // Test: registers
     // ========================================================================
@@ -1881,6 +1940,7 @@ package dtc_tb_test_pkg;
       if (model.fresh_sends - count_before != 24)
         fail($sformatf("%0d of 24 writes after FP_INVALIDATE took fresh pointers", model.fresh_sends - count_before));
       case_queued_inserts(lines);
+      case_fp_ways(lines);
       note($sformatf("%0d candidates, %0d failed compares, %0d re-sends in all",
                      model.dup_sends, model.mismatches, model.resends));
       final_checks("fp");
@@ -2471,6 +2531,7 @@ package dtc_tb_test_pkg;
                      model.dup_sends, model.mismatches, model.resends));
       note($sformatf("%0d sch_rc updates (%0d without a decrement), %0d held reads, %0d core resets",
                      model.rc_seen, model.rc_dec_dropped, model.reads_held, model.epoch));
+      note($sformatf("%0d writes whose fingerprint the FP cache had to hold", model.fp_hits_expected));
       note($sformatf("walks: %0d reads, %0d writes, up to %0d outstanding, %0d stray responses",
                      walk_reads, walk_writes, walk_max_outstanding, walk_strays));
       note($sformatf("walk writes: %0d write-backs checked, %0d behind a posted write of their line, %0d reads behind one",
