@@ -65,6 +65,7 @@ package dtc_tb_pkg;
   int cmp_delay_max  = 6;
   int cmp_gap_pct    = 0;
   int cmp_delay_once = 0;
+  bit cmp_stall;
 
   // Gaps in the host's request valids
   int rd_gap_pct     = 0;

@@ -43,7 +43,7 @@ module dtc_tb_sched
         void'(cmp_q.pop_front());
         sch_cmp_valid <= 1'b0;
       end
-      if ((!sch_cmp_valid || taken) && cmp_q.size() != 0 && cmp_q[0].due <= cycle &&
+      if ((!sch_cmp_valid || taken) && !cmp_stall && cmp_q.size() != 0 && cmp_q[0].due <= cycle &&
           !chance(cmp_gap_pct)) begin
         sch_cmp_valid <= 1'b1;
         sch_cmp_match <= cmp_q[0].match;

@@ -1547,6 +1547,64 @@ package dtc_tb_test_pkg;
       end
     endtask
 
+    // A region load with fewer pointers than the reservation (DR-12). Eight duplicate writes
+    // whose compares fail wait with their results held back, then a region of two pointers is
+    // loaded and the results are released. Two re-sends follow, the rest wait for pointers, so
+    // the compare relay fills and sch_cmp takes at most its four places more, and tl_wr stays
+    // closed. A full region then lets every write finish.
+    line_t short_data[$];
+    line_t short_candidate;
+
+    task case_alloc_short(addr_t lines[$]);
+      ptr_t short_base;
+      fp_t  fp;
+      int   resends_before;
+      int   writes_before;
+      int   owed_before;
+      logic [31:0] status;
+      short_data.delete();
+      while (short_data.size() < 8) begin
+        short_candidate = rand_line();
+        fp = crc64(short_candidate);
+        if (!model.fp_set_pfps.exists(fp[10:0]) && !tally.exists($sformatf("short set %03h", fp[10:0]))) begin
+          tally[$sformatf("short set %03h", fp[10:0])] = 1;
+          short_data.push_back(short_candidate);
+        end
+      end
+      wait_idle(3000, "short region set-up");
+      foreach (short_data[i]) wr(lines[i], short_data[i]);
+      wait_idle(3000, "short region originals");
+      cycles(120);
+      cmp_stall = 1'b1;
+      foreach (short_data[i]) wr(lines[8 + i], crc_collision(short_data[i], 100 + 7 * i));
+      for (int wait_cycles = 0; wait_cycles < 500 && model.dup_queue.size() < 8; wait_cycles++) cycles(1);
+      if (model.dup_queue.size() != 8)
+        fail($sformatf("short region: %0d of 8 colliding writes came out as candidates; the case was not reached",
+                       model.dup_queue.size()));
+      short_base = REGION_BASE + 32'h0400_0000;
+      load_region(short_base, short_base + 2);
+      resends_before = model.resends;
+      writes_before = model.writes_accepted;
+      owed_before = model.dup_queue.size();
+      for (int i = 0; i < 4; i++) wr(lines[16 + i], rand_line());
+      cmp_stall = 1'b0;
+      cycles(300);
+      if (model.resends - resends_before != 2)
+        fail($sformatf("short region: %0d re-sends with two pointers in the region", model.resends - resends_before));
+      if (owed_before - model.dup_queue.size() > 6)
+        fail($sformatf("short region: %0d compare results taken, two for the pointers and four for the relay",
+                       owed_before - model.dup_queue.size()));
+      if (model.writes_accepted != writes_before)
+        fail($sformatf("short region: %0d writes accepted while the reservation exceeded the pointers left",
+                       model.writes_accepted - writes_before));
+      reg_read(REG_STATUS, status);
+      if (!status[ST_ALLOC_LOW]) fail($sformatf("short region: STATUS %08h without ALLOC_LOW", status));
+      note($sformatf("case short region: %0d re-sends and %0d compare results taken with two pointers for eight failed compares",
+                     model.resends - resends_before, owed_before - model.dup_queue.size()));
+      load_region(REGION_BASE + 32'h0500_0000, REGION_BASE + 32'h0510_0000);
+      wait_idle(3000, "short region");
+    endtask
+
     // ========================================================================
     // Test: registers
     // ========================================================================
@@ -1941,6 +1999,7 @@ package dtc_tb_test_pkg;
         fail($sformatf("%0d of 24 writes after FP_INVALIDATE took fresh pointers", model.fresh_sends - count_before));
       case_queued_inserts(lines);
       case_fp_ways(lines);
+      case_alloc_short(lines);
       note($sformatf("%0d candidates, %0d failed compares, %0d re-sends in all",
                      model.dup_sends, model.mismatches, model.resends));
       final_checks("fp");
