@@ -1335,16 +1335,18 @@ package dtc_tb_test_pkg;
     endtask
 
     // A held-read slot freed by a replay is taken by a younger read while an older read still
-    // waits in a higher slot. Both are released together and must replay oldest first. Six reads
-    // of A fill the lower slots, B's read the next and C's read the one above it. sch_wr then
-    // takes only B's write, and a second read of C takes B's slot.
-    task case_slot_reuse();
+    // waits in a higher slot. Both are released together and must replay oldest first. Reads of
+    // A, B's read, more reads of A and C's read take the lowest free slots in that order. sch_wr
+    // then takes only B's write, and a second read of C takes B's slot. In the first call C's
+    // older read sits in slot 7 and the younger in slot 6, in the next five the older sits in
+    // slot 5 and the younger in each lower slot. The filler reads keep out of the case's slice.
+    task case_slot_reuse(int slice, int a_before, int a_after);
       addr_t line_a;
       addr_t line_b;
       addr_t line_c;
-      line_a = line_addr(0, 13, 5);
-      line_b = line_addr(0, 14, 5);
-      line_c = line_addr(0, 15, 5);
+      line_a = line_addr(0, 13, slice);
+      line_b = line_addr(0, 14, slice);
+      line_c = line_addr(0, 15, slice);
       wait_idle(2000, "slot reuse set-up");
       read_shown_log.delete();
       wr_stall = 1'b1;
@@ -1354,8 +1356,9 @@ package dtc_tb_test_pkg;
       wr(line_c, rand_line());
       cycles(40);
       read_log_on = 1'b1;
-      for (int i = 0; i < 6; i++) rd(line_a);
+      for (int i = 0; i < a_before; i++) rd(line_a);
       rd(line_b);
+      for (int i = 0; i < a_after; i++) rd(line_a);
       rd(line_c);
       cycles(30);
 
@@ -1371,7 +1374,7 @@ package dtc_tb_test_pkg;
         fail("slot reuse: sch_wr took more than B's write; the case was not reached");
       rd(line_c);
       cycles(30);
-      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5 + (i % 5 >= slice ? 1 : 0)));
       wait (host_rd_q.size() == 0);
       cycles(40);
       wr_stall = 1'b0;
@@ -1389,7 +1392,8 @@ package dtc_tb_test_pkg;
       end
       if (tally["slot reuse shown"] != 2)
         fail($sformatf("slot reuse: %0d of 2 reads of C seen on sch_rd", tally["slot reuse shown"]));
-      note("case slot reuse: the older read of C replayed before the younger one in B's freed slot");
+      note($sformatf("case slot reuse in slice %0d: the older read of C replayed before the younger one in B's freed slot",
+                     slice));
     endtask
 
     // While new reads reach a slice in every cycle, a replay takes the read lane only after
@@ -2062,7 +2066,8 @@ package dtc_tb_test_pkg;
       case_mc4();
       case_mc8(lines);
       case_replay_order();
-      case_slot_reuse();
+      case_slot_reuse(5, 6, 0);
+      for (int slot = 0; slot < 5; slot++) case_slot_reuse(4, slot, 4 - slot);
       case_replay_bound();
       case_pinned_flush();
 
