@@ -296,15 +296,23 @@ package dtc_tb_pkg;
     return count;
   endfunction
 
-  // A response for an id that no entry can hold (entry 31), which the block must take and drop
-  function automatic void walk_inject_stray(int slice);
+  // A response for an id with no read outstanding, which the block must take and drop. Entry 31
+  // is one that no entry can hold.
+  function automatic void walk_inject_stray(int slice, int entry = 31);
     walk_rsp_t response;
-    response.id   = {3'(slice), 5'd31};
+    response.id   = {3'(slice), 5'(entry)};
     response.addr = '0;
     response.data = rand_line();
     response.due  = cycle;
     walk_responses.push_back(response);
     walk_strays++;
+  endfunction
+
+  function automatic int walk_strays_queued();
+    int count;
+    count = 0;
+    foreach (walk_responses[i]) if (walk_responses[i].addr == '0) count++;
+    return count;
   endfunction
 
   // ==========================================================================

@@ -1609,6 +1609,54 @@ package dtc_tb_test_pkg;
       wait_idle(3000, "short region");
     endtask
 
+    // A walk id is outstanding from the time the block forms its address. Walks held in a
+    // slice's walk buffer while walk_req is stopped are not, so stray responses to their ids
+    // must be dropped. Slow misses first take the highest entries of the slice, then walk_req is
+    // held low and misses of a filler slice fill its port stage, then two more misses take the
+    // next two entries and wait in the slice's buffer while strays for those ids arrive. Over
+    // eight rounds the two entries step from 15 and 14 down to 1 and 0. A stray that is taken
+    // gives a garbage level-1 word, which walks a table line that no request needs.
+    task case_held_walk_strays(int slice);
+      int filler;
+      int held;
+      int top;
+      filler = (slice + 4) % 8;
+      for (int round = 0; round < dtc_pkg::MSHR_ENTRIES / 2; round++) begin
+        wait_idle(3000, "held walk strays set-up");
+        top = dtc_pkg::MSHR_ENTRIES - 1 - 2 * round;
+        held = 0;
+        for (int i = 0; i < 2 * round; i++) begin
+          slow_line_latency[table_line1(line_addr(busy_tag + i, 40 + i, slice))] = 250;
+          rd(line_addr(busy_tag + i, 40 + i, slice));
+        end
+        for (int wait_cycles = 0; wait_cycles < 200 && walk_outstanding_in_slice(slice) < 2 * round; wait_cycles++)
+          cycles(1);
+        walk_ready_pct = 0;
+        cycles(2);
+        for (int i = 0; i < 10; i++) rd(line_addr(busy_tag + 32 + i, 60 + i, filler));
+        cycles(40);
+        for (int i = 0; i < 2; i++) rd(line_addr(busy_tag + 16 + i, 80 + i, slice));
+        cycles(30);
+        if (walk_outstanding_in_slice(slice) != 2 * round)
+          fail($sformatf("held walk strays round %0d: slice %0d has %0d walks outstanding, expected %0d; the case was not reached",
+                         round, slice, walk_outstanding_in_slice(slice), 2 * round));
+        for (int entry = top - 1; entry <= top; entry++)
+          if (!walk_outstanding[slice * 32 + entry]) begin
+            walk_inject_stray(slice, entry);
+            held++;
+          end
+        for (int wait_cycles = 0; wait_cycles < 50 && walk_strays_queued() != 0; wait_cycles++) cycles(1);
+        if (held != 2) fail($sformatf("held walk strays round %0d: %0d of 2 ids free for a stray", round, held));
+        cycles(4);
+        walk_ready_pct = 100;
+        for (int i = 0; i < 2 * round; i++) slow_line_latency.delete(table_line1(line_addr(busy_tag + i, 40 + i, slice)));
+        busy_tag += 64;
+      end
+      wait_idle(3000, "held walk strays");
+      note($sformatf("case held walk strays: strays to all %0d entries of slice %0d dropped while their walks waited in the slice",
+                     dtc_pkg::MSHR_ENTRIES, slice));
+    endtask
+
     // ========================================================================
     // Test: registers
     // ========================================================================
@@ -1891,6 +1939,8 @@ package dtc_tb_test_pkg;
           fail($sformatf("same-cycle read and write of line %010h made %0d level-1 and %0d level-2 walks",
                          line, walk_level1_reads - level1, walk_level2_reads - level2));
       end
+
+      case_held_walk_strays(3);
 
       // Bulk misses with out-of-order responses, and responses for ids with no read outstanding
       for (int i = 0; i < 600; i++) begin
