@@ -154,6 +154,7 @@ module dtc_tb_monitor
       // Translated writes
       if (sch_wr_valid && !wr_pend) model.write_show(sch_wr_tag, sch_wr_ptr, sch_wr_dup, cycle);
       if (sch_wr_valid && sch_wr_ready) begin
+        rc_mark_at_wr[sch_wr_ptr] = rc_transfers;
         if (model.write_accepted(sch_wr_tag, sch_wr_ptr, sch_wr_dup, cycle)) begin
           result.match = model.compare_expected();
           result.due   = cycle + (cmp_delay_once > 0 ? cmp_delay_once :
@@ -170,6 +171,8 @@ module dtc_tb_monitor
 
       // Reference-count updates
       if (sch_rc_valid && sch_rc_ready) begin
+        rc_transfers++;
+        if (sch_rc_inc_valid) rc_mark_at_rc[sch_rc_inc_ptr] = rc_transfers;
         model.rc_update(sch_rc_inc_valid, sch_rc_inc_ptr, sch_rc_dec_valid, sch_rc_dec_ptr);
       end
 

@@ -114,6 +114,11 @@ package dtc_tb_pkg;
   longint window_walks;
   int     latency_histogram[int];
 
+  // sch_rc transfers counted at each pointer's sch_wr handshake and at its own increment
+  longint rc_transfers;
+  longint rc_mark_at_wr[ptr_t];
+  longint rc_mark_at_rc[ptr_t];
+
   // Latency of the last read shown on sch_rd
   int     last_latency;
   int     latency_max_unheld;

@@ -1657,6 +1657,50 @@ package dtc_tb_test_pkg;
                      dtc_pkg::MSHR_ENTRIES, slice));
     endtask
 
+    // While the sch_rc chain runs full, every column is sure of a quarter of its slots. In four
+    // rounds sch_rc is stalled while 96 writes to cached lines are offered, seven of eight to
+    // slices 0 and 4 (column 0, the far end) and one to slice 3 (column 3, next to the port),
+    // and then released. An update of slice 3 has at most three more of its column ahead of it
+    // in the column's two buffers, and with every fourth slot its own, at most 15 slots go to
+    // others before it. At most nine more are in the port stage (six places) and on the chain
+    // (three registers) when it is sent, so no more than 24 other updates may pass sch_rc
+    // between its write's sch_wr handshake and its own.
+    localparam int RC_PASS_LIMIT = 24;
+    int fair_passed;
+
+    task case_rc_fairness();
+      dtc_write write;
+      longint   start;
+      start = cycle;
+      for (int round = 0; round < 4; round++) begin
+        rc_stall = 1'b1;
+        for (int i = 0; i < 96; i++) begin
+          if (i % 8 == 7) wr(line_addr(i % 6, i / 8 + 12 * (round % 2), 3), rand_line());
+          else wr(line_addr(round, (i - i / 8) / 2 % 32, ((i - i / 8) % 2) * 4), rand_line());
+        end
+        cycles(200);
+        rc_stall = 1'b0;
+        wait_idle(5000, "sch_rc fairness");
+      end
+      tally["fair writes"] = 0;
+      tally["fair worst"] = 0;
+      foreach (model.fresh_owner[ptr]) begin
+        write = model.fresh_owner[ptr];
+        if (write.accept_cycle < start || write.addr[2:0] != 3'd3) continue;
+        if (!rc_mark_at_rc.exists(ptr) || !rc_mark_at_wr.exists(ptr)) continue;
+        fair_passed = int'(rc_mark_at_rc[ptr] - rc_mark_at_wr[ptr]) - 1;
+        tally["fair writes"]++;
+        if (fair_passed > tally["fair worst"]) tally["fair worst"] = fair_passed;
+      end
+      if (tally["fair writes"] < 40)
+        fail($sformatf("sch_rc fairness: %0d updates of slice 3 measured; the case was not reached", tally["fair writes"]));
+      if (tally["fair worst"] > RC_PASS_LIMIT)
+        fail($sformatf("sch_rc fairness: %0d other updates passed sch_rc ahead of one of slice 3 after its write's sch_wr, at most %0d allowed",
+                       tally["fair worst"], RC_PASS_LIMIT));
+      note($sformatf("case sch_rc fairness: at most %0d updates passed one of slice 3 (%0d measured)",
+                     tally["fair worst"], tally["fair writes"]));
+    endtask
+
     // ========================================================================
     // Test: registers
     // ========================================================================
@@ -2308,6 +2352,7 @@ package dtc_tb_test_pkg;
       build_lines(0, 6, 0, 32, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+      case_rc_fairness();
       rd_ready_pct = 40;
       wr_ready_pct = 40;
       rc_ready_pct = 30;
