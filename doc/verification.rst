@@ -93,6 +93,14 @@ The table is built by the test program in the model's DRAM image before ENABLE i
 |                        | FP_INVALIDATE that finished before the write was accepted.   |
 |                        | Re-sent pointers are never candidates.                       |
 +------------------------+--------------------------------------------------------------+
+| FP hit                 | A write that is not unique comes out as a candidate when an  |
+|                        | earlier FP miss or unique write of the same fingerprint bits |
+|                        | [40:0] took a fresh pointer, reached sch_wr more than 100    |
+|                        | cycles before the write was accepted, was accepted after     |
+|                        | every FP_INVALIDATE had finished, and its FP set (bits       |
+|                        | [10:0]) was offered at most two partial fingerprints since   |
+|                        | its last clear, counting every write accepted in that time.  |
++------------------------+--------------------------------------------------------------+
 | Reference count        | Every update matches the {inc new, dec old} of one write or  |
 |                        | of one failed compare, none is empty, and none is left over  |
 |                        | at rest. At rest the net count of every pointer equals the   |
@@ -154,21 +162,28 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | the top of the address space, twelve  | walk for twelve reads of one line, at |
 |                       | reads of one uncached line, a read    | least 8 walks outstanding             |
 |                       | and a write of one uncached line in   |                                       |
-|                       | one cycle, 600 mixed misses with      |                                       |
-|                       | responses out of order and responses  |                                       |
-|                       | for ids with no read outstanding      |                                       |
+|                       | one cycle, stray responses to the ids |                                       |
+|                       | of walks held in a slice while        |                                       |
+|                       | walk_req is stopped, 600 mixed misses |                                       |
+|                       | with responses out of order and       |                                       |
+|                       | responses for ids with no read        |                                       |
+|                       | outstanding                           |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=fp               | FP misses, hits on other lines and on | At least 16 candidates, 8 fresh       |
 |                       | the same line, unique writes, eight   | unique writes, 8 failed compares from |
 |                       | fingerprint collisions, candidates of | collisions, 24 fresh pointers after   |
 |                       | unwritten lines, write pairs to one   | FP_INVALIDATE, the 16 inserts queued  |
 |                       | line with FP lookups in two slices    | during FP_INVALIDATE found again as   |
-|                       | and one busy, a mix over 24 data      | candidates                            |
-|                       | values, FP_INVALIDATE in a burst and  |                                       |
-|                       | at rest, then the same data again,    |                                       |
-|                       | then 16 unique writes of one FP slice |                                       |
+|                       | and one busy, a mix over 24 data      | candidates, both ways of 48 FP sets   |
+|                       | values, FP_INVALIDATE in a burst and  | found, cleared and found again, two   |
+|                       | at rest, then the same data again,    | re-sends and six compare results      |
+|                       | then 16 unique writes of one FP slice | taken for a two-pointer region        |
 |                       | taken while FP_INVALIDATE runs and    |                                       |
-|                       | their data again                      |                                       |
+|                       | their data again, both ways of three  |                                       |
+|                       | sets in each half of every FP slice   |                                       |
+|                       | around FP_INVALIDATE, eight failed    |                                       |
+|                       | compares held back while a region of  |                                       |
+|                       | two pointers is loaded                |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=remap            | A read behind a write whose sch_wr is | Eight held reads, held reads of one   |
 |                       | stalled 20 to 27 cycles, chains of    | line on sch_rd in acceptance order,   |
@@ -179,7 +194,8 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | reads of one line every cycle around  |                                       |
 |                       | a write's sch_wr handshake, twelve    |                                       |
 |                       | reads held on one write, a held-read  |                                       |
-|                       | slot reused by a younger read, two    |                                       |
+|                       | slot reused by a younger read (six    |                                       |
+|                       | times, in two slices), two            |                                       |
 |                       | replays into a stream of hits,        |                                       |
 |                       | LP_FLUSH against two pinned dirty     |                                       |
 |                       | lines                                 |                                       |
@@ -207,11 +223,13 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | then 64 missing writes and 16 missing |                                       |
 |                       | reads with 150 to 250-cycle walks     |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
-| test=backpressure     | 1,200 mixed requests with sch_rd and  | Section 3 only                        |
-|                       | sch_wr ready 40%, sch_rc 30%,         |                                       |
-|                       | walk_req 50%, compare results with    |                                       |
-|                       | 50% gaps and up to 20 cycles late,    |                                       |
-|                       | host gaps, 20 forced stalls           |                                       |
+| test=backpressure     | Four sch_rc stalls with writes queued | At most 24 other updates pass one of  |
+|                       | in slices 0, 4 and 3, then 1,200      | slice 3 on sch_rc                     |
+|                       | mixed requests with sch_rd and sch_wr |                                       |
+|                       | ready 40%, sch_rc 30%, walk_req 50%,  |                                       |
+|                       | compare results with 50% gaps and up  |                                       |
+|                       | to 20 cycles late, host gaps, 20      |                                       |
+|                       | forced stalls                         |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=reset            | Two core resets in traffic with slow  | At least 20 walks outstanding and a   |
 |                       | walks (the second during LP_FLUSH),   | read waiting at each reset, quiet     |
@@ -267,6 +285,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=miss         | In eight rounds, slow misses take the    | No read walk of slice 3 outstanding at   | specification,   |
+|                   | highest entries of slice 3, walk_req is  | the ports when the strays are sent, no   | section 3.10,    |
+|                   | held low, ten misses of slice 7 fill its | walk of a table line that no request     | interface        |
+|                   | port stage, two more misses of slice 3   | needs, every read with its own pointer   | specification,   |
+|                   | wait in the slice, and stray responses   |                                          | O24              |
+|                   | go to their two ids, which step from 15  |                                          |                  |
+|                   | and 14 down to 1 and 0                   |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=fp           | Eight fingerprint collisions, and write  | Eight failed compares and re-sends, the  | DR-03            |
 |                   | pairs to one line with their FP lookups  | writes of one line applied in acceptance |                  |
 |                   | in two slices, one of them busy          | order                                    |                  |
@@ -290,6 +316,18 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | its own, taken while FP_INVALIDATE runs, | so no insert queued during the command   |                  |
 |                   | then the same data written to other      | was lost                                 |                  |
 |                   | lines                                    |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | 96 data filling both ways of three empty | Round 1 and 3 each return the candidate  | interface        |
+|                   | sets in each half of every FP slice,     | taken in the round before, round 2 takes | specification,   |
+|                   | six writes of a slice half back to back, | only fresh pointers                      | sections 4.1 and |
+|                   | written four times, with FP_INVALIDATE   |                                          | 4.3, O20         |
+|                   | before the third                         |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | Eight dup writes whose compares fail,    | Exactly two re-sends, at most six        | DR-12, interface |
+|                   | results held back, then a region of two  | compare results taken (two with pointers | specification,   |
+|                   | pointers loaded and the results released,| and the relay's four places), no write   | sections 4.4,    |
+|                   | writes offered, then a full region       | taken, ALLOC_LOW set, every pointer from | 4.5, O28         |
+|                   |                                          | a loaded region                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | A read behind a write whose sch_wr is    | Every read held, none before the         | DR-04            |
 |                   | stalled                                  | handshake                                |                  |
@@ -332,6 +370,11 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | sch_wr takes only B's write for one      |                                          |                  |
 |                   | cycle, and a second read of C takes B's  |                                          |                  |
 |                   | freed slot                               |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | The same in slice 4 with C's older read  | The older read of C leaves before the    | specification,   |
+|                   | in slot 5 and B's read in each of slots  | younger one                              | section 4.5      |
+|                   | 0 to 4 in turn, so the younger read of C |                                          |                  |
+|                   | takes a lower slot than the older        |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | Two reads of X held on one write,        | At least 8 hits issue between the two    | specification,   |
 |                   | replayed into hits of X's slice offered  | replays, each of which delays the later  | section 4.2      |
@@ -406,6 +449,13 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=backpressure | Back-pressure on every output            | Section 3 only                           | DR-04            |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=backpressure | In four rounds sch_rc is stalled for 200 | No more than 24 other updates on sch_rc  | specification,   |
+|                   | cycles while 96 writes to cached lines   | between the sch_wr handshake of a slice  | section 3.11     |
+|                   | are offered, seven of eight to slices 0  | 3 write and its update: at most 15 slots |                  |
+|                   | and 4 (the far column) and one to slice  | to others while its column holds three   |                  |
+|                   | 3 (the near column), then released       | more with every fourth slot its own, and |                  |
+|                   |                                          | nine in the port stage and on the chain  |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=reset        | Core resets with walks in flight, and    | The checks of section 4.1                | DR-06, DR-07     |
 |                   | APB resets alone                         |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -443,12 +493,13 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 6 Known limits
 ==============
 
-- The bench does not predict which candidate the FP cache returns, when an FP entry is evicted or in which order the allocator's pointers reach sch_wr. It checks the legality of each pointer and, at rest, the allocator's next pointer.
+- The bench does not predict which candidate the FP cache returns, when an FP entry is evicted or in which order the allocator's pointers reach sch_wr. It checks the legality of each pointer and, at rest, the allocator's next pointer. It predicts an FP hit only where no eviction is possible (section 3).
+- The FP hit check allows 100 cycles from the earlier write's sch_wr handshake for its insert to be written. The specifications give no bound for it, so this margin is the bench's own choice. The insert leaves at retirement, before that handshake, and waits only behind the other inserts and lookups of its FP slice.
 - sch_rc carries no tag. Updates are matched to writes by content, so the order of the updates of two writes to one line is not checked.
 - The data path compares a candidate at its sch_wr handshake. A data path that compared later could return a match where this one returns a mismatch.
 - A level-1 walk read is only checked to be the level-1 line of some accepted request, so a walk of the wrong line inside that set is caught by the pointer check and not by the responder.
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
-- The stray walk responses use entry 31 of each slice and assume MSHR_ENTRIES below 32.
+- The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
 - DR-01 is run with 16 entries, not 8.
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
@@ -465,6 +516,7 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - The order in which the fills of one slice take rs_read is not checked, because it is free at the ports. A fill arbiter that is not round robin is caught only if it starves a read past the test's time limit.
 - The entry cases of section 4.2 (two remaps in entries 10 and 11, a remap in entry 13, pins in entries 0, 1 and 5) place their requests by the allocation rule of Kokshetau-DTC specification, section 4.1, and the pinned-flush case assumes that fills of an empty set take its ways in order. If the design allocates otherwise, each case still checks its port conditions but may no longer reach the entry it was written for.
 - The replay-bound and replay-order cases read the order and latency of translated reads, so they need sch_rd ready in every cycle and no traffic in other slices while they run.
+- The sch_rc fairness bound of 24 is derived from the specification's quarter of the slots, two row buffers of two places and the six places of the port stage. The design gave at most 9, and a copy whose column 0 ignored the owner of its slot gave 28. It is checked for slice 3 only, and only on the sch_rc chain.
 - The responder applies the walk writes of one DRAM line in acceptance order, as Kokshetau-DTC protocol models, section 5.4 requires. Kokshetau-DTC interface specification, section 5.3 does not yet state that duty.
 
 7 Results
@@ -569,3 +621,59 @@ Six mutants that survived the earlier bench are caught by the new cases: 13 and 
 +--------+------------------------------------+-------------------------------------------------+
 
 Each new check was seen to fail once: the chain-wake, re-wait, pinned-flush, queued-insert and replay-bound checks on mutants 13, 101, 30, 96 and 110, and the replay-order, slot-reuse and held-read checks of the workload on a copy of the test program that reversed the order of translated reads or sent the writes to the read lines. The reference model's self-test with one bad input per check was not repeated for this bench.
+
+7.3 Top mutants
+---------------
+
+The mutant check of the top was run before and after the cases for the survivors of its draw (the FP ways, short region, slot reuse in slice 4, held walk strays and sch_rc fairness cases of section 4.2, and the FP hit check of section 3), on the same RTL and with the same draw. The following table gives the figures.
+
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Figure                       | Before          | After           | Runs (before, after)                 |
++==============================+=================+=================+======================================+
+| Top mutants, all             | 70% (21/30)     | 86.7% (26/30)   | build/signoff/mut_top_before,        |
+|                              |                 |                 | build/signoff/mut_top_after          |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Top mutants, control         | 75% (15/20)     | 75% (15/20)     | build/signoff/mut_top_before,        |
+|                              |                 |                 | build/signoff/mut_top_after          |
++------------------------------+-----------------+-----------------+--------------------------------------+
+| Twelve runs, sign-off build  | 17.2 s          | 17.9 s          | the bench folders of the same runs   |
++------------------------------+-----------------+-----------------+--------------------------------------+
+
+Five survivors are caught by the new checks: 1 (the router's compare credit stuck at 1) and 22 (the allocator's has-one flag stuck at 1) by the short-region case, 5 (the clock of FP macro way 1, half 0 of slice 7 inverted) and 7 (the clear and the write enable of slice 6's FP macros swapped) by the FP hit check in the FP ways case, and 11 (column 0 of the sch_rc chain ignoring the owner of its slot) by the sch_rc fairness case. Each was seen to fail in its own run of the after run. The held walk strays case was written for a survivor of an earlier draw (an outstanding flag of the walker stuck at 1) and was seen to fail on a copy of the walker with the flag of slice 3, entry 9 stuck at 1. The sch_rc fairness case was also seen to fail on a copy of the chain with the same change as mutant 11. The after run ended in SIGNOFF FAIL only because the open row for the top's mutants was still in the pending list, where nothing failed under it any more. That row is to be removed, and the run was not repeated.
+
+The survivors of the draw are given in the following table. Each reason was found by reading the RTL and the mutated netlist, not proved.
+
++--------+------------------------------------+-------------------------------------------------+
+| Mutant | Change                             | Reason it survives                              |
++========+====================================+=================================================+
+| 2      | dtc_held_reads.sv:180, slice 4,    | No reachable difference. The bit is that of     |
+|        | the age bit of slot 7 for slot 5   | slot 7. Ties between ready slots go to the      |
+|        | set from the inverse of slot 5's   | lowest index, so slot 5 still replays first,    |
+|        | busy flag                          | and any slot that holds slot 5 back holds slot  |
+|        |                                    | 7 back too. The cases for slots 0 to 4 would    |
+|        |                                    | see the same fault in those rows.               |
++--------+------------------------------------+-------------------------------------------------+
+| 6      | dtc_hash.sv:40, bit 22 of one XOR  | No difference at the ports. The hash is linear, |
+|        | input of the first stage inverted  | so every fingerprint has bit 22 inverted. That  |
+|        |                                    | is bit 11 of the partial fingerprint, inverted  |
+|        |                                    | alike in every insert and lookup, while slice   |
+|        |                                    | and set are unchanged. Hits, misses and         |
+|        |                                    | candidates stay the same, and the fingerprint   |
+|        |                                    | itself is not a port.                           |
++--------+------------------------------------+-------------------------------------------------+
+| 23     | dtc_lfsr.sv:14, slice 2, tap 13 of | Not visible against the specification. The      |
+|        | the feedback inverted              | register becomes the XNOR form of the same      |
+|        |                                    | polynomial, whose sequence from the reset value |
+|        |                                    | is as long and as even. The specifications name |
+|        |                                    | no polynomial or seed, so no check can tell the |
+|        |                                    | victim choices apart.                           |
++--------+------------------------------------+-------------------------------------------------+
+| 27     | dtc_mshr.sv:489, slice 5, a new    | Not visible against the specification. A read   |
+|        | read no longer issues in the cycle | behind an allocating begin waits one more       |
+|        | that an older begin allocates      | cycle. Kokshetau-DTC specification, section 4.3 |
+|        |                                    | allows that issue but does not require it, and  |
+|        |                                    | only the read's latency changes.                |
++--------+------------------------------------+-------------------------------------------------+
+
+The control survivors 96, 98, 99, 105 and 107 are those of the run before, and the control bar of 70% is met. They were not answered with new cases. 107 (the reset value of a row of slice 4's age matrix) has no reachable effect, because a row is written whole when its slot becomes held, before it is read. 105 (the replay of slice 1 never made urgent) is the fault that the replay-bound case finds in slice 6, in another slice. 96, 98 and 99 were not analysed.
+
