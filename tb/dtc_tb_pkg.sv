@@ -65,6 +65,7 @@ package dtc_tb_pkg;
   int cmp_delay_max  = 6;
   int cmp_gap_pct    = 0;
   int cmp_delay_once = 0;
+  bit cmp_stall;
 
   // Gaps in the host's request valids
   int rd_gap_pct     = 0;
@@ -112,6 +113,11 @@ package dtc_tb_pkg;
   int     window_hits;
   longint window_walks;
   int     latency_histogram[int];
+
+  // sch_rc transfers counted at each pointer's sch_wr handshake and at its own increment
+  longint rc_transfers;
+  longint rc_mark_at_wr[ptr_t];
+  longint rc_mark_at_rc[ptr_t];
 
   // Latency of the last read shown on sch_rd
   int     last_latency;
@@ -295,15 +301,23 @@ package dtc_tb_pkg;
     return count;
   endfunction
 
-  // A response for an id that no entry can hold (entry 31), which the block must take and drop
-  function automatic void walk_inject_stray(int slice);
+  // A response for an id with no read outstanding, which the block must take and drop. Entry 31
+  // is one that no entry can hold.
+  function automatic void walk_inject_stray(int slice, int entry = 31);
     walk_rsp_t response;
-    response.id   = {3'(slice), 5'd31};
+    response.id   = {3'(slice), 5'(entry)};
     response.addr = '0;
     response.data = rand_line();
     response.due  = cycle;
     walk_responses.push_back(response);
     walk_strays++;
+  endfunction
+
+  function automatic int walk_strays_queued();
+    int count;
+    count = 0;
+    foreach (walk_responses[i]) if (walk_responses[i].addr == '0) count++;
+    return count;
   endfunction
 
   // ==========================================================================

@@ -1335,16 +1335,18 @@ package dtc_tb_test_pkg;
     endtask
 
     // A held-read slot freed by a replay is taken by a younger read while an older read still
-    // waits in a higher slot. Both are released together and must replay oldest first. Six reads
-    // of A fill the lower slots, B's read the next and C's read the one above it. sch_wr then
-    // takes only B's write, and a second read of C takes B's slot.
-    task case_slot_reuse();
+    // waits in a higher slot. Both are released together and must replay oldest first. Reads of
+    // A, B's read, more reads of A and C's read take the lowest free slots in that order. sch_wr
+    // then takes only B's write, and a second read of C takes B's slot. In the first call C's
+    // older read sits in slot 7 and the younger in slot 6, in the next five the older sits in
+    // slot 5 and the younger in each lower slot. The filler reads keep out of the case's slice.
+    task case_slot_reuse(int slice, int a_before, int a_after);
       addr_t line_a;
       addr_t line_b;
       addr_t line_c;
-      line_a = line_addr(0, 13, 5);
-      line_b = line_addr(0, 14, 5);
-      line_c = line_addr(0, 15, 5);
+      line_a = line_addr(0, 13, slice);
+      line_b = line_addr(0, 14, slice);
+      line_c = line_addr(0, 15, slice);
       wait_idle(2000, "slot reuse set-up");
       read_shown_log.delete();
       wr_stall = 1'b1;
@@ -1354,8 +1356,9 @@ package dtc_tb_test_pkg;
       wr(line_c, rand_line());
       cycles(40);
       read_log_on = 1'b1;
-      for (int i = 0; i < 6; i++) rd(line_a);
+      for (int i = 0; i < a_before; i++) rd(line_a);
       rd(line_b);
+      for (int i = 0; i < a_after; i++) rd(line_a);
       rd(line_c);
       cycles(30);
 
@@ -1371,7 +1374,7 @@ package dtc_tb_test_pkg;
         fail("slot reuse: sch_wr took more than B's write; the case was not reached");
       rd(line_c);
       cycles(30);
-      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5 + (i % 5 >= slice ? 1 : 0)));
       wait (host_rd_q.size() == 0);
       cycles(40);
       wr_stall = 1'b0;
@@ -1389,7 +1392,8 @@ package dtc_tb_test_pkg;
       end
       if (tally["slot reuse shown"] != 2)
         fail($sformatf("slot reuse: %0d of 2 reads of C seen on sch_rd", tally["slot reuse shown"]));
-      note("case slot reuse: the older read of C replayed before the younger one in B's freed slot");
+      note($sformatf("case slot reuse in slice %0d: the older read of C replayed before the younger one in B's freed slot",
+                     slice));
     endtask
 
     // While new reads reach a slice in every cycle, a replay takes the read lane only after
@@ -1486,6 +1490,215 @@ package dtc_tb_test_pkg;
       end
       note($sformatf("case queued inserts: %0d of 16 inserts queued during FP_INVALIDATE found again",
                      tally["queued found"]));
+    endtask
+
+    // Every half of every FP slice gets three sets whose two ways both hold a fingerprint: a
+    // line and its partner from crc_same_set. Written once, each takes a fresh pointer, and
+    // written again each must come out as the candidate of that pointer. After FP_INVALIDATE
+    // all of them take fresh pointers, and a fourth round finds the new ones. The sets are
+    // chosen empty since the last clear, so no third fingerprint can evict one, and the six
+    // writes of one slice half are offered back to back, so their lookups follow each other.
+    line_t way_data[$];
+    line_t way_candidate;
+    ptr_t  way_ptr[$];
+
+    task case_fp_ways(addr_t lines[$]);
+      dtc_write again;
+      fp_t      fp;
+      way_data.delete();
+      for (int group = 0; group < 48; group++) begin
+        do begin
+          way_candidate = rand_line();
+          fp = crc64(way_candidate);
+        end while (int'(fp[2:0]) != group / 6 || int'(fp[10]) != (group / 3) % 2 ||
+                   model.fp_set_pfps.exists(fp[10:0]) || tally.exists($sformatf("way set %03h", fp[10:0])));
+        tally[$sformatf("way set %03h", fp[10:0])] = 1;
+        way_data.push_back(way_candidate);
+        way_data.push_back(crc_same_set(way_candidate));
+      end
+      wait_idle(3000, "FP ways set-up");
+      for (int round = 0; round < 4; round++) begin
+        if (round == 2) fp_invalidate("FP ways");
+        foreach (way_data[i]) wr(lines[(round % 2) * 96 + i], way_data[i]);
+        wait_idle(5000, "FP ways");
+        cycles(120);
+        tally["ways as expected"] = 0;
+        foreach (way_data[i]) begin
+          again = model.last_write[lines[(round % 2) * 96 + i]];
+          if (round % 2 == 0) begin
+            if (again.first_dup)
+              fail($sformatf("FP ways round %0d: write tag %03h got candidate %08h from a cleared FP cache",
+                             round, again.tag, again.first_ptr));
+            else
+              tally["ways as expected"]++;
+          end else if (!again.first_dup || again.first_ptr != way_ptr[i]) begin
+            fail($sformatf("FP ways round %0d: write tag %03h was sent with %08h dup %0b, expected candidate %08h",
+                           round, again.tag, again.first_ptr, again.first_dup, way_ptr[i]));
+          end else begin
+            tally["ways as expected"]++;
+          end
+        end
+        if (round % 2 == 0) begin
+          way_ptr.delete();
+          foreach (way_data[i]) way_ptr.push_back(model.last_write[lines[i]].final_ptr);
+        end
+        if (round % 2 == 0)
+          note($sformatf("case FP ways round %0d: %0d of %0d writes took fresh pointers", round,
+                         tally["ways as expected"], way_data.size()));
+        else
+          note($sformatf("case FP ways round %0d: %0d of %0d writes found their candidate", round,
+                         tally["ways as expected"], way_data.size()));
+      end
+    endtask
+
+    // A region load with fewer pointers than the reservation (DR-12). Eight duplicate writes
+    // whose compares fail wait with their results held back, then a region of two pointers is
+    // loaded and the results are released. Two re-sends follow, the rest wait for pointers, so
+    // the compare relay fills and sch_cmp takes at most its four places more, and tl_wr stays
+    // closed. A full region then lets every write finish.
+    line_t short_data[$];
+    line_t short_candidate;
+
+    task case_alloc_short(addr_t lines[$]);
+      ptr_t short_base;
+      fp_t  fp;
+      int   resends_before;
+      int   writes_before;
+      int   owed_before;
+      logic [31:0] status;
+      short_data.delete();
+      while (short_data.size() < 8) begin
+        short_candidate = rand_line();
+        fp = crc64(short_candidate);
+        if (!model.fp_set_pfps.exists(fp[10:0]) && !tally.exists($sformatf("short set %03h", fp[10:0]))) begin
+          tally[$sformatf("short set %03h", fp[10:0])] = 1;
+          short_data.push_back(short_candidate);
+        end
+      end
+      wait_idle(3000, "short region set-up");
+      foreach (short_data[i]) wr(lines[i], short_data[i]);
+      wait_idle(3000, "short region originals");
+      cycles(120);
+      cmp_stall = 1'b1;
+      foreach (short_data[i]) wr(lines[8 + i], crc_collision(short_data[i], 100 + 7 * i));
+      for (int wait_cycles = 0; wait_cycles < 500 && model.dup_queue.size() < 8; wait_cycles++) cycles(1);
+      if (model.dup_queue.size() != 8)
+        fail($sformatf("short region: %0d of 8 colliding writes came out as candidates; the case was not reached",
+                       model.dup_queue.size()));
+      short_base = REGION_BASE + 32'h0400_0000;
+      load_region(short_base, short_base + 2);
+      resends_before = model.resends;
+      writes_before = model.writes_accepted;
+      owed_before = model.dup_queue.size();
+      for (int i = 0; i < 4; i++) wr(lines[16 + i], rand_line());
+      cmp_stall = 1'b0;
+      cycles(300);
+      if (model.resends - resends_before != 2)
+        fail($sformatf("short region: %0d re-sends with two pointers in the region", model.resends - resends_before));
+      if (owed_before - model.dup_queue.size() > 6)
+        fail($sformatf("short region: %0d compare results taken, two for the pointers and four for the relay",
+                       owed_before - model.dup_queue.size()));
+      if (model.writes_accepted != writes_before)
+        fail($sformatf("short region: %0d writes accepted while the reservation exceeded the pointers left",
+                       model.writes_accepted - writes_before));
+      reg_read(REG_STATUS, status);
+      if (!status[ST_ALLOC_LOW]) fail($sformatf("short region: STATUS %08h without ALLOC_LOW", status));
+      note($sformatf("case short region: %0d re-sends and %0d compare results taken with two pointers for eight failed compares",
+                     model.resends - resends_before, owed_before - model.dup_queue.size()));
+      load_region(REGION_BASE + 32'h0500_0000, REGION_BASE + 32'h0510_0000);
+      wait_idle(3000, "short region");
+    endtask
+
+    // A walk id is outstanding from the time the block forms its address. Walks held in a
+    // slice's walk buffer while walk_req is stopped are not, so stray responses to their ids
+    // must be dropped. Slow misses first take the highest entries of the slice, then walk_req is
+    // held low and misses of a filler slice fill its port stage, then two more misses take the
+    // next two entries and wait in the slice's buffer while strays for those ids arrive. Over
+    // eight rounds the two entries step from 15 and 14 down to 1 and 0. A stray that is taken
+    // gives a garbage level-1 word, which walks a table line that no request needs.
+    task case_held_walk_strays(int slice);
+      int filler;
+      int held;
+      int top;
+      filler = (slice + 4) % 8;
+      for (int round = 0; round < dtc_pkg::MSHR_ENTRIES / 2; round++) begin
+        wait_idle(3000, "held walk strays set-up");
+        top = dtc_pkg::MSHR_ENTRIES - 1 - 2 * round;
+        held = 0;
+        for (int i = 0; i < 2 * round; i++) begin
+          slow_line_latency[table_line1(line_addr(busy_tag + i, 40 + i, slice))] = 250;
+          rd(line_addr(busy_tag + i, 40 + i, slice));
+        end
+        for (int wait_cycles = 0; wait_cycles < 200 && walk_outstanding_in_slice(slice) < 2 * round; wait_cycles++)
+          cycles(1);
+        walk_ready_pct = 0;
+        cycles(2);
+        for (int i = 0; i < 10; i++) rd(line_addr(busy_tag + 32 + i, 60 + i, filler));
+        cycles(40);
+        for (int i = 0; i < 2; i++) rd(line_addr(busy_tag + 16 + i, 80 + i, slice));
+        cycles(30);
+        if (walk_outstanding_in_slice(slice) != 2 * round)
+          fail($sformatf("held walk strays round %0d: slice %0d has %0d walks outstanding, expected %0d; the case was not reached",
+                         round, slice, walk_outstanding_in_slice(slice), 2 * round));
+        for (int entry = top - 1; entry <= top; entry++)
+          if (!walk_outstanding[slice * 32 + entry]) begin
+            walk_inject_stray(slice, entry);
+            held++;
+          end
+        for (int wait_cycles = 0; wait_cycles < 50 && walk_strays_queued() != 0; wait_cycles++) cycles(1);
+        if (held != 2) fail($sformatf("held walk strays round %0d: %0d of 2 ids free for a stray", round, held));
+        cycles(4);
+        walk_ready_pct = 100;
+        for (int i = 0; i < 2 * round; i++) slow_line_latency.delete(table_line1(line_addr(busy_tag + i, 40 + i, slice)));
+        busy_tag += 64;
+      end
+      wait_idle(3000, "held walk strays");
+      note($sformatf("case held walk strays: strays to all %0d entries of slice %0d dropped while their walks waited in the slice",
+                     dtc_pkg::MSHR_ENTRIES, slice));
+    endtask
+
+    // While the sch_rc chain runs full, every column is sure of a quarter of its slots. In four
+    // rounds sch_rc is stalled while 96 writes to cached lines are offered, seven of eight to
+    // slices 0 and 4 (column 0, the far end) and one to slice 3 (column 3, next to the port),
+    // and then released. An update of slice 3 has at most three more of its column ahead of it
+    // in the column's two buffers, and with every fourth slot its own, at most 15 slots go to
+    // others before it. At most nine more are in the port stage (six places) and on the chain
+    // (three registers) when it is sent, so no more than 24 other updates may pass sch_rc
+    // between its write's sch_wr handshake and its own.
+    localparam int RC_PASS_LIMIT = 24;
+    int fair_passed;
+
+    task case_rc_fairness();
+      dtc_write write;
+      longint   start;
+      start = cycle;
+      for (int round = 0; round < 4; round++) begin
+        rc_stall = 1'b1;
+        for (int i = 0; i < 96; i++) begin
+          if (i % 8 == 7) wr(line_addr(i % 6, i / 8 + 12 * (round % 2), 3), rand_line());
+          else wr(line_addr(round, (i - i / 8) / 2 % 32, ((i - i / 8) % 2) * 4), rand_line());
+        end
+        cycles(200);
+        rc_stall = 1'b0;
+        wait_idle(5000, "sch_rc fairness");
+      end
+      tally["fair writes"] = 0;
+      tally["fair worst"] = 0;
+      foreach (model.fresh_owner[ptr]) begin
+        write = model.fresh_owner[ptr];
+        if (write.accept_cycle < start || write.addr[2:0] != 3'd3) continue;
+        if (!rc_mark_at_rc.exists(ptr) || !rc_mark_at_wr.exists(ptr)) continue;
+        fair_passed = int'(rc_mark_at_rc[ptr] - rc_mark_at_wr[ptr]) - 1;
+        tally["fair writes"]++;
+        if (fair_passed > tally["fair worst"]) tally["fair worst"] = fair_passed;
+      end
+      if (tally["fair writes"] < 40)
+        fail($sformatf("sch_rc fairness: %0d updates of slice 3 measured; the case was not reached", tally["fair writes"]));
+      if (tally["fair worst"] > RC_PASS_LIMIT)
+        fail($sformatf("sch_rc fairness: %0d other updates passed sch_rc ahead of one of slice 3 after its write's sch_wr, at most %0d allowed",
+                       tally["fair worst"], RC_PASS_LIMIT));
+      note($sformatf("case sch_rc fairness: at most %0d updates passed one of slice 3 (%0d measured)",
+                     tally["fair worst"], tally["fair writes"]));
     endtask
 
     // ========================================================================
@@ -1771,6 +1984,8 @@ package dtc_tb_test_pkg;
                          line, walk_level1_reads - level1, walk_level2_reads - level2));
       end
 
+      case_held_walk_strays(3);
+
       // Bulk misses with out-of-order responses, and responses for ids with no read outstanding
       for (int i = 0; i < 600; i++) begin
         if (i % 30 == 0) walk_inject_stray(i / 30 % 8);
@@ -1881,6 +2096,8 @@ package dtc_tb_test_pkg;
       if (model.fresh_sends - count_before != 24)
         fail($sformatf("%0d of 24 writes after FP_INVALIDATE took fresh pointers", model.fresh_sends - count_before));
       case_queued_inserts(lines);
+      case_fp_ways(lines);
+      case_alloc_short(lines);
       note($sformatf("%0d candidates, %0d failed compares, %0d re-sends in all",
                      model.dup_sends, model.mismatches, model.resends));
       final_checks("fp");
@@ -1943,7 +2160,8 @@ package dtc_tb_test_pkg;
       case_mc4();
       case_mc8(lines);
       case_replay_order();
-      case_slot_reuse();
+      case_slot_reuse(5, 6, 0);
+      for (int slot = 0; slot < 5; slot++) case_slot_reuse(4, slot, 4 - slot);
       case_replay_bound();
       case_pinned_flush();
 
@@ -2134,6 +2352,7 @@ package dtc_tb_test_pkg;
       build_lines(0, 6, 0, 32, 80, 10);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+      case_rc_fairness();
       rd_ready_pct = 40;
       wr_ready_pct = 40;
       rc_ready_pct = 30;
@@ -2471,6 +2690,7 @@ package dtc_tb_test_pkg;
                      model.dup_sends, model.mismatches, model.resends));
       note($sformatf("%0d sch_rc updates (%0d without a decrement), %0d held reads, %0d core resets",
                      model.rc_seen, model.rc_dec_dropped, model.reads_held, model.epoch));
+      note($sformatf("%0d writes whose fingerprint the FP cache had to hold", model.fp_hits_expected));
       note($sformatf("walks: %0d reads, %0d writes, up to %0d outstanding, %0d stray responses",
                      walk_reads, walk_writes, walk_max_outstanding, walk_strays));
       note($sformatf("walk writes: %0d write-backs checked, %0d behind a posted write of their line, %0d reads behind one",
