@@ -230,3 +230,42 @@ proc check_top_constrained {} {
         error "check_setup found unconstrained endpoints, unclocked registers or loops"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Pins clear of the M5 straps
+# ----------------------------------------------------------------------------
+# As place_level_pins, but the north and south edges are closed to pins over
+# each M5 strap of the power grid, which runs out to both edges: a pin there
+# lay on the strap's metal (apb_prdata[13] on VSS)
+proc place_top_pins {} {
+    global m5_offset m5_width m5_spacing m5_pitch
+    set die [[block] getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set grouped {}
+    foreach {group spec} $::pin_groups {
+        lassign $spec edge from to patterns
+        set length [expr {$edge in {top bottom} ? $width : $height}]
+        set ports [get_ports $patterns]
+        if {![llength $ports]} { error "pins: group $group names no port" }
+        set_io_pin_constraint -pin_names $ports \
+            -region $edge:[expr {$from * $length}]-[expr {$to * $length}]
+        foreach port $ports { lappend grouped [get_full_name $port] }
+    }
+    set loose {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $grouped} { lappend loose [$bterm getName] }
+    }
+    if {[llength $loose]} { error "pins: no group holds [lrange $loose 0 9]" }
+
+    set excludes {}
+    for {set x $m5_offset} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
+        foreach strap [list $x [expr {$x + $m5_width + $m5_spacing}]] {
+            set from [format %.3f [expr {max(0.0, $strap - $::pin_strap_clearance)}]]
+            set to   [format %.3f [expr {min($width, $strap + $m5_width + $::pin_strap_clearance)}]]
+            lappend excludes -exclude top:$from-$to -exclude bottom:$from-$to
+        }
+    }
+    place_pins -hor_layers [dict get $::pin_layers hor] -ver_layers [dict get $::pin_layers ver] {*}$excludes
+}

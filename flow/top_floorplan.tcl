@@ -130,7 +130,7 @@ set pin_groups [dict map {group spec} $pin_groups {
     }
 }]
 setup_layers
-place_level_pins
+place_top_pins
 check_macros
 
 puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, west %.3f um, east %.3f um, spine %.3f um" \

@@ -87,6 +87,16 @@ set mesh_width     1.6
 set bump_pitch     40.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
+# M5 straps over the top's own area; pins keep this far from them
+set m5_offset      1.5
+set m5_width       0.12
+set m5_spacing     4.2
+set m5_pitch       8.64
+set pin_strap_clearance 0.3
+
+# Least distance of the M6 straps from the die's north and south edges
+set strap_edge_clearance 2.0
+
 # Cut pitch of the via stacks from M6 up: pdngen's own pitch is closer than
 # the spacing rules of V6 and V8 allow
 set stack_cut_pitch 0.114
