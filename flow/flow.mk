@@ -55,9 +55,9 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
-        top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
+        top-synth hash-count \
         slice-check top-check slice-early top-early slice-equiv check-withdrawn check-withdrawn-bad \
-        check-floorplan-bad slice-picture top-picture slice-views flow-ci
+        check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
 # Kit copy
@@ -99,6 +99,22 @@ $(BUILD)/dtc_top/1_synth.v: $(call stamp,dtc_top,1_synth)
 	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
 	@grep -E 'FLOW-040' $(@D)/logs/1_synth.log || true
 
+# The hash alone, for its count of XOR2 equivalents (design-review case DR-10)
+HASH_DIR := $(BUILD)/dtc_hash
+
+$(call stamp,dtc_hash,1_synth): rtl/dtc_pkg.sv rtl/dtc_hash.sv constraints/dtc_hash_count.sdc tools/synth.tcl \
+                                $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk FORCE
+	$(call write_stamp,$(SYNTH_RUN))
+
+$(HASH_DIR)/1_synth.v: $(call stamp,dtc_hash,1_synth)
+	@mkdir -p $(@D)/logs
+	SYNTH_TOP=dtc_hash SYNTH_RTL="rtl/dtc_pkg.sv rtl/dtc_hash.sv" SYNTH_SDC=constraints/dtc_hash_count.sdc \
+	SYNTH_OUT=$(@D) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	$(SYNTH_RUN) > $(@D)/logs/1_synth.log 2>&1 || (tail -20 $(@D)/logs/1_synth.log; false)
+
+hash-count: $(HASH_DIR)/1_synth.v $(FLOW_DIR)/hash_count.py
+	$(PYTHON) $(FLOW_DIR)/hash_count.py --cells $(HASH_DIR)/reports/synth_cells.txt --out $(HASH_DIR)/hash_count.txt
+
 # ----------------------------------------------------------------------------
 # Layout stages: each reads the checkpoint before it
 # ----------------------------------------------------------------------------
@@ -127,7 +143,6 @@ $(eval $(call stage_rule,$(1),10_detail_route,9_global_route.odb))
 $(eval $(call stage_rule,$(1),11_finish,10_detail_route.odb))
 endef
 $(eval $(call level_rules,dtc_slice))
-$(eval $(call level_rules,dtc_top))
 
 slice-synth:     $(BUILD)/dtc_slice/1_synth.v
 slice-floorplan: $(BUILD)/dtc_slice/2_floorplan.odb
@@ -143,12 +158,6 @@ slice-finish:    $(BUILD)/dtc_slice/11_finish.odb
 slice-gds:       $(BUILD)/dtc_slice/12_gds.gds
 
 top-synth:       $(BUILD)/dtc_top/1_synth.v
-top-floorplan:   $(BUILD)/dtc_top/2_floorplan.odb
-top-pdn:         $(BUILD)/dtc_top/3_pdn.odb
-top-scan:        $(BUILD)/dtc_top/4_scan_swap.odb
-top-gpl:         $(BUILD)/dtc_top/5_global_place.odb
-top-stitch:      $(BUILD)/dtc_top/6_scan_stitch.odb
-top-place:       $(BUILD)/dtc_top/7_place.odb
 
 # ----------------------------------------------------------------------------
 # GDS: the routed DEF streamed with the cells' layouts
@@ -219,7 +228,7 @@ slice-check: $(BUILD)/dtc_slice/11_finish.odb
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_slice/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_slice/reports/check_floorplan.log; exit $$code
 
-top-check: $(BUILD)/dtc_top/7_place.odb
+top-check: $(BUILD)/dtc_top/top_place.odb
 	LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< \
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_top/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_top/reports/check_floorplan.log; exit $$code
@@ -267,7 +276,6 @@ $(BUILD)/dtc_slice/final.png: $(BUILD)/dtc_slice/11_finish.def $(FLOW_DIR)/pictu
 
 slice-picture:       $(BUILD)/dtc_slice/7_place.png
 slice-final-picture: $(BUILD)/dtc_slice/final.png
-top-picture:         $(BUILD)/dtc_top/7_place.png
 
 # ----------------------------------------------------------------------------
 # Views of the slice for the top: abstract and one Liberty view per corner
@@ -331,7 +339,7 @@ SCAN_CASE     := tests/cases/scan_shift
 scan_sim = $(PYTHON) $(FLOW_DIR)/scan_shift.py --netlist $(1) --chains $(2) --cells $(SIM_CELLS) \
                --models $(SIM_MODELS) --flavours $(KIT_FLAVOURS) --out $(3) \
            && cd $(3) && { $(SIM_NETLIST) -f files.f --top scan_shift_tb > sim.log 2>&1; code=$$?; \
-               grep -E '^chain|rror' sim.log | head -20; \
+               grep -iE '^chain|error' sim.log | head -20; \
                grep -q '^chain' sim.log || { echo "scan sim: no chain was reported"; code=2; }; exit $$code; }
 
 slice-scan-sim: $(SLICE_FINAL).odb

@@ -34,7 +34,6 @@ module dtc_ingress
   output logic [KEY_W-1:0]    lookup_key,
   output logic [TAG_W-1:0]    lookup_tag,
   output logic [RSEQ_W-1:0]   lookup_rseq,
-  output logic [SEQ_W-1:0]    lookup_wseq,
 
   // Remap begin to the router
   output logic                begin_send,
@@ -63,6 +62,7 @@ module dtc_ingress
   output logic [RSEQ_W-1:0]   read_count,
   input  logic                read_done,
   input  logic [RSEQ_W-1:0]   read_done_rseq,
+  input  logic                read_skip,
 
   // Reorder buffer and allocator
   input  logic                rob_retire,
@@ -201,7 +201,6 @@ module dtc_ingress
   assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
   assign lookup_tag   = rd_head.tag;
   assign lookup_rseq  = rd_head.rseq;
-  assign lookup_wseq  = rd_head.wseq;
   assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & (rd_older_writes[SEQ_W-1] | (rd_older_writes == '0));
   assign lookup_send  = rd_leave;
 
@@ -504,12 +503,17 @@ module dtc_ingress
   assign alloc_room_if_accept = write_accepted ? alloc_slack_ge3 : alloc_slack_ge2;
   assign alloc_room_if_idle   = write_accepted ? alloc_slack_ge2 : alloc_slack_ge1;
 
+  // A skip request from the merge closes tl_rd_ready for one cycle
+  logic                skip_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skip_seen   <= 1'b0;
       tl_rd_ready <= 1'b0;
       tl_wr_ready <= 1'b0;
     end else begin
-      tl_rd_ready <= traffic_enable & (rd_accept ? (rd_room_if_accept & window_if_accept) : (rd_room_if_idle & window_if_idle));
+      skip_seen   <= read_skip;
+      tl_rd_ready <= traffic_enable & !skip_seen & (rd_accept ? (rd_room_if_accept & window_if_accept) : (rd_room_if_idle & window_if_idle));
       tl_wr_ready <= traffic_enable & (wr_accept ? (wr_room_if_accept & alloc_room_if_accept) : (wr_room_if_idle & alloc_room_if_idle));
     end
   end
@@ -526,6 +530,9 @@ module dtc_ingress
       assert (rob_inflight <= CNT_W'(ROB_ENTRIES)) else $error("reorder buffer over-subscribed");
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
+      // The slices record a read and a begin that arrive together read first
+      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128))))
+        else $error("remap begin sent beside a younger read");
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
       assert (!wr_head_valid | (wr_older_reads <= RSEQ_W'(RD_FIFO + 1))) else $error("write head %0d reads ahead of the read queue", wr_older_reads);
       assert (fpq_empty | (fpq_left <= SEQ_W'(FPQ_DEPTH))) else $error("FP queue head %0d writes behind its remap begin", fpq_left);

@@ -19,7 +19,6 @@ module dtc_slice
   input  logic [KEY_W-1:0]    rq_lookup_key,
   input  logic [TAG_W-1:0]    rq_lookup_tag,
   input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
-  input  logic [SEQ_W-1:0]    rq_lookup_wseq,
   output logic                rs_lookup_credit,
 
   // Remap begin
@@ -193,7 +192,6 @@ module dtc_slice
     .rq_lookup_key      (rq_lookup_key),
     .rq_lookup_tag      (rq_lookup_tag),
     .rq_lookup_rseq     (rq_lookup_rseq),
-    .rq_lookup_wseq     (rq_lookup_wseq),
     .rs_lookup_credit   (rs_lookup_credit),
     .rq_begin_valid     (rq_begin_valid),
     .rq_begin_key       (rq_begin_key),
@@ -291,7 +289,6 @@ module dtc_slice
   logic                     outcome_held;
   logic [$clog2(MSHR_ENTRIES)-1:0] outcome_entry;
   logic                     outcome_victim;
-  logic                     outcome_released;
   logic [KEY_W-1:0]         outcome_key;
   logic [TAG_W-1:0]         outcome_tag;
   logic [RSEQ_W-1:0]        outcome_rseq;
@@ -324,7 +321,6 @@ module dtc_slice
     .outcome_held     (outcome_held),
     .outcome_entry    (outcome_entry),
     .outcome_victim   (outcome_victim),
-    .outcome_released (outcome_released),
     .outcome_key      (outcome_key),
     .outcome_tag      (outcome_tag),
     .outcome_rseq     (outcome_rseq),
@@ -437,7 +433,6 @@ module dtc_slice
     .outcome_held      (outcome_held),
     .outcome_entry     (outcome_entry),
     .outcome_victim    (outcome_victim),
-    .outcome_released  (outcome_released),
     .outcome_key       (outcome_key),
     .outcome_tag       (outcome_tag),
     .outcome_rseq      (outcome_rseq),
