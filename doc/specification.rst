@@ -28,11 +28,13 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Memories                   | 96 fakeram7_128x64 macros, 12 per slice              |
 +----------------------------+------------------------------------------------------+
-| Die                        | about 704 x 352 um in the top layout run (section    |
-|                            | 5.2)                                                 |
+| Slice outline              | 149.958 x 146.070 um, fixed at the RTL freeze        |
+|                            | (section 5.1)                                        |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 201,000 placed instances planned, about 335,600 at   |
-|                            | the first synthesis (section 8)                      |
+| Die                        | 2:1, to be stated with the routed top (section 5.2)  |
++----------------------------+------------------------------------------------------+
+| Cells                      | about 200,000 placed cells planned, about 414,000 to |
+|                            | 429,000 placed (section 8)                           |
 +----------------------------+------------------------------------------------------+
 
 2 Units
@@ -43,18 +45,21 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 
 The design is built in two levels, which the following table names. The sign-off limits use these names.
 
-+------------------+------------+--------------+----------------------+--------------------+
-| Level            | Module     | Instances    | Planned size         | First synthesis    |
-+==================+============+==============+======================+====================+
-| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed        | 37,108 cells at    |
-| (hardened)       |            | u_slice_7    | instances and 12     | MSHR_ENTRIES 16    |
-|                  |            |              | macros               |                    |
-+------------------+------------+--------------+----------------------+--------------------+
-| Top              | dtc_top    | 1            | 17,000 placed        | about 38,754       |
-|                  |            |              | instances of its own | instances          |
-+------------------+------------+--------------+----------------------+--------------------+
++------------------+------------+--------------+--------------------+------------------------+
+| Level            | Module     | Instances    | Planned size       | Measured               |
++==================+============+==============+====================+========================+
+| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed      | 35,704 cells after     |
+| (hardened)       |            | u_slice_7    | instances and 12   | synthesis of the       |
+|                  |            |              | macros             | frozen RTL, 44,358     |
+|                  |            |              |                    | placed in the fourth   |
+|                  |            |              |                    | slice layout           |
++------------------+------------+--------------+--------------------+------------------------+
+| Top              | dtc_top    | 1            | 17,000 placed      | 40,455 cells after     |
+|                  |            |              | instances of its   | synthesis of the       |
+|                  |            |              | own                | frozen RTL             |
++------------------+------------+--------------+--------------------+------------------------+
 
-The first synthesis figures and the runs that made them are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
+The runs that made these figures are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
 
 2.2 Top units
 -------------
@@ -116,15 +121,17 @@ Each slice contains the units in the following table. The twelve macros are inst
 | Instance               | Module            | Function                               |
 +========================+===================+========================================+
 | u_ingress              | dtc_slice_ingress | Arrival registers and request queues   |
-|                        |                   | (dtc_req_queue), registered notices    |
+|                        |                   | (dtc_req_queue), the arrival order of  |
+|                        |                   | reads and begins, registered notices   |
 |                        |                   | and request credits                    |
 +------------------------+-------------------+----------------------------------------+
 | u_mshr                 | dtc_mshr          | Miss-status entries, arrival compare,  |
 |                        |                   | read and auxiliary issue, restart      |
 |                        |                   | register, flush sweep                  |
 +------------------------+-------------------+----------------------------------------+
-| u_held                 | dtc_held_reads    | 16 held-read slots, their age order    |
-|                        |                   | and the replay register                |
+| u_held                 | dtc_held_reads    | 16 held-read slots, their age order,   |
+|                        |                   | the replay register and the line check |
+|                        |                   | of the restart register                |
 +------------------------+-------------------+----------------------------------------+
 | u_lp                   | dtc_lp_pipe       | LP macro control, half select, tag     |
 |                        |                   | compare, way select, result register,  |
@@ -185,7 +192,7 @@ A read hit takes 8 cycles from its acceptance to its translated read, or 9 after
 | 8      | Port        | sch_rd_valid is high with the read.                         |
 +--------+-------------+-------------------------------------------------------------+
 
-The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_valid in both halves, for 64 back-to-back hits and for a hit that arrives together with a remap-begin of another line in the same half. The translated-read bus of each slice runs from its column to the read buffers in the east block in cycle 6. Whether the buses of the far columns need a register of their own, which would add a ninth cycle, is not yet settled. This table changes if one is added.
+The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_valid in both halves, for 64 back-to-back hits and for a hit that arrives together with a remap-begin of another line in the same half. The translated-read bus of each slice runs from its column to the read buffers in the east block in cycle 6. The frozen RTL has no register of its own on the buses of the far columns. Whether they need one, which would add a ninth cycle, is settled by the timing of the routed top.
 
 3.2 Write
 ---------
@@ -324,7 +331,7 @@ The rules below are those of the slice RTL. They keep one owner for every line i
 4.1 Entries
 -----------
 
-An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. The last free entry goes to a begin or a flush read before a read. The following table gives the entry states.
+An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. A begin allocates only while at least two entries are free, so one is always left for a read or a replay, which a restart of its line may be waiting for (section 4.3). The last free entry goes to a flush read before a read. The following table gives the entry states.
 
 +-----------------+--------------+---------------------------------------------------+
 | State           | Kinds        | Leaves on                                         |
@@ -374,22 +381,20 @@ A read issues only with a free entry reserved for a miss, a held-read slot reser
 4.3 Arrival order and arrival compare
 -------------------------------------
 
-Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8), and the slice keeps that order by three rules. The rules compare a read's wseq with a begin's seq modulo 256.
+Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8). The slice ingress records their arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first, because the top sends them together only in that order, which the top's ingress asserts. The slice keeps the order by three rules.
 
-- A read, new or replayed, does not issue while an older remap-begin waits unallocated in the begin arrival register. It may issue in the cycle that begin allocates if no other begin waits behind it, and it is then compared with that begin as well.
-- A new remap-begin does not allocate while an older read waits in the read arrival register, or an older held read is ready to replay or in the replay register.
-- A remap does not start from the restart register while such an older read or replay is pending (section 4.4).
+- A new read issues only in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
+- A new remap-begin allocates only in its arrival turn, so every older read has issued.
+- A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
-Together these keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-2).
+No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1 and SP-2).
 
-In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A read matches a remap entry, and a same-cycle begin, only if that write's seq is older than the read's wseq. It matches read-miss and write-back entries and victim keys always. A matching read is held on the lowest-numbered match, else on the same-cycle begin's entry, else on the entry of the read miss in the macro stage. The macro read starts in any case, and its result is dropped for a held read.
-
-The modular compares of this section are exact only while the two numbers are less than 128 writes apart. The top bounds its own order windows (section 3.8), but nothing bounds how long a remap entry, a waiting begin or a held read lives while later writes are accepted. A remap that waits for a long walk or a late compare result while 128 or more later writes are taken can then be missed by a read of its line. This is open case SP-1 of Kokshetau-DTC design review.
+In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
 
 4.4 Remap begins, starts and chains
 -----------------------------------
 
-A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or an older read or replay stops gives the restart register back, so other lines are not held up.
+A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
 
 Allocating without the LP read keeps the arrival cycle of a same-slice read free. When the begin read the LP on arrival, a read behind a same-cycle begin in its half waited 8 cycles (13 cycles instead of 4 in the slice-level testbench).
 
@@ -402,7 +407,7 @@ A start whose LP read hits pins the way and takes the old pointer. A miss walks 
 
 Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
 
-No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the begin and start rules of section 4.3, so no remap younger than a pending replay can start.
+No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the start rule of section 4.3, so no remap of the line of a pending replay can start.
 
 4.6 Installs, pins, set lock and hand-over
 ------------------------------------------
@@ -430,7 +435,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). Both hold only within the 128-write window of SP-1.
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2).
 
 4.10 Freedom from deadlock
 --------------------------
@@ -438,7 +443,7 @@ The top sends every read to its slice no later than the remap-begin of any write
 Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
-- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved.
+- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves one entry free for them.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - No apply waits for replays (section 4.5).
@@ -476,7 +481,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that reads and begins are taken in arrival order, that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------
@@ -487,11 +492,11 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 | Case       | Model's rule           | Rule as built                                |
 +============+========================+==============================================+
 | MC-1, MC-4 | OLDER_READ_FIRST       | A wider rule. The ingress holds a write      |
-|            |                        | until every older read has left. A new begin |
-|            |                        | does not allocate and a remap does not start |
-|            |                        | while an older read or replay of any line is |
-|            |                        | pending (section 4.3). The order compares    |
-|            |                        | are modular (SP-1).                          |
+|            |                        | until every older read has left, and the     |
+|            |                        | slice lets a begin allocate only after every |
+|            |                        | older read of any line has issued. A remap   |
+|            |                        | does not start while a released read of its  |
+|            |                        | line waits to replay (section 4.3).          |
 +------------+------------------------+----------------------------------------------+
 | MC-2       | INSERTS_BEFORE_CLEAR   | As the model. The slice writes the inserts   |
 |            |                        | queued at the command before it clears       |
@@ -510,10 +515,11 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 |            |                        | of one host line, leave in order.            |
 +------------+------------------------+----------------------------------------------+
 | MC-6       | REPLAY_BLOCKS_OWN_LINE | Not built, and neither is the rule it        |
-|            |                        | replaced. No apply waits for replays, and no |
-|            |                        | remap younger than a pending replay starts   |
-|            |                        | (section 4.5). The models do not check this  |
-|            |                        | rule.                                        |
+|            |                        | replaced. No apply waits for replays, no     |
+|            |                        | remap starts while a replay of its line is   |
+|            |                        | pending, and a begin leaves one entry free   |
+|            |                        | (sections 4.1 and 4.5). The models do not    |
+|            |                        | check this rule.                             |
 +------------+------------------------+----------------------------------------------+
 | MC-7       | FLUSH_IN_MACRO_STAGE   | The allocation at the end of the macro       |
 |            |                        | stage, with an entry reserved at the read,   |
@@ -538,7 +544,17 @@ The RTL also differs from decisions that the models made where the specification
 5.1 Slice
 ---------
 
-The outline of the slice is derived from the area of its netlist at the specification's 56% utilization, counting each flop at the size of its scan twin. The plan assumed about 7,100 um2 of cells and macros and an outline of 114 x 111 um. The first synthesis at MSHR_ENTRIES 16 gave 37,108 cells (section 8), and the slice outline used by the top layout run is about 155 x 151 um. The outline is fixed from the measured area at RTL freeze.
+The slice outline was fixed at the RTL freeze from the routed slice of the frozen RTL, which stood at 57.3% utilization on a core of 144.02 x 140.13 um. The core was grown to the specification's 56% at the same aspect ratio, on whole sites (0.054 um) and whole rows (0.27 um), with the core margin of 2.16 um on each side. The following table gives the outline, which the slice layout settings hold as the frozen core.
+
++--------------------------+----------------------------+----------------------+
+| Item                     | Size                       | Area                 |
++==========================+============================+======================+
+| Core                     | 145.638 x 141.75 um        | 20,644 um2           |
++--------------------------+----------------------------+----------------------+
+| Die (slice abstract)     | 149.958 x 146.070 um       | 21,904 um2           |
++--------------------------+----------------------------+----------------------+
+
+The plan assumed an outline of 114 x 111 um for about 7,100 um2 of cells and macros. The slice grew with its cell count (section 8).
 
 The pin edge faces the spine. An interface strip along it holds the request queues, the MSHR and the response queues. The twelve macros stand in three columns of four on the side away from the pin edge, as the following sketch shows for a slice in the south row.
 
@@ -559,30 +575,27 @@ Slice signals route on M1 to M6. Slice supplies stay at or below M6, so M7 stays
 5.2 Top
 -------
 
-The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The following table gives the outline of the top layout run, with the slice outline of section 5.1.
+The die is 2:1. Four slices stand in a south row, placed R0, and four in a north row, placed MX, so that every slice's pin edge faces the spine between the rows. The top's outline is derived from the slice abstract, the channels and the top's own area, as the following table gives.
 
-+--------------------------+------------------+--------------------------------------+
-| Part                     | Size             | Note                                 |
-+==========================+==================+======================================+
-| Width                    | 704.16 um        | 26.35 + 4 x 155.41 + 3 x 9.9 + 26.46 |
-+--------------------------+------------------+--------------------------------------+
-| West block               | 26.35 um         | Ingress and hash, full height        |
-+--------------------------+------------------+--------------------------------------+
-| Slices in a row          | 4 x 155.41 um    |                                      |
-+--------------------------+------------------+--------------------------------------+
-| Channels between slices  | 9.9 um           | The specification's maximum is 10 um |
-+--------------------------+------------------+--------------------------------------+
-| East block               | 26.46 um         | Walker and egress, full height       |
-+--------------------------+------------------+--------------------------------------+
-| Height                   | 352.08 um        | 2 x 151.47 + 49.14, width / 2        |
-+--------------------------+------------------+--------------------------------------+
-| Spine                    | 49.14 um         | Router, reorder buffer, allocator,   |
-|                          |                  | APB and registers                    |
-+--------------------------+------------------+--------------------------------------+
-| Die area                 | 247,921 um2      | The slices take 188,322 um2 (76%)    |
-+--------------------------+------------------+--------------------------------------+
++--------------------------+----------------------------------------------------+
+| Part                     | Derivation                                         |
++==========================+====================================================+
+| Width                    | West block + 4 x slice width + 3 channels + east   |
+|                          | block                                              |
++--------------------------+----------------------------------------------------+
+| West and east blocks     | At least 26 um each, full height. West: ingress    |
+|                          | and hash. East: walker and egress.                 |
++--------------------------+----------------------------------------------------+
+| Channels between slices  | At most 10 um (the specification's maximum)        |
++--------------------------+----------------------------------------------------+
+| Height                   | Width / 2, rounded up to whole rows (0.27 um)      |
++--------------------------+----------------------------------------------------+
+| Spine                    | Height - 2 x slice height, at least 42 um, for     |
+|                          | the router, reorder buffer, allocator, APB and     |
+|                          | registers                                          |
++--------------------------+----------------------------------------------------+
 
-The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine. The die grew with the slice, and it is fixed with the slice outline at RTL freeze.
+**Top outline on the frozen slice.** The width, height, spine and die area of the top on the frozen slice outline of section 5.1 are to be stated with the routed top. The last floorplan of the top was made on an earlier slice abstract of 148.338 x 144.450 um and had a die of 675.540 x 337.770 um. The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine.
 
 ::
 
@@ -633,14 +646,14 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The global route of the top layout run, with its 49.1 um spine, found no overflow in the spine on M2 to M7. It counted 1,269 nets across the widest column boundary, between columns 1 and 2 (Kokshetau-DTC design review, DR-09).
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) of the top placed on the earlier 148.338 x 144.450 um slice, with a spine of 48.9 um, counted 1,317 nets across the widest column boundary, between columns 1 and 2. Its global route left 4, 4 and 5 tracks of overflow in the spine on M2, M4 and M6, where the review's test asks for none on M4 and M6 (Kokshetau-DTC design review, DR-09). The check has not been run on the frozen slice outline.
 
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail. The top layout run places them 40 um apart on the M9 straps, 162 points for VDD and 171 for VSS.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The macros alone draw 96 x 1.2 mW = 115 mW, 0.46 W/mm2 over the die of the top layout run. The drops are measured in the IR drop run of the next stage.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the fourth slice layout, made before the RTL freeze, measured a static drop of 0.39% (2.7 mV) in the slice. The top's drop has not yet been measured.
 
 6 Clocks, resets and test
 =========================
@@ -705,7 +718,7 @@ The slowest slice path is the cycle-4 read path from the macro clock to the resu
 
 Against 1,210 ps after uncertainty this leaves about 510 ps. The half select is the only step that the move to 128x64 macros added.
 
-The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the read in the macro stage). The 8-bit seq compare of each entry runs in parallel with the key compare and is joined at the end.
+The arrival compare runs in cycle 3, beside the macro address path. The following table gives its estimate, with 33 comparators of 37 bits (16 entry keys, 16 victim keys and the read in the macro stage).
 
 +--------------------------------------------------+------------+
 | Step                                             | Delay      |
@@ -717,7 +730,7 @@ The arrival compare runs in cycle 3, beside the macro address path. The followin
 +--------------------------------------------------+------------+
 | 37-bit equality                                  | 150 ps     |
 +--------------------------------------------------+------------+
-| Join with valid, kind and seq age                | 30 ps      |
+| Join with valid and kind                         | 30 ps      |
 +--------------------------------------------------+------------+
 | OR of the matches                                | 80 ps      |
 +--------------------------------------------------+------------+
@@ -736,7 +749,7 @@ This leaves about 700 ps. With 20 entries the fan-out grows by one buffer stage.
 - Successor flags are set from the one-hot chain end, not from an encoded index.
 - Response credits from the top go straight into the credit counters.
 
-The slice's flat synthesis at MSHR_ENTRIES 16 estimated its layout to meet the clock with 1 ps to spare (6 ps at 8 entries and 2 ps at 20). Both paths are measured after placement.
+The whole sign-off of the fourth slice layout, made before the RTL freeze, measured a setup slack of +84 ps at the slow corner and a hold slack of +6.2 ps at the fast corner.
 
 6.3 Clock gating
 ----------------
@@ -761,35 +774,40 @@ The macros draw 115 mW by the specification's count of 1.2 mW per macro. The log
 8 Budgets
 =========
 
-The first synthesis figures are given in the following table. They are first synthesis figures, made before the RTL freeze, and each names its run.
+The cell counts of the frozen RTL are given in the following table, against the plan and the specification's ceilings. Synthesis counts cells of the netlist, and the placed count is every placed standard cell of the finished layout (buffers, clock-tree and hold cells included, taps and fillers not).
 
-+---------+---------------+--------------------------+----------------------------------+
-| Level   | MSHR_ENTRIES  | Cells                    | Run                              |
-+=========+===============+==========================+==================================+
-| Slice   | 8             | 25,457                   | Flat synthesis of the slice, SS, |
-|         |               |                          | RVT and LVT, 1.25 ns             |
-+---------+---------------+--------------------------+----------------------------------+
-| Slice   | 16            | 37,108 (9,044 registers, | The same                         |
-|         |               | 9,116 um2 with the       |                                  |
-|         |               | macros)                  |                                  |
-+---------+---------------+--------------------------+----------------------------------+
-| Slice   | 20            | 42,575                   | The same                         |
-+---------+---------------+--------------------------+----------------------------------+
-| Top     | 16            | about 38,754 instances   | Floorplan of the top layout run, |
-|         |               |                          | with READ_CREDITS 4 and the      |
-|         |               |                          | other response credits 2         |
-+---------+---------------+--------------------------+----------------------------------+
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Level   | Synthesis              | Placed cells | Plan    | Ceiling  | Runs                           |
++=========+========================+==============+=========+==========+================================+
+| Slice   | 35,704 cells (8,927    | 44,358       | 23,000  | 46,000   | Synthesis of the frozen RTL.   |
+|         | registers)             |              |         |          | Placed cells from the fourth   |
+|         |                        |              |         |          | slice layout.                  |
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Top     | 40,455 cells (15,626   | 59,108       | 17,000  | 34,000   | Synthesis of the frozen RTL.   |
+|         | registers)             |              |         |          | Placed cells from the top's    |
+|         |                        |              |         |          | clock-tree stage on the        |
+|         |                        |              |         |          | earlier slice.                 |
++---------+------------------------+--------------+---------+----------+--------------------------------+
+| Hash    | 7,135 cells (487       |              |         |          | make hash-count                |
+| (top)   | registers), 6,683 XOR2 |              |         |          |                                |
+|         | equivalents            |              |         |          |                                |
++---------+------------------------+--------------+---------+----------+--------------------------------+
 
-The slice comes to about 1.6 times its planned 23,000 at 16 entries. Most of it is storage, 9,044 registers, and every flop of the kit has only an inverted output, so most need an inverter. The top comes to about 2.3 times its planned 17,000 and above its ceiling of 34,000 (Kokshetau-DTC design review, SP-4). The count nearest 23,000 is at 8 entries, but there the slice-level testbench failed its dr01 run (the last translated response after about 6,300 cycles against 5,000, with 3,324 at 16 entries) and hits waited for entries in its stream run. MSHR_ENTRIES therefore stays 16. With these levels the die grew to about 704 x 352 um from a slice of about 155 x 151 um (section 5.2).
+The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the plan. The slice is within its ceiling. The top is 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+
+The whole design places about 414,000 to 429,000 cells by the project's own instance count (make design-instances), against the plan's about 200,000 (8 x 23,000 + 17,000). The count on the fourth slice layout and the top's clock-tree stage of the same commit read 413,972, which is 59,108 cells of the top and 8 x 44,358 of the slices. This misses the plan by a factor of about 2.1. The miss has three causes.
+
+- The miss-status file. Trial synthesis of the slice before the freeze, with only MSHR_ENTRIES changed, gave 25,192 cells at MSHR_ENTRIES 8, 35,337 at 16 and 41,687 at 20, so each entry costs about 1,300 to 1,600 cells. MSHR_ENTRIES stays 16, because at 8 entries a slice-level testbench of an earlier RTL missed the DR-01 limit (the last response after about 6,300 cycles against 5,000) and hits waited for entries in its stream run.
+- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's flops have only an inverted output, so most also carry an inverter. Placement and the clock tree then added about 26% to the 35,325 synthesized cells of the fourth slice layout.
+- The plan's estimate. The planned 23,000 and 17,000 were set before any synthesis. The top's left out the hash (DR-10) and a buffer place per slice for every response credit (SP-4).
 
 The main budgets are collected in the following table.
 
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed instances   | 8 x 23,000 + 17,000 = 201,000      | MSHR_ENTRIES 16          |
-|                    | planned, about 8 x 37,108 + 38,754 |                          |
-|                    | = 335,600 at the first synthesis   |                          |
+| Placed cells       | About 200,000 planned, about       | MSHR_ENTRIES 16, missed  |
+|                    | 414,000 to 429,000 placed          | (see above)              |
 +--------------------+------------------------------------+--------------------------+
 | Slice utilization  | 56%                                | Cells, taps and macros   |
 |                    |                                    | over the core            |
@@ -800,8 +818,9 @@ The main budgets are collected in the following table.
 |                    |                                    | accesses per slice per   |
 |                    |                                    | cycle                    |
 +--------------------+------------------------------------+--------------------------+
-| Spine wires        | 1,269 at the widest column         | No overflow in the spine |
-|                    | boundary in the top layout run     | (section 5.3)            |
+| Spine wires        | 1,317 at the widest column         | No overflow on M4 and M6 |
+|                    | boundary, with overflow in the     | in the spine, not yet    |
+|                    | spine (section 5.3)                | met                      |
 +--------------------+------------------------------------+--------------------------+
 | Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
 |                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
@@ -813,7 +832,9 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
 +--------------------+------------------------------------+--------------------------+
-| Static IR drop     | 0.5% in the slice, 1.5% at the top | 2% per rail in all       |
+| Static IR drop     | 0.5% in the slice (0.39% measured, | 2% per rail in all       |
+|                    | section 5.4), 1.5% at the top (not |                          |
+|                    | yet measured)                      |                          |
 +--------------------+------------------------------------+--------------------------+
 | SLVT cells         | At most 35% at each level          | The specification's      |
 +--------------------+------------------------------------+--------------------------+
@@ -821,4 +842,9 @@ The main budgets are collected in the following table.
 9 Protocol models
 =================
 
-The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample becomes a directed testbench case. The models do not cover the 8-bit order numbers, so they do not check SP-1.
+The MSHR and ordering rules are model-checked in two small models, one of the messages and one of the slice pipeline cycle by cycle. Their scope, sizes, what they leave out and their results are given in Kokshetau-DTC protocol models. Section 4.12 gives, for each of their nine counterexamples, the rule that the RTL implements, and each counterexample is a directed testbench case. The models keep order exactly, as the slice's kind queue does, but they check the models' own rules of section 4.12, not the rules as built, and they have not been changed since they were written.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 968177d. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Every later change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
