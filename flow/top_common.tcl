@@ -232,13 +232,39 @@ proc check_top_constrained {} {
 }
 
 # ----------------------------------------------------------------------------
+# Strap offsets clear of the pin edges
+# ----------------------------------------------------------------------------
+# First offset from strap_edge_clearance on, in steps of step, at which no
+# strap of a pair pattern comes within strap_edge_clearance of the far edge
+proc strap_offset {length width spacing pitch step} {
+    global strap_edge_clearance
+    for {set offset $strap_edge_clearance} {$offset < $strap_edge_clearance + $pitch} \
+        {set offset [expr {$offset + $step}]} {
+        set clear 1
+        for {set x $offset} {$x < $length} {set x [expr {$x + $pitch}]} {
+            foreach strap [list $x [expr {$x + $width + $spacing}]] {
+                if {$strap < $length && $strap + $width > $length - $strap_edge_clearance} { set clear 0 }
+            }
+        }
+        if {$clear} { return [format %.3f $offset] }
+    }
+    error "straps: no offset keeps them $strap_edge_clearance um from both edges"
+}
+
+proc m5_offset {} {
+    global m5_width m5_spacing m5_pitch m5_offset_step
+    set width [ord::dbu_to_microns [[[block] getDieArea] dx]]
+    strap_offset $width $m5_width $m5_spacing $m5_pitch $m5_offset_step
+}
+
+# ----------------------------------------------------------------------------
 # Pins clear of the M5 straps
 # ----------------------------------------------------------------------------
 # As place_level_pins, but the north and south edges are closed to pins over
 # each M5 strap of the power grid, which runs out to both edges: a pin there
 # lay on the strap's metal (apb_prdata[13] on VSS)
 proc place_top_pins {} {
-    global m5_offset m5_width m5_spacing m5_pitch
+    global m5_width m5_spacing m5_pitch
     set die [[block] getDieArea]
     set width [ord::dbu_to_microns [$die dx]]
     set height [ord::dbu_to_microns [$die dy]]
@@ -260,7 +286,7 @@ proc place_top_pins {} {
     if {[llength $loose]} { error "pins: no group holds [lrange $loose 0 9]" }
 
     set excludes {}
-    for {set x $m5_offset} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
+    for {set x [m5_offset]} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
         foreach strap [list $x [expr {$x + $m5_width + $m5_spacing}]] {
             set from [format %.3f [expr {max(0.0, $strap - $::pin_strap_clearance)}]]
             set to   [format %.3f [expr {min($width, $strap + $m5_width + $::pin_strap_clearance)}]]

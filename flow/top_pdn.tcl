@@ -21,6 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+set m5_offset [m5_offset]
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
 # The M6 pairs keep strap_edge_clearance from the north and south edges,
@@ -30,20 +31,8 @@ set die_h [ord::dbu_to_microns [[[block] getDieArea] dy]]
 set m6_pitch 8.64
 set m6_width 0.288
 set m6_spacing 4.032
-proc m6_clear {offset} {
-    global die_h m6_pitch m6_width m6_spacing strap_edge_clearance
-    for {set y $offset} {$y < $die_h} {set y [expr {$y + $m6_pitch}]} {
-        foreach strap [list $y [expr {$y + $m6_width + $m6_spacing}]] {
-            if {$strap < $die_h && $strap + $m6_width > $die_h - $strap_edge_clearance} { return 0 }
-        }
-    }
-    return 1
-}
-for {set m6_offset $strap_edge_clearance} {$m6_offset < $m6_pitch} {set m6_offset [expr {$m6_offset + 0.064}]} {
-    if {[m6_clear $m6_offset]} break
-}
-if {$m6_offset >= $m6_pitch} { error "pdn: no M6 offset keeps the straps clear of both edges" }
-puts [format "pdn: M6 straps from %.3f um" $m6_offset]
+set m6_offset [strap_offset $die_h $m6_width $m6_spacing $m6_pitch 0.064]
+puts "pdn: M5 straps from $m5_offset um, M6 straps from $m6_offset um"
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # ----------------------------------------------------------------------------

@@ -88,14 +88,18 @@ set bump_pitch     40.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
 # M5 straps over the top's own area; pins keep this far from them
-set m5_offset      1.5
 set m5_width       0.12
 set m5_spacing     4.2
 set m5_pitch       8.64
 set pin_strap_clearance 0.3
 
-# Least distance of the M6 straps from the die's north and south edges
+# Least distance of the M5 straps from the west and east edges, and of the
+# M6 straps from the north and south edges, where the pins come in. Each
+# layer's offset is the first one, in steps of its track pitch, that keeps
+# it. An M5 strap at the east edge (offset 1.5 um) put its via stacks among
+# the walk response pins on M4, and left 575 router markers there.
 set strap_edge_clearance 2.0
+set m5_offset_step 0.048
 
 # Cut pitch of the via stacks from M6 up: pdngen's own pitch is closer than
 # the spacing rules of V6 and V8 allow
