@@ -46,9 +46,14 @@ source $kit_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Slices, pin edges facing the spine
 # ----------------------------------------------------------------------------
+# The columns stand one pitch apart, the slice's width and channel rounded
+# down to the column grid, so that no channel grows past slice_channel:
+# snapping each column on its own left one channel at 10.26 um
+set column_pitch [expr {floor(($slice_w + $slice_channel) / $column_grid) * $column_grid}]
+set first_x [snap [expr {($die_w - 3 * $column_pitch - $slice_w) / 2}] $column_grid]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [snap [expr {$side + $column * ($slice_w + $slice_channel)}] $column_grid]
+    lappend column_x [expr {$first_x + $column * $column_pitch}]
 }
 set south_y 0.0
 set north_y [expr {$die_h - $slice_h}]
