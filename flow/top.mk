@@ -16,13 +16,17 @@ TOP_SCRIPTS     := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan_c
                    $(FLOW_DIR)/dtc_top/settings.tcl $(FLOW_DIR)/top_common.tcl $(FLOW_DIR)/top_settings.tcl \
                    tools/pnr_log_check.sh $(KIT_DIR)/config.mk
 
-# The top is built on a copy of the routed slice's hand-off views, taken
+# The top is built on a copy of the routed slice's hand-off files, taken
 # when their content changes, so that its layout, GDS and sign-off keep to
-# one slice while the slice is rebuilt
-TOP_SLICE_SOURCE ?= $(BUILD)/dtc_slice/handoff
-TOP_SLICE_VIEWS  ?= $(TOP_DIR)/slice
-TOP_SLICE_KINDS  := .lef .gds .v .spef .sdc _ss.lib _ff.lib _tt.lib
-TOP_SLICE_COPY   := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
+# one slice while the slice is rebuilt. Its timing views are written again
+# from the copy's netlist, parasitics and constraints, so that the top is
+# timed as flat timing sees the slice.
+TOP_SLICE_SOURCE  ?= $(BUILD)/dtc_slice/handoff
+TOP_SLICE_VIEWS   ?= $(TOP_DIR)/slice
+TOP_SLICE_KINDS   := .lef .gds .v .spef .sdc
+TOP_SLICE_COPY    := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
+TOP_SLICE_CORNERS := ss ff tt
+TOP_SLICE_LIBS    := $(foreach corner,$(TOP_SLICE_CORNERS),$(TOP_SLICE_VIEWS)/dtc_slice_$(corner).lib)
 
 TOP_ENV = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_DIR) \
           TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
@@ -45,7 +49,19 @@ $(TOP_SLICE_COPY) &: $(call top_stamp,slice)
 	@mkdir -p $(TOP_SLICE_VIEWS)
 	cp $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) $(TOP_SLICE_VIEWS)/
 
-toplevel-slice: $(TOP_SLICE_COPY)
+$(call top_stamp,slice_views): $(TOP_SLICE_COPY) $(FLOW_DIR)/top_slice_views.tcl $(TOP_SCRIPTS) FORCE
+	$(call write_stamp,$(TOP_SLICE_CORNERS) $(PNR_RUN))
+
+# One session a corner
+$(TOP_SLICE_LIBS) &: $(call top_stamp,slice_views)
+	@mkdir -p $(TOP_DIR)/logs
+	@for corner in $(TOP_SLICE_CORNERS); do \
+	    log=$(TOP_DIR)/logs/top_slice_views_$$corner.log; \
+	    env $(TOP_ENV) VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/top_slice_views.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    $(PNR_LOG_CHECK) $$log || exit 1; done
+
+toplevel-slice: $(TOP_SLICE_COPY) $(TOP_SLICE_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis against the slice's slow-corner view
@@ -70,7 +86,7 @@ $(TOP_NETLIST): $(call top_stamp,top_synth)
 # its script or the shared scripts changes
 define top_stage
 $(call top_stamp,$(1)): $(2) $(FLOW_DIR)/$(1).tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
-                        $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib $(TOP_SLICE_VIEWS)/dtc_slice_ff.lib FORCE
+                        $(TOP_SLICE_LIBS) FORCE
 	$$(call write_stamp,$(PNR_RUN))
 
 $(TOP_DIR)/$(1).odb: $(call top_stamp,$(1))
@@ -138,7 +154,7 @@ TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/dtc_top,.v .lef .gds _func.sdc _sh
                    $(foreach corner,$(TOP_HANDOFF_CORNERS),_$(corner).spef))
 
 $(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(TOP_SCRIPTS) \
-                           $(TOP_SDC) FORCE
+                           $(TOP_SDC) $(TOP_SLICE_LIBS) FORCE
 	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(PNR_RUN))
 
 # One session a corner, as for the slice's views, and one a mode

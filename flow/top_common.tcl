@@ -232,6 +232,35 @@ proc check_top_constrained {} {
 }
 
 # ----------------------------------------------------------------------------
+# Parasitic annotation
+# ----------------------------------------------------------------------------
+# Drivers that have no parasitics, and those that have them in part, once
+# a SPEF is read. A driver whose net reaches no load (an unused carry or a
+# spare macro bit) has no wire and is left out.
+proc unannotated_loaded_drivers {} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found \d+ unannotated drivers} $text]} {
+        error "parasitics: the annotation report has no summary"
+    }
+    set missing {}
+    set partial {}
+    set list missing
+    foreach line [split $text "\n"] {
+        if {[regexp {partially unannotated drivers} $line]} { set list partial }
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            set ends [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+            if {$ends < 2} continue
+        }
+        lappend $list $name
+    }
+    return [list $missing $partial $text]
+}
+
+# ----------------------------------------------------------------------------
 # Strap offsets clear of the pin edges
 # ----------------------------------------------------------------------------
 # First offset from strap_edge_clearance on, in steps of step, at which no
