@@ -259,6 +259,49 @@ foreach inst $slices {
     }
 }
 
+# Placement buffered those links, and their buffers are left with no driver
+# and no load: 28 of them stayed in the netlist with open inputs. Buffers
+# and inverters so cut off go, until none is left.
+proc net_driven {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return 1 } }
+    return 0
+}
+
+proc net_loaded {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return 1 } }
+    return 0
+}
+
+proc cut_off_repeaters {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[block] getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set in ""
+            set out ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { set in [$iterm getNet] }
+                if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+            }
+            if {$in ne "" && $in ne "NULL" && [net_driven $in] && $out ne "" && $out ne "NULL" && [net_loaded $out]} continue
+            odb::dbInst_destroy $inst
+            foreach net [list $in $out] {
+                if {$net ne "" && $net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+puts "scan stitch: [cut_off_repeaters] buffers of the old links removed"
+
 set report [open $reports/top_scan_chains.txt w]
 set index 0
 foreach chain $chains {
