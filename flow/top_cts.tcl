@@ -33,9 +33,36 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
 
 # The builder left the leaves of the west block's far ends in the spine,
-# 150 um from their registers (a clock slew of 240 ps): long tree nets are
-# buffered along their route
-repair_clock_nets -max_wire_length $clock_max_wire
+# 150 um from their registers, at a clock slew of 240 ps. A leaf buffer whose
+# registers lie farther than clock_max_wire moves to their centre, and
+# legalization puts it in a row there. Buffering those nets along their
+# route instead put 150 ps on every register's latency.
+set moved 0
+foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x0 y0
+    set sinks 0
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {![is_flop [[$sink getMaster] getName]]} { set sinks -1; break }
+        lassign [$sink getLocation] x y
+        incr sinks
+        incr sum_x $x
+        incr sum_y $y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+    if {$sinks <= 0 || [ord::dbu_to_microns $far] <= $clock_max_wire} continue
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "cts: $moved leaf buffers moved to their registers"
 adopt_new_cells
 global_connect
 detailed_placement
@@ -53,31 +80,87 @@ report_clock_latency -digits 1 > $reports/top_cts.latency.txt
 report_clock_skew -digits 1
 
 # Arrival at each slice's clock pin plus the slice's own tree, as its slow
-# view gives it, against the mean arrival at the top's registers
-proc slice_tree {} {
+# view gives it at the pin's slew, against the mean arrival at the top's
+# registers
+proc slice_tree {slew} {
     set file [dict get [lindex [lindex $::blocks 0] 2] ss]
     set handle [open $file]
     set text [read $handle]
     close $handle
-    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([^"]*)"}
-    if {![regexp $pattern $text -> row]} { error "cts: $file has no max_clock_tree_path" }
-    return [lindex [split $row ,] 0]
+    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"}
+    if {![regexp $pattern $text -> template row]} { error "cts: $file has no max_clock_tree_path" }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
+    if {![regexp $pattern $text -> index]} { error "cts: $file has no template $template" }
+    set slews [split $index ,]
+    set delays [split $row ,]
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    lassign [lrange $slews $i-1 $i] s0 s1
+    lassign [lrange $delays $i-1 $i] d0 d1
+    expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock == 1"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock == 1"] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set tree [slice_tree]
+
+proc report_balance {handle title} {
+    global south_slices north_slices
+    set arrivals [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $handle $title
+    puts $handle [format "Top registers on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps (slow corner, late)" \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    puts $handle [format "%-12s %10s %12s %14s %10s" Slice "Pin (ps)" "Own tree" "Slice flops" "Offset"]
+    set offsets [dict create]
+    foreach slice [concat $south_slices $north_slices] {
+        set arrival [get_property [get_pins $slice/clk] arrival_max_rise]
+        set tree [slice_tree [get_property [get_pins $slice/clk] slew_max]]
+        set flops [expr {$arrival + $tree}]
+        dict set offsets $slice [expr {$flops - $mean}]
+        puts $handle [format "%-12s %10.1f %12.1f %14.1f %10.1f" $slice $arrival $tree $flops [dict get $offsets $slice]]
+    }
+    puts $handle ""
+    return $offsets
+}
+
 set balance [open $reports/top_cts.balance.txt w]
-puts $balance [format "Top registers on clk: %d, mean arrival %.1f ps (slow corner, late)" [llength $arrivals] $mean]
-puts $balance [format "%-12s %10s %12s %14s %10s" Slice "Pin (ps)" "Own tree" "Slice flops" "Offset"]
-foreach slice [concat $south_slices $north_slices] {
-    set arrival [get_property [get_pins $slice/clk] arrival_max_rise]
-    set flops [expr {$arrival + $tree}]
-    puts $balance [format "%-12s %10.1f %12.1f %14.1f %10.1f" $slice $arrival $tree $flops [expr {$flops - $mean}]]
+set offsets [report_balance $balance "As built"]
+
+# A slice that the tree starts earlier than slice_trim_least gets buffers
+# ahead of its clock pin, one for each slice_trim_step of the gap. The
+# builder left the slices 16 to 45 ps early at the slow corner, and a slice
+# that starts early costs hold padding at every one of its outputs.
+set trim_master [[ord::get_db] findMaster $slice_trim_buffer]
+dict for {slice offset} $offsets {
+    if {$offset > -$slice_trim_least} continue
+    set count [expr {min($slice_trim_most, max(1, int(round(-$offset / $slice_trim_step))))}]
+    set pin [[[block] findInst $slice] findITerm clk]
+    set feed [$pin getNet]
+    lassign [$pin getAvgXY] ok px py
+    $pin disconnect
+    for {set i 1} {$i <= $count} {incr i} {
+        set name "clkbuf_trim_${slice}_$i"
+        set buffer [odb::dbInst_create [block] $trim_master $name]
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create [block] "${name}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        set feed $net
+    }
+    $pin connect $feed
+    puts [format "cts: %s %.1f ps early, %d trim buffers" $slice $offset $count]
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_balance $balance "With the trim buffers"
 close $balance
 puts [exec cat $reports/top_cts.balance.txt]
 foreach corner $corners {

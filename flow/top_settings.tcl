@@ -129,6 +129,14 @@ set clock_max_skew     30
 set clock_max_slew     45
 set clock_max_wire     60
 
+# Slices whose registers the tree starts early are trimmed by buffers; one
+# BUFx4 adds about 40 ps at the slow corner, the slice's slower tree behind
+# it included
+set slice_trim_buffer  BUFx4_ASAP7_75t_R
+set slice_trim_least   20
+set slice_trim_step    40
+set slice_trim_most    3
+
 # Hold is repaired at both corners, the fast one binding, with these margins
 # over the Liberty checks, after the tree and on global routes. The slices'
 # own trees scale more from the slow to the fast corner than the top's
