@@ -17,7 +17,18 @@ foreach {layers share} $grt_adjustment {
 # Route: any gcell edge over its adjusted capacity stops the flow
 # ----------------------------------------------------------------------------
 # The router accepts edges over the adjusted capacity while they have free
-# tracks and lists them in the congestion report, so that is counted
+# tracks and lists them in the congestion report, so that is counted. A
+# route that finds none leaves the last route's markers in the design and
+# writes those into its report, so they are cleared before each route.
+proc clear_route_markers {} {
+    set category [[block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} return
+    odb::dbMarkerCategory_destroy $category
+    if {[[block] findMarkerCategory "Global route"] ne "NULL"} {
+        error "global route: the last route's markers could not be cleared"
+    }
+}
+
 proc overflow_edges {file} {
     if {![file exists $file]} { return 0 }
     set handle [open $file]
@@ -28,6 +39,7 @@ proc overflow_edges {file} {
 
 set congestion $reports/top_grt_first.congestion.rpt
 file delete -force $congestion
+clear_route_markers
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
 puts "global route: [overflow_edges $congestion] gcell edges over capacity"
 report_stage top_grt_first global_routing
@@ -36,15 +48,19 @@ report_stage top_grt_first global_routing
 # Repair on the routed estimates, then route again whole
 # ----------------------------------------------------------------------------
 repair_design
-# Setup repair keeps the tree as built: its last pass moved the clocks of
-# late registers and left 4,478 hold misses behind it
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Hold goes first, so that setup repair sees the padding and keeps it off
+# the late branches: setup first, then hold, put hold buffers on late paths
+# (10,500 of them, and -30.7 ps after the second route), and hold first
+# left 5,716 and +26.4 ps. Setup repair keeps the tree as built: its last
+# pass moved the clocks of late registers and left 4,478 hold misses.
 repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 adopt_new_cells
 detailed_placement
 
 set congestion $reports/top_grt.congestion.rpt
 file delete -force $congestion
+clear_route_markers
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
 set overflow [overflow_edges $congestion]
 puts "global route: $overflow gcell edges over capacity after repair"

@@ -113,9 +113,11 @@ set stack_cut_pitch 0.114
 set route_layers      M2-M7
 set route_adjustment  0.25
 
-# The layout's own global route keeps less back above M2, as the slice does:
-# at 0.25 the spine kept 75 gcell edges one or two tracks over
-set grt_adjustment    {M2 0.20 M3-M7 0.15}
+# The layout's own global route keeps less back, as the slice does: at 0.25
+# the spine kept 75 gcell edges one or two tracks over, at 0.20 on M2 and
+# 0.15 above it 7, and at 0.15 and 0.10 one or two, at the mouth of the
+# north middle channel, where the APB's wires turn into the spine
+set grt_adjustment    {M2 0.10 M3-M7 0.05}
 
 # ----------------------------------------------------------------------------
 # Clock trees
