@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/top_common.tcl
 
 set clock_tree_built 1
-load_top_stage top_drt
+load_top_stage top_eco
 setup_layers
 set_signoff_aim -off
 lassign [split $signal_layers -] bottom_layer top_layer

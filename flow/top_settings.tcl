@@ -149,6 +149,11 @@ set setup_margin       0
 set hold_margin        10
 set route_hold_margin  5
 
+# The routed top's ECO repairs setup below this slack on extracted wires.
+# Sign-off counts the port budgets from a register nearer its own mean
+# arrival, and read the last input path 5.5 ps worse than the flow did.
+set eco_setup_margin   15
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
