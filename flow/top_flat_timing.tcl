@@ -30,29 +30,21 @@ if {[llength $slices] != 8} { error "flat timing: the linked top has [llength $s
 # ----------------------------------------------------------------------------
 # Parasitics: the top's file, and the slice's file for each copy by its path
 # ----------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, so each corner reads the same files
-foreach corner $corners {
-    read_spef -corner $corner $::env(FLAT_TOP_SPEF)
-    foreach slice $slices {
-        read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF)
-    }
+# ASAP7 has one set of extraction rules, so each file serves every corner
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-# Every driver with wires must be annotated in full: a slice read without
+# Every driver with loads must be annotated in full: a slice read without
 # its parasitics would time as if its wires were free
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+lassign [unannotated_loaded_drivers] missing partial annotation
 set handle [open $flat_dir/$mode.annotation.txt w]
 puts $handle $annotation
 close $handle
-set unannotated 0
-set partial 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-if {![regexp {unannotated drivers} $annotation]} {
-    error "flat timing: no annotation summary; see $flat_dir/$mode.annotation.txt"
-}
-if {$unannotated || $partial} {
-    lappend failed [format "%d drivers not annotated, %d in part" $unannotated $partial]
+if {[llength $missing] || [llength $partial]} {
+    lappend failed [format "%d drivers not annotated, %d in part, such as %s" [llength $missing] [llength $partial] \
+        [lrange [concat $missing $partial] 0 2]]
 }
 
 # ----------------------------------------------------------------------------
