@@ -237,14 +237,15 @@ toplevel-signoff: $(TOP_HANDOFF)
 # ----------------------------------------------------------------------------
 # Pictures of the placed and the routed top
 # ----------------------------------------------------------------------------
+TOP_PICTURE_WIDTH ?= 1000
 top_picture = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) BLOCK_LEFS="$(TOP_SLICE_VIEWS)/dtc_slice.lef" \
-              PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-                  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(2) 2>&1
+              PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -no_splash -exit $(FLOW_DIR)/top_picture.tcl > $(2) 2>&1
 
-$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/picture.tcl
+$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_picture.tcl
 	$(call top_picture,$(TOP_DIR)/top_place.def,$(TOP_DIR)/logs/top_place.picture.log)
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/top_finish.odb $(FLOW_DIR)/picture.tcl
+$(TOP_DIR)/final.png: $(TOP_DIR)/top_finish.odb $(FLOW_DIR)/top_picture.tcl
 	$(call top_picture,$(TOP_DIR)/top_finish.def,$(TOP_DIR)/logs/final.picture.log)
 
 toplevel-picture:       $(TOP_DIR)/top_place.png
