@@ -219,6 +219,7 @@ proc release {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} return
     $iterm disconnect
+    lappend ::released [$net getName]
     drop_if_idle $net
 }
 
@@ -253,6 +254,7 @@ proc output_net {iterm name} {
     return $net
 }
 
+set released {}
 foreach inst $slices {
     foreach iterm [$inst getITerms] {
         if {[regexp "^($scan_in_port|$scan_out_port)\\\[" [[$iterm getMTerm] getName]]} { release $iterm }
@@ -261,7 +263,7 @@ foreach inst $slices {
 
 # Placement buffered those links, and their buffers are left with no driver
 # and no load: 28 of them stayed in the netlist with open inputs. Buffers
-# and inverters so cut off go, until none is left.
+# and inverters so cut off go, net by net from the released ones.
 proc net_driven {net} {
     if {[llength [$net getBTerms]]} { return 1 }
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return 1 } }
@@ -274,33 +276,33 @@ proc net_loaded {net} {
     return 0
 }
 
-proc cut_off_repeaters {} {
+proc repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+proc cut_off_repeaters {names} {
     set removed 0
-    set found 1
-    while {$found} {
-        set found 0
-        foreach inst [[block] getInsts] {
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-            set in ""
-            set out ""
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { set in [$iterm getNet] }
-                if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
-            }
-            if {$in ne "" && $in ne "NULL" && [net_driven $in] && $out ne "" && $out ne "NULL" && [net_loaded $out]} continue
-            odb::dbInst_destroy $inst
-            foreach net [list $in $out] {
-                if {$net ne "" && $net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-                    odb::dbNet_destroy $net
+    while {[llength $names]} {
+        set net [[block] findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL"} continue
+        set driven [net_driven $net]
+        set loaded [net_loaded $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![repeater $inst]} continue
+            if {([$iterm isInputSignal] && !$driven) || ([$iterm isOutputSignal] && !$loaded)} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next ne "NULL" && $next ne $net} { lappend names [$next getName] }
                 }
+                odb::dbInst_destroy $inst
+                incr removed
             }
-            incr removed
-            set found 1
         }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
     }
     return $removed
 }
-puts "scan stitch: [cut_off_repeaters] buffers of the old links removed"
+puts "scan stitch: [cut_off_repeaters $released] buffers of the old links removed"
 
 set report [open $reports/top_scan_chains.txt w]
 set index 0
