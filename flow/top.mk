@@ -16,13 +16,17 @@ TOP_SCRIPTS     := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan_c
                    $(FLOW_DIR)/dtc_top/settings.tcl $(FLOW_DIR)/top_common.tcl $(FLOW_DIR)/top_settings.tcl \
                    tools/pnr_log_check.sh $(KIT_DIR)/config.mk
 
-# The top is built on a copy of the routed slice's hand-off views, taken
+# The top is built on a copy of the routed slice's hand-off files, taken
 # when their content changes, so that its layout, GDS and sign-off keep to
-# one slice while the slice is rebuilt
-TOP_SLICE_SOURCE ?= $(BUILD)/dtc_slice/handoff
-TOP_SLICE_VIEWS  ?= $(TOP_DIR)/slice
-TOP_SLICE_KINDS  := .lef .gds .v .spef .sdc _ss.lib _ff.lib _tt.lib
-TOP_SLICE_COPY   := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
+# one slice while the slice is rebuilt. Its timing views are written again
+# from the copy's netlist, parasitics and constraints, so that the top is
+# timed as flat timing sees the slice.
+TOP_SLICE_SOURCE  ?= $(BUILD)/dtc_slice/handoff
+TOP_SLICE_VIEWS   ?= $(TOP_DIR)/slice
+TOP_SLICE_KINDS   := .lef .gds .v .spef .sdc
+TOP_SLICE_COPY    := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
+TOP_SLICE_CORNERS := ss ff tt
+TOP_SLICE_LIBS    := $(foreach corner,$(TOP_SLICE_CORNERS),$(TOP_SLICE_VIEWS)/dtc_slice_$(corner).lib)
 
 TOP_ENV = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(TOP_DIR) \
           TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
@@ -32,7 +36,7 @@ top_stamp = $(TOP_DIR)/stamps/$(1)
 .PHONY: toplevel toplevel-synth toplevel-floorplan toplevel-pdn toplevel-swap toplevel-gpl \
         toplevel-stitch toplevel-place toplevel-route toplevel-crossings toplevel-dr09 \
         toplevel-early toplevel-picture toplevel-slice toplevel-cts toplevel-grt toplevel-drt \
-        toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
+        toplevel-eco toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
         toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff
 
 # ----------------------------------------------------------------------------
@@ -45,7 +49,19 @@ $(TOP_SLICE_COPY) &: $(call top_stamp,slice)
 	@mkdir -p $(TOP_SLICE_VIEWS)
 	cp $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) $(TOP_SLICE_VIEWS)/
 
-toplevel-slice: $(TOP_SLICE_COPY)
+$(call top_stamp,slice_views): $(TOP_SLICE_COPY) $(FLOW_DIR)/top_slice_views.tcl $(TOP_SCRIPTS) FORCE
+	$(call write_stamp,$(TOP_SLICE_CORNERS) $(PNR_RUN))
+
+# One session a corner
+$(TOP_SLICE_LIBS) &: $(call top_stamp,slice_views)
+	@mkdir -p $(TOP_DIR)/logs
+	@for corner in $(TOP_SLICE_CORNERS); do \
+	    log=$(TOP_DIR)/logs/top_slice_views_$$corner.log; \
+	    env $(TOP_ENV) VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/top_slice_views.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    $(PNR_LOG_CHECK) $$log || exit 1; done
+
+toplevel-slice: $(TOP_SLICE_COPY) $(TOP_SLICE_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis against the slice's slow-corner view
@@ -70,7 +86,7 @@ $(TOP_NETLIST): $(call top_stamp,top_synth)
 # its script or the shared scripts changes
 define top_stage
 $(call top_stamp,$(1)): $(2) $(FLOW_DIR)/$(1).tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
-                        $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib $(TOP_SLICE_VIEWS)/dtc_slice_ff.lib FORCE
+                        $(TOP_SLICE_LIBS) FORCE
 	$$(call write_stamp,$(PNR_RUN))
 
 $(TOP_DIR)/$(1).odb: $(call top_stamp,$(1))
@@ -89,7 +105,8 @@ $(eval $(call top_stage,top_place,$(TOP_DIR)/top_stitch.odb))
 $(eval $(call top_stage,top_cts,$(TOP_DIR)/top_place.odb))
 $(eval $(call top_stage,top_grt,$(TOP_DIR)/top_cts.odb))
 $(eval $(call top_stage,top_drt,$(TOP_DIR)/top_grt.odb))
-$(eval $(call top_stage,top_finish,$(TOP_DIR)/top_drt.odb))
+$(eval $(call top_stage,top_eco,$(TOP_DIR)/top_drt.odb))
+$(eval $(call top_stage,top_finish,$(TOP_DIR)/top_eco.odb))
 
 toplevel-synth:     $(TOP_NETLIST)
 toplevel-floorplan: $(TOP_DIR)/top_floorplan.odb
@@ -101,6 +118,7 @@ toplevel-place:     $(TOP_DIR)/top_place.odb
 toplevel-cts:       $(TOP_DIR)/top_cts.odb
 toplevel-grt:       $(TOP_DIR)/top_grt.odb
 toplevel-drt:       $(TOP_DIR)/top_drt.odb
+toplevel-eco:       $(TOP_DIR)/top_eco.odb
 toplevel-finish:    $(TOP_DIR)/top_finish.odb
 toplevel:           toplevel-handoff
 
@@ -138,7 +156,7 @@ TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/dtc_top,.v .lef .gds _func.sdc _sh
                    $(foreach corner,$(TOP_HANDOFF_CORNERS),_$(corner).spef))
 
 $(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(TOP_SCRIPTS) \
-                           $(TOP_SDC) FORCE
+                           $(TOP_SDC) $(TOP_SLICE_LIBS) FORCE
 	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(PNR_RUN))
 
 # One session a corner, as for the slice's views, and one a mode
@@ -219,14 +237,15 @@ toplevel-signoff: $(TOP_HANDOFF)
 # ----------------------------------------------------------------------------
 # Pictures of the placed and the routed top
 # ----------------------------------------------------------------------------
+TOP_PICTURE_WIDTH ?= 1000
 top_picture = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) BLOCK_LEFS="$(TOP_SLICE_VIEWS)/dtc_slice.lef" \
-              PICTURE_DEF=$(1) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-                  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(2) 2>&1
+              PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -no_splash -exit $(FLOW_DIR)/top_picture.tcl > $(2) 2>&1
 
-$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/picture.tcl
+$(TOP_DIR)/top_place.png: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_picture.tcl
 	$(call top_picture,$(TOP_DIR)/top_place.def,$(TOP_DIR)/logs/top_place.picture.log)
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/top_finish.odb $(FLOW_DIR)/picture.tcl
+$(TOP_DIR)/final.png: $(TOP_DIR)/top_finish.odb $(FLOW_DIR)/top_picture.tcl
 	$(call top_picture,$(TOP_DIR)/top_finish.def,$(TOP_DIR)/logs/final.picture.log)
 
 toplevel-picture:       $(TOP_DIR)/top_place.png

@@ -230,3 +230,97 @@ proc check_top_constrained {} {
         error "check_setup found unconstrained endpoints, unclocked registers or loops"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Parasitic annotation
+# ----------------------------------------------------------------------------
+# Drivers that have no parasitics, and those that have them in part, once
+# a SPEF is read. A driver whose net reaches no load (an unused carry or a
+# spare macro bit) has no wire and is left out.
+proc unannotated_loaded_drivers {} {
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found \d+ unannotated drivers} $text]} {
+        error "parasitics: the annotation report has no summary"
+    }
+    set missing {}
+    set partial {}
+    set list missing
+    foreach line [split $text "\n"] {
+        if {[regexp {partially unannotated drivers} $line]} { set list partial }
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            set ends [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+            if {$ends < 2} continue
+        }
+        lappend $list $name
+    }
+    return [list $missing $partial $text]
+}
+
+# ----------------------------------------------------------------------------
+# Strap offsets clear of the pin edges
+# ----------------------------------------------------------------------------
+# First offset from strap_edge_clearance on, in steps of step, at which no
+# strap of a pair pattern comes within strap_edge_clearance of the far edge
+proc strap_offset {length width spacing pitch step} {
+    global strap_edge_clearance
+    for {set offset $strap_edge_clearance} {$offset < $strap_edge_clearance + $pitch} \
+        {set offset [expr {$offset + $step}]} {
+        set clear 1
+        for {set x $offset} {$x < $length} {set x [expr {$x + $pitch}]} {
+            foreach strap [list $x [expr {$x + $width + $spacing}]] {
+                if {$strap < $length && $strap + $width > $length - $strap_edge_clearance} { set clear 0 }
+            }
+        }
+        if {$clear} { return [format %.3f $offset] }
+    }
+    error "straps: no offset keeps them $strap_edge_clearance um from both edges"
+}
+
+proc m5_offset {} {
+    global m5_width m5_spacing m5_pitch m5_offset_step
+    set width [ord::dbu_to_microns [[[block] getDieArea] dx]]
+    strap_offset $width $m5_width $m5_spacing $m5_pitch $m5_offset_step
+}
+
+# ----------------------------------------------------------------------------
+# Pins clear of the M5 straps
+# ----------------------------------------------------------------------------
+# As place_level_pins, but the north and south edges are closed to pins over
+# each M5 strap of the power grid, which runs out to both edges: a pin there
+# lay on the strap's metal (apb_prdata[13] on VSS)
+proc place_top_pins {} {
+    global m5_width m5_spacing m5_pitch
+    set die [[block] getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set grouped {}
+    foreach {group spec} $::pin_groups {
+        lassign $spec edge from to patterns
+        set length [expr {$edge in {top bottom} ? $width : $height}]
+        set ports [get_ports $patterns]
+        if {![llength $ports]} { error "pins: group $group names no port" }
+        set_io_pin_constraint -pin_names $ports \
+            -region $edge:[expr {$from * $length}]-[expr {$to * $length}]
+        foreach port $ports { lappend grouped [get_full_name $port] }
+    }
+    set loose {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $grouped} { lappend loose [$bterm getName] }
+    }
+    if {[llength $loose]} { error "pins: no group holds [lrange $loose 0 9]" }
+
+    set excludes {}
+    for {set x [m5_offset]} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
+        foreach strap [list $x [expr {$x + $m5_width + $m5_spacing}]] {
+            set from [format %.3f [expr {max(0.0, $strap - $::pin_strap_clearance)}]]
+            set to   [format %.3f [expr {min($width, $strap + $m5_width + $::pin_strap_clearance)}]]
+            lappend excludes -exclude top:$from-$to -exclude bottom:$from-$to
+        }
+    }
+    place_pins -hor_layers [dict get $::pin_layers hor] -ver_layers [dict get $::pin_layers ver] {*}$excludes
+}

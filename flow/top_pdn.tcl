@@ -21,8 +21,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 4.2   -pitch 8.64 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 2.0
+set m5_offset [m5_offset]
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+# The M6 pairs keep strap_edge_clearance from the north and south edges,
+# where the APB and test pins come in on M5 and M7: a strap at the north
+# edge left 44 router markers between those pins' vias and VSS
+set die_h [ord::dbu_to_microns [[[block] getDieArea] dy]]
+set m6_pitch 8.64
+set m6_width 0.288
+set m6_spacing 4.032
+set m6_offset [strap_offset $die_h $m6_width $m6_spacing $m6_pitch 0.064]
+puts "pdn: M5 straps from $m5_offset um, M6 straps from $m6_offset um"
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # ----------------------------------------------------------------------------
 # Mesh over the whole die

@@ -87,6 +87,20 @@ set mesh_width     1.6
 set bump_pitch     40.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
+# M5 straps over the top's own area; pins keep this far from them
+set m5_width       0.12
+set m5_spacing     4.2
+set m5_pitch       8.64
+set pin_strap_clearance 0.3
+
+# Least distance of the M5 straps from the west and east edges, and of the
+# M6 straps from the north and south edges, where the pins come in. Each
+# layer's offset is the first one, in steps of its track pitch, that keeps
+# it. An M5 strap at the east edge (offset 1.5 um) put its via stacks among
+# the walk response pins on M4, and left 575 router markers there.
+set strap_edge_clearance 2.0
+set m5_offset_step 0.048
+
 # Cut pitch of the via stacks from M6 up: pdngen's own pitch is closer than
 # the spacing rules of V6 and V8 allow
 set stack_cut_pitch 0.114
@@ -99,9 +113,11 @@ set stack_cut_pitch 0.114
 set route_layers      M2-M7
 set route_adjustment  0.25
 
-# The layout's own global route keeps less back above M2, as the slice does:
-# at 0.25 the spine kept 75 gcell edges one or two tracks over
-set grt_adjustment    {M2 0.20 M3-M7 0.15}
+# The layout's own global route keeps less back, as the slice does: at 0.25
+# the spine kept 75 gcell edges one or two tracks over, at 0.20 on M2 and
+# 0.15 above it 7, and at 0.15 and 0.10 one or two, at the mouth of the
+# north middle channel, where the APB's wires turn into the spine
+set grt_adjustment    {M2 0.10 M3-M7 0.05}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -115,6 +131,14 @@ set clock_max_skew     30
 set clock_max_slew     45
 set clock_max_wire     60
 
+# Slices whose registers the tree starts early are trimmed by buffers; one
+# BUFx4 adds about 40 ps at the slow corner, the slice's slower tree behind
+# it included
+set slice_trim_buffer  BUFx4_ASAP7_75t_R
+set slice_trim_least   20
+set slice_trim_step    40
+set slice_trim_most    3
+
 # Hold is repaired at both corners, the fast one binding, with these margins
 # over the Liberty checks, after the tree and on global routes. The slices'
 # own trees scale more from the slow to the fast corner than the top's
@@ -124,6 +148,11 @@ set clock_max_wire     60
 set setup_margin       0
 set hold_margin        10
 set route_hold_margin  5
+
+# The routed top's ECO repairs setup below this slack on extracted wires.
+# Sign-off counts the port budgets from a register nearer its own mean
+# arrival, and read the last input path 5.5 ps worse than the flow did.
+set eco_setup_margin   15
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -219,6 +219,7 @@ proc release {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} return
     $iterm disconnect
+    lappend ::released [$net getName]
     drop_if_idle $net
 }
 
@@ -253,11 +254,55 @@ proc output_net {iterm name} {
     return $net
 }
 
+set released {}
 foreach inst $slices {
     foreach iterm [$inst getITerms] {
         if {[regexp "^($scan_in_port|$scan_out_port)\\\[" [[$iterm getMTerm] getName]]} { release $iterm }
     }
 }
+
+# Placement buffered those links, and their buffers are left with no driver
+# and no load: 28 of them stayed in the netlist with open inputs. Buffers
+# and inverters so cut off go, net by net from the released ones.
+proc net_driven {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return 1 } }
+    return 0
+}
+
+proc net_loaded {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return 1 } }
+    return 0
+}
+
+proc repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+
+proc cut_off_repeaters {names} {
+    set removed 0
+    while {[llength $names]} {
+        set net [[block] findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL"} continue
+        set driven [net_driven $net]
+        set loaded [net_loaded $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![repeater $inst]} continue
+            if {([$iterm isInputSignal] && !$driven) || ([$iterm isOutputSignal] && !$loaded)} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next ne "NULL" && $next ne $net} { lappend names [$next getName] }
+                }
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    return $removed
+}
+puts "scan stitch: [cut_off_repeaters $released] buffers of the old links removed"
 
 set report [open $reports/top_scan_chains.txt w]
 set index 0
