@@ -16,7 +16,7 @@ SYNTH_RUN     = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn to
 # ----------------------------------------------------------------------------
 # Layout: laypnr runs OpenROAD Tcl with a pinned thread count
 # ----------------------------------------------------------------------------
-PNR_RUN = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_init -no_splash -exit
+PNR_RUN = THREADS=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # Log lines that stop the flow although laypnr went on
 PNR_LOG_CHECK = tools/pnr_log_check.sh

@@ -1,0 +1,19 @@
+# ============================================================================
+# pnr_hooks.tcl  Router commands that the layout stages call by role
+# ============================================================================
+
+# Markers that remain after the router mends a routed block
+proc route_mend {} {
+    return [finish_route]
+}
+
+# Opens, dead ends and rings of the routed wiring, by metal alone
+proc wiring_faults {} {
+    return [check_wiring]
+}
+
+# Timing and repair on the flow's own derates and margins, without the
+# router's built-in aim at the sign-off reading
+proc plain_repair_timing {} {
+    set_signoff_aim -off
+}
