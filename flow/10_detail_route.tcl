@@ -16,7 +16,7 @@ set markers $reports/10_drc.rpt
 detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer $top_layer -verbose 1
 
-set left [finish_route]
+set left [route_mend]
 puts "detailed route: $left markers left"
 if {$left} {
     write_db $out_dir/10_detail_route.failed.odb
@@ -26,8 +26,8 @@ if {$left} {
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-set faults [check_wiring]
-if {$faults} { error "detailed route: check_wiring found $faults faults" }
+set faults [wiring_faults]
+if {$faults} { error "detailed route: the wiring check found $faults faults" }
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_stage 10_detail_route none

@@ -17,7 +17,7 @@ if {$antennas} {
     repair_antennas -ratio_margin 10
     detailed_route -output_drc $reports/11_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer $top_layer -verbose 1
-    set left [finish_route]
+    set left [route_mend]
     if {$left} { error "finish: $left markers left after the antenna repair" }
     set antennas [check_antennas -report_file $reports/11_antennas.rpt]
     if {$antennas} { error "finish: $antennas antenna violations left" }
@@ -51,8 +51,8 @@ puts "finish: $taps taps, $fillers fillers"
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
-set faults [check_wiring]
-if {$faults} { error "finish: check_wiring found $faults faults" }
+set faults [wiring_faults]
+if {$faults} { error "finish: the wiring check found $faults faults" }
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_stage 11_finish none
 

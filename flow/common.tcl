@@ -11,6 +11,9 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 source $flow_dir/kit.tcl
+
+# Commands of the layout tool that the stages call by role
+source $::env(PNR_HOOKS)
 source $flow_dir/$level/settings.tcl
 
 # ----------------------------------------------------------------------------

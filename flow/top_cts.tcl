@@ -9,7 +9,7 @@ load_top_stage top_place
 setup_layers
 
 # Repairs buffer for the limits and for timing alone, never for crosstalk
-set_signoff_aim -off
+plain_repair_timing
 
 # ----------------------------------------------------------------------------
 # Trees

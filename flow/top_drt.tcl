@@ -8,7 +8,7 @@ source $flow_dir/top_common.tcl
 set clock_tree_built 1
 load_top_stage top_grt
 setup_layers
-set_signoff_aim -off
+plain_repair_timing
 read_guides $out_dir/top_grt.guide
 
 # ----------------------------------------------------------------------------
@@ -19,15 +19,15 @@ set markers $reports/top_drt.drc.rpt
 detailed_route -output_drc $markers -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
 
-set left [finish_route]
+set left [route_mend]
 puts "detailed route: $left markers left"
 if {$left} {
     write_db $out_dir/top_drt.failed.odb
     error "detailed route: $left markers left; see $markers"
 }
 
-set faults [check_wiring]
-if {$faults} { error "detailed route: check_wiring found $faults faults" }
+set faults [wiring_faults]
+if {$faults} { error "detailed route: the wiring check found $faults faults" }
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires

@@ -8,7 +8,7 @@ source $flow_dir/top_common.tcl
 set clock_tree_built 1
 load_top_stage top_drt
 setup_layers
-set_signoff_aim -off
+plain_repair_timing
 lassign [split $signal_layers -] bottom_layer top_layer
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
@@ -70,10 +70,10 @@ global_route -end_incremental
 set markers $reports/top_eco.drc.rpt
 detailed_route -output_drc $markers -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -verbose 1
-set left [finish_route]
+set left [route_mend]
 if {$left} { error "eco: $left markers left; see $markers" }
-set faults [check_wiring]
-if {$faults} { error "eco: check_wiring found $faults faults" }
+set faults [wiring_faults]
+if {$faults} { error "eco: the wiring check found $faults faults" }
 
 check_placement -verbose
 check_macros

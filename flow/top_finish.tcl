@@ -8,7 +8,7 @@ source $flow_dir/top_common.tcl
 set clock_tree_built 1
 load_top_stage top_eco
 setup_layers
-set_signoff_aim -off
+plain_repair_timing
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # ----------------------------------------------------------------------------
@@ -19,7 +19,7 @@ if {$antennas} {
     repair_antennas -ratio_margin 10
     detailed_route -output_drc $reports/top_finish.drc.rpt -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer -verbose 1
-    set left [finish_route]
+    set left [route_mend]
     if {$left} { error "finish: $left markers left after the antenna repair" }
     set antennas [check_antennas -report_file $reports/top_finish.antennas.rpt]
     if {$antennas} { error "finish: $antennas antenna violations left" }
@@ -52,8 +52,8 @@ puts "finish: $taps taps, $fillers fillers"
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 # Written before extraction, which drops the router's patches
-set faults [check_wiring]
-if {$faults} { error "finish: check_wiring found $faults faults" }
+set faults [wiring_faults]
+if {$faults} { error "finish: the wiring check found $faults faults" }
 write_db  $out_dir/top_finish.odb
 write_def $out_dir/top_finish.def
 write_verilog -remove_cells [concat [list $kit_tap] $filler_cells] $out_dir/top_finish.v

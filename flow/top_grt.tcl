@@ -8,7 +8,7 @@ source $flow_dir/top_common.tcl
 set clock_tree_built 1
 load_top_stage top_cts
 setup_layers
-set_signoff_aim -off
+plain_repair_timing
 foreach {layers share} $grt_adjustment {
     set_global_routing_layer_adjustment $layers $share
 }

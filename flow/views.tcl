@@ -16,8 +16,10 @@ set routed [expr {[regexp {^(\d+)_} $view_stage -> number] && $number >= 10}]
 if {$routed} { set clock_tree_built 1 }
 
 load_stage $view_stage
+# Without -for_timing the timer would not see the extracted wires, and the
+# views would put the slice's clock-to-output about 300 ps early
 if {$routed} {
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }
