@@ -5,8 +5,8 @@ Kokshetau-DTC runs
 1 Table of runs
 ===============
 
-The following table lists the layout runs that decided something, slice first and then the
-top. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+The following table lists the slice's layout runs that decided something. The top's runs T1
+to T6 have their own table in ``top_runs.rst``. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
 SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
 at global route, and DRC counts the router's markers after detailed routing. Area is the die,
 with the utilization the flow's legalizer or the own utilization check reports.
@@ -62,6 +62,10 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``slice_outline.rst``            | S5 to S7, the frozen outline and its two layout faults      |
 +----------------------------------+-------------------------------------------------------------+
 | ``workload.rst``                 | the sustained workload from 112 to 8 cycles                 |
++----------------------------------+-------------------------------------------------------------+
+| ``top_runs.rst``                 | T1 to T6, the top's layout runs, with their own table       |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_1.txt``            | T6, whole sign-off of the top                               |
 +----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
