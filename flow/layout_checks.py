@@ -192,10 +192,16 @@ def check_layers(args):
     ok &= verdict("signal layers", not high,
                   f"{' '.join(f'{layer}:{signal[layer]}' for layer in sorted(signal))} (at most {args.top_layer}"
                   + (f"; above it: {' '.join(high)})" if high else ")"))
-    pin_layers = wired_layers(pins)
+    # Supply pins are held to the supply layers, signal pins to the signal ones
+    pin_entries = re.split(r"\n\s*-\s", pins or "")
+    signal_pins = "\n".join(entry for entry in pin_entries if not re.search(r"USE\s+(POWER|GROUND)", entry))
+    supply_pins = "\n".join(entry for entry in pin_entries if re.search(r"USE\s+(POWER|GROUND)", entry))
+    pin_layers = wired_layers(signal_pins)
     high = sorted({layer for layer in pin_layers if above(layer, args.top_layer)})
     ok &= verdict("pin layers", not high, f"{' '.join(sorted(pin_layers))}" + (f"; above {args.top_layer}: {' '.join(high)}" if high else ""))
     supply = wired_layers(special)
+    for layer, count in wired_layers(supply_pins).items():
+        supply[layer] = supply.get(layer, 0) + count
     high = sorted({layer for layer in supply if above(layer, args.top_supply_layer)})
     ok &= verdict("supply layers", not high,
                   f"{' '.join(f'{layer}:{supply[layer]}' for layer in sorted(supply))} (at most {args.top_supply_layer}"
