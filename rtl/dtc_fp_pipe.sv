@@ -287,9 +287,21 @@ module dtc_fp_pipe
     end
   end
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   // Result queue checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(fifo_push && fifo_full && !result_grant))
         else $error("FP result queue overflow");
       assert (!(result_grant && fifo_empty))

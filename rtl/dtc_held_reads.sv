@@ -276,9 +276,21 @@ module dtc_held_reads
 
   assign replay_line_clear = !line_busy_q && !(|(pending & ~pending_q));
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   // Slot checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(reserve && !slot_available))
         else $error("held-read slot reserved while none is free");
       assert (!(outcome_valid && !outcome_replay && (slot_state[outcome_slot] != SLOT_RESERVED)))

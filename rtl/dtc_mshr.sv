@@ -1292,8 +1292,20 @@ module dtc_mshr
     end
   end
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       // No two valid non-waiting entries share a key
       for (int first = 0; first < ENTRIES; first++) begin
         for (int second = first + 1; second < ENTRIES; second++) begin

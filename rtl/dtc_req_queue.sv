@@ -88,9 +88,21 @@ module dtc_req_queue #(
     stage_data <= fifo_pop ? fifo_head : in_data;
   end
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   // Queue checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(fifo_push && fifo_full && !fifo_pop))
         else $error("request queue overflow");
       assert (!(take && !stage_valid))

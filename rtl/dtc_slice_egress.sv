@@ -232,9 +232,21 @@ module dtc_slice_egress
     end
   end
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   // Credit and queue checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (read_credits <= CREDIT_W'(READ_CREDITS))
         else $error("read credits above their limit");
       assert (write_credits <= CREDIT_W'(WRITE_CREDITS))

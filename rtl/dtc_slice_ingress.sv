@@ -297,9 +297,21 @@ module dtc_slice_ingress
                        ^ begin_fresh ^ begin_backlog ^ (^lookup_pending) ^ (^begin_pending)
                        ^ (^complete_pending) ^ (^fplookup_pending);
 
+  // Checks start with the first reset. From a random start state the
+  // registered reset reads high until the first edge.
+  logic checks_on;
+`ifndef SYNTHESIS
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n) checks_on <= 1'b1;
+  end
+`else
+  assign checks_on = 1'b1;
+`endif
+
   // Order checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(read_turn && !read_valid) && !(begin_turn && !begin_valid))
         else $error("arrival order names a request that is not waiting");
       assert (!(read_next && !read_valid))
