@@ -31,7 +31,7 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 | Slice outline              | 149.958 x 146.070 um, fixed at the RTL freeze        |
 |                            | (section 5.1)                                        |
 +----------------------------+------------------------------------------------------+
-| Die                        | 2:1, to be stated with the routed top (section 5.2)  |
+| Die                        | 682.020 x 341.010 um, 232,576 um2, 2:1 (section 5.2) |
 +----------------------------+------------------------------------------------------+
 | Cells                      | about 200,000 placed cells planned, about 414,000 to |
 |                            | 429,000 placed (section 8)                           |
@@ -595,7 +595,21 @@ The die is 2:1. Four slices stand in a south row, placed R0, and four in a north
 |                          | registers                                          |
 +--------------------------+----------------------------------------------------+
 
-**Top outline on the frozen slice.** The width, height, spine and die area of the top on the frozen slice outline of section 5.1 are to be stated with the routed top. The last floorplan of the top was made on an earlier slice abstract of 148.338 x 144.450 um and had a die of 675.540 x 337.770 um. The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine.
+**Top outline on the frozen slice.** The following table gives the top's outline on the frozen slice outline of section 5.1, as the routed top (run T6) has it. The plan was a die of 538 x 269 um with slices of 114 x 111 um and a 42 um spine.
+
++--------------------------+----------------------------------------------------+
+| Part                     | Size                                               |
++==========================+====================================================+
+| Die                      | 682.020 x 341.010 um, 232,576 um2, 2:1             |
++--------------------------+----------------------------------------------------+
+| Slices                   | 8 x 21,904 um2 = 175,235 um2 (75% of the die)      |
++--------------------------+----------------------------------------------------+
+| Channels between slices  | 9.882 um in both rows                              |
++--------------------------+----------------------------------------------------+
+| West and east blocks     | 26.27 um each                                      |
++--------------------------+----------------------------------------------------+
+| Spine                    | 48.87 um, from y 146.07 to 194.94 um               |
++--------------------------+----------------------------------------------------+
 
 ::
 
@@ -847,4 +861,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 968177d. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Every later change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
+The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Every later change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
