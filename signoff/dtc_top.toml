@@ -50,6 +50,14 @@ output_ns = [0.0, 0.5]
 # The slices are hardened by their own flow. The top is built on a copy of
 # the routed slice's hand-off files, and its Liberty views of the slice are
 # written from that copy's netlist and parasitics (flow/top_slice_views.tcl)
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the two low bits of the APB byte address are not decoded"
+
 [[macro]]
 name = "dtc_slice"
 lef = "build/dtc_top/slice/dtc_slice.lef"
