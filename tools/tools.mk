@@ -18,6 +18,12 @@ SYNTH_RUN     = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn to
 # ----------------------------------------------------------------------------
 PNR_RUN = THREADS=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(THREADS) -no_init -no_splash -exit
 
+# The top's layout was closed at four threads, and runs repeat only at the
+# thread count they were made with
+TOP_THREADS  ?= 4
+TOP_SYNTH_RUN = SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+TOP_PNR_RUN   = THREADS=$(TOP_THREADS) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(TOP_THREADS) -no_init -no_splash -exit
+
 # Log lines that stop the flow although laypnr went on
 PNR_LOG_CHECK = tools/pnr_log_check.sh
 
