@@ -50,14 +50,14 @@ $(TOP_SLICE_COPY) &: $(call top_stamp,slice)
 	cp $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) $(TOP_SLICE_VIEWS)/
 
 $(call top_stamp,slice_views): $(TOP_SLICE_COPY) $(FLOW_DIR)/top_slice_views.tcl $(TOP_SCRIPTS) FORCE
-	$(call write_stamp,$(TOP_SLICE_CORNERS) $(PNR_RUN))
+	$(call write_stamp,$(TOP_SLICE_CORNERS) $(TOP_PNR_RUN))
 
 # One session a corner
 $(TOP_SLICE_LIBS) &: $(call top_stamp,slice_views)
 	@mkdir -p $(TOP_DIR)/logs
 	@for corner in $(TOP_SLICE_CORNERS); do \
 	    log=$(TOP_DIR)/logs/top_slice_views_$$corner.log; \
-	    env $(TOP_ENV) VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/top_slice_views.tcl > $$log 2>&1 \
+	    env $(TOP_ENV) VIEW_CORNER=$$corner $(TOP_PNR_RUN) $(FLOW_DIR)/top_slice_views.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    $(PNR_LOG_CHECK) $$log || exit 1; done
 
@@ -68,7 +68,7 @@ toplevel-slice: $(TOP_SLICE_COPY) $(TOP_SLICE_LIBS)
 # ----------------------------------------------------------------------------
 $(call top_stamp,top_synth): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_DIR)/kit.tcl $(KIT_DIR)/config.mk \
                              $(TOP_SLICE_VIEWS)/dtc_slice_ss.lib FORCE
-	$(call write_stamp,$(TOP_RTL) $(SYNTH_RUN))
+	$(call write_stamp,$(TOP_RTL) $(TOP_SYNTH_RUN))
 
 $(TOP_NETLIST): $(call top_stamp,top_synth)
 	@mkdir -p $(@D)
@@ -76,7 +76,7 @@ $(TOP_NETLIST): $(call top_stamp,top_synth)
 	SYNTH_TOP=dtc_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/dtc_top_func.sdc \
 	SYNTH_BLACKBOXES=dtc_slice SYNTH_BLOCK_LIBS="$(TOP_SLICE_VIEWS)/dtc_slice_ss.lib" \
 	SYNTH_OUT=$(@D) KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) \
-	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(TOP_SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	@grep -E 'FLOW-040' $(@D)/synth.log || true
 
 # ----------------------------------------------------------------------------
@@ -87,11 +87,11 @@ $(TOP_NETLIST): $(call top_stamp,top_synth)
 define top_stage
 $(call top_stamp,$(1)): $(2) $(FLOW_DIR)/$(1).tcl $(TOP_SCRIPTS) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
                         $(TOP_SLICE_LIBS) FORCE
-	$$(call write_stamp,$(PNR_RUN))
+	$$(call write_stamp,$(TOP_PNR_RUN))
 
 $(TOP_DIR)/$(1).odb: $(call top_stamp,$(1))
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	$(TOP_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(TOP_DIR)/logs/$(1).log; false)
 	$(PNR_LOG_CHECK) $(TOP_DIR)/logs/$(1).log
 endef
@@ -157,7 +157,7 @@ TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/dtc_top,.v .lef .gds _func.sdc _sh
 
 $(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(TOP_SCRIPTS) \
                            $(TOP_SDC) $(TOP_SLICE_LIBS) FORCE
-	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(PNR_RUN))
+	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(TOP_PNR_RUN))
 
 # One session a corner, as for the slice's views, and one a mode
 $(TOP_HANDOFF) &: $(call top_stamp,handoff)
@@ -165,7 +165,7 @@ $(TOP_HANDOFF) &: $(call top_stamp,handoff)
 	@for view in $(addprefix VIEW_CORNER=,$(TOP_HANDOFF_CORNERS)) VIEW_MODE=func VIEW_MODE=shift; do \
 	    log=$(TOP_DIR)/logs/top_views_$${view#*=}.log; \
 	    env $(TOP_ENV) VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_FIRST=$(firstword $(TOP_HANDOFF_CORNERS)) $$view \
-	        $(PNR_RUN) $(FLOW_DIR)/top_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        $(TOP_PNR_RUN) $(FLOW_DIR)/top_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    $(PNR_LOG_CHECK) $$log || exit 1; done
 	cp $(TOP_GDS) $(TOP_HANDOFF_DIR)/dtc_top.gds
 
@@ -183,7 +183,7 @@ FLAT_CASE := tests/cases/flat_timing
 flat_run = code=0; for mode in func shift; do \
                $(TOP_ENV) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_HANDOFF_DIR)/dtc_top.v \
                FLAT_TOP_SPEF=$(TOP_HANDOFF_DIR)/dtc_top_ss.spef FLAT_SLICE_NETLIST=$(TOP_SLICE_VIEWS)/dtc_slice.v \
-               FLAT_SLICE_SPEF=$(1) FLAT_DIR=$(2) $(PNR_RUN) $(FLOW_DIR)/top_flat_timing.tcl > $(2)/$$mode.log 2>&1; \
+               FLAT_SLICE_SPEF=$(1) FLAT_DIR=$(2) $(TOP_PNR_RUN) $(FLOW_DIR)/top_flat_timing.tcl > $(2)/$$mode.log 2>&1; \
                result=$$?; grep -E '^flat timing' $(2)/$$mode.log; \
                grep -q "^flat timing: $$mode " $(2)/$$mode.log || { echo "flat timing: $$mode gave no result; see $(2)/$$mode.log"; result=2; }; \
                [ $$result -gt $$code ] && code=$$result; done
@@ -206,7 +206,7 @@ toplevel-flat-timing-bad: $(TOP_HANDOFF)
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/reports/top_route_check.txt: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_route_check.tcl $(TOP_SCRIPTS)
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/top_route_check.tcl > $(TOP_DIR)/logs/top_route_check.log 2>&1; \
+	$(TOP_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_route_check.tcl > $(TOP_DIR)/logs/top_route_check.log 2>&1; \
 	    code=$$?; cat $@ 2>/dev/null; \
 	    if [ $$code -ne 0 ]; then tail -3 $(TOP_DIR)/logs/top_route_check.log; touch -d @0 $@ 2>/dev/null; exit 1; fi
 
@@ -214,7 +214,7 @@ $(TOP_DIR)/reports/top_crossings.txt: $(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_c
 	@mkdir -p $(TOP_DIR)/logs $(@D)
 	FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) SLICE_LEF=$(TOP_SLICE_VIEWS)/dtc_slice.lef \
 	CROSSINGS_DEF=$(TOP_DIR)/top_place.def CROSSINGS_REPORT=$@ \
-	    $(PNR_RUN) $(FLOW_DIR)/top_crossings.tcl > $(TOP_DIR)/logs/top_crossings.log 2>&1 \
+	    $(TOP_PNR_RUN) $(FLOW_DIR)/top_crossings.tcl > $(TOP_DIR)/logs/top_crossings.log 2>&1 \
 	    || (tail -5 $(TOP_DIR)/logs/top_crossings.log; false)
 	@cat $@
 
