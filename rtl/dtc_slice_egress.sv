@@ -233,16 +233,13 @@ module dtc_slice_egress
   end
 
   // Checks start with the first reset. From a random start state the
-  // registered reset reads high until the first edge.
-  logic checks_on;
-`ifndef SYNTHESIS
-  initial checks_on = 1'b0;
-  always @(posedge clk) begin
+  // registered reset reads high until the first edge. Only the checks
+  // read this flag, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!reset_n) checks_on <= 1'b1;
   end
-`else
-  assign checks_on = 1'b1;
-`endif
 
   // Credit and queue checks
   always_ff @(posedge clk) begin
