@@ -67,6 +67,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_signoff_1.txt``            | T6, whole sign-off of the top                               |
 +----------------------------------+-------------------------------------------------------------+
+| ``own_checks_1.txt``             | the own checks of both levels on S7 and T6                  |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.
