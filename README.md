@@ -42,14 +42,14 @@ typical-only view of `fakeram7_128x64` and are estimates.
 | Mutants | 85% of all, 70% of control | 93.3% and 90% (slice); 86.7% and 75% (top) | ee7bda1, slice sign-off; 819d940, top sign-off |
 | Withdrawn 256x128 macro | absent everywhere | absent from the kit copy, every netlist and database | ee7bda1, `make check-withdrawn` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| Top sign-off | SIGNOFF PASS | not passed: DRC of the grid's M6 to M7 vias, the RTL comparison and equivalence at the slices' scan inputs (see `signoff/pending`) | 819d940, run T6, `runs/top_signoff_1.txt` |
-| Core clock, top | 800 MHz at SS | +6.6 ps setup slack (func, SS) | 819d940, run T6, sign-off slack check |
-| Hold, top | 8 ps uncertainty at SS and FF | +6.3 ps hold slack (FF) | 819d940, run T6, sign-off slack check |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: DRC of the grid's M6 to M7 vias, IR drop not computed, equivalence and RTL comparison at the slices' scan inputs, levels (see `signoff/pending`) | 819d940, run T6, `runs/top_signoff_1.txt` |
+| Core clock, top | 800 MHz at SS | +6.6 ps setup slack (func, SS) | 819d940, run T6, top sign-off |
+| Hold, top | 8 ps uncertainty at SS and FF | +6.3 ps hold slack (FF) | 819d940, run T6, top sign-off |
 | Flat timing across the hierarchy | own check | setup +29.4 ps (SS), hold +0.2 ps (SS) and +2.5 ps (FF); shift passes | run T6, `make toplevel-flat-timing` |
 | Top outline | 2:1, channels at most 10 um | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | run T6, `make top-outline` |
 | Top layers | signals to M7, M8 and M9 power | signals M1 to M7, supply to M9 | run T6, `make top-layers` |
 | SLVT share, top | at most 35% | 0.0% | run T6, `make top-vt` |
-| Static IR drop, top | 1.5% share of 2% per rail | see `runs/top_signoff_1.txt` | 819d940, run T6 |
+| Static IR drop, top | 1.5% share of 2% per rail | not measured: the VDD bump points lie off this die's VDD wires | 819d940, run T6, top sign-off |
 | Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | S7 and T6, `make slice-scan-sim top-scan-sim` |
 | Control outputs after reset | none unknown | 0 of 14 (slice), 0 of 12 (top), RTL and routed netlists | `make slice-reset-x top-reset-x` and `-netlist` |
 
