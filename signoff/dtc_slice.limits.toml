@@ -31,3 +31,8 @@ macro_mw.fakeram7_128x64 = 1.2
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 149.958 x 146.070 um, from 56% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 21905

@@ -101,3 +101,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 9
+
+# Outline fixed at RTL freeze: 682.020 x 341.010 um, 2:1, with 10 um channels between the slices
+[[goal]]
+figure = "die_area_um2"
+max = 232577
