@@ -61,3 +61,10 @@ signoff:
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	    echo "signoff: every level passed"
 
+
+# ----------------------------------------------------------------------------
+# Miss-status entries measured, outside CI (runs/mshr_sweep.rst)
+# ----------------------------------------------------------------------------
+.PHONY: mshr-sweep
+mshr-sweep:
+	flow/mshr_sweep.sh $(BUILD)/mshr_sweep "8 10 12 14 16"
