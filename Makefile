@@ -47,17 +47,29 @@ ci: bench mutants flow-ci
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean checkout, outside CI
 # ----------------------------------------------------------------------------
-# Every level is built to GDS and its hand-off views first. Each step runs on
-# after an earlier one failed, and the target fails at the end.
+# Every level is built to GDS and its hand-off views first. The slice's
+# sign-off runs beside the top's layout and the own checks. The top's waits
+# for the slice's, whose verdict its check of the levels reads. Each step runs on after an earlier one failed, and the target
+# fails at the end.
 signoff-slice: slice-handoff
 	signoff run signoff/dtc_slice.toml --out $(SIGNOFF_OUT)/dtc_slice_full
 
 signoff-top: slice-handoff toplevel-handoff
 	signoff run signoff/dtc_top.toml --out $(SIGNOFF_OUT)/dtc_top_full
 
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
+
 signoff:
-	@failed=""; for step in signoff-slice signoff-top own-checks; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	    $(MAKE) --no-print-directory slice-handoff slice-final-picture || failed="$$failed slice-handoff"; \
+	    $(MAKE) --no-print-directory signoff-slice > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
+	    $(MAKE) --no-print-directory toplevel-handoff toplevel-final-picture || failed="$$failed toplevel-handoff"; \
+	    $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & checks=$$!; \
+	    wait $$slice || failed="$$failed signoff-slice"; \
+	    $(MAKE) --no-print-directory signoff-top > $(SIGNOFF_LOGS)/signoff-top.log 2>&1 || failed="$$failed signoff-top"; \
+	    wait $$checks || failed="$$failed own-checks"; \
+	    for log in signoff-slice signoff-top own-checks; do echo "== $$log"; tail -3 $(SIGNOFF_LOGS)/$$log.log; done; \
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	    echo "signoff: every level passed"
 
