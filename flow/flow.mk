@@ -19,16 +19,19 @@ DTC_SLICE_RTL ?= $(call design_rtl,dtc_slice)
 DTC_TOP_RTL   ?= $(call design_rtl,dtc_top)
 DTC_TOP_BOXES ?= dtc_slice
 
-# Views of the slice that the top reads: an abstract and one Liberty view per corner
+# Early views of the placed slice: an abstract and one Liberty view per corner
 VIEW_STAGE   ?= 7_place
 VIEW_CORNERS := ss ff tt
+VIEW_MODES   := func shift
 SLICE_VIEWS  := $(BUILD)/dtc_slice/views/dtc_slice.lef \
                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/dtc_slice/views/dtc_slice_$(corner).lib)
 
-# Hand-off views of the routed slice
+# Hand-off views of the routed slice, which the top reads as they are
 HANDOFF_DIR   := $(BUILD)/dtc_slice/handoff
-SLICE_HANDOFF := $(addprefix $(HANDOFF_DIR)/dtc_slice,.lef .v .spef .sdc .gds \
-                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+HANDOFF_VIEWS := dtc_slice.gds dtc_slice.lef dtc_slice.v dtc_slice_pg.v dtc_slice_model.sdc \
+                 $(foreach mode,$(VIEW_MODES),dtc_slice_$(mode).sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),dtc_slice_$(corner).spef dtc_slice_$(corner).lib)
+SLICE_HANDOFF := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) MANIFEST.txt)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -278,42 +281,50 @@ slice-picture:       $(BUILD)/dtc_slice/7_place.png
 slice-final-picture: $(BUILD)/dtc_slice/final.png
 
 # ----------------------------------------------------------------------------
-# Views of the slice for the top: abstract and one Liberty view per corner
+# Early views of the placed slice: abstract and one Liberty view per corner
 # ----------------------------------------------------------------------------
 slice-views: $(SLICE_VIEWS)
 
-# VIEWS_RUN STAGE FOLDER LOGNAME: one session a corner, so that each view
-# gets its own corner's clock-to-output
+# VIEWS_RUN STAGE FOLDER LOGNAME SETTINGS..: one session for each setting
 define views_run
-	@mkdir -p $(2)
-	@for corner in $(VIEW_CORNERS); do \
-	    LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(BUILD)/dtc_slice \
-	    VIEW_STAGE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" \
-	    $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/dtc_slice/logs/$(3)_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/dtc_slice/logs/$(3)_$$corner.log; exit 1; }; \
-	    $(PNR_LOG_CHECK) $(BUILD)/dtc_slice/logs/$(3)_$$corner.log || exit 1; done
+	@mkdir -p $(2) $(BUILD)/dtc_slice/logs
+	@for view in $(4); do \
+	    log=$(BUILD)/dtc_slice/logs/$(3)_$${view#*=}.log; \
+	    env LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(BUILD)/dtc_slice VIEW_STAGE=$(1) \
+	        VIEW_DIR=$(2) VIEW_CORNERS="$(VIEW_CORNERS)" $$view $(PNR_RUN) $(FLOW_DIR)/views.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    $(PNR_LOG_CHECK) $$log || exit 1; done
 endef
 
-$(call stamp,dtc_slice,views): $(BUILD)/dtc_slice/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(LAYOUT_INPUTS) \
+VIEW_SCRIPTS := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_common.tcl
+
+$(call stamp,dtc_slice,views): $(BUILD)/dtc_slice/$(VIEW_STAGE).odb $(VIEW_SCRIPTS) $(LAYOUT_INPUTS) \
                                $(call level_inputs,dtc_slice) FORCE
 	$(call write_stamp,$(VIEW_STAGE) $(VIEW_CORNERS) $(PNR_RUN))
 
 $(SLICE_VIEWS) &: $(call stamp,dtc_slice,views)
-	$(call views_run,$(VIEW_STAGE),$(BUILD)/dtc_slice/views,views)
+	$(call views_run,$(VIEW_STAGE),$(BUILD)/dtc_slice/views,views,$(addprefix VIEW_CORNER=,$(VIEW_CORNERS)))
 
 # ----------------------------------------------------------------------------
-# Hand-off of the routed slice: GDS, abstract, Liberty per corner, netlist,
-# parasitics and constraints
+# Hand-off of the routed slice: GDS, abstract, Liberty and SPEF per corner,
+# netlists, constraints per mode, and the manifest
 # ----------------------------------------------------------------------------
+# Sessions in order: the layout's (wires, netlists, abstract), one a mode,
+# then one a corner, each Liberty view read from the netlist and its wires
 slice-handoff: $(SLICE_HANDOFF)
 
 $(call stamp,dtc_slice,handoff): $(BUILD)/dtc_slice/11_finish.odb $(BUILD)/dtc_slice/12_gds.gds \
-                                 $(FLOW_DIR)/views.tcl $(LAYOUT_INPUTS) $(call level_inputs,dtc_slice) FORCE
-	$(call write_stamp,$(VIEW_CORNERS) $(PNR_RUN))
+                                 $(VIEW_SCRIPTS) $(FLOW_DIR)/view_manifest.py $(LAYOUT_INPUTS) \
+                                 $(call level_inputs,dtc_slice) FORCE
+	$(call write_stamp,$(VIEW_CORNERS) $(VIEW_MODES) $(PNR_RUN))
 
 $(SLICE_HANDOFF) &: $(call stamp,dtc_slice,handoff)
-	$(call views_run,11_finish,$(HANDOFF_DIR),handoff)
+	rm -rf $(HANDOFF_DIR)
+	$(call views_run,11_finish,$(HANDOFF_DIR),handoff,VIEW_PART=layout $(addprefix VIEW_MODE=,$(VIEW_MODES)) \
+	    $(addprefix VIEW_CORNER=,$(VIEW_CORNERS)))
 	cp $(BUILD)/dtc_slice/12_gds.gds $(HANDOFF_DIR)/dtc_slice.gds
+	$(PYTHON) $(FLOW_DIR)/view_manifest.py --dir $(HANDOFF_DIR) --level dtc_slice \
+	    --views $(HANDOFF_VIEWS) --out $(HANDOFF_DIR)/MANIFEST.txt
 
 # ----------------------------------------------------------------------------
 # Checks of the finished slice that the sign-off command does not make, and
