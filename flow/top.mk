@@ -16,15 +16,9 @@ TOP_SCRIPTS     := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/scan_c
                    $(FLOW_DIR)/dtc_top/settings.tcl $(FLOW_DIR)/top_common.tcl $(FLOW_DIR)/top_settings.tcl \
                    tools/pnr_log_check.sh $(KIT_DIR)/config.mk
 
-# The top is built on a copy of the routed slice's hand-off files, taken
-# when their content changes, so that its layout, GDS and sign-off keep to
-# one slice while the slice is rebuilt. Its timing views are written again
-# from the copy's netlist, parasitics and constraints, so that the top is
-# timed as flat timing sees the slice.
-TOP_SLICE_SOURCE  ?= $(BUILD)/dtc_slice/handoff
-TOP_SLICE_VIEWS   ?= $(TOP_DIR)/slice
-TOP_SLICE_KINDS   := .lef .gds .v .spef .sdc
-TOP_SLICE_COPY    := $(addprefix $(TOP_SLICE_VIEWS)/dtc_slice,$(TOP_SLICE_KINDS))
+# The top reads the slice's hand-off abstract, GDS and Liberty views as
+# they go to chip integration, and no copy of its own
+TOP_SLICE_VIEWS   ?= $(BUILD)/dtc_slice/handoff
 TOP_SLICE_CORNERS := ss ff tt
 TOP_SLICE_LIBS    := $(foreach corner,$(TOP_SLICE_CORNERS),$(TOP_SLICE_VIEWS)/dtc_slice_$(corner).lib)
 
@@ -40,28 +34,9 @@ top_stamp = $(TOP_DIR)/stamps/$(1)
         toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff
 
 # ----------------------------------------------------------------------------
-# Slice views
+# Slice views: the slice's hand-off
 # ----------------------------------------------------------------------------
-$(call top_stamp,slice): $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) FORCE
-	$(call write_stamp,$(TOP_SLICE_SOURCE))
-
-$(TOP_SLICE_COPY) &: $(call top_stamp,slice)
-	@mkdir -p $(TOP_SLICE_VIEWS)
-	cp $(addprefix $(TOP_SLICE_SOURCE)/dtc_slice,$(TOP_SLICE_KINDS)) $(TOP_SLICE_VIEWS)/
-
-$(call top_stamp,slice_views): $(TOP_SLICE_COPY) $(FLOW_DIR)/top_slice_views.tcl $(TOP_SCRIPTS) FORCE
-	$(call write_stamp,$(TOP_SLICE_CORNERS) $(TOP_PNR_RUN))
-
-# One session a corner
-$(TOP_SLICE_LIBS) &: $(call top_stamp,slice_views)
-	@mkdir -p $(TOP_DIR)/logs
-	@for corner in $(TOP_SLICE_CORNERS); do \
-	    log=$(TOP_DIR)/logs/top_slice_views_$$corner.log; \
-	    env $(TOP_ENV) VIEW_CORNER=$$corner $(TOP_PNR_RUN) $(FLOW_DIR)/top_slice_views.tcl > $$log 2>&1 \
-	        || { tail -20 $$log; exit 1; }; \
-	    $(PNR_LOG_CHECK) $$log || exit 1; done
-
-toplevel-slice: $(TOP_SLICE_COPY) $(TOP_SLICE_LIBS)
+toplevel-slice: slice-handoff
 
 # ----------------------------------------------------------------------------
 # Synthesis against the slice's slow-corner view
@@ -147,27 +122,36 @@ $(TOP_GDS): $(call top_stamp,top_gds)
 toplevel-gds: $(TOP_GDS)
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the routed top: netlist, parasitics and constraints per
-# corner, abstract and GDS
+# Hand-off views of the routed top: GDS, abstract, Liberty and SPEF per
+# corner, netlists, constraints per mode, and the manifest
 # ----------------------------------------------------------------------------
 TOP_HANDOFF_DIR     := $(TOP_DIR)/handoff
 TOP_HANDOFF_CORNERS := ss ff tt
-TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/dtc_top,.v .lef .gds _func.sdc _shift.sdc \
-                   $(foreach corner,$(TOP_HANDOFF_CORNERS),_$(corner).spef))
+TOP_HANDOFF_MODES   := func shift
+TOP_HANDOFF_VIEWS   := dtc_top.gds dtc_top.lef dtc_top.v dtc_top_pg.v dtc_top_model.sdc \
+                       $(foreach mode,$(TOP_HANDOFF_MODES),dtc_top_$(mode).sdc) \
+                       $(foreach corner,$(TOP_HANDOFF_CORNERS),dtc_top_$(corner).spef dtc_top_$(corner).lib)
+TOP_HANDOFF := $(addprefix $(TOP_HANDOFF_DIR)/,$(TOP_HANDOFF_VIEWS) MANIFEST.txt)
 
-$(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(TOP_SCRIPTS) \
-                           $(TOP_SDC) $(TOP_SLICE_LIBS) FORCE
-	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(TOP_PNR_RUN))
+$(call top_stamp,handoff): $(TOP_DIR)/top_finish.odb $(TOP_GDS) $(FLOW_DIR)/top_views.tcl $(FLOW_DIR)/view_common.tcl \
+                           $(FLOW_DIR)/view_manifest.py $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_SLICE_VIEWS)/dtc_slice.lef \
+                           $(TOP_SLICE_LIBS) FORCE
+	$(call write_stamp,$(TOP_HANDOFF_CORNERS) $(TOP_HANDOFF_MODES) $(TOP_PNR_RUN))
 
-# One session a corner, as for the slice's views, and one a mode
+# Sessions in order, as for the slice: the layout's, the views' own
+# constraints, one a mode, then one a corner
 $(TOP_HANDOFF) &: $(call top_stamp,handoff)
-	@mkdir -p $(TOP_HANDOFF_DIR)
-	@for view in $(addprefix VIEW_CORNER=,$(TOP_HANDOFF_CORNERS)) VIEW_MODE=func VIEW_MODE=shift; do \
+	rm -rf $(TOP_HANDOFF_DIR)
+	@mkdir -p $(TOP_HANDOFF_DIR) $(TOP_DIR)/logs
+	@for view in VIEW_PART=layout VIEW_MODE=model $(addprefix VIEW_MODE=,$(TOP_HANDOFF_MODES)) \
+	    $(addprefix VIEW_CORNER=,$(TOP_HANDOFF_CORNERS)); do \
 	    log=$(TOP_DIR)/logs/top_views_$${view#*=}.log; \
-	    env $(TOP_ENV) VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_FIRST=$(firstword $(TOP_HANDOFF_CORNERS)) $$view \
+	    env $(TOP_ENV) VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_CORNERS="$(TOP_HANDOFF_CORNERS)" $$view \
 	        $(TOP_PNR_RUN) $(FLOW_DIR)/top_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    $(PNR_LOG_CHECK) $$log || exit 1; done
 	cp $(TOP_GDS) $(TOP_HANDOFF_DIR)/dtc_top.gds
+	$(PYTHON) $(FLOW_DIR)/view_manifest.py --dir $(TOP_HANDOFF_DIR) --level dtc_top \
+	    --views $(TOP_HANDOFF_VIEWS) --out $(TOP_HANDOFF_DIR)/MANIFEST.txt
 
 toplevel-handoff: $(TOP_HANDOFF)
 
@@ -190,7 +174,7 @@ flat_run = code=0; for mode in func shift; do \
 
 toplevel-flat-timing: $(TOP_HANDOFF)
 	@mkdir -p $(FLAT_DIR)
-	@$(call flat_run,$(TOP_SLICE_VIEWS)/dtc_slice.spef,$(FLAT_DIR)); exit $$code
+	@$(call flat_run,$(TOP_SLICE_VIEWS)/dtc_slice_ss.spef,$(FLAT_DIR)); exit $$code
 
 toplevel-flat-timing-bad: $(TOP_HANDOFF)
 	@mkdir -p $(BUILD)/tests/flat_timing

@@ -4,37 +4,104 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/top_common.tcl
+source $flow_dir/view_common.tcl
 
 set view_dir $::env(VIEW_DIR)
+set first    [lindex $::env(VIEW_CORNERS) 0]
 file mkdir $view_dir
 set clock_tree_built 1
 
 # ----------------------------------------------------------------------------
-# Constraints of one mode, as the project states them, resolved on the
-# built tree and extracted wires; the flow's own relaxation of scan_en is
-# left out
+# Layout session: wires, netlists and abstract
+# ----------------------------------------------------------------------------
+# The kit's extraction rules hold one model, so every corner's SPEF carries
+# the same wires
+if {[info exists ::env(VIEW_PART)] && $::env(VIEW_PART) eq "layout"} {
+    set corners [list $first]
+    load_top_stage top_finish
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    foreach corner $::env(VIEW_CORNERS) {
+        write_spef $view_dir/${top}_$corner.spef
+    }
+
+    write_verilog -remove_cells [concat [list $kit_tap] $filler_cells] $view_dir/$top.v
+    write_verilog -include_pwr_gnd $view_dir/${top}_pg.v
+    note_view $view_dir/$top.v verilog [list "Written by flow/top_views.tcl from top_finish: taps and fillers left out"]
+    note_view $view_dir/${top}_pg.v verilog [list "Written by flow/top_views.tcl from top_finish: every cell, with supply pins"]
+
+    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    note_view $view_dir/$top.lef lef [list "Written by flow/top_views.tcl from top_finish"]
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# One mode: the project's constraints resolved on the tree and the wires.
+# Mode "model" gives the Liberty views' own constraints.
 # ----------------------------------------------------------------------------
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
+    set corners [list $first]
     read_views
     read_db $out_dir/top_finish.odb
     source $kit_rc_script
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
-    read_sdc constraints/${top}_$mode.sdc
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $view_dir/${top}_$mode.sdc
-} else {
-    # ------------------------------------------------------------------------
-    # Parasitics of one corner, and the netlist and abstract once
-    # ------------------------------------------------------------------------
-    set view_corner $::env(VIEW_CORNER)
-    set corners [list $view_corner]
-    load_top_stage top_finish
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $view_dir/${top}_$view_corner.spef
+    read_spef $view_dir/${top}_$first.spef
+    check_wires "top $mode constraints"
 
-    if {$view_corner eq $::env(VIEW_FIRST)} {
-        write_verilog -remove_cells [concat [list $kit_tap] $filler_cells] $view_dir/$top.v
-        write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+    if {$mode ne "model"} {
+        read_sdc constraints/${top}_$mode.sdc
+        set_propagated_clock [all_clocks]
+        write_sdc -no_timestamp $view_dir/${top}_$mode.sdc
+        note_view $view_dir/${top}_$mode.sdc sdc [list "Written by flow/top_views.tcl: constraints/${top}_$mode.sdc resolved on the routed top"]
+        exit
     }
+
+    # The input driver would count into every arc of a view, and the top's
+    # constraints set it without a switch: read a copy without those lines.
+    # scan_en stays free, as in the layout stages, so the shift paths keep
+    # their arcs.
+    set handle [open constraints/${top}_func.sdc]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength $lines]} {
+        error "top views: constraints/${top}_func.sdc has no set_driving_cell line to leave out"
+    }
+    set copy $out_dir/reports/${top}_func_no_driver.sdc
+    set handle [open $copy w]
+    puts $handle [join $kept "\n"]
+    close $handle
+
+    read_sdc $copy
+    unset_case_analysis [get_ports $scan_enable]
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $view_dir/${top}_model.sdc
+    note_view $view_dir/${top}_model.sdc sdc \
+        [list "Written by flow/top_views.tcl: functional constraints of the Liberty views, no input driver, scan_en free"]
+    exit
 }
+
+# ----------------------------------------------------------------------------
+# One corner: the Liberty view from the hand-off netlist, its wires and the
+# views' constraints, the slices timed by their own views of that corner
+# ----------------------------------------------------------------------------
+set view_corner $::env(VIEW_CORNER)
+define_corners $view_corner
+foreach file [concat [kit_cell_libs $view_corner] $kit_macro_libs] {
+    read_liberty -corner $view_corner $file
+}
+foreach block $blocks {
+    read_liberty -corner $view_corner [dict get [lindex $block 2] $view_corner]
+}
+read_verilog $view_dir/$top.v
+link_design $top
+read_sdc $view_dir/${top}_model.sdc
+set_propagated_clock [all_clocks]
+read_spef $view_dir/${top}_$view_corner.spef
+check_wires "top $view_corner view"
+
+set lib $view_dir/${top}_$view_corner.lib
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $lib
+note_view $lib liberty [concat [liberty_note flow/top_views.tcl $view_corner \
+    "the routed netlist ${top}.v, its extracted wires ${top}_$view_corner.spef and ${top}_model.sdc"] \
+    [list "The eight slices are timed by the slice's own Liberty view of this corner."]]
+report_clock_latency -include_internal_latency -digits 1

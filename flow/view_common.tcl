@@ -39,8 +39,9 @@ proc liberty_note {script corner source} {
 # ----------------------------------------------------------------------------
 # Fails unless every driver with loads has parasitics in full. A driver
 # whose net reaches no load (an unused carry or a spare macro bit) has no
-# wire and is let pass.
-proc check_wires {what} {
+# wire and is let pass, as is a driver outside the instance path within,
+# where one is given.
+proc check_wires {what {within ""}} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found \d+ unannotated drivers} $text]} {
         error "$what: the annotation report has no summary"
@@ -48,6 +49,7 @@ proc check_wires {what} {
     set missing {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        if {$within ne "" && ![string match $within/* $name]} continue
         set pin [get_pins -quiet $name]
         if {[llength $pin]} {
             set net [get_nets -quiet -of_objects $pin]
