@@ -398,3 +398,24 @@ check-layout-checks-bad: kit
 .NOTPARALLEL: flow-ci
 flow-ci: slice-place slice-check check-floorplan-bad slice-equiv slice-early top-early \
          check-withdrawn check-withdrawn-bad check-layout-checks-bad
+
+# ----------------------------------------------------------------------------
+# The slice's Liberty views against flat timing of its netlist and wires, pin
+# by pin at SS and FF; a pin at which a view is optimistic fails
+# ----------------------------------------------------------------------------
+COMPARE_DIR     := $(BUILD)/dtc_slice/view_compare
+COMPARE_CORNERS := ss ff
+COMPARE_CASE    := tests/cases/view_compare
+
+.PHONY: slice-view-compare check-view-compare-bad
+
+# COMPARE_RUN FOLDER SETTINGS..: both kinds at each corner, then the table
+compare_run = mkdir -p $(1) && for corner in $(COMPARE_CORNERS); do for kind in model flat; do \
+                  env FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) VIEW_DIR=$(HANDOFF_DIR) COMPARE_DIR=$(1) \
+                  COMPARE_KIND=$$kind COMPARE_CORNER=$$corner $(2) $(PNR_RUN) $(FLOW_DIR)/view_compare.tcl \
+                      > $(1)/$$kind.$$corner.log 2>&1 || { tail -5 $(1)/$$kind.$$corner.log; exit 2; }; \
+                  grep '^view compare' $(1)/$$kind.$$corner.log; done; done; \
+              $(PYTHON) $(FLOW_DIR)/view_compare.py --dir $(1) --corners $(COMPARE_CORNERS) --out $(1)/summary.txt
+
+slice-view-compare: $(SLICE_HANDOFF)
+	@$(call compare_run,$(COMPARE_DIR))
