@@ -16,9 +16,9 @@ TOP_ROUTED    := $(CHECK_TOP)/top_finish
 TOP_PLACED    := $(CHECK_TOP)/top_place
 TOP_CHAINS    := $(CHECK_TOP)/reports/top_scan_chains.txt
 
-# The slice's netlist and abstract that the top was built on
-TOP_SLICE_NETLIST ?= $(CHECK_TOP)/slice/dtc_slice.v
-TOP_SLICE_LEF     ?= $(CHECK_TOP)/slice/dtc_slice.lef
+# The slice's hand-off netlist and abstract, which the top is built on
+TOP_SLICE_NETLIST ?= $(BUILD)/dtc_slice/handoff/dtc_slice.v
+TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
 
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \

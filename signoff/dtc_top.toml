@@ -47,9 +47,9 @@ output_ns = [0.0, 0.5]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The slices are hardened by their own flow. The top is built on a copy of
-# the routed slice's hand-off files, and its Liberty views of the slice are
-# written from that copy's netlist and parasitics (flow/top_slice_views.tcl)
+# The slices are hardened by their own flow. The top reads the routed
+# slice's hand-off files, whose Liberty views are written from its netlist
+# and parasitics (flow/views.tcl)
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
@@ -60,9 +60,9 @@ reason = "the registers are 32-bit words, so the two low bits of the APB byte ad
 
 [[macro]]
 name = "dtc_slice"
-lef = "build/dtc_top/slice/dtc_slice.lef"
-gds = "build/dtc_top/slice/dtc_slice.gds"
-lib = { slow = "build/dtc_top/slice/dtc_slice_ss.lib", typical = "build/dtc_top/slice/dtc_slice_tt.lib", fast = "build/dtc_top/slice/dtc_slice_ff.lib" }
+lef = "build/dtc_slice/handoff/dtc_slice.lef"
+gds = "build/dtc_slice/handoff/dtc_slice.gds"
+lib = { slow = "build/dtc_slice/handoff/dtc_slice_ss.lib", typical = "build/dtc_slice/handoff/dtc_slice_tt.lib", fast = "build/dtc_slice/handoff/dtc_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
