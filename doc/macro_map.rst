@@ -2,96 +2,49 @@
 Kokshetau-DTC macro map
 ========================
 
-1 Arrays and macros
-===================
+The SRAM release withdraws fakeram_256x128, on which the line-pointer (LP) and fingerprint (FP) caches were first laid out: two arrays of 256 words by 128 bits for the four LP ways, and one for the two FP ways, each word holding two ways. Each slice now carries twelve fakeram7_128x64 macros (128 words of 64 bits, 16.72 x 21.6 um, signal pins on M4 along one 21.6 um edge). Every way is split two deep on bit 7 of its set index, so each macro holds one way of one half of the sets, and the slice keeps its 98,304 bits (24 old arrays and 96 macros over the eight slices).
 
-The new SRAM release withdraws fakeram_256x128, on which the caches were first laid out. Each slice now carries twelve fakeram7_128x64 macros (128 words of 64 bits, 16.72 x 21.6 um, signal pins on one 21.6 um edge on M4). Every cache way is split two deep on the set index, so each macro holds one way of one half of the sets. The following table maps the old arrays to the new macros of one slice.
+1 Map
+=====
 
-+--------------------+----------------------------+------------------------------+------------------------+
-| Array              | Old arrays                 | New macros                   | Instances              |
-+====================+============================+==============================+========================+
-| LP cache, ways 0   | 2 x 256x128, two ways each | 8 x 128x64, one way and one  | u_lp_w{0..3}_h{0,1}    |
-| to 3               |                            | set half each                |                        |
-+--------------------+----------------------------+------------------------------+------------------------+
-| FP cache, ways 0   | 1 x 256x128, two ways      | 4 x 128x64, one way and one  | u_fp_w{0,1}_h{0,1}     |
-| and 1              |                            | set half each                |                        |
-+--------------------+----------------------------+------------------------------+------------------------+
-| Per slice          | 3 macros, 98,304 bits      | 12 macros, 98,304 bits       |                        |
-+--------------------+----------------------------+------------------------------+------------------------+
-| Whole block        | 24 macros                  | 96 macros                    |                        |
-+--------------------+----------------------------+------------------------------+------------------------+
+The following table gives, for each old array, the macros that replace it, with their instance names as in the routed slice netlist. Macro u_lp_w<w>_h<h> holds way w of the LP sets whose bit 7 is h, and u_fp_w<w>_h<h> the same for the FP cache. The position is the lower-left corner in the slice, in um.
 
-Every macro is instantiated through the wrapper dtc_sram_128x64. The instance u_lp_w<w>_h<h> holds way w of the LP sets whose set bit 7 is h, and u_fp_w<w>_h<h> the same for the FP cache.
+====================  ========================  ===  =========  ======  ==================  ======
+Old array             Macro instance            Way  Set bit 7  Column  Position            Orient
+====================  ========================  ===  =========  ======  ==================  ======
+LP, ways 0 and 1      ``u_lp_w0_h0.u_macro``    0    0          A       (2.160, 73.440)     MY
+LP, ways 0 and 1      ``u_lp_w0_h1.u_macro``    0    1          A       (2.160, 49.680)     MY
+LP, ways 0 and 1      ``u_lp_w1_h0.u_macro``    1    0          A       (2.160, 25.920)     MY
+LP, ways 0 and 1      ``u_lp_w1_h1.u_macro``    1    1          A       (2.160, 2.160)      MY
+LP, ways 2 and 3      ``u_lp_w2_h0.u_macro``    2    0          B       (71.368, 73.440)    R0
+LP, ways 2 and 3      ``u_lp_w2_h1.u_macro``    2    1          B       (71.368, 49.680)    R0
+LP, ways 2 and 3      ``u_lp_w3_h0.u_macro``    3    0          B       (71.368, 25.920)    R0
+LP, ways 2 and 3      ``u_lp_w3_h1.u_macro``    3    1          B       (71.368, 2.160)     R0
+FP, ways 0 and 1      ``u_fp_w0_h0.u_macro``    0    0          C       (88.088, 73.440)    MY
+FP, ways 0 and 1      ``u_fp_w0_h1.u_macro``    0    1          C       (88.088, 49.680)    MY
+FP, ways 0 and 1      ``u_fp_w1_h0.u_macro``    1    0          C       (88.088, 25.920)    MY
+FP, ways 0 and 1      ``u_fp_w1_h1.u_macro``    1    1          C       (88.088, 2.160)     MY
+====================  ========================  ===  =========  ======  ==================  ======
 
-2 Address bits
-==============
+Each macro is instantiated through the wrapper dtc_sram_128x64 (instance u_lp_w<w>_h<h> or u_fp_w<w>_h<h>, macro u_macro inside it). The columns stand on the south side of the slice, away from its pin edge. Columns A and C are mirrored with their pins facing east, column B faces west, and B and C stand back to back.
 
-The set bit 7 selects the half and the other seven set bits select the word, as the following table gives.
+2 Set index and data bits
+=========================
 
-+----------+----------------+--------------------+------------------+
-| Cache    | Set            | Half (macro)       | Word (addr_in)   |
-+==========+================+====================+==================+
-| LP       | addr[10:3]     | addr[10]           | addr[9:3]        |
-+----------+----------------+--------------------+------------------+
-| FP       | fp[10:3]       | fp[10]             | fp[9:3]          |
-+----------+----------------+--------------------+------------------+
+Set bit 7 selects the macro and the other seven set bits its word, as the following table gives. Each macro word holds one way's 64-bit word.
 
-3 Word layouts
-==============
+=====  ==========  =========  ============  ==============================================
+Cache  Set         Set bit 7  Word address  Data bits of a macro word
+=====  ==========  =========  ============  ==============================================
+LP     addr[10:3]  addr[10]   addr[9:3]     63 reserved, 62 dirty, 61 valid, 60:29 pointer,
+                                            28:0 tag (addr[39:11])
+FP     fp[10:3]    fp[10]     fp[9:3]       63 reserved, 62 valid, 61:30 pointer, 29:0
+                                            partial fingerprint (fp[40:11])
+=====  ==========  =========  ============  ==============================================
 
-An LP word holds the tag, the pointer and three state bits, and an FP word the partial fingerprint, the pointer and two state bits. The following table gives the bit positions. The initialization sweep writes every word to 0, which leaves every way invalid.
+A read enables the four LP macros (or the two FP macros) of its half, one for each way, and the read path selects each way's word from the two halves by the registered set bit 7 before the tag compare. A write enables the same macros and asserts the write enable of its own way only. The initialization sweep writes every word to 0, which leaves every way invalid.
 
-+----------+------------+--------------+------------------------------------------+
-| Cache    | Bits       | Field        | Content                                  |
-+==========+============+==============+==========================================+
-| LP       | 63         | reserved     | written 0                                |
-+----------+------------+--------------+------------------------------------------+
-| LP       | 62         | dirty        | the pointer differs from the table's     |
-+----------+------------+--------------+------------------------------------------+
-| LP       | 61         | valid        | the way holds a line                     |
-+----------+------------+--------------+------------------------------------------+
-| LP       | 60:29      | ptr          | pointer of the line                      |
-+----------+------------+--------------+------------------------------------------+
-| LP       | 28:0       | tag          | addr[39:11]                              |
-+----------+------------+--------------+------------------------------------------+
-| FP       | 63         | reserved     | written 0                                |
-+----------+------------+--------------+------------------------------------------+
-| FP       | 62         | valid        | the way holds a fingerprint              |
-+----------+------------+--------------+------------------------------------------+
-| FP       | 61:30      | ptr          | candidate pointer                        |
-+----------+------------+--------------+------------------------------------------+
-| FP       | 29:0       | pfp          | fp[40:11]                                |
-+----------+------------+--------------+------------------------------------------+
+3 Check
+=======
 
-4 Access and latency
-====================
-
-A read, or the LP read of a remap start, install or flush, enables the four LP macros of its half in one cycle, one for each way, and leaves the other half disabled. The read lane and the auxiliary lane can use the two halves in the same cycle. The read path selects each way's word from the two halves by the registered set bit 7 and then compares the four tags and selects the way, as the old two-way macros did. The half select is one 2:1 multiplexer per way and fits in the cycle-4 read path (Kokshetau-DTC specification, section 6.2), so no cycle is added and the read hit still takes 8 cycles. An FP lookup or an FP insert's read enables the two FP macros of its half. An install, apply or flush write enables the four LP macros of its half and asserts the write enable of its own way only, and an FP insert's write does the same on the two FP macros of its half. The initialization sweep and the FP_INVALIDATE clear write one word of every macro concerned in each cycle.
-
-5 Placement
-===========
-
-The macros of a slice stand in three columns of four on the side away from the pin edge, as the following table gives. Their orientations are given in Kokshetau-DTC specification, section 5.1.
-
-+------------+--------------------------------------+--------------------------------+
-| Column     | Instances                            | Pins face                      |
-+============+======================================+================================+
-| A          | u_lp_w0_h0, u_lp_w0_h1, u_lp_w1_h0,  | east, to the LP read path      |
-|            | u_lp_w1_h1                           |                                |
-+------------+--------------------------------------+--------------------------------+
-| B          | u_lp_w2_h0, u_lp_w2_h1, u_lp_w3_h0,  | west, to the LP read path      |
-|            | u_lp_w3_h1                           |                                |
-+------------+--------------------------------------+--------------------------------+
-| C          | u_fp_w0_h0, u_fp_w0_h1, u_fp_w1_h0,  | east, to the FP compare logic  |
-|            | u_fp_w1_h1                           |                                |
-+------------+--------------------------------------+--------------------------------+
-
-5.1 Supplies
-------------
-
-Each macro has its VDD and VSS pins as M4 straps across its full width. The slice's M5 straps cross the macros and connect to those straps, and they keep 0.3 um clear of each macro's pin edge, where the M4 signal pins leave the macro and no via fits under a strap. The slice's own supply pins, also named VDD and VSS, are its M6 straps (Kokshetau-DTC specification, section 5.4).
-
-6 Withdrawn shape
-=================
-
-The kit set-up copies the platform to a run-time folder under build/ and deletes every view of fakeram_256x128 there. A check script fails on any instance or view of that shape in a netlist or database that the flow writes. The kit ships only an empty model of fakeram7_128x64, so the project carries its own behavioural model. The macro's Liberty view is typical only, so sign-off derates it by 10%, and figures that rest on it are estimates.
+make macro-map fails when a macro instance named in section 1 is missing from the routed slice netlist, or when the netlist holds a fakeram7_128x64 instance that section 1 does not name. The kit set-up deletes every view of fakeram_256x128 from its run-time copy, and make check-withdrawn fails on any instance or view of that shape. The macro's Liberty view is typical only, so sign-off derates it by 10% and timing figures that rest on it are estimates.
