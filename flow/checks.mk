@@ -22,7 +22,8 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
 
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
-        check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad
+        check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
+        check-macro-map-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -178,14 +179,36 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
 
 # ----------------------------------------------------------------------------
+# Macro map: every macro it names is in the routed slice, and no other
+# ----------------------------------------------------------------------------
+MACRO_MAP       := doc/macro_map.rst
+MACRO_MAP_CASE  := tests/cases/macro_map
+macro_map_run    = $(PYTHON) $(FLOW_DIR)/macro_map_check.py --map $(1) --netlist $(SLICE_ROUTED).v
+
+macro-map: $(SLICE_ROUTED).odb
+	$(call macro_map_run,$(MACRO_MAP))
+
+check-macro-map-bad: $(SLICE_ROUTED).odb
+	@mkdir -p $(CASES_OUT)
+	@$(call macro_map_run,$(MACRO_MAP_CASE)/wrong_name.rst) > $(CASES_OUT)/macro_map.txt; \
+	    code=$$?; cat $(CASES_OUT)/macro_map.txt; \
+	    if [ $$code -ne 1 ]; then echo "check-macro-map-bad: the check gave $$code, not 1"; exit 1; fi; \
+	    for item in 'u_lp_w2_h2.u_macro is in the map, not in the netlist' \
+	        'u_lp_w2_h1.u_macro is in the netlist, not in the map'; do \
+	        grep -q "^FAIL  $$item" $(CASES_OUT)/macro_map.txt \
+	            || { echo "check-macro-map-bad: '$$item' was not caught"; exit 1; }; done
+	@echo "check-macro-map-bad: the check failed on the wrong name, as it must"
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist check-withdrawn top-check top-reset-x top-reset-x-netlist \
-              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing
+              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing \
+              macro-map
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad toplevel-flat-timing-bad
+              check-top-scan-sim-bad toplevel-flat-timing-bad check-macro-map-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
