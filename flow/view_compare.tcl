@@ -40,8 +40,13 @@ puts $handle "endmodule"
 close $handle
 
 # ----------------------------------------------------------------------------
-# The slice as its Liberty view, or as its netlist with its wires
+# The slice as its Liberty view in the harness, or as its netlist with its
+# wires, linked as the design itself
 # ----------------------------------------------------------------------------
+# Inside a harness, with the SPEF read by instance path, the wires of the
+# slice's port nets lose their delay at the boundary (2 ps to rs_read_tag[0],
+# 5 ps of slew into rq_lookup_key[22]'s first buffer), and the view would
+# look 2 to 3 ps early for hold.
 define_corners $corner
 foreach file [concat [kit_cell_libs $corner] $kit_macro_libs] {
     read_liberty -corner $corner $file
@@ -51,11 +56,13 @@ if {$kind eq "model"} {
 } else {
     read_verilog $view_dir/dtc_slice.v
 }
-read_verilog $harness
-link_design view_harness
-if {$kind ne "model"} {
-    read_spef -path u_slice $view_dir/dtc_slice_$corner.spef
-    check_wires "view compare" u_slice
+if {$kind eq "model"} {
+    read_verilog $harness
+    link_design view_harness
+} else {
+    link_design dtc_slice
+    read_spef $view_dir/dtc_slice_$corner.spef
+    check_wires "view compare"
 }
 
 # ----------------------------------------------------------------------------
