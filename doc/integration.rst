@@ -2,26 +2,33 @@
 Kokshetau-DTC integration notes
 ================================
 
-1 Hand-off views
-================
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run T6 is the last routed top and S7 the signed-off slice (Kokshetau-DTC runs). The top is not signed off (section 11).
 
-Kokshetau-DTC is handed over as the dtc_top level with its eight dtc_slice partitions hardened inside it. The slice views are handed over as well, because the top's netlist and parasitics refer to them. make builds the views under build/ from a clean checkout, as the following table gives.
+1 Outlines and pins
+===================
 
-+----------------+----------------------------------------------+----------------------+
-| Target         | Views                                        | Location under       |
-|                |                                              | build/               |
-+================+==============================================+======================+
-| slice-views    | Abstract (LEF) and one Liberty view per      | dtc_slice/views/     |
-|                | corner (SS, FF and TT) of the placed slice,  |                      |
-|                | which the top's synthesis and layout read    |                      |
-+----------------+----------------------------------------------+----------------------+
-| slice-handoff  | GDS, abstract (LEF), one Liberty view per    | dtc_slice/handoff/   |
-|                | corner (SS, FF and TT), netlist without taps |                      |
-|                | and fillers, SPEF and SDC of the routed      |                      |
-|                | slice                                        |                      |
-+----------------+----------------------------------------------+----------------------+
+1.1 Top
+-------
 
-Each corner's Liberty view is written in its own session, so that each gets its own corner's clock-to-output. make toplevel-handoff builds the top's views in the same way (netlist, abstract, GDS, SDC per mode and SPEF per corner). No top has yet been routed on the frozen slice outline, so no top view of it is handed over yet. The macro Liberty view is typical only, so timing views and figures that rest on it are estimates. The state of sign-off and the measured figures are given in the README.
+The die is 682.020 x 341.010 um (232,576 um2, 2:1, run T6). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
+
+=========  ============================  ===========================  ==============
+Edge       Ports                         Span                         Pin layers
+=========  ============================  ===========================  ==============
+West       tl_*                          whole edge                   M4
+East       sch_*, walk_*                 whole edge                   M4
+North      apb_*, pclk, presetn          middle channel (u_slice_5    M5, M7
+                                         to u_slice_6)
+South      clk, rst_n, scan_*            middle channel (u_slice_1    M5, M7
+                                         to u_slice_2)
+=========  ============================  ===========================  ==============
+
+The top routes signals on M1 to M7 and keeps M8 and M9 for power, so no chip signal may cross the block. The abstract (dtc_top.lef) blocks every layer in use over the die.
+
+1.2 Slice
+---------
+
+The slice is 149.958 x 146.070 um (21,904 um2, frozen at the RTL freeze, run S7), with a core utilization of 56.0%. Its 708 signal pins stand on M5 along the north edge (the pin edge), in three groups from west to east: the LP channels (0 to 36% of the edge), the miss-status, walk, write and reference-count channels with clk, rst_n and the scan ports (36 to 78%), and the FP channels (78 to 100%). The slice routes signals on M2 to M6 and leaves M7 to the top.
 
 2 Clocks and resets
 ===================
@@ -31,10 +38,11 @@ The chip must provide the clocks and resets in the following table.
 +--------------------+--------------------------------------------------------------+
 | Port               | Requirement                                                  |
 +====================+==============================================================+
-| clk                | 800 MHz, a quarter of the DDR5-6400 channel clock, delivered |
-|                    | already divided at the block's boundary.                     |
+| clk                | 800 MHz (1.25 ns), a quarter of the DDR5-6400 channel clock, |
+|                    | delivered already divided at the block's boundary. 40 ps of  |
+|                    | setup and 8 ps of hold uncertainty are allowed for.          |
 +--------------------+--------------------------------------------------------------+
-| pclk               | 100 MHz, with no phase relation to clk.                      |
+| pclk               | 100 MHz (10 ns), with no phase relation to clk.              |
 +--------------------+--------------------------------------------------------------+
 | rst_n              | Active low, asserted asynchronously and held for at least 16 |
 |                    | clk cycles with clk running. It must also reset the walk     |
@@ -49,9 +57,113 @@ The chip must provide the clocks and resets in the following table.
 |                    | with clk and pclk at 100 MHz.                                |
 +--------------------+--------------------------------------------------------------+
 
-The five scan chains run from scan_in to scan_out. Chains 0 to 3 are on clk and chain 4 is on pclk.
+Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). In scan_mode the synchronizers are bypassed and the reset ports drive the reset trees directly. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
 
-3 Walk responder
+The two clocks meet only in the APB bridge. Its request and acknowledge cross through the two-flop synchronizers u_apb.u_request_sync and u_apb.u_acknowledge_sync, and INIT_DONE through u_apb.u_core_ready_sync. The bridge holds address and data stable across the handshake, so those paths are bounded to one clk period and are not timed as synchronous.
+
+3 Port budgets
+==============
+
+Every port of the top is registered. An external delay counts from the block's mean clock arrival, which the constraints take at the register whose clock arrival is nearest that mean, and the rest of the period is used inside. Minimum delays are 0 for every port. The following table gives the budgets by interface, at the slow corner.
+
+=============================================  =====  ==============  ==================
+Ports                                          Clock  External delay  Left inside
+=============================================  =====  ==============  ==================
+tl_rd_*, tl_wr_* requests (inputs)             clk    500 ps          710 ps
+tl_rd_ready, tl_wr_ready                       clk    500 ps          710 ps
+tl_wr_data                                     clk    625 ps          585 ps
+sch_*, walk_* inputs and outputs               clk    560 ps          650 ps
+scan_en, scan_mode, scan_in[3:0], scan_out     clk    500 ps          710 ps
+[3:0]
+apb_* inputs and outputs, scan_in[4],          pclk   4 ns            5.96 ns
+scan_out[4]
+rst_n, presetn                                 clk    1.25 ns bound   no hold check
+=============================================  =====  ==============  ==================
+
+Inside the top, the slice boundary is registered on both sides, and each side may use 40% of the period (500 ps) between its register and the slice pin. The slice's constraints give its rq_* inputs, rst_n, scan_en and scan_in, and its rs_* and scan_out outputs, 500 ps each.
+
+4 Power
+=======
+
+The block has one supply pair, VDD and VSS, at a nominal 0.7 V. The following table gives where each level connects and its share of the 2% static IR drop that the specification allows for each rail. The two levels' drops add.
+
+======  ============================================  =========  ================================
+Level   Connection points                             IR share   Measured
+======  ============================================  =========  ================================
+Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       not measured (run T6, section 11)
+        bumps 40 um apart for each rail (at most      (10.5 mV)
+        50 um), the ground's rows half a pitch
+        from the supply's
+Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV), estimate (run S7)
+        reached from the top's M9 by via stacks       (3.5 mV)
+======  ============================================  =========  ================================
+
+The top's bump points are listed in reports/top_sources.toml of its build and in the top's sign-off configuration. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate. Note that the top's abstract gives its supply pins on M1, M2, M6 and M8 and blocks M9 over the whole die without a pin shape on it, so the bump landing points must be taken from the bump list and the GDS (section 11).
+
+5 Scan
+======
+
+Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through a share of the top's own clk flops and through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2, to scan_out[k]. Every chain begins and ends on a top flop, and a top flop stands between consecutive slices. Chain 4 holds the pclk flops. The following table gives the lengths of run T6 (make top-scan-sim shifted a pattern through every chain).
+
+=====  =====  ======================  ==================  ===================
+Chain  Clock  Top flops               Slice flops         Length
+=====  =====  ======================  ==================  ===================
+0      clk    3,883                   8 x 2,231 or 2,232  21,731
+1      clk    3,884                   8 x 2,231 or 2,232  21,740
+2      clk    3,883                   8 x 2,231 or 2,232  21,739
+3      clk    3,882                   8 x 2,231 or 2,232  21,738
+4      pclk   86                      none                86
+=====  =====  ======================  ==================  ===================
+
+The chains' first and last flops are listed in reports/top_scan_chains.txt of the top's build. Each slice has four chains on clk of 2,231, 2,232, 2,232 and 2,232 flops (run S7). The flops of the reset synchronizers are not on any chain.
+
+6 Macros and views
+==================
+
+Each slice holds twelve fakeram7_128x64 macros (96 in the block), named and placed as Kokshetau-DTC macro map gives. The kit has a typical-only Liberty view of the macro, which is read at every corner with a cell derate of 0.90 early and 1.10 late. Every timing view and every timing or power figure that rests on the macro is therefore an estimate, and each Liberty view says so in its header.
+
+The following table gives the hand-off views. Each level's folder holds a MANIFEST.txt that lists every view with its size, its sha256 and the commit it was built from. The sizes below are those of commit d905f0b, on the layouts of runs S7 and T6.
+
+=====================  ==================================================  ============  ============
+View                   Content                                             dtc_slice     dtc_top
+=====================  ==================================================  ============  ============
+NAME.gds               Layout, macros as empty cells placed by name        90.6 MB       294.8 MB
+NAME.lef               Abstract, every layer in use blocked                121 kB        469 kB
+NAME.v                 Netlist without supplies, taps and fillers          5.8 MB        8.9 MB
+NAME_pg.v              Netlist with supplies, every cell                   24.4 MB       106.6 MB
+NAME_ss.lib            Liberty at SS                                       1.89 MB       4.09 MB
+NAME_tt.lib            Liberty at TT                                       1.93 MB       4.06 MB
+NAME_ff.lib            Liberty at FF                                       1.94 MB       4.05 MB
+NAME_ss.spef, _tt,     Extracted wires, one file for each corner           79.7 MB each  142.4 MB each
+_ff
+NAME_func.sdc          Functional constraints, resolved on the layout      313 kB        686 kB
+NAME_shift.sdc         Scan shift constraints, resolved on the layout      314 kB        688 kB
+NAME_model.sdc         Constraints the Liberty views were written from     257 kB        512 kB
+=====================  ==================================================  ============  ============
+
+Each Liberty view is written in a session of its own, from the netlist, its SPEF and the functional constraints without the input driver and with scan_en free, so that the scan paths keep their arcs. The top's views time the slices by the slice's own view of the same corner, and the top reads the slice's hand-off files themselves. The kit's extraction rules hold one model, so the three SPEF files of a level carry the same wires. Against flat timing of the slice's netlist with its SPEF, at SS and FF, the slice's views agree within 0.7 ps on hold and clock-to-output and are 1.1 ps optimistic for setup at two inputs (run V2, section 11).
+
+7 Rebuilding the views
+======================
+
+make rebuilds every view under build/ from a clean checkout, as the following table gives. Each step is redone only when the content of its inputs changes.
+
+==========================  ========================================================
+Target                      Result
+==========================  ========================================================
+make slice-handoff          The slice from RTL to GDS, then its views in
+                            build/dtc_slice/handoff
+make toplevel-handoff       The slice's views, the top from synthesis to GDS, then
+                            its views in build/dtc_top/handoff
+make slice-view-compare     The slice's Liberty views against flat timing, pin by
+                            pin, at SS and FF
+make toplevel-flat-timing   Flat timing of the top through the slices' netlists and
+                            wires
+make macro-map              The macro map against the routed slice netlist
+make signoff                Both levels, their whole sign-off and the own checks
+==========================  ========================================================
+
+8 Walk responder
 ================
 
 The walk responder serves the DRAM reads and writes of the pointer table. Its duties, given in Kokshetau-DTC interface specification, section 5.3, are the following.
@@ -64,7 +176,7 @@ The walk responder serves the DRAM reads and writes of the pointer table. Its du
 
 walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64. The block takes walk responses only while CTRL.ENABLE is 1.
 
-4 Data path
+9 Data path
 ===========
 
 The data path holds the write lines, writes them to storage and confirms duplicate candidates. Its duties are the following.
@@ -79,8 +191,8 @@ sch_cmp_ready is high only while a result is owed and CTRL.ENABLE is 1. Each dup
 
 The reference-count keeper applies every sch_rc update. Updates of different lines are not ordered, so a count may reach 0 and then rise again. A line with a count of 0 must therefore be returned to use only through software, which gives it back in a new region after FP_INVALIDATE.
 
-5 Software
-==========
+10 Software
+===========
 
 After a core reset, software starts the block with the following sequence.
 
@@ -93,14 +205,29 @@ Every host line that can be written must be covered by a level-2 line (a non-zer
 
 To leave the table complete, software stops the host's requests at their source, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0, with ENABLE still set. Clearing ENABLE also stops the walk responses and compare results, so a flush started with ENABLE clear does not complete while a dirty line is cached (Kokshetau-DTC design review, SP-5). ENABLE is cleared after the flush. A different table needs a core reset.
 
-6 Power grid
-============
+11 Open items
+=============
 
-Each slice has its supply pins VDD and VSS on its M6 straps. The top carries an M8 and M9 mesh with via stacks down to those pins, and M1, M2, M5 and M6 over its own area. The chip feeds the top mesh from bumps at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps. The top's IR drop share of 1.5% assumes bumps at 50 um or closer (Kokshetau-DTC specification, section 5.4). The block uses every routing layer, M8 and M9 for power only, so no chip signal may cross it.
+The slice is signed off (run S7). The top's whole sign-off of run T6 failed, and the following items are still open. Each row gives the figure of the run named, and is replaced once a later run closes it.
 
-7 Known limitations
-===================
+====================================  =============================================================  ======
+Item                                  Figure                                                         Run
+====================================  =============================================================  ======
+DRC in the top grid's M6 to M7 vias   544 markers of M7.W.2 and 5,841 of V6.S.1-2-3, all in the      T6
+                                      grid's via arrays between M6 and M7
+Static IR drop of the top             not computed: the VDD bump points of the sign-off              T6
+                                      configuration lie on no VDD wire of this die
+Equivalence and RTL comparison at     32 slice scan_in pins that the top's stitching rewires         T6
+the slices' scan inputs               differ, and 499 of 15,626 registers are undecided in the RTL
+                                      comparison; the scan shift simulation passes every chain
+Slice judged at the top               the top read a copy of the slice GDS that no slice run         T6
+                                      judged; the top now reads the slice's hand-off folder, but
+                                      no whole sign-off has run on it yet
+Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
+M9 supply pins in the top's abstract  M9 blocked over the die with no pin shape; supply pins on M1,   T6
+                                      M2, M6 and M8 only
+Top relaid on the hand-off views      not run: the views' content is unchanged, and the top's        T6
+                                      layout inputs are the same bytes but for header comments
+====================================  =============================================================  ======
 
-The open case of Kokshetau-DTC design review that concerns integration is the following.
-
-- SP-5. ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 5).
+The top's figures of run T6 are a setup slack of +6.6 ps (func, SS) and a hold slack of +6.3 ps (FF) in its sign-off, and +29.4 ps setup and +0.2 ps hold (SS) in flat timing across the hierarchy. The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).
