@@ -89,8 +89,8 @@ command, which is its sign-off, and the ASAP7 platform of OpenROAD-flow-scripts 
 | `make ci` | the checks of every landing (section Tests) |
 | `make model` | the protocol models (needs the Debian package rumur) |
 | `make bench` | the testbench runs of both levels through the sign-off command |
-| `make slice-handoff` | the slice from RTL to GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make toplevel-handoff` | the top with the slices as blocks, to its hand-off views |
+| `make slice-handoff` | the slice from RTL to GDS, then its views: LEF, Liberty and SPEF per corner, netlists with and without supplies, SDC per mode and a manifest |
+| `make toplevel-handoff` | the top with the slices as blocks, on the slice's own hand-off views, to the same set of views |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own scripts |
 
 ## Tests
