@@ -102,10 +102,14 @@ Open and not checked
   is no interpolation. The untyped derates of the views' constraints were
   ruled out; the cause was not found. Their setup slack in the top is
   hundreds of ps, but the view was not corrected.
-- The top's own flat timing (``make toplevel-flat-timing``) reads each
-  slice's SPEF by instance path, as V1 did. If it also loses the delay of
-  the slices' port nets, its hold figures (+0.2 ps at SS in run T6) can be
-  up to about 3 ps optimistic. This was not measured on the top.
+- The top's own flat timing (``make toplevel-flat-timing``) also reads each
+  slice's SPEF by instance path, but there the boundary nets have the top's
+  wires as well, and their delay is kept: 4.17 ps from _46326_/Y into
+  u_slice_0/hold7620/A (6.301 fF of wire, both levels' parts), and 6.09 ps
+  from u_slice_0/output5295/Y to rebuffer1345/A, at SS. Whether each part's
+  resistance counts in full was not checked. On the hand-off at d905f0b it
+  gave run T6's figures again: setup +29.4 ps and hold +0.2 ps at SS, hold
+  +2.5 ps at FF, shift passing.
 - TT was not compared. The views were not read by the sign-off command, and
   the top was not relaid on them.
 - The kit's extraction rules hold one model, so the three SPEF files of
