@@ -97,11 +97,16 @@ Open and not checked
 
 - The view is 1.1 ps optimistic for setup at rq_lookup_key[22] and
   rq_lookup_key[31], at both corners, so ``make slice-view-compare`` fails
-  at its 1 ps tolerance. Both pins have 5.6 fF of wire and a 6 fF load, and
-  the setup value stands at a point of the table (20 ps on both axes), so it
-  is no interpolation. The untyped derates of the views' constraints were
-  ruled out; the cause was not found. Their setup slack in the top is
-  hundreds of ps, but the view was not corrected.
+  at its 1 ps tolerance. Both pins have 5.6 fF of wire and a 6 fF load. The
+  setup value stands at a point of the table (20 ps on both axes), so it is
+  no interpolation, and the untyped derates of the views' constraints were
+  ruled out. In the session that writes the SS view, with those
+  constraints, no uncertainty, a 20 ps transition and an input delay of 0,
+  the timer itself gives the flat figure (slack 1,311.97 ps, 3.69 ps of wire
+  into hold7620/A), while the written arc gives 1,313.08 ps. The loss is
+  therefore inside the model writer, which the project cannot set; the view
+  was not corrected. Both paths have hundreds of ps of setup slack in the
+  top.
 - The top's own flat timing (``make toplevel-flat-timing``) also reads each
   slice's SPEF by instance path, but there the boundary nets have the top's
   wires as well, and their delay is kept: 4.17 ps from _46326_/Y into
