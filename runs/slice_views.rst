@@ -105,8 +105,9 @@ Open and not checked
   the timer itself gives the flat figure (slack 1,311.97 ps, 3.69 ps of wire
   into hold7620/A), while the written arc gives 1,313.08 ps. The loss is
   therefore inside the model writer, which the project cannot set; the view
-  was not corrected. Both paths have hundreds of ps of setup slack in the
-  top.
+  was not corrected. The worst path from rq_lookup_key[22] reaches its
+  register at 238 ps at SS, against the 710 ps that the port budget leaves
+  inside the slice.
 - The top's own flat timing (``make toplevel-flat-timing``) also reads each
   slice's SPEF by instance path, but there the boundary nets have the top's
   wires as well, and their delay is kept: 4.17 ps from _46326_/Y into
