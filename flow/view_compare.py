@@ -16,7 +16,8 @@ def read_table(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        sys.exit(f"view compare: {error}")
+        print(f"view compare: {error}")
+        sys.exit(2)
     if not lines or lines[0].split("\t") != ["port", "direction", "setup_ps", "hold_ps"]:
         print(f"view compare: {path} has no header")
         sys.exit(2)
