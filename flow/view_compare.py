@@ -6,6 +6,7 @@
 slack by more than the tolerance, 1 when one does (the view is optimistic
 there), 2 when a table is missing, unparsed or has a pin without slack."""
 import argparse
+import math
 import sys
 
 CHECKS = (("input", "setup_ps", "input setup"), ("input", "hold_ps", "input hold"),
@@ -54,8 +55,12 @@ def main():
             sys.exit(2)
         for direction, column, label in CHECKS:
             index = 1 if column == "setup_ps" else 2
-            gaps = [(model[port][index] - flat[port][index], port) for port in sorted(model)
-                    if model[port][0] == direction]
+            ports = [port for port in sorted(model) if model[port][0] == direction]
+            # A pin without a path in both, such as an unread input, has no gap
+            untimed = [port for port in ports if math.isinf(model[port][index]) and math.isinf(flat[port][index])]
+            gaps = [(model[port][index] - flat[port][index], port) for port in ports if port not in untimed]
+            if untimed:
+                report.append(f"{corner:<7}{label:<24}untimed in both: {' '.join(untimed)}")
             if not gaps:
                 print(f"view compare: no {direction} pins at {corner}")
                 sys.exit(2)
