@@ -60,17 +60,18 @@ their capacitance but lose their delay at the boundary::
 
 In V2 (commit 39e2722) the flat side is the slice linked as the design
 itself, which keeps those wires. The following table gives the largest
-differences of V2.
+differences of V2. Three inputs, bit 4 of rq_accepted_entry, rq_compare_entry
+and rq_walkword_entry, reach no register in either and are not compared.
 
 ======  ======================  ====  ========================  ===========================
 Corner  Check                   Pins  Most optimistic (ps)      Most pessimistic (ps)
 ======  ======================  ====  ========================  ===========================
-SS      input setup             373   +1.1 rq_lookup_key[22]    -0.0 rq_lookup_valid
-SS      input hold              373   +0.0                      -0.0
+SS      input setup             370   +1.1 rq_lookup_key[22]    -0.0 rq_lookup_valid
+SS      input hold              370   +0.0                      -0.0
 SS      clock to output, late   334   +0.0                      -0.5 rs_walk_base[28]
 SS      clock to output, early  334   -0.2                      -0.7 rs_walk_base[10]
-FF      input setup             373   +1.1 rq_lookup_key[22]    +0.0
-FF      input hold              373   +0.0                      -0.0
+FF      input setup             370   +1.1 rq_lookup_key[22]    +0.0
+FF      input hold              370   +0.0                      -0.0
 FF      clock to output, late   334   -0.2                      -0.5 rs_refcnt_dec_ptr[26]
 FF      clock to output, early  334   -0.0                      -0.3 rs_refcnt_dec_ptr[27]
 ======  ======================  ====  ========================  ===========================
