@@ -117,7 +117,10 @@ Open and not checked
   resistance counts in full was not checked. On the hand-off at d905f0b it
   gave run T6's figures again: setup +29.4 ps and hold +0.2 ps at SS, hold
   +2.5 ps at FF, shift passing.
-- TT was not compared. The views were not read by the sign-off command, and
-  the top was not relaid on them.
+- TT was not compared, and the top was not relaid on the new views. Of the
+  top's sign-off only the macros check was run with them, on run T6's
+  layout (``signoff run signoff/dtc_top.toml --only macros``): 7 of 7 items
+  passed, so the hand-off LEF and Liberty, header comments included, agree
+  on pins with the slice's RTL.
 - The kit's extraction rules hold one model, so the three SPEF files of
   each level carry the same wires.
