@@ -9,9 +9,13 @@ load_top_netlist
 check_constrained
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
+# A new blockage is hard. setSoft takes no value and makes it soft whatever
+# it is given, so it is never called; a soft blockage let the placer put
+# the APB's logic and pin buffers into the north middle channel.
 proc hard_blockage {x0 y0 x1 y1} {
     set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
-    [odb::dbBlockage_create [block] {*}$box] setSoft 0
+    set blockage [odb::dbBlockage_create [block] {*}$box]
+    if {[$blockage isSoft]} { error "floorplan: the channel blockage at $x0 $y0 is soft" }
 }
 
 # ----------------------------------------------------------------------------
@@ -80,13 +84,36 @@ lassign $slice_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# No logic in the channels, so that every bus stays in the spine
+# No logic in the channels, so that every bus stays in the spine. The rows
+# cut around the slices leave a short row in each channel, with its taps,
+# which go, and a hard blockage keeps repair buffers out as well.
+proc inside_box {box x0 y0 x1 y1} {
+    expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+set channel_rows 0
+set channel_taps 0
 for {set column 0} {$column < 3} {incr column} {
     set x0 [expr {[lindex $column_x $column] + $slice_w}]
     set x1 [lindex $column_x [expr {$column + 1}]]
-    hard_blockage $x0 0 $x1 $spine_y0
-    hard_blockage $x0 $spine_y1 $x1 $die_h
+    foreach {y0 y1} [list 0 $spine_y0 $spine_y1 $die_h] {
+        hard_blockage $x0 $y0 $x1 $y1
+        set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+        foreach row [[block] getRows] {
+            if {[inside_box [$row getBBox] {*}$box]} {
+                odb::dbRow_destroy $row
+                incr channel_rows
+            }
+        }
+        foreach inst [[block] getInsts] {
+            if {![[$inst getMaster] isBlock] && [inside_box [$inst getBBox] {*}$box]} {
+                odb::dbInst_destroy $inst
+                incr channel_taps
+            }
+        }
+    }
 }
+if {$channel_rows == 0} { error "floorplan: no rows found in the channels" }
+puts "floorplan: $channel_rows rows and $channel_taps taps taken out of the channels"
 
 # ----------------------------------------------------------------------------
 # Unit regions
