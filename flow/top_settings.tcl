@@ -26,8 +26,11 @@ set site_width     0.054
 # that the slices' M5 pins stay on the top's tracks in both orientations
 set column_grid    0.432
 
-# Rows are cut this far from the slices
-set slice_halo     {1.0 0.54}
+# Rows are cut this far from the slices. Across the spine they stop eight
+# rows short of the slices' pin edges, where the slices' M5 pins turn into
+# the spine: with cells up to 0.54 um from them, the spine's outer rows kept
+# M2 and M4 one track over at the kit's global-route adjustment.
+set slice_halo     {1.0 2.16}
 
 # ----------------------------------------------------------------------------
 # Unit regions
