@@ -8,6 +8,10 @@ source $flow_dir/top_common.tcl
 load_top_stage top_place
 setup_layers
 set_global_routing_layer_adjustment $route_layers $route_adjustment
+
+# A route with no overflow writes no congestion report, so the last run's
+# would stand
+file delete -force $reports/top_route.congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/top_route.congestion.rpt \
     -guide_file $out_dir/top_route.guide
 
