@@ -22,8 +22,9 @@ report_stage top_eco_before none
 # buffers into a top whose hold was met by 7.9 ps
 if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0} {
     puts "eco: the routed top meets setup with the margin, and hold; nothing to repair"
+    report_stage top_eco none
     save_stage top_eco
-    return
+    exit
 }
 
 # Cells as routed: every new, resized or moved cell has its nets rerouted
