@@ -623,7 +623,9 @@ The die is 2:1. Four slices stand in a south row, placed R0, and four in a north
    +-------+--------+--+--------+--+--------+--+--------+-------+
    south edge: clk, rst_n, scan_*
 
-The port groups sit on the edges shown, the APB and test pins in the middle channel of their edge. The 512-bit write line never leaves the west block, and the 512-bit walk response enters the east block directly. The top routes signals on M1 to M7. Over a slice only M7 is free, and it runs north-south, so every east-west bus stays in the spine and the APB wires reach it across the north row on M7. M8 and M9 carry power only.
+The port groups sit on the edges shown, the APB and test pins in the middle channel of their edge. The 512-bit write line never leaves the west block, and the 512-bit walk response enters the east block directly. The top routes signals on M1 to M7. Over a slice only M7 is free, and it runs north-south, so every east-west bus stays in the spine and the APB and test wires come down the middle channels on M5 and M7. M8 and M9 carry power only.
+
+The channels hold no cells: they have no rows and carry a hard placement blockage. The spine's rows stop 2.16 um (eight rows) short of the slices' pin edges, where each slice brings its 708 pins down on M5, so that the spine's outer tracks are left to those wires.
 
 5.3 Spine wiring
 ----------------
@@ -660,7 +662,25 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) of the top placed on the earlier 148.338 x 144.450 um slice, with a spine of 48.9 um, counted 1,317 nets across the widest column boundary, between columns 1 and 2. Its global route left 4, 4 and 5 tracks of overflow in the spine on M2, M4 and M6, where the review's test asks for none on M4 and M6 (Kokshetau-DTC design review, DR-09). The check has not been run on the frozen slice outline.
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passes (run TS1, commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2. The following table gives the spine's tracks at that check, summed over its gcells.
+
++----------+--------------+---------------+---------------+----------+----------+
+| Layer    | Direction    | Capacity      | Usage         | Share    | Overflow |
++==========+==============+===============+===============+==========+==========+
+| M2       | horizontal   | 1,403,350     | 975,874       | 70%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+| M3       | vertical     | 1,504,570     | 661,909       | 44%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+| M4       | horizontal   | 1,128,205     | 805,422       | 71%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+| M5       | vertical     | 1,130,529     | 463,431       | 41%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+| M6       | horizontal   | 846,430       | 651,445       | 77%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+| M7       | vertical     | 846,326       | 364,336       | 43%      | 0        |
++----------+--------------+---------------+---------------+----------+----------+
+
+The layout's own global route, after the clock tree and its repairs, keeps 10% of M2 and 5% of M3 to M7 back for the detailed router, less than the kit's 25%, and leaves that little room for a later ECO. Larger margins leave gcell edges over capacity on run TS1 in two places outside the spine's middle. At 0.25 on every layer, 31 edges stand in the gcell column 7 um east of the north middle channel, whose M3 and M4 tracks the via stacks of an M5 strap pair take. At 0.20 on M2 and 0.15 above, and at 0.15 and 0.10, one and two edges stand at the west edge (x 4 um), where the tl pins cross the via stacks of the first M9 strap. The margins stay at 0.10 and 0.05 until those two places have room. With them, run TS1 routed with no marker and met setup by 30.3 ps and hold by 4.3 ps without an ECO.
 
 5.4 Power grid and IR drop
 --------------------------
@@ -832,9 +852,9 @@ The main budgets are collected in the following table.
 |                    |                                    | accesses per slice per   |
 |                    |                                    | cycle                    |
 +--------------------+------------------------------------+--------------------------+
-| Spine wires        | 1,317 at the widest column         | No overflow on M4 and M6 |
-|                    | boundary, with overflow in the     | in the spine, not yet    |
-|                    | spine (section 5.3)                | met                      |
+| Spine wires        | 1,323 at the widest column         | No overflow on M4 and M6 |
+|                    | boundary, no overflow in the spine | in the spine, met (run   |
+|                    | at 0.25 (section 5.3)              | TS1)                     |
 +--------------------+------------------------------------+--------------------------+
 | Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
 |                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
