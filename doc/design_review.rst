@@ -88,18 +88,17 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | the command are applied before the     |                          |            |
 |        |                                    |          | clear (MC-2).                          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
-|        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) of the    |            |
-|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | top placed on the        |            |
-|        | 1,700 wires at one cut, against    |          | response channels chained with one     | earlier 148.338 x        |            |
-|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | 144.450 um slice: 4, 4   |            |
-|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | and 5 tracks of overflow |            |
-|        |                                    |          | specification, section 5.2).           | in the spine on M2, M4   |            |
-|        |                                    |          |                                        | and M6, and 1,317 nets   |            |
-|        |                                    |          |                                        | across the widest column |            |
-|        |                                    |          |                                        | boundary. Not yet run on |            |
-|        |                                    |          |                                        | the frozen slice         |            |
-|        |                                    |          |                                        | outline.                 |            |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
+|        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |
+|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25 on the frozen |            |
+|        | 1,700 wires at one cut, against    |          | response channels chained with one     | slice outline, run TS1   |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | (commit eeb9e5d): no     |            |
+|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | overflow in the spine on |            |
+|        |                                    |          | specification, section 5.2). The       | M2 to M7, and 1,323 nets |            |
+|        |                                    |          | channels hold no cells, and the        | across the widest column |            |
+|        |                                    |          | spine's rows stop 2.16 um short of the | boundary. TS1 routed     |            |
+|        |                                    |          | slices' pin edges (Kokshetau-DTC       | with no router marker.   |            |
+|        |                                    |          | specification, section 5.2).           |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
 |        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |
