@@ -1,0 +1,149 @@
+=========================================
+Spine route check at the APB's exit (TS1)
+=========================================
+
+The spine route check (make toplevel-dr09, design-review case DR-09) routes
+the placed top globally at the kit's adjustment of 0.25 and fails on any
+overflow in the spine. On T6's placement it failed with 5, 7 and 4 tracks
+over on M2, M4 and M6 at x 353 to 366 um, y 186 to 195 um, next to the
+mouth of the north middle channel. Run TS1 passes it on the same die.
+
+All runs here read the slice hand-off of 17:19 (its parasitics differ from
+T6's copy, sha256 0f0fc447 against ea1c2a66), at TOP_THREADS=4. Run B is
+commit 91e0669 on that hand-off, in build/run_base; run TS1 is commit
+eeb9e5d, in build/top_ts1 (the build folder /var/cache/dtc-build-h3).
+
+1 Cause
+=======
+
+Two things crowded the spine's top rows beside the mouth.
+
+The channel blockages were soft. The floorplan made them with
+``setSoft 0``, which takes no value and marks a blockage soft, so the
+placer put 198 cells into the north middle channel (30 input and 34
+output buffers at the APB pins, 11 APB flops and 123 gates and repair
+buffers) and 29 into the south one. Their nets left the channel at its
+mouth and turned east in the spine's top rows.
+
+The spine's outer rows stopped 0.54 um from the slices, along the edge
+where each slice brings 708 pins down on M5. The congestion map of B
+(x 250 to 460 um) showed the spine's top ten gcell rows at 76 to 86% of
+M2 and 75 to 85% of M4, against 73 and 76% in its middle rows, with 23
+and 35 full gcells a row against 6 and 14.
+
+The APB bus itself is a small part of it. In the gcells that overflowed
+(x 355 to 370 um, y 185 to 192 um), nets with an APB port or an APB cell
+on them held 1 to 2% of the horizontal guides of B, and the channel
+cells' nets 7 to 11%.
+
+2 Fix
+=====
+
+Commit 8c14f69 makes the channel blockages hard, fails the floorplan if
+one is soft, and removes the short rows and 6,492 taps that the slice cut
+leaves in the channels. Commit 9efdc80 stops the rows eight rows (2.16 um)
+short of the slices' pin edges. Commit 86075ee deletes the last congestion
+report before the check routes, since a clean route writes none and a
+stale one stood in its place.
+
+The following table gives the check for each part of the fix alone. Each
+run is B with the changes marked; only A2 and A3 move the APB pins.
+
+===== =========================== ============ =========== ============
+Run   Change                      M2, M4, M6   Setup ps    Check
+                                  over         (placed)
+===== =========================== ============ =========== ============
+B     none                        3, 1, 1      +79.1       fails
+D     keep-out rows only          1, 0, 0      +40.6       fails
+A     hard channels only          1, 6, 0      +49.2       fails
+A2    hard channels, APB pins     3, 3, 0      +54.9       fails
+      spread over the north
+      slices of columns 1 and 2
+      on M7
+A3    A2 and keep-out rows        0, 0, 0      +51.8       passes
+TS1   hard channels and           0, 0, 0      +68.0       passes
+      keep-out rows
+===== =========================== ============ =========== ============
+
+Spreading the APB pins over the slices was tried because the bus turns at
+the mouth, but it added horizontal wire in the spine (M2 983,268 track
+gcells against 975,874 in TS1) and did not clear the check on its own, so
+the pins stay in the middle channel.
+
+3 Before and after
+==================
+
+The following table compares T6, B and TS1. The check's figures are the
+spine's tracks over on each layer at 0.25; the rest come from each stage's
+own report, setup at SS and hold at the worse corner.
+
+=============================== ============ ============ ============
+Figure                          T6           B            TS1
+=============================== ============ ============ ============
+Check, tracks over M2/M4/M6     5 / 7 / 4    3 / 1 / 1    0 / 0 / 0
+Check, tracks over M3/M5/M7     0 / 0 / 0    0 / 0 / 0    0 / 0 / 0
+Nets across columns 1 and 2     1,307        1,294        1,323
+Placed setup / hold ps          +63.1 / 9.4  +79.1 / 9.4  +68.0 / 12.4
+Tree setup / hold ps            -3.0 / -23.1              +0.9 / -0.9
+First global route, edges over  1                         2
+Global route, edges over        0                         0
+Global route setup / hold ps    -5.0 / -7.6               +2.5 / +4.7
+Detailed route markers          0                         0
+Routed setup / hold ps          +21.4 / -6.3              +30.3 / +4.3
+After the ECO setup / hold ps   +12.2 / +4.9              +30.3 / +4.3
+Hold buffers                    13,070                    12,485
+Top cells (without fill, taps)  72,021                    71,342
+Taps                            14,719                    8,173
+=============================== ============ ============ ============
+
+The spine's tracks at the check of TS1, summed over its gcells, are in
+build/top_ts1/reports/top_route_check.txt::
+
+   Layer  Direction      Capacity        Usage   Overflow Worst cell
+   M2     HORIZONTAL      1403350       975874          0          0
+   M4     HORIZONTAL      1128205       805422          0          0
+   M6     HORIZONTAL       846430       651445          0          0
+
+TS1 met hold after detailed route, so its ECO stage had nothing to repair.
+That branch had never run and stopped on a ``return`` outside a procedure;
+commit eeb9e5d ends it with the stage's report. The top-outline and
+top-check own checks pass on TS1's placement (die 682.020 x 341.010 um,
+channels 9.882 um, every pin group on its edge).
+
+4 Global-route margins
+======================
+
+The layout's own global route keeps 10% of M2 and 5% of M3 to M7 for the
+detailed router. Larger margins were tried on TS1's tree, each read from
+its congestion report after repair.
+
+=========================== ============ ===============================
+Adjustment                  Edges over   Where
+=========================== ============ ===============================
+0.25 on M2 to M7            31           x 353 um, y 180 to 192 um
+M2 0.20, M3 to M7 0.15      1            x 4 um, y 211 um
+M2 0.15, M3 to M7 0.10      2            x 4 um, y 202 and 211 um
+M2 0.10, M3 to M7 0.05      0
+=========================== ============ ===============================
+
+At 0.25 the edges stand in one gcell column, under the M5 strap pair 7 um
+east of the north middle channel, whose M2 to M5 via stacks fill M4 there.
+At the smaller margins they stand at the west edge, where the tl pins
+cross the first M9 strap's via stacks. The margins stay as they were.
+
+5 Not run or still open
+=======================
+
+- Sign-off was not run on TS1, neither slack nor drc, and flat timing was
+  not run. The figures above are the flow's own.
+- The ECO margin of the layout's global route stays at 5 to 10% of the
+  tracks, with the two places of section 4 short of more.
+- TS1 has 6,546 fewer taps than T6: the 6,492 in the channels, which hold
+  no cells, and 54 fewer on the shortened rows. No well or latch-up rule
+  was checked on it.
+- Runs A, A2 and A3 were made on uncommitted states of the worktree, and D
+  from a copy of the flow in a scratch folder; none of them is kept.
+- The floorplan's two new stops were each seen to fail once, on copies of
+  the flow in a scratch folder: with a soft blockage ("the channel
+  blockage at 176.31 0 is soft") and with rows cut 5 um from the slices
+  ("no rows found in the channels"). Neither bad case is kept as a test.
