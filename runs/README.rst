@@ -71,6 +71,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_views.rst``              | V1 and V2, the slice's Liberty views against flat timing    |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_spine.rst``                | TS1, the spine route check at the APB's exit (DR-09)        |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.
