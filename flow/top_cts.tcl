@@ -167,6 +167,77 @@ foreach corner $corners {
     report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $reports/top_cts.latency.txt
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates of the port registers
+# ----------------------------------------------------------------------------
+# The input ports' minimum delay counts from the mean register arrival, and
+# that reference shares no clock path with the capturing register, so at the
+# slow corner the derates take about a tenth of the whole latency off every
+# input's hold slack. Each listed gate gets its own buffer from a net higher
+# up the tree, chosen so that its registers come port_gate_lead (least and
+# most) before the mean. Hung straight onto a higher net, six gates on one
+# net slowed it, and another gate below it came 35 ps late.
+proc gate_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc gate_ancestor {pin least most} {
+    global port_gate_delay
+    set start [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
+    set net [$pin getNet]
+    set found {}
+    for {set level 0} {$level < 5} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        set arrival [get_property [get_pins [gate_pin_name $input]] arrival_max_rise]
+        set lead [expr {$start - $arrival - $port_gate_delay}]
+        if {$lead > $most} break
+        if {$lead >= $least} { set found [list $net $lead] }
+    }
+    return $found
+}
+
+set gate_master [[ord::get_db] findMaster $port_gate_buffer]
+set moved {}
+foreach inst [[block] getInsts] {
+    set name [string map [list "\\" ""] [$inst getName]]
+    if {![matches_any $name $port_gates]} continue
+    set pin [$inst findITerm CLK]
+    set ancestor [gate_ancestor $pin {*}$port_gate_lead]
+    if {$ancestor eq ""} {
+        puts "cts: no net [join $port_gate_lead { to }] ps ahead of $name"
+        continue
+    }
+    lassign $ancestor feed lead
+    lappend moved $pin $name [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
+    set buffer [odb::dbInst_create [block] $gate_master "clkbuf_gate_[expr {[llength $moved] / 3}]"]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] "[$buffer getName]_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach {pin name before} $moved {
+    set after [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
+    puts [format "cts: %s clocked %.1f ps earlier" $name [expr {$before - $after}]]
+}
+puts "cts: [expr {[llength $moved] / 3}] of the port registers' clock gates moved up the tree"
+read_constraints
+relax_scan_enable
+estimate_parasitics -placement
+
 # Worst clock slews at the registers
 set slews {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {

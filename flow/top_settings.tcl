@@ -139,6 +139,23 @@ set slice_trim_least   20
 set slice_trim_step    40
 set slice_trim_most    3
 
+# Clock gates whose registers take input ports straight to D: the walk
+# response word and the transaction FIFOs' entries. Their registers are
+# clocked earlier than the mean by a lead in this range (ps, slow corner),
+# each gate behind a buffer of its own that takes about the delay given,
+# inside the specification's port skew limit of 62.5 ps. Leads of 48 to
+# 94 ps, taken straight from the higher nets, saved 1,500 buffers at the
+# ports but added 800 on the scan and internal paths out of these
+# registers, and the larger ones lie beyond the port skew limit.
+set port_gates {
+    u_walker.u_response_gate.u_icg
+    u_ingress.u_wr_fifo.g_entry*.u_gate.u_icg
+    u_ingress.u_rd_fifo.g_entry*.u_gate.u_icg
+}
+set port_gate_lead     {25 50}
+set port_gate_buffer   BUFx8_ASAP7_75t_R
+set port_gate_delay    30
+
 # Hold is repaired at both corners, the fast one binding, with these margins
 # over the Liberty checks, after the tree and on global routes. The slices'
 # own trees scale more from the slow to the fast corner than the top's
