@@ -11,7 +11,18 @@ set output $::env(HOLD_REPORT)
 set clock_tree_built 1
 load_top_stage $stage
 setup_layers
-estimate_parasitics -placement
+
+# HOLD_SPEF names extracted parasitics, one file a corner with CORNER in its
+# name, for the slack behind the buffers; the needs are placement estimates
+set parasitics placement
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+    foreach corner $corners {
+        read_spef -corner $corner [string map [list CORNER $corner] $::env(HOLD_SPEF)]
+    }
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Path classes
@@ -33,7 +44,7 @@ proc path_ends {path} {
 
 set classes {tl_walk slice internal scan other_port}
 set handle [open $output w]
-puts $handle "Stage $stage, hold with placement parasitics, every corner"
+puts $handle "Stage $stage, every corner"
 puts $handle ""
 
 # ----------------------------------------------------------------------------
@@ -44,6 +55,7 @@ foreach inst [[block] getInsts] {
     if {[regexp {^hold\d+$} [$inst getName]]} { lappend buffers [$inst getName] }
 }
 set counts [dict create]
+set behind [dict create]
 foreach class [concat $classes unresolved] { dict set counts $class 0 }
 foreach name $buffers {
     set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/A]] 0]
@@ -51,10 +63,25 @@ foreach name $buffers {
         dict incr counts unresolved
         continue
     }
-    dict incr counts [path_class {*}[path_ends $path]]
+    set class [path_class {*}[path_ends $path]]
+    dict incr counts $class
+    set bin [expr {min(3, max(-1, int(floor([get_property $path slack] / 10.0))))}]
+    dict incr behind "$class $bin"
 }
 puts $handle [format "Hold buffers: %d" [llength $buffers]]
 dict for {class count} $counts { puts $handle [format "  %-12s %6d" $class $count] }
+puts $handle ""
+
+# Slack of the worst hold path through each buffer, as the stage stands
+puts $handle "Hold buffers by the slack behind them ($parasitics parasitics)"
+puts $handle [format "  %-12s %8s %8s %8s %8s %8s" Class "< 0" "0..10" "10..20" "20..30" ">= 30"]
+foreach class $classes {
+    set row {}
+    foreach bin {-1 0 1 2 3} {
+        lappend row [expr {[dict exists $behind "$class $bin"] ? [dict get $behind "$class $bin"] : 0}]
+    }
+    puts $handle [format "  %-12s %8d %8d %8d %8d %8d" $class {*}$row]
+}
 puts $handle ""
 
 # ----------------------------------------------------------------------------
@@ -87,6 +114,56 @@ dict for {class entry} $table {
     lassign $entry count sum worst
     set mean [expr {$count ? $sum / $count : 0.0}]
     puts $handle [format "  %-12s %9d %12.1f %12.1f %12.0f" $class $count $worst $mean $sum]
+}
+puts $handle ""
+
+# ----------------------------------------------------------------------------
+# Registers of the input ports by clock gate, before repair
+# ----------------------------------------------------------------------------
+# The gate is the first clock gate up the tree from the register, or root
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock == 1"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+proc clock_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL"} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return root }
+        if {[$driver findITerm GCLK] ne "NULL"} { return [string map [list "\\" ""] [$driver getName]] }
+        set iterm [$driver findITerm A]
+    }
+    return root
+}
+
+set gates [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    lassign [path_ends $path] start end
+    if {[path_class $start $end] ne "tl_walk"} continue
+    set cell [[block] findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+    set clock [get_property [get_pins "[$cell getName]/CLK"] arrival_max_rise]
+    regsub {\[.*} $start {} port
+    dict lappend gates "$port [clock_gate $cell]" [list [get_property $path slack] [expr {$clock - $mean}]]
+}
+puts $handle [format "Input port ends under the margin by clock gate, mean register arrival %.1f ps (late)" $mean]
+puts $handle [format "  %-16s %-48s %6s %12s %14s" Port Gate Ends "Mean slack" "Clock - mean"]
+foreach key [lsort [dict keys $gates]] {
+    set entries [dict get $gates $key]
+    set slack 0.0
+    set offset 0.0
+    foreach entry $entries {
+        set slack [expr {$slack + [lindex $entry 0]}]
+        set offset [expr {$offset + [lindex $entry 1]}]
+    }
+    set count [llength $entries]
+    puts $handle [format "  %-16s %-48s %6d %12.1f %14.1f" {*}$key $count [expr {$slack / $count}] [expr {$offset / $count}]]
 }
 puts $handle ""
 
