@@ -117,7 +117,7 @@ registers stand 22.5 to 25.3 ps before the mean at SS. The wr FIFO's entries 0 a
 4 Trials not taken
 ==================
 
-Each was a separate session on H0's placement, and none is in the flow.
+Each was a separate session on H0's placement or a tree stage of H1's, and none is in the flow.
 
 - The tree builder's pin latencies, built as skew, of -40 ps on the 1,068 registers behind the
   nine gates, with seven buffer sizes: the ports' need fell from 55.8 to 33.9 ns, but the latest
@@ -127,6 +127,8 @@ Each was a separate session on H0's placement, and none is in the flow.
   beyond the port skew limit.
 - The gates connected straight to nets one level up (leads of 35 to 46 ps): six gates shared one
   net, which slowed, and the wr FIFO's entry 2 came 35 ps late; 7,154 buffers at the tree stage.
+- Two buffers in a row where one gave too little lead: eight gates moved, but the second buffer
+  left leads of 6 to 16 ps, and the tree stage took 6,913 hold buffers and missed hold by 14.3 ps.
 - Sink clusters of 64 within 60 um, and a tree without BUFx4: 15 and 16 levels, the latest
   register within 30 ps of the stock build.
 
