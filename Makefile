@@ -11,7 +11,8 @@ include flow/flow.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help model bench bench-slice mutants ci signoff signoff-slice signoff-top
+.PHONY: help model bench bench-top bench-slice mutants mutants-top mutants-slice ci signoff signoff-slice \
+        signoff-top
 
 help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
@@ -28,20 +29,40 @@ model:
 # ----------------------------------------------------------------------------
 # Testbench and mutants through the sign-off command
 # ----------------------------------------------------------------------------
-# Coverage joined at the RTL freeze
-bench:
+# Coverage joined at the RTL freeze. Each run has its own folder, so that
+# they can go side by side
+bench: bench-top bench-slice
+
+mutants: mutants-slice mutants-top
+
+bench-top:
 	signoff run signoff/dtc_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_top
+
+bench-slice:
 	signoff run signoff/dtc_slice.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench_slice
 
-mutants:
+mutants-slice:
 	signoff run signoff/dtc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_slice
+
+mutants-top:
 	signoff run signoff/dtc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.NOTPARALLEL: ci
-ci: bench mutants flow-ci
+# Three lanes side by side: the top's mutants, which take longest, the flow,
+# and the short sign-off runs one after the other. Every lane runs to its
+# end although another failed, and ci fails at the end.
+CI_JOBS := 3
+
+.PHONY: ci-lanes ci-short
+.NOTPARALLEL: ci-short
+ci-short: bench-top bench-slice mutants-slice
+
+ci-lanes: mutants-top flow-ci ci-short
+
+ci:
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) ci-lanes
 	@echo "ci: every check passed"
 
 # ----------------------------------------------------------------------------
