@@ -383,7 +383,13 @@ check-layout-checks-bad: kit
 # ----------------------------------------------------------------------------
 # The flow's part of continuous integration
 # ----------------------------------------------------------------------------
-# Run one after the other: every step takes all eight threads
+# The flow stops at the placed slice (7_place), the first stage with legal
+# cells and stitched chains, and its checks read that stage. slice-check
+# alone goes on to the finished slice, because its utilization item holds
+# the outline's 56%, which the placed slice does not reach (53.1%).
+# check-withdrawn comes last, since it searches every database written
+# before it. One step at a time, so that the flow keeps to its eight threads
+# beside the sign-off runs of make ci.
 .NOTPARALLEL: flow-ci
-flow-ci: slice-place slice-check check-floorplan-bad slice-equiv slice-early top-early \
-         check-withdrawn check-withdrawn-bad check-layout-checks-bad
+flow-ci: slice-place slice-equiv slice-early top-early check-floorplan-bad check-withdrawn-bad \
+         check-layout-checks-bad slice-check check-withdrawn
