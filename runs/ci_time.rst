@@ -1,0 +1,101 @@
+==========
+Time of CI
+==========
+
+CI runs ``.ci/run``, which installs its packages and runs ``make ci`` with an empty home. A run
+in a clean clone of commit 3761151 took 28.5 minutes, against the 20 minutes that CI aims at.
+The sign-off runs and the flow ran one after the other, and the top's mutant run alone took
+most of that time.
+
+1 Cause
+=======
+
+Each target of ``make ci`` was timed alone in a clean clone of commit 91e0669, in the order that
+make ran them, from an empty build folder and an empty home. The following table gives the
+wall time of each. Every layout and synthesis step took seconds, and the stage logs' own
+timings agree with the wall times; whether the tools' cache answered any of them cannot be told
+from outside, and no run of these stages at other inputs was made here.
+
+======================================================  ==========  ====================
+Target                                                  Wall, s     Share of the run
+======================================================  ==========  ====================
+Top, ``--only lock,design,bench,coverage``              71          3.7%
+Slice, ``--only lock,design,bench,coverage``            57          3.0%
+Slice, ``--only lock,design,bench,mutants``             202         10.6%
+Top, ``--only lock,design,bench,mutants``               1,307       68.3%
+Slice flow, kit to placed slice (7_place)               31          1.6%
+Slice flow, clock tree to finished slice (8 to 11)      45          2.4%
+Floorplan and scan check, and its bad case              4           0.2%
+Equivalence of the placed slice netlist                 9           0.5%
+Slice ``--early`` on the placed DEF                     94          4.9%
+Slice views and top synthesis                           20          1.1%
+Top ``--early`` on the synthesized netlist              62          3.2%
+Withdrawn-macro search, its bad case, layout bad cases  12          0.6%
+Whole ``make ci``                                       1,913       100%
+======================================================  ==========  ====================
+
+The top's mutant run is a build of the mutated testbench (about 9 minutes), the runs of every
+mutant and the proofs of the survivors, which ran up to 15 processes at once. Everything else
+together took about 10 minutes, and none of it depends on the mutant runs.
+
+2 Fix
+=====
+
+``make ci`` now runs three lanes side by side under ``make -j 3``, each sign-off run into its
+own folder: the top's mutant run, the flow, and the two bench runs followed by the slice's
+mutant run. A failure in one lane lets the others run to their end, and ``make ci`` then fails.
+The flow keeps its eight threads, one step at a time. Its checks of the placed slice run as soon
+as the slice is placed, and the withdrawn-macro search runs last, after every database is
+written.
+
+The flow still goes on to the finished slice for the floorplan and scan check alone. Its
+utilization item holds the outline's 56%, and the check reads 53.1% on the placed slice of
+91e0669, which fails it. That is the only item missed there, while the globally placed and
+stitched stages also miss the halos, and the globally placed stage the chains. These stages cost 45 seconds in a lane that ends 18 minutes before the top's mutants.
+
+3 Result
+========
+
+The following table gives both runs. The after run is ``bash .ci/run`` with ``CI=true`` in a
+clean clone of commit 5200f10 with an empty build folder. The apt step took 2 seconds there,
+because its packages were already installed. Other sessions ran beside both runs: the load
+average of the 15 cores read 4 to 21 during the before run and 5 to 24 during the after run.
+
+=============================================  =====================  =====================
+Part                                           Before (91e0669)       After (5200f10)
+=============================================  =====================  =====================
+Top's mutant run                               21 min 47 s            23 min 52 s
+Flow                                           4 min 36 s             6 min 0 s
+Bench of both levels, then slice's mutants     5 min 30 s             6 min 41 s
+``make ci``                                    31 min 53 s            23 min 56 s
+``.ci/run`` in all                             not run                23 min 58 s
+Processor time, user and system                2 h 29 min             2 h 22 min
+=============================================  =====================  =====================
+
+Every check passed in both runs. The following table splits the top's mutant run by the
+files it wrote. The other lanes ran beside its preparation and build only.
+
+=============================================  =====================  =====================
+Part of the top's mutant run                   Before                 After
+=============================================  =====================  =====================
+Bench and mutated netlist                      1 min 57 s             2 min 33 s
+Build of the mutated testbench                 9 min 23 s             9 min 1 s
+Runs of the mutants and proofs                 10 min 25 s            12 min 18 s
+=============================================  =====================  =====================
+
+The lanes were seen to fail. ``make ci SIGNOFF_OUT=/proc/no_such_folder`` in the same clone
+failed each of the four sign-off runs at once, the flow lane still ran to the withdrawn-macro
+search, and make ci exited with 2 without its closing line.
+
+4 Open
+======
+
+The 20 minutes are not met on this machine. ``make ci`` now takes as long as the top's mutant
+run, and that run's build and proofs are the sign-off command's own. It took 21.8 and 23.9
+minutes here under other sessions' load, and no run was made on an idle machine.
+
+The flow does not yet stop at the placed slice for the floorplan and scan check, because of its
+utilization item. A target for the placed slice would let it stop there.
+
+The lanes use about six threads on average (2 h 22 min of processor time in 24 minutes), most of
+them in the mutant runs, whose number of processes the sign-off command sets.
