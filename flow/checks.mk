@@ -22,7 +22,7 @@ TOP_SLICE_LEF     ?= $(CHECK_TOP)/slice/dtc_slice.lef
 
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
-        check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad
+        check-outline-bad check-top-layers-bad check-top-scan-sim-bad check-withdrawn withdrawn-shape check-withdrawn-bad own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -178,10 +178,78 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
 
 # ----------------------------------------------------------------------------
+# The withdrawn 256x128 macro: absent from the kit copy and every view
+# ----------------------------------------------------------------------------
+WITHDRAWN_CASE := tests/cases/withdrawn_shape
+WITHDRAWN_OUT  := $(CHECKS_OUT)/withdrawn_shape
+FIND_WITHDRAWN := $(PYTHON) $(FLOW_DIR)/find_withdrawn_shape.py
+WITHDRAWN_KIT  ?= $(KIT_DIR)
+
+# Views of the release that must be among those searched
+WITHDRAWN_RELEASE := $(addprefix $(CHECK_SLICE)/,1_synth.v 11_finish.v 11_finish.odb 11_finish.def 12_gds.gds) \
+                     $(addprefix $(CHECK_SLICE)/handoff/dtc_slice,.v .lef .gds .spef _ss.lib _ff.lib _tt.lib) \
+                     $(addprefix $(CHECK_TOP)/,top_synth/1_synth.v top_finish.v top_finish.odb top_finish.def \
+                         top_final.gds) \
+                     $(addprefix $(CHECK_TOP)/handoff/dtc_top,.v .lef .gds _ss.spef _ff.spef _tt.spef) \
+                     $(addprefix $(CHECK_TOP)/slice/dtc_slice,.v .lef .gds .spef _ss.lib _ff.lib _tt.lib)
+
+# FIND_WITHDRAWN_RUN FOLDER SEARCH: list the masters of each database, three
+# one-thread sessions at a time, then search every file; a database whose
+# session failed has no whole listing and fails the search
+find_withdrawn_run = rm -rf $(1) && mkdir -p $(1)/databases $(1)/logs \
+                     && $(FIND_WITHDRAWN) --databases $(2) > $(1)/databases.txt \
+                     && awk '{ print $$0, NR }' $(1)/databases.txt | xargs -r -P 3 -L 1 sh -c \
+                         'FIND_DB=$$0 FIND_LISTING=$(1)/databases/$$1.txt $(PNR_RUN) $(FLOW_DIR)/find_withdrawn_shape.tcl \
+                              > $(1)/logs/$$1.log 2>&1' ; \
+                     $(FIND_WITHDRAWN) $(2) --listings $(1)/databases --out $(1)/files.txt
+
+.PHONY: check-withdrawn withdrawn-shape check-withdrawn-bad
+check-withdrawn withdrawn-shape check-withdrawn-bad: THREADS = 1
+
+# Whatever the build holds so far, for continuous integration
+check-withdrawn:
+	@$(call find_withdrawn_run,$(WITHDRAWN_OUT),--every $(WITHDRAWN_KIT) --views $(CHECK_SLICE) $(CHECK_TOP))
+
+# The release: every view of both levels, each release view required
+withdrawn-shape:
+	@mkdir -p $(CHECKS_OUT)
+	@( $(call find_withdrawn_run,$(WITHDRAWN_OUT),--every $(WITHDRAWN_KIT) --views $(CHECK_SLICE) $(CHECK_TOP) \
+	    --require $(WITHDRAWN_RELEASE)) ) > $(WITHDRAWN_OUT).txt; code=$$?; cat $(WITHDRAWN_OUT).txt; \
+	    echo "every file searched: $(WITHDRAWN_OUT)/files.txt"; exit $$code
+
+# The planted views must each be found, and a search that can't run must fail
+check-withdrawn-bad:
+	@rm -rf $(CASES_OUT)/withdrawn_shape && mkdir -p $(CASES_OUT)/withdrawn_shape
+	@STOCK_PLATFORM=$(PLATFORM) CASE_DIR=$(WITHDRAWN_CASE) BAD_DB=$(CASES_OUT)/withdrawn_shape/bad.odb \
+	    BAD_DEF=$(CASES_OUT)/withdrawn_shape/bad.def $(PNR_RUN) $(WITHDRAWN_CASE)/make_bad_db.tcl \
+	    > $(CASES_OUT)/withdrawn_shape/make_bad_db.log 2>&1 \
+	    || { tail -5 $(CASES_OUT)/withdrawn_shape/make_bad_db.log; exit 1; }
+	@$(PYTHON) $(WITHDRAWN_CASE)/make_bad_gds.py $(CASES_OUT)/withdrawn_shape/bad.gds
+	@cp $(WITHDRAWN_CASE)/bad_netlist.v $(WITHDRAWN_CASE)/renamed.lef $(WITHDRAWN_CASE)/renamed.lib \
+	    $(CASES_OUT)/withdrawn_shape/
+	@( $(call find_withdrawn_run,$(CASES_OUT)/withdrawn_shape/find,--views $(CASES_OUT)/withdrawn_shape) ) \
+	    > $(CASES_OUT)/withdrawn_shape/find.txt; code=$$?; cat $(CASES_OUT)/withdrawn_shape/find.txt; \
+	    if [ $$code -ne 1 ]; then echo "check-withdrawn-bad: the search gave $$code, not 1"; exit 1; fi; \
+	    for item in 'netlist .*/bad_netlist.v  (names fakeram_256x128' \
+	                'database .*/bad.odb  (names fakeram_256x128; master fakeram_256x128 in library .*master of the withdrawn outline spare_block' \
+	                'def .*/bad.def  (names fakeram_256x128' \
+	                'gds .*/bad.gds  (.*cell spare_block has the withdrawn outline' \
+	                'lef .*/renamed.lef  (macro spare_block has the withdrawn outline' \
+	                'liberty .*/renamed.lib  (cell spare_block has the withdrawn area'; do \
+	        grep -q "^$$item" $(CASES_OUT)/withdrawn_shape/find.txt \
+	            || { echo "check-withdrawn-bad: not found: $$item"; exit 1; }; done
+	@mkdir -p $(CASES_OUT)/withdrawn_shape/empty
+	@for search in "--views $(CASES_OUT)/withdrawn_shape/empty" "--views $(CASES_OUT)/withdrawn_shape/absent.v" \
+	    "--views $(CASES_OUT)/withdrawn_shape/bad.odb --listings $(CASES_OUT)/withdrawn_shape/empty"; do \
+	    echo "search $$search"; $(FIND_WITHDRAWN) $$search | tail -2; code=$${PIPESTATUS[0]}; \
+	    if [ $$code -ne 2 ]; then echo "check-withdrawn-bad: the search gave $$code, not 2"; exit 1; fi; done
+	@echo "check-withdrawn-bad: every planted view was found and each search that could not run failed, as they must"
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
-              slice-reset-x-netlist check-withdrawn top-check top-reset-x top-reset-x-netlist \
+              slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \

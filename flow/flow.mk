@@ -56,7 +56,7 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
         top-synth hash-count \
-        slice-check top-check slice-early top-early slice-equiv check-withdrawn check-withdrawn-bad \
+        slice-check top-check slice-early top-early slice-equiv \
         check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
@@ -187,34 +187,6 @@ $(BUILD)/dtc_slice/12_gds.gds: $(call stamp,dtc_slice,12_gds)
 	    grep -i 'warning' $(BUILD)/dtc_slice/logs/12_gds.log | sort | uniq -c | sort -rn | head; \
 	    rm -f $@; echo "12_gds: the stream gave warnings"; exit 1; fi
 	@tail -1 $(BUILD)/dtc_slice/logs/12_gds.log
-
-# ----------------------------------------------------------------------------
-# The withdrawn 256x128 macro: absent from the kit copy and from every
-# netlist and database of the flow, and found in the bad case
-# ----------------------------------------------------------------------------
-WITHDRAWN_CASE := tests/cases/withdrawn_shape
-
-check-withdrawn: kit
-	FIND_PATHS="$(KIT_DIR) $$(ls -d $(BUILD)/dtc_slice $(BUILD)/dtc_top 2>/dev/null)" \
-	    $(PNR_RUN) $(FLOW_DIR)/find_withdrawn_shape.tcl > $(BUILD)/find_withdrawn_shape.log 2>&1 \
-	    || (grep -A40 '^find_withdrawn_shape' $(BUILD)/find_withdrawn_shape.log; false)
-	@grep '^find_withdrawn_shape' $(BUILD)/find_withdrawn_shape.log
-	@for db in $$(ls $(BUILD)/dtc_slice/*.odb $(BUILD)/dtc_top/*.odb 2>/dev/null); do \
-	    FIND_DB=$$db $(PNR_RUN) $(FLOW_DIR)/find_withdrawn_shape.tcl > $(BUILD)/find_withdrawn_shape.log 2>&1; \
-	    code=$$?; grep -A40 '^find_withdrawn_shape' $(BUILD)/find_withdrawn_shape.log | sed "s#^#$$db: #"; \
-	    [ $$code -eq 0 ] || exit 1; done
-
-check-withdrawn-bad:
-	@mkdir -p $(BUILD)/tests/withdrawn_shape
-	STOCK_PLATFORM=$(PLATFORM) CASE_DIR=$(WITHDRAWN_CASE) BAD_DB=$(BUILD)/tests/withdrawn_shape/bad.odb \
-	    $(PNR_RUN) $(WITHDRAWN_CASE)/make_bad_db.tcl > $(BUILD)/tests/withdrawn_shape/make_bad_db.log 2>&1
-	@for args in FIND_PATHS=$(WITHDRAWN_CASE)/bad_netlist.v FIND_DB=$(BUILD)/tests/withdrawn_shape/bad.odb; do \
-	    echo "$$args"; \
-	    env $$args $(PNR_RUN) $(FLOW_DIR)/find_withdrawn_shape.tcl > $(BUILD)/tests/withdrawn_shape/find.log 2>&1; \
-	    code=$$?; grep -A40 '^find_withdrawn_shape' $(BUILD)/tests/withdrawn_shape/find.log; \
-	    if [ $$code -ne 1 ]; then echo "check-withdrawn-bad: the finder gave $$code, not 1"; exit 1; fi; \
-	done
-	@echo "check-withdrawn-bad: the finder failed on each bad input, as it must"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of a placed level, and the check's bad case
