@@ -188,6 +188,8 @@ module dtc_tb_monitor
             if (!latency_histogram.exists(read.latency)) latency_histogram[read.latency] = 0;
             latency_histogram[read.latency]++;
             if (read.latency > window_latency_max) window_latency_max = read.latency;
+            if (read.latency > window_latency_by_slice[read.addr[dtc_pkg::SLICE_W-1:0]])
+              window_latency_by_slice[read.addr[dtc_pkg::SLICE_W-1:0]] = read.latency;
           end
         end
       end
@@ -207,13 +209,17 @@ module dtc_tb_monitor
         model.read_accept(tl_rd_addr, tl_rd_tag, cycle);
         if (window_on) begin
           window_reads++;
+          window_reads_by_slice[tl_rd_addr[dtc_pkg::SLICE_W-1:0]]++;
           model.read_by_tag[tl_rd_tag].marked = 1'b1;
         end
       end
       if (tl_wr_valid && tl_wr_ready) begin
         last_wr_accept = cycle;
         model.write_accept(tl_wr_addr, tl_wr_tag, tl_wr_data, tl_wr_unique, cycle);
-        if (window_on) window_writes++;
+        if (window_on) begin
+          window_writes++;
+          window_writes_by_slice[tl_wr_addr[dtc_pkg::SLICE_W-1:0]]++;
+        end
       end
 
       rd_pend      = sch_rd_valid && !sch_rd_ready;

@@ -113,6 +113,9 @@ package dtc_tb_pkg;
   int     window_hits;
   longint window_walks;
   int     latency_histogram[int];
+  longint window_reads_by_slice[dtc_pkg::SLICES];
+  longint window_writes_by_slice[dtc_pkg::SLICES];
+  int     window_latency_by_slice[dtc_pkg::SLICES];
 
   // sch_rc transfers counted at each pointer's sch_wr handshake and at its own increment
   longint rc_transfers;

@@ -2599,6 +2599,11 @@ package dtc_tb_test_pkg;
       window_writes = 0;
       window_hits = 0;
       window_latency_max = 0;
+      foreach (window_reads_by_slice[slice]) begin
+        window_reads_by_slice[slice]   = 0;
+        window_writes_by_slice[slice]  = 0;
+        window_latency_by_slice[slice] = 0;
+      end
       held_before = model.reads_held;
       window_start = cycle;
       window_on = 1'b1;
@@ -2616,6 +2621,16 @@ package dtc_tb_test_pkg;
                      model.reads_held - held_before, window_walks));
       foreach (latency_histogram[latency])
         note($sformatf("hit latency %0d cycles: %0d reads", latency, latency_histogram[latency]));
+
+      // Each slice by the line's slice bits: reads and writes accepted per 1,000 cycles of the window
+      foreach (window_reads_by_slice[slice])
+        note($sformatf("slice %0d: %0d reads, %0d writes, %0d.%0d reads and %0d.%0d writes per 1000 cycles, worst hit %0d cycles",
+                       slice, window_reads_by_slice[slice], window_writes_by_slice[slice],
+                       window_reads_by_slice[slice] * 1000 / window_cycles,
+                       window_reads_by_slice[slice] * 10000 / window_cycles % 10,
+                       window_writes_by_slice[slice] * 1000 / window_cycles,
+                       window_writes_by_slice[slice] * 10000 / window_cycles % 10,
+                       window_latency_by_slice[slice]));
       if (window_hits == 0) fail("no unheld read hit in the workload window");
       if (model.reads_held != held_before)
         fail($sformatf("%0d reads held in the workload window, whose reads and writes share no line",
