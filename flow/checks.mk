@@ -246,14 +246,64 @@ check-withdrawn-bad:
 	@echo "check-withdrawn-bad: every planted view was found and each search that could not run failed, as they must"
 
 # ----------------------------------------------------------------------------
+# Sustained workload at the top: the bench's workload test on the RTL and on
+# the routed netlists of the top and its slices
+# ----------------------------------------------------------------------------
+WORKLOAD       := $(PYTHON) $(FLOW_DIR)/workload.py
+WORKLOAD_CASE  := tests/cases/workload
+WORKLOAD_GOALS := --reads 1000 --writes 1000 --hit-latency 9
+WORKLOAD_ARGS  := +test=workload +period_ns=1.25
+
+WORKLOAD_TOP_NETLIST   ?= $(TOP_ROUTED).v
+WORKLOAD_SLICE_NETLIST ?= $(TOP_SLICE_NETLIST)
+
+# WORKLOAD_RUN NAME SIMULATOR FILE-OPTIONS: write the file list, build and run
+# the bench, then judge its log into CHECKS_OUT/workload_NAME.txt
+workload_run = folder=$(CHECKS_OUT)/workload_$(1); rm -rf $$folder \
+               && $(WORKLOAD) files --out $$folder $(3) \
+               && { started=$$(date +%s.%N); \
+                    $(2) -f $$folder/files.f --top dtc_tb $(WORKLOAD_ARGS) +activity=$$folder/activity.vcd \
+                        > $$folder/sim.log 2>&1; status=$$?; \
+                    $(WORKLOAD) judge --log $$folder/sim.log --out $(CHECKS_OUT)/workload_$(1).txt --label $(1) \
+                        --commit $$(git describe --always --dirty) --started $$started --exit $$status \
+                        $(WORKLOAD_GOALS); }
+
+.PHONY: workload-rtl workload-netlist check-workload-bad
+workload-rtl workload-netlist: THREADS = 3
+
+workload-rtl:
+	@$(call workload_run,rtl,$(SIM_RTL),$(RTL_MODELS))
+
+# The activity of the window goes to workload_netlist/activity.vcd
+workload-netlist:
+	@$(call workload_run,netlist,$(SIM_NETLIST),--netlists $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_SLICE_NETLIST) \
+	    $(NETLIST_CELLS) --activity)
+
+# Each planted log must fail the judgement on its own fault
+check-workload-bad:
+	@mkdir -p $(CASES_OUT)/workload
+	@for case in slow_hit:1:'FAIL  worst hit 12 cycles, above 9' no_slices:2:'UNREAD  figures of slices' \
+	    failed_bench:1:'FAIL  the bench failed' \
+	    absent:2:'no log'; do \
+	    IFS=: read name expected line <<< "$$case"; echo "== $$name.log"; \
+	    $(WORKLOAD) judge --log $(WORKLOAD_CASE)/$$name.log --out $(CASES_OUT)/workload/$$name.txt --label $$name \
+	        $(WORKLOAD_GOALS) > $(CASES_OUT)/workload/$$name.out; code=$$?; \
+	    grep -E '^(FAIL|UNREAD|workload)' $(CASES_OUT)/workload/$$name.out; \
+	    if [ $$code -ne $$expected ]; then echo "check-workload-bad: $$name gave $$code, not $$expected"; exit 1; fi; \
+	    grep -q "$$line" $(CASES_OUT)/workload/$$name.out \
+	        || { echo "check-workload-bad: $$name did not report '$$line'"; exit 1; }; done
+	@echo "check-workload-bad: each planted log failed on its fault, as it must"
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
-              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing
+              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing \
+              workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad toplevel-flat-timing-bad
+              check-top-scan-sim-bad toplevel-flat-timing-bad check-workload-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
