@@ -274,10 +274,13 @@ workload-rtl workload-netlist: THREADS = 3
 workload-rtl:
 	@$(call workload_run,rtl,$(SIM_RTL),$(RTL_MODELS))
 
-# The activity of the window goes to workload_netlist/activity.vcd
+# The window's activity goes to workload_netlist/activity.vcd (2.7 GB), and
+# takes the run from seconds to minutes: WORKLOAD_ACTIVITY= leaves it out
+WORKLOAD_ACTIVITY ?= --activity
+
 workload-netlist:
 	@$(call workload_run,netlist,$(SIM_NETLIST),--netlists $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_SLICE_NETLIST) \
-	    $(NETLIST_CELLS) --activity)
+	    $(NETLIST_CELLS) $(WORKLOAD_ACTIVITY))
 
 # Each planted log must fail the judgement on its own fault
 check-workload-bad:
