@@ -69,6 +69,12 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``own_checks_1.txt``             | the own checks of both levels on S7 and T6                  |
 +----------------------------------+-------------------------------------------------------------+
+| ``workload_top.rst``             | the sustained workload on the RTL and on the routed         |
+|                                  | netlists of T6 and S7, with histogram and slices            |
++----------------------------------+-------------------------------------------------------------+
+| ``withdrawn_shape.txt``          | the withdrawn-macro search of S7, T6 and the kit copy, and  |
+|                                  | its bad case                                                |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.
