@@ -3,16 +3,7 @@
 # find_withdrawn_shape.py  Search views for the withdrawn 256x128 macro
 # ============================================================================
 """Search the kit copy and the layout views of both levels for the
-withdrawn fakeram_256x128 macro, by its name and, where the view gives
-them, by its outline (LEF, database, GDS) or its area (Liberty).
-
-Each file is searched byte by byte for the name; a database is also judged
-by the listing of its masters that find_withdrawn_shape.tcl wrote, and a
-GDS by its cell names and outlines as KLayout reads them. Every file
-searched is listed with its kind and result. The exit is 1 when the macro is
-found, and 2 when a file can't be read, a database has no whole listing, a
-required file was not searched or nothing was searched.
-"""
+withdrawn fakeram_256x128 macro, by its name and by its outline or area."""
 
 import argparse
 import gzip
@@ -21,11 +12,11 @@ import os
 import re
 import sys
 
-NAME = re.compile(rb"256x128", re.IGNORECASE)
-WORD = re.compile(rb"[A-Za-z0-9_$\\]")
-OUTLINE_UM = (16.720, 84.000)
+NAME         = re.compile(rb"256x128", re.IGNORECASE)
+WORD         = re.compile(rb"[A-Za-z0-9_$\\]")
+OUTLINE_UM   = (16.720, 84.000)
 LIBERTY_AREA = 1375.941
-TOLERANCE = 0.001
+TOLERANCE    = 0.001
 
 KINDS = [
     ("netlist", (".v", ".vg", ".sv", ".vh")),

@@ -2,17 +2,8 @@
 # ============================================================================
 # workload.py  Sustained workload of the top: file list and judgement
 # ============================================================================
-"""Two steps around one simulator run of the testbench's workload test.
-
-files: write the run's file list, of the RTL or of the routed netlists of
-the top and the slice with the kit's cell models, and the bench.
-
-judge: read the run's log and write its record: reads and writes accepted
-per 1,000 cycles, the worst unheld hit, the hit-latency histogram and each
-slice's figures. The exit is 1 when a goal is missed, the bench failed or
-the simulator gave an error exit, and 2 when a figure or the bench's verdict
-can't be read or the figures disagree with each other.
-"""
+"""File list and judgement of one simulator run of the bench's sustained
+workload at the top."""
 
 import argparse
 import json
@@ -24,7 +15,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import write_models  # noqa: E402
 
-SLICES = 8
+SLICES   = 8
 ACTIVITY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "workload_activity.sv")
 
 
