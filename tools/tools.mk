@@ -32,12 +32,13 @@ PNR_LOG_CHECK = tools/pnr_log_check.sh
 # ----------------------------------------------------------------------------
 SIM_RUN   = poppy
 
-# SIM_RTL ARGS..: RTL in four states, every register starting at X
-SIM_RTL     = $(SIM_RUN) sim --threads $(THREADS) --seed 1
+# SIM_RTL ARGS..: RTL in four states, every register starting at X. The
+# build's own threads are capped too, since they are not bound by --threads.
+SIM_RTL     = $(SIM_RUN) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
 # SIM_NETLIST ARGS..: a layout netlist from X, with the cell models' timing
 # left out
-SIM_NETLIST = $(SIM_RUN) sim -nospecify --threads $(THREADS) --seed 1
+SIM_NETLIST = $(SIM_RUN) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
 # EQUIV_RUN TOP NETLIST STAGES WORKDIR RTL..: eqcheck against the RTL
 EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck_run.sh
