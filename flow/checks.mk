@@ -269,7 +269,8 @@ workload_run = folder=$(CHECKS_OUT)/workload_$(1); rm -rf $$folder \
                         $(WORKLOAD_GOALS); }
 
 .PHONY: workload-rtl workload-netlist check-workload-bad
-workload-rtl workload-netlist: THREADS = 3
+# The simulator keeps a thread or so beyond its two, so the runs stay within three cores
+workload-rtl workload-netlist: THREADS = 2
 
 workload-rtl:
 	@$(call workload_run,rtl,$(SIM_RTL),$(RTL_MODELS))
@@ -282,7 +283,8 @@ workload-netlist:
 	@$(call workload_run,netlist,$(SIM_NETLIST),--netlists $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_SLICE_NETLIST) \
 	    $(NETLIST_CELLS) $(WORKLOAD_ACTIVITY))
 
-# Each planted log must fail the judgement on its own fault
+# Each planted log must fail the judgement on its own fault, and the routed
+# top with u_slice_3's clock held low must fail the whole run (40 s)
 check-workload-bad:
 	@mkdir -p $(CASES_OUT)/workload
 	@for case in slow_hit:1:'FAIL  worst hit 12 cycles, above 9' no_slices:2:'UNREAD  figures of slices' \
@@ -295,7 +297,13 @@ check-workload-bad:
 	    if [ $$code -ne $$expected ]; then echo "check-workload-bad: $$name gave $$code, not $$expected"; exit 1; fi; \
 	    grep -q "$$line" $(CASES_OUT)/workload/$$name.out \
 	        || { echo "check-workload-bad: $$name did not report '$$line'"; exit 1; }; done
-	@echo "check-workload-bad: each planted log failed on its fault, as it must"
+	@$(PYTHON) $(WORKLOAD_CASE)/hold_slice_clock.py $(WORKLOAD_TOP_NETLIST) u_slice_3 $(CASES_OUT)/workload/held_clock.v
+	@echo "== held_clock.v"; $(CHECKS_MAKE) workload-netlist CHECKS_OUT=$(CASES_OUT)/workload WORKLOAD_ACTIVITY= \
+	    WORKLOAD_TOP_NETLIST=$(CASES_OUT)/workload/held_clock.v > $(CASES_OUT)/workload/held_clock.out 2>&1; \
+	    code=$$?; grep -E '^(FAIL|workload)' $(CASES_OUT)/workload/held_clock.out; \
+	    if [ $$code -eq 0 ] || ! grep -q '^FAIL  the bench failed' $(CASES_OUT)/workload/workload_netlist.txt; then \
+	        echo "check-workload-bad: the netlist with a stopped slice clock was not failed by its bench"; exit 1; fi
+	@echo "check-workload-bad: each planted log and the netlist with a stopped slice clock failed, as they must"
 
 # ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
