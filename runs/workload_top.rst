@@ -23,12 +23,12 @@ The third row is the sign-off command's Verilator build of the same bench at RTL
 | Run                      | Commit  | Reads | Writes | Worst    | Histogram | Run time            |
 |                          |         |       |        | hit      |           |                     |
 +==========================+=========+=======+========+==========+===========+=====================+
-| workload-rtl             | dce7659 | 1000  | 1000   | 8        | 8: 2,400  | 2.5 s               |
+| workload-rtl             | f3a7623 | 1000  | 1000   | 8        | 8: 2,400  | 2.1 s               |
 +--------------------------+---------+-------+--------+----------+-----------+---------------------+
-| workload-netlist         | dce7659 | 1000  | 1000   | 8        | 8: 2,400  | 262.7 s, with the   |
+| workload-netlist         | f3a7623 | 1000  | 1000   | 8        | 8: 2,400  | 239.6 s, with the   |
 |                          |         |       |        |          |           | activity dump       |
 +--------------------------+---------+-------+--------+----------+-----------+---------------------+
-| workload-netlist         | 51b76b6 | 1000  | 1000   | 8        | 8: 2,400  | 3.5 s, without it   |
+| workload-netlist         | f3a7623 | 1000  | 1000   | 8        | 8: 2,400  | 6.7 s, without it   |
 | (``WORKLOAD_ACTIVITY=``) |         |       |        |          |           |                     |
 +--------------------------+---------+-------+--------+----------+-----------+---------------------+
 | sign-off bench, RTL      | 40c5457 | 1000  | 1000   | 8        | 8: 2,400  | 54 s, all 12 runs   |
@@ -37,7 +37,8 @@ The third row is the sign-off command's Verilator build of the same bench at RTL
 Reads and writes are accepted per 1,000 cycles of the window, and the worst hit is the slowest
 unheld read hit in cycles from acceptance to its translated read. Every one of the 2,400 unheld
 hits of each run took 8 cycles, so the histogram has a single bin, and no read was held. The run
-times are wall times of the simulator's build and run at three threads.
+times are wall times of the simulator's build and run at two threads. The same runs at three
+threads (commits dce7659 and 51b76b6) gave the same figures in 2.5 s, 262.7 s and 3.5 s.
 
 2 Slices
 ========
@@ -76,7 +77,7 @@ build draws other addresses, and its split was 112.0 to 132.0 reads and 118.7 to
 With ``WORKLOAD_ACTIVITY`` at its default, a module bound into the bench for these runs alone
 dumps the whole design under ``dtc_tb.dut`` as VCD over the window, from 3,791.875 ns to the
 window's end (``workload_netlist/activity.vcd``, 2.69 GB for the netlist run). The dump takes the
-netlist run from 3.5 s to 263 s.
+netlist run from 6.7 s to 240 s.
 
 The power check cannot read this file. It takes its activity from its own run of the bench's
 workload on the final netlist, over the whole run unless the configuration's ``[power]`` table
