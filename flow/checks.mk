@@ -265,7 +265,7 @@ workload_run = folder=$(CHECKS_OUT)/workload_$(1); rm -rf $$folder \
                     $(2) -f $$folder/files.f --top dtc_tb $(WORKLOAD_ARGS) +activity=$$folder/activity.vcd \
                         > $$folder/sim.log 2>&1; status=$$?; \
                     $(WORKLOAD) judge --log $$folder/sim.log --out $(CHECKS_OUT)/workload_$(1).txt --label $(1) \
-                        --commit $$(git describe --always --dirty) --started $$started --exit $$status \
+                        --commit $$(git describe --always --dirty 2>/dev/null || echo unknown) --started $$started --exit $$status \
                         $(WORKLOAD_GOALS); }
 
 .PHONY: workload-rtl workload-netlist check-workload-bad
