@@ -275,8 +275,9 @@ workload-rtl workload-netlist: THREADS = 2
 workload-rtl:
 	@$(call workload_run,rtl,$(SIM_RTL),$(RTL_MODELS))
 
-# The window's activity goes to workload_netlist/activity.vcd (2.7 GB), and
-# takes the run from seconds to minutes: WORKLOAD_ACTIVITY= leaves it out
+# The activity from the window on goes to workload_netlist/activity.vcd
+# (2.9 GB), and takes the run from seconds to minutes: WORKLOAD_ACTIVITY=
+# leaves it out
 WORKLOAD_ACTIVITY ?= --activity
 
 workload-netlist:

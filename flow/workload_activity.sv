@@ -1,8 +1,10 @@
 // ============================================================================
-// workload_activity.sv  Design activity over the workload's window, as VCD
+// workload_activity.sv  Design activity from the workload's window on, as VCD
 // ============================================================================
 // Bound into the bench for the workload runs alone, since the bench itself
-// must not write files
+// must not write files. The dump starts with the window and runs to the end
+// of the run, because a power tool spreads the toggles over the file's whole
+// span, including any stretch under $dumpoff.
 module workload_activity;
   import dtc_tb_pkg::*;
 
@@ -10,13 +12,9 @@ module workload_activity;
 
   initial begin
     if (!$value$plusargs("activity=%s", path)) path = "activity.vcd";
+    wait (window_on);
     $dumpfile(path);
     $dumpvars(0, dtc_tb.dut);
-    $dumpoff;
-    wait (window_on);
-    $dumpon;
-    wait (!window_on);
-    $dumpoff;
   end
 endmodule
 
