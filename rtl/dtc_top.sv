@@ -720,15 +720,18 @@ module dtc_top
   // ==========================================================================
   // Slices
   // ==========================================================================
-  // Scan chains 0 to 3 run through the slices in order. The flow stitches
-  // the top's own registers and chain 4.
+  // Scan chains 0 to 3 pass the slices in floorplan order, from the scan
+  // pins at the middle of the south edge: the south row westward from
+  // u_slice_1, the north row eastward, then the south row back westward to
+  // u_slice_2. The flow stitches the top's own clk flops between u_slice_2
+  // and scan_out, and all of chain 4.
   logic [3:0] slice_scan [SLICES];
 
   dtc_slice u_slice_0 (
     .clk                  (clk),
     .rst_n                (rst_spine_n),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[3:0]),
+    .scan_in              (slice_scan[1]),
     .scan_out             (slice_scan[0]),
     .rq_lookup_valid      (rq_lookup_valid[0]),
     .rq_lookup_key        (rq_lookup_key[0]),
@@ -805,7 +808,7 @@ module dtc_top
     .clk                  (clk),
     .rst_n                (rst_spine_n),
     .scan_en              (scan_en),
-    .scan_in              (slice_scan[0]),
+    .scan_in              (scan_in[3:0]),
     .scan_out             (slice_scan[1]),
     .rq_lookup_valid      (rq_lookup_valid[1]),
     .rq_lookup_key        (rq_lookup_key[1]),
@@ -882,7 +885,7 @@ module dtc_top
     .clk                  (clk),
     .rst_n                (rst_spine_n),
     .scan_en              (scan_en),
-    .scan_in              (slice_scan[1]),
+    .scan_in              (slice_scan[3]),
     .scan_out             (slice_scan[2]),
     .rq_lookup_valid      (rq_lookup_valid[2]),
     .rq_lookup_key        (rq_lookup_key[2]),
@@ -959,7 +962,7 @@ module dtc_top
     .clk                  (clk),
     .rst_n                (rst_spine_n),
     .scan_en              (scan_en),
-    .scan_in              (slice_scan[2]),
+    .scan_in              (slice_scan[7]),
     .scan_out             (slice_scan[3]),
     .rq_lookup_valid      (rq_lookup_valid[3]),
     .rq_lookup_key        (rq_lookup_key[3]),
@@ -1036,7 +1039,7 @@ module dtc_top
     .clk                  (clk),
     .rst_n                (rst_spine_n),
     .scan_en              (scan_en),
-    .scan_in              (slice_scan[3]),
+    .scan_in              (slice_scan[0]),
     .scan_out             (slice_scan[4]),
     .rq_lookup_valid      (rq_lookup_valid[4]),
     .rq_lookup_key        (rq_lookup_key[4]),
@@ -1343,7 +1346,8 @@ module dtc_top
   // Chain 4 (pclk) is stitched by the flow
   logic unused_scan;
 
-  assign unused_scan = scan_in[4];
-  assign scan_out    = '0;
+  assign unused_scan   = scan_in[4];
+  assign scan_out[3:0] = slice_scan[2];
+  assign scan_out[4]   = 1'b0;
 
 endmodule
