@@ -1,5 +1,5 @@
 # ============================================================================
-# top_stitch.tcl  Scan chains of the top, through every slice, by location
+# top_stitch.tcl  Scan chains of the top's own flops, by location
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -47,7 +47,7 @@ foreach inst [[block] getInsts] {
 # ----------------------------------------------------------------------------
 # Tour of the die
 # ----------------------------------------------------------------------------
-# Chains start and end at the scan pins in the middle of the south edge:
+# The tour starts and ends at the scan pins in the middle of the south edge:
 # west through the south half of the spine and the west block, east through
 # the north half, then back west through the south half. Within each pass
 # the stops go in columns 8 um wide, up one column and down the next.
@@ -57,12 +57,7 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set column_dbu [ord::microns_to_dbu 8.0]
 
 proc stop_place {stop} {
-    lassign $stop kind object index
-    if {$kind eq "flop"} {
-        set box [$object getBBox]
-    } else {
-        set box [[$object findITerm "$::scan_in_port\[$index\]"] getBBox]
-    }
+    set box [[lindex $stop 1] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -101,10 +96,8 @@ proc tour {stops} {
 # Chains
 # ----------------------------------------------------------------------------
 # The clock's flops are dealt round the chains in tour order, so that every
-# chain sweeps the die and passes each slice. Each slice segment has a top
-# flop on both sides, so that no path runs from one slice to the next and
-# every chain begins and ends on a top flop. A synchronizer's second stage
-# follows its first, so that no chain ends on a first stage.
+# chain sweeps the die. A synchronizer's second stage follows its first, so
+# that no chain ends on a first stage.
 proc deal {stops count} {
     global sync_first_stage sync_second_stage
     set hands [lrepeat $count {}]
@@ -130,49 +123,10 @@ proc deal {stops count} {
     return $hands
 }
 
-proc separate_segments {chain} {
-    set result {}
-    set pending {}
-    foreach stop $chain {
-        if {[lindex $stop 0] eq "flop"} {
-            lappend result $stop
-            if {[llength $pending]} {
-                lappend result [lindex $pending 0]
-                set pending [lrange $pending 1 end]
-            }
-        } elseif {[llength $result] && [lindex $result end 0] eq "flop" && ![llength $pending]} {
-            lappend result $stop
-        } else {
-            lappend pending $stop
-        }
-    }
-    if {[llength $result] && [lindex $result end 0] ne "flop"} {
-        set pending [linsert $pending 0 [lindex $result end]]
-        set result [lrange $result 0 end-1]
-    }
-
-    # Segments left over go last, each behind a flop taken from a run of flops
-    foreach segment $pending {
-        set spare -1
-        for {set at 1} {$at < [llength $result] - 1} {incr at} {
-            if {[lindex $result $at-1 0] eq "flop" && [lindex $result $at 0] eq "flop"
-                && [lindex $result $at+1 0] eq "flop"} {
-                set spare $at
-                break
-            }
-        }
-        if {$spare < 0} { error "scan: too few flops to keep the slice segments apart" }
-        set flop [lindex $result $spare]
-        set result [concat [lreplace $result $spare $spare] [list $segment $flop]]
-    }
-    return $result
-}
-
 proc keep_synchronizers {chain} {
     global sync_first_stage sync_second_stage
-    set names [lmap stop $chain { expr {[lindex $stop 0] eq "flop" ? [[lindex $stop 1] getName] : ""} }]
+    set names [lmap stop $chain { [lindex $stop 1] getName }]
     foreach stop $chain {
-        if {[lindex $stop 0] ne "flop"} continue
         set name [[lindex $stop 1] getName]
         if {![matches_any $name $sync_first_stage]} continue
         set second_name [string map $sync_second_stage $name]
@@ -191,38 +145,76 @@ proc keep_synchronizers {chain} {
     return $chain
 }
 
-set slices [lsort -dictionary [lmap inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { set inst } else continue
-}]]
-
+# Each chain: the slices' chain that it passes (-1 for none) and its flops
 set chains {}
 foreach {clock count} $scan_chains {
     if {![dict exists $flops $clock]} { error "scan: no scan flop is clocked from $clock" }
-    set stops [lmap inst [dict get $flops $clock] { list flop $inst 0 }]
-    set hands [deal [tour $stops] $count]
     set block_chains [expr {[dict exists [lindex $scan_blocks 1] $clock] ? [dict get [lindex $scan_blocks 1] $clock] : 0}]
-    for {set k 0} {$k < $count} {incr k} {
-        set chain [lindex $hands $k]
-        if {$k < $block_chains} {
-            set segments [lmap inst $slices { list slice $inst $k }]
-            set chain [tour [concat $chain $segments]]
-        }
-        lappend chains [keep_synchronizers [separate_segments $chain]]
+    set stops [lmap inst [dict get $flops $clock] { list flop $inst }]
+    set k 0
+    foreach hand [deal [tour $stops] $count] {
+        lappend chains [list [expr {$k < $block_chains ? $k : -1}] [keep_synchronizers $hand]]
+        incr k
     }
 }
 
 # ----------------------------------------------------------------------------
-# Wiring
+# Slice segments of the RTL
 # ----------------------------------------------------------------------------
-# The RTL's own links between the slices' chains are taken apart first
-proc release {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} return
-    $iterm disconnect
-    lappend ::released [$net getName]
-    drop_if_idle $net
+# The RTL links the slices' chains from scan_in to scan_out, and the flow
+# keeps those links, so that the slices' inputs stay as the RTL has them.
+# Each chain is traced back from its scan_out port through buffers; the top's
+# own flops then go between the last slice and the port.
+set slices [lsort -dictionary [lmap inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { set inst } else continue
+}]]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
 }
 
+proc has_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+    }
+    return 0
+}
+
+proc slice_segments {index k} {
+    global scan_in_port scan_out_port
+    set net [[[block] findBTerm "$scan_out_port\[$index\]"] getNet]
+    set order {}
+    while {$net ne "NULL" && ![has_port $net "$scan_in_port\[$index\]"]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { error "scan: chain $index is open at net [$net getName]" }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {[[$driver getMTerm] getName] ne "$scan_out_port\[$k\]"} {
+                error "scan: chain $index leaves [$inst getName] by [[$driver getMTerm] getName]"
+            }
+            if {[lsearch -exact $order [$inst getName]] >= 0} {
+                error "scan: chain $index passes [$inst getName] twice"
+            }
+            set order [linsert $order 0 [$inst getName]]
+            set net [[$inst findITerm "$scan_in_port\[$k\]"] getNet]
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan: chain $index meets [$inst getName] ([$master getName]) between the slices"
+        }
+    }
+    if {$net eq "NULL"} { error "scan: chain $index has an open slice input" }
+    return $order
+}
+
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
 # A net that only a tie cell still drives, or that nothing holds, goes
 proc drop_if_idle {net} {
     set iterms [$net getITerms]
@@ -254,87 +246,43 @@ proc output_net {iterm name} {
     return $net
 }
 
-set released {}
-foreach inst $slices {
-    foreach iterm [$inst getITerms] {
-        if {[regexp "^($scan_in_port|$scan_out_port)\\\[" [[$iterm getMTerm] getName]]} { release $iterm }
-    }
-}
-
-# Placement buffered those links, and their buffers are left with no driver
-# and no load: 28 of them stayed in the netlist with open inputs. Buffers
-# and inverters so cut off go, net by net from the released ones.
-proc net_driven {net} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return 1 } }
-    return 0
-}
-
-proc net_loaded {net} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return 1 } }
-    return 0
-}
-
-proc repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
-
-proc cut_off_repeaters {names} {
-    set removed 0
-    while {[llength $names]} {
-        set net [[block] findNet [lindex $names 0]]
-        set names [lrange $names 1 end]
-        if {$net eq "NULL"} continue
-        set driven [net_driven $net]
-        set loaded [net_loaded $net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![repeater $inst]} continue
-            if {([$iterm isInputSignal] && !$driven) || ([$iterm isOutputSignal] && !$loaded)} {
-                foreach other [$inst getITerms] {
-                    set next [$other getNet]
-                    if {$next ne "NULL" && $next ne $net} { lappend names [$next getName] }
-                }
-                odb::dbInst_destroy $inst
-                incr removed
-            }
-        }
-        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-    }
-    return $removed
-}
-puts "scan stitch: [cut_off_repeaters $released] buffers of the old links removed"
-
 set report [open $reports/top_scan_chains.txt w]
 set index 0
-foreach chain $chains {
-    set previous [port_net "$scan_in_port\[$index\]"]
-    set flop_count 0
-    set slice_order {}
-    foreach stop $chain {
-        lassign $stop kind inst k
-        if {$kind eq "flop"} {
-            [$inst findITerm SI] connect $previous
-            set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
-            incr flop_count
-        } else {
-            [$inst findITerm "$scan_in_port\[$k\]"] connect $previous
-            set previous [output_net [$inst findITerm "$scan_out_port\[$k\]"] "[$inst getName]_$scan_out_port$k"]
-            lappend slice_order [$inst getName]
+foreach item $chains {
+    lassign $item k chain
+    set bterm [[block] findBTerm "$scan_out_port\[$index\]"]
+    if {$bterm eq "NULL"} { error "scan: no port $scan_out_port\[$index\]" }
+
+    if {$k >= 0} {
+        set slice_order [slice_segments $index $k]
+        if {[llength $slice_order] != [llength $slices]} {
+            error "scan: chain $index passes [llength $slice_order] of [llength $slices] slices"
+        }
+        set previous [$bterm getNet]
+        $bterm disconnect
+        $previous rename "[lindex $slice_order end]_$scan_out_port$k"
+    } else {
+        set slice_order {}
+        set previous [port_net "$scan_in_port\[$index\]"]
+        set old [$bterm getNet]
+        if {$old ne "NULL"} {
+            $bterm disconnect
+            drop_if_idle $old
         }
     }
-    set bterm [[block] findBTerm "$scan_out_port\[$index\]"]
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
-        drop_if_idle $old
+
+    foreach stop $chain {
+        set inst [lindex $stop 1]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
     }
     $bterm connect $previous
-    puts $report [format "chain %d: %d flops, slices %s, from %s to %s" $index $flop_count \
+    puts $report [format "chain %d: %d flops, slices %s, from %s to %s" $index [llength $chain] \
         [expr {[llength $slice_order] ? [join $slice_order " "] : "none"}] \
         [[lindex $chain 0 1] getName] [[lindex $chain end 1] getName]]
     incr index
 }
 close $report
-puts "scan stitch: [llength $chains] chains of [lmap chain $chains { llength $chain }] stops"
+puts "scan stitch: [llength $chains] chains of [lmap item $chains { llength [lindex $item 1] }] flops"
 
 save_stage top_stitch
