@@ -778,7 +778,38 @@ rst_n and presetn are asserted asynchronously and released through a dtc_reset_s
 6.5 Scan
 --------
 
-Every flop is a scan flop except those of the reset synchronizers. The kit's scan flops have only an inverted output, and DFFHQx4 and DFFLQx4, which have no scan version, are not used. Flops are swapped for scan flops and chains are stitched by location after global placement, by the project's own scripts. Each slice has four chains on clk. Top chain k (0 to 3) runs through chain k of all eight slices and a share of the top's own clk flops. Chain 4 holds the pclk flops. No chain ends on the first stage of a synchronizer, and scan_en is driven by a buffer tree.
+Every flop is a scan flop except those of the reset synchronizers. The kit's scan flops have only an inverted output, and DFFHQx4 and DFFLQx4, which have no scan version, are not used. Flops are swapped for scan flops after the floorplan, by the project's own scripts. Each slice has four chains on clk. scan_en is driven by a buffer tree.
+
+Top chain k (0 to 3) passes chain k of all eight slices and then a share of the top's own clk flops. The slice links are part of the top's RTL, in the order that suits the floorplan, starting from the scan pins at the middle of the south edge. The layout keeps them, and after global placement it stitches the chain's share of the top's clk flops by location between u_slice_2 and scan_out[k]. Chain 4 holds the pclk flops alone. No chain ends on the first stage of a synchronizer.
+
+The following table gives the order of the slices on each of chains 0 to 3.
+
+=========  ===========  ======================================================
+Position   Slice        Place
+=========  ===========  ======================================================
+1          u_slice_1    South row, second column from the west
+2          u_slice_0    South row, west column
+3          u_slice_4    North row, west column
+4          u_slice_5    North row, second column
+5          u_slice_6    North row, third column
+6          u_slice_7    North row, east column
+7          u_slice_3    South row, east column
+8          u_slice_2    South row, third column
+=========  ===========  ======================================================
+
+The slice order was moved into the RTL after the freeze, as section 10 gives. Before, the RTL linked the slices in index order and the layout re-linked them by location, so that the equivalence checks of the routed top found 32 slice scan inputs driven other than the RTL drives them. With scan_en low the slices' scan inputs are not read, so the function is unchanged.
+
+The following table gives the chain lengths of the routed top of commit bbc6cdc, in flops, each slice chain counted at its length in the signed-off slice.
+
+=======  =====  ============  ===========  ========
+Chain    Clock  Top's flops   Slice flops  Length
+=======  =====  ============  ===========  ========
+0        clk    3,883         8 x 2,231    21,731
+1        clk    3,884         8 x 2,232    21,740
+2        clk    3,883         8 x 2,232    21,739
+3        clk    3,882         8 x 2,232    21,738
+4        pclk   86            none         86
+=======  =====  ============  ===========  ========
 
 7 Power
 =======
@@ -861,4 +892,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Every later change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
+The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
