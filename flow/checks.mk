@@ -22,7 +22,8 @@ TOP_SLICE_LEF     ?= $(CHECK_TOP)/slice/dtc_slice.lef
 
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
-        check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad
+        check-outline-bad check-top-layers-bad check-top-scan-sim-bad top-equiv check-top-equiv-bad \
+        own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -178,14 +179,37 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
 
 # ----------------------------------------------------------------------------
+# Equivalence of the routed top with the RTL, the slices compared at their pins
+# ----------------------------------------------------------------------------
+TOP_EQUIV_ENV = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) EQUIV_CLOCKS="clk pclk" EQUIV_BOXES=dtc_slice \
+                EQUIV_LIBS=$(CHECK_TOP)/slice/dtc_slice_ss.lib
+
+top-equiv: $(TOP_ROUTED).odb
+	$(TOP_EQUIV_ENV) $(EQUIV_RUN) dtc_top $(TOP_ROUTED).v $(CHECK_TOP)/top_synth/stages \
+	    $(CHECKS_OUT)/top_equiv $(DTC_TOP_RTL)
+
+# The slice link cut as for the scan simulation's bad case: the slice's
+# scan input is compared at its pin, so the proof must find the difference
+check-top-equiv-bad: $(TOP_ROUTED).odb
+	@mkdir -p $(CASES_OUT)/top_equiv
+	$(PYTHON) $(TOP_SCAN_CASE)/cut_slice_link.py $(TOP_ROUTED).v u_slice_3 $(CASES_OUT)/top_equiv/cut.v
+	@$(TOP_EQUIV_ENV) $(EQUIV_RUN) dtc_top $(CASES_OUT)/top_equiv/cut.v $(CHECK_TOP)/top_synth/stages \
+	    $(CASES_OUT)/top_equiv/run $(DTC_TOP_RTL) > $(CASES_OUT)/top_equiv/run.log 2>&1; code=$$?; \
+	    cat $(CASES_OUT)/top_equiv/run.log; \
+	    if [ $$code -ne 1 ]; then echo "check-top-equiv-bad: the proof gave $$code, not 1"; exit 1; fi; \
+	    grep -qF 'differs at u_slice_3.scan_in[0]' $(CASES_OUT)/top_equiv/run.log \
+	        || { echo "check-top-equiv-bad: the proof failed, but not on the cut link"; exit 1; }
+	@echo "check-top-equiv-bad: the proof failed on the cut slice link, as it must"
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist check-withdrawn top-check top-reset-x top-reset-x-netlist \
-              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing
+              design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad toplevel-flat-timing-bad
+              check-top-scan-sim-bad check-top-equiv-bad toplevel-flat-timing-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
