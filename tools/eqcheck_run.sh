@@ -49,13 +49,13 @@ open(sys.argv[2], "w").write(text)
 PY
 cp -r "$stages" "$work/in/stages"
 
-# An x of the RTL (a read past the end of an array) may take any value in
-# the netlist, as the simulator's x does; without one, the netlist must
-# agree whatever the x holds
+# EQUIV_RTL_X=any: an x of the RTL (a read past the end of an array) may
+# take any value in the netlist, as the simulator's x does. Otherwise the
+# netlist must agree whatever the x holds.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+if [ "${EQUIV_RTL_X:-}" = any ]; then
     golden_x=dont_care
-    echo "eqcheck_run: the reference holds x, so an x of the RTL lets any value pass:"
+    echo "eqcheck_run: an x of the RTL lets any value pass; the reference's x:"
     grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" | head -5
 fi
 
