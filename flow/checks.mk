@@ -183,8 +183,8 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 # ----------------------------------------------------------------------------
 # The egress reads its five-place buffers through three-bit place numbers,
 # so the RTL holds an x past the end, which the netlist may give any value.
-# With that x held to one value for every reading, the proof gave no answer
-# in 16 minutes.
+# Where the netlist had to agree whatever the x holds, the proof gave no
+# answer in 16 minutes.
 TOP_EQUIV_ENV = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) EQUIV_CLOCKS="clk pclk" EQUIV_BOXES=dtc_slice \
                 EQUIV_LIBS=$(CHECK_TOP)/slice/dtc_slice_ss.lib EQUIV_RTL_X=any
 
