@@ -22,8 +22,8 @@ TOP_SLICE_LEF     ?= $(CHECK_TOP)/slice/dtc_slice.lef
 
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
-        check-outline-bad check-top-layers-bad check-top-scan-sim-bad top-equiv check-top-equiv-bad \
-        own-checks-bad
+        check-outline-bad check-top-layers-bad check-top-scan-sim-bad check-top-stitch-bad top-equiv \
+        check-top-equiv-bad own-checks-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -178,6 +178,23 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 	    || { echo "check-top-scan-sim-bad: the simulation failed, but not on chain 0"; exit 1; }
 	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
 
+# The stitching stops on an RTL slice link that the netlist lacks
+TOP_STITCH_CASE := tests/cases/top_stitch
+STITCH_BAD_DIR  := $(CASES_OUT)/top_stitch
+STITCH_BAD_ENV   = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(STITCH_BAD_DIR) \
+                   TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
+
+check-top-stitch-bad: $(CHECK_TOP)/top_gpl.odb
+	@mkdir -p $(STITCH_BAD_DIR)
+	cp $(CHECK_TOP)/top_gpl.odb $(STITCH_BAD_DIR)/top_gpl.odb
+	$(STITCH_BAD_ENV) $(TOP_PNR_RUN) $(TOP_STITCH_CASE)/cut_link.tcl > $(STITCH_BAD_DIR)/cut.log 2>&1 \
+	    || { tail -5 $(STITCH_BAD_DIR)/cut.log; exit 1; }
+	@if $(STITCH_BAD_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_stitch.tcl > $(STITCH_BAD_DIR)/stitch.log 2>&1; then \
+	    echo "check-top-stitch-bad: the stitching passed the open link"; exit 1; fi
+	@grep -q 'scan: chain 0 has an open slice input' $(STITCH_BAD_DIR)/stitch.log \
+	    || { echo "check-top-stitch-bad: the stitching failed, but not on the open link"; tail -3 $(STITCH_BAD_DIR)/stitch.log; exit 1; }
+	@echo "check-top-stitch-bad: the stitching stopped on the open slice link, as it must"
+
 # ----------------------------------------------------------------------------
 # Equivalence of the routed top with the RTL, the slices compared at their pins
 # ----------------------------------------------------------------------------
@@ -213,7 +230,7 @@ OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad check-top-equiv-bad toplevel-flat-timing-bad
+              check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
