@@ -39,8 +39,10 @@ The following table gives the clock, reset and test ports.
 | scan_in          | in    | 5      | clk, pclk | Chains 0 to 3 on clk (through the slices)    |
 |                  |       |        |           | and chain 4 on pclk.                         |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| scan_out         | out   | 5      | clk, pclk | Chain outputs. Tied low in the RTL and       |
-|                  |       |        |           | connected when the chains are stitched.      |
+| scan_out         | out   | 5      | clk, pclk | Chain outputs. In the RTL bits 0 to 3 come   |
+|                  |       |        |           | from the last slice and bit 4 is tied low.   |
+|                  |       |        |           | The layout stitches the top's own flops in   |
+|                  |       |        |           | front of each.                               |
 +------------------+-------+--------+-----------+----------------------------------------------+
 
 2.2 Read requests
