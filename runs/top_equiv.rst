@@ -122,10 +122,26 @@ Placed cells                  72,021            78,571
 Hold buffers at global route  4,912             9,746
 Placed setup and hold         +63.1, +9.4 ps    +70.7, +7.4 ps
 Finished setup and hold       +12.2, +4.9 ps    +46.1, +6.8 ps
+Sign-off setup and hold       +6.6, +6.3 ps     +44.2, +7.7 ps
 ============================  ================  ================
 
-The global route's hold repair found 845 endpoints against 42 in T6 and put
-in twice the buffers. Why it found so many more was not traced.
+The sign-off figures are the slack check's worst setup (func, SS) and hold
+(func, FF), from T6's whole sign-off and from run slack_1 (``--only
+lock,design,slack,electrical``), where slack passed 42 of 42 items. The
+global route's hold repair found 845 endpoints against 42 in T6 and put in
+twice the buffers. Why it found so many more was not traced.
+
+The electrical check of slack_1 failed on one item, which T6 passed:
+
+.. code-block:: text
+
+   port_buffers  1 ports meet logic with no buffer or pad between: sch_wr_ready
+
+Global placement left a buffer on sch_wr_ready, so the port buffering of
+the placement stage passed that port over (1,174 input buffers against
+1,175 in T6), and the setup repair then removed the placement's buffer. The
+port now drives an inverter and an AND gate. This was found after the run
+and is not fixed.
 
 ``make top-scan-sim`` passed on the finished layout: chains of 21,731,
 21,740, 21,739, 21,738 and 86 flops, each shifted through. Its bad case,
@@ -138,8 +154,8 @@ The sign-off's bench and structure checks passed on the same build (run
 bench_1): 16 of 16 bench items, with 1,000 read and write accepts per 1,000
 cycles and a hit latency of at most 8 cycles, and 7 of 7 structure items.
 
-The sign-off's coverage, mutants, gatesim, crossings, timing, electrical,
-layout, power, IR, DRC, LVS and levels checks were not run on this layout.
+The sign-off's coverage, mutants, gatesim, crossings, clocks, layout,
+power, IR, DRC, LVS and levels checks were not run on this layout.
 Of the stitching's own stops, only the open link was shown on a bad
 database (``check-top-stitch-bad``, commit e163698); a slice passed twice or
 missed and a cell other than a buffer between slices were not.
