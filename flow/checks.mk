@@ -23,7 +23,8 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
 .PHONY: slice-reset-x top-reset-x slice-reset-x-netlist top-reset-x-netlist design-instances \
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
         check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
-        check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad
+        check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad check-top-stitch-bad \
+        top-equiv check-top-equiv-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -177,6 +178,50 @@ check-top-scan-sim-bad: $(TOP_ROUTED).odb
 	@grep -q '^ERROR.*chain 0: .* bits wrong' $(CASES_OUT)/top_scan_shift/sim/sim.log \
 	    || { echo "check-top-scan-sim-bad: the simulation failed, but not on chain 0"; exit 1; }
 	@echo "check-top-scan-sim-bad: the simulation failed on the cut slice link, as it must"
+
+# The stitching stops on an RTL slice link that the netlist lacks
+TOP_STITCH_CASE := tests/cases/top_stitch
+STITCH_BAD_DIR  := $(CASES_OUT)/top_stitch
+STITCH_BAD_ENV   = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(STITCH_BAD_DIR) \
+                   TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
+
+check-top-stitch-bad: $(CHECK_TOP)/top_gpl.odb
+	@mkdir -p $(STITCH_BAD_DIR)
+	cp $(CHECK_TOP)/top_gpl.odb $(STITCH_BAD_DIR)/top_gpl.odb
+	$(STITCH_BAD_ENV) $(TOP_PNR_RUN) $(TOP_STITCH_CASE)/cut_link.tcl > $(STITCH_BAD_DIR)/cut.log 2>&1 \
+	    || { tail -5 $(STITCH_BAD_DIR)/cut.log; exit 1; }
+	@if $(STITCH_BAD_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_stitch.tcl > $(STITCH_BAD_DIR)/stitch.log 2>&1; then \
+	    echo "check-top-stitch-bad: the stitching passed the open link"; exit 1; fi
+	@grep -q 'scan: chain 0 has an open slice input' $(STITCH_BAD_DIR)/stitch.log \
+	    || { echo "check-top-stitch-bad: the stitching failed, but not on the open link"; tail -3 $(STITCH_BAD_DIR)/stitch.log; exit 1; }
+	@echo "check-top-stitch-bad: the stitching stopped on the open slice link, as it must"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed top with the RTL, the slices compared at their pins
+# ----------------------------------------------------------------------------
+# The egress reads its five-place buffers through three-bit place numbers,
+# so the RTL holds an x past the end, which the netlist may give any value.
+# Where the netlist had to agree whatever the x holds, the proof gave no
+# answer in 16 minutes.
+TOP_EQUIV_ENV = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) EQUIV_CLOCKS="clk pclk" EQUIV_BOXES=dtc_slice \
+                EQUIV_LIBS=$(TOP_SLICE_VIEWS)/dtc_slice_ss.lib EQUIV_RTL_X=any
+
+top-equiv: $(TOP_ROUTED).odb
+	$(TOP_EQUIV_ENV) $(EQUIV_RUN) dtc_top $(TOP_ROUTED).v $(CHECK_TOP)/top_synth/stages \
+	    $(CHECKS_OUT)/top_equiv $(DTC_TOP_RTL)
+
+# The slice link cut as for the scan simulation's bad case: the slice's
+# scan input is compared at its pin, so the proof must find the difference
+check-top-equiv-bad: $(TOP_ROUTED).odb
+	@mkdir -p $(CASES_OUT)/top_equiv
+	$(PYTHON) $(TOP_SCAN_CASE)/cut_slice_link.py $(TOP_ROUTED).v u_slice_3 $(CASES_OUT)/top_equiv/cut.v
+	@$(TOP_EQUIV_ENV) $(EQUIV_RUN) dtc_top $(CASES_OUT)/top_equiv/cut.v $(CHECK_TOP)/top_synth/stages \
+	    $(CASES_OUT)/top_equiv/run $(DTC_TOP_RTL) > $(CASES_OUT)/top_equiv/run.log 2>&1; code=$$?; \
+	    cat $(CASES_OUT)/top_equiv/run.log; \
+	    if [ $$code -ne 1 ]; then echo "check-top-equiv-bad: the proof gave $$code, not 1"; exit 1; fi; \
+	    grep -qF 'differs at u_slice_3.scan_in[0]' $(CASES_OUT)/top_equiv/run.log \
+	        || { echo "check-top-equiv-bad: the proof failed, but not on the cut link"; exit 1; }
+	@echo "check-top-equiv-bad: the proof failed on the cut slice link, as it must"
 
 # ----------------------------------------------------------------------------
 # Macro map: every macro it names is in the routed slice, and no other
@@ -333,11 +378,12 @@ check-workload-bad:
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
-              design-instances top-outline top-vt top-layers top-scan-sim toplevel-flat-timing \
+              design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing \
               macro-map workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad toplevel-flat-timing-bad check-macro-map-bad check-workload-bad
+              check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
+              check-macro-map-bad check-workload-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
