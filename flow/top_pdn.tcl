@@ -38,21 +38,26 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # ----------------------------------------------------------------------------
 # Mesh over the whole die
 # ----------------------------------------------------------------------------
+# Each M9 strap has an M7 strap under it. A stack from M6 straight to M9
+# leaves an M7 pad as wide as the M9 strap, over the deck's M7 maximum.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+set m7_spacing   [expr {$mesh_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ----------------------------------------------------------------------------
-# Slices: via stacks from the M9 straps to their M6 supply pins
+# Slices: their M6 supply pins to the M7 straps
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dtc_slice -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 pdngen
 check_supplies

@@ -81,6 +81,11 @@ set place_density  0.30
 # Mesh pitch of each layer, one strap of each rail per pitch
 set mesh_pitch     20.0
 set mesh_width     1.6
+set mesh_offset    5.0
+
+# M7 straps under the M9 straps. The deck allows M7 no wider than 0.64 um
+# and no width that is an even multiple of 32 nm.
+set m7_width       0.544
 
 # Bumps land on the M9 straps, each rail on a square grid of this pitch.
 # Each feeds its strap at these offsets along it, within a 16 um pad.
@@ -101,8 +106,10 @@ set pin_strap_clearance 0.3
 set strap_edge_clearance 2.0
 set m5_offset_step 0.048
 
-# Cut pitch of the via stacks from M6 up: pdngen's own pitch is closer than
-# the spacing rules of V6 and V8 allow
+# Cut pitch of the vias from M6 to M7, and of those from M7 up: the
+# generated arrays stand closer than the deck's 45 nm between V6, V7 and
+# V8 cuts
+set m7_cut_pitch    0.078
 set stack_cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
