@@ -23,7 +23,7 @@ report_stage top_eco_before none
 if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0} {
     puts "eco: the routed top meets setup with the margin, and hold; nothing to repair"
     save_stage top_eco
-    return
+    exit 0
 }
 
 # Cells as routed: every new, resized or moved cell has its nets rerouted
