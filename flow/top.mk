@@ -37,7 +37,8 @@ top_stamp = $(TOP_DIR)/stamps/$(1)
         toplevel-stitch toplevel-place toplevel-route toplevel-crossings toplevel-dr09 \
         toplevel-early toplevel-picture toplevel-slice toplevel-cts toplevel-grt toplevel-drt \
         toplevel-eco toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
-        toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff
+        toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff \
+        toplevel-sources
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -145,6 +146,17 @@ $(TOP_GDS): $(call top_stamp,top_gds)
 	@tail -1 $(TOP_DIR)/logs/top_gds.log
 
 toplevel-gds: $(TOP_GDS)
+
+# ----------------------------------------------------------------------------
+# Supply feed points for the IR check, on the finished top's M9 straps
+# ----------------------------------------------------------------------------
+# The sign-off configuration includes the file, which is committed so that
+# it reads without a build; a new layout rewrites it.
+TOP_SOURCES := signoff/dtc_top_sources.toml
+
+toplevel-sources: $(TOP_DIR)/top_finish.odb
+	$(PYTHON) $(FLOW_DIR)/power_sources.py --def $(TOP_DIR)/top_finish.def \
+	    --settings $(FLOW_DIR)/top_settings.tcl --out $(TOP_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed top: netlist, parasitics and constraints per

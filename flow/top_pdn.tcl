@@ -62,48 +62,4 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m7_cut_pitch
 pdngen
 check_supplies
 
-# ----------------------------------------------------------------------------
-# Bump points and power sources
-# ----------------------------------------------------------------------------
-# Each rail's bumps stand on its M9 straps on a square grid no coarser than
-# bump_pitch, the ground's rows half a pitch from the supply's, so that no
-# two pads meet. A bump feeds its strap along the whole pad, not at one point,
-# so each bump gives sign-off a source point at every offset of bump_points.
-set bumps [open $reports/top_bumps.txt w]
-set sources [open $reports/top_sources.toml w]
-puts $sources "# Written by flow/top_pdn.tcl: points on the M9 straps under each bump pad"
-foreach net {VDD VSS} {
-    set xs {}
-    set ys {}
-    foreach swire [[[block] findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            lappend xs [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-            lappend ys [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
-        }
-    }
-    set xs [lsort -real -unique $xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    set step [expr {max(1, int($bump_pitch / $mesh_pitch))}]
-    set row_offset [expr {$net eq "VSS" ? $bump_pitch / 2 : 0.0}]
-    set count 0
-    set points {}
-    for {set i 0} {$i < [llength $xs]} {incr i $step} {
-        set x [lindex $xs $i]
-        for {set y [expr {$y0 + $bump_pitch / 4 + $row_offset}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
-            incr count
-            foreach offset $bump_points {
-                set point [expr {$y + $offset}]
-                if {$point > $y0 && $point < $y1} { lappend points [format {["M9", %.3f, %.3f]} $x $point] }
-            }
-        }
-    }
-    puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "pdn: $count bump points and [llength $points] source points for $net"
-}
-close $bumps
-close $sources
-
 save_stage top_pdn

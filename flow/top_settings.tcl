@@ -88,8 +88,9 @@ set mesh_offset    5.0
 set m7_width       0.544
 
 # Bumps land on the M9 straps, each rail on a square grid of this pitch.
-# Each feeds its strap at these offsets along it, within a 16 um pad.
+# Each feeds its strap at these offsets along it, within its pad.
 set bump_pitch     40.0
+set bump_pad       16.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
 # M5 straps over the top's own area; pins keep this far from them
