@@ -38,13 +38,32 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # ----------------------------------------------------------------------------
 # Mesh over the whole die
 # ----------------------------------------------------------------------------
-# Each M9 strap has an M7 strap under it. A stack from M6 straight to M9
-# leaves an M7 pad as wide as the M9 strap, over the deck's M7 maximum.
+# M7 straps join the M6 straps and slice pins to the mesh. A stack from M6
+# straight to M9 leaves an M7 pad as wide as the M9 strap, over the deck's
+# M7 maximum.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set m7_spacing   [expr {$mesh_pitch / 2 - $m7_width}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset $mesh_offset
+set m7_spacing   [expr {$m7_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+# A pair of M7 straps on each slice column's centre line. Sign-off sinks a
+# slice's current at the middle of each of its M6 pins, and the thin pins
+# then carried it up to 14 um from the nearest strap: 14 of the 24 mV of
+# drop at the top.
+set dbu [[block] getDbUnitsPerMicron]
+set centres {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dtc_slice"} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real -unique $centres]
+set column_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set centre_spacing [expr {2 * $centre_strap_offset - $m7_width}]
+puts "pdn: slice centre straps from [lindex $centres 0] um, every $column_pitch um"
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $centre_spacing -pitch $column_pitch \
+    -offset [expr {[lindex $centres 0] - $centre_strap_offset}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

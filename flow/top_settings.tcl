@@ -78,14 +78,19 @@ set place_density  0.30
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Mesh pitch of each layer, one strap of each rail per pitch
-set mesh_pitch     20.0
+# Mesh pitch of each layer, one strap of each rail per pitch. M8 and M9
+# carry no signals, so their pitch costs no tracks.
+set mesh_pitch     10.0
 set mesh_width     1.6
 set mesh_offset    5.0
 
-# M7 straps under the M9 straps. The deck allows M7 no wider than 0.64 um
-# and no width that is an even multiple of 32 nm.
+# M7 straps, which take signal tracks. The deck allows M7 no wider than
+# 0.64 um and no width that is an even multiple of 32 nm.
+set m7_pitch       20.0
 set m7_width       0.544
+
+# Each rail's strap on a slice column's centre line stands this far from it
+set centre_strap_offset 0.5
 
 # Bumps land on the M9 straps, each rail on a square grid of this pitch.
 # Each feeds its strap at these offsets along it, within its pad.
