@@ -72,9 +72,9 @@ def read_def(path, nets):
 # ----------------------------------------------------------------------------
 # Bumps on a square grid, each on its rail's nearest strap
 # ----------------------------------------------------------------------------
-# The ground's bumps sit half a pitch from the supply's in both directions,
-# so that no two pads meet. A pad feeds its strap along its whole length,
-# so every bump gives a point at each offset along the strap.
+# The ground's rows sit half a pitch from the supply's, so that no two pads
+# meet. A pad feeds its strap along its whole length, so every bump gives a
+# point at each offset along the strap.
 def bump_points(die, straps, pitch, pad, offsets, shift):
     x_low, y_low, x_high, y_high = die
     first = min(x for x, _, _, _ in straps)
