@@ -3,686 +3,737 @@
 
 [power]
 sources.VDD = [
-    ["M9", 15.000, 16.000],
-    ["M9", 15.000, 44.000],
-    ["M9", 15.000, 47.000],
-    ["M9", 15.000, 50.000],
-    ["M9", 15.000, 53.000],
-    ["M9", 15.000, 56.000],
-    ["M9", 15.000, 84.000],
-    ["M9", 15.000, 87.000],
-    ["M9", 15.000, 90.000],
-    ["M9", 15.000, 93.000],
-    ["M9", 15.000, 96.000],
-    ["M9", 15.000, 124.000],
-    ["M9", 15.000, 127.000],
-    ["M9", 15.000, 130.000],
-    ["M9", 15.000, 133.000],
-    ["M9", 15.000, 136.000],
-    ["M9", 15.000, 164.000],
-    ["M9", 15.000, 167.000],
-    ["M9", 15.000, 170.000],
-    ["M9", 15.000, 173.000],
-    ["M9", 15.000, 176.000],
-    ["M9", 15.000, 204.000],
-    ["M9", 15.000, 207.000],
-    ["M9", 15.000, 210.000],
-    ["M9", 15.000, 213.000],
-    ["M9", 15.000, 216.000],
-    ["M9", 15.000, 244.000],
-    ["M9", 15.000, 247.000],
-    ["M9", 15.000, 250.000],
-    ["M9", 15.000, 253.000],
-    ["M9", 15.000, 256.000],
-    ["M9", 15.000, 284.000],
-    ["M9", 15.000, 287.000],
-    ["M9", 15.000, 290.000],
-    ["M9", 15.000, 293.000],
-    ["M9", 15.000, 296.000],
-    ["M9", 15.000, 324.000],
-    ["M9", 15.000, 327.000],
-    ["M9", 15.000, 330.000],
-    ["M9", 15.000, 333.000],
-    ["M9", 55.000, 16.000],
-    ["M9", 55.000, 44.000],
-    ["M9", 55.000, 47.000],
-    ["M9", 55.000, 50.000],
-    ["M9", 55.000, 53.000],
-    ["M9", 55.000, 56.000],
-    ["M9", 55.000, 84.000],
-    ["M9", 55.000, 87.000],
-    ["M9", 55.000, 90.000],
-    ["M9", 55.000, 93.000],
-    ["M9", 55.000, 96.000],
-    ["M9", 55.000, 124.000],
-    ["M9", 55.000, 127.000],
-    ["M9", 55.000, 130.000],
-    ["M9", 55.000, 133.000],
-    ["M9", 55.000, 136.000],
-    ["M9", 55.000, 164.000],
-    ["M9", 55.000, 167.000],
-    ["M9", 55.000, 170.000],
-    ["M9", 55.000, 173.000],
-    ["M9", 55.000, 176.000],
-    ["M9", 55.000, 204.000],
-    ["M9", 55.000, 207.000],
-    ["M9", 55.000, 210.000],
-    ["M9", 55.000, 213.000],
-    ["M9", 55.000, 216.000],
-    ["M9", 55.000, 244.000],
-    ["M9", 55.000, 247.000],
-    ["M9", 55.000, 250.000],
-    ["M9", 55.000, 253.000],
-    ["M9", 55.000, 256.000],
-    ["M9", 55.000, 284.000],
-    ["M9", 55.000, 287.000],
-    ["M9", 55.000, 290.000],
-    ["M9", 55.000, 293.000],
-    ["M9", 55.000, 296.000],
-    ["M9", 55.000, 324.000],
-    ["M9", 55.000, 327.000],
-    ["M9", 55.000, 330.000],
-    ["M9", 55.000, 333.000],
-    ["M9", 95.000, 16.000],
-    ["M9", 95.000, 44.000],
-    ["M9", 95.000, 47.000],
-    ["M9", 95.000, 50.000],
-    ["M9", 95.000, 53.000],
-    ["M9", 95.000, 56.000],
-    ["M9", 95.000, 84.000],
-    ["M9", 95.000, 87.000],
-    ["M9", 95.000, 90.000],
-    ["M9", 95.000, 93.000],
-    ["M9", 95.000, 96.000],
-    ["M9", 95.000, 124.000],
-    ["M9", 95.000, 127.000],
-    ["M9", 95.000, 130.000],
-    ["M9", 95.000, 133.000],
-    ["M9", 95.000, 136.000],
-    ["M9", 95.000, 164.000],
-    ["M9", 95.000, 167.000],
-    ["M9", 95.000, 170.000],
-    ["M9", 95.000, 173.000],
-    ["M9", 95.000, 176.000],
-    ["M9", 95.000, 204.000],
-    ["M9", 95.000, 207.000],
-    ["M9", 95.000, 210.000],
-    ["M9", 95.000, 213.000],
-    ["M9", 95.000, 216.000],
-    ["M9", 95.000, 244.000],
-    ["M9", 95.000, 247.000],
-    ["M9", 95.000, 250.000],
-    ["M9", 95.000, 253.000],
-    ["M9", 95.000, 256.000],
-    ["M9", 95.000, 284.000],
-    ["M9", 95.000, 287.000],
-    ["M9", 95.000, 290.000],
-    ["M9", 95.000, 293.000],
-    ["M9", 95.000, 296.000],
-    ["M9", 95.000, 324.000],
-    ["M9", 95.000, 327.000],
-    ["M9", 95.000, 330.000],
-    ["M9", 95.000, 333.000],
-    ["M9", 135.000, 16.000],
-    ["M9", 135.000, 44.000],
-    ["M9", 135.000, 47.000],
-    ["M9", 135.000, 50.000],
-    ["M9", 135.000, 53.000],
-    ["M9", 135.000, 56.000],
-    ["M9", 135.000, 84.000],
-    ["M9", 135.000, 87.000],
-    ["M9", 135.000, 90.000],
-    ["M9", 135.000, 93.000],
-    ["M9", 135.000, 96.000],
-    ["M9", 135.000, 124.000],
-    ["M9", 135.000, 127.000],
-    ["M9", 135.000, 130.000],
-    ["M9", 135.000, 133.000],
-    ["M9", 135.000, 136.000],
-    ["M9", 135.000, 164.000],
-    ["M9", 135.000, 167.000],
-    ["M9", 135.000, 170.000],
-    ["M9", 135.000, 173.000],
-    ["M9", 135.000, 176.000],
-    ["M9", 135.000, 204.000],
-    ["M9", 135.000, 207.000],
-    ["M9", 135.000, 210.000],
-    ["M9", 135.000, 213.000],
-    ["M9", 135.000, 216.000],
-    ["M9", 135.000, 244.000],
-    ["M9", 135.000, 247.000],
-    ["M9", 135.000, 250.000],
-    ["M9", 135.000, 253.000],
-    ["M9", 135.000, 256.000],
-    ["M9", 135.000, 284.000],
-    ["M9", 135.000, 287.000],
-    ["M9", 135.000, 290.000],
-    ["M9", 135.000, 293.000],
-    ["M9", 135.000, 296.000],
-    ["M9", 135.000, 324.000],
-    ["M9", 135.000, 327.000],
-    ["M9", 135.000, 330.000],
-    ["M9", 135.000, 333.000],
-    ["M9", 175.000, 16.000],
-    ["M9", 175.000, 44.000],
-    ["M9", 175.000, 47.000],
-    ["M9", 175.000, 50.000],
-    ["M9", 175.000, 53.000],
-    ["M9", 175.000, 56.000],
-    ["M9", 175.000, 84.000],
-    ["M9", 175.000, 87.000],
-    ["M9", 175.000, 90.000],
-    ["M9", 175.000, 93.000],
-    ["M9", 175.000, 96.000],
-    ["M9", 175.000, 124.000],
-    ["M9", 175.000, 127.000],
-    ["M9", 175.000, 130.000],
-    ["M9", 175.000, 133.000],
-    ["M9", 175.000, 136.000],
-    ["M9", 175.000, 164.000],
-    ["M9", 175.000, 167.000],
-    ["M9", 175.000, 170.000],
-    ["M9", 175.000, 173.000],
-    ["M9", 175.000, 176.000],
-    ["M9", 175.000, 204.000],
-    ["M9", 175.000, 207.000],
-    ["M9", 175.000, 210.000],
-    ["M9", 175.000, 213.000],
-    ["M9", 175.000, 216.000],
-    ["M9", 175.000, 244.000],
-    ["M9", 175.000, 247.000],
-    ["M9", 175.000, 250.000],
-    ["M9", 175.000, 253.000],
-    ["M9", 175.000, 256.000],
-    ["M9", 175.000, 284.000],
-    ["M9", 175.000, 287.000],
-    ["M9", 175.000, 290.000],
-    ["M9", 175.000, 293.000],
-    ["M9", 175.000, 296.000],
-    ["M9", 175.000, 324.000],
-    ["M9", 175.000, 327.000],
-    ["M9", 175.000, 330.000],
-    ["M9", 175.000, 333.000],
-    ["M9", 215.000, 16.000],
-    ["M9", 215.000, 44.000],
-    ["M9", 215.000, 47.000],
-    ["M9", 215.000, 50.000],
-    ["M9", 215.000, 53.000],
-    ["M9", 215.000, 56.000],
-    ["M9", 215.000, 84.000],
-    ["M9", 215.000, 87.000],
-    ["M9", 215.000, 90.000],
-    ["M9", 215.000, 93.000],
-    ["M9", 215.000, 96.000],
-    ["M9", 215.000, 124.000],
-    ["M9", 215.000, 127.000],
-    ["M9", 215.000, 130.000],
-    ["M9", 215.000, 133.000],
-    ["M9", 215.000, 136.000],
-    ["M9", 215.000, 164.000],
-    ["M9", 215.000, 167.000],
-    ["M9", 215.000, 170.000],
-    ["M9", 215.000, 173.000],
-    ["M9", 215.000, 176.000],
-    ["M9", 215.000, 204.000],
-    ["M9", 215.000, 207.000],
-    ["M9", 215.000, 210.000],
-    ["M9", 215.000, 213.000],
-    ["M9", 215.000, 216.000],
-    ["M9", 215.000, 244.000],
-    ["M9", 215.000, 247.000],
-    ["M9", 215.000, 250.000],
-    ["M9", 215.000, 253.000],
-    ["M9", 215.000, 256.000],
-    ["M9", 215.000, 284.000],
-    ["M9", 215.000, 287.000],
-    ["M9", 215.000, 290.000],
-    ["M9", 215.000, 293.000],
-    ["M9", 215.000, 296.000],
-    ["M9", 215.000, 324.000],
-    ["M9", 215.000, 327.000],
-    ["M9", 215.000, 330.000],
-    ["M9", 215.000, 333.000],
-    ["M9", 255.000, 16.000],
-    ["M9", 255.000, 44.000],
-    ["M9", 255.000, 47.000],
-    ["M9", 255.000, 50.000],
-    ["M9", 255.000, 53.000],
-    ["M9", 255.000, 56.000],
-    ["M9", 255.000, 84.000],
-    ["M9", 255.000, 87.000],
-    ["M9", 255.000, 90.000],
-    ["M9", 255.000, 93.000],
-    ["M9", 255.000, 96.000],
-    ["M9", 255.000, 124.000],
-    ["M9", 255.000, 127.000],
-    ["M9", 255.000, 130.000],
-    ["M9", 255.000, 133.000],
-    ["M9", 255.000, 136.000],
-    ["M9", 255.000, 164.000],
-    ["M9", 255.000, 167.000],
-    ["M9", 255.000, 170.000],
-    ["M9", 255.000, 173.000],
-    ["M9", 255.000, 176.000],
-    ["M9", 255.000, 204.000],
-    ["M9", 255.000, 207.000],
-    ["M9", 255.000, 210.000],
-    ["M9", 255.000, 213.000],
-    ["M9", 255.000, 216.000],
-    ["M9", 255.000, 244.000],
-    ["M9", 255.000, 247.000],
-    ["M9", 255.000, 250.000],
-    ["M9", 255.000, 253.000],
-    ["M9", 255.000, 256.000],
-    ["M9", 255.000, 284.000],
-    ["M9", 255.000, 287.000],
-    ["M9", 255.000, 290.000],
-    ["M9", 255.000, 293.000],
-    ["M9", 255.000, 296.000],
-    ["M9", 255.000, 324.000],
-    ["M9", 255.000, 327.000],
-    ["M9", 255.000, 330.000],
-    ["M9", 255.000, 333.000],
-    ["M9", 295.000, 16.000],
-    ["M9", 295.000, 44.000],
-    ["M9", 295.000, 47.000],
-    ["M9", 295.000, 50.000],
-    ["M9", 295.000, 53.000],
-    ["M9", 295.000, 56.000],
-    ["M9", 295.000, 84.000],
-    ["M9", 295.000, 87.000],
-    ["M9", 295.000, 90.000],
-    ["M9", 295.000, 93.000],
-    ["M9", 295.000, 96.000],
-    ["M9", 295.000, 124.000],
-    ["M9", 295.000, 127.000],
-    ["M9", 295.000, 130.000],
-    ["M9", 295.000, 133.000],
-    ["M9", 295.000, 136.000],
-    ["M9", 295.000, 164.000],
-    ["M9", 295.000, 167.000],
-    ["M9", 295.000, 170.000],
-    ["M9", 295.000, 173.000],
-    ["M9", 295.000, 176.000],
-    ["M9", 295.000, 204.000],
-    ["M9", 295.000, 207.000],
-    ["M9", 295.000, 210.000],
-    ["M9", 295.000, 213.000],
-    ["M9", 295.000, 216.000],
-    ["M9", 295.000, 244.000],
-    ["M9", 295.000, 247.000],
-    ["M9", 295.000, 250.000],
-    ["M9", 295.000, 253.000],
-    ["M9", 295.000, 256.000],
-    ["M9", 295.000, 284.000],
-    ["M9", 295.000, 287.000],
-    ["M9", 295.000, 290.000],
-    ["M9", 295.000, 293.000],
-    ["M9", 295.000, 296.000],
-    ["M9", 295.000, 324.000],
-    ["M9", 295.000, 327.000],
-    ["M9", 295.000, 330.000],
-    ["M9", 295.000, 333.000],
-    ["M9", 335.000, 16.000],
-    ["M9", 335.000, 44.000],
-    ["M9", 335.000, 47.000],
-    ["M9", 335.000, 50.000],
-    ["M9", 335.000, 53.000],
-    ["M9", 335.000, 56.000],
-    ["M9", 335.000, 84.000],
-    ["M9", 335.000, 87.000],
-    ["M9", 335.000, 90.000],
-    ["M9", 335.000, 93.000],
-    ["M9", 335.000, 96.000],
-    ["M9", 335.000, 124.000],
-    ["M9", 335.000, 127.000],
-    ["M9", 335.000, 130.000],
-    ["M9", 335.000, 133.000],
-    ["M9", 335.000, 136.000],
-    ["M9", 335.000, 164.000],
-    ["M9", 335.000, 167.000],
-    ["M9", 335.000, 170.000],
-    ["M9", 335.000, 173.000],
-    ["M9", 335.000, 176.000],
-    ["M9", 335.000, 204.000],
-    ["M9", 335.000, 207.000],
-    ["M9", 335.000, 210.000],
-    ["M9", 335.000, 213.000],
-    ["M9", 335.000, 216.000],
-    ["M9", 335.000, 244.000],
-    ["M9", 335.000, 247.000],
-    ["M9", 335.000, 250.000],
-    ["M9", 335.000, 253.000],
-    ["M9", 335.000, 256.000],
-    ["M9", 335.000, 284.000],
-    ["M9", 335.000, 287.000],
-    ["M9", 335.000, 290.000],
-    ["M9", 335.000, 293.000],
-    ["M9", 335.000, 296.000],
-    ["M9", 335.000, 324.000],
-    ["M9", 335.000, 327.000],
-    ["M9", 335.000, 330.000],
-    ["M9", 335.000, 333.000],
-    ["M9", 375.000, 16.000],
-    ["M9", 375.000, 44.000],
-    ["M9", 375.000, 47.000],
-    ["M9", 375.000, 50.000],
-    ["M9", 375.000, 53.000],
-    ["M9", 375.000, 56.000],
-    ["M9", 375.000, 84.000],
-    ["M9", 375.000, 87.000],
-    ["M9", 375.000, 90.000],
-    ["M9", 375.000, 93.000],
-    ["M9", 375.000, 96.000],
-    ["M9", 375.000, 124.000],
-    ["M9", 375.000, 127.000],
-    ["M9", 375.000, 130.000],
-    ["M9", 375.000, 133.000],
-    ["M9", 375.000, 136.000],
-    ["M9", 375.000, 164.000],
-    ["M9", 375.000, 167.000],
-    ["M9", 375.000, 170.000],
-    ["M9", 375.000, 173.000],
-    ["M9", 375.000, 176.000],
-    ["M9", 375.000, 204.000],
-    ["M9", 375.000, 207.000],
-    ["M9", 375.000, 210.000],
-    ["M9", 375.000, 213.000],
-    ["M9", 375.000, 216.000],
-    ["M9", 375.000, 244.000],
-    ["M9", 375.000, 247.000],
-    ["M9", 375.000, 250.000],
-    ["M9", 375.000, 253.000],
-    ["M9", 375.000, 256.000],
-    ["M9", 375.000, 284.000],
-    ["M9", 375.000, 287.000],
-    ["M9", 375.000, 290.000],
-    ["M9", 375.000, 293.000],
-    ["M9", 375.000, 296.000],
-    ["M9", 375.000, 324.000],
-    ["M9", 375.000, 327.000],
-    ["M9", 375.000, 330.000],
-    ["M9", 375.000, 333.000],
-    ["M9", 415.000, 16.000],
-    ["M9", 415.000, 44.000],
-    ["M9", 415.000, 47.000],
-    ["M9", 415.000, 50.000],
-    ["M9", 415.000, 53.000],
-    ["M9", 415.000, 56.000],
-    ["M9", 415.000, 84.000],
-    ["M9", 415.000, 87.000],
-    ["M9", 415.000, 90.000],
-    ["M9", 415.000, 93.000],
-    ["M9", 415.000, 96.000],
-    ["M9", 415.000, 124.000],
-    ["M9", 415.000, 127.000],
-    ["M9", 415.000, 130.000],
-    ["M9", 415.000, 133.000],
-    ["M9", 415.000, 136.000],
-    ["M9", 415.000, 164.000],
-    ["M9", 415.000, 167.000],
-    ["M9", 415.000, 170.000],
-    ["M9", 415.000, 173.000],
-    ["M9", 415.000, 176.000],
-    ["M9", 415.000, 204.000],
-    ["M9", 415.000, 207.000],
-    ["M9", 415.000, 210.000],
-    ["M9", 415.000, 213.000],
-    ["M9", 415.000, 216.000],
-    ["M9", 415.000, 244.000],
-    ["M9", 415.000, 247.000],
-    ["M9", 415.000, 250.000],
-    ["M9", 415.000, 253.000],
-    ["M9", 415.000, 256.000],
-    ["M9", 415.000, 284.000],
-    ["M9", 415.000, 287.000],
-    ["M9", 415.000, 290.000],
-    ["M9", 415.000, 293.000],
-    ["M9", 415.000, 296.000],
-    ["M9", 415.000, 324.000],
-    ["M9", 415.000, 327.000],
-    ["M9", 415.000, 330.000],
-    ["M9", 415.000, 333.000],
-    ["M9", 455.000, 16.000],
-    ["M9", 455.000, 44.000],
-    ["M9", 455.000, 47.000],
-    ["M9", 455.000, 50.000],
-    ["M9", 455.000, 53.000],
-    ["M9", 455.000, 56.000],
-    ["M9", 455.000, 84.000],
-    ["M9", 455.000, 87.000],
-    ["M9", 455.000, 90.000],
-    ["M9", 455.000, 93.000],
-    ["M9", 455.000, 96.000],
-    ["M9", 455.000, 124.000],
-    ["M9", 455.000, 127.000],
-    ["M9", 455.000, 130.000],
-    ["M9", 455.000, 133.000],
-    ["M9", 455.000, 136.000],
-    ["M9", 455.000, 164.000],
-    ["M9", 455.000, 167.000],
-    ["M9", 455.000, 170.000],
-    ["M9", 455.000, 173.000],
-    ["M9", 455.000, 176.000],
-    ["M9", 455.000, 204.000],
-    ["M9", 455.000, 207.000],
-    ["M9", 455.000, 210.000],
-    ["M9", 455.000, 213.000],
-    ["M9", 455.000, 216.000],
-    ["M9", 455.000, 244.000],
-    ["M9", 455.000, 247.000],
-    ["M9", 455.000, 250.000],
-    ["M9", 455.000, 253.000],
-    ["M9", 455.000, 256.000],
-    ["M9", 455.000, 284.000],
-    ["M9", 455.000, 287.000],
-    ["M9", 455.000, 290.000],
-    ["M9", 455.000, 293.000],
-    ["M9", 455.000, 296.000],
-    ["M9", 455.000, 324.000],
-    ["M9", 455.000, 327.000],
-    ["M9", 455.000, 330.000],
-    ["M9", 455.000, 333.000],
-    ["M9", 495.000, 16.000],
-    ["M9", 495.000, 44.000],
-    ["M9", 495.000, 47.000],
-    ["M9", 495.000, 50.000],
-    ["M9", 495.000, 53.000],
-    ["M9", 495.000, 56.000],
-    ["M9", 495.000, 84.000],
-    ["M9", 495.000, 87.000],
-    ["M9", 495.000, 90.000],
-    ["M9", 495.000, 93.000],
-    ["M9", 495.000, 96.000],
-    ["M9", 495.000, 124.000],
-    ["M9", 495.000, 127.000],
-    ["M9", 495.000, 130.000],
-    ["M9", 495.000, 133.000],
-    ["M9", 495.000, 136.000],
-    ["M9", 495.000, 164.000],
-    ["M9", 495.000, 167.000],
-    ["M9", 495.000, 170.000],
-    ["M9", 495.000, 173.000],
-    ["M9", 495.000, 176.000],
-    ["M9", 495.000, 204.000],
-    ["M9", 495.000, 207.000],
-    ["M9", 495.000, 210.000],
-    ["M9", 495.000, 213.000],
-    ["M9", 495.000, 216.000],
-    ["M9", 495.000, 244.000],
-    ["M9", 495.000, 247.000],
-    ["M9", 495.000, 250.000],
-    ["M9", 495.000, 253.000],
-    ["M9", 495.000, 256.000],
-    ["M9", 495.000, 284.000],
-    ["M9", 495.000, 287.000],
-    ["M9", 495.000, 290.000],
-    ["M9", 495.000, 293.000],
-    ["M9", 495.000, 296.000],
-    ["M9", 495.000, 324.000],
-    ["M9", 495.000, 327.000],
-    ["M9", 495.000, 330.000],
-    ["M9", 495.000, 333.000],
-    ["M9", 535.000, 16.000],
-    ["M9", 535.000, 44.000],
-    ["M9", 535.000, 47.000],
-    ["M9", 535.000, 50.000],
-    ["M9", 535.000, 53.000],
-    ["M9", 535.000, 56.000],
-    ["M9", 535.000, 84.000],
-    ["M9", 535.000, 87.000],
-    ["M9", 535.000, 90.000],
-    ["M9", 535.000, 93.000],
-    ["M9", 535.000, 96.000],
-    ["M9", 535.000, 124.000],
-    ["M9", 535.000, 127.000],
-    ["M9", 535.000, 130.000],
-    ["M9", 535.000, 133.000],
-    ["M9", 535.000, 136.000],
-    ["M9", 535.000, 164.000],
-    ["M9", 535.000, 167.000],
-    ["M9", 535.000, 170.000],
-    ["M9", 535.000, 173.000],
-    ["M9", 535.000, 176.000],
-    ["M9", 535.000, 204.000],
-    ["M9", 535.000, 207.000],
-    ["M9", 535.000, 210.000],
-    ["M9", 535.000, 213.000],
-    ["M9", 535.000, 216.000],
-    ["M9", 535.000, 244.000],
-    ["M9", 535.000, 247.000],
-    ["M9", 535.000, 250.000],
-    ["M9", 535.000, 253.000],
-    ["M9", 535.000, 256.000],
-    ["M9", 535.000, 284.000],
-    ["M9", 535.000, 287.000],
-    ["M9", 535.000, 290.000],
-    ["M9", 535.000, 293.000],
-    ["M9", 535.000, 296.000],
-    ["M9", 535.000, 324.000],
-    ["M9", 535.000, 327.000],
-    ["M9", 535.000, 330.000],
-    ["M9", 535.000, 333.000],
-    ["M9", 575.000, 16.000],
-    ["M9", 575.000, 44.000],
-    ["M9", 575.000, 47.000],
-    ["M9", 575.000, 50.000],
-    ["M9", 575.000, 53.000],
-    ["M9", 575.000, 56.000],
-    ["M9", 575.000, 84.000],
-    ["M9", 575.000, 87.000],
-    ["M9", 575.000, 90.000],
-    ["M9", 575.000, 93.000],
-    ["M9", 575.000, 96.000],
-    ["M9", 575.000, 124.000],
-    ["M9", 575.000, 127.000],
-    ["M9", 575.000, 130.000],
-    ["M9", 575.000, 133.000],
-    ["M9", 575.000, 136.000],
-    ["M9", 575.000, 164.000],
-    ["M9", 575.000, 167.000],
-    ["M9", 575.000, 170.000],
-    ["M9", 575.000, 173.000],
-    ["M9", 575.000, 176.000],
-    ["M9", 575.000, 204.000],
-    ["M9", 575.000, 207.000],
-    ["M9", 575.000, 210.000],
-    ["M9", 575.000, 213.000],
-    ["M9", 575.000, 216.000],
-    ["M9", 575.000, 244.000],
-    ["M9", 575.000, 247.000],
-    ["M9", 575.000, 250.000],
-    ["M9", 575.000, 253.000],
-    ["M9", 575.000, 256.000],
-    ["M9", 575.000, 284.000],
-    ["M9", 575.000, 287.000],
-    ["M9", 575.000, 290.000],
-    ["M9", 575.000, 293.000],
-    ["M9", 575.000, 296.000],
-    ["M9", 575.000, 324.000],
-    ["M9", 575.000, 327.000],
-    ["M9", 575.000, 330.000],
-    ["M9", 575.000, 333.000],
-    ["M9", 615.000, 16.000],
-    ["M9", 615.000, 44.000],
-    ["M9", 615.000, 47.000],
-    ["M9", 615.000, 50.000],
-    ["M9", 615.000, 53.000],
-    ["M9", 615.000, 56.000],
-    ["M9", 615.000, 84.000],
-    ["M9", 615.000, 87.000],
-    ["M9", 615.000, 90.000],
-    ["M9", 615.000, 93.000],
-    ["M9", 615.000, 96.000],
-    ["M9", 615.000, 124.000],
-    ["M9", 615.000, 127.000],
-    ["M9", 615.000, 130.000],
-    ["M9", 615.000, 133.000],
-    ["M9", 615.000, 136.000],
-    ["M9", 615.000, 164.000],
-    ["M9", 615.000, 167.000],
-    ["M9", 615.000, 170.000],
-    ["M9", 615.000, 173.000],
-    ["M9", 615.000, 176.000],
-    ["M9", 615.000, 204.000],
-    ["M9", 615.000, 207.000],
-    ["M9", 615.000, 210.000],
-    ["M9", 615.000, 213.000],
-    ["M9", 615.000, 216.000],
-    ["M9", 615.000, 244.000],
-    ["M9", 615.000, 247.000],
-    ["M9", 615.000, 250.000],
-    ["M9", 615.000, 253.000],
-    ["M9", 615.000, 256.000],
-    ["M9", 615.000, 284.000],
-    ["M9", 615.000, 287.000],
-    ["M9", 615.000, 290.000],
-    ["M9", 615.000, 293.000],
-    ["M9", 615.000, 296.000],
-    ["M9", 615.000, 324.000],
-    ["M9", 615.000, 327.000],
-    ["M9", 615.000, 330.000],
-    ["M9", 615.000, 333.000],
-    ["M9", 655.000, 16.000],
-    ["M9", 655.000, 44.000],
-    ["M9", 655.000, 47.000],
-    ["M9", 655.000, 50.000],
-    ["M9", 655.000, 53.000],
-    ["M9", 655.000, 56.000],
-    ["M9", 655.000, 84.000],
-    ["M9", 655.000, 87.000],
-    ["M9", 655.000, 90.000],
-    ["M9", 655.000, 93.000],
-    ["M9", 655.000, 96.000],
-    ["M9", 655.000, 124.000],
-    ["M9", 655.000, 127.000],
-    ["M9", 655.000, 130.000],
-    ["M9", 655.000, 133.000],
-    ["M9", 655.000, 136.000],
-    ["M9", 655.000, 164.000],
-    ["M9", 655.000, 167.000],
-    ["M9", 655.000, 170.000],
-    ["M9", 655.000, 173.000],
-    ["M9", 655.000, 176.000],
-    ["M9", 655.000, 204.000],
-    ["M9", 655.000, 207.000],
-    ["M9", 655.000, 210.000],
-    ["M9", 655.000, 213.000],
-    ["M9", 655.000, 216.000],
-    ["M9", 655.000, 244.000],
-    ["M9", 655.000, 247.000],
-    ["M9", 655.000, 250.000],
-    ["M9", 655.000, 253.000],
-    ["M9", 655.000, 256.000],
-    ["M9", 655.000, 284.000],
-    ["M9", 655.000, 287.000],
-    ["M9", 655.000, 290.000],
-    ["M9", 655.000, 293.000],
-    ["M9", 655.000, 296.000],
-    ["M9", 655.000, 324.000],
-    ["M9", 655.000, 327.000],
-    ["M9", 655.000, 330.000],
-    ["M9", 655.000, 333.000]
+    ["M9", 10.000, 10.000],
+    ["M9", 10.000, 13.000],
+    ["M9", 10.000, 16.000],
+    ["M9", 10.000, 44.000],
+    ["M9", 10.000, 47.000],
+    ["M9", 10.000, 50.000],
+    ["M9", 10.000, 53.000],
+    ["M9", 10.000, 56.000],
+    ["M9", 10.000, 84.000],
+    ["M9", 10.000, 87.000],
+    ["M9", 10.000, 90.000],
+    ["M9", 10.000, 93.000],
+    ["M9", 10.000, 96.000],
+    ["M9", 10.000, 124.000],
+    ["M9", 10.000, 127.000],
+    ["M9", 10.000, 130.000],
+    ["M9", 10.000, 133.000],
+    ["M9", 10.000, 136.000],
+    ["M9", 10.000, 164.000],
+    ["M9", 10.000, 167.000],
+    ["M9", 10.000, 170.000],
+    ["M9", 10.000, 173.000],
+    ["M9", 10.000, 176.000],
+    ["M9", 10.000, 204.000],
+    ["M9", 10.000, 207.000],
+    ["M9", 10.000, 210.000],
+    ["M9", 10.000, 213.000],
+    ["M9", 10.000, 216.000],
+    ["M9", 10.000, 244.000],
+    ["M9", 10.000, 247.000],
+    ["M9", 10.000, 250.000],
+    ["M9", 10.000, 253.000],
+    ["M9", 10.000, 256.000],
+    ["M9", 10.000, 284.000],
+    ["M9", 10.000, 287.000],
+    ["M9", 10.000, 290.000],
+    ["M9", 10.000, 293.000],
+    ["M9", 10.000, 296.000],
+    ["M9", 10.000, 324.000],
+    ["M9", 10.000, 327.000],
+    ["M9", 10.000, 330.000],
+    ["M9", 10.000, 333.000],
+    ["M9", 10.000, 336.000],
+    ["M9", 50.000, 10.000],
+    ["M9", 50.000, 13.000],
+    ["M9", 50.000, 16.000],
+    ["M9", 50.000, 44.000],
+    ["M9", 50.000, 47.000],
+    ["M9", 50.000, 50.000],
+    ["M9", 50.000, 53.000],
+    ["M9", 50.000, 56.000],
+    ["M9", 50.000, 84.000],
+    ["M9", 50.000, 87.000],
+    ["M9", 50.000, 90.000],
+    ["M9", 50.000, 93.000],
+    ["M9", 50.000, 96.000],
+    ["M9", 50.000, 124.000],
+    ["M9", 50.000, 127.000],
+    ["M9", 50.000, 130.000],
+    ["M9", 50.000, 133.000],
+    ["M9", 50.000, 136.000],
+    ["M9", 50.000, 164.000],
+    ["M9", 50.000, 167.000],
+    ["M9", 50.000, 170.000],
+    ["M9", 50.000, 173.000],
+    ["M9", 50.000, 176.000],
+    ["M9", 50.000, 204.000],
+    ["M9", 50.000, 207.000],
+    ["M9", 50.000, 210.000],
+    ["M9", 50.000, 213.000],
+    ["M9", 50.000, 216.000],
+    ["M9", 50.000, 244.000],
+    ["M9", 50.000, 247.000],
+    ["M9", 50.000, 250.000],
+    ["M9", 50.000, 253.000],
+    ["M9", 50.000, 256.000],
+    ["M9", 50.000, 284.000],
+    ["M9", 50.000, 287.000],
+    ["M9", 50.000, 290.000],
+    ["M9", 50.000, 293.000],
+    ["M9", 50.000, 296.000],
+    ["M9", 50.000, 324.000],
+    ["M9", 50.000, 327.000],
+    ["M9", 50.000, 330.000],
+    ["M9", 50.000, 333.000],
+    ["M9", 50.000, 336.000],
+    ["M9", 90.000, 10.000],
+    ["M9", 90.000, 13.000],
+    ["M9", 90.000, 16.000],
+    ["M9", 90.000, 44.000],
+    ["M9", 90.000, 47.000],
+    ["M9", 90.000, 50.000],
+    ["M9", 90.000, 53.000],
+    ["M9", 90.000, 56.000],
+    ["M9", 90.000, 84.000],
+    ["M9", 90.000, 87.000],
+    ["M9", 90.000, 90.000],
+    ["M9", 90.000, 93.000],
+    ["M9", 90.000, 96.000],
+    ["M9", 90.000, 124.000],
+    ["M9", 90.000, 127.000],
+    ["M9", 90.000, 130.000],
+    ["M9", 90.000, 133.000],
+    ["M9", 90.000, 136.000],
+    ["M9", 90.000, 164.000],
+    ["M9", 90.000, 167.000],
+    ["M9", 90.000, 170.000],
+    ["M9", 90.000, 173.000],
+    ["M9", 90.000, 176.000],
+    ["M9", 90.000, 204.000],
+    ["M9", 90.000, 207.000],
+    ["M9", 90.000, 210.000],
+    ["M9", 90.000, 213.000],
+    ["M9", 90.000, 216.000],
+    ["M9", 90.000, 244.000],
+    ["M9", 90.000, 247.000],
+    ["M9", 90.000, 250.000],
+    ["M9", 90.000, 253.000],
+    ["M9", 90.000, 256.000],
+    ["M9", 90.000, 284.000],
+    ["M9", 90.000, 287.000],
+    ["M9", 90.000, 290.000],
+    ["M9", 90.000, 293.000],
+    ["M9", 90.000, 296.000],
+    ["M9", 90.000, 324.000],
+    ["M9", 90.000, 327.000],
+    ["M9", 90.000, 330.000],
+    ["M9", 90.000, 333.000],
+    ["M9", 90.000, 336.000],
+    ["M9", 130.000, 10.000],
+    ["M9", 130.000, 13.000],
+    ["M9", 130.000, 16.000],
+    ["M9", 130.000, 44.000],
+    ["M9", 130.000, 47.000],
+    ["M9", 130.000, 50.000],
+    ["M9", 130.000, 53.000],
+    ["M9", 130.000, 56.000],
+    ["M9", 130.000, 84.000],
+    ["M9", 130.000, 87.000],
+    ["M9", 130.000, 90.000],
+    ["M9", 130.000, 93.000],
+    ["M9", 130.000, 96.000],
+    ["M9", 130.000, 124.000],
+    ["M9", 130.000, 127.000],
+    ["M9", 130.000, 130.000],
+    ["M9", 130.000, 133.000],
+    ["M9", 130.000, 136.000],
+    ["M9", 130.000, 164.000],
+    ["M9", 130.000, 167.000],
+    ["M9", 130.000, 170.000],
+    ["M9", 130.000, 173.000],
+    ["M9", 130.000, 176.000],
+    ["M9", 130.000, 204.000],
+    ["M9", 130.000, 207.000],
+    ["M9", 130.000, 210.000],
+    ["M9", 130.000, 213.000],
+    ["M9", 130.000, 216.000],
+    ["M9", 130.000, 244.000],
+    ["M9", 130.000, 247.000],
+    ["M9", 130.000, 250.000],
+    ["M9", 130.000, 253.000],
+    ["M9", 130.000, 256.000],
+    ["M9", 130.000, 284.000],
+    ["M9", 130.000, 287.000],
+    ["M9", 130.000, 290.000],
+    ["M9", 130.000, 293.000],
+    ["M9", 130.000, 296.000],
+    ["M9", 130.000, 324.000],
+    ["M9", 130.000, 327.000],
+    ["M9", 130.000, 330.000],
+    ["M9", 130.000, 333.000],
+    ["M9", 130.000, 336.000],
+    ["M9", 170.000, 10.000],
+    ["M9", 170.000, 13.000],
+    ["M9", 170.000, 16.000],
+    ["M9", 170.000, 44.000],
+    ["M9", 170.000, 47.000],
+    ["M9", 170.000, 50.000],
+    ["M9", 170.000, 53.000],
+    ["M9", 170.000, 56.000],
+    ["M9", 170.000, 84.000],
+    ["M9", 170.000, 87.000],
+    ["M9", 170.000, 90.000],
+    ["M9", 170.000, 93.000],
+    ["M9", 170.000, 96.000],
+    ["M9", 170.000, 124.000],
+    ["M9", 170.000, 127.000],
+    ["M9", 170.000, 130.000],
+    ["M9", 170.000, 133.000],
+    ["M9", 170.000, 136.000],
+    ["M9", 170.000, 164.000],
+    ["M9", 170.000, 167.000],
+    ["M9", 170.000, 170.000],
+    ["M9", 170.000, 173.000],
+    ["M9", 170.000, 176.000],
+    ["M9", 170.000, 204.000],
+    ["M9", 170.000, 207.000],
+    ["M9", 170.000, 210.000],
+    ["M9", 170.000, 213.000],
+    ["M9", 170.000, 216.000],
+    ["M9", 170.000, 244.000],
+    ["M9", 170.000, 247.000],
+    ["M9", 170.000, 250.000],
+    ["M9", 170.000, 253.000],
+    ["M9", 170.000, 256.000],
+    ["M9", 170.000, 284.000],
+    ["M9", 170.000, 287.000],
+    ["M9", 170.000, 290.000],
+    ["M9", 170.000, 293.000],
+    ["M9", 170.000, 296.000],
+    ["M9", 170.000, 324.000],
+    ["M9", 170.000, 327.000],
+    ["M9", 170.000, 330.000],
+    ["M9", 170.000, 333.000],
+    ["M9", 170.000, 336.000],
+    ["M9", 210.000, 10.000],
+    ["M9", 210.000, 13.000],
+    ["M9", 210.000, 16.000],
+    ["M9", 210.000, 44.000],
+    ["M9", 210.000, 47.000],
+    ["M9", 210.000, 50.000],
+    ["M9", 210.000, 53.000],
+    ["M9", 210.000, 56.000],
+    ["M9", 210.000, 84.000],
+    ["M9", 210.000, 87.000],
+    ["M9", 210.000, 90.000],
+    ["M9", 210.000, 93.000],
+    ["M9", 210.000, 96.000],
+    ["M9", 210.000, 124.000],
+    ["M9", 210.000, 127.000],
+    ["M9", 210.000, 130.000],
+    ["M9", 210.000, 133.000],
+    ["M9", 210.000, 136.000],
+    ["M9", 210.000, 164.000],
+    ["M9", 210.000, 167.000],
+    ["M9", 210.000, 170.000],
+    ["M9", 210.000, 173.000],
+    ["M9", 210.000, 176.000],
+    ["M9", 210.000, 204.000],
+    ["M9", 210.000, 207.000],
+    ["M9", 210.000, 210.000],
+    ["M9", 210.000, 213.000],
+    ["M9", 210.000, 216.000],
+    ["M9", 210.000, 244.000],
+    ["M9", 210.000, 247.000],
+    ["M9", 210.000, 250.000],
+    ["M9", 210.000, 253.000],
+    ["M9", 210.000, 256.000],
+    ["M9", 210.000, 284.000],
+    ["M9", 210.000, 287.000],
+    ["M9", 210.000, 290.000],
+    ["M9", 210.000, 293.000],
+    ["M9", 210.000, 296.000],
+    ["M9", 210.000, 324.000],
+    ["M9", 210.000, 327.000],
+    ["M9", 210.000, 330.000],
+    ["M9", 210.000, 333.000],
+    ["M9", 210.000, 336.000],
+    ["M9", 250.000, 10.000],
+    ["M9", 250.000, 13.000],
+    ["M9", 250.000, 16.000],
+    ["M9", 250.000, 44.000],
+    ["M9", 250.000, 47.000],
+    ["M9", 250.000, 50.000],
+    ["M9", 250.000, 53.000],
+    ["M9", 250.000, 56.000],
+    ["M9", 250.000, 84.000],
+    ["M9", 250.000, 87.000],
+    ["M9", 250.000, 90.000],
+    ["M9", 250.000, 93.000],
+    ["M9", 250.000, 96.000],
+    ["M9", 250.000, 124.000],
+    ["M9", 250.000, 127.000],
+    ["M9", 250.000, 130.000],
+    ["M9", 250.000, 133.000],
+    ["M9", 250.000, 136.000],
+    ["M9", 250.000, 164.000],
+    ["M9", 250.000, 167.000],
+    ["M9", 250.000, 170.000],
+    ["M9", 250.000, 173.000],
+    ["M9", 250.000, 176.000],
+    ["M9", 250.000, 204.000],
+    ["M9", 250.000, 207.000],
+    ["M9", 250.000, 210.000],
+    ["M9", 250.000, 213.000],
+    ["M9", 250.000, 216.000],
+    ["M9", 250.000, 244.000],
+    ["M9", 250.000, 247.000],
+    ["M9", 250.000, 250.000],
+    ["M9", 250.000, 253.000],
+    ["M9", 250.000, 256.000],
+    ["M9", 250.000, 284.000],
+    ["M9", 250.000, 287.000],
+    ["M9", 250.000, 290.000],
+    ["M9", 250.000, 293.000],
+    ["M9", 250.000, 296.000],
+    ["M9", 250.000, 324.000],
+    ["M9", 250.000, 327.000],
+    ["M9", 250.000, 330.000],
+    ["M9", 250.000, 333.000],
+    ["M9", 250.000, 336.000],
+    ["M9", 290.000, 10.000],
+    ["M9", 290.000, 13.000],
+    ["M9", 290.000, 16.000],
+    ["M9", 290.000, 44.000],
+    ["M9", 290.000, 47.000],
+    ["M9", 290.000, 50.000],
+    ["M9", 290.000, 53.000],
+    ["M9", 290.000, 56.000],
+    ["M9", 290.000, 84.000],
+    ["M9", 290.000, 87.000],
+    ["M9", 290.000, 90.000],
+    ["M9", 290.000, 93.000],
+    ["M9", 290.000, 96.000],
+    ["M9", 290.000, 124.000],
+    ["M9", 290.000, 127.000],
+    ["M9", 290.000, 130.000],
+    ["M9", 290.000, 133.000],
+    ["M9", 290.000, 136.000],
+    ["M9", 290.000, 164.000],
+    ["M9", 290.000, 167.000],
+    ["M9", 290.000, 170.000],
+    ["M9", 290.000, 173.000],
+    ["M9", 290.000, 176.000],
+    ["M9", 290.000, 204.000],
+    ["M9", 290.000, 207.000],
+    ["M9", 290.000, 210.000],
+    ["M9", 290.000, 213.000],
+    ["M9", 290.000, 216.000],
+    ["M9", 290.000, 244.000],
+    ["M9", 290.000, 247.000],
+    ["M9", 290.000, 250.000],
+    ["M9", 290.000, 253.000],
+    ["M9", 290.000, 256.000],
+    ["M9", 290.000, 284.000],
+    ["M9", 290.000, 287.000],
+    ["M9", 290.000, 290.000],
+    ["M9", 290.000, 293.000],
+    ["M9", 290.000, 296.000],
+    ["M9", 290.000, 324.000],
+    ["M9", 290.000, 327.000],
+    ["M9", 290.000, 330.000],
+    ["M9", 290.000, 333.000],
+    ["M9", 290.000, 336.000],
+    ["M9", 330.000, 10.000],
+    ["M9", 330.000, 13.000],
+    ["M9", 330.000, 16.000],
+    ["M9", 330.000, 44.000],
+    ["M9", 330.000, 47.000],
+    ["M9", 330.000, 50.000],
+    ["M9", 330.000, 53.000],
+    ["M9", 330.000, 56.000],
+    ["M9", 330.000, 84.000],
+    ["M9", 330.000, 87.000],
+    ["M9", 330.000, 90.000],
+    ["M9", 330.000, 93.000],
+    ["M9", 330.000, 96.000],
+    ["M9", 330.000, 124.000],
+    ["M9", 330.000, 127.000],
+    ["M9", 330.000, 130.000],
+    ["M9", 330.000, 133.000],
+    ["M9", 330.000, 136.000],
+    ["M9", 330.000, 164.000],
+    ["M9", 330.000, 167.000],
+    ["M9", 330.000, 170.000],
+    ["M9", 330.000, 173.000],
+    ["M9", 330.000, 176.000],
+    ["M9", 330.000, 204.000],
+    ["M9", 330.000, 207.000],
+    ["M9", 330.000, 210.000],
+    ["M9", 330.000, 213.000],
+    ["M9", 330.000, 216.000],
+    ["M9", 330.000, 244.000],
+    ["M9", 330.000, 247.000],
+    ["M9", 330.000, 250.000],
+    ["M9", 330.000, 253.000],
+    ["M9", 330.000, 256.000],
+    ["M9", 330.000, 284.000],
+    ["M9", 330.000, 287.000],
+    ["M9", 330.000, 290.000],
+    ["M9", 330.000, 293.000],
+    ["M9", 330.000, 296.000],
+    ["M9", 330.000, 324.000],
+    ["M9", 330.000, 327.000],
+    ["M9", 330.000, 330.000],
+    ["M9", 330.000, 333.000],
+    ["M9", 330.000, 336.000],
+    ["M9", 370.000, 10.000],
+    ["M9", 370.000, 13.000],
+    ["M9", 370.000, 16.000],
+    ["M9", 370.000, 44.000],
+    ["M9", 370.000, 47.000],
+    ["M9", 370.000, 50.000],
+    ["M9", 370.000, 53.000],
+    ["M9", 370.000, 56.000],
+    ["M9", 370.000, 84.000],
+    ["M9", 370.000, 87.000],
+    ["M9", 370.000, 90.000],
+    ["M9", 370.000, 93.000],
+    ["M9", 370.000, 96.000],
+    ["M9", 370.000, 124.000],
+    ["M9", 370.000, 127.000],
+    ["M9", 370.000, 130.000],
+    ["M9", 370.000, 133.000],
+    ["M9", 370.000, 136.000],
+    ["M9", 370.000, 164.000],
+    ["M9", 370.000, 167.000],
+    ["M9", 370.000, 170.000],
+    ["M9", 370.000, 173.000],
+    ["M9", 370.000, 176.000],
+    ["M9", 370.000, 204.000],
+    ["M9", 370.000, 207.000],
+    ["M9", 370.000, 210.000],
+    ["M9", 370.000, 213.000],
+    ["M9", 370.000, 216.000],
+    ["M9", 370.000, 244.000],
+    ["M9", 370.000, 247.000],
+    ["M9", 370.000, 250.000],
+    ["M9", 370.000, 253.000],
+    ["M9", 370.000, 256.000],
+    ["M9", 370.000, 284.000],
+    ["M9", 370.000, 287.000],
+    ["M9", 370.000, 290.000],
+    ["M9", 370.000, 293.000],
+    ["M9", 370.000, 296.000],
+    ["M9", 370.000, 324.000],
+    ["M9", 370.000, 327.000],
+    ["M9", 370.000, 330.000],
+    ["M9", 370.000, 333.000],
+    ["M9", 370.000, 336.000],
+    ["M9", 410.000, 10.000],
+    ["M9", 410.000, 13.000],
+    ["M9", 410.000, 16.000],
+    ["M9", 410.000, 44.000],
+    ["M9", 410.000, 47.000],
+    ["M9", 410.000, 50.000],
+    ["M9", 410.000, 53.000],
+    ["M9", 410.000, 56.000],
+    ["M9", 410.000, 84.000],
+    ["M9", 410.000, 87.000],
+    ["M9", 410.000, 90.000],
+    ["M9", 410.000, 93.000],
+    ["M9", 410.000, 96.000],
+    ["M9", 410.000, 124.000],
+    ["M9", 410.000, 127.000],
+    ["M9", 410.000, 130.000],
+    ["M9", 410.000, 133.000],
+    ["M9", 410.000, 136.000],
+    ["M9", 410.000, 164.000],
+    ["M9", 410.000, 167.000],
+    ["M9", 410.000, 170.000],
+    ["M9", 410.000, 173.000],
+    ["M9", 410.000, 176.000],
+    ["M9", 410.000, 204.000],
+    ["M9", 410.000, 207.000],
+    ["M9", 410.000, 210.000],
+    ["M9", 410.000, 213.000],
+    ["M9", 410.000, 216.000],
+    ["M9", 410.000, 244.000],
+    ["M9", 410.000, 247.000],
+    ["M9", 410.000, 250.000],
+    ["M9", 410.000, 253.000],
+    ["M9", 410.000, 256.000],
+    ["M9", 410.000, 284.000],
+    ["M9", 410.000, 287.000],
+    ["M9", 410.000, 290.000],
+    ["M9", 410.000, 293.000],
+    ["M9", 410.000, 296.000],
+    ["M9", 410.000, 324.000],
+    ["M9", 410.000, 327.000],
+    ["M9", 410.000, 330.000],
+    ["M9", 410.000, 333.000],
+    ["M9", 410.000, 336.000],
+    ["M9", 450.000, 10.000],
+    ["M9", 450.000, 13.000],
+    ["M9", 450.000, 16.000],
+    ["M9", 450.000, 44.000],
+    ["M9", 450.000, 47.000],
+    ["M9", 450.000, 50.000],
+    ["M9", 450.000, 53.000],
+    ["M9", 450.000, 56.000],
+    ["M9", 450.000, 84.000],
+    ["M9", 450.000, 87.000],
+    ["M9", 450.000, 90.000],
+    ["M9", 450.000, 93.000],
+    ["M9", 450.000, 96.000],
+    ["M9", 450.000, 124.000],
+    ["M9", 450.000, 127.000],
+    ["M9", 450.000, 130.000],
+    ["M9", 450.000, 133.000],
+    ["M9", 450.000, 136.000],
+    ["M9", 450.000, 164.000],
+    ["M9", 450.000, 167.000],
+    ["M9", 450.000, 170.000],
+    ["M9", 450.000, 173.000],
+    ["M9", 450.000, 176.000],
+    ["M9", 450.000, 204.000],
+    ["M9", 450.000, 207.000],
+    ["M9", 450.000, 210.000],
+    ["M9", 450.000, 213.000],
+    ["M9", 450.000, 216.000],
+    ["M9", 450.000, 244.000],
+    ["M9", 450.000, 247.000],
+    ["M9", 450.000, 250.000],
+    ["M9", 450.000, 253.000],
+    ["M9", 450.000, 256.000],
+    ["M9", 450.000, 284.000],
+    ["M9", 450.000, 287.000],
+    ["M9", 450.000, 290.000],
+    ["M9", 450.000, 293.000],
+    ["M9", 450.000, 296.000],
+    ["M9", 450.000, 324.000],
+    ["M9", 450.000, 327.000],
+    ["M9", 450.000, 330.000],
+    ["M9", 450.000, 333.000],
+    ["M9", 450.000, 336.000],
+    ["M9", 490.000, 10.000],
+    ["M9", 490.000, 13.000],
+    ["M9", 490.000, 16.000],
+    ["M9", 490.000, 44.000],
+    ["M9", 490.000, 47.000],
+    ["M9", 490.000, 50.000],
+    ["M9", 490.000, 53.000],
+    ["M9", 490.000, 56.000],
+    ["M9", 490.000, 84.000],
+    ["M9", 490.000, 87.000],
+    ["M9", 490.000, 90.000],
+    ["M9", 490.000, 93.000],
+    ["M9", 490.000, 96.000],
+    ["M9", 490.000, 124.000],
+    ["M9", 490.000, 127.000],
+    ["M9", 490.000, 130.000],
+    ["M9", 490.000, 133.000],
+    ["M9", 490.000, 136.000],
+    ["M9", 490.000, 164.000],
+    ["M9", 490.000, 167.000],
+    ["M9", 490.000, 170.000],
+    ["M9", 490.000, 173.000],
+    ["M9", 490.000, 176.000],
+    ["M9", 490.000, 204.000],
+    ["M9", 490.000, 207.000],
+    ["M9", 490.000, 210.000],
+    ["M9", 490.000, 213.000],
+    ["M9", 490.000, 216.000],
+    ["M9", 490.000, 244.000],
+    ["M9", 490.000, 247.000],
+    ["M9", 490.000, 250.000],
+    ["M9", 490.000, 253.000],
+    ["M9", 490.000, 256.000],
+    ["M9", 490.000, 284.000],
+    ["M9", 490.000, 287.000],
+    ["M9", 490.000, 290.000],
+    ["M9", 490.000, 293.000],
+    ["M9", 490.000, 296.000],
+    ["M9", 490.000, 324.000],
+    ["M9", 490.000, 327.000],
+    ["M9", 490.000, 330.000],
+    ["M9", 490.000, 333.000],
+    ["M9", 490.000, 336.000],
+    ["M9", 530.000, 10.000],
+    ["M9", 530.000, 13.000],
+    ["M9", 530.000, 16.000],
+    ["M9", 530.000, 44.000],
+    ["M9", 530.000, 47.000],
+    ["M9", 530.000, 50.000],
+    ["M9", 530.000, 53.000],
+    ["M9", 530.000, 56.000],
+    ["M9", 530.000, 84.000],
+    ["M9", 530.000, 87.000],
+    ["M9", 530.000, 90.000],
+    ["M9", 530.000, 93.000],
+    ["M9", 530.000, 96.000],
+    ["M9", 530.000, 124.000],
+    ["M9", 530.000, 127.000],
+    ["M9", 530.000, 130.000],
+    ["M9", 530.000, 133.000],
+    ["M9", 530.000, 136.000],
+    ["M9", 530.000, 164.000],
+    ["M9", 530.000, 167.000],
+    ["M9", 530.000, 170.000],
+    ["M9", 530.000, 173.000],
+    ["M9", 530.000, 176.000],
+    ["M9", 530.000, 204.000],
+    ["M9", 530.000, 207.000],
+    ["M9", 530.000, 210.000],
+    ["M9", 530.000, 213.000],
+    ["M9", 530.000, 216.000],
+    ["M9", 530.000, 244.000],
+    ["M9", 530.000, 247.000],
+    ["M9", 530.000, 250.000],
+    ["M9", 530.000, 253.000],
+    ["M9", 530.000, 256.000],
+    ["M9", 530.000, 284.000],
+    ["M9", 530.000, 287.000],
+    ["M9", 530.000, 290.000],
+    ["M9", 530.000, 293.000],
+    ["M9", 530.000, 296.000],
+    ["M9", 530.000, 324.000],
+    ["M9", 530.000, 327.000],
+    ["M9", 530.000, 330.000],
+    ["M9", 530.000, 333.000],
+    ["M9", 530.000, 336.000],
+    ["M9", 570.000, 10.000],
+    ["M9", 570.000, 13.000],
+    ["M9", 570.000, 16.000],
+    ["M9", 570.000, 44.000],
+    ["M9", 570.000, 47.000],
+    ["M9", 570.000, 50.000],
+    ["M9", 570.000, 53.000],
+    ["M9", 570.000, 56.000],
+    ["M9", 570.000, 84.000],
+    ["M9", 570.000, 87.000],
+    ["M9", 570.000, 90.000],
+    ["M9", 570.000, 93.000],
+    ["M9", 570.000, 96.000],
+    ["M9", 570.000, 124.000],
+    ["M9", 570.000, 127.000],
+    ["M9", 570.000, 130.000],
+    ["M9", 570.000, 133.000],
+    ["M9", 570.000, 136.000],
+    ["M9", 570.000, 164.000],
+    ["M9", 570.000, 167.000],
+    ["M9", 570.000, 170.000],
+    ["M9", 570.000, 173.000],
+    ["M9", 570.000, 176.000],
+    ["M9", 570.000, 204.000],
+    ["M9", 570.000, 207.000],
+    ["M9", 570.000, 210.000],
+    ["M9", 570.000, 213.000],
+    ["M9", 570.000, 216.000],
+    ["M9", 570.000, 244.000],
+    ["M9", 570.000, 247.000],
+    ["M9", 570.000, 250.000],
+    ["M9", 570.000, 253.000],
+    ["M9", 570.000, 256.000],
+    ["M9", 570.000, 284.000],
+    ["M9", 570.000, 287.000],
+    ["M9", 570.000, 290.000],
+    ["M9", 570.000, 293.000],
+    ["M9", 570.000, 296.000],
+    ["M9", 570.000, 324.000],
+    ["M9", 570.000, 327.000],
+    ["M9", 570.000, 330.000],
+    ["M9", 570.000, 333.000],
+    ["M9", 570.000, 336.000],
+    ["M9", 610.000, 10.000],
+    ["M9", 610.000, 13.000],
+    ["M9", 610.000, 16.000],
+    ["M9", 610.000, 44.000],
+    ["M9", 610.000, 47.000],
+    ["M9", 610.000, 50.000],
+    ["M9", 610.000, 53.000],
+    ["M9", 610.000, 56.000],
+    ["M9", 610.000, 84.000],
+    ["M9", 610.000, 87.000],
+    ["M9", 610.000, 90.000],
+    ["M9", 610.000, 93.000],
+    ["M9", 610.000, 96.000],
+    ["M9", 610.000, 124.000],
+    ["M9", 610.000, 127.000],
+    ["M9", 610.000, 130.000],
+    ["M9", 610.000, 133.000],
+    ["M9", 610.000, 136.000],
+    ["M9", 610.000, 164.000],
+    ["M9", 610.000, 167.000],
+    ["M9", 610.000, 170.000],
+    ["M9", 610.000, 173.000],
+    ["M9", 610.000, 176.000],
+    ["M9", 610.000, 204.000],
+    ["M9", 610.000, 207.000],
+    ["M9", 610.000, 210.000],
+    ["M9", 610.000, 213.000],
+    ["M9", 610.000, 216.000],
+    ["M9", 610.000, 244.000],
+    ["M9", 610.000, 247.000],
+    ["M9", 610.000, 250.000],
+    ["M9", 610.000, 253.000],
+    ["M9", 610.000, 256.000],
+    ["M9", 610.000, 284.000],
+    ["M9", 610.000, 287.000],
+    ["M9", 610.000, 290.000],
+    ["M9", 610.000, 293.000],
+    ["M9", 610.000, 296.000],
+    ["M9", 610.000, 324.000],
+    ["M9", 610.000, 327.000],
+    ["M9", 610.000, 330.000],
+    ["M9", 610.000, 333.000],
+    ["M9", 610.000, 336.000],
+    ["M9", 650.000, 10.000],
+    ["M9", 650.000, 13.000],
+    ["M9", 650.000, 16.000],
+    ["M9", 650.000, 44.000],
+    ["M9", 650.000, 47.000],
+    ["M9", 650.000, 50.000],
+    ["M9", 650.000, 53.000],
+    ["M9", 650.000, 56.000],
+    ["M9", 650.000, 84.000],
+    ["M9", 650.000, 87.000],
+    ["M9", 650.000, 90.000],
+    ["M9", 650.000, 93.000],
+    ["M9", 650.000, 96.000],
+    ["M9", 650.000, 124.000],
+    ["M9", 650.000, 127.000],
+    ["M9", 650.000, 130.000],
+    ["M9", 650.000, 133.000],
+    ["M9", 650.000, 136.000],
+    ["M9", 650.000, 164.000],
+    ["M9", 650.000, 167.000],
+    ["M9", 650.000, 170.000],
+    ["M9", 650.000, 173.000],
+    ["M9", 650.000, 176.000],
+    ["M9", 650.000, 204.000],
+    ["M9", 650.000, 207.000],
+    ["M9", 650.000, 210.000],
+    ["M9", 650.000, 213.000],
+    ["M9", 650.000, 216.000],
+    ["M9", 650.000, 244.000],
+    ["M9", 650.000, 247.000],
+    ["M9", 650.000, 250.000],
+    ["M9", 650.000, 253.000],
+    ["M9", 650.000, 256.000],
+    ["M9", 650.000, 284.000],
+    ["M9", 650.000, 287.000],
+    ["M9", 650.000, 290.000],
+    ["M9", 650.000, 293.000],
+    ["M9", 650.000, 296.000],
+    ["M9", 650.000, 324.000],
+    ["M9", 650.000, 327.000],
+    ["M9", 650.000, 330.000],
+    ["M9", 650.000, 333.000],
+    ["M9", 650.000, 336.000]
 ]
 sources.VSS = [
     ["M9", 5.000, 24.000],
