@@ -118,13 +118,13 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          |                                        | 34,000. The top is over  |            |
 |        |                                    |          |                                        | its ceiling (SP-4).      |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | Whole sign-off of the    | still open |
-|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | fourth slice layout:     |            |
-|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   | 0.39% static drop (2.7   |            |
-|        | 1.6 W/mm2, so a top share of 1%    |          |                                        | mV) in the slice,        |            |
-|        | fails.                             |          |                                        | against its 0.5% share.  |            |
-|        |                                    |          |                                        | The top's drop is not    |            |
-|        |                                    |          |                                        | yet measured.            |            |
+| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | Slice sign-off (run S7): | still open |
+|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | 0.39% (2.7 mV). Top ir   |            |
+|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   | check on layout G2 with  |            |
+|        | 1.6 W/mm2, so a top share of 1%    |          |                                        | bumps 40 um apart: 1.69% |            |
+|        | fails.                             |          |                                        | VDD, 1.64% VSS, over the |            |
+|        |                                    |          |                                        | 1.5% share; sums 2.07%   |            |
+|        |                                    |          |                                        | and 2.03% against 2%.    |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-12  | When the region runs dry, writes   | minor    | tl_wr_ready falls while the pointers   | test=apb                 | covered    |
 |        | keep arriving and hold remap       |          | left are no more than the writes that  |                          |            |

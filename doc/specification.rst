@@ -665,9 +665,9 @@ The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh with via stacks down to the slice M6 pins, and M1, M2, M5 and M6 over its own area. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.6 um straps, one of each rail every 10 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Over its own area it has M1, M2, M5 and M6 as well. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the fourth slice layout, made before the RTL freeze, measured a static drop of 0.39% (2.7 mV) in the slice. The top's drop has not yet been measured.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on layout G2, with each slice drawing its own 46.8 mW, measured 1.69% (11.8 mV) on VDD and 1.64% (11.4 mV) on VSS, so the top misses its share and the two levels add to 2.07% and 2.03% (Kokshetau-DTC runs, top power grid record).
 
 6 Clocks, resets and test
 =========================
@@ -847,8 +847,8 @@ The main budgets are collected in the following table.
 | Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
 +--------------------+------------------------------------+--------------------------+
 | Static IR drop     | 0.5% in the slice (0.39% measured, | 2% per rail in all       |
-|                    | section 5.4), 1.5% at the top (not |                          |
-|                    | yet measured)                      |                          |
+|                    | run S7), 1.5% at the top (1.69%    |                          |
+|                    | measured, layout G2, section 5.4)  |                          |
 +--------------------+------------------------------------+--------------------------+
 | SLVT cells         | At most 35% at each level          | The specification's      |
 +--------------------+------------------------------------+--------------------------+
