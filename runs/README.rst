@@ -69,6 +69,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``own_checks_1.txt``             | the own checks of both levels on S7 and T6                  |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_grid.rst``                 | G1 and G2, the top's grid rebuilt for drc and IR drop       |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.

@@ -1,0 +1,194 @@
+==================================
+Top power grid and static IR drop
+==================================
+
+The top's grid carries both rails from bumps on the M9 straps down to its own M5 and M6 straps
+and to the M6 supply pins of the eight slices. Run T6 failed drc on that grid's via arrays between
+M6 and M7, and its ir check could not start on VDD. Run G1 is the top rebuilt from the frozen
+netlist with the new grid of commit f9d87fb and the feed points of commit d09f443, and run G2
+the same with the denser grid of commit c41e437 (section 5); run G3 tried a denser M8 and M9
+still and stopped at global route. Every stage ran at TOP_THREADS=4, on the hand-off views of
+the signed-off slice (run S7).
+
+1 DRC cause
+===========
+
+The whole sign-off of run T6 (``build/signoff/dtc_top_full``, 483 of the die's 2,415 windows)
+reported two classes that stock blocks do not have::
+
+    fail rule/M7.W.2: 544 of 'Max. horizontal width of M7 : 640nm' at (135.00, 172.59) ...
+    fail rule/V6.S.1-2-3: 5841 of 'Min. spacing between V6 : 45nm' at (135.48, 172.71) ...
+
+Every M7.W.2 marker is 1.576 x 0.260 um, centred on an M9 strap (x = 5 + 10k um) over an M6
+strap or pin. The top grid had no M7 straps: add_pdn_connect from M6 straight to M9 built a
+via stack at each crossing of an M9 strap (1.6 um) with an M6 strap or slice pin (0.288 um),
+whose M7 pad took the width of the M9 strap. The deck allows M7 at most 0.64 um across and no
+width that is an even multiple of 32 nm. In the spine the markers sit on the top's own M6
+straps (y 146.7 to 194.2 um, 30 to 33 a row); over the slices they sit on the slices' M6 pins.
+The V6 arrays in those stacks used the wide-power rule's bar cuts (0.288 x 0.032 um) in five
+columns at 0.322 um, 34 nm apart, against the deck's 45 nm.
+
+2 Fix
+=====
+
+In G1 each M9 strap has an M7 strap of 0.544 um under it, at the mesh's pitch and offset. The M6
+straps and the slices' M6 pins join the M7 straps through square 32 nm cuts at a 0.078 um
+pitch (46 nm apart), and the M7 straps join M8 and M8 joins M9 at the 0.114 um pitch that the
+stacks had. M8 now joins the straps below it as well as M9, so it carries current across the
+die; in T6 only 211 arrays joined it to M9. The following table gives the grid's parameters
+before and after.
+
++----------------------+---------------------------+---------------------------+---------------------------+
+| Parameter            | T6 (commit 819d940)       | G1 (commit d09f443)       | G2 (commit c41e437)       |
++======================+===========================+===========================+===========================+
+| M8, M9 mesh          | 1.6 um straps, one of     | unchanged                 | 1.6 um straps, one of     |
+|                      | each rail every 20 um     |                           | each rail every 10 um     |
++----------------------+---------------------------+---------------------------+---------------------------+
+| M7 straps            | none                      | 0.544 um, one of each     | as G1, and a pair 0.5 um  |
+|                      |                           | rail every 20 um, under   | either side of each slice |
+|                      |                           | the M9 straps             | column's centre line      |
++----------------------+---------------------------+---------------------------+---------------------------+
+| M6 straps and slice  | stack to M9, cut pitch    | to M7, cut pitch 0.078 um | as G1                     |
+| pins to the grid     | 0.114 um                  |                           |                           |
++----------------------+---------------------------+---------------------------+---------------------------+
+| V6 array at a        | 3 x 5 bars 0.288 x 0.032  | 4 x 7 cuts of 0.032 um,   | as G1                     |
+| crossing             | um, 34 nm apart           | 46 nm apart               |                           |
++----------------------+---------------------------+---------------------------+---------------------------+
+| M7 at a crossing     | pad 1.6 x 0.288 um        | strap 0.544 um            | as G1                     |
++----------------------+---------------------------+---------------------------+---------------------------+
+| M7 to M8, M8 to M9   | in the stack, 0.114 um    | 14 x 5 and 14 x 14 cuts,  | as G1                     |
+|                      |                           | 0.114 um                  |                           |
++----------------------+---------------------------+---------------------------+---------------------------+
+| Via arrays in the    | 3,516 stacks, 211 M8 to   | 3,801 M6 to M7, 1,201 M7  | 4,281 M6 to M7, 2,675 M7  |
+| finished DEF         | M9                        | to M8, 1,156 M8 to M9     | to M8, 4,624 M8 to M9     |
++----------------------+---------------------------+---------------------------+---------------------------+
+
+3 DRC check of the grid
+=======================
+
+The sign-off drc check samples windows at about 43 s each and took 39 minutes on run T6 at
+about fifteen windows at once; at the four threads of this work it would take well over an hour,
+so it was not run on G1. The grid was judged at the PDN stage instead: ``make toplevel-pdn``,
+the stage DEF streamed to GDS by flow/top_gds_merge.py with the slice's GDS, and the rules of
+the kit's KLayout deck for M6 to V9 (70 rules, the deck's own text from its M6 section to its
+V9 section) run on the whole die with four threads. That check keeps KLayout's hierarchy, so a
+marker inside a via definition counts once per definition. The following table gives its
+results for the PDN stages of T6, G1, G2 and G3.
+
++-------------+---------+---------+---------+---------+----------------------------------------------+
+| Rule        | T6 grid | G1 grid | G2 grid | G3 grid | Note                                         |
++=============+=========+=========+=========+=========+==============================================+
+| M7.W.2      | 3,516   | 0       | 0       | 0       | one at each stack                            |
++-------------+---------+---------+---------+---------+----------------------------------------------+
+| V6.S.1-2-3  | 12      | 0       | 0       | 0       | counted per via definition                   |
++-------------+---------+---------+---------+---------+----------------------------------------------+
+| V6.M7.AUX.2 | 9       | 28      | 28      | 28      | stock blocks break it too; not judged        |
++-------------+---------+---------+---------+---------+----------------------------------------------+
+| V7.M8.AUX.2 | 42      | 70      | 120     | 55      | stock blocks break it too; not judged        |
++-------------+---------+---------+---------+---------+----------------------------------------------+
+| other rules | 0       | 0       | 0       | 0       | M6, M7, M8, M9 width and spacing, V7, V8, V9 |
++-------------+---------+---------+---------+---------+----------------------------------------------+
+
+The same check finds both of T6's classes on T6's grid, so it is seen to fail on a bad input.
+It saw no signal wiring, since it ran before placement.
+
+4 Feed points and IR drop
+=========================
+
+Run T6's power.sources had been written by the PDN stage of an earlier die and copied into the
+configuration by hand; the first VDD point, (15.0, 6.913) on M9, lay below the end of the VDD
+strap at x = 15 um, which starts at 8.288 um. flow/power_sources.py now writes
+``signoff/dtc_top_sources.toml`` from the finished DEF (``make toplevel-sources``). Each
+rail's bumps stand on a 40 um square grid (the specification plans at most 50 um), the ground's
+rows half a pitch from the supply's, each bump on its rail's nearest M9 strap within its 16 um
+pad, with a point at -6, -3, 0, 3 and 6 um along the strap wherever the strap runs. G1 gives
+680 points on 34 straps for each rail, G2 731 points on 68 VDD straps and 680 on 68 VSS straps,
+and neither leaves a bump off the straps. The script stopped with an error on two bad inputs:
+the floorplan DEF, which has no supply straps, and a setting of a 60 um bump pitch.
+
+The configuration includes the generated file, which is committed so that the configuration
+reads without a build. A file under build/ would move with the layout by itself, but every
+sign-off run of the top, the testbench runs of ``make bench`` among them, would then stop with a
+configuration error on a clean checkout.
+
+5 IR cause and second fix
+=========================
+
+The ir check takes each slice copy's power from the slice's own sign-off report under
+build/signoff. Run T6's build folder had none, so its VSS drop (0.92%) carried the top's own
+16.9 mW and no slice current. For G1 the report of the slice's whole sign-off (run S7, 46.8 mW)
+was copied into this build folder's ``build/signoff/dtc_slice_full``; the check then counted
+392 mW. The following table gives the ir runs, each from ``signoff run signoff/dtc_top.toml
+--only lock,design,ir -j 4 --out build/signoff/RUN``.
+
++--------+--------+-----------------+------------------------------------+------------------------------------+
+| Run    | Layout | Slice power     | VDD                                | VSS                                |
++========+========+=================+====================================+====================================+
+| ir_1   | G1     | none (as T6)    | 0.758%, 5.31 mV at input9120       | 0.481%, 3.37 mV at                 |
+|        |        |                 | (0.594, 142.29)                    | clkbuf_leaf_158_clk (491.3, 164.2) |
++--------+--------+-----------------+------------------------------------+------------------------------------+
+| ir_2   | G1     | 8 x 46.8 mW     | 3.430%, 24 mV at u_slice_0         | 3.570%, 25 mV at u_slice_7         |
+|        |        |                 | (101.331, 73.257)                  | (580.851, 268.137)                 |
++--------+--------+-----------------+------------------------------------+------------------------------------+
+| ir_3   | G2     | 8 x 46.8 mW     | 1.693%, 11.8 mV at u_slice_0       | 1.636%, 11.4 mV at u_slice_0       |
+|        |        |                 | (101.331, 73.257)                  | (101.331, 72.873)                  |
++--------+--------+-----------------+------------------------------------+------------------------------------+
+
+In ir_2 every worst point is a slice's own terminal, at the middle of its pin rows. The check
+sinks a slice's current at the middle of each of its 27 M6 pin shapes of a rail (2.5 mA each),
+and the current files show it arriving along the pin from the M7 straps at x = 95 and 115 um
+(1.67 and 0.82 mA). Along 6.3 um of a 0.288 um M6 pin at 0.38 ohm a square that is about 14 mV
+of the 24 mV. The rest lies in the mesh, where each rail's bumps stand on every second M9 strap
+and M8 spreads the current to the straps between.
+
+G2 puts a pair of M7 straps 0.5 um either side of each slice column's centre line, so that every
+pin is fed at its middle, and halves the pitch of the M8 and M9 straps, which carry no signals.
+The M7 straps keep their 20 um pitch, because M7 carries the top's signals over the slices.
+
+In ir_3 the worst points are still the slices' terminals, each about 12 mV down. The current
+files of ir_3 show each VDD pin of u_slice_0 fed 1.4 to 2.0 mA over the 0.5 um from the centre
+strap and 0.55 to 0.64 mA over the 6.3 um from the strap at x = 95 um, so the centre strap
+itself stands about 4 mV below the mesh strap at 95 um. That drop lies in the 0.544 um M7
+strap (0.74 ohm per um) between its joints to M8, which come every 10 um of each rail, and in
+the mesh above.
+
+G3 set the M8 and M9 straps to 1.2 um every 5 um per rail (joints to M7 every 5 um, 50% more
+metal across the die). Its PDN stage passed the check of section 3 (table above), but its
+global route left one gcell edge in the spine, at (206.3, 186.4) um, one track over its adjusted
+capacity, and the stage stopped there. There was no time for another layout; the settings
+stayed at G2's, and the G2 layout was rebuilt from the tools' cache with the same finished DEF
+and the same feed points.
+
+6 Results against the budget
+============================
+
+The top's share of the static drop is 1.5% per rail, and the slice's measured 0.39% (run S7)
+adds to it. The following table gives the sums.
+
++------+--------------------+-------------+-----------------+-------------------+
+| Rail | Top, G2 (ir_3)     | Slice, S7   | Sum             | Budget            |
++======+====================+=============+=================+===================+
+| VDD  | 1.69% (11.8 mV)    | 0.38%       | 2.07%           | 1.5% top, 2% sum  |
++------+--------------------+-------------+-----------------+-------------------+
+| VSS  | 1.64% (11.4 mV)    | 0.39%       | 2.03%           | 1.5% top, 2% sum  |
++------+--------------------+-------------+-----------------+-------------------+
+
+The top misses its share on both rails, by 0.19 and 0.14 points, and the sums miss 2% by 0.07
+and 0.03 points.
+
+7 Not run or still open
+=======================
+
+- The sign-off drc check was not run on G1 or G2; only the PDN-stage check of section 3 was.
+  It saw the grid alone, not the routed signal wires on M6 and M7 beside the new M7 straps.
+- The top's IR drop misses its 1.5% share (section 6). The next step is the M7 strap between
+  its M8 joints under the slices; G3's denser M8 and M9 need a route that clears one spine edge.
+- The check sinks each slice's current at the middle of each pin shape, while the slice's own
+  check feeds the same pins as ideal sources; the top's figure therefore follows where the M7
+  straps cross the pins, and the two figures do not describe one current path.
+- The slice power in ir_2 and ir_3 came from a copy of the S7 sign-off report placed in this
+  build folder; a run of the top without the slice's report counts the slices at 0 W, as T6 did.
+- Timing of G2 was judged only by the flow's own report at finish (setup +21.6 ps, hold
+  +4.8 ps, 0 router markers); a sign-off run of slack and electrical on it
+  (``build/signoff/slack_g2``) had not finished when this record was written. The router used
+  more M7 in G1 than in T6 (76,703 against 51,700 um of wire).
