@@ -24,7 +24,7 @@ if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0
     puts "eco: the routed top meets setup with the margin, and hold; nothing to repair"
     report_stage top_eco none
     save_stage top_eco
-    exit
+    exit 0
 }
 
 # Cells as routed: every new, resized or moved cell has its nets rerouted

@@ -38,67 +38,47 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # ----------------------------------------------------------------------------
 # Mesh over the whole die
 # ----------------------------------------------------------------------------
+# M7 straps join the M6 straps and slice pins to the mesh. A stack from M6
+# straight to M9 leaves an M7 pad as wide as the M9 strap, over the deck's
+# M7 maximum.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 5.0
+set m7_spacing   [expr {$m7_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+# A pair of M7 straps on each slice column's centre line. Sign-off sinks a
+# slice's current at the middle of each of its M6 pins, and the thin pins
+# then carried it up to 14 um from the nearest strap: 14 of the 24 mV of
+# drop at the top.
+set dbu [[block] getDbUnitsPerMicron]
+set centres {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dtc_slice"} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real -unique $centres]
+set column_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set centre_spacing [expr {2 * $centre_strap_offset - $m7_width}]
+puts "pdn: slice centre straps from [lindex $centres 0] um, every $column_pitch um"
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $centre_spacing -pitch $column_pitch \
+    -offset [expr {[lindex $centres 0] - $centre_strap_offset}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ----------------------------------------------------------------------------
-# Slices: via stacks from the M9 straps to their M6 supply pins
+# Slices: their M6 supply pins to the M7 straps
 # ----------------------------------------------------------------------------
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dtc_slice -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 pdngen
 check_supplies
-
-# ----------------------------------------------------------------------------
-# Bump points and power sources
-# ----------------------------------------------------------------------------
-# Each rail's bumps stand on its M9 straps on a square grid no coarser than
-# bump_pitch, the ground's rows half a pitch from the supply's, so that no
-# two pads meet. A bump feeds its strap along the whole pad, not at one point,
-# so each bump gives sign-off a source point at every offset of bump_points.
-set bumps [open $reports/top_bumps.txt w]
-set sources [open $reports/top_sources.toml w]
-puts $sources "# Written by flow/top_pdn.tcl: points on the M9 straps under each bump pad"
-foreach net {VDD VSS} {
-    set xs {}
-    set ys {}
-    foreach swire [[[block] findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            lappend xs [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-            lappend ys [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]
-        }
-    }
-    set xs [lsort -real -unique $xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    set step [expr {max(1, int($bump_pitch / $mesh_pitch))}]
-    set row_offset [expr {$net eq "VSS" ? $bump_pitch / 2 : 0.0}]
-    set count 0
-    set points {}
-    for {set i 0} {$i < [llength $xs]} {incr i $step} {
-        set x [lindex $xs $i]
-        for {set y [expr {$y0 + $bump_pitch / 4 + $row_offset}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-            puts $bumps [format "%s M9 %.3f %.3f" $net $x $y]
-            incr count
-            foreach offset $bump_points {
-                set point [expr {$y + $offset}]
-                if {$point > $y0 && $point < $y1} { lappend points [format {["M9", %.3f, %.3f]} $x $point] }
-            }
-        }
-    }
-    puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "pdn: $count bump points and [llength $points] source points for $net"
-}
-close $bumps
-close $sources
 
 save_stage top_pdn

@@ -79,6 +79,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``withdrawn_shape.txt``          | the withdrawn-macro search of S7, T6 and the kit copy, and  |
 |                                  | its bad case                                                |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_grid.rst``                 | G1 and G2, the top's grid rebuilt for drc and IR drop       |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.
