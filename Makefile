@@ -75,7 +75,7 @@ ci:
 signoff-slice: slice-handoff
 	signoff run signoff/dtc_slice.toml --out $(SIGNOFF_OUT)/dtc_slice_full
 
-signoff-top: slice-handoff toplevel-handoff
+signoff-top: slice-handoff toplevel-handoff toplevel-sources
 	signoff run signoff/dtc_top.toml --out $(SIGNOFF_OUT)/dtc_top_full
 
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
