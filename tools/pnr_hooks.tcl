@@ -17,3 +17,9 @@ proc wiring_faults {} {
 proc plain_repair_timing {} {
     set_signoff_aim -off
 }
+
+# Extraction of the routed wires for timing, so that the timer and the
+# written parasitics carry them
+proc extract_routed {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
