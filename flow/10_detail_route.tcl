@@ -29,6 +29,6 @@ if {$left} {
 set faults [wiring_faults]
 if {$faults} { error "detailed route: the wiring check found $faults faults" }
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage 10_detail_route none
 save_stage 10_detail_route

@@ -53,7 +53,7 @@ puts "finish: $taps taps, $fillers fillers"
 # ----------------------------------------------------------------------------
 set faults [wiring_faults]
 if {$faults} { error "finish: the wiring check found $faults faults" }
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage 11_finish none
 
 write_db  $out_dir/11_finish.odb

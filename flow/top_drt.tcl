@@ -32,6 +32,6 @@ if {$faults} { error "detailed route: the wiring check found $faults faults" }
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage top_drt none
 save_stage top_drt

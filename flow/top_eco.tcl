@@ -11,7 +11,7 @@ setup_layers
 plain_repair_timing
 lassign [split $signal_layers -] bottom_layer top_layer
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage top_eco_before none
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,6 @@ check_macros
 check_supplies
 check_top_constrained
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage top_eco none
 save_stage top_eco

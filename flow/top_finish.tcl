@@ -58,7 +58,7 @@ write_db  $out_dir/top_finish.odb
 write_def $out_dir/top_finish.def
 write_verilog -remove_cells [concat [list $kit_tap] $filler_cells] $out_dir/top_finish.v
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+extract_routed $kit_dir/rcx_patterns.rules
 report_stage top_finish none
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 20 -format end -digits 1 \

@@ -371,12 +371,12 @@ to that output, the slice's netlist with its SPEF 712.5 ps::
     flat:      u_slice_6/clk 312.1  ->  u_slice_6/output5035/Y     1024.6
 
 The hand-off views equal a model written from the slice with no wires
-(write_timing_model after extract_parasitics without -for_timing): rebuilt
+(write_timing_model after an extraction that the timer does not read): rebuilt
 that way, the arc's first value is 345.38 ps, the hand-off's exactly; with
 the SPEF read it is 637.16 ps, and the slice's tree 369 ps for 278. Fix, on
 the top's side: the top writes its own slice views from the hand-off
 netlist and SPEF (flow/top_slice_views.tcl). The slice's flow/views.tcl was
-then given -for_timing as well, so its hand-off views now carry the wires.
+then given the router's extraction for timing as well, so its hand-off views now carry the wires.
 
 T3: an output 435 um from its pin, and T3b rejected
 ===================================================
