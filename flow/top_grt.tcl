@@ -48,12 +48,13 @@ report_stage top_grt_first global_routing
 # Repair on the routed estimates, then route again whole
 # ----------------------------------------------------------------------------
 repair_design
-# Hold goes first, so that setup repair sees the padding and keeps it off
-# the late branches: setup first, then hold, put hold buffers on late paths
-# (10,500 of them, and -30.7 ps after the second route), and hold first
-# left 5,716 and +26.4 ps. Setup repair keeps the tree as built: its last
-# pass moved the clocks of late registers and left 4,478 hold misses.
-repair_timing -hold -hold_margin $route_hold_margin
+
+# Setup alone here; hold is repaired on the extracted wires of the routed
+# top (top_eco.tcl). The global route puts most clock wire on M2 and M3, so
+# its estimate clocked the latest registers at 837 ps against 730 ps once
+# extracted, and hold repair on it padded 1,136 ends with 9,905 buffers, most
+# of them on scan paths with 20 ps or more in hand after routing. Setup
+# repair keeps the tree as built.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 adopt_new_cells
 detailed_placement
