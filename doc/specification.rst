@@ -935,4 +935,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. The slice outline of section 5.1 was fixed with it, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
+The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. The slice outline of section 5.1 was fixed at the freeze, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
