@@ -143,7 +143,36 @@ parasitics, 7,217 of the 7,299 scan buffers have 20 ps of slack or more behind t
 at the global-route estimate of the clock nets, but whether the buffers added there can go was
 not tried.
 
-6 Not run and open
+6 Hold repaired on extracted wires
+==================================
+
+Run T7 is the top of commit 80a9b91 plus the change of this section (THREADS=4): the chain order
+in the RTL, the spine rows of record top_spine.rst, the grid of record top_grid.rst and the gate
+moves of section 3. Before the change its global route padded 1,136 hold ends with 9,905 buffers
+on the route's estimate, on top of the tree stage's 7,370, and the top placed 78,641 cells. The
+global-route stage now repairs setup alone, and hold is repaired in the routed top's ECO stage on
+extracted wires, where only 18 ends missed hold (worst -0.4 ps) before repair. The following
+table gives the figures of the flow's own reports (finish at SS for setup, the worse corner for
+hold). The logs give the buffers that each repair inserted, and the finished top's count is of
+the cells that the hold repairs named.
+
+===================================== ============== ============== ==============
+Figure                                T6             T7, before     T7
+===================================== ============== ============== ==============
+Hold buffers, tree stage              7,217          7,370          7,370
+Hold buffers, global route            4,924          9,906          0
+Hold buffers, routed ECO              0              0              3,390
+Hold buffers in the finished top      13,070         about 17,300   11,862
+Top cells placed                      72,021         78,641         72,546
+Routed setup, hold ps (flow)          +12.2, +4.9    +46.3, +5.5    +50.5, +5.0
+===================================== ============== ============== ==============
+
+The ECO re-routed 7,759 nets and left no marker. The hold margin of the ECO is the 5 ps that the
+global route used, so the repair padded every end under 5 ps, not only the 18 that missed. The
+tree stage's 7,370 buffers, most of them on the transaction and walk ports (section 2), are the
+largest class left; their cause is the latency that the slices set (section 2) and stays open.
+
+7 Not run and open
 ==================
 
 - Global route stops in H0 and in H1 on one gcell edge one track over, at x 180.1, y 179.6 um,
