@@ -173,11 +173,11 @@ set port_gate_buffer   BUFx8_ASAP7_75t_R
 set port_gate_delay    30
 
 # Hold is repaired at both corners, the fast one binding, with these margins
-# over the Liberty checks, after the tree and on global routes. The slices'
-# own trees scale more from the slow to the fast corner than the top's
-# wire-heavy one, so a tree balanced at the slow corner starts them early at
-# the fast one, and every slice output needs hold padding; a smaller margin
-# on global routes keeps that padding out of the spine's tracks.
+# over the Liberty checks, after the tree and on the routed top's extracted
+# wires. The slices' own trees scale more from the slow to the fast corner
+# than the top's wire-heavy one, so a tree balanced at the slow corner starts
+# them early at the fast one, and every slice output needs hold padding; the
+# smaller margin after routing keeps that padding out of the spine's tracks.
 set setup_margin       0
 set hold_margin        10
 set route_hold_margin  5
