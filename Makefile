@@ -72,11 +72,14 @@ ci:
 # sign-off runs beside the top's layout and the own checks. The top's waits
 # for the slice's, whose verdict its check of the levels reads. Each step runs on after an earlier one failed, and the target
 # fails at the end.
+# The whole runs renew runs/signoff.csv; SIGNOFF_RECORD= leaves it as it is
+SIGNOFF_RECORD ?= --record
+
 signoff-slice: slice-handoff
-	signoff run signoff/dtc_slice.toml --out $(SIGNOFF_OUT)/dtc_slice_full
+	signoff run signoff/dtc_slice.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dtc_slice_full
 
 signoff-top: slice-handoff toplevel-handoff toplevel-sources
-	signoff run signoff/dtc_top.toml --out $(SIGNOFF_OUT)/dtc_top_full
+	signoff run signoff/dtc_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dtc_top_full
 
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
