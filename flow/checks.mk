@@ -257,8 +257,7 @@ WITHDRAWN_RELEASE := $(addprefix $(CHECK_SLICE)/,1_synth.v 11_finish.v 11_finish
                      $(addprefix $(CHECK_SLICE)/handoff/dtc_slice,.v .lef .gds _ss.spef _ff.spef _tt.spef _ss.lib _ff.lib _tt.lib) \
                      $(addprefix $(CHECK_TOP)/,top_synth/1_synth.v top_finish.v top_finish.odb top_finish.def \
                          top_final.gds) \
-                     $(addprefix $(CHECK_TOP)/handoff/dtc_top,.v .lef .gds _ss.spef _ff.spef _tt.spef) \
-                     $(addprefix $(CHECK_TOP)/slice/dtc_slice,.v .lef .gds .spef _ss.lib _ff.lib _tt.lib)
+                     $(addprefix $(CHECK_TOP)/handoff/dtc_top,.v .lef .gds _ss.spef _ff.spef _tt.spef _ss.lib _ff.lib _tt.lib)
 
 # FIND_WITHDRAWN_RUN FOLDER SEARCH: list the masters of each database, three
 # one-thread sessions at a time, then search every file; a database whose

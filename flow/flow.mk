@@ -203,9 +203,11 @@ slice-check: $(BUILD)/dtc_slice/11_finish.odb
 	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_slice/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_slice/reports/check_floorplan.log; exit $$code
 
+# The top's settings read its build folder and slice views, and it runs at
+# the top's own thread count
 top-check: $(BUILD)/dtc_top/top_place.odb
-	LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< \
-	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_top/reports/check_floorplan.log 2>&1; \
+	LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< OUT_DIR=$(BUILD)/dtc_top \
+	    TOP_SLICE_VIEWS=$(BUILD)/dtc_slice/handoff $(TOP_PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_top/reports/check_floorplan.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_top/reports/check_floorplan.log; exit $$code
 
 check-floorplan-bad: $(BUILD)/dtc_slice/7_place.odb
