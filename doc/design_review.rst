@@ -88,17 +88,17 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | the command are applied before the     |                          |            |
 |        |                                    |          | clear (MC-2).                          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
 |        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |
-|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25 on the frozen |            |
-|        | 1,700 wires at one cut, against    |          | response channels chained with one     | slice outline, run TS1   |            |
-|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | (commit eeb9e5d): no     |            |
-|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | overflow in the spine on |            |
-|        |                                    |          | specification, section 5.2). The       | M2 to M7, and 1,323 nets |            |
-|        |                                    |          | channels hold no cells, and the        | across the widest column |            |
-|        |                                    |          | spine's rows stop 2.16 um short of the | boundary. TS1 routed     |            |
-|        |                                    |          | slices' pin edges (Kokshetau-DTC       | with no router marker.   |            |
-|        |                                    |          | specification, section 5.2).           |                          |            |
+|        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25: no overflow  |            |
+|        | 1,700 wires at one cut, against    |          | response channels chained with one     | on run TS1 (commit       |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | eeb9e5d), but 4 edges on |            |
+|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | M4 and 1 on M6 one track |            |
+|        |                                    |          | specification, section 5.2). The       | over on run T7 (commit   |            |
+|        |                                    |          | channels hold no cells, and the        | 34032e5), whose M7 grid  |            |
+|        |                                    |          | spine's rows stop 2.16 um short of the | straps cause it. Both    |            |
+|        |                                    |          | slices' pin edges (Kokshetau-DTC       | routed with no router    |            |
+|        |                                    |          | specification, section 5.2).           | marker.                  |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
 |        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |

@@ -662,7 +662,7 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passes (run TS1, commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2. The following table gives the spine's tracks at that check, summed over its gcells.
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2. The grid of section 5.4 then added M7 straps over the spine, and on run T7 (commit 34032e5) the check leaves 4 gcell edges on M4 and 1 on M6 one track over, in the spine's outer rows at x 275, 349 and 362 um. The same netlist on the earlier grid passes, so the M7 straps cause it, and the case is open. The following table gives the spine's tracks at that check, summed over its gcells.
 
 +----------+--------------+---------------+---------------+----------+----------+
 | Layer    | Direction    | Capacity      | Usage         | Share    | Overflow |
@@ -907,8 +907,8 @@ The main budgets are collected in the following table.
 |                    |                                    | cycle                    |
 +--------------------+------------------------------------+--------------------------+
 | Spine wires        | 1,323 at the widest column         | No overflow on M4 and M6 |
-|                    | boundary, no overflow in the spine | in the spine, met (run   |
-|                    | at 0.25 (section 5.3)              | TS1)                     |
+|                    | boundary, 5 gcell edges one track  | in the spine, met on run |
+|                    | over at 0.25 (section 5.3)         | TS1, missed on run T7    |
 +--------------------+------------------------------------+--------------------------+
 | Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
 |                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
