@@ -2,7 +2,7 @@
 Kokshetau-DTC integration notes
 ================================
 
-Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run T6 is the last routed top and S7 the signed-off slice (Kokshetau-DTC runs). The top is not signed off (section 11).
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R1 is the whole make signoff of release 1.0 (commit 34032e5) from a clean checkout, whose top layout is run T7 and whose slice repeats run S7 (Kokshetau-DTC runs). The slice is signed off and the top is not (section 11).
 
 1 Outlines and pins
 ===================
@@ -10,7 +10,7 @@ Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice
 1.1 Top
 -------
 
-The die is 682.020 x 341.010 um (232,576 um2, 2:1, run T6). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
+The die is 682.020 x 341.010 um (232,576 um2, 2:1, run R1). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
 
 =========  ============================  ===========================  ==============
 Edge       Ports                         Span                         Pin layers
@@ -90,27 +90,28 @@ The block has one supply pair, VDD and VSS, at a nominal 0.7 V. The following ta
 ======  ============================================  =========  ================================
 Level   Connection points                             IR share   Measured
 ======  ============================================  =========  ================================
-Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       not measured (run T6, section 11)
-        bumps 40 um apart for each rail (at most      (10.5 mV)
+Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       1.69% VDD, 1.64% VSS,
+        bumps 40 um apart for each rail (at most      (10.5 mV)  estimate (run R1)
         50 um), the ground's rows half a pitch
         from the supply's
 Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV), estimate (run S7)
-        reached from the top's M9 by via stacks       (3.5 mV)
+        joined to the top's M7 straps at a 0.078 um   (3.5 mV)
+        cut pitch
 ======  ============================================  =========  ================================
 
-The top's bump points are listed in reports/top_sources.toml of its build and in the top's sign-off configuration. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate. Note that the top's abstract gives its supply pins on M1, M2, M6 and M8 and blocks M9 over the whole die without a pin shape on it, so the bump landing points must be taken from the bump list and the GDS (section 11).
+The top's bump feed points are written by make toplevel-sources into signoff/dtc_top_sources.toml, which the top's sign-off configuration includes. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate. Note that the top's abstract gives its supply pins on M1, M2, M6 and M8 and blocks M9 over the whole die without a pin shape on it, so the bump landing points must be taken from the bump list and the GDS (section 11).
 
 5 Scan
 ======
 
-Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through a share of the top's own clk flops and through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2, to scan_out[k]. Every chain begins and ends on a top flop, and a top flop stands between consecutive slices. Chain 4 holds the pclk flops. The following table gives the lengths of run T6 (make top-scan-sim shifted a pattern through every chain).
+Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2 that the top's RTL sets, and then through a share of the top's own clk flops to scan_out[k]. Chain 4 holds the pclk flops. The following table gives the lengths of run R1 (make top-scan-sim shifted a pattern through every chain).
 
 =====  =====  ======================  ==================  ===================
 Chain  Clock  Top flops               Slice flops         Length
 =====  =====  ======================  ==================  ===================
 0      clk    3,883                   8 x 2,231 or 2,232  21,731
-1      clk    3,884                   8 x 2,231 or 2,232  21,740
-2      clk    3,883                   8 x 2,231 or 2,232  21,739
+1      clk    3,883                   8 x 2,231 or 2,232  21,739
+2      clk    3,884                   8 x 2,231 or 2,232  21,740
 3      clk    3,882                   8 x 2,231 or 2,232  21,738
 4      pclk   86                      none                86
 =====  =====  ======================  ==================  ===================
@@ -208,26 +209,20 @@ To leave the table complete, software stops the host's requests at their source,
 11 Open items
 =============
 
-The slice is signed off (run S7). The top's whole sign-off of run T6 failed, and the following items are still open. Each row gives the figure of the run named, and is replaced once a later run closes it.
+The slice is signed off (run R1, as S7). The top's whole sign-off of run R1 is not passed, and the following items are still open.
 
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
-DRC in the top grid's M6 to M7 vias   544 markers of M7.W.2 and 5,841 of V6.S.1-2-3, all in the      T6
-                                      grid's via arrays between M6 and M7
-Static IR drop of the top             not computed: the VDD bump points of the sign-off              T6
-                                      configuration lie on no VDD wire of this die
-Equivalence and RTL comparison at     32 slice scan_in pins that the top's stitching rewires         T6
-the slices' scan inputs               differ, and 499 of 15,626 registers are undecided in the RTL
-                                      comparison; the scan shift simulation passes every chain
-Slice judged at the top               the top read a copy of the slice GDS that no slice run         T6
-                                      judged; the top now reads the slice's hand-off folder, but
-                                      no whole sign-off has run on it yet
+Static IR drop of the top             1.69% on VDD and 1.64% on VSS against the top's 1.5% share,   R1
+                                      with each slice's 46.8 mW and bumps 40 um apart; with the
+                                      slice's 0.39%, 2.07% and 2.03% against 2%
+Spine route check at the kit's 0.25   4 gcell edges on M4 and 1 on M6 one track over, caused by the  R1
+                                      M7 grid straps over the spine; the layout's own global route
+                                      has no overflow and detailed routing no marker
 Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
-M9 supply pins in the top's abstract  M9 blocked over the die with no pin shape; supply pins on M1,   T6
+M9 supply pins in the top's abstract  M9 blocked over the die with no pin shape; supply pins on M1,   R1
                                       M2, M6 and M8 only
-Top relaid on the hand-off views      not run: the views' content is unchanged, and the top's        T6
-                                      layout inputs are the same bytes but for header comments
 ====================================  =============================================================  ======
 
-The top's figures of run T6 are a setup slack of +6.6 ps (func, SS) and a hold slack of +6.3 ps (FF) in its sign-off, and +29.4 ps setup and +0.2 ps hold (SS) in flat timing across the hierarchy. The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).
+The top's figures of run R1 are a setup slack of +44.2 ps (func, SS) and a hold slack of +5.8 ps (FF) in its sign-off, and +35.6 ps setup with +8.5 ps (SS) and +5.9 ps (FF) hold in flat timing across the hierarchy. The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).
