@@ -2,7 +2,7 @@
 Top layout runs
 ===============
 
-Runs of the top's own stages (flow/top.mk, THREADS=4). Setup is the func
+Runs of the top's own stages (flow/top.mk, THREADS=4). Run T7 is the top of release 1.0, built by make signoff from a clean checkout (run R1). Setup is the func
 mode's worst slack at SS and hold the worst at either corner, each at the
 stage's own report (placement estimates to the tree, global-route estimates
 at global route, extracted wires from detailed route on). Overflow counts
@@ -343,6 +343,69 @@ design area with the eight slices, and the utilization over the die.
      -  
      -  
      - 51 s
+   * - T7
+     - chain order in the RTL (bbc6cdc), spine rows and hard channels (TS1), grid G2, gate leads, hold on extracted wires; commit 34032e5
+     - place
+     - +44.2
+     - 0
+     - +7.2
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - cts
+     - +0.4
+     - 0
+     - -3.2
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - grt
+     - -2.3
+     - -2.3
+     - -7.4
+     - 0
+     -  
+     -  
+   * -  
+     -  
+     - drt
+     - +50.6
+     - 0
+     - -0.4
+     -  
+     - 0
+     -  
+   * -  
+     -  
+     - eco / finish
+     - +50.5
+     - 0
+     - +5.0
+     -  
+     - 0
+     - 3,390 hold buffers
+   * -  
+     -  
+     - sign-off slack, electrical
+     - +44.2
+     -  
+     - +5.8 (FF)
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - flat timing, func
+     - +35.6
+     -  
+     - +8.5 (SS), +5.9 (FF)
+     -  
+     -  
+     -  
 
 
 T1: router markers at the east edge
@@ -444,3 +507,24 @@ Not run or still open
 - Hold in flat timing at SS is +0.2 ps, at the hash's first stage; the
   tree's latency (785 ps mean at SS) makes the port budgets' derates cost
   about 75 ps between the reference register and the capture.
+
+
+T7: the top of release 1.0
+==========================
+
+T7 joins five changes on the frozen netlist's successor, each with its own record: the slices'
+scan order in the top's RTL with the top's own flops stitched at the end of each chain
+(top_equiv.rst), hard channel blockages and spine rows 2.16 um off the slices' pin edges
+(top_spine.rst), the grid with M7 straps at a 0.078 um cut pitch and M8 and M9 every 10 um
+(top_grid.rst), nine port-register clock gates moved up the tree, and hold repaired on the routed
+top's extracted wires instead of global-route estimates (top_hold.rst). Its first build padded
+1,136 hold ends with 9,905 buffers at global route and placed 78,641 top cells; with hold moved to
+the ECO stage it places 72,546 cells with 11,862 hold buffers. Placement also keeps every port
+buffer now: an earlier build of the new RTL lost the buffer of sch_wr_ready to setup repair and
+failed the electrical check's port buffers.
+
+The same build, made again by make signoff in a clean clone with an empty build folder (run R1),
+gave the same sha256 for top_finish.def and top_finish.v. Its sign-off figures are given in
+top_signoff_2.txt. The spine route check at the kit's 0.25 adjustment fails on T7 with 4 gcell
+edges on M4 and 1 on M6 one track over; the same netlist built on T6's grid (without the M7
+straps) passes it, so the new grid's M7 straps cause it. No further grid was tried on T7.
