@@ -512,7 +512,7 @@ Not run or still open
 T7: the top of release 1.0
 ==========================
 
-T7 joins five changes on the frozen netlist's successor, each with its own record: the slices'
+T7 combines five changes, each with its own record: the slices'
 scan order in the top's RTL with the top's own flops stitched at the end of each chain
 (top_equiv.rst), hard channel blockages and spine rows 2.16 um off the slices' pin edges
 (top_spine.rst), the grid with M7 straps at a 0.078 um cut pitch and M8 and M9 every 10 um
