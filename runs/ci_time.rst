@@ -99,3 +99,10 @@ utilization item. A target for the placed slice would let it stop there.
 
 The lanes use about six threads on average (2 h 22 min of processor time in 24 minutes), most of
 them in the mutant runs, whose number of processes the sign-off command sets.
+
+5 Release commit
+================
+
+``.ci/run`` in a clean clone of commit 06135f5 (release 1.0 with the mended own-check rules),
+with an empty build folder and home, passed every check in 24 min 44 s (``make ci`` 24 min 41 s),
+while the top's whole sign-off of run R1 ran beside it. The top's mutant run took 1,478 s of it.
