@@ -6,7 +6,8 @@ Kokshetau-DTC runs
 ===============
 
 The following table lists the slice's layout runs that decided something. The top's runs T1
-to T6 have their own table in ``top_runs.rst``. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+to T7 have their own table in ``top_runs.rst``. Run R1 is the make signoff of release 1.0 from a
+clean checkout, which rebuilt S7 and T7 byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
 SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
 at global route, and DRC counts the router's markers after detailed routing. Area is the die,
 with the utilization the flow's legalizer or the own utilization check reports.
@@ -63,7 +64,7 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``workload.rst``                 | the sustained workload from 112 to 8 cycles                 |
 +----------------------------------+-------------------------------------------------------------+
-| ``top_runs.rst``                 | T1 to T6, the top's layout runs, with their own table       |
+| ``top_runs.rst``                 | T1 to T7, the top's layout runs, with their own table       |
 +----------------------------------+-------------------------------------------------------------+
 | ``top_signoff_1.txt``            | T6, whole sign-off of the top                               |
 +----------------------------------+-------------------------------------------------------------+
@@ -79,7 +80,21 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``withdrawn_shape.txt``          | the withdrawn-macro search of S7, T6 and the kit copy, and  |
 |                                  | its bad case                                                |
 +----------------------------------+-------------------------------------------------------------+
-| ``top_grid.rst``                 | G1 and G2, the top's grid rebuilt for drc and IR drop       |
+| ``top_grid.rst``                 | G1 to G3, the top's grid rebuilt for drc and IR drop        |
++----------------------------------+-------------------------------------------------------------+
+| ``top_equiv.rst``                | the slices' scan order in the top's RTL, equiv and rtl      |
++----------------------------------+-------------------------------------------------------------+
+| ``top_hold.rst``                 | the top's hold buffers by class, and hold on extracted wires|
++----------------------------------+-------------------------------------------------------------+
+| ``mshr_sweep.rst``               | MSHR_ENTRIES 8 to 16 on the frozen RTL                      |
++----------------------------------+-------------------------------------------------------------+
+| ``ci_time.rst``                  | the time of CI before and after its three lanes             |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_6.txt``          | R1, the slice's whole sign-off in the release run           |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_2.txt``            | R1, the top's whole sign-off in the release run (T7)        |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_2.txt``             | R1, the own checks of the release run                       |
 +----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
