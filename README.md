@@ -9,62 +9,87 @@ block takes one read and one write per cycle at 800 MHz on ASAP7 with its new SR
 It has two levels: eight hardened slices (`dtc_slice`, twelve `fakeram7_128x64` each) and
 the top (`dtc_top`).
 
-![Routed top with its eight slices](doc/images/top_routed.png)
+![Routed top of release 1.0 with its eight slices](doc/images/top_routed.png)
 
-The slice is signed off: the whole sign-off of the frozen slice ends in SIGNOFF PASS. The top
-is **not signed off**, and the design as a whole is not. The open items stand in
-`signoff/pending`, each with its figure and cause. The RTL is frozen at commit 968177d; one
-later change touched only the slice's assertions and left its netlist byte-identical.
+Release 1.0 is commit 34032e5. Its `make signoff`, run from a clean checkout with an empty
+build folder (run R1), gives **SIGNOFF PASS** for the slice. The top's whole sign-off in R1 was stopped twice by the
+machine's memory limit while other runs ran beside it, and has no whole verdict (see below), so
+the design is **not signed off**. The top misses its static IR drop share (1.69% on VDD
+and 1.64% on VSS against 1.5%), and the own spine route check at the kit's 0.25 adjustment
+leaves five gcell edges one track over. Both stand in `signoff/pending` with their figures and
+causes. Two own checks of run R1 failed on faults of their make rules (a stale required path
+and a missing build folder setting). They were mended in commit 06135f5, which changes no
+build input, and both then passed on the same build.
+
+The RTL was frozen at commit 968177d. Two later changes are listed in the specification,
+section 10: the slice's assertions, which left its netlist byte-identical, and the slices'
+scan order in the top's RTL, whose reason was the top's sign-off report.
 
 ## Targets and measured results
 
-The following table compares each target of the specification with the figure measured so
-far. Each figure names the commit of the sources it was measured on and the run that made it.
-Runs S7 and T6 are described in `runs/README.rst` and `runs/top_runs.rst`. Power and IR figures rest on the
-typical-only view of `fakeram7_128x64` and are estimates.
+The following table compares each target of the specification with the figure measured. Every
+figure comes from run R1 (commit 34032e5) unless the row names another run. The runs are
+described in `runs/README.rst`, `runs/top_runs.rst` and the records named. Power and IR figures
+rest on the typical-only view of `fakeram7_128x64` and are estimates.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | ee7bda1, `runs/slice_signoff_5.txt` |
-| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +44.8 ps setup slack (func, SS) | ee7bda1, slice sign-off |
-| Hold, slice | 8 ps uncertainty at SS and FF | +7.2 ps hold slack (FF) | ee7bda1, slice sign-off |
-| Slice utilization | 56% | 56.0% of a 20,644 um2 core | ee7bda1, slice sign-off |
-| Slice outline | fixed at RTL freeze | 149.958 x 146.070 um, 21,904 um2 | ee7bda1, run S7 |
-| Slice layers | M1 to M6 | signals M1 to M6, pins M5 and M6 | ee7bda1, `make slice-layers` |
-| SLVT share, slice | at most 35% | 0.0% | ee7bda1, `make slice-vt` |
-| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.7 mV), estimate | ee7bda1, slice sign-off |
-| Slice cells | about 23,000 | 35,692 synthesized, 44,136 placed | ee7bda1, slice sign-off |
-| Top cells | about 17,000 | 40,455 synthesized (the size check passes), 72,021 placed with 13,070 hold buffers | 968177d, `make toplevel-synth`; run T6 |
-| Placed instances | about 200,000 | 425,109 (72,021 top + 8 x 44,136) | run T6 and S7, `make design-instances` |
-| Read hit latency | at most 9 cycles | 8 cycles (test=workload) | ee7bda1, slice sign-off bench |
-| Reads and writes accepted | 1,000 each per 1,000 cycles | 1,000 and 1,000 | ee7bda1, slice sign-off bench |
-| Coverage | 90% of lines and branches | 100% and 99.2% (slice) | ee7bda1, slice sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 90% (slice); 86.7% and 75% (top) | ee7bda1, slice sign-off; 819d940, top sign-off |
-| Withdrawn 256x128 macro | absent everywhere | absent from the kit copy, every netlist and database | ee7bda1, `make check-withdrawn` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R1, `runs/slice_signoff_6.txt` |
+| Top sign-off | SIGNOFF PASS | not complete: the whole run was stopped by the machine's memory limit; on the same layout every check run passes but ir (see below) | R1, `runs/top_signoff_2.txt` |
+| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +44.8 ps setup slack (func, SS) | R1, slice sign-off |
+| Hold, slice | 8 ps uncertainty at SS and FF | +7.2 ps (FF) | R1, slice sign-off |
+| Core clock, top | 800 MHz at SS | +44.2 ps setup slack (func, SS) | R1, top sign-off |
+| Hold, top | 8 ps uncertainty at SS and FF | +5.8 ps (FF) | R1, top sign-off |
+| Flat timing across the hierarchy | own check | setup +35.6 ps (SS), hold +8.5 ps (SS) and +5.9 ps (FF); shift passes | R1, `make toplevel-flat-timing` |
+| Slice utilization | 56% | 56.0% of a 20,644 um2 core | R1, slice sign-off |
+| Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | R1, slice sign-off |
+| Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | R1, `make top-outline` |
+| Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | R1, `make slice-layers top-layers` |
+| SLVT share | at most 35% at each level | 0.0% and 0.0% | R1, `make slice-vt top-vt` |
+| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.7 mV), estimate | R1, slice sign-off |
+| Static IR drop, top | 1.5% share of 2% per rail | 1.69% VDD, 1.64% VSS, estimate; with the slice 2.07% and 2.03% (missed) | R1, top sign-off; `runs/top_grid.rst` |
+| Read hit latency | at most 9 cycles | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | R1, `make workload-rtl workload-netlist` |
+| Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | R1, `runs/workload_top.rst` |
+| Withdrawn 256x128 macro | absent everywhere | absent from 358 files: kit copy, every netlist, database, DEF, GDS, LEF, Liberty, SPEF and SDC of both levels | 06135f5 on R1's build, `make withdrawn-shape` |
+| Placed instances | about 200,000 estimated | 425,634 (72,546 top + 8 x 44,136), within 5% of the measured plan of 425,109 | R1, `make design-instances` |
+| Slice cells | about 23,000 estimated | 35,692 synthesized, 44,136 placed | R1, slice sign-off |
+| Top cells | about 17,000 estimated | 40,563 synthesized, 72,546 placed with 11,862 hold buffers | R1, top sign-off |
+| Miss-status entries | 8 to 20, 16 planned | 16, the fewest that meet every target | 91e0669, `runs/mshr_sweep.rst` |
+| Coverage | 90% of lines and branches | slice 100% and 99.2%; top 99.9% and 99.4% | R1, sign-off |
+| Mutants | 85% of all, 70% of control | slice 93.3% and 90%; top 86.7% and 75% | R1, sign-off |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | R1, sign-off; `make top-equiv` |
+| Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | R1, `make slice-scan-sim top-scan-sim` |
+| Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | R1, `make slice-reset-x top-reset-x` and `-netlist` |
+| Spine routing (DR-09) | own check at the kit's 0.25 | 4 gcell edges on M4 and 1 on M6 one track over (missed) | R1 build, `make toplevel-dr09` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: DRC of the grid's M6 to M7 vias, IR drop not computed, equivalence and RTL comparison at the slices' scan inputs, levels (see `signoff/pending`) | 819d940, run T6, `runs/top_signoff_1.txt` |
-| Core clock, top | 800 MHz at SS | +6.6 ps setup slack (func, SS) | 819d940, run T6, top sign-off |
-| Hold, top | 8 ps uncertainty at SS and FF | +6.3 ps hold slack (FF) | 819d940, run T6, top sign-off |
-| Flat timing across the hierarchy | own check | setup +29.4 ps (SS), hold +0.2 ps (SS) and +2.5 ps (FF); shift passes | run T6, `make toplevel-flat-timing` |
-| Top outline | 2:1, channels at most 10 um | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | run T6, `make top-outline` |
-| Top layers | signals to M7, M8 and M9 power | signals M1 to M7, supply to M9 | run T6, `make top-layers` |
-| SLVT share, top | at most 35% | 0.0% | run T6, `make top-vt` |
-| Static IR drop, top | 1.5% share of 2% per rail | not measured: the VDD bump points lie off this die's VDD wires | 819d940, run T6, top sign-off |
-| Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | S7 and T6, `make slice-scan-sim top-scan-sim` |
-| Control outputs after reset | none unknown | 0 of 14 (slice), 0 of 12 (top), RTL and routed netlists | `make slice-reset-x top-reset-x` and `-netlist` |
+| CI time | 20 minutes | 24 min 44 s for `.ci/run` in a clean clone of 06135f5 (missed) | `runs/ci_time.rst` |
+| Release bars | `signoff run --release` | slice not finished (stopped to free memory for the top); top not run | release 1.0 |
 
-Run T6 of the top was made at four threads before three router commands moved behind the hooks of
-`tools/pnr_hooks.tcl`; the slice, rebuilt after that move, came out byte-identical, and the top
-was not rebuilt. The top's gate-level simulation failed in the whole run on an assertion of the
-slice RTL from a random start state; after the assertion-only change it passes 24 of 24
-(`signoff run --only lock,design,gatesim` on run T6).
+## The top's sign-off on release 1.0
+
+The checks were run on T7's layout, which R1 rebuilt byte for byte, in parts: the first R1 run
+up to its stop (lock, design, size, structure, crossings, placement, coverage, grid, gatesim,
+macros, bench), `--only` runs for slack, electrical, clocks, ir, equiv, rtl and drc, and the
+mutant run of CI on the same RTL. Every one of them passed except ir, which is open in
+`signoff/pending`. Not run on T7: lvs, routing, parasitics, corners, power, sdc, constrained,
+exceptions, levels, goals and record.
+
+## Open items
+
+- Static IR drop of the top: 1.69% and 1.64% against 1.5% after three grids (records
+  `runs/top_grid.rst`); the drop lies in the M7 straps between their M8 joints over the slices.
+- Spine route check at the kit's 0.25 adjustment: five edges one track over, caused by the M7
+  grid straps over the spine; the layout's own global route and detailed routing are clean.
+- The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
+- The top's abstract has no M9 pin shape, so the bump landing points come from the bump list.
+- CI takes longer than its 20-minute aim; the top's mutant run sets its length.
 
 ## Layout
 
 | Level | Picture | Stage |
 |---|---|---|
-| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed |
-| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (run T6) |
+| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R1) |
+| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R1, T7) |
 
 ## Documents
 
@@ -92,21 +117,23 @@ command, which is its sign-off, and the ASAP7 platform of OpenROAD-flow-scripts 
 | `make slice-handoff` | the slice from RTL to GDS, then its views: LEF, Liberty and SPEF per corner, netlists with and without supplies, SDC per mode and a manifest |
 | `make toplevel-handoff` | the top with the slices as blocks, on the slice's own hand-off views, to the same set of views |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the own scripts |
+| `make mshr-sweep` | the miss-status entries measured at 8 to 16, outside CI |
 
 ## Tests
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage` and
-`--only lock,design,bench,mutants` on both levels, the slice flow to its finished layout
-(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), the floorplan and scan target check on it, the equivalence
-proof of the placed slice netlist against the RTL, `signoff run --early` on both levels, the
-withdrawn-macro search, and each own check on a bad input that it must fail on. A run in a
-clean clone of commit 9da373d took 31 minutes, over the 20 minutes that CI aims at; the top's
-mutant run alone takes about 20.
+The test command is `make ci`. It runs three lanes side by side: the top's
+`signoff run --only lock,design,bench,mutants`; the flow's part; and the other sign-off runs
+(`--only lock,design,bench,coverage` at both levels and the slice's mutants). The flow's part
+runs the slice flow through placement, which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply, the equivalence proof of the
+placed slice netlist against the RTL, `signoff run --early` on both levels, the floorplan and
+scan target check, the withdrawn-macro search and each own check's bad input. The floorplan
+check still reads the finished slice, since its utilization item holds the outline's 56%.
+`.ci/run` in a clean clone of commit 06135f5 passed every check in 24 min 44 s, over the 20 minutes that CI aims at; the top's mutant run alone took 24.6 minutes of it (`runs/ci_time.rst`).
 
-`make signoff` runs outside CI: it builds both levels to GDS and their hand-off views, runs
-the whole sign-off of each level and then every own check (`make own-checks`), which covers
-the scan shift simulation of both levels, the reset run from X, the SLVT share, utilization,
-layers, the top's outline and channels, the placed-instance count and flat timing across the
-hierarchy. It has not yet been run end to end from a clean checkout in one go; each level was
-built by make from an empty build folder.
+`make signoff` runs outside CI. It builds both levels to GDS and their hand-off views, runs the
+whole sign-off of each level with `--record`, and every own check (`make own-checks`): the scan
+shift simulation and the reset run from X of both levels, SLVT share, utilization, layers, the
+top's outline and channels, the placed-instance count, flat timing across the hierarchy, the
+top's equivalence proof, the macro map, the withdrawn-macro search and the sustained workload on
+the RTL and on the routed netlists.
