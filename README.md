@@ -67,12 +67,13 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 
 ## The top's sign-off on release 1.0
 
-The checks were run on T7's layout, which R1 rebuilt byte for byte, in parts: the first R1 run
-up to its stop (lock, design, size, structure, crossings, placement, coverage, grid, gatesim,
-macros, bench), `--only` runs for slack, electrical, clocks, ir, equiv, rtl and drc, and the
-mutant run of CI on the same RTL. Every one of them passed except ir, which is open in
-`signoff/pending`. Not run on T7: lvs, routing, parasitics, corners, power, sdc, constrained,
-exceptions, levels, goals and record.
+The checks were run on T7's layout, which R1 rebuilt byte for byte, in parts. The second
+R1 run of the top passed lock, size, structure, design, bench, equiv, crossings, placement,
+coverage, gatesim, rtl, lvs, grid, electrical, parasitics, corners, slack, power and macros
+before its stop. `--only` runs on the same layout passed clocks and drc and left ir open, and
+the mutant run of CI on the same RTL passed. Every check run passed except ir, which is open in
+`signoff/pending`. Not run on T7: routing, sdc, constrained, exceptions, levels, goals and
+record.
 
 ## Open items
 
