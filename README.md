@@ -12,14 +12,15 @@ the top (`dtc_top`).
 ![Routed top of release 1.0 with its eight slices](doc/images/top_routed.png)
 
 Release 1.0 is commit 34032e5. Its `make signoff`, run from a clean checkout with an empty
-build folder (run R1), gives **SIGNOFF PASS** for the slice. The top's whole sign-off in R1 was stopped twice by the
-machine's memory limit while other runs ran beside it, and has no whole verdict (see below), so
-the design is **not signed off**. The top misses its static IR drop share (1.69% on VDD
-and 1.64% on VSS against 1.5%), and the own spine route check at the kit's 0.25 adjustment
-leaves five gcell edges one track over. Both stand in `signoff/pending` with their figures and
-causes. Two own checks of run R1 failed on faults of their make rules (a stale required path
-and a missing build folder setting). They were mended in commit 06135f5, which changes no
-build input, and both then passed on the same build.
+build folder (run R1), gives **SIGNOFF PASS** for the slice and **SIGNOFF OPEN** for the top
+(28 checks pass, ir is open), so the design is **not signed off**. The top misses its static IR
+drop share (1.69% on VDD and 1.64% on VSS against 1.5%), and the own spine route check at the
+kit's 0.25 adjustment leaves five gcell edges one track over. Both stand in `signoff/pending`
+with their figures and causes. make signoff's own run of the top's sign-off was stopped by the
+machine's memory limit while other runs went beside it; the same command then ran alone in the
+same clone and build to its end. Two own checks of run R1 failed on faults of their make rules
+(a stale required path and a missing build folder setting). They were mended in commit
+06135f5, which changes no build input, and both then passed on the same build.
 
 The RTL was frozen at commit 968177d. Two later changes are listed in the specification,
 section 10: the slice's assertions, which left its netlist byte-identical, and the slices'
@@ -35,7 +36,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R1, `runs/slice_signoff_6.txt` |
-| Top sign-off | SIGNOFF PASS | not complete: the whole run was stopped by the machine's memory limit; on the same layout every check run passes but ir (see below) | R1, `runs/top_signoff_2.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | R1, `runs/top_signoff_2.txt` |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +44.8 ps setup slack (func, SS) | R1, slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +7.2 ps (FF) | R1, slice sign-off |
 | Core clock, top | 800 MHz at SS | +44.2 ps setup slack (func, SS) | R1, top sign-off |
@@ -53,7 +54,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Withdrawn 256x128 macro | absent everywhere | absent from 358 files: kit copy, every netlist, database, DEF, GDS, LEF, Liberty, SPEF and SDC of both levels | 06135f5 on R1's build, `make withdrawn-shape` |
 | Placed instances | about 200,000 estimated | 425,634 (72,546 top + 8 x 44,136), within 5% of the measured plan of 425,109 | R1, `make design-instances` |
 | Slice cells | about 23,000 estimated | 35,692 synthesized, 44,136 placed | R1, slice sign-off |
-| Top cells | about 17,000 estimated | 40,563 synthesized, 72,546 placed with 11,862 hold buffers | R1, top sign-off |
+| Top cells | about 17,000 estimated | 40,555 synthesized, 72,546 placed with 11,862 hold buffers | R1, top sign-off |
 | Miss-status entries | 8 to 20, 16 planned | 16, the fewest that meet every target | 91e0669, `runs/mshr_sweep.rst` |
 | Coverage | 90% of lines and branches | slice 100% and 99.2%; top 99.9% and 99.4% | R1, sign-off |
 | Mutants | 85% of all, 70% of control | slice 93.3% and 90%; top 86.7% and 75% | R1, sign-off |
@@ -64,16 +65,6 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
 | CI time | 20 minutes | 24 min 44 s for `.ci/run` in a clean clone of 06135f5 (missed) | `runs/ci_time.rst` |
 | Release bars | `signoff run --release` | slice not finished (stopped to free memory for the top); top not run | release 1.0 |
-
-## The top's sign-off on release 1.0
-
-The checks were run on T7's layout, which R1 rebuilt byte for byte, in parts. The second
-R1 run of the top passed lock, size, structure, design, bench, equiv, crossings, placement,
-coverage, gatesim, rtl, lvs, grid, electrical, parasitics, corners, slack, power and macros
-before its stop. `--only` runs on the same layout passed clocks and drc and left ir open, and
-the mutant run of CI on the same RTL passed. Every check run passed except ir, which is open in
-`signoff/pending`. Not run on T7: routing, sdc, constrained, exceptions, levels, goals and
-record.
 
 ## Open items
 
