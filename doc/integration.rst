@@ -209,7 +209,7 @@ To leave the table complete, software stops the host's requests at their source,
 11 Open items
 =============
 
-The slice is signed off (run R1, as S7). The top's whole sign-off of run R1 is not passed, and the following items are still open.
+The slice is signed off (run R1, as S7). The top's whole sign-off of run R1 ends SIGNOFF OPEN, with 28 checks passed and ir open, and the following items are still open.
 
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
