@@ -96,6 +96,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``own_checks_2.txt``             | R1, the own checks of the release run                       |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_release_1.txt``          | R1, the slice's release bars: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.

@@ -64,7 +64,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Spine routing (DR-09) | own check at the kit's 0.25 | 4 gcell edges on M4 and 1 on M6 one track over (missed) | R1 build, `make toplevel-dr09` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
 | CI time | 20 minutes | 24 min 44 s for `.ci/run` in a clean clone of 06135f5 (missed) | `runs/ci_time.rst` |
-| Release bars | `signoff run --release` | slice not finished (stopped to free memory for the top); top not run | release 1.0 |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top not run (no time for a further 53-minute run, and its bar cannot pass while ir is open) | release 1.0, clone of R1 |
 
 ## Open items
 
