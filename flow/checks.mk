@@ -24,7 +24,7 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
         check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
         check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad check-top-stitch-bad \
-        top-equiv check-top-equiv-bad
+        top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -224,6 +224,30 @@ check-top-equiv-bad: $(TOP_ROUTED).odb
 	@echo "check-top-equiv-bad: the proof failed on the cut slice link, as it must"
 
 # ----------------------------------------------------------------------------
+# Supply pins of the top's abstract: every M9 strap a pin shape of its net
+# ----------------------------------------------------------------------------
+SUPPLY_PINS_CASE := tests/cases/supply_pins
+supply_pins_run   = $(PYTHON) $(FLOW_DIR)/supply_pin_check.py --def $(1) --lef $(2) \
+                        --tech $(firstword $(GDS_LEFS)) --layer M9
+
+top-supply-pins: $(TOP_HANDOFF)
+	$(call supply_pins_run,$(TOP_ROUTED).def,$(CHECK_TOP)/handoff/dtc_top.lef)
+
+# Each abstract of the case must give its exit code and fail on its own item
+check-supply-pins-bad: kit
+	@mkdir -p $(CASES_OUT)/supply_pins
+	@for case in good:0:'PASS  blocked' no_pins:1:'FAIL  pins VDD|FAIL  pins VSS' \
+	    covered:1:'FAIL  obstruction' open:1:'FAIL  blocked' absent:2:'ERROR'; do \
+	    IFS=: read name expected lines <<< "$$case"; echo "== $$name.lef"; \
+	    $(call supply_pins_run,$(SUPPLY_PINS_CASE)/straps.def,$(SUPPLY_PINS_CASE)/$$name.lef) \
+	        > $(CASES_OUT)/supply_pins/$$name.txt; code=$$?; cat $(CASES_OUT)/supply_pins/$$name.txt; \
+	    if [ $$code -ne $$expected ]; then echo "check-supply-pins-bad: $$name gave $$code, not $$expected"; exit 1; fi; \
+	    IFS='|' read -a items <<< "$$lines"; for item in "$${items[@]}"; do \
+	        grep -q "^$$item" $(CASES_OUT)/supply_pins/$$name.txt \
+	            || { echo "check-supply-pins-bad: $$name did not report '$$item'"; exit 1; }; done; done
+	@echo "check-supply-pins-bad: each abstract failed on its own item and the good one passed, as they must"
+
+# ----------------------------------------------------------------------------
 # Macro map: every macro it names is in the routed slice, and no other
 # ----------------------------------------------------------------------------
 MACRO_MAP       := doc/macro_map.rst
@@ -378,11 +402,11 @@ check-workload-bad:
 OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing \
-              macro-map workload-rtl workload-netlist
+              macro-map top-supply-pins workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
               check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
-              check-macro-map-bad check-workload-bad
+              check-macro-map-bad check-supply-pins-bad check-workload-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
