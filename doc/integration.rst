@@ -23,7 +23,7 @@ South      clk, rst_n, scan_*            middle channel (u_slice_1    M5, M7
                                          to u_slice_2)
 =========  ============================  ===========================  ==============
 
-The top routes signals on M1 to M7 and keeps M8 and M9 for power, so no chip signal may cross the block. The abstract (dtc_top.lef) blocks every layer in use over the die.
+The top routes signals on M1 to M7 and keeps M8 and M9 for power, so no chip signal may cross the block. The abstract (dtc_top.lef) blocks every layer in use over the die, except the M9 supply straps and a margin around each (section 4).
 
 1.2 Slice
 ---------
@@ -99,7 +99,18 @@ Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV),
         cut pitch
 ======  ============================================  =========  ================================
 
-The top's bump feed points are written by make toplevel-sources into signoff/dtc_top_sources.toml, which the top's sign-off configuration includes. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate. Note that the top's abstract gives its supply pins on M1, M2, M6 and M8 and blocks M9 over the whole die without a pin shape on it, so the bump landing points must be taken from the bump list and the GDS (section 11).
+The top's bump feed points are written by make toplevel-sources into signoff/dtc_top_sources.toml, which the top's sign-off configuration includes. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate.
+
+The abstract gives every M9 strap as a port of its supply pin, and the bumps land on these ports. The following table gives the straps of run L1.
+
+======  =======  ==========  =========  ====================  ==================
+Pin     Straps   Width       Pitch      First strap (x)       Span (y)
+======  =======  ==========  =========  ====================  ==================
+VDD     68       1.6 um      10 um      10.0 um (centre)      9.2 to 340.8 um
+VSS     68       1.6 um      10 um      5.0 um (centre)       4.2 to 335.8 um
+======  =======  ==========  =========  ====================  ==================
+
+The M9 obstruction is cut back from each strap by 1.0 um, the spacing that the kit's rules ask of a strap of that width and length. A landing within the strap therefore keeps its spacing to the obstruction, and no wire of another net fits beside the strap. The pins' shapes on M1, M2, M6 and M8 are the ends of rails and straps at the die edge and do not take bumps.
 
 5 Scan
 ======
@@ -129,7 +140,8 @@ The following table gives the hand-off views. Each level's folder holds a MANIFE
 View                   Content                                             dtc_slice     dtc_top
 =====================  ==================================================  ============  ============
 NAME.gds               Layout, macros as empty cells placed by name        90.6 MB       294.8 MB
-NAME.lef               Abstract, every layer in use blocked                121 kB        469 kB
+NAME.lef               Abstract, every layer in use blocked, at the top    121 kB        469 kB
+                       but for the M9 supply straps
 NAME.v                 Netlist without supplies, taps and fillers          5.8 MB        8.9 MB
 NAME_pg.v              Netlist with supplies, every cell                   24.4 MB       106.6 MB
 NAME_ss.lib            Liberty at SS                                       1.89 MB       4.09 MB
@@ -141,6 +153,8 @@ NAME_func.sdc          Functional constraints, resolved on the layout      313 k
 NAME_shift.sdc         Scan shift constraints, resolved on the layout      314 kB        688 kB
 NAME_model.sdc         Constraints the Liberty views were written from     257 kB        512 kB
 =====================  ==================================================  ============  ============
+
+The top's abstract of run L1 is 494 kB, since it gives the M9 straps as pins (section 4).
 
 Each Liberty view is written in a session of its own, from the netlist, its SPEF and the functional constraints without the input driver and with scan_en free, so that the scan paths keep their arcs. The top's views time the slices by the slice's own view of the same corner, and the top reads the slice's hand-off files themselves. The kit's extraction rules hold one model, so the three SPEF files of a level carry the same wires. Against flat timing of the slice's netlist with its SPEF, at SS and FF, the slice's views agree within 0.7 ps on hold and clock-to-output and are 1.1 ps optimistic for setup at two inputs (run V2, section 11).
 
@@ -214,15 +228,13 @@ The slice is signed off (run R1, as S7). The top's whole sign-off of run R1 ends
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
-Static IR drop of the top             1.69% on VDD and 1.64% on VSS against the top's 1.5% share,   R1
+Static IR drop of the top             1.69% on VDD and 1.64% on VSS against the top's 1.5% share,    R1
                                       with each slice's 46.8 mW and bumps 40 um apart; with the
                                       slice's 0.39%, 2.07% and 2.03% against 2%
 Spine route check at the kit's 0.25   4 gcell edges on M4 and 1 on M6 one track over, caused by the  R1
                                       M7 grid straps over the spine; the layout's own global route
                                       has no overflow and detailed routing no marker
 Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
-M9 supply pins in the top's abstract  M9 blocked over the die with no pin shape; supply pins on M1,   R1
-                                      M2, M6 and M8 only
 ====================================  =============================================================  ======
 
 The top's figures of run R1 are a setup slack of +44.2 ps (func, SS) and a hold slack of +5.8 ps (FF) in its sign-off, and +35.6 ps setup with +8.5 ps (SS) and +5.9 ps (FF) hold in flat timing across the hierarchy. The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

@@ -73,7 +73,6 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 - Spine route check at the kit's 0.25 adjustment: five edges one track over, caused by the M7
   grid straps over the spine; the layout's own global route and detailed routing are clean.
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
-- The top's abstract has no M9 pin shape, so the bump landing points come from the bump list.
 - CI takes longer than its 20-minute aim; the top's mutant run sets its length.
 
 ## Layout
