@@ -98,6 +98,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_release_1.txt``          | R1, the slice's release bars: SIGNOFF PASS                  |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_abstract.rst``             | L1, the top's abstract with every M9 supply strap as a pin  |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
 sign-off command writes it with ``--record``.
