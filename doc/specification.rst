@@ -556,6 +556,18 @@ The slice outline was fixed at the RTL freeze from the routed slice of the froze
 
 The plan assumed an outline of 114 x 111 um for about 7,100 um2 of cells and macros. The slice grew with its cell count (section 8).
 
+The 56% counts the area of the finished slice's cells, taps and macros over the core, fillers excluded, and so includes the clock tree, the hold buffers and the repair after the tree. These are inserted after the placed stage, so the floorplan and scan check holds each stage to its own figure, as the following table gives. The area added after placement was read on run R1 (commit 34032e5), whose placed slice holds 10,966 um2 and whose finished slice holds 11,565 um2, so 600 um2 or 2.9 points of the core. Both stages keep a tolerance of 1.5 points. A placed slice within its band therefore finishes within the finished band when the later stages add their planned 2.9 points.
+
++-------------------------+-----------+---------------------------------------------+-------------+
+| Stage                   | Planned   | Derivation                                  | Tolerance   |
++=========================+===========+=============================================+=============+
+| Finished (after         | 56.0%     | Routed area of the frozen RTL over the      | 1.5 points  |
+| routing and fillers)    |           | frozen core, as the outline was sized       |             |
++-------------------------+-----------+---------------------------------------------+-------------+
+| Placed (legal cells,    | 53.1%     | 56.0% less the clock tree, hold buffers and | 1.5 points  |
+| chains stitched)        |           | repair after the tree (2.9 points)          |             |
++-------------------------+-----------+---------------------------------------------+-------------+
+
 The pin edge faces the spine. An interface strip along it holds the request queues, the MSHR and the response queues. The twelve macros stand in three columns of four on the side away from the pin edge, as the following sketch shows for a slice in the south row.
 
 ::
@@ -897,8 +909,9 @@ The main budgets are collected in the following table.
 | Placed cells       | 425,109 planned and placed, about  | MSHR_ENTRIES 16          |
 |                    | 200,000 estimated                  | (section 8.2)            |
 +--------------------+------------------------------------+--------------------------+
-| Slice utilization  | 56%                                | Cells, taps and macros   |
-|                    |                                    | over the core            |
+| Slice utilization  | 56% finished, 53.1% placed         | Cells, taps and macros   |
+|                    |                                    | over the core (section   |
+|                    |                                    | 5.1)                     |
 +--------------------+------------------------------------+--------------------------+
 | Read hit latency   | 8 or 9 cycles, 9 allowed           | Section 3.1              |
 +--------------------+------------------------------------+--------------------------+
