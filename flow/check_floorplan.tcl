@@ -9,7 +9,7 @@ source $flow_dir/scan_cells.tcl
 source $flow_dir/$level/settings.tcl
 
 # Sections whose settings a level lacks are left out and say so
-foreach setting {utilization macro_columns} {
+foreach setting {utilization placed_utilization macro_columns} {
     if {![info exists $setting]} { set $setting {} }
 }
 
@@ -50,6 +50,8 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 # ----------------------------------------------------------------------------
 # Utilization: cells, taps and macros over the core
 # ----------------------------------------------------------------------------
+# Each stage has its own planned figure, since the clock tree, hold buffers
+# and repair after the tree come after placement
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -59,9 +61,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set used [expr {$area / $core_area}]
 if {$utilization ne ""} {
-    verdict utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-        [format "%.1f%% of %.0f um2 (target %.0f%% +- %.1f)" [expr {100 * $used}] $core_area \
-            [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+    set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+    switch -- $stage {
+        placed   { set target $placed_utilization }
+        finished { set target $utilization }
+        default  { stop "CHECK_STAGE is '$stage', not placed or finished" }
+    }
+    if {$target eq ""} { stop "$level has no planned utilization at the $stage stage" }
+    verdict utilization [expr {abs($used - $target) <= $utilization_tolerance}] \
+        [format "%.1f%% of %.0f um2, %.0f um2 used (%s target %.1f%% +- %.1f)" [expr {100 * $used}] $core_area \
+            $area $stage [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
 } else {
     puts [format "NOTE  %-22s %.1f%% of %.0f um2, no target at this level" utilization [expr {100 * $used}] $core_area]
 }

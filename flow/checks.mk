@@ -375,7 +375,7 @@ check-workload-bad:
 # ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
-OWN_CHECKS := slice-check slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
+OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing \
               macro-map workload-rtl workload-netlist

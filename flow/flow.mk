@@ -59,7 +59,7 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
         top-synth hash-count \
-        slice-check top-check slice-early top-early slice-equiv \
+        slice-check slice-check-finished top-check slice-early top-early slice-equiv \
         check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
@@ -196,12 +196,20 @@ $(BUILD)/dtc_slice/12_gds.gds: $(call stamp,dtc_slice,12_gds)
 # ----------------------------------------------------------------------------
 FLOORPLAN_CASE := tests/cases/floorplan_check
 
-# The slice is held on its finished layout, since its outline is sized for
-# the utilization after the tree, hold buffers and repair
-slice-check: $(BUILD)/dtc_slice/11_finish.odb
-	LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< \
-	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_slice/reports/check_floorplan.log 2>&1; \
-	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_slice/reports/check_floorplan.log; exit $$code
+# The slice is held at two stages, each to its own planned utilization: the
+# placed slice in CI, and the finished slice, which has the clock tree and
+# hold buffers, among the own checks of make signoff
+slice_check = LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1) CHECK_STAGE=$(2) \
+                  $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(3) 2>&1; \
+              code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(3); exit $$code
+
+slice-check: $(BUILD)/dtc_slice/7_place.odb
+	@mkdir -p $(BUILD)/dtc_slice/reports
+	$(call slice_check,$<,placed,$(BUILD)/dtc_slice/reports/check_floorplan_placed.log)
+
+slice-check-finished: $(BUILD)/dtc_slice/11_finish.odb
+	@mkdir -p $(BUILD)/dtc_slice/reports
+	$(call slice_check,$<,finished,$(BUILD)/dtc_slice/reports/check_floorplan_finished.log)
 
 # The top's settings read its build folder and slice views, and it runs at
 # the top's own thread count
@@ -215,10 +223,10 @@ check-floorplan-bad: $(BUILD)/dtc_slice/7_place.odb
 	GOOD_DB=$< BAD_DB=$(BUILD)/tests/floorplan_check/bad.odb \
 	    $(PNR_RUN) $(FLOORPLAN_CASE)/break_floorplan.tcl > $(BUILD)/tests/floorplan_check/break.log 2>&1
 	@LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(BUILD)/tests/floorplan_check/bad.odb \
-	    $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/tests/floorplan_check/check.log 2>&1; \
+	    CHECK_STAGE=placed $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/tests/floorplan_check/check.log 2>&1; \
 	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/tests/floorplan_check/check.log; \
 	    if [ $$code -ne 1 ]; then echo "check-floorplan-bad: the check gave $$code, not 1"; exit 1; fi; \
-	    for item in 'column A' 'pins fp' 'halos' 'keep-out C' 'scan flops' 'scan chains'; do \
+	    for item in 'utilization' 'column A' 'pins fp' 'halos' 'keep-out C' 'scan flops' 'scan chains'; do \
 	        grep -q "^FAIL  $$item" $(BUILD)/tests/floorplan_check/check.log \
 	            || { echo "check-floorplan-bad: '$$item' was not caught"; exit 1; }; done
 	@echo "check-floorplan-bad: the check failed on every planted fault, as it must"
@@ -369,9 +377,7 @@ check-layout-checks-bad: kit
 # The flow's part of continuous integration
 # ----------------------------------------------------------------------------
 # The flow stops at the placed slice (7_place), the first stage with legal
-# cells and stitched chains, and its checks read that stage. slice-check
-# alone goes on to the finished slice, because its utilization item holds
-# the outline's 56%, which the placed slice does not reach (53.1%).
+# cells and stitched chains, and every check of it reads that stage.
 # check-withdrawn comes last, since it searches every database written
 # before it. One step at a time, so that the flow keeps to its eight threads
 # beside the sign-off runs of make ci.

@@ -11,7 +11,11 @@ set blocks       {}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Planned utilization of the finished slice, which sized the outline, and
+# of the placed slice, which lacks the clock tree, hold buffers and repair
+# after the tree (2.9 points of the core)
 set utilization            0.56
+set placed_utilization     0.531
 set utilization_tolerance  0.015
 set aspect_ratio           [expr {111.0 / 114.0}]
 set read_path_share        0.55

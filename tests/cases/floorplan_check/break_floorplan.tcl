@@ -49,4 +49,12 @@ foreach inst [$block getInsts] {
     break
 }
 
+# About the area that the clock tree and hold buffers add after placement,
+# as unplaced buffers: the placed slice then stands near the finished
+# figure, which its own figure must not take
+set buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+for {set index 0} {$index < 2000} {incr index} {
+    odb::dbInst_create $block $buffer planted_buffer_$index
+}
+
 write_db $::env(BAD_DB)
