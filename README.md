@@ -119,8 +119,10 @@ The test command is `make ci`. It runs three lanes side by side: the top's
 runs the slice flow through placement, which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply, the equivalence proof of the
 placed slice netlist against the RTL, `signoff run --early` on both levels, the floorplan and
-scan target check, the withdrawn-macro search and each own check's bad input. The floorplan
-check still reads the finished slice, since its utilization item holds the outline's 56%.
+scan target check, the withdrawn-macro search and each own check's bad input. The flow stops at
+the placed slice, and the floorplan check holds it to the placed stage's planned utilization of
+53.1% (Kokshetau-DTC specification, section 5.1). `make signoff` checks the finished slice
+against 56%.
 `.ci/run` in a clean clone of commit 06135f5 passed every check in 24 min 44 s, over the 20 minutes that CI aims at; the top's mutant run alone took 24.6 minutes of it (`runs/ci_time.rst`).
 
 `make signoff` runs outside CI. It builds both levels to GDS and their hand-off views, runs the
