@@ -106,3 +106,49 @@ them in the mutant runs, whose number of processes the sign-off command sets.
 ``.ci/run`` in a clean clone of commit 06135f5 (release 1.0 with the mended own-check rules),
 with an empty build folder and home, passed every check in 24 min 44 s (``make ci`` 24 min 41 s),
 while the top's whole sign-off of run R1 ran beside it. The top's mutant run took 1,478 s of it.
+
+6 Flow stopped at the placed slice
+==================================
+
+The flow's lane no longer builds the clock tree, routing and finish of the slice. The floorplan
+and scan check of CI reads the placed slice (7_place) and holds its utilization to the placed
+stage's planned 53.1%, within 1.5 points (Kokshetau-DTC specification, section 5.1). The
+finished slice keeps its 56% in ``make slice-check-finished``, which ``make own-checks`` runs.
+The equivalence proof of CI reads the netlist of the same stage, ``7_place.v``, less its scan
+outputs.
+
+``make flow-ci`` in the working tree, with the files of commit c291135, passed in 3 min 19 s,
+with stages 2 to 7 redone because the slice settings had changed. Its check of the placed slice
+and its bad case gave::
+
+    PASS  utilization            53.1% of 20644 um2, 10966 um2 used (placed target 53.1% +- 1.5)
+    FAIL  utilization            56.2% of 20644 um2, 11607 um2 used (placed target 53.1% +- 1.5)
+    check-floorplan-bad: the check failed on every planted fault, as it must
+
+The proof passed (exit 0). As a one-off probe, not part of CI, one AND2 of the placed netlist
+was turned into an OR2, and the same proof then failed (exit 1) with a difference at
+``u_lp_w0_h0.u_macro.ce_in``. ``make slice-check-finished`` then built stages 8 to 11 in 39 s
+and read 56.0% (11,565 um2) against the finished 56%.
+
+``bash .ci/run`` then ran in a clean clone of commit e8dd912 with an empty build folder and
+passed every check. The build folder afterwards held the slice stages up to 7_place and none
+after it. The following table gives the lanes beside the after run of section 3. A lane's time
+runs from the start of ``make ci`` to the last output of the lane, which make prints when each
+target ends. The load average of the 15 cores read 4.6 before the run and 10.0 after it, and
+3.7 to 22.0 in the samples taken each minute during it, because other sessions ran beside it.
+
+=============================================  =====================  =====================
+Part                                           5200f10 (section 3)    e8dd912
+=============================================  =====================  =====================
+Top's mutant run                               23 min 52 s            20 min 34 s
+Flow                                           6 min 0 s              4 min 24 s
+Bench of both levels, then slice's mutants     6 min 41 s             5 min 46 s
+``make ci``                                    23 min 56 s            20 min 34 s
+``.ci/run`` in all                             23 min 58 s            20 min 36 s
+Processor time, user and system                2 h 22 min             2 h 17 min
+=============================================  =====================  =====================
+
+The flow lane is not the longest one, so stopping at the placed slice does not shorten
+``make ci``. The top's mutant run still sets its length (its mutants item took 1,229 s here,
+against 1,478 s on the release commit), and the 20 minutes are missed by 36 s. The difference
+from the earlier runs comes from that run under another load, not from the flow.
