@@ -42,7 +42,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Core clock, top | 800 MHz at SS | +44.2 ps setup slack (func, SS) | R1, top sign-off |
 | Hold, top | 8 ps uncertainty at SS and FF | +5.8 ps (FF) | R1, top sign-off |
 | Flat timing across the hierarchy | own check | setup +35.6 ps (SS), hold +8.5 ps (SS) and +5.9 ps (FF); shift passes | R1, `make toplevel-flat-timing` |
-| Slice utilization | 56% | 56.0% of a 20,644 um2 core | R1, slice sign-off |
+| Slice utilization | 56% finished, 53.1% placed | 56.0% of a 20,644 um2 core; 53.1% placed | R1, slice sign-off; placed: e8dd912, `make slice-check` |
 | Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | R1, slice sign-off |
 | Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | R1, `make top-outline` |
 | Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | R1, `make slice-layers top-layers` |
@@ -63,7 +63,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | R1, `make slice-reset-x top-reset-x` and `-netlist` |
 | Spine routing (DR-09) | own check at the kit's 0.25 | 4 gcell edges on M4 and 1 on M6 one track over (missed) | R1 build, `make toplevel-dr09` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 24 min 44 s for `.ci/run` in a clean clone of 06135f5 (missed) | `runs/ci_time.rst` |
+| CI time | 20 minutes | 20 min 36 s for `.ci/run` in a clean clone of e8dd912 (missed) | `runs/ci_time.rst` |
 | Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top not run (no time for a further 53-minute run, and its bar cannot pass while ir is open) | release 1.0, clone of R1 |
 
 ## Open items
@@ -123,7 +123,7 @@ scan target check, the withdrawn-macro search and each own check's bad input. Th
 the placed slice, and the floorplan check holds it to the placed stage's planned utilization of
 53.1% (Kokshetau-DTC specification, section 5.1). `make signoff` checks the finished slice
 against 56%.
-`.ci/run` in a clean clone of commit 06135f5 passed every check in 24 min 44 s, over the 20 minutes that CI aims at; the top's mutant run alone took 24.6 minutes of it (`runs/ci_time.rst`).
+`.ci/run` in a clean clone of commit e8dd912 passed every check in 20 min 36 s, over the 20 minutes that CI aims at; the top's mutant run alone took 20.6 minutes of it (`runs/ci_time.rst`).
 
 `make signoff` runs outside CI. It builds both levels to GDS and their hand-off views, runs the
 whole sign-off of each level with `--record`, and every own check (`make own-checks`): the scan
