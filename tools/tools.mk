@@ -43,4 +43,12 @@ SIM_NETLIST = $(SIM_RUN) sim -nospecify --threads $(THREADS) --build-threads $(T
 # EQUIV_RUN TOP NETLIST STAGES WORKDIR RTL..: eqcheck against the RTL
 EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck_run.sh
 
+# Lines of eqcheck's log in WORKDIR that a bad case greps: the verdict on a
+# difference, and the line that names each output found unequal
+# ($(call equiv_differs_at,PORT) for one port)
+EQUIV_LOG        = eqcheck.log
+EQUIV_NOT_EQUAL  = Verdict: NOT-EQUIVALENT (exit 1)
+EQUIV_DIFFERS    = Found difference for PO:
+equiv_differs_at = $(EQUIV_DIFFERS) $(1) (index
+
 endif
