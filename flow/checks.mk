@@ -403,7 +403,7 @@ OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-uti
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing \
               macro-map top-supply-pins workload-rtl workload-netlist
-OWN_BAD    := check-floorplan-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
+OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
               check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
               check-macro-map-bad check-supply-pins-bad check-workload-bad

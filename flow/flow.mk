@@ -60,7 +60,7 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
         top-synth hash-count \
         slice-check slice-check-finished top-check slice-early top-early slice-equiv \
-        check-floorplan-bad slice-picture slice-views flow-ci
+        check-slice-equiv-bad check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
 # Kit copy
@@ -234,9 +234,34 @@ check-floorplan-bad: $(BUILD)/dtc_slice/7_place.odb
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist of the flow with the RTL
 # ----------------------------------------------------------------------------
+# SLICE_EQUIV NETLIST FOLDER: the slice's proof against its RTL
+slice_equiv = KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) $(EQUIV_RUN) dtc_slice $(1) \
+                  $(BUILD)/dtc_slice/stages $(2) $(DTC_SLICE_RTL)
+
 slice-equiv: $(BUILD)/dtc_slice/7_place.odb
-	KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) $(EQUIV_RUN) dtc_slice $(BUILD)/dtc_slice/7_place.v \
-	    $(BUILD)/dtc_slice/stages $(BUILD)/dtc_slice/equiv $(DTC_SLICE_RTL)
+	$(call slice_equiv,$(BUILD)/dtc_slice/7_place.v,$(BUILD)/dtc_slice/equiv)
+
+# The AND2 on the D pin of the flop behind rs_read_valid, which holds it low
+# in reset, becomes an OR2. Only exit 1 with a difference named at
+# rs_read_valid, and at no other output, counts: an error, a crash or a
+# time-out gives another code or no such line.
+EQUIV_CASE    := tests/cases/slice_equiv
+EQUIV_BAD_DIR := $(BUILD)/tests/slice_equiv
+EQUIV_BAD_LOG := $(EQUIV_BAD_DIR)/run/$(EQUIV_LOG)
+
+check-slice-equiv-bad: $(BUILD)/dtc_slice/7_place.odb
+	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
+	$(PYTHON) $(EQUIV_CASE)/and_to_or.py $(BUILD)/dtc_slice/7_place.v rs_read_valid $(EQUIV_BAD_DIR)/and_to_or.v
+	@$(call slice_equiv,$(EQUIV_BAD_DIR)/and_to_or.v,$(EQUIV_BAD_DIR)/run) > $(EQUIV_BAD_DIR)/run.log 2>&1; \
+	    code=$$?; cat $(EQUIV_BAD_DIR)/run.log; \
+	    if [ $$code -ne 1 ]; then echo "check-slice-equiv-bad: the proof gave $$code, not 1"; exit 1; fi; \
+	    grep -qF '$(EQUIV_NOT_EQUAL)' $(EQUIV_BAD_LOG) \
+	        || { echo "check-slice-equiv-bad: the proof gave 1 without its verdict of a difference"; exit 1; }; \
+	    grep -qF '$(call equiv_differs_at,rs_read_valid)' $(EQUIV_BAD_LOG) \
+	        || { echo "check-slice-equiv-bad: the proof failed, but not at rs_read_valid"; exit 1; }; \
+	    other=$$(grep -F '$(EQUIV_DIFFERS)' $(EQUIV_BAD_LOG) | grep -vF '$(call equiv_differs_at,rs_read_valid)'); \
+	    if [ -n "$$other" ]; then echo "check-slice-equiv-bad: other outputs differ too:"; echo "$$other"; exit 1; fi
+	@echo "check-slice-equiv-bad: the proof failed at rs_read_valid alone, as it must"
 
 # ----------------------------------------------------------------------------
 # Early sign-off of the constraints and taps, and layout pictures
