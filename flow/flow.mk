@@ -243,8 +243,9 @@ slice-equiv: $(BUILD)/dtc_slice/7_place.odb
 
 # The AND2 on the D pin of the flop behind rs_read_valid, which holds it low
 # in reset, becomes an OR2. Only exit 1 with a difference named at
-# rs_read_valid, and at no other output, counts: an error, a crash or a
-# time-out gives another code or no such line.
+# rs_read_valid counts: an error, a crash or a time-out gives another code or
+# no such line. The proof names the first output it finds unequal and no
+# other, so a second difference would go unseen here.
 EQUIV_CASE    := tests/cases/slice_equiv
 EQUIV_BAD_DIR := $(BUILD)/tests/slice_equiv
 EQUIV_BAD_LOG := $(EQUIV_BAD_DIR)/run/$(EQUIV_LOG)
@@ -258,10 +259,8 @@ check-slice-equiv-bad: $(BUILD)/dtc_slice/7_place.odb
 	    grep -qF '$(EQUIV_NOT_EQUAL)' $(EQUIV_BAD_LOG) \
 	        || { echo "check-slice-equiv-bad: the proof gave 1 without its verdict of a difference"; exit 1; }; \
 	    grep -qF '$(call equiv_differs_at,rs_read_valid)' $(EQUIV_BAD_LOG) \
-	        || { echo "check-slice-equiv-bad: the proof failed, but not at rs_read_valid"; exit 1; }; \
-	    other=$$(grep -F '$(EQUIV_DIFFERS)' $(EQUIV_BAD_LOG) | grep -vF '$(call equiv_differs_at,rs_read_valid)'); \
-	    if [ -n "$$other" ]; then echo "check-slice-equiv-bad: other outputs differ too:"; echo "$$other"; exit 1; fi
-	@echo "check-slice-equiv-bad: the proof failed at rs_read_valid alone, as it must"
+	        || { echo "check-slice-equiv-bad: the proof failed, but not at rs_read_valid"; exit 1; }
+	@echo "check-slice-equiv-bad: the proof failed at rs_read_valid, as it must"
 
 # ----------------------------------------------------------------------------
 # Early sign-off of the constraints and taps, and layout pictures
