@@ -88,8 +88,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``mshr_sweep.rst``               | MSHR_ENTRIES 8 to 16 on the frozen RTL                      |
 +----------------------------------+-------------------------------------------------------------+
-| ``ci_time.rst``                  | the time of CI before and after its three lanes, and with   |
-|                                  | the flow stopped at the placed slice                        |
+| ``ci_time.rst``                  | the time of CI before and after its three lanes, with the   |
+|                                  | flow stopped at the placed slice, and the slice's proof     |
+|                                  | shown to fail on a planted gate                             |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_6.txt``          | R1, the slice's whole sign-off in the release run           |
 +----------------------------------+-------------------------------------------------------------+

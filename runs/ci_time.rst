@@ -152,3 +152,53 @@ The flow lane is not the longest one, so stopping at the placed slice does not s
 ``make ci``. The top's mutant run still sets its length (its mutants item took 1,229 s here,
 against 1,478 s on the release commit), and the 20 minutes are missed by 36 s. The difference
 from the earlier runs comes from that run under another load, not from the flow.
+
+7 Equivalence proof shown to fail
+=================================
+
+``make check-slice-equiv-bad`` runs the proof of ``make slice-equiv`` on a copy of the placed
+slice netlist (``7_place.v``) in which the AND2 on the D pin of the flop behind rs_read_valid
+(instance ``_62781_``, the gate that clears the register in reset) is given an OR2 master. It
+passes only if the proof exits with 1, gives its verdict of a difference and names
+rs_read_valid as an output that differs. ``make own-checks-bad`` runs it, and CI does not.
+
+Both targets ran one after the other in the working tree at commit dc1e41e, in the build
+folder ``/var/cache/dtc-build-eqbad``. Its placed slice was rebuilt there from run R1's
+synthesis by an earlier ``make slice-equiv`` at commit 0ce81c0, which redid stages 2 to 7
+because the slice settings changed after the release, and whose proof also passed. The
+following table gives both outcomes.
+
+=============================  ===========================  =======  ==========================
+Netlist                        Proof                        Wall, s  Target
+=============================  ===========================  =======  ==========================
+``7_place.v``                  equal, exit 0                12       ``slice-equiv`` passed
+Copy with ``_62781_`` an OR2   differs at rs_read_valid,    120      ``check-slice-equiv-bad``
+                               exit 1                                passed
+=============================  ===========================  =======  ==========================
+
+The bad case printed::
+
+    and_to_or: _62781_ on D of \u_egress.rs_read_valid$_SDFF_PP0_ behind rs_read_valid is now OR2x2_ASAP7_75t_R, was AND2x2_ASAP7_75t_R
+    check-slice-equiv-bad: the proof failed at rs_read_valid, as it must
+
+The rule was then seen to fail on three wrong outcomes, each a one-off run at commit b7f8908
+into its own folder under ``build/tests/slice_equiv_probe``, with a planting script outside
+the repository given as ``EQUIV_CASE``. With the proof's wall-time budget cut to 15 s, the
+proof gave no answer (exit 2) and the rule failed with ``the proof gave 2, not 1``. With the
+netlist copied unchanged, the proof passed and the rule failed with ``the proof gave 0, not
+1``. With the OR2 planted behind rs_ready instead, the proof named rs_ready and the rule failed
+with ``the proof failed, but not at rs_read_valid``.
+
+A fourth run planted both gates, behind rs_read_valid and behind rs_ready. The proof named
+rs_read_valid and no other output, so it reports its first differing output alone, and the
+case cannot show that the planted gate is the only difference.
+
+The proof's own diagnosis of the difference did not point at the planted gate. In every failing
+run it listed the macro pins of ``u_lp_w0_h0`` (write enable and chip enable first) among
+6,130 differing points, and its suspects were cells on the path to those pins. Only the named
+output identified the fault. The difference at ``u_lp_w0_h0.u_macro.ce_in`` that section 6
+gives for its one-off probe may have come from that list rather than from the output named.
+
+Not run here: ``make own-checks-bad`` as a whole and ``make ci``. The case was run on the placed
+slice of this build only, and the instance name ``_62781_`` holds for this synthesis, while the
+script finds the gate from the output port on any netlist.
