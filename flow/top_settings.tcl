@@ -82,9 +82,11 @@ set place_density  0.30
 # Power grid
 # ----------------------------------------------------------------------------
 # Mesh pitch of each layer, one strap of each rail per pitch. M8 and M9
-# carry no signals, so their pitch costs no tracks.
-set mesh_pitch     10.0
-set mesh_width     1.6
+# carry no signals, so their pitch costs no tracks. Each M8 strap joins
+# every M7 strap it crosses: at 10 um a rail, the M7 strap on a slice's
+# centre line dropped 4 mV between joints.
+set mesh_pitch     5.0
+set mesh_width     1.2
 set mesh_offset    5.0
 
 # M7 straps, which take signal tracks. The deck allows M7 no wider than
