@@ -22,13 +22,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set m5_offset [m5_offset]
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M3 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
 # The M6 pairs keep strap_edge_clearance from the north and south edges,
 # where the APB and test pins come in on M5 and M7: a strap at the north
 # edge left 44 router markers between those pins' vias and VSS
 set die_h [ord::dbu_to_microns [[[block] getDieArea] dy]]
-set m6_pitch 8.64
+set m6_pitch 17.28
 set m6_width 0.288
 set m6_spacing 4.032
 set m6_offset [strap_offset $die_h $m6_width $m6_spacing $m6_pitch 0.064]
@@ -66,8 +66,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $centre_spacing -pi
     -offset [expr {[lindex $centres 0] - $centre_strap_offset}]
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6} -max_rows 1
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch

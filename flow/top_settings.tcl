@@ -104,7 +104,7 @@ set bump_pad       16.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
 # M5 straps over the top's own area; pins keep this far from them
-set m5_width       0.12
+set m5_width       0.09
 set m5_spacing     4.2
 set m5_pitch       8.64
 set pin_strap_clearance 0.3

@@ -3,737 +3,754 @@
 
 [power]
 sources.VDD = [
-    ["M9", 10.000, 10.000],
-    ["M9", 10.000, 13.000],
-    ["M9", 10.000, 16.000],
-    ["M9", 10.000, 44.000],
-    ["M9", 10.000, 47.000],
-    ["M9", 10.000, 50.000],
-    ["M9", 10.000, 53.000],
-    ["M9", 10.000, 56.000],
-    ["M9", 10.000, 84.000],
-    ["M9", 10.000, 87.000],
-    ["M9", 10.000, 90.000],
-    ["M9", 10.000, 93.000],
-    ["M9", 10.000, 96.000],
-    ["M9", 10.000, 124.000],
-    ["M9", 10.000, 127.000],
-    ["M9", 10.000, 130.000],
-    ["M9", 10.000, 133.000],
-    ["M9", 10.000, 136.000],
-    ["M9", 10.000, 164.000],
-    ["M9", 10.000, 167.000],
-    ["M9", 10.000, 170.000],
-    ["M9", 10.000, 173.000],
-    ["M9", 10.000, 176.000],
-    ["M9", 10.000, 204.000],
-    ["M9", 10.000, 207.000],
-    ["M9", 10.000, 210.000],
-    ["M9", 10.000, 213.000],
-    ["M9", 10.000, 216.000],
-    ["M9", 10.000, 244.000],
-    ["M9", 10.000, 247.000],
-    ["M9", 10.000, 250.000],
-    ["M9", 10.000, 253.000],
-    ["M9", 10.000, 256.000],
-    ["M9", 10.000, 284.000],
-    ["M9", 10.000, 287.000],
-    ["M9", 10.000, 290.000],
-    ["M9", 10.000, 293.000],
-    ["M9", 10.000, 296.000],
-    ["M9", 10.000, 324.000],
-    ["M9", 10.000, 327.000],
-    ["M9", 10.000, 330.000],
-    ["M9", 10.000, 333.000],
-    ["M9", 10.000, 336.000],
-    ["M9", 50.000, 10.000],
-    ["M9", 50.000, 13.000],
-    ["M9", 50.000, 16.000],
-    ["M9", 50.000, 44.000],
-    ["M9", 50.000, 47.000],
-    ["M9", 50.000, 50.000],
-    ["M9", 50.000, 53.000],
-    ["M9", 50.000, 56.000],
-    ["M9", 50.000, 84.000],
-    ["M9", 50.000, 87.000],
-    ["M9", 50.000, 90.000],
-    ["M9", 50.000, 93.000],
-    ["M9", 50.000, 96.000],
-    ["M9", 50.000, 124.000],
-    ["M9", 50.000, 127.000],
-    ["M9", 50.000, 130.000],
-    ["M9", 50.000, 133.000],
-    ["M9", 50.000, 136.000],
-    ["M9", 50.000, 164.000],
-    ["M9", 50.000, 167.000],
-    ["M9", 50.000, 170.000],
-    ["M9", 50.000, 173.000],
-    ["M9", 50.000, 176.000],
-    ["M9", 50.000, 204.000],
-    ["M9", 50.000, 207.000],
-    ["M9", 50.000, 210.000],
-    ["M9", 50.000, 213.000],
-    ["M9", 50.000, 216.000],
-    ["M9", 50.000, 244.000],
-    ["M9", 50.000, 247.000],
-    ["M9", 50.000, 250.000],
-    ["M9", 50.000, 253.000],
-    ["M9", 50.000, 256.000],
-    ["M9", 50.000, 284.000],
-    ["M9", 50.000, 287.000],
-    ["M9", 50.000, 290.000],
-    ["M9", 50.000, 293.000],
-    ["M9", 50.000, 296.000],
-    ["M9", 50.000, 324.000],
-    ["M9", 50.000, 327.000],
-    ["M9", 50.000, 330.000],
-    ["M9", 50.000, 333.000],
-    ["M9", 50.000, 336.000],
-    ["M9", 90.000, 10.000],
-    ["M9", 90.000, 13.000],
-    ["M9", 90.000, 16.000],
-    ["M9", 90.000, 44.000],
-    ["M9", 90.000, 47.000],
-    ["M9", 90.000, 50.000],
-    ["M9", 90.000, 53.000],
-    ["M9", 90.000, 56.000],
-    ["M9", 90.000, 84.000],
-    ["M9", 90.000, 87.000],
-    ["M9", 90.000, 90.000],
-    ["M9", 90.000, 93.000],
-    ["M9", 90.000, 96.000],
-    ["M9", 90.000, 124.000],
-    ["M9", 90.000, 127.000],
-    ["M9", 90.000, 130.000],
-    ["M9", 90.000, 133.000],
-    ["M9", 90.000, 136.000],
-    ["M9", 90.000, 164.000],
-    ["M9", 90.000, 167.000],
-    ["M9", 90.000, 170.000],
-    ["M9", 90.000, 173.000],
-    ["M9", 90.000, 176.000],
-    ["M9", 90.000, 204.000],
-    ["M9", 90.000, 207.000],
-    ["M9", 90.000, 210.000],
-    ["M9", 90.000, 213.000],
-    ["M9", 90.000, 216.000],
-    ["M9", 90.000, 244.000],
-    ["M9", 90.000, 247.000],
-    ["M9", 90.000, 250.000],
-    ["M9", 90.000, 253.000],
-    ["M9", 90.000, 256.000],
-    ["M9", 90.000, 284.000],
-    ["M9", 90.000, 287.000],
-    ["M9", 90.000, 290.000],
-    ["M9", 90.000, 293.000],
-    ["M9", 90.000, 296.000],
-    ["M9", 90.000, 324.000],
-    ["M9", 90.000, 327.000],
-    ["M9", 90.000, 330.000],
-    ["M9", 90.000, 333.000],
-    ["M9", 90.000, 336.000],
-    ["M9", 130.000, 10.000],
-    ["M9", 130.000, 13.000],
-    ["M9", 130.000, 16.000],
-    ["M9", 130.000, 44.000],
-    ["M9", 130.000, 47.000],
-    ["M9", 130.000, 50.000],
-    ["M9", 130.000, 53.000],
-    ["M9", 130.000, 56.000],
-    ["M9", 130.000, 84.000],
-    ["M9", 130.000, 87.000],
-    ["M9", 130.000, 90.000],
-    ["M9", 130.000, 93.000],
-    ["M9", 130.000, 96.000],
-    ["M9", 130.000, 124.000],
-    ["M9", 130.000, 127.000],
-    ["M9", 130.000, 130.000],
-    ["M9", 130.000, 133.000],
-    ["M9", 130.000, 136.000],
-    ["M9", 130.000, 164.000],
-    ["M9", 130.000, 167.000],
-    ["M9", 130.000, 170.000],
-    ["M9", 130.000, 173.000],
-    ["M9", 130.000, 176.000],
-    ["M9", 130.000, 204.000],
-    ["M9", 130.000, 207.000],
-    ["M9", 130.000, 210.000],
-    ["M9", 130.000, 213.000],
-    ["M9", 130.000, 216.000],
-    ["M9", 130.000, 244.000],
-    ["M9", 130.000, 247.000],
-    ["M9", 130.000, 250.000],
-    ["M9", 130.000, 253.000],
-    ["M9", 130.000, 256.000],
-    ["M9", 130.000, 284.000],
-    ["M9", 130.000, 287.000],
-    ["M9", 130.000, 290.000],
-    ["M9", 130.000, 293.000],
-    ["M9", 130.000, 296.000],
-    ["M9", 130.000, 324.000],
-    ["M9", 130.000, 327.000],
-    ["M9", 130.000, 330.000],
-    ["M9", 130.000, 333.000],
-    ["M9", 130.000, 336.000],
-    ["M9", 170.000, 10.000],
-    ["M9", 170.000, 13.000],
-    ["M9", 170.000, 16.000],
-    ["M9", 170.000, 44.000],
-    ["M9", 170.000, 47.000],
-    ["M9", 170.000, 50.000],
-    ["M9", 170.000, 53.000],
-    ["M9", 170.000, 56.000],
-    ["M9", 170.000, 84.000],
-    ["M9", 170.000, 87.000],
-    ["M9", 170.000, 90.000],
-    ["M9", 170.000, 93.000],
-    ["M9", 170.000, 96.000],
-    ["M9", 170.000, 124.000],
-    ["M9", 170.000, 127.000],
-    ["M9", 170.000, 130.000],
-    ["M9", 170.000, 133.000],
-    ["M9", 170.000, 136.000],
-    ["M9", 170.000, 164.000],
-    ["M9", 170.000, 167.000],
-    ["M9", 170.000, 170.000],
-    ["M9", 170.000, 173.000],
-    ["M9", 170.000, 176.000],
-    ["M9", 170.000, 204.000],
-    ["M9", 170.000, 207.000],
-    ["M9", 170.000, 210.000],
-    ["M9", 170.000, 213.000],
-    ["M9", 170.000, 216.000],
-    ["M9", 170.000, 244.000],
-    ["M9", 170.000, 247.000],
-    ["M9", 170.000, 250.000],
-    ["M9", 170.000, 253.000],
-    ["M9", 170.000, 256.000],
-    ["M9", 170.000, 284.000],
-    ["M9", 170.000, 287.000],
-    ["M9", 170.000, 290.000],
-    ["M9", 170.000, 293.000],
-    ["M9", 170.000, 296.000],
-    ["M9", 170.000, 324.000],
-    ["M9", 170.000, 327.000],
-    ["M9", 170.000, 330.000],
-    ["M9", 170.000, 333.000],
-    ["M9", 170.000, 336.000],
-    ["M9", 210.000, 10.000],
-    ["M9", 210.000, 13.000],
-    ["M9", 210.000, 16.000],
-    ["M9", 210.000, 44.000],
-    ["M9", 210.000, 47.000],
-    ["M9", 210.000, 50.000],
-    ["M9", 210.000, 53.000],
-    ["M9", 210.000, 56.000],
-    ["M9", 210.000, 84.000],
-    ["M9", 210.000, 87.000],
-    ["M9", 210.000, 90.000],
-    ["M9", 210.000, 93.000],
-    ["M9", 210.000, 96.000],
-    ["M9", 210.000, 124.000],
-    ["M9", 210.000, 127.000],
-    ["M9", 210.000, 130.000],
-    ["M9", 210.000, 133.000],
-    ["M9", 210.000, 136.000],
-    ["M9", 210.000, 164.000],
-    ["M9", 210.000, 167.000],
-    ["M9", 210.000, 170.000],
-    ["M9", 210.000, 173.000],
-    ["M9", 210.000, 176.000],
-    ["M9", 210.000, 204.000],
-    ["M9", 210.000, 207.000],
-    ["M9", 210.000, 210.000],
-    ["M9", 210.000, 213.000],
-    ["M9", 210.000, 216.000],
-    ["M9", 210.000, 244.000],
-    ["M9", 210.000, 247.000],
-    ["M9", 210.000, 250.000],
-    ["M9", 210.000, 253.000],
-    ["M9", 210.000, 256.000],
-    ["M9", 210.000, 284.000],
-    ["M9", 210.000, 287.000],
-    ["M9", 210.000, 290.000],
-    ["M9", 210.000, 293.000],
-    ["M9", 210.000, 296.000],
-    ["M9", 210.000, 324.000],
-    ["M9", 210.000, 327.000],
-    ["M9", 210.000, 330.000],
-    ["M9", 210.000, 333.000],
-    ["M9", 210.000, 336.000],
-    ["M9", 250.000, 10.000],
-    ["M9", 250.000, 13.000],
-    ["M9", 250.000, 16.000],
-    ["M9", 250.000, 44.000],
-    ["M9", 250.000, 47.000],
-    ["M9", 250.000, 50.000],
-    ["M9", 250.000, 53.000],
-    ["M9", 250.000, 56.000],
-    ["M9", 250.000, 84.000],
-    ["M9", 250.000, 87.000],
-    ["M9", 250.000, 90.000],
-    ["M9", 250.000, 93.000],
-    ["M9", 250.000, 96.000],
-    ["M9", 250.000, 124.000],
-    ["M9", 250.000, 127.000],
-    ["M9", 250.000, 130.000],
-    ["M9", 250.000, 133.000],
-    ["M9", 250.000, 136.000],
-    ["M9", 250.000, 164.000],
-    ["M9", 250.000, 167.000],
-    ["M9", 250.000, 170.000],
-    ["M9", 250.000, 173.000],
-    ["M9", 250.000, 176.000],
-    ["M9", 250.000, 204.000],
-    ["M9", 250.000, 207.000],
-    ["M9", 250.000, 210.000],
-    ["M9", 250.000, 213.000],
-    ["M9", 250.000, 216.000],
-    ["M9", 250.000, 244.000],
-    ["M9", 250.000, 247.000],
-    ["M9", 250.000, 250.000],
-    ["M9", 250.000, 253.000],
-    ["M9", 250.000, 256.000],
-    ["M9", 250.000, 284.000],
-    ["M9", 250.000, 287.000],
-    ["M9", 250.000, 290.000],
-    ["M9", 250.000, 293.000],
-    ["M9", 250.000, 296.000],
-    ["M9", 250.000, 324.000],
-    ["M9", 250.000, 327.000],
-    ["M9", 250.000, 330.000],
-    ["M9", 250.000, 333.000],
-    ["M9", 250.000, 336.000],
-    ["M9", 290.000, 10.000],
-    ["M9", 290.000, 13.000],
-    ["M9", 290.000, 16.000],
-    ["M9", 290.000, 44.000],
-    ["M9", 290.000, 47.000],
-    ["M9", 290.000, 50.000],
-    ["M9", 290.000, 53.000],
-    ["M9", 290.000, 56.000],
-    ["M9", 290.000, 84.000],
-    ["M9", 290.000, 87.000],
-    ["M9", 290.000, 90.000],
-    ["M9", 290.000, 93.000],
-    ["M9", 290.000, 96.000],
-    ["M9", 290.000, 124.000],
-    ["M9", 290.000, 127.000],
-    ["M9", 290.000, 130.000],
-    ["M9", 290.000, 133.000],
-    ["M9", 290.000, 136.000],
-    ["M9", 290.000, 164.000],
-    ["M9", 290.000, 167.000],
-    ["M9", 290.000, 170.000],
-    ["M9", 290.000, 173.000],
-    ["M9", 290.000, 176.000],
-    ["M9", 290.000, 204.000],
-    ["M9", 290.000, 207.000],
-    ["M9", 290.000, 210.000],
-    ["M9", 290.000, 213.000],
-    ["M9", 290.000, 216.000],
-    ["M9", 290.000, 244.000],
-    ["M9", 290.000, 247.000],
-    ["M9", 290.000, 250.000],
-    ["M9", 290.000, 253.000],
-    ["M9", 290.000, 256.000],
-    ["M9", 290.000, 284.000],
-    ["M9", 290.000, 287.000],
-    ["M9", 290.000, 290.000],
-    ["M9", 290.000, 293.000],
-    ["M9", 290.000, 296.000],
-    ["M9", 290.000, 324.000],
-    ["M9", 290.000, 327.000],
-    ["M9", 290.000, 330.000],
-    ["M9", 290.000, 333.000],
-    ["M9", 290.000, 336.000],
-    ["M9", 330.000, 10.000],
-    ["M9", 330.000, 13.000],
-    ["M9", 330.000, 16.000],
-    ["M9", 330.000, 44.000],
-    ["M9", 330.000, 47.000],
-    ["M9", 330.000, 50.000],
-    ["M9", 330.000, 53.000],
-    ["M9", 330.000, 56.000],
-    ["M9", 330.000, 84.000],
-    ["M9", 330.000, 87.000],
-    ["M9", 330.000, 90.000],
-    ["M9", 330.000, 93.000],
-    ["M9", 330.000, 96.000],
-    ["M9", 330.000, 124.000],
-    ["M9", 330.000, 127.000],
-    ["M9", 330.000, 130.000],
-    ["M9", 330.000, 133.000],
-    ["M9", 330.000, 136.000],
-    ["M9", 330.000, 164.000],
-    ["M9", 330.000, 167.000],
-    ["M9", 330.000, 170.000],
-    ["M9", 330.000, 173.000],
-    ["M9", 330.000, 176.000],
-    ["M9", 330.000, 204.000],
-    ["M9", 330.000, 207.000],
-    ["M9", 330.000, 210.000],
-    ["M9", 330.000, 213.000],
-    ["M9", 330.000, 216.000],
-    ["M9", 330.000, 244.000],
-    ["M9", 330.000, 247.000],
-    ["M9", 330.000, 250.000],
-    ["M9", 330.000, 253.000],
-    ["M9", 330.000, 256.000],
-    ["M9", 330.000, 284.000],
-    ["M9", 330.000, 287.000],
-    ["M9", 330.000, 290.000],
-    ["M9", 330.000, 293.000],
-    ["M9", 330.000, 296.000],
-    ["M9", 330.000, 324.000],
-    ["M9", 330.000, 327.000],
-    ["M9", 330.000, 330.000],
-    ["M9", 330.000, 333.000],
-    ["M9", 330.000, 336.000],
-    ["M9", 370.000, 10.000],
-    ["M9", 370.000, 13.000],
-    ["M9", 370.000, 16.000],
-    ["M9", 370.000, 44.000],
-    ["M9", 370.000, 47.000],
-    ["M9", 370.000, 50.000],
-    ["M9", 370.000, 53.000],
-    ["M9", 370.000, 56.000],
-    ["M9", 370.000, 84.000],
-    ["M9", 370.000, 87.000],
-    ["M9", 370.000, 90.000],
-    ["M9", 370.000, 93.000],
-    ["M9", 370.000, 96.000],
-    ["M9", 370.000, 124.000],
-    ["M9", 370.000, 127.000],
-    ["M9", 370.000, 130.000],
-    ["M9", 370.000, 133.000],
-    ["M9", 370.000, 136.000],
-    ["M9", 370.000, 164.000],
-    ["M9", 370.000, 167.000],
-    ["M9", 370.000, 170.000],
-    ["M9", 370.000, 173.000],
-    ["M9", 370.000, 176.000],
-    ["M9", 370.000, 204.000],
-    ["M9", 370.000, 207.000],
-    ["M9", 370.000, 210.000],
-    ["M9", 370.000, 213.000],
-    ["M9", 370.000, 216.000],
-    ["M9", 370.000, 244.000],
-    ["M9", 370.000, 247.000],
-    ["M9", 370.000, 250.000],
-    ["M9", 370.000, 253.000],
-    ["M9", 370.000, 256.000],
-    ["M9", 370.000, 284.000],
-    ["M9", 370.000, 287.000],
-    ["M9", 370.000, 290.000],
-    ["M9", 370.000, 293.000],
-    ["M9", 370.000, 296.000],
-    ["M9", 370.000, 324.000],
-    ["M9", 370.000, 327.000],
-    ["M9", 370.000, 330.000],
-    ["M9", 370.000, 333.000],
-    ["M9", 370.000, 336.000],
-    ["M9", 410.000, 10.000],
-    ["M9", 410.000, 13.000],
-    ["M9", 410.000, 16.000],
-    ["M9", 410.000, 44.000],
-    ["M9", 410.000, 47.000],
-    ["M9", 410.000, 50.000],
-    ["M9", 410.000, 53.000],
-    ["M9", 410.000, 56.000],
-    ["M9", 410.000, 84.000],
-    ["M9", 410.000, 87.000],
-    ["M9", 410.000, 90.000],
-    ["M9", 410.000, 93.000],
-    ["M9", 410.000, 96.000],
-    ["M9", 410.000, 124.000],
-    ["M9", 410.000, 127.000],
-    ["M9", 410.000, 130.000],
-    ["M9", 410.000, 133.000],
-    ["M9", 410.000, 136.000],
-    ["M9", 410.000, 164.000],
-    ["M9", 410.000, 167.000],
-    ["M9", 410.000, 170.000],
-    ["M9", 410.000, 173.000],
-    ["M9", 410.000, 176.000],
-    ["M9", 410.000, 204.000],
-    ["M9", 410.000, 207.000],
-    ["M9", 410.000, 210.000],
-    ["M9", 410.000, 213.000],
-    ["M9", 410.000, 216.000],
-    ["M9", 410.000, 244.000],
-    ["M9", 410.000, 247.000],
-    ["M9", 410.000, 250.000],
-    ["M9", 410.000, 253.000],
-    ["M9", 410.000, 256.000],
-    ["M9", 410.000, 284.000],
-    ["M9", 410.000, 287.000],
-    ["M9", 410.000, 290.000],
-    ["M9", 410.000, 293.000],
-    ["M9", 410.000, 296.000],
-    ["M9", 410.000, 324.000],
-    ["M9", 410.000, 327.000],
-    ["M9", 410.000, 330.000],
-    ["M9", 410.000, 333.000],
-    ["M9", 410.000, 336.000],
-    ["M9", 450.000, 10.000],
-    ["M9", 450.000, 13.000],
-    ["M9", 450.000, 16.000],
-    ["M9", 450.000, 44.000],
-    ["M9", 450.000, 47.000],
-    ["M9", 450.000, 50.000],
-    ["M9", 450.000, 53.000],
-    ["M9", 450.000, 56.000],
-    ["M9", 450.000, 84.000],
-    ["M9", 450.000, 87.000],
-    ["M9", 450.000, 90.000],
-    ["M9", 450.000, 93.000],
-    ["M9", 450.000, 96.000],
-    ["M9", 450.000, 124.000],
-    ["M9", 450.000, 127.000],
-    ["M9", 450.000, 130.000],
-    ["M9", 450.000, 133.000],
-    ["M9", 450.000, 136.000],
-    ["M9", 450.000, 164.000],
-    ["M9", 450.000, 167.000],
-    ["M9", 450.000, 170.000],
-    ["M9", 450.000, 173.000],
-    ["M9", 450.000, 176.000],
-    ["M9", 450.000, 204.000],
-    ["M9", 450.000, 207.000],
-    ["M9", 450.000, 210.000],
-    ["M9", 450.000, 213.000],
-    ["M9", 450.000, 216.000],
-    ["M9", 450.000, 244.000],
-    ["M9", 450.000, 247.000],
-    ["M9", 450.000, 250.000],
-    ["M9", 450.000, 253.000],
-    ["M9", 450.000, 256.000],
-    ["M9", 450.000, 284.000],
-    ["M9", 450.000, 287.000],
-    ["M9", 450.000, 290.000],
-    ["M9", 450.000, 293.000],
-    ["M9", 450.000, 296.000],
-    ["M9", 450.000, 324.000],
-    ["M9", 450.000, 327.000],
-    ["M9", 450.000, 330.000],
-    ["M9", 450.000, 333.000],
-    ["M9", 450.000, 336.000],
-    ["M9", 490.000, 10.000],
-    ["M9", 490.000, 13.000],
-    ["M9", 490.000, 16.000],
-    ["M9", 490.000, 44.000],
-    ["M9", 490.000, 47.000],
-    ["M9", 490.000, 50.000],
-    ["M9", 490.000, 53.000],
-    ["M9", 490.000, 56.000],
-    ["M9", 490.000, 84.000],
-    ["M9", 490.000, 87.000],
-    ["M9", 490.000, 90.000],
-    ["M9", 490.000, 93.000],
-    ["M9", 490.000, 96.000],
-    ["M9", 490.000, 124.000],
-    ["M9", 490.000, 127.000],
-    ["M9", 490.000, 130.000],
-    ["M9", 490.000, 133.000],
-    ["M9", 490.000, 136.000],
-    ["M9", 490.000, 164.000],
-    ["M9", 490.000, 167.000],
-    ["M9", 490.000, 170.000],
-    ["M9", 490.000, 173.000],
-    ["M9", 490.000, 176.000],
-    ["M9", 490.000, 204.000],
-    ["M9", 490.000, 207.000],
-    ["M9", 490.000, 210.000],
-    ["M9", 490.000, 213.000],
-    ["M9", 490.000, 216.000],
-    ["M9", 490.000, 244.000],
-    ["M9", 490.000, 247.000],
-    ["M9", 490.000, 250.000],
-    ["M9", 490.000, 253.000],
-    ["M9", 490.000, 256.000],
-    ["M9", 490.000, 284.000],
-    ["M9", 490.000, 287.000],
-    ["M9", 490.000, 290.000],
-    ["M9", 490.000, 293.000],
-    ["M9", 490.000, 296.000],
-    ["M9", 490.000, 324.000],
-    ["M9", 490.000, 327.000],
-    ["M9", 490.000, 330.000],
-    ["M9", 490.000, 333.000],
-    ["M9", 490.000, 336.000],
-    ["M9", 530.000, 10.000],
-    ["M9", 530.000, 13.000],
-    ["M9", 530.000, 16.000],
-    ["M9", 530.000, 44.000],
-    ["M9", 530.000, 47.000],
-    ["M9", 530.000, 50.000],
-    ["M9", 530.000, 53.000],
-    ["M9", 530.000, 56.000],
-    ["M9", 530.000, 84.000],
-    ["M9", 530.000, 87.000],
-    ["M9", 530.000, 90.000],
-    ["M9", 530.000, 93.000],
-    ["M9", 530.000, 96.000],
-    ["M9", 530.000, 124.000],
-    ["M9", 530.000, 127.000],
-    ["M9", 530.000, 130.000],
-    ["M9", 530.000, 133.000],
-    ["M9", 530.000, 136.000],
-    ["M9", 530.000, 164.000],
-    ["M9", 530.000, 167.000],
-    ["M9", 530.000, 170.000],
-    ["M9", 530.000, 173.000],
-    ["M9", 530.000, 176.000],
-    ["M9", 530.000, 204.000],
-    ["M9", 530.000, 207.000],
-    ["M9", 530.000, 210.000],
-    ["M9", 530.000, 213.000],
-    ["M9", 530.000, 216.000],
-    ["M9", 530.000, 244.000],
-    ["M9", 530.000, 247.000],
-    ["M9", 530.000, 250.000],
-    ["M9", 530.000, 253.000],
-    ["M9", 530.000, 256.000],
-    ["M9", 530.000, 284.000],
-    ["M9", 530.000, 287.000],
-    ["M9", 530.000, 290.000],
-    ["M9", 530.000, 293.000],
-    ["M9", 530.000, 296.000],
-    ["M9", 530.000, 324.000],
-    ["M9", 530.000, 327.000],
-    ["M9", 530.000, 330.000],
-    ["M9", 530.000, 333.000],
-    ["M9", 530.000, 336.000],
-    ["M9", 570.000, 10.000],
-    ["M9", 570.000, 13.000],
-    ["M9", 570.000, 16.000],
-    ["M9", 570.000, 44.000],
-    ["M9", 570.000, 47.000],
-    ["M9", 570.000, 50.000],
-    ["M9", 570.000, 53.000],
-    ["M9", 570.000, 56.000],
-    ["M9", 570.000, 84.000],
-    ["M9", 570.000, 87.000],
-    ["M9", 570.000, 90.000],
-    ["M9", 570.000, 93.000],
-    ["M9", 570.000, 96.000],
-    ["M9", 570.000, 124.000],
-    ["M9", 570.000, 127.000],
-    ["M9", 570.000, 130.000],
-    ["M9", 570.000, 133.000],
-    ["M9", 570.000, 136.000],
-    ["M9", 570.000, 164.000],
-    ["M9", 570.000, 167.000],
-    ["M9", 570.000, 170.000],
-    ["M9", 570.000, 173.000],
-    ["M9", 570.000, 176.000],
-    ["M9", 570.000, 204.000],
-    ["M9", 570.000, 207.000],
-    ["M9", 570.000, 210.000],
-    ["M9", 570.000, 213.000],
-    ["M9", 570.000, 216.000],
-    ["M9", 570.000, 244.000],
-    ["M9", 570.000, 247.000],
-    ["M9", 570.000, 250.000],
-    ["M9", 570.000, 253.000],
-    ["M9", 570.000, 256.000],
-    ["M9", 570.000, 284.000],
-    ["M9", 570.000, 287.000],
-    ["M9", 570.000, 290.000],
-    ["M9", 570.000, 293.000],
-    ["M9", 570.000, 296.000],
-    ["M9", 570.000, 324.000],
-    ["M9", 570.000, 327.000],
-    ["M9", 570.000, 330.000],
-    ["M9", 570.000, 333.000],
-    ["M9", 570.000, 336.000],
-    ["M9", 610.000, 10.000],
-    ["M9", 610.000, 13.000],
-    ["M9", 610.000, 16.000],
-    ["M9", 610.000, 44.000],
-    ["M9", 610.000, 47.000],
-    ["M9", 610.000, 50.000],
-    ["M9", 610.000, 53.000],
-    ["M9", 610.000, 56.000],
-    ["M9", 610.000, 84.000],
-    ["M9", 610.000, 87.000],
-    ["M9", 610.000, 90.000],
-    ["M9", 610.000, 93.000],
-    ["M9", 610.000, 96.000],
-    ["M9", 610.000, 124.000],
-    ["M9", 610.000, 127.000],
-    ["M9", 610.000, 130.000],
-    ["M9", 610.000, 133.000],
-    ["M9", 610.000, 136.000],
-    ["M9", 610.000, 164.000],
-    ["M9", 610.000, 167.000],
-    ["M9", 610.000, 170.000],
-    ["M9", 610.000, 173.000],
-    ["M9", 610.000, 176.000],
-    ["M9", 610.000, 204.000],
-    ["M9", 610.000, 207.000],
-    ["M9", 610.000, 210.000],
-    ["M9", 610.000, 213.000],
-    ["M9", 610.000, 216.000],
-    ["M9", 610.000, 244.000],
-    ["M9", 610.000, 247.000],
-    ["M9", 610.000, 250.000],
-    ["M9", 610.000, 253.000],
-    ["M9", 610.000, 256.000],
-    ["M9", 610.000, 284.000],
-    ["M9", 610.000, 287.000],
-    ["M9", 610.000, 290.000],
-    ["M9", 610.000, 293.000],
-    ["M9", 610.000, 296.000],
-    ["M9", 610.000, 324.000],
-    ["M9", 610.000, 327.000],
-    ["M9", 610.000, 330.000],
-    ["M9", 610.000, 333.000],
-    ["M9", 610.000, 336.000],
-    ["M9", 650.000, 10.000],
-    ["M9", 650.000, 13.000],
-    ["M9", 650.000, 16.000],
-    ["M9", 650.000, 44.000],
-    ["M9", 650.000, 47.000],
-    ["M9", 650.000, 50.000],
-    ["M9", 650.000, 53.000],
-    ["M9", 650.000, 56.000],
-    ["M9", 650.000, 84.000],
-    ["M9", 650.000, 87.000],
-    ["M9", 650.000, 90.000],
-    ["M9", 650.000, 93.000],
-    ["M9", 650.000, 96.000],
-    ["M9", 650.000, 124.000],
-    ["M9", 650.000, 127.000],
-    ["M9", 650.000, 130.000],
-    ["M9", 650.000, 133.000],
-    ["M9", 650.000, 136.000],
-    ["M9", 650.000, 164.000],
-    ["M9", 650.000, 167.000],
-    ["M9", 650.000, 170.000],
-    ["M9", 650.000, 173.000],
-    ["M9", 650.000, 176.000],
-    ["M9", 650.000, 204.000],
-    ["M9", 650.000, 207.000],
-    ["M9", 650.000, 210.000],
-    ["M9", 650.000, 213.000],
-    ["M9", 650.000, 216.000],
-    ["M9", 650.000, 244.000],
-    ["M9", 650.000, 247.000],
-    ["M9", 650.000, 250.000],
-    ["M9", 650.000, 253.000],
-    ["M9", 650.000, 256.000],
-    ["M9", 650.000, 284.000],
-    ["M9", 650.000, 287.000],
-    ["M9", 650.000, 290.000],
-    ["M9", 650.000, 293.000],
-    ["M9", 650.000, 296.000],
-    ["M9", 650.000, 324.000],
-    ["M9", 650.000, 327.000],
-    ["M9", 650.000, 330.000],
-    ["M9", 650.000, 333.000],
-    ["M9", 650.000, 336.000]
+    ["M9", 7.500, 7.000],
+    ["M9", 7.500, 10.000],
+    ["M9", 7.500, 13.000],
+    ["M9", 7.500, 16.000],
+    ["M9", 7.500, 44.000],
+    ["M9", 7.500, 47.000],
+    ["M9", 7.500, 50.000],
+    ["M9", 7.500, 53.000],
+    ["M9", 7.500, 56.000],
+    ["M9", 7.500, 84.000],
+    ["M9", 7.500, 87.000],
+    ["M9", 7.500, 90.000],
+    ["M9", 7.500, 93.000],
+    ["M9", 7.500, 96.000],
+    ["M9", 7.500, 124.000],
+    ["M9", 7.500, 127.000],
+    ["M9", 7.500, 130.000],
+    ["M9", 7.500, 133.000],
+    ["M9", 7.500, 136.000],
+    ["M9", 7.500, 164.000],
+    ["M9", 7.500, 167.000],
+    ["M9", 7.500, 170.000],
+    ["M9", 7.500, 173.000],
+    ["M9", 7.500, 176.000],
+    ["M9", 7.500, 204.000],
+    ["M9", 7.500, 207.000],
+    ["M9", 7.500, 210.000],
+    ["M9", 7.500, 213.000],
+    ["M9", 7.500, 216.000],
+    ["M9", 7.500, 244.000],
+    ["M9", 7.500, 247.000],
+    ["M9", 7.500, 250.000],
+    ["M9", 7.500, 253.000],
+    ["M9", 7.500, 256.000],
+    ["M9", 7.500, 284.000],
+    ["M9", 7.500, 287.000],
+    ["M9", 7.500, 290.000],
+    ["M9", 7.500, 293.000],
+    ["M9", 7.500, 296.000],
+    ["M9", 7.500, 324.000],
+    ["M9", 7.500, 327.000],
+    ["M9", 7.500, 330.000],
+    ["M9", 7.500, 333.000],
+    ["M9", 7.500, 336.000],
+    ["M9", 47.500, 7.000],
+    ["M9", 47.500, 10.000],
+    ["M9", 47.500, 13.000],
+    ["M9", 47.500, 16.000],
+    ["M9", 47.500, 44.000],
+    ["M9", 47.500, 47.000],
+    ["M9", 47.500, 50.000],
+    ["M9", 47.500, 53.000],
+    ["M9", 47.500, 56.000],
+    ["M9", 47.500, 84.000],
+    ["M9", 47.500, 87.000],
+    ["M9", 47.500, 90.000],
+    ["M9", 47.500, 93.000],
+    ["M9", 47.500, 96.000],
+    ["M9", 47.500, 124.000],
+    ["M9", 47.500, 127.000],
+    ["M9", 47.500, 130.000],
+    ["M9", 47.500, 133.000],
+    ["M9", 47.500, 136.000],
+    ["M9", 47.500, 164.000],
+    ["M9", 47.500, 167.000],
+    ["M9", 47.500, 170.000],
+    ["M9", 47.500, 173.000],
+    ["M9", 47.500, 176.000],
+    ["M9", 47.500, 204.000],
+    ["M9", 47.500, 207.000],
+    ["M9", 47.500, 210.000],
+    ["M9", 47.500, 213.000],
+    ["M9", 47.500, 216.000],
+    ["M9", 47.500, 244.000],
+    ["M9", 47.500, 247.000],
+    ["M9", 47.500, 250.000],
+    ["M9", 47.500, 253.000],
+    ["M9", 47.500, 256.000],
+    ["M9", 47.500, 284.000],
+    ["M9", 47.500, 287.000],
+    ["M9", 47.500, 290.000],
+    ["M9", 47.500, 293.000],
+    ["M9", 47.500, 296.000],
+    ["M9", 47.500, 324.000],
+    ["M9", 47.500, 327.000],
+    ["M9", 47.500, 330.000],
+    ["M9", 47.500, 333.000],
+    ["M9", 47.500, 336.000],
+    ["M9", 87.500, 7.000],
+    ["M9", 87.500, 10.000],
+    ["M9", 87.500, 13.000],
+    ["M9", 87.500, 16.000],
+    ["M9", 87.500, 44.000],
+    ["M9", 87.500, 47.000],
+    ["M9", 87.500, 50.000],
+    ["M9", 87.500, 53.000],
+    ["M9", 87.500, 56.000],
+    ["M9", 87.500, 84.000],
+    ["M9", 87.500, 87.000],
+    ["M9", 87.500, 90.000],
+    ["M9", 87.500, 93.000],
+    ["M9", 87.500, 96.000],
+    ["M9", 87.500, 124.000],
+    ["M9", 87.500, 127.000],
+    ["M9", 87.500, 130.000],
+    ["M9", 87.500, 133.000],
+    ["M9", 87.500, 136.000],
+    ["M9", 87.500, 164.000],
+    ["M9", 87.500, 167.000],
+    ["M9", 87.500, 170.000],
+    ["M9", 87.500, 173.000],
+    ["M9", 87.500, 176.000],
+    ["M9", 87.500, 204.000],
+    ["M9", 87.500, 207.000],
+    ["M9", 87.500, 210.000],
+    ["M9", 87.500, 213.000],
+    ["M9", 87.500, 216.000],
+    ["M9", 87.500, 244.000],
+    ["M9", 87.500, 247.000],
+    ["M9", 87.500, 250.000],
+    ["M9", 87.500, 253.000],
+    ["M9", 87.500, 256.000],
+    ["M9", 87.500, 284.000],
+    ["M9", 87.500, 287.000],
+    ["M9", 87.500, 290.000],
+    ["M9", 87.500, 293.000],
+    ["M9", 87.500, 296.000],
+    ["M9", 87.500, 324.000],
+    ["M9", 87.500, 327.000],
+    ["M9", 87.500, 330.000],
+    ["M9", 87.500, 333.000],
+    ["M9", 87.500, 336.000],
+    ["M9", 127.500, 7.000],
+    ["M9", 127.500, 10.000],
+    ["M9", 127.500, 13.000],
+    ["M9", 127.500, 16.000],
+    ["M9", 127.500, 44.000],
+    ["M9", 127.500, 47.000],
+    ["M9", 127.500, 50.000],
+    ["M9", 127.500, 53.000],
+    ["M9", 127.500, 56.000],
+    ["M9", 127.500, 84.000],
+    ["M9", 127.500, 87.000],
+    ["M9", 127.500, 90.000],
+    ["M9", 127.500, 93.000],
+    ["M9", 127.500, 96.000],
+    ["M9", 127.500, 124.000],
+    ["M9", 127.500, 127.000],
+    ["M9", 127.500, 130.000],
+    ["M9", 127.500, 133.000],
+    ["M9", 127.500, 136.000],
+    ["M9", 127.500, 164.000],
+    ["M9", 127.500, 167.000],
+    ["M9", 127.500, 170.000],
+    ["M9", 127.500, 173.000],
+    ["M9", 127.500, 176.000],
+    ["M9", 127.500, 204.000],
+    ["M9", 127.500, 207.000],
+    ["M9", 127.500, 210.000],
+    ["M9", 127.500, 213.000],
+    ["M9", 127.500, 216.000],
+    ["M9", 127.500, 244.000],
+    ["M9", 127.500, 247.000],
+    ["M9", 127.500, 250.000],
+    ["M9", 127.500, 253.000],
+    ["M9", 127.500, 256.000],
+    ["M9", 127.500, 284.000],
+    ["M9", 127.500, 287.000],
+    ["M9", 127.500, 290.000],
+    ["M9", 127.500, 293.000],
+    ["M9", 127.500, 296.000],
+    ["M9", 127.500, 324.000],
+    ["M9", 127.500, 327.000],
+    ["M9", 127.500, 330.000],
+    ["M9", 127.500, 333.000],
+    ["M9", 127.500, 336.000],
+    ["M9", 167.500, 7.000],
+    ["M9", 167.500, 10.000],
+    ["M9", 167.500, 13.000],
+    ["M9", 167.500, 16.000],
+    ["M9", 167.500, 44.000],
+    ["M9", 167.500, 47.000],
+    ["M9", 167.500, 50.000],
+    ["M9", 167.500, 53.000],
+    ["M9", 167.500, 56.000],
+    ["M9", 167.500, 84.000],
+    ["M9", 167.500, 87.000],
+    ["M9", 167.500, 90.000],
+    ["M9", 167.500, 93.000],
+    ["M9", 167.500, 96.000],
+    ["M9", 167.500, 124.000],
+    ["M9", 167.500, 127.000],
+    ["M9", 167.500, 130.000],
+    ["M9", 167.500, 133.000],
+    ["M9", 167.500, 136.000],
+    ["M9", 167.500, 164.000],
+    ["M9", 167.500, 167.000],
+    ["M9", 167.500, 170.000],
+    ["M9", 167.500, 173.000],
+    ["M9", 167.500, 176.000],
+    ["M9", 167.500, 204.000],
+    ["M9", 167.500, 207.000],
+    ["M9", 167.500, 210.000],
+    ["M9", 167.500, 213.000],
+    ["M9", 167.500, 216.000],
+    ["M9", 167.500, 244.000],
+    ["M9", 167.500, 247.000],
+    ["M9", 167.500, 250.000],
+    ["M9", 167.500, 253.000],
+    ["M9", 167.500, 256.000],
+    ["M9", 167.500, 284.000],
+    ["M9", 167.500, 287.000],
+    ["M9", 167.500, 290.000],
+    ["M9", 167.500, 293.000],
+    ["M9", 167.500, 296.000],
+    ["M9", 167.500, 324.000],
+    ["M9", 167.500, 327.000],
+    ["M9", 167.500, 330.000],
+    ["M9", 167.500, 333.000],
+    ["M9", 167.500, 336.000],
+    ["M9", 207.500, 7.000],
+    ["M9", 207.500, 10.000],
+    ["M9", 207.500, 13.000],
+    ["M9", 207.500, 16.000],
+    ["M9", 207.500, 44.000],
+    ["M9", 207.500, 47.000],
+    ["M9", 207.500, 50.000],
+    ["M9", 207.500, 53.000],
+    ["M9", 207.500, 56.000],
+    ["M9", 207.500, 84.000],
+    ["M9", 207.500, 87.000],
+    ["M9", 207.500, 90.000],
+    ["M9", 207.500, 93.000],
+    ["M9", 207.500, 96.000],
+    ["M9", 207.500, 124.000],
+    ["M9", 207.500, 127.000],
+    ["M9", 207.500, 130.000],
+    ["M9", 207.500, 133.000],
+    ["M9", 207.500, 136.000],
+    ["M9", 207.500, 164.000],
+    ["M9", 207.500, 167.000],
+    ["M9", 207.500, 170.000],
+    ["M9", 207.500, 173.000],
+    ["M9", 207.500, 176.000],
+    ["M9", 207.500, 204.000],
+    ["M9", 207.500, 207.000],
+    ["M9", 207.500, 210.000],
+    ["M9", 207.500, 213.000],
+    ["M9", 207.500, 216.000],
+    ["M9", 207.500, 244.000],
+    ["M9", 207.500, 247.000],
+    ["M9", 207.500, 250.000],
+    ["M9", 207.500, 253.000],
+    ["M9", 207.500, 256.000],
+    ["M9", 207.500, 284.000],
+    ["M9", 207.500, 287.000],
+    ["M9", 207.500, 290.000],
+    ["M9", 207.500, 293.000],
+    ["M9", 207.500, 296.000],
+    ["M9", 207.500, 324.000],
+    ["M9", 207.500, 327.000],
+    ["M9", 207.500, 330.000],
+    ["M9", 207.500, 333.000],
+    ["M9", 207.500, 336.000],
+    ["M9", 247.500, 7.000],
+    ["M9", 247.500, 10.000],
+    ["M9", 247.500, 13.000],
+    ["M9", 247.500, 16.000],
+    ["M9", 247.500, 44.000],
+    ["M9", 247.500, 47.000],
+    ["M9", 247.500, 50.000],
+    ["M9", 247.500, 53.000],
+    ["M9", 247.500, 56.000],
+    ["M9", 247.500, 84.000],
+    ["M9", 247.500, 87.000],
+    ["M9", 247.500, 90.000],
+    ["M9", 247.500, 93.000],
+    ["M9", 247.500, 96.000],
+    ["M9", 247.500, 124.000],
+    ["M9", 247.500, 127.000],
+    ["M9", 247.500, 130.000],
+    ["M9", 247.500, 133.000],
+    ["M9", 247.500, 136.000],
+    ["M9", 247.500, 164.000],
+    ["M9", 247.500, 167.000],
+    ["M9", 247.500, 170.000],
+    ["M9", 247.500, 173.000],
+    ["M9", 247.500, 176.000],
+    ["M9", 247.500, 204.000],
+    ["M9", 247.500, 207.000],
+    ["M9", 247.500, 210.000],
+    ["M9", 247.500, 213.000],
+    ["M9", 247.500, 216.000],
+    ["M9", 247.500, 244.000],
+    ["M9", 247.500, 247.000],
+    ["M9", 247.500, 250.000],
+    ["M9", 247.500, 253.000],
+    ["M9", 247.500, 256.000],
+    ["M9", 247.500, 284.000],
+    ["M9", 247.500, 287.000],
+    ["M9", 247.500, 290.000],
+    ["M9", 247.500, 293.000],
+    ["M9", 247.500, 296.000],
+    ["M9", 247.500, 324.000],
+    ["M9", 247.500, 327.000],
+    ["M9", 247.500, 330.000],
+    ["M9", 247.500, 333.000],
+    ["M9", 247.500, 336.000],
+    ["M9", 287.500, 7.000],
+    ["M9", 287.500, 10.000],
+    ["M9", 287.500, 13.000],
+    ["M9", 287.500, 16.000],
+    ["M9", 287.500, 44.000],
+    ["M9", 287.500, 47.000],
+    ["M9", 287.500, 50.000],
+    ["M9", 287.500, 53.000],
+    ["M9", 287.500, 56.000],
+    ["M9", 287.500, 84.000],
+    ["M9", 287.500, 87.000],
+    ["M9", 287.500, 90.000],
+    ["M9", 287.500, 93.000],
+    ["M9", 287.500, 96.000],
+    ["M9", 287.500, 124.000],
+    ["M9", 287.500, 127.000],
+    ["M9", 287.500, 130.000],
+    ["M9", 287.500, 133.000],
+    ["M9", 287.500, 136.000],
+    ["M9", 287.500, 164.000],
+    ["M9", 287.500, 167.000],
+    ["M9", 287.500, 170.000],
+    ["M9", 287.500, 173.000],
+    ["M9", 287.500, 176.000],
+    ["M9", 287.500, 204.000],
+    ["M9", 287.500, 207.000],
+    ["M9", 287.500, 210.000],
+    ["M9", 287.500, 213.000],
+    ["M9", 287.500, 216.000],
+    ["M9", 287.500, 244.000],
+    ["M9", 287.500, 247.000],
+    ["M9", 287.500, 250.000],
+    ["M9", 287.500, 253.000],
+    ["M9", 287.500, 256.000],
+    ["M9", 287.500, 284.000],
+    ["M9", 287.500, 287.000],
+    ["M9", 287.500, 290.000],
+    ["M9", 287.500, 293.000],
+    ["M9", 287.500, 296.000],
+    ["M9", 287.500, 324.000],
+    ["M9", 287.500, 327.000],
+    ["M9", 287.500, 330.000],
+    ["M9", 287.500, 333.000],
+    ["M9", 287.500, 336.000],
+    ["M9", 327.500, 7.000],
+    ["M9", 327.500, 10.000],
+    ["M9", 327.500, 13.000],
+    ["M9", 327.500, 16.000],
+    ["M9", 327.500, 44.000],
+    ["M9", 327.500, 47.000],
+    ["M9", 327.500, 50.000],
+    ["M9", 327.500, 53.000],
+    ["M9", 327.500, 56.000],
+    ["M9", 327.500, 84.000],
+    ["M9", 327.500, 87.000],
+    ["M9", 327.500, 90.000],
+    ["M9", 327.500, 93.000],
+    ["M9", 327.500, 96.000],
+    ["M9", 327.500, 124.000],
+    ["M9", 327.500, 127.000],
+    ["M9", 327.500, 130.000],
+    ["M9", 327.500, 133.000],
+    ["M9", 327.500, 136.000],
+    ["M9", 327.500, 164.000],
+    ["M9", 327.500, 167.000],
+    ["M9", 327.500, 170.000],
+    ["M9", 327.500, 173.000],
+    ["M9", 327.500, 176.000],
+    ["M9", 327.500, 204.000],
+    ["M9", 327.500, 207.000],
+    ["M9", 327.500, 210.000],
+    ["M9", 327.500, 213.000],
+    ["M9", 327.500, 216.000],
+    ["M9", 327.500, 244.000],
+    ["M9", 327.500, 247.000],
+    ["M9", 327.500, 250.000],
+    ["M9", 327.500, 253.000],
+    ["M9", 327.500, 256.000],
+    ["M9", 327.500, 284.000],
+    ["M9", 327.500, 287.000],
+    ["M9", 327.500, 290.000],
+    ["M9", 327.500, 293.000],
+    ["M9", 327.500, 296.000],
+    ["M9", 327.500, 324.000],
+    ["M9", 327.500, 327.000],
+    ["M9", 327.500, 330.000],
+    ["M9", 327.500, 333.000],
+    ["M9", 327.500, 336.000],
+    ["M9", 367.500, 7.000],
+    ["M9", 367.500, 10.000],
+    ["M9", 367.500, 13.000],
+    ["M9", 367.500, 16.000],
+    ["M9", 367.500, 44.000],
+    ["M9", 367.500, 47.000],
+    ["M9", 367.500, 50.000],
+    ["M9", 367.500, 53.000],
+    ["M9", 367.500, 56.000],
+    ["M9", 367.500, 84.000],
+    ["M9", 367.500, 87.000],
+    ["M9", 367.500, 90.000],
+    ["M9", 367.500, 93.000],
+    ["M9", 367.500, 96.000],
+    ["M9", 367.500, 124.000],
+    ["M9", 367.500, 127.000],
+    ["M9", 367.500, 130.000],
+    ["M9", 367.500, 133.000],
+    ["M9", 367.500, 136.000],
+    ["M9", 367.500, 164.000],
+    ["M9", 367.500, 167.000],
+    ["M9", 367.500, 170.000],
+    ["M9", 367.500, 173.000],
+    ["M9", 367.500, 176.000],
+    ["M9", 367.500, 204.000],
+    ["M9", 367.500, 207.000],
+    ["M9", 367.500, 210.000],
+    ["M9", 367.500, 213.000],
+    ["M9", 367.500, 216.000],
+    ["M9", 367.500, 244.000],
+    ["M9", 367.500, 247.000],
+    ["M9", 367.500, 250.000],
+    ["M9", 367.500, 253.000],
+    ["M9", 367.500, 256.000],
+    ["M9", 367.500, 284.000],
+    ["M9", 367.500, 287.000],
+    ["M9", 367.500, 290.000],
+    ["M9", 367.500, 293.000],
+    ["M9", 367.500, 296.000],
+    ["M9", 367.500, 324.000],
+    ["M9", 367.500, 327.000],
+    ["M9", 367.500, 330.000],
+    ["M9", 367.500, 333.000],
+    ["M9", 367.500, 336.000],
+    ["M9", 407.500, 7.000],
+    ["M9", 407.500, 10.000],
+    ["M9", 407.500, 13.000],
+    ["M9", 407.500, 16.000],
+    ["M9", 407.500, 44.000],
+    ["M9", 407.500, 47.000],
+    ["M9", 407.500, 50.000],
+    ["M9", 407.500, 53.000],
+    ["M9", 407.500, 56.000],
+    ["M9", 407.500, 84.000],
+    ["M9", 407.500, 87.000],
+    ["M9", 407.500, 90.000],
+    ["M9", 407.500, 93.000],
+    ["M9", 407.500, 96.000],
+    ["M9", 407.500, 124.000],
+    ["M9", 407.500, 127.000],
+    ["M9", 407.500, 130.000],
+    ["M9", 407.500, 133.000],
+    ["M9", 407.500, 136.000],
+    ["M9", 407.500, 164.000],
+    ["M9", 407.500, 167.000],
+    ["M9", 407.500, 170.000],
+    ["M9", 407.500, 173.000],
+    ["M9", 407.500, 176.000],
+    ["M9", 407.500, 204.000],
+    ["M9", 407.500, 207.000],
+    ["M9", 407.500, 210.000],
+    ["M9", 407.500, 213.000],
+    ["M9", 407.500, 216.000],
+    ["M9", 407.500, 244.000],
+    ["M9", 407.500, 247.000],
+    ["M9", 407.500, 250.000],
+    ["M9", 407.500, 253.000],
+    ["M9", 407.500, 256.000],
+    ["M9", 407.500, 284.000],
+    ["M9", 407.500, 287.000],
+    ["M9", 407.500, 290.000],
+    ["M9", 407.500, 293.000],
+    ["M9", 407.500, 296.000],
+    ["M9", 407.500, 324.000],
+    ["M9", 407.500, 327.000],
+    ["M9", 407.500, 330.000],
+    ["M9", 407.500, 333.000],
+    ["M9", 407.500, 336.000],
+    ["M9", 447.500, 7.000],
+    ["M9", 447.500, 10.000],
+    ["M9", 447.500, 13.000],
+    ["M9", 447.500, 16.000],
+    ["M9", 447.500, 44.000],
+    ["M9", 447.500, 47.000],
+    ["M9", 447.500, 50.000],
+    ["M9", 447.500, 53.000],
+    ["M9", 447.500, 56.000],
+    ["M9", 447.500, 84.000],
+    ["M9", 447.500, 87.000],
+    ["M9", 447.500, 90.000],
+    ["M9", 447.500, 93.000],
+    ["M9", 447.500, 96.000],
+    ["M9", 447.500, 124.000],
+    ["M9", 447.500, 127.000],
+    ["M9", 447.500, 130.000],
+    ["M9", 447.500, 133.000],
+    ["M9", 447.500, 136.000],
+    ["M9", 447.500, 164.000],
+    ["M9", 447.500, 167.000],
+    ["M9", 447.500, 170.000],
+    ["M9", 447.500, 173.000],
+    ["M9", 447.500, 176.000],
+    ["M9", 447.500, 204.000],
+    ["M9", 447.500, 207.000],
+    ["M9", 447.500, 210.000],
+    ["M9", 447.500, 213.000],
+    ["M9", 447.500, 216.000],
+    ["M9", 447.500, 244.000],
+    ["M9", 447.500, 247.000],
+    ["M9", 447.500, 250.000],
+    ["M9", 447.500, 253.000],
+    ["M9", 447.500, 256.000],
+    ["M9", 447.500, 284.000],
+    ["M9", 447.500, 287.000],
+    ["M9", 447.500, 290.000],
+    ["M9", 447.500, 293.000],
+    ["M9", 447.500, 296.000],
+    ["M9", 447.500, 324.000],
+    ["M9", 447.500, 327.000],
+    ["M9", 447.500, 330.000],
+    ["M9", 447.500, 333.000],
+    ["M9", 447.500, 336.000],
+    ["M9", 487.500, 7.000],
+    ["M9", 487.500, 10.000],
+    ["M9", 487.500, 13.000],
+    ["M9", 487.500, 16.000],
+    ["M9", 487.500, 44.000],
+    ["M9", 487.500, 47.000],
+    ["M9", 487.500, 50.000],
+    ["M9", 487.500, 53.000],
+    ["M9", 487.500, 56.000],
+    ["M9", 487.500, 84.000],
+    ["M9", 487.500, 87.000],
+    ["M9", 487.500, 90.000],
+    ["M9", 487.500, 93.000],
+    ["M9", 487.500, 96.000],
+    ["M9", 487.500, 124.000],
+    ["M9", 487.500, 127.000],
+    ["M9", 487.500, 130.000],
+    ["M9", 487.500, 133.000],
+    ["M9", 487.500, 136.000],
+    ["M9", 487.500, 164.000],
+    ["M9", 487.500, 167.000],
+    ["M9", 487.500, 170.000],
+    ["M9", 487.500, 173.000],
+    ["M9", 487.500, 176.000],
+    ["M9", 487.500, 204.000],
+    ["M9", 487.500, 207.000],
+    ["M9", 487.500, 210.000],
+    ["M9", 487.500, 213.000],
+    ["M9", 487.500, 216.000],
+    ["M9", 487.500, 244.000],
+    ["M9", 487.500, 247.000],
+    ["M9", 487.500, 250.000],
+    ["M9", 487.500, 253.000],
+    ["M9", 487.500, 256.000],
+    ["M9", 487.500, 284.000],
+    ["M9", 487.500, 287.000],
+    ["M9", 487.500, 290.000],
+    ["M9", 487.500, 293.000],
+    ["M9", 487.500, 296.000],
+    ["M9", 487.500, 324.000],
+    ["M9", 487.500, 327.000],
+    ["M9", 487.500, 330.000],
+    ["M9", 487.500, 333.000],
+    ["M9", 487.500, 336.000],
+    ["M9", 527.500, 7.000],
+    ["M9", 527.500, 10.000],
+    ["M9", 527.500, 13.000],
+    ["M9", 527.500, 16.000],
+    ["M9", 527.500, 44.000],
+    ["M9", 527.500, 47.000],
+    ["M9", 527.500, 50.000],
+    ["M9", 527.500, 53.000],
+    ["M9", 527.500, 56.000],
+    ["M9", 527.500, 84.000],
+    ["M9", 527.500, 87.000],
+    ["M9", 527.500, 90.000],
+    ["M9", 527.500, 93.000],
+    ["M9", 527.500, 96.000],
+    ["M9", 527.500, 124.000],
+    ["M9", 527.500, 127.000],
+    ["M9", 527.500, 130.000],
+    ["M9", 527.500, 133.000],
+    ["M9", 527.500, 136.000],
+    ["M9", 527.500, 164.000],
+    ["M9", 527.500, 167.000],
+    ["M9", 527.500, 170.000],
+    ["M9", 527.500, 173.000],
+    ["M9", 527.500, 176.000],
+    ["M9", 527.500, 204.000],
+    ["M9", 527.500, 207.000],
+    ["M9", 527.500, 210.000],
+    ["M9", 527.500, 213.000],
+    ["M9", 527.500, 216.000],
+    ["M9", 527.500, 244.000],
+    ["M9", 527.500, 247.000],
+    ["M9", 527.500, 250.000],
+    ["M9", 527.500, 253.000],
+    ["M9", 527.500, 256.000],
+    ["M9", 527.500, 284.000],
+    ["M9", 527.500, 287.000],
+    ["M9", 527.500, 290.000],
+    ["M9", 527.500, 293.000],
+    ["M9", 527.500, 296.000],
+    ["M9", 527.500, 324.000],
+    ["M9", 527.500, 327.000],
+    ["M9", 527.500, 330.000],
+    ["M9", 527.500, 333.000],
+    ["M9", 527.500, 336.000],
+    ["M9", 567.500, 7.000],
+    ["M9", 567.500, 10.000],
+    ["M9", 567.500, 13.000],
+    ["M9", 567.500, 16.000],
+    ["M9", 567.500, 44.000],
+    ["M9", 567.500, 47.000],
+    ["M9", 567.500, 50.000],
+    ["M9", 567.500, 53.000],
+    ["M9", 567.500, 56.000],
+    ["M9", 567.500, 84.000],
+    ["M9", 567.500, 87.000],
+    ["M9", 567.500, 90.000],
+    ["M9", 567.500, 93.000],
+    ["M9", 567.500, 96.000],
+    ["M9", 567.500, 124.000],
+    ["M9", 567.500, 127.000],
+    ["M9", 567.500, 130.000],
+    ["M9", 567.500, 133.000],
+    ["M9", 567.500, 136.000],
+    ["M9", 567.500, 164.000],
+    ["M9", 567.500, 167.000],
+    ["M9", 567.500, 170.000],
+    ["M9", 567.500, 173.000],
+    ["M9", 567.500, 176.000],
+    ["M9", 567.500, 204.000],
+    ["M9", 567.500, 207.000],
+    ["M9", 567.500, 210.000],
+    ["M9", 567.500, 213.000],
+    ["M9", 567.500, 216.000],
+    ["M9", 567.500, 244.000],
+    ["M9", 567.500, 247.000],
+    ["M9", 567.500, 250.000],
+    ["M9", 567.500, 253.000],
+    ["M9", 567.500, 256.000],
+    ["M9", 567.500, 284.000],
+    ["M9", 567.500, 287.000],
+    ["M9", 567.500, 290.000],
+    ["M9", 567.500, 293.000],
+    ["M9", 567.500, 296.000],
+    ["M9", 567.500, 324.000],
+    ["M9", 567.500, 327.000],
+    ["M9", 567.500, 330.000],
+    ["M9", 567.500, 333.000],
+    ["M9", 567.500, 336.000],
+    ["M9", 607.500, 7.000],
+    ["M9", 607.500, 10.000],
+    ["M9", 607.500, 13.000],
+    ["M9", 607.500, 16.000],
+    ["M9", 607.500, 44.000],
+    ["M9", 607.500, 47.000],
+    ["M9", 607.500, 50.000],
+    ["M9", 607.500, 53.000],
+    ["M9", 607.500, 56.000],
+    ["M9", 607.500, 84.000],
+    ["M9", 607.500, 87.000],
+    ["M9", 607.500, 90.000],
+    ["M9", 607.500, 93.000],
+    ["M9", 607.500, 96.000],
+    ["M9", 607.500, 124.000],
+    ["M9", 607.500, 127.000],
+    ["M9", 607.500, 130.000],
+    ["M9", 607.500, 133.000],
+    ["M9", 607.500, 136.000],
+    ["M9", 607.500, 164.000],
+    ["M9", 607.500, 167.000],
+    ["M9", 607.500, 170.000],
+    ["M9", 607.500, 173.000],
+    ["M9", 607.500, 176.000],
+    ["M9", 607.500, 204.000],
+    ["M9", 607.500, 207.000],
+    ["M9", 607.500, 210.000],
+    ["M9", 607.500, 213.000],
+    ["M9", 607.500, 216.000],
+    ["M9", 607.500, 244.000],
+    ["M9", 607.500, 247.000],
+    ["M9", 607.500, 250.000],
+    ["M9", 607.500, 253.000],
+    ["M9", 607.500, 256.000],
+    ["M9", 607.500, 284.000],
+    ["M9", 607.500, 287.000],
+    ["M9", 607.500, 290.000],
+    ["M9", 607.500, 293.000],
+    ["M9", 607.500, 296.000],
+    ["M9", 607.500, 324.000],
+    ["M9", 607.500, 327.000],
+    ["M9", 607.500, 330.000],
+    ["M9", 607.500, 333.000],
+    ["M9", 607.500, 336.000],
+    ["M9", 647.500, 7.000],
+    ["M9", 647.500, 10.000],
+    ["M9", 647.500, 13.000],
+    ["M9", 647.500, 16.000],
+    ["M9", 647.500, 44.000],
+    ["M9", 647.500, 47.000],
+    ["M9", 647.500, 50.000],
+    ["M9", 647.500, 53.000],
+    ["M9", 647.500, 56.000],
+    ["M9", 647.500, 84.000],
+    ["M9", 647.500, 87.000],
+    ["M9", 647.500, 90.000],
+    ["M9", 647.500, 93.000],
+    ["M9", 647.500, 96.000],
+    ["M9", 647.500, 124.000],
+    ["M9", 647.500, 127.000],
+    ["M9", 647.500, 130.000],
+    ["M9", 647.500, 133.000],
+    ["M9", 647.500, 136.000],
+    ["M9", 647.500, 164.000],
+    ["M9", 647.500, 167.000],
+    ["M9", 647.500, 170.000],
+    ["M9", 647.500, 173.000],
+    ["M9", 647.500, 176.000],
+    ["M9", 647.500, 204.000],
+    ["M9", 647.500, 207.000],
+    ["M9", 647.500, 210.000],
+    ["M9", 647.500, 213.000],
+    ["M9", 647.500, 216.000],
+    ["M9", 647.500, 244.000],
+    ["M9", 647.500, 247.000],
+    ["M9", 647.500, 250.000],
+    ["M9", 647.500, 253.000],
+    ["M9", 647.500, 256.000],
+    ["M9", 647.500, 284.000],
+    ["M9", 647.500, 287.000],
+    ["M9", 647.500, 290.000],
+    ["M9", 647.500, 293.000],
+    ["M9", 647.500, 296.000],
+    ["M9", 647.500, 324.000],
+    ["M9", 647.500, 327.000],
+    ["M9", 647.500, 330.000],
+    ["M9", 647.500, 333.000],
+    ["M9", 647.500, 336.000]
 ]
 sources.VSS = [
     ["M9", 5.000, 24.000],
