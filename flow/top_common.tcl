@@ -280,20 +280,20 @@ proc strap_offset {length width spacing pitch step} {
     error "straps: no offset keeps them $strap_edge_clearance um from both edges"
 }
 
-proc m5_offset {} {
-    global m5_width m5_spacing m5_pitch m5_offset_step
+proc m3_offset {} {
+    global m3_width m3_spacing m3_pitch m3_offset_step
     set width [ord::dbu_to_microns [[[block] getDieArea] dx]]
-    strap_offset $width $m5_width $m5_spacing $m5_pitch $m5_offset_step
+    strap_offset $width $m3_width $m3_spacing $m3_pitch $m3_offset_step
 }
 
 # ----------------------------------------------------------------------------
-# Pins clear of the M5 straps
+# Pins clear of the M3 straps
 # ----------------------------------------------------------------------------
 # As place_level_pins, but the north and south edges are closed to pins over
-# each M5 strap of the power grid, which runs out to both edges: a pin there
+# each M3 strap of the power grid, which runs out to both edges: a pin there
 # lay on the strap's metal (apb_prdata[13] on VSS)
 proc place_top_pins {} {
-    global m5_width m5_spacing m5_pitch
+    global m3_width m3_spacing m3_pitch
     set die [[block] getDieArea]
     set width [ord::dbu_to_microns [$die dx]]
     set height [ord::dbu_to_microns [$die dy]]
@@ -315,10 +315,10 @@ proc place_top_pins {} {
     if {[llength $loose]} { error "pins: no group holds [lrange $loose 0 9]" }
 
     set excludes {}
-    for {set x [m5_offset]} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
-        foreach strap [list $x [expr {$x + $m5_width + $m5_spacing}]] {
+    for {set x [m3_offset]} {$x < $width} {set x [expr {$x + $m3_pitch}]} {
+        foreach strap [list $x [expr {$x + $m3_width + $m3_spacing}]] {
             set from [format %.3f [expr {max(0.0, $strap - $::pin_strap_clearance)}]]
-            set to   [format %.3f [expr {min($width, $strap + $m5_width + $::pin_strap_clearance)}]]
+            set to   [format %.3f [expr {min($width, $strap + $m3_width + $::pin_strap_clearance)}]]
             lappend excludes -exclude top:$from-$to -exclude bottom:$from-$to
         }
     }

@@ -13,26 +13,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Top's own area: rails, M5 and M6 straps
+# Top's own area: rails, M3 and M6 straps
 # ----------------------------------------------------------------------------
-# The slices' obstructions cut the M5 and M6 straps. Both have wide pitches,
-# because the spine's buses need M4 and M6, and every M5 strap takes a via
-# stack from the rails through M3 and M4 in each row.
+# The slices' obstructions cut the M3 and M6 straps. The rails join the M3
+# straps by V2 alone, so the straps take no M4 track. M5 straps took one in
+# each row: at the kit's global-route adjustment every M5 strap column in
+# the spine stood at 94% of M4, and the spine overflowed there.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set m5_offset [m5_offset]
-add_pdn_stripe -grid top -layer M3 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+set m3_offset [m3_offset]
+add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing $m3_spacing -pitch $m3_pitch -offset $m3_offset
 
 # The M6 pairs keep strap_edge_clearance from the north and south edges,
 # where the APB and test pins come in on M5 and M7: a strap at the north
-# edge left 44 router markers between those pins' vias and VSS
+# edge left 44 router markers between those pins' vias and VSS. One pair in
+# 17.28 um leaves the spine's buses more of M6 than one in 8.64 um did.
 set die_h [ord::dbu_to_microns [[[block] getDieArea] dy]]
 set m6_pitch 17.28
 set m6_width 0.288
 set m6_spacing 4.032
 set m6_offset [strap_offset $die_h $m6_width $m6_spacing $m6_pitch 0.064]
-puts "pdn: M5 straps from $m5_offset um, M6 straps from $m6_offset um"
+puts "pdn: M3 straps from $m3_offset um, M6 straps from $m6_offset um"
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # ----------------------------------------------------------------------------
@@ -67,6 +69,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $centre_spacing -pi
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
+# One row of cuts from M3 to M6: the full stack's M4 and M5 pads, 0.288 um
+# high, closed the spine's M4 at every crossing
 add_pdn_connect -grid top -layers {M3 M6} -max_rows 1
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $stack_cut_pitch

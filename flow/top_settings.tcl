@@ -103,19 +103,19 @@ set bump_pitch     40.0
 set bump_pad       16.0
 set bump_points    {-6.0 -3.0 0.0 3.0 6.0}
 
-# M5 straps over the top's own area; pins keep this far from them
-set m5_width       0.09
-set m5_spacing     4.2
-set m5_pitch       8.64
+# M3 straps over the top's own area; pins keep this far from them
+set m3_width       0.09
+set m3_spacing     4.2
+set m3_pitch       8.64
 set pin_strap_clearance 0.3
 
-# Least distance of the M5 straps from the west and east edges, and of the
+# Least distance of the M3 straps from the west and east edges, and of the
 # M6 straps from the north and south edges, where the pins come in. Each
-# layer's offset is the first one, in steps of its track pitch, that keeps
-# it. An M5 strap at the east edge (offset 1.5 um) put its via stacks among
+# layer's offset is the first one, in steps of the given size, that keeps
+# it. A strap at the east edge (offset 1.5 um) put its via stacks among
 # the walk response pins on M4, and left 575 router markers there.
 set strap_edge_clearance 2.0
-set m5_offset_step 0.048
+set m3_offset_step 0.048
 
 # Cut pitch of the vias from M6 to M7, and of those from M7 up: the
 # generated arrays stand closer than the deck's 45 nm between V6, V7 and
@@ -131,11 +131,9 @@ set stack_cut_pitch 0.114
 set route_layers      M2-M7
 set route_adjustment  0.25
 
-# The layout's own global route keeps less back, as the slice does: at 0.25
-# the spine kept 75 gcell edges one or two tracks over, at 0.20 on M2 and
-# 0.15 above it 7, and at 0.15 and 0.10 one or two, at the mouth of the
-# north middle channel, where the APB's wires turn into the spine
-set grt_adjustment    {M2 0.10 M3-M7 0.05}
+# The layout's own global route keeps a fifth of M2 and 15% above it back
+# for the detailed router and later ECOs
+set grt_adjustment    {M2 0.20 M3-M7 0.15}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -187,7 +185,7 @@ set route_hold_margin  5
 # The routed top's ECO repairs setup below this slack on extracted wires.
 # Sign-off counts the port budgets from a register nearer its own mean
 # arrival, and read the last input path 5.5 ps worse than the flow did.
-set eco_setup_margin   15
+set eco_setup_margin   40
 
 # ----------------------------------------------------------------------------
 # Finish
