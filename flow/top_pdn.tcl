@@ -27,10 +27,9 @@ add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing $m3_spacing -pitch 
 
 # The M6 pairs keep strap_edge_clearance from the north and south edges,
 # where the APB and test pins come in on M5 and M7: a strap at the north
-# edge left 44 router markers between those pins' vias and VSS. One pair in
-# 17.28 um leaves the spine's buses more of M6 than one in 8.64 um did.
+# edge left 44 router markers between those pins' vias and VSS
 set die_h [ord::dbu_to_microns [[[block] getDieArea] dy]]
-set m6_pitch 17.28
+set m6_pitch 8.64
 set m6_width 0.288
 set m6_spacing 4.032
 set m6_offset [strap_offset $die_h $m6_width $m6_spacing $m6_pitch 0.064]
