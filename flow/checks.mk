@@ -401,7 +401,7 @@ check-workload-bad:
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
-              design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing \
+              design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing toplevel-dr09 \
               macro-map top-supply-pins workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
