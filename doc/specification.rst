@@ -674,32 +674,32 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2. The grid of section 5.4 then added M7 straps over the spine, and on run T7 (commit 34032e5) the check leaves 4 gcell edges on M4 and 1 on M6 one track over, in the spine's outer rows at x 275, 349 and 362 um. The same netlist on the earlier grid passes, so the M7 straps cause it, and the case is open. The following table gives the spine's tracks at that check, summed over its gcells.
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2, and failed on run T7 with 4 gcell edges on M4 and 1 on M6 one track over. Those edges stood in the gcell columns of the top's M5 straps, whose via stacks from the rails took an M4 track in every row and filled 94% of M4 there, against 81% beside them. The top's own vertical straps are therefore on M3, joined to the rails by V2 alone and to the M6 straps by stacks with a single row of cuts (section 5.4). On grid G8 (commit 2afdb66) the check passes, and the same placement routes without overflow up to an adjustment of 0.32 (Kokshetau-DTC runs, spine record). The following table gives the spine's tracks at the check on G8, summed over its gcells.
 
 +----------+--------------+---------------+---------------+----------+----------+
 | Layer    | Direction    | Capacity      | Usage         | Share    | Overflow |
 +==========+==============+===============+===============+==========+==========+
-| M2       | horizontal   | 1,403,350     | 975,874       | 70%      | 0        |
+| M2       | horizontal   | 1,403,350     | 985,279       | 70%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
-| M3       | vertical     | 1,504,570     | 661,909       | 44%      | 0        |
+| M3       | vertical     | 1,504,570     | 647,909       | 43%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
-| M4       | horizontal   | 1,128,205     | 805,422       | 71%      | 0        |
+| M4       | horizontal   | 1,128,205     | 803,562       | 71%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
-| M5       | vertical     | 1,130,529     | 463,431       | 41%      | 0        |
+| M5       | vertical     | 1,130,535     | 429,551       | 38%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
-| M6       | horizontal   | 846,430       | 651,445       | 77%      | 0        |
+| M6       | horizontal   | 846,430       | 658,833       | 78%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
-| M7       | vertical     | 846,326       | 364,336       | 43%      | 0        |
+| M7       | vertical     | 846,326       | 393,120       | 46%      | 0        |
 +----------+--------------+---------------+---------------+----------+----------+
 
-The layout's own global route, after the clock tree and its repairs, keeps 10% of M2 and 5% of M3 to M7 back for the detailed router, less than the kit's 25%, and leaves that little room for a later ECO. Larger margins leave gcell edges over capacity on run TS1 in two places outside the spine's middle. At 0.25 on every layer, 31 edges stand in the gcell column 7 um east of the north middle channel, whose M3 and M4 tracks the via stacks of an M5 strap pair take. At 0.20 on M2 and 0.15 above, and at 0.15 and 0.10, one and two edges stand at the west edge (x 4 um), where the tl pins cross the via stacks of the first M9 strap. The margins stay at 0.10 and 0.05 until those two places have room. With them, run TS1 routed with no marker and met setup by 30.3 ps and hold by 4.3 ps without an ECO.
+The layout's own global route, after the clock tree and its repairs, keeps 20% of M2 and 15% of M3 to M7 back for the detailed router and for later ECOs. On TS1, with the M5 straps, these margins left one gcell edge over at the west edge, and the route ran at 10% and 5%. On G8 both global routes of the layout pass at 20% and 15%. The detours that the larger margins cause are repaired on the routed top's extracted wires, where the ECO repairs setup below a slack of 40 ps.
 
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.6 um straps, one of each rail every 10 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Over its own area it has M1, M2, M5 and M6 as well. The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.2 um straps, one of each rail every 5 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Each M7 strap joins M8 every 5 um. Over its own area the top has M1 and M2 rails, M3 straps of 0.09 um in pairs every 8.64 um and M6 straps of 0.288 um in pairs every 8.64 um. The M3 straps take no M4 track (section 5.3). The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on layout G2, with each slice drawing its own 46.8 mW, measured 1.69% (11.8 mV) on VDD and 1.64% (11.4 mV) on VSS, so the top misses its share and the two levels add to 2.07% and 2.03% (Kokshetau-DTC runs, top power grid record).
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on grid G8, with each slice drawing its own 46.8 mW, measured 1.34% (9.35 mV) on VDD and 1.31% (9.20 mV) on VSS, and the two levels add to 1.72% and 1.70% (Kokshetau-DTC runs, top power grid record). On grid G2 the M7 strap between its joints to a mesh of 10 um pitch had left the top at 1.69% and 1.64%.
 
 6 Clocks, resets and test
 =========================
@@ -920,8 +920,8 @@ The main budgets are collected in the following table.
 |                    |                                    | cycle                    |
 +--------------------+------------------------------------+--------------------------+
 | Spine wires        | 1,323 at the widest column         | No overflow on M4 and M6 |
-|                    | boundary, 5 gcell edges one track  | in the spine, met on run |
-|                    | over at 0.25 (section 5.3)         | TS1, missed on run T7    |
+|                    | boundary, no gcell edge over at    | in the spine, met on     |
+|                    | 0.25 on grid G8 (section 5.3)      | grid G8                  |
 +--------------------+------------------------------------+--------------------------+
 | Port budgets       | ``tl_`` 500 ps, tl_wr_data 625 ps, | The specification's      |
 |                    | ``sch_`` and ``walk_`` 560 ps,     |                          |
@@ -934,8 +934,8 @@ The main budgets are collected in the following table.
 | Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
 +--------------------+------------------------------------+--------------------------+
 | Static IR drop     | 0.5% in the slice (0.39% measured, | 2% per rail in all       |
-|                    | run S7), 1.5% at the top (1.69%    |                          |
-|                    | measured, layout G2, section 5.4)  |                          |
+|                    | run S7), 1.5% at the top (1.34%    |                          |
+|                    | measured, grid G8, section 5.4)    |                          |
 +--------------------+------------------------------------+--------------------------+
 | SLVT cells         | At most 35% at each level          | The specification's      |
 +--------------------+------------------------------------+--------------------------+

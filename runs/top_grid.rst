@@ -192,3 +192,81 @@ and 0.03 points.
   +4.8 ps, 0 router markers); a sign-off run of slack and electrical on it
   (``build/signoff/slack_g2``) had not finished when this record was written. The router used
   more M7 in G1 than in T6 (76,703 against 51,700 um of wire).
+
+8 Grid G8: the drop met
+=======================
+
+The current files of ir_3 (section 5) put about 4 mV of the worst slice terminal's 11.8 mV in
+the M7 strap on the slice column's centre line, between its joints to M8. With M8 one strap of
+each rail every 10 um, each joint feeds about 4.5 mA of the 67 mA that a slice draws on a rail,
+and the strap (0.74 ohm per um) carries it up to 5 um to the pins between two joints. Another
+1 to 3 mV lay in M8, carrying each joint's current up to 5 um from the nearest M9 strap.
+
+Layout G4 sets the M8 and M9 straps to 1.2 um, one of each rail every 5 um (commit 7e3d40d). Every
+M7 strap then joins M8 every 5 um, which quarters the drop between joints, and each joint lies
+within 2.5 um of an M9 strap. M8 and M9 carry no signals, so the denser mesh costs no tracks. G3
+tried the same mesh and stopped at the layout's own global route with one spine edge over; G4
+routed, and the spine's margin is the subject of section 9. The ir runs of this section read
+the slice power of run S7, as ir_2 and ir_3 did, at ``-j 4``.
+
++--------+----------------------------------+-------------------------------+-------------------------------+
+| Run    | Layout                           | VDD                           | VSS                           |
++========+==================================+===============================+===============================+
+| ir_3   | G2 (T7)                          | 1.693%, 11.8 mV at u_slice_0  | 1.636%, 11.4 mV at u_slice_0  |
++--------+----------------------------------+-------------------------------+-------------------------------+
+| ir_g4a | G4, mesh 1.2 um every 5 um       | 1.335%, 9.35 mV at u_slice_0  | 1.314%, 9.20 mV at u_slice_3  |
++--------+----------------------------------+-------------------------------+-------------------------------+
+| ir_g5d | G4 with M3 straps and M6 straps  | 1.916%, 13.4 mV at            | 1.316%, 9.21 mV at u_slice_3  |
+|        | every 17.28 um (section 9)       | u_router.begin_tag_tap[3][7], |                               |
+|        |                                  | spine (478.3, 191.4)          |                               |
++--------+----------------------------------+-------------------------------+-------------------------------+
+| ir_g8  | G8, G4 with M3 straps and M6     | 1.336%, 9.35 mV at u_slice_0  | 1.315%, 9.20 mV at u_slice_3  |
+|        | straps every 8.64 um (section 9) |                               |                               |
++--------+----------------------------------+-------------------------------+-------------------------------+
+
+G4 and G8 meet the top's 1.5% share on both rails, and with the slice's 0.38% and 0.39% (S7) the
+sums are 1.72% and 1.70% against 2%. The worst points are still slice terminals at the middle of
+their pin rows. In G5d the spine's M6 straps stood 17.28 um apart, and a spine register at the
+north edge of the spine then drew its current along up to 8.6 um of a 90 nm M3 strap; with the
+M6 pitch back at 8.64 um in G8 the spine's cells no longer set the worst point.
+
+The sign-off drc check ran on G5d (``signoff run signoff/dtc_top.toml --only lock,design,drc
+-j 6``, 483 of 2,415 windows, 2,702 s) and passed, with no marker in any judged rule. G8 has
+the same via arrays and straps, with M6 straps twice as dense. The unjudged rules that stock
+blocks also break counted 202,580 markers in 18 rules against 208,671 in 17 on T7. The new rule
+is V3.M4.AUX.2 (451 markers), at the single-row V3 cuts of the stacks from the M3 straps to M6.
+
++----------------------+---------------------------+-----------------------------------------+
+| Parameter            | G2 (T7, commit 34032e5)   | G8 (commit 2afdb66)                     |
++======================+===========================+=========================================+
+| M8, M9 mesh          | 1.6 um, one of each rail  | 1.2 um, one of each rail every 5 um     |
+|                      | every 10 um               |                                         |
++----------------------+---------------------------+-----------------------------------------+
+| M7 straps            | 0.544 um every 20 um a    | unchanged                               |
+|                      | rail, centre pairs        |                                         |
++----------------------+---------------------------+-----------------------------------------+
+| Own area, vertical   | M5 straps of 0.12 um,     | M3 straps of 0.09 um, same pitch, joined|
+| straps               | pairs every 8.64 um,      | to the rails by V2 and to M6 by stacks  |
+|                      | stacks from the rails     | with one row of cuts                    |
++----------------------+---------------------------+-----------------------------------------+
+| Own area, M6 straps  | 0.288 um, pairs every     | unchanged                               |
+|                      | 8.64 um                   |                                         |
++----------------------+---------------------------+-----------------------------------------+
+| Bump feed points     | 731 VDD, 680 VSS          | 748 VDD, 680 VSS                        |
++----------------------+---------------------------+-----------------------------------------+
+
+9 Attempts
+==========
+
+The top's drop was attacked three times at its cause. G1 joined the slices' pins through M7
+straps under every M9 strap, G2 fed each pin row at its middle and halved the mesh pitch, and
+G4 (kept in G8) quartered the M7 strap between its joints to M8. G3 was the same idea as G4 and
+was not finished.
+
+10 Not run or still open
+========================
+
+- The drc check of G8 itself runs only in its whole sign-off; the drc run above is G5d's.
+- The ir runs read a copy of run S7's slice report, as before; make signoff reads the slice's
+  report from the same run.
+- The flow's own drop analysis was not run on any layout.

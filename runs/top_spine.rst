@@ -147,3 +147,83 @@ cross the first M9 strap's via stacks. The margins stay as they were.
   the flow in a scratch folder: with a soft blockage ("the channel
   blockage at 176.31 0 is soft") and with rows cut 5 um from the slices
   ("no rows found in the channels"). Neither bad case is kept as a test.
+
+6 The spine on the new grid (TS2)
+=================================
+
+On T7's placement the check left 4 gcell edges on M4 and 1 on M6 one track over, at x 275, 349
+and 362 um in the spine's outer rows. T7's record put this down to the M7 straps that grid G2
+runs over the spine. A scratch run on the same placement with every M7 strap and V6 array in the
+spine deleted still left 3 edges on M4 and 1 on M2, at x 349 and 202 um, so the straps were not
+the cause; they had only moved the placement.
+
+The spine's horizontal tracks summed per gcell column on T7's placement show the cause. Each M5
+strap of the top's own grid took a via stack from the rails through M3 and M4 in every row, and
+its column stood at 94% of M4 against 81% in the columns beside it::
+
+   column x um   M2           M4           M6
+   274.74        1056/1270    820/1021     661/766
+   275.31        1065/1270    960/1021     670/766    M5 strap stacks
+   348.27        1075/1270    841/1021     673/766
+   348.84        1063/1270    953/1021     679/766    M5 strap stacks
+
+Every overflowing edge lay in such a column, or in the outer rows, where M6 was 85 to 89% used
+along the slices' pin edges. The fix takes the stacks out of M4. The top's own vertical straps
+move to M3 (0.09 um, same pitch and offsets), joined to the rails by V2 alone and to the M6
+straps by stacks with one row of cuts. The following table gives the steps on the placement of
+each layout, every one at TOP_THREADS=4 from the same netlist and slice hand-off, with the
+check's overflow per layer at 0.25.
+
+=====  =====================================  =================  ==========================
+Run    Grid of the top's own area              Check at 0.25      Layout's own route
+=====  =====================================  =================  ==========================
+T7     M5 straps, M6 every 8.64 um (G2)        M4 4, M6 1         passed at 0.10 / 0.05
+G5     M3 straps, full stacks to M6            M4 1               not run
+G5c    M5 straps, M6 every 17.28 um            M2 1, M4 1         not run
+G5b    M3 straps, full stacks, M6 every        passed             7 edges over at 0.10 /
+       17.28 um                                                   0.05, at the stacks
+G5d    G5b with one row of cuts in the         passed             passed at 0.10 / 0.05
+       stacks
+G8     G5d with M6 every 8.64 um again         passed             passed at 0.20 / 0.15
+=====  =====================================  =================  ==========================
+
+In G5 and G5b the stack from an M3 strap to an M6 strap had M4 and M5 pads as high as the
+M6 strap (0.288 um), which closed six M4 tracks at each crossing: the one edge of G5 and the
+seven of G5b stand on such crossings. One row of cuts keeps those pads one track high.
+
+G8 was routed globally on its placement at larger adjustments with the check's own script
+changed only in that value: at 0.27, 0.29 and 0.32 no gcell edge of the die was over capacity,
+and at 0.40 the first edges appeared (M2, x 187 um, in the spine's middle rows).
+
+7 Global-route margins on G8
+============================
+
+With the M4 columns free, the layout's own global route keeps 20% of M2 and 15% of M3 to M7
+back for the detailed router (commit 422918f), the margins that had left one edge over at the
+west edge on TS1. G8 routed with no edge over at both global routes. At the larger margins the
+route after repair detours, and the flow's setup figure at global route fell to -170 ps on G5d;
+after detailed routing it read -30.6 ps, and the routed ECO, which now repairs setup below
+40 ps instead of 15, left +39.3 ps. The following table gives G8's stages.
+
+=========================== ========== =========== ================================
+Stage                       Setup ps   Hold ps     Note
+=========================== ========== =========== ================================
+place                       +87.4      +7.2
+cts                         -27.6      +1.8
+grt, first route            -74.5      -24.6       0 edges over
+grt, after repair           +1.1       +0.1        0 edges over
+drt                         +26.0      +3.9        0 router markers
+eco, finish                 +37.8      +3.9        243 setup buffers, 1,300 nets
+                                                   rerouted, 0 markers
+=========================== ========== =========== ================================
+
+The final setup figure of these layouts moves by tens of picoseconds with small changes of the
+grid: 47.8 ps on G4, 16.0 ps on G5c taken to finish, and 14.5 ps on G5d with the ECO margin of
+15 ps. The larger ECO margin took G5d to 38.9 ps at the old route margins.
+
+8 Not run or still open
+=======================
+
+- The scratch runs (the deleted M7 straps, the column sums and the larger adjustments) used
+  copies of the route check's script outside the repository; they are not kept.
+- G5, G5b and G5c were stopped at the check or at global route.
