@@ -20,8 +20,8 @@ report_stage top_eco_before none
 # Each check is repaired only where it misses, hold before setup as on
 # global routes: the hold repair pads with a margin of its own, and put 910
 # buffers into a top whose hold was met by 7.9 ps
-if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= 0} {
-    puts "eco: the routed top meets setup with the margin, and hold; nothing to repair"
+if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $route_hold_margin} {
+    puts "eco: the routed top meets setup and hold with their margins; nothing to repair"
     report_stage top_eco none
     save_stage top_eco
     exit 0
@@ -42,7 +42,7 @@ global_route -start_incremental
 # at once: kept from breaking setup, hold repair left -1.3 ps there with
 # 21 ps of setup slack in hand, and allowed to, it met hold by 4.9 ps and
 # setup by 12.2 ps
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $route_hold_margin} {
     repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 }
 if {[sta::worst_slack -max] < $eco_setup_margin} {

@@ -176,11 +176,13 @@ set port_gate_delay    30
 # over the Liberty checks, after the tree and on the routed top's extracted
 # wires. The slices' own trees scale more from the slow to the fast corner
 # than the top's wire-heavy one, so a tree balanced at the slow corner starts
-# them early at the fast one, and every slice output needs hold padding; the
-# smaller margin after routing keeps that padding out of the spine's tracks.
+# them early at the fast one, and every slice output needs hold padding.
+# The routed top keeps 10 ps: flat timing of both levels' netlists read an
+# input path 8 ps worse than the top's own view, because there the port
+# budget's reference register lies inside a slice.
 set setup_margin       0
 set hold_margin        10
-set route_hold_margin  5
+set route_hold_margin  10
 
 # The routed top's ECO repairs setup below this slack on extracted wires.
 # Sign-off counts the port budgets from a register nearer its own mean
