@@ -7,7 +7,7 @@ mode's worst slack at SS and hold the worst at either corner, each at the
 stage's own report (placement estimates to the tree, global-route estimates
 at global route, extracted wires from detailed route on). Overflow counts
 gcell edges over the adjusted capacity at the layout's own global route
-(M2 0.10, M3 to M7 0.05), DRC the router's markers. Area is the flow's
+(M2 0.10, M3 to M7 0.05 up to T7, 0.20 and 0.15 from T8), DRC the router's markers. Area is the flow's
 design area with the eight slices, and the utilization over the die.
 
 .. list-table::
@@ -352,12 +352,14 @@ design area with the eight slices, and the utilization over the die.
      -  
      -  
      -  
+     -  
    * -  
      -  
      - cts
      - +0.4
      - 0
      - -3.2
+     -  
      -  
      -  
      -  
@@ -370,6 +372,7 @@ design area with the eight slices, and the utilization over the die.
      - 0
      -  
      -  
+     -  
    * -  
      -  
      - drt
@@ -378,6 +381,7 @@ design area with the eight slices, and the utilization over the die.
      - -0.4
      -  
      - 0
+     -  
      -  
    * -  
      -  
@@ -388,12 +392,14 @@ design area with the eight slices, and the utilization over the die.
      -  
      - 0
      - 3,390 hold buffers
+     -  
    * -  
      -  
      - sign-off slack, electrical
      - +44.2
      -  
      - +5.8 (FF)
+     -  
      -  
      -  
      -  
@@ -406,7 +412,68 @@ design area with the eight slices, and the utilization over the die.
      -  
      -  
      -  
+     -  
 
+   * - T8
+     - grid G8 (M8 and M9 every 5 um, M3 straps), global-route margins 0.20 and 0.15, ECO margins 40 ps setup and 10 ps hold; commit 9fd27d2
+     - place
+     - +87.4
+     - 0
+     - +7.2
+     -  
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - cts
+     - -27.6
+     - -79.2
+     - +1.8
+     -  
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - grt
+     - +1.1
+     - 0
+     - +0.1
+     - 0
+     -  
+     -  
+     -  
+   * -  
+     -  
+     - drt
+     - +26.0
+     - 0
+     - +3.9
+     -  
+     - 0
+     -  
+     -  
+   * -  
+     -  
+     - eco / finish
+     - +32.6
+     - 0
+     - +11.3
+     -  
+     - 0
+     - 5,872 hold buffers in the ECO; 75,429 top cells
+     -  
+   * -  
+     -  
+     - flat timing, func
+     - +35.6
+     -  
+     - +20.3 (SS), +9.4 (FF)
+     -  
+     -  
+     -  
+     -  
 
 T1: router markers at the east edge
 ===================================
@@ -528,3 +595,39 @@ gave the same sha256 for top_finish.def and top_finish.v. Its sign-off figures a
 top_signoff_2.txt. The spine route check at the kit's 0.25 adjustment fails on T7 with 4 gcell
 edges on M4 and 1 on M6 one track over; the same netlist built on T6's grid (without the M7
 straps) passes it, so the new grid's M7 straps cause it. No further grid was tried on T7.
+
+
+T8: the grid that meets the drop, and the spine with margin
+============================================================
+
+T8 is T7's netlist on grid G8 (top_grid.rst, sections 8 and 9) with the spine's M4 freed of the
+M5 strap stacks (top_spine.rst, sections 6 and 7). Its static drop is 1.34% on VDD and 1.31% on
+VSS (ir_g8, on the same grid with the ECO's hold margin at 0), and the spine route check passes
+up to an adjustment of 0.32.
+
+Its first build (G8) repaired hold in the ECO only below 0 and ended at +3.9 ps of hold in the
+flow's view. Flat timing of both levels' netlists and parasitics (make toplevel-flat-timing) then
+failed hold at SS by 1.5 ps on an input path::
+
+   Startpoint: sch_rc_ready (input port clocked by clk)
+   Endpoint: u_egress.u_refcnt_port.u_skid.count[0]$_DFF_P_
+      701.9   input external delay, from u_slice_0/...entry_value[34]$_DFF_P_/CLK
+      841.2   data arrival time
+      842.7   data required time (capture clock 830.2, uncertainty 8.0, hold 4.5)
+     -1.5     slack (VIOLATED)
+
+The port budgets count from a register at the mean arrival of the clock. In flat timing that
+register lies inside a slice, and the same path read +6.7 ps in the flow's own view, where the
+slices are Liberty views. The ECO now repairs hold wherever the routed top is below 10 ps
+(commit 9fd27d2). The following table gives the ECO's margin against its cost.
+
+================  ============  ============  ============  ==============================
+Hold margin, ps   Hold buffers  Flow setup    Flow hold     Flat hold, SS / FF
+================  ============  ============  ============  ==============================
+0 (G8)            0             +37.8         +3.9          -1.5 / +3.9
+8                 4,770         +33.4         +8.4          +20.3 / +9.4
+10 (T8)           5,872         +32.6         +11.3         +20.3 / +9.4
+12                7,096         +32.9         +12.0         +20.3 / +9.4
+================  ============  ============  ============  ==============================
+
+The 10 ps margin leaves 2 ps over the gap seen on that path. Flat setup stays at +35.6 ps.
