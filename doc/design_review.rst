@@ -88,17 +88,19 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | the command are applied before the     |                          |            |
 |        |                                    |          | clear (MC-2).                          |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
 |        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |
 |        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25: no overflow  |            |
-|        | 1,700 wires at one cut, against    |          | response channels chained with one     | on run TS1 (commit       |            |
-|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | eeb9e5d), but 4 edges on |            |
-|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | M4 and 1 on M6 one track |            |
-|        |                                    |          | specification, section 5.2). The       | over on run T7 (commit   |            |
-|        |                                    |          | channels hold no cells, and the        | 34032e5), whose M7 grid  |            |
-|        |                                    |          | spine's rows stop 2.16 um short of the | straps cause it. Both    |            |
-|        |                                    |          | slices' pin edges (Kokshetau-DTC       | routed with no router    |            |
-|        |                                    |          | specification, section 5.2).           | marker.                  |            |
+|        | 1,700 wires at one cut, against    |          | response channels chained with one     | on run T8 (release 1.1,  |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | run R2), and none on the |            |
+|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | die up to an adjustment  |            |
+|        |                                    |          | specification, section 5.2). The       | of 0.32. Run T7 had left |            |
+|        |                                    |          | channels hold no cells, the spine's    | 5 edges one track over.  |            |
+|        |                                    |          | rows stop 2.16 um short of the slices' | Routed with no router    |            |
+|        |                                    |          | pin edges, and the top's own straps    | marker.                  |            |
+|        |                                    |          | are on M3, so that their via stacks    |                          |            |
+|        |                                    |          | leave M4 to the buses (Kokshetau-DTC   |                          |            |
+|        |                                    |          | specification, section 5.3).           |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
 |        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |
@@ -117,13 +119,14 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          |                                        | 34,000. The top is over  |            |
 |        |                                    |          |                                        | its ceiling (SP-4).      |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | Slice sign-off (run S7): | still open |
-|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | 0.39% (2.7 mV). Top ir   |            |
-|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   | check on layout G2 with  |            |
-|        | 1.6 W/mm2, so a top share of 1%    |          |                                        | bumps 40 um apart: 1.69% |            |
-|        | fails.                             |          |                                        | VDD, 1.64% VSS, over the |            |
-|        |                                    |          |                                        | 1.5% share; sums 2.07%   |            |
-|        |                                    |          |                                        | and 2.03% against 2%.    |            |
+| DR-11  | The die draws about 1.5 to 1.9     | serious  | 0.5% of the IR drop in the slice and   | Slice sign-off (run R2,  | covered    |
+|        | W/mm2. A top grid fed from bumps   |          | 1.5% at the top, with sources at bump  | as S7): 0.39% (2.7 mV).  |            |
+|        | 50 um apart drops about 1.3% at    |          | points at most 50 um apart per rail.   | Top sign-off (run R2,    |            |
+|        | 1.6 W/mm2, so a top share of 1%    |          |                                        | grid G8) with bumps 40   |            |
+|        | fails.                             |          |                                        | um apart: 1.34% VDD,     |            |
+|        |                                    |          |                                        | 1.31% VSS within the     |            |
+|        |                                    |          |                                        | 1.5% share; sums 1.72%   |            |
+|        |                                    |          |                                        | and 1.70% against 2%.    |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-12  | When the region runs dry, writes   | minor    | tl_wr_ready falls while the pointers   | test=apb                 | covered    |
 |        | keep arriving and hold remap       |          | left are no more than the writes that  |                          |            |

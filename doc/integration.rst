@@ -2,7 +2,7 @@
 Kokshetau-DTC integration notes
 ================================
 
-Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R1 is the whole make signoff of release 1.0 (commit 34032e5) from a clean checkout, whose top layout is run T7 and whose slice repeats run S7 (Kokshetau-DTC runs). The slice is signed off and the top is not (section 11).
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R2 is the whole make signoff of release 1.1 (commit 0271755) from a clean checkout, whose top layout is run T8 and whose slice repeats run S7 byte for byte (Kokshetau-DTC runs). Both levels are signed off (section 11).
 
 1 Outlines and pins
 ===================
@@ -10,7 +10,7 @@ Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice
 1.1 Top
 -------
 
-The die is 682.020 x 341.010 um (232,576 um2, 2:1, run R1). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
+The die is 682.020 x 341.010 um (232,576 um2, 2:1, run R2). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
 
 =========  ============================  ===========================  ==============
 Edge       Ports                         Span                         Pin layers
@@ -90,8 +90,8 @@ The block has one supply pair, VDD and VSS, at a nominal 0.7 V. The following ta
 ======  ============================================  =========  ================================
 Level   Connection points                             IR share   Measured
 ======  ============================================  =========  ================================
-Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       1.69% VDD, 1.64% VSS,
-        bumps 40 um apart for each rail (at most      (10.5 mV)  estimate (run R1)
+Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       1.34% VDD, 1.31% VSS,
+        bumps 40 um apart for each rail (at most      (10.5 mV)  estimate (run R2)
         50 um), the ground's rows half a pitch
         from the supply's
 Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV), estimate (run S7)
@@ -101,13 +101,13 @@ Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV),
 
 The top's bump feed points are written by make toplevel-sources into signoff/dtc_top_sources.toml, which the top's sign-off configuration includes. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate.
 
-The abstract gives every M9 strap as a port of its supply pin, and the bumps land on these ports. The following table gives the straps of run L1.
+The abstract gives every M9 strap as a port of its supply pin, and the bumps land on these ports. The following table gives the straps of run R2.
 
 ======  =======  ==========  =========  ====================  ==================
 Pin     Straps   Width       Pitch      First strap (x)       Span (y)
 ======  =======  ==========  =========  ====================  ==================
-VDD     68       1.6 um      10 um      10.0 um (centre)      9.2 to 340.8 um
-VSS     68       1.6 um      10 um      5.0 um (centre)       4.2 to 335.8 um
+VDD     135      1.2 um      5 um       7.5 um (centre)       6.9 to 338.1 um
+VSS     136      1.2 um      5 um       5.0 um (centre)       4.4 to 340.6 um
 ======  =======  ==========  =========  ====================  ==================
 
 The M9 obstruction is cut back from each strap by 1.0 um, the spacing that the kit's rules ask of a strap of that width and length. A landing within the strap therefore keeps its spacing to the obstruction, and no wire of another net fits beside the strap. The pins' shapes on M1, M2, M6 and M8 are the ends of rails and straps at the die edge and do not take bumps.
@@ -115,15 +115,15 @@ The M9 obstruction is cut back from each strap by 1.0 um, the spacing that the k
 5 Scan
 ======
 
-Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2 that the top's RTL sets, and then through a share of the top's own clk flops to scan_out[k]. Chain 4 holds the pclk flops. The following table gives the lengths of run R1 (make top-scan-sim shifted a pattern through every chain).
+Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2 that the top's RTL sets, and then through a share of the top's own clk flops to scan_out[k]. Chain 4 holds the pclk flops. The following table gives the lengths of run R2 (make top-scan-sim shifted a pattern through every chain).
 
 =====  =====  ======================  ==================  ===================
 Chain  Clock  Top flops               Slice flops         Length
 =====  =====  ======================  ==================  ===================
-0      clk    3,883                   8 x 2,231 or 2,232  21,731
-1      clk    3,883                   8 x 2,231 or 2,232  21,739
-2      clk    3,884                   8 x 2,231 or 2,232  21,740
-3      clk    3,882                   8 x 2,231 or 2,232  21,738
+0      clk    3,883                   8 x 2,231           21,731
+1      clk    3,884                   8 x 2,232           21,740
+2      clk    3,883                   8 x 2,232           21,739
+3      clk    3,882                   8 x 2,232           21,738
 4      pclk   86                      none                86
 =====  =====  ======================  ==================  ===================
 
@@ -223,18 +223,15 @@ To leave the table complete, software stops the host's requests at their source,
 11 Open items
 =============
 
-The slice is signed off (run R1, as S7). The top's whole sign-off of run R1 ends SIGNOFF OPEN, with 28 checks passed and ir open, and the following items are still open.
+Both levels are signed off in run R2: the slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, and every own check passes. The top's figures are a setup slack of +31.2 ps (func, SS) and a hold slack of +9.7 ps (FF) in its sign-off, and +35.6 ps setup with +20.3 ps (SS) and +9.4 ps (FF) hold in flat timing across the hierarchy. The following items are still open.
 
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
-Static IR drop of the top             1.69% on VDD and 1.64% on VSS against the top's 1.5% share,    R1
-                                      with each slice's 46.8 mW and bumps 40 um apart; with the
-                                      slice's 0.39%, 2.07% and 2.03% against 2%
-Spine route check at the kit's 0.25   4 gcell edges on M4 and 1 on M6 one track over, caused by the  R1
-                                      M7 grid straps over the spine; the layout's own global route
-                                      has no overflow and detailed routing no marker
 Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
+Slice abstract, supply pins           the M6 supply pins lie under the slice's M6 obstruction; the   R2
+                                      top joins them through its own grid, a chip that places the
+                                      slice alone would need the obstruction cut back
 ====================================  =============================================================  ======
 
-The top's figures of run R1 are a setup slack of +44.2 ps (func, SS) and a hold slack of +5.8 ps (FF) in its sign-off, and +35.6 ps setup with +8.5 ps (SS) and +5.9 ps (FF) hold in flat timing across the hierarchy. The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).
+The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

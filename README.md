@@ -9,18 +9,19 @@ block takes one read and one write per cycle at 800 MHz on ASAP7 with its new SR
 It has two levels: eight hardened slices (`dtc_slice`, twelve `fakeram7_128x64` each) and
 the top (`dtc_top`).
 
-![Routed top of release 1.0 with its eight slices](doc/images/top_routed.png)
+![Routed top of release 1.1 with its eight slices](doc/images/top_routed.png)
 
-Release 1.0 is commit 34032e5. Its `make signoff`, run from a clean checkout with an empty
-build folder (run R1), gives **SIGNOFF PASS** for the slice and **SIGNOFF OPEN** for the top
-(28 checks pass, ir is open), so the design is **not signed off**. The top misses its static IR
-drop share (1.69% on VDD and 1.64% on VSS against 1.5%), and the own spine route check at the
-kit's 0.25 adjustment leaves five gcell edges one track over. Both stand in `signoff/pending`
-with their figures and causes. make signoff's own run of the top's sign-off was stopped by the
-machine's memory limit while other runs went beside it; the same command then ran alone in the
-same clone and build to its end. Two own checks of run R1 failed on faults of their make rules
-(a stale required path and a missing build folder setting). They were mended in commit
-06135f5, which changes no build input, and both then passed on the same build.
+Release 1.1 is commit 0271755. Its `make signoff`, run from a clean checkout with an empty
+build folder (run R2), gives **SIGNOFF PASS** for the slice (28 checks) and **SIGNOFF PASS** for
+the top (29 checks), and all 24 own checks pass, with `signoff/pending` empty. The design is
+**signed off** at both levels. The slice's `signoff run --release` gives SIGNOFF PASS with 29
+checks. The top's `--release` run is recorded in the table below.
+
+Release 1.0 (commit 34032e5, run R1) left the top SIGNOFF OPEN on its static IR drop (1.69%
+against 1.5%) and missed the own spine route check. Release 1.1 keeps the netlists of both levels
+and the slice's layout byte for byte. It changes the top's power grid (M8 and M9 straps every 5 um
+for each rail, M3 straps in place of the top's own M5 straps), the global-route margins and the
+routed ECO's margins (`runs/top_grid.rst`, `runs/top_spine.rst`, `runs/top_runs.rst`, run T8).
 
 The RTL was frozen at commit 968177d. Two later changes are listed in the specification,
 section 10: the slice's assertions, which left its netlist byte-identical, and the slices'
@@ -29,58 +30,59 @@ scan order in the top's RTL, whose reason was the top's sign-off report.
 ## Targets and measured results
 
 The following table compares each target of the specification with the figure measured. Every
-figure comes from run R1 (commit 34032e5) unless the row names another run. The runs are
+figure comes from run R2 (commit 0271755) unless the row names another run. The runs are
 described in `runs/README.rst`, `runs/top_runs.rst` and the records named. Power and IR figures
 rest on the typical-only view of `fakeram7_128x64` and are estimates.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R1, `runs/slice_signoff_6.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | R1, `runs/top_signoff_2.txt` |
-| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +44.8 ps setup slack (func, SS) | R1, slice sign-off |
-| Hold, slice | 8 ps uncertainty at SS and FF | +7.2 ps (FF) | R1, slice sign-off |
-| Core clock, top | 800 MHz at SS | +44.2 ps setup slack (func, SS) | R1, top sign-off |
-| Hold, top | 8 ps uncertainty at SS and FF | +5.8 ps (FF) | R1, top sign-off |
-| Flat timing across the hierarchy | own check | setup +35.6 ps (SS), hold +8.5 ps (SS) and +5.9 ps (FF); shift passes | R1, `make toplevel-flat-timing` |
-| Slice utilization | 56% finished, 53.1% placed | 56.0% of a 20,644 um2 core; 53.1% placed | R1, slice sign-off; placed: e8dd912, `make slice-check` |
-| Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | R1, slice sign-off |
-| Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | R1, `make top-outline` |
-| Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | R1, `make slice-layers top-layers` |
-| SLVT share | at most 35% at each level | 0.0% and 0.0% | R1, `make slice-vt top-vt` |
-| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.7 mV), estimate | R1, slice sign-off |
-| Static IR drop, top | 1.5% share of 2% per rail | 1.69% VDD, 1.64% VSS, estimate; with the slice 2.07% and 2.03% (missed) | R1, top sign-off; `runs/top_grid.rst` |
-| Read hit latency | at most 9 cycles | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | R1, `make workload-rtl workload-netlist` |
-| Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | R1, `runs/workload_top.rst` |
-| Withdrawn 256x128 macro | absent everywhere | absent from 358 files: kit copy, every netlist, database, DEF, GDS, LEF, Liberty, SPEF and SDC of both levels | 06135f5 on R1's build, `make withdrawn-shape` |
-| Placed instances | about 200,000 estimated | 425,634 (72,546 top + 8 x 44,136), within 5% of the measured plan of 425,109 | R1, `make design-instances` |
-| Slice cells | about 23,000 estimated | 35,692 synthesized, 44,136 placed | R1, slice sign-off |
-| Top cells | about 17,000 estimated | 40,555 synthesized, 72,546 placed with 11,862 hold buffers | R1, top sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R2, `runs/slice_signoff_7.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R2, `runs/top_signoff_3.txt` |
+| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +44.8 ps setup slack (func, SS) | R2, slice sign-off |
+| Hold, slice | 8 ps uncertainty at SS and FF | +7.2 ps (FF) | R2, slice sign-off |
+| Core clock, top | 800 MHz at SS | +31.2 ps setup slack (func, SS) | R2, top sign-off |
+| Hold, top | 8 ps uncertainty at SS and FF | +9.7 ps (FF) | R2, top sign-off |
+| Flat timing across the hierarchy | own check | setup +35.6 ps (SS), hold +20.3 ps (SS) and +9.4 ps (FF); shift passes | R2, `make toplevel-flat-timing` |
+| Slice utilization | 56% finished, 53.1% placed | 56.0% of a 20,644 um2 core; 53.1% placed | R2, `make slice-check slice-check-finished` |
+| Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | R2, slice sign-off |
+| Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | R2, `make top-outline` |
+| Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | R2, `make slice-layers top-layers` |
+| SLVT share | at most 35% at each level | 0.0% and 0.0% | R2, `make slice-vt top-vt` |
+| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.7 mV), estimate | R2, slice sign-off |
+| Static IR drop, top | 1.5% share of 2% per rail | 1.34% VDD (9.35 mV), 1.31% VSS (9.20 mV), estimate; with the slice 1.72% and 1.70% | R2, top sign-off; `runs/top_grid.rst` |
+| Power | reported | slice 46.8 mW, top with its slices 391.6 mW (workload, TT), estimate | R2, sign-off |
+| Read hit latency | at most 9 cycles | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | R2, `make workload-rtl workload-netlist` |
+| Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | R2, `runs/workload_top.rst` |
+| Withdrawn 256x128 macro | absent everywhere | absent from 347 files: kit copy, every netlist, database, DEF, GDS, LEF, Liberty, SPEF and SDC of both levels | R2, `make withdrawn-shape` |
+| Placed instances | about 200,000 estimated | 428,509 (75,421 top + 8 x 44,136), within 5% of the measured plan of 425,109 | R2, `make design-instances` |
+| Slice cells | about 23,000 estimated | 35,692 synthesized, 44,136 placed | R2, slice sign-off |
+| Top cells | about 17,000 estimated | 40,555 synthesized, 75,421 placed | R2, top sign-off; `runs/top_runs.rst` (T8) |
 | Miss-status entries | 8 to 20, 16 planned | 16, the fewest that meet every target | 91e0669, `runs/mshr_sweep.rst` |
-| Coverage | 90% of lines and branches | slice 100% and 99.2%; top 99.9% and 99.4% | R1, sign-off |
-| Mutants | 85% of all, 70% of control | slice 93.3% and 90%; top 86.7% and 75% | R1, sign-off |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | R1, sign-off; `make top-equiv` |
-| Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | R1, `make slice-scan-sim top-scan-sim` |
-| Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | R1, `make slice-reset-x top-reset-x` and `-netlist` |
-| Spine routing (DR-09) | own check at the kit's 0.25 | 4 gcell edges on M4 and 1 on M6 one track over (missed) | R1 build, `make toplevel-dr09` |
+| Coverage | 90% of lines and branches | slice 100% and 99.2%; top 99.9% and 99.4% | R2, sign-off |
+| Mutants | 85% of all, 70% of control | slice 93.3% and 90%; top 86.7% and 75% | R2, sign-off |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | R2, sign-off; `make top-equiv` |
+| Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | R2, `make slice-scan-sim top-scan-sim` |
+| Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | R2, `make slice-reset-x top-reset-x` and `-netlist` |
+| Spine routing (DR-09) | own check at the kit's 0.25 | no overflow in the spine; none on the die up to an adjustment of 0.32 | R2, `make toplevel-dr09`; `runs/top_spine.rst` |
+| Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | R2, `make top-supply-pins` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 20 min 36 s for `.ci/run` in a clean clone of e8dd912 (missed) | `runs/ci_time.rst` |
-| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top not run (no time for a further 53-minute run, and its bar cannot pass while ir is open) | release 1.0, clone of R1 |
+| CI time | 20 minutes | 20 min 36 s for `.ci/run` in a clean clone of e8dd912, under the load of other runs (missed) | `runs/ci_time.rst` |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top: see below | R2 clone, `runs/slice_release_2.txt` |
 
 ## Open items
 
-- Static IR drop of the top: 1.69% and 1.64% against 1.5% after three grids (records
-  `runs/top_grid.rst`); the drop lies in the M7 straps between their M8 joints over the slices.
-- Spine route check at the kit's 0.25 adjustment: five edges one track over, caused by the M7
-  grid straps over the spine; the layout's own global route and detailed routing are clean.
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
-- CI takes longer than its 20-minute aim; the top's mutant run sets its length.
+- CI took 20 min 36 s against its 20-minute aim, with other runs on the machine; the top's mutant
+  run sets its length.
+- The slice's abstract gives its M6 supply pins under an M6 obstruction over the whole slice; the
+  top reaches them through its own grid, but a chip that uses the slice on its own would not.
 
 ## Layout
 
 | Level | Picture | Stage |
 |---|---|---|
-| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R1) |
-| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R1, T7) |
+| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R2, as S7) |
+| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R2, T8) |
 
 ## Documents
 
