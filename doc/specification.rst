@@ -875,7 +875,7 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 
 The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 425,109 placed cells within 5% either way. The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The whole design misses the estimate of about 200,000 by a factor of about 2.1, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 425,109 placed cells within 5% either way. The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.1 (run R2) places 428,509 cells, 1% over the plan, with 75,421 at the top. The whole design misses the estimate of about 200,000 by a factor of about 2.1, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
 - Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 24% to the slice's synthesized cells and 78% to the top's, where 13,070 of the 72,021 placed cells are hold buffers.

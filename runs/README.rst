@@ -6,8 +6,9 @@ Kokshetau-DTC runs
 ===============
 
 The following table lists the slice's layout runs that decided something. The top's runs T1
-to T7 have their own table in ``top_runs.rst``. Run R1 is the make signoff of release 1.0 from a
-clean checkout, which rebuilt S7 and T7 byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+to T8 have their own table in ``top_runs.rst``. Run R1 is the make signoff of release 1.0 from a
+clean checkout, which rebuilt S7 and T7 byte for byte, and run R2 that of release 1.1, which
+rebuilt S7 and T8 byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
 SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
 at global route, and DRC counts the router's markers after detailed routing. Area is the die,
 with the utilization the flow's legalizer or the own utilization check reports.
@@ -102,6 +103,15 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_abstract.rst``             | L1, the top's abstract with every M9 supply strap as a pin  |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_7.txt``          | R2, the slice's whole sign-off in the release 1.1 run       |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_3.txt``            | R2, the top's whole sign-off in the release 1.1 run (T8):   |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_3.txt``             | R2, the own checks of the release 1.1 run: all 24 pass      |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_2.txt``          | R2, the slice's release bars: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level; the
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R2's; the
 sign-off command writes it with ``--record``.

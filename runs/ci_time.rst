@@ -94,8 +94,9 @@ The 20 minutes are not met on this machine. ``make ci`` now takes as long as the
 run, and that run's build and proofs are the sign-off command's own. It took 21.8 and 23.9
 minutes here under other sessions' load, and no run was made on an idle machine.
 
-The flow does not yet stop at the placed slice for the floorplan and scan check, because of its
-utilization item. A target for the placed slice would let it stop there.
+At the time of this section the flow did not yet stop at the placed slice for the floorplan and
+scan check, because of its utilization item. Section 6 gives the placed target that lets it stop
+there.
 
 The lanes use about six threads on average (2 h 22 min of processor time in 24 minutes), most of
 them in the mutant runs, whose number of processes the sign-off command sets.
