@@ -112,6 +112,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_release_2.txt``          | R2, the slice's release bars: SIGNOFF PASS                  |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_release_1.txt``            | R2, the top's release bars: SIGNOFF PASS                    |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R2's; the
 sign-off command writes it with ``--record``.

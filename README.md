@@ -14,8 +14,8 @@ the top (`dtc_top`).
 Release 1.1 is commit 0271755. Its `make signoff`, run from a clean checkout with an empty
 build folder (run R2), gives **SIGNOFF PASS** for the slice (28 checks) and **SIGNOFF PASS** for
 the top (29 checks), and all 24 own checks pass, with `signoff/pending` empty. The design is
-**signed off** at both levels. The slice's `signoff run --release` gives SIGNOFF PASS with 29
-checks. The top's `--release` run is recorded in the table below.
+**signed off** at both levels. On the same clone and build, `signoff run --release` gives
+SIGNOFF PASS with 29 checks for the slice and SIGNOFF PASS with 30 checks for the top.
 
 Release 1.0 (commit 34032e5, run R1) left the top SIGNOFF OPEN on its static IR drop (1.69%
 against 1.5%) and missed the own spine route check. Release 1.1 keeps the netlists of both levels
@@ -67,7 +67,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | R2, `make top-supply-pins` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
 | CI time | 20 minutes | 20 min 36 s for `.ci/run` in a clean clone of e8dd912, under the load of other runs (missed) | `runs/ci_time.rst` |
-| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top: see below | R2 clone, `runs/slice_release_2.txt` |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | R2 clone, `runs/slice_release_2.txt`, `runs/top_release_1.txt` |
 
 ## Open items
 
