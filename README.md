@@ -18,8 +18,8 @@ the top (29 checks), and all 24 own checks pass, with `signoff/pending` empty. T
 SIGNOFF PASS with 29 checks for the slice and SIGNOFF PASS with 30 checks for the top.
 
 Release 1.0 (commit 34032e5, run R1) left the top SIGNOFF OPEN on its static IR drop (1.69%
-against 1.5%) and missed the own spine route check. Release 1.1 keeps the netlists of both levels
-and the slice's layout byte for byte. It changes the top's power grid (M8 and M9 straps every 5 um
+against 1.5%) and missed the own spine route check. Release 1.1 keeps the synthesized netlists of
+both levels and the slice's layout byte for byte. It changes the top's power grid (M8 and M9 straps every 5 um
 for each rail, M3 straps in place of the top's own M5 straps), the global-route margins and the
 routed ECO's margins (`runs/top_grid.rst`, `runs/top_spine.rst`, `runs/top_runs.rst`, run T8).
 
