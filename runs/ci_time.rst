@@ -203,3 +203,11 @@ gives for its one-off probe may have come from that list rather than from the ou
 Not run here: ``make own-checks-bad`` as a whole and ``make ci``. The case was run on the placed
 slice of this build only, and the instance name ``_62781_`` holds for this synthesis, while the
 script finds the gate from the output port on any netlist.
+
+8 Idle machine
+==============
+
+``bash .ci/run`` in a clean clone of commit 1e2f3f2, with an empty build folder and home, on a
+machine with nothing else running (load average 0.02 at the start), passed every check in
+18 min 42 s (``make ci`` 18 min 40 s). This meets the 20-minute aim. The run with other work
+beside it (section 6) took 20 min 36 s, so CI stays near its aim and is sensitive to load.

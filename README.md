@@ -66,14 +66,14 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Spine routing (DR-09) | own check at the kit's 0.25 | no overflow in the spine; none on the die up to an adjustment of 0.32 | R2, `make toplevel-dr09`; `runs/top_spine.rst` |
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | R2, `make top-supply-pins` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 20 min 36 s for `.ci/run` in a clean clone of e8dd912, under the load of other runs (missed) | `runs/ci_time.rst` |
+| CI time | 20 minutes | 18 min 42 s for `.ci/run` in a clean clone of 1e2f3f2 on an idle machine; 20 min 36 s on e8dd912 with other runs beside it | `runs/ci_time.rst` |
 | Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | R2 clone, `runs/slice_release_2.txt`, `runs/top_release_1.txt` |
 
 ## Open items
 
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
-- CI took 20 min 36 s against its 20-minute aim, with other runs on the machine; the top's mutant
-  run sets its length.
+- CI meets its 20-minute aim on an idle machine (18 min 42 s) but not with other runs beside it
+  (20 min 36 s); the top's mutant run sets its length.
 - The slice's abstract gives its M6 supply pins under an M6 obstruction over the whole slice; the
   top reaches them through its own grid, but a chip that uses the slice on its own would not.
 
