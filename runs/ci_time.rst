@@ -211,3 +211,18 @@ script finds the gate from the output port on any netlist.
 machine with nothing else running (load average 0.02 at the start), passed every check in
 18 min 42 s (``make ci`` 18 min 40 s). This meets the 20-minute aim. The run with other work
 beside it (section 6) took 20 min 36 s, so CI stays near its aim and is sensitive to load.
+
+9 Known weaknesses of the CI checks
+===================================
+
+- The placed utilization target (53.1%) is the finished target less run R1's own growth after
+  placement, so R1's placed stage meets it by construction. It is not an independent forecast,
+  and its tolerance of 1.5 points is taken over from the finished target.
+- The floorplan check's bad case fails on the planted area at the placed target. No bad input
+  exercises the finished target, although R1's placed slice read against it (53.1% against 56%)
+  did fail.
+- In the same bad case, the macro turned in column A already puts 967 cells in the halos, with or
+  without the planted inverter, so the case does not show the planted halo cell caught on its
+  own.
+- A passing equivalence proof leaves registers unpaired and lets the reference start in any
+  state. It checks no clock-domain crossing.

@@ -83,3 +83,15 @@ L1. No chip-level placement of the block was tried, so bump vias landing
 on the ports and a router's access to them were not exercised. The full
 ``own-checks`` and ``own-checks-bad`` were not run, only the two targets
 above.
+
+4 Known weaknesses
+==================
+
+- The supply-pin check compares the DEF with the abstract, both written from one database. It
+  finds a broken abstract, but not a GDS whose M9 differs from the database.
+- The 1.0 um by which the M9 obstruction is cut back is the kit's spacing for a strap of that
+  width and length. Other abstracts use one pitch or none, and a chip team may want another
+  value.
+- The slice's abstract has the same form on M6: its 27 supply pins of each rail lie under an M6
+  obstruction over the whole slice. The top joins them through its own grid, but a chip that
+  places the slice alone would have to cut the obstruction back.
