@@ -174,25 +174,34 @@ toplevel-handoff: $(TOP_HANDOFF)
 FLAT_DIR  := $(TOP_DIR)/flat_timing
 FLAT_CASE := tests/cases/flat_timing
 
-# FLAT_RUN SLICE_SPEF FOLDER: both modes, each in a session of its own;
-# code ends as 1 if any failed, 2 if any gave no result
-flat_run = code=0; for mode in func shift; do \
-               $(TOP_ENV) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(TOP_HANDOFF_DIR)/dtc_top.v \
+# FLAT_RUN SLICE_SPEF FOLDER VIEWS: both modes, each view (netlist: the
+# slices' netlists and wires; liberty: their Liberty views, as the top's own
+# timing has them) in a session of its own; code ends as 1 if any failed,
+# 2 if any gave no result
+flat_run = code=0; for mode in func shift; do for view in $(3); do \
+               $(TOP_ENV) FLAT_MODE=$$mode FLAT_VIEW=$$view FLAT_TOP_NETLIST=$(TOP_HANDOFF_DIR)/dtc_top.v \
                FLAT_TOP_SPEF=$(TOP_HANDOFF_DIR)/dtc_top_ss.spef FLAT_SLICE_NETLIST=$(TOP_SLICE_VIEWS)/dtc_slice.v \
-               FLAT_SLICE_SPEF=$(1) FLAT_DIR=$(2) $(TOP_PNR_RUN) $(FLOW_DIR)/top_flat_timing.tcl > $(2)/$$mode.log 2>&1; \
-               result=$$?; grep -E '^flat timing' $(2)/$$mode.log; \
-               grep -q "^flat timing: $$mode " $(2)/$$mode.log || { echo "flat timing: $$mode gave no result; see $(2)/$$mode.log"; result=2; }; \
-               [ $$result -gt $$code ] && code=$$result; done
+               FLAT_SLICE_SPEF=$(1) FLAT_SDC_DIR=$(TOP_HANDOFF_DIR) FLAT_DIR=$(2) \
+               $(TOP_PNR_RUN) $(FLOW_DIR)/top_flat_timing.tcl > $(2)/$$mode.$$view.log 2>&1; \
+               result=$$?; sed -n "s/^flat timing/flat timing ($$view)/p" $(2)/$$mode.$$view.log; \
+               grep -q "^flat timing: $$mode " $(2)/$$mode.$$view.log \
+                   || { echo "flat timing: $$mode $$view gave no result; see $(2)/$$mode.$$view.log"; result=2; }; \
+               [ $$result -gt $$code ] && code=$$result; done; done
 
+# The boundary comparison gives how much worse flat timing reads hold at the
+# top's endpoints than the top's own view, the figure that the routed ECO's
+# hold margin may not exceed
 toplevel-flat-timing: $(TOP_HANDOFF)
 	@mkdir -p $(FLAT_DIR)
-	@$(call flat_run,$(TOP_SLICE_VIEWS)/dtc_slice_ss.spef,$(FLAT_DIR)); exit $$code
+	@$(call flat_run,$(TOP_SLICE_VIEWS)/dtc_slice_ss.spef,$(FLAT_DIR),netlist liberty); \
+	    $(PYTHON) $(FLOW_DIR)/boundary_compare.py --dir $(FLAT_DIR) --out $(FLAT_DIR)/boundary.txt \
+	        > $(FLAT_DIR)/boundary.log 2>&1 || code=2; tail -1 $(FLAT_DIR)/boundary.log; exit $$code
 
 toplevel-flat-timing-bad: $(TOP_HANDOFF)
 	@mkdir -p $(BUILD)/tests/flat_timing
-	@$(call flat_run,$(FLAT_CASE)/cut_slice.spef,$(BUILD)/tests/flat_timing); \
+	@$(call flat_run,$(FLAT_CASE)/cut_slice.spef,$(BUILD)/tests/flat_timing,netlist); \
 	    if [ $$code -ne 1 ]; then echo "toplevel-flat-timing-bad: the script gave $$code, not 1"; exit 1; fi; \
-	    grep -q 'not annotated' $(BUILD)/tests/flat_timing/func.log \
+	    grep -q 'not annotated' $(BUILD)/tests/flat_timing/func.netlist.log \
 	        || { echo "toplevel-flat-timing-bad: it failed, but not on the missing parasitics"; exit 1; }; \
 	    echo "toplevel-flat-timing-bad: the script failed on the cut parasitics, as it must"
 

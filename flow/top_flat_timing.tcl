@@ -20,8 +20,21 @@ foreach corner $corners {
         read_liberty -corner $corner $file
     }
 }
+# FLAT_VIEW liberty times the slices by their Liberty views instead, as the
+# top's own sign-off does, for the comparison at the boundary
+set view netlist
+if {[info exists ::env(FLAT_VIEW)]} { set view $::env(FLAT_VIEW) }
+if {$view eq "liberty"} {
+    foreach corner $corners {
+        foreach block $blocks {
+            read_liberty -corner $corner [dict get [lindex $block 2] $corner]
+        }
+    }
+} elseif {$view ne "netlist"} {
+    error "flat timing: FLAT_VIEW is $view, not netlist or liberty"
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
-read_verilog $::env(FLAT_SLICE_NETLIST)
+if {$view eq "netlist"} { read_verilog $::env(FLAT_SLICE_NETLIST) }
 link_design $top
 
 set slices [lsort [lmap cell [get_cells -filter "ref_name == dtc_slice" *] { get_full_name $cell }]]
@@ -32,8 +45,10 @@ if {[llength $slices] != 8} { error "flat timing: the linked top has [llength $s
 # ----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so each file serves every corner
 read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+if {$view eq "netlist"} {
+    foreach slice $slices {
+        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    }
 }
 
 # Every driver with loads must be annotated in full: a slice read without
@@ -50,8 +65,12 @@ if {[llength $missing] || [llength $partial]} {
 # ----------------------------------------------------------------------------
 # Constraints of the mode on the built trees
 # ----------------------------------------------------------------------------
+# The constraints as resolved on the routed top: the port budgets then count
+# from the register that the top's own timing takes as its mean. Read from
+# constraints/, the mean would be taken over the slices' registers too, and
+# the reference register would lie inside a slice.
 set clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc $::env(FLAT_SDC_DIR)/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The macro has a typical view only, so it takes twice the derate, as in the
@@ -92,6 +111,29 @@ foreach {corner delay check} {ss max setup ss min hold ff min hold ff max setup}
 }
 close $summary
 puts [exec cat $flat_dir/$mode.summary.txt]
+
+# ----------------------------------------------------------------------------
+# Hold slack at each of the top's own endpoints, for the boundary comparison
+# ----------------------------------------------------------------------------
+# Endpoints inside the slices, and the slices' input pins of the Liberty
+# view, have no counterpart in the other view and are left out
+set boundary_slack 50
+foreach corner $corners {
+    with_output_to_variable paths {
+        report_checks -path_delay min -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $boundary_slack -format end -digits 2
+    }
+    set handle [open $flat_dir/$mode.$view.$corner.endpoints.txt w]
+    set count 0
+    foreach line [split $paths "\n"] {
+        if {![regexp {^(\S+)\s.*\s(-?\d+\.\d+)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> endpoint slack]} continue
+        if {[regexp {^u_slice_\d+/} $endpoint]} continue
+        puts $handle "$endpoint $slack"
+        incr count
+    }
+    close $handle
+    if {!$count} { lappend failed "no top endpoint under $boundary_slack ps of hold slack at $corner" }
+}
 
 if {[llength $failed]} {
     puts "flat timing: $mode FAIL: [join $failed {; }]"
