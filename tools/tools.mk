@@ -27,6 +27,10 @@ TOP_PNR_RUN   = THREADS=$(TOP_THREADS) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -thr
 # Log lines that stop the flow although laypnr went on
 PNR_LOG_CHECK = tools/pnr_log_check.sh
 
+# Line that laypnr logs for each hold repair, with the count of buffers that
+# it inserted (a Tcl regular expression)
+PNR_HOLD_INSERTED = Inserted ([0-9]+) hold buffers
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
