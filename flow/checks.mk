@@ -397,6 +397,61 @@ check-workload-bad:
 	@echo "check-workload-bad: each planted log and the netlist with a stopped slice clock failed, as they must"
 
 # ----------------------------------------------------------------------------
+# Census of the routed top: hold buffers by class and repair, clock latency
+# and trees of both levels, power
+# ----------------------------------------------------------------------------
+# The census reads the layouts as they stand and rebuilds none of them: the
+# slice was closed at eight threads and the top at four, and a stage made at
+# another count would not repeat the release.
+CENSUS_TOP    ?= $(CHECK_TOP)
+CENSUS_SLICE  ?= $(CHECK_SLICE)
+CENSUS_OUT    ?= $(TOP_DIR)/reports/hold_census
+CENSUS_REPORT ?= $(TOP_DIR)/reports/hold_census.txt
+CENSUS_CASE   := tests/cases/hold_census
+
+census_env = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+             CENSUS_TOP=$(CENSUS_TOP) CENSUS_SLICE=$(CENSUS_SLICE) CENSUS_OUT=$(CENSUS_OUT) \
+             CENSUS_REPORT=$(CENSUS_REPORT) CENSUS_RECORD=runs/signoff.csv \
+             CENSUS_HOLD_LINE='$(PNR_HOLD_INSERTED)'
+
+# CENSUS_RUN LEVEL PART LOG [VARIABLE=VALUE..]: one session of the census
+census_run = env $(census_env) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) CENSUS_PART=$(2) $(4) \
+                 $(TOP_PNR_RUN) $(FLOW_DIR)/hold_census.tcl > $(CENSUS_OUT)/$(3).log 2>&1 \
+                 || { tail -5 $(CENSUS_OUT)/$(3).log; exit 1; }; \
+             $(PNR_LOG_CHECK) $(CENSUS_OUT)/$(3).log || exit 1
+
+.PHONY: hold-census check-hold-census-bad
+
+hold-census:
+	@rm -rf $(CENSUS_OUT) $(CENSUS_REPORT); mkdir -p $(CENSUS_OUT)
+	@for stage in top_cts top_grt top_drt top_eco; do \
+	    $(call census_run,dtc_top,names,names_$$stage,CENSUS_STAGE=$$stage); done
+	@$(call census_run,dtc_top,before_eco,before_eco)
+	@$(call census_run,dtc_top,top,top)
+	@for corner in ss ff; do \
+	    $(call census_run,dtc_top,top_latency,top_$$corner,CENSUS_CORNER=$$corner); \
+	    $(call census_run,dtc_slice,slice,slice_$$corner,CENSUS_CORNER=$$corner); done
+	@$(call census_run,dtc_top,power,power)
+	@env $(census_env) CENSUS_PART=report tclsh $(FLOW_DIR)/hold_census.tcl
+
+# A top folder without databases, and fragments of which the first stops
+# half way: each must fail on its own fault
+check-hold-census-bad:
+	@mkdir -p $(CASES_OUT)/hold_census
+	@$(CHECKS_MAKE) hold-census CENSUS_TOP=$(CENSUS_CASE)/no_layout CENSUS_OUT=$(CASES_OUT)/hold_census/no_layout \
+	    CENSUS_REPORT=$(CASES_OUT)/hold_census/no_layout.txt > $(CASES_OUT)/hold_census/no_layout.out 2>&1; \
+	    code=$$?; tail -2 $(CASES_OUT)/hold_census/no_layout.out; \
+	    if [ $$code -eq 0 ] || ! grep -q 'census: no database at $(CENSUS_CASE)/no_layout/top_cts.odb' \
+	        $(CASES_OUT)/hold_census/no_layout/names_top_cts.log; then \
+	        echo "check-hold-census-bad: the census did not fail on the missing database"; exit 1; fi
+	@env $(census_env) CENSUS_OUT=$(CENSUS_CASE)/cut_fragment CENSUS_REPORT=$(CASES_OUT)/hold_census/cut_fragment.txt \
+	    CENSUS_PART=report tclsh $(FLOW_DIR)/hold_census.tcl > $(CASES_OUT)/hold_census/cut_fragment.out 2>&1; \
+	    code=$$?; cat $(CASES_OUT)/hold_census/cut_fragment.out; \
+	    if [ $$code -eq 0 ] || ! grep -q 'fragment origin has no end line' $(CASES_OUT)/hold_census/cut_fragment.out; then \
+	        echo "check-hold-census-bad: the report did not fail on the cut fragment"; exit 1; fi
+	@echo "check-hold-census-bad: the missing database and the cut fragment failed, as they must"
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
@@ -406,7 +461,7 @@ OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-uti
 OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
               check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
-              check-macro-map-bad check-supply-pins-bad check-workload-bad
+              check-macro-map-bad check-supply-pins-bad check-workload-bad check-hold-census-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
