@@ -186,3 +186,218 @@ largest class left; their cause is the latency that the slices set (section 2) a
   buffer gives.
 - The scan paths (the largest class at finish) and the clock nets' layers at global route are
   not changed here.
+
+8 Baseline of release 1.1
+=========================
+
+Run C1 is the census of the release 1.1 layout (run R2, layout T8), made by ``make hold-census``
+at commit dadff3c with TOP_THREADS=4. It reads a copy of the release build of commit cff1064 and
+builds nothing. The census reads each stage's database for the names of the hold buffers, the
+stage logs for the count that each hold repair inserted, and the finished top with its hand-off
+SPEF at SS and FF for path classes and clock arrivals. Its report opens with this line::
+
+    hold buffers, finished top: 14974
+
+The copy's 28 stage stamps match the files of cff1064, and no source, script, constraint or
+configuration differs between R2's commit 0271755 and cff1064, so every stage had R2's inputs.
+The R2 records hold no sha256 of a stage's output, so the layout was not compared with R2's byte
+for byte. Its own figures agree with the T8 record of the top's layout runs: the ECO inserted
+5,872 hold buffers and left the flow's setup at +32.6 ps and hold at +11.3 ps, and its route
+gave 1,116,887 um of wire, which rounds to R2's sign-off figure of 1.11689e+06 um. The top's hand-off
+manifest names cff1064 "with uncommitted changes". Every stamp matches the commit, so that
+change lay outside the layout's inputs, and which file it was is not recorded.
+
+8.1 Hold buffers by repair
+--------------------------
+
+A buffer belongs to the first stage whose database holds its name. The following table gives
+each stage's hold buffers, those new in it, the count that its hold repairs logged, and how many
+of the new ones the finished top keeps.
+
+=============  ========  =======  ========  ==============
+Stage          In stage  New      Logged    Kept at finish
+=============  ========  =======  ========  ==============
+Tree           7,985     7,985    8,083     7,980
+Global route   9,102     1,122    1,122     1,122
+Detail route   9,102     0        0         0
+Routed ECO     14,974    5,872    5,872     5,872
+Finish         14,974    0        0         0
+=============  ========  =======  ========  ==============
+
+At the tree stage the setup repair's own hold pass logged 98 buffers and the whole repair was
+then taken back, which leaves 7,985. Five of them are gone after global route. The
+global-route stage asks for setup repair alone, yet that repair ran four hold passes of its own
+(117, 3, 46 and 956 buffers) and all 1,122 buffers stay. The flow notes (section 7.3) still give
+a hold repair on global routes with a 5 ps margin, and section 6 of this record gives T7 no hold
+buffers there.
+
+Nothing else came from hold repair. Every cell that the ECO added is a hold buffer, and at each
+stage the new names are no more than the logged count. The finished top's buffers are 11,954
+BUFx2 and 3,001 BUFx4 of the R flavour, with 19 others resized later (two BUFx3 of the R
+flavour, and four BUFx2, twelve BUFx3 and one BUFx6f of the L flavour).
+
+8.2 Hold buffers by class
+-------------------------
+
+Each buffer is classed by the worst hold path through its input on the finished top's
+extracted wires, with the classes of section 1. The following table gives the classes by stage.
+
+=============  =======  ============  =========  =======
+Class          Tree     Global route  ECO        Total
+=============  =======  ============  =========  =======
+tl, walk       4,789    16            103        4,908
+Slice          96       961           0          1,057
+Internal       19       23            103        145
+Scan           3,070    120           5,649      8,839
+Other ports    6        2             17         25
+Total          7,980    1,122         5,872      14,974
+=============  =======  ============  =========  =======
+
+No buffer was left without a hold path. The hold report of section 1, run on the finished top
+with the same SPEF, gives the same class totals.
+
+8.3 What the routed ECO padded
+------------------------------
+
+The routed top before the ECO (top_drt) is timed on its own extracted wires as the ECO timed it.
+Its worst hold is +3.9 ps and 79 ends lie under the route hold margin of 10 ps, as the ECO's log
+gives. The following table bins the ECO's buffers by the least slack, before the ECO, among the
+ends of the hold paths through each buffer.
+
+======================  ===========
+Slack before the ECO    ECO buffers
+======================  ===========
+Below 0                 0
+0 to 10 ps              91
+10 to 20 ps             5,322
+20 to 30 ps             459
+30 ps or more           0
+Total                   5,872
+======================  ===========
+
+The margin asked for 91 buffers, and they cover all 79 ends. The other 5,781 buffers pad ends
+that already met the margin before the ECO, 5,649 of them on scan paths. For example hold42000
+pads the SI pin of ``u_egress.g_read[0].g_place[3].place_value[41]``, which had +13.4 ps on the
+routed top and has +26.1 ps at finish (FF, with 44.0 ps of clock reconvergence credit). Why the
+repair pads ends above its margin was not found. The repair's own timing after the incremental
+global route was not read.
+
+8.4 Clock latency of the top
+----------------------------
+
+Arrivals are propagated on the extracted wires at each corner alone, derates included, late for
+the latest arrival and early for the earliest. The following table gives the top's registers and
+the slices' clock pins (minimum, mean and maximum in ps).
+
+=====================  ======  ======  =====================  =====================
+Pins                   Corner  Count   Late                   Early
+=====================  ======  ======  =====================  =====================
+Registers on clk       SS      15,538  765.0, 821.4, 837.6    670.4, 717.9, 731.8
+Slices' clk pins       SS      8       402.8, 411.5, 431.4    356.0, 363.4, 381.0
+Registers on pclk      SS      88      221.5, 222.4, 223.6    192.2, 193.0, 194.4
+Registers on clk       FF      15,538  406.5, 437.1, 448.7    356.7, 382.9, 393.4
+Slices' clk pins       FF      8       218.5, 223.8, 235.0    192.8, 197.3, 207.3
+Registers on pclk      FF      88      121.1, 122.0, 123.2    105.4, 106.0, 107.2
+=====================  ======  ======  =====================  =====================
+
+u_slice_4 is the latest slice at both corners (431.4 ps at SS), and u_slice_3 the earliest.
+
+8.5 Clock trees
+---------------
+
+Levels count the buffers and clock gates from the clock port. The following table gives the
+top's clk tree by level and cell, every buffer of the R flavour.
+
+=====  =====  =====  =======  =======  =====  =====
+Level  BUFx4  BUFx8  BUFx12f  BUFx16f  Gates  Total
+=====  =====  =====  =======  =======  =====  =====
+1      0      0      0        1        0      1
+2      0      1      0        0        0      1
+3      0      1      0        0        0      1
+4      0      1      1        0        0      2
+5      0      0      2        0        0      2
+6      4      1      3        0        0      8
+7      8      1      1        0        0      10
+8      1      1      2        0        0      4
+9      3      1      1        0        0      5
+10     3      3      1        0        0      7
+11     1      2      5        0        0      8
+12     0      23     4        0        0      27
+13     6      20     59       0        30     115
+14     46     31     92       3        110    282
+15     624    205    176      5        63     1,073
+16     228    140    41       0        144    553
+Total  924    431    388      9        347    2,099
+=====  =====  =====  =======  =======  =====  =====
+
+The top's registers lie 14 to 16 levels down (mean 15.3) and the slices' clk pins 7 levels down.
+The pclk tree has 12 buffers on 4 levels above its 88 registers. The following table gives the
+slice's own tree from its clk pin in the same way.
+
+=====  =====  =====  =======  =======  =====  =====
+Level  BUFx4  BUFx8  BUFx12f  BUFx16f  Gates  Total
+=====  =====  =====  =======  =======  =====  =====
+1      0      0      0        1        0      1
+2      0      1      0        0        0      1
+3      0      0      5        0        0      5
+4      2      1      26       0        0      29
+5      0      2      20       0        29     51
+6      1      10     44       23       26     104
+7      50     41     84       15       69     259
+8      319    255    169      16       13     772
+9      55     22     125      0        0      202
+Total  427    332    473      55       137    1,424
+=====  =====  =====  =======  =======  =====  =====
+
+The slice's 8,927 flops lie 7 to 9 levels down (mean 8.1) and its twelve macros 8 levels down.
+
+8.6 Slice insertion delay
+-------------------------
+
+The slice's insertion delay is the arrival at its sinks from its clk pin, timed alone on its
+hand-off SPEF. The following table gives it in ps (minimum, mean and maximum).
+
+=======  ======  =====  =====================  =====================
+Sinks    Corner  Count  Late                   Early
+=======  ======  =====  =====================  =====================
+Flops    SS      8,927  383.6, 402.6, 415.9    322.3, 342.8, 357.3
+Macros   SS      12     431.2, 443.0, 452.0    371.4, 383.4, 391.2
+Flops    FF      8,927  213.5, 221.8, 233.5    181.9, 190.6, 201.6
+Macros   FF      12     233.9, 238.9, 245.6    204.6, 208.0, 213.6
+=======  ======  =====  =====================  =====================
+
+The slices' clk pins at 411.5 ps and their own mean of 402.6 ps put the slices' flops at about
+814 ps at SS, beside the top's registers at 821.4 ps.
+
+8.7 Power
+---------
+
+The sign-off's power check takes its activity from its own run of the workload on the final
+netlist, which stays in the sign-off's output folder. The release build holds no such file, and
+the workload targets of the own checks write a different window that gives the top's cells alone
+(run record of the sustained workload at the top, section 3). The 391.6 mW can therefore not be
+reproduced without a sign-off run, and none was made. The following table gives R2's sign-off
+figures at TT and the top's own share by difference.
+
+=============================================  ==========
+Part                                           Power
+=============================================  ==========
+Whole design (R2, top's sign-off)              391.57 mW
+One slice (R2, slice's sign-off)               46.77 mW
+Eight slices                                   374.15 mW
+Top's own cells, by difference                 17.42 mW
+=============================================  ==========
+
+8.8 Not run and open
+--------------------
+
+- The census ran no sign-off. The power figures are R2's, not measured here.
+- The layout was not compared with R2's byte for byte (8 above).
+- The cause of the ECO's 5,781 buffers on ends above the margin (8.3) and of the global route's
+  hold passes (8.1) is open. Either is a candidate for the next release's count.
+- Latencies are given at SS and FF only, with the 5% derates in them. TT was not timed.
+- The slice's annotation report counts 23 drivers without parasitics on its hand-off SPEF.
+  They were not examined.
+- ``make check-hold-census-bad`` failed both bad cases as it must (a missing top_cts.odb, and a
+  fragment without its end line). It is listed among the bad cases of own-checks-bad, which was
+  not run whole.
