@@ -324,3 +324,38 @@ proc place_top_pins {} {
     }
     place_pins -hor_layers [dict get $::pin_layers hor] -ver_layers [dict get $::pin_layers ver] {*}$excludes
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Output pin that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# A synchronizer's second stage follows its first, so that no chain ends on
+# a first stage
+proc keep_synchronizers {chain} {
+    global sync_first_stage sync_second_stage
+    set names [lmap stop $chain { [lindex $stop 1] getName }]
+    foreach stop $chain {
+        set name [[lindex $stop 1] getName]
+        if {![matches_any $name $sync_first_stage]} continue
+        set second_name [string map $sync_second_stage $name]
+        set at [lsearch -exact $names $second_name]
+        if {$at < 0} { error "scan: $name has no second stage $second_name in its chain" }
+        set second [lindex $chain $at]
+        set chain [lreplace $chain $at $at]
+        set names [lreplace $names $at $at]
+        set first_at [lsearch -exact $names $name]
+        set chain [linsert $chain [expr {$first_at + 1}] $second]
+        set names [linsert $names [expr {$first_at + 1}] $second_name]
+    }
+    if {[matches_any [lindex $names end] $sync_first_stage]} {
+        error "scan: a chain ends on the first stage [lindex $names end]"
+    }
+    return $chain
+}

@@ -123,28 +123,6 @@ proc deal {stops count} {
     return $hands
 }
 
-proc keep_synchronizers {chain} {
-    global sync_first_stage sync_second_stage
-    set names [lmap stop $chain { [lindex $stop 1] getName }]
-    foreach stop $chain {
-        set name [[lindex $stop 1] getName]
-        if {![matches_any $name $sync_first_stage]} continue
-        set second_name [string map $sync_second_stage $name]
-        set at [lsearch -exact $names $second_name]
-        if {$at < 0} { error "scan: $name has no second stage $second_name in its chain" }
-        set second [lindex $chain $at]
-        set chain [lreplace $chain $at $at]
-        set names [lreplace $names $at $at]
-        set first_at [lsearch -exact $names $name]
-        set chain [linsert $chain [expr {$first_at + 1}] $second]
-        set names [linsert $names [expr {$first_at + 1}] $second_name]
-    }
-    if {[matches_any [lindex $names end] $sync_first_stage]} {
-        error "scan: a chain ends on the first stage [lindex $names end]"
-    }
-    return $chain
-}
-
 # Each chain: the slices' chain that it passes (-1 for none) and its flops
 set chains {}
 foreach {clock count} $scan_chains {
@@ -168,13 +146,6 @@ foreach {clock count} $scan_chains {
 set slices [lsort -dictionary [lmap inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} { set inst } else continue
 }]]
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
 
 proc has_port {net name} {
     foreach bterm [$net getBTerms] {
