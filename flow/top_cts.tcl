@@ -251,6 +251,11 @@ close $handle
 puts "cts: worst register clock slew [format %.1f [lindex [lsort -real -decreasing -index 0 $slews] 0 0]] ps"
 
 # ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+source $flow_dir/top_scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Repair against the built trees
 # ----------------------------------------------------------------------------
 repair_design

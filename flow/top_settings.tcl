@@ -172,6 +172,11 @@ set port_gate_lead     {25 50}
 set port_gate_buffer   BUFx8_ASAP7_75t_R
 set port_gate_delay    30
 
+# The top's chains are ordered again on the built trees. A link to a flop
+# clocked later than the one before it costs this much wire (um) for each
+# ps of the difference.
+set scan_order_late_cost 5.0
+
 # Hold is repaired at both corners, the fast one binding, with these margins
 # over the Liberty checks, after the tree and on the routed top's extracted
 # wires. The slices' own trees scale more from the slow to the fast corner
