@@ -24,7 +24,7 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
         check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
         check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad check-top-stitch-bad \
-        top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad
+        check-top-scan-order-bad top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -195,6 +195,24 @@ check-top-stitch-bad: $(CHECK_TOP)/top_gpl.odb
 	@grep -q 'scan: chain 0 has an open slice input' $(STITCH_BAD_DIR)/stitch.log \
 	    || { echo "check-top-stitch-bad: the stitching failed, but not on the open link"; tail -3 $(STITCH_BAD_DIR)/stitch.log; exit 1; }
 	@echo "check-top-stitch-bad: the stitching stopped on the open slice link, as it must"
+
+# The ordering after the tree stops on a chain whose flops its clock's tree
+# does not hold
+TOP_ORDER_CASE := tests/cases/top_scan_order
+ORDER_BAD_DIR  := $(CASES_OUT)/top_scan_order
+ORDER_BAD_ENV   = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) OUT_DIR=$(ORDER_BAD_DIR) \
+                  TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_NETLIST=$(TOP_NETLIST)
+
+check-top-scan-order-bad: $(CHECK_TOP)/top_place.odb
+	@mkdir -p $(ORDER_BAD_DIR)
+	cp $(CHECK_TOP)/top_place.odb $(ORDER_BAD_DIR)/top_place.odb
+	$(ORDER_BAD_ENV) $(TOP_PNR_RUN) $(TOP_ORDER_CASE)/cross_clock.tcl > $(ORDER_BAD_DIR)/cross.log 2>&1 \
+	    || { tail -5 $(ORDER_BAD_DIR)/cross.log; exit 1; }
+	@if $(ORDER_BAD_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_cts.tcl > $(ORDER_BAD_DIR)/cts.log 2>&1; then \
+	    echo "check-top-scan-order-bad: the ordering passed a flop of the other clock"; exit 1; fi
+	@grep -q 'scan order: the chains of clk hold' $(ORDER_BAD_DIR)/cts.log \
+	    || { echo "check-top-scan-order-bad: the stage failed, but not on the clocks"; tail -3 $(ORDER_BAD_DIR)/cts.log; exit 1; }
+	@echo "check-top-scan-order-bad: the ordering stopped on the flop moved to clk, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed top with the RTL, the slices compared at their pins
@@ -400,13 +418,13 @@ check-workload-bad:
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
-              slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
+              slice-reset-x-netlist withdrawn-shape top-check top-check-finished top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing toplevel-dr09 \
               macro-map top-supply-pins workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
-              check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
-              check-macro-map-bad check-supply-pins-bad check-workload-bad
+              check-top-scan-sim-bad check-top-stitch-bad check-top-scan-order-bad check-top-equiv-bad \
+              toplevel-flat-timing-bad check-macro-map-bad check-supply-pins-bad check-workload-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

@@ -59,7 +59,7 @@ level_inputs  = $(sort $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(wildcard constraints
 .PHONY: kit slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-place \
         slice-cts slice-grt slice-route slice-finish slice-gds slice-handoff slice-final-picture \
         top-synth hash-count \
-        slice-check slice-check-finished top-check slice-early top-early slice-equiv \
+        slice-check slice-check-finished top-check top-check-finished slice-early top-early slice-equiv \
         check-slice-equiv-bad check-floorplan-bad slice-picture slice-views flow-ci
 
 # ----------------------------------------------------------------------------
@@ -212,11 +212,17 @@ slice-check-finished: $(BUILD)/dtc_slice/11_finish.odb
 	$(call slice_check,$<,finished,$(BUILD)/dtc_slice/reports/check_floorplan_finished.log)
 
 # The top's settings read its build folder and slice views, and it runs at
-# the top's own thread count
+# the top's own thread count. The finished top is held to the scan targets
+# too, since its chains are ordered again after the clock tree.
+top_check = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1) OUT_DIR=$(BUILD)/dtc_top \
+                TOP_SLICE_VIEWS=$(BUILD)/dtc_slice/handoff $(TOP_PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(2) 2>&1; \
+            code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(2); exit $$code
+
 top-check: $(BUILD)/dtc_top/top_place.odb
-	LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$< OUT_DIR=$(BUILD)/dtc_top \
-	    TOP_SLICE_VIEWS=$(BUILD)/dtc_slice/handoff $(TOP_PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/dtc_top/reports/check_floorplan.log 2>&1; \
-	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/dtc_top/reports/check_floorplan.log; exit $$code
+	$(call top_check,$<,$(BUILD)/dtc_top/reports/check_floorplan.log)
+
+top-check-finished: $(BUILD)/dtc_top/top_finish.odb
+	$(call top_check,$<,$(BUILD)/dtc_top/reports/check_floorplan_finished.log)
 
 check-floorplan-bad: $(BUILD)/dtc_slice/7_place.odb
 	@mkdir -p $(BUILD)/tests/floorplan_check
