@@ -32,7 +32,7 @@ top_stamp = $(TOP_DIR)/stamps/$(1)
         toplevel-early toplevel-picture toplevel-slice toplevel-cts toplevel-grt toplevel-drt \
         toplevel-eco toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
         toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff \
-        toplevel-sources
+        toplevel-sources toplevel-hold-report
 
 # ----------------------------------------------------------------------------
 # Slice views: the slice's hand-off
@@ -195,6 +195,20 @@ toplevel-flat-timing-bad: $(TOP_HANDOFF)
 	    grep -q 'not annotated' $(BUILD)/tests/flat_timing/func.log \
 	        || { echo "toplevel-flat-timing-bad: it failed, but not on the missing parasitics"; exit 1; }; \
 	    echo "toplevel-flat-timing-bad: the script failed on the cut parasitics, as it must"
+
+# ----------------------------------------------------------------------------
+# Hold buffers by path class at one stage, on placement estimates unless
+# HOLD_SPEF names a SPEF a corner (CORNER in the name)
+# ----------------------------------------------------------------------------
+HOLD_STAGE  ?= top_cts
+HOLD_SPEF   ?=
+HOLD_REPORT ?= $(TOP_DIR)/reports/$(HOLD_STAGE).hold.txt
+
+toplevel-hold-report: $(TOP_DIR)/$(HOLD_STAGE).odb
+	$(TOP_ENV) HOLD_STAGE=$(HOLD_STAGE) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(HOLD_REPORT) \
+	    $(TOP_PNR_RUN) $(FLOW_DIR)/top_hold_report.tcl > $(TOP_DIR)/logs/$(HOLD_STAGE).hold.log 2>&1 \
+	    || (tail -5 $(TOP_DIR)/logs/$(HOLD_STAGE).hold.log; false)
+	@sed -n '3,9p' $(HOLD_REPORT)
 
 # ----------------------------------------------------------------------------
 # Spine routing: global route with the overflow in the spine, which fails on
