@@ -812,7 +812,7 @@ rst_n and presetn are asserted asynchronously and released through a dtc_reset_s
 
 Every flop is a scan flop except those of the reset synchronizers. The kit's scan flops have only an inverted output, and DFFHQx4 and DFFLQx4, which have no scan version, are not used. Flops are swapped for scan flops after the floorplan, by the project's own scripts. Each slice has four chains on clk. scan_en is driven by a buffer tree.
 
-Top chain k (0 to 3) passes chain k of all eight slices and then a share of the top's own clk flops. The slice links are part of the top's RTL, in the order that suits the floorplan, starting from the scan pins at the middle of the south edge. The layout keeps them, and after global placement it stitches the chain's share of the top's clk flops by location between u_slice_2 and scan_out[k]. Chain 4 holds the pclk flops alone. No chain ends on the first stage of a synchronizer.
+Top chain k (0 to 3) passes chain k of all eight slices and then a share of the top's own clk flops. The slice links are part of the top's RTL, in the order that suits the floorplan, starting from the scan pins at the middle of the south edge. The layout keeps them, and after global placement it stitches the chain's share of the top's clk flops by location between u_slice_2 and scan_out[k]. Once the clock trees are built, the top's flops of each clock are ordered again along their tree, leaf by leaf, and each chain takes the same number of them as before, so that a shift path rarely crosses between distant branches of the tree. Chain 4 holds the pclk flops alone. No chain ends on the first stage of a synchronizer.
 
 The following table gives the order of the slices on each of chains 0 to 3.
 
