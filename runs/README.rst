@@ -85,7 +85,7 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_equiv.rst``                | the slices' scan order in the top's RTL, equiv and rtl      |
 +----------------------------------+-------------------------------------------------------------+
-| ``top_hold.rst``                 | the top's hold buffers by class, and hold on extracted wires|
+| ``top_hold.rst``                 | the top's hold buffers by class, extracted wires, scan order|
 +----------------------------------+-------------------------------------------------------------+
 | ``mshr_sweep.rst``               | MSHR_ENTRIES 8 to 16 on the frozen RTL                      |
 +----------------------------------+-------------------------------------------------------------+

@@ -186,3 +186,110 @@ largest class left; their cause is the latency that the slices set (section 2) a
   buffer gives.
 - The scan paths (the largest class at finish) and the clock nets' layers at global route are
   not changed here.
+
+8 Chains ordered after the tree
+===============================
+
+The stitch links the top's own flops by location after global placement, before the clock tree
+exists. Once the tree is built, 12,113 of the 15,613 links between two top flops join flops on
+different leaves, and in 8,170 of them the two leaves' clock paths part three or more levels above
+the leaf. The skew and the early and late derates on the unshared part then take the shift
+path's hold slack. The worst shift end before repair, timed on a copy of run C0's tree stage,
+shows both:
+
+::
+
+    u_egress.g_read[3].order[0][0] QN -> u_egress.g_read[3].g_place[4].place_value[3] SI   (ss)
+        launch clock 772.8 ps (early), capture clock 899.4 ps (late, through a clock gate)
+        clock reconvergence pessimism -55.9 ps, library hold 8.8 ps, slack -32.5 ps
+
+Commit c9d4892 orders the top's flops again in the tree stage, after the port-gate moves and
+before repair (``flow/top_scan_order.tcl``; Layout flow, section 7.3). Each clock's tree is walked
+depth first, so that a leaf's flops stand together and a chain leaves each subtree once. At
+each net the nearest flop or subtree comes next, and a step to a flop clocked later than the
+one before costs 5 um of wire a ps. The clock's chains are cut from that order at their
+stitched lengths (3,883, 3,884, 3,883, 3,882 and 86), with the synchronizer pairs kept together.
+Ports, slice links and clocks stay as stitched.
+
+Run C0 is the top of commit cff1064 and run C1 that of commit c9d4892, both at four threads on
+the same slice hand-off, through the ECO and finish stages. C1 rebuilt C0's floorplan, stitched
+and placed top byte for byte, and its tree, slice trims and gate moves are the same (equal
+latency, balance and clock slew reports). The following table is C1's order report, which
+measures both orders on the same tree with placement estimates.
+
+=================================== ========= =========
+Shift links of the top's flops      Stitched  Ordered
+=================================== ========= =========
+Links to another leaf               12,113    1,563
+Of those, to a later-clocked leaf   6,068     768
+Links 3 or more levels apart        8,170     143
+Wire, ports to ports (um)           66,175    52,072
+SI ends under the 10 ps margin      2,212     5
+Their summed need (ps)              18,062    19
+=================================== ========= =========
+
+The hold buffers by class come from ``flow/top_hold_report.tcl`` (``make toplevel-hold-report``
+for C1) with HOLD_STAGE set to top_cts and top_finish, on placement estimates at both stages.
+The following table gives them for both runs.
+
+=========== ======== ======== ======== ========
+Class       C0 tree  C1 tree  C0       C1
+            stage    stage    finish   finish
+=========== ======== ======== ======== ========
+tl, walk    4,794    4,639    4,908    4,742
+Slice       96       152      1,057    577
+Internal    17       94       142      242
+Scan        3,072    8        8,842    86
+Other ports 6        5        25       23
+Total       7,985    4,898    14,974   5,670
+=========== ======== ======== ======== ========
+
+With the extracted parasitics of the hand-off SPEF the finished classes are the same but for
+C0's scan and internal classes (8,839 and 145). The following table gives the rest of the flow's
+own figures, from the stage logs and reports (setup at SS, hold the worse corner).
+
+========================================= ================== ==================
+Figure                                    C0                 C1
+========================================= ================== ==================
+Hold buffers inserted, tree stage         98 + 7,985         66 + 4,898
+Hold buffers inserted, global route       1,122              454
+Hold buffers inserted, routed ECO         5,872              324
+Nets rerouted by the ECO                  12,768             893
+Top cells at finish                       75,421             65,436
+Tree stage setup WNS, TNS; hold (ps)      -27.6, -79.2; +1.8 -31.3, -89.6; +2.0
+Routed, before the ECO: setup, hold (ps)  +26.0, +3.9        +23.7, +8.4
+Finish: setup, hold (ps)                  +32.6, +11.3       +28.4, +11.8
+Flat timing, func: SS setup, FF hold (ps) +25.7, +11.3       +34.4, +9.4
+========================================= ================== ==================
+
+The shift paths now take 86 of the finished top's 5,670 hold buffers, against 8,842 of 14,974.
+The tree stage's remaining buffers are the ports' (section 2). The slice and internal classes
+grew at the tree stage, and the slice ends under the margin rose from 42 (124 ps of need) to
+59 (201 ps); their cause was not looked into. Most of the drop at finish comes after the tree.
+In C0 the global route and the ECO added 5,770 scan buffers to the tree stage's, and in C1 78.
+
+The flat FF hold of C1 (+9.4 ps) is a shift path inside u_slice_0
+(``u_mshr.gen_entry[6].victim_ptr[9]`` to ``gen_entry[4].old_ptr[25]``). Timed again on the
+current slice hand-off, C0's netlist and SPEF give the same path the same +9.4 ps, so the
++11.3 ps of C0's own flat run was not reproduced and the path is not of this change.
+
+The direction weight matters little here. Trials of the order alone on a copy of C0's tree
+stage gave 11, 5 and 5 shift ends under the margin (55, 19 and 17 ps of need) at 0, 5 and
+20 um a ps, and 48.6, 50.5 and 56.7 mm of wire between flops.
+
+Checks run on C1: ``top-scan-sim`` (every chain shifted through: 21,731, 21,740, 21,739,
+21,738 and 86 flops), ``check-top-scan-sim-bad``, ``top-check`` and ``top-check-finished``
+(scan flops, 32 slice chains threaded, no flop outside a chain, lengths as stitched),
+``check-top-stitch-bad``, ``check-top-scan-order-bad`` (the tree stage stops on a pclk flop
+moved onto clk), ``design-instances``, ``top-equiv`` (equal with scan_en held low) and
+``toplevel-flat-timing`` (both modes pass) on the hand-off of ``make toplevel-handoff``.
+
+Not run: make signoff and any sign-off run of the top, so no figure here is signed off; the
+other own checks of the routed top (reset from X, the workload, supply pins, the spine route);
+the port skew and sign-off's clocks check; pictures.
+
+The chains' ends now fall where the tree order is cut. Chains 1 to 3 start about 135 to 260 um
+from u_slice_2's scan outputs, and chains 0 and 3 end about 450 and 435 um from the scan pins.
+The tree stage's repair_design found 10 slew violations and 62 long wires (against none and 53
+in C0) and put 24 buffers on 19 nets (2 in C0), and these links were not looked at path by path.
+The own scan check does not hold a chain to one clock, and only the tree stage's ordering does.
