@@ -24,7 +24,8 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
         top-outline top-vt top-layers top-scan-sim own-checks check-reset-x-bad check-instances-bad \
         check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
         check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad check-top-stitch-bad \
-        top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad
+        top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad slice-supply-pins \
+        check-slice-supply-pins-bad
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -248,6 +249,39 @@ check-supply-pins-bad: kit
 	@echo "check-supply-pins-bad: each abstract failed on its own item and the good one passed, as they must"
 
 # ----------------------------------------------------------------------------
+# Supply pins of the slice's abstract: every M6 strap a pin shape, clear of
+# the obstruction by its spacing, and every other M6 shape under it
+# ----------------------------------------------------------------------------
+SLICE_PINS_CASE := tests/cases/slice_supply_pins
+slice_pins_run   = $(PYTHON) $(FLOW_DIR)/supply_pin_check.py --def $(1) --lef $(2) \
+                       --tech $(firstword $(GDS_LEFS)) --layer M6 --shapes
+
+slice-supply-pins: $(SLICE_HANDOFF)
+	$(call slice_pins_run,$(SLICE_ROUTED).def,$(CHECK_SLICE)/handoff/dtc_slice.lef)
+
+# Each abstract of the case, and the slice's own with one VDD pin covered
+# again, must give its exit code and fail on its own items
+check-slice-supply-pins-bad: $(SLICE_HANDOFF)
+	@mkdir -p $(CASES_OUT)/slice_supply_pins
+	@$(PYTHON) $(SLICE_PINS_CASE)/cover_pin.py $(CHECK_SLICE)/handoff/dtc_slice.lef \
+	    $(CASES_OUT)/slice_supply_pins/covered_slice.lef
+	@for case in good:$(SLICE_PINS_CASE)/strips.def:$(SLICE_PINS_CASE)/good.lef:0:'PASS  shapes' \
+	    covered:$(SLICE_PINS_CASE)/strips.def:$(SLICE_PINS_CASE)/covered.lef:1:'FAIL  obstruction|FAIL  margin' \
+	    freed:$(SLICE_PINS_CASE)/strips.def:$(SLICE_PINS_CASE)/freed.lef:1:'FAIL  shapes' \
+	    tight:$(SLICE_PINS_CASE)/strips.def:$(SLICE_PINS_CASE)/tight.lef:1:'FAIL  margin' \
+	    absent:$(SLICE_PINS_CASE)/strips.def:$(SLICE_PINS_CASE)/absent.lef:2:'ERROR' \
+	    unread:$(SLICE_PINS_CASE)/unread.def:$(SLICE_PINS_CASE)/good.lef:2:'ERROR .*unread via VIA56X' \
+	    covered_slice:$(SLICE_ROUTED).def:$(CASES_OUT)/slice_supply_pins/covered_slice.lef:1:'FAIL  obstruction|FAIL  margin'; do \
+	    IFS=: read name def lef expected lines <<< "$$case"; echo "== $$name"; \
+	    $(call slice_pins_run,$$def,$$lef) > $(CASES_OUT)/slice_supply_pins/$$name.txt; code=$$?; \
+	    cat $(CASES_OUT)/slice_supply_pins/$$name.txt; \
+	    if [ $$code -ne $$expected ]; then echo "check-slice-supply-pins-bad: $$name gave $$code, not $$expected"; exit 1; fi; \
+	    IFS='|' read -a items <<< "$$lines"; for item in "$${items[@]}"; do \
+	        grep -q "^$$item" $(CASES_OUT)/slice_supply_pins/$$name.txt \
+	            || { echo "check-slice-supply-pins-bad: $$name did not report '$$item'"; exit 1; }; done; done
+	@echo "check-slice-supply-pins-bad: each abstract failed on its own item and the good one passed, as they must"
+
+# ----------------------------------------------------------------------------
 # Macro map: every macro it names is in the routed slice, and no other
 # ----------------------------------------------------------------------------
 MACRO_MAP       := doc/macro_map.rst
@@ -402,11 +436,11 @@ check-workload-bad:
 OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing toplevel-dr09 \
-              macro-map top-supply-pins workload-rtl workload-netlist
+              macro-map top-supply-pins slice-supply-pins workload-rtl workload-netlist
 OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
               check-top-scan-sim-bad check-top-stitch-bad check-top-equiv-bad toplevel-flat-timing-bad \
-              check-macro-map-bad check-supply-pins-bad check-workload-bad
+              check-macro-map-bad check-supply-pins-bad check-slice-supply-pins-bad check-workload-bad
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
