@@ -112,6 +112,8 @@ VSS     136      1.2 um      5 um       5.0 um (centre)       4.4 to 340.6 um
 
 The M9 obstruction is cut back from each strap by 1.0 um, the spacing that the kit's rules ask of a strap of that width and length. A landing within the strap therefore keeps its spacing to the obstruction, and no wire of another net fits beside the strap. The pins' shapes on M1, M2, M6 and M8 are the ends of rails and straps at the die edge and do not take bumps.
 
+The slice's abstract gives its 27 M6 straps of each rail as the ports of VDD and VSS, 0.288 um wide and 145.638 um long, and the top lands V6 cuts from its M7 straps on them. The M6 obstruction is cut back from each strap by 0.072 um, the M6 spacing that the kit's rules ask of a shape that wide. The straps of a VSS and VDD pair are 0.096 um apart, so each pair stands in one opening of 145.782 x 0.816 um. Every other M6 shape of the slice stays under the obstruction, and M7 is not blocked, so a chip that places the slice alone can land on every pin from M7 (run L2).
+
 5 Scan
 ======
 
@@ -140,8 +142,8 @@ The following table gives the hand-off views. Each level's folder holds a MANIFE
 View                   Content                                             dtc_slice     dtc_top
 =====================  ==================================================  ============  ============
 NAME.gds               Layout, macros as empty cells placed by name        90.6 MB       294.8 MB
-NAME.lef               Abstract, every layer in use blocked, at the top    121 kB        469 kB
-                       but for the M9 supply straps
+NAME.lef               Abstract, every layer in use blocked but for the    121 kB        469 kB
+                       supply straps (M6 at the slice, M9 at the top)
 NAME.v                 Netlist without supplies, taps and fillers          5.8 MB        8.9 MB
 NAME_pg.v              Netlist with supplies, every cell                   24.4 MB       106.6 MB
 NAME_ss.lib            Liberty at SS                                       1.89 MB       4.09 MB
@@ -154,7 +156,7 @@ NAME_shift.sdc         Scan shift constraints, resolved on the layout      314 k
 NAME_model.sdc         Constraints the Liberty views were written from     257 kB        512 kB
 =====================  ==================================================  ============  ============
 
-The top's abstract of run L1 is 494 kB, since it gives the M9 straps as pins (section 4).
+The top's abstract of run L1 is 494 kB, since it gives the M9 straps as pins, and the slice's of run L2 is 123 kB, since its M6 obstruction is cut back from the pins (section 4).
 
 Each Liberty view is written in a session of its own, from the netlist, its SPEF and the functional constraints without the input driver and with scan_en free, so that the scan paths keep their arcs. The top's views time the slices by the slice's own view of the same corner, and the top reads the slice's hand-off files themselves. The kit's extraction rules hold one model, so the three SPEF files of a level carry the same wires. Against flat timing of the slice's netlist with its SPEF, at SS and FF, the slice's views agree within 0.7 ps on hold and clock-to-output and are 1.1 ps optimistic for setup at two inputs (run V2, section 11).
 
@@ -229,9 +231,9 @@ Both levels are signed off in run R2: the slice's whole sign-off ends SIGNOFF PA
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
 Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
-Slice abstract, supply pins           the M6 supply pins lie under the slice's M6 obstruction; the   R2
-                                      top joins them through its own grid, a chip that places the
-                                      slice alone would need the obstruction cut back
+Slice abstract, supply pins           the M6 obstruction is cut back from the pins, but the top's    L2
+                                      pins and placement move with the new abstract, and the top has
+                                      not been routed or signed off on it
 ====================================  =============================================================  ======
 
 The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

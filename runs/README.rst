@@ -101,7 +101,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_release_1.txt``          | R1, the slice's release bars: SIGNOFF PASS                  |
 +----------------------------------+-------------------------------------------------------------+
-| ``top_abstract.rst``             | L1, the top's abstract with every M9 supply strap as a pin  |
+| ``top_abstract.rst``             | L1, the top's abstract with every M9 supply strap as a pin, |
+|                                  | and L2, the slice's with its M6 obstruction cut back from   |
+|                                  | the supply pins                                             |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_7.txt``          | R2, the slice's whole sign-off in the release 1.1 run       |
 +----------------------------------+-------------------------------------------------------------+
