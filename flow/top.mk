@@ -30,7 +30,7 @@ top_stamp = $(TOP_DIR)/stamps/$(1)
 .PHONY: toplevel toplevel-synth toplevel-floorplan toplevel-pdn toplevel-swap toplevel-gpl \
         toplevel-stitch toplevel-place toplevel-route toplevel-crossings toplevel-dr09 \
         toplevel-early toplevel-picture toplevel-slice toplevel-cts toplevel-grt toplevel-drt \
-        toplevel-eco toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
+        toplevel-recover toplevel-eco toplevel-finish toplevel-gds toplevel-handoff toplevel-final-picture \
         toplevel-flat-timing toplevel-flat-timing-bad toplevel-signoff-layout toplevel-signoff \
         toplevel-sources toplevel-hold-report
 
@@ -81,7 +81,8 @@ $(eval $(call top_stage,top_place,$(TOP_DIR)/top_stitch.odb))
 $(eval $(call top_stage,top_cts,$(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_scan_order.tcl))
 $(eval $(call top_stage,top_grt,$(TOP_DIR)/top_cts.odb))
 $(eval $(call top_stage,top_drt,$(TOP_DIR)/top_grt.odb))
-$(eval $(call top_stage,top_eco,$(TOP_DIR)/top_drt.odb))
+$(eval $(call top_stage,top_recover,$(TOP_DIR)/top_drt.odb))
+$(eval $(call top_stage,top_eco,$(TOP_DIR)/top_recover.odb))
 $(eval $(call top_stage,top_finish,$(TOP_DIR)/top_eco.odb))
 
 toplevel-synth:     $(TOP_NETLIST)
@@ -94,6 +95,7 @@ toplevel-place:     $(TOP_DIR)/top_place.odb
 toplevel-cts:       $(TOP_DIR)/top_cts.odb
 toplevel-grt:       $(TOP_DIR)/top_grt.odb
 toplevel-drt:       $(TOP_DIR)/top_drt.odb
+toplevel-recover:   $(TOP_DIR)/top_recover.odb
 toplevel-eco:       $(TOP_DIR)/top_eco.odb
 toplevel-finish:    $(TOP_DIR)/top_finish.odb
 toplevel:           toplevel-handoff

@@ -6,11 +6,20 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/top_common.tcl
 
 set clock_tree_built 1
-load_top_stage top_drt
-setup_layers
-plain_repair_timing
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# Wires before constraints, so that the port budgets' reference register is
+# the one nearest the mean arrival on the extracted wires, as sign-off takes
+# it. Read on estimates, it lay elsewhere, and the flow and sign-off timed
+# the ports apart. The constraints' port loads count only from the next
+# extraction on, hence the second one.
+read_views
+read_db $out_dir/top_recover.odb
+extract_routed $kit_dir/rcx_patterns.rules
+read_constraints
+relax_scan_enable
+setup_layers
+plain_repair_timing
 extract_routed $kit_dir/rcx_patterns.rules
 report_stage top_eco_before none
 

@@ -182,12 +182,19 @@ set scan_order_late_cost 5.0
 # wires. The slices' own trees scale more from the slow to the fast corner
 # than the top's wire-heavy one, so a tree balanced at the slow corner starts
 # them early at the fast one, and every slice output needs hold padding.
-# The routed top keeps 10 ps: flat timing of both levels' netlists read an
-# input path 8 ps worse than the top's own view, because there the port
-# budget's reference register lies inside a slice.
+# The routed margin may not exceed how much worse flat timing reads hold at
+# the top's endpoints than the top's own view: 0.61 ps on the layout of
+# this flow before the margin came down (boundary comparison of
+# toplevel-flat-timing).
 set setup_margin       0
 set hold_margin        10
-set route_hold_margin  10
+set route_hold_margin  0.5
+
+# Surplus hold buffers leave the routed top where every end behind them keeps
+# this much hold slack at both corners. The estimate leaves out the joined
+# net's wire and the new load on its driver, which the ECO then makes good.
+set recover_margin      3.0
+set recover_slack_limit 500
 
 # The routed top's ECO repairs setup below this slack on extracted wires.
 # Sign-off counts the port budgets from a register nearer its own mean
