@@ -476,7 +476,7 @@ census_run = env $(census_env) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) CENSUS_PART=$(2)
 
 hold-census:
 	@rm -rf $(CENSUS_OUT) $(CENSUS_REPORT); mkdir -p $(CENSUS_OUT)
-	@for stage in top_cts top_grt top_drt top_eco; do \
+	@for stage in top_cts top_grt top_drt top_recover top_eco; do \
 	    $(call census_run,dtc_top,names,names_$$stage,CENSUS_STAGE=$$stage); done
 	@$(call census_run,dtc_top,before_eco,before_eco)
 	@$(call census_run,dtc_top,top,top)

@@ -291,7 +291,7 @@ switch $part {
         # Hold slack of every end of the routed top before the ECO, timed on
         # its extracted wires as the ECO timed it
         # ------------------------------------------------------------------
-        census_load $top_dir top_drt
+        census_load $top_dir top_recover
         setup_layers
         plain_repair_timing
         extract_routed $kit_dir/rcx_patterns.rules
@@ -320,7 +320,7 @@ switch $part {
         set margin $route_hold_margin
 
         # Origin: the stage whose database first holds the name
-        set stages {top_cts top_grt top_drt top_eco}
+        set stages {top_cts top_grt top_drt top_recover top_eco}
         foreach stage $stages { set cells($stage) [read_cells $stage] }
         set origin [dict create]
         foreach name $buffers {
@@ -361,7 +361,7 @@ switch $part {
         # Every cell that the routed ECO added must be a hold buffer
         set added {}
         dict for {name master} $cells(top_eco) {
-            if {![dict exists $cells(top_drt) $name] && ![regexp {^hold\d+$} $name]} { lappend added "$name $master" }
+            if {![dict exists $cells(top_recover) $name] && ![regexp {^hold\d+$} $name]} { lappend added "$name $master" }
         }
         puts $handle ""
         puts $handle "  Cells new in the routed ECO that are not hold buffers: [llength $added]"
@@ -380,7 +380,7 @@ switch $part {
         # Class of the worst hold path through each buffer
         # --------------------------------------------------------------
         set classes {tl_walk slice internal scan other_port unresolved}
-        set origins {top_cts top_grt top_drt top_eco top_finish}
+        set origins {top_cts top_grt top_drt top_recover top_eco top_finish}
         set table [dict create]
         set eco_ends [dict create]
         foreach name $buffers {
@@ -473,7 +473,7 @@ switch $part {
         set handle [fragment_open eco]
         puts $handle "3 Routed ECO's hold buffers by the hold slack before the ECO"
         puts $handle ""
-        puts $handle [format "  Routed top before the ECO (top_drt, extracted): worst hold %.1f ps, %d ends timed" \
+        puts $handle [format "  Routed top before the ECO (top_recover, extracted): worst hold %.1f ps, %d ends timed" \
             $worst_before $ends_before]
         puts $handle [format "  Ends under the route hold margin of %s ps before the ECO: %d, of which %d lie behind an ECO buffer" \
             $margin [dict size $under] [dict size $padded]]
