@@ -23,3 +23,9 @@ proc plain_repair_timing {} {
 proc extract_routed {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Hold repair of the ends that miss the margin alone: by default the repair
+# also pads ends that already meet it
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -allow_setup_violations -hold_missed_only
+}
