@@ -53,7 +53,7 @@ global_route -start_incremental
 # 21 ps of setup slack in hand, and allowed to, it met hold by 4.9 ps and
 # setup by 12.2 ps
 if {[sta::worst_slack -min] < $route_hold_margin} {
-    repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+    repair_hold_missed $route_hold_margin
 }
 if {[sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
