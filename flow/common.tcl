@@ -71,25 +71,7 @@ proc load_stage {name} {
     global out_dir
     read_views
     read_db $out_dir/$name.odb
-    set_cut_resistance
     read_constraints
-}
-
-# The kit's via resistances, given in kOhm a cut to the estimates, onto the
-# database's cut layers, which extraction reads. Without them every via was
-# free in the flow's extraction, and sign-off, which takes the kit's values,
-# read one hold path of the routed top 4 ps worse than the flow.
-proc set_cut_resistance {} {
-    set handle [open $::kit_rc_script]
-    set text [read $handle]
-    close $handle
-    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)$} $text]
-    if {![llength $vias]} { error "cut resistance: $::kit_rc_script gives no via resistance" }
-    foreach {line name kohm} $vias {
-        set layer [[ord::get_db_tech] findLayer $name]
-        if {$layer eq "NULL"} { error "cut resistance: the kit's $name is no layer of the database" }
-        $layer setResistance [expr {$kohm * 1000.0}]
-    }
 }
 
 proc save_stage {name} {

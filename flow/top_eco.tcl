@@ -15,7 +15,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # extraction on, hence the second one.
 read_views
 read_db $out_dir/top_recover.odb
-set_cut_resistance
 extract_routed $kit_dir/rcx_patterns.rules
 read_constraints
 relax_scan_enable

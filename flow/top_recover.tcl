@@ -12,7 +12,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # from the register that sign-off takes
 read_views
 read_db $out_dir/top_drt.odb
-set_cut_resistance
 extract_routed $kit_dir/rcx_patterns.rules
 read_constraints
 relax_scan_enable
