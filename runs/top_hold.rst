@@ -508,3 +508,52 @@ from u_slice_2's scan outputs, and chains 0 and 3 end about 450 and 435 um from 
 The tree stage's repair_design found 10 slew violations and 62 long wires (against none and 53
 in S0) and put 24 buffers on 19 nets (2 in S0), and these links were not looked at path by path.
 The own scan check does not hold a chain to one clock, and only the tree stage's ordering does.
+
+10 Surplus buffers out, one view of the boundary, and the routed margin
+=======================================================================
+
+Run M1 is the top of commit 917e387: the chains of section 9, the slice abstract with its
+supply pins cut free (``runs/top_abstract.rst``, section 5), and three changes of this section,
+built at four threads.
+
+- Flat timing read ``constraints/`` and took the mean clock arrival over the slices' registers
+  too, so the port budgets' reference register lay inside a slice (8 ps at sch_rc_ready in
+  run T8). It now reads the hand-off's constraints as resolved on the routed top, and a second
+  session times the same netlist with the slices by their Liberty views. On the release 1.1
+  layout the two then differ by at most 0.62 ps at the top's endpoints, and on M1 by 0.70 ps
+  (``boundary.txt`` of ``make toplevel-flat-timing``).
+- The ECO extracted the routed top after it had read the constraints, so its reference register
+  was chosen without wires. It now extracts first, and repairs hold below 0.5 ps instead of
+  10 ps. Of the 5,872 buffers that the 10 ps margin had placed in release 1.1, the census of
+  section 8 finds 91 on ends under the margin before the ECO.
+- A recovery stage, ``flow/top_recover.tcl``, removes each hold buffer that every end in its
+  fan-out can spare with 3 ps left at both corners, charged against each end's worst slack. A
+  walk response bit of release 1.1 had 52 ps at FF behind eight buffers.
+
+The following table gives the hold buffers of the finished top from ``make hold-census``.
+
+====================================== ============ ============ ============
+Figure                                 R2 (rebuilt) S1           M1
+====================================== ============ ============ ============
+Hold buffers, tree stage               7,985        4,898        4,143
+Added at global route                  1,122        454          523
+Removed by recovery                    none         none         2,261
+Added by the routed ECO                5,872        324          0
+Hold buffers, finished top             14,974       5,670        2,383
+Of those tl, walk / scan               4,908 / 8,839 4,742 / 86  2,196 / 4
+Top cells at finish (DEF, no fill)     75,429       65,436       63,478
+Finish setup, hold (ps)                +32.6, +11.3 +28.4, +11.8 +37.7, +2.9
+Flat timing SS setup, FF hold (ps)     +25.7, +11.3 +34.4, +9.4  +41.2, +2.9
+====================================== ============ ============ ============
+
+R2's flat figures here come from the resolved constraints; with the old ones its record gave
++35.6 and +9.4 ps.
+
+Sign-off's timing (``--only slack,clocks,electrical``) on M1 passed clocks and electrical and
+failed hold at FF by 1.1 ps on one internal path,
+``u_walker.u_request.u_skid.g_entry[4].entry_value[61]`` to ``u_walker.u_request.out_data[61]``,
+which the flow read at +2.9 ps. The same timing script of the flow, given sign-off's SPEF in
+place of the hand-off's, read -1.05 ps there, so the gap lies in the extraction. Sign-off
+gives each cut layer the kit's via resistance (17.2 ohm on V1 to V3, down to 6.3 ohm), and the
+flow's database had none. The flow now sets the kit's values on the cut layers after every
+load (``set_cut_resistance``, commit after 917e387), run M2.
