@@ -523,37 +523,55 @@ built at four threads.
   layout the two then differ by at most 0.62 ps at the top's endpoints, and on M1 by 0.70 ps
   (``boundary.txt`` of ``make toplevel-flat-timing``).
 - The ECO extracted the routed top after it had read the constraints, so its reference register
-  was chosen without wires. It now extracts first, and repairs hold below 0.5 ps instead of
-  10 ps. Of the 5,872 buffers that the 10 ps margin had placed in release 1.1, the census of
-  section 8 finds 91 on ends under the margin before the ECO.
+  was chosen without wires. It now extracts first. Of the 5,872 buffers that the 10 ps margin
+  had placed in release 1.1, the census of section 8 finds 91 on ends under the margin before
+  the ECO. M1 repaired hold below 0.5 ps.
 - A recovery stage, ``flow/top_recover.tcl``, removes each hold buffer that every end in its
   fan-out can spare with 3 ps left at both corners, charged against each end's worst slack. A
   walk response bit of release 1.1 had 52 ps at FF behind eight buffers.
 
 The following table gives the hold buffers of the finished top from ``make hold-census``.
 
-====================================== ============ ============ ============
-Figure                                 R2 (rebuilt) S1           M1
-====================================== ============ ============ ============
-Hold buffers, tree stage               7,985        4,898        4,143
-Added at global route                  1,122        454          523
-Removed by recovery                    none         none         2,261
-Added by the routed ECO                5,872        324          0
-Hold buffers, finished top             14,974       5,670        2,383
-Of those tl, walk / scan               4,908 / 8,839 4,742 / 86  2,196 / 4
-Top cells at finish (DEF, no fill)     75,429       65,436       63,478
-Finish setup, hold (ps)                +32.6, +11.3 +28.4, +11.8 +37.7, +2.9
-Flat timing SS setup, FF hold (ps)     +25.7, +11.3 +34.4, +9.4  +41.2, +2.9
-====================================== ============ ============ ============
+====================================== ============== ============== ==============
+Figure                                 R2 (rebuilt)   S1             M1
+====================================== ============== ============== ==============
+Hold buffers, tree stage               7,985          4,898          4,143
+Added at global route                  1,122          454            523
+Removed by recovery                    none           none           2,261
+Added by the routed ECO                5,872          324            0
+Hold buffers, finished top             14,974         5,670          2,383
+Of those tl, walk / scan               4,908 / 8,839  4,742 / 86     2,196 / 4
+Top cells at finish (DEF, no fill)     75,429         65,436         63,478
+Finish setup, hold (ps)                +32.6, +11.3   +28.4, +11.8   +37.7, +2.9
+Flat timing SS setup, FF hold (ps)     +25.7, +11.3   +34.4, +9.4    +41.2, +2.9
+====================================== ============== ============== ==============
 
-R2's flat figures here come from the resolved constraints; with the old ones its record gave
+R2's flat figures here come from the resolved constraints. With the old ones its record gave
 +35.6 and +9.4 ps.
 
 Sign-off's timing (``--only slack,clocks,electrical``) on M1 passed clocks and electrical and
 failed hold at FF by 1.1 ps on one internal path,
 ``u_walker.u_request.u_skid.g_entry[4].entry_value[61]`` to ``u_walker.u_request.out_data[61]``,
-which the flow read at +2.9 ps. The same timing script of the flow, given sign-off's SPEF in
-place of the hand-off's, read -1.05 ps there, so the gap lies in the extraction. Sign-off
-gives each cut layer the kit's via resistance (17.2 ohm on V1 to V3, down to 6.3 ohm), and the
-flow's database had none. The flow now sets the kit's values on the cut layers after every
-load (``set_cut_resistance``, commit after 917e387), run M2.
+which the flow read at +2.9 ps. The flow's timing script, given sign-off's SPEF in place of the
+hand-off's, read -1.05 ps there, so the gap lies in the extraction. Sign-off gives the cut
+layers the kit's via resistances. Run M2 set them on the flow's database too and gave the same
+slacks as M1 to the last digit, so the router's extraction does not read them, and the step was
+taken out again. Against sign-off's SPEF of M1, the router's extraction reads hold at FF up to
+11 ps better at 21,348 ends under 50 ps (0.65 ps in the median, 5.7 ps at the 99th centile), and
+up to 4.8 ps better at the ends under 10 ps.
+
+The routed margin is therefore 6 ps, not the boundary figure. Run M3 set it, and the ECO put
+3,735 buffers on 48 ends, since the repair also pads ends that already meet the margin. Run M4
+repairs the ends that miss alone (commit 7f0cdc0). The following table compares the three.
+
+=================================== ============== ============== ==============
+Figure                              M1             M3             M4
+=================================== ============== ============== ==============
+Routed hold margin (ps)             0.5            6              6, missed ends
+Hold buffers before the ECO         2,383          2,383          2,383
+Added by the ECO                    0              3,735          61
+Hold buffers, finished top          2,383          6,118          2,444
+Finish setup, hold (ps)             +37.7, +2.9    +34.9, +8.0    +37.7, +6.3
+Flat timing SS setup, FF hold (ps)  +41.2, +2.9    +39.8, +11.2   +41.2, +6.3
+Boundary figure (ps)                0.70           0.71           0.70
+=================================== ============== ============== ==============
