@@ -27,6 +27,37 @@ The RTL was frozen at commit 968177d. Two later changes are listed in the specif
 section 10: the slice's assertions, which left its netlist byte-identical, and the slices'
 scan order in the top's RTL, whose reason was the top's sign-off report.
 
+## Since release 1.1
+
+The main branch is ahead of release 1.1 and has **not been signed off**. No `make signoff`
+has been run on it, and release 1.2 is not tagged. It cuts the top's hold buffers with no RTL
+change and no limit relaxed (`runs/top_hold.rst`, sections 8 to 10):
+
+- the top's scan chains are ordered by clock-tree leaf once the tree is built;
+- a recovery stage takes surplus hold buffers out of the routed top;
+- the ECO reads the port budgets on extracted wires, and repairs hold below 6 ps at the missing
+  ends only, where the 10 ps margin padded every end;
+- flat timing reads the top's resolved constraints, and its boundary comparison puts it at most
+  0.70 ps worse than the top's own view;
+- the slice abstract's M6 supply pins are cut free of the obstruction.
+
+The following table gives the figures that were measured on main. They come from run M4 (commit
+7f0cdc0, four threads), apart from the sign-off row.
+
+| Figure | Release 1.1 (R2, rebuilt) | Main (M4) |
+|---|---|---|
+| Hold buffers in the finished top (`make hold-census`) | 14,974 | 2,444 |
+| Top cells at finish (DEF, fillers and taps left out) | 75,429 | 63,539 |
+| Finish setup, hold (flow's extraction) | +32.6 ps, +11.3 ps | +37.7 ps, +6.3 ps |
+| Flat timing, SS setup and FF hold | +25.7 ps, +11.3 ps | +41.2 ps, +6.3 ps |
+| Flat timing against the top's own view, hold at the top's endpoints | 0.62 ps | 0.70 ps |
+| Sign-off, top, `--only slack` (not a whole run) | SIGNOFF PASS in R2's whole run: setup +31.2 ps, hold +9.7 ps | slack passes 42 of 42 items: setup +42.3 ps, hold +3.6 ps (`runs/top_slack_m4.txt`) |
+
+A slice clock tree designed from its floorplan (branch slice-tree, run S8, `runs/slice_tree.rst`
+on that branch) brings the slice's mean register arrival at SS from 373 ps to 221 ps, but its
+sign-off fails the power record (48.15 mW against 46.77 mW, over the 2% tolerance). It is not
+merged, and the top has not been rebuilt on it.
+
 ## Targets and measured results
 
 The following table compares each target of the specification with the figure measured. Every
@@ -75,8 +106,13 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
 - CI meets its 20-minute aim on an idle machine (18 min 42 s) but not with other runs beside it
   (20 min 36 s); the top's mutant run sets its length.
-- The slice's abstract gives its M6 supply pins under an M6 obstruction over the whole slice; the
-  top reaches them through its own grid, but a chip that uses the slice on its own would not.
+- In release 1.1 the slice's abstract gives its M6 supply pins under an M6 obstruction over the
+  whole slice. Main cuts them free; that abstract is not in a signed-off release yet.
+- Main is not signed off (section "Since release 1.1"). The routed ECO's hold margin is 6 ps,
+  set by the router's extraction reading hold up to 4.8 ps better than sign-off's at the ends
+  under 10 ps, not by the 0.70 ps boundary figure.
+- The top's clock latency is unchanged (registers at about 840 ps at SS), since the slice tree of
+  branch slice-tree is not merged. The port registers' clock gates were not revisited.
 
 ## Layout
 
