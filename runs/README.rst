@@ -86,6 +86,10 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``top_equiv.rst``                | the slices' scan order in the top's RTL, equiv and rtl      |
 +----------------------------------+-------------------------------------------------------------+
 | ``top_hold.rst``                 | the top's hold buffers by class, extracted wires, scan order|
+|                                  | (S0, S1), the release 1.1 census (C1), recovery and the     |
+|                                  | routed margin (M1 to M4)                                    |
++----------------------------------+-------------------------------------------------------------+
+| ``top_slack_m4.txt``             | M4, sign-off's slack check alone on the top of main         |
 +----------------------------------+-------------------------------------------------------------+
 | ``mshr_sweep.rst``               | MSHR_ENTRIES 8 to 16 on the frozen RTL                      |
 +----------------------------------+-------------------------------------------------------------+
