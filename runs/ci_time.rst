@@ -233,5 +233,7 @@ beside it (section 6) took 20 min 36 s, so CI stays near its aim and is sensitiv
 ``.ci/run`` passed every check in a clean clone of commit 75f7b9d in 21 min 34 s for make ci
 (21 min 38 s in all). Two timing runs of the top's sign-off command and a layout build of the
 top ran beside it for most of that time, so it is a figure under load, over the 20-minute aim.
-A run of the same script on a clean clone of the final commit of this work was started after it;
-its figure is in the closing lines of this section when it ended before the record was written.
+A second run, in a clean clone of commit 09c5df3 (the flow as it now stands), passed every check
+in 24 min 26 s for make ci (24 min 28 s in all), beside a layout build of both levels and the
+whole sign-off runs of both. The 20-minute aim was not measured on an idle machine for these
+commits.
