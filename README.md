@@ -98,13 +98,13 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | R2, `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes of VDD and VSS, the M6 obstruction 0.072 um clear of each and over all 41,385 other M6 shapes | L2 (272fbb7), `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 18 min 42 s for `.ci/run` in a clean clone of 1e2f3f2 on an idle machine; 20 min 36 s on e8dd912 with other runs beside it | `runs/ci_time.rst` |
+| CI time | 20 minutes | 18 min 42 s for `.ci/run` in a clean clone of 1e2f3f2 on an idle machine; 20 min 36 s on e8dd912 with other runs beside it ; after release 1.1, 21 min 34 s on 75f7b9d and 24 min 26 s on 09c5df3 with sign-off runs beside it, not measured idle | `runs/ci_time.rst` |
 | Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | R2 clone, `runs/slice_release_2.txt`, `runs/top_release_1.txt` |
 
 ## Open items
 
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
-- CI meets its 20-minute aim on an idle machine (18 min 42 s) but not with other runs beside it
+- CI met its 20-minute aim on an idle machine at release 1.1 (18 min 42 s) but not with other runs beside it
   (20 min 36 s); the top's mutant run sets its length.
 - In release 1.1 the slice's abstract gives its M6 supply pins under an M6 obstruction over the
   whole slice. Main cuts them free; that abstract is not in a signed-off release yet.
