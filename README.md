@@ -98,7 +98,7 @@ rest on the typical-only view of `fakeram7_128x64` and are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | R2, `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes of VDD and VSS, the M6 obstruction 0.072 um clear of each and over all 41,385 other M6 shapes | L2 (272fbb7), `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 18 min 42 s for `.ci/run` in a clean clone of 1e2f3f2 on an idle machine; 20 min 36 s on e8dd912 with other runs beside it ; after release 1.1, 21 min 34 s on 75f7b9d and 24 min 26 s on 09c5df3 with sign-off runs beside it, not measured idle | `runs/ci_time.rst` |
+| CI time | 20 minutes | 18 min 42 s for `.ci/run` in a clean clone of 1e2f3f2 on an idle machine; 20 min 36 s on e8dd912 with other runs beside it; after release 1.1, 21 min 34 s on 75f7b9d and 24 min 26 s on 09c5df3 with sign-off runs beside it, not measured idle | `runs/ci_time.rst` |
 | Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | R2 clone, `runs/slice_release_2.txt`, `runs/top_release_1.txt` |
 
 ## Open items
