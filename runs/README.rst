@@ -91,6 +91,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_slack_m4.txt``             | M4, sign-off's slack check alone on the top of main         |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_8.txt``          | the slice's whole sign-off on main after release 1.1:       |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
 | ``mshr_sweep.rst``               | MSHR_ENTRIES 8 to 16 on the frozen RTL                      |
 +----------------------------------+-------------------------------------------------------------+
 | ``ci_time.rst``                  | the time of CI before and after its three lanes, with the   |
