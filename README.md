@@ -51,6 +51,7 @@ The following table gives the figures that were measured on main. They come from
 | Finish setup, hold (flow's extraction) | +32.6 ps, +11.3 ps | +37.7 ps, +6.3 ps |
 | Flat timing, SS setup and FF hold | +25.7 ps, +11.3 ps | +41.2 ps, +6.3 ps |
 | Flat timing against the top's own view, hold at the top's endpoints | 0.62 ps | 0.70 ps |
+| Sign-off, slice, whole run (not `make signoff`) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, the same layout (`runs/slice_signoff_8.txt`) |
 | Sign-off, top, `--only slack` (not a whole run) | SIGNOFF PASS in R2's whole run: setup +31.2 ps, hold +9.7 ps | slack passes 42 of 42 items: setup +42.3 ps, hold +3.6 ps (`runs/top_slack_m4.txt`) |
 
 A slice clock tree designed from its floorplan (branch slice-tree, run S8, `runs/slice_tree.rst`
