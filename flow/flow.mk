@@ -42,10 +42,12 @@ SLICE_HANDOFF := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) MANIFEST.txt)
 # the settings given as text, and is rewritten only when that changes.
 FORCE:
 
+# The new stamp is written to a file of the shell's own, so that make calls
+# that run side by side (make signoff) never compare or move each other's
 define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 stamp = $(BUILD)/$(1)/stamps/$(2)
