@@ -222,6 +222,26 @@ toplevel-hold-report: $(TOP_DIR)/$(HOLD_STAGE).odb
 	@sed -n '3,9p' $(HOLD_REPORT)
 
 # ----------------------------------------------------------------------------
+# The router's extraction of the finished top against sign-off's, outside CI
+# ----------------------------------------------------------------------------
+# COMPARE_SIGNOFF is the folder of a sign-off run of the same top that holds
+# its slack check: signoff run signoff/dtc_top.toml --only slack --out DIR
+COMPARE_SIGNOFF ?= $(BUILD)/signoff/top_slack
+COMPARE_DIR     := $(TOP_DIR)/extraction_compare
+
+.PHONY: toplevel-extraction-compare
+toplevel-extraction-compare: $(TOP_DIR)/top_finish.odb
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) $(FLOW_DIR)/extraction_compare.py pick --timing $(COMPARE_SIGNOFF)/timing/func \
+	    --count 400 --out $(COMPARE_DIR)/signoff_ends.txt
+	$(TOP_ENV) COMPARE_DIR=$(COMPARE_DIR) COMPARE_ENDS=$(COMPARE_DIR)/signoff_ends.txt \
+	    $(TOP_PNR_RUN) $(FLOW_DIR)/extraction_compare.tcl > $(TOP_DIR)/logs/extraction_compare.log 2>&1 \
+	    || (tail -5 $(TOP_DIR)/logs/extraction_compare.log; false)
+	$(PYTHON) $(FLOW_DIR)/extraction_compare.py --router $(COMPARE_DIR)/router.spef \
+	    --signoff $(COMPARE_SIGNOFF)/parasitics/SS.spef --ends $(COMPARE_DIR)/ends.txt \
+	    | tee $(COMPARE_DIR)/compare.txt
+
+# ----------------------------------------------------------------------------
 # Spine routing: global route with the overflow in the spine, which fails on
 # any overflow there, and the nets that cross each column boundary
 # ----------------------------------------------------------------------------

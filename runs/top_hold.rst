@@ -575,3 +575,37 @@ Finish setup, hold (ps)             +37.7, +2.9    +34.9, +8.0    +37.7, +6.3
 Flat timing SS setup, FF hold (ps)  +41.2, +2.9    +39.8, +11.2   +41.2, +6.3
 Boundary figure (ps)                0.70           0.71           0.70
 =================================== ============== ============== ==============
+
+11 The router's extraction against sign-off's
+=============================================
+
+Run X1 compares, on M4's finished top, the router's extraction with sign-off's SPEF of the same
+layout from its ``--only slack`` run (``make toplevel-extraction-compare``, scripts
+``flow/extraction_compare.tcl`` and ``flow/extraction_compare.py``; output in
+``runs/top_extraction_m4.txt``). The script takes the 400 endpoints that sign-off's timing table
+puts nearest to failing hold in the func mode, at their worst corner, and reads the router's
+worst hold slack at each on its own extraction, as the ECO reads it.
+
+=============================================== ==================== ====================
+Figure (25,368 nets above 2 fF in both)         Router               Sign-off
+=============================================== ==================== ====================
+Capacitance, total                              173.7 pF             163.4 pF
+Of it grounded / coupling                       99.0 / 74.8 pF       73.5 / 89.9 pF
+Hold at the 400 endpoints, router minus         median +0.59 ps, from -3.52 to +5.53 ps
+sign-off
+Hold at the 13 endpoints under 6 ps in          +1.64 to +5.02 ps
+sign-off, router minus sign-off
+=============================================== ==================== ====================
+
+The router reads 6% more capacitance than sign-off, and a quarter of sign-off's coupling as
+grounded. At the ends that sign-off puts under 6 ps it reads hold 1.6 to 5.0 ps better, which is
+what the routed margin of 6 ps covers. The router's extraction was run again on the same
+database with its surrounding context cut to one, two and three metal layers, with a coupling
+reach of three tracks, with a lower threshold for keeping couplings, and with resistance from
+the technology LEF. The shallowest context brought the total to 157.7 pF against sign-off's
+161.9 pF (per net median 1.008), but the gap at those 13 ends grew to as much as 8.2 ps, and the
+other settings left it within 0.5 ps of the default. The gap is therefore not the total
+capacitance alone, and its cause in the extraction was not found. Section 10 showed that the
+flow's timing, given sign-off's SPEF, reads the failing path of M1 as sign-off does, so timing
+the ECO's hold repair on sign-off's kind of extraction, from the routed DEF, is the step that
+would let the margin come down to the boundary figure. It was not built.
