@@ -586,16 +586,16 @@ layout from its ``--only slack`` run (``make toplevel-extraction-compare``, scri
 puts nearest to failing hold in the func mode, at their worst corner, and reads the router's
 worst hold slack at each on its own extraction, as the ECO reads it.
 
-=============================================== ==================== ====================
-Figure (25,368 nets above 2 fF in both)         Router               Sign-off
-=============================================== ==================== ====================
-Capacitance, total                              173.7 pF             163.4 pF
-Of it grounded / coupling                       99.0 / 74.8 pF       73.5 / 89.9 pF
-Hold at the 400 endpoints, router minus         median +0.59 ps, from -3.52 to +5.53 ps
-sign-off
-Hold at the 13 endpoints under 6 ps in          +1.64 to +5.02 ps
-sign-off, router minus sign-off
-=============================================== ==================== ====================
+======================================================= ==================== ====================
+Figure (25,368 nets above 2 fF in both)                 Router               Sign-off
+======================================================= ==================== ====================
+Capacitance, total                                      173.7 pF             163.4 pF
+Of it grounded / coupling                               99.0 / 74.8 pF       73.5 / 89.9 pF
+======================================================= ==================== ====================
+
+At the 400 endpoints, the router reads hold 0.59 ps better than sign-off in the median, from
+3.52 ps worse to 5.53 ps better. At the 13 endpoints that sign-off puts under 6 ps, it reads
+hold 1.64 to 5.02 ps better.
 
 The router reads 6% more capacitance than sign-off, and a quarter of sign-off's coupling as
 grounded. At the ends that sign-off puts under 6 ps it reads hold 1.6 to 5.0 ps better, which is
