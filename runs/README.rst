@@ -7,8 +7,9 @@ Kokshetau-DTC runs
 
 The following table lists the slice's layout runs that decided something. The top's runs T1
 to T8 have their own table in ``top_runs.rst``. Run R1 is the make signoff of release 1.0 from a
-clean checkout, which rebuilt S7 and T7 byte for byte, and run R2 that of release 1.1, which
-rebuilt S7 and T8 byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+clean checkout, which rebuilt S7 and T7 byte for byte, run R2 that of release 1.1, which
+rebuilt S7 and T8 byte for byte, and run R3 that of release 1.2 (commit 0027db4), which rebuilt S7
+and M4's top (``top_hold.rst``, section 10) byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
 SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
 at global route, and DRC counts the router's markers after detailed routing. Area is the die,
 with the utilization the flow's legalizer or the own utilization check reports.
@@ -87,7 +88,7 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_hold.rst``                 | the top's hold buffers by class, extracted wires, scan order|
 |                                  | (S0, S1), the release 1.1 census (C1), recovery and the     |
-|                                  | routed margin (M1 to M4)                                    |
+|                                  | routed margin (M1 to M4), extraction (X1)                   |
 +----------------------------------+-------------------------------------------------------------+
 | ``top_slack_m4.txt``             | M4, sign-off's slack check alone on the top of main         |
 +----------------------------------+-------------------------------------------------------------+
@@ -123,6 +124,16 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_1.txt``            | R2, the top's release bars: SIGNOFF PASS                    |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_extraction_m4.txt``        | X1, the router's extraction of M4's top against sign-off's  |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_9.txt``          | R3, the slice's whole sign-off in the release 1.2 run:      |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_4.txt``            | R3, the top's whole sign-off in the release 1.2 run:        |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_4.txt``             | R3, the own checks of the release 1.2 run: all 26 pass      |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R2's; the
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R3's; the
 sign-off command writes it with ``--record``.
