@@ -33,7 +33,7 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Die                        | 682.020 x 341.010 um, 232,576 um2, 2:1 (section 5.2) |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 425,109 placed cells planned and placed, against an  |
+| Cells                      | 416,619 placed cells planned and placed, against an  |
 |                            | estimate of about 200,000 (section 8)                |
 +----------------------------+------------------------------------------------------+
 
@@ -48,15 +48,16 @@ The design is built in two levels, which the following table names. The sign-off
 +------------------+------------+--------------+--------------------+------------------------+
 | Level            | Module     | Instances    | Planned size       | Measured               |
 +==================+============+==============+====================+========================+
-| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed      | 35,704 cells after     |
+| Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed      | 35,692 cells after     |
 | (hardened)       |            | u_slice_7    | instances and 12   | synthesis of the       |
-|                  |            |              | macros             | frozen RTL, 44,358     |
-|                  |            |              |                    | placed in the fourth   |
-|                  |            |              |                    | slice layout           |
+|                  |            |              | macros             | frozen RTL, 44,136     |
+|                  |            |              |                    | placed in release 1.2  |
+|                  |            |              |                    | (section 8.1)          |
 +------------------+------------+--------------+--------------------+------------------------+
-| Top              | dtc_top    | 1            | 17,000 placed      | 40,455 cells after     |
+| Top              | dtc_top    | 1            | 17,000 placed      | 40,555 cells after     |
 |                  |            |              | instances of its   | synthesis of the       |
-|                  |            |              | own                | frozen RTL             |
+|                  |            |              | own                | frozen RTL, 63,531     |
+|                  |            |              |                    | placed in release 1.2  |
 +------------------+------------+--------------+--------------------+------------------------+
 
 The runs that made these figures are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
@@ -860,13 +861,13 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 | Level   | Synthesis              | Placed cells | Planned     | Estimate | Ceiling  | Runs                         |
 |         |                        |              | (measured)  |          |          |                              |
 +=========+========================+==============+=============+==========+==========+==============================+
-| Slice   | 35,692 cells (8,927    | 44,136       | 44,136      | 23,000   | 46,000   | Slice run S7, commit ee7bda1 |
+| Slice   | 35,692 cells (8,927    | 44,136       | 44,136      | 23,000   | 46,000   | S7 (ee7bda1), R3 the same    |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Top     | 40,455 cells (15,626   | 72,021       | 72,021      | 17,000   | 34,000   | Top run T6                   |
+| Top     | 40,555 cells (15,626   | 63,531       | 63,531      | 17,000   | 34,000   | Release 1.2, run R3          |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Design  |                        | 425,109      | 425,109     | 200,000  |          | 72,021 + 8 x 44,136          |
+| Design  |                        | 416,619      | 416,619     | 200,000  |          | 63,531 + 8 x 44,136          |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 | Hash    | 7,135 cells (487       |              |             |          |          | make hash-count              |
 | (top)   | registers), 6,683 XOR2 |              |             |          |          |                              |
@@ -875,10 +876,10 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 
 The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 425,109 placed cells within 5% either way. The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.1 (run R2) places 428,509 cells, 1% over the plan, with 75,421 at the top. The whole design misses the estimate of about 200,000 by a factor of about 2.1, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 416,619 placed cells within 5% either way (395,788 to 437,450). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.2 (run R3) places 416,619 cells, the plan, with 63,531 at the top. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.1, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
-- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 24% to the slice's synthesized cells and 78% to the top's, where 13,070 of the 72,021 placed cells are hold buffers.
+- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 24% to the slice's synthesized cells and 57% to the top's, where 2,444 of the 63,531 placed cells are hold buffers (release 1.2).
 - The estimate itself. The 23,000 and 17,000 were set before any synthesis. The top's left out the hash (DR-10) and a buffer place per slice for every response credit (SP-4).
 
 8.2 Miss-status entries
@@ -906,7 +907,7 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed cells       | 425,109 planned and placed, about  | MSHR_ENTRIES 16          |
+| Placed cells       | 416,619 planned and placed, about  | MSHR_ENTRIES 16          |
 |                    | 200,000 estimated                  | (section 8.2)            |
 +--------------------+------------------------------------+--------------------------+
 | Slice utilization  | 56% finished, 53.1% placed         | Cells, taps and macros   |

@@ -92,7 +92,7 @@ check-reset-x-bad:
 # and the slices themselves are counted apart. The plan per level is the
 # measured count of the specification's budgets (flow/README.rst, own checks)
 SLICE_PLAN    := 44136
-TOP_PLAN      := 72021
+TOP_PLAN      := 63531
 DESIGN_CELLS  := $(shell echo $$(( $(TOP_PLAN) + 8 * $(SLICE_PLAN) )))
 CELLS_BELOW   := 5
 CELLS_ABOVE   := 5
