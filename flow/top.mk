@@ -82,7 +82,17 @@ $(eval $(call top_stage,top_cts,$(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_scan_or
 $(eval $(call top_stage,top_grt,$(TOP_DIR)/top_cts.odb))
 $(eval $(call top_stage,top_drt,$(TOP_DIR)/top_grt.odb))
 $(eval $(call top_stage,top_recover,$(TOP_DIR)/top_drt.odb))
-$(eval $(call top_stage,top_eco,$(TOP_DIR)/top_recover.odb))
+$(eval $(call top_stage,top_eco,$(TOP_DIR)/top_recover.odb $(TOP_DIR)/top_recover.spef))
+
+# Sign-off's kind of extraction of the recovered top, in OpenROAD
+$(call top_stamp,top_rcx): $(TOP_DIR)/top_recover.odb $(FLOW_DIR)/top_rcx.tcl $(FLOW_DIR)/kit.tcl \
+                          $(TOP_SLICE_VIEWS)/dtc_slice.lef FORCE
+	$(call write_stamp,openroad)
+
+$(TOP_DIR)/top_recover.spef: $(call top_stamp,top_rcx)
+	$(TOP_ENV) openroad -no_init -no_splash -exit $(FLOW_DIR)/top_rcx.tcl > $(TOP_DIR)/logs/top_rcx.log 2>&1 \
+	    || (tail -20 $(TOP_DIR)/logs/top_rcx.log; false)
+	@grep -q '^rcx: ' $(TOP_DIR)/logs/top_rcx.log || { echo "top_rcx: no extraction"; exit 1; }
 $(eval $(call top_stage,top_finish,$(TOP_DIR)/top_eco.odb))
 
 toplevel-synth:     $(TOP_NETLIST)

@@ -13,14 +13,17 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # it. Read on estimates, it lay elsewhere, and the flow and sign-off timed
 # the ports apart. The constraints' port loads count only from the next
 # extraction on, hence the second one.
+# The wires are read from the extraction of top_rcx.tcl, sign-off's kind,
+# on which the router's timing reads hold as sign-off does; new and moved
+# nets get placement estimates.
 read_views
 read_db $out_dir/top_recover.odb
-extract_routed $kit_dir/rcx_patterns.rules
+read_spef $out_dir/top_recover.spef
 read_constraints
 relax_scan_enable
 setup_layers
 plain_repair_timing
-extract_routed $kit_dir/rcx_patterns.rules
+read_spef $out_dir/top_recover.spef
 report_stage top_eco_before none
 
 # ----------------------------------------------------------------------------

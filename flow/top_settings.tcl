@@ -183,13 +183,13 @@ set scan_order_late_cost 5.0
 # than the top's wire-heavy one, so a tree balanced at the slow corner starts
 # them early at the fast one, and every slice output needs hold padding.
 # Flat timing reads the top's endpoints at most 0.70 ps worse than the top's
-# own view (boundary comparison of toplevel-flat-timing, run M2). The routed
-# margin is set by a larger gap: the router's extraction reads hold better
-# than sign-off's, by up to 4.8 ps at the ends under 10 ps of the routed top
-# of run M2, and sign-off failed hold by 1.1 ps there with a margin of 0.5.
+# own view (boundary comparison of toplevel-flat-timing, run M2), and the
+# routed ECO times hold on an extraction of sign-off's kind (top_rcx.tcl),
+# since the router's own reads hold up to 5 ps better than sign-off's at the
+# ends under 6 ps: its margin is that boundary figure.
 set setup_margin       0
 set hold_margin        10
-set route_hold_margin  6
+set route_hold_margin  0.7
 
 # Surplus hold buffers leave the routed top where every end behind them keeps
 # this much hold slack at both corners. The estimate leaves out the joined
