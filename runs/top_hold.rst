@@ -608,4 +608,32 @@ other settings left it within 0.5 ps of the default. The gap is therefore not th
 capacitance alone, and its cause in the extraction was not found. Section 10 showed that the
 flow's timing, given sign-off's SPEF, reads the failing path of M1 as sign-off does, so timing
 the ECO's hold repair on sign-off's kind of extraction, from the routed DEF, is the step that
-would let the margin come down to the boundary figure. It was not built.
+lets the margin come down to the boundary figure (section 12).
+
+12 The ECO on sign-off's kind of extraction
+===========================================
+
+Run E1 (branch eco-rcx, built from M4's slice and top stages at four threads) adds
+``flow/top_rcx.tcl``: OpenROAD reads the recovered top's DEF, gives the cut layers the kit's via
+resistances and extracts it with the kit's rules, and the ECO reads that SPEF in place of the
+router's extraction. New and moved nets are timed on placement estimates. The routed margin is
+the boundary figure, 0.7 ps. On that SPEF the recovered top read -1.1 ps of hold before the ECO,
+where the router's extraction had read +2.9 ps.
+
+==================================== =============== ===============
+Figure                               M4              E1
+==================================== =============== ===============
+Routed hold margin (ps)              6               0.7
+Hold timed on                        router's        OpenROAD's
+Added by the routed ECO              61              14
+Hold buffers, finished top           2,444           2,397
+Finish setup, hold (ps, router)      +37.7, +6.3     +29.8, +4.1
+Flat timing SS setup, FF hold (ps)   +41.2, +6.3     +29.8, +4.3
+Boundary figure (ps)                 0.70            0.70
+Sign-off slack check, items          42 of 42        42 of 42
+Sign-off setup, hold (ps)            +42.3, +3.6     +44.6, +1.5
+==================================== =============== ===============
+
+The census is ``make hold-census`` and the flat figures ``make toplevel-flat-timing`` on E1's
+build; sign-off's slack run is ``build/signoff/e1_slack``. E1 had no whole sign-off, so its
+clocks, electrical, drc and power checks were not run.
