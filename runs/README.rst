@@ -88,7 +88,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_hold.rst``                 | the top's hold buffers by class, extracted wires, scan order|
 |                                  | (S0, S1), the release 1.1 census (C1), recovery and the     |
-|                                  | routed margin (M1 to M4), extraction (X1)                   |
+|                                  | routed margin (M1 to M4), extraction (X1), the ECO on       |
+|                                  | OpenROAD's extraction (E1)                                  |
 +----------------------------------+-------------------------------------------------------------+
 | ``top_slack_m4.txt``             | M4, sign-off's slack check alone on the top of main         |
 +----------------------------------+-------------------------------------------------------------+
@@ -133,6 +134,11 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | SIGNOFF PASS                                                |
 +----------------------------------+-------------------------------------------------------------+
 | ``own_checks_4.txt``             | R3, the own checks of the release 1.2 run: all 26 pass      |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_3.txt``          | R3, the slice's release bars: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
+| ``top_slack_e1.txt``             | E1, sign-off's slack check alone on the top with the ECO    |
+|                                  | on OpenROAD's extraction (after release 1.2)                |
 +----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R3's; the
