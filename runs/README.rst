@@ -137,6 +137,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_release_3.txt``          | R3, the slice's release bars: SIGNOFF PASS                  |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_release_2.txt``            | R3, the top's release bars: SIGNOFF PASS                    |
++----------------------------------+-------------------------------------------------------------+
 | ``top_slack_e1.txt``             | E1, sign-off's slack check alone on the top with the ECO    |
 |                                  | on OpenROAD's extraction (after release 1.2)                |
 +----------------------------------+-------------------------------------------------------------+
