@@ -237,3 +237,16 @@ A second run, in a clean clone of commit 09c5df3 (the flow as it now stands), pa
 in 24 min 26 s for make ci (24 min 28 s in all), beside a layout build of both levels and the
 whole sign-off runs of both. The 20-minute aim was not measured on an idle machine for these
 commits.
+
+11 Release 1.2, on an idle machine
+==================================
+
+``.ci/run`` passed every check in a clean clone of commit f19438f (release 1.2's records and
+README on main, with the change of run E1) in 20 min 46 s for make ci (20 min 48 s in all), with
+nothing else running. That is 46 s over the 20-minute aim. The top's mutant run
+(``signoff run --only lock,design,bench,mutants``) took 1,242 s of it for its mutants alone and
+sets the length. The same run started once more alone, with ``-j 12``, took 20 min 47 s, its
+mutants 1,243 s: the machine's load stayed near two cores for most of the mutant phase and rose
+to about eleven only for part of it, so more cores do not shorten it. The aim is not met, and no
+change to the top's mutant run was made, since its draw and its bench are the sign-off
+command's.

@@ -118,7 +118,7 @@ are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | the same | `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | the pins under an M6 obstruction over the whole slice | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | the same | 968177d, `make hash-count` |
-| CI time | 20 minutes | after release 1.1, 21 min 34 s on 75f7b9d and 24 min 26 s on 09c5df3, with sign-off runs beside it | 18 min 42 s on an idle machine | `runs/ci_time.rst` |
+| CI time | 20 minutes | 20 min 46 s for `.ci/run` in a clean clone of f19438f on an idle machine, 46 s over; the top's mutant run takes 20.7 min of it | 18 min 42 s on an idle machine | `runs/ci_time.rst` |
 
 R2's flat timing of this table used the constraints of release 1.1; read with the resolved
 constraints of release 1.2, its figures are +25.7 ps setup and +11.3 ps hold at FF
@@ -127,8 +127,8 @@ constraints of release 1.2, its figures are +25.7 ps setup and +11.3 ps hold at 
 ## Open items
 
 - The slice's Liberty view is 1.1 ps optimistic in setup at two inputs (`runs/slice_views.rst`).
-- CI met its 20-minute aim on an idle machine at release 1.1 (18 min 42 s) but not with other
-  runs beside it; the top's mutant run sets its length.
+- CI takes 20 min 46 s on an idle machine at release 1.2, 46 s over its 20-minute aim (18 min 42 s
+  at release 1.1); the sign-off command's mutant run of the top sets its length.
 - The top's clock latency did not come down (mean register arrival 836.7 ps at SS, late, against
   821.4 ps in R2, the slice pins having moved with the new abstract), since the slice
   tree of branch slice-tree costs power and is not merged. The top's tree was not rebuilt on new
@@ -185,7 +185,7 @@ scan target check, the withdrawn-macro search and each own check's bad input. Th
 the placed slice, and the floorplan check holds it to the placed stage's planned utilization of
 53.1% (Kokshetau-DTC specification, section 5.1). `make signoff` checks the finished slice
 against 56%.
-`.ci/run` in a clean clone of commit e8dd912 passed every check in 20 min 36 s, over the 20 minutes that CI aims at; the top's mutant run alone took 20.6 minutes of it (`runs/ci_time.rst`).
+`.ci/run` in a clean clone of commit f19438f passed every check in 20 min 46 s on an idle machine, over the 20 minutes that CI aims at; the top's mutant run alone took 20.7 minutes of it (`runs/ci_time.rst`, section 11).
 
 `make signoff` runs outside CI. It builds both levels to GDS and their hand-off views, runs the
 whole sign-off of each level with `--record`, and every own check (`make own-checks`): the scan
