@@ -104,3 +104,21 @@ signoff:
 .PHONY: mshr-sweep
 mshr-sweep:
 	flow/mshr_sweep.sh $(BUILD)/mshr_sweep "8 10 12 14 16"
+
+# ----------------------------------------------------------------------------
+# DR-01 phase of test=writeback per entry count, outside CI (runs/dr01_stall.rst)
+# ----------------------------------------------------------------------------
+DR01_OUT     := $(BUILD)/dr01_stall
+DR01_ENTRIES := 8 10 12 14 16 20
+DR01_RUN     := RUN_ONLY=1 flow/dr01_stall.sh $(DR01_OUT) "$(DR01_ENTRIES)" +dr01_bound=200000
+
+.PHONY: dr01-stall
+dr01-stall:
+	TAG=bound5000 flow/dr01_stall.sh $(DR01_OUT) "$(DR01_ENTRIES)" +dr01_trace=250 +dr01_events
+	$(DR01_RUN) +dr01_trace=250 +dr01_events
+	for latency in 150 200 250; do \
+	    TAG=fixed$$latency $(DR01_RUN) +dr01_lat_min=$$latency +dr01_lat_max=$$latency +dr01_events || exit 1; done
+	for writes in 16 32 48; do TAG=writes$$writes $(DR01_RUN) +dr01_writes=$$writes +dr01_events || exit 1; done
+	for seed in 2 3 4 5 6; do TAG=seed$$seed $(DR01_RUN) +seed=$$seed || exit 1; done
+	for log in $(DR01_OUT)/entries_*/writeback_fixed250.log; do echo "== $$log"; \
+	    $(PYTHON) flow/dr01_states.py $$log | tail -1 || exit 1; done
