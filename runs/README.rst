@@ -142,6 +142,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``top_slack_e1.txt``             | E1, sign-off's slack check alone on the top with the ECO    |
 |                                  | on OpenROAD's extraction (after release 1.2)                |
 +----------------------------------+-------------------------------------------------------------+
+| ``dr01_stall.rst``               | D1 and D2, the DR-01 phase of test=writeback at 8 to 20     |
+|                                  | entries: late, not deadlocked, and its bound                |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R3's; the
 sign-off command writes it with ``--record``.
