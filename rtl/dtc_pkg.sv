@@ -16,7 +16,12 @@ package dtc_pkg;
   localparam int FP_W       = 64;
 
   // Miss-status file
+  // The testbench's runs at other counts set DTC_MSHR_ENTRIES (8 to 20)
+`ifdef DTC_MSHR_ENTRIES
+  localparam int MSHR_ENTRIES = `DTC_MSHR_ENTRIES;
+`else
   localparam int MSHR_ENTRIES = 16;
+`endif
   localparam int ENTRY_W      = 5;
   localparam int HELD_SLOTS   = 16;
 
