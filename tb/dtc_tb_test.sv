@@ -2236,6 +2236,50 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Case DR-01: slice 0 sets full of dirty lines, then misses that all evict
+    // ========================================================================
+
+    // Slow walks keep every entry busy, so the wait is bounded by the entry
+    // count: each of the 80 requests holds an entry for at most three walk
+    // round trips, and at least MSHR_ENTRIES - 1 entries serve them
+    // (Kokshetau-DTC specification, section 4.10)
+    task case_dr01();
+      int start_cycle;
+      int bound;
+
+      for (int tag = 4; tag < 8; tag++)
+        for (int set = 0; set < 16; set++) wr(line_addr(tag, set, 0), rand_line());
+      wait_idle(10000, "writeback dirty fill");
+      walk_lat_min = 150;
+      walk_lat_max = 250;
+      bound = ((64 + 16 + dtc_pkg::MSHR_ENTRIES - 2) / (dtc_pkg::MSHR_ENTRIES - 1)) * (3 * (walk_lat_max + 14) + 32 * dtc_pkg::MSHR_ENTRIES);
+      start_cycle = int'(cycle);
+      for (int tag = 8; tag < 12; tag++)
+        for (int set = 0; set < 16; set++) wr(line_addr(tag, set, 0), rand_line());
+      for (int set = 0; set < 16; set++) rd(line_addr(12 + set % 4, set, 0));
+      wait_idle(bound, "writeback deadlock");
+      note($sformatf("64 missing writes and 16 missing reads to one slice took %0d cycles, bound %0d at %0d entries",
+                     int'(cycle) - start_cycle, bound, dtc_pkg::MSHR_ENTRIES));
+      walk_lat_min = 1;
+      walk_lat_max = 40;
+    endtask
+
+    // ========================================================================
+    // Test: case DR-01 alone, for the runs at other entry counts
+    // ========================================================================
+
+    task test_dr01();
+      build_lines(0, 12, 0, 32, 80, 10);
+      model.start_epoch();
+      bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+
+      case_dr01();
+
+      final_checks("dr01");
+      flush_and_check("dr01");
+    endtask
+
+    // ========================================================================
     // Test: write-backs, commands and the allocator region change
     // ========================================================================
 
@@ -2251,7 +2295,6 @@ package dtc_tb_test_pkg;
       logic [31:0] data;
       bit    slverr;
       int    writes_before;
-      int    start_cycle;
       ptr_t  reuse_base;
 
       build_lines(0, 12, 0, 32, 80, 10);
@@ -2321,21 +2364,7 @@ package dtc_tb_test_pkg;
       model.allocator_check(data);
       load_region(REGION_BASE + 32'h0600_0000, REGION_BASE + 32'h0610_0000);
 
-      // Slice 0 sets full of dirty lines, then misses that all evict with slow walks
-      for (int tag = 4; tag < 8; tag++)
-        for (int set = 0; set < 16; set++) wr(line_addr(tag, set, 0), rand_line());
-      wait_idle(10000, "writeback dirty fill");
-      walk_lat_min = 150;
-      walk_lat_max = 250;
-      start_cycle = int'(cycle);
-      for (int tag = 8; tag < 12; tag++)
-        for (int set = 0; set < 16; set++) wr(line_addr(tag, set, 0), rand_line());
-      for (int set = 0; set < 16; set++) rd(line_addr(12 + set % 4, set, 0));
-      wait_idle(5000, "writeback deadlock");
-      note($sformatf("64 missing writes and 16 missing reads to one slice took %0d cycles",
-                     int'(cycle) - start_cycle));
-      walk_lat_min = 1;
-      walk_lat_max = 40;
+      case_dr01();
 
       final_checks("writeback");
       flush_and_check("writeback");
@@ -2676,6 +2705,7 @@ package dtc_tb_test_pkg;
         "remap":        watchdog_limit = 20000;
         "ordering":     watchdog_limit = 25000;
         "writeback":    watchdog_limit = 30000;
+        "dr01":         watchdog_limit = 30000;
         "backpressure": watchdog_limit = 25000;
         "reset":        watchdog_limit = 30000;
         "random":       watchdog_limit = 35000;
@@ -2691,6 +2721,7 @@ package dtc_tb_test_pkg;
         "remap":        test_remap();
         "ordering":     test_ordering();
         "writeback":    test_writeback();
+        "dr01":         test_dr01();
         "backpressure": test_backpressure();
         "reset":        test_reset();
         "random":       test_random();
