@@ -13,13 +13,17 @@ plusargs=("$@")
 src=$(git rev-parse --show-toplevel)
 case_dir=$src/tests/cases/dr01_stall
 jobs=${JOBS:-4}
+
+# The diagnosis patch fits the bench of the commit that the run record measured,
+# before the phase became a task with a bound that follows the entry count
+source=${DR01_SOURCE:-336573a}
 mkdir -p "$out"
 
 # Copy, patch and build
 build_one() {
     local n=$1 dir=$out/entries_$n
     rm -rf "$dir"; mkdir -p "$dir"
-    git -C "$src" archive HEAD | tar -x -C "$dir" || return 1
+    git -C "$src" archive "$source" | tar -x -C "$dir" || return 1
     sed -i -E "s/(localparam int MSHR_ENTRIES = )[0-9]+;/\1$n;/" "$dir/rtl/dtc_pkg.sv"
     grep -q "localparam int MSHR_ENTRIES = $n;" "$dir/rtl/dtc_pkg.sv" || { echo "entries $n: parameter not set"; return 1; }
     ( cd "$dir" && patch -s -p1 < "$case_dir/diagnosis.patch" ) || { echo "entries $n: patch failed"; return 1; }
@@ -57,7 +61,7 @@ wait
 
 # Table
 {
-    echo "# DR-01 phase of test=writeback, written by flow/dr01_stall.sh on $(git -C "$src" rev-parse --short HEAD)"
+    echo "# DR-01 phase of test=writeback, written by flow/dr01_stall.sh on $(git -C "$src" rev-parse --short "$source")"
     echo "# plusargs: ${plusargs[*]:-none}"
     printf '%-8s %-10s %-10s %-10s %-10s %-10s %-9s %s\n' entries cycles level1 level2 walk_wr busy_cyc seconds verdict
     for n in $values; do
