@@ -453,6 +453,23 @@ Every wait in the slice ends for one of the following reasons.
 
 The data path must return every compare result, the walk responder must answer every walk read, the outputs must be drained, and ENABLE must stay set, because walk responses and compare results are taken only while ENABLE is 1.
 
+These reasons make every wait end, but how late depends on the entry count E. When N requests to distinct lines of one slice all miss and none waits on another entry of its line, an entry holds each request for at most three walk round trips (level 1, level 2 and the level-1 read of its victim's write-back, whose level-2 write is posted). A round trip takes the responder's latency L plus 14 cycles. The other waits of an entry (the restart register, the auxiliary lane, the walk grant, sch_wr and the write-accepted notice) are shared round robin and are allowed 32 cycles per entry, at least twice the longest measured. While requests wait, at least E - 1 entries are busy, because a begin allocates whenever two are free. Every request of the traffic has therefore completed within the following bound, in cycles from the first request offered::
+
+    T = ceil(N / (E - 1)) x (3 (L_max + 14) + 32 E)
+
+The following table gives the bound for the traffic of DR-01 (64 writes and 16 reads, L_max = 250) beside the measured phase (Kokshetau-DTC run record of the DR-01 stall, seed 1, walks of 150 to 250 cycles). At 8 and 10 entries the phase takes longer than the 5,000 cycles of the first DR-01 case, which is why the entry sweep of section 8.2 saw that case fail. Every write completes, and no count stalls.
+
+========  ===========  ================  ====================
+Entries   Bound        Phase, measured   Phase, walks all 250
+========  ===========  ================  ====================
+8         12,576       6,730             8,337
+10        10,008       5,168             6,476
+16        7,824        3,203             4,050
+20        7,160        2,717             3,270
+========  ===========  ================  ====================
+
+The 32 cycles per entry come from measurement and are not derived from the RTL. The bound also leaves out chains of remaps to one line, which add the waits of section 4.4.
+
 4.11 Assertions
 ---------------
 
@@ -897,7 +914,7 @@ Entries   Slice cells  Reads    Writes   Hit latency  Failing tests
 16        35,704       1000     1000     8            none
 ========  ===========  =======  =======  ===========  ========================
 
-Below 12 entries a write-back stalls past the forward-progress bound of DR-01, and below 14 an ordering case cannot be set up because the entry file is full. At 14 the workload's write bursts fill a slice's entries, so hits wait for an entry (SP-7) and the worst takes 77 cycles. 16 is therefore the smallest count that meets every target, and it is kept. The slice cells here come from synthesis at two threads; the layout's netlist has 35,692.
+At 8 and 10 entries the DR-01 case of that time failed its fixed bound of 5,000 cycles, because its writes complete later with fewer entries, not because any wait stalls (section 4.10). Below 14 an ordering case cannot be set up because the entry file is full. At 14 the workload's write bursts fill a slice's entries, so hits wait for an entry (SP-7) and the worst takes 77 cycles. 16 is therefore the smallest count that meets every target, and it is kept. The slice cells here come from synthesis at two threads; the layout's netlist has 35,692.
 
 8.3 Main budgets
 ----------------
@@ -949,4 +966,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. The slice outline of section 5.1 was fixed at the freeze, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
+The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. A third one, for release 1.3, lets the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES, so that the DR-01 case also runs at 8 and 20 entries (section 4.10). Without the define the count stays 16, and the synthesized slice netlist stayed byte-identical. The DR-01 diagnosis found no design fault, so release 1.3 has no ECO. The slice outline of section 5.1 was fixed at the freeze, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.

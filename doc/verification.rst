@@ -443,9 +443,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | back in traffic, then the same data onto | stale candidate, ALLOC_NEXT matches      |                  |
 |                   | the freed lines                          |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
-| test=writeback    | Sets of slice 0 full of dirty lines,     | All done within 5,000 cycles             | DR-01 (16        |
-|                   | then 64 missing writes and 16 missing    |                                          | entries)         |
-|                   | reads with 150 to 250-cycle walks        |                                          |                  |
+| test=writeback    | Sets of slice 0 full of dirty lines,     | All done within the bound of the         | DR-01 (16        |
+|                   | then 64 missing writes and 16 missing    | specification, section 4.10, for the     | entries)         |
+|                   | reads with 150 to 250-cycle walks        | design's count (7,824 cycles at 16       |                  |
+|                   |                                          | entries; 5,000 before release 1.3)       |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=dr01         | The same case alone after bring-up, in   | All done within the bound for the run's  | DR-01 (8 and 20  |
+|                   | the slice's two extra benches, with      | count (12,576 cycles at 8 entries, 7,160 | entries)         |
+|                   | DTC_MSHR_ENTRIES set to 8 and to 20      | at 20), then the final and flush checks  |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=backpressure | Back-pressure on every output            | Section 3 only                           | DR-04            |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -468,7 +473,7 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 
 
-The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are not bench items. DR-01 is run with the entry count that the design has (MSHR_ENTRIES = 16), because the bench overrides no parameter.
+The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are not bench items. DR-01 runs in test=writeback with the entry count that the design has (MSHR_ENTRIES = 16), because the bench overrides no parameter. The slice's sign-off configuration adds two extra benches, the same bench built with the define DTC_MSHR_ENTRIES at 8 and at 20, which run test=dr01 alone. The sign-off command runs extra benches in its coverage and mutant checks, where a failing run fails the check, and not in its bench check or at a release.
 
 5 Figures
 =========
@@ -501,7 +506,7 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
 - The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
-- DR-01 is run with 16 entries, not 8.
+- DR-01 runs at 8, 16 and 20 entries. test=ordering fails to set up its MC-1 case at 8 and 10 entries, reaches no re-wait at 12 and fails its SR-4 case at 20, since these cases are written for 16 entries, so only test=dr01 runs at other counts. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
 - Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
 - The bench cannot see the miss-status entries, so "no two entries hold X" (MC-1, MC-3, MC-4, MC-7, MC-9) is checked through its port effects: the walks of X, the write-backs of X and the pointers returned. The RTL's own assertion A1 checks it inside. An ingress that lets a write pass an older read of its line was seen to be caught in test=ordering only by the RTL's assertions and not by a port check, because the read reached the slice before the write's remap applied.

@@ -215,10 +215,11 @@ starts near cycle 10,800 and the final checks take about 1,300 cycles.
 6 Notes
 =======
 
-- ``mshr_sweep.rst`` says the case stops "with a write that is never sent", and the
+- ``mshr_sweep.rst`` said the case stops "with a write that is never sent", and the
   specification (section 8.2) that "a write-back stalls past the forward-progress bound". Both
-  are the remaps' translated writes of the last requests, which leave after the bound. Neither
-  document and neither bench nor RTL was changed by this work.
+  are the remaps' translated writes of the last requests, which leave after the bound. The
+  diagnosis runs changed neither document, nor the bench or the RTL. Section 7 gives the
+  changes that followed.
 - The 32-cycles-per-entry allowance is measured, not derived from the RTL. No bound on the
   auxiliary lane's waits was worked out.
 - Only seeds 1 to 6 were run. At seed 3 (8 entries) and seed 5 (12, 14 and 20 entries) the
@@ -235,3 +236,35 @@ starts near cycle 10,800 and the final checks take about 1,300 cycles.
   9 min 48 s on a shared machine and gave every figure of sections 3 to 5 again.
 - The project's own simulator was not run. The twelve bench runs at 12 and 14 entries were not
   repeated through sign-off here.
+
+7 Standing runs
+===============
+
+The specification, section 4.10, now gives the bound of section 5, and the bench's DR-01 case
+(the task ``case_dr01``, called by test=writeback) waits for it, computed from the package's
+entry count and the case's longest walk. The same case runs alone as test=dr01. The slice's
+sign-off configuration runs it in two extra benches, the bench built with the define
+``DTC_MSHR_ENTRIES`` at 8 and at 20, which the package reads in place of 16. Slice synthesis
+of the changed package at eight threads gave a netlist byte-equal to that of release 1.2.
+
+Run B1 was ``signoff run signoff/dtc_slice.toml --only lock,design,bench,coverage`` on branch
+commit b2ffd1f. Bench and coverage passed, and the three runs of the case printed the
+following lines::
+
+    NOTE [cycle 13062] 64 missing writes and 16 missing reads to one slice took 3203 cycles, bound 7824 at 16 entries
+    NOTE [cycle 8719] 64 missing writes and 16 missing reads to one slice took 6993 cycles, bound 12576 at 8 entries
+    NOTE [cycle 4191] 64 missing writes and 16 missing reads to one slice took 2725 cycles, bound 7160 at 20 entries
+
+The phase of test=dr01 at 8 entries (6,993 cycles) differs from that of test=writeback at 8
+(6,730), because the earlier phases of test=writeback leave other lines in the cache.
+
+The bound was seen to fail once on a bad input. ``tests/cases/dr01_stall/stalled_writeback.patch``
+stops every write-back from asking for its walk write, so entries that hand over to a
+write-back never free. On a copy of the same sources with it applied, the same run failed in
+bench and coverage, and the extra bench at 8 entries printed::
+
+    ERROR [cycle 14302] writeback deadlock: not idle after 12576 cycles: 11 reads not returned in all
+
+At 16 entries the bound allows 7,824 cycles where the fixed bound allowed 5,000. The case is a
+check of forward progress at every accepted count, not of throughput, which the workload's
+figures judge.

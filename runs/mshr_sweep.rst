@@ -24,8 +24,8 @@ Entries  Slice cells   Reads   Writes   Hit latency   Failing tests
 16       35,704        1000    1000     8             none
 ======== ============= ======= ======== ============= =========================
 
-At 8 and 10 entries the writeback case stops with a write that is never sent (the bench's
-5,000-cycle forward-progress bound of DR-01), and the MC-1 case of the ordering test cannot place
+At 8 and 10 entries the writeback case stops at the bench's 5,000-cycle bound of DR-01 with
+writes not yet sent, which were later found to complete after the bound (``dr01_stall.rst``), and the MC-1 case of the ordering test cannot place
 its read and write one cycle apart, because the entry file is full when the case starts. At 12 the
 re-wait case of the ordering test is never reached. At 14 every test passes, but the workload's
 bursts of writes fill a slice's entries, hits wait for a free entry (design-review case SP-7) and
