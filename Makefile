@@ -18,6 +18,7 @@ help:
 	@echo "make ci        checks run on every landing (README, section Tests)"
 	@echo "make model     protocol models, outside CI"
 	@echo "make bench     testbench runs of both levels through the sign-off command"
+	@echo "make bench-entries  case DR-01 at 8 and 20 miss-status entries"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 
 # ----------------------------------------------------------------------------
@@ -31,7 +32,7 @@ model:
 # ----------------------------------------------------------------------------
 # Coverage joined at the RTL freeze. Each run has its own folder, so that
 # they can go side by side
-bench: bench-top bench-slice
+bench: bench-top bench-slice bench-entries
 
 mutants: mutants-slice mutants-top
 
@@ -47,6 +48,23 @@ mutants-slice:
 mutants-top:
 	signoff run signoff/dtc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_top
 
+# Case DR-01 at the specification's smallest and largest miss-status counts.
+# The count is a define of the design, so each count has its own design file
+# and configuration; every count runs although another failed
+ENTRY_COUNTS := 8 20
+
+.PHONY: bench-entries
+bench-entries:
+	@mkdir -p $(BUILD)/designs
+	@failed=""; \
+	    for entries in $(ENTRY_COUNTS); do \
+	        $(PYTHON) flow/entries_design.py --entries $$entries --out $(BUILD)/designs/dtc_slice_entries_$$entries.json \
+	        && signoff run signoff/dtc_slice_entries.toml -D entries=$$entries -D design_dir=$(BUILD)/designs \
+	               --only lock,design,bench --out $(SIGNOFF_OUT)/bench_entries_$$entries \
+	        || failed="$$failed $$entries"; \
+	    done; \
+	    if [ -n "$$failed" ]; then echo "bench-entries: failed at$$failed entries"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -57,7 +75,7 @@ CI_JOBS := 3
 
 .PHONY: ci-lanes ci-short
 .NOTPARALLEL: ci-short
-ci-short: bench-top bench-slice mutants-slice
+ci-short: bench-top bench-slice bench-entries mutants-slice
 
 ci-lanes: mutants-top flow-ci ci-short
 
@@ -90,10 +108,12 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-slice > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
 	    $(MAKE) --no-print-directory toplevel-handoff toplevel-final-picture || failed="$$failed toplevel-handoff"; \
 	    $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & checks=$$!; \
+	    $(MAKE) --no-print-directory bench-entries > $(SIGNOFF_LOGS)/bench-entries.log 2>&1 & entries=$$!; \
 	    wait $$slice || failed="$$failed signoff-slice"; \
 	    $(MAKE) --no-print-directory signoff-top > $(SIGNOFF_LOGS)/signoff-top.log 2>&1 || failed="$$failed signoff-top"; \
 	    wait $$checks || failed="$$failed own-checks"; \
-	    for log in signoff-slice signoff-top own-checks; do echo "== $$log"; tail -3 $(SIGNOFF_LOGS)/$$log.log; done; \
+	    wait $$entries || failed="$$failed bench-entries"; \
+	    for log in signoff-slice signoff-top own-checks bench-entries; do echo "== $$log"; tail -3 $(SIGNOFF_LOGS)/$$log.log; done; \
 	    if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	    echo "signoff: every level passed"
 

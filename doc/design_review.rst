@@ -31,13 +31,13 @@ The following table gives each case, its severity, its fix and the test or run t
 +========+====================================+==========+========================================+==========================+============+
 | DR-01  | Sets are full of dirty lines, and  | serious  | The filling or remapping entry becomes | test=writeback at 16     | covered    |
 |        | misses to new lines take every     |          | its victim's write-back once its own   | entries, test=dr01 at 8  |            |
-|        | entry of one slice. Each fill then |          | work is done, so an install never      | and 20 (the slice's      |            |
-|        | needs a second entry for its       |          | needs a free entry. The stall that the | extra benches), each     |            |
-|        | victim's write-back, none is free, |          | entry sweep saw at 8 and 10 entries is | within the bound of the  |            |
+|        | entry of one slice. Each fill then |          | work is done, so an install never      | and 20 (make bench-      |            |
+|        | needs a second entry for its       |          | needs a free entry. The stall that the | entries), each within    |            |
+|        | victim's write-back, none is free, |          | entry sweep saw at 8 and 10 entries is | the bound of the         |            |
 |        | and both request ports stay closed |          | throughput. Every write completes,     | specification, section   |            |
 |        | for good.                          |          | later with fewer entries.              | 4.10 (DR-01 stall        |            |
 |        |                                    |          |                                        | record, runs D1, D2 and  |            |
-|        |                                    |          |                                        | B1; release run R4).     |            |
+|        |                                    |          |                                        | B2; release run R4).     |            |
 |        |                                    |          |                                        | Protocol models.         |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-02  | A read and a write to one uncached | serious  | The arrival compare also covers the    | test=miss, assertions A1 | covered    |

@@ -449,8 +449,8 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   |                                          | entries; 5,000 before release 1.3)       |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=dr01         | The same case alone after bring-up, in   | All done within the bound for the run's  | DR-01 (8 and 20  |
-|                   | the slice's two extra benches, with      | count (12,576 cycles at 8 entries, 7,160 | entries)         |
-|                   | DTC_MSHR_ENTRIES set to 8 and to 20      | at 20), then the final and flush checks  |                  |
+|                   | the slice's bench with DTC_MSHR_ENTRIES  | count (12,576 cycles at 8 entries, 7,160 | entries)         |
+|                   | set to 8 and to 20 (make bench-entries)  | at 20), then the final and flush checks  |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=backpressure | Back-pressure on every output            | Section 3 only                           | DR-04            |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -473,7 +473,7 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 
 
-The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are not bench items. DR-01 runs in test=writeback with the entry count that the design has (MSHR_ENTRIES = 16), because the bench overrides no parameter. The slice's sign-off configuration adds two extra benches, the same bench built with the define DTC_MSHR_ENTRIES at 8 and at 20, which run test=dr01 alone. The sign-off command runs extra benches in its coverage and mutant checks, where a failing run fails the check, and not in its bench check or at a release.
+The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are not bench items. DR-01 runs in test=writeback with the entry count that the design has (MSHR_ENTRIES = 16), because the bench overrides no parameter. make bench-entries runs the slice's bench at 8 and at 20 entries through the sign-off command's design and bench checks, with test=dr01 alone. Each count has a design file that make writes from the slice's, with the define DTC_MSHR_ENTRIES, and one configuration serves both counts. make ci and make signoff run it. The sign-off command's extra benches were tried first. Its mutant check reads the design without an extra bench's defines, so the slice's mutant check failed with no mutant on (Kokshetau-DTC run record of the DR-01 stall, section 7).
 
 5 Figures
 =========

@@ -242,14 +242,26 @@ starts near cycle 10,800 and the final checks take about 1,300 cycles.
 
 The specification, section 4.10, now gives the bound of section 5, and the bench's DR-01 case
 (the task ``case_dr01``, called by test=writeback) waits for it, computed from the package's
-entry count and the case's longest walk. The same case runs alone as test=dr01. The slice's
-sign-off configuration runs it in two extra benches, the bench built with the define
-``DTC_MSHR_ENTRIES`` at 8 and at 20, which the package reads in place of 16. Slice synthesis
-of the changed package at eight threads gave a netlist byte-equal to that of release 1.2.
+entry count and the case's longest walk. The same case runs alone as test=dr01. The package
+reads the define ``DTC_MSHR_ENTRIES`` in place of 16 where it is given. Slice synthesis of the
+changed package at eight threads gave a netlist byte-equal to that of release 1.2.
 
-Run B1 was ``signoff run signoff/dtc_slice.toml --only lock,design,bench,coverage`` on branch
-commit b2ffd1f. Bench and coverage passed, and the three runs of the case printed the
-following lines::
+The runs at 8 and 20 entries were first two extra benches of the slice's sign-off
+configuration, the bench built with the define. Run B1 (``--only lock,design,bench,coverage``
+on branch commit b2ffd1f) passed, since the coverage check builds the whole design with the
+define. Run M1 (``--only lock,design,bench,mutants`` on the same commit) failed before any
+mutant, because the mutant check reads the design without the extra bench's defines, so the
+slice under test had 16 entries and the rest of the top 8::
+
+    ERROR mutants      0 of 1 items passed, 142 s
+            error run: with no mutant on, run test=dr01 of dtc_tb does not pass on the RTL as Yosys reads it: %Error: dtc_walker.sv:302: Assertion failed in dtc_tb.dut.u_walker: walk id beyond the miss-status file
+
+The runs therefore stand in a configuration of their own. ``make bench-entries`` writes a
+design file for each count from the slice's, with the define and test=dr01 as its one run, and
+runs ``signoff/dtc_slice_entries.toml`` with the design and bench checks. ``make ci`` and
+``make signoff`` run it. Run B2 was ``make bench-entries`` on the branch, and both counts passed
+(42 and 56 s of bench). With test=writeback of run B1 at 16 entries, the three runs of the case
+printed the following lines::
 
     NOTE [cycle 13062] 64 missing writes and 16 missing reads to one slice took 3203 cycles, bound 7824 at 16 entries
     NOTE [cycle 8719] 64 missing writes and 16 missing reads to one slice took 6993 cycles, bound 12576 at 8 entries
@@ -258,12 +270,13 @@ following lines::
 The phase of test=dr01 at 8 entries (6,993 cycles) differs from that of test=writeback at 8
 (6,730), because the earlier phases of test=writeback leave other lines in the cache.
 
-The bound was seen to fail once on a bad input. ``tests/cases/dr01_stall/stalled_writeback.patch``
+The bound was seen to fail on a bad input. ``tests/cases/dr01_stall/stalled_writeback.patch``
 stops every write-back from asking for its walk write, so entries that hand over to a
-write-back never free. On a copy of the same sources with it applied, the same run failed in
-bench and coverage, and the extra bench at 8 entries printed::
+write-back never free. On a copy of the sources with it applied, ``make bench-entries`` failed at
+both counts, with the following first lines::
 
-    ERROR [cycle 14302] writeback deadlock: not idle after 12576 cycles: 11 reads not returned in all
+    ERROR [cycle 14302] writeback deadlock: not idle after 12576 cycles: read tag 005 of line 0000006828 not returned
+    ERROR [cycle 8626] writeback deadlock: not idle after 7160 cycles: read tag 00b of line 0000007858 not returned
 
 At 16 entries the bound allows 7,824 cycles where the fixed bound allowed 5,000. The case is a
 check of forward progress at every accepted count, not of throughput, which the workload's

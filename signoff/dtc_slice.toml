@@ -83,31 +83,3 @@ reason = "scan flops are swapped in and stitched by the layout flow after synthe
 what = "unread_input"
 names = ["rq_accepted_entry[4]", "rq_compare_entry[4]", "rq_walkword_entry[4]"]
 reason = "entry indices are 5 bits wide for up to 32 MSHR entries; with 16 entries the top bit is never read"
-
-# ----------------------------------------------------------------------------
-# Case DR-01 at the smallest and largest entry counts
-# ----------------------------------------------------------------------------
-# The design bench runs the case at the design's 16 entries (test=writeback).
-# These benches run it alone at the specification's limits of 8 and 20, with
-# the count set by define, since the bench may not override parameters
-[[extra_bench]]
-top = "dtc_tb"
-files = ["rtl/dtc_alloc.sv", "rtl/dtc_sync.sv", "rtl/dtc_apb.sv", "rtl/dtc_out_stage.sv", "rtl/dtc_egress.sv",
-         "rtl/dtc_hash.sv", "rtl/dtc_ingress.sv", "rtl/dtc_regs.sv", "rtl/dtc_reset_sync.sv", "rtl/dtc_rob.sv",
-         "rtl/dtc_chain.sv", "rtl/dtc_fifo.sv", "rtl/dtc_router.sv", "rtl/dtc_walker.sv", "rtl/dtc_top.sv",
-         "model/dtc_ref_pkg.sv", "tb/dtc_tb_pkg.sv", "tb/dtc_tb_host.sv", "tb/dtc_tb_sched.sv", "tb/dtc_tb_walk.sv",
-         "tb/dtc_tb_apb.sv", "tb/dtc_tb_monitor.sv", "tb/dtc_tb_test.sv", "tb/dtc_tb.sv"]
-defines = ["DTC_MSHR_ENTRIES=8"]
-timescale = "1ns/1ps"
-plusargs = ["+test=dr01"]
-
-[[extra_bench]]
-top = "dtc_tb"
-files = ["rtl/dtc_alloc.sv", "rtl/dtc_sync.sv", "rtl/dtc_apb.sv", "rtl/dtc_out_stage.sv", "rtl/dtc_egress.sv",
-         "rtl/dtc_hash.sv", "rtl/dtc_ingress.sv", "rtl/dtc_regs.sv", "rtl/dtc_reset_sync.sv", "rtl/dtc_rob.sv",
-         "rtl/dtc_chain.sv", "rtl/dtc_fifo.sv", "rtl/dtc_router.sv", "rtl/dtc_walker.sv", "rtl/dtc_top.sv",
-         "model/dtc_ref_pkg.sv", "tb/dtc_tb_pkg.sv", "tb/dtc_tb_host.sv", "tb/dtc_tb_sched.sv", "tb/dtc_tb_walk.sv",
-         "tb/dtc_tb_apb.sv", "tb/dtc_tb_monitor.sv", "tb/dtc_tb_test.sv", "tb/dtc_tb.sv"]
-defines = ["DTC_MSHR_ENTRIES=20"]
-timescale = "1ns/1ps"
-plusargs = ["+test=dr01"]
