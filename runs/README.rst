@@ -143,7 +143,11 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | on OpenROAD's extraction (after release 1.2)                |
 +----------------------------------+-------------------------------------------------------------+
 | ``dr01_stall.rst``               | D1 and D2, the DR-01 phase of test=writeback at 8 to 20     |
-|                                  | entries: late, not deadlocked, and its bound                |
+|                                  | entries: late, not deadlocked, and its bound. B1, M1 and    |
+|                                  | B2, the case at 8 and 20 entries as standing runs           |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_p1.txt``           | P1, the top's whole sign-off with the ECO of run E1, before |
+|                                  | release 1.3: SIGNOFF PASS, 30 checks                        |
 +----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R3's; the
