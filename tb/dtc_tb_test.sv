@@ -1400,28 +1400,37 @@ package dtc_tb_test_pkg;
     // waiting 8 cycles. Two reads of X held behind one write replay into a stream of hits of the
     // same slice, and each replay delays the later hits by one cycle, so the hits between the
     // first and the second delay number at least 8. Both held reads are made older than 64 reads
-    // before they replay, so the merge passes them on at once and adds no delay of its own.
+    // before they replay, so the merge passes them on at once and adds no delay of its own. Each
+    // slice has its own replay register, so the case runs once in every slice, and the filler
+    // reads keep out of the slice under test.
     int replay_base_latency;
     int replay_first_step;
     int replay_second_step;
 
-    task case_replay_bound();
+    task case_replay_bound(int slice);
       addr_t line;
       int    index;
-      line = line_addr(0, 9, 6);
+      line = line_addr(0, 9, slice);
       wait_idle(2000, "replay bound set-up");
+
+      // The held reads open an epoch of 32 read numbers, so the 118 reads taken behind them stay
+      // inside the read window and tl_rd_ready never stops the stream of hits
+      tally["replay bound padding"] = (32 - model.reads_accepted % 32) % 32;
+      for (int i = 0; i < tally["replay bound padding"]; i++)
+        rd(line_addr(0, i % 16, i % 5 + (i % 5 >= slice ? 1 : 0)));
+      wait_idle(2000, "replay bound padding");
       wr_stall = 1'b1;
       wr(line, rand_line());
       cycles(30);
       rd(line);
       rd(line);
       cycles(30);
-      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5));
+      for (int i = 0; i < 70; i++) rd(line_addr(0, i % 16, i % 5 + (i % 5 >= slice ? 1 : 0)));
       wait (host_rd_q.size() == 0);
       cycles(40);
       read_shown_log.delete();
       read_log_on = 1'b1;
-      for (int i = 0; i < 48; i++) rd(line_addr(0, i % 9, 6));
+      for (int i = 0; i < 48; i++) rd(line_addr(0, i % 9, slice));
       cycles(12);
       wr_stall = 1'b0;
       wait_idle(2000, "replay bound");
@@ -1439,14 +1448,14 @@ package dtc_tb_test_pkg;
         tally["replay bound index"]++;
       end
       if (replay_first_step < 0 || replay_second_step < 0)
-        fail($sformatf("replay bound: the hits were delayed at reads %0d and %0d; the case needs two delays",
-                       replay_first_step, replay_second_step));
+        fail($sformatf("replay bound in slice %0d: the hits were delayed at reads %0d and %0d; the case needs two delays",
+                       slice, replay_first_step, replay_second_step));
       else if (replay_second_step - replay_first_step < 8)
-        fail($sformatf("replay bound: %0d hits between the two replays; a replay must wait 8 cycles for them",
-                       replay_second_step - replay_first_step));
+        fail($sformatf("replay bound in slice %0d: %0d hits between the two replays; a replay must wait 8 cycles for them",
+                       slice, replay_second_step - replay_first_step));
       else
-        note($sformatf("case replay bound: %0d hits between the two replays, delays from read %0d",
-                       replay_second_step - replay_first_step, replay_first_step));
+        note($sformatf("case replay bound in slice %0d: %0d hits between the two replays, delays from read %0d",
+                       slice, replay_second_step - replay_first_step, replay_first_step));
     endtask
 
     // Unique writes taken while FP_INVALIDATE runs queue their inserts in the FP slice until the
@@ -2162,7 +2171,7 @@ package dtc_tb_test_pkg;
       case_replay_order();
       case_slot_reuse(5, 6, 0);
       for (int slot = 0; slot < 5; slot++) case_slot_reuse(4, slot, 4 - slot);
-      case_replay_bound();
+      for (int slice = 0; slice < 8; slice++) case_replay_bound(slice);
       case_pinned_flush();
 
       final_checks("remap");
