@@ -1458,6 +1458,54 @@ package dtc_tb_test_pkg;
                        slice, replay_second_step - replay_first_step, replay_first_step));
     endtask
 
+    // A remap start gives way to new reads of its LP half for 8 cycles, then takes the half and
+    // the read waits one cycle. A write to a cached line of one half is taken in the middle of a
+    // stream of hits of that half. The start is the first access to take the half from the
+    // stream, and the begin ahead of it allocates only after every older read has issued, so at
+    // least 8 of the hits taken after the write issue before the first hit is delayed.
+    dtc_write start_write;
+    int       start_base_latency;
+    int       start_first_step;
+
+    task case_start_bound(int slice);
+      addr_t line;
+      line = line_addr(0, 10, slice);
+      wait_idle(2000, "start bound set-up");
+      read_shown_log.delete();
+      read_log_on = 1'b1;
+      for (int i = 0; i < 48; i++) rd(line_addr(0, i % 9, slice));
+      cycles(14);
+      wr(line, rand_line());
+      wait_idle(2000, "start bound");
+      read_log_on = 1'b0;
+      start_write = model.last_write[line];
+      start_base_latency = read_shown_log[0].latency;
+      start_first_step = -1;
+      tally["start bound index"] = 0;
+      tally["start bound before"] = 0;
+      foreach (read_shown_log[i]) begin
+        if (read_shown_log[i].accept_cycle <= start_write.accept_cycle) begin
+          tally["start bound before"]++;
+          continue;
+        end
+        if (start_first_step < 0 && read_shown_log[i].latency > start_base_latency)
+          start_first_step = tally["start bound index"];
+        tally["start bound index"]++;
+      end
+      if (tally["start bound before"] == 0 || tally["start bound index"] < 24)
+        fail($sformatf("start bound in slice %0d: %0d hits before and %0d after the write; the case was not reached",
+                       slice, tally["start bound before"], tally["start bound index"]));
+      else if (start_first_step < 0)
+        fail($sformatf("start bound in slice %0d: no hit was delayed; the start did not take the half from the stream",
+                       slice));
+      else if (start_first_step < 8)
+        fail($sformatf("start bound in slice %0d: the hit taken %0d after the write was delayed; a start must wait 8 cycles for them",
+                       slice, start_first_step));
+      else
+        note($sformatf("case start bound in slice %0d: %0d hits taken after the write issued before the start",
+                       slice, start_first_step));
+    endtask
+
     // Unique writes taken while FP_INVALIDATE runs queue their inserts in the FP slice until the
     // clear is over. Each fingerprint has an FP set of its own, so nothing evicts it, and the same
     // data written again must come out as a candidate of the unique write's pointer.
@@ -2172,6 +2220,7 @@ package dtc_tb_test_pkg;
       case_slot_reuse(5, 6, 0);
       for (int slot = 0; slot < 5; slot++) case_slot_reuse(4, slot, 4 - slot);
       for (int slice = 0; slice < 8; slice++) case_replay_bound(slice);
+      for (int slice = 0; slice < 8; slice++) case_start_bound(slice);
       case_pinned_flush();
 
       final_checks("remap");
