@@ -25,7 +25,7 @@ TOP_SLICE_LEF     ?= $(BUILD)/dtc_slice/handoff/dtc_slice.lef
         check-outline-bad check-top-layers-bad check-top-scan-sim-bad own-checks-bad macro-map \
         check-macro-map-bad check-withdrawn withdrawn-shape check-withdrawn-bad check-top-stitch-bad \
         check-top-scan-order-bad top-equiv check-top-equiv-bad top-supply-pins check-supply-pins-bad \
-        slice-supply-pins check-slice-supply-pins-bad
+        slice-supply-pins check-slice-supply-pins-bad survivor-proofs
 
 # ----------------------------------------------------------------------------
 # Reset from X: control outputs known from the release of reset on
@@ -504,12 +504,22 @@ check-hold-census-bad:
 	@echo "check-hold-census-bad: the missing database and the cut fragment failed, as they must"
 
 # ----------------------------------------------------------------------------
+# Mutant survivors of the top that no port can show
+# ----------------------------------------------------------------------------
+# Each mutated copy is proved equal to its RTL at the unit's ports, and a bad
+# copy of the same unit must give a counterexample
+SURVIVOR_CASE := tests/cases/survivor_proofs
+
+survivor-proofs:
+	@bash $(SURVIVOR_CASE)/run.sh $(CASES_OUT)/survivor_proofs
+
+# ----------------------------------------------------------------------------
 # Every own check and every bad case, each run whatever the others gave
 # ----------------------------------------------------------------------------
 OWN_CHECKS := slice-check slice-check-finished slice-scan-sim slice-vt slice-utilization slice-layers slice-reset-x \
               slice-reset-x-netlist withdrawn-shape top-check top-check-finished top-reset-x top-reset-x-netlist \
               design-instances top-outline top-vt top-layers top-scan-sim top-equiv toplevel-flat-timing toplevel-dr09 \
-              macro-map top-supply-pins slice-supply-pins workload-rtl workload-netlist
+              macro-map top-supply-pins slice-supply-pins workload-rtl workload-netlist survivor-proofs
 OWN_BAD    := check-floorplan-bad check-slice-equiv-bad check-scan-sim-bad check-layout-checks-bad check-withdrawn-bad \
               check-reset-x-bad check-instances-bad check-outline-bad check-top-layers-bad \
               check-top-scan-sim-bad check-top-stitch-bad check-top-scan-order-bad check-top-equiv-bad \
