@@ -187,18 +187,19 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=remap            | A read behind a write whose sch_wr is | Eight held reads, held reads of one   |
 |                       | stalled 20 to 27 cycles, chains of    | line on sch_rd in acceptance order,   |
-|                       | writes and reads to one line, a read  | at least 8 hits between two replays,  |
-|                       | and write in one cycle, installs into | LP_FLUSH busy while the lines are     |
-|                       | sets whose ways are pinned, installs  | pinned                                |
+|                       | writes and reads to one line, a read  | at least 8 hits between two replays   |
+|                       | and write in one cycle, installs into | and before a remap start, LP_FLUSH    |
+|                       | sets whose ways are pinned, installs  | busy while the lines are pinned       |
 |                       | over dirty lines with sch_wr stalled, |                                       |
 |                       | reads of one line every cycle around  |                                       |
 |                       | a write's sch_wr handshake, twelve    |                                       |
 |                       | reads held on one write, a held-read  |                                       |
 |                       | slot reused by a younger read (six    |                                       |
-|                       | times, in two slices), two            |                                       |
-|                       | replays into a stream of hits,        |                                       |
-|                       | LP_FLUSH against two pinned dirty     |                                       |
-|                       | lines                                 |                                       |
+|                       | times, in two slices), two replays    |                                       |
+|                       | into a stream of hits and a remap     |                                       |
+|                       | start into another, each in every     |                                       |
+|                       | slice, LP_FLUSH against two pinned    |                                       |
+|                       | dirty lines                           |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=ordering         | Slices with every entry busy on       | At least 128 later writes taken while |
 |                       | 200-cycle misses and a write and a    | the remap or the compare waited, one  |
@@ -376,9 +377,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | 0 to 4 in turn, so the younger read of C |                                          |                  |
 |                   | takes a lower slot than the older        |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
-| test=remap        | Two reads of X held on one write,        | At least 8 hits issue between the two    | specification,   |
-|                   | replayed into hits of X's slice offered  | replays, each of which delays the later  | section 4.2      |
-|                   | every cycle                              | hits by one cycle                        |                  |
+| test=remap        | In each slice, two reads of X held on    | At least 8 hits issue between the two    | specification,   |
+|                   | one write, replayed into hits of X's     | replays, each of which delays the later  | section 4.2      |
+|                   | slice offered every cycle. The held      | hits by one cycle                        |                  |
+|                   | reads open an epoch of read numbers      |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=remap        | In each slice, a write to a cached line  | The remap start delays no hit before the | specification,   |
+|                   | taken in the middle of hits of its LP    | ninth taken after the write              | section 4.2      |
+|                   | half offered every cycle                 |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | Two remaps of dirty lines wait on a      | STATUS.LP_FLUSH_BUSY still set after 300 | specification,   |
 |                   | stalled sch_wr with their ways pinned,   | cycles, no write-back of either line     | section 4.7      |
@@ -515,7 +521,8 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - The write-back check lets a walk write carry the pointer of an older completed write, because a newer write can complete after the write-back left its slice. A write-back that loses a newer write is caught by the table check after LP_FLUSH and by later reads.
 - The order in which the fills of one slice take rs_read is not checked, because it is free at the ports. A fill arbiter that is not round robin is caught only if it starves a read past the test's time limit.
 - The entry cases of section 4.2 (two remaps in entries 10 and 11, a remap in entry 13, pins in entries 0, 1 and 5) place their requests by the allocation rule of Kokshetau-DTC specification, section 4.1, and the pinned-flush case assumes that fills of an empty set take its ways in order. If the design allocates otherwise, each case still checks its port conditions but may no longer reach the entry it was written for.
-- The replay-bound and replay-order cases read the order and latency of translated reads, so they need sch_rd ready in every cycle and no traffic in other slices while they run.
+- The replay-bound, start-bound and replay-order cases read the order and latency of translated reads, so they need sch_rd ready in every cycle and no traffic in other slices while they run. The replay-bound case takes filler reads until its held reads open an epoch of 32 read numbers (Kokshetau-DTC specification, section 3.8), counting every read taken since the core reset. Without them the 118 reads taken behind the held reads stopped tl_rd_ready before the second replay in slices 2 and 6.
+- The bound cases check that a replay or a remap start waits at least 8 cycles and that it takes the half while hits still arrive. A start that waited up to about 30 cycles would still pass the start-bound case, because about 35 hits follow the write.
 - The sch_rc fairness bound of 24 is derived from the specification's quarter of the slots, two row buffers of two places and the six places of the port stage. The design gave at most 9, and a copy whose column 0 ignored the owner of its slot gave 28. It is checked for slice 3 only, and only on the sch_rc chain.
 - The responder applies the walk writes of one DRAM line in acceptance order, as Kokshetau-DTC protocol models, section 5.4 requires. Kokshetau-DTC interface specification, section 5.3 does not yet state that duty.
 
@@ -625,23 +632,40 @@ Each new check was seen to fail once: the chain-wake, re-wait, pinned-flush, que
 7.3 Top mutants
 ---------------
 
-The mutant check of the top was run before and after the cases for the survivors of its draw (the FP ways, short region, slot reuse in slice 4, held walk strays and sch_rc fairness cases of section 4.2, and the FP hit check of section 3), on the same RTL and with the same draw. The following table gives the figures.
+The mutant check of the top was run in three rounds with the same draw: before the cases for the survivors of its draw (the FP ways, short region, slot reuse in slice 4, held walk strays and sch_rc fairness cases of section 4.2, and the FP hit check of section 3), after them, and after the start-bound case and the replay-bound case in every slice were added. The second round was repeated before the third, because its first run had the folder name that the third round now uses. The repeat gave the same mutant figures, and its twelve runs took 18.7 s against 17.9 s in the first run. The second and third rounds ran on the RTL of release 1.2. The following table gives the figures of the runs build/signoff/mut_top_before, build/signoff/mut_top_base and build/signoff/mut_top_after, one for each round.
 
-+------------------------------+-----------------+-----------------+--------------------------------------+
-| Figure                       | Before          | After           | Runs (before, after)                 |
-+==============================+=================+=================+======================================+
-| Top mutants, all             | 70% (21/30)     | 86.7% (26/30)   | build/signoff/mut_top_before,        |
-|                              |                 |                 | build/signoff/mut_top_after          |
-+------------------------------+-----------------+-----------------+--------------------------------------+
-| Top mutants, control         | 75% (15/20)     | 75% (15/20)     | build/signoff/mut_top_before,        |
-|                              |                 |                 | build/signoff/mut_top_after          |
-+------------------------------+-----------------+-----------------+--------------------------------------+
-| Twelve runs, sign-off build  | 17.2 s          | 17.9 s          | the bench folders of the same runs   |
-+------------------------------+-----------------+-----------------+--------------------------------------+
++------------------------------+-----------------+-----------------+-----------------+
+| Figure                       | First round     | Second round    | Third round     |
++==============================+=================+=================+=================+
+| Top mutants, all             | 70% (21/30)     | 86.7% (26/30)   | 90% (27/30)     |
++------------------------------+-----------------+-----------------+-----------------+
+| Top mutants, control         | 75% (15/20)     | 75% (15/20)     | 85% (17/20)     |
++------------------------------+-----------------+-----------------+-----------------+
+| Twelve runs, sign-off build  | 17.2 s          | 18.7 s          | 20.2 s          |
++------------------------------+-----------------+-----------------+-----------------+
 
-Five survivors are caught by the new checks: 1 (the router's compare credit stuck at 1) and 22 (the allocator's has-one flag stuck at 1) by the short-region case, 5 (the clock of FP macro way 1, half 0 of slice 7 inverted) and 7 (the clear and the write enable of slice 6's FP macros swapped) by the FP hit check in the FP ways case, and 11 (column 0 of the sch_rc chain ignoring the owner of its slot) by the sch_rc fairness case. Each was seen to fail in its own run of the after run. The held walk strays case was written for a survivor of an earlier draw (an outstanding flag of the walker stuck at 1) and was seen to fail on a copy of the walker with the flag of slice 3, entry 9 stuck at 1. The sch_rc fairness case was also seen to fail on a copy of the chain with the same change as mutant 11. The after run ended in SIGNOFF FAIL only because the open row for the top's mutants was still in the pending list, where nothing failed under it any more. That row is to be removed, and the run was not repeated.
+The second and third rounds ran ``signoff run signoff/dtc_top.toml --only lock,design,bench,mutants`` at six cores (-j 6), and both ended in SIGNOFF PARTIAL with the four checks passing. The time of the twelve runs is the sum of Verilator's wall times in the bench folder of each run. The mutant check took 1,691 s in the second round and 1,497 s in the third (28 min 15 s and 24 min 59 s for the whole commands), on a machine that other runs loaded differently, so the two figures do not measure the cost of the new cases. Run back to back in two passes on an idle machine, the twelve runs of the second round's build took 18.3 and 18.8 seconds and those of the third round's build 19.1 and 19.7 seconds (logs in build/bench_time). test=remap, which holds both new cases, went from 12,248 to 14,632 cycles and took 0.3 to 0.5 seconds longer, against its watchdog of 20,000 cycles.
 
-The survivors of the draw are given in the following table. Each reason was found by reading the RTL and the mutated netlist, not proved.
+Five survivors of the first round are caught by the checks added for it: 1 (the router's compare credit stuck at 1) and 22 (the allocator's has-one flag stuck at 1) by the short-region case, 5 (the clock of FP macro way 1, half 0 of slice 7 inverted) and 7 (the clear and the write enable of slice 6's FP macros swapped) by the FP hit check in the FP ways case, and 11 (column 0 of the sch_rc chain ignoring the owner of its slot) by the sch_rc fairness case. Each was seen to fail in its own run of that round's after run. The held walk strays case was written for a survivor of an earlier draw (an outstanding flag of the walker stuck at 1) and was seen to fail on a copy of the walker with the flag of slice 3, entry 9 stuck at 1. The sch_rc fairness case was also seen to fail on a copy of the chain with the same change as mutant 11. That after run ended in SIGNOFF FAIL only because the open row for the top's mutants was still in the pending list, where nothing failed under it any more.
+
+Three survivors of the second round are caught in the third, the control mutants 96 and 105 and mutant 27 of the whole draw. 96 (dtc_mshr.sv:481, rs_priority of slice 2 stuck at 1 in rs_can, so a remap start takes its LP half at once and not after 8 cycles behind new reads) fails the start-bound case. 105 (dtc_held_reads.sv:232, '!replay_take' stuck at 0 in the logic of replay_urgent of slice 1, so the replay of slice 1 is never made urgent) fails the replay-bound case, which now runs in every slice and ran in slice 6 alone before. 27 (dtc_mshr.sv:489, read_next of slice 5 stuck at 0, so a read behind an allocating begin waits one more cycle) also fails the start-bound case, because the begin then delays the first hit taken after the write. The following table gives the first error of each in its run of the third round (build/signoff/mut_top_after/mutants/runs). 96 and 105 gave the same lines on a bench built from the second round's mutant netlist with the new test program, on which 98 and 99 passed.
+
++--------+-------------+------------------------------------------------------------------------+
+| Mutant | Run         | First error                                                            |
++========+=============+========================================================================+
+| 96     | test=remap  | ERROR [cycle 11289] start bound in slice 2: the hit taken 3 after the  |
+|        |             | write was delayed; a start must wait 8 cycles for them                 |
++--------+-------------+------------------------------------------------------------------------+
+| 105    | test=remap  | ERROR [cycle 9816] replay bound in slice 1: the hits were delayed at   |
+|        |             | reads -1 and -1; the case needs two delays                             |
++--------+-------------+------------------------------------------------------------------------+
+| 27     | test=remap  | ERROR [cycle 11785] start bound in slice 5: the hit taken 0 after the  |
+|        |             | write was delayed; a start must wait 8 cycles for them                 |
++--------+-------------+------------------------------------------------------------------------+
+
+The earlier reason for 27, that Kokshetau-DTC specification, section 4.3 allows a read to issue together with the begin ahead of it but does not require it, reads that section alone. The start-bound case also takes section 4.4 as binding, by which a begin that allocates without the LP read keeps the arrival cycle of a same-slice read free. Read as a description only, that sentence would make the case stricter than the specification for the first hit after the write. Both new cases pass in Verilator and in the project's simulator (test=remap alone, in build/simulator_remap), with 8 hits between the replays and 11 hits before the start in every slice.
+
+The survivors of the third round are given in the following table. The reasons for 2, 6, 23 and 107 were found by reading the RTL and the mutated netlist, not proved. Those for 98 and 99 are proved by the survivor proofs case (tests/cases/survivor_proofs, ``make survivor-proofs``), each on a copy of the RTL file with the mutation applied by hand. The queue's proof holds under the credit rule of the request queues and uses one data bit for the 70 of the FP insert queue. The LP pipe's proof assumes three rules of the miss-status file and compares the outputs only in the cycles that the slice reads them, and these were found by reading the RTL. Each proof gives a counterexample for a bad copy of its unit (entry 1 loaded in every cycle, the read lane on the wrong half).
 
 +--------+------------------------------------+-------------------------------------------------+
 | Mutant | Change                             | Reason it survives                              |
@@ -668,12 +692,25 @@ The survivors of the draw are given in the following table. Each reason was foun
 |        |                                    | no polynomial or seed, so no check can tell the |
 |        |                                    | victim choices apart.                           |
 +--------+------------------------------------+-------------------------------------------------+
-| 27     | dtc_mshr.sv:489, slice 5, a new    | Not visible against the specification. A read   |
-|        | read no longer issues in the cycle | behind an allocating begin waits one more       |
-|        | that an older begin allocates      | cycle. Kokshetau-DTC specification, section 4.3 |
-|        |                                    | allows that issue but does not require it, and  |
-|        |                                    | only the read's latency changes.                |
+| 98     | dtc_gated_fifo.sv:50, slice 1, the | No difference at the ports, proved. Eight       |
+|        | clock gate of entry 1 of the FP    | credits leave at most seven requests in the     |
+|        | insert queue opens whenever the    | FIFO, so entry 1 is free whenever the write     |
+|        | write pointer is 1, with or        | pointer is 1, and the extra loads write a free  |
+|        | without a push                     | entry. The request queue with the mutated FIFO  |
+|        |                                    | equals the RTL at every output in every cycle   |
+|        |                                    | under the credit rule.                          |
++--------+------------------------------------+-------------------------------------------------+
+| 99     | dtc_lp_pipe.sv:105, slice 5, the   | No difference at the ports, proved in part. The |
+|        | macro of way 0, half 1 enabled     | extra reads change only that macro's read port, |
+|        | whenever the read lane names half  | which the slice reads only in the cycle after   |
+|        | 1, with or without a read          | its own read of the macro. The LP pipe with the |
+|        |                                    | mutation equals the RTL at its ports in the     |
+|        |                                    | cycles that the slice reads them. Those cycles  |
+|        |                                    | were found by reading the RTL.                  |
++--------+------------------------------------+-------------------------------------------------+
+| 107    | dtc_held_reads.sv:173, slice 4,    | No reachable difference. A row is written whole |
+|        | the reset value of a row of the    | when its slot becomes held, before it is read.  |
+|        | age matrix inverted                |                                                 |
 +--------+------------------------------------+-------------------------------------------------+
 
-The control survivors 96, 98, 99, 105 and 107 are those of the run before, and the control bar of 70% is met. They were not answered with new cases. 107 (the reset value of a row of slice 4's age matrix) has no reachable effect, because a row is written whole when its slot becomes held, before it is read. 105 (the replay of slice 1 never made urgent) is the fault that the replay-bound case finds in slice 6, in another slice. 96, 98 and 99 were not analysed.
-
+Coverage, gate-level simulation and the other sign-off checks were not run with the new cases, and only test=remap was run in the project's simulator.
