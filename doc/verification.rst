@@ -383,8 +383,8 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | reads open an epoch of read numbers      |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | In each slice, a write to a cached line  | The remap start delays no hit before the | specification,   |
-|                   | taken in the middle of hits of its LP    | ninth taken after the write              | section 4.2      |
-|                   | half offered every cycle                 |                                          |                  |
+|                   | taken in the middle of hits of its LP    | ninth taken after the write              | sections 4.2 and |
+|                   | half offered every cycle                 |                                          | 4.4              |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=remap        | Two remaps of dirty lines wait on a      | STATUS.LP_FLUSH_BUSY still set after 300 | specification,   |
 |                   | stalled sch_wr with their ways pinned,   | cycles, no write-back of either line     | section 4.7      |
@@ -522,7 +522,7 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - The order in which the fills of one slice take rs_read is not checked, because it is free at the ports. A fill arbiter that is not round robin is caught only if it starves a read past the test's time limit.
 - The entry cases of section 4.2 (two remaps in entries 10 and 11, a remap in entry 13, pins in entries 0, 1 and 5) place their requests by the allocation rule of Kokshetau-DTC specification, section 4.1, and the pinned-flush case assumes that fills of an empty set take its ways in order. If the design allocates otherwise, each case still checks its port conditions but may no longer reach the entry it was written for.
 - The replay-bound, start-bound and replay-order cases read the order and latency of translated reads, so they need sch_rd ready in every cycle and no traffic in other slices while they run. The replay-bound case takes filler reads until its held reads open an epoch of 32 read numbers (Kokshetau-DTC specification, section 3.8), counting every read taken since the core reset. Without them the 118 reads taken behind the held reads stopped tl_rd_ready before the second replay in slices 2 and 6.
-- The bound cases check that a replay or a remap start waits at least 8 cycles and that it takes the half while hits still arrive. A start that waited up to about 30 cycles would still pass the start-bound case, because about 35 hits follow the write.
+- The bound cases check that a replay or a remap start waits at least 8 cycles and that it takes the half while hits still arrive. A start that waited up to about 30 cycles would still pass the start-bound case, because about 35 hits follow the write. The start-bound case also fails on a read that waits a cycle behind its allocating begin, which Kokshetau-DTC specification, section 4.4 rules out and section 4.3 alone would allow (mutant 27 of section 7.3).
 - The sch_rc fairness bound of 24 is derived from the specification's quarter of the slots, two row buffers of two places and the six places of the port stage. The design gave at most 9, and a copy whose column 0 ignored the owner of its slot gave 28. It is checked for slice 3 only, and only on the sch_rc chain.
 - The responder applies the walk writes of one DRAM line in acceptance order, as Kokshetau-DTC protocol models, section 5.4 requires. Kokshetau-DTC interface specification, section 5.3 does not yet state that duty.
 

@@ -1460,9 +1460,9 @@ package dtc_tb_test_pkg;
 
     // A remap start gives way to new reads of its LP half for 8 cycles, then takes the half and
     // the read waits one cycle. A write to a cached line of one half is taken in the middle of a
-    // stream of hits of that half. The start is the first access to take the half from the
-    // stream, and the begin ahead of it allocates only after every older read has issued, so at
-    // least 8 of the hits taken after the write issue before the first hit is delayed.
+    // stream of hits of that half. The begin ahead of the start allocates without an LP access
+    // and only after every older read has issued, so the start is the first to take a cycle from
+    // the stream, and at least 8 of the hits taken after the write issue before one is delayed.
     dtc_write start_write;
     int       start_base_latency;
     int       start_first_step;
