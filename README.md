@@ -70,6 +70,12 @@ ends that sign-off puts under 6 ps (run X1, section 11). On E1's top, sign-off's
 alone passes 42 of 42 items, setup +44.6 ps and hold +1.5 ps (`runs/top_slack_e1.txt`), with
 2,397 hold buffers; flat timing reads +29.8 ps setup at SS and +4.3 ps hold at FF.
 
+The top's testbench gains a start-bound case and runs its replay-bound case in every slice, and
+the proofs of two unobservable mutants join the own checks (`make survivor-proofs`). On the
+default draw the top's mutant check catches 90% of all and 85% of control mutants, against 86.7%
+and 75% at release 1.2, and the twelve bench runs take about 0.8 s longer (Kokshetau-DTC
+verification, section 7.3).
+
 A slice clock tree designed from its floorplan (branch slice-tree, runs S8, S9a and S9c,
 `runs/slice_tree.rst` on that branch) brings the slice's register arrival at SS from 365-396 ps
 to 222-257 ps, but adds 0.61 mW to each slice at best (47.37 against 46.77 mW), 4.8 mW over the
