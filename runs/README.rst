@@ -9,7 +9,11 @@ The following table lists the slice's layout runs that decided something. The to
 to T8 have their own table in ``top_runs.rst``. Run R1 is the make signoff of release 1.0 from a
 clean checkout, which rebuilt S7 and T7 byte for byte, run R2 that of release 1.1, which
 rebuilt S7 and T8 byte for byte, and run R3 that of release 1.2 (commit 0027db4), which rebuilt S7
-and M4's top (``top_hold.rst``, section 10) byte for byte. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
+and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make signoff of release
+1.3 (commit 6042953), which rebuilt S7 and P1's top byte for byte. Its first attempt (R4a)
+ended when the system stopped the top's sign-off for want of memory, because the slice's
+release bars were started beside it, and R4 was then run again from a new clone with an empty
+build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
 SS, hold at FF for the sign-off rows). Overflow counts gcell edges over the adjusted capacity
 at global route, and DRC counts the router's markers after detailed routing. Area is the die,
 with the utilization the flow's legalizer or the own utilization check reports.
@@ -149,6 +153,19 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``top_signoff_p1.txt``           | P1, the top's whole sign-off with the ECO of run E1, before |
 |                                  | release 1.3: SIGNOFF PASS, 30 checks                        |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_10.txt``         | R4, the slice's whole sign-off in the release 1.3 run:      |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_5.txt``            | R4, the top's whole sign-off in the release 1.3 run:        |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_5.txt``             | R4, the own checks and the runs of DR-01 at 8 and 20        |
+|                                  | entries of the release 1.3 run: all pass                    |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_4.txt``          | R4, the slice's release bars: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
+| ``top_release_3.txt``            | R4, the top's release bars: SIGNOFF PASS                    |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R3's; the
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R4's; the
 sign-off command writes it with ``--record``.

@@ -17,16 +17,16 @@ dtc_slice,wire_length_um,471530
 dtc_top,bench_hit_latency_max,8
 dtc_top,bench_read_accepts_per_kcycle,1000
 dtc_top,bench_write_accepts_per_kcycle,1000
-dtc_top,cell_area_um2,10953.6
+dtc_top,cell_area_um2,10950.1
 dtc_top,core_area_um2,232576
 dtc_top,die_area_um2,232576
 dtc_top,excepted_endpoints,3820
 dtc_top,exceptions,16
-dtc_top,hold_slack_ns,0.003621
+dtc_top,hold_slack_ns,0.001503
 dtc_top,max_delays_ns,11.25
 dtc_top,period_ns,1.25
-dtc_top,power_mw,391.584
-dtc_top,setup_slack_ns,0.042325
+dtc_top,power_mw,391.582
+dtc_top,setup_slack_ns,0.044613
 dtc_top,synth_cells,40555
 dtc_top,timed_endpoints,69664
-dtc_top,wire_length_um,1.10963e+06
+dtc_top,wire_length_um,1.10962e+06
