@@ -2,7 +2,7 @@
 Kokshetau-DTC integration notes
 ================================
 
-Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R3 is the whole make signoff of release 1.2 (commit 0027db4) from a clean checkout, whose top layout repeats run M4 and whose slice repeats run S7 byte for byte, and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Both levels of release 1.2 are signed off (section 11).
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R4 is the whole make signoff of release 1.3 (commit 6042953) from a clean checkout, whose top layout repeats run P1 and whose slice repeats run S7 byte for byte, run R3 that of release 1.2 (commit 0027db4, top layout M4) and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Release 1.3 keeps the ports, pins, views and outline of release 1.2, and its slice views are byte-equal. Its top differs only in the hold buffers of the routed ECO. Both levels of release 1.3 are signed off (section 11).
 
 1 Outlines and pins
 ===================
@@ -10,7 +10,7 @@ Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice
 1.1 Top
 -------
 
-The die is 682.020 x 341.010 um (232,576 um2, 2:1, runs R2 and R3). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
+The die is 682.020 x 341.010 um (232,576 um2, 2:1, runs R2 to R4). Four slices stand in a south row placed R0 and four in a north row placed MX, at x = 26.352, 186.192, 346.032 and 505.872 um, with the south row at y = 0 and the north row at y = 194.940 um. Their pin edges face the spine between the rows (y = 146.07 to 194.94 um). The channels between slices are 9.882 um wide. The following table gives the pin groups of the top.
 
 =========  ============================  ===========================  ==============
 Edge       Ports                         Span                         Pin layers
@@ -91,7 +91,7 @@ The block has one supply pair, VDD and VSS, at a nominal 0.7 V. The following ta
 Level   Connection points                             IR share   Measured
 ======  ============================================  =========  ================================
 Top     M9 straps of the M8 and M9 mesh, fed by       1.5%       1.34% VDD, 1.31% VSS,
-        bumps 40 um apart for each rail (at most      (10.5 mV)  estimate (R2, R3)
+        bumps 40 um apart for each rail (at most      (10.5 mV)  estimate (R2 to R4)
         50 um), the ground's rows half a pitch
         from the supply's
 Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV), estimate (run S7)
@@ -101,7 +101,7 @@ Slice   M6 straps, the slice's VDD and VSS pins,      0.5%       0.39% (2.7 mV),
 
 The top's bump feed points are written by make toplevel-sources into signoff/dtc_top_sources.toml, which the top's sign-off configuration includes. The slice figure rests on the typical-only view of fakeram7_128x64 and is an estimate.
 
-The abstract gives every M9 strap as a port of its supply pin, and the bumps land on these ports. The following table gives the straps of runs R2 and R3.
+The abstract gives every M9 strap as a port of its supply pin, and the bumps land on these ports. The following table gives the straps of runs R2 to R4.
 
 ======  =======  ==========  =========  ====================  ==================
 Pin     Straps   Width       Pitch      First strap (x)       Span (y)
@@ -112,12 +112,12 @@ VSS     136      1.2 um      5 um       5.0 um (centre)       4.4 to 340.6 um
 
 The M9 obstruction is cut back from each strap by 1.0 um, the spacing that the kit's rules ask of a strap of that width and length. A landing within the strap therefore keeps its spacing to the obstruction, and no wire of another net fits beside the strap. The pins' shapes on M1, M2, M6 and M8 are the ends of rails and straps at the die edge and do not take bumps.
 
-The slice's abstract gives its 27 M6 straps of each rail as the ports of VDD and VSS, 0.288 um wide and 145.638 um long, and the top lands V6 cuts from its M7 straps on them. The M6 obstruction is cut back from each strap by 0.072 um, the M6 spacing that the kit's rules ask of a shape that wide. The straps of a VSS and VDD pair are 0.096 um apart, so each pair stands in one opening of 145.782 x 0.816 um. Every other M6 shape of the slice stays under the obstruction, and M7 is not blocked, so a chip that places the slice alone can land on every pin from M7 (run L2; release 1.2, run R3).
+The slice's abstract gives its 27 M6 straps of each rail as the ports of VDD and VSS, 0.288 um wide and 145.638 um long, and the top lands V6 cuts from its M7 straps on them. The M6 obstruction is cut back from each strap by 0.072 um, the M6 spacing that the kit's rules ask of a shape that wide. The straps of a VSS and VDD pair are 0.096 um apart, so each pair stands in one opening of 145.782 x 0.816 um. Every other M6 shape of the slice stays under the obstruction, and M7 is not blocked, so a chip that places the slice alone can land on every pin from M7 (run L2; releases 1.2 and 1.3, runs R3 and R4).
 
 5 Scan
 ======
 
-Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2 that the top's RTL sets, and then through a share of the top's own clk flops to scan_out[k]. Chain 4 holds the pclk flops. The following table gives the lengths of runs R2 and R3 (make top-scan-sim shifted a pattern through every chain).
+Scan shifts at 100 MHz on both clocks, with scan_en and scan_mode high. Chains 0 to 3 are on clk. Top chain k runs from scan_in[k] through chain k of every slice, in the slice order u_slice_1, u_slice_0, u_slice_4, u_slice_5, u_slice_6, u_slice_7, u_slice_3, u_slice_2 that the top's RTL sets, and then through a share of the top's own clk flops to scan_out[k]. Chain 4 holds the pclk flops. The following table gives the lengths of runs R2 to R4 (make top-scan-sim shifted a pattern through every chain).
 
 =====  =====  ======================  ==================  ===================
 Chain  Clock  Top flops               Slice flops         Length
@@ -225,13 +225,13 @@ To leave the table complete, software stops the host's requests at their source,
 11 Open items
 =============
 
-Both levels are signed off in run R3 (release 1.2): the slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, and every own check passes. The top's figures are a setup slack of +42.3 ps (func, SS) and a hold slack of +3.6 ps (FF) in its sign-off, and +41.2 ps setup with +8.8 ps (SS) and +6.3 ps (FF) hold in flat timing across the hierarchy. The finished top carries 2,444 hold buffers, against 14,974 in release 1.1, and the design's power at TT reads 391.58 mW. The following items are still open.
+Both levels are signed off in run R4 (release 1.3). The slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, and every own check passes. The top's figures are a setup slack of +44.6 ps (func, SS) and a hold slack of +1.5 ps (FF) in its sign-off, and +29.8 ps setup with +9.8 ps (SS) and +4.3 ps (FF) hold in flat timing across the hierarchy. The finished top carries 2,397 hold buffers, and the design's power at TT reads 391.58 mW. The following items are still open.
 
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
 Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
-Clock latency of the top              the top's registers are clocked at a mean of 836.7 ps at SS    R3
+Clock latency of the top              the top's registers are clocked at a mean of 836.7 ps at SS    R4
                                       (late), set by the slices' own trees; not brought down
 ====================================  =============================================================  ======
 
