@@ -697,11 +697,12 @@ The survivors of the third round are given in the following table. The reasons f
 |        |                                    | no polynomial or seed, so no check can tell the |
 |        |                                    | victim choices apart.                           |
 +--------+------------------------------------+-------------------------------------------------+
-| 98     | dtc_gated_fifo.sv:50, slice 1, the | No difference at the ports, proved. Eight       |
-|        | clock gate of entry 1 of the FP    | credits leave at most seven requests in the     |
-|        | insert queue opens whenever the    | FIFO, so entry 1 is free whenever the write     |
-|        | write pointer is 1, with or        | pointer is 1, and the extra loads write a free  |
-|        | without a push                     | entry. The request queue with the mutated FIFO  |
+| 98     | dtc_gated_fifo.sv:50, slice 1, the | No difference at the ports, proved with one     |
+|        | clock gate of entry 1 of the FP    | data bit of the 70 and under the credit rule.   |
+|        | insert queue opens whenever the    | Eight credits leave at most seven requests in   |
+|        | write pointer is 1, with or        | the FIFO, so entry 1 is free whenever the write |
+|        | without a push                     | pointer is 1, and the extra loads write a free  |
+|        |                                    | entry. The request queue with the mutated FIFO  |
 |        |                                    | equals the RTL at every output in every cycle   |
 |        |                                    | under the credit rule.                          |
 +--------+------------------------------------+-------------------------------------------------+
