@@ -250,3 +250,16 @@ mutants 1,243 s: the machine's load stayed near two cores for most of the mutant
 to about eleven only for part of it, so more cores do not shorten it. The aim is not met, and no
 change to the top's mutant run was made, since its draw and its bench are the sign-off
 command's.
+
+12 Release 1.3, on an idle machine
+==================================
+
+``.ci/run`` passed every check in a clean clone of commit fc29307 (release 1.3's records on
+main) in 21 min 22 s for make ci (21 min 26 s in all), with nothing else running. That is
+1 min 22 s over the 20-minute aim, and 36 s longer than at release 1.2. The top's mutant run
+took 1,278 s for its mutants (1,242 s at release 1.2), after a bench check of 70 s, and still
+sets the length. Its twelve runs now hold the start-bound case and the replay-bound case in every
+slice. The short lane gained ``make bench-entries`` (50 and 51 s of bench at 8 and 20 entries),
+which ends well before the top's mutants. The aim is not met. The cases were kept, because
+they answer survivors of the top's draw, and the mutant run's draw and method are the sign-off
+command's.
