@@ -23,6 +23,36 @@ foreach inst [macro_insts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+# Global placement leaves a gate where its enable logic pulls it, a median
+# 32 um from the registers that it clocks, and the tree then runs a branch of
+# its own out to them behind the gate. Each gate moves to the centre of its
+# registers before the tree is built, and its enable wire grows instead.
+set gates 0
+foreach inst [[block] getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm $clock_gate_output] getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sinks
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {!$sinks} continue
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+puts "cts: $gates clock gates moved to the centre of their registers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer $clock_wire_layer

@@ -8,7 +8,7 @@ set kit_tap     TAPCELL_ASAP7_75t_R
 set kit_tie_hi  {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_lo  {TIELOx1_ASAP7_75t_R L}
 
-# Threshold flavours, the first one giving flops and clock buffers
+# Threshold flavours, the first one giving flops
 set kit_flavours {R L}
 if {[info exists ::env(KIT_FLAVOURS)]} {
     set kit_flavours $::env(KIT_FLAVOURS)

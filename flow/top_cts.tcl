@@ -173,19 +173,22 @@ foreach corner $corners {
 # The input ports' minimum delay counts from the mean register arrival, and
 # that reference shares no clock path with the capturing register, so at the
 # slow corner the derates take about a tenth of the whole latency off every
-# input's hold slack. Each listed gate gets its own buffer from a net higher
-# up the tree, chosen so that its registers come port_gate_lead (least and
-# most) before the mean. Hung straight onto a higher net, six gates on one
-# net slowed it, and another gate below it came 35 ps late.
+# input's hold slack. Each listed gate gets its own chain of up to
+# port_gate_buffers buffers from a net higher up the tree, chosen so that its
+# registers come as early before the mean as port_gate_lead (least and most)
+# allows. Hung straight onto a higher net, six gates on one net slowed it,
+# and another gate below it came 35 ps late.
 proc gate_pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc gate_ancestor {pin least most} {
-    global port_gate_delay
+# Nets up the tree that a chain of buffers could feed the gate from, with the
+# lead that each would give by port_gate_delay a buffer, most first
+proc gate_feeds {pin} {
+    global port_gate_delay port_gate_buffers
     set start [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
     set net [$pin getNet]
-    set found {}
+    set feeds {}
     for {set level 0} {$level < 5} {incr level} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -195,43 +198,87 @@ proc gate_ancestor {pin least most} {
         set input [[$driver getInst] findITerm A]
         set net [$input getNet]
         set arrival [get_property [get_pins [gate_pin_name $input]] arrival_max_rise]
-        set lead [expr {$start - $arrival - $port_gate_delay}]
-        if {$lead > $most} break
-        if {$lead >= $least} { set found [list $net $lead] }
+        for {set count 1} {$count <= $port_gate_buffers} {incr count} {
+            lappend feeds [list $net [expr {$start - $arrival - $count * $port_gate_delay}] $count]
+        }
     }
-    return $found
+    return [lsort -real -decreasing -index 1 $feeds]
 }
 
+proc chain_insert {inst feed count prefix} {
+    global gate_master
+    lassign [$inst getLocation] x y
+    set chain {}
+    for {set i 1} {$i <= $count} {incr i} {
+        set buffer [odb::dbInst_create [block] $gate_master "${prefix}_$i"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create [block] "${prefix}_${i}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        set feed $net
+        lappend chain $buffer $net
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $feed
+    return $chain
+}
+
+proc chain_remove {inst chain old} {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $old
+    foreach {buffer net} $chain {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# Each listed gate tries the feeds whose lead by estimate lies up to
+# port_gate_slack beyond the range, and keeps the first whose lead, timed
+# with the chain in place, lies inside it. The buffers' delay varies with
+# the load and wire of the net that feeds them, so the estimate alone gave
+# leads of 4 to 24 ps for an aim of 30 to 55.
 set gate_master [[ord::get_db] findMaster $port_gate_buffer]
+lassign $port_gate_lead least most
 set moved {}
 foreach inst [[block] getInsts] {
     set name [string map [list "\\" ""] [$inst getName]]
     if {![matches_any $name $port_gates]} continue
     set pin [$inst findITerm CLK]
-    set ancestor [gate_ancestor $pin {*}$port_gate_lead]
-    if {$ancestor eq ""} {
-        puts "cts: no net [join $port_gate_lead { to }] ps ahead of $name"
+    set old [$pin getNet]
+    set before [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
+    set prefix "clkbuf_gate_[expr {[llength $moved] / 3 + 1}]"
+    set kept ""
+    foreach feed [gate_feeds $pin] {
+        lassign $feed net estimate count
+        if {$estimate > $most + $port_gate_slack || $estimate < $least - $port_gate_slack} continue
+        set chain [chain_insert $inst $net $count $prefix]
+        detailed_placement
+        estimate_parasitics -placement
+        set lead [expr {$before - [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]}]
+        puts [format "cts: %s by %d buffers from %s: %.1f ps earlier, estimate %.1f" $name $count [$net getName] $lead $estimate]
+        if {$lead >= $least && $lead <= $most} {
+            set kept [format "%.1f ps earlier by %d buffers (estimate %.1f)" $lead $count $estimate]
+            break
+        }
+        chain_remove $inst $chain $old
+    }
+    if {$kept eq ""} {
+        puts "cts: no feed [join $port_gate_lead { to }] ps ahead of $name"
         continue
     }
-    lassign $ancestor feed lead
-    lappend moved $pin $name [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
-    set buffer [odb::dbInst_create [block] $gate_master "clkbuf_gate_[expr {[llength $moved] / 3}]"]
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create [block] "[$buffer getName]_clk"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
+    lappend moved $pin $name $before
+    puts "cts: $name clocked $kept"
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach {pin name before} $moved {
     set after [get_property [get_pins [gate_pin_name $pin]] arrival_max_rise]
-    puts [format "cts: %s clocked %.1f ps earlier" $name [expr {$before - $after}]]
+    puts [format "cts: %s clocked %.1f ps earlier, all gates placed" $name [expr {$before - $after}]]
 }
 puts "cts: [expr {[llength $moved] / 3}] of the port registers' clock gates moved up the tree"
 read_constraints

@@ -139,10 +139,11 @@ set grt_adjustment    {M2 0.20 M3-M7 0.15}
 # Clock trees
 # ----------------------------------------------------------------------------
 # Tree wires are estimated at M5's resistance, where the trunks run, rather
-# than at the kit's mean of 51 ohm/um
+# than at the kit's mean of 51 ohm/um. LVT buffers, as in the slice, took the
+# slices' clock pins from 427 to 309 ps at SS.
 set clock_wire_layer   M5
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     30
 set clock_max_slew     45
 set clock_max_wire     60
@@ -150,16 +151,19 @@ set clock_max_wire     60
 # Slices whose registers the tree starts early are trimmed by buffers; one
 # BUFx4 adds about 40 ps at the slow corner, the slice's slower tree behind
 # it included
-set slice_trim_buffer  BUFx4_ASAP7_75t_R
+set slice_trim_buffer  BUFx4_ASAP7_75t_L
 set slice_trim_least   20
 set slice_trim_step    40
 set slice_trim_most    3
 
 # Clock gates whose registers take input ports straight to D: the walk
 # response word and the transaction FIFOs' entries. Their registers are
-# clocked earlier than the mean by a lead in this range (ps, slow corner),
-# each gate behind a buffer of its own that takes about the delay given,
-# inside the specification's port skew limit of 62.5 ps. Leads of 48 to
+# clocked earlier than the mean by as much of this range (ps, slow corner) as
+# the tree allows, each gate behind a chain of its own of up to
+# port_gate_buffers buffers of about port_gate_delay each, inside the
+# specification's port skew limit of 62.5 ps. With one buffer and leads of
+# 25 to 50 ps, only three of the nine gates found a net, and the walk
+# response word alone kept 895 of the 1,342 hold buffers. Leads of 48 to
 # 94 ps, taken straight from the higher nets, saved 1,500 buffers at the
 # ports but added 800 on the scan and internal paths out of these
 # registers, and the larger ones lie beyond the port skew limit.
@@ -168,9 +172,11 @@ set port_gates {
     u_ingress.u_wr_fifo.g_entry*.u_gate.u_icg
     u_ingress.u_rd_fifo.g_entry*.u_gate.u_icg
 }
-set port_gate_lead     {25 50}
-set port_gate_buffer   BUFx8_ASAP7_75t_R
-set port_gate_delay    30
+set port_gate_lead     {35 55}
+set port_gate_buffer   BUFx8_ASAP7_75t_L
+set port_gate_delay    22
+set port_gate_buffers  3
+set port_gate_slack    30
 
 # The top's chains are ordered again on the built trees. A link to a flop
 # clocked later than the one before it costs this much wire (um) for each

@@ -94,14 +94,23 @@ set place_density  0.50
 # Clock tree
 # ----------------------------------------------------------------------------
 # Tree wires are estimated at M5's resistance, where the tree is routed,
-# rather than at the kit's mean of 51 ohm/um
+# rather than at the kit's mean of 51 ohm/um. The tree is built of LVT
+# buffers: with RVT ones it took 7 to 9 levels and 365 to 396 ps to the flops
+# at SS, and 1,287 buffers. A BUFx12f leaks 8 nW at TT in LVT, so the
+# faster tree costs no power that counts. Slew aims of 35 to 70 ps and skew
+# limits of 20 to 40 ps gave no shorter tree.
 set clock_wire_layer   M5
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_max_skew     30
 set clock_max_slew     45
 set macro_clock_pin    clk
-set macro_clock_buffer BUFx4_ASAP7_75t_R
+set clock_gate_pattern ICG*
+set clock_gate_output  GCLK
+
+# A BUFx4 beside a leaf clocked its macro 10 to 20 ps after the leaf's
+# registers; a BUFx8 clocks it with them
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Hold is repaired at both corners, the fast one binding, with this margin
 # over the Liberty's checks (50 ps at every macro input), after the tree and
