@@ -98,10 +98,12 @@ proc worst_slack {corner delay file} {
     return $worst
 }
 
-set summary [open $flat_dir/$mode.summary.txt w]
+# Each view writes files of its own: the liberty session runs second, and
+# with shared names it replaced the netlist session's summary and paths
+set summary [open $flat_dir/$mode.$view.summary.txt w]
 puts $summary [format "%-6s %-6s %-6s %12s" Mode Corner Check "Slack (ps)"]
 foreach {corner delay check} {ss max setup ss min hold ff min hold ff max setup} {
-    set file $flat_dir/$mode.$corner.$check.txt
+    set file $flat_dir/$mode.$view.$corner.$check.txt
     file delete -force $file
     set slack [worst_slack $corner $delay $file]
     puts $summary [format "%-6s %-6s %-6s %12.1f" $mode $corner $check $slack]
@@ -110,7 +112,7 @@ foreach {corner delay check} {ss max setup ss min hold ff min hold ff max setup}
         -digits 1 >> $file
 }
 close $summary
-puts [exec cat $flat_dir/$mode.summary.txt]
+puts [exec cat $flat_dir/$mode.$view.summary.txt]
 
 # ----------------------------------------------------------------------------
 # Hold slack at each of the top's own endpoints, for the boundary comparison
