@@ -461,9 +461,17 @@ CENSUS_OUT    ?= $(TOP_DIR)/reports/hold_census
 CENSUS_REPORT ?= $(TOP_DIR)/reports/hold_census.txt
 CENSUS_CASE   := tests/cases/hold_census
 
+# Activity of the clock networks: the workload on the routed netlists
+# (workload-netlist), the slice's taken from one instance
+CENSUS_ACTIVITY       ?= $(CHECKS_OUT)/workload_netlist/activity.vcd
+CENSUS_SCOPE          ?= dtc_tb/dut
+CENSUS_SLICE_INSTANCE ?= u_slice_0
+
 census_env = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
              CENSUS_TOP=$(CENSUS_TOP) CENSUS_SLICE=$(CENSUS_SLICE) CENSUS_OUT=$(CENSUS_OUT) \
              CENSUS_REPORT=$(CENSUS_REPORT) CENSUS_RECORD=runs/signoff.csv \
+             CENSUS_LIMITS=signoff/dtc_slice.limits.toml CENSUS_ACTIVITY=$(CENSUS_ACTIVITY) \
+             CENSUS_SCOPE=$(CENSUS_SCOPE) CENSUS_SLICE_INSTANCE=$(CENSUS_SLICE_INSTANCE) \
              CENSUS_HOLD_LINE='$(PNR_HOLD_INSERTED)'
 
 # CENSUS_RUN LEVEL PART LOG [VARIABLE=VALUE..]: one session of the census
@@ -474,6 +482,8 @@ census_run = env $(census_env) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) CENSUS_PART=$(2)
 
 .PHONY: hold-census check-hold-census-bad
 
+# Each clock network reads the whole activity file on one thread, for about
+# three minutes, so the two sessions run side by side
 hold-census:
 	@rm -rf $(CENSUS_OUT) $(CENSUS_REPORT); mkdir -p $(CENSUS_OUT)
 	@for stage in top_cts top_grt top_drt top_recover top_eco; do \
@@ -484,10 +494,14 @@ hold-census:
 	    $(call census_run,dtc_top,top_latency,top_$$corner,CENSUS_CORNER=$$corner); \
 	    $(call census_run,dtc_slice,slice,slice_$$corner,CENSUS_CORNER=$$corner); done
 	@$(call census_run,dtc_top,power,power)
+	@( $(call census_run,dtc_slice,network,slice_network,CENSUS_CORNER=tt) ) & slice=$$!; \
+	    ( $(call census_run,dtc_top,network,top_network,CENSUS_CORNER=tt) ); top=$$?; \
+	    wait $$slice && [ $$top -eq 0 ]
 	@env $(census_env) CENSUS_PART=report tclsh $(FLOW_DIR)/hold_census.tcl
 
-# A top folder without databases, and fragments of which the first stops
-# half way: each must fail on its own fault
+# A top folder without databases, fragments of which the first stops half
+# way, and a slice clock network without its activity file or with the
+# clock alone in it: each must fail on its own fault
 check-hold-census-bad:
 	@mkdir -p $(CASES_OUT)/hold_census
 	@$(CHECKS_MAKE) hold-census CENSUS_TOP=$(CENSUS_CASE)/no_layout CENSUS_OUT=$(CASES_OUT)/hold_census/no_layout \
@@ -501,7 +515,16 @@ check-hold-census-bad:
 	    code=$$?; cat $(CASES_OUT)/hold_census/cut_fragment.out; \
 	    if [ $$code -eq 0 ] || ! grep -q 'fragment origin has no end line' $(CASES_OUT)/hold_census/cut_fragment.out; then \
 	        echo "check-hold-census-bad: the report did not fail on the cut fragment"; exit 1; fi
-	@echo "check-hold-census-bad: the missing database and the cut fragment failed, as they must"
+	@for case in no_activity:'census: no workload activity at' \
+	    clock_only:'census: activity of clock_only.vcd: 0.0% of the pins annotated, under 95%; 137 clock gates without workload activity on ENA'; do \
+	    IFS=: read name message <<< "$$case"; echo "== $$name.vcd"; \
+	    env $(census_env) CENSUS_OUT=$(CASES_OUT)/hold_census/$$name CENSUS_ACTIVITY=$(CENSUS_CASE)/$$name.vcd \
+	        LEVEL=dtc_slice OUT_DIR=$(BUILD)/dtc_slice CENSUS_PART=network CENSUS_CORNER=tt \
+	        $(TOP_PNR_RUN) $(FLOW_DIR)/hold_census.tcl > $(CASES_OUT)/hold_census/$$name.log 2>&1; code=$$?; \
+	    grep -m1 'census: ' $(CASES_OUT)/hold_census/$$name.log; \
+	    if [ $$code -eq 0 ] || ! grep -q "$$message" $(CASES_OUT)/hold_census/$$name.log; then \
+	        echo "check-hold-census-bad: the slice's clock network did not fail on $$name.vcd"; exit 1; fi; done
+	@echo "check-hold-census-bad: the missing database, the cut fragment and both activity files failed, as they must"
 
 # ----------------------------------------------------------------------------
 # Mutant survivors of the top that no port can show

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_census.tcl  Census of hold buffers, clock latency and power
+# hold_census.tcl  Census of hold buffers, clock trees and power
 # ============================================================================
 
 set part     $::env(CENSUS_PART)
@@ -43,7 +43,8 @@ proc spread {values} {
 # ----------------------------------------------------------------------------
 if {$part eq "report"} {
     set output $::env(CENSUS_REPORT)
-    set parts {origin classes eco top_clock latency_ss latency_ff slice_clock slice_ss slice_ff power}
+    set parts {origin classes eco top_clock latency_ss latency_ff slice_clock slice_ss slice_ff power
+                   slice_network top_network}
     set body {}
     foreach name $parts {
         set path [need_file $census/$name.txt "fragment $name"]
@@ -149,14 +150,19 @@ proc logged_hold_buffers {stage} {
 # ----------------------------------------------------------------------------
 # Returns node records {name master kind depth}: kind buffer, gate, register,
 # macro or other. A buffer or gate counts one level; a sink's depth is the
-# number of buffers and gates above it.
-proc clock_tree {port} {
+# number of buffers and gates above it. NETWORK, where given, names a
+# variable that gets the tree's nets and its buffers and gates as database
+# objects.
+proc clock_tree {port {network ""}} {
+    if {$network ne ""} { upvar $network found }
+    set found [dict create nets {} cells {}]
     set bterm [[block] findBTerm $port]
     if {$bterm eq "NULL"} { error "census: no port $port" }
     set nodes {}
     set queue [list [list [$bterm getNet] 0]]
     for {set at 0} {$at < [llength $queue]} {incr at} {
         lassign [lindex $queue $at] net depth
+        dict lappend found nets $net
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -167,9 +173,11 @@ proc clock_tree {port} {
                 lappend nodes [list $name $cell macro $depth]
             } elseif {[$inst findITerm GCLK] ne "NULL"} {
                 lappend nodes [list $name $cell gate [expr {$depth + 1}]]
+                dict lappend found cells $inst
                 lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
             } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
                 lappend nodes [list $name $cell buffer [expr {$depth + 1}]]
+                dict lappend found cells $inst
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [list [$out getNet] [expr {$depth + 1}]]
@@ -265,6 +273,125 @@ proc arrival_rows {handle label entries} {
     puts $handle [format "  %-28s %-5s %s" $label late [spread [lmap entry $entries { lindex $entry 1 }]]]
     puts $handle [format "  %-28s %-5s %s" "" early [spread [lmap entry $entries { lindex $entry 2 }]]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock network: wire, capacitance and power of the instances
+# ----------------------------------------------------------------------------
+# Routed length in um and extracted capacitance in fF (pins at the larger of
+# rise and fall) of the tree's nets, and the nets that drive nothing. A
+# loaded net without a wire or without extracted wire capacitance stops the
+# census.
+proc network_wires {nets} {
+    set scene [sta::cmd_scene]
+    set units [[block] getDbUnitsPerMicron]
+    set length 0
+    set wire 0.0
+    set pins 0.0
+    set bare {}
+    set unloaded {}
+    foreach net $nets {
+        set name [$net getName]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            lappend unloaded $name
+            continue
+        }
+        if {[$net getWire] eq "NULL"} { error "census: clock net $name has no routed wire" }
+        incr length [[$net getWire] getLength]
+        set timed [get_nets -quiet $name]
+        if {$timed eq ""} { error "census: the timer has no clock net $name" }
+        set capacitance [$timed wire_capacitance $scene max]
+        if {$capacitance <= 0} { lappend bare $name }
+        set wire [expr {$wire + $capacitance}]
+        set pins [expr {$pins + [$timed pin_capacitance $scene max]}]
+    }
+    if {[llength $bare]} {
+        error "census: [llength $bare] clock nets without extracted wire capacitance, such as [lrange $bare 0 4]"
+    }
+    list [expr {double($length) / $units}] [expr {$wire * 1e15}] [expr {$pins * 1e15}] $unloaded
+}
+
+# Power in W {internal switching leakage total} summed over instances
+proc power_sum {cells} {
+    set scene [sta::cmd_scene]
+    set sum {0.0 0.0 0.0 0.0}
+    foreach cell $cells {
+        set sum [lmap total $sum part [sta::instance_power $cell $scene] { expr {$total + $part} }]
+    }
+    return $sum
+}
+
+proc timer_cell {inst} {
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} { error "census: the timer has no instance [$inst getName]" }
+    return $cell
+}
+
+# Each macro's power estimate beyond its Liberty view, in mW by master, from
+# the specification's power table
+proc macro_estimates {path} {
+    set handle [open [need_file $path "power limits"]]
+    set estimates [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> master value]} {
+            dict set estimates $master $value
+        }
+    }
+    close $handle
+    return $estimates
+}
+
+# Groups of report_power at the census corner, in W
+proc power_groups {} {
+    with_output_to_variable text { report_power -corner $::env(CENSUS_CORNER) }
+    set groups [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+                 $line -> group internal switching leakage total]} {
+            dict set groups $group [list $internal $switching $leakage $total]
+        }
+    }
+    foreach group {Sequential Combinational Clock Macro Total} {
+        if {![dict exists $groups $group]} { error "census: report_power gave no $group group" }
+    }
+    return $groups
+}
+
+# Pins annotated by the workload's activity, from report_activity_annotation
+proc activity_annotation {} {
+    with_output_to_variable text { report_activity_annotation }
+    set counts [dict create]
+    foreach line [split [string trim $text] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> origin count]} {
+            error "census: unparsed activity annotation line: $line"
+        }
+        dict set counts $origin $count
+    }
+    if {![dict exists $counts unannotated]} { error "census: the activity annotation has no unannotated count" }
+    return $counts
+}
+
+# Figures of the sign-off record as {name figure} -> value; the power of
+# both levels must be among them
+proc record_figures {record} {
+    set handle [open [need_file $record "sign-off record"]]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    if {[lindex $lines 0] ne "name,figure,value"} { error "census: $record has no header line" }
+    set figures [dict create]
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(\w+),(\w+),([-+0-9.e]+)$} $line -> name figure value]} {
+            error "census: unparsed line in $record: $line"
+        }
+        dict set figures "$name $figure" $value
+    }
+    foreach key {{dtc_top power_mw} {dtc_slice power_mw}} {
+        if {![dict exists $figures $key]} { error "census: $record has no $key" }
+    }
+    return $figures
+}
+
+proc milliwatts {watts} { format %9.3f [expr {$watts * 1e3}] }
 
 # ============================================================================
 # Parts
@@ -560,25 +687,143 @@ switch $part {
         }
     }
 
+    network {
+        # ------------------------------------------------------------------
+        # Clock network of one level at TT: wire, capacitance and power on
+        # the workload's activity
+        # ------------------------------------------------------------------
+        set corner $::env(CENSUS_CORNER)
+        if {$level eq "dtc_slice"} {
+            set folder $::env(CENSUS_SLICE)
+            set stage 11_finish
+            set ports clk
+            set scope $::env(CENSUS_SCOPE)/$::env(CENSUS_SLICE_INSTANCE)
+            set name slice
+        } else {
+            set folder $top_dir
+            set stage top_finish
+            set ports {clk pclk}
+            set scope $::env(CENSUS_SCOPE)
+            set name top
+        }
+        census_load $folder $stage
+        set annotation [read_extracted $folder/handoff/${level}_CORNER.spef]
+
+        set activity [need_file $::env(CENSUS_ACTIVITY) "workload activity"]
+        read_vcd -scope $scope $activity
+        set counts [activity_annotation]
+        set unannotated [dict get $counts unannotated]
+        set annotated [expr {[tcl::mathop::+ {*}[dict values $counts]] - $unannotated}]
+
+        # The trees, and the workload's activity on every gate's enable
+        set nets {}
+        set cells {}
+        set buffers 0
+        set gates 0
+        set idle {}
+        foreach port $ports {
+            clock_tree $port network
+            lappend nets {*}[dict get $network nets]
+            foreach inst [dict get $network cells] {
+                set cell [timer_cell $inst]
+                lappend cells $cell
+                if {[$inst findITerm GCLK] eq "NULL"} {
+                    incr buffers
+                    continue
+                }
+                incr gates
+                set enable [get_pins -quiet [get_full_name $cell]/ENA]
+                if {$enable eq "" || [lindex [get_property $enable activity] 2] ni {vcd constant}} {
+                    lappend idle [get_full_name $cell]
+                }
+            }
+        }
+
+        # A file that leaves pins or clock gate enables to the timer's
+        # defaults is not this layout's workload, and its power means nothing
+        set share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+        set faults {}
+        if {$share < 95} { lappend faults [format "%.1f%% of the pins annotated, under 95%%" $share] }
+        if {[llength $idle]} {
+            lappend faults "[llength $idle] clock gates without workload activity on ENA, such as [lrange $idle 0 2]"
+        }
+        if {[llength $faults]} { error "census: activity of [file tail $activity]: [join $faults {; }]" }
+        lassign [network_wires $nets] length wire_cap pin_cap unloaded
+
+        # Power: the tree's buffers and gates, and the level's own cells
+        # with each macro's estimate added as sign-off adds it
+        set estimates [macro_estimates $::env(CENSUS_LIMITS)]
+        set tree [power_sum $cells]
+        set own {}
+        set estimate 0.0
+        set slices 0
+        foreach cell [sta::network_leaf_instances] {
+            set master [get_property $cell ref_name]
+            if {$master eq "dtc_slice"} {
+                incr slices
+                continue
+            }
+            lappend own $cell
+            if {[dict exists $estimates $master]} {
+                set estimate [expr {$estimate + [dict get $estimates $master] * 1e-3}]
+            }
+        }
+        set liberty [power_sum $own]
+        set total [expr {[lindex $liberty 3] + $estimate}]
+        set groups [power_groups]
+
+        set handle [fragment_open ${name}_network]
+        puts $handle [format "%s Clock network of the %s at %s, extracted, workload activity" \
+            [expr {$name eq "slice" ? 9 : 10}] [expr {$name eq "slice" ? "slice" : "top (slices excluded)"}] \
+            [string toupper $corner]]
+        puts $handle "  Parasitics: $annotation"
+        puts $handle [format "  Activity: %s, scope %s, %d pins annotated, %d not" \
+            [file tail $activity] $scope $annotated $unannotated]
+        puts $handle ""
+        puts $handle [format "  %-40s %12d" "clock nets" [llength $nets]]
+        puts $handle [format "  %-40s %12d" "clock buffers" $buffers]
+        puts $handle [format "  %-40s %12d" "clock gates" $gates]
+        puts $handle [format "  %-40s %12d" "buffers and gates that drive nothing" [llength $unloaded]]
+        if {[llength $unloaded]} { puts $handle "    their nets: [lrange $unloaded 0 4]" }
+        puts $handle [format "  %-40s %12.1f um" "routed wire length" $length]
+        puts $handle [format "  %-40s %12.1f fF" "wire capacitance" $wire_cap]
+        puts $handle [format "  %-40s %12.1f fF" "pin capacitance (max of rise, fall)" $pin_cap]
+        puts $handle [format "  %-40s %12.1f fF" "total capacitance" [expr {$wire_cap + $pin_cap}]]
+        puts $handle ""
+        puts $handle [format "  %-40s %9s %9s %9s %9s" "Power (mW)" Internal Switching Leakage Total]
+        puts $handle [format "  %-40s %s" "clock buffers and gates" [join [lmap value $tree { milliwatts $value }] " "]]
+        foreach group {Sequential Combinational Clock Macro} {
+            puts $handle [format "  %-40s %s" "report_power group $group" \
+                [join [lmap value [dict get $groups $group] { milliwatts $value }] " "]]
+        }
+        puts $handle [format "  %-40s %s" "own cells, Liberty" [join [lmap value $liberty { milliwatts $value }] " "]]
+        puts $handle [format "  %-40s %39s" "macro estimates of the power limits" [milliwatts $estimate]]
+        puts $handle [format "  %-40s %39s" "own total" [milliwatts $total]]
+        if {$name eq "top"} {
+            puts $handle [format "  %-40s %39d" "slices left out" $slices]
+        }
+        puts $handle ""
+        # Against the sign-off record: one slice's run, or the whole
+        # design less its slices
+        set figures [record_figures $::env(CENSUS_RECORD)]
+        set slice_mw [dict get $figures {dtc_slice power_mw}]
+        set signed [expr {$name eq "slice" ? $slice_mw : [dict get $figures {dtc_top power_mw}] - $slices * $slice_mw}]
+        set tree_total [lindex $tree 3]
+        set label [expr {$name eq "slice" ? "sign-off record" : "sign-off record, whole less the slices"}]
+        puts $handle [format "  %-40s %9.2f mW" $label $signed]
+        puts $handle [format "  %-40s %+9.2f %%" "own total against the record" [expr {100 * ($total * 1e3 / $signed - 1)}]]
+        puts $handle [format "  %-40s %9.2f %%" "clock share of the own total" [expr {100 * $tree_total / $total}]]
+        puts $handle [format "  %-40s %9.2f %%" "clock share of the record" [expr {100 * $tree_total * 1e3 / $signed}]]
+        puts $handle "clock power, ${name}: [string trim [milliwatts $tree_total]] mW"
+        fragment_close $handle ${name}_network
+    }
+
     power {
         # ------------------------------------------------------------------
         # Power at TT from the sign-off record of the same layout
         # ------------------------------------------------------------------
-        set record [need_file $::env(CENSUS_RECORD) "sign-off record"]
-        set handle [open $record]
-        set lines [split [string trimright [read $handle] "\n"] "\n"]
-        close $handle
-        if {[lindex $lines 0] ne "name,figure,value"} { error "census: $record has no header line" }
-        set figures [dict create]
-        foreach line [lrange $lines 1 end] {
-            if {![regexp {^(\w+),(\w+),([-+0-9.e]+)$} $line -> name figure value]} {
-                error "census: unparsed line in $record: $line"
-            }
-            dict set figures "$name $figure" $value
-        }
-        foreach key {{dtc_top power_mw} {dtc_slice power_mw}} {
-            if {![dict exists $figures $key]} { error "census: $record has no $key" }
-        }
+        set record $::env(CENSUS_RECORD)
+        set figures [record_figures $record]
         census_load $top_dir top_finish
         set slices 0
         foreach inst [[block] getInsts] {
