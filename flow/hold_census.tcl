@@ -526,7 +526,7 @@ switch $part {
         set handle [fragment_open classes]
         puts $handle "2 Hold buffers by class of the worst hold path through them (finished top, extracted)"
         puts $handle ""
-        puts $handle [format "  %-12s %9s %9s %9s %9s %9s %9s" Class Tree "Global" "Detail" "ECO" "Finish" Total]
+        puts $handle [format "  %-12s %9s %9s %9s %9s %9s %9s %9s" Class Tree Global Detail Recover ECO Finish Total]
         set totals [dict create]
         foreach class $classes {
             set row {}
@@ -537,9 +537,9 @@ switch $part {
                 incr sum $count
                 dict incr totals $from $count
             }
-            puts $handle [format "  %-12s %9d %9d %9d %9d %9d %9d" $class {*}$row $sum]
+            puts $handle [format "  %-12s %9d %9d %9d %9d %9d %9d %9d" $class {*}$row $sum]
         }
-        puts $handle [format "  %-12s %9d %9d %9d %9d %9d %9d" Total \
+        puts $handle [format "  %-12s %9d %9d %9d %9d %9d %9d %9d" Total \
             {*}[lmap from $origins { dict get $totals $from }] [llength $buffers]]
         fragment_close $handle classes
 
