@@ -166,6 +166,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_3.txt``            | R4, the top's release bars: SIGNOFF PASS                    |
 +----------------------------------+-------------------------------------------------------------+
+| ``clock_baseline.rst``           | B0, the clock trees of both levels on R4's build: latency,  |
+|                                  | trees, wire, capacitance and clock power at TT              |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R4's; the
 sign-off command writes it with ``--record``.
