@@ -166,6 +166,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_3.txt``            | R4, the top's release bars: SIGNOFF PASS                    |
 +----------------------------------+-------------------------------------------------------------+
+| ``flat_setup_trace.rst``         | F1, flat setup from +41.2 to +29.8 ps between releases 1.2  |
+|                                  | and 1.3: the liberty session's figure, and three ECO resizes|
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R4's; the
 sign-off command writes it with ``--record``.
