@@ -861,6 +861,30 @@ Chain    Clock  Top's flops   Slice flops  Length
 4        pclk   86            none         86
 =======  =====  ============  ===========  ========
 
+6.6 Clock trees
+---------------
+
+Each level has one tree on clk from its clock port, built by the router's tree builder from LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root) for a register clock slew of 45 ps and a skew of 30 ps. At SS an LVT buffer level with its M5 wire takes 35 to 45 ps, about a third less than an RVT one at the same load, and a BUFx12f leaks 8 nW at TT. The tree is estimated at M5's resistance, where its trunks run.
+
+The slice's tree reaches 8,927 flops and 12 macro clock pins through 5 to 7 levels of buffers and clock gates. Each clock gate is moved to the centre of the registers that it clocks before the tree is built, so that a gated branch is no deeper than a free one, and each macro is clocked by a BUFx8 of its own beside the nearest ungated leaf buffer, so that it is clocked with that leaf's registers. The top's tree reaches the eight slice clock pins through 6 levels across the die, and its own registers through 11 to 13, the levels beyond the slices' being the delay that balances the top's registers against the slices' flops. The following table derives the planned insertion delay of both levels at SS, without derates, from the levels.
+
++-------------------------------------------+-------------------------+-----------------+
+| Sinks                                     | Levels (mean)           | Planned at SS   |
++===========================================+=========================+=================+
+| Slice flops and macros, from the slice's  | 5 to 7 (5.8), 40 ps     | 230 ps mean,    |
+| clk pin                                   | each                    | 260 ps at most  |
++-------------------------------------------+-------------------------+-----------------+
+| Slice clock pins, from the top's clk port | 6, 50 ps each over the  | 300 ps          |
+|                                           | die's longer wires      |                 |
++-------------------------------------------+-------------------------+-----------------+
+| Top registers, from the top's clk port    | slice pin and slice     | 530 ps mean     |
+|                                           | tree                    |                 |
++-------------------------------------------+-------------------------+-----------------+
+
+The skew of each tree is the builder's limit of 30 ps plus what routing adds, so the slice's sinks spread over about 40 ps around the mean. The top's registers are balanced against the slices' flops, with the slices' own tree taken from their timing views at the clock pin's slew. A slice whose flops the tree starts more than 20 ps early gets trim buffers ahead of its clock pin.
+
+The input ports count their minimum delay of 0 from the mean clock arrival at the registers, which shares no clock path with the capturing register, so the 5% derates take about a tenth of the latency off each input's hold slack. The registers that take the ``tl_`` and ``walk_`` inputs straight to D (the walk response word and the transaction FIFOs' entries) are therefore clocked 35 to 55 ps before the mean, each clock gate behind a chain of its own of one to three buffers from a net higher up the tree. The port skew that the specification allows is 5% of the period (62.5 ps) from the mean clock arrival at every corner, so the lead leaves at least 7.5 ps for routing.
+
 7 Power
 =======
 

@@ -188,14 +188,20 @@ set scan_order_late_cost 5.0
 # wires. The slices' own trees scale more from the slow to the fast corner
 # than the top's wire-heavy one, so a tree balanced at the slow corner starts
 # them early at the fast one, and every slice output needs hold padding.
-# Flat timing reads the top's endpoints at most 0.70 ps worse than the top's
-# own view (boundary comparison of toplevel-flat-timing, run M2), and the
-# routed ECO times hold on an extraction of sign-off's kind (top_rcx.tcl),
-# since the router's own reads hold up to 5 ps better than sign-off's at the
-# ends under 6 ps: its margin is that boundary figure.
-set setup_margin       0
+# Flat timing reads the top's endpoints at most 1.99 ps worse than the top's
+# own view on the slices of LVT trees (boundary comparison of
+# toplevel-flat-timing, run K6; 0.70 ps in run M2), and the routed ECO times
+# hold on an extraction of sign-off's kind (top_rcx.tcl), since the router's
+# own reads hold up to 5 ps better than sign-off's at the ends under 6 ps:
+# its margin is that boundary figure, rounded up.
+#
+# The slice's Liberty view reads input setup up to 1.1 ps better than the
+# slice's netlist at rq_lookup_key[25], a loss inside the view writer that
+# no setting reaches (slice view comparison on run K2), so setup is repaired
+# with 2 ps in hand.
+set setup_margin       2
 set hold_margin        10
-set route_hold_margin  0.7
+set route_hold_margin  2.0
 
 # Surplus hold buffers leave the routed top where every end behind them keeps
 # this much hold slack at both corners. The estimate leaves out the joined
