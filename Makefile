@@ -45,8 +45,10 @@ bench-slice:
 mutants-slice:
 	signoff run signoff/dtc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_slice
 
+# The top's design and bench checks run in bench-top, and the mutant check
+# runs every bench run with no mutant on before it draws any
 mutants-top:
-	signoff run signoff/dtc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants_top
+	signoff run signoff/dtc_top.toml --only lock,mutants --out $(SIGNOFF_OUT)/mutants_top
 
 # Case DR-01 at the specification's smallest and largest miss-status counts.
 # The count is a define of the design, so each count has its own design file

@@ -263,3 +263,90 @@ slice. The short lane gained ``make bench-entries`` (50 and 51 s of bench at 8 a
 which ends well before the top's mutants. The aim is not met. The cases were kept, because
 they answer survivors of the top's draw, and the mutant run's draw and method are the sign-off
 command's.
+
+13 The top's mutant run at release 1.3
+======================================
+
+The top's mutant run sets the length of ``make ci``, so its parts and settings were looked at.
+Both runs below were started by hand, one after the other, in a worktree of commit 91c1df8,
+whose RTL, bench and sign-off configuration are those of release 1.3. Each ran with ``-j 6``
+into its own folder, while other sessions' layout runs shared the machine.
+
+13.1 What the lane repeats
+--------------------------
+
+The lane ran ``--only lock,design,bench,mutants``. The short lane's ``bench-top`` already runs
+the design and bench checks on the same configuration. The mutant check also builds its own
+bench on the RTL as Yosys reads it, and runs each of the twelve bench runs twice with no mutant
+on before it runs any mutant. The sign-off command accepts ``--only mutants``, and a run started
+with it went straight to the mutant check's RTL read before it was stopped. It also accepts
+``--only lock,mutants``, whose run passed with the same draw, verdicts and six survivors as the
+run of the old lane.
+
+13.2 Where the time goes
+------------------------
+
+The following table gives both runs. The parts are taken from the times of the files that the
+mutant check wrote, counted from the start of the run. Load is the one-minute load average of
+the 15 cores, read when the run started and then once a minute.
+
+=============================================  =====================  =====================
+Part                                           lock,design,bench,     lock,mutants
+                                               mutants
+=============================================  =====================  =====================
+RTL read of the mutant check                   7 to 42 s              5 to 42 s
+Compile of the mutated bench starts            125 s                  118 s
+Compile of the mutated bench                   523 s                  498 s
+Runs with no mutant on end                     666 s                  633 s
+Runs of the mutants                            688 to 1,303 s         654 to 1,271 s
+Last proof ends                                1,506 s                1,474 s
+Mutants check, as the report gives it          1,526 s                1,493 s
+Whole run                                      25 min 28 s            24 min 58 s
+Processor time, user and system                1 h 31 min             1 h 28 min
+Load at the start                              2.7                    7.7
+Load during the run                            2.7 to 12.0            2.4 to 16.9
+=============================================  =====================  =====================
+
+The design and bench checks ran beside the first two minutes of the mutant check, and delayed
+the start of its compile by 7 s. The compile is C++ of the mutated bench. Four compiler
+processes run for its first half minute, and then one alone for about eight minutes, whatever
+``-j`` is given, because the sign-off command sets the bench's four output groups and its
+``make -j 4``. The other 25 s of the difference arose in that one process under other
+sessions' load, and do not come from the change. In samples every 15 s, the runs of the
+mutants and the proofs kept all six processes busy for their ten minutes, so this part
+shortens with more cores.
+
+13.3 Cores and lanes
+--------------------
+
+``make ci`` gives the top's mutant run no ``-j``, so it takes every core. The flow lane and the
+short lane ended after 4 min 24 s and 5 min 46 s in section 6, and the short lane has since
+gained about two minutes of ``make bench-entries``. Both end before the mutant run's compile,
+which ends at about ten minutes, so the mutant runs and proofs have the machine to themselves. At ``-j 6`` the mutants
+check took 1,493 and 1,526 s here, against 1,278 s with every core in section 12, so a lower
+``-j`` would lengthen the lane, and it stays as it is. The three lanes start together under
+``make -j 3``, with the top's mutants listed first, and no lane waits on another, so their order
+has nothing to give.
+
+During its first minutes the compile shares the machine with the flow's eight threads and the
+short lane's sign-off runs, which have no ``-j`` either. Whether pinning those runs would keep
+a core free for the compile, and shorten it, was not measured, because a whole ``make ci``
+takes more than the six cores that this work could use.
+
+13.4 Change kept
+----------------
+
+``make mutants-top`` now runs ``--only lock,mutants``. Every check of ``make ci`` still runs,
+since the top's design and bench checks run in ``bench-top``, and the mutant check runs the
+bench once more with no mutant on. The lane gains 7 s before its compile and about 3.4 minutes
+of processor time (206 s). The slice's mutant run repeats its bench check in the same way, but
+it ends in the short lane long before the top's mutants, so it was left as it is.
+
+13.5 Open
+---------
+
+The 20-minute aim is still missed. The lane is the sign-off command's own compile, about eight
+and a half minutes in one process, and its mutant runs and proofs, and nothing that make sets
+shortens it by more than seconds. ``.ci/run`` was not run with this change. The RTL read that
+opens the lane crashed once in a whole sign-off of release 1.3, and the record "Crash in the
+top's mutant check" lists each later run of the check with whether it crashed.

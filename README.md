@@ -189,7 +189,7 @@ command, which is its sign-off, and the ASAP7 platform of OpenROAD-flow-scripts 
 ## Tests
 
 The test command is `make ci`. It runs three lanes side by side: the top's
-`signoff run --only lock,design,bench,mutants`; the flow's part; and the other sign-off runs
+`signoff run --only lock,mutants`, whose design and bench checks run in the third lane; the flow's part; and the other sign-off runs
 (`--only lock,design,bench,coverage` at both levels, `make bench-entries` and the slice's mutants). The flow's part
 runs the slice flow through placement, which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply, the equivalence proof of the
