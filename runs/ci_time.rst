@@ -348,5 +348,7 @@ it ends in the short lane long before the top's mutants, so it was left as it is
 The 20-minute aim is still missed. The lane is the sign-off command's own compile, about eight
 and a half minutes in one process, and its mutant runs and proofs, and nothing that make sets
 shortens it by more than seconds. ``.ci/run`` was not run with this change. The RTL read that
-opens the lane crashed once in a whole sign-off of release 1.3, and the record "Crash in the
-top's mutant check" lists each later run of the check with whether it crashed.
+opens the lane crashed once in a whole sign-off of release 1.3, and once more in 96 reads of
+the same script here, so about one run of the lane in fifty can fail there. The record "Crash
+in the top's mutant check" gives those reads and lists each later run of the check with
+whether it crashed.
