@@ -33,7 +33,7 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Die                        | 682.020 x 341.010 um, 232,576 um2, 2:1 (section 5.2) |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 416,619 placed cells planned and placed, against an  |
+| Cells                      | 402,778 placed cells planned and placed, against an  |
 |                            | estimate of about 200,000 (section 8)                |
 +----------------------------+------------------------------------------------------+
 
@@ -50,14 +50,14 @@ The design is built in two levels, which the following table names. The sign-off
 +==================+============+==============+====================+========================+
 | Slice partition  | dtc_slice  | u_slice_0 to | 23,000 placed      | 35,692 cells after     |
 | (hardened)       |            | u_slice_7    | instances and 12   | synthesis of the       |
-|                  |            |              | macros             | frozen RTL, 44,136     |
-|                  |            |              |                    | placed in release 1.2  |
+|                  |            |              | macros             | frozen RTL, 42,793     |
+|                  |            |              |                    | placed in release 1.4  |
 |                  |            |              |                    | (section 8.1)          |
 +------------------+------------+--------------+--------------------+------------------------+
 | Top              | dtc_top    | 1            | 17,000 placed      | 40,555 cells after     |
 |                  |            |              | instances of its   | synthesis of the       |
-|                  |            |              | own                | frozen RTL, 63,531     |
-|                  |            |              |                    | placed in release 1.2  |
+|                  |            |              | own                | frozen RTL, 60,434     |
+|                  |            |              |                    | placed in release 1.4  |
 +------------------+------------+--------------+--------------------+------------------------+
 
 The runs that made these figures are given in section 8. A host line belongs to the slice given by address bits [2:0], and a fingerprint to the slice given by its bits [2:0]. The full address and fingerprint split is given in Kokshetau-DTC interface specification, section 4.1.
@@ -902,13 +902,13 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 | Level   | Synthesis              | Placed cells | Planned     | Estimate | Ceiling  | Runs                         |
 |         |                        |              | (measured)  |          |          |                              |
 +=========+========================+==============+=============+==========+==========+==============================+
-| Slice   | 35,692 cells (8,927    | 44,136       | 44,136      | 23,000   | 46,000   | S7 (ee7bda1), R3 the same    |
+| Slice   | 35,692 cells (8,927    | 42,793       | 42,793      | 23,000   | 46,000   | Release 1.4, run K7          |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Top     | 40,555 cells (15,626   | 63,531       | 63,531      | 17,000   | 34,000   | Release 1.2, run R3          |
+| Top     | 40,555 cells (15,626   | 60,434       | 60,434      | 17,000   | 34,000   | Release 1.4, run K7          |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Design  |                        | 416,619      | 416,619     | 200,000  |          | 63,531 + 8 x 44,136          |
+| Design  |                        | 402,778      | 402,778     | 200,000  |          | 60,434 + 8 x 42,793          |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 | Hash    | 7,135 cells (487       |              |             |          |          | make hash-count              |
 | (top)   | registers), 6,683 XOR2 |              |             |          |          |                              |
@@ -917,10 +917,10 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 
 The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 416,619 placed cells within 5% either way (395,788 to 437,450). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.2 (run R3) places 416,619 cells, the plan, with 63,531 at the top. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.1, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 402,778 placed cells within 5% either way (382,639 to 422,917). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
-- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 24% to the slice's synthesized cells and 57% to the top's, where 2,444 of the 63,531 placed cells are hold buffers (release 1.2).
+- Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 20% to the slice's synthesized cells and 49% to the top's, where 938 of the 60,434 placed cells are hold buffers (release 1.4).
 - The estimate itself. The 23,000 and 17,000 were set before any synthesis. The top's left out the hash (DR-10) and a buffer place per slice for every response credit (SP-4).
 
 8.2 Miss-status entries
@@ -948,7 +948,7 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed cells       | 416,619 planned and placed, about  | MSHR_ENTRIES 16          |
+| Placed cells       | 402,778 planned and placed, about  | MSHR_ENTRIES 16          |
 |                    | 200,000 estimated                  | (section 8.2)            |
 +--------------------+------------------------------------+--------------------------+
 | Slice utilization  | 56% finished, 53.1% placed         | Cells, taps and macros   |
