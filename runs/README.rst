@@ -10,7 +10,8 @@ to T8 have their own table in ``top_runs.rst``. Run R1 is the make signoff of re
 clean checkout, which rebuilt S7 and T7 byte for byte, run R2 that of release 1.1, which
 rebuilt S7 and T8 byte for byte, and run R3 that of release 1.2 (commit 0027db4), which rebuilt S7
 and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make signoff of release
-1.3 (commit 6042953), which rebuilt S7 and P1's top byte for byte. Its first attempt (R4a)
+1.3 (commit 6042953), which rebuilt S7 and P1's top byte for byte, and run R5 that of release 1.4
+(commit cb13a43), which rebuilt K2 and K7's top (``clock_trees.rst``) byte for byte. Its first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -46,6 +47,14 @@ with the utilization the flow's legalizer or the own utilization check reports.
 |     |                           | route     | +35.6   | 0         | +9.4       | 0        | 0    | 21,904.4 um2, 56.0%    |
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 |     |                           | sign-off  | +44.8   | 0         | +7.2       | 0        | 0    | 21,904.4 um2, 56.0%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| K2  | frozen RTL and outline,   | place     | +56.0   | 0         | +2.2       |          |      | 54.5%                  |
+|     | LVT clock tree, clock     +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | gates at their registers  | cts       | +45.3   | 0         | +10.0      |          |      |                        |
+|     | (60efd0d); R5 the same    +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | route     | +38.6   | 0         | +8.9       | 0        | 0    | 21,904.4 um2, 55.0%    |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | sign-off  | +51.0   | 0         | +8.0       | 0        | 0    | 21,904.4 um2, 55.0%    |
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 
 2 Records
@@ -166,6 +175,25 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_3.txt``            | R4, the top's release bars: SIGNOFF PASS                    |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_11.txt``         | R5, the slice's whole sign-off in the release 1.4 run:      |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_6.txt``            | R5, the top's whole sign-off in the release 1.4 run:        |
+|                                  | SIGNOFF PASS                                                |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_6.txt``             | R5, the own checks and the runs of DR-01 at 8 and 20        |
+|                                  | entries: all pass                                           |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_5.txt``          | R5, the slice's release bars: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
+| ``top_release_4.txt``            | R5, the top's release bars: SIGNOFF PASS                    |
++----------------------------------+-------------------------------------------------------------+
+| ``clock_trees.rst``              | K1 to K7, the trees of LVT buffers at both levels, the      |
+|                                  | clock gates and the port registers' leads                   |
++----------------------------------+-------------------------------------------------------------+
+| ``mutants_crash.rst``            | the RTL reader of the top's mutant check crashing, and      |
+|                                  | every later run of that check                               |
++----------------------------------+-------------------------------------------------------------+
 | ``clock_baseline.rst``           | B0, the clock trees of both levels on R4's build: latency,  |
 |                                  | trees, wire, capacitance and clock power at TT              |
 +----------------------------------+-------------------------------------------------------------+
@@ -173,5 +201,5 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | and 1.3: the liberty session's figure, and three ECO resizes|
 +----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R4's; the
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R5's; the
 sign-off command writes it with ``--record``.

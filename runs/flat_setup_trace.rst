@@ -152,5 +152,32 @@ other reads it above.
   path by path.
 - Whether OpenROAD's extraction or the router's is nearer to sign-off's for setup was read on
   this one path only.
-- The flat script's summary and path files were not changed. Each session's own figure is in
-  its log (``func.netlist.log`` and ``func.liberty.log``).
+- The flat script's summary and path files were not changed in this run. Each session's own
+  figure is in its log (``func.netlist.log`` and ``func.liberty.log``).
+
+7 Release 1.4
+=============
+
+The first cause is removed: since commit 38017fd each session of ``make toplevel-flat-timing``
+writes its own summary and path files (``func.netlist.summary.txt``, ``func.liberty.summary.txt``
+and ``MODE.VIEW.CORNER.CHECK.txt``), and the figures that the README and the records quote are the
+netlist session's. The check's verdict was never affected, since each session fails on its own
+and make keeps the worst exit code.
+
+The second cause stands. The routed ECO still repairs setup on OpenROAD's extraction below its
+40 ps margin, while the finish stage, the hand-off SPEF and flat timing read the router's
+extraction, so a path that the router's extraction puts below 40 ps can go unrepaired. It costs
+no sign-off figure, which is timed on sign-off's own extraction. In release 1.4 (run R5) the
+ECO read +48.3 ps before it and made no setup repair, and the following table gives flat timing
+on the netlist session.
+
+=====================================  ===============  ===============  ===============
+Flat timing, func (ps)                 R3 (rebuilt)     R4               R5
+=====================================  ===============  ===============  ===============
+SS setup                               +35.6            +29.8            +38.6
+SS hold                                .                +9.8             +15.0
+FF hold                                +6.3             +4.3             +3.6
+=====================================  ===============  ===============  ===============
+
+R5's worst flat setup path was not traced. Its top is a new layout on new slice views, so it is
+not the R4 path made faster.

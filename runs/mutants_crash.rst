@@ -109,6 +109,8 @@ Old CI lane by hand, 91c1df8           ``--only lock,design,``   PASS, 1,526 s  
                                        ``bench,mutants -j 6``
 New CI lane by hand, 91c1df8           ``--only lock,mutants``   PASS, 1,493 s       no
                                        ``-j 6``
+R5, ``make signoff`` of release 1.4,   whole sign-off            PASS, 2,162 s       no
+clean clone of cb13a43
 =====================================  ========================  ==================  ========
 
 The two runs on commit 91c1df8 are those of the record "Time of CI", section 13, whose RTL,

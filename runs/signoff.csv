@@ -2,31 +2,31 @@ name,figure,value
 dtc_slice,bench_hit_latency_max,8
 dtc_slice,bench_read_accepts_per_kcycle,1000
 dtc_slice,bench_write_accepts_per_kcycle,1000
-dtc_slice,cell_area_um2,7152.36
+dtc_slice,cell_area_um2,6951.45
 dtc_slice,core_area_um2,20644.2
 dtc_slice,die_area_um2,21904.4
 dtc_slice,excepted_endpoints,0
 dtc_slice,exceptions,2
-dtc_slice,hold_slack_ns,0.007219
+dtc_slice,hold_slack_ns,0.007971
 dtc_slice,period_ns,1.25
-dtc_slice,power_mw,46.7693
-dtc_slice,setup_slack_ns,0.044764
+dtc_slice,power_mw,46.411
+dtc_slice,setup_slack_ns,0.051036
 dtc_slice,synth_cells,35692
 dtc_slice,timed_endpoints,38402
-dtc_slice,wire_length_um,471530
+dtc_slice,wire_length_um,467227
 dtc_top,bench_hit_latency_max,8
 dtc_top,bench_read_accepts_per_kcycle,1000
 dtc_top,bench_write_accepts_per_kcycle,1000
-dtc_top,cell_area_um2,10950.1
+dtc_top,cell_area_um2,10661.3
 dtc_top,core_area_um2,232576
 dtc_top,die_area_um2,232576
 dtc_top,excepted_endpoints,3820
 dtc_top,exceptions,16
-dtc_top,hold_slack_ns,0.001503
+dtc_top,hold_slack_ns,0.002779
 dtc_top,max_delays_ns,11.25
 dtc_top,period_ns,1.25
-dtc_top,power_mw,391.582
-dtc_top,setup_slack_ns,0.044613
-dtc_top,synth_cells,40555
+dtc_top,power_mw,388.479
+dtc_top,setup_slack_ns,0.046842
+dtc_top,synth_cells,40553
 dtc_top,timed_endpoints,69664
-dtc_top,wire_length_um,1.10962e+06
+dtc_top,wire_length_um,1.07801e+06
