@@ -2,7 +2,7 @@
 Kokshetau-DTC integration notes
 ================================
 
-Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R4 is the whole make signoff of release 1.3 (commit 6042953) from a clean checkout, whose top layout repeats run P1 and whose slice repeats run S7 byte for byte, run R3 that of release 1.2 (commit 0027db4, top layout M4) and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Release 1.3 keeps the ports, pins, views and outline of release 1.2, and its slice views are byte-equal. Its top differs only in the hold buffers of the routed ECO. Both levels of release 1.3 are signed off (section 11).
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R5 is the whole make signoff of release 1.4 (commit cb13a43) from a clean checkout, whose slice repeats run K2 and whose top repeats run K7 byte for byte. Release 1.4 keeps the ports, pins and outlines of release 1.3 and rebuilds both levels with clock trees of LVT buffers, so its slice views and top layout are new. Run R4 is the whole make signoff of release 1.3 (commit 6042953) from a clean checkout, whose top layout repeats run P1 and whose slice repeats run S7 byte for byte, run R3 that of release 1.2 (commit 0027db4, top layout M4) and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Release 1.3 keeps the ports, pins, views and outline of release 1.2, and its slice views are byte-equal. Its top differs only in the hold buffers of the routed ECO. Both levels of releases 1.3 and 1.4 are signed off (section 11).
 
 1 Outlines and pins
 ===================
@@ -58,6 +58,18 @@ The chip must provide the clocks and resets in the following table.
 +--------------------+--------------------------------------------------------------+
 
 Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). In scan_mode the synchronizers are bypassed and the reset ports drive the reset trees directly. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
+
+The block's clock tree starts at the clk port, so the chip's tree ends there. The following table gives the clock arrival inside the block in release 1.4 (run R5, make hold-census on the extracted layout, derates included), against release 1.3 (run R4). The port budgets of section 3 count from the mean arrival at the top's registers, and the registers that take the ``tl_`` and ``walk_`` inputs straight to D are clocked 28.5 to 50.8 ps before that mean (placement estimate), within the port skew of 62.5 ps that the specification allows (58.7 ps in R5's sign-off).
+
+==============================================  ====================  ====================
+Sinks (late, min to max, mean)                  R5, SS (ps)           R4, SS (ps)
+==============================================  ====================  ====================
+Top registers on clk                            480 to 571, 543.2     791 to 871, 836.7
+Slice clock pins                                300 to 313            412 to 447
+Slice flops, from the slice's clk pin           213 to 253            365 to 396
+(no derates)
+Top registers on clk at FF                      285 to 356, 324.4     419 to 468, 450.9
+==============================================  ====================  ====================
 
 The two clocks meet only in the APB bridge. Its request and acknowledge cross through the two-flop synchronizers u_apb.u_request_sync and u_apb.u_acknowledge_sync, and INIT_DONE through u_apb.u_core_ready_sync. The bridge holds address and data stable across the handshake, so those paths are bounded to one clk period and are not timed as synchronous.
 
@@ -225,14 +237,14 @@ To leave the table complete, software stops the host's requests at their source,
 11 Open items
 =============
 
-Both levels are signed off in run R4 (release 1.3). The slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, and every own check passes. The top's figures are a setup slack of +44.6 ps (func, SS) and a hold slack of +1.5 ps (FF) in its sign-off, and +29.8 ps setup with +9.8 ps (SS) and +4.3 ps (FF) hold in flat timing across the hierarchy. The finished top carries 2,397 hold buffers, and the design's power at TT reads 391.58 mW. The following items are still open.
+Both levels are signed off in run R5 (release 1.4). The slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, every own check passes, and the release bars pass at both levels. The top's figures are a setup slack of +46.8 ps (func, SS) and a hold slack of +2.8 ps (FF) in its sign-off, and +38.6 ps setup with +15.0 ps (SS) and +3.6 ps (FF) hold in flat timing across the hierarchy. The finished top carries 938 hold buffers (2,397 in R4), and the design's power at TT reads 388.48 mW (391.58 mW in R4). The following item is still open.
 
 ====================================  =============================================================  ======
 Item                                  Figure                                                         Run
 ====================================  =============================================================  ======
-Slice views, setup at two inputs      1.1 ps optimistic at rq_lookup_key[22] and [31], at SS and FF  V2
-Clock latency of the top              the top's registers are clocked at a mean of 836.7 ps at SS    R4
-                                      (late), set by the slices' own trees; not brought down
+Slice views, setup at one input       1.1 ps optimistic at rq_lookup_key[25], at SS and FF, a loss   K2
+                                      inside the view writer; the top's repairs keep 2 ps of setup
+                                      in hand for it
 ====================================  =============================================================  ======
 
 The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

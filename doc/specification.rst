@@ -881,9 +881,9 @@ The slice's tree reaches 8,927 flops and 12 macro clock pins through 5 to 7 leve
 |                                           | tree                    |                 |
 +-------------------------------------------+-------------------------+-----------------+
 
-The skew of each tree is the builder's limit of 30 ps plus what routing adds, so the slice's sinks spread over about 40 ps around the mean. The top's registers are balanced against the slices' flops, with the slices' own tree taken from their timing views at the clock pin's slew. A slice whose flops the tree starts more than 20 ps early gets trim buffers ahead of its clock pin.
+Release 1.4 (run R5, make hold-census) measures 212.8 to 252.5 ps at the slice's sinks (mean 234.7 ps) without derates, and 299.9 to 312.6 ps at the slice clock pins and a mean of 543.2 ps at the top's registers with the late derate. The skew of each tree is the builder's limit of 30 ps plus what routing adds, so the slice's sinks spread over about 40 ps around the mean. The top's registers are balanced against the slices' flops, with the slices' own tree taken from their timing views at the clock pin's slew. A slice whose flops the tree starts more than 20 ps early gets trim buffers ahead of its clock pin.
 
-The input ports count their minimum delay of 0 from the mean clock arrival at the registers, which shares no clock path with the capturing register, so the 5% derates take about a tenth of the latency off each input's hold slack. The registers that take the ``tl_`` and ``walk_`` inputs straight to D (the walk response word and the transaction FIFOs' entries) are therefore clocked 35 to 55 ps before the mean, each clock gate behind a chain of its own of one to three buffers from a net higher up the tree. The port skew that the specification allows is 5% of the period (62.5 ps) from the mean clock arrival at every corner, so the lead leaves at least 7.5 ps for routing.
+The input ports count their minimum delay of 0 from the mean clock arrival at the registers, which shares no clock path with the capturing register, so the 5% derates take about a tenth of the latency off each input's hold slack. The registers that take the ``tl_`` and ``walk_`` inputs straight to D (the walk response word and the transaction FIFOs' entries) are therefore clocked 35 to 55 ps before the mean, each clock gate behind a chain of its own of one to three buffers from a net higher up the tree, as timed on placement estimates when its chain is placed. Once all nine chains stand, the leads are 28.5 to 50.8 ps. The port skew that the specification allows is 5% of the period (62.5 ps) from the mean clock arrival at every corner, so the aim of 55 ps leaves 7.5 ps for the other gates, legalizing and routing. Release 1.4's sign-off reads a port skew of 58.7 ps at the top and 20.8 ps at the slice (run R5).
 
 7 Power
 =======
@@ -915,7 +915,7 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 |         | equivalents            |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 
-The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+Release 1.4's synthesis of the top gives 40,553 cells, two fewer, because it reads the new slice views (run R5). The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
 The own instance count (make design-instances) holds the whole design to the planned 402,778 placed cells within 5% either way (382,639 to 422,917). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
 
