@@ -188,6 +188,9 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_4.txt``            | R5, the top's release bars: SIGNOFF PASS                    |
 +----------------------------------+-------------------------------------------------------------+
+| ``hold_census_r5.txt``           | R5, make hold-census: hold buffers by class, clock trees,   |
+|                                  | latency and clock power of both levels                      |
++----------------------------------+-------------------------------------------------------------+
 | ``clock_trees.rst``              | K1 to K7, the trees of LVT buffers at both levels, the      |
 |                                  | clock gates and the port registers' leads                   |
 +----------------------------------+-------------------------------------------------------------+
