@@ -111,7 +111,7 @@ New CI lane by hand, 91c1df8           ``--only lock,mutants``   PASS, 1,493 s  
                                        ``-j 6``
 R5, ``make signoff`` of release 1.4,   whole sign-off            PASS, 2,162 s       no
 clean clone of cb13a43
-R5, release bars of the top           ``--release``             PASS, 2,055 s       no
+R5, release bars of the top            ``--release``             PASS, 2,055 s       no
 =====================================  ========================  ==================  ========
 
 The two runs on commit 91c1df8 are those of the record "Time of CI", section 13, whose RTL,
