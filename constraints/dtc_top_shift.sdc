@@ -14,8 +14,8 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 
-# Scan shift: every scan flop takes its scan input, and each raw reset
-# drives its tree past the bypassed synchronizer
+# Scan shift: every scan flop takes its scan input. The resets pass the
+# same synchronizers as in func.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

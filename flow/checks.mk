@@ -143,7 +143,7 @@ check-outline-bad:
 TOP_LAYERS_CASE := tests/cases/top_layers
 TOP_SCAN_CASE   := tests/cases/top_scan_shift
 
-# Both clocks shift, and each raw reset stays high past its bypassed synchronizer
+# Both clocks shift, with scan_mode and both raw resets held high
 top_scan_sim = $(PYTHON) $(FLOW_DIR)/scan_shift.py --netlist $(1) --chains $(TOP_CHAINS) \
                    --block-chains $(SLICE_CHAINS) --blocks $(TOP_SLICE_NETLIST) --clock clk pclk \
                    --hold scan_mode=1 rst_n=1 presetn=1 --cells $(SIM_CELLS) --models $(SIM_MODELS) \

@@ -95,28 +95,24 @@ module dtc_top
   dtc_reset_sync u_reset_west (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .scan_mode   (scan_mode),
     .sync_rst_n  (rst_west_n)
   );
 
   dtc_reset_sync u_reset_spine (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .scan_mode   (scan_mode),
     .sync_rst_n  (rst_spine_n)
   );
 
   dtc_reset_sync u_reset_east (
     .clk         (clk),
     .async_rst_n (rst_n),
-    .scan_mode   (scan_mode),
     .sync_rst_n  (rst_east_n)
   );
 
   dtc_reset_sync u_reset_apb (
     .clk         (pclk),
     .async_rst_n (presetn),
-    .scan_mode   (scan_mode),
     .sync_rst_n  (presetn_sync)
   );
 
@@ -1343,10 +1339,11 @@ module dtc_top
     .rs_ready             (rs_ready[7])
   );
 
-  // Chain 4 (pclk) is stitched by the flow
+  // Chain 4 (pclk) is stitched by the flow. scan_mode drives no logic: the
+  // shift constraints hold it high beside scan_en.
   logic unused_scan;
 
-  assign unused_scan   = scan_in[4];
+  assign unused_scan   = scan_in[4] ^ scan_mode;
   assign scan_out[3:0] = slice_scan[2];
   assign scan_out[4]   = 1'b0;
 

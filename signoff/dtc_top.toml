@@ -101,16 +101,9 @@ scheme = "qualified"
 from = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata", "u_apb.core_rdata", "u_apb.core_error"]
 reason = "held stable from before the request (or acknowledge) rises until the far side has seen it through its synchronizer"
 
-# Reset synchronizers in functional mode
+# Reset synchronizers, the same in both modes
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain"
-
-# In shift the synchronizers are bypassed and the resets are timed inputs
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the reset ports drive the reset trees directly and are timed as inputs of their clocks"
+modes = ["func", "shift"]
+reason = "each reset is asserted asynchronously and released two edges of its clock later through a two-stage reset synchronizer in its own domain, in func and in shift alike; the constraints bound each reset port to one clk period and check no hold from it"
