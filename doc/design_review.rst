@@ -242,13 +242,13 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | planned 17,000 and the             |          |                                        |                          |            |
 |        | specification's ceiling of 34,000. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-5   | Clearing CTRL.ENABLE also drops    | serious  | None yet. Either the two readys follow | None yet                 | still open |
-|        | walk_rsp_ready and sch_cmp_ready.  |          | INIT_DONE alone, or software keeps     |                          |            |
-|        | Software that clears ENABLE and    |          | ENABLE set until the flush is done, as |                          |            |
-|        | then writes LP_FLUSH waits for     |          | Kokshetau-DTC integration notes,       |                          |            |
-|        | ever while a dirty line is cached, |          | section 5 now asks.                    |                          |            |
-|        | because each write-back needs a    |          |                                        |                          |            |
-|        | level-1 walk response. Misses and  |          |                                        |                          |            |
+| SP-5   | If walk_rsp_ready and              | serious  | The two readys open at the first       | None                     | fixed      |
+|        | sch_cmp_ready follow CTRL.ENABLE,  |          | ENABLE after a core reset and stay     |                          |            |
+|        | software that clears ENABLE and    |          | open until the next core reset, so     |                          |            |
+|        | then writes LP_FLUSH waits for     |          | misses, write-backs, dup writes and an |                          |            |
+|        | ever while a dirty line is cached, |          | LP_FLUSH started with ENABLE clear     |                          |            |
+|        | because each write-back needs a    |          | complete (Kokshetau-DTC interface      |                          |            |
+|        | level-1 walk response. Misses and  |          | specification, section 7).             |                          |            |
 |        | dup writes in flight wait          |          |                                        |                          |            |
 |        | likewise.                          |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+

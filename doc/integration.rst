@@ -203,7 +203,7 @@ The walk responder serves the DRAM reads and writes of the pointer table. Its du
 - Apply the walk writes to one DRAM line in the order in which they were accepted on walk_req. A scheduler may delay a write, but never past a later write to the same line.
 - Share the core reset, so that no response to a request made before rst_n falls arrives after it.
 
-walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64. The block takes walk responses only while CTRL.ENABLE is 1.
+walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64. The block takes walk responses from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset, whether ENABLE is cleared in between or not.
 
 9 Data path
 ===========
@@ -216,7 +216,7 @@ The data path holds the write lines, writes them to storage and confirms duplica
 - After a result of 0, expect a second translated write with the same tag, a fresh pointer and dup low, and write the data there. The write data must be kept until then.
 - Set tl_wr_unique for a write that must never share its line.
 
-sch_cmp_ready is high only while a result is owed and CTRL.ENABLE is 1. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
+sch_cmp_ready is high only while a result is owed, from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
 
 The reference-count keeper applies every sch_rc update. Updates of different lines are not ordered, so a count may reach 0 and then rise again. A line with a count of 0 must therefore be returned to use only through software, which gives it back in a new region after FP_INVALIDATE.
 
@@ -232,7 +232,7 @@ After a core reset, software starts the block with the following sequence.
 
 Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0.
 
-To leave the table complete, software stops the host's requests at their source, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0, with ENABLE still set. Clearing ENABLE also stops the walk responses and compare results, so a flush started with ENABLE clear does not complete while a dirty line is cached (Kokshetau-DTC design review, SP-5). ENABLE is cleared after the flush. A different table needs a core reset.
+To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
 
 11 Open items
 =============
@@ -246,5 +246,3 @@ Slice views, setup at one input       1.1 ps optimistic at rq_lookup_key[25], at
                                       inside the view writer; the top's repairs keep 2 ps of setup
                                       in hand for it
 ====================================  =============================================================  ======
-
-The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

@@ -130,7 +130,8 @@ The following table gives the translated write ports and the compare result port
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_ready    | out   | 1      | clk       | The block takes it. High only while a result |
 |                  |       |        |           | is owed, the compare relay has a place and   |
-|                  |       |        |           | ENABLE is 1 (section 4.4).                   |
+|                  |       |        |           | ENABLE has been written 1 since the last     |
+|                  |       |        |           | core reset (section 4.4).                    |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_match    | in    | 1      | clk       | 1 when the bytes are equal. 0 when they      |
 |                  |       |        |           | differ, and the block then sends the write   |
@@ -187,8 +188,9 @@ The following table gives the walk request and walk response ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_valid   | in    | 1      | clk       | A read response is offered.                  |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| walk_rsp_ready   | out   | 1      | clk       | The block takes it. High while INIT_DONE and |
-|                  |       |        |           | ENABLE are 1.                                |
+| walk_rsp_ready   | out   | 1      | clk       | The block takes it. High once ENABLE has     |
+|                  |       |        |           | been written 1 since the last core reset     |
+|                  |       |        |           | (section 6.2).                               |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_id      | in    | 8      | clk       | The id of the read that it answers.          |
 +------------------+-------+--------+-----------+----------------------------------------------+
@@ -284,7 +286,7 @@ The order between sch_wr and sch_rc of one write is free. The writes of one line
 
 Every sch_wr handshake with dup high is answered by exactly one sch_cmp transfer, and the results come in the order of those handshakes. The data path sends a result only after the handshake that it answers. A result of 1 ends the write. A result of 0 makes the block take a fresh pointer Q and send a second translated write {ptr = Q, the same tag, dup low} and an update {inc Q, dec P}, where P is the candidate. The line's pointer is then Q. Q is not inserted into the FP cache.
 
-The block holds up to 16 results owed. A dup write is offered on sch_wr only while fewer than 16 results are owed, so a further dup write, and every translated write behind it, waits until a result has been taken. sch_cmp_ready is high only while a result is owed, the compare relay has a place and ENABLE is 1. A result offered while none is owed is not taken.
+The block holds up to 16 results owed. A dup write is offered on sch_wr only while fewer than 16 results are owed, so a further dup write, and every translated write behind it, waits until a result has been taken. sch_cmp_ready is high only while a result is owed, the compare relay has a place and ENABLE has been written 1 since the last core reset. A result offered while none is owed is not taken.
 
 Reads of the line and later writes to it wait until the write's last sch_wr handshake, and for a dup write until its result of 1 or the handshake of its second write.
 
@@ -386,9 +388,12 @@ The following table gives the fields of each register.
 +--------------+--------+----------------+----------+--------------------------------------+
 | Register     | Bits   | Field          | Access   | Description                          |
 +==============+========+================+==========+======================================+
-| CTRL         | 0      | ENABLE         | RW       | Opens tl_rd, tl_wr, walk_rsp_ready   |
-|              |        |                |          | and sch_cmp_ready. Cleared by a core |
-|              |        |                |          | reset.                               |
+| CTRL         | 0      | ENABLE         | RW       | Opens tl_rd and tl_wr. The first     |
+|              |        |                |          | write of 1 after a core reset also   |
+|              |        |                |          | opens walk_rsp_ready and             |
+|              |        |                |          | sch_cmp_ready, which stay open until |
+|              |        |                |          | the next core reset. Cleared by a    |
+|              |        |                |          | core reset.                          |
 +--------------+--------+----------------+----------+--------------------------------------+
 | CMD          | 0      | LP_FLUSH       | W1S      | Write 1 to write back every dirty LP |
 |              |        |                |          | entry.                               |
@@ -433,9 +438,10 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 +------------------+--------------------------------------------------------------+
 | Write            | Effect                                                       |
 +==================+==============================================================+
-| CTRL             | ENABLE takes bit 0. tl_rd_ready, tl_wr_ready, walk_rsp_ready |
-|                  | and sch_cmp_ready follow it within three clk cycles of the   |
-|                  | write.                                                       |
+| CTRL             | ENABLE takes bit 0. tl_rd_ready and tl_wr_ready follow it    |
+|                  | within three clk cycles of the write. walk_rsp_ready and     |
+|                  | sch_cmp_ready open within three clk cycles of the first      |
+|                  | write of 1 and stay open until the next core reset.          |
 +------------------+--------------------------------------------------------------+
 | CMD              | Starts each command written 1. When both are written,        |
 |                  | LP_FLUSH runs first and FP_INVALIDATE follows once it is     |
@@ -519,7 +525,7 @@ Each reset is asserted asynchronously and released two edges of its own clock af
 |                  |                                | served.                        |
 +------------------+--------------------------------+--------------------------------+
 
-Clearing ENABLE closes tl_rd and tl_wr, and also walk_rsp_ready and sch_cmp_ready. The outputs go on draining, but a miss, a write-back and a dup write that need a walk response or a compare result wait until ENABLE is set again. If any dirty line is cached, LP_FLUSH therefore completes only while ENABLE is 1. This is open case SP-5 of Kokshetau-DTC design review.
+Clearing ENABLE closes tl_rd and tl_wr only. walk_rsp_ready and sch_cmp_ready stay open until the next core reset, so the outputs drain, and the misses, write-backs and dup writes in flight and an LP_FLUSH started with ENABLE clear complete.
 
 8 Ordering
 ==========
@@ -658,11 +664,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       |                                | cycles after presetn rises waits with pready  |
 |       |                                | low and is then served (section 7).           |
 +-------+--------------------------------+-----------------------------------------------+
-| O34   | ENABLE cleared during traffic  | tl_rd_ready, tl_wr_ready, walk_rsp_ready and  |
-|       |                                | sch_cmp_ready fall. Outputs drain, commands   |
-|       |                                | go on, and work that needs a walk response or |
-|       |                                | a compare result waits for ENABLE (section    |
-|       |                                | 7).                                           |
+| O34   | ENABLE cleared during traffic  | tl_rd_ready and tl_wr_ready fall. Outputs     |
+|       |                                | drain, commands go on, and walk responses and |
+|       |                                | compare results are still taken, so the work  |
+|       |                                | in flight completes (section 7).              |
 +-------+--------------------------------+-----------------------------------------------+
 | O35   | Two walk writes to one DRAM    | Applied in acceptance order (responder duty,  |
 |       | line                           | section 5.3). The walk writes of one host     |

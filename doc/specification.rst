@@ -211,7 +211,7 @@ tl_wr_ready is registered. It falls when, counting the handshake of the cycle, o
 
 On every sch_wr handshake the egress registers a write-accepted notice {slice, entry}. It passes a relay register in the spine and the column tap, so the slice sees rq_accepted 3 cycles after the handshake. A handshake with dup set also pushes {slice, entry} into the compare queue, which has 16 places. A dup write enters the sch_wr port register only while fewer than 16 results are owed, counting the write already in the port register. A further dup write, and every translated write behind it, waits in the port stage until a result is taken.
 
-sch_cmp_ready is registered and is high only while a result is owed, the compare relay in the spine has a place (4 places) and ENABLE is set. Each sch_cmp handshake pops the compare queue into a register and then into the relay. A failed compare takes its fresh pointer from the allocator at the head of the relay and leaves for the slice as rq_compare {entry, match, pointer}. The compare path is at least one cycle longer than the notice path, so a slice sees rq_accepted before rq_compare of the same write.
+sch_cmp_ready is registered and is high only while a result is owed, the compare relay in the spine has a place (4 places) and ENABLE has been set since the last core reset (section 3.7). Each sch_cmp handshake pops the compare queue into a register and then into the relay. A failed compare takes its fresh pointer from the allocator at the head of the relay and leaves for the slice as rq_compare {entry, match, pointer}. The compare path is at least one cycle longer than the notice path, so a slice sees rq_accepted before rq_compare of the same write.
 
 On a match the entry completes. On a mismatch the entry writes the fresh pointer to its pinned way, sends a second rs_write with dup clear and rs_refcnt {inc fresh, dec candidate}, and completes on that write's rq_accepted. Reads of the line and later writes to it stay held until the entry completes.
 
@@ -233,7 +233,7 @@ LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The registe
 3.7 Initialization
 ------------------
 
-After a core reset each slice writes 0 to every word of its twelve macros in 128 cycles and then raises rs_ready. STATUS.INIT_DONE rises once every slice is ready. tl_rd_ready, tl_wr_ready, walk_rsp_ready and sch_cmp_ready follow INIT_DONE and CTRL.ENABLE, so the traffic ports open when both are set.
+After a core reset each slice writes 0 to every word of its twelve macros in 128 cycles and then raises rs_ready. STATUS.INIT_DONE rises once every slice is ready. tl_rd_ready and tl_wr_ready follow INIT_DONE and CTRL.ENABLE, so the request ports open when both are set. walk_rsp_ready and sch_cmp_ready open at the first ENABLE after a core reset and stay open until the next core reset, so the work accepted before ENABLE is cleared completes.
 
 3.8 Ingress order and read window
 ---------------------------------
@@ -254,7 +254,7 @@ The allocator keeps next, the number of pointers left, the reservation and the s
 
 A slice's walk request is packed at the slice boundary into 76 bits (level, write, entry, the key or {base, key[0]}, data) and waits in a 2-place buffer of its slice. A chain with one register per column carries it to the east block, where one register stage forms the address and a port stage with 6 places behind its port register drives walk_req. The level-1 line is {TABLE_BASE + addr[39:16], addr[15:8]} with word addr[7:4], and the level-2 line is {8'b0, base} with word addr[3:0]. A level-2 write with base 0 is dropped there and sets STATUS.TABLE_ERR. Each slice has one buffer and the chain and port stage keep their order, so the walks of one slice leave in the order the slice makes them.
 
-A read walk records its word index and sets its outstanding flag when its address is formed. The index has SLICES x MSHR_ENTRIES entries (128), because no entry number at or above MSHR_ENTRIES is used. The response's id and line are registered at the port behind one clock gate, which loads on the handshake. The word is selected from that register and registered again, and reaches the slice as rq_walkword through a relay register and the column tap. The index look-up and the word select did not fit behind the port's 560 ps budget in the top layout run (about 6 ps short at the slow corner). The register adds 520 gated flops to the top. A response whose id has no walk outstanding is taken and dropped. walk_rsp_ready follows ENABLE (section 3.7).
+A read walk records its word index and sets its outstanding flag when its address is formed. The index has SLICES x MSHR_ENTRIES entries (128), because no entry number at or above MSHR_ENTRIES is used. The response's id and line are registered at the port behind one clock gate, which loads on the handshake. The word is selected from that register and registered again, and reaches the slice as rq_walkword through a relay register and the column tap. The index look-up and the word select did not fit behind the port's 560 ps budget in the top layout run (about 6 ps short at the slow corner). The register adds 520 gated flops to the top. A response whose id has no walk outstanding is taken and dropped. walk_rsp_ready is high from the first ENABLE after a core reset (section 3.7).
 
 3.11 Egress
 -----------
@@ -451,7 +451,7 @@ Every wait in the slice ends for one of the following reasons.
 - The allocator closes tl_wr_ready before an accepted write could wait for a pointer.
 - A dup write enters sch_wr only with a place in the compare queue, so every result can be taken.
 
-The data path must return every compare result, the walk responder must answer every walk read, the outputs must be drained, and ENABLE must stay set, because walk responses and compare results are taken only while ENABLE is 1.
+The data path must return every compare result, the walk responder must answer every walk read, and the outputs must be drained. Clearing ENABLE does not stop the walk responses or the compare results (section 3.7).
 
 These reasons make every wait end, but how late depends on the entry count E. When N requests to distinct lines of one slice all miss and none waits on another entry of its line, an entry holds each request for at most three walk round trips (level 1, level 2 and the level-1 read of its victim's write-back, whose level-2 write is posted). A round trip takes the responder's latency L plus 14 cycles. The other waits of an entry (the restart register, the auxiliary lane, the walk grant, sch_wr and the write-accepted notice) are shared round robin and are allowed 32 cycles per entry, at least twice the longest measured. While requests wait, at least E - 1 entries are busy, because a begin allocates whenever two are free. Every request of the traffic has therefore completed within the following bound, in cycles from the first request offered::
 
