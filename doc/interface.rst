@@ -618,8 +618,12 @@ The following table gives the outcome wherever requests can meet on one line, po
 +-------+--------------------------------+-----------------------------------------------+
 | O21   | FP insert racing FP_INVALIDATE | An insert sent before the CMD write is        |
 |       |                                | applied before the clear and is cleared. An   |
-|       |                                | insert that reaches the slice after the       |
-|       |                                | command waits for the clear and stays.        |
+|       |                                | insert that reaches the slice before the      |
+|       |                                | command, including one sent after the CMD     |
+|       |                                | write while the command waits behind          |
+|       |                                | LP_FLUSH, is cleared. An insert that reaches  |
+|       |                                | the slice after the command waits for the     |
+|       |                                | clear and stays.                              |
 +-------+--------------------------------+-----------------------------------------------+
 | O22   | Walk responses out of order    | Allowed. Each is matched by its id.           |
 +-------+--------------------------------+-----------------------------------------------+
