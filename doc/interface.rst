@@ -595,9 +595,12 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O15   | Write during LP_FLUSH          | Applied normally. The line may be dirty again |
 |       |                                | when LP_FLUSH_BUSY falls.                     |
 +-------+--------------------------------+-----------------------------------------------+
-| O16   | Two misses to one set          | Both are installed, in different ways, in     |
-|       |                                | either order. A dirty victim is written back. |
-|       |                                | A way pinned by an entry is never chosen, and |
+| O16   | Two misses to one set          | Both are installed, in either order, each in  |
+|       |                                | a way that no entry pins at its install, so   |
+|       |                                | two installs in flight never share a way.     |
+|       |                                | Once the first has completed or handed over   |
+|       |                                | to its victim's write-back, the second may    |
+|       |                                | evict it. A dirty victim is written back, and |
 |       |                                | no set holds one tag twice.                   |
 +-------+--------------------------------+-----------------------------------------------+
 | O17   | Install into a set whose four  | Waits until a way is unpinned.                |
