@@ -57,7 +57,7 @@ The chip must provide the clocks and resets in the following table.
 |                    | with clk and pclk at 100 MHz.                                |
 +--------------------+--------------------------------------------------------------+
 
-Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). In scan_mode the synchronizers are bypassed and the reset ports drive the reset trees directly. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
+Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). The synchronizers have no bypass. In every mode, scan_mode included, each synchronizer asserts its reset with the port and releases it two edges of its clock after the port rises. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
 
 The block's clock tree starts at the clk port, so the chip's tree ends there. The following table gives the clock arrival inside the block in release 1.4 (run R5, make hold-census on the extracted layout, derates included), against release 1.3 (run R4). The port budgets of section 3 count from the mean arrival at the top's registers, and the registers that take the ``tl_`` and ``walk_`` inputs straight to D are clocked 28.5 to 50.8 ps before that mean (placement estimate), within the port skew of 62.5 ps that the specification allows (58.7 ps in R5's sign-off).
 

@@ -33,8 +33,9 @@ The following table gives the clock, reset and test ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | scan_en          | in    | 1      | clk, pclk | Scan shift enable. Low in func.              |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| scan_mode        | in    | 1      | clk, pclk | Test mode, which bypasses the reset          |
-|                  |       |        |           | synchronizers. Low in func.                  |
+| scan_mode        | in    | 1      | clk, pclk | Test mode. Low in func and high in shift.    |
+|                  |       |        |           | The reset synchronizers have no bypass and   |
+|                  |       |        |           | work the same in every mode.                 |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | scan_in          | in    | 5      | clk, pclk | Chains 0 to 3 on clk (through the slices)    |
 |                  |       |        |           | and chain 4 on pclk.                         |

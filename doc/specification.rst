@@ -823,7 +823,7 @@ Clock gates are the kit's integrated clock gate behind the wrapper dtc_clock_gat
 6.4 Resets
 ----------
 
-rst_n and presetn are asserted asynchronously and released through a dtc_reset_sync in their own domain (two flops). The top synchronizes rst_n once per block (west, spine and east), so that no release net spans the die. The blocks may leave reset one cycle apart while every port is still closed. The slices take the spine's reset and register it again. All other flops have synchronous resets, because no scan flop of the kit has an asynchronous one. Each clock must therefore run while its reset is low. In scan_mode the reset synchronizers are bypassed, so the reset ports drive the trees directly. The behaviour of each domain in reset is given in Kokshetau-DTC interface specification, section 7.
+rst_n and presetn are asserted asynchronously and released through a dtc_reset_sync in their own domain (two flops). The top synchronizes rst_n once per block (west, spine and east), so that no release net spans the die. The blocks may leave reset one cycle apart while every port is still closed. The slices take the spine's reset and register it again. All other flops have synchronous resets, because no scan flop of the kit has an asynchronous one. Each clock must therefore run while its reset is low. The synchronizers have no bypass, so in every mode, scan_mode included, each synchronizer asserts its reset with the port and releases it two edges of its clock after the port rises. The behaviour of each domain in reset is given in Kokshetau-DTC interface specification, section 7.
 
 6.5 Scan
 --------
