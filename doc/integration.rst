@@ -214,7 +214,8 @@ The data path holds the write lines, writes them to storage and confirms duplica
 - For a translated write with dup high, compare the write data with line sch_wr_ptr and return one result on sch_cmp. The results come in the order of the dup handshakes on sch_wr, each after the handshake that it answers.
 - Return each result without waiting for a later sch_wr handshake. The block holds at most 16 results owed. While 16 are owed, a further dup write and every translated write behind it wait until a result is taken.
 - After a result of 0, expect a second translated write with the same tag, a fresh pointer and dup low, and write the data there. The write data must be kept until then.
-- Set tl_wr_unique for a write that must never share its line.
+- Set tl_wr_unique for a write that must not take an existing line. Its line is inserted, so later writes of the same bytes may share it.
+- Share the core reset and drop the compare results that it owes. A result owed from before a reset, returned after the next dup write, would otherwise be taken as that write's answer.
 
 sch_cmp_ready is high only while a result is owed, from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
 

@@ -280,7 +280,7 @@ The old pointer of a write is the line's pointer after every earlier write to th
 - One translated write on sch_wr {ptr = new, tag, dup}.
 - One reference-count update on sch_rc {inc new, dec old}. The decrement is dropped when old is 0. Both halves are dropped when new equals old, and then no update is sent.
 
-The order between sch_wr and sch_rc of one write is free. The writes of one line are applied in acceptance order.
+The order between sch_wr and sch_rc of one write is free. The writes of one line are applied in acceptance order. The tag is returned unchanged, and the block does not require write tags to be unique.
 
 4.4 Duplicate compare
 ---------------------
@@ -489,7 +489,7 @@ A region with base equal to limit is empty and is accepted. A CMD read returns 0
 7 Resets
 ========
 
-Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The following table gives the behaviour of each domain.
+Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. Either clock may stop while its reset is not asserted. An APB access then waits until clk runs. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The data path shares the core reset and drops the compare results that it owes. The following table gives the behaviour of each domain.
 
 +------------------+--------------------------------+--------------------------------+
 | Event            | Core (clk)                     | APB (pclk)                     |
