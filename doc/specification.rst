@@ -240,7 +240,7 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 
 The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves only after every write accepted before it has left. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. The lookup and remap-begin taps of one slice are therefore loaded in acceptance order, with the read first when both leave in one cycle. These order compares are made between the two queue heads, whose distance is bounded by the queue depths, so they never wrap.
 
-Reads are counted in epochs of 32 read numbers until they leave the merge. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read in flight is therefore more than 128 read numbers old, and the merge's ages never wrap. A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted. A skip request from the merge (section 3.11) is registered in the ingress and holds tl_rd_ready low for one cycle.
+Reads are counted in epochs of 32 read numbers until they leave the merge, so the reads in the sch_rd port stage are not counted. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read that has not left the merge is therefore more than 128 read numbers old, and the merge's ages never wrap. At most 131 reads are accepted and not yet taken on sch_rd, the 128 numbers of four epochs and the 3 places of the port stage (section 3.11). A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted. A skip request from the merge (section 3.11) is registered in the ingress and holds tl_rd_ready low for one cycle.
 
 3.9 Reorder buffer and allocator
 --------------------------------
