@@ -607,8 +607,15 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O17   | Install into a set whose four  | Waits until a way is unpinned.                |
 |       | ways are all pinned            |                                               |
 +-------+--------------------------------+-----------------------------------------------+
-| O18   | FP lookup and FP insert to one | The order is free. The lookup may or may not  |
-|       | set                            | see the insert.                               |
+| O18   | FP lookup and FP insert to one | The lookup may or may not see an insert in    |
+|       | set                            | flight. A write of the same bytes without     |
+|       |                                | tl_wr_unique, accepted 34 or more cycles      |
+|       |                                | after the sch_wr handshake of the inserting   |
+|       |                                | write, finds the insert (Kokshetau-DTC        |
+|       |                                | specification, section 4.8), unless a later   |
+|       |                                | insert to the set or FP_INVALIDATE has        |
+|       |                                | replaced it, or the insert reached its slice  |
+|       |                                | while FP_INVALIDATE ran there.                |
 +-------+--------------------------------+-----------------------------------------------+
 | O19   | FP lookup whose partial        | Either candidate may be returned. An insert   |
 |       | fingerprint is in both ways    | overwrites a way that holds its partial       |
