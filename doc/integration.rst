@@ -57,7 +57,7 @@ The chip must provide the clocks and resets in the following table.
 |                    | with clk and pclk at 100 MHz.                                |
 +--------------------+--------------------------------------------------------------+
 
-Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). In scan_mode the synchronizers are bypassed and the reset ports drive the reset trees directly. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
+Each reset is released through a two-flop synchronizer (dtc_reset_sync) in its own domain. rst_n has three, one for each block of the top (u_reset_west, u_reset_spine and u_reset_east), so that no release net spans the die, and the slices take the spine's reset and register it once more. presetn has one (u_reset_apb). The synchronizers have no bypass. In every mode, scan_mode included, each synchronizer asserts its reset with the port and releases it two edges of its clock after the port rises. Both raw resets are timed to their synchronizers within one clk period, without a hold check.
 
 The block's clock tree starts at the clk port, so the chip's tree ends there. The following table gives the clock arrival inside the block in release 1.4 (run R5, make hold-census on the extracted layout, derates included), against release 1.3 (run R4). The port budgets of section 3 count from the mean arrival at the top's registers, and the registers that take the ``tl_`` and ``walk_`` inputs straight to D are clocked 28.5 to 50.8 ps before that mean (placement estimate), within the port skew of 62.5 ps that the specification allows (58.7 ps in R5's sign-off).
 
@@ -203,7 +203,7 @@ The walk responder serves the DRAM reads and writes of the pointer table. Its du
 - Apply the walk writes to one DRAM line in the order in which they were accepted on walk_req. A scheduler may delay a write, but never past a later write to the same line.
 - Share the core reset, so that no response to a request made before rst_n falls arrives after it.
 
-walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64. The block takes walk responses only while CTRL.ENABLE is 1.
+walk_req_addr is a DRAM line address, so the byte address is walk_req_addr x 64. The block takes walk responses from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset, whether ENABLE is cleared in between or not.
 
 9 Data path
 ===========
@@ -214,9 +214,10 @@ The data path holds the write lines, writes them to storage and confirms duplica
 - For a translated write with dup high, compare the write data with line sch_wr_ptr and return one result on sch_cmp. The results come in the order of the dup handshakes on sch_wr, each after the handshake that it answers.
 - Return each result without waiting for a later sch_wr handshake. The block holds at most 16 results owed. While 16 are owed, a further dup write and every translated write behind it wait until a result is taken.
 - After a result of 0, expect a second translated write with the same tag, a fresh pointer and dup low, and write the data there. The write data must be kept until then.
-- Set tl_wr_unique for a write that must never share its line.
+- Set tl_wr_unique for a write that must not take an existing line. Its line is inserted, so later writes of the same bytes may share it.
+- Share the core reset and drop the compare results that it owes. A result owed from before a reset, returned after the next dup write, would otherwise be taken as that write's answer.
 
-sch_cmp_ready is high only while a result is owed and CTRL.ENABLE is 1. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
+sch_cmp_ready is high only while a result is owed, from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
 
 The reference-count keeper applies every sch_rc update. Updates of different lines are not ordered, so a count may reach 0 and then rise again. A line with a count of 0 must therefore be returned to use only through software, which gives it back in a new region after FP_INVALIDATE.
 
@@ -232,7 +233,7 @@ After a core reset, software starts the block with the following sequence.
 
 Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0.
 
-To leave the table complete, software stops the host's requests at their source, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0, with ENABLE still set. Clearing ENABLE also stops the walk responses and compare results, so a flush started with ENABLE clear does not complete while a dirty line is cached (Kokshetau-DTC design review, SP-5). ENABLE is cleared after the flush. A different table needs a core reset.
+To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
 
 11 Open items
 =============
@@ -246,5 +247,3 @@ Slice views, setup at one input       1.1 ps optimistic at rq_lookup_key[25], at
                                       inside the view writer; the top's repairs keep 2 ps of setup
                                       in hand for it
 ====================================  =============================================================  ======
-
-The open case of Kokshetau-DTC design review that concerns integration is SP-5: ENABLE must stay set while LP_FLUSH runs and while work in flight needs walk responses or compare results (section 10).

@@ -33,8 +33,9 @@ The following table gives the clock, reset and test ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | scan_en          | in    | 1      | clk, pclk | Scan shift enable. Low in func.              |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| scan_mode        | in    | 1      | clk, pclk | Test mode, which bypasses the reset          |
-|                  |       |        |           | synchronizers. Low in func.                  |
+| scan_mode        | in    | 1      | clk, pclk | Test mode. Low in func and high in shift.    |
+|                  |       |        |           | The reset synchronizers have no bypass and   |
+|                  |       |        |           | work the same in every mode.                 |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | scan_in          | in    | 5      | clk, pclk | Chains 0 to 3 on clk (through the slices)    |
 |                  |       |        |           | and chain 4 on pclk.                         |
@@ -130,7 +131,8 @@ The following table gives the translated write ports and the compare result port
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_ready    | out   | 1      | clk       | The block takes it. High only while a result |
 |                  |       |        |           | is owed, the compare relay has a place and   |
-|                  |       |        |           | ENABLE is 1 (section 4.4).                   |
+|                  |       |        |           | ENABLE has been written 1 since the last     |
+|                  |       |        |           | core reset (section 4.4).                    |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | sch_cmp_match    | in    | 1      | clk       | 1 when the bytes are equal. 0 when they      |
 |                  |       |        |           | differ, and the block then sends the write   |
@@ -187,8 +189,9 @@ The following table gives the walk request and walk response ports.
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_valid   | in    | 1      | clk       | A read response is offered.                  |
 +------------------+-------+--------+-----------+----------------------------------------------+
-| walk_rsp_ready   | out   | 1      | clk       | The block takes it. High while INIT_DONE and |
-|                  |       |        |           | ENABLE are 1.                                |
+| walk_rsp_ready   | out   | 1      | clk       | The block takes it. High once ENABLE has     |
+|                  |       |        |           | been written 1 since the last core reset     |
+|                  |       |        |           | (section 6.2).                               |
 +------------------+-------+--------+-----------+----------------------------------------------+
 | walk_rsp_id      | in    | 8      | clk       | The id of the read that it answers.          |
 +------------------+-------+--------+-----------+----------------------------------------------+
@@ -277,14 +280,14 @@ The old pointer of a write is the line's pointer after every earlier write to th
 - One translated write on sch_wr {ptr = new, tag, dup}.
 - One reference-count update on sch_rc {inc new, dec old}. The decrement is dropped when old is 0. Both halves are dropped when new equals old, and then no update is sent.
 
-The order between sch_wr and sch_rc of one write is free. The writes of one line are applied in acceptance order.
+The order between sch_wr and sch_rc of one write is free. The writes of one line are applied in acceptance order. The tag is returned unchanged, and the block does not require write tags to be unique.
 
 4.4 Duplicate compare
 ---------------------
 
 Every sch_wr handshake with dup high is answered by exactly one sch_cmp transfer, and the results come in the order of those handshakes. The data path sends a result only after the handshake that it answers. A result of 1 ends the write. A result of 0 makes the block take a fresh pointer Q and send a second translated write {ptr = Q, the same tag, dup low} and an update {inc Q, dec P}, where P is the candidate. The line's pointer is then Q. Q is not inserted into the FP cache.
 
-The block holds up to 16 results owed. A dup write is offered on sch_wr only while fewer than 16 results are owed, so a further dup write, and every translated write behind it, waits until a result has been taken. sch_cmp_ready is high only while a result is owed, the compare relay has a place and ENABLE is 1. A result offered while none is owed is not taken.
+The block holds up to 16 results owed. A dup write is offered on sch_wr only while fewer than 16 results are owed, so a further dup write, and every translated write behind it, waits until a result has been taken. sch_cmp_ready is high only while a result is owed, the compare relay has a place and ENABLE has been written 1 since the last core reset. A result offered while none is owed is not taken.
 
 Reads of the line and later writes to it wait until the write's last sch_wr handshake, and for a dup write until its result of 1 or the handshake of its second write.
 
@@ -386,9 +389,12 @@ The following table gives the fields of each register.
 +--------------+--------+----------------+----------+--------------------------------------+
 | Register     | Bits   | Field          | Access   | Description                          |
 +==============+========+================+==========+======================================+
-| CTRL         | 0      | ENABLE         | RW       | Opens tl_rd, tl_wr, walk_rsp_ready   |
-|              |        |                |          | and sch_cmp_ready. Cleared by a core |
-|              |        |                |          | reset.                               |
+| CTRL         | 0      | ENABLE         | RW       | Opens tl_rd and tl_wr. The first     |
+|              |        |                |          | write of 1 after a core reset also   |
+|              |        |                |          | opens walk_rsp_ready and             |
+|              |        |                |          | sch_cmp_ready, which stay open until |
+|              |        |                |          | the next core reset. Cleared by a    |
+|              |        |                |          | core reset.                          |
 +--------------+--------+----------------+----------+--------------------------------------+
 | CMD          | 0      | LP_FLUSH       | W1S      | Write 1 to write back every dirty LP |
 |              |        |                |          | entry.                               |
@@ -433,9 +439,10 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 +------------------+--------------------------------------------------------------+
 | Write            | Effect                                                       |
 +==================+==============================================================+
-| CTRL             | ENABLE takes bit 0. tl_rd_ready, tl_wr_ready, walk_rsp_ready |
-|                  | and sch_cmp_ready follow it within three clk cycles of the   |
-|                  | write.                                                       |
+| CTRL             | ENABLE takes bit 0. tl_rd_ready and tl_wr_ready follow it    |
+|                  | within three clk cycles of the write. walk_rsp_ready and     |
+|                  | sch_cmp_ready open within three clk cycles of the first      |
+|                  | write of 1 and stay open until the next core reset.          |
 +------------------+--------------------------------------------------------------+
 | CMD              | Starts each command written 1. When both are written,        |
 |                  | LP_FLUSH runs first and FP_INVALIDATE follows once it is     |
@@ -482,7 +489,7 @@ A region with base equal to limit is empty and is accepted. A CMD read returns 0
 7 Resets
 ========
 
-Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The following table gives the behaviour of each domain.
+Each reset is asserted asynchronously and released two edges of its own clock after it rises. Each clock must run while its reset is low. Either clock may stop while its reset is not asserted. An APB access then waits until clk runs. rst_n must be held low for at least 16 clk cycles and presetn for at least 4 pclk cycles. The data path shares the core reset and drops the compare results that it owes. The following table gives the behaviour of each domain.
 
 +------------------+--------------------------------+--------------------------------+
 | Event            | Core (clk)                     | APB (pclk)                     |
@@ -519,7 +526,7 @@ Each reset is asserted asynchronously and released two edges of its own clock af
 |                  |                                | served.                        |
 +------------------+--------------------------------+--------------------------------+
 
-Clearing ENABLE closes tl_rd and tl_wr, and also walk_rsp_ready and sch_cmp_ready. The outputs go on draining, but a miss, a write-back and a dup write that need a walk response or a compare result wait until ENABLE is set again. If any dirty line is cached, LP_FLUSH therefore completes only while ENABLE is 1. This is open case SP-5 of Kokshetau-DTC design review.
+Clearing ENABLE closes tl_rd and tl_wr only. walk_rsp_ready and sch_cmp_ready stay open until the next core reset, so the outputs drain, and the misses, write-backs and dup writes in flight and an LP_FLUSH started with ENABLE clear complete.
 
 8 Ordering
 ==========
@@ -589,16 +596,26 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O15   | Write during LP_FLUSH          | Applied normally. The line may be dirty again |
 |       |                                | when LP_FLUSH_BUSY falls.                     |
 +-------+--------------------------------+-----------------------------------------------+
-| O16   | Two misses to one set          | Both are installed, in different ways, in     |
-|       |                                | either order. A dirty victim is written back. |
-|       |                                | A way pinned by an entry is never chosen, and |
+| O16   | Two misses to one set          | Both are installed, in either order, each in  |
+|       |                                | a way that no entry pins at its install, so   |
+|       |                                | two installs in flight never share a way.     |
+|       |                                | Once the first has completed or handed over   |
+|       |                                | to its victim's write-back, the second may    |
+|       |                                | evict it. A dirty victim is written back, and |
 |       |                                | no set holds one tag twice.                   |
 +-------+--------------------------------+-----------------------------------------------+
 | O17   | Install into a set whose four  | Waits until a way is unpinned.                |
 |       | ways are all pinned            |                                               |
 +-------+--------------------------------+-----------------------------------------------+
-| O18   | FP lookup and FP insert to one | The order is free. The lookup may or may not  |
-|       | set                            | see the insert.                               |
+| O18   | FP lookup and FP insert to one | The lookup may or may not see an insert in    |
+|       | set                            | flight. A write of the same bytes without     |
+|       |                                | tl_wr_unique, accepted 34 or more cycles      |
+|       |                                | after the sch_wr handshake of the inserting   |
+|       |                                | write, finds the insert (Kokshetau-DTC        |
+|       |                                | specification, section 4.8), unless a later   |
+|       |                                | insert to the set or FP_INVALIDATE has        |
+|       |                                | replaced it, or the insert reached its slice  |
+|       |                                | while FP_INVALIDATE ran there.                |
 +-------+--------------------------------+-----------------------------------------------+
 | O19   | FP lookup whose partial        | Either candidate may be returned. An insert   |
 |       | fingerprint is in both ways    | overwrites a way that holds its partial       |
@@ -612,8 +629,12 @@ The following table gives the outcome wherever requests can meet on one line, po
 +-------+--------------------------------+-----------------------------------------------+
 | O21   | FP insert racing FP_INVALIDATE | An insert sent before the CMD write is        |
 |       |                                | applied before the clear and is cleared. An   |
-|       |                                | insert that reaches the slice after the       |
-|       |                                | command waits for the clear and stays.        |
+|       |                                | insert that reaches the slice before the      |
+|       |                                | command, including one sent after the CMD     |
+|       |                                | write while the command waits behind          |
+|       |                                | LP_FLUSH, is cleared. An insert that reaches  |
+|       |                                | the slice after the command waits for the     |
+|       |                                | clear and stays.                              |
 +-------+--------------------------------+-----------------------------------------------+
 | O22   | Walk responses out of order    | Allowed. Each is matched by its id.           |
 +-------+--------------------------------+-----------------------------------------------+
@@ -658,11 +679,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       |                                | cycles after presetn rises waits with pready  |
 |       |                                | low and is then served (section 7).           |
 +-------+--------------------------------+-----------------------------------------------+
-| O34   | ENABLE cleared during traffic  | tl_rd_ready, tl_wr_ready, walk_rsp_ready and  |
-|       |                                | sch_cmp_ready fall. Outputs drain, commands   |
-|       |                                | go on, and work that needs a walk response or |
-|       |                                | a compare result waits for ENABLE (section    |
-|       |                                | 7).                                           |
+| O34   | ENABLE cleared during traffic  | tl_rd_ready and tl_wr_ready fall. Outputs     |
+|       |                                | drain, commands go on, and walk responses and |
+|       |                                | compare results are still taken, so the work  |
+|       |                                | in flight completes (section 7).              |
 +-------+--------------------------------+-----------------------------------------------+
 | O35   | Two walk writes to one DRAM    | Applied in acceptance order (responder duty,  |
 |       | line                           | section 5.3). The walk writes of one host     |
