@@ -7,7 +7,8 @@ module dtc_chain #(
   parameter int COLUMNS  = 4,
   parameter bit USE_STOP = 1'b1,
   localparam int SOURCES  = 2 * COLUMNS,
-  localparam int SOURCE_W = $clog2(SOURCES)
+  localparam int SOURCE_W = $clog2(SOURCES),
+  localparam int COUNT_W  = $clog2(DEPTH + 1)
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -17,6 +18,7 @@ module dtc_chain #(
   input  logic                in_valid  [SOURCES],
   input  logic [WIDTH-1:0]    in_data   [SOURCES],
   output logic                credit    [SOURCES],
+  output logic [COUNT_W-1:0]  held      [SOURCES],
 
   // Registered stop from the destination
   input  logic                stop,
@@ -25,8 +27,6 @@ module dtc_chain #(
   output logic [WIDTH-1:0]    out_data,
   output logic [SOURCE_W-1:0] out_source
 );
-
-  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   // ==========================================================================
   // Buffers of the sources
@@ -53,6 +53,8 @@ module dtc_chain #(
       .full      (buffer_full[j]),
       .count     (buffer_count[j])
     );
+
+    assign held[j] = buffer_count[j];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

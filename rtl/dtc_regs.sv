@@ -29,6 +29,10 @@ module dtc_regs
   output logic [PTR_W-1:0]    region_base,
   output logic [PTR_W-1:0]    region_limit,
 
+  // Walks of LP_FLUSH still in the walker
+  output logic                walk_drain_start,
+  input  logic                walk_drain_done,
+
   // Progress of writes, for the end of FP_INVALIDATE
   input  logic [SEQ_W-1:0]    write_seq,
   input  logic [SEQ_W-1:0]    retire_seq,
@@ -176,11 +180,15 @@ module dtc_regs
   // ==========================================================================
   // Command sequencer
   // ==========================================================================
-  // The slices take one command at a time. FP_INVALIDATE stays busy after
-  // the slices are done until every write accepted before then has left the
-  // reorder buffer, so no FP result read before the clear is still unused.
-  // At most ROB_ENTRIES writes are accepted and not retired, so the
-  // distance to the mark stays far from the wrap of the order numbers.
+  // The slices take one command at a time. LP_FLUSH stays busy after the
+  // slices are done until the walker has sent every walk it then held, which
+  // includes every write-back of the flush.
+  //
+  // FP_INVALIDATE stays busy after the slices are done until every write
+  // accepted before then has left the reorder buffer, so no FP result read
+  // before the clear is still unused. At most ROB_ENTRIES writes are
+  // accepted and not retired, so the distance to the mark stays far from the
+  // wrap of the order numbers.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -189,6 +197,7 @@ module dtc_regs
   logic [SLICES-1:0] done_seen_next;
   logic              all_done;
   logic              draining;
+  logic              walk_draining;
   logic [SEQ_W-1:0]  drain_mark;
   logic [SEQ_W-1:0]  drain_distance;
   logic [SEQ_W-1:0]  drain_left;
@@ -200,7 +209,7 @@ module dtc_regs
   assign start_invalidate = write_cmd & !cmd_error & access_wdata[1];
   assign done_seen_next   = done_seen | slice_done;
   assign all_done         = active & (done_seen_next == '1);
-  assign send_next        = !active & !command_send & (flush_pending | invalidate_pending);
+  assign send_next        = !active & !command_send & !walk_draining & (flush_pending | invalidate_pending);
   assign drain_distance   = retire_seq - drain_mark;
   assign drain_left       = drain_mark - retire_seq;
 
@@ -215,6 +224,8 @@ module dtc_regs
       done_seen          <= '0;
       draining           <= 1'b0;
       drain_mark         <= '0;
+      walk_draining      <= 1'b0;
+      walk_drain_start   <= 1'b0;
       command_send       <= 1'b0;
       command_op         <= '0;
     end else begin
@@ -237,10 +248,17 @@ module dtc_regs
         done_seen <= done_seen_next;
       end
 
+      walk_drain_start <= all_done & (active_op == CMD_LP_FLUSH);
+      if (all_done & (active_op == CMD_LP_FLUSH)) begin
+        walk_draining <= 1'b1;
+      end else if (walk_drain_done) begin
+        walk_draining <= 1'b0;
+      end
+
       if (start_flush) begin
         flush_busy    <= 1'b1;
         flush_pending <= 1'b1;
-      end else if (all_done & (active_op == CMD_LP_FLUSH)) begin
+      end else if (walk_drain_done) begin
         flush_busy <= 1'b0;
       end
 
@@ -265,6 +283,7 @@ module dtc_regs
       assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
       assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
       assert (!draining | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
+      assert (!(walk_drain_done & !walk_draining)) else $error("walk drain done with no flush in flight");
     end
   end
 

@@ -233,6 +233,8 @@ module dtc_top
   logic                rob_retired;
   logic [SEQ_W-1:0]    rob_retire_seq;
   logic [SEQ_W-1:0]    write_seq;
+  logic                walk_drain_start;
+  logic                walk_drain_done;
   logic                write_accepted;
   logic [RSEQ_W-1:0]   read_count;
   logic                read_done;
@@ -598,31 +600,33 @@ module dtc_top
   );
 
   dtc_regs u_regs (
-    .clk            (clk),
-    .rst_n          (rst_spine_n),
-    .access_valid   (access_valid),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .access_rdata   (access_rdata),
-    .access_error   (access_error),
-    .slice_ready    (slice_ready),
-    .slice_done     (slice_done),
-    .command_send   (command_send),
-    .command_op     (command_op),
-    .alloc_limit    (alloc_limit),
-    .alloc_next     (alloc_next),
-    .alloc_low      (alloc_low),
-    .region_load    (region_load),
-    .region_base    (region_base),
-    .region_limit   (region_limit),
-    .write_seq      (write_seq),
-    .retire_seq     (rob_retire_seq),
-    .table_error    (table_error),
-    .table_base     (table_base),
-    .init_done      (init_done),
-    .traffic_enable (traffic_enable),
-    .responses_open (responses_open)
+    .clk              (clk),
+    .rst_n            (rst_spine_n),
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_addr      (access_addr),
+    .access_wdata     (access_wdata),
+    .access_rdata     (access_rdata),
+    .access_error     (access_error),
+    .slice_ready      (slice_ready),
+    .slice_done       (slice_done),
+    .command_send     (command_send),
+    .command_op       (command_op),
+    .alloc_limit      (alloc_limit),
+    .alloc_next       (alloc_next),
+    .alloc_low        (alloc_low),
+    .region_load      (region_load),
+    .region_base      (region_base),
+    .region_limit     (region_limit),
+    .walk_drain_start (walk_drain_start),
+    .walk_drain_done  (walk_drain_done),
+    .write_seq        (write_seq),
+    .retire_seq       (rob_retire_seq),
+    .table_error      (table_error),
+    .table_base       (table_base),
+    .init_done        (init_done),
+    .traffic_enable   (traffic_enable),
+    .responses_open   (responses_open)
   );
 
   // ==========================================================================
@@ -634,6 +638,8 @@ module dtc_top
     .scan_en        (scan_en),
     .traffic_enable (responses_open),
     .table_base     (table_base),
+    .drain_start    (walk_drain_start),
+    .drain_done     (walk_drain_done),
     .rs_walk_valid  (rs_walk_valid),
     .rs_walk_entry  (rs_walk_entry),
     .rs_walk_level2 (rs_walk_level2),

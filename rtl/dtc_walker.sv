@@ -10,6 +10,10 @@ module dtc_walker
   input  logic                 traffic_enable,
   input  logic [PTR_W-1:0]     table_base,
 
+  // End of LP_FLUSH: every walk held at the start has left on walk_req
+  input  logic                 drain_start,
+  output logic                 drain_done,
+
   // Walk requests of the slices
   input  logic                 rs_walk_valid  [SLICES],
   input  logic [ENTRY_W-1:0]   rs_walk_entry  [SLICES],
@@ -45,6 +49,7 @@ module dtc_walker
   localparam int COLUMNS = SLICES / 2;
   localparam int IDS     = SLICES * MSHR_ENTRIES;
   localparam int ID_W    = $clog2(IDS);
+  localparam int HELD_W  = $clog2(WALK_CREDITS + 1);
 
   // ==========================================================================
   // Walk chain
@@ -64,6 +69,7 @@ module dtc_walker
   logic               chain_in_valid [SLICES];
   logic [WALK_W-1:0]  chain_in_data  [SLICES];
   logic               chain_credit   [SLICES];
+  logic [HELD_W-1:0]  chain_held     [SLICES];
   logic               chain_valid;
   logic [WALK_W-1:0]  chain_data;
   logic [SLICE_W-1:0] chain_source;
@@ -100,6 +106,7 @@ module dtc_walker
     .in_valid   (chain_in_valid),
     .in_data    (chain_in_data),
     .credit     (chain_credit),
+    .held       (chain_held),
     .stop       (walk_stop),
     .out_valid  (chain_valid),
     .out_data   (chain_data),
@@ -189,6 +196,96 @@ module dtc_walker
   );
 
   assign {walk_req_addr, walk_req_write, walk_req_word, walk_req_wdata, walk_req_id} = request_data;
+
+  // ==========================================================================
+  // Flush drain
+  // ==========================================================================
+  // The walks held in the source buffers at the start leave them first, and
+  // each is in the port stage COLUMNS + 2 cycles after its pop at the latest.
+  // The port stage then holds them in order, so the drain counts the items
+  // in it at that point down to zero. Walks behind them may be waited for too.
+  typedef enum logic [1:0] {
+    DRAIN_IDLE,
+    DRAIN_BUFFERS,
+    DRAIN_STAGES,
+    DRAIN_PORT
+  } drain_state_t;
+
+  localparam int PORT_PLACES = 7;
+  localparam int PORT_W      = $clog2(PORT_PLACES + 1);
+  localparam int SETTLE_W    = $clog2(COLUMNS);
+
+  drain_state_t         drain_state;
+  logic [HELD_W-1:0]    source_left [SLICES];
+  logic [SLICES-1:0]    source_busy;
+  logic [SETTLE_W-1:0]  settle;
+  logic [PORT_W-1:0]    port_count;
+  logic [PORT_W-1:0]    port_left;
+  logic                 port_take;
+
+  assign port_take = walk_req_valid & walk_req_ready;
+
+  for (genvar j = 0; j < SLICES; j++) begin : g_drain_source
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source_left[j] <= '0;
+      end else if (drain_start) begin
+        source_left[j] <= chain_held[j];
+      end else if (chain_credit[j] & (source_left[j] != '0)) begin
+        source_left[j] <= source_left[j] - 1'b1;
+      end
+    end
+
+    assign source_busy[j] = (source_left[j] != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else begin
+      port_count <= port_count + PORT_W'(form_valid) - PORT_W'(port_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_state <= DRAIN_IDLE;
+      drain_done  <= 1'b0;
+      settle      <= '0;
+      port_left   <= '0;
+    end else begin
+      drain_done <= 1'b0;
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (drain_start) begin
+            drain_state <= DRAIN_BUFFERS;
+          end
+        end
+        DRAIN_BUFFERS: begin
+          if (source_busy == '0) begin
+            drain_state <= DRAIN_STAGES;
+            settle      <= SETTLE_W'(COLUMNS - 1);
+          end
+        end
+        DRAIN_STAGES: begin
+          if (settle == '0) begin
+            drain_state <= DRAIN_PORT;
+            port_left   <= port_count - PORT_W'(port_take);
+          end else begin
+            settle <= settle - 1'b1;
+          end
+        end
+        default: begin
+          if (port_left == '0) begin
+            drain_state <= DRAIN_IDLE;
+            drain_done  <= 1'b1;
+          end else if (port_take) begin
+            port_left <= port_left - 1'b1;
+          end
+        end
+      endcase
+    end
+  end
 
   // ==========================================================================
   // Word index and outstanding walks
@@ -300,6 +397,8 @@ module dtc_walker
     if (rst_n) begin
       assert (!(record & outstanding[record_id])) else $error("second read walk for walk id %0d", record_id);
       assert (!(chain_valid & !chain_walk.write & !record_ok)) else $error("walk id beyond the miss-status file");
+      assert (port_count <= PORT_W'(PORT_PLACES)) else $error("walk port stage count out of range");
+      assert (!(drain_start & (drain_state != DRAIN_IDLE))) else $error("flush drain started twice");
     end
   end
 

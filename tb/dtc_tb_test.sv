@@ -1758,6 +1758,44 @@ package dtc_tb_test_pkg;
                      tally["fair worst"], tally["fair writes"]));
     endtask
 
+    // LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req.
+    // 160 dirty lines and no other traffic, with walk_req_ready high in about 5% of cycles, so
+    // the write-backs queue in the walker. No walk write may be taken after the STATUS read
+    // that shows the flush done has completed. Four rounds.
+    task case_flush_walks_taken();
+      logic [31:0] status;
+      bit          slverr;
+      int          writes_before;
+      int          at_clear;
+      int          polls;
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 160; i++) wr(line_addr(4, 40 + i / 8, i % 8), rand_line());
+        wait_idle(10000, "flush walks dirty");
+        writes_before = walk_writes;
+        walk_ready_pct = 5;
+        reg_write(REG_CMD, 32'h1);
+        for (polls = 1; polls <= 2000; polls++) begin
+          apb_access(1'b0, REG_STATUS, '0, status, slverr);
+          if (slverr) fail("flush walks: STATUS read refused during LP_FLUSH");
+          else if (!status[ST_FLUSH]) break;
+        end
+        at_clear = walk_writes;
+        walk_ready_pct = 100;
+        if (status[ST_FLUSH]) fail($sformatf("flush walks round %0d: LP_FLUSH still busy after %0d polls", round, polls));
+        wait_walks_quiet(64, 20000, "flush walks");
+        if (walk_writes - writes_before < 160)
+          fail($sformatf("flush walks round %0d: %0d walk writes for 160 dirty lines; the case was not reached",
+                         round, walk_writes - writes_before));
+        if (walk_writes != at_clear)
+          fail($sformatf("flush walks round %0d: LP_FLUSH_BUSY read 0 while %0d of its %0d walk writes were not yet taken on walk_req",
+                         round, walk_writes - at_clear, walk_writes - writes_before));
+        note($sformatf("case flush walks taken round %0d: %0d walk writes, %0d polls, %0d taken after LP_FLUSH_BUSY read 0",
+                       round, walk_writes - writes_before, polls, walk_writes - at_clear));
+      end
+      void'(model.table_check());
+      collect_model_errors();
+    endtask
+
     // ========================================================================
     // Test: registers
     // ========================================================================
@@ -2384,6 +2422,7 @@ package dtc_tb_test_pkg;
 
       // Flushes that start from a clean cache, so the sweep keeps its timing from one to the next
       case_flush_races();
+      case_flush_walks_taken();
 
       // Region change after FP_INVALIDATE onto lines that were freed
       lines.delete();
@@ -2762,7 +2801,7 @@ package dtc_tb_test_pkg;
         "fp":           watchdog_limit = 25000;
         "remap":        watchdog_limit = 20000;
         "ordering":     watchdog_limit = 25000;
-        "writeback":    watchdog_limit = 30000;
+        "writeback":    watchdog_limit = 50000;
         "dr01":         watchdog_limit = 30000;
         "backpressure": watchdog_limit = 25000;
         "reset":        watchdog_limit = 30000;
