@@ -36,6 +36,8 @@ module dtc_regs
   // Progress of writes, for the end of FP_INVALIDATE
   input  logic [SEQ_W-1:0]    write_seq,
   input  logic [SEQ_W-1:0]    retire_seq,
+  input  logic                pointer_wait,
+  output logic                candidate_drop,
 
   input  logic                table_error,
   output logic [PTR_W-1:0]    table_base,
@@ -186,9 +188,12 @@ module dtc_regs
   //
   // FP_INVALIDATE stays busy after the slices are done until every write
   // accepted before then has left the reorder buffer, so no FP result read
-  // before the clear is still unused. At most ROB_ENTRIES writes are
-  // accepted and not retired, so the distance to the mark stays far from the
-  // wrap of the order numbers.
+  // before the clear is still unused. A write of those that waits for a
+  // pointer while the allocator has none ends the wait early, because no
+  // region can be loaded while the command is busy. The dup writes of those
+  // that retire later drop their candidate and take a fresh pointer. At most
+  // ROB_ENTRIES writes are accepted and not retired, so the distance to the
+  // mark stays far from the wrap of the order numbers.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -197,6 +202,9 @@ module dtc_regs
   logic [SLICES-1:0] done_seen_next;
   logic              all_done;
   logic              draining;
+  logic              dropping;
+  logic              drain_reached;
+  logic              drain_end;
   logic              walk_draining;
   logic [SEQ_W-1:0]  drain_mark;
   logic [SEQ_W-1:0]  drain_distance;
@@ -212,6 +220,9 @@ module dtc_regs
   assign send_next        = !active & !command_send & !walk_draining & (flush_pending | invalidate_pending);
   assign drain_distance   = retire_seq - drain_mark;
   assign drain_left       = drain_mark - retire_seq;
+  assign drain_reached    = !drain_distance[SEQ_W-1];
+  assign drain_end        = draining & (drain_reached | pointer_wait);
+  assign candidate_drop   = dropping & !drain_reached;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,6 +234,7 @@ module dtc_regs
       active_op          <= '0;
       done_seen          <= '0;
       draining           <= 1'b0;
+      dropping           <= 1'b0;
       drain_mark         <= '0;
       walk_draining      <= 1'b0;
       walk_drain_start   <= 1'b0;
@@ -265,14 +277,21 @@ module dtc_regs
       if (all_done & (active_op == CMD_FP_INVALIDATE)) begin
         draining   <= 1'b1;
         drain_mark <= write_seq;
-      end else if (draining & !drain_distance[SEQ_W-1]) begin
+      end else if (drain_end) begin
         draining <= 1'b0;
+      end
+
+      // Candidates of the writes before the mark
+      if (drain_end & !drain_reached) begin
+        dropping <= 1'b1;
+      end else if (drain_reached) begin
+        dropping <= 1'b0;
       end
 
       if (start_invalidate) begin
         invalidate_busy    <= 1'b1;
         invalidate_pending <= 1'b1;
-      end else if (draining & !drain_distance[SEQ_W-1]) begin
+      end else if (drain_end) begin
         invalidate_busy <= 1'b0;
       end
     end
@@ -282,7 +301,7 @@ module dtc_regs
     if (rst_n) begin
       assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
       assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
-      assert (!draining | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
+      assert (!(draining | dropping) | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
       assert (!(walk_drain_done & !walk_draining)) else $error("walk drain done with no flush in flight");
     end
   end

@@ -49,6 +49,8 @@ module dtc_rob
   output logic [PTR_W-1:0]    fpinsert_ptr,
 
   // Retirement
+  input  logic                candidate_drop,
+  output logic                pointer_wait,
   output logic                retired,
   output logic [SEQ_W-1:0]    retire_seq
 );
@@ -222,16 +224,23 @@ module dtc_rob
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  assign retire = head_valid & complete_ok[head_route.lp_slice] &
-                  (head_hit | (fpinsert_ok[head_route.fp_slice] & alloc_ready));
+  // A hit whose candidate is dropped takes a fresh pointer and inserts
+  // nothing, because its set and partial fingerprint are overwritten.
+  logic head_candidate;
 
-  assign alloc_take     = retire & !head_hit;
+  assign head_candidate = head_hit & !candidate_drop;
+
+  assign retire = head_valid & complete_ok[head_route.lp_slice] &
+                  (head_candidate | (fpinsert_ok[head_route.fp_slice] & alloc_ready));
+
+  assign pointer_wait   = head_valid & !head_candidate & !alloc_ready;
+  assign alloc_take     = retire & !head_candidate;
 
   assign complete_send  = retire;
   assign complete_slice = head_route.lp_slice;
   assign complete_seq   = head_seq;
-  assign complete_ptr   = head_hit ? head_shared[PTR_W-1:0] : alloc_ptr;
-  assign complete_dup   = head_hit;
+  assign complete_ptr   = head_candidate ? head_shared[PTR_W-1:0] : alloc_ptr;
+  assign complete_dup   = head_candidate;
 
   assign fpinsert_send  = retire & !head_hit;
   assign fpinsert_slice = head_route.fp_slice;

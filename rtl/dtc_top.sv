@@ -233,6 +233,8 @@ module dtc_top
   logic                rob_retired;
   logic [SEQ_W-1:0]    rob_retire_seq;
   logic [SEQ_W-1:0]    write_seq;
+  logic                candidate_drop;
+  logic                pointer_wait;
   logic                walk_drain_start;
   logic                walk_drain_done;
   logic                write_accepted;
@@ -550,6 +552,8 @@ module dtc_top
     .fpinsert_set   (fpinsert_set),
     .fpinsert_pfp   (fpinsert_pfp),
     .fpinsert_ptr   (fpinsert_ptr),
+    .candidate_drop (candidate_drop),
+    .pointer_wait   (pointer_wait),
     .retired        (rob_retired),
     .retire_seq     (rob_retire_seq)
   );
@@ -622,6 +626,8 @@ module dtc_top
     .walk_drain_done  (walk_drain_done),
     .write_seq        (write_seq),
     .retire_seq       (rob_retire_seq),
+    .pointer_wait     (pointer_wait),
+    .candidate_drop   (candidate_drop),
     .table_error      (table_error),
     .table_base       (table_base),
     .init_done        (init_done),

@@ -1758,6 +1758,101 @@ package dtc_tb_test_pkg;
                      tally["fair worst"], tally["fair writes"]));
     endtask
 
+    // FP_INVALIDATE ends while accepted writes wait for a pointer (interface, section 4.5). Writes
+    // to cached lines flow one per cycle while a region of one pointer is loaded, so the writes
+    // accepted behind the first wait. FP_INV_BUSY must then fall within 50 polls, the next region
+    // must be taken without pslverr and every write must finish. The first round sends unique
+    // writes. In the second every other write repeats data written before, so FP hits wait behind
+    // the stalled writes, and none of those accepted before the command may come out on sch_wr
+    // with its candidate once FP_INV_BUSY has read 0.
+    task case_invalidate_pointer_wait(addr_t lines[$]);
+      line_t       known[$];
+      line_t       candidate;
+      fp_t         fp;
+      dtc_write    write;
+      ptr_t        base;
+      longint      start;
+      longint      cmd_cycle;
+      longint      clear_cycle;
+      int          waiting;
+      int          dropped;
+      int          polls;
+      logic [31:0] status;
+      bit          slverr;
+      for (int round = 0; round < 2; round++) begin
+        base = REGION_BASE + 32'h0800_0000 + 32'h0100_0000 * round;
+        known.delete();
+        if (round == 1) begin
+          while (known.size() < 16) begin
+            candidate = rand_line();
+            fp = crc64(candidate);
+            if (!model.fp_set_pfps.exists(fp[10:0]) && !tally.exists($sformatf("wait set %03h", fp[10:0]))) begin
+              tally[$sformatf("wait set %03h", fp[10:0])] = 1;
+              known.push_back(candidate);
+            end
+          end
+          foreach (known[i]) wr(lines[200 + i], known[i]);
+          wait_idle(3000, "pointer wait originals");
+          cycles(120);
+        end
+
+        // Writes flow while the short region is loaded
+        start = cycle;
+        for (int i = 0; i < 160; i++) begin
+          if (round == 1 && i % 2 == 1) wr(lines[i], known[(i / 2) % 16]);
+          else wr(lines[i], rand_line(), 1'b1);
+        end
+        cycles(20);
+        load_region(base, base + 1);
+        cycles(100);
+        waiting = 0;
+        for (int i = 0; i < 160; i++) begin
+          write = model.last_write[lines[i]];
+          if (write.accept_cycle >= start && write.sends == 0) waiting++;
+        end
+        if (waiting == 0) fail($sformatf("pointer wait round %0d: no accepted write waits for a pointer; the case was not reached", round));
+
+        // FP_INVALIDATE with the writes waiting
+        model.invalidate_start(cycle);
+        reg_write(REG_CMD, 32'h2);
+        model.invalidate_issued(apb_setup_cycle);
+        cmd_cycle = apb_setup_cycle;
+        for (polls = 1; polls <= 50; polls++) begin
+          apb_access(1'b0, REG_STATUS, '0, status, slverr);
+          if (slverr) fail("pointer wait: STATUS read refused during FP_INVALIDATE");
+          else if (!status[ST_FP_INV]) break;
+        end
+        clear_cycle = cycle;
+        if (status[ST_FP_INV]) begin
+          fail($sformatf("pointer wait round %0d: FP_INV_BUSY still 1 after 50 polls (%0d cycles) with %0d writes waiting for a pointer",
+                         round, clear_cycle - cmd_cycle, waiting));
+          return;
+        end
+        model.invalidate_done(cycle);
+        load_region(base + 16, base + 32'h0010_0000);
+        wait_idle(5000, "pointer wait");
+
+        // Candidates read before the clear
+        dropped = 0;
+        for (int i = 0; i < 160; i++) begin
+          write = model.last_write[lines[i]];
+          if (!write.done)
+            fail($sformatf("pointer wait round %0d: write tag %03h did not finish after the new region", round, write.tag));
+          if (write.accept_cycle < cmd_cycle && write.first_cycle > clear_cycle) begin
+            if (write.first_dup)
+              fail($sformatf("pointer wait round %0d: write tag %03h, accepted before FP_INVALIDATE, came out with candidate %08h after FP_INV_BUSY read 0",
+                             round, write.tag, write.first_ptr));
+            else if (round == 1 && i % 2 == 1)
+              dropped++;
+          end
+        end
+        if (round == 1 && dropped == 0)
+          fail("pointer wait: no FP hit waited behind the stalled writes; the case was not reached");
+        note($sformatf("case invalidate pointer wait round %0d: %0d writes waited, FP_INV_BUSY read 0 after %0d polls (%0d cycles), %0d candidates dropped",
+                       round, waiting, polls, clear_cycle - cmd_cycle, dropped));
+      end
+    endtask
+
     // LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req.
     // 160 dirty lines and no other traffic, with walk_req_ready high in about 5% of cycles, so
     // the write-backs queue in the walker. No walk write may be taken after the STATUS read
@@ -1961,6 +2056,7 @@ package dtc_tb_test_pkg;
         wait_idle(10000, "apb invalidate");
       end
       reg_expect(REG_ALLOC_BASE, REGION_BASE + 32'h0200_0000);
+      case_invalidate_pointer_wait(lines);
       final_checks("apb");
       flush_and_check("apb");
     endtask
