@@ -416,6 +416,8 @@ module dtc_mshr
   logic [IDX_W-1:0]   r_target;
   logic                 r_target_victim;
   logic                 b_hold;
+  logic                 b_chain_waits;
+  logic                 b_follow;
   logic [IDX_W-1:0]   b_tail_index;
   logic [ENTRIES-1:0]   b_tail_vector;
   logic [ENTRIES-1:0]   b_target_vector;
@@ -434,13 +436,17 @@ module dtc_mshr
   assign r_target          = same_cycle_r ? low_free : ((|match_r) ? encode(r_match_vector) : m_entry);
   assign r_target_victim   = !same_cycle_r && (|(victim_match_r & r_match_vector));
 
-  // Waiting remaps of a line form one chain after its active entry, and a new begin joins its end
-  assign b_tail_vector     = first_one((|(tail_b & e_waiting)) ? (tail_b & e_waiting) : tail_b);
+  // Waiting remaps of a line form one chain after its active entry, and a new begin joins its end.
+  // A read miss in the macro stage becomes the active entry, so it is followed only while no
+  // remap of the line waits, because a waiting remap will start behind that read.
+  assign b_chain_waits     = |(tail_b & e_waiting);
+  assign b_follow          = follow_b && !b_chain_waits;
+  assign b_tail_vector     = first_one(b_chain_waits ? (tail_b & e_waiting) : tail_b);
   assign b_tail_index      = encode(b_tail_vector);
-  assign b_target_vector   = follow_b ? onehot(m_entry) : b_tail_vector;
+  assign b_target_vector   = b_follow ? onehot(m_entry) : b_tail_vector;
   assign b_hold            = (|match_b) || follow_b;
-  assign b_target          = follow_b ? m_entry : b_tail_index;
-  assign b_target_victim   = !follow_b && (|(victim_match_b & b_tail_vector));
+  assign b_target          = b_follow ? m_entry : b_tail_index;
+  assign b_target_victim   = !b_follow && (|(victim_match_b & b_tail_vector));
 
   // ==========================================================================
   // Arrival stage: issue
