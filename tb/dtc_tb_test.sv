@@ -1235,6 +1235,88 @@ package dtc_tb_test_pkg;
       wait_idle(2000, "re-wait read");
     endtask
 
+    // Victim line of the O6 chain case and the cycle its first walk read was seen
+    addr_t  victim_line;
+    longint victim_seen;
+
+    // O6 chain behind a read miss. Four dirty lines fill a set, and a read of a fifth line F evicts
+    // one of them, L, whose write-back walks 100 cycles. A read R of L and a write W1 of L wait on
+    // that write-back. Once it completes, R replays first and misses, and W1 restarts behind it.
+    // A second write W2 of L whose begin meets R's miss in the macro stage must wait on W1, so
+    // the two writes leave on sch_wr in acceptance order. That begin meets the miss when W2 is
+    // taken 5 cycles before L's write-back reaches walk_req, so the rounds take W2 from 7 to 3
+    // cycles before it, one cycle later in each round. A slow write of another line keeps the
+    // slice's lowest entry busy through each round, so a write that waits on a wrong entry
+    // finishes late instead of waiting on itself.
+    task case_o6_chain();
+      addr_t      set_lines[$];
+      addr_t      line_f;
+      addr_t      slow;
+      writeback_t seen[$];
+      longint     writeback_cycle;
+      int         reads_before[$];
+      int         offset;
+      dtc_write   second;
+      tally["O6 offsets"] = 0;
+      for (int round = 0; round < 5; round++) begin
+        set_lines.delete();
+        reads_before.delete();
+        for (int tag = 1; tag <= 4; tag++) set_lines.push_back(line_addr(tag, 56 + round, 6));
+        line_f = line_addr(5, 56 + round, 6);
+        slow = line_addr(7, 45 + round, 6);
+        foreach (set_lines[i]) wr(set_lines[i], rand_line());
+        wait_idle(3000, "O6 set-up");
+        slow_line_latency[table_line1(slow)] = 700;
+        wr(slow, rand_line(), 1'b1);
+        cycles(10);
+
+        // The write-back of the evicted line reads level 1 first
+        walk_lat_min = 100;
+        walk_lat_max = 100;
+        foreach (set_lines[i]) reads_before.push_back(walk_line_reads(table_line1(set_lines[i])));
+        rd(line_f);
+        victim_seen = 0;
+        for (int wait_cycles = 0; wait_cycles < 800 && victim_seen == 0; wait_cycles++) begin
+          cycles(1);
+          foreach (set_lines[i])
+            if (victim_seen == 0 && walk_line_reads(table_line1(set_lines[i])) != reads_before[i]) begin
+              victim_seen = cycle;
+              victim_line = set_lines[i];
+            end
+        end
+        if (victim_seen == 0) begin
+          fail("O6 chain: the read of the fifth line made no write-back; the case was not reached");
+          walk_lat_min = 1;
+          walk_lat_max = 40;
+          slow_line_latency.delete(table_line1(slow));
+          break;
+        end
+
+        // R, W1 and W2 taken 35 to 44 cycles apart
+        read_at(victim_seen + 30, victim_line);
+        write_at(victim_seen + 65, victim_line, rand_line());
+        write_at(victim_seen + 105 + round, victim_line, rand_line());
+        wait_idle(3000, "O6 chain");
+        walk_lat_min = 1;
+        walk_lat_max = 40;
+        slow_line_latency.delete(table_line1(slow));
+
+        // W2 against the write-back on walk_req. The reference model checks the order of W1 and W2.
+        second = model.last_write[victim_line];
+        seen.delete();
+        if (writebacks.exists(victim_line)) seen = writebacks[victim_line];
+        writeback_cycle = -1;
+        foreach (seen[i]) if (writeback_cycle < 0 && seen[i].cycle >= victim_seen) writeback_cycle = seen[i].cycle;
+        offset = int'(second.accept_cycle - writeback_cycle);
+        if (writeback_cycle >= 0 && offset >= -7 && offset <= -3) tally["O6 offsets"] |= 1 << (offset + 7);
+      end
+      if (tally["O6 offsets"] != 'b11111)
+        fail($sformatf("O6 chain: W2 taken at offsets %05b of -7 to -3 cycles from L's write-back; the case was not reached",
+                       tally["O6 offsets"]));
+      else
+        note("case O6 chain behind a read miss: W2 taken from 7 to 3 cycles before L's write-back, 5 rounds");
+    endtask
+
     // LP_FLUSH while two remaps of dirty lines wait on a stalled sch_wr with their ways pinned.
     // The sweep must not write a pinned way back, so it stays busy until sch_wr is released.
     // Earlier remaps leave other pin ways in the entries, so a pin read from the wrong entry
@@ -2288,6 +2370,7 @@ package dtc_tb_test_pkg;
       case_mc6();
       case_chain_wake();
       case_restart_rewait();
+      case_o6_chain();
 
       final_checks("ordering");
       flush_and_check("ordering");
