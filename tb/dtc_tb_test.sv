@@ -1235,16 +1235,18 @@ package dtc_tb_test_pkg;
       wait_idle(2000, "re-wait read");
     endtask
 
-    // Victim line of the O6 chain case and the cycle its first walk read was seen
+    // Victim line of the O6 chain case, the cycle of its first walk read, and that cycle as the
+    // walk responder recorded it
     addr_t  victim_line;
     longint victim_seen;
+    longint victim_recorded;
 
     // O6 chain behind a read miss. Four dirty lines fill a set, and a read of a fifth line F evicts
     // one of them, L, whose write-back walks 100 cycles. A read R of L and a write W1 of L wait on
     // that write-back. Once it completes, R replays first and misses, and W1 restarts behind it.
     // A second write W2 of L whose begin meets R's miss in the macro stage must wait on W1, so
     // the two writes leave on sch_wr in acceptance order. That begin meets the miss when W2 is
-    // taken 5 cycles before L's write-back reaches walk_req, so the rounds take W2 from 7 to 3
+    // taken 6 cycles before L's write-back reaches walk_req, so the rounds take W2 from 8 to 4
     // cycles before it, one cycle later in each round. A slow write of another line keeps the
     // slice's lowest entry busy through each round, so a write that waits on a wrong entry
     // finishes late instead of waiting on itself.
@@ -1277,11 +1279,14 @@ package dtc_tb_test_pkg;
         rd(line_f);
         victim_seen = 0;
         for (int wait_cycles = 0; wait_cycles < 800 && victim_seen == 0; wait_cycles++) begin
+          // Sampled after the edge, once the responder has counted its reads
           cycles(1);
+          #(period_ns * 0.25);
           foreach (set_lines[i])
             if (victim_seen == 0 && walk_line_reads(table_line1(set_lines[i])) != reads_before[i]) begin
               victim_seen = cycle;
               victim_line = set_lines[i];
+              victim_recorded = walk_read_cycle(table_line1(set_lines[i]), 6);
             end
         end
         if (victim_seen == 0) begin
@@ -1301,20 +1306,25 @@ package dtc_tb_test_pkg;
         walk_lat_max = 40;
         slow_line_latency.delete(table_line1(slow));
 
-        // W2 against the write-back on walk_req. The reference model checks the order of W1 and W2.
+        // W2 against the write-back on walk_req. The responder records its cycles at the clock
+        // edge in either order with the bench's count, so the write-back is timed from the
+        // responder's own record of the level-1 read. The reference model checks the order of
+        // W1 and W2.
         second = model.last_write[victim_line];
         seen.delete();
         if (writebacks.exists(victim_line)) seen = writebacks[victim_line];
         writeback_cycle = -1;
-        foreach (seen[i]) if (writeback_cycle < 0 && seen[i].cycle >= victim_seen) writeback_cycle = seen[i].cycle;
+        foreach (seen[i])
+          if (writeback_cycle < 0 && seen[i].cycle >= victim_recorded)
+            writeback_cycle = victim_seen + seen[i].cycle - victim_recorded;
         offset = int'(second.accept_cycle - writeback_cycle);
-        if (writeback_cycle >= 0 && offset >= -7 && offset <= -3) tally["O6 offsets"] |= 1 << (offset + 7);
+        if (writeback_cycle >= 0 && offset >= -8 && offset <= -4) tally["O6 offsets"] |= 1 << (offset + 8);
       end
       if (tally["O6 offsets"] != 'b11111)
-        fail($sformatf("O6 chain: W2 taken at offsets %05b of -7 to -3 cycles from L's write-back; the case was not reached",
+        fail($sformatf("O6 chain: W2 taken at offsets %05b of -8 to -4 cycles from L's write-back; the case was not reached",
                        tally["O6 offsets"]));
       else
-        note("case O6 chain behind a read miss: W2 taken from 7 to 3 cycles before L's write-back, 5 rounds");
+        note("case O6 chain behind a read miss: W2 taken from 8 to 4 cycles before L's write-back, 5 rounds");
     endtask
 
     // LP_FLUSH while two remaps of dirty lines wait on a stalled sch_wr with their ways pinned.
