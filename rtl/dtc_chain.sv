@@ -54,7 +54,10 @@ module dtc_chain #(
       .count     (buffer_count[j])
     );
 
-    assign held[j] = buffer_count[j];
+    // Count of the cycle before, so that no far reader pulls the buffer
+    always_ff @(posedge clk) begin
+      held[j] <= buffer_count[j];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -204,6 +204,8 @@ module dtc_walker
   // each is in the port stage COLUMNS + 2 cycles after its pop at the latest.
   // The port stage then holds them in order, so the drain counts the items
   // in it at that point down to zero. Walks behind them may be waited for too.
+  // The chain's counts are a cycle late, so the credit of that cycle's pop is
+  // taken off at the start.
   typedef enum logic [1:0] {
     DRAIN_IDLE,
     DRAIN_BUFFERS,
@@ -230,7 +232,7 @@ module dtc_walker
       if (!rst_n) begin
         source_left[j] <= '0;
       end else if (drain_start) begin
-        source_left[j] <= chain_held[j];
+        source_left[j] <= chain_held[j] - HELD_W'(chain_credit[j]);
       end else if (chain_credit[j] & (source_left[j] != '0)) begin
         source_left[j] <= source_left[j] - 1'b1;
       end
