@@ -65,6 +65,61 @@ clear_route_markers
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
 set overflow [overflow_edges $congestion]
 puts "global route: $overflow gcell edges over capacity after repair"
+
+# ----------------------------------------------------------------------------
+# Hot spots: cells round each edge over capacity spread, then route again
+# ----------------------------------------------------------------------------
+# An edge that the route leaves over its adjusted capacity lies in a cluster
+# of cells denser than the spine's mean. The cells within hotspot_window of
+# it get hotspot_padding sites on either side, and are placed again.
+proc overflow_boxes {file} {
+    set boxes {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        } elseif {[regexp {bbox} $line]} {
+            close $handle
+            error "global route: unread congestion line: $line"
+        }
+    }
+    close $handle
+    return $boxes
+}
+
+proc spread_hotspots {boxes} {
+    global hotspot_window hotspot_padding
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set padded {}
+    foreach inst [[block] getInsts] {
+        if {![region_candidate $inst]} continue
+        set b [$inst getBBox]
+        set cx [expr {([$b xMin] + [$b xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$b yMin] + [$b yMax]) / 2.0 / $dbu}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$cx > $x0 - $hotspot_window && $cx < $x1 + $hotspot_window &&
+                $cy > $y0 - $hotspot_window && $cy < $y1 + $hotspot_window} {
+                lappend padded $inst
+                break
+            }
+        }
+    }
+    puts "hot spots: [llength $boxes] edges, [llength $padded] cells padded by $hotspot_padding sites"
+    set_placement_padding -instances $padded -left $hotspot_padding -right $hotspot_padding
+    detailed_placement
+    set_placement_padding -instances $padded -left 0 -right 0
+}
+
+if {$overflow} {
+    spread_hotspots [overflow_boxes $congestion]
+    estimate_parasitics -placement
+    file delete -force $congestion
+    clear_route_markers
+    global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
+    set overflow [overflow_edges $congestion]
+    puts "global route: $overflow gcell edges over capacity after the hot spots spread"
+}
 if {$overflow} { error "global route: $overflow gcell edges over capacity; see $congestion" }
 
 check_placement -verbose

@@ -78,6 +78,12 @@ set pin_layers {hor M4 ver {M5 M7}}
 # gcells over capacity, and the clock was missed by 168 ps against 58
 set place_density  0.30
 
+# Cells within this many um of a gcell edge that the global route leaves
+# over its adjusted capacity get this many sites on either side, and are
+# placed again before the route is repeated (top_grt.tcl)
+set hotspot_window  3.0
+set hotspot_padding 1
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
