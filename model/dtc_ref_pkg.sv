@@ -249,6 +249,7 @@ package dtc_ref_pkg;
     dtc_write fp_inserted[logic [40:0]];
     bit       fp_set_pfps[logic [10:0]][logic [29:0]];
     dtc_write fp_window[$];
+    dtc_write fp_writes[logic [40:0]][$];
     int       fp_hits_expected;
 
     // Reference-count updates
@@ -308,6 +309,7 @@ package dtc_ref_pkg;
       fp_inserted.delete();
       fp_set_pfps.delete();
       fp_window.delete();
+      fp_writes.delete();
       epoch_dram = dram.copy();
       epoch++;
     endfunction
@@ -434,6 +436,9 @@ package dtc_ref_pkg;
             error($sformatf("unique write tag %03h came out as a duplicate candidate", tag));
           if (ptr == 0)
             error($sformatf("write tag %03h got candidate pointer 0", tag));
+          if (!candidate_filled(ptr))
+            error($sformatf("write tag %03h was compared with line %08h before the write that fills it",
+                            tag, ptr));
           write.expect_match = storage.exists(ptr) && (storage[ptr] == write.data);
           dup_queue.push_back(write);
           candidates.push_back(write);
@@ -595,7 +600,9 @@ package dtc_ref_pkg;
     // was inserted, no FP_INVALIDATE has run since that write was accepted, and its FP set has
     // been offered at most two partial fingerprints, so no insert can have evicted it (two ways).
     // The insert is sent at retirement, before that write's sch_wr, and the margin covers its
-    // queue in the FP slice.
+    // queue in the FP slice. A hit whose line has not had its filling write comes out with a
+    // fresh pointer, so no hit is expected while a later write of the fingerprint may have
+    // inserted a line that was not yet filled at the lookup.
     localparam int FP_INSERT_MARGIN = 100;
 
     function void fp_expect(dtc_write write);
@@ -603,6 +610,7 @@ package dtc_ref_pkg;
       logic [10:0] set;
       set = write.fp[10:0];
       fp_window.push_back(write);
+      fp_writes[write.fp[40:0]].push_back(write);
       fp_set_pfps[set][write.fp[40:11]] = 1'b1;
       write.fp_set_pfps = fp_set_pfps[set].num();
       if (write.unique_write || !fp_inserted.exists(write.fp[40:0])) return;
@@ -618,6 +626,13 @@ package dtc_ref_pkg;
       if (earlier == null) return;
       foreach (invalidates[i])
         if (!(invalidates[i].done && invalidates[i].done_cycle < earlier.accept_cycle)) return;
+      foreach (fp_writes[write.fp[40:0]][i]) begin
+        dtc_write other;
+        other = fp_writes[write.fp[40:0]][i];
+        if (other.index <= earlier.index || other.index >= write.index) continue;
+        if (other.sends == 0 || (!other.first_dup && other.first_cycle + FP_INSERT_MARGIN >= write.accept_cycle))
+          return;
+      end
       fp_hits_expected++;
       if (!dup)
         error($sformatf("write tag %03h (fingerprint %016h) missed in the FP cache, where write tag %03h inserted %08h in cycle %0d and its set holds %0d partial fingerprints",
@@ -636,6 +651,16 @@ package dtc_ref_pkg;
           fp_set_pfps[fp_window[i].fp[10:0]][fp_window[i].fp[40:11]] = 1'b1;
         end
       fp_window = keep;
+    endfunction
+
+    // A candidate's line has had its filling write, and no region loaded since has given it back
+    function bit candidate_filled(ptr_t ptr);
+      dtc_fresh newest;
+      if (!fresh_by_ptr.exists(ptr) || fresh_by_ptr[ptr].size() == 0) return 1'b0;
+      newest = fresh_by_ptr[ptr][fresh_by_ptr[ptr].size() - 1];
+      foreach (regions[i])
+        if (ptr >= regions[i].base && ptr < regions[i].limit && regions[i].cycle > newest.cycle) return 1'b0;
+      return 1'b1;
     endfunction
 
     // 0: no record yet, 1: legal, 2: only records older than a finished FP_INVALIDATE

@@ -527,13 +527,17 @@ package dtc_tb_test_pkg;
     // Cases: fingerprints
     // ========================================================================
 
-    // Second review, case 1: four candidates whose lines wait on 200-cycle walks, so their first
-    // writes have not reached the data path when the candidates are compared; a write and reads
-    // of each candidate's line follow before the re-send
+    // Second review, case 1: four writes whose lines wait on 200-cycle walks insert their fresh
+    // pointers, and the same data follows on cached lines before those lines are filled. No
+    // candidate may be compared before its line's filling write, so each later write takes a
+    // fresh pointer of its own. A write and reads of each line follow. Failed compares and
+    // their re-sends come from the fingerprint collisions of test=fp.
     task case_sr1(addr_t lines[$]);
       line_t data[4];
-      int    mismatches;
-      mismatches = model.mismatches;
+      dtc_write first;
+      dtc_write later;
+      tally["SR-1 early"] = 0;
+      tally["SR-1 fresh"] = 0;
       for (int i = 0; i < 4; i++) begin
         model.map_line(line_addr(9 + i, 100 + i, i), 32'h0);
         data[i] = rand_line();
@@ -550,10 +554,86 @@ package dtc_tb_test_pkg;
       end
       wait_idle(3000, "SR-1");
       for (int i = 0; i < 4; i++) slow_line_latency.delete(table_line1(line_addr(9 + i, 100 + i, i)));
-      if (model.mismatches - mismatches < 1)
-        fail("SR-1: no compare failed on a candidate whose line was not yet written; the case was not reached");
-      note($sformatf("case SR-1: %0d of 4 candidates of unwritten lines failed their compare",
-                     model.mismatches - mismatches));
+      for (int i = 0; i < 4; i++) begin
+        first = model.last_write[line_addr(9 + i, 100 + i, i)];
+        later = model.last_write[lines[96 + i]].prev;
+        if (later == null || later.data != data[i]) continue;
+        if (later.first_cycle < first.first_cycle) tally["SR-1 early"]++;
+        if (!later.first_dup) tally["SR-1 fresh"]++;
+      end
+      if (tally["SR-1 early"] == 0)
+        fail("SR-1: no copy left before the write that fills its line; the case was not reached");
+      if (tally["SR-1 fresh"] != tally["SR-1 early"])
+        fail($sformatf("SR-1: %0d of %0d copies that left before their line was filled took fresh pointers",
+                       tally["SR-1 fresh"], tally["SR-1 early"]));
+      note($sformatf("case SR-1: %0d of 4 copies left before the line they match was filled, %0d with fresh pointers",
+                     tally["SR-1 early"], tally["SR-1 fresh"]));
+    endtask
+
+    // A freed line P, which still holds bytes O, is given back in a new region after
+    // FP_INVALIDATE. Write A of bytes D, with the fingerprint of O, to an uncached line X takes P
+    // and waits for two 250-cycle walks. Write B of O to a cached line Y follows 60 cycles later
+    // and finds P in the FP cache. B must not be compared with P before A has filled it, so Y
+    // must end on a line that holds O.
+    localparam ptr_t FRESH_BASE = REGION_BASE + 32'h0600_0000;
+
+    task case_fresh_line(addr_t lines[$]);
+      addr_t line_x;
+      addr_t line_y;
+      addr_t line_z;
+      line_t bytes_o;
+      line_t bytes_d;
+      ptr_t  line_p;
+      ptr_t  line_q;
+      dtc_write write_a;
+      dtc_write write_b;
+      line_x = line_addr(13, 110, 5);
+      line_y = lines[130];
+      line_z = lines[131];
+      model.map_line(line_x, 32'h0);
+      bytes_o = rand_line();
+      bytes_d = crc_collision(bytes_o, rand_range(0, 447));
+      wait_idle(3000, "fresh line set-up");
+
+      // P takes O, then Z moves on and P is freed
+      load_region(FRESH_BASE, FRESH_BASE + 32'h100);
+      wr(line_z, bytes_o);
+      wait_idle(3000, "fresh line first use");
+      line_p = model.last_write[line_z].final_ptr;
+      if (line_p != FRESH_BASE)
+        fail($sformatf("fresh line: Z took %08h, expected the region base %08h", line_p, FRESH_BASE));
+      load_region(FRESH_BASE + 32'h1000, FRESH_BASE + 32'h1100);
+      wr(line_z, rand_line());
+      rd(line_y);
+      wait_idle(3000, "fresh line free");
+      fp_invalidate("fresh line");
+      load_region(line_p, line_p + 32'h100);
+
+      fixed_walk(line_x, 250);
+      wr(line_x, bytes_d);
+      cycles(60);
+      wr(line_y, bytes_o);
+      wait_idle(3000, "fresh line writes");
+      free_walk(line_x);
+      rd(line_y);
+      rd(line_x);
+      wait_idle(3000, "fresh line reads");
+
+      write_a = model.last_write[line_x];
+      write_b = model.last_write[line_y];
+      if (write_a.final_ptr != line_p || write_a.first_dup)
+        fail($sformatf("fresh line: X ended on %08h dup %0b, expected the given-back line %08h; the case was not reached",
+                       write_a.final_ptr, write_a.first_dup, line_p));
+      if (write_b.first_cycle > write_a.first_cycle)
+        fail("fresh line: Y's write left after X's; the case was not reached");
+      line_q = model.current_ptr(line_y);
+      if (!model.storage.exists(line_q) || model.storage[line_q] != bytes_o)
+        fail($sformatf("fresh line: Y names %08h, which holds other bytes than the host wrote (write tag %03h, dup %0b)",
+                       line_q, write_b.tag, write_b.first_dup));
+      else
+        note($sformatf("case fresh line: Y's write left %0d cycles before X filled %08h and took %08h dup %0b",
+                       write_a.first_cycle - write_b.first_cycle, line_p, line_q, write_b.first_dup));
+      load_region(REGION_BASE + 32'h0700_0000, REGION_BASE + 32'h0710_0000);
     endtask
 
     // MC-2: FP_INVALIDATE written once 8, and in the second round 20, of a burst of 32 new
@@ -2155,6 +2235,7 @@ package dtc_tb_test_pkg;
       case_queued_inserts(lines);
       case_fp_ways(lines);
       case_alloc_short(lines);
+      case_fresh_line(lines);
       note($sformatf("%0d candidates, %0d failed compares, %0d re-sends in all",
                      model.dup_sends, model.mismatches, model.resends));
       final_checks("fp");
