@@ -68,6 +68,8 @@ module dtc_egress
   output logic                accepted_valid,
   output logic [SLICE_W-1:0]  accepted_slice,
   output logic [ENTRY_W-1:0]  accepted_entry,
+  output logic [PTR_W-1:0]    accepted_ptr,
+  output logic                accepted_dup,
   output logic                compare_valid,
   output logic [SLICE_W-1:0]  compare_slice,
   output logic [ENTRY_W-1:0]  compare_entry,
@@ -469,6 +471,8 @@ module dtc_egress
   always_ff @(posedge clk) begin
     accepted_slice <= write_port_slice;
     accepted_entry <= write_port_entry;
+    accepted_ptr   <= sch_wr_ptr;
+    accepted_dup   <= sch_wr_dup;
   end
 
   // ==========================================================================

@@ -36,6 +36,11 @@ module dtc_rob
   input  logic [PTR_W-1:0]    alloc_ptr,
   output logic                alloc_take,
 
+  // Write-accepted notice from the egress
+  input  logic                filled_valid,
+  input  logic [PTR_W-1:0]    filled_ptr,
+  input  logic                filled_dup,
+
   // Remap complete and FP insert to the router
   output logic                complete_send,
   output logic [SLICE_W-1:0]  complete_slice,
@@ -184,6 +189,9 @@ module dtc_rob
   logic                head_hit;
   route_t              head_route;
   logic [SHARED_W-1:0] head_shared;
+  logic                head_unfilled;
+  logic                unfilled_match;
+  logic                candidate_used;
 
   assign load_index = load_seq[INDEX_W-1:0];
   assign load       = (!head_valid | retire) & result_valid[load_index];
@@ -212,26 +220,109 @@ module dtc_rob
 
   always_ff @(posedge clk) begin
     if (load) begin
-      head_seq    <= load_seq;
-      head_hit    <= hit[load_index];
-      head_route  <= route[load_index];
-      head_shared <= shared[load_index];
+      head_seq      <= load_seq;
+      head_hit      <= hit[load_index];
+      head_route    <= route[load_index];
+      head_shared   <= shared[load_index];
+      head_unfilled <= unfilled_match;
+    end
+  end
+
+  // ==========================================================================
+  // Lines not yet filled
+  // ==========================================================================
+  // Each inserted pointer is kept until the translated write that fills its
+  // line has been taken on sch_wr. A hit on a kept pointer retires as a miss
+  // without an insert, because the data path would compare the write with
+  // the line's earlier bytes. Places freed after the head loaded are not
+  // seen by it, which only turns a few more hits into misses.
+  localparam int FILL_PLACES  = 32;
+  localparam int FILL_COUNT_W = $clog2(FILL_PLACES + 1);
+
+  logic [FILL_PLACES-1:0]  fill_valid;
+  logic [PTR_W-1:0]        fill_ptr [FILL_PLACES];
+  logic [FILL_PLACES-1:0]  fill_hit;
+  logic [FILL_PLACES-1:0]  fill_done;
+  logic [FILL_PLACES-1:0]  fill_free;
+  logic [FILL_PLACES-1:0]  fill_take;
+  logic [FILL_COUNT_W-1:0] fill_count;
+  logic                    fill_room;
+  logic                    add_valid;
+  logic [PTR_W-1:0]        add_ptr;
+  logic                    notice_valid;
+  logic [PTR_W-1:0]        notice_ptr;
+  logic                    notice_found;
+
+  // Insert and notice registers in the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid    <= 1'b0;
+      notice_valid <= 1'b0;
+    end else begin
+      add_valid    <= fpinsert_send;
+      notice_valid <= filled_valid & !filled_dup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_ptr    <= alloc_ptr;
+    notice_ptr <= filled_ptr;
+  end
+
+  for (genvar p = 0; p < FILL_PLACES; p++) begin : g_fill
+    assign fill_hit[p]  = fill_valid[p] & (fill_ptr[p] == shared[load_index][PTR_W-1:0]);
+    assign fill_done[p] = notice_valid & fill_valid[p] & (fill_ptr[p] == notice_ptr);
+  end
+
+  // Lowest free place
+  assign fill_free = ~fill_valid & (fill_valid + 1'b1);
+  assign fill_take = add_valid ? fill_free : '0;
+
+  assign unfilled_match = hit[load_index] & (fill_hit != '0);
+  assign notice_found   = fill_done != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      fill_count <= '0;
+      fill_room  <= 1'b1;
+    end else begin
+      fill_valid <= (fill_valid & ~fill_done) | fill_take;
+      fill_count <= fill_count + FILL_COUNT_W'(fpinsert_send) - FILL_COUNT_W'(notice_found);
+      fill_room  <= (fill_count + FILL_COUNT_W'(fpinsert_send) - FILL_COUNT_W'(notice_found)) < FILL_COUNT_W'(FILL_PLACES);
+    end
+  end
+
+  for (genvar p = 0; p < FILL_PLACES; p++) begin : g_fill_ptr
+    logic place_clk;
+
+    dtc_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (fill_take[p]),
+      .test_enable (scan_en),
+      .gclk        (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      fill_ptr[p] <= add_ptr;
     end
   end
 
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  assign retire = head_valid & complete_ok[head_route.lp_slice] &
-                  (head_hit | (fpinsert_ok[head_route.fp_slice] & alloc_ready));
+  assign candidate_used = head_hit & !head_unfilled;
 
-  assign alloc_take     = retire & !head_hit;
+  assign retire = head_valid & complete_ok[head_route.lp_slice] &
+                  (candidate_used | (alloc_ready & (head_hit | (fpinsert_ok[head_route.fp_slice] & fill_room))));
+
+  assign alloc_take     = retire & !candidate_used;
 
   assign complete_send  = retire;
   assign complete_slice = head_route.lp_slice;
   assign complete_seq   = head_seq;
-  assign complete_ptr   = head_hit ? head_shared[PTR_W-1:0] : alloc_ptr;
-  assign complete_dup   = head_hit;
+  assign complete_ptr   = candidate_used ? head_shared[PTR_W-1:0] : alloc_ptr;
+  assign complete_dup   = candidate_used;
 
   assign fpinsert_send  = retire & !head_hit;
   assign fpinsert_slice = head_route.fp_slice;
@@ -257,6 +348,9 @@ module dtc_rob
       assert (!(retire & (head_seq != retire_seq))) else $error("reorder buffer retired out of order");
       assert (!(head_valid & (head_seq != retire_seq))) else $error("reorder buffer head lost its place");
       assert (!(complete_send & !complete_dup & (complete_ptr == '0))) else $error("pointer 0 handed out");
+      assert ($onehot0(fill_done)) else $error("unfilled pointer %08h kept in two places", notice_ptr);
+      assert (!(add_valid & (fill_valid == '1))) else $error("unfilled pointer with no free place");
+      assert (fill_count <= FILL_COUNT_W'(FILL_PLACES)) else $error("unfilled pointer count overflow");
     end
   end
 

@@ -300,6 +300,8 @@ module dtc_top
   logic                accepted_valid;
   logic [SLICE_W-1:0]  accepted_slice;
   logic [ENTRY_W-1:0]  accepted_entry;
+  logic [PTR_W-1:0]    accepted_ptr;
+  logic                accepted_dup;
   logic                compare_valid;
   logic [SLICE_W-1:0]  compare_slice;
   logic [ENTRY_W-1:0]  compare_entry;
@@ -538,6 +540,9 @@ module dtc_top
     .alloc_ready    (alloc_compare_take ? alloc_has_two : alloc_has_one),
     .alloc_ptr      (alloc_rob_ptr),
     .alloc_take     (alloc_rob_take),
+    .filled_valid   (accepted_valid),
+    .filled_ptr     (accepted_ptr),
+    .filled_dup     (accepted_dup),
     .complete_send  (complete_send),
     .complete_slice (complete_slice),
     .complete_seq   (complete_seq),
@@ -710,6 +715,8 @@ module dtc_top
     .accepted_valid   (accepted_valid),
     .accepted_slice   (accepted_slice),
     .accepted_entry   (accepted_entry),
+    .accepted_ptr     (accepted_ptr),
+    .accepted_dup     (accepted_dup),
     .compare_valid    (compare_valid),
     .compare_slice    (compare_slice),
     .compare_entry    (compare_entry),
