@@ -601,8 +601,9 @@ package dtc_ref_pkg;
     // been offered at most two partial fingerprints, so no insert can have evicted it (two ways).
     // The insert is sent at retirement, before that write's sch_wr, and the margin covers its
     // queue in the FP slice. A hit whose line has not had its filling write comes out with a
-    // fresh pointer, so no hit is expected while a later write of the fingerprint may have
-    // inserted a line that was not yet filled at the lookup.
+    // fresh pointer that is not inserted, so the cache may still hold any earlier write's line,
+    // and no hit is expected while an earlier write of the fingerprint was unsent or sent with
+    // a fresh pointer within the margin.
     localparam int FP_INSERT_MARGIN = 100;
 
     function void fp_expect(dtc_write write);
@@ -629,7 +630,7 @@ package dtc_ref_pkg;
       foreach (fp_writes[write.fp[40:0]][i]) begin
         dtc_write other;
         other = fp_writes[write.fp[40:0]][i];
-        if (other.index <= earlier.index || other.index >= write.index) continue;
+        if (other.index >= write.index) continue;
         if (other.sends == 0 || (!other.first_dup && other.first_cycle + FP_INSERT_MARGIN >= write.accept_cycle))
           return;
       end
