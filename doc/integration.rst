@@ -217,6 +217,8 @@ The data path holds the write lines, writes them to storage and confirms duplica
 - Set tl_wr_unique for a write that must not take an existing line. Its line is inserted, so later writes of the same bytes may share it.
 - Share the core reset and drop the compare results that it owes. A result owed from before a reset, returned after the next dup write, would otherwise be taken as that write's answer.
 
+The block sends a candidate only for a line whose filling write has been taken on sch_wr, so each compare is made with the bytes of the line's current use, also for a line given back after FP_INVALIDATE (section 10).
+
 sch_cmp_ready is high only while a result is owed, from the first write of 1 to CTRL.ENABLE after a core reset until the next core reset. Each dup write holds its MSHR entry and a pointer reservation until its result arrives, so slow results reduce the write rate.
 
 The reference-count keeper applies every sch_rc update. Updates of different lines are not ordered, so a count may reach 0 and then rise again. A line with a count of 0 must therefore be returned to use only through software, which gives it back in a new region after FP_INVALIDATE.
@@ -231,9 +233,9 @@ After a core reset, software starts the block with the following sequence.
 3. Write ALLOC_BASE and then ALLOC_LIMIT, which loads the region.
 4. Write CTRL with ENABLE set.
 
-Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0.
+Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0. FP_INV_BUSY does not wait for writes that wait for a pointer, so the command can be written while the region is exhausted, and those writes finish once the next region is given.
 
-To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
+To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req, so a core reset after that loses none of them. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
 
 11 Open items
 =============

@@ -275,7 +275,7 @@ A read returns the line's pointer as of the read's acceptance, counting every wr
 4.3 Writes
 ----------
 
-The old pointer of a write is the line's pointer after every earlier write to the line. The new pointer is the FP candidate when the fingerprint hits (dup high), or a fresh pointer from the allocator when it misses or the write is unique (dup low). After an FP miss or a unique write the fresh pointer is inserted into the FP cache under the write's fingerprint. The write then gives the following outputs.
+The old pointer of a write is the line's pointer after every earlier write to the line. The new pointer is the FP candidate when the fingerprint hits (dup high). It is a fresh pointer from the allocator (dup low) when the fingerprint misses, when the write is unique, when the candidate's line has not yet been filled, or when FP_INVALIDATE dropped the candidate (section 6.3). A candidate's line is filled by the write that took the pointer fresh, and the candidate is used only after that write's sch_wr handshake. After an FP miss or a unique write the fresh pointer is inserted into the FP cache under the write's fingerprint. A fresh pointer that replaces a candidate is not inserted. The write then gives the following outputs.
 
 - One translated write on sch_wr {ptr = new, tag, dup}.
 - One reference-count update on sch_rc {inc new, dec old}. The decrement is dropped when old is 0. Both halves are dropped when new equals old, and then no update is sent.
@@ -294,7 +294,7 @@ Reads of the line and later writes to it wait until the write's last sch_wr hand
 4.5 Allocator
 -------------
 
-The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state, and from a core reset until a region is loaded. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region.
+The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state, and from a core reset until a region is loaded. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region. FP_INV_BUSY does not wait for these writes, so software can write CMD.FP_INVALIDATE and then give the next region (section 6.3).
 
 4.6 Latency and throughput
 --------------------------
@@ -404,7 +404,9 @@ The following table gives the fields of each register.
 | STATUS       | 0      | INIT_DONE      | RO       | The initialization sweep has         |
 |              |        |                |          | finished.                            |
 +--------------+--------+----------------+----------+--------------------------------------+
-| STATUS       | 1      | LP_FLUSH_BUSY  | RO       | LP_FLUSH is running.                 |
+| STATUS       | 1      | LP_FLUSH_BUSY  | RO       | LP_FLUSH is running. Falls once      |
+|              |        |                |          | every walk write of the flush has    |
+|              |        |                |          | been taken on walk_req.              |
 +--------------+--------+----------------+----------+--------------------------------------+
 | STATUS       | 2      | FP_INV_BUSY    | RO       | FP_INVALIDATE is running.            |
 +--------------+--------+----------------+----------+--------------------------------------+
@@ -461,6 +463,8 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 +------------------+--------------------------------------------------------------+
 | ALLOC_NEXT, ID   | None, without an error.                                      |
 +------------------+--------------------------------------------------------------+
+
+LP_FLUSH_BUSY falls once every slice has swept its sets and every walk request that the block held when the last slice finished, which includes every write-back of the flush, has been taken on walk_req. FP_INV_BUSY falls once the FP caches are cleared and every write accepted before then has left the reorder buffer, or earlier once the oldest of those writes waits for a pointer that the allocator cannot give. A write of those that leaves the reorder buffer after FP_INV_BUSY has fallen uses no FP candidate. A hit among them takes a fresh pointer, is sent with dup low and is not inserted into the FP cache.
 
 The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
 
@@ -566,9 +570,12 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       | the compare result             | 0, and its sch_wr follows the first write's   |
 |       |                                | last sch_wr.                                  |
 +-------+--------------------------------+-----------------------------------------------+
-| O8    | Two writes with one            | Both may miss and take fresh lines, and both  |
-|       | fingerprint in flight          | may be inserted. The mapping is correct, and  |
-|       |                                | the duplicate is not found.                   |
+| O8    | Two writes with one            | Both may take fresh lines, and both may be    |
+|       | fingerprint in flight          | inserted. The later write is never sent as a  |
+|       |                                | duplicate of the earlier write's line before  |
+|       |                                | the earlier write's sch_wr handshake. The     |
+|       |                                | mapping is correct, and the duplicate may not |
+|       |                                | be found.                                     |
 +-------+--------------------------------+-----------------------------------------------+
 | O9    | Writes to different lines      | The order of their sch_wr handshakes is free, |
 |       |                                | and so is the order of their sch_rc updates.  |
@@ -625,7 +632,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O20   | FP lookup racing FP_INVALIDATE | A candidate read before its set was cleared   |
 |       |                                | may be used until FP_INV_BUSY falls. After    |
 |       |                                | that no candidate older than the command is   |
-|       |                                | returned.                                     |
+|       |                                | returned. A write accepted before the FP      |
+|       |                                | caches were cleared whose candidate is still  |
+|       |                                | unused when FP_INV_BUSY falls takes a fresh   |
+|       |                                | pointer instead.                              |
 +-------+--------------------------------+-----------------------------------------------+
 | O21   | FP insert racing FP_INVALIDATE | An insert sent before the CMD write is        |
 |       |                                | applied before the clear and is cleared. An   |
@@ -703,6 +713,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 | O39   | Read waiting for a free cycle  | tl_rd_ready falls for one cycle, at most once |
 |       | of sch_rd after 64 or more     | in 12 cycles, while such a read waits.        |
 |       | later reads were accepted      |                                               |
++-------+--------------------------------+-----------------------------------------------+
+| O40   | Write whose FP candidate names | The write takes a fresh pointer with dup low, |
+|       | a line whose filling write has | which is not inserted. No write is compared   |
+|       | not been taken on sch_wr       | with a line before the write that fills it.   |
 +-------+--------------------------------+-----------------------------------------------+
 
 9 Slice boundary channels

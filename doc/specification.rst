@@ -86,7 +86,9 @@ The top contains the units in the following table. The block column names the fl
 |                  |                |         | relay, and the done and ready relays     |
 +------------------+----------------+---------+------------------------------------------+
 | u_rob            | dtc_rob        | spine   | 32-entry reorder buffer of FP results,   |
-|                  |                |         | indexed by seq[4:0]                      |
+|                  |                |         | indexed by seq[4:0], and 32 places for   |
+|                  |                |         | the pointers of inserted lines not yet   |
+|                  |                |         | filled (section 3.9)                     |
 +------------------+----------------+---------+------------------------------------------+
 | u_alloc          | dtc_alloc      | spine   | Pointer allocator with reservation       |
 |                  |                |         | (section 3.9)                            |
@@ -200,7 +202,7 @@ The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_vali
 
 A write is accepted in cycle 0 and given its seq. tl_wr_data goes straight from the port into the hash, whose first XOR levels sit before its first register stage, so the line is never held in a register. The fingerprint is valid in cycle 3 and waits in the FP queue. The write itself waits in the write queue and leaves the ingress as a remap-begin to its LP slice when that slice has a begin credit and every read accepted before it has left (section 3.8). The FP lookup leaves the FP queue only after its write's remap-begin has left, at least one cycle later, and only with an FP lookup credit of the FP slice. A unique write skips the lookup and enters the reorder buffer as a miss.
 
-FP results return on two chains, the west half from columns 0 and 1 and the east half from columns 3 and 2, into two write ports of the reorder buffer. The oldest entry is copied into a head register and retires in seq order once its LP slice has a complete credit and, for a miss or a unique write, the FP slice has an insert credit and the allocator has a pointer. Retirement sends rq_complete {seq, pointer, dup}. A hit sends its candidate with dup set. A miss or a unique write sends a fresh pointer with dup clear and also sends rq_fpinsert of that pointer under the write's fingerprint.
+FP results return on two chains, the west half from columns 0 and 1 and the east half from columns 3 and 2, into two write ports of the reorder buffer. The oldest entry is copied into a head register and retires in seq order once its LP slice has a complete credit and, for every write that takes a fresh pointer, the allocator has a pointer. A miss or a unique write also needs an FP insert credit and a free place for its pointer (section 3.9). Retirement sends rq_complete {seq, pointer, dup}. A hit sends its candidate with dup set. A miss or a unique write sends a fresh pointer with dup clear and also sends rq_fpinsert of that pointer under the write's fingerprint. A hit whose candidate line is not yet filled (section 3.9), or whose candidate FP_INVALIDATE has dropped (section 3.6), sends a fresh pointer with dup clear and no insert.
 
 The LP slice finds the entry by seq and parks the remap-complete there until the old pointer is known, then applies it (section 4.4). Applying writes the LP entry dirty with the new pointer and sends rs_write, with rs_refcnt in the same cycle. A write that has an update needs a credit on both channels. The entry completes on rq_accepted when dup is clear, or on a compare match when dup is set.
 
@@ -209,7 +211,7 @@ tl_wr_ready is registered. It falls when, counting the handshake of the cycle, o
 3.3 Duplicate compare
 ---------------------
 
-On every sch_wr handshake the egress registers a write-accepted notice {slice, entry}. It passes a relay register in the spine and the column tap, so the slice sees rq_accepted 3 cycles after the handshake. A handshake with dup set also pushes {slice, entry} into the compare queue, which has 16 places. A dup write enters the sch_wr port register only while fewer than 16 results are owed, counting the write already in the port register. A further dup write, and every translated write behind it, waits in the port stage until a result is taken.
+On every sch_wr handshake the egress registers a write-accepted notice {slice, entry, pointer, dup}. It passes a relay register in the spine and the column tap, so the slice sees rq_accepted 3 cycles after the handshake. The reorder buffer registers the pointer and dup of the notice in the spine one cycle after the egress (section 3.9). A handshake with dup set also pushes {slice, entry} into the compare queue, which has 16 places. A dup write enters the sch_wr port register only while fewer than 16 results are owed, counting the write already in the port register. A further dup write, and every translated write behind it, waits in the port stage until a result is taken.
 
 sch_cmp_ready is registered and is high only while a result is owed, the compare relay in the spine has a place (4 places) and ENABLE has been set since the last core reset (section 3.7). Each sch_cmp handshake pops the compare queue into a register and then into the relay. A failed compare takes its fresh pointer from the allocator at the head of the relay and leaves for the slice as rq_compare {entry, match, pointer}. The compare path is at least one cycle longer than the notice path, so a slice sees rq_accepted before rq_compare of the same write.
 
@@ -228,7 +230,9 @@ A dirty victim is written back by the entry that installed over it, once that en
 3.6 Commands
 ------------
 
-LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls when every slice has reported done. STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer, so no FP result read before a clear is still unused. The slice's part of each command is given in sections 4.7 and 4.8.
+LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls once every slice has reported done and the walker has sent on walk_req every walk that it held when the last done arrived, which includes every write-back of the flush. The walker counts down the walks held in each source buffer, waits four cycles for the column stages and the forming register, and then counts down the items then in the walk_req port stage. The chain registers the buffer counts that the walker reads, so the walker takes off the walk popped in the cycle of the count. A pending FP_INVALIDATE is sent only after the walker is done.
+
+STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer. It falls earlier in the first cycle in which the oldest of those writes needs a fresh pointer and the allocator has none to give, because no region can be loaded while FP_INV_BUSY is 1. The writes of those that retire later drop their FP candidate. A hit then takes a fresh pointer, is completed with dup clear and makes no FP insert. No FP result read before a clear is therefore used after FP_INV_BUSY falls. The slice's part of each command is given in sections 4.7 and 4.8.
 
 3.7 Initialization
 ------------------
@@ -246,6 +250,8 @@ Reads are counted in epochs of 32 read numbers until they leave the merge, so th
 --------------------------------
 
 The reorder buffer takes the write's description from the FP queue and the FP result from either chain into the entry seq[4:0]. At most 32 writes lie between acceptance and retirement, so an entry is never written twice.
+
+The reorder buffer keeps the pointer of every FP insert in one of 32 places until the write that fills its line has been taken on sch_wr. A place is freed when the write-accepted notice of a write sent with dup clear and that pointer reaches the spine, 2 cycles after the handshake. A miss or a unique write retires only while a place is free. When an entry is copied into the head register, its candidate is compared with the places. A hit whose candidate is kept takes a fresh pointer with dup clear and sends no FP insert, so it needs neither an insert credit nor a place. The data path therefore never compares a write with a line before the write that fills it has been taken on sch_wr. A place freed while the head waits is not seen by the head, which can only make a hit take a fresh pointer that it did not need.
 
 The allocator keeps next, the number of pointers left, the reservation and the slack, which is the pointers left minus the reservation. The reservation counts accepted writes without a pointer and dup writes that wait for their compare result. The allocator hands out up to two pointers a cycle, to the compare relay first and then to the reorder buffer. Acceptances reach it one cycle late, and the ingress adds them back in, so the limit of section 3.2 is exact. Compare results reach it 2 to 3 cycles late, which only keeps tl_wr_ready low a little longer. STATUS.ALLOC_LOW is slack <= 0, and it reads 1 after a core reset until a region is loaded. A region load with fewer pointers than the reservation leaves accepted writes waiting, because no pointer at or beyond the limit is handed out.
 
@@ -295,6 +301,12 @@ The following table gives the buffers of the top and the reason for each depth.
 |                          |                   | hash stages included                 |
 +--------------------------+-------------------+--------------------------------------+
 | Reorder buffer           | 32                | Indexed by seq[4:0]                  |
++--------------------------+-------------------+--------------------------------------+
+| Places of unfilled lines | 32                | Pointers between their FP insert and |
+|                          |                   | the sch_wr handshake of their        |
+|                          |                   | filling write. test=workload used    |
+|                          |                   | 18, and 16 places lowered its write  |
+|                          |                   | rate to 986 per 1,000 cycles.        |
 +--------------------------+-------------------+--------------------------------------+
 | Translated-read buffer,  | READ_CREDITS (5)  | One place per credit                 |
 | per slice                |                   |                                      |
@@ -395,11 +407,11 @@ In its arrival cycle the 37-bit key of the read candidate is compared with the k
 4.4 Remap begins, starts and chains
 -----------------------------------
 
-A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
+A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, or a read of its line that misses in the macro stage, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
 
 Allocating without the LP read keeps the arrival cycle of a same-slice read free. When the begin read the LP on arrival, a read behind a same-cycle begin in its half waited 8 cycles (13 cycles instead of 4 in the slice-level testbench).
 
-Waiting remaps of one line form a chain. A new begin waits on the youngest waiting remap of its line, else on the active entry of the line or on the entry that holds it as a victim. Each entry keeps one successor flag for its key and one for its victim key. When an entry completes or hands over, its direct successor on its key is woken and goes through the restart register again. A successor on the victim key is woken only when the write-back completes. A release is seen in its own cycle and in the next, so an entry that starts to wait on a target in the cycle the target releases is still woken.
+Waiting remaps of one line form a chain. A new begin waits on the youngest waiting remap of its line, else on the active entry of the line, which includes a read of the line that misses in the macro stage in the begin's cycle, or on the entry that holds it as a victim. Each entry keeps one successor flag for its key and one for its victim key. When an entry completes or hands over, its direct successor on its key is woken and goes through the restart register again. A successor on the victim key is woken only when the write-back completes. A release is seen in its own cycle and in the next, so an entry that starts to wait on a target in the cycle the target releases is still woken.
 
 A start whose LP read hits pins the way and takes the old pointer. A miss walks the table for the old pointer and installs nothing yet. Remap-completes arrive in seq order for each slice and are matched to their entry by seq. A complete whose begin has not allocated waits at the head of its queue. Once the complete is parked and the old pointer is known, a remap that hit writes its pinned way and one that missed installs its line (section 4.6), both dirty with the new pointer.
 
@@ -422,16 +434,16 @@ When an entry's own work is done (a fill's rs_read is sent, a remap's write is a
 4.7 Flush
 ---------
 
-LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. The slice reports done when the sweep is over and all its write-backs have sent their walk writes.
+LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. The slice reports done when the sweep is over and all its write-backs have sent their walk writes to the walker. LP_FLUSH_BUSY falls later, once the walker has sent them on walk_req (section 3.6).
 
 A remap-begin that arrives in the flush's macro-stage cycle does not see the new write-back entry. It starts only through the restart register, which waits while the flush holds the lane, and its start compare then finds the write-back entry and waits on it. A read of the line in that cycle hits, because the line is still in the set.
 
 4.8 FP pipeline
 ---------------
 
-The FP macros serve one access per cycle. Lookups and inserts alternate when both wait. A lookup reads both ways of its set, compares the partial fingerprint with the valid ways and issues only with room in the 4-deep result queue. Results leave in lookup arrival order with FP result credits. An insert reads its set, then writes the way that holds the same partial fingerprint, else an invalid way, else a pseudo-random way, and no other FP access runs between the read and the write. While lookups also wait, each insert takes 4 cycles (its read, its macro stage, its write and one lookup), and at most 7 inserts are ahead of it, because FPINSERT_CREDITS is 8. Outside FP_INVALIDATE an insert therefore issues within 4 + 4 x 7 = 32 cycles after it reaches the slice and is written 2 cycles later, so a lookup that reaches the slice 34 or more cycles after the insert reads it. The insert is sent at its write's retirement and reaches the slice before that write's sch_wr handshake, so the lookup of a write accepted 34 or more cycles after the handshake reads it.
+The FP macros serve one access per cycle. Lookups and inserts alternate when both wait. A lookup reads both ways of its set, compares the partial fingerprint with the valid ways and issues only with room in the 4-deep result queue. Results leave in lookup arrival order with FP result credits. An insert reads its set, then writes the way that holds the same partial fingerprint, else an invalid way, else a pseudo-random way, and no other FP access runs between the read and the write. While lookups also wait, each insert takes 4 cycles (its read, its macro stage, its write and one lookup), and at most 7 inserts are ahead of it, because FPINSERT_CREDITS is 8. Outside FP_INVALIDATE an insert therefore issues within 4 + 4 x 7 = 32 cycles after it reaches the slice and is written 2 cycles later, so a lookup that reaches the slice 34 or more cycles after the insert reads it. The insert is sent at its write's retirement and reaches the slice before that write's sch_wr handshake, so the lookup of a write accepted 34 or more cycles after the handshake reads it. An insert is therefore written before its line is filled, and a lookup can return a line that is not yet filled. The reorder buffer does not use such a candidate (section 3.9). The place of the pointer is freed 2 cycles after the filling write's handshake, so a write accepted 34 or more cycles after it uses the candidate, unless FP_INVALIDATE drops it (section 3.6).
 
-FP_INVALIDATE first writes the inserts that were queued when the command arrived, while lookups go on. Inserts that arrive later wait. It then clears the 128 words of all four macros, with no lookups, waits until the result queue is empty and pulses rs_done. The top sends the command only after the CMD write, so every insert sent before the CMD write is in the slice's queue when the command arrives and is cleared.
+FP_INVALIDATE first writes the inserts that were queued when the command arrived, while lookups go on. Inserts that arrive later wait. It then clears the 128 words of all four macros, with no lookups, waits until the result queue is empty and pulses rs_done. The top sends the command only after the CMD write, so every insert sent before the CMD write is in the slice's queue when the command arrives and is cleared. The top ends the command as section 3.6 gives.
 
 4.9 Order across the two channels
 ---------------------------------
@@ -449,6 +461,7 @@ Every wait in the slice ends for one of the following reasons.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - No apply waits for replays (section 4.5).
 - The allocator closes tl_wr_ready before an accepted write could wait for a pointer.
+- A miss or a unique write that waits for a place of an unfilled line waits only for writes that have retired, whose sch_wr handshakes need no later retirement.
 - A dup write enters sch_wr only with a place in the compare queue, so every result can be taken.
 
 The data path must return every compare result, the walk responder must answer every walk read, and the outputs must be drained. Clearing ENABLE does not stop the walk responses or the compare results (section 3.7).
