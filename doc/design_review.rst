@@ -5,7 +5,7 @@ Kokshetau-DTC design review
 1 Findings
 ==========
 
-The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-8 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
+The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-8 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). Cases RF-1 to RF-5 were found on release 1.4, RF-1 to RF-4 by directed runs at the ports of dtc_top. They are the O6 chain behind a read miss (RF-1), the fresh line named before its fill (RF-2), LP_FLUSH_BUSY falling before the walk writes are taken (RF-3), FP_INVALIDATE hanging while writes wait for a region (RF-4) and the reset synchronizer's scan_mode term (RF-5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
 
 The status of each case is one of those in the following table.
 
@@ -22,7 +22,7 @@ The status of each case is one of those in the following table.
 | not built yet  | The part that the case concerns is not yet built.            |
 +----------------+--------------------------------------------------------------+
 
-The twelve testbench runs (test=NAME) pass on commit 968177d, the RTL freeze, in the simulator (Verilator), with the RTL's assertions on. The sign-off bench check of make ci on a clean clone passed all 15 items at the slice and all 16 at the top. The directed cases SR-1 to SR-6 and MC-1 to MC-9 are part of those runs (Kokshetau-DTC verification, section 4.2). A row is covered only when its run passes on the RTL as it stands. The protocol models check the models' own rules, not the RTL. Each flow run is named in its row.
+The twelve testbench runs (test=NAME) pass on commit 968177d, the RTL freeze, in the simulator (Verilator), with the RTL's assertions on. The sign-off bench check of make ci on a clean clone passed all 15 items at the slice and all 16 at the top. The directed cases SR-1 to SR-6 and MC-1 to MC-9 are part of those runs (Kokshetau-DTC verification, section 4.2). The cases of RF-1 to RF-4 are not in the runs of that commit. They belong to test=ordering, test=fp, test=writeback and test=apb, and each fails on the RTL of release 1.4. A row is covered only when its run passes on the RTL as it stands. The protocol models check the models' own rules, not the RTL. Each flow run is named in its row.
 
 The following table gives each case, its severity, its fix and the test or run that covers it.
 
@@ -143,14 +143,18 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | bars the scan and clock-gate       |          | stitching are the project's own        | RTL, which passed all 19 |            |
 |        | cells.                             |          | scripts.                               | items                    |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-1   | A write of D to line Y hits in FP  | serious  | The sch_cmp interface returns each     | test=fp, case SR-1,      | covered    |
-|        | on P, which an earlier write has   |          | compare result. A dup write's entry is | protocol models          |            |
-|        | taken but not yet written, so the  |          | held until its result, and on a        |                          |            |
-|        | byte compare fails. Before the     |          | mismatch the block sends the write     |                          |            |
-|        | data path's resend the host writes |          | again with a reserved fresh pointer    |                          |            |
-|        | E to Y, the resend is applied      |          | before anything held is released.      |                          |            |
-|        | after it, and E is lost. A read of |          |                                        |                          |            |
-|        | Y meanwhile gets P.                |          |                                        |                          |            |
+| SR-1   | A write of D to line Y hits in FP  | serious  | The sch_cmp interface returns each     | test=fp, case SR-1 and   | covered    |
+|        | on P, which an earlier write has   |          | compare result. A candidate whose line | the eight collisions,    |            |
+|        | taken but not yet written, so the  |          | has not had the sch_wr handshake of    | protocol models          |            |
+|        | byte compare fails. Before the     |          | its filling write is not used, and the |                          |            |
+|        | data path's resend the host writes |          | write takes a fresh pointer            |                          |            |
+|        | E to Y, the resend is applied      |          | (Kokshetau-DTC specification, section  |                          |            |
+|        | after it, and E is lost. A read of |          | 3.9), so a compare fails only on a     |                          |            |
+|        | Y meanwhile gets P.                |          | fingerprint collision. A dup write's   |                          |            |
+|        |                                    |          | entry is held until its result, and on |                          |            |
+|        |                                    |          | a mismatch the block sends the write   |                          |            |
+|        |                                    |          | again with a reserved fresh pointer    |                          |            |
+|        |                                    |          | before anything held is released.      |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SR-2   | X is in way 1, and a remap of X    | serious  | A pinned way is never evicted or       | test=remap, case SR-2,   | covered    |
 |        | has hit it and waits for its FP    |          | flushed. Each install chooses its way  | assertion A2, protocol   |            |
@@ -351,6 +355,57 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | victim. Two write-backs then hold  |          |                                        |                          |            |
 |        | X, and the clean write puts X back |          |                                        |                          |            |
 |        | over the fill.                     |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-1   | Writes W1 and W2 of line L wait    | serious  | A new begin follows a read miss of its | test=ordering, case O6   | covered    |
+|        | behind L's write-back, together    |          | line in the macro stage only while no  | chain behind a read      |            |
+|        | with a held read R of L. R replays |          | remap of the line waits. Otherwise it  | miss, at 16, 8 and 20    |            |
+|        | and misses, and W2's begin arrives |          | joins the youngest waiting remap       | entries                  |            |
+|        | while R is in the macro stage. W2  |          | (Kokshetau-DTC specification, section  |                          |            |
+|        | joins R instead of W1, which waits |          | 4.4). A start skips every waiting      |                          |            |
+|        | at the end of L's chain. W1's      |          | entry, and a new read already prefers  |                          |            |
+|        | start then finds R's entry with a  |          | a waiting remap, so neither needs the  |                          |            |
+|        | successor already set and waits on |          | rule.                                  |                          |            |
+|        | an unrelated entry, so W2 leaves   |          |                                        |                          |            |
+|        | on sch_wr before W1 (Kokshetau-DTC |          |                                        |                          |            |
+|        | interface specification, O6).      |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-2   | A freed line P that still holds    | serious  | An inserted pointer is kept in the     | test=fp, case fresh      | covered    |
+|        | bytes O is given back after        |          | reorder buffer until its filling write | line, at 16, 8 and 20    |            |
+|        | FP_INVALIDATE. A write of D, with  |          | has been taken on sch_wr, and a hit on | entries                  |            |
+|        | the fingerprint of O, to an        |          | a kept pointer takes a fresh pointer   |                          |            |
+|        | uncached line X takes P and waits  |          | without an insert (Kokshetau-DTC       |                          |            |
+|        | for its walks. A write of O to a   |          | specification, section 3.9).           |                          |            |
+|        | cached line Y hits P, is compared  |          |                                        |                          |            |
+|        | with O before D is written, and    |          |                                        |                          |            |
+|        | matches, so Y names a line that    |          |                                        |                          |            |
+|        | holds D.                           |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-3   | LP_FLUSH_BUSY fell once the        | serious  | The register file starts a drain in    | test=writeback, case     | covered    |
+|        | slices' write-backs had left the   |          | the walker when the last slice reports | flush walks taken, at    |            |
+|        | slices, while walk writes of the   |          | done and clears LP_FLUSH_BUSY at its   | 16, 8 and 20 entries     |            |
+|        | flush still waited in the walker.  |          | end. The walker counts down the walks  |                          |            |
+|        | A core reset then lost them, and   |          | it held in each source buffer, waits   |                          |            |
+|        | those lines kept older pointers in |          | for the column stages and then counts  |                          |            |
+|        | the table.                         |          | down its port stage (Kokshetau-DTC     |                          |            |
+|        |                                    |          | specification, section 3.6).           |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-4   | FP_INVALIDATE waited for every     | serious  | The drain also ends when the oldest    | test=apb, case           | covered    |
+|        | older write to retire. With a      |          | older write waits for a pointer that   | invalidate pointer wait, |            |
+|        | region smaller than the            |          | the allocator cannot give. The older   | at 16, 8 and 20 entries  |            |
+|        | reservations the surplus writes    |          | writes that retire later drop their FP |                          |            |
+|        | waited for a pointer, no region    |          | candidate, and a hit among them takes  |                          |            |
+|        | could be loaded while FP_INV_BUSY  |          | a fresh pointer with no FP insert      |                          |            |
+|        | was 1, and the command never       |          | (Kokshetau-DTC specification, section  |                          |            |
+|        | ended.                             |          | 3.6).                                  |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-5   | scan_mode was documented as        | minor    | The term is removed, so the            | The sign-off command's   | fixed      |
+|        | bypassing the reset synchronizers, |          | synchronizer is the same in every      | crossing check in shift. |            |
+|        | but the synchronizer ANDed stage2  |          | mode, and the shift crossing entry is  | No testbench case,       |            |
+|        | with (async_rst_n | ~scan_mode),   |          | the reset scheme of func.              | because the behaviour    |            |
+|        | which equals stage2 in every mode, |          |                                        | did not change.          |            |
+|        | and the shift-mode crossing entry  |          |                                        |                          |            |
+|        | said that the resets were timed as |          |                                        |                          |            |
+|        | inputs.                            |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 
 2 Found sound
