@@ -91,7 +91,9 @@ The table is built by the test program in the model's DRAM image before ENABLE i
 |                        | write whose fingerprint agrees in bits [40:0], and not sent  |
 |                        | on sch_wr before the start of the CMD access of an           |
 |                        | FP_INVALIDATE that finished before the write was accepted.   |
-|                        | Re-sent pointers are never candidates.                       |
+|                        | Its line was filled, by a fresh send of the pointer after    |
+|                        | the last region load that covers it, before the candidate is |
+|                        | sent. Re-sent pointers are never candidates.                 |
 +------------------------+--------------------------------------------------------------+
 | FP hit                 | A write that is not unique comes out as a candidate when an  |
 |                        | earlier FP miss or unique write of the same fingerprint bits |
@@ -100,6 +102,9 @@ The table is built by the test program in the model's DRAM image before ENABLE i
 |                        | every FP_INVALIDATE had finished, and its FP set (bits       |
 |                        | [10:0]) was offered at most two partial fingerprints since   |
 |                        | its last clear, counting every write accepted in that time.  |
+|                        | No hit is expected while an earlier write of that            |
+|                        | fingerprint is unsent or was sent with a fresh pointer       |
+|                        | within 100 cycles before the write was accepted.             |
 +------------------------+--------------------------------------------------------------+
 | Reference count        | Every update matches the {inc new, dec old} of one write or  |
 |                        | of one failed compare, none is empty, and none is left over  |
@@ -150,8 +155,10 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | ENABLE cleared, a ten-pointer region  | ten writes taken, ALLOC_LOW set, at   |
 |                       | with reads and writes every cycle,    | least 360 reads in 400 cycles, a      |
 |                       | regions loaded in traffic, CMD and    | refusal seen for each command and     |
-|                       | region writes while a command is busy | region write, none accepted while     |
-|                       |                                       | STATUS still shows busy               |
+|                       | region writes while a command is      | region write, none accepted while     |
+|                       | busy, a region of one pointer loaded  | STATUS still shows busy, FP_INV_BUSY  |
+|                       | while writes flow, then FP_INVALIDATE | 0 within 50 polls while writes wait   |
+|                       |                                       | for a pointer                         |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=latency          | 256 cached lines, lone read hits, 400 | Hit latency at most 9 cycles          |
 |                       | hits one per cycle, repeated hits of  |                                       |
@@ -171,19 +178,21 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=fp               | FP misses, hits on other lines and on | At least 16 candidates, 8 fresh       |
 |                       | the same line, unique writes, eight   | unique writes, 8 failed compares from |
-|                       | fingerprint collisions, candidates of | collisions, 24 fresh pointers after   |
-|                       | unwritten lines, write pairs to one   | FP_INVALIDATE, the 16 inserts queued  |
-|                       | line with FP lookups in two slices    | during FP_INVALIDATE found again as   |
-|                       | and one busy, a mix over 24 data      | candidates, both ways of 48 FP sets   |
-|                       | values, FP_INVALIDATE in a burst and  | found, cleared and found again, two   |
-|                       | at rest, then the same data again,    | re-sends and six compare results      |
-|                       | then 16 unique writes of one FP slice | taken for a two-pointer region        |
-|                       | taken while FP_INVALIDATE runs and    |                                       |
-|                       | their data again, both ways of three  |                                       |
-|                       | sets in each half of every FP slice   |                                       |
-|                       | around FP_INVALIDATE, eight failed    |                                       |
-|                       | compares held back while a region of  |                                       |
-|                       | two pointers is loaded                |                                       |
+|                       | fingerprint collisions, copies of     | collisions, 24 fresh pointers after   |
+|                       | lines not yet filled, a freed line    | FP_INVALIDATE, the 16 inserts queued  |
+|                       | given back and named before its fill, | during FP_INVALIDATE found again as   |
+|                       | write pairs to one line with FP       | candidates, both ways of 48 FP sets   |
+|                       | lookups in two slices and one busy, a | found, cleared and found again, two   |
+|                       | mix over 24 data values,              | re-sends and six compare results      |
+|                       | FP_INVALIDATE in a burst and at rest, | taken for a two-pointer region        |
+|                       | then the same data again, then 16     |                                       |
+|                       | unique writes of one FP slice taken   |                                       |
+|                       | while FP_INVALIDATE runs and their    |                                       |
+|                       | data again, both ways of three sets   |                                       |
+|                       | in each half of every FP slice around |                                       |
+|                       | FP_INVALIDATE, eight failed compares  |                                       |
+|                       | held back while a region of two       |                                       |
+|                       | pointers is loaded                    |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=remap            | A read behind a write whose sch_wr is | Eight held reads, held reads of one   |
 |                       | stalled 20 to 27 cycles, chains of    | line on sch_rd in acceptance order,   |
@@ -205,24 +214,29 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | 200-cycle misses and a write and a    | the remap or the compare waited, one  |
 |                       | read of one line in either order, a   | level-1 walk of the slow line, the    |
 |                       | remap waiting 500 cycles for its walk | second remap of the line done within  |
-|                       | while 220 later writes complete, a    | 300 cycles                            |
-|                       | compare result 450 cycles late while  |                                       |
+|                       | while 220 later writes complete, a    | 300 cycles, the second write taken at |
+|                       | compare result 450 cycles late while  | five offsets around the read miss     |
 |                       | 200 writes pass, a set pinned by four |                                       |
 |                       | remaps with eleven fills waiting, two |                                       |
 |                       | remaps of one line behind ten slow    |                                       |
 |                       | remaps, a woken remap that meets the  |                                       |
-|                       | read miss of its line                 |                                       |
+|                       | read miss of its line, a read and two |                                       |
+|                       | writes of a line behind its           |                                       |
+|                       | write-back, the second write meeting  |                                       |
+|                       | the read miss                         |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=writeback        | Dirty lines evicted and read again, a | A write-back from the evictions, no   |
 |                       | dirty line read right after each read | walk write from a flush of a clean    |
 |                       | that may evict it, LP_FLUSH twice,    | cache, TABLE_ERR set and cleared by a |
 |                       | three flushes with timed writes,      | write of 1, no stale candidate, 64    |
 |                       | fills and a write-back with V1 = 0,   | missing writes and 16 missing reads   |
-|                       | FP_INVALIDATE and a region write back | done within 5,000 cycles              |
-|                       | to back in traffic onto freed lines,  |                                       |
-|                       | sets of slice 0 full of dirty lines   |                                       |
+|                       | FP_INVALIDATE and a region write back | done within 5,000 cycles, no walk     |
+|                       | to back in traffic onto freed lines,  | write taken after LP_FLUSH_BUSY read  |
+|                       | sets of slice 0 full of dirty lines   | 0                                     |
 |                       | then 64 missing writes and 16 missing |                                       |
-|                       | reads with 150 to 250-cycle walks     |                                       |
+|                       | reads with 150 to 250-cycle walks,    |                                       |
+|                       | LP_FLUSH of 160 dirty lines with      |                                       |
+|                       | walk_req ready in about 5% of cycles  |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=backpressure     | Four sch_rc stalls with writes queued | At most 24 other updates pass one of  |
 |                       | in slices 0, 4 and 3, then 1,200      | slice 3 on sch_rc                     |
@@ -264,7 +278,7 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 4.2 Directed cases
 ------------------
 
-The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the second review's cases 1 to 6) and the counterexamples of Kokshetau-DTC protocol models, section 5 (MC-1 to MC-9). Each case of the protocol models runs in slice 0 where the stimulus allows, with MSHR_ENTRIES = 16. Each case prints a line starting with "case" that gives how far it was reached. The following table gives each case, its run and what it checks in addition to section 3.
+The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N and the second review's cases 1 to 6) and the counterexamples of Kokshetau-DTC protocol models, section 5 (MC-1 to MC-9). Each case of the protocol models runs in slice 0 where the stimulus allows, with MSHR_ENTRIES = 16. Each case prints a line starting with "case" that gives how far it was reached. The following table gives each case, its run and what it checks in addition to section 3.
 
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | Run               | Case                                     | What it checks                           | Reference        |
@@ -280,6 +294,12 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=apb          | CMD, ALLOC_BASE and ALLOC_LIMIT written  | Each refused, none accepted while STATUS | DR-08 (part)     |
 |                   | while FP_INVALIDATE is busy              | shows busy                               |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=apb          | Writes to cached lines one per cycle     | FP_INV_BUSY 0 within 50 polls, the next  | RF-4, interface  |
+|                   | while a region of one pointer is loaded, | region taken without pslverr, every      | specification,   |
+|                   | then FP_INVALIDATE, in a round of unique | write done, no write accepted before the | sections 4.5 and |
+|                   | writes and a round with every other      | command sent with its candidate after    | 6.3              |
+|                   | write a duplicate                        | FP_INV_BUSY read 0                       |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=latency      | Lone and back-to-back read hits          | Hit latency at most 9 cycles             | DR-05 (part)     |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -298,10 +318,17 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | pairs to one line with their FP lookups  | writes of one line applied in acceptance |                  |
 |                   | in two slices, one of them busy          | order                                    |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
-| test=fp           | Four candidates whose lines wait on      | At least one compare failed on an        | second review,   |
-|                   | 200-cycle walks, each followed by a      | unwritten candidate, the later write     | case 1           |
-|                   | write and reads of the candidate's line  | applied after the re-send, every read    |                  |
-|                   | before the re-send                       | with its own pointer                     |                  |
+| test=fp           | Four writes whose lines wait on          | Every copy that leaves before its line   | second review,   |
+|                   | 200-cycle walks, the same data on cached | is filled takes a fresh pointer, every   | case 1           |
+|                   | lines 40 cycles later, each followed by  | read with its own pointer                |                  |
+|                   | a write and reads of the line            |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=fp           | A freed line P holding O given back      | Y ends on a line holding O, X on P, and  | RF-2             |
+|                   | after FP_INVALIDATE. A write of          | Y's write leaves before X's              |                  |
+|                   | colliding bytes D to an uncached line X  |                                          |                  |
+|                   | with 250-cycle walks takes P. A write of |                                          |                  |
+|                   | O to a cached line Y follows 60 cycles   |                                          |                  |
+|                   | later.                                   |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=fp           | FP_INVALIDATE written once 8, and in a   | The command fell inside a burst, and no  | protocol models, |
 |                   | second round 20, of a burst of 32 new    | pointer sent on sch_wr before the CMD    | case MC-2        |
@@ -422,6 +449,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | replays, misses and walks X again before |                                          |                  |
 |                   | the remap starts                         |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Five rounds in slice 6 with walks of 100 | The reference model's order check of W1  | RF-1, interface  |
+|                   | cycles. Four dirty lines fill a set, and | and W2. The case fails as not reached    | specification,   |
+|                   | a read of a fifth evicts L. A read R of  | unless all five offsets are seen.        | O6               |
+|                   | L, a write W1 of L 35 cycles later and   |                                          |                  |
+|                   | W2 40 to 44 cycles after that, W2 moved  |                                          |                  |
+|                   | one cycle a round from 8 to 4 cycles     |                                          |                  |
+|                   | before L's write-back reaches walk_req   |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=writeback    | A dirty line read right after each read  | The victim written back and walked       | second review,   |
 |                   | that may evict it, with walk writes      | again, at least one walk read that met a | case 6           |
 |                   | delayed up to 200 cycles                 | posted write of its line                 |                  |
@@ -453,6 +488,11 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | then 64 missing writes and 16 missing    | specification, section 4.10, for the     | entries)         |
 |                   | reads with 150 to 250-cycle walks        | design's count (7,824 cycles at 16       |                  |
 |                   |                                          | entries; 5,000 before release 1.3)       |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | 160 dirty lines and no other traffic,    | No walk write taken after the STATUS     | RF-3,            |
+|                   | walk_req_ready high in about 5% of       | read that shows LP_FLUSH_BUSY 0, at      | specification,   |
+|                   | cycles, LP_FLUSH written and STATUS      | least 160 walk writes per flush          | section 3.6      |
+|                   | polled, four rounds                      |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=dr01         | The same case alone after bring-up, in   | All done within the bound for the run's  | DR-01 (8 and 20  |
 |                   | the slice's bench with DTC_MSHR_ENTRIES  | count (12,576 cycles at 8 entries, 7,160 | entries)         |
@@ -512,7 +552,7 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
 - The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
-- DR-01 runs at 8, 16 and 20 entries. test=ordering fails to set up its MC-1 case at 8 and 10 entries, reaches no re-wait at 12 and fails its SR-4 case at 20, since these cases are written for 16 entries, so only test=dr01 runs at other counts. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
+- DR-01 runs at 8, 16 and 20 entries. make bench-entries runs only test=dr01 at other counts, and the cases of RF-1 to RF-4 were run at 8 and 20 entries by hand, with the define DTC_MSHR_ENTRIES. At 8 entries test=ordering fails its MC-1 case ("read and write of line 00000000b5 taken in cycles 3747 and 3756"), its chain-wake case ("second write to 000000001f did not complete within 300 cycles") and its re-wait case ("not reached"). At 20 entries it fails its SR-4 and MC-1 cases ("slice 0 had 16 walks outstanding; the case needs every entry busy"). These cases are written for 16 entries, and the same errors appear on the RTL of release 1.4. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
 - Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
 - The bench cannot see the miss-status entries, so "no two entries hold X" (MC-1, MC-3, MC-4, MC-7, MC-9) is checked through its port effects: the walks of X, the write-backs of X and the pointers returned. The RTL's own assertion A1 checks it inside. An ingress that lets a write pass an older read of its line was seen to be caught in test=ordering only by the RTL's assertions and not by a port check, because the read reached the slice before the write's remap applied.
@@ -521,6 +561,8 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - MC-5 holds the first walk write until X is read, not for 100 cycles, so both writes are posted when the read arrives.
 - MC-6 checks liveness only. The deadlock of Kokshetau-DTC protocol models, section 5.5 (a replay waiting for an entry, a fill waiting for a way that a waiting remap pins) cannot be seen from the ports, so the run checks that the four remaps were in flight when the fills were taken and that every request finished within 5,000 cycles.
 - MC-7 and MC-9 time their writes and fills from the level-1 walk read of each line's write-back in a calibration flush, because the sweep's read of a set cannot be seen. The point at which a write loses the race differs by a few cycles between slices and LP halves. Their probes lie in slices 1 to 7, not slice 0, so that one flush serves 24 offsets and MC-5 keeps slice 0.
+- The O6 chain case (RF-1) counts a round as reached from port timing alone. The timing was calibrated with a probe of the miss-status entries, which showed W2's begin meeting the read miss in the macro stage when W2 is taken 6 cycles before L's write-back. The cases that use the walk responder's cycle records in the same way (MC-7, MC-9 and the second review's case 6) were not checked for the one-cycle difference between the two simulators that the O6 case met.
+- The flush-walks case (RF-3) counts a walk write as late only when it is taken after the STATUS read that shows LP_FLUSH_BUSY 0 has completed.
 - MC-8 cannot check that no entry of the held-read buffer names a free entry, because the buffer is inside the slice and the RTL has no such assertion. A read left waiting on a free entry is caught as a read that never completes.
 - Second review, case 2 (two misses that saw one invalid way) is shown only through the pointers read back afterwards. A double install of two clean fills would not lose data and is caught by the RTL's assertion A2, not by the bench.
 - The write-back check lets a walk write carry the pointer of an older completed write, because a newer write can complete after the write-back left its slice. A write-back that loses a newer write is caught by the table check after LP_FLUSH and by later reads.
