@@ -86,10 +86,12 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | slices and no completion point. A  |          | to the slices. The command stays busy  | and test=apb             |            |
 |        | region of freed lines could be     |          | until every slice is done and every    |                          |            |
 |        | handed out while older FP results  |          | older write has left the reorder       |                          |            |
-|        | still offered those lines as       |          | buffer, and region writes while it is  |                          |            |
-|        | candidates.                        |          | busy are refused. Inserts sent before  |                          |            |
-|        |                                    |          | the command are applied before the     |                          |            |
-|        |                                    |          | clear (MC-2).                          |                          |            |
+|        | still offered those lines as       |          | buffer or the oldest of them waits for |                          |            |
+|        | candidates.                        |          | a pointer that the allocator cannot    |                          |            |
+|        |                                    |          | give (RF-4), and region writes while   |                          |            |
+|        |                                    |          | it is busy are refused. Inserts sent   |                          |            |
+|        |                                    |          | before the command are applied before  |                          |            |
+|        |                                    |          | the clear (MC-2).                      |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
 |        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |

@@ -275,7 +275,7 @@ A read returns the line's pointer as of the read's acceptance, counting every wr
 4.3 Writes
 ----------
 
-The old pointer of a write is the line's pointer after every earlier write to the line. The new pointer is the FP candidate when the fingerprint hits (dup high). It is a fresh pointer from the allocator (dup low) when the fingerprint misses, when the write is unique, when the candidate's line has not yet been filled, or when FP_INVALIDATE dropped the candidate (section 6.3). A candidate's line is filled by the write that took the pointer fresh, and the candidate is used only after that write's sch_wr handshake. After an FP miss or a unique write the fresh pointer is inserted into the FP cache under the write's fingerprint. A fresh pointer that replaces a candidate is not inserted. The write then gives the following outputs.
+The old pointer of a write is the line's pointer after every earlier write to the line. The new pointer is the FP candidate when the fingerprint hits (dup high). It is a fresh pointer from the allocator (dup low) when the fingerprint misses, when the write is unique, when the candidate's line has not yet been filled, or when FP_INVALIDATE dropped the candidate (section 6.3). A candidate's line is filled by the write that took the pointer fresh. The candidate is used only after that write's sch_wr handshake, and a write whose candidate's line was filled only shortly before may also take a fresh pointer. After an FP miss or a unique write the fresh pointer is inserted into the FP cache under the write's fingerprint. A fresh pointer that replaces a candidate is not inserted. The write then gives the following outputs.
 
 - One translated write on sch_wr {ptr = new, tag, dup}.
 - One reference-count update on sch_rc {inc new, dec old}. The decrement is dropped when old is 0. Both halves are dropped when new equals old, and then no update is sent.

@@ -202,7 +202,7 @@ The slice-level testbench measured 4 cycles from rq_lookup_valid to rs_read_vali
 
 A write is accepted in cycle 0 and given its seq. tl_wr_data goes straight from the port into the hash, whose first XOR levels sit before its first register stage, so the line is never held in a register. The fingerprint is valid in cycle 3 and waits in the FP queue. The write itself waits in the write queue and leaves the ingress as a remap-begin to its LP slice when that slice has a begin credit and every read accepted before it has left (section 3.8). The FP lookup leaves the FP queue only after its write's remap-begin has left, at least one cycle later, and only with an FP lookup credit of the FP slice. A unique write skips the lookup and enters the reorder buffer as a miss.
 
-FP results return on two chains, the west half from columns 0 and 1 and the east half from columns 3 and 2, into two write ports of the reorder buffer. The oldest entry is copied into a head register and retires in seq order once its LP slice has a complete credit and, for every write that takes a fresh pointer, the allocator has a pointer. A miss or a unique write also needs an FP insert credit and a free place for its pointer (section 3.9). Retirement sends rq_complete {seq, pointer, dup}. A hit sends its candidate with dup set. A miss or a unique write sends a fresh pointer with dup clear and also sends rq_fpinsert of that pointer under the write's fingerprint. A hit whose candidate line is not yet filled (section 3.9), or whose candidate FP_INVALIDATE has dropped (section 3.6), sends a fresh pointer with dup clear and no insert.
+FP results return on two chains, the west half from columns 0 and 1 and the east half from columns 3 and 2, into two write ports of the reorder buffer. The oldest entry is copied into a head register and retires in seq order once its LP slice has a complete credit and, for every write that takes a fresh pointer, the allocator has a pointer. A miss or a unique write also needs an FP insert credit and a free place for its pointer (section 3.9). Retirement sends rq_complete {seq, pointer, dup}. A hit sends its candidate with dup set. A miss or a unique write sends a fresh pointer with dup clear and also sends rq_fpinsert of that pointer under the write's fingerprint. A hit whose candidate is still kept as the pointer of an unfilled line (section 3.9), or whose candidate FP_INVALIDATE has dropped (section 3.6), sends a fresh pointer with dup clear and no insert.
 
 The LP slice finds the entry by seq and parks the remap-complete there until the old pointer is known, then applies it (section 4.4). Applying writes the LP entry dirty with the new pointer and sends rs_write, with rs_refcnt in the same cycle. A write that has an update needs a credit on both channels. The entry completes on rq_accepted when dup is clear, or on a compare match when dup is set.
 
@@ -512,7 +512,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that reads and begins are taken in arrival order, that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that reads and begins are taken in arrival order, that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------
