@@ -441,7 +441,7 @@ A remap-begin that arrives in the flush's macro-stage cycle does not see the new
 4.8 FP pipeline
 ---------------
 
-The FP macros serve one access per cycle. Lookups and inserts alternate when both wait. A lookup reads both ways of its set, compares the partial fingerprint with the valid ways and issues only with room in the 4-deep result queue. Results leave in lookup arrival order with FP result credits. An insert reads its set, then writes the way that holds the same partial fingerprint, else an invalid way, else a pseudo-random way, and no other FP access runs between the read and the write. While lookups also wait, each insert takes 4 cycles (its read, its macro stage, its write and one lookup), and at most 7 inserts are ahead of it, because FPINSERT_CREDITS is 8. Outside FP_INVALIDATE an insert therefore issues within 4 + 4 x 7 = 32 cycles after it reaches the slice and is written 2 cycles later, so a lookup that reaches the slice 34 or more cycles after the insert reads it. The insert is sent at its write's retirement and reaches the slice before that write's sch_wr handshake, so the lookup of a write accepted 34 or more cycles after the handshake reads it. An insert is therefore written before its line is filled, and a lookup can return a line that is not yet filled. The reorder buffer does not use such a candidate (section 3.9). The place of the pointer is freed 2 cycles after the filling write's handshake, so a write accepted 34 or more cycles after it uses the candidate, unless FP_INVALIDATE drops it (section 3.6).
+The FP macros serve one access per cycle. Lookups and inserts alternate when both wait. A lookup reads both ways of its set, compares the partial fingerprint with the valid ways and issues only with room in the 4-deep result queue. Results leave in lookup arrival order with FP result credits. An insert reads its set, then writes the way that holds the same partial fingerprint, else an invalid way, else a pseudo-random way, and no other FP access runs between the read and the write. While lookups also wait, each insert takes 4 cycles (its read, its macro stage, its write and one lookup), and at most 7 inserts are ahead of it, because FPINSERT_CREDITS is 8. Outside FP_INVALIDATE an insert therefore issues within 4 + 4 x 7 = 32 cycles after it reaches the slice and is written 2 cycles later, so a lookup that reaches the slice 34 or more cycles after the insert reads it. The insert is sent at its write's retirement and reaches the slice before that write's sch_wr handshake, so the lookup of a write accepted 34 or more cycles after the handshake reads it. An insert can therefore be written before its line is filled, and a lookup can return a line that is not yet filled. The reorder buffer does not use such a candidate (section 3.9). The place of the pointer is freed 2 cycles after the filling write's handshake, so a write accepted 34 or more cycles after it uses the candidate, unless FP_INVALIDATE drops it (section 3.6).
 
 FP_INVALIDATE first writes the inserts that were queued when the command arrived, while lookups go on. Inserts that arrive later wait. It then clears the 128 words of all four macros, with no lookups, waits until the result queue is empty and pulses rs_done. The top sends the command only after the CMD write, so every insert sent before the CMD write is in the slice's queue when the command arrives and is cleared. The top ends the command as section 3.6 gives.
 
