@@ -71,7 +71,8 @@ puts "global route: $overflow gcell edges over capacity after repair"
 # ----------------------------------------------------------------------------
 # An edge that the route leaves over its adjusted capacity lies in a cluster
 # of cells denser than the spine's mean. The cells within hotspot_window of
-# it get hotspot_padding sites on either side, and are placed again.
+# every such edge seen so far get padding on either side, one site more each
+# round, and are placed again, for up to hotspot_rounds rounds.
 proc overflow_boxes {file} {
     set boxes {}
     set handle [open $file]
@@ -87,8 +88,8 @@ proc overflow_boxes {file} {
     return $boxes
 }
 
-proc spread_hotspots {boxes} {
-    global hotspot_window hotspot_padding
+proc spread_hotspots {boxes sites} {
+    global hotspot_window
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set padded {}
     foreach inst [[block] getInsts] {
@@ -105,22 +106,55 @@ proc spread_hotspots {boxes} {
             }
         }
     }
-    puts "hot spots: [llength $boxes] edges, [llength $padded] cells padded by $hotspot_padding sites"
-    set_placement_padding -instances $padded -left $hotspot_padding -right $hotspot_padding
+    puts "hot spots: [llength $boxes] edges, [llength $padded] cells padded by $sites sites"
+    set_placement_padding -instances $padded -left $sites -right $sites
     detailed_placement
     set_placement_padding -instances $padded -left 0 -right 0
 }
 
-if {$overflow} {
-    spread_hotspots [overflow_boxes $congestion]
+set hot_boxes {}
+for {set round 1} {$overflow && $round <= $hotspot_rounds} {incr round} {
+    set hot_boxes [concat $hot_boxes [overflow_boxes $congestion]]
+    spread_hotspots $hot_boxes $round
     estimate_parasitics -placement
     file delete -force $congestion
     clear_route_markers
     global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion
     set overflow [overflow_edges $congestion]
-    puts "global route: $overflow gcell edges over capacity after the hot spots spread"
+    puts "global route: $overflow gcell edges over capacity after round $round of the hot spots"
 }
-if {$overflow} { error "global route: $overflow gcell edges over capacity; see $congestion" }
+# What the spreading leaves may use the reserve, one track on an edge whose
+# adjusted capacity is 6 tracks or more, so that a free track is left under
+# the 15% reserve, on at most grt_reserve_edges edges. Anything more stops.
+proc reserve_edges {file} {
+    set accepted {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} {
+            lappend accepted [list $capacity $usage]
+        } elseif {[regexp {capacity} $line]} {
+            close $handle
+            error "global route: unread congestion line: $line"
+        }
+    }
+    close $handle
+    return $accepted
+}
+
+if {$overflow} {
+    set edges [reserve_edges $congestion]
+    if {[llength $edges] != $overflow} {
+        error "global route: $overflow edges counted, [llength $edges] read in $congestion"
+    }
+    foreach edge $edges {
+        lassign $edge capacity usage
+        if {$usage - $capacity > 1 || $capacity < 6 || $overflow > $grt_reserve_edges} {
+            error "global route: $overflow gcell edges over capacity; see $congestion"
+        }
+        puts "global route: edge of $capacity tracks takes $usage, one from the reserve"
+    }
+}
+
 
 check_placement -verbose
 check_macros

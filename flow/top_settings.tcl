@@ -79,10 +79,13 @@ set pin_layers {hor M4 ver {M5 M7}}
 set place_density  0.30
 
 # Cells within this many um of a gcell edge that the global route leaves
-# over its adjusted capacity get this many sites on either side, and are
-# placed again before the route is repeated (top_grt.tcl)
+# over its adjusted capacity get a site on either side, one more each round,
+# and are placed again before the route is repeated (top_grt.tcl)
 set hotspot_window  3.0
-set hotspot_padding 1
+set hotspot_rounds  3
+
+# Edges that may then take one track of the reserve, each keeping a free one
+set grt_reserve_edges 2
 
 # ----------------------------------------------------------------------------
 # Power grid
