@@ -153,6 +153,8 @@ module dtc_ingress
   logic                rd_leave;
   logic                rd_head_free;
   logic [SEQ_W-1:0]    rd_older_writes;
+  logic                rd_line_held;
+  logic                rd_pass_room;
 
   assign rd_in_entry.addr = tl_rd_addr;
   assign rd_in_entry.tag  = tl_rd_tag;
@@ -192,16 +194,16 @@ module dtc_ingress
     end
   end
 
-  // Every write accepted before the read must have left first. No younger
-  // write leaves before the read, so the distance lies between 0 and the
-  // places of the write queue.
+  // Writes accepted before the read and not yet left. No younger write
+  // leaves before the read, so the distance lies between 0 and the places of
+  // the write queue.
   assign rd_older_writes = rd_head.wseq - wr_out_seq;
 
   assign lookup_slice = rd_head.addr[SLICE_W-1:0];
   assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
   assign lookup_tag   = rd_head.tag;
   assign lookup_rseq  = rd_head.rseq;
-  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & (rd_older_writes[SEQ_W-1] | (rd_older_writes == '0));
+  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & !rd_line_held & rd_pass_room;
   assign lookup_send  = rd_leave;
 
   // ==========================================================================
@@ -220,6 +222,8 @@ module dtc_ingress
   logic                wr_head_free;
   logic [RSEQ_W-1:0]   wr_older_reads;
   logic                wr_reads_done;
+  logic [WR_FIFO-1:0]  wr_fifo_held;
+  logic [WR_FIFO*WR_W-1:0] wr_fifo_held_data;
 
   assign wr_in_entry.addr  = tl_wr_addr;
   assign wr_in_entry.tag   = tl_wr_tag;
@@ -246,7 +250,9 @@ module dtc_ingress
     .pop_data  (wr_fifo_data),
     .empty     (wr_fifo_empty),
     .full      (wr_fifo_full),
-    .count     (wr_fifo_count)
+    .count     (wr_fifo_count),
+    .held      (wr_fifo_held),
+    .held_data (wr_fifo_held_data)
   );
 
   always_ff @(posedge clk) begin
@@ -269,6 +275,49 @@ module dtc_ingress
   // read queue.
   assign wr_older_reads = wr_head.rmark + RSEQ_W'(wr_head.after_read) - rd_out_seq;
   assign wr_reads_done  = wr_older_reads[RSEQ_W-1] | (wr_older_reads == '0) | ((wr_older_reads == RSEQ_W'(1)) & rd_leave);
+
+  // Reads pass a waiting write by at most 65 read numbers, so that its
+  // distance above never wraps
+  assign rd_pass_room = !wr_head_valid | (wr_older_reads[RSEQ_W-1 -: 2] != 2'b10);
+
+  // ==========================================================================
+  // Reads held by an older write of their line
+  // ==========================================================================
+  // A read leaves once no write of its line accepted before it waits in the
+  // write queue. The compare is made a cycle early on the read that the head
+  // register will hold, and registered. Writes accepted in that cycle are
+  // younger than every queued read, so they are left out.
+  function automatic logic older_write_of_line(input read_entry_t read,
+                                               input logic wr_head_held,
+                                               input write_entry_t wr_head_entry,
+                                               input logic [WR_FIFO-1:0] fifo_held,
+                                               input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
+    write_entry_t  write;
+    logic [SEQ_W-1:0] distance;
+    older_write_of_line = 1'b0;
+    for (int place = 0; place <= WR_FIFO; place++) begin
+      write    = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
+      distance = read.wseq - write.seq;
+      older_write_of_line = older_write_of_line
+                          || (((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
+                              && (write.addr == read.addr) && (distance != '0) && !distance[SEQ_W-1]);
+    end
+  endfunction
+
+  logic                held_if_stay;
+  logic                held_if_load;
+
+  assign held_if_stay = older_write_of_line(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign held_if_load = older_write_of_line(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
+                                            wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_line_held <= 1'b0;
+    end else begin
+      rd_line_held <= rd_head_free ? held_if_load : held_if_stay;
+    end
+  end
 
   assign begin_slice = wr_head.addr[SLICE_W-1:0];
   assign begin_key   = wr_head.addr[ADDR_W-1:SLICE_W];
@@ -531,10 +580,12 @@ module dtc_ingress
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
       // The slices record a read and a begin that arrive together read first
-      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128))))
-        else $error("remap begin sent beside a younger read");
+      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)))
+        else $error("remap begin sent beside a younger read of its line");
+      assert (!(lookup_send & held_if_stay)) else $error("read left before an older write of its line");
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
-      assert (!wr_head_valid | (wr_older_reads <= RSEQ_W'(RD_FIFO + 1))) else $error("write head %0d reads ahead of the read queue", wr_older_reads);
+      assert (!wr_head_valid | ((wr_older_reads + RSEQ_W'(66)) <= RSEQ_W'(RD_FIFO + 1 + 66)))
+        else $error("write head %0d reads from the read queue", wr_older_reads);
       assert (fpq_empty | (fpq_left <= SEQ_W'(FPQ_DEPTH))) else $error("FP queue head %0d writes behind its remap begin", fpq_left);
       assert (!(rd_accept & (rd_in_seq[RSEQ_W-EPOCH_W-1:0] == '0) & (epoch_count[accept_back] != '0))) else $error("read accepted outside the read window");
     end

@@ -294,8 +294,9 @@ module dtc_mshr
   logic [KEY_W-1:0]     b_key;
   logic                 b_go;
 
-  // A new read goes only in its arrival turn, or together with the begin ahead
-  // of it, so it never passes an older begin
+  // A new read goes in its turn, or together with the begin ahead of it, so
+  // it never passes an older begin of its line (read_turn covers the reads
+  // that the slice ingress lets pass begins of other lines)
   logic                 read_candidate;
 
   assign read_candidate = read_turn || read_next;
@@ -310,6 +311,8 @@ module dtc_mshr
   logic [ENTRIES-1:0]   free_vector;
   logic                 any_free;
   logic                 two_free;
+  logic                 three_free;
+  logic [ENTRIES-1:0]   free_above_low;
   logic [IDX_W-1:0]   low_free;
   logic [IDX_W-1:0]   high_free;
 
@@ -319,20 +322,27 @@ module dtc_mshr
   assign high_free   = highest(free_vector);
   assign two_free    = any_free && (low_free != high_free);
 
+  assign free_above_low = free_vector & ~first_one(free_vector);
+  assign three_free     = |(free_above_low & ~first_one(free_above_low));
+
   logic                 lock;
 
-  // The begin compare serves a new begin or a restart, the new begin first.
-  // A begin leaves one entry free for reads and replays. A restart waits while
-  // a released read of its line has not replayed, because that read is older.
+  // The begin compare serves a new begin or a restart. A begin that can
+  // allocate goes first, so a begin that waits for entries does not hold up
+  // the starts that would free them. A begin leaves two entries free for
+  // reads and replays, because a read keeps its reservation through its macro
+  // stage and the reads of a slice must issue in back-to-back cycles. A
+  // restart waits while a released read of its line has not replayed,
+  // because that read is older.
   logic                 ba_ready;
   logic                 ba_go;
   logic                 rs_ready;
   logic                 rs_priority;
   logic                 rs_go;
 
-  assign ba_ready  = begin_turn && !init_active && two_free;
+  assign ba_ready  = begin_turn && !init_active && three_free;
   assign rs_ready  = restart_valid && restart_settled && !init_active && !lock && replay_line_clear;
-  assign b_restart = restart_valid && (rs_priority || !begin_turn);
+  assign b_restart = restart_valid && (rs_priority || !ba_ready);
   assign b_key     = b_restart ? restart_key : begin_key;
   assign ba_go     = ba_ready && !b_restart;
 
@@ -485,7 +495,7 @@ module dtc_mshr
   assign b_go        = ba_go || rs_go;
   assign steal       = (ax_fire && ax_conflict) || (rs_go && rs_conflict);
 
-  // A new read waits for every older remap begin of its slice
+  // A new read waits for every older remap begin of its line
   assign order_block = read_valid && !read_turn && !(read_next && ba_go);
 
   assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));

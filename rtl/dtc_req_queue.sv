@@ -18,7 +18,13 @@ module dtc_req_queue #(
   output logic [WIDTH-1:0] stage_data,
   output logic             backlog,
   output logic [$clog2(DEPTH+2)-1:0] pending,
-  output logic             credit
+  output logic             credit,
+
+  // Requests waiting, the arrival register first, and the request that the
+  // arrival register loads next
+  output logic [DEPTH:0]   held,
+  output logic [(DEPTH+1)*WIDTH-1:0] held_data,
+  output logic [WIDTH-1:0] load_data
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -30,6 +36,8 @@ module dtc_req_queue #(
   logic             fifo_pop;
   logic [WIDTH-1:0] fifo_head;
   logic [COUNT_W-1:0] fifo_count;
+  logic [DEPTH-1:0] fifo_held;
+  logic [DEPTH*WIDTH-1:0] fifo_held_data;
 
   // The arrival register is the oldest request, so it always loads first
   assign stage_open = !stage_valid || take;
@@ -51,8 +59,14 @@ module dtc_req_queue #(
     .pop_data  (fifo_head),
     .empty     (fifo_empty),
     .full      (fifo_full),
-    .count     (fifo_count)
+    .count     (fifo_count),
+    .held      (fifo_held),
+    .held_data (fifo_held_data)
   );
+
+  assign held      = {fifo_held, stage_valid};
+  assign held_data = {fifo_held_data, stage_data};
+  assign load_data = fifo_empty ? in_data : fifo_head;
 
   // Arrival register
   always_ff @(posedge clk) begin

@@ -119,6 +119,9 @@ module dtc_slice_ingress
   logic begin_fresh;
   logic begin_backlog;
   logic begin_valid;
+  logic [LOOKUP_W-1:0]                     lookup_load;
+  logic [BEGIN_CREDITS:0]                  begin_held;
+  logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0]    begin_held_data;
 
   // Read lookups
   dtc_req_queue #(
@@ -136,7 +139,10 @@ module dtc_slice_ingress
     .stage_data  ({read_key, read_tag, read_rseq}),
     .backlog     (lookup_backlog),
     .pending     (lookup_pending),
-    .credit      (rs_lookup_credit)
+    .credit      (rs_lookup_credit),
+    .held        (),
+    .held_data   (),
+    .load_data   (lookup_load)
   );
 
   // Remap begins
@@ -155,7 +161,10 @@ module dtc_slice_ingress
     .stage_data  ({begin_key, begin_tag, begin_seq}),
     .backlog     (begin_backlog),
     .pending     (begin_pending),
-    .credit      (rs_begin_credit)
+    .credit      (rs_begin_credit),
+    .held        (begin_held),
+    .held_data   (begin_held_data),
+    .load_data   ()
   );
 
   // Remap completes
@@ -174,7 +183,10 @@ module dtc_slice_ingress
     .stage_data  ({complete_seq, complete_ptr, complete_dup}),
     .backlog     (complete_backlog),
     .pending     (complete_pending),
-    .credit      (rs_complete_credit)
+    .credit      (rs_complete_credit),
+    .held        (),
+    .held_data   (),
+    .load_data   ()
   );
 
   // FP lookups
@@ -193,7 +205,10 @@ module dtc_slice_ingress
     .stage_data  ({fplookup_set, fplookup_pfp, fplookup_seq}),
     .backlog     (fplookup_backlog),
     .pending     (fplookup_pending),
-    .credit      (rs_fplookup_credit)
+    .credit      (rs_fplookup_credit),
+    .held        (),
+    .held_data   (),
+    .load_data   ()
   );
 
   // FP inserts
@@ -212,7 +227,10 @@ module dtc_slice_ingress
     .stage_data  ({fpinsert_set, fpinsert_pfp, fpinsert_ptr}),
     .backlog     (fpinsert_backlog),
     .pending     (fpinsert_pending),
-    .credit      (rs_fpinsert_credit)
+    .credit      (rs_fpinsert_credit),
+    .held        (),
+    .held_data   (),
+    .load_data   ()
   );
 
   // ==========================================================================
@@ -220,22 +238,35 @@ module dtc_slice_ingress
   // ==========================================================================
   // One kind bit per request waiting in either queue, oldest at position 0
   // (1 = remap begin). A read and a begin that arrive together are recorded
-  // read first, because the top sends them together only in that order. A
-  // begin and the read after it may leave together.
+  // read first, because the top never sends a read beside an older begin of
+  // its line. A begin and the read after it may leave together.
   localparam int ORDER_DEPTH = LOOKUP_CREDITS + BEGIN_CREDITS;
   localparam int ORDER_W     = $clog2(ORDER_DEPTH + 1);
+  localparam int PASS_LIMIT  = 32;
+  localparam int PASS_W      = $clog2(PASS_LIMIT + 1);
 
   logic [ORDER_DEPTH-1:0] order_kind;
+  logic [ORDER_DEPTH-1:0] order_lead;
   logic [ORDER_W-1:0]     order_count;
   logic                   order_valid;
   logic                   order_pair;
   logic [1:0]             order_pop;
   logic [ORDER_W-1:0]     order_base;
   logic [ORDER_W-1:0]     order_count_next;
+  logic                   read_passes;
 
   assign order_pop        = 2'(read_take) + 2'(begin_take);
   assign order_base       = order_count - ORDER_W'(order_pop);
   assign order_count_next = order_base + ORDER_W'(rq_lookup_valid) + ORDER_W'(rq_begin_valid);
+
+  // Begins ahead of the oldest read. A read that passes them leaves its own
+  // place, so the begins close up behind the head.
+  always_comb begin
+    order_lead[0] = order_kind[0];
+    for (int place = 1; place < ORDER_DEPTH; place++) begin
+      order_lead[place] = order_lead[place - 1] && order_kind[place];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -250,9 +281,11 @@ module dtc_slice_ingress
         end else if (rq_begin_valid && (order_base + ORDER_W'(rq_lookup_valid) == ORDER_W'(place))) begin
           order_kind[place] <= 1'b1;
         end else if (order_pop == 2'd1) begin
-          order_kind[place] <= (place < ORDER_DEPTH - 1) ? order_kind[(place + 1) % ORDER_DEPTH] : 1'b0;
+          order_kind[place] <= (read_take && order_lead[place])
+                            || ((place < ORDER_DEPTH - 1) && order_kind[(place + 1) % ORDER_DEPTH]);
         end else if (order_pop == 2'd2) begin
-          order_kind[place] <= (place < ORDER_DEPTH - 2) ? order_kind[(place + 2) % ORDER_DEPTH] : 1'b0;
+          order_kind[place] <= ((place < ORDER_DEPTH - 1) && order_lead[(place + 1) % ORDER_DEPTH])
+                            || ((place < ORDER_DEPTH - 2) && order_kind[(place + 2) % ORDER_DEPTH]);
         end
       end
       order_count <= order_count_next;
@@ -261,9 +294,51 @@ module dtc_slice_ingress
     end
   end
 
-  assign read_turn  = order_valid && !order_kind[0];
-  assign begin_turn = order_valid && order_kind[0];
-  assign read_next  = order_pair && order_kind[0] && !order_kind[1];
+  // ==========================================================================
+  // Reads that pass waiting begins
+  // ==========================================================================
+  // The oldest read may issue ahead of the begins before it when none of the
+  // begins waiting here is of its line. The compare is made a cycle early on
+  // the read that the arrival register will hold. Begins that arrive in that
+  // cycle are younger than every waiting read, so they are left out.
+  function automatic logic begin_of_line(input logic [KEY_W-1:0] key,
+                                         input logic [BEGIN_CREDITS:0] held,
+                                         input logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0] held_data);
+    begin_of_line = 1'b0;
+    for (int place = 0; place <= BEGIN_CREDITS; place++) begin
+      begin_of_line = begin_of_line
+                    || (held[place] && (held_data[place*BEGIN_W + TAG_W + SEQ_W +: KEY_W] == key));
+    end
+  endfunction
+
+  logic                   read_clear;
+  logic                   clear_if_stay;
+  logic                   clear_if_load;
+  logic [PASS_W-1:0]      pass_count;
+
+  assign clear_if_stay = !begin_of_line(read_key, begin_held, begin_held_data);
+  assign clear_if_load = !begin_of_line(lookup_load[LOOKUP_W-1 -: KEY_W], begin_held, begin_held_data);
+
+  // A begin lets at most PASS_LIMIT reads pass it, so read misses of other
+  // lines cannot keep two entries from coming free for it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_clear <= 1'b0;
+      pass_count <= '0;
+    end else begin
+      read_clear <= (!read_valid || read_take) ? clear_if_load : clear_if_stay;
+      if (begin_take) begin
+        pass_count <= '0;
+      end else if (read_take && order_kind[0]) begin
+        pass_count <= pass_count + 1'b1;
+      end
+    end
+  end
+
+  assign read_passes = read_valid && read_clear && (pass_count < PASS_W'(PASS_LIMIT));
+  assign read_turn   = order_valid && (!order_kind[0] || read_passes);
+  assign begin_turn  = order_valid && order_kind[0];
+  assign read_next   = order_pair && order_kind[0] && !order_kind[1];
 
   // Notice registers
   always_ff @(posedge clk) begin
