@@ -201,6 +201,10 @@ module dtc_tb_monitor
       // Walk requests
       if (walk_req_valid && walk_req_ready && window_on) window_walks++;
 
+      // Ready lows
+      if (ready_count_on && !tl_rd_ready) rd_ready_low_cycles++;
+      if (ready_count_on && !tl_wr_ready) wr_ready_low_cycles++;
+
       // Accepted requests, the read first when both are taken in one cycle
       if (tl_rd_valid && tl_rd_ready) begin
         last_rd_accept = cycle;

@@ -126,6 +126,11 @@ package dtc_tb_pkg;
   int     last_latency;
   int     latency_max_unheld;
 
+  // Cycles with tl_rd_ready or tl_wr_ready low while ready_count_on is set
+  bit     ready_count_on;
+  longint rd_ready_low_cycles;
+  longint wr_ready_low_cycles;
+
   // ==========================================================================
   // Time, resets and port state shared with the test program
   // ==========================================================================

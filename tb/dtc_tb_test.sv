@@ -423,13 +423,13 @@ package dtc_tb_test_pkg;
     // ========================================================================
 
     // Second review, case 4: a write to a cached line and then reads of it, while every entry
-    // of the slice is busy. With 16 slow misses the remap-begin waits in the slice; with 24 (the
-    // second round) the lookup queue is full too and the write waits in the ingress.
+    // of the slice is busy. With one slow miss per entry the remap-begin waits in the slice; with
+    // 8 more (the second round) the lookup queue is full too and the write waits in the ingress.
     task case_sr4();
       addr_t line;
       int    fillers;
       for (int round = 0; round < 3; round++) begin
-        fillers = round == 1 ? 24 : 16;
+        fillers = dtc_pkg::MSHR_ENTRIES + (round == 1 ? 8 : 0);
         busy_slice(round, fillers, 200, "SR-4");
         line = line_addr(0, 7 + round, round);
         wr(line, rand_line());
@@ -458,7 +458,7 @@ package dtc_tb_test_pkg;
         line = line_addr(uncached ? 7 : 0, 20 + round, slice);
         level1_before = walk_line_reads(table_line1(line));
         level2_before = walk_line_reads(table_line2(line));
-        busy_slice(slice, round < 2 ? 16 : 24, 200, "MC-1");
+        busy_slice(slice, dtc_pkg::MSHR_ENTRIES + (round < 2 ? 0 : 8), 200, "MC-1");
         if (round < 3) begin
           read_then_write(line, rand_line());
           if (last_wr_accept - last_rd_accept != 1)
@@ -1931,8 +1931,52 @@ package dtc_tb_test_pkg;
     // Test: read hit latency
     // ========================================================================
 
+    // ========================================================================
+    // Case SP-7: a write burst to one slice beside a read every cycle
+    // ========================================================================
+
+    // Every line is cached and every ready is high. Reads alternate between slice 3 and the
+    // other seven, one per cycle, while 16, 24 and then 40 writes of fresh bytes go to distinct
+    // lines of slice 3, one per cycle. No read shares a line with a write, so every hit is
+    // unheld and must take at most 9 cycles, and tl_rd_ready must not fall.
+    task case_sp7(addr_t write_lines[$]);
+      int bursts[3] = '{16, 24, 40};
+      int other;
+      int next_write;
+
+      next_write = 0;
+      foreach (bursts[round]) begin
+        wait_idle(5000, "SP-7 start");
+        host_hold = 1'b1;
+        for (int i = 0; i < 6 * bursts[round] + 100; i++) begin
+          other = rand_range(0, 6);
+          rd(line_addr(0, rand_range(0, 31), i % 2 == 0 ? 3 : (other < 3 ? other : other + 1)));
+        end
+        for (int i = 0; i < bursts[round]; i++) wr(write_lines[next_write++], rand_line());
+        latency_max_unheld  = 0;
+        rd_ready_low_cycles = 0;
+        wr_ready_low_cycles = 0;
+        cycles(1);
+        #(period_ns * 0.5);
+        host_hold      = 1'b0;
+        ready_count_on = 1'b1;
+        while (host_rd_q.size() != 0) cycles(1);
+        ready_count_on = 1'b0;
+        wait_idle(5000, "SP-7");
+        note($sformatf("case SP-7, %0d writes: worst unheld hit %0d cycles, tl_rd_ready low %0d cycles, tl_wr_ready low %0d cycles",
+                       bursts[round], latency_max_unheld, rd_ready_low_cycles, wr_ready_low_cycles));
+        if (latency_max_unheld > 9)
+          fail($sformatf("SP-7: beside a burst of %0d writes to one slice a read hit took %0d cycles, more than 9",
+                         bursts[round], latency_max_unheld));
+        if (rd_ready_low_cycles != 0)
+          fail($sformatf("SP-7: beside a burst of %0d writes to one slice tl_rd_ready fell for %0d cycles",
+                         bursts[round], rd_ready_low_cycles));
+      end
+    endtask
+
     task test_latency();
       addr_t lines[$];
+      addr_t write_lines[$];
       int latency;
       int lone_max;
       int lone_min;
@@ -1964,6 +2008,11 @@ package dtc_tb_test_pkg;
       note($sformatf("back-to-back read hits: latency up to %0d cycles", latency_max_unheld));
       if (latency_max_unheld > 9)
         fail($sformatf("back-to-back read hit took %0d cycles, more than 9", latency_max_unheld));
+
+      // Write bursts to slice 3 on lines cached beside those read
+      for (int set = 0; set < 80; set++) write_lines.push_back(line_addr(1, set, 3));
+      preload(write_lines, "latency SP-7 preload");
+      case_sp7(write_lines);
 
       // Misses for contrast, not judged
       lone_read(line_addr(7, 3, 2), latency);
@@ -2757,7 +2806,7 @@ package dtc_tb_test_pkg;
 
       case (test_name)
         "apb":          watchdog_limit = 25000;
-        "latency":      watchdog_limit = 10000;
+        "latency":      watchdog_limit = 15000;
         "miss":         watchdog_limit = 15000;
         "fp":           watchdog_limit = 25000;
         "remap":        watchdog_limit = 20000;
