@@ -365,6 +365,7 @@ module dtc_ingress
   logic [SLICE_W-1:0]  fpq_lp_slice;
   logic [SEQ_W-1:0]    fpq_left;
   logic                fpq_begun;
+  logic                rob_room;
 
   dtc_gated_fifo #(
     .WIDTH (FPQ_W),
@@ -391,7 +392,7 @@ module dtc_ingress
   // The distance lies within the writes accepted and not yet issued here.
   assign fpq_left  = wr_out_seq - fpq_seq;
   assign fpq_begun = !fpq_left[SEQ_W-1] & (fpq_left != '0);
-  assign fpq_pop   = !fpq_empty & fpq_begun & (fpq_unique | fplookup_ok[fpq_fp[2:0]]);
+  assign fpq_pop   = !fpq_empty & fpq_begun & (fpq_unique | fplookup_ok[fpq_fp[2:0]]) & rob_room;
 
   assign fplookup_send  = fpq_pop & !fpq_unique;
   assign fplookup_slice = fpq_fp[2:0];
@@ -419,9 +420,12 @@ module dtc_ingress
   // ==========================================================================
   // Write admission counters
   // ==========================================================================
-  // Writes from acceptance to the reorder buffer's retirement, and writes
-  // from acceptance to the FP queue's issue. Retirements arrive one cycle
-  // late, which only makes the limit conservative.
+  // Writes from the FP queue's issue to the reorder buffer's retirement, and
+  // writes from acceptance to the FP queue's issue. A write takes its reorder
+  // entry when it leaves the FP queue, so the queue holds it while 32 writes
+  // wait for retirement, and the hash and the queue take up a retirement
+  // delay before tl_wr_ready falls. Retirements arrive one cycle late, which
+  // only makes the limit conservative.
   logic [CNT_W-1:0]    rob_inflight;
   logic [CNT_W-1:0]    rob_inflight_base;
   logic [CNT_W-1:0]    fp_pending;
@@ -429,6 +433,7 @@ module dtc_ingress
 
   assign rob_inflight_base = rob_inflight - CNT_W'(rob_retire);
   assign fp_pending_base   = fp_pending - CNT_W'(fpq_pop);
+  assign rob_room          = rob_inflight_base < CNT_W'(ROB_ENTRIES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -436,7 +441,7 @@ module dtc_ingress
       fp_pending          <= '0;
       write_accepted      <= 1'b0;
     end else begin
-      rob_inflight        <= rob_inflight_base + CNT_W'(wr_accept);
+      rob_inflight        <= rob_inflight_base + CNT_W'(fpq_pop);
       fp_pending          <= fp_pending_base + CNT_W'(wr_accept);
       write_accepted      <= wr_accept;
     end
@@ -541,10 +546,8 @@ module dtc_ingress
 
   assign wr_queued_base    = ($clog2(WR_FIFO+1)+1)'(wr_fifo_count) + ($clog2(WR_FIFO+1)+1)'(wr_head_valid & !wr_leave);
   assign wr_room_if_accept = ((wr_queued_base + 2) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
-                             ((rob_inflight_base + 2) <= CNT_W'(ROB_ENTRIES)) &
                              ((fp_pending_base + 2) <= CNT_W'(FPQ_DEPTH));
   assign wr_room_if_idle   = ((wr_queued_base + 1) <= ($clog2(WR_FIFO+1)+1)'(WR_FIFO + 1)) &
-                             ((rob_inflight_base + 1) <= CNT_W'(ROB_ENTRIES)) &
                              ((fp_pending_base + 1) <= CNT_W'(FPQ_DEPTH));
 
   // The allocator's slack does not yet count last cycle's acceptance
