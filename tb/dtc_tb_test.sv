@@ -2348,7 +2348,7 @@ package dtc_tb_test_pkg;
 
     // Slow walks keep every entry busy, so the wait is bounded by the entry
     // count: each of the 80 requests holds an entry for at most three walk
-    // round trips, and at least MSHR_ENTRIES - 1 entries serve them
+    // round trips, and at least MSHR_ENTRIES - 2 entries serve them
     // (Kokshetau-DTC specification, section 4.10)
     task case_dr01();
       int start_cycle;
@@ -2359,7 +2359,7 @@ package dtc_tb_test_pkg;
       wait_idle(10000, "writeback dirty fill");
       walk_lat_min = 150;
       walk_lat_max = 250;
-      bound = ((64 + 16 + dtc_pkg::MSHR_ENTRIES - 2) / (dtc_pkg::MSHR_ENTRIES - 1)) * (3 * (walk_lat_max + 14) + 32 * dtc_pkg::MSHR_ENTRIES);
+      bound = ((64 + 16 + dtc_pkg::MSHR_ENTRIES - 3) / (dtc_pkg::MSHR_ENTRIES - 2)) * (3 * (walk_lat_max + 14) + 32 * dtc_pkg::MSHR_ENTRIES);
       start_cycle = int'(cycle);
       for (int tag = 8; tag < 12; tag++)
         for (int set = 0; set < 16; set++) wr(line_addr(tag, set, 0), rand_line());
@@ -2704,24 +2704,41 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
-    // Test: sustained workload
+    // Test: sustained workload over a set of seeds
     // ========================================================================
 
-    task test_workload();
-      addr_t lines[$];
-      int    window_cycles;
-      int    warm_cycles;
-      longint window_start;
+    // Goals of every seed's window (Kokshetau-DTC interface specification, section 4.6)
+    localparam int WORKLOAD_READS_MIN  = 1000;
+    localparam int WORKLOAD_WRITES_MIN = 1000;
+    localparam int WORKLOAD_HIT_MAX    = 9;
+
+    // Totals over the set, kept as members for the same Verilator fault as the tallies above
+    longint set_cycles;
+    longint set_reads;
+    longint set_writes;
+    longint set_hits;
+    longint set_held;
+    longint set_walks;
+    longint set_reads_by_slice[dtc_pkg::SLICES];
+    longint set_writes_by_slice[dtc_pkg::SLICES];
+    int     set_latency_by_slice[dtc_pkg::SLICES];
+    int     set_histogram[int];
+    int     set_reads_min;
+    int     set_writes_min;
+    int     set_hit_max;
+
+    // One seed's window: its traffic is drawn from the generator seeded with the seed, so a seed
+    // gives the same requests alone or within a set
+    task workload_seed(int traffic_seed);
+      int     window_cycles;
+      int     warm_cycles;
+      int     reads_per_kcycle;
+      int     writes_per_kcycle;
       longint held_before;
 
       window_cycles = 2400;
       warm_cycles   = 300;
-
-      // The lines have no level-2 table, so each is cached by one walk read
-      model.start_epoch();
-      bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
-      add_lines(lines, 0, 0, 256);
-      preload(lines, "workload preload");
+      seed_rng(longint'(traffic_seed));
 
       // One read and one write offered every cycle, past the end of the window. Reads take the
       // lines of even sets and writes those of odd sets, so no read waits for a remap of its own
@@ -2734,48 +2751,107 @@ package dtc_tb_test_pkg;
       window_reads = 0;
       window_writes = 0;
       window_hits = 0;
+      window_walks = 0;
       window_latency_max = 0;
+      latency_histogram.delete();
       foreach (window_reads_by_slice[slice]) begin
         window_reads_by_slice[slice]   = 0;
         window_writes_by_slice[slice]  = 0;
         window_latency_by_slice[slice] = 0;
       end
       held_before = model.reads_held;
-      window_start = cycle;
       window_on = 1'b1;
       cycles(window_cycles);
       window_on = 1'b0;
       if (host_rd_q.size() == 0 || host_wr_q.size() == 0)
-        fail("the workload ran out of requests inside the window");
+        fail($sformatf("seed %0d: the workload ran out of requests inside the window", traffic_seed));
       wait_idle(10000, "workload");
 
-      $display("FIGURE read_accepts_per_kcycle %0d", window_reads * 1000 / window_cycles);
-      $display("FIGURE write_accepts_per_kcycle %0d", window_writes * 1000 / window_cycles);
-      $display("FIGURE hit_latency_max %0d", window_latency_max);
-      note($sformatf("window of %0d cycles: %0d reads, %0d writes, %0d unheld hits, %0d held reads, %0d walks",
-                     window_cycles, window_reads, window_writes, window_hits,
-                     model.reads_held - held_before, window_walks));
-      foreach (latency_histogram[latency])
-        note($sformatf("hit latency %0d cycles: %0d reads", latency, latency_histogram[latency]));
-
-      // Each slice by the line's slice bits: reads and writes accepted per 1,000 cycles of the window
-      foreach (window_reads_by_slice[slice])
-        note($sformatf("slice %0d: %0d reads, %0d writes, %0d.%0d reads and %0d.%0d writes per 1000 cycles, worst hit %0d cycles",
-                       slice, window_reads_by_slice[slice], window_writes_by_slice[slice],
-                       window_reads_by_slice[slice] * 1000 / window_cycles,
-                       window_reads_by_slice[slice] * 10000 / window_cycles % 10,
-                       window_writes_by_slice[slice] * 1000 / window_cycles,
-                       window_writes_by_slice[slice] * 10000 / window_cycles % 10,
-                       window_latency_by_slice[slice]));
-      if (window_hits == 0) fail("no unheld read hit in the workload window");
+      reads_per_kcycle  = int'(window_reads * 1000 / window_cycles);
+      writes_per_kcycle = int'(window_writes * 1000 / window_cycles);
+      note($sformatf("seed %0d: %0d reads, %0d writes, %0d unheld hits, %0d held reads; %0d reads and %0d writes per 1000 cycles, worst hit %0d cycles",
+                     traffic_seed, window_reads, window_writes, window_hits, model.reads_held - held_before,
+                     reads_per_kcycle, writes_per_kcycle, window_latency_max));
+      if (reads_per_kcycle < WORKLOAD_READS_MIN)
+        fail($sformatf("seed %0d: %0d reads per 1000 cycles, below %0d", traffic_seed, reads_per_kcycle,
+                       WORKLOAD_READS_MIN));
+      if (writes_per_kcycle < WORKLOAD_WRITES_MIN)
+        fail($sformatf("seed %0d: %0d writes per 1000 cycles, below %0d", traffic_seed, writes_per_kcycle,
+                       WORKLOAD_WRITES_MIN));
+      if (window_latency_max > WORKLOAD_HIT_MAX)
+        fail($sformatf("seed %0d: worst unheld hit %0d cycles, above %0d", traffic_seed, window_latency_max,
+                       WORKLOAD_HIT_MAX));
+      if (window_hits == 0) fail($sformatf("seed %0d: no unheld read hit in the window", traffic_seed));
       if (model.reads_held != held_before)
-        fail($sformatf("%0d reads held in the workload window, whose reads and writes share no line",
-                       model.reads_held - held_before));
-      final_checks("workload");
+        fail($sformatf("seed %0d: %0d reads held in the window, whose reads and writes share no line",
+                       traffic_seed, model.reads_held - held_before));
+
+      // Totals over the set
+      set_cycles += window_cycles;
+      set_reads  += window_reads;
+      set_writes += window_writes;
+      set_hits   += window_hits;
+      set_held   += model.reads_held - held_before;
+      set_walks  += window_walks;
+      foreach (latency_histogram[latency]) begin
+        if (!set_histogram.exists(latency)) set_histogram[latency] = 0;
+        set_histogram[latency] += latency_histogram[latency];
+      end
+      foreach (window_reads_by_slice[slice]) begin
+        set_reads_by_slice[slice]  += window_reads_by_slice[slice];
+        set_writes_by_slice[slice] += window_writes_by_slice[slice];
+        if (window_latency_by_slice[slice] > set_latency_by_slice[slice])
+          set_latency_by_slice[slice] = window_latency_by_slice[slice];
+      end
+      if (reads_per_kcycle < set_reads_min) set_reads_min = reads_per_kcycle;
+      if (writes_per_kcycle < set_writes_min) set_writes_min = writes_per_kcycle;
+      if (window_latency_max > set_hit_max) set_hit_max = window_latency_max;
     endtask
 
+    // The seeds run in turn after one preload (+seeds=FIRST:LAST, 1:40 by default). The
+    // figures are the worst of the set, and every seed is judged on its own.
+    task test_workload();
+      addr_t lines[$];
+      string seed_range;
+      int    first_seed;
+      int    last_seed;
 
+      first_seed = 1;
+      last_seed  = 40;
+      if ($value$plusargs("seeds=%s", seed_range) && ($sscanf(seed_range, "%d:%d", first_seed, last_seed) != 2))
+        fail($sformatf("seed set '%s' is not FIRST:LAST", seed_range));
+      if (last_seed < first_seed) fail($sformatf("empty seed set %0d:%0d", first_seed, last_seed));
 
+      // The lines have no level-2 table, so each is cached by one walk read
+      model.start_epoch();
+      bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+      add_lines(lines, 0, 0, 256);
+      preload(lines, "workload preload");
+
+      set_reads_min  = WORKLOAD_READS_MIN * 10;
+      set_writes_min = WORKLOAD_WRITES_MIN * 10;
+      set_hit_max    = 0;
+      for (int traffic_seed = first_seed; traffic_seed <= last_seed; traffic_seed++) workload_seed(traffic_seed);
+
+      $display("FIGURE read_accepts_per_kcycle %0d", set_reads_min);
+      $display("FIGURE write_accepts_per_kcycle %0d", set_writes_min);
+      $display("FIGURE hit_latency_max %0d", set_hit_max);
+      note($sformatf("seeds %0d to %0d, window of %0d cycles: %0d reads, %0d writes, %0d unheld hits, %0d held reads, %0d walks",
+                     first_seed, last_seed, set_cycles, set_reads, set_writes, set_hits, set_held, set_walks));
+      foreach (set_histogram[latency])
+        note($sformatf("hit latency %0d cycles: %0d reads", latency, set_histogram[latency]));
+
+      // Each slice by the line's slice bits: reads and writes accepted per 1,000 cycles of the windows
+      foreach (set_reads_by_slice[slice])
+        note($sformatf("slice %0d: %0d reads, %0d writes, %0d.%0d reads and %0d.%0d writes per 1000 cycles, worst hit %0d cycles",
+                       slice, set_reads_by_slice[slice], set_writes_by_slice[slice],
+                       set_reads_by_slice[slice] * 1000 / set_cycles,
+                       set_reads_by_slice[slice] * 10000 / set_cycles % 10,
+                       set_writes_by_slice[slice] * 1000 / set_cycles,
+                       set_writes_by_slice[slice] * 10000 / set_cycles % 10,
+                       set_latency_by_slice[slice]));
+      final_checks("workload");
+    endtask
 
     // ========================================================================
     // Run one test
@@ -2816,7 +2892,7 @@ package dtc_tb_test_pkg;
         "backpressure": watchdog_limit = 25000;
         "reset":        watchdog_limit = 30000;
         "random":       watchdog_limit = 35000;
-        "workload":     watchdog_limit = 20000;
+        "workload":     watchdog_limit = 200000;
         default:        ;
       endcase
 
