@@ -389,26 +389,26 @@ check-withdrawn-bad:
 
 # ----------------------------------------------------------------------------
 # Sustained workload at the top: the bench's workload test on the RTL and on
-# the routed netlists of the top and its slices
+# the routed netlists of the top and its slices, each seed of the set judged
 # ----------------------------------------------------------------------------
 WORKLOAD       := $(PYTHON) $(FLOW_DIR)/workload.py
 WORKLOAD_CASE  := tests/cases/workload
+WORKLOAD_SEEDS := 1:40
 WORKLOAD_GOALS := --reads 1000 --writes 1000 --hit-latency 9
-WORKLOAD_ARGS  := +test=workload +period_ns=1.25
+WORKLOAD_ARGS  := +test=workload +seeds=$(WORKLOAD_SEEDS) +period_ns=1.25
 
 WORKLOAD_TOP_NETLIST   ?= $(TOP_ROUTED).v
 WORKLOAD_SLICE_NETLIST ?= $(TOP_SLICE_NETLIST)
 
 # WORKLOAD_RUN NAME SIMULATOR FILE-OPTIONS: write the file list, build and run
-# the bench, then judge its log into CHECKS_OUT/workload_NAME.txt
+# the bench over the seed set, then judge its log into CHECKS_OUT/workload_NAME.txt
 workload_run = folder=$(CHECKS_OUT)/workload_$(1); rm -rf $$folder \
                && $(WORKLOAD) files --out $$folder $(3) \
                && { started=$$(date +%s.%N); \
-                    $(2) -f $$folder/files.f --top dtc_tb $(WORKLOAD_ARGS) +activity=$$folder/activity.vcd \
-                        > $$folder/sim.log 2>&1; status=$$?; \
+                    $(2) -f $$folder/files.f --top dtc_tb $(WORKLOAD_ARGS) > $$folder/sim.log 2>&1; status=$$?; \
                     $(WORKLOAD) judge --log $$folder/sim.log --out $(CHECKS_OUT)/workload_$(1).txt --label $(1) \
                         --commit $$(git describe --always --dirty 2>/dev/null || echo unknown) --started $$started --exit $$status \
-                        $(WORKLOAD_GOALS); }
+                        --seeds $(WORKLOAD_SEEDS) $(WORKLOAD_GOALS); }
 
 .PHONY: workload-rtl workload-netlist check-workload-bad
 # The simulator keeps a thread or so beyond its two, so the runs stay within three cores
@@ -417,25 +417,36 @@ workload-rtl workload-netlist: THREADS = 2
 workload-rtl:
 	@$(call workload_run,rtl,$(SIM_RTL),$(RTL_MODELS))
 
-# The activity from the window on goes to workload_netlist/activity.vcd
-# (2.9 GB), and takes the run from seconds to minutes: WORKLOAD_ACTIVITY=
-# leaves it out
+# The activity for power comes from a second netlist run of seed 1 alone,
+# dumped from its window on into workload_netlist/activity.vcd (2.9 GB, about
+# three minutes), because a dump over the whole set would be 40 times larger.
+# WORKLOAD_ACTIVITY= leaves that run out.
 WORKLOAD_ACTIVITY ?= --activity
+ACTIVITY_ARGS     := +test=workload +seeds=1:1 +period_ns=1.25
 
 workload-netlist:
 	@$(call workload_run,netlist,$(SIM_NETLIST),--netlists $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_SLICE_NETLIST) \
-	    $(NETLIST_CELLS) $(WORKLOAD_ACTIVITY))
+	    $(NETLIST_CELLS))
+	@if [ -n "$(WORKLOAD_ACTIVITY)" ]; then folder=$(CHECKS_OUT)/workload_netlist; \
+	    $(WORKLOAD) files --out $$folder/activity_run --netlists $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_SLICE_NETLIST) \
+	        $(NETLIST_CELLS) $(WORKLOAD_ACTIVITY) \
+	    && $(SIM_NETLIST) -f $$folder/activity_run/files.f --top dtc_tb $(ACTIVITY_ARGS) +activity=$$folder/activity.vcd \
+	        > $$folder/activity_run/sim.log 2>&1 && grep -qx 'BENCH PASS' $$folder/activity_run/sim.log \
+	    || { echo "workload-netlist: the activity run failed; see $$folder/activity_run/sim.log"; exit 1; }; fi
 
 # Each planted log must fail the judgement on its own fault, and the routed
-# top with u_slice_3's clock held low must fail the whole run (40 s)
+# top with u_slice_3's clock held low must fail the whole run (40 s). The
+# planted logs come from a run of seeds 1 to 3.
 check-workload-bad:
 	@mkdir -p $(CASES_OUT)/workload
-	@for case in slow_hit:1:'FAIL  worst hit 12 cycles, above 9' no_slices:2:'UNREAD  figures of slices' \
+	@for case in slow_hit:1:'FAIL  seed 2: worst hit 12 cycles, above 9' \
+	    seed_miss:1:'FAIL  seed 2: writes 997 per 1000 cycles, below 1000' \
+	    missing_seed:2:'UNREAD  no figures of seeds 3' no_slices:2:'UNREAD  figures of slices' \
 	    failed_bench:1:'FAIL  the bench failed' \
 	    absent:2:'no log'; do \
 	    IFS=: read name expected line <<< "$$case"; echo "== $$name.log"; \
 	    $(WORKLOAD) judge --log $(WORKLOAD_CASE)/$$name.log --out $(CASES_OUT)/workload/$$name.txt --label $$name \
-	        $(WORKLOAD_GOALS) > $(CASES_OUT)/workload/$$name.out; code=$$?; \
+	        --seeds 1:3 $(WORKLOAD_GOALS) > $(CASES_OUT)/workload/$$name.out; code=$$?; \
 	    grep -E '^(FAIL|UNREAD|workload)' $(CASES_OUT)/workload/$$name.out; \
 	    if [ $$code -ne $$expected ]; then echo "check-workload-bad: $$name gave $$code, not $$expected"; exit 1; fi; \
 	    grep -q "$$line" $(CASES_OUT)/workload/$$name.out \

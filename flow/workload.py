@@ -3,7 +3,7 @@
 # workload.py  Sustained workload of the top: file list and judgement
 # ============================================================================
 """File list and judgement of one simulator run of the bench's sustained
-workload at the top."""
+workload at the top, which runs the traffic of every seed of a set in turn."""
 
 import argparse
 import json
@@ -63,18 +63,28 @@ def read_log(path):
                              r"per 1000 cycles, worst hit (\d+) cycles", text):
         slices[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), match.group(4),
                                        match.group(5), int(match.group(6)))
+    seeds = {}
+    for match in re.finditer(r"seed (\d+): (\d+) reads, (\d+) writes, (\d+) unheld hits, (\d+) held reads; "
+                             r"(\d+) reads and (\d+) writes per 1000 cycles, worst hit (\d+) cycles", text):
+        seeds[int(match.group(1))] = tuple(int(value) for value in match.groups()[1:])
     lines = [line for line in text.splitlines() if line.strip()]
     passed = any(line == "BENCH PASS" for line in lines) and not any(line.startswith("BENCH FAIL") for line in lines)
     verdict = "pass" if passed else ("fail" if any(line.startswith(("BENCH FAIL", "ERROR")) for line in lines)
                                      else None)
     errors = [line for line in lines if line.startswith(("ERROR", "BENCH FAIL", "%Error"))][:5]
-    return figures, window, histogram, slices, verdict, errors
+    return figures, window, histogram, slices, seeds, verdict, errors
+
+
+def seed_set(text):
+    first, _, last = text.partition(":")
+    return list(range(int(first), int(last or first) + 1))
 
 
 def judge(args):
     unread = []
     misses = []
-    figures, window, histogram, slices, verdict, errors = read_log(args.log)
+    figures, window, histogram, slices, seeds, verdict, errors = read_log(args.log)
+    expected = seed_set(args.seeds)
     seconds = f"{time.time() - args.started:.1f} s" if args.started else "not measured"
 
     names = ["read_accepts_per_kcycle", "write_accepts_per_kcycle", "hit_latency_max"]
@@ -89,6 +99,12 @@ def judge(args):
         unread.append(f"figures of slices {sorted(slices)}, not of all {SLICES}")
     if verdict is None:
         unread.append("no bench verdict")
+    absent = [seed for seed in expected if seed not in seeds]
+    if absent:
+        unread.append(f"no figures of seeds {' '.join(str(seed) for seed in absent)}")
+    strays = sorted(set(seeds) - set(expected))
+    if strays:
+        unread.append(f"figures of seeds {' '.join(str(seed) for seed in strays)}, outside {args.seeds}")
 
     # The figures must agree with each other
     if window and histogram and sum(histogram.values()) != int(window.group(4)):
@@ -101,7 +117,26 @@ def judge(args):
         if sum(row[1] for row in slices.values()) != int(window.group(3)):
             unread.append("the slices' writes do not add up to the window's")
 
-    # Goals
+    # The set's figures are its worst seed's, and each seed's rates come from its own counts
+    if seeds and not absent:
+        worst = {"read_accepts_per_kcycle": min(row[4] for row in seeds.values()),
+                 "write_accepts_per_kcycle": min(row[5] for row in seeds.values()),
+                 "hit_latency_max": max(row[6] for row in seeds.values())}
+        for name, value in worst.items():
+            if name in figures and figures[name] != value:
+                unread.append(f"FIGURE {name} {figures[name]} is not the worst seed's {value}")
+    for seed, (reads, writes, _hits, _held, read_rate, write_rate, _worst) in sorted(seeds.items()):
+        if reads * 1000 // args.window != read_rate or writes * 1000 // args.window != write_rate:
+            unread.append(f"seed {seed}: {reads} reads and {writes} writes do not give its rates")
+    if window and seeds and not absent:
+        if int(window.group(1)) != args.window * len(seeds):
+            unread.append(f"window of {window.group(1)} cycles, not {len(seeds)} of {args.window}")
+        if sum(row[0] for row in seeds.values()) != int(window.group(2)):
+            unread.append("the seeds' reads do not add up to the window's")
+        if sum(row[1] for row in seeds.values()) != int(window.group(3)):
+            unread.append("the seeds' writes do not add up to the window's")
+
+    # Goals, of the set and of each seed
     if args.exit != 0:
         misses.append(f"the simulator exited with {args.exit}")
     if verdict == "fail":
@@ -112,6 +147,15 @@ def judge(args):
         misses.append(f"writes {figures['write_accepts_per_kcycle']} per 1000 cycles, below {args.writes}")
     if figures.get("hit_latency_max", 0) > args.hit_latency:
         misses.append(f"worst hit {figures['hit_latency_max']} cycles, above {args.hit_latency}")
+    for seed, (_reads, _writes, _hits, held, read_rate, write_rate, worst_hit) in sorted(seeds.items()):
+        if read_rate < args.reads:
+            misses.append(f"seed {seed}: reads {read_rate} per 1000 cycles, below {args.reads}")
+        if write_rate < args.writes:
+            misses.append(f"seed {seed}: writes {write_rate} per 1000 cycles, below {args.writes}")
+        if worst_hit > args.hit_latency:
+            misses.append(f"seed {seed}: worst hit {worst_hit} cycles, above {args.hit_latency}")
+        if held:
+            misses.append(f"seed {seed}: {held} reads held in the window")
 
     # Record
     out = [f"# Written by flow/workload.py from {args.log}",
@@ -126,6 +170,9 @@ def judge(args):
     out.append("hit latency histogram (cycles: unheld hits)")
     for latency in sorted(histogram):
         out.append(f"  {latency:>4}: {histogram[latency]}")
+    out.append(f"seed  reads  writes  reads/kcycle  writes/kcycle  worst hit   (set {args.seeds})")
+    for seed, (reads, writes, _hits, _held, read_rate, write_rate, worst_hit) in sorted(seeds.items()):
+        out.append(f"{seed:>4}  {reads:>5}  {writes:>6}  {read_rate:>12}  {write_rate:>13}  {worst_hit:>9}")
     out.append("slice  reads  writes  reads/kcycle  writes/kcycle  worst hit")
     for slice_index in sorted(slices):
         reads, writes, read_rate, write_rate, worst = slices[slice_index]
@@ -169,6 +216,8 @@ def main():
     record.add_argument("--reads", type=int, required=True, help="reads accepted per 1000 cycles, at least")
     record.add_argument("--writes", type=int, required=True, help="writes accepted per 1000 cycles, at least")
     record.add_argument("--hit-latency", type=int, required=True, help="worst unheld hit in cycles, at most")
+    record.add_argument("--seeds", required=True, help="the set of seeds that the run must cover, FIRST:LAST")
+    record.add_argument("--window", type=int, default=2400, help="cycles of each seed's window")
 
     args = parser.parse_args()
     if args.step == "files":
