@@ -179,8 +179,9 @@ module dtc_regs
   // The slices take one command at a time. FP_INVALIDATE stays busy after
   // the slices are done until every write accepted before then has left the
   // reorder buffer, so no FP result read before the clear is still unused.
-  // At most ROB_ENTRIES writes are accepted and not retired, so the
-  // distance to the mark stays far from the wrap of the order numbers.
+  // At most ROB_ENTRIES writes and the 8 of the FP queue are accepted and
+  // not retired, so the distance to the mark stays far from the wrap of the
+  // order numbers.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -264,7 +265,7 @@ module dtc_regs
     if (rst_n) begin
       assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
       assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
-      assert (!draining | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
+      assert (!draining | (drain_left <= SEQ_W'(ROB_ENTRIES + 8))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
     end
   end
 
