@@ -2726,6 +2726,9 @@ package dtc_tb_test_pkg;
     int     set_reads_min;
     int     set_writes_min;
     int     set_hit_max;
+    int     draw_set;
+    int     draw_slice;
+    line_t  draw_line;
 
     // One seed's window: its traffic is drawn from the generator seeded with the seed, so a seed
     // gives the same requests alone or within a set
@@ -2742,10 +2745,16 @@ package dtc_tb_test_pkg;
 
       // One read and one write offered every cycle, past the end of the window. Reads take the
       // lines of even sets and writes those of odd sets, so no read waits for a remap of its own
-      // line, while both still share every slice and LP half.
+      // line, while both still share every slice and LP half. Each value is drawn in its own
+      // statement, because simulators evaluate a call's arguments in different orders.
       for (int i = 0; i < warm_cycles + window_cycles + 200; i++) begin
-        rd(line_addr(0, 2 * rand_range(0, 127), rand_range(0, 7)));
-        wr(line_addr(0, 2 * rand_range(0, 127) + 1, rand_range(0, 7)), rand_line());
+        draw_set   = rand_range(0, 127);
+        draw_slice = rand_range(0, 7);
+        rd(line_addr(0, 2 * draw_set, draw_slice));
+        draw_set   = rand_range(0, 127);
+        draw_slice = rand_range(0, 7);
+        draw_line  = rand_line();
+        wr(line_addr(0, 2 * draw_set + 1, draw_slice), draw_line);
       end
       cycles(warm_cycles);
       window_reads = 0;
