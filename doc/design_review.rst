@@ -168,14 +168,15 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | walks the table, gets the stale    |          |                                        |                          |            |
 |        | pointer and installs it.           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only after   | test=ordering, case      | covered    |
-|        | use, a write's remap-begin waits   |          | every earlier write has left. In the   | SR-4, protocol models    |            |
-|        | for an entry while a later read of |          | slice a read issues only in its        |                          |            |
-|        | the same line, on its own channel, |          | arrival turn, so after every older     |                          |            |
-|        | hits and leaves with the old       |          | remap-begin has allocated, by the kind |                          |            |
-|        | pointer. The same happens when the |          | queue of the slice ingress. No write   |                          |            |
-|        | begin credits run out at the       |          | numbers are compared.                  |                          |            |
-|        | ingress.                           |          |                                        |                          |            |
+| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only once no | test=ordering, case      | covered    |
+|        | use, a write's remap-begin waits   |          | earlier write of its line waits in the | SR-4, at 8, 16 and 20    |            |
+|        | for an entry while a later read of |          | write queue. In the slice a read       | entries, protocol models |            |
+|        | the same line, on its own channel, |          | issues in its arrival turn, or ahead   |                          |            |
+|        | hits and leaves with the old       |          | of it when no begin of its line waits  |                          |            |
+|        | pointer. The same happens when the |          | in the begin queue, so after every     |                          |            |
+|        | begin credits run out at the       |          | older remap-begin of its line has      |                          |            |
+|        | ingress.                           |          | allocated. No write numbers are        |                          |            |
+|        |                                    |          | compared in the slice.                 |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SR-5   | The region takes two APB writes,   | serious  | ALLOC_BASE is a shadow, and the        | test=apb, case SR-5      | covered    |
 |        | and either order exposes live      |          | ALLOC_LIMIT write loads base, limit    |                          |            |
@@ -210,9 +211,9 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | replay do the same.                |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SP-2   | A read waits for a lookup credit   | serious  | A write leaves the ingress only after  | test=ordering, case      | covered    |
-|        | or an entry reservation. A write   |          | every read accepted before it. In the  | MC-1, and test=remap,    |            |
-|        | to the same line accepted after it |          | slice a new begin allocates only after | case MC-4                |            |
-|        | leaves the ingress, takes a free   |          | every older read has issued, and a     |                          |            |
+|        | or an entry reservation. A write   |          | every read accepted before it. In the  | MC-1, at 8, 16 and 20    |            |
+|        | to the same line accepted after it |          | slice a new begin allocates only after | entries, and test=remap, |            |
+|        | leaves the ingress, takes a free   |          | every older read has issued, and a     | case MC-4                |            |
 |        | entry, applies its remap and       |          | remap does not start while a released  |                          |            |
 |        | writes the new pointer. The read   |          | read of its line waits to replay.      |                          |            |
 |        | then arrives, does not match the   |          |                                        |                          |            |
@@ -260,26 +261,28 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | pslverr and prdata 0 although the  |          |                                        |                          |            |
 |        | core is ready.                     |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-7   | Under the sustained workload each  | serious  | Partly. The response chains give each  | test=workload with seeds | still open |
-|        | write holds an entry of its LP     |          | column a share of the slots, so the    | 1 to 33 in Verilator,    |            |
-|        | slice for about 40 cycles, about 5 |          | writes no longer collect in the east   | run outside the bench    |            |
-|        | entries per slice on average. A    |          | columns. With the fifth read credit    |                          |            |
-|        | burst of writes to one slice (15   |          | (SP-3), runs above 9 cycles in seeds 1 |                          |            |
-|        | of about 55 writes in              |          | to 33 went from 8 to 2. A hit of       |                          |            |
-|        | test=workload seed 27) fills its   |          | another line could pass a waiting      |                          |            |
-|        | 16 entries, a remap-begin waits    |          | begin, which the slice does not do,    |                          |            |
-|        | for two free ones, and the hits    |          | and a remap starts at most once in 3   |                          |            |
-|        | behind it in arrival order wait    |          | cycles.                                |                          |            |
-|        | too (seed 2: 58 cycles, seed 27:   |          |                                        |                          |            |
-|        | 14).                               |          |                                        |                          |            |
+| SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes of other     | test=latency, case SP-7  | covered    |
+|        | write holds an entry of its LP     |          | lines at the top and waiting begins of | (16, 24 and 40 writes to |            |
+|        | slice for about 40 cycles, about 5 |          | other lines in the slice               | one slice), at 8, 16 and |            |
+|        | entries per slice on average. A    |          | (Kokshetau-DTC specification, sections | 20 entries;              |            |
+|        | burst of writes to one slice (15   |          | 3.8 and 4.3). A begin leaves two       | test=workload over seeds |            |
+|        | of about 55 writes in              |          | entries free, so reads issue every     | 1 to 40                  |            |
+|        | test=workload seed 27) fills its   |          | cycle beside a full entry file, and a  |                          |            |
+|        | 16 entries, a remap-begin waits    |          | begin that cannot allocate leaves the  |                          |            |
+|        | for two free ones, and the hits    |          | begin compare to the restart register, |                          |            |
+|        | behind it in arrival order wait    |          | so starts go on while the file is      |                          |            |
+|        | too (seed 2: 58 cycles, seed 27:   |          | full. The FP queue counts the reorder  |                          |            |
+|        | 14).                               |          | buffer's 32 writes from its own issue, |                          |            |
+|        |                                    |          | so a late FP result does not close     |                          |            |
+|        |                                    |          | tl_wr_ready.                           |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-8   | A held read needs a cycle of       | minor    | None. The skipped read acceptance of   | test=workload            | still open |
-|        | sch_rd, but the hits around it     |          | SP-3 makes the free cycles, at about 3 |                          |            |
-|        | leave only one cycle of slack      |          | to 8 reads per 1,000 in the workload   |                          |            |
-|        | between 8 and 9 cycles. Where two  |          | (read_accepts_per_kcycle 997 in seed   |                          |            |
-|        | held reads overlap, the second     |          | 1, 992 to 997 in seeds 1 to 33).       |                          |            |
-|        | finds no free cycle, so one read   |          |                                        |                          |            |
-|        | and one write per cycle cannot     |          |                                        |                          |            |
+| SP-8   | A held read needs a cycle of       | minor    | None. The skipped read acceptance of   | None                     | still open |
+|        | sch_rd, but the hits around it     |          | SP-3 makes the free cycles. The        |                          |            |
+|        | leave only one cycle of slack      |          | workload's reads and writes share no   |                          |            |
+|        | between 8 and 9 cycles. Where two  |          | line, so it holds no read and gives    |                          |            |
+|        | held reads overlap, the second     |          | 1000 reads per 1,000 cycles in each of |                          |            |
+|        | finds no free cycle, so one read   |          | seeds 1 to 40 without showing this     |                          |            |
+|        | and one write per cycle cannot     |          | case.                                  |                          |            |
 |        | both hold with held reads present. |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | test=ordering, case      | covered    |

@@ -238,7 +238,9 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 3.8 Ingress order and read window
 ---------------------------------
 
-The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves only after every write accepted before it has left. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. The lookup and remap-begin taps of one slice are therefore loaded in acceptance order, with the read first when both leave in one cycle. These order compares are made between the two queue heads, whose distance is bounded by the queue depths, so they never wrap.
+The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves once no write of its line accepted before it waits in the write queue, so it passes the waiting writes of other lines. The compare of the read's line address and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A read and an older write of its line therefore reach their slice in acceptance order, at least two cycles apart, and a write never reaches its slice ahead of an older read. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
+
+The FP queue issues a write only while fewer than 32 writes lie between its issue and their retirement from the reorder buffer, because a write takes its reorder entry when it leaves the FP queue (section 3.9).
 
 Reads are counted in epochs of 32 read numbers until they leave the merge. A read that opens an epoch is accepted only once every read of the epoch four back has left. No read in flight is therefore more than 128 read numbers old, and the merge's ages never wrap. A read that stays in flight, for example held behind a remap, stops tl_rd_ready once 96 to 127 later reads have been accepted. A skip request from the merge (section 3.11) is registered in the ingress and holds tl_rd_ready low for one cycle.
 
@@ -382,13 +384,14 @@ A read issues only with a free entry reserved for a miss, a held-read slot reser
 4.3 Arrival order and arrival compare
 -------------------------------------
 
-Reads and remap-begins reach the slice on separate channels, in acceptance order (section 3.8). The slice ingress records their arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first, because the top sends them together only in that order, which the top's ingress asserts. The slice keeps the order by three rules.
+Reads and remap-begins reach the slice on separate channels. A read never arrives ahead of an older begin of its line, and a begin never arrives ahead of an older read (section 3.8). The slice ingress records their arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first, because the top never sends a read beside an older begin of its line, which the top's ingress asserts. The slice keeps the order by four rules.
 
-- A new read issues only in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
+- A new read issues in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
+- A new read also issues ahead of its turn when no begin waiting in the begin queue is of its line. Its bit leaves the kind queue, and the begins ahead of it keep their order. The key compare with the nine places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered. Begins that arrive in that cycle are younger than every waiting read and are left out. A begin lets at most 32 reads pass it.
 - A new remap-begin allocates only in its arrival turn, so every older read has issued.
 - A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
-No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1 and SP-2).
+No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, a read never passes an older begin of its line, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1, SR-4 and SP-2).
 
 In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
 
@@ -436,7 +439,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read (section 3.8), and every remap-begin no later than the reads accepted after it. The slice keeps that order by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2).
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read, and every remap-begin before the reads of its line accepted after it (section 3.8). Reads of other lines may pass a waiting write, at the top and in the slice. The slice keeps the order of each line by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes (SP-7).
 
 4.10 Freedom from deadlock
 --------------------------
@@ -444,7 +447,8 @@ The top sends every read to its slice no later than the remap-begin of any write
 Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
-- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves one entry free for them.
+- A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves two entries free for them.
+- A begin lets at most 32 reads of other lines pass it, so reads that miss cannot keep entries from coming free for it.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - No apply waits for replays (section 4.5).
@@ -453,19 +457,19 @@ Every wait in the slice ends for one of the following reasons.
 
 The data path must return every compare result, the walk responder must answer every walk read, the outputs must be drained, and ENABLE must stay set, because walk responses and compare results are taken only while ENABLE is 1.
 
-These reasons make every wait end, but how late depends on the entry count E. When N requests to distinct lines of one slice all miss and none waits on another entry of its line, an entry holds each request for at most three walk round trips (level 1, level 2 and the level-1 read of its victim's write-back, whose level-2 write is posted). A round trip takes the responder's latency L plus 14 cycles. The other waits of an entry (the restart register, the auxiliary lane, the walk grant, sch_wr and the write-accepted notice) are shared round robin and are allowed 32 cycles per entry, at least twice the longest measured. While requests wait, at least E - 1 entries are busy, because a begin allocates whenever two are free. Every request of the traffic has therefore completed within the following bound, in cycles from the first request offered::
+These reasons make every wait end, but how late depends on the entry count E. When N requests to distinct lines of one slice all miss and none waits on another entry of its line, an entry holds each request for at most three walk round trips (level 1, level 2 and the level-1 read of its victim's write-back, whose level-2 write is posted). A round trip takes the responder's latency L plus 14 cycles. The other waits of an entry (the restart register, the auxiliary lane, the walk grant, sch_wr and the write-accepted notice) are shared round robin and are allowed 32 cycles per entry, at least twice the longest measured. While requests wait, at least E - 2 entries are busy, because a begin allocates whenever three are free. Every request of the traffic has therefore completed within the following bound, in cycles from the first request offered::
 
-    T = ceil(N / (E - 1)) x (3 (L_max + 14) + 32 E)
+    T = ceil(N / (E - 2)) x (3 (L_max + 14) + 32 E)
 
-The following table gives the bound for the traffic of DR-01 (64 writes and 16 reads, L_max = 250) beside the measured phase (Kokshetau-DTC run record of the DR-01 stall, seed 1, walks of 150 to 250 cycles). At 8 and 10 entries the phase takes longer than the 5,000 cycles of the first DR-01 case, which is why the entry sweep of section 8.2 saw that case fail. Every write completes, and no count stalls.
+The following table gives the bound for the traffic of DR-01 (64 writes and 16 reads, L_max = 250) beside the phase measured by test=dr01 (seed 1, walks of 150 to 250 cycles, and in the last column a copy of the test program with every walk at 250) in the project's simulator. At 8 and 10 entries the phase takes longer than the 5,000 cycles of the first DR-01 case, which is why the entry sweep of section 8.2 saw that case fail. Every write completes, and no count stalls.
 
 ========  ===========  ================  ====================
 Entries   Bound        Phase, measured   Phase, walks all 250
 ========  ===========  ================  ====================
-8         12,576       6,730             8,337
-10        10,008       5,168             6,476
-16        7,824        3,203             4,050
-20        7,160        2,717             3,270
+8         14,672       7,745             9,350
+10        11,120       5,875             7,408
+16        7,824        3,616             4,271
+20        7,160        2,670             3,387
 ========  ===========  ================  ====================
 
 The 32 cycles per entry come from measurement and are not derived from the RTL. The bound also leaves out chains of remaps to one line, which add the waits of section 4.4.
@@ -938,7 +942,22 @@ Entries   Slice cells  Reads    Writes   Hit latency  Failing tests
 16        35,704       1000     1000     8            none
 ========  ===========  =======  =======  ===========  ========================
 
-At 8 and 10 entries the DR-01 case of that time failed its fixed bound of 5,000 cycles, because its writes complete later with fewer entries, not because any wait stalls (section 4.10). Below 14 an ordering case cannot be set up because the entry file is full. At 14 the workload's write bursts fill a slice's entries, so hits wait for an entry (SP-7) and the worst takes 77 cycles. 16 is therefore the smallest count that meets every target, and it is kept. The slice cells here come from synthesis at two threads; the layout's netlist has 35,692.
+At 8 and 10 entries the DR-01 case of that time failed its fixed bound of 5,000 cycles, because its writes complete later with fewer entries, not because any wait stalls (section 4.10). Below 14 an ordering case cannot be set up because the entry file is full. At 14 the workload's write bursts fill a slice's entries, so hits wait for an entry (SP-7) and the worst takes 77 cycles. The slice cells here come from synthesis at two threads; the layout's netlist has 35,692. The workload figures of that table come from seed 1 alone.
+
+With reads passing waiting writes and begins of other lines (sections 3.8 and 4.3), the count was measured again on the current RTL in the project's simulator, over the workload's seeds 1 to 40, with the top's whole testbench at each count. No synthesis was run for it. The following table gives the worst seed's figures, the number of seeds that miss a goal and the other failing tests.
+
+========  =======  =======  ===========  ==============  ===================================
+Entries   Reads    Writes   Hit latency  Seeds missing   Failing tests besides the workload
+========  =======  =======  ===========  ==============  ===================================
+8         1000     989      8            29              ordering (chain wake)
+10        1000     991      8            8               ordering (chain wake)
+12        1000     995      8            2               ordering (chain wake)
+14        1000     999      8            1               none
+16        1000     1000     8            0               none
+20        1000     1000     8            0               none
+========  =======  =======  ===========  ==============  ===================================
+
+At every count the hits stay at 8 cycles and the reads at one per cycle. Below 16 the writes fall short, because each remap holds an entry for about 40 cycles and a begin leaves two free, so a burst of writes to one slice fills its entries and stops the writes of every slice through the reorder buffer. 16 is therefore the smallest count that meets every target on the set of seeds, and it is kept. The chain-wake case needs eleven entries for its begins (ten slow remaps and the first write of its line), so it cannot be set up below 13 entries.
 
 8.3 Main budgets
 ----------------

@@ -34,7 +34,7 @@ The bench is built from the files in the following table, in compile order.
 | tb/dtc_tb.sv              | Top: clocks, resets, dut, agents, watchdog and verdict       |
 +---------------------------+--------------------------------------------------------------+
 
-A run is chosen with +test=NAME and, for the random runs, +seed=N. The clk period is taken from +period_ns (1.25 ns by default) and pclk runs at 10 ns, started 3.3 ns after time zero so that no edge of the two clocks coincides. Both resets are low from time zero. rst_n is held for at least 24 clk cycles and presetn for 5 pclk cycles, and every later assertion and release falls between clock edges. +trace prints one line per transfer on every traffic port for debugging.
+A run is chosen with +test=NAME and, for the random runs, +seed=N. test=workload takes its seed set as +seeds=FIRST:LAST (1:40 by default). The clk period is taken from +period_ns (1.25 ns by default) and pclk runs at 10 ns, started 3.3 ns after time zero so that no edge of the two clocks coincides. Both resets are low from time zero. rst_n is held for at least 24 clk cycles and presetn for 5 pclk cycles, and every later assertion and release falls between clock edges. +trace prints one line per transfer on every traffic port for debugging.
 
 2 Agents
 ========
@@ -153,9 +153,11 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | region writes while a command is busy | region write, none accepted while     |
 |                       |                                       | STATUS still shows busy               |
 +-----------------------+---------------------------------------+---------------------------------------+
-| test=latency          | 256 cached lines, lone read hits, 400 | Hit latency at most 9 cycles          |
-|                       | hits one per cycle, repeated hits of  |                                       |
-|                       | one line                              |                                       |
+| test=latency          | 256 cached lines, lone read hits, 400 | Hit latency at most 9 cycles,         |
+|                       | hits one per cycle, repeated hits of  | tl_rd_ready high through each burst   |
+|                       | one line, then bursts of 16, 24 and   |                                       |
+|                       | 40 writes to cached lines of slice 3  |                                       |
+|                       | beside one read per cycle             |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=miss             | Misses to mapped lines, unmapped      | One level-1 and one level-2 walk per  |
 |                       | words and lines with V1 = 0, lines at | miss, none at level 2 for V1 = 0, one |
@@ -253,12 +255,13 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | 0xFFFFF000 so that the level-1 add    |                                       |
 |                       | wraps                                 |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
-| test=workload         | 2,048 lines with no level-2 table,    | The figures of section 5, no read     |
-|                       | each cached by one walk, then one     | held in the window                    |
+| test=workload         | 2,048 lines with no level-2 table,    | The figures of section 5 for every    |
+|                       | each cached by one walk, then for     | seed, no read held in a window        |
+|                       | each seed of the set (1 to 40) one    |                                       |
 |                       | read offered every cycle to the lines |                                       |
 |                       | of even sets and one write to those   |                                       |
-|                       | of odd sets with every ready high and |                                       |
-|                       | compares at once                      |                                       |
+|                       | of odd sets, with every ready high    |                                       |
+|                       | and compares at once                  |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 
 4.2 Directed cases
@@ -282,6 +285,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | while FP_INVALIDATE is busy              | shows busy                               |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=latency      | Lone and back-to-back read hits          | Hit latency at most 9 cycles             | DR-05 (part)     |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7: every line cached and every   | Every hit at most 9 cycles and           | SP-7, interface  |
+|                   | ready high, one read accepted per cycle, | tl_rd_ready never low from the first     | specification,   |
+|                   | alternately from slice 3 and the other   | request to the last read taken. The      | section 4.6      |
+|                   | seven, beside 16, then 24, then 40       | cycles of tl_wr_ready low are printed    |                  |
+|                   | writes of fresh bytes to distinct cached | and not judged                           |                  |
+|                   | lines of slice 3, one per cycle. The     |                                          |                  |
+|                   | reads and writes share no line           |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
@@ -474,8 +485,8 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N and the
 |                   | rst_n falls                              |                                          | specification,   |
 |                   |                                          |                                          | section 7        |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
-| test=workload     | One read and one write offered every     | The figures of section 5                 | DR-05            |
-|                   | cycle                                    |                                          |                  |
+| test=workload     | One read and one write offered every     | The figures of section 5 for every seed  | DR-05, SP-7      |
+|                   | cycle, for each of seeds 1 to 40         |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 
 
@@ -484,22 +495,24 @@ The review findings DR-09, DR-10, DR-11 and DR-13 are runs of the flow and are n
 5 Figures
 =========
 
-The run test=workload prints the three figures in the following table.
+test=workload preloads its lines once and then runs the traffic of every seed of its set in turn, seeds 1 to 40 unless +seeds=FIRST:LAST names others. The traffic of a seed is drawn from the bench's generator seeded with the seed just before the requests are made, so a seed gives the same requests alone, within a set and in either simulator. Each seed has its own window of 2,400 cycles that starts 300 cycles after its traffic, and the bench waits until every request has finished before the next seed. For each seed the run prints one line with its reads, writes, unheld hits and held reads in the window, its reads and writes per 1,000 cycles and its worst hit, and it fails (BENCH FAIL) on a seed below 1000 reads or writes per 1,000 cycles, above 9 cycles for an unheld hit, or with a read held. These goals are those of the sign-off's limits. The run then prints the three figures of the set in the following table.
 
 +----------------------------------+--------------------------------------------------------------+
 | Line                             | Definition                                                   |
 +==================================+==============================================================+
-| FIGURE read_accepts_per_kcycle N | tl_rd transfers per 1,000 cycles over a window of 2,400      |
-|                                  | cycles that starts 300 cycles after the traffic, rounded     |
-|                                  | down                                                         |
+| FIGURE read_accepts_per_kcycle N | The lowest over the seeds of the tl_rd transfers per 1,000   |
+|                                  | cycles of the seed's window, rounded down                    |
 +----------------------------------+--------------------------------------------------------------+
-| FIGURE write_accepts_per_kcycle N| tl_wr transfers per 1,000 cycles over the same window        |
+| FIGURE write_accepts_per_kcycle N| The lowest over the seeds of the tl_wr transfers per 1,000   |
+|                                  | cycles of the seed's window                                  |
 +----------------------------------+--------------------------------------------------------------+
-| FIGURE hit_latency_max N         | The largest hit latency of the reads taken in the window     |
+| FIGURE hit_latency_max N         | The largest hit latency of the reads taken in any window     |
 |                                  | that were not held                                           |
 +----------------------------------+--------------------------------------------------------------+
 
-The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. The 2,048 lines of the workload have no level-2 table, so each is cached by one walk read and starts with pointer 0. Every line is cached before the window and no line is evicted, so every read is a hit. Reads go to the 1,024 lines of even sets and writes to the 1,024 lines of odd sets, both spread over every slice and LP half. No read therefore waits for a write to its own line, and the run fails if a read in the window was held. Reads and writes still meet in the LP macros, the slice lanes and the egress. The run also prints the latency histogram, the held reads and the walks in the window. The figures are reported and judged against their goals by the sign-off, not by the bench.
+The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the first cycle in which sch_rd_valid is high with its tag. A read is held when an earlier-accepted write to its line had not completed before the cycle of the read's transfer. A write completes with its last sch_wr handshake, or for a dup write with its match result. The 2,048 lines of the workload have no level-2 table, so each is cached by one walk read and starts with pointer 0. Every line is cached before the first window and no line is evicted, so every read is a hit. Reads go to the 1,024 lines of even sets and writes to the 1,024 lines of odd sets, both spread over every slice and LP half. No read therefore waits for a write to its own line. Reads and writes still meet in the LP macros, the slice lanes and the egress. The run also prints the totals of all windows (cycles, reads, writes, hits, held reads and walks), the latency histogram and each slice's rates over all windows.
+
+make workload-rtl and make workload-netlist run the same set (WORKLOAD_SEEDS in flow/checks.mk) on the RTL and on the routed netlists, and flow/workload.py judges the log. It fails on any seed that misses a goal, and it cannot read the figures when a seed of the set is missing, a set figure is not its worst seed's or the totals do not add up. The README's workload figures are the set figures of those two runs. make check-workload-bad shows the judgement failing on planted logs, among them one in which a single seed misses its write goal (tests/cases/workload).
 
 6 Known limits
 ==============
@@ -512,7 +525,8 @@ The hit latency of a read counts cycles from its tl_rd transfer (cycle 0) to the
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
 - The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
-- DR-01 runs at 8, 16 and 20 entries. test=ordering fails to set up its MC-1 case at 8 and 10 entries, reaches no re-wait at 12 and fails its SR-4 case at 20, since these cases are written for 16 entries, so only test=dr01 runs at other counts. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
+- DR-01 runs at 8, 16 and 20 entries. The SR-4 and MC-1 cases fill the entry file with one slow miss per entry, so they are set up at any count, and test=ordering passes at 16 and 20 entries in the project's simulator. Below 13 entries its chain-wake case fails (the second write of the line does not complete within 300 cycles), because its ten slow remaps and the first write of the line need eleven entries for begins, and a begin leaves two free. On the RTL of release 1.4 the case failed at 8 and 10 entries, and the re-wait case was not reached at 8, 10 and 12. The sign-off's runs at other counts (make bench-entries) are of test=dr01 alone. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
+- A seed's traffic in test=workload is the same alone and within the set, but the state that the preceding seeds leave (pointers, order numbers, the LP's replacement state) is not, so a seed run alone can give figures a little different from its line in the set.
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
 - Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
 - The bench cannot see the miss-status entries, so "no two entries hold X" (MC-1, MC-3, MC-4, MC-7, MC-9) is checked through its port effects: the walks of X, the write-backs of X and the pointers returned. The RTL's own assertion A1 checks it inside. An ingress that lets a write pass an older read of its line was seen to be caught in test=ordering only by the RTL's assertions and not by a port check, because the read reached the slice before the write's remap applied.
@@ -553,6 +567,10 @@ The runs test=reset, test=random seed=1, test=random seed=2 and test=backpressur
 +-----------------------------+-------------------------------+-------------------------------+
 
 In Verilator 2,395 of the 2,400 reads of the window took 8 cycles and five took 16, 21, 29, 66 and 104 cycles. The two simulators draw different traffic from one seed, because they order same-time events differently. The long latencies are a design matter (Kokshetau-DTC design review, DR-05 and SP-3) and are not traced here. Before the read and write lines of the window were made disjoint, the run gave 990 reads per 1,000 cycles and hit_latency_max 112 in Verilator (build/signoff/cov_slice_base).
+
+The workload over seeds 1 to 40 and case SP-7 were run on the RTL of release 1.4 (commit cb13a43) and on the current RTL, in the project's simulator (make workload-rtl, 22 s) and in Verilator (the sign-off bench check of the top). On the RTL of release 1.4 the set fails. In the project's simulator seeds 2 and 5 held hits for 79 and 82 cycles and took 999 and 997 reads per 1,000 cycles, seeds 3, 7, 25 and 29 held hits for 10 to 15 cycles, and seeds 9, 13 and 39 took 999 or 998 writes. In Verilator, with the traffic drawn as it was before each value got its own statement, seeds 16, 30 and 39 held hits for 77 cycles, seed 12 for 10 cycles, and seeds 4 and 26 took 999 and 995 writes. On the current RTL every seed gives 1000 reads and 1000 writes per 1,000 cycles with a worst hit of 8 cycles in both simulators, and all 96,000 hits of the windows took 8 cycles in Verilator. Before the FP queue held writes for a reorder entry, the mended RTL still fell short of 1000 writes in seeds 13 and 39 in the project's simulator (999 and 998) and, with the earlier draw, in seeds 4 and 26 in Verilator (999 and 995). With the earlier draw, Verilator's traffic of seed 26 still lost two writes on the current RTL (999 per 1,000 cycles), so the write goal holds with a margin of a few writes in a window. In the sign-off build the workload run took about 35 s and the twelve runs 60 s together, against the sign-off's 40 s for all runs. The netlist run (make workload-netlist) was not run here. The single-seed netlist run took 6.8 s without the activity dump, so the set should take about two to four minutes, and the activity run of seed 1 about three more.
+
+Case SP-7 fails on the RTL of release 1.4. At 16 entries a hit took 20 cycles beside 16 writes, 108 cycles with tl_rd_ready low for 87 cycles beside 24, and 153 cycles with tl_rd_ready low for 251 cycles beside 40. At 8 entries 16 writes gave 117 cycles, and at 20 entries 24 writes gave 63. On the current RTL the worst hit is 9 cycles at 8, 16 and 20 entries, tl_rd_ready never falls, and tl_wr_ready is low for 0, 0 and 48 cycles beside 16, 24 and 40 writes at 16 entries (0, 32 and 80 at 8 entries, 0, 0 and 36 at 20).
 
 7.2 Coverage and mutants
 ------------------------
