@@ -192,8 +192,9 @@ module dtc_regs
   // pointer while the allocator has none ends the wait early, because no
   // region can be loaded while the command is busy. The dup writes of those
   // that retire later drop their candidate and take a fresh pointer. At most
-  // ROB_ENTRIES writes are accepted and not retired, so the distance to the
-  // mark stays far from the wrap of the order numbers.
+  // ROB_ENTRIES writes and the 8 of the FP queue are accepted and not
+  // retired, so the distance to the mark stays far from the wrap of the
+  // order numbers.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -301,7 +302,7 @@ module dtc_regs
     if (rst_n) begin
       assert (!(active & ((slice_done & done_seen) != '0))) else $error("slice reported a command done twice");
       assert (!(!active & (slice_done != '0))) else $error("command done with no command in flight");
-      assert (!(draining | dropping) | (drain_left <= SEQ_W'(ROB_ENTRIES))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
+      assert (!(draining | dropping) | (drain_left <= SEQ_W'(ROB_ENTRIES + 8))) else $error("reorder buffer drain %0d writes from its mark", drain_left);
       assert (!(walk_drain_done & !walk_draining)) else $error("walk drain done with no flush in flight");
     end
   end
