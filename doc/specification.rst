@@ -170,8 +170,9 @@ A read hit takes 8 cycles from its acceptance to its translated read, or 9 after
 |        |             | port when the read queue is empty.                          |
 +--------+-------------+-------------------------------------------------------------+
 | 1      | Spine       | The read leaves the ingress when its slice has a lookup     |
-|        |             | credit and every write accepted before it has left. The     |
-|        |             | lookup tap register of the slice's column loads.            |
+|        |             | credit and no write of its line accepted before it waits in |
+|        |             | the write queue. The lookup tap register of the slice's     |
+|        |             | column loads.                                               |
 +--------+-------------+-------------------------------------------------------------+
 | 2      | Slice edge  | rq_lookup_valid is high. The arrival register loads.        |
 +--------+-------------+-------------------------------------------------------------+
@@ -206,7 +207,7 @@ FP results return on two chains, the west half from columns 0 and 1 and the east
 
 The LP slice finds the entry by seq and parks the remap-complete there until the old pointer is known, then applies it (section 4.4). Applying writes the LP entry dirty with the new pointer and sends rs_write, with rs_refcnt in the same cycle. A write that has an update needs a credit on both channels. The entry completes on rq_accepted when dup is clear, or on a compare match when dup is set.
 
-tl_wr_ready is registered. It falls when, counting the handshake of the cycle, one more write would make the allocator's reservation exceed the pointers left (section 3.9), would put more than 32 writes between acceptance and retirement from the reorder buffer or more than 8 fingerprints in the hash and the FP queue, or would overflow the write queue.
+tl_wr_ready is registered. It falls when, counting the handshake of the cycle, one more write would make the allocator's reservation exceed the pointers left (section 3.9), would put more than 8 fingerprints in the hash and the FP queue, or would overflow the write queue.
 
 3.3 Duplicate compare
 ---------------------
@@ -251,7 +252,7 @@ Reads are counted in epochs of 32 read numbers until they leave the merge, so th
 3.9 Reorder buffer and allocator
 --------------------------------
 
-The reorder buffer takes the write's description from the FP queue and the FP result from either chain into the entry seq[4:0]. At most 32 writes lie between acceptance and retirement, so an entry is never written twice.
+The reorder buffer takes the write's description from the FP queue and the FP result from either chain into the entry seq[4:0]. At most 32 writes lie between their issue from the FP queue and retirement, so an entry is never written twice.
 
 The reorder buffer keeps the pointer of every FP insert in one of 32 places until the write that fills its line has been taken on sch_wr. A place is freed when the write-accepted notice of a write sent with dup clear and that pointer reaches the spine, 2 cycles after the handshake. A miss or a unique write retires only while a place is free. When an entry is copied into the head register, its candidate is compared with the places. A hit whose candidate is kept takes a fresh pointer with dup clear and sends no FP insert, so it needs neither an insert credit nor a place. The data path therefore never compares a write with a line before the write that fills it has been taken on sch_wr. A place freed while the head waits is not seen by the head, which can only make a hit take a fresh pointer that it did not need.
 
@@ -346,7 +347,7 @@ The rules below are those of the slice RTL. They keep one owner for every line i
 4.1 Entries
 -----------
 
-An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. A begin allocates only while at least two entries are free, so one is always left for a read or a replay, which a restart of its line may be waiting for (section 4.3). The last free entry goes to a flush read before a read. The following table gives the entry states.
+An entry is a read miss, a remap or a write-back. Begins and flush reads take the lowest free entry and reads reserve the highest. A begin allocates only while at least three entries are free, so two are always left for reads and replays, which can then issue in back-to-back cycles and which a restart of their line may be waiting for (section 4.3). The last free entry goes to a flush read before a read. The following table gives the entry states.
 
 +-----------------+--------------+---------------------------------------------------+
 | State           | Kinds        | Leaves on                                         |
@@ -410,7 +411,7 @@ In its arrival cycle the 37-bit key of the read candidate is compared with the k
 4.4 Remap begins, starts and chains
 -----------------------------------
 
-A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, or a read of its line that misses in the macro stage, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
+A remap-begin allocates its entry when it leaves its arrival register and does not touch the LP then. A begin that finds no free entry waits in its queue. Its compare decides only whether it waits behind another entry of its line. Every remap then starts from the restart register. The start repeats the compare, skipping itself and every waiting entry, which are all younger remaps of its line, and issues the LP read on the auxiliary lane in the same cycle. A start that finds an entry or a victim key of its line, registered since its allocation, or a read of its line that misses in the macro stage, waits again. No start happens while an install or a flush holds the auxiliary lane (section 4.6), so the compare and the LP read see the set in one state. A new begin that can allocate has the compare before a waiting start, unless the start has waited 8 cycles. A start that the lock or a pending replay of its line stops gives the restart register back, so other lines are not held up.
 
 Allocating without the LP read keeps the arrival cycle of a same-slice read free. When the begin read the LP on arrival, a read behind a same-cycle begin in its half waited 8 cycles (13 cycles instead of 4 in the slice-level testbench).
 
@@ -516,7 +517,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that reads and begins are taken in arrival order, that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that no read leaves the ingress before an older write of its line, that no begin is sent beside a younger read of its line, that reads and begins are taken only in their turn (section 4.3), that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------
@@ -552,7 +553,7 @@ The protocol models found nine counterexamples and a rule for each (Kokshetau-DT
 | MC-6       | REPLAY_BLOCKS_OWN_LINE | Not built, and neither is the rule it        |
 |            |                        | replaced. No apply waits for replays, no     |
 |            |                        | remap starts while a replay of its line is   |
-|            |                        | pending, and a begin leaves one entry free   |
+|            |                        | pending, and a begin leaves two entries free |
 |            |                        | (sections 4.1 and 4.5). The models do not    |
 |            |                        | check this rule.                             |
 +------------+------------------------+----------------------------------------------+
