@@ -118,6 +118,9 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # hold slack at FF on the routed slice.
 set hold_margin        10
 set route_hold_margin  10
+# Hold margin of the repair on the routed slice's extracted wires (stage
+# 10): sign-off read 0.9 ps less hold than these wires gave in R5
+set routed_hold_margin 2.0
 set setup_margin       0
 
 # ----------------------------------------------------------------------------
