@@ -1023,4 +1023,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 968177d. One later change touched only the slice's assertions, which now wait for a reset that they have seen, and left the synthesized slice netlist byte-identical. A second one, in the top alone, links the slices' scan chains in the order of section 6.5. Its reason is the sign-off report of the routed top of run T6, whose equiv and rtl checks failed on the 32 slice scan inputs that the layout had re-linked. A third one, for release 1.3, lets the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES, so that the DR-01 case also runs at 8 and 20 entries (section 4.10). Without the define the count stays 16, and the synthesized slice netlist stayed byte-identical. The DR-01 diagnosis found no design fault, so release 1.3 has no ECO. The slice outline of section 5.1 was fixed at the freeze, and the top's outline is derived from the slice outline as section 5.2 gives. Any further change is made as an ECO on the frozen database. The frozen RTL and scripts stay as they are, so that make rebuilds that database, and the ECO is a script on it, with any RTL or testbench change as a patch in eco/ that make applies to a copy. Each ECO has its own sign-off configuration with the same limits.
+The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend six faults (Kokshetau-DTC design review, RF-1 to RF-5 and SP-7): the slice's miss-status file and ingress, and the top's ingress, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained three steps for the new netlists: the top's global route spreads the cells round an edge over its adjusted capacity, the slice repairs hold on its routed wires, and both are part of every run. Any further change to the RTL of release 1.5 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
