@@ -425,22 +425,28 @@ package dtc_tb_test_pkg;
     // Second review, case 4: a write to a cached line and then reads of it, while every entry
     // of the slice is busy. With one slow miss per entry the remap-begin waits in the slice; with
     // 8 more (the second round) the lookup queue is full too and the write waits in the ingress.
+    // Rounds 3 to 9 repeat the first round in slices 1 to 7, so that every slice's read meets
+    // a waiting begin of its line.
     task case_sr4();
       addr_t line;
       int    fillers;
-      for (int round = 0; round < 3; round++) begin
+      int    slice;
+      int    gap;
+      for (int round = 0; round < 10; round++) begin
+        slice   = round < 3 ? round : round - 2;
+        gap     = round < 3 ? 4 + 3 * round : 4;
         fillers = dtc_pkg::MSHR_ENTRIES + (round == 1 ? 8 : 0);
-        busy_slice(round, fillers, 200, "SR-4");
-        line = line_addr(0, 7 + round, round);
+        busy_slice(slice, fillers, 200, "SR-4");
+        line = line_addr(0, 7 + round, slice);
         wr(line, rand_line());
-        cycles(4 + 3 * round);
+        cycles(gap);
         rd(line);
         cycles(5);
         rd(line);
         wait_idle(5000, "SR-4");
         free_slice();
       end
-      note("case SR-4: write then reads of a cached line with every entry busy, 3 rounds");
+      note("case SR-4: write then reads of a cached line with every entry busy, 10 rounds over the 8 slices");
     endtask
 
     // SP-2 and MC-1: a read and then a write of its line, while every entry of the slice is
