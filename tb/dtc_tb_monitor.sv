@@ -200,6 +200,7 @@ module dtc_tb_monitor
 
       // Walk requests
       if (walk_req_valid && walk_req_ready && window_on) window_walks++;
+      if (walk_rsp_valid && walk_rsp_ready && walk_rsp_log_on) walk_rsp_log.push_back(cycle);
 
       // Ready lows
       if (ready_count_on && !tl_rd_ready) rd_ready_low_cycles++;

@@ -140,6 +140,8 @@ package dtc_tb_pkg;
   bit     drive_rst_n;
   bit     drive_presetn;
   longint walk_req_last;
+  bit     walk_rsp_log_on;
+  longint walk_rsp_log[$];
   longint reset_release_cycle;
   bit     init_check_pending;
   longint watchdog_limit = 60000;

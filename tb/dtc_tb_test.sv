@@ -2064,6 +2064,106 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Cases: victim choice
+    // ========================================================================
+
+    localparam int    VICTIM_SLICE    = 2;
+    localparam int    VICTIM_SET      = 77;
+    localparam int    VICTIM_TAG      = 32'h0008_0000;
+    localparam int    VICTIM_INSTALLS = 8;
+
+    // Fixed delays of an idle slice, found once on the RTL. The LFSR takes its first step at the
+    // fourth clk edge after the core reset pin rises (two synchronizer stages and the slice's
+    // reset register), and a fill's macro stage, where the victim is chosen, comes 7 cycles
+    // after the handshake of its level-2 walk response.
+    localparam int    RESET_EDGES     = 3;
+    localparam int    CHOICE_DELAY    = 7;
+
+    // LFSR of the victim choice: taps 16, 14, 13 and 11, reset value 1, one step per cycle
+    function logic [15:0] lfsr_value(longint steps);
+      logic [15:0] value;
+      value = 16'h0001;
+      for (longint i = 0; i < steps; i++)
+        value = {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+      return value;
+    endfunction
+
+    // Members for the reason given at the tallies
+    addr_t  victim_ways[4];
+    addr_t  victim_fill;
+    longint victim_first;
+    longint victim_start;
+    longint victim_choice;
+    int     victim_expected;
+    int     victim_evicted;
+    int     victim_count;
+
+    // Ways whose line was written back since the install's read was offered
+    function void victim_scan();
+      victim_evicted = -1;
+      victim_count = 0;
+      foreach (victim_ways[way])
+        if (writebacks_since(victim_ways[way], victim_start) != 0) begin
+          victim_evicted = way;
+          victim_count++;
+        end
+    endfunction
+
+    // Fills into a full set of dirty lines. With no way pinned the victim is way random[1:0],
+    // which the dirty victim's write-back names. Each new line is written so it is dirty too.
+    task case_victim_sequence();
+
+      // Four dirty lines, lowest invalid way first
+      victim_first = cycle;
+      for (int way = 0; way < 4; way++) begin
+        victim_ways[way] = line_addr(way, VICTIM_SET, VICTIM_SLICE);
+        wr(victim_ways[way], rand_line());
+        wait_idle(2000, "victim set fill");
+      end
+
+      tally["victim_match"] = 0;
+      for (int i = 0; i < VICTIM_INSTALLS; i++) begin
+        victim_fill = line_addr(VICTIM_TAG + i, VICTIM_SET, VICTIM_SLICE);
+        model.map_line(victim_fill, TABLE_PTR_BASE + 32'h0900_0000 + i);
+        cycles(i % 4);
+        walk_rsp_log.delete();
+        walk_rsp_log_on = 1'b1;
+        victim_start = cycle;
+        rd(victim_fill);
+        wait_idle(2000, "victim install");
+        for (int wait_cycles = 0; wait_cycles < 400; wait_cycles++) begin
+          victim_scan();
+          if (victim_count != 0) break;
+          cycles(1);
+        end
+        walk_rsp_log_on = 1'b0;
+
+        // Level 1, level 2, then the write-back's level-1 read
+        if (walk_rsp_log.size() < 2) begin
+          fail($sformatf("victim install %0d: %0d walk responses, the fill needs 2", i, walk_rsp_log.size()));
+          return;
+        end
+        victim_choice = walk_rsp_log[1] + CHOICE_DELAY;
+        victim_expected = int'(lfsr_value(victim_choice - reset_release_cycle - RESET_EDGES) & 16'h3);
+        victim_scan();
+        if (victim_count != 1 || victim_evicted != victim_expected) begin
+          fail($sformatf("victim install %0d in slice %0d set %0d: way %0d written back (%0d lines), the LFSR in cycle %0d gives way %0d",
+                         i, VICTIM_SLICE, VICTIM_SET, victim_evicted, victim_count, victim_choice,
+                         victim_expected));
+          if (victim_count != 1) return;
+        end else begin
+          tally["victim_match"]++;
+        end
+
+        victim_ways[victim_evicted] = victim_fill;
+        wr(victim_fill, rand_line());
+        wait_idle(2000, "victim rewrite");
+      end
+      note($sformatf("victim choice: %0d of %0d fills in slice %0d evicted the way the LFSR gives, in %0d cycles",
+                     tally["victim_match"], VICTIM_INSTALLS, VICTIM_SLICE, cycle - victim_first));
+    endtask
+
+    // ========================================================================
     // Test: registers
     // ========================================================================
 
@@ -2342,6 +2442,8 @@ package dtc_tb_test_pkg;
       build_lines(HIGH_TAG, 1, 0, 8, 90, 0);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+
+      case_victim_sequence();
 
       // A mapped line, an unmapped word, a line with no level-2 table
       walk_lat_max = 8;
