@@ -426,18 +426,24 @@ package dtc_tb_test_pkg;
     // of the slice is busy. With one slow miss per entry the remap-begin waits in the slice; with
     // 8 more (the second round) the lookup queue is full too and the write waits in the ingress.
     // Rounds 3 to 9 repeat the first round in slices 1 to 7, so that every slice's read meets
-    // a waiting begin of its line.
+    // a waiting begin of its line. In rounds 10 to 17 a write of another line goes first in
+    // slice 2, so that the begin of the read's line waits behind it in the begin queue's
+    // buffer, one place further round the buffer each round.
     task case_sr4();
       addr_t line;
       int    fillers;
       int    slice;
       int    gap;
-      for (int round = 0; round < 10; round++) begin
-        slice   = round < 3 ? round : round - 2;
+      for (int round = 0; round < 18; round++) begin
+        slice   = round < 3 ? round : (round < 10 ? round - 2 : 2);
         gap     = round < 3 ? 4 + 3 * round : 4;
         fillers = dtc_pkg::MSHR_ENTRIES + (round == 1 ? 8 : 0);
         busy_slice(slice, fillers, 200, "SR-4");
         line = line_addr(0, 7 + round, slice);
+        if (round >= 10) begin
+          wr(line_addr(1, 7 + round, slice), rand_line());
+          cycles(2);
+        end
         wr(line, rand_line());
         cycles(gap);
         rd(line);
@@ -446,7 +452,7 @@ package dtc_tb_test_pkg;
         wait_idle(5000, "SR-4");
         free_slice();
       end
-      note("case SR-4: write then reads of a cached line with every entry busy, 10 rounds over the 8 slices");
+      note("case SR-4: write then reads of a cached line with every entry busy, 18 rounds over the 8 slices and the begin buffer");
     endtask
 
     // SP-2 and MC-1: a read and then a write of its line, while every entry of the slice is
