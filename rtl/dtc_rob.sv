@@ -296,7 +296,8 @@ module dtc_rob
   end
 
   for (genvar p = 0; p < FILL_PLACES; p++) begin : g_fill_ptr
-    logic place_clk;
+    logic             place_clk;
+    logic [PTR_W-1:0] place_ptr;
 
     dtc_clock_gate u_place_gate (
       .clk         (clk),
@@ -306,8 +307,10 @@ module dtc_rob
     );
 
     always_ff @(posedge place_clk) begin
-      fill_ptr[p] <= add_ptr;
+      place_ptr <= add_ptr;
     end
+
+    assign fill_ptr[p] = place_ptr;
   end
 
   // ==========================================================================
