@@ -58,6 +58,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the two low bits of the APB byte address are not decoded"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test-mode port drives no logic: the reset synchronizers have no bypass, and the shift constraints hold it high beside scan_en"
+
 [[macro]]
 name = "dtc_slice"
 lef = "build/dtc_slice/handoff/dtc_slice.lef"
