@@ -429,7 +429,7 @@ No rule stops a remap from applying while replays wait. That rule deadlocked a f
 4.6 Installs, pins, set lock and hand-over
 ------------------------------------------
 
-An install (a fill, or a remap whose line missed) reads its set on the auxiliary lane and locks the lane. In the read's macro stage it chooses an invalid unpinned way, else a pseudo-random unpinned way from the LFSR. If all four ways are pinned it unlocks and retries later. The pin of the chosen way and a dirty victim's tag and pointer are recorded at the end of that macro stage, and arriving requests are compared with the victim key from then on. The write follows in a later cycle, and no other auxiliary access (a start, an apply, a flush access or another install) runs between the read and the write.
+An install (a fill, or a remap whose line missed) reads its set on the auxiliary lane and locks the lane. In the read's macro stage it chooses an invalid unpinned way, else a pseudo-random unpinned way from the LFSR: the first unpinned way at or after way random[1:0], counting round the four ways. The slice's LFSR is 16 bits wide with taps 16, 14, 13 and 11, holds 1 while the slice is in reset and steps once every cycle; bit 2 chooses the FP insert's way (section 4.8). If all four ways are pinned it unlocks and retries later. The pin of the chosen way and a dirty victim's tag and pointer are recorded at the end of that macro stage, and arriving requests are compared with the victim key from then on. The write follows in a later cycle, and no other auxiliary access (a start, an apply, a flush access or another install) runs between the read and the write.
 
 An entry pins the way of its line from the macro stage of the LP read that found it, or of its install read, until it completes or hands over. No install evicts and no flush writes back a pinned way. A remap whose LP read hit writes its pinned way directly on apply, without a second read.
 

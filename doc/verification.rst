@@ -317,6 +317,11 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=miss         | Four dirty lines fill set 77 of slice 2, | Each fill's victim is the way that bits  | specification,   |
+|                   | then eight fills of the set at staggered | 1:0 of the slice's LFSR give in the      | section 4.6      |
+|                   | times, each new line written so that     | fill's choice cycle, read from the       |                  |
+|                   | every way stays dirty                    | victim's write-back on walk_req          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=miss         | In eight rounds, slow misses take the    | No read walk of slice 3 outstanding at   | specification,   |
 |                   | highest entries of slice 3, walk_req is  | the ports when the strays are sent, no   | section 3.10,    |
 |                   | held low, ten misses of slice 7 fill its | walk of a table line that no request     | interface        |
@@ -430,9 +435,13 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | in the entries, then LP_FLUSH            |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=ordering     | Every entry of a slice busy with slow    | Every entry busy when the pair is        | second review,   |
-|                   | misses (16, and 24 with the lookup queue | offered                                  | case 4           |
-|                   | full), then a write and reads of a       |                                          |                  |
-|                   | cached line                              |                                          |                  |
+|                   | misses (16, and 24 with the lookup queue | offered, every read with the write's     | case 4           |
+|                   | full), then a write and reads of a       | pointer                                  |                  |
+|                   | cached line, in 18 rounds: in each of    |                                          |                  |
+|                   | the eight slices, and in slice 2 behind  |                                          |                  |
+|                   | a write of another line, so that the     |                                          |                  |
+|                   | begin waits at each place of the begin   |                                          |                  |
+|                   | queue's buffer in turn                   |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=ordering     | Every entry of a slice busy, a read of X | The write taken one cycle after the      | protocol models, |
 |                   | and a write of X one cycle later, with X | read, every entry still busy, the read   | case MC-1, and   |
