@@ -363,7 +363,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
             if {$net eq "NULL"} { set end "open"; break }
             continue
         }
-        set end [expr {[llength $ports] ? [lindex $ports 0 1] : "open"}]
+        # The last flop may also drive a functional output beside its scan-out port
+        set names [lmap port $ports { lindex $port 1 }]
+        if {"$scan_out_port\[$index\]" in $names} {
+            set end "$scan_out_port\[$index\]"
+        } else {
+            set end [expr {[llength $names] ? [lindex $names 0] : "open"}]
+        }
         break
     }
     if {$end ne "$scan_out_port\[$index\]"} {
