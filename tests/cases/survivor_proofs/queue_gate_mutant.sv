@@ -14,7 +14,9 @@ module dtc_gated_fifo #(
   output logic [WIDTH-1:0] pop_data,
   output logic             empty,
   output logic             full,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [DEPTH-1:0] held,
+  output logic [DEPTH*WIDTH-1:0] held_data
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -57,6 +59,16 @@ module dtc_gated_fifo #(
     end
 
     assign store[e] = entry_value;
+    assign held_data[e*WIDTH +: WIDTH] = entry_value;
+  end
+
+  // Places that hold an entry, counted from the read pointer
+  for (genvar e = 0; e < DEPTH; e++) begin : g_held
+    logic [PTR_W:0] offset;
+
+    assign offset  = (PTR_W'(e) >= read_ptr) ? (PTR_W+1)'(PTR_W'(e) - read_ptr)
+                                             : (PTR_W+1)'(e + DEPTH) - (PTR_W+1)'(read_ptr);
+    assign held[e] = offset < (PTR_W+1)'(count);
   end
 
   assign pop_data = store[read_ptr];
