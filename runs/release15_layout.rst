@@ -1,0 +1,154 @@
+=====================================================
+Release 1.5: layout of the mended RTL (runs N1 to N6)
+=====================================================
+
+Release 1.5 mends six faults in the RTL of both levels (Kokshetau-DTC design review, RF-1 to
+RF-5 and SP-7), so both levels were laid out again from the mended RTL with the flow of
+release 1.4. Runs N1 to N6 are the trial runs of ``make slice-handoff toplevel-handoff`` in
+the working build as the mends were merged one by one (slice at 8 threads, top at 4). Run R6
+is the release's ``make signoff`` from a clean clone. Setup is the worst func slack at SS and
+hold the worst at FF, each from the stage's own report.
+
+1 Runs
+======
+
++-----+------------------------------------+-------------------------------------------------------------+
+| Run | Sources                            | Result                                                      |
++=====+====================================+=============================================================+
+| N0  | release 1.4 with the synchronizer  | The slice rebuilt K2 byte for byte (11_finish.def sha256    |
+|     | term removed (609a067)             | 83b1ef78...). Top finish setup +47.6 ps, hold +3.1 ps       |
++-----+------------------------------------+-------------------------------------------------------------+
+| N1  | + LP_FLUSH_BUSY and FP_INV_BUSY    | Stopped at the top's global route: one gcell edge at        |
+|     | drains (075dc5e), top only         | (167.6, 185.3) um one track over its adjusted capacity,     |
+|     |                                    | with free tracks                                            |
++-----+------------------------------------+-------------------------------------------------------------+
+| N2  | + O6 begin target (03d832d), both  | The same at (556.3, 185.3) um. The top's setup repair at    |
+|     | levels                             | global route reported the walk chain's path from            |
+|     |                                    | waiting[2] to stage_data[0] at -196 ps and was taken back   |
++-----+------------------------------------+-------------------------------------------------------------+
+| N3  | + registered chain counts and the  | No overflow. Top finish setup +52.9 ps, hold +1.2 ps        |
+|     | hot-spot spreading (two commits    |                                                             |
+|     | after 03d832d)                     |                                                             |
++-----+------------------------------------+-------------------------------------------------------------+
+| N4  | + places of unfilled lines         | Two edges over capacity after the repair; the spreading     |
+|     | (fd5357a)                          | cleared one, and one edge of 14 tracks kept 15 through      |
+|     |                                    | three rounds. Stopped                                       |
++-----+------------------------------------+-------------------------------------------------------------+
+| N5  | N4 with one reserve track allowed  | Top global route +3.4 ps; finish setup +34.3 ps, hold       |
+|     |                                    | +4.0 ps                                                     |
++-----+------------------------------------+-------------------------------------------------------------+
+| N6  | + reads that pass waiting writes   | Slice placed at 54.0%, finish setup +34.1 ps, hold -0.3 ps  |
+|     | (be81356), both levels             | at scan_in[0]. Top: no overflow, finish setup +58.4 ps,     |
+|     |                                    | hold +3.4 ps, 45,707 cells synthesized                      |
++-----+------------------------------------+-------------------------------------------------------------+
+| N7  | the mends and the slice's routed   | make signoff in a clean clone. Slice: SIGNOFF PASS, 28      |
+|     | hold repair (cd72ce7)              | checks, placed at 53.9% and finished at 55.8%. Top:         |
+|     |                                    | structure failed on the unread input scan_mode, and the     |
+|     |                                    | rtl check stopped on a memory of 32 write clocks            |
+|     |                                    | (u_rob.fill_ptr) that its reader could not map              |
++-----+------------------------------------+-------------------------------------------------------------+
+
+2 Global route of the top
+=========================
+
+The top's global route repairs setup on its first route and routes again, and any gcell edge
+over its adjusted capacity (15% of M3 to M7 and 20% of M2 kept back) stopped the flow. Every
+edge over capacity in runs N1, N2 and N4 lay in the gcell row from 185.25 to 185.82 um, in
+the north half of the spine, where an M6 strap of the top's grid runs the die's width at
+185.55 um. Each was one track over, and the router reported free tracks on each. In N1 and
+N2 the cells round the edge were the walker's request skid buffer and, in N4, the walk chain's
+source buffers of column 1.
+
+- In N2 the top's setup repair at global route reported the walk chain's path from
+  u_walker.u_walk_chain.waiting[2] to stage_data[0][0] at -196 ps and took its repair back.
+  The flush drain read each source buffer's count straight from the buffer, which pulled
+  column 0's pop logic toward the walker, and the path ran through eight buffers across the
+  die. The counts are now registered in the chain and the drain takes off the credit of the
+  cycle's pop (N3), and that path met again.
+- The stage now pads the cells within 3 um of each edge over capacity by a site on either
+  side, one more each round, places them again and routes again, up to three rounds. In N3
+  one round cleared the edge (74 cells moved 2.6 um in all). In N4 the rounds moved about 200
+  cells each and left one edge of 14 tracks at 15: the edge carries ten passing nets, so the
+  spreading does not reach its cause.
+- An edge that the rounds leave may take one track of the reserve where its adjusted
+  capacity is 6 tracks or more, so that a free track stays, on at most two edges; anything
+  more still stops the flow (N5). N6 and N7 routed with no edge over capacity.
+
+3 Hold of the routed slice
+==========================
+
+In N6 the slice finished with hold at -0.3 ps at FF on the path from scan_in[0] to the first
+scan flop of chain 0, now an entry of the begin queue. The global route's estimate had read
+that path 23.6 ps in hand: its wire was estimated slower, with a slower slew and a 10.0 ps
+hold time, against 1.9 ps on the routed wires. Stage 10 now repairs hold on the routed
+slice's extracted wires where an end misses 2 ps, and routes the nets of the moved cells
+again. On N6's global route it inserted one hold buffer and gave +9.2 ps (at 4 threads and
+at the flow's 8).
+
+4 The top's RTL check
+=====================
+
+The places of unfilled lines in the reorder buffer were written as one array from 32 gated
+clocks. The sign-off's RTL reader turned the array into one memory with 32 write clocks,
+which its memory mapping refused ("write clock 1 is incompatible with other clocks"), and the
+top's rtl check stopped in N7. Each place now keeps its pointer in a register of its own
+generate block, as the FIFOs do; the logic is the same. A read of the top's RTL with the
+reader's own steps then left no memory unmapped.
+
+5 The new cases on the RTL of release 1.4
+=========================================
+
+Each case of the mends was run in the project's simulator with the testbench of commit
+be81356 on the RTL of cb13a43 (rtl/ replaced, at 16 entries). Each run ended in BENCH FAIL,
+with these first lines of its case:
+
+============  ===========================================================================
+Run           First lines on the RTL of cb13a43
+============  ===========================================================================
+ordering      dtc_mshr.sv:1333: remap begin found its line without a last entry; write tag
+              1fe to line 00000021d6 left before the earlier write tag 1fd completed
+fp            write tag 427 was compared with line 46000000 before the write that fills it
+              (case fresh line); SR-1: 0 of 4 copies that left before their line was filled
+              took fresh pointers
+writeback     flush walks round 0: LP_FLUSH_BUSY read 0 while 2 of its 163 walk writes were
+              not yet taken on walk_req (rounds 1 to 3: 11, 1 and 11)
+apb           pointer wait round 0: FP_INV_BUSY still 1 after 50 polls (2848 cycles) with 7
+              writes waiting for a pointer
+latency       SP-7: beside a burst of 16 writes to one slice a read hit took 20 cycles, more
+              than 9 (24 writes: 108 cycles, tl_rd_ready low 87 cycles; 40 writes: 153
+              cycles, 251 cycles)
+workload      seed 2: 999 reads per 1000 cycles, worst unheld hit 79 cycles; seed 3: 11
+              cycles; seed 5: 997 reads, 82 cycles; seed 7: 11 cycles, and more seeds
+============  ===========================================================================
+
+On the mended RTL (commit be81356) every run of the bench passed at 16 entries, and ordering,
+fp, writeback, apb and latency were run at 8 and 20 entries with the define DTC_MSHR_ENTRIES:
+all passed except ordering at 8 entries, whose chain-wake case cannot be set up below 13
+entries (its first line: "chain wake: the second write to 000000001f did not complete within
+300 cycles of being taken"). The SP-7 case gave a worst hit of 8 cycles at 8 entries and 9 at
+20, with tl_rd_ready never low.
+
+6 Mutant survivors of the top's draw
+====================================
+
+The check's run of ``make ci`` on be81356 (on a loaded machine, 28 min 22 s in all) failed the
+top's mutants at 80% (24 of 30) against 85%. Two survivors could be caught, each in its own
+slice of the draw:
+
+- A read's re-compare with the begin queue's last place, left out in slice 2, passes a
+  waiting begin of its own line. The SR-4 case ran in slices 0 to 2 with gaps that missed it
+  in the sign-off's simulator. It now runs in every slice, and in slice 2 behind a write of
+  another line at each place of the begin buffer (18 rounds); the mutant's bench, built with
+  the sign-off's own build command, then failed test=ordering with "read tag 24a of line
+  00000000c2 left before the write tag 019 to it completed".
+- The LFSR's tap 13 inverted in slice 2 changes the victims. The victim choice case in
+  test=miss checks eight victims of slice 2 against the LFSR from its reset; the mutant's
+  bench failed with "victim install 1 in slice 2 set 77: way 3 written back (1 lines), the
+  LFSR in cycle 1197 gives way 0".
+
+The other survivors were not caught. The age bit of slot 7 for slot 5 in slice 4 cannot change
+a replay pick (read of the mutated netlist, and runs with a shadow age matrix). The hash bit
+inverted before the first stage inverts one bit of every partial fingerprint alike. The clock
+gate's test enable stuck at 0 acts only with scan_en high, which the bench never drives. read_next
+of slice 5 stuck at 0 delays by one cycle a read behind an allocating begin, which now happens
+only for a read of the begin's own line, held anyway, or after 32 reads have passed it.
