@@ -7,7 +7,8 @@ RF-5 and SP-7), so both levels were laid out again from the mended RTL with the 
 release 1.4. Runs N1 to N6 are the trial runs of ``make slice-handoff toplevel-handoff`` in
 the working build as the mends were merged one by one (slice at 8 threads, top at 4). Run R6
 is the release's ``make signoff`` from a clean clone. Setup is the worst func slack at SS and
-hold the worst at FF, each from the stage's own report.
+hold the worst at FF, each from the stage's own report. Each run from N1 to N6 adds
+the change that its row names to the run before.
 
 1 Runs
 ======
@@ -18,26 +19,26 @@ hold the worst at FF, each from the stage's own report.
 | N0  | release 1.4 with the synchronizer  | The slice rebuilt K2 byte for byte (11_finish.def sha256    |
 |     | term removed (609a067)             | 83b1ef78...). Top finish setup +47.6 ps, hold +3.1 ps       |
 +-----+------------------------------------+-------------------------------------------------------------+
-| N1  | + LP_FLUSH_BUSY and FP_INV_BUSY    | Stopped at the top's global route: one gcell edge at        |
-|     | drains (075dc5e), top only         | (167.6, 185.3) um one track over its adjusted capacity,     |
+| N1  | N0 and the LP_FLUSH_BUSY and       | Stopped at the top's global route: one gcell edge at        |
+|     | FP_INV_BUSY drains (075dc5e)       | (167.6, 185.3) um one track over its adjusted capacity,     |
 |     |                                    | with free tracks                                            |
 +-----+------------------------------------+-------------------------------------------------------------+
-| N2  | + O6 begin target (03d832d), both  | The same at (556.3, 185.3) um. The top's setup repair at    |
-|     | levels                             | global route reported the walk chain's path from            |
+| N2  | and the O6 begin target (03d832d), | The same at (556.3, 185.3) um. The top's setup repair at    |
+|     | both levels                        | global route reported the walk chain's path from            |
 |     |                                    | waiting[2] to stage_data[0] at -196 ps and was taken back   |
 +-----+------------------------------------+-------------------------------------------------------------+
-| N3  | + registered chain counts and the  | No overflow. Top finish setup +52.9 ps, hold +1.2 ps        |
-|     | hot-spot spreading (two commits    |                                                             |
-|     | after 03d832d)                     |                                                             |
+| N3  | and registered chain counts and    | No overflow. Top finish setup +52.9 ps, hold +1.2 ps        |
+|     | the hot-spot spreading (two        |                                                             |
+|     | commits after 03d832d)             |                                                             |
 +-----+------------------------------------+-------------------------------------------------------------+
-| N4  | + places of unfilled lines         | Two edges over capacity after the repair; the spreading     |
+| N4  | and places of unfilled lines       | Two edges over capacity after the repair; the spreading     |
 |     | (fd5357a)                          | cleared one, and one edge of 14 tracks kept 15 through      |
 |     |                                    | three rounds. Stopped                                       |
 +-----+------------------------------------+-------------------------------------------------------------+
 | N5  | N4 with one reserve track allowed  | Top global route +3.4 ps; finish setup +34.3 ps, hold       |
 |     |                                    | +4.0 ps                                                     |
 +-----+------------------------------------+-------------------------------------------------------------+
-| N6  | + reads that pass waiting writes   | Slice placed at 54.0%, finish setup +34.1 ps, hold -0.3 ps  |
+| N6  | and reads that pass waiting writes | Slice placed at 54.0%, finish setup +34.1 ps, hold -0.3 ps  |
 |     | (be81356), both levels             | at scan_in[0]. Top: no overflow, finish setup +58.4 ps,     |
 |     |                                    | hold +3.4 ps, 45,707 cells synthesized                      |
 +-----+------------------------------------+-------------------------------------------------------------+
@@ -152,3 +153,4 @@ inverted before the first stage inverts one bit of every partial fingerprint ali
 gate's test enable stuck at 0 acts only with scan_en high, which the bench never drives. read_next
 of slice 5 stuck at 0 delays by one cycle a read behind an allocating begin, which now happens
 only for a read of the begin's own line, held anyway, or after 32 reads have passed it.
+
