@@ -1,7 +1,6 @@
 # Kokshetau-DTC
 
-Kokshetau-DTC is the line-deduplication translation cache of a CXL memory-expansion
-controller. It sits between the CXL.mem transaction layer and the DRAM schedulers and maps
+Kokshetau-DTC is the line-deduplication translation cache of a CXL memory-expansion controller. It sits between the CXL.mem transaction layer and the DRAM schedulers and maps
 each 64-byte host line to a shared storage line named by a 32-bit pointer. Reads are looked
 up in a line-pointer cache, writes are folded by a CRC-64 hash into a fingerprint that is
 looked up in a fingerprint cache, and misses walk a two-level pointer table in DRAM. The
@@ -9,168 +8,177 @@ block takes one read and one write per cycle at 800 MHz on ASAP7 with its new SR
 It has two levels: eight hardened slices (`dtc_slice`, twelve `fakeram7_128x64` each) and
 the top (`dtc_top`).
 
-![Routed top of release 1.4 with its eight slices](doc/images/top_routed.png)
+![Routed top of release 1.5 with its eight slices](doc/images/top_routed.png)
 
-Release 1.4 is commit cb13a43, tagged `release-1.4`. Its `make signoff`, run from a clean
-checkout with an empty build folder (run R5, 75 minutes), gives **SIGNOFF PASS** for the slice
-(28 checks) and **SIGNOFF PASS** for the top (29 checks), all 27 own checks pass and both runs
-of DR-01 at 8 and 20 miss-status entries pass, with `signoff/pending` empty. The design is
-**signed off** at both levels. On the same clone and build, `signoff run --release` gives
-SIGNOFF PASS with 29 checks for the slice (`runs/slice_release_5.txt`) and SIGNOFF PASS with 30
-checks for the top (`runs/top_release_4.txt`). The commits after cb13a43 add the run records and the
-README.
+Release 1.5 is not signed off. Its candidate is commit fda347f. Its `make signoff` ran from a
+clean checkout of commit b348b69 with an empty build folder (run R6): the slice gives **SIGNOFF
+PASS** (28 checks), and the top **fails one check, the static IR drop** (VDD 1.77% against
+the top's 1.5% share; every other check of the top that had ended when this README was
+written passed, see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
+miss-status entries pass, and 24 of the 27 own checks pass.
+The other three failed on faults of the checks themselves, mended in the two commits after
+b348b69 (1d7ec4a and fda347f), which change no design, constraint or layout file; run again on
+R6's build with the mended files, all three pass (`runs/own_checks_7.txt`). A whole
+`make signoff` of fda347f itself was not run. The release bars (`signoff run --release`) were not run, since
+the top fails, and no `release-1.5` tag was made. Release 1.4 (commit cb13a43, tag `release-1.4`)
+remains the last release that signs off at both levels.
 
-Release 1.4 is a clock-tree release on the RTL, testbench, outlines and limits of release 1.3.
-The testbench and reference model equal the locked copies, and no limit is relaxed.
+Release 1.5 mends six faults of release 1.4's RTL at their cause, each with a testbench case
+that fails on the RTL of cb13a43 and passes on the mended RTL (Kokshetau-DTC design review,
+RF-1 to RF-5 and SP-7; `runs/release15_layout.rst`, section 5):
 
-- **The slice's tree.** The slice's tree is built of LVT buffers, and each clock gate is moved
-  to the centre of the registers that it clocks before the tree is built (runs K1 and K2,
-  `runs/clock_trees.rst`). The flops and macros are clocked 213 to 253 ps after the slice's clk
-  pin at SS, against 365 to 431 ps. The tree has 5 to 7 levels and 846 buffers, against 7 to 9
-  and 1,287, and the slice's power at TT falls from 46.77 to 46.41 mW.
-- **The top's tree.** The top's tree is built of LVT buffers on the new slice views. Each
-  clock gate of the registers that take the `tl_` and `walk_` inputs is fed by a chain of
-  buffers from higher up the tree, kept only where its timed lead lies in 35 to 55 ps (runs K3
-  to K7). The top's registers are clocked at a mean of 543.2 ps at SS, against 836.7 ps. The
-  finished top carries 938 hold buffers, against 2,397, and the design's power falls from
-  391.58 to 388.48 mW.
-- **Flat timing.** The drop of flat setup from release 1.2 to 1.3 had two causes (run F1,
-  `runs/flat_setup_trace.rst`). First, the flat script's liberty session overwrote the netlist
-  session's summary, so R3's recorded +41.2 ps was the Liberty view's figure; the true flat
-  figure was +35.6 ps. That is fixed, and each session now writes its own files. Second, R3's
-  routed ECO made three setup resizes that R4's ECO, timed on another extraction, did not need.
-  Flat setup at SS is +38.6 ps in R5.
-- **The slice's view.** The new slice's Liberty view is 1.1 ps optimistic for setup at one
-  input, a loss inside the view writer. The top's repairs keep 2 ps of setup in hand for it.
-  The routed ECO's hold margin follows flat timing's boundary figure, now 1.98 ps.
+- **RF-1, O6.** A new remap-begin joins the youngest waiting remap of its line before a read
+  miss of the line in the macro stage, so two writes of a line leave in acceptance order
+  (test=ordering, case O6 chain behind a read miss).
+- **RF-2, a dup write named a line before its fill.** The reorder buffer keeps each inserted
+  pointer in one of 32 places until its filling write's sch_wr notice, and a hit on a kept
+  pointer takes a fresh pointer without an insert (test=fp, case fresh line).
+- **RF-3, LP_FLUSH_BUSY.** The busy bit stays 1 until every walk write of the flush has been
+  taken on walk_req: the walker counts down the walks that it held when the last slice
+  finished (test=writeback, case flush walks taken).
+- **RF-4, FP_INVALIDATE hung.** FP_INV_BUSY also falls when the oldest older write waits for a
+  pointer that the allocator cannot give, and the older writes that retire later drop their
+  FP candidate (test=apb, case invalidate pointer wait).
+- **SP-7, a write burst to one slice held the hits of every slice.** A read leaves the top's
+  ingress once no older write of its own line waits there, in the slice it may pass waiting
+  begins of other lines, a begin leaves two entries free, and the reorder limit counts from
+  the FP queue's issue (test=latency, case SP-7). The sustained workload is now judged over
+  seeds 1 to 40, and a figure that misses its goal fails the run.
+- **RF-5, the reset synchronizer.** Its scan_mode term, which had no effect, is gone, and the
+  comments, the shift constraints and the top's crossing entry give the synchronizer as built.
+  No testbench case can fail on the old RTL, since the behaviour is the same; the sign-off's
+  crossing check now checks the reset structure in shift as in func.
 
-Release 1.3 (commit 6042953, run R4) diagnosed DR-01 and answered the top's survivors. Release
-1.2 (commit 0027db4, run R3) recovered the top's hold buffers. Release 1.1 (commit 0271755, run
-R2) was the first to sign off at both levels. Release 1.0 (commit 34032e5, run R1) left the top
-SIGNOFF OPEN on its static IR drop. The RTL was frozen at commit 968177d, and the
-specification, section 10, lists the three later changes.
+Every case also passes at 8 and 20 miss-status entries, run by hand with the define
+DTC_MSHR_ENTRIES (test=ordering's chain-wake case cannot be set up below 13 entries; see Open
+items). The changes touch both levels, so both were laid out again from the mended RTL by
+the same scripts on the frozen outlines (specification, section 10). Two layout steps were
+added on the way (`runs/release15_layout.rst`): the top's global route spreads the cells round
+an edge left over its adjusted capacity and may let one edge take one reserve track, and the
+slice repairs hold on its routed wires. The walk chain also registers the buffer counts that
+the flush drain reads, which had pulled the chain's logic across the die. No ECO script or RTL patch was made, so none stands in the tree.
 
-## Release 1.4 against release 1.3
+## Release 1.5 against release 1.4
 
-The figures in both columns come from whole `make signoff` runs from a clean checkout. The census
-rows come from `make hold-census` on each run's build.
+Both columns come from whole `make signoff` runs from a clean checkout (R6 at b348b69, R5 at
+cb13a43). The workload rows are the own checks' runs over the seed set of each release.
 
-| Figure | Target | Release 1.3 (R4) | Release 1.4 (R5) |
+| Figure | Target | Release 1.4 (R5) | Release 1.5 (R6) |
 |---|---|---|---|
-| Slice insertion at SS, clk pin to every flop and macro clock pin, no derates (census) | at most 260 ps | 365.3 to 430.5 ps | 212.8 to 252.5 ps |
-| Slice insertion at FF, flops and macros (census) | | 203.4 to 233.9 ps | 121.7 to 152.5 ps |
-| Slice tree: levels above the flops, buffers, gates (census) | | 7 to 9, 1,287, 137 | 5 to 7, 846, 137 |
-| Slice power at TT, workload (sign-off) | at most 46.77 mW | 46.77 mW (clock 2.09 mW) | 46.41 mW (clock 1.72 mW) |
-| Top registers on clk, mean clock arrival at SS, late (census) | at most 627 ps | 836.7 ps | 543.2 ps |
-| Slice clock pins at SS, late (census) | | 411.8 to 447.2 ps | 299.9 to 312.6 ps |
-| Hold buffers in the finished top (census) | at most 1,198 | 2,397 | 938 |
-| Design power at TT, workload (sign-off) | at most 391.58 mW | 391.58 mW | 388.48 mW |
-| Top's clock network at TT (census) | | 5.25 mW | 5.51 mW |
-| Top setup, hold at sign-off | met | +44.6 ps, +1.5 ps | +46.8 ps, +2.8 ps |
-| Slice setup, hold at sign-off | met | +44.8 ps, +7.2 ps | +51.0 ps, +8.0 ps |
-| Flat timing, SS setup, SS and FF hold (netlist session) | met | +29.8 ps, +9.8 ps, +4.3 ps | +38.6 ps, +15.0 ps, +3.6 ps |
-| Flat timing against the top's own view, hold | | 0.70 ps | 1.98 ps |
-| Port skew at sign-off, top and slice | at most 62.5 ps | 44.9 ps, 18.4 ps | 58.7 ps, 20.8 ps |
-| Placed cells, top and slice | | 63,484, 44,136 | 60,434, 42,793 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | fails ir: VDD 1.77% (12.4 mV) at the west edge's port buffers |
+| Slice setup, hold at sign-off | met | +51.0 ps, +8.0 ps | +47.2 ps, +8.0 ps |
+| Top setup, hold at the layout's finish (flow) | met | +46.8 ps, +2.8 ps (sign-off) | +64.8 ps, +4.1 ps; sign-off's slack check passes (42 items) |
+| Flat timing, SS setup, SS and FF hold (netlist session) | met | +38.6 ps, +15.0 ps, +3.6 ps | +40.3 ps, +15.0 ps, +3.4 ps |
+| Static IR drop, slice; top | 0.5%; 1.5% | 0.39%; 1.33% | 0.39% (2.73 mV); 1.77% VDD, 12.4 mV (fails) |
+| Slice power at TT, workload | reported | 46.41 mW | 47.07 mW (clock 1.82 mW) |
+| Slice cells, synthesized and placed | | 35,692; 42,793 | 36,730; 44,108 |
+| Slice utilization, placed and finished | 53.1%, 56% | 53.1%, 55.0% | 53.9%, 55.8% |
+| Placed instances, top + 8 slices | about 200,000 estimated | 402,778 | 419,030 (66,166 + 8 x 44,108), +4% of the plan |
+| Workload over its seed set, RTL | 1,000 and 1,000 per 1,000 cycles, hits at most 9 | seed 1 alone: 1,000, 1,000, 8 | seeds 1 to 40: 1,000 and 1,000 in every seed, all 96,000 hits at 8 cycles |
+| Workload over its seed set, routed netlists | the same | seed 1 alone: 1,000, 1,000, 8 | seeds 1 to 40: the same as the RTL |
+| Case SP-7, worst hit and tl_rd_ready low at 16/24/40 writes (RTL) | at most 9, none | 20/108/153 cycles, 0/87/251 cycles | 9/9/9 cycles, 0/0/0 cycles |
+| Slice mutants, all and control | 85%, 70% | 93.3%, 90% | 90%, 85% |
+| Top mutants, all and control | 85%, 70% | 90%, 85% | 90% (27/30), 85% (17/20) |
+| Slice coverage, lines and branches | 90% | 100%, 99.2% | 100%, 99.0% |
 
-The slice's figures of R4 are the census of run B0 on R4's build (`runs/clock_baseline.rst`).
-The top's clock network costs 0.26 mW more than R4's, while the design as a whole costs
-3.1 mW less.
+The release 1.4 column of the workload rows is its own check, which judged seed 1 alone; the
+same command with `+seed=33` on release 1.4 gave 942 reads, 944 writes and hits up to 110
+cycles while its test passed. On release 1.4's RTL the new seed set fails at seeds 2, 3, 5, 7
+and more (`runs/release15_layout.rst`, section 5).
 
 ## Targets and measured results
 
 The following table compares each target of the specification with the figure measured in the
-release 1.4 run R5 (commit cb13a43), with release 1.3's run R4 (commit 6042953) beside it, unless
-a row names another run. The runs are described in `runs/README.rst`, `runs/top_runs.rst` and
+release 1.5 candidate's run R6 (commit b348b69), with release 1.4's run R5 (commit cb13a43)
+beside it, unless a row names another run. Rows that R6 did not measure again (outlines, layers,
+abstracts, hash size) keep R5's figure, and their checks passed in R6's own checks. The runs are described in `runs/README.rst`, `runs/top_runs.rst` and
 the records named. Power and IR figures rest on the typical-only view of `fakeram7_128x64` and
 are estimates.
 
-| Target | Specification | Release 1.4 (R5) | Release 1.3 (R4) | Record, check |
+| Target | Specification | Release 1.5 candidate (R6) | Release 1.4 (R5) | Record, check |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_11.txt`; R4 `slice_signoff_10.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `runs/top_signoff_6.txt`; R4 `top_signoff_5.txt` |
-| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_5.txt`, `runs/top_release_4.txt`; R4 `slice_release_4.txt`, `top_release_3.txt` |
-| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +51.0 ps setup slack (func, SS) | +44.8 ps setup slack (func, SS) | slice sign-off |
-| Hold, slice | 8 ps uncertainty at SS and FF | +8.0 ps (FF) | +7.2 ps (FF) | slice sign-off |
-| Core clock, top | 800 MHz at SS | +46.8 ps setup slack (func, SS) | +44.6 ps setup slack (func, SS) | top sign-off |
-| Hold, top | 8 ps uncertainty at SS and FF | +2.8 ps (FF) | +1.5 ps (FF) | top sign-off |
-| Flat timing across the hierarchy | own check | setup +38.6 ps (SS), hold +15.0 ps (SS) and +3.6 ps (FF); shift passes | setup +29.8 ps (SS), hold +9.8 ps (SS) and +4.3 ps (FF); shift passes | `make toplevel-flat-timing`, netlist session |
-| Hold buffers in the top | at most half of R2's 14,974 | 938 | 2,397 | `make hold-census`; `runs/clock_trees.rst` |
-| Slice utilization | 56% finished, 53.1% placed | 55.0% of a 20,644 um2 core; 53.1% placed | 56.0% of a 20,644 um2 core; 53.1% placed | `make slice-check slice-check-finished` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_12.txt`; R5 `slice_signoff_11.txt` |
+| Top sign-off | SIGNOFF PASS | fails ir (VDD 1.77%, 12.4 mV, against 1.5%); the other checks that ended passed | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
+| Release bars | `signoff run --release` | not run, since the top fails | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_5.txt`, `runs/top_release_4.txt`; R4 `slice_release_4.txt`, `top_release_3.txt` |
+| Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +47.2 ps setup slack (func, SS) | +51.0 ps setup slack (func, SS) | slice sign-off |
+| Hold, slice | 8 ps uncertainty at SS and FF | +8.0 ps (FF) | +8.0 ps (FF) | slice sign-off |
+| Core clock, top | 800 MHz at SS | slack check passes (42 items); the layout's finish reads +64.8 ps | +46.8 ps setup slack (func, SS) | top sign-off |
+| Hold, top | 8 ps uncertainty at SS and FF | slack check passes; the layout's finish reads +4.1 ps | +2.8 ps (FF) | top sign-off |
+| Flat timing across the hierarchy | own check | setup +40.3 ps (SS), hold +15.0 ps (SS) and +3.4 ps (FF); shift passes | setup +38.6 ps (SS), hold +15.0 ps (SS) and +3.6 ps (FF); shift passes | `make toplevel-flat-timing`, netlist session |
+| Hold buffers in the top | at most half of R2's 14,974 | not counted (no census of R6) | 938 | `make hold-census`; `runs/clock_trees.rst` |
+| Slice utilization | 56% finished, 53.1% placed | 55.8% of a 20,644 um2 core; 53.9% placed | 55.0% of a 20,644 um2 core; 53.1% placed | `make slice-check slice-check-finished` |
 | Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | 149.958 x 146.070 um, 21,904 um2 | slice sign-off |
 | Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | `make top-outline` |
 | Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | slice signals M1 to M6; top signals M1 to M7, supply to M9 | `make slice-layers top-layers` |
 | SLVT share | at most 35% at each level | 0.0% and 0.0% | 0.0% and 0.0% | `make slice-vt top-vt` |
-| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.7 mV), estimate | 0.39% (2.7 mV), estimate | slice sign-off |
-| Static IR drop, top | 1.5% share of 2% per rail | 1.33% (9.28 mV) on the worse rail, estimate | 1.34% VDD (9.35 mV), 1.31% VSS (9.20 mV), estimate | top sign-off; `runs/top_grid.rst` |
-| Power | reported | slice 46.41 mW, top with its slices 388.48 mW (workload, TT), estimate | slice 46.77 mW, top with its slices 391.58 mW (workload, TT), estimate | sign-off |
-| Read hit latency | at most 9 cycles | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | `make workload-rtl workload-netlist` |
-| Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | `runs/workload_top.rst` |
+| Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.73 mV), estimate | 0.39% (2.7 mV), estimate | slice sign-off |
+| Static IR drop, top | 1.5% share of 2% per rail | 1.77% (12.4 mV) on VDD, over the 1.5% share, estimate | 1.33% (9.28 mV) on the worse rail, estimate | top sign-off; `runs/top_grid.rst` |
+| Power | reported | slice 47.07 mW (workload, TT); the top with its slices not read (its report was not written when this README was) | slice 46.41 mW, top with its slices 388.48 mW (workload, TT), estimate | sign-off |
+| Read hit latency | at most 9 cycles | 8 cycles for all 96,000 hits of seeds 1 to 40, on the RTL and on the routed netlists | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | `make workload-rtl workload-netlist`, `runs/own_checks_7.txt` |
+| Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles in every seed of 1 to 40, RTL and routed netlists | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | `runs/workload_top.rst` |
 | Withdrawn 256x128 macro | absent everywhere | absent from 351 files of both levels and the kit copy | absent from 351 files of both levels and the kit copy | `make withdrawn-shape` |
-| Placed instances | about 200,000 estimated | 402,778 (60,434 top + 8 x 42,793), the measured plan | 416,572 (63,484 top + 8 x 44,136), -0% of the plan of 416,619 | `make design-instances` |
-| Slice cells | about 23,000 estimated | 35,692 synthesized, 42,793 placed | 35,692 synthesized, 44,136 placed | slice sign-off |
-| Top cells | about 17,000 estimated | 40,553 synthesized, 60,434 placed | 40,555 synthesized, 63,484 placed | top sign-off |
-| Miss-status entries | 8 to 20, 16 planned | 16, the fewest that meet every target; DR-01 passes at 8, 16 and 20 within the bound of section 4.10 | the same | 91e0669, `runs/mshr_sweep.rst`; `make bench-entries`, `runs/dr01_stall.rst` |
-| Coverage | 90% of lines and branches | slice 100% and 99.2%; top 99.9% and 99.4% | slice 100% and 99.2%; top 99.9% and 99.4% | sign-off |
-| Mutants | 85% of all, 70% of control | slice 93.3% and 90%; top 90% and 85% | slice 93.3% and 90%; top 90% and 85% | sign-off |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | the same | sign-off; `make top-equiv` |
+| Placed instances | about 200,000 estimated | 419,030 (66,166 top + 8 x 44,108), +4% of the plan of 402,778 | 402,778 (60,434 top + 8 x 42,793), the measured plan | `make design-instances` |
+| Slice cells | about 23,000 estimated | 36,730 synthesized, 44,108 placed | 35,692 synthesized, 42,793 placed | slice sign-off |
+| Top cells | about 17,000 estimated | 45,803 synthesized, 66,166 placed | 40,553 synthesized, 60,434 placed | top sign-off |
+| Miss-status entries | 8 to 20, 16 planned | 16; every new case passes at 8 and 20 by hand except ordering's chain-wake case below 13; DR-01 passes at 8, 16 and 20 | 16, the fewest that meet every target; DR-01 passes at 8, 16 and 20 within the bound of section 4.10 | 91e0669, `runs/mshr_sweep.rst`; `make bench-entries`, `runs/dr01_stall.rst` |
+| Coverage | 90% of lines and branches | slice 100% and 99.0%; top passes (3 of 3 items) | slice 100% and 99.2%; top 99.9% and 99.4% | sign-off |
+| Mutants | 85% of all, 70% of control | slice 90% and 85%; top 90% and 85% | slice 93.3% and 90%; top 90% and 85% | sign-off |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | sign-off; `make top-equiv` |
 | Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | slice 4 chains, top 5 chains through the slices: all shift | `make slice-scan-sim top-scan-sim` |
 | Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | 0 unknown, RTL and routed netlists of both levels | `make slice-reset-x top-reset-x` and `-netlist` |
 | Spine routing (DR-09) | own check at the kit's 0.25 | no overflow in the spine | no overflow in the spine | `make toplevel-dr09`; `runs/top_spine.rst` |
-| Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | the same | `make top-supply-pins` |
-| Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | the same | `make slice-supply-pins`; `runs/top_abstract.rst` |
+| Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | `make top-supply-pins` |
+| Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | 21 min 22 s for `.ci/run` in a clean clone of fc29307 on an idle machine, 1 min 22 s over | `runs/ci_time.rst` |
+| CI time | 20 minutes | not measured on an idle machine; one `make ci` on be81356 on a loaded machine took 28 min 22 s, its top mutant lane failing | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
 
 ## Open items
 
-- CI was 21 min 22 s on an idle machine at release 1.3, 1 min 22 s over its 20-minute aim. The
-  top's mutant lane now runs `--only lock,mutants`, since the bench lane already runs the top's
-  design and bench checks; that saves about 7 s of the lane and 206 s of processor time
-  (`runs/ci_time.rst`, section 13). The lane's length is the sign-off command's compile of the
-  mutated bench, one process for about 8 minutes, and its mutant runs, neither of which the
-  project sets, so the aim stays missed.
-  `.ci/run` was not timed on release 1.4, because the machine was not idle before this landing.
-- The top's mutant check crashed once in its RTL read (a fault inside the sign-off command's
-  reader, `malloc(): unaligned tcache chunk detected`) in a second `make signoff` of release
-  1.3. The same script crashed once more in 96 reads by hand, so about one read in fifty fails,
-  two crashes in 109 reads in all. The mutant checks of R5 and of the top's release bars did not crash. Every later run is listed in
-  `runs/mutants_crash.rst`; a run that crashes counts as failed and is not retried inside make.
-- The slice's Liberty view is 1.1 ps optimistic for input setup at `rq_lookup_key[25]`, a loss
-  inside the view writer (`make slice-view-compare` fails at its 1 ps tolerance); the top's
-  repairs keep 2 ps of setup in hand for it (`runs/clock_trees.rst`, section 4).
-- The routed ECO repairs setup on OpenROAD's extraction, while finish, the hand-off SPEF and
-  flat timing read the router's, so a path that the router's extraction puts below the ECO's
-  40 ps margin can go unrepaired (`runs/flat_setup_trace.rst`). R5's worst flat setup path was
-  not traced.
-- The tree of branch slice-tree (runs S8, S9a and S9c, +0.61 mW a slice) was not kept on this
-  machine, so its power could not be taken apart. Release 1.4's slice power split by cell class
-  is in `runs/clock_trees.rst`, section 2. SLVT clock buffers and a tree routed by hand from the
-  floorplan were not tried.
-- The top's clock network costs 0.26 mW more than R4's; whether the port-register gates' chains
-  account for it was not read. The census's own total of the top reads 9% over the sign-off's,
-  so only its clock figure of the top is used.
-- The runs of DR-01 at 8 and 20 entries stand in a configuration of their own
-  (`signoff/dtc_slice_entries.toml`, `make bench-entries`) and not as extra benches of the
-  slice's sign-off: the sign-off command's mutant check reads the design without an extra
-  bench's defines, and failed with no mutant on (run M1, `runs/dr01_stall.rst`, section 7).
-  They are therefore not part of `signoff run --release`.
-- The bound of section 4.10 allows 32 cycles per entry for the shared waits, a figure from
-  measurement, and leaves out chains of remaps to one line. test=ordering cannot set up some of
-  its cases at 8, 10, 12 and 20 entries, since they are written for 16, so only the DR-01 case
-  runs at other counts.
-- The proofs of mutants 98 and 99 rest on stated assumptions (one data bit of 70 and the credit
-  rule; three rules of the miss-status file and the cycles in which the slice reads the LP
-  pipe), and the reasons for survivors 2, 6, 23 and 107 come from reading the RTL. The
-  start-bound case that catches mutant 27 reads the specification, section 4.4, as binding
-  (Kokshetau-DTC verification, sections 6 and 7.3).
+- **The top does not sign off: static IR drop on VDD is 1.77% (12.4 mV) against the top's
+  1.5% share** (run R6, `runs/top_signoff_7.txt`). The worst points are the port input buffers of the
+  west edge at y 202.2 um, in the strip west of slice 4. Along that row the rail falls from
+  0.6928 V at x 18 um to 0.6876 V at the edge: the strip's M3 straps at 8.1 and 16.8 um are
+  joined to the rails, but they and the strip's M6 segments reach the mesh only through the M7
+  strap at 15 um, while the 621 tl_ input buffers along the edge now drive the read address
+  compare of the ingress as well. Release 1.4 read 1.33% with the same grid. The mend, denser
+  M7 or M3 feeds in the edge strips or port buffers kept off the edge, needs a new top layout
+  and sign-off, which this release did not reach; the release bars were therefore not run.
+- **A whole `make signoff` of the release commit was not run.** R6 ran at b348b69; the two
+  commits after it mend two own checks and a proof's copies only, and the three checks were
+  run again on R6's build (`runs/own_checks_7.txt`).
+- CI was not timed on an idle machine. The only run of `make ci` on this release's RTL
+  (be81356, on a machine loaded by layout runs) took 28 min 22 s, and its top mutant lane
+  failed before the two cases of `runs/release15_layout.rst`, section 6, were added. The
+  bench's runs now take 87 s at the top and 77 s at the slice in the sign-off's simulator,
+  over the 40 s that the sign-off command advises, mostly the workload's 40 seeds.
+- The top's mutant survivors 2, 7 and 27 of the whole draw and 99, 100 and 107 of the control
+  draw are explained by reading the RTL and by runs, not proved
+  (`runs/release15_layout.rst`, section 6). The survivor proofs of `tests/cases/survivor_proofs`
+  stand for an earlier draw.
+- test=ordering's chain-wake case cannot be set up below 13 entries, since a begin now leaves
+  two entries free; only DR-01 runs at 8 and 20 in `make bench-entries`, and the other cases
+  were run at those counts by hand.
+- The victim choice case fixes two delays measured on the RTL (the choice 7 cycles after the
+  fill's level-2 response, the LFSR's first step 4 edges after the core reset's release), and
+  checks slice 2 only, without pinned ways.
+- The flush drain may also wait for walks that are not the flush's (at most the 16 buffered
+  walks, the column stages and 7 port places), and FP_INVALIDATE's early end may drop
+  candidates on a brief pointer shortage, losing deduplication only.
+- The reorder buffer's places of unfilled lines about doubled its cells, and a hit on a line
+  not yet filled now takes a fresh line, so fewer duplicates are found.
+- SP-8 (two held reads with no free sch_rd cycle) and SP-4 (the top's cell count above the
+  specification's ceiling) stay open.
+- Earlier items stand: the slice view's 1.1 ps optimism carried as margin, the ECO and flat
+  timing reading different extractions, the bound of section 4.10 resting on measurement, and
+  the DR-01 runs at 8 and 20 entries in their own configuration.
 
 ## Layout
 
 | Level | Picture | Stage |
 |---|---|---|
-| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R5, as K2) |
-| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R5, as K7) |
+| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R6, as N7) |
+| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R6) |
 
 ## Documents
 
@@ -215,9 +223,15 @@ scan target check, the withdrawn-macro search and each own check's bad input. Th
 the placed slice, and the floorplan check holds it to the placed stage's planned utilization of
 53.1% (Kokshetau-DTC specification, section 5.1). `make signoff` checks the finished slice
 against 56%.
-`.ci/run` in a clean clone of commit fc29307 passed every check in 21 min 22 s on an idle machine,
-over the 20 minutes that CI aims at; the top's mutant run alone took 21.3 minutes of it
-(`runs/ci_time.rst`, section 12).
+`.ci/run` in a clean clone of commit fc29307 (release 1.3) passed every check in 21 min 22 s on
+an idle machine, over the 20 minutes that CI aims at (`runs/ci_time.rst`, section 12). It was
+not timed on release 1.5's candidate; `make ci` on be81356, on a machine loaded by layout runs,
+took 28 min 22 s.
+
+The sustained workload (test=workload) runs seeds 1 to 40 in turn, each with its own
+2,400-cycle window, prints a line for each seed and fails on any seed that misses a goal;
+`make workload-rtl` and `make workload-netlist` judge every seed of the set and fail on a
+missed or missing seed (`make check-workload-bad` shows both).
 
 `make signoff` runs outside CI. It builds both levels to GDS and their hand-off views, runs the
 whole sign-off of each level with `--record`, and every own check (`make own-checks`): the scan
