@@ -11,7 +11,9 @@ clean checkout, which rebuilt S7 and T7 byte for byte, run R2 that of release 1.
 rebuilt S7 and T8 byte for byte, and run R3 that of release 1.2 (commit 0027db4), which rebuilt S7
 and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make signoff of release
 1.3 (commit 6042953), which rebuilt S7 and P1's top byte for byte, and run R5 that of release 1.4
-(commit cb13a43), which rebuilt K2 and K7's top (``clock_trees.rst``) byte for byte. Its first attempt (R4a)
+(commit cb13a43), which rebuilt K2 and K7's top (``clock_trees.rst``) byte for byte. Run R6 is the
+make signoff of the release 1.5 candidate (commit b348b69), whose slice is N7's byte for byte;
+the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Its first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -55,6 +57,14 @@ with the utilization the flow's legalizer or the own utilization check reports.
 |     |                           | route     | +38.6   | 0         | +8.9       | 0        | 0    | 21,904.4 um2, 55.0%    |
 |     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
 |     |                           | sign-off  | +51.0   | 0         | +8.0       | 0        | 0    | 21,904.4 um2, 55.0%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| N7  | release 1.5 candidate's   | place     | +67.8   | 0         | +4.1       |          |      | 53.9%                  |
+|     | RTL, routed hold repair   +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | (cd72ce7); R6 the same    | cts       | +3.1    | 0         | +10.0      |          |      |                        |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | route     | +34.1   | 0         | +9.2       | 0        | 0    | 21,904.4 um2, 55.8%    |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | sign-off  | +47.2   | 0         | +8.0       | 0        | 0    | 21,904.4 um2, 55.8%    |
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 
 2 Records
@@ -202,6 +212,18 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``flat_setup_trace.rst``         | F1, flat setup from +41.2 to +29.8 ps between releases 1.2  |
 |                                  | and 1.3: the liberty session's figure, and three ECO resizes|
++----------------------------------+-------------------------------------------------------------+
+| ``release15_layout.rst``         | N0 to N7 and R6, the layout of the mended RTL: global route |
+|                                  | hot spots, the walk chain's counts, the routed slice's      |
+|                                  | hold, the top's RTL check, the new cases on release 1.4 and |
+|                                  | the top's mutant survivors                                  |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_12.txt``         | R6, the slice's whole sign-off: SIGNOFF PASS                |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_7.txt``            | R6, the top's whole sign-off: fails its static IR drop      |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_7.txt``             | R6, the own checks; three failed on faults of the checks,   |
+|                                  | passed again with the mended checks on R6's build           |
 +----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R5's; the
