@@ -789,3 +789,21 @@ The survivors of the third round are given in the following table. The reasons f
 +--------+------------------------------------+-------------------------------------------------+
 
 Coverage, gate-level simulation and the other sign-off checks were not run with the new cases, and only test=remap was run in the project's simulator.
+
+7.4 Top mutants of release 1.5
+------------------------------
+
+The RTL of release 1.5 gives the top's mutant check a new draw. In ``make ci`` on commit
+be81356 it caught 24 of the 30 mutants of the whole draw (80%, against 85%). Two survivors of
+that run are caught by cases added for them: a read's re-compare with the last place of slice
+2's begin buffer, by the SR-4 case's rounds at every place of that buffer, and tap 13 of slice
+2's LFSR inverted, by the victim choice case in test=miss. Each failed its run on a bench built
+with the sign-off's own build command from that run's mutant netlist. In the sign-off of run R6
+(commit b348b69) the check passed with 27 of 30 (90%) and 17 of 20 of the control draw (85%).
+Its survivors were read, not proved: 2 (the age bit of held-read slot 7 for slot 5 in slice 4,
+which cannot change a replay pick), 7 (one bit of the hash's first stage inverted, which
+inverts one bit of every partial fingerprint alike), 27 (read_next of slice 5 stuck at 0,
+which delays by a cycle only a read behind an allocating begin of its own line, held anyway,
+or a read after 32 have passed a begin; the start-bound case no longer sees it since reads pass
+waiting begins of other lines), and the control mutants 99, 100 and 107, whose reasons were
+not worked out for this draw. The survivor proofs of section 7.3 stand for the earlier draw.
