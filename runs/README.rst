@@ -226,5 +226,6 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | passed again with the mended checks on R6's build           |
 +----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R5's; the
-sign-off command writes it with ``--record``.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, written by the
+sign-off command with ``--record``: the slice's rows from run R6, the top's from run R5, since R6's
+top sign-off had not written its record when the file was taken.

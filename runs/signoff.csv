@@ -2,18 +2,18 @@ name,figure,value
 dtc_slice,bench_hit_latency_max,8
 dtc_slice,bench_read_accepts_per_kcycle,1000
 dtc_slice,bench_write_accepts_per_kcycle,1000
-dtc_slice,cell_area_um2,6951.45
+dtc_slice,cell_area_um2,7104.37
 dtc_slice,core_area_um2,20644.2
 dtc_slice,die_area_um2,21904.4
 dtc_slice,excepted_endpoints,0
 dtc_slice,exceptions,2
-dtc_slice,hold_slack_ns,0.007971
+dtc_slice,hold_slack_ns,0.008039
 dtc_slice,period_ns,1.25
-dtc_slice,power_mw,46.411
-dtc_slice,setup_slack_ns,0.051036
-dtc_slice,synth_cells,35692
-dtc_slice,timed_endpoints,38402
-dtc_slice,wire_length_um,467227
+dtc_slice,power_mw,47.066
+dtc_slice,setup_slack_ns,0.047239
+dtc_slice,synth_cells,36730
+dtc_slice,timed_endpoints,38430
+dtc_slice,wire_length_um,478964
 dtc_top,bench_hit_latency_max,8
 dtc_top,bench_read_accepts_per_kcycle,1000
 dtc_top,bench_write_accepts_per_kcycle,1000
