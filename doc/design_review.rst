@@ -403,12 +403,12 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | was 1, and the command never       |          | (Kokshetau-DTC specification, section  |                          |            |
 |        | ended.                             |          | 3.6).                                  |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| RF-5   | scan_mode was documented as        | minor    | The term is removed, so the            | The sign-off command's   | fixed      |
-|        | bypassing the reset synchronizers, |          | synchronizer is the same in every      | crossing check in shift. |            |
-|        | but the synchronizer ANDed stage2  |          | mode, and the shift crossing entry is  | No testbench case,       |            |
-|        | with (async_rst_n | ~scan_mode),   |          | the reset scheme of func.              | because the behaviour    |            |
-|        | which equals stage2 in every mode, |          |                                        | did not change.          |            |
-|        | and the shift-mode crossing entry  |          |                                        |                          |            |
+| RF-5   | scan_mode was documented as        | minor    | The term is removed, so the            | None. No testbench case  | fixed      |
+|        | bypassing the reset synchronizers, |          | synchronizer is the same in every      | can fail, because the    |            |
+|        | but the synchronizer ANDed stage2  |          | mode, and the shift crossing entry is  | behaviour did not        |            |
+|        | with (async_rst_n | ~scan_mode),   |          | the reset scheme of func.              | change, and the sign-off |            |
+|        | which equals stage2 in every mode, |          |                                        | crossing check searches  |            |
+|        | and the shift-mode crossing entry  |          |                                        | func only.               |            |
 |        | said that the resets were timed as |          |                                        |                          |            |
 |        | inputs.                            |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+

@@ -46,8 +46,9 @@ RF-1 to RF-5 and SP-7; `runs/release15_layout.rst`, section 5):
   seeds 1 to 40, and a figure that misses its goal fails the run.
 - **RF-5, the reset synchronizer.** Its scan_mode term, which had no effect, is gone, and the
   comments, the shift constraints and the top's crossing entry give the synchronizer as built.
-  No testbench case can fail on the old RTL, since the behaviour is the same; the sign-off's
-  crossing check now checks the reset structure in shift as in func.
+  No testbench case can fail on the old RTL, since the behaviour is the same, and the
+  sign-off's crossing check searches func only ("mode shift only shifts scan chains, and was
+  not searched").
 
 Every case also passes at 8 and 20 miss-status entries, run by hand with the define
 DTC_MSHR_ENTRIES (test=ordering's chain-wake case cannot be set up below 13 entries; see Open
