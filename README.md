@@ -14,7 +14,7 @@ Release 1.5 is not signed off. Its candidate is commit fda347f. Its `make signof
 clean checkout of commit b348b69 with an empty build folder (run R6): the slice gives **SIGNOFF
 PASS** (28 checks), and the top **fails one check, the static IR drop** (VDD 1.77% against
 the top's 1.5% share; every other check of the top that had ended when this README was
-written passed, see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
+written passed, all but the routing check, see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
 miss-status entries pass, and 24 of the 27 own checks pass.
 The other three failed on faults of the checks themselves, mended in the two commits after
 b348b69 (1d7ec4a and fda347f), which change no design, constraint or layout file; run again on
@@ -100,7 +100,7 @@ are estimates.
 | Target | Specification | Release 1.5 candidate (R6) | Release 1.4 (R5) | Record, check |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_12.txt`; R5 `slice_signoff_11.txt` |
-| Top sign-off | SIGNOFF PASS | fails ir (VDD 1.77%, 12.4 mV, against 1.5%); the other checks that ended passed | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
+| Top sign-off | SIGNOFF PASS | fails ir (VDD 1.77%, 12.4 mV, against 1.5%); every other check passed but routing, still running at landing | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
 | Release bars | `signoff run --release` | not run, since the top fails | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_5.txt`, `runs/top_release_4.txt`; R4 `slice_release_4.txt`, `top_release_3.txt` |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +47.2 ps setup slack (func, SS) | +51.0 ps setup slack (func, SS) | slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +8.0 ps (FF) | +8.0 ps (FF) | slice sign-off |
