@@ -13,8 +13,8 @@ the top (`dtc_top`).
 Release 1.5 is not signed off. Its candidate is commit fda347f. Its `make signoff` ran from a
 clean checkout of commit b348b69 with an empty build folder (run R6): the slice gives **SIGNOFF
 PASS** (28 checks), and the top **fails one check, the static IR drop** (VDD 1.77% against
-the top's 1.5% share; every other check of the top that had ended when this README was
-written passed, all but the routing check, see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
+the top's 1.5% share; every other check of the top passed, except the routing check, which had
+not ended when this README was written; see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
 miss-status entries pass, and 24 of the 27 own checks pass.
 The other three failed on faults of the checks themselves, mended in the two commits after
 b348b69 (1d7ec4a and fda347f), which change no design, constraint or layout file; run again on
