@@ -226,6 +226,5 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | passed again with the mended checks on R6's build           |
 +----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, written by the
-sign-off command with ``--record``: the slice's rows from run R6, the top's from run R5, since R6's
-top sign-off had not written its record when the file was taken.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R6's, written by
+the sign-off command with ``--record``; the top's sign-off of R6 failed its static IR drop.

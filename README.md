@@ -11,10 +11,9 @@ the top (`dtc_top`).
 ![Routed top of release 1.5 with its eight slices](doc/images/top_routed.png)
 
 Release 1.5 is not signed off. Its candidate is commit fda347f. Its `make signoff` ran from a
-clean checkout of commit b348b69 with an empty build folder (run R6): the slice gives **SIGNOFF
+clean checkout of commit b348b69 with an empty build folder (run R6, 8,649 s): the slice gives **SIGNOFF
 PASS** (28 checks), and the top **fails one check, the static IR drop** (VDD 1.77% against
-the top's 1.5% share; every other check of the top passed, except the routing check, which had
-not ended when this README was written; see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
+the top's 1.5% share; the other 28 checks of the top pass; see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
 miss-status entries pass, and 24 of the 27 own checks pass.
 The other three failed on faults of the checks themselves, mended in the two commits after
 b348b69 (1d7ec4a and fda347f), which change no design, constraint or layout file; run again on
@@ -67,7 +66,7 @@ cb13a43). The workload rows are the own checks' runs over the seed set of each r
 | Figure | Target | Release 1.4 (R5) | Release 1.5 (R6) |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | fails ir: VDD 1.77% (12.4 mV) at the west edge's port buffers |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 28 passed; ir: VDD 1.77% (12.4 mV) at the west edge's port buffers |
 | Slice setup, hold at sign-off | met | +51.0 ps, +8.0 ps | +47.2 ps, +8.0 ps |
 | Top setup, hold at the layout's finish (flow) | met | +46.8 ps, +2.8 ps (sign-off) | +64.8 ps, +4.1 ps; sign-off's slack check passes (42 items) |
 | Flat timing, SS setup, SS and FF hold (netlist session) | met | +38.6 ps, +15.0 ps, +3.6 ps | +40.3 ps, +15.0 ps, +3.4 ps |
@@ -100,7 +99,7 @@ are estimates.
 | Target | Specification | Release 1.5 candidate (R6) | Release 1.4 (R5) | Record, check |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_12.txt`; R5 `slice_signoff_11.txt` |
-| Top sign-off | SIGNOFF PASS | fails ir (VDD 1.77%, 12.4 mV, against 1.5%); every other check passed but routing, still running at landing | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir fails (VDD 1.77%, 12.4 mV, against 1.5%); the other 28 checks pass | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
 | Release bars | `signoff run --release` | not run, since the top fails | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_5.txt`, `runs/top_release_4.txt`; R4 `slice_release_4.txt`, `top_release_3.txt` |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +47.2 ps setup slack (func, SS) | +51.0 ps setup slack (func, SS) | slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +8.0 ps (FF) | +8.0 ps (FF) | slice sign-off |
@@ -121,7 +120,7 @@ are estimates.
 | Withdrawn 256x128 macro | absent everywhere | absent from 351 files of both levels and the kit copy | absent from 351 files of both levels and the kit copy | `make withdrawn-shape` |
 | Placed instances | about 200,000 estimated | 419,030 (66,166 top + 8 x 44,108), +4% of the plan of 402,778 | 402,778 (60,434 top + 8 x 42,793), the measured plan | `make design-instances` |
 | Slice cells | about 23,000 estimated | 36,730 synthesized, 44,108 placed | 35,692 synthesized, 42,793 placed | slice sign-off |
-| Top cells | about 17,000 estimated | 45,803 synthesized, 66,166 placed | 40,553 synthesized, 60,434 placed | top sign-off |
+| Top cells | about 17,000 estimated | 45,795 synthesized, 66,166 placed | 40,553 synthesized, 60,434 placed | top sign-off |
 | Miss-status entries | 8 to 20, 16 planned | 16; every new case passes at 8 and 20 by hand except ordering's chain-wake case below 13; DR-01 passes at 8, 16 and 20 | 16, the fewest that meet every target; DR-01 passes at 8, 16 and 20 within the bound of section 4.10 | 91e0669, `runs/mshr_sweep.rst`; `make bench-entries`, `runs/dr01_stall.rst` |
 | Coverage | 90% of lines and branches | slice 100% and 99.0%; top passes (3 of 3 items) | slice 100% and 99.2%; top 99.9% and 99.4% | sign-off |
 | Mutants | 85% of all, 70% of control | slice 90% and 85%; top 90% and 85% | slice 93.3% and 90%; top 90% and 85% | sign-off |
