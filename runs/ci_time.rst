@@ -352,3 +352,17 @@ opens the lane crashed once in a whole sign-off of release 1.3, and once more in
 the same script here, so about one run of the lane in fifty can fail there. The record "Crash
 in the top's mutant check" gives those reads and lists each later run of the check with
 whether it crashed.
+
+14 Release 1.5 candidate
+========================
+
+``.ci/run`` in a clean clone of commit a98142a with an empty build folder passed every check in
+33 min 42 s (33 min 36 s for ``make ci``). The machine was not idle: the top's sign-off of run
+R6 (its routing check, 4 threads, and its mutant proofs) ran beside it for about its first 26
+minutes, so the figure does not measure CI on its own. The top's mutant check took 2,009 s of
+it, against 1,694 s in the ``make ci`` of commit be81356 on a machine loaded by layout runs,
+which failed that check at 80% before the cases of ``release15_layout.rst``, section 6, were
+added. The bench's runs now take 76 to 87 s in all at each level in the sign-off's simulator
+(test=workload's 40 seeds the longest), over the 40 s that the sign-off command advises, and
+the mutant and gate-level checks repeat them. The top's mutant check of this run did not crash
+in its RTL read.

@@ -131,7 +131,7 @@ are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | not measured on an idle machine; one `make ci` on be81356 on a loaded machine took 28 min 22 s, its top mutant lane failing | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
+| CI time | 20 minutes | 33 min 42 s for `.ci/run` in a clean clone of a98142a, every check passing, with R6's top sign-off running beside it; not measured on an idle machine | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
 
 ## Open items
 
@@ -147,9 +147,8 @@ are estimates.
 - **A whole `make signoff` of the release commit was not run.** R6 ran at b348b69; the two
   commits after it mend two own checks and a proof's copies only, and the three checks were
   run again on R6's build (`runs/own_checks_7.txt`).
-- CI was not timed on an idle machine. The only run of `make ci` on this release's RTL
-  (be81356, on a machine loaded by layout runs) took 28 min 22 s, and its top mutant lane
-  failed before the two cases of `runs/release15_layout.rst`, section 6, were added. The
+- CI is over its 20-minute aim: `.ci/run` in a clean clone of a98142a passed in 33 min 42 s
+  with R6's top sign-off running beside it, and was not timed on an idle machine. The
   bench's runs now take 87 s at the top and 77 s at the slice in the sign-off's simulator,
   over the 40 s that the sign-off command advises, mostly the workload's 40 seeds.
 - The top's mutant survivors 2, 7 and 27 of the whole draw and 99, 100 and 107 of the control
@@ -224,9 +223,10 @@ the placed slice, and the floorplan check holds it to the placed stage's planned
 53.1% (Kokshetau-DTC specification, section 5.1). `make signoff` checks the finished slice
 against 56%.
 `.ci/run` in a clean clone of commit fc29307 (release 1.3) passed every check in 21 min 22 s on
-an idle machine, over the 20 minutes that CI aims at (`runs/ci_time.rst`, section 12). It was
-not timed on release 1.5's candidate; `make ci` on be81356, on a machine loaded by layout runs,
-took 28 min 22 s.
+an idle machine, over the 20 minutes that CI aims at (`runs/ci_time.rst`, section 12). In a clean clone of a98142a
+(release 1.5's candidate with its records) it passed every check in 33 min 42 s, with R6's top
+sign-off running beside it, so the figure is not that of an idle machine (`runs/ci_time.rst`,
+section 14).
 
 The sustained workload (test=workload) runs seeds 1 to 40 in turn, each with its own
 2,400-cycle window, prints a line for each seed and fails on any seed that misses a goal;
