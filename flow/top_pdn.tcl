@@ -66,6 +66,17 @@ puts "pdn: slice centre straps from [lindex $centres 0] um, every $column_pitch 
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $centre_spacing -pitch $column_pitch \
     -offset [expr {[lindex $centres 0] - $centre_strap_offset}]
 
+# VDD straps by the west edge, where the pattern leaves VDD further out
+# than VSS (top_settings.tcl, west_vdd_m3 and west_vdd_m7)
+if {$west_vdd_m3 < $strap_edge_clearance} {
+    error "pdn: west VDD M3 strap at $west_vdd_m3 um lies within $strap_edge_clearance um of the edge"
+}
+add_pdn_stripe -grid top -layer M3 -nets VDD -width $m3_width -pitch $m3_pitch -number_of_straps 1 \
+    -offset $west_vdd_m3
+add_pdn_stripe -grid top -layer M7 -nets VDD -width $m7_width -pitch $m7_pitch -number_of_straps 1 \
+    -offset $west_vdd_m7
+puts "pdn: west edge VDD straps at $west_vdd_m3 um (M3) and $west_vdd_m7 um (M7)"
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 # One row of cuts from M3 to M6: the full stack's M4 and M5 pads, 0.288 um

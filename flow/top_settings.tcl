@@ -126,6 +126,19 @@ set pin_strap_clearance 0.3
 set strap_edge_clearance 2.0
 set m3_offset_step 0.048
 
+# Straps of VDD alone within this reach of the west edge, on M3 and on M7
+# (centres, in um). The tl_ pins fill the west edge, and their 621 input
+# buffers stand in the strip between the edge and slices 0 and 4. There
+# the pattern's first VDD straps lie at 8.1 um (M3) and 15 um (M7), against
+# 3.8 and 5 um for VSS. With the strip's buffers also driving the read
+# address compare, the VDD rail fell 5.2 mV from x 18 um to the edge and
+# the top's static drop reached 1.77% at x 0.3 um (run R6), while VSS, fed
+# by its nearer straps, stayed at 0.97% there. The M3 strap keeps
+# strap_edge_clearance and a step of m3_offset_step; the M7 strap carries
+# no pin, since the west pins lie on M4.
+set west_vdd_m3 2.480
+set west_vdd_m7 2.000
+
 # Cut pitch of the vias from M6 to M7, and of those from M7 up: the
 # generated arrays stand closer than the deck's 45 nm between V6, V7 and
 # V8 cuts
