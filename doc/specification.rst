@@ -733,9 +733,9 @@ The layout's own global route, after the clock tree and its repairs, keeps 20% o
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.2 um straps, one of each rail every 5 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Each M7 strap joins M8 every 5 um. Over its own area the top has M1 and M2 rails, M3 straps of 0.09 um in pairs every 8.64 um and M6 straps of 0.288 um in pairs every 8.64 um. The M3 straps take no M4 track (section 5.3). The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.2 um straps, one of each rail every 5 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Each M7 strap joins M8 every 5 um. Over its own area the top has M1 and M2 rails, M3 straps of 0.09 um in pairs every 8.64 um and M6 straps of 0.288 um in pairs every 8.64 um. In the strip between the west edge and the first slice column, where the tl_ pins' input buffers stand, VDD has one more M3 strap at 2.48 um and one more M7 strap at 2.0 um from the edge, so that it is fed there as closely as VSS, whose first straps the pattern puts at 3.8 um (M3) and 5 um (M7). The M3 straps take no M4 track (section 5.3). The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on grid G8, with each slice drawing its own 46.8 mW, measured 1.34% (9.35 mV) on VDD and 1.31% (9.20 mV) on VSS, and the two levels add to 1.72% and 1.70% (Kokshetau-DTC runs, top power grid record). On grid G2 the M7 strap between its joints to a mesh of 10 um pitch had left the top at 1.69% and 1.64%.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on grid G8, with each slice drawing its own 46.8 mW, measured 1.34% (9.35 mV) on VDD and 1.31% (9.20 mV) on VSS, and the two levels add to 1.72% and 1.70% (Kokshetau-DTC runs, top power grid record). On the layout of release 1.5, whose tl_ input buffers also drive the read address compare, grid G8 left VDD at 1.77% at the west edge; with the west strip's VDD straps (grid G9) the whole sign-off of release 1.5 (run R7) measured 1.36% (9.49 mV) on VDD and 1.32% (9.27 mV) on VSS at the top, at slices' terminals, and with the slice's 0.38% and 0.39% the levels add to 1.74% and 1.71%. On grid G2 the M7 strap between its joints to a mesh of 10 um pitch had left the top at 1.69% and 1.64%.
 
 6 Clocks, resets and test
 =========================
@@ -1009,8 +1009,8 @@ The main budgets are collected in the following table.
 | Arrival compare    | About 510 ps of 1,210 ps           | Section 6.2              |
 +--------------------+------------------------------------+--------------------------+
 | Static IR drop     | 0.5% in the slice (0.39% measured, | 2% per rail in all       |
-|                    | run S7), 1.5% at the top (1.34%    |                          |
-|                    | measured, grid G8, section 5.4)    |                          |
+|                    | run S7), 1.5% at the top (1.36%    |                          |
+|                    | measured, run R7, section 5.4)     |                          |
 +--------------------+------------------------------------+--------------------------+
 | SLVT cells         | At most 35% at each level          | The specification's      |
 +--------------------+------------------------------------+--------------------------+
@@ -1023,4 +1023,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend six faults (Kokshetau-DTC design review, RF-1 to RF-5 and SP-7): the slice's miss-status file and ingress, and the top's ingress, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained three steps for the new netlists: the top's global route spreads the cells round an edge over its adjusted capacity, the slice repairs hold on its routed wires, and both are part of every run. Any further change to the RTL of release 1.5 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
+The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend six faults (Kokshetau-DTC design review, RF-1 to RF-5 and SP-7): the slice's miss-status file and ingress, and the top's ingress, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained three steps for the new netlists, each part of every run: the top's global route spreads the cells round an edge over its adjusted capacity and lets at most two edges take one reserve track, and the slice repairs hold on its routed wires. The top's grid gained the west strip's VDD straps of section 5.4. Any further change to the RTL of release 1.5 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.

@@ -49,6 +49,12 @@ the change that its row names to the run before.
 |     |                                    | (u_rob.fill_ptr) that its reader could not map              |
 +-----+------------------------------------+-------------------------------------------------------------+
 
+| R7  | make signoff in a clean clone of   | Slice: SIGNOFF PASS, 28 checks, the same figures as R6.     |
+|     | e24ee79 (grid G9: VDD straps by    | Top: SIGNOFF PASS, 29 checks, setup +62.8 ps, hold          |
+|     | the west edge)                     | +2.5 ps, drop 1.36%. Own checks: 26 of 27; the spine route  |
+|     |                                    | check failed (section 7)                                    |
++-----+------------------------------------+-------------------------------------------------------------+
+
 2 Global route of the top
 =========================
 
@@ -154,3 +160,17 @@ gate's test enable stuck at 0 acts only with scan_en high, which the bench never
 of slice 5 stuck at 0 delays by one cycle a read behind an allocating begin, which now happens
 only for a read of the begin's own line, held anyway, or after 32 reads have passed it.
 
+
+7 The top's drop and the spine route check (runs R6 and R7)
+===========================================================
+
+R6 failed the top's ir check on VDD at 1.77% (12.4 mV), at the tl_ pins' input buffers by the
+west edge. The cause and grid G9's mend are in the top power grid record (section 11). R7 is
+the whole ``make signoff`` of commit e24ee79, the first with G9, from a clean clone with an
+empty build folder; its top layout matched that of the G9 trial run byte for byte.
+
+R7's own spine route check (DR-09) failed with one M4 edge one track over at the kit's 0.25,
+at the corner of the north middle channel's mouth and slice 6, in a band along the north
+slices' pin edges that stands at capacity at that adjustment. Two changes tried on the same
+netlist moved the edge but did not clear it (spine route record, section 9). The layout's own
+global route and detailed route, and the sign-off's routing check, passed.

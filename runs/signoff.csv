@@ -17,16 +17,16 @@ dtc_slice,wire_length_um,478964
 dtc_top,bench_hit_latency_max,8
 dtc_top,bench_read_accepts_per_kcycle,1000
 dtc_top,bench_write_accepts_per_kcycle,1000
-dtc_top,cell_area_um2,11508.8
+dtc_top,cell_area_um2,11482.1
 dtc_top,core_area_um2,232576
 dtc_top,die_area_um2,232576
 dtc_top,excepted_endpoints,848
 dtc_top,exceptions,16
-dtc_top,hold_slack_ns,0.002021
+dtc_top,hold_slack_ns,0.002455
 dtc_top,max_delays_ns,11.25
 dtc_top,period_ns,1.25
-dtc_top,power_mw,398.651
-dtc_top,setup_slack_ns,0.066965
+dtc_top,power_mw,398.91
+dtc_top,setup_slack_ns,0.062799
 dtc_top,synth_cells,45795
 dtc_top,timed_endpoints,74566
-dtc_top,wire_length_um,1.12654e+06
+dtc_top,wire_length_um,1.1212e+06

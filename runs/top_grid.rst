@@ -270,3 +270,44 @@ was not finished.
 - The ir runs read a copy of run S7's slice report, as before; make signoff reads the slice's
   report from the same run.
 - The flow's own drop analysis was not run on any layout.
+
+11 Grid G9: VDD straps by the west edge (release 1.5)
+=====================================================
+
+Run R6 (the whole sign-off of commit b348b69, ``runs/top_signoff_7.txt``) failed the top's
+ir check on VDD at 1.77% (12.4 mV) against the 1.5% share. The following was read from that
+run's voltage files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its sign-off
+folder):
+
+- Of the 2,000 worst VDD points, all lie in the strip between the west edge and slices 0
+  and 4 (x below 27 um), round y 140 and y 200 um. East of the spine the worst VDD point
+  read 1.66 mV, and in the spine 6.6 mV.
+- Along the worst row (y 202.23 um) the VDD rail read 0.6928 V at x 18 um and fell steadily to
+  0.6876 V at the edge, 0.43 mV a micron over the last 8 um against 0.18 over the 9 um before.
+- In that strip the pattern put the first VDD straps at 8.1 um (M3) and 15 um (M7), and the
+  first VSS straps at 3.8 um (M3) and 5 um (M7). The worst VSS point of the strip read
+  6.8 mV.
+- The strip holds the input buffers of the 621 tl_ pins, which now also drive the read
+  address compare of the top's ingress.
+
+G9 (commit e24ee79) adds one VDD strap on M3 at 2.48 um (0.09 um wide, joined to the rails
+by V2 and to the VDD M6 straps by the one-row stacks) and one on M7 at 2.0 um (0.544 um,
+joined to the M6 straps and to M8), so that VDD is fed in the strip as VSS is. The offsets
+keep the M3 strap outside strap_edge_clearance; the west pins lie on M4, so the M7 strap
+meets none.
+
+The top laid out again on R6's netlist with G9 routed with no marker (finish setup
++46.9 ps, hold +3.5 ps), and its def matched that of run R7 byte for byte (md5 90575f1d). The
+ir check alone on it (``signoff run signoff/dtc_top.toml --only ir``, 3,167 s) passed:
+
++------+-------------------------------------+-------------------------------------+
+| Rail | R6 (G8)                             | G9 (ir check alone, R7's layout)    |
++======+=====================================+=====================================+
+| VDD  | 1.77% (12.4 mV), west edge at       | 1.36% (9.49 mV), slice 0's pins     |
+|      | x 0.3 um, y 202.2 um                | (101.3, 73.3) um                    |
++------+-------------------------------------+-------------------------------------+
+| VSS  | 1.32% (9.26 mV), slice 2's pins     | 1.32% (9.27 mV), slice 3's pins     |
++------+-------------------------------------+-------------------------------------+
+
+The worst VDD point of the west strip fell from 12.4 to 5.49 mV, at (21.8, 38.6) um, and the
+worst points of both rails are again the slices' own terminals.

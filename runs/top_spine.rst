@@ -227,3 +227,39 @@ grid: 47.8 ps on G4, 16.0 ps on G5c taken to finish, and 14.5 ps on G5d with the
 - The scratch runs (the deleted M7 straps, the column sums and the larger adjustments) used
   copies of the route check's script outside the repository; they are not kept.
 - G5, G5b and G5c were stopped at the check or at global route.
+
+9 The route check on release 1.5 (run R7)
+=========================================
+
+In run R7 (the whole ``make signoff`` of commit e24ee79, grid G9) the spine route check
+failed with one M4 gcell edge one track over its capacity at 0.25, at x 345.4 to 346.0 um,
+y 193.8 to 194.4 um: the spine's top gcell row at the corner of the north middle channel's
+mouth and slice 6. The router reported free tracks on it (GRT-9010). Its 23 nets include
+apb_pwdata[8], [16] and [26], whose pins stand at x 343.8 to 344.6 um on the north edge
+and whose first cells (rebuffer15, 35 and 54) stand in the spine's last row east of the
+mouth, at x 349 to 356 um, y 191.7 to 192.2 um. Run R6 on grid G8 passed the check; the two
+placements differ because the placer's routability pass sees the grid.
+
+The check's route, read back from R7's ``top_route.odb`` gcell by gcell from x 329 to 372 um,
+holds the spine's top fifteen gcell rows (y 186 to 194.9 um) east of the mouth at their
+capacity on M6 in nearly every gcell, and on M2 and M4 in most, with the VSS M6 strap at
+y 194.05 um in that band. The band has no margin at 0.25, so whether a placement passes
+turns on one track.
+
+One change was tried in the working build on R6's netlist and not kept: the placement stage
+routed at the check's adjustment itself and spread the cells round each edge over capacity,
+as the global route stage does. Its own route found R7's edge (round 0) and none after one
+round (60 cells padded by a site), but the check, routing the saved placement in its own
+session, found one M2 edge one track over at x 429.8 um, y 191.5 um, in the same band. The
+patch is not in the tree.
+
+A second change was tried the same way and not kept: the M6 straps' offset stepped on from
+5.84 um instead of 4.11 um, so that no strap lies in the spine's outer rows (y 146.07 to
+148.23 and 192.78 to 194.94 um), where the VSS strap at 194.05 um and the VDD strap at
+146.67 um had stood. The check then failed on M2 and M4, one track each, at x 429.8 to
+430.4 um, y 190.4 and 193.2 um, the same gcell column as the first change's edge. Its M6
+capacity in the spine did not change (846,430 tracks).
+
+So three placements of the same netlist left one or two edges one track over, in the band
+along the north slices' pin edges, at x 345 um or x 430 um. What fills that column was not
+found in this session, and no change that passes the check was found.
