@@ -93,7 +93,7 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | before the command are applied before  |                          |            |
 |        |                                    |          | the clear (MC-2).                      |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
 |        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |
 |        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25: no overflow  |            |
 |        | 1,700 wires at one cut, against    |          | response channels chained with one     | on run T8 (release 1.1,  |            |
@@ -102,10 +102,13 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | specification, section 5.2). The       | of 0.32. Run T7 had left |            |
 |        |                                    |          | channels hold no cells, the spine's    | 5 edges one track over.  |            |
 |        |                                    |          | rows stop 2.16 um short of the slices' | Routed with no router    |            |
-|        |                                    |          | pin edges, and the top's own straps    | marker.                  |            |
-|        |                                    |          | are on M3, so that their via stacks    |                          |            |
-|        |                                    |          | leave M4 to the buses (Kokshetau-DTC   |                          |            |
-|        |                                    |          | specification, section 5.3).           |                          |            |
+|        |                                    |          | pin edges, and the top's own straps    | marker. On release 1.5   |            |
+|        |                                    |          | are on M3, so that their via stacks    | (run R7) it fails: one   |            |
+|        |                                    |          | leave M4 to the buses (Kokshetau-DTC   | M4 edge one track over   |            |
+|        |                                    |          | specification, section 5.3).           | by the north middle      |            |
+|        |                                    |          |                                        | channel (Kokshetau-DTC   |            |
+|        |                                    |          |                                        | runs, spine record,      |            |
+|        |                                    |          |                                        | section 9).              |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
 |        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |

@@ -710,7 +710,7 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2, and failed on run T7 with 4 gcell edges on M4 and 1 on M6 one track over. Those edges stood in the gcell columns of the top's M5 straps, whose via stacks from the rails took an M4 track in every row and filled 94% of M4 there, against 81% beside them. The top's own vertical straps are therefore on M3, joined to the rails by V2 alone and to the M6 straps by stacks with a single row of cuts (section 5.4). On grid G8 (commit 2afdb66) the check passes, and the same placement routes without overflow up to an adjustment of 0.32 (Kokshetau-DTC runs, spine record). The following table gives the spine's tracks at the check on G8, summed over its gcells.
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2, and failed on run T7 with 4 gcell edges on M4 and 1 on M6 one track over. Those edges stood in the gcell columns of the top's M5 straps, whose via stacks from the rails took an M4 track in every row and filled 94% of M4 there, against 81% beside them. The top's own vertical straps are therefore on M3, joined to the rails by V2 alone and to the M6 straps by stacks with a single row of cuts (section 5.4). On grid G8 (commit 2afdb66) the check passes, and the same placement routes without overflow up to an adjustment of 0.32 (Kokshetau-DTC runs, spine record). On the layout of release 1.5 (run R7, grid G9) it fails: one M4 gcell edge one track over at the mouth of the north middle channel, in a band along the north slices' pin edges that the check's route holds at capacity on M6 and mostly on M2 and M4 (Kokshetau-DTC runs, spine record, section 9). The following table gives the spine's tracks at the check on G8, summed over its gcells.
 
 +----------+--------------+---------------+---------------+----------+----------+
 | Layer    | Direction    | Capacity      | Usage         | Share    | Overflow |
@@ -733,9 +733,9 @@ The layout's own global route, after the clock tree and its repairs, keeps 20% o
 5.4 Power grid and IR drop
 --------------------------
 
-The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.2 um straps, one of each rail every 5 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Each M7 strap joins M8 every 5 um. Over its own area the top has M1 and M2 rails, M3 straps of 0.09 um in pairs every 8.64 um and M6 straps of 0.288 um in pairs every 8.64 um. In the strip between the west edge and the first slice column, where the tl_ pins' input buffers stand, VDD has one more M3 strap at 2.48 um and one more M7 strap at 2.0 um from the edge, so that it is fed there as closely as VSS, whose first straps the pattern puts at 3.8 um (M3) and 5 um (M7). The M3 straps take no M4 track (section 5.3). The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
+The slice grid has M1 and M2 rails, M5 straps that also cross the macros to reach their M4 supply pins, and M6 straps that carry the slice's supply pins VDD and VSS. The top has an M8 and M9 mesh of 1.2 um straps, one of each rail every 5 um, and M7 straps of 0.544 um every 20 um with a pair on each slice column's centre line, which join the mesh to the slices' M6 pins. Each M7 strap joins M8 every 5 um. Over its own area the top has M1 and M2 rails, M3 straps of 0.09 um in pairs every 8.64 um and M6 straps of 0.288 um in pairs every 8.64 um. In the strip between the west edge and the first slice column, where the ``tl_`` pins' input buffers stand, VDD has one more M3 strap at 2.48 um and one more M7 strap at 2.0 um from the edge, so that it is fed there as closely as VSS, whose first straps the pattern puts at 3.8 um (M3) and 5 um (M7). The M3 straps take no M4 track (section 5.3). The mesh is fed at bump points at most 50 um apart for each rail, and the top's grid places them 40 um apart on the M9 straps.
 
-The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on grid G8, with each slice drawing its own 46.8 mW, measured 1.34% (9.35 mV) on VDD and 1.31% (9.20 mV) on VSS, and the two levels add to 1.72% and 1.70% (Kokshetau-DTC runs, top power grid record). On the layout of release 1.5, whose tl_ input buffers also drive the read address compare, grid G8 left VDD at 1.77% at the west edge; with the west strip's VDD straps (grid G9) the whole sign-off of release 1.5 (run R7) measured 1.36% (9.49 mV) on VDD and 1.32% (9.27 mV) on VSS at the top, at slices' terminals, and with the slice's 0.38% and 0.39% the levels add to 1.74% and 1.71%. On grid G2 the M7 strap between its joints to a mesh of 10 um pitch had left the top at 1.69% and 1.64%.
+The specification allows a static IR drop of 2% per rail in all, and the drops of the two levels add. The budget is split 0.5% to the slice and 1.5% to the top, because the slice grid is short and dense while the top carries the current of 96 macros from the bumps. At the 0.7 V nominal supply these are 3.5 mV and 10.5 mV. The whole sign-off of the frozen slice (run S7) measured a static drop of 0.39% (2.7 mV) in the slice. The top's ir check on grid G8, with each slice drawing its own 46.8 mW, measured 1.34% (9.35 mV) on VDD and 1.31% (9.20 mV) on VSS, and the two levels add to 1.72% and 1.70% (Kokshetau-DTC runs, top power grid record). On the layout of release 1.5, whose ``tl_`` input buffers also drive the read address compare, grid G8 left VDD at 1.77% at the west edge; with the west strip's VDD straps (grid G9) the whole sign-off of release 1.5 (run R7) measured 1.36% (9.49 mV) on VDD and 1.32% (9.27 mV) on VSS at the top, at slices' terminals, and with the slice's 0.38% and 0.39% the levels add to 1.74% and 1.71%. On grid G2 the M7 strap between its joints to a mesh of 10 um pitch had left the top at 1.69% and 1.64%.
 
 6 Clocks, resets and test
 =========================

@@ -48,7 +48,6 @@ the change that its row names to the run before.
 |     |                                    | rtl check stopped on a memory of 32 write clocks            |
 |     |                                    | (u_rob.fill_ptr) that its reader could not map              |
 +-----+------------------------------------+-------------------------------------------------------------+
-
 | R7  | make signoff in a clean clone of   | Slice: SIGNOFF PASS, 28 checks, the same figures as R6.     |
 |     | e24ee79 (grid G9: VDD straps by    | Top: SIGNOFF PASS, 29 checks, setup +62.8 ps, hold          |
 |     | the west edge)                     | +2.5 ps, drop 1.36%. Own checks: 26 of 27; the spine route  |
@@ -164,7 +163,7 @@ only for a read of the begin's own line, held anyway, or after 32 reads have pas
 7 The top's drop and the spine route check (runs R6 and R7)
 ===========================================================
 
-R6 failed the top's ir check on VDD at 1.77% (12.4 mV), at the tl_ pins' input buffers by the
+R6 failed the top's ir check on VDD at 1.77% (12.4 mV), at the ``tl_`` pins' input buffers by the
 west edge. The cause and grid G9's mend are in the top power grid record (section 11). R7 is
 the whole ``make signoff`` of commit e24ee79, the first with G9, from a clean clone with an
 empty build folder; its top layout matched that of the G9 trial run byte for byte.

@@ -287,7 +287,7 @@ folder):
 - In that strip the pattern put the first VDD straps at 8.1 um (M3) and 15 um (M7), and the
   first VSS straps at 3.8 um (M3) and 5 um (M7). The worst VSS point of the strip read
   6.8 mV.
-- The strip holds the input buffers of the 621 tl_ pins, which now also drive the read
+- The strip holds the input buffers of the 621 ``tl_`` pins, which now also drive the read
   address compare of the top's ingress.
 
 G9 (commit e24ee79) adds one VDD strap on M3 at 2.48 um (0.09 um wide, joined to the rails
