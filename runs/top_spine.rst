@@ -261,5 +261,8 @@ A second change was tried the same way and not kept: the M6 straps' offset stepp
 capacity in the spine did not change (846,430 tracks).
 
 So three placements of the same netlist left one or two edges one track over, in the band
-along the north slices' pin edges, at x 345 um or x 430 um. What fills that column was not
-found in this session, and no change that passes the check was found.
+along the north slices' pin edges, at x 345 um or x 430 um. Slice 6's pins, counted in 5 um
+bins along its south edge in R7's placement, run at 52 to 54 a bin from x 390 to 430 um and
+fall to 2 a bin from 435 to 450 um: x 430 um is the east end of its densest run of pins, so
+the wires of that run that go east cross the gcell column there in the band. No change that
+passes the check was found in this session.
