@@ -13,7 +13,9 @@ and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make si
 1.3 (commit 6042953), which rebuilt S7 and P1's top byte for byte, and run R5 that of release 1.4
 (commit cb13a43), which rebuilt K2 and K7's top (``clock_trees.rst``) byte for byte. Run R6 is the
 make signoff of the release 1.5 candidate (commit b348b69), whose slice is N7's byte for byte;
-the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Its first attempt (R4a)
+the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Run R7 is the make
+signoff of commit e24ee79, with the top's grid G9 (``top_grid.rst``, section 11), whose slice
+is R6's byte for byte. Its first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -60,7 +62,7 @@ with the utilization the flow's legalizer or the own utilization check reports.
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 | N7  | release 1.5 candidate's   | place     | +67.8   | 0         | +4.1       |          |      | 53.9%                  |
 |     | RTL, routed hold repair   +-----------+---------+-----------+------------+----------+------+------------------------+
-|     | (cd72ce7); R6 the same    | cts       | +3.1    | 0         | +10.0      |          |      |                        |
+|     | (cd72ce7); R6, R7 the same| cts       | +3.1    | 0         | +10.0      |          |      |                        |
 |     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
 |     |                           | route     | +34.1   | 0         | +9.2       | 0        | 0    | 21,904.4 um2, 55.8%    |
 |     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
@@ -213,10 +215,11 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``flat_setup_trace.rst``         | F1, flat setup from +41.2 to +29.8 ps between releases 1.2  |
 |                                  | and 1.3: the liberty session's figure, and three ECO resizes|
 +----------------------------------+-------------------------------------------------------------+
-| ``release15_layout.rst``         | N0 to N7 and R6, the layout of the mended RTL: global route |
-|                                  | hot spots, the walk chain's counts, the routed slice's      |
-|                                  | hold, the top's RTL check, the new cases on release 1.4 and |
-|                                  | the top's mutant survivors                                  |
+| ``release15_layout.rst``         | N0 to N7, R6 and R7, the layout of the mended RTL: global   |
+|                                  | route hot spots, the walk chain's counts, the routed        |
+|                                  | slice's hold, the top's RTL check, the new cases on release |
+|                                  | 1.4, the top's mutant survivors, the top's drop and the     |
+|                                  | spine route check                                           |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_12.txt``         | R6, the slice's whole sign-off: SIGNOFF PASS                |
 +----------------------------------+-------------------------------------------------------------+
@@ -225,6 +228,16 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``own_checks_7.txt``             | R6, the own checks; three failed on faults of the checks,   |
 |                                  | passed again with the mended checks on R6's build           |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_13.txt``         | R7, the slice's whole sign-off: SIGNOFF PASS                |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_8.txt``            | R7, the top's whole sign-off: SIGNOFF PASS                  |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_8.txt``             | R7, the own checks: 26 of 27 pass, the spine route check    |
+|                                  | fails by one track                                          |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_6.txt``,         | R7, the release bars of both levels: SIGNOFF PASS           |
+| ``top_release_5.txt``            |                                                             |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R6's, written by
-the sign-off command with ``--record``; the top's sign-off of R6 failed its static IR drop.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R7's, written by
+the sign-off command with ``--record``.

@@ -10,17 +10,17 @@ the top (`dtc_top`).
 
 ![Routed top of release 1.5 with its eight slices](doc/images/top_routed.png)
 
-Release 1.5 is not signed off. Its candidate is commit fda347f. Its `make signoff` ran from a
-clean checkout of commit b348b69 with an empty build folder (run R6, 8,649 s): the slice gives **SIGNOFF
-PASS** (28 checks), and the top **fails one check, the static IR drop** (VDD 1.77% against
-the top's 1.5% share; the other 28 checks of the top pass; see Open items). `signoff/pending` is empty, both runs of DR-01 at 8 and 20
-miss-status entries pass, and 24 of the 27 own checks pass.
-The other three failed on faults of the checks themselves, mended in the two commits after
-b348b69 (1d7ec4a and fda347f), which change no design, constraint or layout file; run again on
-R6's build with the mended files, all three pass (`runs/own_checks_7.txt`). A whole
-`make signoff` of fda347f itself was not run. The release bars (`signoff run --release`) were not run, since
-the top fails, and no `release-1.5` tag was made. Release 1.4 (commit cb13a43, tag `release-1.4`)
-remains the last release that signs off at both levels.
+Release 1.5 is not released: both levels sign off, but one own check fails. Its `make
+signoff` ran from a clean checkout of commit e24ee79 with an empty build folder (run R7,
+10,066 s): the slice and the top each give **SIGNOFF PASS** (28 and 29 checks), and the
+release bars (`signoff run --release`) on the same build give SIGNOFF PASS at both levels (slice 29 checks, top 30). `signoff/pending`
+is empty and both runs of DR-01 at 8 and 20 miss-status entries pass. **26 of the 27 own
+checks pass; the spine route check (DR-09) fails** with one M4 gcell edge of the spine one
+track over its capacity at the kit's 0.25, so `make signoff` ended with "failed: own-checks"
+and no `release-1.5` tag was made (see Open items). Commit e24ee79 gave the top's grid VDD
+straps by the west edge, which took the top's static drop from R6's 1.77% to 1.36%. Release
+1.4 (commit cb13a43, tag `release-1.4`) remains the last release. The commits after e24ee79
+change records and documents only.
 
 Release 1.5 mends six faults of release 1.4's RTL at their cause, each with a testbench case
 that fails on the RTL of cb13a43 and passes on the mended RTL (Kokshetau-DTC design review,
@@ -56,25 +56,30 @@ the same scripts on the frozen outlines (specification, section 10). Two layout 
 added on the way (`runs/release15_layout.rst`): the top's global route spreads the cells round
 an edge left over its adjusted capacity and may let one edge take one reserve track, and the
 slice repairs hold on its routed wires. The walk chain also registers the buffer counts that
-the flush drain reads, which had pulled the chain's logic across the die. No ECO script or RTL patch was made, so none stands in the tree.
+the flush drain reads, which had pulled the chain's logic across the die. The top's grid
+gained one VDD strap on M3 and one on M7 in the strip by the west edge, where the tl_ pins'
+input buffers stand (`runs/top_grid.rst`, section 11). No ECO script or RTL patch was made, so none stands in the tree.
 
 ## Release 1.5 against release 1.4
 
-Both columns come from whole `make signoff` runs from a clean checkout (R6 at b348b69, R5 at
+Both columns come from whole `make signoff` runs from a clean checkout (R7 at e24ee79, R5 at
 cb13a43). The workload rows are the own checks' runs over the seed set of each release.
 
-| Figure | Target | Release 1.4 (R5) | Release 1.5 (R6) |
+| Figure | Target | Release 1.4 (R5) | Release 1.5 (R7) |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 28 passed; ir: VDD 1.77% (12.4 mV) at the west edge's port buffers |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Release bars | `signoff run --release` | slice and top pass | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks |
+| Own checks | all pass | all pass | 26 of 27; the spine route check (DR-09) fails by one track |
 | Slice setup, hold at sign-off | met | +51.0 ps, +8.0 ps | +47.2 ps, +8.0 ps |
-| Top setup, hold at the layout's finish (flow) | met | +46.8 ps, +2.8 ps (sign-off) | +64.8 ps, +4.1 ps; sign-off's slack check passes (42 items) |
-| Flat timing, SS setup, SS and FF hold (netlist session) | met | +38.6 ps, +15.0 ps, +3.6 ps | +40.3 ps, +15.0 ps, +3.4 ps |
-| Static IR drop, slice; top | 0.5%; 1.5% | 0.39%; 1.33% | 0.39% (2.73 mV); 1.77% VDD, 12.4 mV (fails) |
+| Top setup, hold at sign-off | met | +46.8 ps, +2.8 ps | +62.8 ps (SS), +2.5 ps (FF) |
+| Flat timing, SS setup, SS and FF hold (netlist session) | met | +38.6 ps, +15.0 ps, +3.6 ps | +40.3 ps, +15.4 ps, +3.5 ps |
+| Static IR drop, slice; top | 0.5%; 1.5% | 0.39%; 1.33% | 0.39% (2.73 mV); 1.36% (9.49 mV, VDD) |
+| Top power at TT, workload, with its slices | reported | 388.48 mW | 398.91 mW |
 | Slice power at TT, workload | reported | 46.41 mW | 47.07 mW (clock 1.82 mW) |
 | Slice cells, synthesized and placed | | 35,692; 42,793 | 36,730; 44,108 |
 | Slice utilization, placed and finished | 53.1%, 56% | 53.1%, 55.0% | 53.9%, 55.8% |
-| Placed instances, top + 8 slices | about 200,000 estimated | 402,778 | 419,030 (66,166 + 8 x 44,108), +4% of the plan |
+| Placed instances, top + 8 slices | about 200,000 estimated | 402,778 | 418,689 (65,825 + 8 x 44,108), +4% of the plan |
 | Workload over its seed set, RTL | 1,000 and 1,000 per 1,000 cycles, hits at most 9 | seed 1 alone: 1,000, 1,000, 8 | seeds 1 to 40: 1,000 and 1,000 in every seed, all 96,000 hits at 8 cycles |
 | Workload over its seed set, routed netlists | the same | seed 1 alone: 1,000, 1,000, 8 | seeds 1 to 40: the same as the RTL |
 | Case SP-7, worst hit and tl_rd_ready low at 16/24/40 writes (RTL) | at most 9, none | 20/108/153 cycles, 0/87/251 cycles | 9/9/9 cycles, 0/0/0 cycles |
@@ -90,44 +95,44 @@ and more (`runs/release15_layout.rst`, section 5).
 ## Targets and measured results
 
 The following table compares each target of the specification with the figure measured in the
-release 1.5 candidate's run R6 (commit b348b69), with release 1.4's run R5 (commit cb13a43)
-beside it, unless a row names another run. Rows that R6 did not measure again (outlines, layers,
-abstracts, hash size) keep R5's figure, and their checks passed in R6's own checks. The runs are described in `runs/README.rst`, `runs/top_runs.rst` and
+release 1.5 candidate's run R7 (commit e24ee79), with release 1.4's run R5 (commit cb13a43)
+beside it, unless a row names another run. Rows that R7 did not measure again (hash size)
+keep their earlier figure. The runs are described in `runs/README.rst`, `runs/top_runs.rst` and
 the records named. Power and IR figures rest on the typical-only view of `fakeram7_128x64` and
 are estimates.
 
-| Target | Specification | Release 1.5 candidate (R6) | Release 1.4 (R5) | Record, check |
+| Target | Specification | Release 1.5 candidate (R7) | Release 1.4 (R5) | Record, check |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_12.txt`; R5 `slice_signoff_11.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir fails (VDD 1.77%, 12.4 mV, against 1.5%); the other 28 checks pass | SIGNOFF PASS, 29 checks | `runs/top_signoff_7.txt`; R5 `top_signoff_6.txt` |
-| Release bars | `signoff run --release` | not run, since the top fails | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_5.txt`, `runs/top_release_4.txt`; R4 `slice_release_4.txt`, `top_release_3.txt` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_13.txt`; R5 `slice_signoff_11.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `runs/top_signoff_8.txt`; R6's failure `top_signoff_7.txt`; R5 `top_signoff_6.txt` |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_6.txt`, `runs/top_release_5.txt`; R5 `slice_release_5.txt`, `top_release_4.txt` |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +47.2 ps setup slack (func, SS) | +51.0 ps setup slack (func, SS) | slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +8.0 ps (FF) | +8.0 ps (FF) | slice sign-off |
-| Core clock, top | 800 MHz at SS | slack check passes (42 items); the layout's finish reads +64.8 ps | +46.8 ps setup slack (func, SS) | top sign-off |
-| Hold, top | 8 ps uncertainty at SS and FF | slack check passes; the layout's finish reads +4.1 ps | +2.8 ps (FF) | top sign-off |
-| Flat timing across the hierarchy | own check | setup +40.3 ps (SS), hold +15.0 ps (SS) and +3.4 ps (FF); shift passes | setup +38.6 ps (SS), hold +15.0 ps (SS) and +3.6 ps (FF); shift passes | `make toplevel-flat-timing`, netlist session |
-| Hold buffers in the top | at most half of R2's 14,974 | not counted (no census of R6) | 938 | `make hold-census`; `runs/clock_trees.rst` |
+| Core clock, top | 800 MHz at SS | +62.8 ps setup slack (func, SS) | +46.8 ps setup slack (func, SS) | top sign-off |
+| Hold, top | 8 ps uncertainty at SS and FF | +2.5 ps (FF) | +2.8 ps (FF) | top sign-off |
+| Flat timing across the hierarchy | own check | setup +40.3 ps (SS), hold +15.4 ps (SS) and +3.5 ps (FF); shift passes | setup +38.6 ps (SS), hold +15.0 ps (SS) and +3.6 ps (FF); shift passes | `make toplevel-flat-timing`, netlist session |
+| Hold buffers in the top | at most half of R2's 14,974 | not counted (no census of R7) | 938 | `make hold-census`; `runs/clock_trees.rst` |
 | Slice utilization | 56% finished, 53.1% placed | 55.8% of a 20,644 um2 core; 53.9% placed | 55.0% of a 20,644 um2 core; 53.1% placed | `make slice-check slice-check-finished` |
 | Slice outline | fixed at RTL freeze, at most 21,905 um2 | 149.958 x 146.070 um, 21,904 um2 | 149.958 x 146.070 um, 21,904 um2 | slice sign-off |
 | Top outline | 2:1, channels at most 10 um, at most 232,577 um2 | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | 682.020 x 341.010 um (232,576 um2), channels 9.882 um | `make top-outline` |
 | Layers | slices M1 to M6, top to M7, M8 and M9 power | slice signals M1 to M6; top signals M1 to M7, supply to M9 | slice signals M1 to M6; top signals M1 to M7, supply to M9 | `make slice-layers top-layers` |
 | SLVT share | at most 35% at each level | 0.0% and 0.0% | 0.0% and 0.0% | `make slice-vt top-vt` |
 | Static IR drop, slice | 0.5% share of 2% per rail | 0.39% (2.73 mV), estimate | 0.39% (2.7 mV), estimate | slice sign-off |
-| Static IR drop, top | 1.5% share of 2% per rail | 1.77% (12.4 mV) on VDD, over the 1.5% share, estimate | 1.33% (9.28 mV) on the worse rail, estimate | top sign-off; `runs/top_grid.rst` |
-| Power | reported | slice 47.07 mW (workload, TT); the top with its slices not read (its report was not written when this README was) | slice 46.41 mW, top with its slices 388.48 mW (workload, TT), estimate | sign-off |
-| Read hit latency | at most 9 cycles | 8 cycles for all 96,000 hits of seeds 1 to 40, on the RTL and on the routed netlists | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | `make workload-rtl workload-netlist`, `runs/own_checks_7.txt` |
+| Static IR drop, top | 1.5% share of 2% per rail | 1.36% (9.49 mV) on VDD and 1.32% (9.27 mV) on VSS, estimate; R6 on the old grid 1.77% | 1.33% (9.28 mV) on the worse rail, estimate | top sign-off; `runs/top_grid.rst` |
+| Power | reported | slice 47.07 mW, top with its slices 398.91 mW (workload, TT), estimate | slice 46.41 mW, top with its slices 388.48 mW (workload, TT), estimate | sign-off |
+| Read hit latency | at most 9 cycles | 8 cycles for all 96,000 hits of seeds 1 to 40, on the RTL and on the routed netlists | 8 cycles for all 2,400 hits of the window, on the RTL and on the routed netlists | `make workload-rtl workload-netlist`, `runs/own_checks_8.txt` |
 | Reads and writes accepted | 1 each per cycle | 1,000 and 1,000 per 1,000 cycles in every seed of 1 to 40, RTL and routed netlists | 1,000 and 1,000 per 1,000 cycles, 110 to 139 per slice | `runs/workload_top.rst` |
-| Withdrawn 256x128 macro | absent everywhere | absent from 351 files of both levels and the kit copy | absent from 351 files of both levels and the kit copy | `make withdrawn-shape` |
-| Placed instances | about 200,000 estimated | 419,030 (66,166 top + 8 x 44,108), +4% of the plan of 402,778 | 402,778 (60,434 top + 8 x 42,793), the measured plan | `make design-instances` |
+| Withdrawn 256x128 macro | absent everywhere | absent from 353 files of both levels and the kit copy | absent from 351 files of both levels and the kit copy | `make withdrawn-shape` |
+| Placed instances | about 200,000 estimated | 418,689 (65,825 top + 8 x 44,108), +4% of the plan of 402,778 | 402,778 (60,434 top + 8 x 42,793), the measured plan | `make design-instances` |
 | Slice cells | about 23,000 estimated | 36,730 synthesized, 44,108 placed | 35,692 synthesized, 42,793 placed | slice sign-off |
-| Top cells | about 17,000 estimated | 45,795 synthesized, 66,166 placed | 40,553 synthesized, 60,434 placed | top sign-off |
+| Top cells | about 17,000 estimated | 45,795 synthesized, 65,825 placed | 40,553 synthesized, 60,434 placed | top sign-off |
 | Miss-status entries | 8 to 20, 16 planned | 16; every new case passes at 8 and 20 by hand except ordering's chain-wake case below 13; DR-01 passes at 8, 16 and 20 | 16, the fewest that meet every target; DR-01 passes at 8, 16 and 20 within the bound of section 4.10 | 91e0669, `runs/mshr_sweep.rst`; `make bench-entries`, `runs/dr01_stall.rst` |
-| Coverage | 90% of lines and branches | slice 100% and 99.0%; top passes (3 of 3 items) | slice 100% and 99.2%; top 99.9% and 99.4% | sign-off |
+| Coverage | 90% of lines and branches | slice 100% and 99.0%; top 99.9% and 99.3% | slice 100% and 99.2%; top 99.9% and 99.4% | sign-off |
 | Mutants | 85% of all, 70% of control | slice 90% and 85%; top 90% and 85% | slice 93.3% and 90%; top 90% and 85% | sign-off |
 | Equivalence | netlists equal to the RTL | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | equiv and rtl pass at both levels; the routed top proved equal to the RTL with scan_en low | sign-off; `make top-equiv` |
 | Scan | full scan, every chain shifts | slice 4 chains, top 5 chains through the slices: all shift | slice 4 chains, top 5 chains through the slices: all shift | `make slice-scan-sim top-scan-sim` |
 | Control outputs after reset | none unknown | 0 unknown, RTL and routed netlists of both levels | 0 unknown, RTL and routed netlists of both levels | `make slice-reset-x top-reset-x` and `-netlist` |
-| Spine routing (DR-09) | own check at the kit's 0.25 | no overflow in the spine | no overflow in the spine | `make toplevel-dr09`; `runs/top_spine.rst` |
+| Spine routing (DR-09) | own check at the kit's 0.25 | **fails**: one M4 edge one track over (x 345.4 um, y 193.8 um); R6 passed | no overflow in the spine | `make toplevel-dr09`; `runs/top_spine.rst` |
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
@@ -135,18 +140,21 @@ are estimates.
 
 ## Open items
 
-- **The top does not sign off: static IR drop on VDD is 1.77% (12.4 mV) against the top's
-  1.5% share** (run R6, `runs/top_signoff_7.txt`). The worst points are the port input buffers of the
-  west edge at y 202.2 um, in the strip west of slice 4. Along that row the rail falls from
-  0.6928 V at x 18 um to 0.6876 V at the edge: the strip's M3 straps at 8.1 and 16.8 um are
-  joined to the rails, but they and the strip's M6 segments reach the mesh only through the M7
-  strap at 15 um, while the 621 tl_ input buffers along the edge now drive the read address
-  compare of the ingress as well. Release 1.4 read 1.33% with the same grid. The mend, denser
-  M7 or M3 feeds in the edge strips or port buffers kept off the edge, needs a new top layout
-  and sign-off, which this release did not reach; the release bars were therefore not run.
-- **A whole `make signoff` of the release commit was not run.** R6 ran at b348b69; the two
-  commits after it mend two own checks and a proof's copies only, and the three checks were
-  run again on R6's build (`runs/own_checks_7.txt`).
+- **The spine route check (DR-09) fails in R7**, so release 1.5 is not tagged although both
+  levels sign off. The check routes the placed top at the kit's 0.25 and found one M4 gcell
+  edge one track over its capacity, with free tracks, at x 345.4 um, y 193.8 um: the spine's
+  top row at the mouth of the north middle channel, beside slice 6 (`runs/own_checks_8.txt`).
+  R6 passed on the old grid; the new grid changed the placement. The check's route holds the
+  spine's top fifteen gcell rows east of the mouth at capacity on M6 and mostly on M2 and M4,
+  so a placement passes or fails by one track. Two changes tried in the working build, cells
+  spread round the edge at placement and the M6 straps kept out of the spine's outer rows,
+  each left one or two other edges one track over in the same band, and neither was kept
+  (`runs/top_spine.rst`, section 9). The layout's own global route (15% and 20% reserve), its
+  detailed route (no marker) and the sign-off's routing check pass.
+- **The top's static drop** was 1.77% on VDD in R6, at the tl_ pins' input buffers by the west
+  edge, where the grid's first VDD straps stood at 8.1 um (M3) and 15 um (M7). Grid G9 adds
+  VDD straps at 2.48 um (M3) and 2.0 um (M7), and R7 reads 1.36% (VDD) and 1.32% (VSS), at
+  slices' terminals (`runs/top_grid.rst`, section 11).
 - CI is over its 20-minute aim: `.ci/run` in a clean clone of a98142a passed in 33 min 42 s
   with R6's top sign-off running beside it, and was not timed on an idle machine. The
   bench's runs now take 87 s at the top and 77 s at the slice in the sign-off's simulator,
@@ -176,8 +184,8 @@ are estimates.
 
 | Level | Picture | Stage |
 |---|---|---|
-| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R6, as N7) |
-| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R6) |
+| dtc_slice | [doc/images/dtc_slice_final.png](doc/images/dtc_slice_final.png) | routed and streamed (R7, as R6 and N7) |
+| dtc_top | [doc/images/top_routed.png](doc/images/top_routed.png) | routed and streamed (R7) |
 
 ## Documents
 
