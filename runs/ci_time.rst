@@ -366,3 +366,11 @@ added. The bench's runs now take 76 to 87 s in all at each level in the sign-off
 (test=workload's 40 seeds the longest), over the 40 s that the sign-off command advises, and
 the mutant and gate-level checks repeat them. The top's mutant check of this run did not crash
 in its RTL read.
+
+15 Release 1.5 candidate, with nothing else running
+===================================================
+
+``.ci/run`` in a clean clone of commit 551ee79 passed every check in 36 min 15 s (36 min 9 s
+for ``make ci``), started after run R7's release bars had ended, with no other run on the
+machine. It is 16 minutes over the 20-minute aim. The bench's runs over the workload's 40
+seeds, which every mutant run repeats, were not timed apart in this run.

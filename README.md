@@ -136,7 +136,7 @@ are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 33 min 42 s for `.ci/run` in a clean clone of a98142a, every check passing, with R6's top sign-off running beside it; not measured on an idle machine | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
+| CI time | 20 minutes | 36 min 15 s for `.ci/run` in a clean clone of 551ee79 with no other run on the machine, every check passing; over the aim | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
 
 ## Open items
 
@@ -155,10 +155,10 @@ are estimates.
   edge, where the grid's first VDD straps stood at 8.1 um (M3) and 15 um (M7). Grid G9 adds
   VDD straps at 2.48 um (M3) and 2.0 um (M7), and R7 reads 1.36% (VDD) and 1.32% (VSS), at
   slices' terminals (`runs/top_grid.rst`, section 11).
-- CI is over its 20-minute aim: `.ci/run` in a clean clone of a98142a passed in 33 min 42 s
-  with R6's top sign-off running beside it, and was not timed on an idle machine. The
-  bench's runs now take 87 s at the top and 77 s at the slice in the sign-off's simulator,
-  over the 40 s that the sign-off command advises, mostly the workload's 40 seeds.
+- CI is over its 20-minute aim: `.ci/run` in a clean clone of 551ee79 passed every check in
+  36 min 15 s with no other run on the machine (`runs/ci_time.rst`, section 15). The
+  bench's runs take 87 s at the top and 77 s at the slice in the sign-off's simulator, over
+  the 40 s that the sign-off command advises, mostly the workload's 40 seeds.
 - The top's mutant survivors 2, 7 and 27 of the whole draw and 99, 100 and 107 of the control
   draw are explained by reading the RTL and by runs, not proved
   (`runs/release15_layout.rst`, section 6). The survivor proofs of `tests/cases/survivor_proofs`
