@@ -301,7 +301,7 @@ The allocator hands out pointers next, next+1 and so on from the region [ALLOC_B
 
 The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held.
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines, the writes are spread over the slices and the allocator region holds enough pointers. A burst of writes to one slice can hold tl_wr_ready low while its remaps fill the slice's miss-status entries, each for about 40 cycles (Kokshetau-DTC specification, section 8.2). The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held.
 
 5 Pointer table and walks
 =========================
