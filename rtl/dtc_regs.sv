@@ -195,6 +195,13 @@ module dtc_regs
   // ROB_ENTRIES writes and the 8 of the FP queue are accepted and not
   // retired, so the distance to the mark stays far from the wrap of the
   // order numbers.
+  //
+  // The same wait also ends the busy bit while the command still waits
+  // behind an LP_FLUSH in the slices. The flush can wait on a dirty way that
+  // a waiting write has pinned, so it ends only after the next region. Every
+  // candidate is then dropped until the clear is done and its drain has
+  // passed the mark. A CMD write can start FP_INVALIDATE again meanwhile, so
+  // the drain ends the busy bit only with no clear still to run.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -213,6 +220,10 @@ module dtc_regs
   logic              start_flush;
   logic              start_invalidate;
   logic              send_next;
+  logic              clear_ahead;
+  logic              clear_owed;
+  logic              invalidate_early;
+  logic              invalidate_done;
 
   assign start_flush      = write_cmd & !cmd_error & access_wdata[0];
   assign start_invalidate = write_cmd & !cmd_error & access_wdata[1];
@@ -223,7 +234,10 @@ module dtc_regs
   assign drain_left       = drain_mark - retire_seq;
   assign drain_reached    = !drain_distance[SEQ_W-1];
   assign drain_end        = draining & (drain_reached | pointer_wait);
-  assign candidate_drop   = dropping & !drain_reached;
+  assign clear_ahead      = invalidate_pending | (active & (active_op == CMD_FP_INVALIDATE));
+  assign invalidate_early = invalidate_pending & active & (active_op == CMD_LP_FLUSH) & pointer_wait;
+  assign invalidate_done  = all_done & (active_op == CMD_FP_INVALIDATE);
+  assign candidate_drop   = clear_owed | (dropping & !drain_reached);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,6 +250,7 @@ module dtc_regs
       done_seen          <= '0;
       draining           <= 1'b0;
       dropping           <= 1'b0;
+      clear_owed         <= 1'b0;
       drain_mark         <= '0;
       walk_draining      <= 1'b0;
       walk_drain_start   <= 1'b0;
@@ -275,7 +290,7 @@ module dtc_regs
         flush_busy <= 1'b0;
       end
 
-      if (all_done & (active_op == CMD_FP_INVALIDATE)) begin
+      if (invalidate_done) begin
         draining   <= 1'b1;
         drain_mark <= write_seq;
       end else if (drain_end) begin
@@ -283,16 +298,23 @@ module dtc_regs
       end
 
       // Candidates of the writes before the mark
-      if (drain_end & !drain_reached) begin
+      if ((drain_end & !drain_reached) | (invalidate_done & clear_owed)) begin
         dropping <= 1'b1;
       end else if (drain_reached) begin
         dropping <= 1'b0;
       end
 
+      // Busy fell before the clear
+      if (invalidate_early) begin
+        clear_owed <= 1'b1;
+      end else if (invalidate_done & !invalidate_pending) begin
+        clear_owed <= 1'b0;
+      end
+
       if (start_invalidate) begin
         invalidate_busy    <= 1'b1;
         invalidate_pending <= 1'b1;
-      end else if (drain_end) begin
+      end else if (invalidate_early | (drain_end & !clear_ahead)) begin
         invalidate_busy <= 1'b0;
       end
     end
