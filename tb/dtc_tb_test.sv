@@ -2037,6 +2037,133 @@ package dtc_tb_test_pkg;
       end
     endtask
 
+    // LP_FLUSH written with or before FP_INVALIDATE while writes wait for a pointer. 300 lines
+    // are written once, so they are dirty, then unique writes to them flow one per cycle while a
+    // region of one pointer is loaded. The remaps of the writes that wait pin dirty ways, so the
+    // flush sweep waits for the next region, and FP_INV_BUSY must fall while FP_INVALIDATE still
+    // waits behind the flush, so that the region can be given. Hits behind the waiting writes must
+    // then drop their candidates. Every line dirty at the command must be in the table when
+    // LP_FLUSH_BUSY falls. Round 0 writes CMD 3, round 1 writes 1 and then 2.
+    task case_flush_invalidate_wait();
+      addr_t       flush_lines[$];
+      dtc_write    at_command[$];
+      dtc_write    write;
+      line_t       known[$];
+      line_t       candidate;
+      fp_t         fp;
+      ptr_t        base;
+      ptr_t        found;
+      longint      start;
+      longint      cmd_cycle;
+      longint      clear_cycle;
+      int          waiting;
+      int          dropped;
+      int          polls;
+      logic [31:0] status;
+      logic [31:0] fall_status;
+      bit          slverr;
+      for (int i = 0; i < 300; i++) flush_lines.push_back(line_addr(1, 24 + i / 8, i % 8));
+      for (int round = 0; round < 2; round++) begin
+        base = REGION_BASE + 32'h0A00_0000 + 32'h0100_0000 * round;
+
+        // Dirty lines, and originals of the hits
+        foreach (flush_lines[i]) wr(flush_lines[i], rand_line(), 1'b1);
+        wait_idle(10000, "flush invalidate dirty lines");
+        known.delete();
+        while (known.size() < 16) begin
+          candidate = rand_line();
+          fp = crc64(candidate);
+          if (!model.fp_set_pfps.exists(fp[10:0]) && !tally.exists($sformatf("flush wait set %03h", fp[10:0]))) begin
+            tally[$sformatf("flush wait set %03h", fp[10:0])] = 1;
+            known.push_back(candidate);
+          end
+        end
+        foreach (known[i]) wr(flush_lines[200 + i], known[i]);
+        wait_idle(3000, "flush invalidate originals");
+        cycles(120);
+
+        // Writes flow while the short region is loaded
+        start = cycle;
+        for (int i = 0; i < 160; i++) begin
+          if (i % 2 == 1) wr(flush_lines[i], known[(i / 2) % 16]);
+          else wr(flush_lines[i], rand_line(), 1'b1);
+        end
+        cycles(20);
+        load_region(base, base + 1);
+        cycles(100);
+        waiting = 0;
+        for (int i = 0; i < 160; i++) begin
+          write = model.last_write[flush_lines[i]];
+          if (write.accept_cycle >= start && write.sends == 0) waiting++;
+        end
+        if (waiting == 0)
+          fail($sformatf("flush invalidate round %0d: no accepted write waits for a pointer; the case was not reached", round));
+
+        // The commands, with the writes waiting
+        at_command.delete();
+        foreach (flush_lines[i]) at_command.push_back(model.last_write[flush_lines[i]]);
+        if (round == 1) begin
+          reg_write(REG_CMD, 32'h1);
+          cycles(1000);
+          reg_read(REG_STATUS, status);
+          if (!status[ST_FLUSH])
+            fail($sformatf("flush invalidate round 1: STATUS %08h, LP_FLUSH done with writes waiting; the case was not reached", status));
+        end
+        model.invalidate_start(cycle);
+        reg_write(REG_CMD, (round == 0) ? 32'h3 : 32'h2);
+        model.invalidate_issued(apb_setup_cycle);
+        cmd_cycle = apb_setup_cycle;
+        for (polls = 1; polls <= 50; polls++) begin
+          apb_access(1'b0, REG_STATUS, '0, status, slverr);
+          if (slverr) fail("flush invalidate: STATUS read refused during the commands");
+          else if (!status[ST_FP_INV]) break;
+        end
+        clear_cycle = cycle;
+        fall_status = status;
+        if (status[ST_FP_INV]) begin
+          fail($sformatf("flush invalidate round %0d: STATUS %08h after 50 polls (%0d cycles), FP_INV_BUSY still 1 with LP_FLUSH written and %0d writes waiting for a pointer",
+                         round, status, clear_cycle - cmd_cycle, waiting));
+          return;
+        end
+        if (!status[ST_FLUSH])
+          fail($sformatf("flush invalidate round %0d: STATUS %08h, LP_FLUSH done before the region; the case was not reached", round, status));
+        model.invalidate_done(cycle);
+
+        // The next region, then both commands end
+        load_region(base + 16, base + 32'h0010_0000);
+        status_wait_clear((32'h1 << ST_FLUSH) | (32'h1 << ST_FP_INV), 400, $sformatf("flush invalidate round %0d", round));
+        wait_idle(10000, "flush invalidate");
+        wait_walks_quiet(64, 10000, "flush invalidate");
+
+        // Lines dirty at the command are in the table, the waiting writes finished, and no
+        // candidate read before the clear came out after FP_INV_BUSY fell
+        foreach (flush_lines[i]) begin
+          write = model.last_write[flush_lines[i]];
+          found = model.dram.lookup(flush_lines[i]);
+          if (found != at_command[i].final_ptr && !(write != at_command[i] && found == write.final_ptr))
+            fail($sformatf("flush invalidate round %0d: table word of line %010h holds %08h after LP_FLUSH, expected %08h",
+                           round, flush_lines[i], found, at_command[i].final_ptr));
+        end
+        dropped = 0;
+        for (int i = 0; i < 160; i++) begin
+          write = model.last_write[flush_lines[i]];
+          if (!write.done)
+            fail($sformatf("flush invalidate round %0d: write tag %03h did not finish after the new region", round, write.tag));
+          if (write.accept_cycle < cmd_cycle && write.first_cycle > clear_cycle) begin
+            if (write.first_dup)
+              fail($sformatf("flush invalidate round %0d: write tag %03h, accepted before FP_INVALIDATE, came out with candidate %08h after FP_INV_BUSY read 0",
+                             round, write.tag, write.first_ptr));
+            else if (i % 2 == 1)
+              dropped++;
+          end
+        end
+        if (dropped == 0)
+          fail($sformatf("flush invalidate round %0d: no FP hit waited behind the stalled writes; the case was not reached", round));
+        note($sformatf("case flush invalidate pointer wait round %0d: %0d writes waited, STATUS %08h after %0d polls (%0d cycles), %0d candidates dropped",
+                       round, waiting, fall_status, polls, clear_cycle - cmd_cycle, dropped));
+      end
+    endtask
+
     // LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req.
     // 160 dirty lines and no other traffic, with walk_req_ready high in about 5% of cycles, so
     // the write-backs queue in the walker. No walk write may be taken after the STATUS read
@@ -2341,6 +2468,7 @@ package dtc_tb_test_pkg;
       end
       reg_expect(REG_ALLOC_BASE, REGION_BASE + 32'h0200_0000);
       case_invalidate_pointer_wait(lines);
+      case_flush_invalidate_wait();
       final_checks("apb");
       flush_and_check("apb");
     endtask
