@@ -397,14 +397,20 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | the table.                         |          | down its port stage (Kokshetau-DTC     |                          |            |
 |        |                                    |          | specification, section 3.6).           |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| RF-4   | FP_INVALIDATE waited for every     | serious  | The drain also ends when the oldest    | test=apb, case           | covered    |
-|        | older write to retire. With a      |          | older write waits for a pointer that   | invalidate pointer wait, |            |
-|        | region smaller than the            |          | the allocator cannot give. The older   | at 16, 8 and 20 entries  |            |
-|        | reservations the surplus writes    |          | writes that retire later drop their FP |                          |            |
-|        | waited for a pointer, no region    |          | candidate, and a hit among them takes  |                          |            |
-|        | could be loaded while FP_INV_BUSY  |          | a fresh pointer with no FP insert      |                          |            |
-|        | was 1, and the command never       |          | (Kokshetau-DTC specification, section  |                          |            |
-|        | ended.                             |          | 3.6).                                  |                          |            |
+| RF-4   | FP_INVALIDATE waited for every     | serious  | The drain also ends when the oldest    | test=apb, cases          | covered    |
+|        | older write to retire. With a      |          | older write waits for a pointer that   | invalidate pointer wait  |            |
+|        | region smaller than the            |          | the allocator cannot give. The older   | and flush invalidate     |            |
+|        | reservations the surplus writes    |          | writes that retire later drop their FP | pointer wait (CMD 3, and |            |
+|        | waited for a pointer, no region    |          | candidate, and a hit among them takes  | CMD 1 then 2), at 16, 8  |            |
+|        | could be loaded while FP_INV_BUSY  |          | a fresh pointer with no FP insert. The | and 20 entries           |            |
+|        | was 1, and the command never       |          | same wait ends FP_INV_BUSY while the   |                          |            |
+|        | ended. The same hang followed when |          | command is still pending behind        |                          |            |
+|        | FP_INVALIDATE was written with     |          | LP_FLUSH, and every candidate is then  |                          |            |
+|        | LP_FLUSH or while it was busy,     |          | dropped until the clear's drain has    |                          |            |
+|        | because the flush sweep waited on  |          | passed its mark (Kokshetau-DTC         |                          |            |
+|        | the dirty ways that the waiting    |          | specification, section 3.6).           |                          |            |
+|        | writes had pinned, and the early   |          |                                        |                          |            |
+|        | end applied only after the clear.  |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | RF-5   | scan_mode was documented as        | minor    | The term is removed, so the            | None. No testbench case  | fixed      |
 |        | bypassing the reset synchronizers, |          | synchronizer is the same in every      | can fail, because the    |            |

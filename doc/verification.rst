@@ -158,7 +158,7 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | region writes while a command is      | region write, none accepted while     |
 |                       | busy, a region of one pointer loaded  | STATUS still shows busy, FP_INV_BUSY  |
 |                       | while writes flow, then FP_INVALIDATE | 0 within 50 polls while writes wait   |
-|                       |                                       | for a pointer                         |
+|                       | alone and after LP_FLUSH              | for a pointer                         |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=latency          | 256 cached lines, lone read hits, 400 | Hit latency at most 9 cycles,         |
 |                       | hits one per cycle, repeated hits of  | tl_rd_ready high through each burst   |
@@ -303,6 +303,15 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | then FP_INVALIDATE, in a round of unique | write done, no write accepted before the | sections 4.5 and |
 |                   | writes and a round with every other      | command sent with its candidate after    | 6.3              |
 |                   | write a duplicate                        | FP_INV_BUSY read 0                       |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=apb          | 300 dirty lines, writes to them one per  | FP_INV_BUSY 0 within 50 polls while      | RF-4, interface  |
+|                   | cycle, every other write a duplicate,    | LP_FLUSH_BUSY is still 1, the next       | specification,   |
+|                   | while a region of one pointer is loaded, | region taken without pslverr, both busy  | sections 4.5 and |
+|                   | then CMD written 3, and in a second      | bits then 0, every write done, every     | 6.3              |
+|                   | round 1 and then 2                       | line's table word that of its last write |                  |
+|                   |                                          | at the command or a later one, no write  |                  |
+|                   |                                          | accepted before the command sent with    |                  |
+|                   |                                          | its candidate after FP_INV_BUSY read 0   |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=latency      | Lone and back-to-back read hits          | Hit latency at most 9 cycles             | DR-05 (part)     |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
