@@ -37,6 +37,7 @@ module dtc_regs
   input  logic [SEQ_W-1:0]    write_seq,
   input  logic [SEQ_W-1:0]    retire_seq,
   input  logic                pointer_wait,
+  input  logic                compare_wait,
   output logic                candidate_drop,
 
   input  logic                table_error,
@@ -196,12 +197,13 @@ module dtc_regs
   // retired, so the distance to the mark stays far from the wrap of the
   // order numbers.
   //
-  // The same wait also ends the busy bit while the command still waits
-  // behind an LP_FLUSH in the slices. The flush can wait on a dirty way that
-  // a waiting write has pinned, so it ends only after the next region. Every
-  // candidate is then dropped until the clear is done and its drain has
-  // passed the mark. A CMD write can start FP_INVALIDATE again meanwhile, so
-  // the drain ends the busy bit only with no clear still to run.
+  // The same wait, or a failed compare that waits for a pointer, also ends
+  // the busy bit while the command still waits behind an LP_FLUSH in the
+  // slices. The flush can wait on a dirty way that the entry of such a write
+  // has pinned, so it ends only after the next region. Every candidate is
+  // then dropped until the clear is done and its drain has passed the mark.
+  // A CMD write can start FP_INVALIDATE again meanwhile, so the drain ends
+  // the busy bit only with no clear still to run.
   logic              flush_pending;
   logic              invalidate_pending;
   logic              active;
@@ -235,7 +237,7 @@ module dtc_regs
   assign drain_reached    = !drain_distance[SEQ_W-1];
   assign drain_end        = draining & (drain_reached | pointer_wait);
   assign clear_ahead      = invalidate_pending | (active & (active_op == CMD_FP_INVALIDATE));
-  assign invalidate_early = invalidate_pending & active & (active_op == CMD_LP_FLUSH) & pointer_wait;
+  assign invalidate_early = invalidate_pending & active & (active_op == CMD_LP_FLUSH) & (pointer_wait | compare_wait);
   assign invalidate_done  = all_done & (active_op == CMD_FP_INVALIDATE);
   assign candidate_drop   = clear_owed | (dropping & !drain_reached);
 

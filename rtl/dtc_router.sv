@@ -64,6 +64,7 @@ module dtc_router
   input  logic                alloc_has_one,
   input  logic [PTR_W-1:0]    alloc_compare_ptr,
   output logic                alloc_compare_take,
+  output logic                compare_pointer_wait,
   output logic                compare_done,
   output logic                compare_done_match,
 
@@ -258,6 +259,7 @@ module dtc_router
 
   assign compare_pop        = !compare_empty & (compare_head_match | alloc_has_one);
   assign alloc_compare_take = compare_pop & !compare_head_match;
+  assign compare_pointer_wait = !compare_empty & !compare_head_match & !alloc_has_one;
   assign compare_done       = compare_pop;
   assign compare_done_match = compare_head_match;
 

@@ -231,6 +231,7 @@ module dtc_top
   logic [SEQ_W-1:0]    write_seq;
   logic                candidate_drop;
   logic                pointer_wait;
+  logic                compare_pointer_wait;
   logic                walk_drain_start;
   logic                walk_drain_done;
   logic                write_accepted;
@@ -428,6 +429,7 @@ module dtc_top
     .alloc_has_one       (alloc_has_one),
     .alloc_compare_ptr   (alloc_compare_ptr),
     .alloc_compare_take  (alloc_compare_take),
+    .compare_pointer_wait (compare_pointer_wait),
     .compare_done        (compare_done),
     .compare_done_match  (compare_done_match),
     .command_send        (command_send),
@@ -628,6 +630,7 @@ module dtc_top
     .write_seq        (write_seq),
     .retire_seq       (rob_retire_seq),
     .pointer_wait     (pointer_wait),
+    .compare_wait     (compare_pointer_wait),
     .candidate_drop   (candidate_drop),
     .table_error      (table_error),
     .table_base       (table_base),
