@@ -2164,6 +2164,97 @@ package dtc_tb_test_pkg;
       end
     endtask
 
+    // As above, with the pointers owed to failed compares instead of waiting writes. Eight dup
+    // writes to dirty lines fail their compares while an empty region is loaded, so the compare
+    // relay waits for pointers and their entries keep their dirty ways pinned, and no write waits
+    // in the reorder buffer. Then CMD is written 3.
+    task case_flush_compare_wait();
+      addr_t       wait_lines[$];
+      dtc_write    at_command[$];
+      dtc_write    write;
+      line_t       originals[$];
+      line_t       candidate;
+      fp_t         fp;
+      ptr_t        base;
+      ptr_t        found;
+      longint      cmd_cycle;
+      longint      clear_cycle;
+      int          resends_before;
+      int          polls;
+      logic [31:0] status;
+      logic [31:0] fall_status;
+      bit          slverr;
+      for (int i = 0; i < 16; i++) wait_lines.push_back(line_addr(1, 62 + i / 8, i % 8));
+      foreach (wait_lines[i]) wr(wait_lines[i], rand_line(), 1'b1);
+      wait_idle(3000, "flush compare dirty lines");
+      while (originals.size() < 8) begin
+        candidate = rand_line();
+        fp = crc64(candidate);
+        if (!model.fp_set_pfps.exists(fp[10:0]) && !tally.exists($sformatf("flush compare set %03h", fp[10:0]))) begin
+          tally[$sformatf("flush compare set %03h", fp[10:0])] = 1;
+          originals.push_back(candidate);
+        end
+      end
+      foreach (originals[i]) wr(wait_lines[i], originals[i]);
+      wait_idle(3000, "flush compare originals");
+      cycles(120);
+
+      // Failed compares owe pointers to an empty region
+      cmp_stall = 1'b1;
+      foreach (originals[i]) wr(wait_lines[8 + i], crc_collision(originals[i], 100 + 7 * i));
+      for (int wait_cycles = 0; wait_cycles < 500 && model.dup_queue.size() < 8; wait_cycles++) cycles(1);
+      if (model.dup_queue.size() != 8)
+        fail($sformatf("flush compare: %0d of 8 colliding writes came out as candidates; the case was not reached",
+                       model.dup_queue.size()));
+      base = REGION_BASE + 32'h0C00_0000;
+      load_region(base, base);
+      resends_before = model.resends;
+      cmp_stall = 1'b0;
+      cycles(200);
+      if (model.resends != resends_before)
+        fail($sformatf("flush compare: %0d re-sends with an empty region", model.resends - resends_before));
+
+      at_command.delete();
+      foreach (wait_lines[i]) at_command.push_back(model.last_write[wait_lines[i]]);
+      model.invalidate_start(cycle);
+      reg_write(REG_CMD, 32'h3);
+      model.invalidate_issued(apb_setup_cycle);
+      cmd_cycle = apb_setup_cycle;
+      for (polls = 1; polls <= 50; polls++) begin
+        apb_access(1'b0, REG_STATUS, '0, status, slverr);
+        if (slverr) fail("flush compare: STATUS read refused during the commands");
+        else if (!status[ST_FP_INV]) break;
+      end
+      clear_cycle = cycle;
+      if (status[ST_FP_INV]) begin
+        fail($sformatf("flush compare: STATUS %08h after 50 polls (%0d cycles), FP_INV_BUSY still 1 with LP_FLUSH written and 8 failed compares waiting for a pointer",
+                       status, clear_cycle - cmd_cycle));
+        return;
+      end
+      if (!status[ST_FLUSH])
+        fail($sformatf("flush compare: STATUS %08h, LP_FLUSH done before the region; the case was not reached", status));
+      model.invalidate_done(cycle);
+      fall_status = status;
+
+      load_region(base + 16, base + 32'h0010_0000);
+      status_wait_clear((32'h1 << ST_FLUSH) | (32'h1 << ST_FP_INV), 400, "flush compare");
+      wait_idle(10000, "flush compare");
+      wait_walks_quiet(64, 10000, "flush compare");
+      if (model.resends - resends_before != 8)
+        fail($sformatf("flush compare: %0d re-sends for 8 failed compares", model.resends - resends_before));
+      foreach (wait_lines[i]) begin
+        write = model.last_write[wait_lines[i]];
+        found = model.dram.lookup(wait_lines[i]);
+        if (!write.done)
+          fail($sformatf("flush compare: write tag %03h did not finish after the new region", write.tag));
+        if (found != at_command[i].final_ptr && !(write != at_command[i] && found == write.final_ptr))
+          fail($sformatf("flush compare: table word of line %010h holds %08h after LP_FLUSH, expected %08h",
+                         wait_lines[i], found, at_command[i].final_ptr));
+      end
+      note($sformatf("case flush compare pointer wait: 8 failed compares waited, STATUS %08h after %0d polls (%0d cycles)",
+                     fall_status, polls, clear_cycle - cmd_cycle));
+    endtask
+
     // LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req.
     // 160 dirty lines and no other traffic, with walk_req_ready high in about 5% of cycles, so
     // the write-backs queue in the walker. No walk write may be taken after the STATUS read
@@ -2469,6 +2560,7 @@ package dtc_tb_test_pkg;
       reg_expect(REG_ALLOC_BASE, REGION_BASE + 32'h0200_0000);
       case_invalidate_pointer_wait(lines);
       case_flush_invalidate_wait();
+      case_flush_compare_wait();
       final_checks("apb");
       flush_and_check("apb");
     endtask
