@@ -398,19 +398,21 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | specification, section 3.6).           |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | RF-4   | FP_INVALIDATE waited for every     | serious  | The drain also ends when the oldest    | test=apb, cases          | covered    |
-|        | older write to retire. With a      |          | older write waits for a pointer that   | invalidate pointer wait  |            |
-|        | region smaller than the            |          | the allocator cannot give. The older   | and flush invalidate     |            |
-|        | reservations the surplus writes    |          | writes that retire later drop their FP | pointer wait (CMD 3, and |            |
-|        | waited for a pointer, no region    |          | candidate, and a hit among them takes  | CMD 1 then 2), at 16, 8  |            |
-|        | could be loaded while FP_INV_BUSY  |          | a fresh pointer with no FP insert. The | and 20 entries           |            |
-|        | was 1, and the command never       |          | same wait ends FP_INV_BUSY while the   |                          |            |
-|        | ended. The same hang followed when |          | command is still pending behind        |                          |            |
-|        | FP_INVALIDATE was written with     |          | LP_FLUSH, and every candidate is then  |                          |            |
-|        | LP_FLUSH or while it was busy,     |          | dropped until the clear's drain has    |                          |            |
-|        | because the flush sweep waited on  |          | passed its mark (Kokshetau-DTC         |                          |            |
-|        | the dirty ways that the waiting    |          | specification, section 3.6).           |                          |            |
-|        | writes had pinned, and the early   |          |                                        |                          |            |
-|        | end applied only after the clear.  |          |                                        |                          |            |
+|        | older write to retire. With a      |          | older write waits for a pointer that   | invalidate pointer wait, |            |
+|        | region smaller than the            |          | the allocator cannot give. The older   | flush invalidate pointer |            |
+|        | reservations the surplus writes    |          | writes that retire later drop their FP | wait (CMD 3, and CMD 1   |            |
+|        | waited for a pointer, no region    |          | candidate, and a hit among them takes  | then 2) and flush        |            |
+|        | could be loaded while FP_INV_BUSY  |          | a fresh pointer with no FP insert. The | compare pointer wait, at |            |
+|        | was 1, and the command never       |          | same wait, or a failed compare that    | 16, 8 and 20 entries     |            |
+|        | ended. The same hang followed when |          | waits for a pointer, ends FP_INV_BUSY  |                          |            |
+|        | FP_INVALIDATE was written with     |          | while the command is still pending     |                          |            |
+|        | LP_FLUSH or while it was busy,     |          | behind LP_FLUSH, and every candidate   |                          |            |
+|        | because the flush sweep waited on  |          | is then dropped until the clear's      |                          |            |
+|        | the dirty ways that the waiting    |          | drain has passed its mark              |                          |            |
+|        | writes, or dup writes whose failed |          | (Kokshetau-DTC specification, section  |                          |            |
+|        | compares waited for a pointer, had |          | 3.6).                                  |                          |            |
+|        | pinned, and the early end applied  |          |                                        |                          |            |
+|        | only after the clear.              |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | RF-5   | scan_mode was documented as        | minor    | The term is removed, so the            | None. No testbench case  | fixed      |
 |        | bypassing the reset synchronizers, |          | synchronizer is the same in every      | can fail, because the    |            |

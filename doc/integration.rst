@@ -235,7 +235,7 @@ After a core reset, software starts the block with the following sequence.
 
 Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0. FP_INV_BUSY does not wait for writes that wait for a pointer, so the command can be written while the region is exhausted, and those writes finish once the next region is given. The same holds when CMD.FP_INVALIDATE is written together with CMD.LP_FLUSH or while LP_FLUSH is busy. FP_INV_BUSY then falls before the clear has run, the clear follows the flush, and no FP candidate is used until it has run.
 
-To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req, so a core reset after that loses none of them. A write that waits for a pointer to a dirty cached line holds the flush until the next region is given, so software gives that region before it waits for LP_FLUSH_BUSY. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
+To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req, so a core reset after that loses none of them. A write that waits for a pointer, or whose failed compare waits for one, holds the flush until the next region is given when its line is dirty in the cache, so software gives that region before it waits for LP_FLUSH_BUSY. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
 
 11 Open items
 =============

@@ -294,7 +294,7 @@ Reads of the line and later writes to it wait until the write's last sch_wr hand
 4.5 Allocator
 -------------
 
-The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state, and from a core reset until a region is loaded. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region. FP_INV_BUSY does not wait for these writes, so software can write CMD.FP_INVALIDATE and then give the next region (section 6.3). This holds also when FP_INVALIDATE is written together with LP_FLUSH or while LP_FLUSH is busy. LP_FLUSH_BUSY stays 1 until the next region is given when a waiting write goes to a dirty cached line, because the flush writes that line back only after the write.
+The allocator hands out pointers next, next+1 and so on from the region [ALLOC_BASE, ALLOC_LIMIT), and ALLOC_NEXT shows next. Pointer 0 is never handed out, so a region that contains 0 is refused. tl_wr_ready is low while ALLOC_LIMIT - next is no more than the accepted writes that have no pointer yet plus the dup writes that await their compare result. STATUS.ALLOC_LOW is high in the same state, and from a core reset until a region is loaded. A new region is loaded by one write (section 6.3). If it holds fewer pointers than the reservations, the surplus writes wait for the next region. FP_INV_BUSY does not wait for these writes, so software can write CMD.FP_INVALIDATE and then give the next region (section 6.3). This holds also when FP_INVALIDATE is written together with LP_FLUSH or while LP_FLUSH is busy. LP_FLUSH_BUSY stays 1 until the next region is given when a write that waits for a pointer, or a dup write whose failed compare waits for one, has its line dirty in the LP cache, because the flush writes that line back only after the write.
 
 4.6 Latency and throughput
 --------------------------
@@ -468,7 +468,7 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 
 LP_FLUSH_BUSY falls once every slice has swept its sets and every walk request that the block held when the last slice finished, which includes every write-back of the flush, has been taken on walk_req. FP_INV_BUSY falls once the FP caches are cleared and every write accepted before then has left the reorder buffer, or earlier once the oldest of those writes waits for a pointer that the allocator cannot give. A write of those that leaves the reorder buffer after FP_INV_BUSY has fallen uses no FP candidate. A hit among them takes a fresh pointer, is sent with dup low and is not inserted into the FP cache.
 
-While FP_INVALIDATE waits for LP_FLUSH, a write that waits for a pointer the allocator cannot give also ends FP_INV_BUSY, so the next region can be loaded. The clear then runs once LP_FLUSH is done, and CMD.FP_INVALIDATE can be written again meanwhile. From the fall of FP_INV_BUSY until the clear is done and every write accepted before its end has left the reorder buffer, no write uses an FP candidate, so no FP result read before the clear is used after FP_INV_BUSY has fallen.
+While FP_INVALIDATE waits for LP_FLUSH, a write or a failed compare that waits for a pointer the allocator cannot give also ends FP_INV_BUSY, so the next region can be loaded. The clear then runs once LP_FLUSH is done, and CMD.FP_INVALIDATE can be written again meanwhile. From the fall of FP_INV_BUSY until the clear is done and every write accepted before its end has left the reorder buffer, no write uses an FP candidate, so no FP result read before the clear is used after FP_INV_BUSY has fallen.
 
 The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
 

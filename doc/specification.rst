@@ -233,7 +233,7 @@ A dirty victim is written back by the entry that installed over it, once that en
 
 LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls once every slice has reported done and the walker has sent on walk_req every walk that it held when the last done arrived, which includes every write-back of the flush. The walker counts down the walks held in each source buffer, waits four cycles for the column stages and the forming register, and then counts down the items then in the walk_req port stage. The chain registers the buffer counts that the walker reads, so the walker takes off the walk popped in the cycle of the count. A pending FP_INVALIDATE is sent only after the walker is done.
 
-STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer. It falls earlier in the first cycle in which the oldest of those writes needs a fresh pointer and the allocator has none to give, because no region can be loaded while FP_INV_BUSY is 1. The writes of those that retire later drop their FP candidate. A hit then takes a fresh pointer, is completed with dup clear and makes no FP insert. The same wait also ends FP_INV_BUSY while FP_INVALIDATE is still pending behind an LP_FLUSH in the slices, because the flush can wait on such a write (section 4.7). The command is then sent after the flush as usual, and every write that retires from the fall until its drain has passed its mark drops its candidate. A later CMD write can start FP_INVALIDATE again in that time, and FP_INV_BUSY then falls only when no clear is left to run. No FP result read before a clear is therefore used after FP_INV_BUSY falls. The slice's part of each command is given in sections 4.7 and 4.8.
+STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer. It falls earlier in the first cycle in which the oldest of those writes needs a fresh pointer and the allocator has none to give, because no region can be loaded while FP_INV_BUSY is 1. The writes of those that retire later drop their FP candidate. A hit then takes a fresh pointer, is completed with dup clear and makes no FP insert. The same wait also ends FP_INV_BUSY while FP_INVALIDATE is still pending behind an LP_FLUSH in the slices, and so does a failed compare that waits for a pointer at the head of the compare relay, because the flush can wait on the line of either write (section 4.7). The command is then sent after the flush as usual, and every write that retires from the fall until its drain has passed its mark drops its candidate. A later CMD write can start FP_INVALIDATE again in that time, and FP_INV_BUSY then falls only when no clear is left to run. No FP result read before a clear is therefore used after FP_INV_BUSY falls. The slice's part of each command is given in sections 4.7 and 4.8.
 
 3.7 Initialization
 ------------------
@@ -438,7 +438,7 @@ When an entry's own work is done (a fill's rs_read is sent, a remap's write is a
 4.7 Flush
 ---------
 
-LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. A remap that hit keeps its way pinned until its remap-complete, which the reorder buffer sends only with a pointer for the write. While such a write waits for a region, the sweep therefore waits too, and it writes the line back with the new pointer once the next region has been given (section 3.6). The slice reports done when the sweep is over and all its write-backs have sent their walk writes to the walker. LP_FLUSH_BUSY falls later, once the walker has sent them on walk_req (section 3.6).
+LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. A remap that hit keeps its way pinned until its remap-complete, which the reorder buffer sends only with a pointer for the write. The entry of a dup write keeps its way pinned until its compare is settled, and a failed compare takes a fresh pointer. While such a write waits for a region, the sweep therefore waits too, and it writes the line back with the new pointer once the next region has been given (section 3.6). The slice reports done when the sweep is over and all its write-backs have sent their walk writes to the walker. LP_FLUSH_BUSY falls later, once the walker has sent them on walk_req (section 3.6).
 
 A remap-begin that arrives in the flush's macro-stage cycle does not see the new write-back entry. It starts only through the restart register, which waits while the flush holds the lane, and its start compare then finds the write-back entry and waits on it. A read of the line in that cycle hits, because the line is still in the set.
 

@@ -313,6 +313,14 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   |                                          | accepted before the command sent with    |                  |
 |                   |                                          | its candidate after FP_INV_BUSY read 0   |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=apb          | Eight dup writes to dirty lines fail     | FP_INV_BUSY 0 within 50 polls while      | RF-4, interface  |
+|                   | their compares while an empty region is  | LP_FLUSH_BUSY is still 1, the next       | specification,   |
+|                   | loaded, so only the compare relay waits  | region taken without pslverr, both busy  | sections 4.5 and |
+|                   | for pointers, then CMD written 3         | bits then 0, eight re-sends, every write | 6.3              |
+|                   |                                          | done, every line's table word that of    |                  |
+|                   |                                          | its last write at the command or a later |                  |
+|                   |                                          | one                                      |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=latency      | Lone and back-to-back read hits          | Hit latency at most 9 cycles             | DR-05 (part)     |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=latency      | Case SP-7: every line cached and every   | Every hit at most 9 cycles and           | SP-7, interface  |

@@ -38,8 +38,9 @@ RF-1 to RF-5 and SP-7; `runs/release15_layout.rst`, section 5):
 - **RF-4, FP_INVALIDATE hung.** FP_INV_BUSY also falls when the oldest older write waits for a
   pointer that the allocator cannot give, and the older writes that retire later drop their
   FP candidate (test=apb, case invalidate pointer wait). It falls so too while the command
-  still waits behind LP_FLUSH, whose sweep waits on the lines of those writes, and every
-  candidate is dropped until the clear has run (test=apb, case flush invalidate pointer wait).
+  still waits behind LP_FLUSH, whose sweep waits on the lines of those writes or of failed
+  compares owed a pointer, and every candidate is dropped until the clear has run (test=apb,
+  cases flush invalidate pointer wait and flush compare pointer wait).
 - **SP-7, a write burst to one slice held the hits of every slice.** A read leaves the top's
   ingress once no older write of its own line waits there, in the slice it may pass waiting
   begins of other lines, a begin leaves two entries free, and the reorder limit counts from
