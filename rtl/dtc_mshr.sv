@@ -644,7 +644,6 @@ module dtc_mshr
 
   flush_state_t         fl_state;
   logic [SET_W-1:0]     fl_set;
-  logic [IDX_W:0]       fl_count;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -744,18 +743,30 @@ module dtc_mshr
   // ==========================================================================
   // Flush sweep
   // ==========================================================================
-  logic [ENTRIES-1:0]   flush_complete;
+  // The flush waits for every write-back held from its start until the sweep
+  // has passed the last set, not only the sweep's own, because an install
+  // writes its dirty victim's way clean and the sweep never finds it. A victim
+  // is marked a cycle after its install. No install result shares a cycle with
+  // the flush read that ends the sweep, so none is missed.
+  logic                 fl_sweeping;
+  logic [ENTRIES-1:0]   flush_mark;
+
+  assign fl_sweeping = flush_start || (fl_state == FL_READ) || (fl_state == FL_BUSY);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      flush_mark[entry] = fl_sweeping && e_valid[entry]
+                        && (e_victim_valid[entry] || (e_kind[entry] == KIND_WB));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fl_state   <= FL_IDLE;
       fl_set     <= '0;
-      fl_count   <= '0;
       flush_done <= 1'b0;
     end else begin
       flush_done <= 1'b0;
-      fl_count   <= fl_count + (IDX_W+1)'(flush_result && lp_flush_found)
-                  - (IDX_W+1)'(|flush_complete);
       case (fl_state)
         FL_IDLE: begin
           if (flush_start) begin
@@ -783,7 +794,7 @@ module dtc_mshr
           end
         end
         default: begin
-          if (fl_count == '0) begin
+          if (e_flush == '0) begin
             fl_state   <= FL_IDLE;
             flush_done <= 1'b1;
           end
@@ -986,7 +997,6 @@ module dtc_mshr
   assign finish          = read_sent | accepted | matched;
   assign handover        = finish & e_victim_valid;
   assign complete        = (finish & ~e_victim_valid) | writeback_done;
-  assign flush_complete  = writeback_done & e_flush;
   assign release_primary = handover;
   assign release_all     = complete;
 
@@ -1082,6 +1092,10 @@ module dtc_mshr
           e_flush[entry]        <= 1'b0;
           e_lp_busy[entry]      <= 1'b0;
         end else begin
+          if (flush_mark[entry]) begin
+            e_flush[entry] <= 1'b1;
+          end
+
           // Hand-over to the dirty victim's write-back
           if (handover[entry]) begin
             e_kind[entry]         <= KIND_WB;
