@@ -60,6 +60,9 @@ package dtc_tb_pkg;
   int walk_wr_delay  = 40;
   int slow_line_latency[addr_t];
 
+  // The first read of a table line named here takes its latency, then every name is dropped
+  int slow_once_latency[addr_t];
+
   // Compare results: delay range and gaps
   int cmp_delay_min  = 1;
   int cmp_delay_max  = 6;

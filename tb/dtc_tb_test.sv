@@ -2075,6 +2075,118 @@ package dtc_tb_test_pkg;
       collect_model_errors();
     endtask
 
+    // LP_FLUSH_BUSY falls only after the walk write of every line that was dirty at the command,
+    // also when an install's write-back writes it. Four dirty lines fill one LP set and a read of
+    // a fifth line evicts one of them, whose write-back has its level-1 walk read answered 1,200
+    // cycles later. In round 0 the read leaves on sch_rd before the command, in round 1 it is
+    // accepted during the flush, ahead of the sweep. A round is reached when the last walk write
+    // of the set took the slow read, made within 300 cycles of the fill's read. The sweep's own
+    // write-backs of the set read level 1 about 600 cycles after the command.
+    localparam int FLUSH_VICTIM_SLICE = 6;
+    localparam int FLUSH_VICTIM_SET   = 200;
+    localparam int FLUSH_VICTIM_DELAY = 1200;
+    localparam int FLUSH_VICTIM_EARLY = 300;
+
+    // Members for the reason given at the tallies
+    addr_t  flush_victim_ways[4];
+    longint flush_victim_start;
+    longint flush_victim_cleared;
+    longint flush_victim_last;
+    longint flush_victim_read;
+    int     flush_victim_written;
+    int     flush_victim_evicted;
+
+    task case_flush_victim_taken();
+      logic [31:0] status;
+      bit          slverr;
+      int          polls;
+      int          latency_min;
+      int          latency_max;
+      addr_t       fill;
+      longint      written;
+      latency_min = walk_lat_min;
+      latency_max = walk_lat_max;
+      for (int round = 0; round < 2; round++) begin
+        for (int way = 0; way < 4; way++) begin
+          flush_victim_ways[way] = line_addr(1 + way, FLUSH_VICTIM_SET + round, FLUSH_VICTIM_SLICE);
+          wr(flush_victim_ways[way], rand_line());
+          wait_idle(2000, "flush victim set fill");
+        end
+        fill = line_addr(5, FLUSH_VICTIM_SET + round, FLUSH_VICTIM_SLICE);
+
+        // Only the write-back of the evicted line reads one of these level-1 lines before the sweep
+        foreach (flush_victim_ways[way])
+          slow_once_latency[table_line1(flush_victim_ways[way])] = FLUSH_VICTIM_DELAY;
+        walk_lat_min = 5;
+        walk_lat_max = 5;
+        flush_victim_start = cycle;
+        if (round == 0) begin
+          rd(fill);
+          wait_idle(2000, "flush victim install");
+          reg_write(REG_CMD, 32'h1);
+        end else begin
+          reg_write(REG_CMD, 32'h1);
+          rd(fill);
+        end
+        for (polls = 1; polls <= 2000; polls++) begin
+          apb_access(1'b0, REG_STATUS, '0, status, slverr);
+          if (slverr) fail("flush victim: STATUS read refused during LP_FLUSH");
+          else if (!status[ST_FLUSH]) break;
+        end
+        flush_victim_cleared = cycle;
+        if (status[ST_FLUSH])
+          fail($sformatf("flush victim round %0d: LP_FLUSH still busy after %0d polls", round, polls));
+        wait_idle(5000, "flush victim");
+        wait_walks_quiet(64, 5000, "flush victim");
+
+        // The quiet wait can end while the slow response is still on its way to the write-back
+        for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+          flush_victim_written = 0;
+          foreach (flush_victim_ways[way])
+            if (writebacks_since(flush_victim_ways[way], flush_victim_start) != 0) flush_victim_written++;
+          if (flush_victim_written == 4) break;
+          cycles(1);
+        end
+        walk_drain_posted();
+        walk_lat_min = latency_min;
+        walk_lat_max = latency_max;
+
+        if (slow_once_latency.size() != 0) begin
+          slow_once_latency.delete();
+          fail($sformatf("flush victim round %0d: no write-back read a level-1 line of the set; the case was not reached",
+                         round));
+          continue;
+        end
+        flush_victim_last = flush_victim_start;
+        flush_victim_evicted = 0;
+        foreach (flush_victim_ways[way]) begin
+          if (writebacks_since(flush_victim_ways[way], flush_victim_start) == 0) begin
+            fail($sformatf("flush victim round %0d: line %010h, dirty at the command, was never written back",
+                           round, flush_victim_ways[way]));
+            continue;
+          end
+          written = writebacks[flush_victim_ways[way]][$].cycle;
+          if (written > flush_victim_last) begin
+            flush_victim_last = written;
+            flush_victim_evicted = way;
+          end
+          if (written > flush_victim_cleared)
+            fail($sformatf("flush victim round %0d: LP_FLUSH_BUSY read 0 in cycle %0d, the walk write of line %010h, dirty at the command, was taken in cycle %0d",
+                           round, flush_victim_cleared, flush_victim_ways[way], written));
+        end
+        flush_victim_read = walk_read_cycle(table_line1(flush_victim_ways[flush_victim_evicted]), FLUSH_VICTIM_SLICE);
+        if (flush_victim_last - flush_victim_read < FLUSH_VICTIM_DELAY
+            || flush_victim_read - flush_victim_start > FLUSH_VICTIM_EARLY)
+          fail($sformatf("flush victim round %0d: the last walk write of the set, in cycle %0d, followed a level-1 read in cycle %0d, %0d cycles after the fill's read; the case was not reached",
+                         round, flush_victim_last, flush_victim_read, flush_victim_read - flush_victim_start));
+        note($sformatf("case flush victim taken round %0d: line %010h evicted, its level-1 walk read %0d cycles after the fill's read, LP_FLUSH_BUSY read 0 after %0d cycles, its walk write taken after %0d",
+                       round, flush_victim_ways[flush_victim_evicted], flush_victim_read - flush_victim_start,
+                       flush_victim_cleared - flush_victim_start, flush_victim_last - flush_victim_start));
+      end
+      void'(model.table_check());
+      collect_model_errors();
+    endtask
+
     // ========================================================================
     // Cases: victim choice
     // ========================================================================
@@ -2856,6 +2968,7 @@ package dtc_tb_test_pkg;
       // Flushes that start from a clean cache, so the sweep keeps its timing from one to the next
       case_flush_races();
       case_flush_walks_taken();
+      case_flush_victim_taken();
 
       // Region change after FP_INVALIDATE onto lines that were freed
       lines.delete();

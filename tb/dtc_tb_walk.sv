@@ -113,6 +113,10 @@ module dtc_tb_walk
           walk_apply_posted(walk_req_addr, 1'b0, 1'b0);
           latency = slow_line_latency.exists(walk_req_addr) ? slow_line_latency[walk_req_addr] :
                     rand_range(walk_lat_min, walk_lat_max);
+          if (slow_once_latency.exists(walk_req_addr)) begin
+            latency = slow_once_latency[walk_req_addr];
+            slow_once_latency.delete();
+          end
           response.id   = walk_req_id;
           response.addr = walk_req_addr;
           response.data = model.dram.read_line(walk_req_addr);
