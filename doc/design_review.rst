@@ -5,7 +5,7 @@ Kokshetau-DTC design review
 1 Findings
 ==========
 
-The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-8 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). Cases RF-1 to RF-5 were found on release 1.4, RF-1 to RF-4 by directed runs at the ports of dtc_top. They are the O6 chain behind a read miss (RF-1), the fresh line named before its fill (RF-2), LP_FLUSH_BUSY falling before the walk writes are taken (RF-3), FP_INVALIDATE hanging while writes wait for a region (RF-4) and the reset synchronizer's scan_mode term (RF-5). The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
+The architecture was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through it by reading and by small calculations and ran no flow. A second reading of the architecture found six more cases (SR-1 to SR-6). Cases SP-1 to SP-8 were found while the specification was written and the design was built, and MC-1 to MC-9 are the counterexamples of the protocol models (Kokshetau-DTC protocol models, section 5). Cases RF-1 to RF-5 were found on release 1.4, RF-1 to RF-4 by directed runs at the ports of dtc_top. They are the O6 chain behind a read miss (RF-1), the fresh line named before its fill (RF-2), LP_FLUSH_BUSY falling before the walk writes are taken (RF-3), FP_INVALIDATE hanging while writes wait for a region (RF-4) and the reset synchronizer's scan_mode term (RF-5). Case RF-6 is LP_FLUSH_BUSY falling before a dirty victim's walk write is taken, which the fix of RF-3 left open. The fixes are part of Kokshetau-DTC specification and Kokshetau-DTC interface specification, and section 4.12 of the specification gives the rule that the RTL implements for each MC case.
 
 The status of each case is one of those in the following table.
 
@@ -22,7 +22,7 @@ The status of each case is one of those in the following table.
 | not built yet  | The part that the case concerns is not yet built.            |
 +----------------+--------------------------------------------------------------+
 
-The twelve testbench runs (test=NAME) pass on commit 968177d, the RTL freeze, in the simulator (Verilator), with the RTL's assertions on. The sign-off bench check of make ci on a clean clone passed all 15 items at the slice and all 16 at the top. The directed cases SR-1 to SR-6 and MC-1 to MC-9 are part of those runs (Kokshetau-DTC verification, section 4.2). The cases of RF-1 to RF-4 are not in the runs of that commit. They belong to test=ordering, test=fp, test=writeback and test=apb, and each fails on the RTL of release 1.4. A row is covered only when its run passes on the RTL as it stands. The protocol models check the models' own rules, not the RTL. Each flow run is named in its row.
+The twelve testbench runs (test=NAME) pass on commit 968177d, the RTL freeze, in the simulator (Verilator), with the RTL's assertions on. The sign-off bench check of make ci on a clean clone passed all 15 items at the slice and all 16 at the top. The directed cases SR-1 to SR-6 and MC-1 to MC-9 are part of those runs (Kokshetau-DTC verification, section 4.2). The cases of RF-1 to RF-4 are not in the runs of that commit. They belong to test=ordering, test=fp, test=writeback and test=apb, and each fails on the RTL of release 1.4. The case of RF-6 belongs to test=writeback and fails on the RTL of commit 3b4f184. A row is covered only when its run passes on the RTL as it stands. The protocol models check the models' own rules, not the RTL. Each flow run is named in its row.
 
 The following table gives each case, its severity, its fix and the test or run that covers it.
 
@@ -414,6 +414,21 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | and the shift-mode crossing entry  |          |                                        | func only.               |            |
 |        | said that the resets were timed as |          |                                        |                          |            |
 |        | inputs.                            |          |                                        |                          |            |
++--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
+| RF-6   | LP_FLUSH_BUSY fell before a dirty  | serious  | From the command's arrival until the   | test=writeback, case     | covered    |
+|        | victim's write-back had sent its   |          | sweep has passed its last set, every   | flush victim taken, at   |            |
+|        | walk write. A slice counted only   |          | entry that holds a write-back or a     | 16, 8 and 20 entries     |            |
+|        | the write-backs that its sweep     |          | dirty victim is marked, and the slice  |                          |            |
+|        | allocated, and the install had     |          | reports done once no marked entry is   |                          |            |
+|        | written the victim's way clean, so |          | left. Their walk writes have then left |                          |            |
+|        | the sweep passed it. With the      |          | the slice, so the walker's drain       |                          |            |
+|        | write-back's level-1 walk read     |          | counts them (Kokshetau-DTC             |                          |            |
+|        | answered 1,200 cycles late, a core |          | specification, section 4.7).           |                          |            |
+|        | reset after LP_FLUSH_BUSY read 0   |          |                                        |                          |            |
+|        | left the line's older pointer in   |          |                                        |                          |            |
+|        | the table. A read during the flush |          |                                        |                          |            |
+|        | that evicted a line dirty at the   |          |                                        |                          |            |
+|        | command did the same.              |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 
 2 Found sound

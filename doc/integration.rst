@@ -235,7 +235,7 @@ After a core reset, software starts the block with the following sequence.
 
 Every host line that can be written must be covered by a level-2 line (a non-zero level-1 word), or its write-back is dropped and STATUS.TABLE_ERR is set. A new region can be given while traffic runs, again by writing ALLOC_BASE and then ALLOC_LIMIT. A region should hold at least 256 pointers, because a region smaller than the writes waiting for pointers leaves them waiting for the next one. Before a region that holds freed lines, software writes CMD.FP_INVALIDATE and waits until STATUS.FP_INV_BUSY reads 0. FP_INV_BUSY does not wait for writes that wait for a pointer, so the command can be written while the region is exhausted, and those writes finish once the next region is given.
 
-To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. LP_FLUSH_BUSY falls only after every walk write of the flush has been taken on walk_req, so a core reset after that loses none of them. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
+To leave the table complete, software stops the host's requests at their source or clears ENABLE, lets the data path take the last outputs, writes CMD.LP_FLUSH and waits until STATUS.LP_FLUSH_BUSY reads 0. LP_FLUSH_BUSY falls only after the walk write of every line that was dirty at the command has been taken on walk_req, also for a line that one of the last reads evicted, so a core reset after that loses none of them. Walk responses and compare results are still taken while ENABLE is clear, so the flush completes either way. A different table needs a core reset.
 
 11 Open items
 =============

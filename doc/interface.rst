@@ -404,9 +404,11 @@ The following table gives the fields of each register.
 | STATUS       | 0      | INIT_DONE      | RO       | The initialization sweep has         |
 |              |        |                |          | finished.                            |
 +--------------+--------+----------------+----------+--------------------------------------+
-| STATUS       | 1      | LP_FLUSH_BUSY  | RO       | LP_FLUSH is running. Falls once      |
-|              |        |                |          | every walk write of the flush has    |
-|              |        |                |          | been taken on walk_req.              |
+| STATUS       | 1      | LP_FLUSH_BUSY  | RO       | LP_FLUSH is running. Falls once the  |
+|              |        |                |          | walk write of every line that was    |
+|              |        |                |          | dirty at the command has been taken  |
+|              |        |                |          | on walk_req, whether the flush or an |
+|              |        |                |          | eviction wrote the line back.        |
 +--------------+--------+----------------+----------+--------------------------------------+
 | STATUS       | 2      | FP_INV_BUSY    | RO       | FP_INVALIDATE is running.            |
 +--------------+--------+----------------+----------+--------------------------------------+
@@ -464,7 +466,7 @@ A register write takes effect in clk before pready is returned for it. A STATUS 
 | ALLOC_NEXT, ID   | None, without an error.                                      |
 +------------------+--------------------------------------------------------------+
 
-LP_FLUSH_BUSY falls once every slice has swept its sets and every walk request that the block held when the last slice finished, which includes every write-back of the flush, has been taken on walk_req. FP_INV_BUSY falls once the FP caches are cleared and every write accepted before then has left the reorder buffer, or earlier once the oldest of those writes waits for a pointer that the allocator cannot give. A write of those that leaves the reorder buffer after FP_INV_BUSY has fallen uses no FP candidate. A hit among them takes a fresh pointer, is sent with dup low and is not inserted into the FP cache.
+LP_FLUSH_BUSY falls once every slice has swept its sets and every walk request that the block held when the last slice finished has been taken on walk_req. A slice finishes only after every write-back that it held between the command and the end of its sweep has sent its walk write, so a line that a read evicted before the sweep reached it is waited for too. FP_INV_BUSY falls once the FP caches are cleared and every write accepted before then has left the reorder buffer, or earlier once the oldest of those writes waits for a pointer that the allocator cannot give. A write of those that leaves the reorder buffer after FP_INV_BUSY has fallen uses no FP candidate. A hit among them takes a fresh pointer, is sent with dup low and is not inserted into the FP cache.
 
 The following table gives the accesses that are refused. A refused access responds with pslverr, reads 0 and has no effect.
 

@@ -226,12 +226,12 @@ A read miss allocates its reserved entry at the end of its macro stage and walks
 3.5 Write-back
 --------------
 
-A dirty victim is written back by the entry that installed over it, once that entry's own work is done (section 4.6). The write-back walks level 1 for the table line and sends a posted level-2 write of the victim's pointer. It completes once the walk write has left the slice with a walk credit. If the level-1 word is 0, the walker drops the write and sets STATUS.TABLE_ERR. LP_FLUSH allocates write-back entries of its own (section 4.7).
+A dirty victim is written back by the entry that installed over it, once that entry's own work is done (section 4.6). The write-back walks level 1 for the table line and sends a posted level-2 write of the victim's pointer. It completes once the walk write has left the slice with a walk credit. If the level-1 word is 0, the walker drops the write and sets STATUS.TABLE_ERR. LP_FLUSH allocates write-back entries of its own and also waits for the write-backs of dirty victims (section 4.7).
 
 3.6 Commands
 ------------
 
-LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls once every slice has reported done and the walker has sent on walk_req every walk that it held when the last done arrived, which includes every write-back of the flush. The walker counts down the walks held in each source buffer, waits four cycles for the column stages and the forming register, and then counts down the items then in the walk_req port stage. The chain registers the buffer counts that the walker reads, so the walker takes off the walk popped in the cycle of the count. A pending FP_INVALIDATE is sent only after the walker is done.
+LP_FLUSH and FP_INVALIDATE reach every slice on the command channel. The register file sends one command at a time and waits for rs_done from every slice. When one CMD write sets both bits, LP_FLUSH is sent first. STATUS.LP_FLUSH_BUSY falls once every slice has reported done and the walker has sent on walk_req every walk that it held when the last done arrived, which includes the walk write of every line that was dirty at the command (section 4.7). The walker counts down the walks held in each source buffer, waits four cycles for the column stages and the forming register, and then counts down the items then in the walk_req port stage. The chain registers the buffer counts that the walker reads, so the walker takes off the walk popped in the cycle of the count. A pending FP_INVALIDATE is sent only after the walker is done.
 
 STATUS.FP_INV_BUSY falls once every slice has reported done and every write accepted before that point has left the reorder buffer. It falls earlier in the first cycle in which the oldest of those writes needs a fresh pointer and the allocator has none to give, because no region can be loaded while FP_INV_BUSY is 1. The writes of those that retire later drop their FP candidate. A hit then takes a fresh pointer, is completed with dup clear and makes no FP insert. No FP result read before a clear is therefore used after FP_INV_BUSY falls. The slice's part of each command is given in sections 4.7 and 4.8.
 
@@ -438,7 +438,7 @@ When an entry's own work is done (a fill's rs_read is sent, a remap's write is a
 4.7 Flush
 ---------
 
-LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. The slice reports done when the sweep is over and all its write-backs have sent their walk writes to the walker. LP_FLUSH_BUSY falls later, once the walker has sent them on walk_req (section 3.6).
+LP_FLUSH sweeps the sets in order on the auxiliary lane. A flush read needs a free entry, which it reserves, and it gives the auxiliary register back while no entry is free, because fills that would free one need the register. The flush read locks the lane like an install. In its macro stage the first dirty unpinned way gets a write-back entry, allocated at the end of that stage, and the way is written clean before the lock is released. The set is then read again until no dirty way is left. A pinned dirty way makes the sweep read that set again later. The slice reports done when the sweep is over and every write-back that it held between the command's arrival and the end of the sweep has sent its walk write to the walker. These include the write-backs of dirty victims, whose ways the install has already written clean, so a line that was dirty at the command and was evicted before the sweep reached its set is waited for too. A write-back that starts after the sweep is not waited for, so the flush ends under continuous traffic. LP_FLUSH_BUSY falls later, once the walker has sent the walk writes on walk_req (section 3.6).
 
 A remap-begin that arrives in the flush's macro-stage cycle does not see the new write-back entry. It starts only through the restart register, which waits while the flush holds the lane, and its start compare then finds the write-back entry and waits on it. A read of the line in that cycle hits, because the line is still in the set.
 
@@ -464,6 +464,7 @@ Every wait in the slice ends for one of the following reasons.
 - A begin lets at most 32 reads of other lines pass it, so reads that miss cannot keep entries from coming free for it.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
+- LP_FLUSH waits only for the write-backs held before its sweep ended.
 - No apply waits for replays (section 4.5).
 - The allocator closes tl_wr_ready before an accepted write could wait for a pointer.
 - A miss or a unique write that waits for a place of an unfilled line waits only for writes that have retired, whose sch_wr handshakes need no later retirement.

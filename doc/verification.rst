@@ -238,7 +238,10 @@ The twelve runs, their stimulus and their checks beyond those of section 3 are g
 |                       | then 64 missing writes and 16 missing |                                       |
 |                       | reads with 150 to 250-cycle walks,    |                                       |
 |                       | LP_FLUSH of 160 dirty lines with      |                                       |
-|                       | walk_req ready in about 5% of cycles  |                                       |
+|                       | walk_req ready in about 5% of cycles, |                                       |
+|                       | a dirty line evicted before and       |                                       |
+|                       | during LP_FLUSH with a 1,200-cycle    |                                       |
+|                       | level-1 walk                          |                                       |
 +-----------------------+---------------------------------------+---------------------------------------+
 | test=backpressure     | Four sch_rc stalls with writes queued | At most 24 other updates pass one of  |
 |                       | in slices 0, 4 and 3, then 1,200      | slice 3 on sch_rc                     |
@@ -514,6 +517,13 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | cycles, LP_FLUSH written and STATUS      | least 160 walk writes per flush          | section 3.6      |
 |                   | polled, four rounds                      |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=writeback    | Four dirty lines fill an LP set of slice | No walk write of the four lines taken    | RF-6,            |
+|                   | 6 and a read of a fifth evicts one of    | after the STATUS read that shows         | specification,   |
+|                   | them, whose write-back's level-1 walk    | LP_FLUSH_BUSY 0, the last walk write     | section 4.7      |
+|                   | read is answered after 1,200 cycles. The | behind the slow read                     |                  |
+|                   | read comes before LP_FLUSH in one round  |                                          |                  |
+|                   | and during it in the other               |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=dr01         | The same case alone after bring-up, in   | All done within the bound for the run's  | DR-01 (8 and 20  |
 |                   | the slice's bench with DTC_MSHR_ENTRIES  | count (12,576 cycles at 8 entries, 7,160 | entries)         |
 |                   | set to 8 and to 20 (make bench-entries)  | at 20), then the final and flush checks  |                  |
@@ -585,7 +595,8 @@ make workload-rtl and make workload-netlist run the same set (WORKLOAD_SEEDS in 
 - MC-6 checks liveness only. The deadlock of Kokshetau-DTC protocol models, section 5.5 (a replay waiting for an entry, a fill waiting for a way that a waiting remap pins) cannot be seen from the ports, so the run checks that the four remaps were in flight when the fills were taken and that every request finished within 5,000 cycles.
 - MC-7 and MC-9 time their writes and fills from the level-1 walk read of each line's write-back in a calibration flush, because the sweep's read of a set cannot be seen. The point at which a write loses the race differs by a few cycles between slices and LP halves. Their probes lie in slices 1 to 7, not slice 0, so that one flush serves 24 offsets and MC-5 keeps slice 0.
 - The O6 chain case (RF-1) counts a round as reached from port timing alone. The timing was calibrated with a probe of the miss-status entries, which showed W2's begin meeting the read miss in the macro stage when W2 is taken 6 cycles before L's write-back. The cases that use the walk responder's cycle records in the same way (MC-7, MC-9 and the second review's case 6) were not checked for the one-cycle difference between the two simulators that the O6 case met.
-- The flush-walks case (RF-3) counts a walk write as late only when it is taken after the STATUS read that shows LP_FLUSH_BUSY 0 has completed.
+- The flush-walks case (RF-3) and the flush-victim case (RF-6) count a walk write as late only when it is taken after the STATUS read that shows LP_FLUSH_BUSY 0 has completed.
+- The flush-victim case names the level-1 lines of all four dirty lines for its slow read, because the LFSR chooses the victim, and counts a round as reached when the slow read came within 300 cycles of the fill's read. The sweep's own write-backs of that set read level 1 about 600 cycles after the command, so a fill that misses the race is reported rather than passed.
 - MC-8 cannot check that no entry of the held-read buffer names a free entry, because the buffer is inside the slice and the RTL has no such assertion. A read left waiting on a free entry is caught as a read that never completes.
 - Second review, case 2 (two misses that saw one invalid way) is shown only through the pointers read back afterwards. A double install of two clean fills would not lose data and is caught by the RTL's assertion A2, not by the bench.
 - The write-back check lets a walk write carry the pointer of an older completed write, because a newer write can complete after the write-back left its slice. A write-back that loses a newer write is caught by the table check after LP_FLUSH and by later reads.
