@@ -584,7 +584,7 @@ make workload-rtl and make workload-netlist run the same set (WORKLOAD_SEEDS in 
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
 - The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
-- DR-01 runs at 8, 16 and 20 entries. make bench-entries runs only test=dr01 at other counts, and the cases of RF-1 to RF-4 and SP-7 were run at 8 and 20 entries by hand, with the define DTC_MSHR_ENTRIES. The SR-4 and MC-1 cases fill the entry file with one slow miss per entry, so they are set up at any count, and test=ordering passes at 16 and 20 entries in the project's simulator. Below 13 entries its chain-wake case fails (the second write of the line does not complete within 300 cycles), because its ten slow remaps and the first write of the line need eleven entries for begins, and a begin leaves two free. On the RTL of release 1.4 the case failed at 8 and 10 entries, and the re-wait case was not reached at 8, 10 and 12. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
+- DR-01 runs at 8, 16 and 20 entries. make bench-entries runs only test=dr01 at other counts, and the cases of RF-1 to RF-4, RF-6 and SP-7 were run at 8 and 20 entries by hand, with the define DTC_MSHR_ENTRIES. The SR-4 and MC-1 cases fill the entry file with one slow miss per entry, so they are set up at any count, and test=ordering passes at 16 and 20 entries in the project's simulator. Below 13 entries its chain-wake case fails (the second write of the line does not complete within 300 cycles), because its ten slow remaps and the first write of the line need eleven entries for begins, and a begin leaves two free. On the RTL of release 1.4 the case failed at 8 and 10 entries, and the re-wait case was not reached at 8, 10 and 12. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
 - A seed's traffic in test=workload is the same alone and within the set, but the state that the preceding seeds leave (pointers, order numbers, the LP's replacement state) is not, so a seed run alone can give figures a little different from its line in the set.
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
 - Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
