@@ -56,13 +56,18 @@ set macro_columns {
 # Pins by interface: edge and span as shares of the edge, west to east
 # ----------------------------------------------------------------------------
 set pin_layers {hor M4 ver M5}
+
+# The walk, write and reference-count channels run to the top's east block.
+# Placed among the other miss-status pins, they were packed at the densest
+# pitch over 40 um, and the top's spine ran out of horizontal tracks where
+# their wires turned east, so they have a span of their own.
 set pin_groups {
     lp    {top 0.00 0.36 {rq_lookup_* rs_lookup_credit rq_begin_* rs_begin_credit
                           rs_read_* rq_read_credit}}
-    mshr  {top 0.36 0.78 {rq_complete_* rs_complete_credit rq_walkword_* rq_accepted_*
-                          rq_compare_* rq_command_* rs_walk_* rq_walk_credit rs_write_*
-                          rq_write_credit rs_refcnt_* rq_refcnt_credit rs_done rs_ready
-                          clk rst_n scan_*}}
+    mshr  {top 0.36 0.56 {rq_complete_* rs_complete_credit rq_walkword_* rq_accepted_*
+                          rq_compare_* rq_command_* rs_done rs_ready clk rst_n scan_*}}
+    walk  {top 0.56 0.78 {rs_walk_* rq_walk_credit rs_write_* rq_write_credit rs_refcnt_*
+                          rq_refcnt_credit}}
     fp    {top 0.78 1.00 {rq_fplookup_* rs_fplookup_credit rq_fpinsert_* rs_fpinsert_credit
                           rs_fpresult_* rq_fpresult_credit}}
 }
