@@ -70,7 +70,10 @@ $(TOP_DIR)/$(1).odb: $(call top_stamp,$(1))
 	$(TOP_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(TOP_DIR)/logs/$(1).log; false)
 	$(PNR_LOG_CHECK) $(TOP_DIR)/logs/$(1).log
+	$$(STAGE_AFTER)
 endef
+
+STAGE_AFTER = @true
 
 $(eval $(call top_stage,top_floorplan,$(TOP_NETLIST) $(TOP_SDC)))
 $(eval $(call top_stage,top_pdn,$(TOP_DIR)/top_floorplan.odb))
@@ -78,6 +81,21 @@ $(eval $(call top_stage,top_swap,$(TOP_DIR)/top_pdn.odb))
 $(eval $(call top_stage,top_gpl,$(TOP_DIR)/top_swap.odb))
 $(eval $(call top_stage,top_stitch,$(TOP_DIR)/top_gpl.odb))
 $(eval $(call top_stage,top_place,$(TOP_DIR)/top_stitch.odb))
+
+# The placed top is spread round the spine's gcells that the route check's
+# kind of global route leaves over capacity, one fresh session a round, until
+# a round finds none or the rounds run out; the check then judges the result
+TOP_SPREAD_LOG = $(TOP_DIR)/logs/top_place_spread_$$round.log
+$(call top_stamp,top_place): $(FLOW_DIR)/top_place_spread.tcl
+
+$(TOP_DIR)/top_place.odb: private STAGE_AFTER = @for round in 1 2 3 4 5 6; do \
+	    SPREAD_ROUND=$$round $(TOP_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_place_spread.tcl > $(TOP_SPREAD_LOG) 2>&1 \
+	        || { tail -20 $(TOP_SPREAD_LOG); exit 1; }; \
+	    $(PNR_LOG_CHECK) $(TOP_SPREAD_LOG) || exit 1; \
+	    grep '^place spread: round' $(TOP_SPREAD_LOG); \
+	    if grep -q -e 'routes with no overflow' -e 'still overflows' $(TOP_SPREAD_LOG); then break; fi; \
+	    if ! grep -q 'saved a new placement' $(TOP_SPREAD_LOG); then echo "place spread: round $$round ended unread"; exit 1; fi; \
+	done
 $(eval $(call top_stage,top_cts,$(TOP_DIR)/top_place.odb $(FLOW_DIR)/top_scan_order.tcl))
 $(eval $(call top_stage,top_grt,$(TOP_DIR)/top_cts.odb))
 $(eval $(call top_stage,top_drt,$(TOP_DIR)/top_grt.odb))
