@@ -2392,6 +2392,122 @@ package dtc_tb_test_pkg;
       end
     endtask
 
+    // ========================================================================
+    // Case SP-7 read of a burst line: the same bursts with one read of a written line
+    // ========================================================================
+
+    // As case SP-7, with 16 and then 24 writes to lines of slice 3, except that the read
+    // accepted in the cycle after the last write's acceptance is of that write's line. That
+    // read is held until its write leaves on sch_wr (O2), and it must hold no other read:
+    // every other hit takes at most 9 cycles. tl_rd_ready may fall only while the held read is
+    // in flight behind 64 or more later reads, for single cycles at least 12 apart (O39), and
+    // for longer once 96 later reads are in (O36). The read is placed once the last write is
+    // seen accepted, because the write port can fall behind.
+    task case_sp7_line(addr_t write_lines[$]);
+      int bursts[2] = '{16, 24};
+      int other;
+      int next_write;
+      int held_before;
+      int writes_before;
+      int held_mark;
+      int later_reads;
+      int single_lows;
+      int window_lows;
+      int stray_lows;
+      longint low_seen;
+      longint last_single;
+      longint left_cycle;
+      bit placed;
+      bit accepted;
+      bit in_flight;
+      bit low_before;
+      addr_t held_line;
+
+      next_write = 0;
+      foreach (bursts[round]) begin
+        wait_idle(5000, "SP-7 line start");
+        host_hold = 1'b1;
+        held_line = write_lines[next_write + bursts[round] - 1];
+        for (int i = 0; i < 6 * bursts[round] + 100; i++) begin
+          other = rand_range(0, 6);
+          rd(line_addr(0, rand_range(0, 31), i % 2 == 0 ? 3 : (other < 3 ? other : other + 1)));
+        end
+        for (int i = 0; i < bursts[round]; i++) wr(write_lines[next_write++], rand_line());
+        latency_max_unheld  = 0;
+        rd_ready_low_cycles = 0;
+        wr_ready_low_cycles = 0;
+        held_before         = model.reads_held;
+        writes_before       = model.writes_accepted;
+        placed              = 1'b0;
+        accepted            = 1'b0;
+        in_flight           = 1'b0;
+        low_before          = 1'b0;
+        low_seen            = 0;
+        last_single         = -100;
+        left_cycle          = -100;
+        single_lows         = 0;
+        window_lows         = 0;
+        stray_lows          = 0;
+        cycles(1);
+        #(period_ns * 0.5);
+        host_hold      = 1'b0;
+        ready_count_on = 1'b1;
+        while (host_rd_q.size() != 0) begin
+          cycles(1);
+          #(period_ns * 0.5);
+          // The read on the port is host_rd_q[0], so the next one is offered at the next edge
+          if (!placed && model.writes_accepted - writes_before == bursts[round] && host_rd_q.size() > 1) begin
+            host_rd_q[1].addr = held_line;
+            placed = 1'b1;
+          end
+          if (placed && !accepted && read_accept_last.exists(held_line) && read_accept_last[held_line] >= cycle - 1) begin
+            accepted  = 1'b1;
+            in_flight = 1'b1;
+            held_mark = model.reads_accepted;
+          end
+          if (in_flight && read_done_last.exists(held_line) && read_done_last[held_line] > read_accept_last[held_line]) begin
+            in_flight  = 1'b0;
+            left_cycle = cycle;
+          end
+          later_reads = accepted ? model.reads_accepted - held_mark : 0;
+
+          // Classify this cycle's fall of tl_rd_ready; the port follows a leave within two cycles
+          if (rd_ready_low_cycles != low_seen) begin
+            if ((in_flight || cycle - left_cycle <= 2) && later_reads >= 96) begin
+              window_lows++;
+            end else if ((in_flight || cycle - left_cycle <= 2) && later_reads >= 64 && !low_before
+                         && cycle - last_single >= 12) begin
+              single_lows++;
+              last_single = cycle;
+            end else begin
+              stray_lows++;
+              if (stray_lows == 1)
+                note($sformatf("SP-7 read of a burst line: first disallowed fall of tl_rd_ready at cycle %0d, %0d reads after the held read, which is %s",
+                               cycle, later_reads, in_flight ? "in flight" : (accepted ? $sformatf("out since cycle %0d", left_cycle) : "not yet accepted")));
+            end
+            low_before = 1'b1;
+          end else begin
+            low_before = 1'b0;
+          end
+          low_seen = rd_ready_low_cycles;
+        end
+        ready_count_on = 1'b0;
+        wait_idle(5000, "SP-7 line");
+        note($sformatf("case SP-7 read of a burst line, %0d writes: %0d read held, worst unheld hit %0d cycles, tl_rd_ready low %0d cycles (%0d single for the held read, %0d behind 96 later reads, %0d other)",
+                       bursts[round], model.reads_held - held_before, latency_max_unheld, rd_ready_low_cycles,
+                       single_lows, window_lows, stray_lows));
+        if (model.reads_held - held_before != 1)
+          fail($sformatf("SP-7 read of a burst line: %0d reads held beside %0d writes, not the one read of the last line",
+                         model.reads_held - held_before, bursts[round]));
+        if (latency_max_unheld > 9)
+          fail($sformatf("SP-7 read of a burst line: beside %0d writes and a held read a read hit took %0d cycles, more than 9",
+                         bursts[round], latency_max_unheld));
+        if (stray_lows != 0)
+          fail($sformatf("SP-7 read of a burst line: beside %0d writes and a held read tl_rd_ready fell for %0d cycles that O36 and O39 do not allow",
+                         bursts[round], stray_lows));
+      end
+    endtask
+
     task test_latency();
       addr_t lines[$];
       addr_t write_lines[$];
@@ -2431,6 +2547,7 @@ package dtc_tb_test_pkg;
       for (int set = 0; set < 80; set++) write_lines.push_back(line_addr(1, set, 3));
       preload(write_lines, "latency SP-7 preload");
       case_sp7(write_lines);
+      case_sp7_line(write_lines);
 
       // Misses for contrast, not judged
       lone_read(line_addr(7, 3, 2), latency);
