@@ -20,10 +20,12 @@ module dtc_req_queue #(
   output logic [$clog2(DEPTH+2)-1:0] pending,
   output logic             credit,
 
-  // Requests waiting, the arrival register first, and the request that the
-  // arrival register loads next
+  // Requests waiting, the arrival register first, their places in arrival
+  // order (0 = the arrival register), and the request that the arrival
+  // register loads next
   output logic [DEPTH:0]   held,
   output logic [(DEPTH+1)*WIDTH-1:0] held_data,
+  output logic [(DEPTH+1)*$clog2(DEPTH+1)-1:0] held_order,
   output logic [WIDTH-1:0] load_data
 );
 
@@ -38,6 +40,7 @@ module dtc_req_queue #(
   logic [COUNT_W-1:0] fifo_count;
   logic [DEPTH-1:0] fifo_held;
   logic [DEPTH*WIDTH-1:0] fifo_held_data;
+  logic [DEPTH*($clog2(DEPTH)+1)-1:0] fifo_held_place;
 
   // The arrival register is the oldest request, so it always loads first
   assign stage_open = !stage_valid || take;
@@ -60,12 +63,22 @@ module dtc_req_queue #(
     .empty     (fifo_empty),
     .full      (fifo_full),
     .count     (fifo_count),
-    .held      (fifo_held),
-    .held_data (fifo_held_data)
+    .held       (fifo_held),
+    .held_data  (fifo_held_data),
+    .held_place (fifo_held_place)
   );
 
   assign held      = {fifo_held, stage_valid};
   assign held_data = {fifo_held_data, stage_data};
+
+  // The FIFO's places stand behind the arrival register
+  always_comb begin
+    held_order[0 +: COUNT_W] = '0;
+    for (int place = 0; place < DEPTH; place++) begin
+      held_order[(place + 1)*COUNT_W +: COUNT_W]
+        = COUNT_W'(fifo_held_place[place*($clog2(DEPTH)+1) +: $clog2(DEPTH)+1]) + 1'b1;
+    end
+  end
   assign load_data = fifo_empty ? in_data : fifo_head;
 
   // Arrival register
