@@ -2506,6 +2506,51 @@ package dtc_tb_test_pkg;
           fail($sformatf("SP-7 read of a burst line: beside %0d writes and a held read tl_rd_ready fell for %0d cycles that O36 and O39 do not allow",
                          bursts[round], stray_lows));
       end
+
+      // Reads of seven burst lines, two of them written again after the burst, so that reads
+      // leave the top ahead of the begins of their lines and later writes follow them. Every
+      // read is checked against the reference model (O2 and SP-2), and hits are judged as above.
+      begin
+        int    marks[7] = '{8, 12, 16, 20, 24, 25, 26};
+        int    picks[7] = '{7, 11, 15, 19, 23, 23, 20};
+        int    place_next;
+        addr_t burst[$];
+
+        wait_idle(5000, "SP-7 line mixed start");
+        host_hold = 1'b1;
+        for (int i = 0; i < 24; i++) burst.push_back(write_lines[next_write++]);
+        for (int i = 0; i < 250; i++) begin
+          other = rand_range(0, 6);
+          rd(line_addr(0, rand_range(0, 31), i % 2 == 0 ? 3 : (other < 3 ? other : other + 1)));
+        end
+        foreach (burst[i]) wr(burst[i], rand_line());
+        wr(burst[23], rand_line());
+        wr(burst[20], rand_line());
+        latency_max_unheld = 0;
+        held_before        = model.reads_held;
+        writes_before      = model.writes_accepted;
+        place_next         = 0;
+        cycles(1);
+        #(period_ns * 0.5);
+        host_hold = 1'b0;
+        while (host_rd_q.size() != 0) begin
+          cycles(1);
+          #(period_ns * 0.5);
+          if (place_next < 7 && model.writes_accepted - writes_before >= marks[place_next] && host_rd_q.size() > 1) begin
+            host_rd_q[1].addr = burst[picks[place_next]];
+            place_next++;
+          end
+        end
+        wait_idle(5000, "SP-7 line mixed");
+        note($sformatf("case SP-7 read of a burst line, 24 writes and 2 more: %0d of 7 reads of burst lines held, worst unheld hit %0d cycles",
+                       model.reads_held - held_before, latency_max_unheld));
+        if (model.reads_held - held_before < 5)
+          fail($sformatf("SP-7 read of a burst line: only %0d of the 7 reads of burst lines were held; the case did not set up",
+                         model.reads_held - held_before));
+        if (latency_max_unheld > 9)
+          fail($sformatf("SP-7 read of a burst line: beside 26 writes and 7 reads of their lines a read hit took %0d cycles, more than 9",
+                         latency_max_unheld));
+      end
     endtask
 
     task test_latency();
