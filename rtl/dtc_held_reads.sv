@@ -26,6 +26,12 @@ module dtc_held_reads
   input  logic [KEY_W-1:0]          outcome_key,
   input  logic [TAG_W-1:0]          outcome_tag,
   input  logic [RSEQ_W-1:0]         outcome_rseq,
+  input  logic                      outcome_park,
+  input  logic [PARK_W-1:0]         outcome_park_count,
+
+  // Begin allocations for parked reads, a cycle late
+  input  logic                      begin_bind,
+  input  logic [$clog2(ENTRIES)-1:0] begin_entry,
 
   // Entry releases
   input  logic [ENTRIES-1:0]        release_primary,
@@ -55,7 +61,8 @@ module dtc_held_reads
     SLOT_RESERVED = 3'd1,
     SLOT_HELD     = 3'd2,
     SLOT_READY    = 3'd3,
-    SLOT_REPLAY   = 3'd4
+    SLOT_REPLAY   = 3'd4,
+    SLOT_BEGIN    = 3'd5
   } slot_state_t;
 
   slot_state_t          slot_state   [SLOTS];
@@ -65,6 +72,7 @@ module dtc_held_reads
   logic [KEY_W-1:0]     slot_key     [SLOTS];
   logic [TAG_W-1:0]     slot_tag     [SLOTS];
   logic [RSEQ_W-1:0]    slot_rseq    [SLOTS];
+  logic [PARK_W-1:0]    slot_count   [SLOTS];
 
   logic [SLOTS-1:0]     free_vector;
   logic [SLOTS-1:0]     ready_vector;
@@ -72,6 +80,8 @@ module dtc_held_reads
   logic [SLOTS-1:0]     oldest_ready;
   logic [SLOTS-1:0]     wake;
   logic [SLOTS-1:0]     newly_held;
+  logic [SLOTS-1:0]     newly_parked;
+  logic [SLOTS-1:0]     begin_reached;
   logic [SLOTS-1:0]     payload_load;
   logic [SLOTS-1:0]     pending;
   logic [SLOTS-1:0]     pending_q;
@@ -90,12 +100,17 @@ module dtc_held_reads
       free_vector[slot]  = (slot_state[slot] == SLOT_FREE);
       ready_vector[slot] = (slot_state[slot] == SLOT_READY);
       busy_vector[slot]  = (slot_state[slot] == SLOT_HELD) || (slot_state[slot] == SLOT_READY)
-                         || (slot_state[slot] == SLOT_REPLAY);
+                         || (slot_state[slot] == SLOT_REPLAY) || (slot_state[slot] == SLOT_BEGIN);
       wake[slot]         = (slot_state[slot] == SLOT_HELD)
                          && (release_all[slot_entry[slot]]
                              || (release_primary[slot_entry[slot]] && !slot_victim[slot]));
       newly_held[slot]   = outcome_valid && !outcome_replay && outcome_held
                          && (outcome_slot == SLOT_W'(slot));
+      newly_parked[slot] = newly_held[slot] && outcome_park;
+      // A parked read waits on the entry of the begin that its count reaches
+      begin_reached[slot] = begin_bind
+                          && ((newly_parked[slot] && (outcome_park_count == PARK_W'(1)))
+                              || ((slot_state[slot] == SLOT_BEGIN) && (slot_count[slot] == PARK_W'(1))));
     end
   end
 
@@ -143,6 +158,8 @@ module dtc_held_reads
         end else if (outcome_valid && (outcome_slot == SLOT_W'(slot))) begin
           if (!outcome_held) begin
             slot_state[slot] <= SLOT_FREE;
+          end else if (outcome_park) begin
+            slot_state[slot] <= begin_reached[slot] ? SLOT_HELD : SLOT_BEGIN;
           end else if (release_all[outcome_entry]
                        || (release_primary[outcome_entry] && !outcome_victim)) begin
             slot_state[slot] <= SLOT_READY;
@@ -153,6 +170,8 @@ module dtc_held_reads
           slot_state[slot] <= SLOT_REPLAY;
         end else if (wake[slot]) begin
           slot_state[slot] <= SLOT_READY;
+        end else if (begin_reached[slot]) begin
+          slot_state[slot] <= SLOT_HELD;
         end
       end
     end
@@ -160,9 +179,23 @@ module dtc_held_reads
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (outcome_valid && outcome_held && (outcome_slot == SLOT_W'(slot))) begin
+      if (begin_reached[slot]) begin
+        slot_entry[slot]  <= begin_entry;
+        slot_victim[slot] <= 1'b0;
+      end else if (outcome_valid && outcome_held && (outcome_slot == SLOT_W'(slot))) begin
         slot_entry[slot]  <= outcome_entry;
         slot_victim[slot] <= outcome_victim;
+      end
+    end
+  end
+
+  // Begin takes left before a parked read's begin
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (newly_parked[slot]) begin
+        slot_count[slot] <= outcome_park_count - PARK_W'(begin_bind);
+      end else if (begin_bind && (slot_state[slot] == SLOT_BEGIN)) begin
+        slot_count[slot] <= slot_count[slot] - 1'b1;
       end
     end
   end
@@ -294,6 +327,12 @@ module dtc_held_reads
         else $error("new read outcome on an unreserved slot");
       assert (!(outcome_valid && outcome_replay && (slot_state[outcome_slot] != SLOT_REPLAY)))
         else $error("replay outcome on a slot not in replay");
+      assert (!(outcome_valid && outcome_park && (outcome_replay || !outcome_held)))
+        else $error("parked read outcome not held");
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        assert (!((slot_state[slot] == SLOT_BEGIN) && (slot_count[slot] == '0)))
+          else $error("held-read slot %0d parked past its begin", slot);
+      end
     end
   end
 

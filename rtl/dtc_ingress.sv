@@ -34,6 +34,7 @@ module dtc_ingress
   output logic [KEY_W-1:0]    lookup_key,
   output logic [TAG_W-1:0]    lookup_tag,
   output logic [RSEQ_W-1:0]   lookup_rseq,
+  output logic [AHEAD_W-1:0]  lookup_ahead,
 
   // Remap begin to the router
   output logic                begin_send,
@@ -153,7 +154,6 @@ module dtc_ingress
   logic                rd_leave;
   logic                rd_head_free;
   logic [SEQ_W-1:0]    rd_older_writes;
-  logic                rd_line_held;
   logic                rd_pass_room;
 
   assign rd_in_entry.addr = tl_rd_addr;
@@ -203,7 +203,7 @@ module dtc_ingress
   assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
   assign lookup_tag   = rd_head.tag;
   assign lookup_rseq  = rd_head.rseq;
-  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & !rd_line_held & rd_pass_room;
+  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & rd_pass_room;
   assign lookup_send  = rd_leave;
 
   // ==========================================================================
@@ -281,41 +281,86 @@ module dtc_ingress
   assign rd_pass_room = !wr_head_valid | (wr_older_reads[RSEQ_W-1 -: 2] != 2'b10);
 
   // ==========================================================================
-  // Reads held by an older write of their line
+  // Reads behind an older write of their line
   // ==========================================================================
-  // A read leaves once no write of its line accepted before it waits in the
-  // write queue. The compare is made a cycle early on the read that the head
-  // register will hold, and registered. Writes accepted in that cycle are
-  // younger than every queued read, so they are left out.
-  function automatic logic older_write_of_line(input read_entry_t read,
-                                               input logic wr_head_held,
-                                               input write_entry_t wr_head_entry,
-                                               input logic [WR_FIFO-1:0] fifo_held,
-                                               input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
-    write_entry_t  write;
-    logic [SEQ_W-1:0] distance;
-    older_write_of_line = 1'b0;
-    for (int place = 0; place <= WR_FIFO; place++) begin
-      write    = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
-      distance = read.wseq - write.seq;
-      older_write_of_line = older_write_of_line
-                          || (((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
-                              && (write.addr == read.addr) && (distance != '0) && !distance[SEQ_W-1]);
+  // A read does not wait here for an older write of its line. It leaves with
+  // the count of its slice's begins that are still in the write queue, up to
+  // that line's youngest older write, and the slice holds it until as many
+  // begins that arrive after it have allocated. The places are compared a
+  // cycle early on the read that the head register will hold, and registered.
+  // Writes accepted in that cycle are younger than every queued read, so they
+  // are left out. A head that leaves in that cycle reaches the slice first, so
+  // it is dropped from the count.
+  localparam int WR_PLACES = WR_FIFO + 1;
+
+  function automatic logic [WR_PLACES-1:0] ahead_places(input read_entry_t read,
+                                                        input logic wr_head_held,
+                                                        input write_entry_t wr_head_entry,
+                                                        input logic [WR_FIFO-1:0] fifo_held,
+                                                        input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
+    write_entry_t           write;
+    logic [SEQ_W-1:0]       distance [WR_PLACES];
+    logic [WR_PLACES-1:0]   older;
+    logic [WR_PLACES-1:0]   line;
+    logic [WR_PLACES-1:0]   slice;
+    logic [WR_PLACES:1]     line_back;
+    logic [WR_PLACES:1]     line_within;
+    logic                   any_line;
+    for (int place = 0; place < WR_PLACES; place++) begin
+      write           = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
+      distance[place] = read.wseq - write.seq;
+      older[place]    = ((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
+                      && (distance[place] != '0) && (distance[place] <= SEQ_W'(WR_PLACES));
+      line[place]     = older[place] && (write.addr == read.addr);
+      slice[place]    = older[place] && (write.addr[SLICE_W-1:0] == read.addr[SLICE_W-1:0]);
+    end
+
+    // Older writes of the line by their distance in writes, 1 the youngest
+    line_back = '0;
+    for (int place = 0; place < WR_PLACES; place++) begin
+      for (int back = 1; back <= WR_PLACES; back++) begin
+        line_back[back] = line_back[back] || (line[place] && (distance[place] == SEQ_W'(back)));
+      end
+    end
+    any_line = 1'b0;
+    for (int back = 1; back <= WR_PLACES; back++) begin
+      any_line          = any_line || line_back[back];
+      line_within[back] = any_line;
+    end
+
+    // Writes of the slice no younger than the line's youngest older write
+    for (int place = 0; place < WR_PLACES; place++) begin
+      ahead_places[place] = 1'b0;
+      for (int back = 1; back <= WR_PLACES; back++) begin
+        ahead_places[place] = ahead_places[place]
+                            || (slice[place] && (distance[place] == SEQ_W'(back)) && line_within[back]);
+      end
     end
   endfunction
 
-  logic                held_if_stay;
-  logic                held_if_load;
+  logic [WR_PLACES-1:0] ahead_if_stay;
+  logic [WR_PLACES-1:0] ahead_if_load;
+  logic [WR_PLACES-1:0] rd_ahead;
+  logic                 rd_ahead_left;
 
-  assign held_if_stay = older_write_of_line(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
-  assign held_if_load = older_write_of_line(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
-                                            wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_if_stay = ahead_places(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_if_load = ahead_places(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
+                                      wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_line_held <= 1'b0;
+      rd_ahead      <= '0;
+      rd_ahead_left <= 1'b0;
     end else begin
-      rd_line_held <= rd_head_free ? held_if_load : held_if_stay;
+      rd_ahead      <= rd_head_free ? ahead_if_load : ahead_if_stay;
+      rd_ahead_left <= wr_leave;
+    end
+  end
+
+  always_comb begin
+    lookup_ahead = '0;
+    for (int place = 0; place < WR_PLACES; place++) begin
+      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place] && !((place == 0) && rd_ahead_left));
     end
   end
 
@@ -585,7 +630,8 @@ module dtc_ingress
       // The slices record a read and a begin that arrive together read first
       assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)))
         else $error("remap begin sent beside a younger read of its line");
-      assert (!(lookup_send & held_if_stay)) else $error("read left before an older write of its line");
+      assert (!(lookup_send & (lookup_ahead != AHEAD_W'($countones(ahead_if_stay)))))
+        else $error("read left with %0d begins ahead, not the %0d of its line's older writes", lookup_ahead, $countones(ahead_if_stay));
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
       assert (!wr_head_valid | ((wr_older_reads + RSEQ_W'(66)) <= RSEQ_W'(RD_FIFO + 1 + 66)))
         else $error("write head %0d reads from the read queue", wr_older_reads);

@@ -19,6 +19,7 @@ module dtc_mshr
   input  logic [KEY_W-1:0]          read_key,
   input  logic [TAG_W-1:0]          read_tag,
   input  logic [RSEQ_W-1:0]         read_rseq,
+  input  logic [PARK_W-1:0]         read_wait_begins,
   output logic                      read_take,
 
   // Replayed reads
@@ -46,6 +47,10 @@ module dtc_mshr
   output logic [KEY_W-1:0]          outcome_key,
   output logic [TAG_W-1:0]          outcome_tag,
   output logic [RSEQ_W-1:0]         outcome_rseq,
+  output logic                      outcome_park,
+  output logic [PARK_W-1:0]         outcome_park_count,
+  output logic                      begin_bind,
+  output logic [$clog2(ENTRIES)-1:0] begin_entry,
   output logic [ENTRIES-1:0]        release_primary,
   output logic [ENTRIES-1:0]        release_all,
 
@@ -294,9 +299,9 @@ module dtc_mshr
   logic [KEY_W-1:0]     b_key;
   logic                 b_go;
 
-  // A new read goes in its turn, or together with the begin ahead of it, so
-  // it never passes an older begin of its line (read_turn covers the reads
-  // that the slice ingress lets pass begins of other lines)
+  // A new read goes in its turn, or together with the begin ahead of it.
+  // read_turn also covers the reads that the slice ingress lets pass waiting
+  // begins, and a read that passes a begin of its line is parked (r_park).
   logic                 read_candidate;
 
   assign read_candidate = read_turn || read_next;
@@ -397,6 +402,8 @@ module dtc_mshr
   logic [KEY_W-1:0]     m_key;
   logic [TAG_W-1:0]     m_tag;
   logic [RSEQ_W-1:0]    m_rseq;
+  logic                 m_park;
+  logic [PARK_W-1:0]    m_park_count;
 
   // A read whose target released in its arrival cycle is not held. The
   // target's line was final in the LP by then, so the read's own macro read
@@ -407,7 +414,7 @@ module dtc_mshr
 
   assign m_released = release_all_q[m_hold_entry]
                     || (release_primary_q[m_hold_entry] && !m_hold_victim);
-  assign m_waits    = m_held && !m_released;
+  assign m_waits    = (m_held && !m_released) || m_park;
 
   // A read that misses in the macro stage owns its line from the next edge
   logic                 m_allocates;
@@ -443,6 +450,14 @@ module dtc_mshr
   assign r_match_vector    = first_one(r_match_pick);
   assign same_cycle_r      = ba_go && !r_replay && (begin_key == r_key);
   assign r_hold            = (|match_r) || follow_r || same_cycle_r;
+
+  // A new read behind an older begin of its line that has not allocated is
+  // parked until that begin allocates. When the begin named is the one that
+  // allocates in this cycle, the read waits on its entry as above instead.
+  logic                 r_park;
+
+  assign r_park            = !r_replay && (read_wait_begins != '0)
+                           && !(ba_go && (read_wait_begins == PARK_W'(1)));
   assign r_target          = same_cycle_r ? low_free : ((|match_r) ? encode(r_match_vector) : m_entry);
   assign r_target_victim   = !same_cycle_r && (|(victim_match_r & r_match_vector));
 
@@ -501,7 +516,7 @@ module dtc_mshr
   assign b_go        = ba_go || rs_go;
   assign steal       = (ax_fire && ax_conflict) || (rs_go && rs_conflict);
 
-  // A new read waits for every older remap begin of its line
+  // A new read waits for its turn in arrival order
   assign order_block = read_valid && !read_turn && !(read_next && ba_go);
 
   assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));
@@ -548,6 +563,23 @@ module dtc_mshr
     m_key         <= r_key;
     m_tag         <= r_tag;
     m_rseq        <= r_rseq;
+    m_park        <= r_park;
+    m_park_count  <= read_wait_begins;
+  end
+
+  // Begin allocations, a cycle late, for the reads parked on them
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      begin_bind <= 1'b0;
+    end else begin
+      begin_bind <= ba_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ba_go) begin
+      begin_entry <= low_free;
+    end
   end
 
   assign lp_read_respond = m_valid && !m_waits;
@@ -564,6 +596,8 @@ module dtc_mshr
   assign outcome_key      = m_key;
   assign outcome_tag      = m_tag;
   assign outcome_rseq     = m_rseq;
+  assign outcome_park     = m_park;
+  assign outcome_park_count = m_park_count;
 
   // ==========================================================================
   // Macro stage: auxiliary lane
@@ -1340,6 +1374,9 @@ module dtc_mshr
       // A replay follows every older remap of its line and precedes the start of every younger one
       assert (!(r_go && r_replay && (|(e_valid & ~e_waiting & key_match_r & remap_vector))))
         else $error("replayed read met a started remap of its line");
+
+      assert (!(r_go && !r_replay && ba_go && (read_wait_begins == PARK_W'(1)) && (begin_key != r_key)))
+        else $error("read named a begin of another line as its last");
 
       assert (!(ba_go && r_go && (low_free == high_free)))
         else $error("begin and read given one entry");

@@ -40,6 +40,11 @@ package dtc_pkg;
   localparam int SLICE_W = 3;
   localparam int WALK_ID_W = 8;
 
+  // Begins that a read may leave the top ahead of, up to its line's write,
+  // and the begin takes that a read parked in a slice waits for
+  localparam int AHEAD_W = 3;
+  localparam int PARK_W  = 5;
+
   // Slice request queue depths (credits held by the top)
   localparam int LOOKUP_CREDITS   = 8;
   localparam int BEGIN_CREDITS    = 8;

@@ -16,6 +16,7 @@ module dtc_router
   input  logic [KEY_W-1:0]    lookup_key,
   input  logic [TAG_W-1:0]    lookup_tag,
   input  logic [RSEQ_W-1:0]   lookup_rseq,
+  input  logic [AHEAD_W-1:0]  lookup_ahead,
   output logic [SLICES-1:0]   lookup_ok,
 
   input  logic                begin_send,
@@ -77,6 +78,7 @@ module dtc_router
   output logic [KEY_W-1:0]    rq_lookup_key      [SLICES],
   output logic [TAG_W-1:0]    rq_lookup_tag      [SLICES],
   output logic [RSEQ_W-1:0]   rq_lookup_rseq     [SLICES],
+  output logic [AHEAD_W-1:0]  rq_lookup_ahead    [SLICES],
   input  logic                rs_lookup_credit   [SLICES],
   output logic                rq_begin_valid     [SLICES],
   output logic [KEY_W-1:0]    rq_begin_key       [SLICES],
@@ -175,6 +177,7 @@ module dtc_router
   logic [KEY_W-1:0]   lookup_key_tap   [COLUMNS];
   logic [TAG_W-1:0]   lookup_tag_tap   [COLUMNS];
   logic [RSEQ_W-1:0]  lookup_rseq_tap  [COLUMNS];
+  logic [AHEAD_W-1:0] lookup_ahead_tap [COLUMNS];
   logic [KEY_W-1:0]   begin_key_tap    [COLUMNS];
   logic [TAG_W-1:0]   begin_tag_tap    [COLUMNS];
   logic [SEQ_W-1:0]   begin_seq_tap    [COLUMNS];
@@ -303,6 +306,7 @@ module dtc_router
       lookup_key_tap[c]     <= lookup_key;
       lookup_tag_tap[c]     <= lookup_tag;
       lookup_rseq_tap[c]    <= lookup_rseq;
+      lookup_ahead_tap[c]   <= lookup_ahead;
       begin_key_tap[c]      <= begin_key;
       begin_tag_tap[c]      <= begin_tag;
       begin_seq_tap[c]      <= begin_seq;
@@ -329,6 +333,7 @@ module dtc_router
     assign rq_lookup_key[s]     = lookup_key_tap[s % COLUMNS];
     assign rq_lookup_tag[s]     = lookup_tag_tap[s % COLUMNS];
     assign rq_lookup_rseq[s]    = lookup_rseq_tap[s % COLUMNS];
+    assign rq_lookup_ahead[s]   = lookup_ahead_tap[s % COLUMNS];
     assign rq_begin_key[s]      = begin_key_tap[s % COLUMNS];
     assign rq_begin_tag[s]      = begin_tag_tap[s % COLUMNS];
     assign rq_begin_seq[s]      = begin_seq_tap[s % COLUMNS];

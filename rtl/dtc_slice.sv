@@ -19,6 +19,7 @@ module dtc_slice
   input  logic [KEY_W-1:0]    rq_lookup_key,
   input  logic [TAG_W-1:0]    rq_lookup_tag,
   input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
+  input  logic [AHEAD_W-1:0]  rq_lookup_ahead,
   output logic                rs_lookup_credit,
 
   // Remap begin
@@ -148,6 +149,7 @@ module dtc_slice
   logic [KEY_W-1:0]     read_key;
   logic [TAG_W-1:0]     read_tag;
   logic [RSEQ_W-1:0]    read_rseq;
+  logic [PARK_W-1:0]    read_wait_begins;
   logic                 read_turn;
   logic                 read_next;
   logic                 read_take;
@@ -192,6 +194,7 @@ module dtc_slice
     .rq_lookup_key      (rq_lookup_key),
     .rq_lookup_tag      (rq_lookup_tag),
     .rq_lookup_rseq     (rq_lookup_rseq),
+    .rq_lookup_ahead    (rq_lookup_ahead),
     .rs_lookup_credit   (rs_lookup_credit),
     .rq_begin_valid     (rq_begin_valid),
     .rq_begin_key       (rq_begin_key),
@@ -231,6 +234,7 @@ module dtc_slice
     .read_key           (read_key),
     .read_tag           (read_tag),
     .read_rseq          (read_rseq),
+    .read_wait_begins   (read_wait_begins),
     .read_take          (read_take),
     .begin_turn         (begin_turn),
     .begin_key          (begin_key),
@@ -292,6 +296,10 @@ module dtc_slice
   logic [KEY_W-1:0]         outcome_key;
   logic [TAG_W-1:0]         outcome_tag;
   logic [RSEQ_W-1:0]        outcome_rseq;
+  logic                     outcome_park;
+  logic [PARK_W-1:0]        outcome_park_count;
+  logic                     begin_bind;
+  logic [$clog2(MSHR_ENTRIES)-1:0] begin_entry;
   logic [MSHR_ENTRIES-1:0]  release_primary;
   logic [MSHR_ENTRIES-1:0]  release_all;
   logic                     replay_valid;
@@ -324,6 +332,10 @@ module dtc_slice
     .outcome_key      (outcome_key),
     .outcome_tag      (outcome_tag),
     .outcome_rseq     (outcome_rseq),
+    .outcome_park     (outcome_park),
+    .outcome_park_count (outcome_park_count),
+    .begin_bind       (begin_bind),
+    .begin_entry      (begin_entry),
     .release_primary  (release_primary),
     .release_all      (release_all),
     .replay_valid     (replay_valid),
@@ -413,6 +425,7 @@ module dtc_slice
     .read_key          (read_key),
     .read_tag          (read_tag),
     .read_rseq         (read_rseq),
+    .read_wait_begins  (read_wait_begins),
     .read_take         (read_take),
     .replay_valid      (replay_valid),
     .replay_urgent     (replay_urgent),
@@ -436,6 +449,10 @@ module dtc_slice
     .outcome_key       (outcome_key),
     .outcome_tag       (outcome_tag),
     .outcome_rseq      (outcome_rseq),
+    .outcome_park      (outcome_park),
+    .outcome_park_count (outcome_park_count),
+    .begin_bind        (begin_bind),
+    .begin_entry       (begin_entry),
     .release_primary   (release_primary),
     .release_all       (release_all),
     .begin_turn        (begin_turn),

@@ -13,6 +13,7 @@ module dtc_slice_ingress
   input  logic [KEY_W-1:0]    rq_lookup_key,
   input  logic [TAG_W-1:0]    rq_lookup_tag,
   input  logic [RSEQ_W-1:0]   rq_lookup_rseq,
+  input  logic [AHEAD_W-1:0]  rq_lookup_ahead,
   output logic                rs_lookup_credit,
   input  logic                rq_begin_valid,
   input  logic [KEY_W-1:0]    rq_begin_key,
@@ -54,6 +55,7 @@ module dtc_slice_ingress
   output logic [KEY_W-1:0]    read_key,
   output logic [TAG_W-1:0]    read_tag,
   output logic [RSEQ_W-1:0]   read_rseq,
+  output logic [PARK_W-1:0]   read_wait_begins,
   input  logic                read_take,
 
   // Remap begins
@@ -99,7 +101,7 @@ module dtc_slice_ingress
   output logic                invalidate_start
 );
 
-  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W;
+  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + AHEAD_W;
   localparam int BEGIN_W    = KEY_W + TAG_W + SEQ_W;
   localparam int COMPLETE_W = SEQ_W + PTR_W + 1;
   localparam int FPLOOKUP_W = SET_W + PFP_W + SEQ_W;
@@ -120,8 +122,10 @@ module dtc_slice_ingress
   logic begin_backlog;
   logic begin_valid;
   logic [LOOKUP_W-1:0]                     lookup_load;
+  logic [AHEAD_W-1:0]                      read_ahead;
   logic [BEGIN_CREDITS:0]                  begin_held;
   logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0]    begin_held_data;
+  logic [(BEGIN_CREDITS+1)*$clog2(BEGIN_CREDITS+1)-1:0] begin_held_order;
 
   // Read lookups
   dtc_req_queue #(
@@ -132,16 +136,17 @@ module dtc_slice_ingress
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (rq_lookup_valid),
-    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq}),
+    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, rq_lookup_ahead}),
     .take        (read_take),
     .stage_valid (read_valid),
     .stage_fresh (read_fresh),
-    .stage_data  ({read_key, read_tag, read_rseq}),
+    .stage_data  ({read_key, read_tag, read_rseq, read_ahead}),
     .backlog     (lookup_backlog),
     .pending     (lookup_pending),
     .credit      (rs_lookup_credit),
     .held        (),
     .held_data   (),
+    .held_order  (),
     .load_data   (lookup_load)
   );
 
@@ -164,6 +169,7 @@ module dtc_slice_ingress
     .credit      (rs_begin_credit),
     .held        (begin_held),
     .held_data   (begin_held_data),
+    .held_order  (begin_held_order),
     .load_data   ()
   );
 
@@ -186,6 +192,7 @@ module dtc_slice_ingress
     .credit      (rs_complete_credit),
     .held        (),
     .held_data   (),
+    .held_order  (),
     .load_data   ()
   );
 
@@ -208,6 +215,7 @@ module dtc_slice_ingress
     .credit      (rs_fplookup_credit),
     .held        (),
     .held_data   (),
+    .held_order  (),
     .load_data   ()
   );
 
@@ -230,6 +238,7 @@ module dtc_slice_ingress
     .credit      (rs_fpinsert_credit),
     .held        (),
     .held_data   (),
+    .held_order  (),
     .load_data   ()
   );
 
@@ -238,8 +247,9 @@ module dtc_slice_ingress
   // ==========================================================================
   // One kind bit per request waiting in either queue, oldest at position 0
   // (1 = remap begin). A read and a begin that arrive together are recorded
-  // read first, because the top never sends a read beside an older begin of
-  // its line. A begin and the read after it may leave together.
+  // read first. When that begin is of an older write of the read's line, the
+  // top has counted it in the read's begins ahead. A begin and the read after
+  // it may leave together.
   localparam int ORDER_DEPTH = LOOKUP_CREDITS + BEGIN_CREDITS;
   localparam int ORDER_W     = $clog2(ORDER_DEPTH + 1);
   localparam int PASS_LIMIT  = 32;
@@ -297,36 +307,56 @@ module dtc_slice_ingress
   // ==========================================================================
   // Reads that pass waiting begins
   // ==========================================================================
-  // The oldest read may issue ahead of the begins before it when none of the
-  // begins waiting here is of its line. The compare is made a cycle early on
-  // the read that the arrival register will hold. Begins that arrive in that
-  // cycle are younger than every waiting read, so they are left out.
-  function automatic logic begin_of_line(input logic [KEY_W-1:0] key,
-                                         input logic [BEGIN_CREDITS:0] held,
-                                         input logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0] held_data);
-    begin_of_line = 1'b0;
+  // The oldest read may issue ahead of the begins before it. When one of them
+  // is of its line, or the top sent it ahead of a begin of its line, the read
+  // is parked in a held-read slot until the begin of its line's youngest
+  // older write has allocated, and waits on that entry. read_wait_begins
+  // gives the begin takes, this cycle's included, until that begin's take.
+  //
+  // The begins of the read's line are compared a cycle early on the read
+  // that the arrival register will hold, and kept by their place in the begin
+  // queue's order, which closes up behind a begin taken in that cycle. Begins
+  // that arrive in that cycle are younger than every waiting read, so they are
+  // left out. A begin is older than the oldest read where the arrival order
+  // leads with begins up to its place.
+  localparam int BORDER_W = $clog2(BEGIN_CREDITS + 1);
+
+  function automatic logic [BEGIN_CREDITS:0] begins_of_line(input logic [KEY_W-1:0] key,
+                                                            input logic [BEGIN_CREDITS:0] held,
+                                                            input logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0] held_data,
+                                                            input logic [(BEGIN_CREDITS+1)*BORDER_W-1:0] held_order);
+    begins_of_line = '0;
     for (int place = 0; place <= BEGIN_CREDITS; place++) begin
-      begin_of_line = begin_of_line
-                    || (held[place] && (held_data[place*BEGIN_W + TAG_W + SEQ_W +: KEY_W] == key));
+      for (int order = 0; order <= BEGIN_CREDITS; order++) begin
+        begins_of_line[order] = begins_of_line[order]
+                              || (held[place] && (held_order[place*BORDER_W +: BORDER_W] == BORDER_W'(order))
+                                  && (held_data[place*BEGIN_W + TAG_W + SEQ_W +: KEY_W] == key));
+      end
     end
   endfunction
 
-  logic                   read_clear;
-  logic                   clear_if_stay;
-  logic                   clear_if_load;
+  logic [BEGIN_CREDITS:0] line_if_stay;
+  logic [BEGIN_CREDITS:0] line_if_load;
+  logic [BEGIN_CREDITS:0] line_next;
+  logic [BEGIN_CREDITS:0] line_places;
+  logic [BEGIN_CREDITS:0] line_older;
+  logic [PARK_W-1:0]      lead_begins;
+  logic [PARK_W-1:0]      line_begins;
   logic [PASS_W-1:0]      pass_count;
 
-  assign clear_if_stay = !begin_of_line(read_key, begin_held, begin_held_data);
-  assign clear_if_load = !begin_of_line(lookup_load[LOOKUP_W-1 -: KEY_W], begin_held, begin_held_data);
+  assign line_if_stay = begins_of_line(read_key, begin_held, begin_held_data, begin_held_order);
+  assign line_if_load = begins_of_line(lookup_load[LOOKUP_W-1 -: KEY_W], begin_held, begin_held_data,
+                                       begin_held_order);
+  assign line_next    = (!read_valid || read_take) ? line_if_load : line_if_stay;
 
   // A begin lets at most PASS_LIMIT reads pass it, so read misses of other
   // lines cannot keep two entries from coming free for it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_clear <= 1'b0;
-      pass_count <= '0;
+      line_places <= '0;
+      pass_count  <= '0;
     end else begin
-      read_clear <= (!read_valid || read_take) ? clear_if_load : clear_if_stay;
+      line_places <= begin_take ? (line_next >> 1) : line_next;
       if (begin_take) begin
         pass_count <= '0;
       end else if (read_take && order_kind[0]) begin
@@ -335,7 +365,21 @@ module dtc_slice_ingress
     end
   end
 
-  assign read_passes = read_valid && read_clear && (pass_count < PASS_W'(PASS_LIMIT));
+  // Begins older than the read, and the youngest of them of its line
+  assign line_older = line_places & order_lead[BEGIN_CREDITS:0];
+
+  always_comb begin
+    lead_begins = '0;
+    line_begins = '0;
+    for (int place = 0; place <= BEGIN_CREDITS; place++) begin
+      if (order_lead[place]) lead_begins = PARK_W'(place + 1);
+      if (line_older[place]) line_begins = PARK_W'(place + 1);
+    end
+  end
+
+  assign read_wait_begins = (read_ahead != '0) ? (lead_begins + PARK_W'(read_ahead)) : line_begins;
+
+  assign read_passes = read_valid && (pass_count < PASS_W'(PASS_LIMIT));
   assign read_turn   = order_valid && (!order_kind[0] || read_passes);
   assign begin_turn  = order_valid && order_kind[0];
   assign read_next   = order_pair && order_kind[0] && !order_kind[1];

@@ -123,6 +123,7 @@ module dtc_top
   logic [KEY_W-1:0]      rq_lookup_key        [SLICES];
   logic [TAG_W-1:0]      rq_lookup_tag        [SLICES];
   logic [RSEQ_W-1:0]     rq_lookup_rseq       [SLICES];
+  logic [AHEAD_W-1:0]    rq_lookup_ahead      [SLICES];
   logic                  rs_lookup_credit     [SLICES];
   logic                  rq_begin_valid       [SLICES];
   logic [KEY_W-1:0]      rq_begin_key         [SLICES];
@@ -208,6 +209,7 @@ module dtc_top
   logic [KEY_W-1:0]    lookup_key;
   logic [TAG_W-1:0]    lookup_tag;
   logic [RSEQ_W-1:0]   lookup_rseq;
+  logic [AHEAD_W-1:0]  lookup_ahead;
   logic                begin_send;
   logic [SLICE_W-1:0]  begin_slice;
   logic [KEY_W-1:0]    begin_key;
@@ -347,6 +349,7 @@ module dtc_top
     .lookup_key        (lookup_key),
     .lookup_tag        (lookup_tag),
     .lookup_rseq       (lookup_rseq),
+    .lookup_ahead      (lookup_ahead),
     .begin_send        (begin_send),
     .begin_slice       (begin_slice),
     .begin_key         (begin_key),
@@ -388,6 +391,7 @@ module dtc_top
     .lookup_key          (lookup_key),
     .lookup_tag          (lookup_tag),
     .lookup_rseq         (lookup_rseq),
+    .lookup_ahead        (lookup_ahead),
     .lookup_ok           (lookup_ok),
     .begin_send          (begin_send),
     .begin_slice         (begin_slice),
@@ -436,6 +440,7 @@ module dtc_top
     .rq_lookup_key       (rq_lookup_key),
     .rq_lookup_tag       (rq_lookup_tag),
     .rq_lookup_rseq      (rq_lookup_rseq),
+    .rq_lookup_ahead     (rq_lookup_ahead),
     .rs_lookup_credit    (rs_lookup_credit),
     .rq_begin_valid      (rq_begin_valid),
     .rq_begin_key        (rq_begin_key),
@@ -752,6 +757,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[0]),
     .rq_lookup_tag        (rq_lookup_tag[0]),
     .rq_lookup_rseq       (rq_lookup_rseq[0]),
+    .rq_lookup_ahead      (rq_lookup_ahead[0]),
     .rs_lookup_credit     (rs_lookup_credit[0]),
     .rq_begin_valid       (rq_begin_valid[0]),
     .rq_begin_key         (rq_begin_key[0]),
@@ -829,6 +835,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[1]),
     .rq_lookup_tag        (rq_lookup_tag[1]),
     .rq_lookup_rseq       (rq_lookup_rseq[1]),
+    .rq_lookup_ahead      (rq_lookup_ahead[1]),
     .rs_lookup_credit     (rs_lookup_credit[1]),
     .rq_begin_valid       (rq_begin_valid[1]),
     .rq_begin_key         (rq_begin_key[1]),
@@ -906,6 +913,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[2]),
     .rq_lookup_tag        (rq_lookup_tag[2]),
     .rq_lookup_rseq       (rq_lookup_rseq[2]),
+    .rq_lookup_ahead      (rq_lookup_ahead[2]),
     .rs_lookup_credit     (rs_lookup_credit[2]),
     .rq_begin_valid       (rq_begin_valid[2]),
     .rq_begin_key         (rq_begin_key[2]),
@@ -983,6 +991,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[3]),
     .rq_lookup_tag        (rq_lookup_tag[3]),
     .rq_lookup_rseq       (rq_lookup_rseq[3]),
+    .rq_lookup_ahead      (rq_lookup_ahead[3]),
     .rs_lookup_credit     (rs_lookup_credit[3]),
     .rq_begin_valid       (rq_begin_valid[3]),
     .rq_begin_key         (rq_begin_key[3]),
@@ -1060,6 +1069,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[4]),
     .rq_lookup_tag        (rq_lookup_tag[4]),
     .rq_lookup_rseq       (rq_lookup_rseq[4]),
+    .rq_lookup_ahead      (rq_lookup_ahead[4]),
     .rs_lookup_credit     (rs_lookup_credit[4]),
     .rq_begin_valid       (rq_begin_valid[4]),
     .rq_begin_key         (rq_begin_key[4]),
@@ -1137,6 +1147,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[5]),
     .rq_lookup_tag        (rq_lookup_tag[5]),
     .rq_lookup_rseq       (rq_lookup_rseq[5]),
+    .rq_lookup_ahead      (rq_lookup_ahead[5]),
     .rs_lookup_credit     (rs_lookup_credit[5]),
     .rq_begin_valid       (rq_begin_valid[5]),
     .rq_begin_key         (rq_begin_key[5]),
@@ -1214,6 +1225,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[6]),
     .rq_lookup_tag        (rq_lookup_tag[6]),
     .rq_lookup_rseq       (rq_lookup_rseq[6]),
+    .rq_lookup_ahead      (rq_lookup_ahead[6]),
     .rs_lookup_credit     (rs_lookup_credit[6]),
     .rq_begin_valid       (rq_begin_valid[6]),
     .rq_begin_key         (rq_begin_key[6]),
@@ -1291,6 +1303,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[7]),
     .rq_lookup_tag        (rq_lookup_tag[7]),
     .rq_lookup_rseq       (rq_lookup_rseq[7]),
+    .rq_lookup_ahead      (rq_lookup_ahead[7]),
     .rs_lookup_credit     (rs_lookup_credit[7]),
     .rq_begin_valid       (rq_begin_valid[7]),
     .rq_begin_key         (rq_begin_key[7]),
