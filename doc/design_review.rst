@@ -177,15 +177,16 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | walks the table, gets the stale    |          |                                        |                          |            |
 |        | pointer and installs it.           |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress only once no | test=ordering, case      | covered    |
-|        | use, a write's remap-begin waits   |          | earlier write of its line waits in the | SR-4, at 8, 16 and 20    |            |
-|        | for an entry while a later read of |          | write queue. In the slice a read       | entries, protocol models |            |
-|        | the same line, on its own channel, |          | issues in its arrival turn, or ahead   |                          |            |
-|        | hits and leaves with the old       |          | of it when no begin of its line waits  |                          |            |
-|        | pointer. The same happens when the |          | in the begin queue, so after every     |                          |            |
-|        | begin credits run out at the       |          | older remap-begin of its line has      |                          |            |
-|        | ingress.                           |          | allocated. No write numbers are        |                          |            |
-|        |                                    |          | compared in the slice.                 |                          |            |
+| SR-4   | With every entry of a slice in     | serious  | A read leaves the ingress in its turn  | test=ordering, case      | covered    |
+|        | use, a write's remap-begin waits   |          | with the count of its slice's writes   | SR-4, at 8, 16 and 20    |            |
+|        | for an entry while a later read of |          | still in the write queue up to its     | entries; test=latency,   |            |
+|        | the same line, on its own channel, |          | line's youngest older write. In the    | case SP-7 read of a      |            |
+|        | hits and leaves with the old       |          | slice a read that passes a begin of    | burst line; protocol     |            |
+|        | pointer. The same happens when the |          | its line, or comes with a count, is    | models                   |            |
+|        | begin credits run out at the       |          | parked in a held-read slot until that  |                          |            |
+|        | ingress.                           |          | write's begin has allocated, and then  |                          |            |
+|        |                                    |          | waits on its entry. No write numbers   |                          |            |
+|        |                                    |          | are compared in the slice.             |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SR-5   | The region takes two APB writes,   | serious  | ALLOC_BASE is a shadow, and the        | test=apb, case SR-5      | covered    |
 |        | and either order exposes live      |          | ALLOC_LIMIT write loads base, limit    |                          |            |
@@ -270,20 +271,26 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | pslverr and prdata 0 although the  |          |                                        |                          |            |
 |        | core is ready.                     |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes of other     | test=latency, case SP-7  | covered    |
-|        | write holds an entry of its LP     |          | lines at the top and waiting begins of | (16, 24 and 40 writes to |            |
-|        | slice for about 40 cycles, about 5 |          | other lines in the slice               | one slice), at 8, 16 and |            |
-|        | entries per slice on average. A    |          | (Kokshetau-DTC specification, sections | 20 entries;              |            |
-|        | burst of writes to one slice (15   |          | 3.8 and 4.3). A begin leaves two       | test=workload over seeds |            |
-|        | of about 55 writes in              |          | entries free, so reads issue every     | 1 to 40                  |            |
-|        | test=workload seed 27) fills its   |          | cycle beside a full entry file, and a  |                          |            |
-|        | 16 entries, a remap-begin waits    |          | begin that cannot allocate leaves the  |                          |            |
-|        | for two free ones, and the hits    |          | begin compare to the restart register, |                          |            |
-|        | behind it in arrival order wait    |          | so starts go on while the file is      |                          |            |
-|        | too (seed 2: 58 cycles, seed 27:   |          | full. The FP queue counts the reorder  |                          |            |
-|        | 14).                               |          | buffer's 32 writes from its own issue, |                          |            |
-|        |                                    |          | so a late FP result does not close     |                          |            |
-|        |                                    |          | tl_wr_ready.                           |                          |            |
+| SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes at the top   | test=latency, case SP-7  | covered    |
+|        | write holds an entry of its LP     |          | and waiting begins in the slice,       | (16, 24 and 40 writes to |            |
+|        | slice for about 40 cycles, about 5 |          | whatever their lines (Kokshetau-DTC    | one slice) and case SP-7 |            |
+|        | entries per slice on average. A    |          | specification, sections 3.8 and 4.3).  | read of a burst line (16 |            |
+|        | burst of writes to one slice (15   |          | A read behind a write of its line      | and 24 writes with a     |            |
+|        | of about 55 writes in              |          | leaves with the count of begins it     | read of the last line,   |            |
+|        | test=workload seed 27) fills its   |          | must wait for and is parked in a       | and 26 writes with seven |            |
+|        | 16 entries, a remap-begin waits    |          | held-read slot (section 4.5). A begin  | reads of their lines),   |            |
+|        | for two free ones, and the hits    |          | leaves two entries free, so reads      | at 8, 16 and 20 entries; |            |
+|        | behind it in arrival order wait    |          | issue every cycle beside a full entry  | test=workload over seeds |            |
+|        | too (seed 2: 58 cycles, seed 27:   |          | file, and a begin that cannot allocate | 1 to 40                  |            |
+|        | 14). On the RTL of commit 3b4f184  |          | leaves the begin compare to the        |                          |            |
+|        | a read of a burst line did the     |          | restart register, so starts go on      |                          |            |
+|        | same. It waited at the top's read  |          | while the file is full. The FP queue   |                          |            |
+|        | head while its write waited for a  |          | counts the reorder buffer's 32 writes  |                          |            |
+|        | begin credit, and in the slice's   |          | from its own issue, so a late FP       |                          |            |
+|        | arrival register while the begin   |          | result does not close tl_wr_ready.     |                          |            |
+|        | waited for entries, so the lookup  |          |                                        |                          |            |
+|        | credits ran out and hits of every  |          |                                        |                          |            |
+|        | slice took up to 45 cycles.        |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SP-8   | A held read needs a cycle of       | minor    | None. The skipped read acceptance of   | None                     | still open |
 |        | sch_rd, but the hits around it     |          | SP-3 makes the free cycles. The        |                          |            |

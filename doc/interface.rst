@@ -301,7 +301,7 @@ The allocator hands out pointers next, next+1 and so on from the region [ALLOC_B
 
 The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held.
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines and the allocator region holds enough pointers. The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held. A read held behind an older write of its line (O2) holds no other read, even while that write waits for an entry of its slice, so every other hit keeps a latency of 8 or 9, and tl_rd_ready falls for the held read only as O36 and O39 give.
 
 5 Pointer table and walks
 =========================
@@ -735,7 +735,8 @@ The top sends the requests in the following table to a slice.
 +------------------+----------------------------------------------+------------------------+
 | Channel          | Fields                                       | Credit                 |
 +==================+==============================================+========================+
-| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0]       | LOOKUP_CREDITS (8)     |
+| rq_lookup        | valid, key[36:0], tag[11:0], rseq[7:0],      | LOOKUP_CREDITS (8)     |
+|                  | ahead[2:0]                                   |                        |
 +------------------+----------------------------------------------+------------------------+
 | rq_begin         | valid, key[36:0], tag[11:0], seq[7:0]        | BEGIN_CREDITS (8)      |
 +------------------+----------------------------------------------+------------------------+
@@ -756,7 +757,7 @@ The top sends the requests in the following table to a slice.
 |                  |                                              | time until rs_done     |
 +------------------+----------------------------------------------+------------------------+
 
-rq_lookup carries the read's number (rseq), which returns with its translated read. The lookup and begin requests of one slice are sent in acceptance order, with the read first when both leave in one cycle. The slice keeps that order by itself and compares no write numbers with reads (Kokshetau-DTC specification, section 4.3). rq_complete is sent in seq order. rq_accepted reaches the slice 3 cycles after the sch_wr handshake of its write, and rq_compare of the same write always arrives later. rq_command FP_INVALIDATE is sent after every FP insert sent before the CMD write.
+rq_lookup carries the read's number (rseq), which returns with its translated read. A begin is never sent ahead of an older read of its slice, and a read and a begin that leave in one cycle are taken read first. A read may be sent ahead of begins of older writes of its slice. Its ahead field then gives how many of them come before and including the youngest of its own line, and is 0 when no begin of its line is still to come. The slice keeps the order of each line with that count and compares no write numbers with reads (Kokshetau-DTC specification, section 4.3). rq_complete is sent in seq order. rq_accepted reaches the slice 3 cycles after the sch_wr handshake of its write, and rq_compare of the same write always arrives later. rq_command FP_INVALIDATE is sent after every FP insert sent before the CMD write.
 
 9.3 Responses
 -------------

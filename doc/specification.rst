@@ -243,7 +243,7 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 3.8 Ingress order and read window
 ---------------------------------
 
-The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves once no write of its line accepted before it waits in the write queue, so it passes the waiting writes of other lines. The compare of the read's line address and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A read and an older write of its line therefore reach their slice in acceptance order, at least two cycles apart, and a write never reaches its slice ahead of an older read. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
+The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves in its turn whatever writes wait, so it passes the waiting writes of every line. It carries its begins ahead (rq_lookup_ahead): the writes of its slice in the write queue that were accepted before it, up to and including the youngest such write of its line, or 0 when no write of its line waits there. The compare of the read's line address, slice and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered. A head write that leaves in that cycle reaches the slice before the read, so it is not counted. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A write therefore never reaches its slice ahead of an older read, and a read reaches its slice ahead of an older write of its line only with that write counted in its begins ahead. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
 
 The FP queue issues a write only while fewer than 32 writes lie between its issue and their retirement from the reorder buffer, because a write takes its reorder entry when it leaves the FP queue (section 3.9).
 
@@ -392,21 +392,21 @@ When its own work is done, an entry with a dirty victim hands over to the victim
 
 Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A replay takes the read lane when no new read is present, or after it has waited 8 cycles.
 
-A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue and no older remap-begin that has not allocated (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
+A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue and its turn in the arrival order (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
 
 4.3 Arrival order and arrival compare
 -------------------------------------
 
-Reads and remap-begins reach the slice on separate channels. A read never arrives ahead of an older begin of its line, and a begin never arrives ahead of an older read (section 3.8). The slice ingress records their arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first, because the top never sends a read beside an older begin of its line, which the top's ingress asserts. The slice keeps the order by four rules.
+Reads and remap-begins reach the slice on separate channels. A begin never arrives ahead of an older read, and a read arrives ahead of the begins of older writes of its line only with their count in its begins ahead (section 3.8). The slice ingress records the arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first. When that begin belongs to an older write of the read's line, the top has counted it. The slice keeps the order by four rules.
 
 - A new read issues in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
-- A new read also issues ahead of its turn when no begin waiting in the begin queue is of its line. Its bit leaves the kind queue, and the begins ahead of it keep their order. The key compare with the nine places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered. Begins that arrive in that cycle are younger than every waiting read and are left out. A begin lets at most 32 reads pass it.
+- A new read also issues ahead of its turn, passing the begins ahead of it. Its bit leaves the kind queue, and the begins ahead of it keep their order. A begin lets at most 32 reads pass it. A read that passes a begin of its line, or that arrived with begins ahead, is parked (section 4.5). Its count is the number of begin allocations up to that of its line's youngest older write: the place of that begin in the begin queue's order, counting from 1, or every begin ahead of the read plus the top's count. The key compare with the nine places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered by each place's position in the queue's order, which closes up behind a begin that allocates in that cycle. Begins that arrive in that cycle are younger than every waiting read and are left out.
 - A new remap-begin allocates only in its arrival turn, so every older read has issued.
 - A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
-No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, a read never passes an older begin of its line, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1, SR-4 and SP-2).
+No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, a read never passes an older begin of its line, because it waits on that begin's entry, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1, SR-4 and SP-2).
 
-In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
+In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A parked read is not held by the compare but waits for its begin, which is younger than every entry of its line. When the same-cycle begin is the last one that it counts, the read is held on that begin's entry instead. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
 
 4.4 Remap begins, starts and chains
 -----------------------------------
@@ -422,7 +422,7 @@ A start whose LP read hits pins the way and takes the old pointer. A miss walks 
 4.5 Held reads and replays
 --------------------------
 
-Each of the 16 held-read slots is free, reserved for a new read in flight, held on an entry (on its key or its victim key), ready, or in replay. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
+Each of the 16 held-read slots is free, reserved for a new read in flight, parked on a begin, held on an entry (on its key or its victim key), ready, or in replay. A parked slot counts the slice's begin allocations down from the count of section 4.3, and one cycle after the allocation that ends its count it is held on the key of that begin's entry. Parked slots take their age from their macro stage like held ones. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
 
 No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the start rule of section 4.3, so no remap of the line of a pending replay can start.
 
@@ -452,7 +452,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read, and every remap-begin before the reads of its line accepted after it (section 3.8). Reads of other lines may pass a waiting write, at the top and in the slice. The slice keeps the order of each line by the rules of section 4.3. A read therefore never passes an older write to its line that has not allocated its entry (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes (SP-7).
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read. A read may reach its slice ahead of the begins of older writes of its line, and it then carries their count (section 3.8). Reads pass waiting writes at the top and waiting begins in the slice, whatever their lines. The slice keeps the order of each line by the rules of section 4.3: a read behind an older write of its line that has not allocated its entry is parked until it has, and then waits on that entry. A read therefore never passes an older write to its line (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes, and those reads hold no other read (SP-7).
 
 4.10 Freedom from deadlock
 --------------------------
@@ -461,7 +461,7 @@ Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
 - A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves two entries free for them.
-- A begin lets at most 32 reads of other lines pass it, so reads that miss cannot keep entries from coming free for it.
+- A begin lets at most 32 reads pass it, so reads that miss cannot keep entries from coming free for it. A parked read takes no entry, and the begin that it waits for allocates behind older begins only, never behind a read.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - No apply waits for replays (section 4.5).
@@ -517,7 +517,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that no read leaves the ingress before an older write of its line, that no begin is sent beside a younger read of its line, that reads and begins are taken only in their turn (section 4.3), that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that a read leaves the ingress with the count of its begins ahead that the write queue holds, that a read that counts only the begin allocating beside it is of that begin's line, that a parked slot never counts past its begin, that no begin is sent beside a younger read of its line, that reads and begins are taken only in their turn (section 4.3), that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------

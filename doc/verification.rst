@@ -314,6 +314,15 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | lines of slice 3, one per cycle. The     |                                          |                  |
 |                   | reads and writes share no line           |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7 read of a burst line: as case  | The read of the written line is held and | SP-7, SR-4,      |
+|                   | SP-7 with 16, then 24 writes, and the    | every other hit takes at most 9 cycles.  | SP-2, interface  |
+|                   | read accepted after the last write reads | tl_rd_ready falls only while the held    | specification,   |
+|                   | that write's line. A third round sends   | read is in flight behind 64 or more      | section 4.6, O2, |
+|                   | 24 writes and two more to burst lines    | later reads, for single cycles 12 or     | O36, O39         |
+|                   | and reads seven burst lines as their     | more apart, or behind 96. Every read     |                  |
+|                   | writes are accepted                      | returns its pointer as the reference     |                  |
+|                   |                                          | model gives it                           |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -574,7 +583,7 @@ make workload-rtl and make workload-netlist run the same set (WORKLOAD_SEEDS in 
 - INIT_DONE is read through the bridge, so its 200-cycle limit is checked only within 320 cycles of the release.
 - The stray walk responses of the bulk misses use entry 31 of each slice and assume MSHR_ENTRIES below 32. The held-walk case sends strays to entries 0 to 15 of slice 3 only, and it cannot see that the two walks are in the slice's walk buffer rather than in the slice's walk arbiter. A stray to an id that the walker has already recorded but not yet sent on walk_req would be taken by the design, so the case keeps the filler walks of slice 7 in front of them.
 - DR-03 asks for the first write's FP result to be stalled three cycles. The bench cannot stall it from the ports and loads the first write's FP slice with six writes instead.
-- DR-01 runs at 8, 16 and 20 entries. make bench-entries runs only test=dr01 at other counts, and the cases of RF-1 to RF-4 and SP-7 were run at 8 and 20 entries by hand, with the define DTC_MSHR_ENTRIES. The SR-4 and MC-1 cases fill the entry file with one slow miss per entry, so they are set up at any count, and test=ordering passes at 16 and 20 entries in the project's simulator. Below 13 entries its chain-wake case fails (the second write of the line does not complete within 300 cycles), because its ten slow remaps and the first write of the line need eleven entries for begins, and a begin leaves two free. On the RTL of release 1.4 the case failed at 8 and 10 entries, and the re-wait case was not reached at 8, 10 and 12. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
+- DR-01 runs at 8, 16 and 20 entries. make bench-entries runs only test=dr01 at other counts, and the cases of RF-1 to RF-4, SP-7 and SP-7 read of a burst line were run at 8 and 20 entries by hand, with the define DTC_MSHR_ENTRIES. The SR-4 and MC-1 cases fill the entry file with one slow miss per entry, so they are set up at any count, and test=ordering passes at 16 and 20 entries in the project's simulator. Below 13 entries its chain-wake case fails (the second write of the line does not complete within 300 cycles), because its ten slow remaps and the first write of the line need eleven entries for begins, and a begin leaves two free. On the RTL of release 1.4 the case failed at 8 and 10 entries, and the re-wait case was not reached at 8, 10 and 12. The bound of DR-01 allows 32 cycles per entry for the shared waits, a figure from measurement (specification, section 4.10).
 - A seed's traffic in test=workload is the same alone and within the set, but the state that the preceding seeds leave (pointers, order numbers, the LP's replacement state) is not, so a seed run alone can give figures a little different from its line in the set.
 - scan_en, scan_mode and scan_in are held at 0 and scan is not tested.
 - Verilator 5.046 loses some writes to a variable inside a loop whose body also calls a non-inlined function (the V3Life issue fixed after version 5.050). The model and the test program are written so that no such loop reads its variable afterwards, and the directed cases keep their counts in members of the test class.
@@ -622,6 +631,8 @@ In Verilator 2,395 of the 2,400 reads of the window took 8 cycles and five took 
 The workload over seeds 1 to 40 and case SP-7 were run on the RTL of release 1.4 (commit cb13a43) and on the current RTL, in the project's simulator (make workload-rtl, 22 s) and in Verilator (the sign-off bench check of the top). On the RTL of release 1.4 the set fails. In the project's simulator seeds 2 and 5 held hits for 79 and 82 cycles and took 999 and 997 reads per 1,000 cycles, seeds 3, 7, 25 and 29 held hits for 10 to 15 cycles, and seeds 9, 13 and 39 took 999 or 998 writes. In Verilator, with the traffic drawn as it was before each value got its own statement, seeds 16, 30 and 39 held hits for 77 cycles, seed 12 for 10 cycles, and seeds 4 and 26 took 999 and 995 writes. On the current RTL every seed gives 1000 reads and 1000 writes per 1,000 cycles with a worst hit of 8 cycles in both simulators, and all 96,000 hits of the windows took 8 cycles in Verilator. Before the FP queue held writes for a reorder entry, the mended RTL still fell short of 1000 writes in seeds 13 and 39 in the project's simulator (999 and 998) and, with the earlier draw, in seeds 4 and 26 in Verilator (999 and 995). With the earlier draw, Verilator's traffic of seed 26 still lost two writes on the current RTL (999 per 1,000 cycles), so the write goal holds with a margin of a few writes in a window. In the sign-off build the workload run took about 35 s and the twelve runs 60 s together, against the sign-off's 40 s for all runs. The netlist run (make workload-netlist) was not run here. The single-seed netlist run took 6.8 s without the activity dump, so the set should take about two to four minutes, and the activity run of seed 1 about three more.
 
 Case SP-7 fails on the RTL of release 1.4. At 16 entries a hit took 20 cycles beside 16 writes, 108 cycles with tl_rd_ready low for 87 cycles beside 24, and 153 cycles with tl_rd_ready low for 251 cycles beside 40. At 8 entries 16 writes gave 117 cycles, and at 20 entries 24 writes gave 63. On the current RTL the worst hit is 9 cycles at 8, 16 and 20 entries, tl_rd_ready never falls, and tl_wr_ready is low for 0, 0 and 48 cycles beside 16, 24 and 40 writes at 16 entries (0, 32 and 80 at 8 entries, 0, 0 and 36 at 20).
+
+Case SP-7 read of a burst line fails on the RTL of commit 3b4f184 at every count. At 16 entries a hit took 20 cycles beside 16 writes, 38 cycles beside 24 writes with tl_rd_ready low for 19 cycles, 18 of them outside what O36 and O39 allow, and 51 cycles in the round with seven reads of burst lines. At 8 entries the three rounds gave 45, 40 and 61 cycles, and at 20 entries 9, 30 and 38 cycles. On the current RTL every unheld hit takes at most 9 cycles at 8, 16 and 20 entries, and every read of a burst line is held. tl_rd_ready falls for one cycle beside 16 writes at every count, which O39 gives the held read. Beside 24 writes it falls for one cycle at 8 entries, and for 4 and 8 cycles at 16 and 20 entries while the held read waits behind 96 later reads (O36), because at 16 entries the write that it waits for reaches sch_wr about 95 cycles after its acceptance, behind the burst.
 
 7.2 Coverage and mutants
 ------------------------
