@@ -224,6 +224,7 @@ module dtc_ingress
   logic                wr_reads_done;
   logic [WR_FIFO-1:0]  wr_fifo_held;
   logic [WR_FIFO*WR_W-1:0] wr_fifo_held_data;
+  logic [WR_FIFO*($clog2(WR_FIFO)+1)-1:0] wr_fifo_place;
 
   assign wr_in_entry.addr  = tl_wr_addr;
   assign wr_in_entry.tag   = tl_wr_tag;
@@ -251,8 +252,9 @@ module dtc_ingress
     .empty     (wr_fifo_empty),
     .full      (wr_fifo_full),
     .count     (wr_fifo_count),
-    .held      (wr_fifo_held),
-    .held_data (wr_fifo_held_data)
+    .held       (wr_fifo_held),
+    .held_data  (wr_fifo_held_data),
+    .held_place (wr_fifo_place)
   );
 
   always_ff @(posedge clk) begin
@@ -284,13 +286,17 @@ module dtc_ingress
   // Reads behind an older write of their line
   // ==========================================================================
   // A read does not wait here for an older write of its line. It leaves with
-  // the count of its slice's begins that are still in the write queue, up to
-  // that line's youngest older write, and the slice holds it until as many
-  // begins that arrive after it have allocated. The places are compared a
-  // cycle early on the read that the head register will hold, and registered.
-  // Writes accepted in that cycle are younger than every queued read, so they
-  // are left out. A head that leaves in that cycle reaches the slice first, so
-  // it is dropped from the count.
+  // its begins ahead, the count of its slice's writes in the write queue that
+  // are older than it, up to its line's youngest older write, and the slice
+  // holds it until as many begins that arrive after it have allocated.
+  //
+  // The places are compared a cycle early on the read that the head register
+  // will hold, and registered. A FIFO place keeps its write until it leaves,
+  // and the FIFO's head moves into the head register when that leaves or is
+  // empty. A head that leaves in that cycle reaches the slice first, so it is
+  // not counted, and writes accepted in that cycle are younger than every
+  // queued read. The order of the places comes from write numbers only, so
+  // the address compare from the port sees two gates more than a plain match.
   localparam int WR_PLACES = WR_FIFO + 1;
 
   function automatic logic [WR_PLACES-1:0] ahead_places(input read_entry_t read,
@@ -298,69 +304,61 @@ module dtc_ingress
                                                         input write_entry_t wr_head_entry,
                                                         input logic [WR_FIFO-1:0] fifo_held,
                                                         input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
-    write_entry_t           write;
+    write_entry_t           write    [WR_PLACES];
     logic [SEQ_W-1:0]       distance [WR_PLACES];
     logic [WR_PLACES-1:0]   older;
     logic [WR_PLACES-1:0]   line;
-    logic [WR_PLACES-1:0]   slice;
-    logic [WR_PLACES:1]     line_back;
-    logic [WR_PLACES:1]     line_within;
-    logic                   any_line;
+    logic [WR_PLACES-1:0]   not_later [WR_PLACES];
     for (int place = 0; place < WR_PLACES; place++) begin
-      write           = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
-      distance[place] = read.wseq - write.seq;
+      write[place]    = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
+      distance[place] = read.wseq - write[place].seq;
       older[place]    = ((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
                       && (distance[place] != '0) && (distance[place] <= SEQ_W'(WR_PLACES));
-      line[place]     = older[place] && (write.addr == read.addr);
-      slice[place]    = older[place] && (write.addr[SLICE_W-1:0] == read.addr[SLICE_W-1:0]);
+      line[place]     = write[place].addr == read.addr;
     end
 
-    // Older writes of the line by their distance in writes, 1 the youngest
-    line_back = '0;
+    // A place counts when an older write of the line is no older than it
     for (int place = 0; place < WR_PLACES; place++) begin
-      for (int back = 1; back <= WR_PLACES; back++) begin
-        line_back[back] = line_back[back] || (line[place] && (distance[place] == SEQ_W'(back)));
+      for (int other = 0; other < WR_PLACES; other++) begin
+        not_later[place][other] = older[place] && older[other] && (distance[other] <= distance[place]);
       end
-    end
-    any_line = 1'b0;
-    for (int back = 1; back <= WR_PLACES; back++) begin
-      any_line          = any_line || line_back[back];
-      line_within[back] = any_line;
-    end
-
-    // Writes of the slice no younger than the line's youngest older write
-    for (int place = 0; place < WR_PLACES; place++) begin
-      ahead_places[place] = 1'b0;
-      for (int back = 1; back <= WR_PLACES; back++) begin
-        ahead_places[place] = ahead_places[place]
-                            || (slice[place] && (distance[place] == SEQ_W'(back)) && line_within[back]);
-      end
+      ahead_places[place] = (write[place].addr[SLICE_W-1:0] == read.addr[SLICE_W-1:0])
+                          && (|(not_later[place] & line));
     end
   endfunction
 
   logic [WR_PLACES-1:0] ahead_if_stay;
   logic [WR_PLACES-1:0] ahead_if_load;
+  logic [WR_PLACES-1:0] ahead_next;
   logic [WR_PLACES-1:0] rd_ahead;
-  logic                 rd_ahead_left;
+  logic                 fifo_head_ahead;
 
   assign ahead_if_stay = ahead_places(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
   assign ahead_if_load = ahead_places(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
                                       wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_next    = rd_head_free ? ahead_if_load : ahead_if_stay;
+
+  always_comb begin
+    fifo_head_ahead = 1'b0;
+    for (int place = 0; place < WR_FIFO; place++) begin
+      fifo_head_ahead = fifo_head_ahead
+                      || (ahead_next[place + 1] && (wr_fifo_place[place*($clog2(WR_FIFO)+1) +: $clog2(WR_FIFO)+1] == '0));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_ahead      <= '0;
-      rd_ahead_left <= 1'b0;
+      rd_ahead <= '0;
     end else begin
-      rd_ahead      <= rd_head_free ? ahead_if_load : ahead_if_stay;
-      rd_ahead_left <= wr_leave;
+      rd_ahead[WR_PLACES-1:1] <= ahead_next[WR_PLACES-1:1];
+      rd_ahead[0]             <= wr_head_free ? fifo_head_ahead : ahead_next[0];
     end
   end
 
   always_comb begin
-    lookup_ahead = '0;
-    for (int place = 0; place < WR_PLACES; place++) begin
-      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place] && !((place == 0) && rd_ahead_left));
+    lookup_ahead = AHEAD_W'(rd_ahead[0] && wr_head_valid);
+    for (int place = 0; place < WR_FIFO; place++) begin
+      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place + 1] && wr_fifo_held[place]);
     end
   end
 

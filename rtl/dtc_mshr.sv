@@ -452,12 +452,11 @@ module dtc_mshr
   assign r_hold            = (|match_r) || follow_r || same_cycle_r;
 
   // A new read behind an older begin of its line that has not allocated is
-  // parked until that begin allocates. When the begin named is the one that
-  // allocates in this cycle, the read waits on its entry as above instead.
+  // parked until that begin allocates, also when it allocates in this cycle.
+  // ba_go is left out to spare its load.
   logic                 r_park;
 
-  assign r_park            = !r_replay && (read_wait_begins != '0)
-                           && !(ba_go && (read_wait_begins == PARK_W'(1)));
+  assign r_park            = !r_replay && (read_wait_begins != '0);
   assign r_target          = same_cycle_r ? low_free : ((|match_r) ? encode(r_match_vector) : m_entry);
   assign r_target_victim   = !same_cycle_r && (|(victim_match_r & r_match_vector));
 
@@ -577,9 +576,7 @@ module dtc_mshr
   end
 
   always_ff @(posedge clk) begin
-    if (ba_go) begin
-      begin_entry <= low_free;
-    end
+    begin_entry <= low_free;
   end
 
   assign lp_read_respond = m_valid && !m_waits;

@@ -313,41 +313,40 @@ module dtc_slice_ingress
   // older write has allocated, and waits on that entry. read_wait_begins
   // gives the begin takes, this cycle's included, until that begin's take.
   //
-  // The begins of the read's line are compared a cycle early on the read
-  // that the arrival register will hold, and kept by their place in the begin
-  // queue's order, which closes up behind a begin taken in that cycle. Begins
-  // that arrive in that cycle are younger than every waiting read, so they are
-  // left out. A begin is older than the oldest read where the arrival order
-  // leads with begins up to its place.
+  // The begins of the read's line in the FIFO are compared a cycle early on
+  // the read that the arrival register will hold, and registered by place,
+  // since a FIFO place keeps its begin until it leaves. Begins that arrive in
+  // that cycle are younger than every waiting read, so they are left out. The
+  // begin in the arrival register is compared in its own cycle, and the
+  // places are put in the queue's order after the register, which keeps the
+  // compare from the port as short as a plain match. A begin is older than
+  // the oldest read where the arrival order leads with begins up to its place.
   localparam int BORDER_W = $clog2(BEGIN_CREDITS + 1);
 
   function automatic logic [BEGIN_CREDITS:0] begins_of_line(input logic [KEY_W-1:0] key,
                                                             input logic [BEGIN_CREDITS:0] held,
-                                                            input logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0] held_data,
-                                                            input logic [(BEGIN_CREDITS+1)*BORDER_W-1:0] held_order);
-    begins_of_line = '0;
+                                                            input logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0] held_data);
     for (int place = 0; place <= BEGIN_CREDITS; place++) begin
-      for (int order = 0; order <= BEGIN_CREDITS; order++) begin
-        begins_of_line[order] = begins_of_line[order]
-                              || (held[place] && (held_order[place*BORDER_W +: BORDER_W] == BORDER_W'(order))
-                                  && (held_data[place*BEGIN_W + TAG_W + SEQ_W +: KEY_W] == key));
-      end
+      begins_of_line[place] = held[place] && (held_data[place*BEGIN_W + TAG_W + SEQ_W +: KEY_W] == key);
     end
   endfunction
 
   logic [BEGIN_CREDITS:0] line_if_stay;
   logic [BEGIN_CREDITS:0] line_if_load;
   logic [BEGIN_CREDITS:0] line_next;
-  logic [BEGIN_CREDITS:0] line_places;
+  logic [BEGIN_CREDITS:1] line_places;
+  logic [BEGIN_CREDITS:0] line_order;
   logic [BEGIN_CREDITS:0] line_older;
+  logic                   line_stage;
   logic [PARK_W-1:0]      lead_begins;
   logic [PARK_W-1:0]      line_begins;
   logic [PASS_W-1:0]      pass_count;
 
-  assign line_if_stay = begins_of_line(read_key, begin_held, begin_held_data, begin_held_order);
-  assign line_if_load = begins_of_line(lookup_load[LOOKUP_W-1 -: KEY_W], begin_held, begin_held_data,
-                                       begin_held_order);
+  assign line_if_stay = begins_of_line(read_key, begin_held, begin_held_data);
+  assign line_if_load = begins_of_line(lookup_load[LOOKUP_W-1 -: KEY_W], begin_held, begin_held_data);
   assign line_next    = (!read_valid || read_take) ? line_if_load : line_if_stay;
+
+  assign line_stage   = begin_valid && (begin_key == read_key);
 
   // A begin lets at most PASS_LIMIT reads pass it, so read misses of other
   // lines cannot keep two entries from coming free for it
@@ -356,7 +355,7 @@ module dtc_slice_ingress
       line_places <= '0;
       pass_count  <= '0;
     end else begin
-      line_places <= begin_take ? (line_next >> 1) : line_next;
+      line_places[BEGIN_CREDITS:1] <= line_next[BEGIN_CREDITS:1];
       if (begin_take) begin
         pass_count <= '0;
       end else if (read_take && order_kind[0]) begin
@@ -365,8 +364,21 @@ module dtc_slice_ingress
     end
   end
 
+  // Places of the line's begins in the queue's order
+  always_comb begin
+    line_order    = '0;
+    line_order[0] = line_stage;
+    for (int place = 1; place <= BEGIN_CREDITS; place++) begin
+      for (int order = 1; order <= BEGIN_CREDITS; order++) begin
+        line_order[order] = line_order[order]
+                          || (line_places[place] && begin_held[place]
+                              && (begin_held_order[place*BORDER_W +: BORDER_W] == BORDER_W'(order)));
+      end
+    end
+  end
+
   // Begins older than the read, and the youngest of them of its line
-  assign line_older = line_places & order_lead[BEGIN_CREDITS:0];
+  assign line_older = line_order & order_lead[BEGIN_CREDITS:0];
 
   always_comb begin
     lead_begins = '0;
