@@ -243,7 +243,7 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 3.8 Ingress order and read window
 ---------------------------------
 
-The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves in its turn whatever writes wait, so it passes the waiting writes of every line. It carries its begins ahead (rq_lookup_ahead): the writes of its slice in the write queue that were accepted before it, up to and including the youngest such write of its line, or 0 when no write of its line waits there. The compare of the read's line address, slice and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered. A head write that leaves in that cycle reaches the slice before the read, so it is not counted. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A write therefore never reaches its slice ahead of an older read, and a read reaches its slice ahead of an older write of its line only with that write counted in its begins ahead. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
+The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves in its turn whatever writes wait, so it passes the waiting writes of every line. It carries its begins ahead (rq_lookup_ahead): the writes of its slice in the write queue that were accepted before it, up to and including the youngest such write of its line, or 0 when no write of its line waits there. The compare of the read's line address, slice and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered by place. The order of the places comes from the write numbers, so the address compare from the port is only two gates deeper than a plain match, and the count is taken from the registers. A head write that leaves in that cycle reaches the slice before the read, so it is not counted. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A write therefore never reaches its slice ahead of an older read, and a read reaches its slice ahead of an older write of its line only with that write counted in its begins ahead. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
 
 The FP queue issues a write only while fewer than 32 writes lie between its issue and their retirement from the reorder buffer, because a write takes its reorder entry when it leaves the FP queue (section 3.9).
 
@@ -400,13 +400,13 @@ A read issues only with a free entry reserved for a miss, a held-read slot reser
 Reads and remap-begins reach the slice on separate channels. A begin never arrives ahead of an older read, and a read arrives ahead of the begins of older writes of its line only with their count in its begins ahead (section 3.8). The slice ingress records the arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first. When that begin belongs to an older write of the read's line, the top has counted it. The slice keeps the order by four rules.
 
 - A new read issues in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
-- A new read also issues ahead of its turn, passing the begins ahead of it. Its bit leaves the kind queue, and the begins ahead of it keep their order. A begin lets at most 32 reads pass it. A read that passes a begin of its line, or that arrived with begins ahead, is parked (section 4.5). Its count is the number of begin allocations up to that of its line's youngest older write: the place of that begin in the begin queue's order, counting from 1, or every begin ahead of the read plus the top's count. The key compare with the nine places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered by each place's position in the queue's order, which closes up behind a begin that allocates in that cycle. Begins that arrive in that cycle are younger than every waiting read and are left out.
+- A new read also issues ahead of its turn, passing the begins ahead of it. Its bit leaves the kind queue, and the begins ahead of it keep their order. A begin lets at most 32 reads pass it. A read that passes a begin of its line, or that arrived with begins ahead, is parked (section 4.5). Its count is the number of begin allocations up to that of its line's youngest older write: the place of that begin in the begin queue's order, counting from 1, or every begin ahead of the read plus the top's count. The key compare with the eight FIFO places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered by place, since a FIFO place keeps its begin until it leaves. Begins that arrive in that cycle are younger than every waiting read and are left out. The begin in the arrival register is compared in the read's own cycle, and the places are put in the queue's order after the register, so the compare from the port is no deeper than a plain match.
 - A new remap-begin allocates only in its arrival turn, so every older read has issued.
 - A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
 No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, a read never passes an older begin of its line, because it waits on that begin's entry, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1, SR-4 and SP-2).
 
-In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A parked read is not held by the compare but waits for its begin, which is younger than every entry of its line. When the same-cycle begin is the last one that it counts, the read is held on that begin's entry instead. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
+In its arrival cycle the 37-bit key of the read candidate is compared with the key of every valid entry, with the victim key of every entry that holds one, with the read in the macro stage when that read misses, and with a begin that allocates in the same cycle. A new read matches every entry of its line, because all of them are older. A replay does not match remap entries, because the remaps of its line that are older than it have completed and the younger ones have not started. It matches read-miss and write-back entries and victim keys. A new read that matches is held on the same-cycle begin's entry, else on the youngest entry of its line (the end of its chain of waiting remaps), else on the read miss in the macro stage. A parked read is not held by the compare but waits for its begin, which is younger than every entry of its line, also when that begin allocates in the read's own cycle. A replay is held on the lowest-numbered match. The macro read starts in any case, and its result is dropped for a held read.
 
 4.4 Remap begins, starts and chains
 -----------------------------------
