@@ -517,7 +517,7 @@ The RTL and the testbench check the invariants in the following table.
 |       | order.                                       | translated writes           |
 +-------+----------------------------------------------+-----------------------------+
 
-The RTL also asserts that a read leaves the ingress with the count of its begins ahead that the write queue holds, that a read that counts only the begin allocating beside it is of that begin's line, that a parked slot never counts past its begin, that no begin is sent beside a younger read of its line, that reads and begins are taken only in their turn (section 4.3), that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
+The RTL also asserts that a read leaves the ingress with the count of its begins ahead that the write queue holds, that a read that counts only the begin allocating beside it is of that begin's line, that a parked slot never counts past its begin, that a begin sent beside a younger read of its line is counted in that read's begins ahead, that reads and begins are taken only in their turn (section 4.3), that a begin sent beside a read belongs to a write accepted after that read, that a replay never meets a started remap of its line, that begin, read and flush never take one entry, that a waiting begin finds the end of its line's chain, that walk words, write-accepted notices and compare results arrive only for an entry waiting for them, that no pointer of an unfilled line is kept in two places, and that no queue, buffer or credit counter overflows.
 
 4.12 Model findings and the rules as built
 ------------------------------------------

@@ -625,9 +625,11 @@ module dtc_ingress
       assert (rob_inflight <= CNT_W'(ROB_ENTRIES)) else $error("reorder buffer over-subscribed");
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
-      // The slices record a read and a begin that arrive together read first
-      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)))
-        else $error("remap begin sent beside a younger read of its line");
+      // The slices record a read and a begin that arrive together read first,
+      // so an older begin of the read's line sent beside it must be counted
+      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)
+                & (lookup_ahead == '0)))
+        else $error("remap begin sent beside a younger read of its line, which does not count it");
       assert (!(lookup_send & (lookup_ahead != AHEAD_W'($countones(ahead_if_stay)))))
         else $error("read left with %0d begins ahead, not the %0d of its line's older writes", lookup_ahead, $countones(ahead_if_stay));
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
