@@ -332,6 +332,8 @@ module dtc_ingress
   logic [WR_PLACES-1:0] ahead_next;
   logic [WR_PLACES-1:0] rd_ahead;
   logic                 fifo_head_ahead;
+  logic                 wr_pushed;
+  logic [WR_FIFO-1:0]   wr_newest;
 
   assign ahead_if_stay = ahead_places(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
   assign ahead_if_load = ahead_places(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
@@ -348,17 +350,29 @@ module dtc_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_ahead <= '0;
+      rd_ahead  <= '0;
+      wr_pushed <= 1'b0;
     end else begin
       rd_ahead[WR_PLACES-1:1] <= ahead_next[WR_PLACES-1:1];
       rd_ahead[0]             <= wr_head_free ? fifo_head_ahead : ahead_next[0];
+      wr_pushed               <= wr_fifo_push;
+    end
+  end
+
+  // A place that the FIFO has just loaded holds a younger write than the one
+  // compared there, when the FIFO was full and popped in the same cycle
+  always_comb begin
+    for (int place = 0; place < WR_FIFO; place++) begin
+      wr_newest[place] = wr_pushed
+                       && (wr_fifo_place[place*($clog2(WR_FIFO)+1) +: $clog2(WR_FIFO)+1]
+                           == ($clog2(WR_FIFO)+1)'(wr_fifo_count - 1'b1));
     end
   end
 
   always_comb begin
     lookup_ahead = AHEAD_W'(rd_ahead[0] && wr_head_valid);
     for (int place = 0; place < WR_FIFO; place++) begin
-      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place + 1] && wr_fifo_held[place]);
+      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place + 1] && wr_fifo_held[place] && !wr_newest[place]);
     end
   end
 
