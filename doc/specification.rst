@@ -170,9 +170,8 @@ A read hit takes 8 cycles from its acceptance to its translated read, or 9 after
 |        |             | port when the read queue is empty.                          |
 +--------+-------------+-------------------------------------------------------------+
 | 1      | Spine       | The read leaves the ingress when its slice has a lookup     |
-|        |             | credit and no write of its line accepted before it waits in |
-|        |             | the write queue. The lookup tap register of the slice's     |
-|        |             | column loads.                                               |
+|        |             | credit, with its begins ahead (section 3.8). The lookup tap |
+|        |             | register of the slice's column loads.                       |
 +--------+-------------+-------------------------------------------------------------+
 | 2      | Slice edge  | rq_lookup_valid is high. The arrival register loads.        |
 +--------+-------------+-------------------------------------------------------------+
