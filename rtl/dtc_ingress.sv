@@ -34,6 +34,7 @@ module dtc_ingress
   output logic [KEY_W-1:0]    lookup_key,
   output logic [TAG_W-1:0]    lookup_tag,
   output logic [RSEQ_W-1:0]   lookup_rseq,
+  output logic [AHEAD_W-1:0]  lookup_ahead,
 
   // Remap begin to the router
   output logic                begin_send,
@@ -153,7 +154,6 @@ module dtc_ingress
   logic                rd_leave;
   logic                rd_head_free;
   logic [SEQ_W-1:0]    rd_older_writes;
-  logic                rd_line_held;
   logic                rd_pass_room;
 
   assign rd_in_entry.addr = tl_rd_addr;
@@ -203,7 +203,7 @@ module dtc_ingress
   assign lookup_key   = rd_head.addr[ADDR_W-1:SLICE_W];
   assign lookup_tag   = rd_head.tag;
   assign lookup_rseq  = rd_head.rseq;
-  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & !rd_line_held & rd_pass_room;
+  assign rd_leave     = rd_head_valid & lookup_ok[lookup_slice] & rd_pass_room;
   assign lookup_send  = rd_leave;
 
   // ==========================================================================
@@ -224,6 +224,7 @@ module dtc_ingress
   logic                wr_reads_done;
   logic [WR_FIFO-1:0]  wr_fifo_held;
   logic [WR_FIFO*WR_W-1:0] wr_fifo_held_data;
+  logic [WR_FIFO*($clog2(WR_FIFO)+1)-1:0] wr_fifo_place;
 
   assign wr_in_entry.addr  = tl_wr_addr;
   assign wr_in_entry.tag   = tl_wr_tag;
@@ -251,8 +252,9 @@ module dtc_ingress
     .empty     (wr_fifo_empty),
     .full      (wr_fifo_full),
     .count     (wr_fifo_count),
-    .held      (wr_fifo_held),
-    .held_data (wr_fifo_held_data)
+    .held       (wr_fifo_held),
+    .held_data  (wr_fifo_held_data),
+    .held_place (wr_fifo_place)
   );
 
   always_ff @(posedge clk) begin
@@ -281,41 +283,96 @@ module dtc_ingress
   assign rd_pass_room = !wr_head_valid | (wr_older_reads[RSEQ_W-1 -: 2] != 2'b10);
 
   // ==========================================================================
-  // Reads held by an older write of their line
+  // Reads behind an older write of their line
   // ==========================================================================
-  // A read leaves once no write of its line accepted before it waits in the
-  // write queue. The compare is made a cycle early on the read that the head
-  // register will hold, and registered. Writes accepted in that cycle are
-  // younger than every queued read, so they are left out.
-  function automatic logic older_write_of_line(input read_entry_t read,
-                                               input logic wr_head_held,
-                                               input write_entry_t wr_head_entry,
-                                               input logic [WR_FIFO-1:0] fifo_held,
-                                               input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
-    write_entry_t  write;
-    logic [SEQ_W-1:0] distance;
-    older_write_of_line = 1'b0;
-    for (int place = 0; place <= WR_FIFO; place++) begin
-      write    = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
-      distance = read.wseq - write.seq;
-      older_write_of_line = older_write_of_line
-                          || (((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
-                              && (write.addr == read.addr) && (distance != '0) && !distance[SEQ_W-1]);
+  // A read does not wait here for an older write of its line. It leaves with
+  // its begins ahead, the count of its slice's writes in the write queue that
+  // are older than it, up to its line's youngest older write, and the slice
+  // holds it until as many begins that arrive after it have allocated.
+  //
+  // The places are compared a cycle early on the read that the head register
+  // will hold, and registered. A FIFO place keeps its write until it leaves,
+  // and the FIFO's head moves into the head register when that leaves or is
+  // empty. A head that leaves in that cycle reaches the slice first, so it is
+  // not counted, and writes accepted in that cycle are younger than every
+  // queued read. The order of the places comes from write numbers only, so
+  // the address compare from the port sees two gates more than a plain match.
+  localparam int WR_PLACES = WR_FIFO + 1;
+
+  function automatic logic [WR_PLACES-1:0] ahead_places(input read_entry_t read,
+                                                        input logic wr_head_held,
+                                                        input write_entry_t wr_head_entry,
+                                                        input logic [WR_FIFO-1:0] fifo_held,
+                                                        input logic [WR_FIFO*WR_W-1:0] fifo_held_data);
+    write_entry_t           write    [WR_PLACES];
+    logic [SEQ_W-1:0]       distance [WR_PLACES];
+    logic [WR_PLACES-1:0]   older;
+    logic [WR_PLACES-1:0]   line;
+    logic [WR_PLACES-1:0]   not_later [WR_PLACES];
+    for (int place = 0; place < WR_PLACES; place++) begin
+      write[place]    = (place == 0) ? wr_head_entry : fifo_held_data[(place - 1)*WR_W +: WR_W];
+      distance[place] = read.wseq - write[place].seq;
+      older[place]    = ((place == 0) ? wr_head_held : fifo_held[(place - 1) % WR_FIFO])
+                      && (distance[place] != '0) && (distance[place] <= SEQ_W'(WR_PLACES));
+      line[place]     = write[place].addr == read.addr;
+    end
+
+    // A place counts when an older write of the line is no older than it
+    for (int place = 0; place < WR_PLACES; place++) begin
+      for (int other = 0; other < WR_PLACES; other++) begin
+        not_later[place][other] = older[place] && older[other] && (distance[other] <= distance[place]);
+      end
+      ahead_places[place] = (write[place].addr[SLICE_W-1:0] == read.addr[SLICE_W-1:0])
+                          && (|(not_later[place] & line));
     end
   endfunction
 
-  logic                held_if_stay;
-  logic                held_if_load;
+  logic [WR_PLACES-1:0] ahead_if_stay;
+  logic [WR_PLACES-1:0] ahead_if_load;
+  logic [WR_PLACES-1:0] ahead_next;
+  logic [WR_PLACES-1:0] rd_ahead;
+  logic                 fifo_head_ahead;
+  logic                 wr_pushed;
+  logic [WR_FIFO-1:0]   wr_newest;
 
-  assign held_if_stay = older_write_of_line(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
-  assign held_if_load = older_write_of_line(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
-                                            wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_if_stay = ahead_places(rd_head, wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_if_load = ahead_places(rd_fifo_empty ? rd_in_entry : rd_fifo_data,
+                                      wr_head_valid, wr_head, wr_fifo_held, wr_fifo_held_data);
+  assign ahead_next    = rd_head_free ? ahead_if_load : ahead_if_stay;
+
+  always_comb begin
+    fifo_head_ahead = 1'b0;
+    for (int place = 0; place < WR_FIFO; place++) begin
+      fifo_head_ahead = fifo_head_ahead
+                      || (ahead_next[place + 1] && (wr_fifo_place[place*($clog2(WR_FIFO)+1) +: $clog2(WR_FIFO)+1] == '0));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_line_held <= 1'b0;
+      rd_ahead  <= '0;
+      wr_pushed <= 1'b0;
     end else begin
-      rd_line_held <= rd_head_free ? held_if_load : held_if_stay;
+      rd_ahead[WR_PLACES-1:1] <= ahead_next[WR_PLACES-1:1];
+      rd_ahead[0]             <= wr_head_free ? fifo_head_ahead : ahead_next[0];
+      wr_pushed               <= wr_fifo_push;
+    end
+  end
+
+  // A place that the FIFO has just loaded holds a younger write than the one
+  // compared there, when the FIFO was full and popped in the same cycle
+  always_comb begin
+    for (int place = 0; place < WR_FIFO; place++) begin
+      wr_newest[place] = wr_pushed
+                       && (wr_fifo_place[place*($clog2(WR_FIFO)+1) +: $clog2(WR_FIFO)+1]
+                           == ($clog2(WR_FIFO)+1)'(wr_fifo_count - 1'b1));
+    end
+  end
+
+  always_comb begin
+    lookup_ahead = AHEAD_W'(rd_ahead[0] && wr_head_valid);
+    for (int place = 0; place < WR_FIFO; place++) begin
+      lookup_ahead = lookup_ahead + AHEAD_W'(rd_ahead[place + 1] && wr_fifo_held[place] && !wr_newest[place]);
     end
   end
 
@@ -582,10 +639,13 @@ module dtc_ingress
       assert (rob_inflight <= CNT_W'(ROB_ENTRIES)) else $error("reorder buffer over-subscribed");
       assert (!(begin_send & (begin_seq != wr_out_seq))) else $error("remap begin out of order");
       assert (!(lookup_send & (lookup_rseq != rd_out_seq))) else $error("read lookup out of order");
-      // The slices record a read and a begin that arrive together read first
-      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)))
-        else $error("remap begin sent beside a younger read of its line");
-      assert (!(lookup_send & held_if_stay)) else $error("read left before an older write of its line");
+      // The slices record a read and a begin that arrive together read first,
+      // so an older begin of the read's line sent beside it must be counted
+      assert (!(lookup_send & begin_send & ((begin_seq - rd_head.wseq) >= SEQ_W'(128)) & (wr_head.addr == rd_head.addr)
+                & (lookup_ahead == '0)))
+        else $error("remap begin sent beside a younger read of its line, which does not count it");
+      assert (!(lookup_send & (lookup_ahead != AHEAD_W'($countones(ahead_if_stay)))))
+        else $error("read left with %0d begins ahead, not the %0d of its line's older writes", lookup_ahead, $countones(ahead_if_stay));
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
       assert (!wr_head_valid | ((wr_older_reads + RSEQ_W'(66)) <= RSEQ_W'(RD_FIFO + 1 + 66)))
         else $error("write head %0d reads from the read queue", wr_older_reads);

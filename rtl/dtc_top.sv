@@ -123,6 +123,7 @@ module dtc_top
   logic [KEY_W-1:0]      rq_lookup_key        [SLICES];
   logic [TAG_W-1:0]      rq_lookup_tag        [SLICES];
   logic [RSEQ_W-1:0]     rq_lookup_rseq       [SLICES];
+  logic [AHEAD_W-1:0]    rq_lookup_ahead      [SLICES];
   logic                  rs_lookup_credit     [SLICES];
   logic                  rq_begin_valid       [SLICES];
   logic [KEY_W-1:0]      rq_begin_key         [SLICES];
@@ -208,6 +209,7 @@ module dtc_top
   logic [KEY_W-1:0]    lookup_key;
   logic [TAG_W-1:0]    lookup_tag;
   logic [RSEQ_W-1:0]   lookup_rseq;
+  logic [AHEAD_W-1:0]  lookup_ahead;
   logic                begin_send;
   logic [SLICE_W-1:0]  begin_slice;
   logic [KEY_W-1:0]    begin_key;
@@ -348,6 +350,7 @@ module dtc_top
     .lookup_key        (lookup_key),
     .lookup_tag        (lookup_tag),
     .lookup_rseq       (lookup_rseq),
+    .lookup_ahead      (lookup_ahead),
     .begin_send        (begin_send),
     .begin_slice       (begin_slice),
     .begin_key         (begin_key),
@@ -389,6 +392,7 @@ module dtc_top
     .lookup_key          (lookup_key),
     .lookup_tag          (lookup_tag),
     .lookup_rseq         (lookup_rseq),
+    .lookup_ahead        (lookup_ahead),
     .lookup_ok           (lookup_ok),
     .begin_send          (begin_send),
     .begin_slice         (begin_slice),
@@ -438,6 +442,7 @@ module dtc_top
     .rq_lookup_key       (rq_lookup_key),
     .rq_lookup_tag       (rq_lookup_tag),
     .rq_lookup_rseq      (rq_lookup_rseq),
+    .rq_lookup_ahead     (rq_lookup_ahead),
     .rs_lookup_credit    (rs_lookup_credit),
     .rq_begin_valid      (rq_begin_valid),
     .rq_begin_key        (rq_begin_key),
@@ -755,6 +760,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[0]),
     .rq_lookup_tag        (rq_lookup_tag[0]),
     .rq_lookup_rseq       (rq_lookup_rseq[0]),
+    .rq_lookup_ahead      (rq_lookup_ahead[0]),
     .rs_lookup_credit     (rs_lookup_credit[0]),
     .rq_begin_valid       (rq_begin_valid[0]),
     .rq_begin_key         (rq_begin_key[0]),
@@ -832,6 +838,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[1]),
     .rq_lookup_tag        (rq_lookup_tag[1]),
     .rq_lookup_rseq       (rq_lookup_rseq[1]),
+    .rq_lookup_ahead      (rq_lookup_ahead[1]),
     .rs_lookup_credit     (rs_lookup_credit[1]),
     .rq_begin_valid       (rq_begin_valid[1]),
     .rq_begin_key         (rq_begin_key[1]),
@@ -909,6 +916,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[2]),
     .rq_lookup_tag        (rq_lookup_tag[2]),
     .rq_lookup_rseq       (rq_lookup_rseq[2]),
+    .rq_lookup_ahead      (rq_lookup_ahead[2]),
     .rs_lookup_credit     (rs_lookup_credit[2]),
     .rq_begin_valid       (rq_begin_valid[2]),
     .rq_begin_key         (rq_begin_key[2]),
@@ -986,6 +994,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[3]),
     .rq_lookup_tag        (rq_lookup_tag[3]),
     .rq_lookup_rseq       (rq_lookup_rseq[3]),
+    .rq_lookup_ahead      (rq_lookup_ahead[3]),
     .rs_lookup_credit     (rs_lookup_credit[3]),
     .rq_begin_valid       (rq_begin_valid[3]),
     .rq_begin_key         (rq_begin_key[3]),
@@ -1063,6 +1072,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[4]),
     .rq_lookup_tag        (rq_lookup_tag[4]),
     .rq_lookup_rseq       (rq_lookup_rseq[4]),
+    .rq_lookup_ahead      (rq_lookup_ahead[4]),
     .rs_lookup_credit     (rs_lookup_credit[4]),
     .rq_begin_valid       (rq_begin_valid[4]),
     .rq_begin_key         (rq_begin_key[4]),
@@ -1140,6 +1150,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[5]),
     .rq_lookup_tag        (rq_lookup_tag[5]),
     .rq_lookup_rseq       (rq_lookup_rseq[5]),
+    .rq_lookup_ahead      (rq_lookup_ahead[5]),
     .rs_lookup_credit     (rs_lookup_credit[5]),
     .rq_begin_valid       (rq_begin_valid[5]),
     .rq_begin_key         (rq_begin_key[5]),
@@ -1217,6 +1228,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[6]),
     .rq_lookup_tag        (rq_lookup_tag[6]),
     .rq_lookup_rseq       (rq_lookup_rseq[6]),
+    .rq_lookup_ahead      (rq_lookup_ahead[6]),
     .rs_lookup_credit     (rs_lookup_credit[6]),
     .rq_begin_valid       (rq_begin_valid[6]),
     .rq_begin_key         (rq_begin_key[6]),
@@ -1294,6 +1306,7 @@ module dtc_top
     .rq_lookup_key        (rq_lookup_key[7]),
     .rq_lookup_tag        (rq_lookup_tag[7]),
     .rq_lookup_rseq       (rq_lookup_rseq[7]),
+    .rq_lookup_ahead      (rq_lookup_ahead[7]),
     .rs_lookup_credit     (rs_lookup_credit[7]),
     .rq_begin_valid       (rq_begin_valid[7]),
     .rq_begin_key         (rq_begin_key[7]),
