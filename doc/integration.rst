@@ -28,7 +28,7 @@ The top routes signals on M1 to M7 and keeps M8 and M9 for power, so no chip sig
 1.2 Slice
 ---------
 
-The slice is 149.958 x 146.070 um (21,904 um2, frozen at the RTL freeze, run S7), with a core utilization of 56.0%. Its 708 signal pins stand on M5 along the north edge (the pin edge), in four groups from west to east: the LP channels (0 to 36% of the edge), the miss-status channels with clk, rst_n and the scan ports (36 to 56%), the walk, write and reference-count channels, which run to the top's east block (56 to 78%), and the FP channels (78 to 100%). The slice routes signals on M2 to M6 and leaves M7 to the top.
+The slice is 149.958 x 146.070 um (21,904 um2, frozen at the RTL freeze, run S7), with a core utilization of 56.0%. Its 711 signal pins stand on M5 along the north edge (the pin edge), in four groups from west to east: the LP channels (0 to 36% of the edge), the miss-status channels with clk, rst_n and the scan ports (36 to 56%), the walk, write and reference-count channels, which run to the top's east block (56 to 78%), and the FP channels (78 to 100%). The slice routes signals on M2 to M6 and leaves M7 to the top.
 
 2 Clocks and resets
 ===================

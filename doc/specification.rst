@@ -673,7 +673,7 @@ The die is 2:1. Four slices stand in a south row, placed R0, and four in a north
 
 The port groups sit on the edges shown, the APB and test pins in the middle channel of their edge. The 512-bit write line never leaves the west block, and the 512-bit walk response enters the east block directly. The top routes signals on M1 to M7. Over a slice only M7 is free, and it runs north-south, so every east-west bus stays in the spine and the APB and test wires come down the middle channels on M5 and M7. M8 and M9 carry power only.
 
-The channels hold no cells: they have no rows and carry a hard placement blockage. The spine's rows stop 2.16 um (eight rows) short of the slices' pin edges, where each slice brings its 708 pins down on M5, so that the spine's outer tracks are left to those wires.
+The channels hold no cells: they have no rows and carry a hard placement blockage. The spine's rows stop 4.32 um (sixteen rows) short of the slices' pin edges, where each slice brings its 711 pins down on M5, so that the spine's outer tracks are left to those wires. The spine's logic is placed at a density of 0.25.
 
 5.3 Spine wiring
 ----------------

@@ -88,7 +88,7 @@ $(eval $(call top_stage,top_place,$(TOP_DIR)/top_stitch.odb))
 TOP_SPREAD_LOG = $(TOP_DIR)/logs/top_place_spread_$$round.log
 $(call top_stamp,top_place): $(FLOW_DIR)/top_place_spread.tcl
 
-$(TOP_DIR)/top_place.odb: private STAGE_AFTER = @for round in 1 2 3 4 5 6; do \
+$(TOP_DIR)/top_place.odb: private STAGE_AFTER = @for round in 1 2 3 4 5 6 7 8; do \
 	    SPREAD_ROUND=$$round $(TOP_ENV) $(TOP_PNR_RUN) $(FLOW_DIR)/top_place_spread.tcl > $(TOP_SPREAD_LOG) 2>&1 \
 	        || { tail -20 $(TOP_SPREAD_LOG); exit 1; }; \
 	    $(PNR_LOG_CHECK) $(TOP_SPREAD_LOG) || exit 1; \

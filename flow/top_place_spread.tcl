@@ -68,16 +68,18 @@ if {![llength $hot]} {
     puts "place spread: round $round, the spine routes with no overflow"
     exit
 }
-if {$round > $hotspot_rounds} {
-    puts "place spread: round $round, the spine still overflows after $hotspot_rounds rounds, in [llength $hot] gcells"
+if {$round > $place_spread_rounds} {
+    puts "place spread: round $round, the spine still overflows after $place_spread_rounds rounds, in [llength $hot] gcells"
     exit
 }
 
 # ----------------------------------------------------------------------------
 # Cells round each hot gcell padded and placed again
 # ----------------------------------------------------------------------------
-# The padding grows by a site each round. The placement is saved again, and
-# the next round routes it afresh.
+# A site on either side is enough to move the route off the edge; the route
+# near capacity answers a small move with new edges elsewhere as often as
+# not, so the rounds go on with one site while any is left. The placement is
+# saved again, and the next round routes it afresh.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set padded {}
 foreach inst [[block] getInsts] {
@@ -94,8 +96,8 @@ foreach inst [[block] getInsts] {
         }
     }
 }
-puts "place spread: round $round, [llength $hot] gcells over capacity, [llength $padded] cells padded by $round sites"
-set_placement_padding -instances $padded -left $round -right $round
+puts "place spread: round $round, [llength $hot] gcells over capacity, [llength $padded] cells padded by a site"
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $padded -left 0 -right 0
 check_placement -verbose

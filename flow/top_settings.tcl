@@ -26,11 +26,13 @@ set site_width     0.054
 # that the slices' M5 pins stay on the top's tracks in both orientations
 set column_grid    0.432
 
-# Rows are cut this far from the slices. Across the spine they stop eight
+# Rows are cut this far from the slices. Across the spine they stop sixteen
 # rows short of the slices' pin edges, where the slices' M5 pins turn into
-# the spine: with cells up to 0.54 um from them, the spine's outer rows kept
-# M2 and M4 one track over at the kit's global-route adjustment.
-set slice_halo     {1.0 2.16}
+# the spine. With cells up to 0.54 um from them, the spine's outer rows kept
+# M2 and M4 one track over at the kit's global-route adjustment; at eight
+# rows, the spine route check on release 1.5's netlist still found 13 to 17
+# gcells over capacity along the north slices, and at sixteen 1 to 3.
+set slice_halo     {1.0 4.32}
 
 # ----------------------------------------------------------------------------
 # Unit regions
@@ -74,15 +76,21 @@ set pin_layers {hor M4 ver {M5 M7}}
 # Placement
 # ----------------------------------------------------------------------------
 # The spine's own logic is spread thin and placed for routing, since the
-# buses of every column share its tracks; at 0.4 the spine kept a few
-# gcells over capacity, and the clock was missed by 168 ps against 58
-set place_density  0.30
+# buses of every column share its tracks. At 0.4 the spine kept a few gcells
+# over capacity, and the clock was missed by 168 ps against 58. At 0.30,
+# with the sixteen keep-out rows, release 1.5's top left gcells in the
+# middle of the spine over capacity, in the spine route check and in the
+# layout's own global route after the clock tree.
+set place_density  0.25
 
 # Cells within this many um of a gcell edge that the global route leaves
 # over its adjusted capacity get a site on either side, one more each round,
 # and are placed again before the route is repeated (top_grt.tcl)
 set hotspot_window  3.0
 set hotspot_rounds  3
+
+# Rounds of the placement's spine route (top_place_spread.tcl)
+set place_spread_rounds 6
 
 # Edges that may then take one track of the reserve, each keeping a free one
 set grt_reserve_edges 2
