@@ -266,3 +266,57 @@ bins along its south edge in R7's placement, run at 52 to 54 a bin from x 390 to
 fall to 2 a bin from 435 to 450 um: x 430 um is the east end of its densest run of pins, so
 the wires of that run that go east cross the gcell column there in the band. No change that
 passes the check was found in this session.
+
+10 Spine rounds, pin spans and keep-out rows (runs P0 to P7)
+=============================================================
+
+The check's route is deterministic: a placement routed in a fresh session at the check's
+settings gives the same gcells over capacity as the check. A second route in the same
+session does not, because it starts from the first one's congestion. The placement stage
+therefore routes the placed top as the check does, one fresh session a round
+(``flow/top_place_spread.tcl``), pads the cells round any spine gcell over capacity and
+places them again, and stops at the first round that finds none. These trial runs were made
+with ``make toplevel-route`` (top at 4 threads, slice at 8) in working builds. P0 and P1 use
+the RTL of release 1.5 as in run R7; P2 and P3 add the LP_FLUSH and FP_INVALIDATE mends of
+RF-6 and the flush-invalidate cases; P4 to P7 use the release's RTL as laid out in run R8.
+
+===== ================================================ ==================================== =========
+Run   Change                                           Spine gcells over capacity, by round  Check
+===== ================================================ ==================================== =========
+P0    rounds alone, padding growing by a site a round  1, 1, 2 (x 345.4 and 429.8 um)       fails
+P1    P0 and the slice's walk, write and               1 (x 278.2 um), 0                    passes
+      reference-count pins in a span of their own
+P2    P1 on the RTL with the flush mends               17, 14, 13, 17 (x 196 to 453 um)     fails
+P3    P2 and the placer given the check's adjustment   13, 14, 11, 12                       fails
+P4    P3 on the release's RTL, rows stopped sixteen    1, 12, 8, 5                          fails
+      rows short of the pin edges
+P5    P4 with padding of one site in every round       1, 12, 6, 5, 5, 5, 5                 fails
+P6    P5 with rows stopped 24 rows short               3, 1, 4, 0                           passes
+P7    P5 with the spine placed at 0.25 instead of 0.30 1, 1, 0                              passes
+===== ================================================ ==================================== =========
+
+- **Pin spans (P1).** The slice's walk, write and reference-count channels (227 pins) go to
+  the top's east block. Among the other miss-status pins, the pin placer had packed them at
+  the densest pitch (52 pins in 5 um) from 45 to 85 um along the slice's edge, and x 430 um
+  in P0 is the east end of that run in slice 6. In a span of their own (56 to 78% of the
+  edge) the densest runs are 20 um long. With the flush mends' RTL and the old spans, the
+  slice's own global route stopped with 2 edges 2 tracks over; with the new spans it routed.
+- **The placer's adjustment (P3).** The routability pass of global placement read no layer
+  adjustment, so it spread the cells for a route with every track free. Given the check's
+  0.25, round 1 fell from 17 to 13 gcells.
+- **Keep-out rows (P4).** In P2 and P3 the gcells over capacity stood in the rows along the
+  north slices, where the wires from the slices' pins turn, and the cells placed in those
+  rows add their own M2 and M4 wires. With the rows stopped 4.32 um (sixteen rows) short of
+  the pin edges, round 1 left one gcell, in the middle of the spine at x 196.7 um.
+- **Padding.** A site of padding round a hot gcell moved the route elsewhere: after one gcell,
+  the next round found 12 in P4 and P5. Growing the padding did not help either, and in P4 and
+  P5 the layout's own global route after the clock tree stopped with 3 edges over its
+  adjusted capacity.
+- **Density (P7) against more keep-out rows (P6).** Both passed the check after a few rounds.
+  In P6 the layout's own global route after the clock tree stopped with 14 edges over. In P7
+  it routed with none, and the ECO stage ended at setup +36.9 ps and hold +4.1 ps, against
+  +54.9 ps and +3.5 ps in R7. P7's settings are the release's (commit 8292a1d).
+
+The check still passes only after rounds on the release's netlist: its route holds the spine
+near capacity at 0.25, and a small move of cells shifts the edges over capacity rather than
+removing them. The rounds make the saved placement one that the check's route has seen.
