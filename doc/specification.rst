@@ -464,6 +464,7 @@ Every wait in the slice ends for one of the following reasons.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - LP_FLUSH waits only for the write-backs held before its sweep ended.
+- A flush read that meets a way pinned by a write that waits for a pointer waits until the next region is given, and FP_INV_BUSY, which refuses region writes, does not wait for such writes, also while FP_INVALIDATE waits behind LP_FLUSH (section 3.6).
 - No apply waits for replays (section 4.5).
 - The allocator closes tl_wr_ready before an accepted write could wait for a pointer.
 - A miss or a unique write that waits for a place of an unfilled line waits only for writes that have retired, whose sch_wr handshakes need no later retirement.
