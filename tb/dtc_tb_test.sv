@@ -2725,6 +2725,31 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Case SP-7 every burst line: each line of a burst read right after the burst
+    // ========================================================================
+
+    // The reads follow one another once every write of the burst has been accepted. By then
+    // some writes have left the top and wait in the slice's begin queue, one of them at its
+    // head, so the slice must find the read's line among those begins itself (O2). Every read
+    // is checked against the reference model.
+    task case_sp7_every_line(addr_t lines[$]);
+      int writes_before;
+      int held_before;
+
+      wait_idle(5000, "SP-7 every line start");
+      held_before   = model.reads_held;
+      writes_before = model.writes_accepted;
+      foreach (lines[i]) wr(lines[i], rand_line());
+      while (model.writes_accepted - writes_before < lines.size()) cycles(1);
+      foreach (lines[i]) rd(lines[i]);
+      wait_idle(5000, "SP-7 every line");
+      note($sformatf("case SP-7 every burst line, %0d writes: %0d of the %0d reads held",
+                     lines.size(), model.reads_held - held_before, lines.size()));
+      if (model.reads_held == held_before)
+        fail("SP-7 every burst line: no read was held behind its write; the case did not set up");
+    endtask
+
+    // ========================================================================
     // Case SP-7 read of a burst line: the same bursts with one read of a written line
     // ========================================================================
 
@@ -2888,12 +2913,14 @@ package dtc_tb_test_pkg;
     task test_latency();
       addr_t lines[$];
       addr_t write_lines[$];
+      addr_t high_lines[$];
       int latency;
       int lone_max;
       int lone_min;
       int burst_before;
 
       build_lines(0, 2, 0, 256, 80, 5);
+      build_lines(4095, 1, 0, 80, 80, 5);
       model.start_epoch();
       bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
       add_lines(lines, 0, 0, 32);
@@ -2925,6 +2952,13 @@ package dtc_tb_test_pkg;
       preload(write_lines, "latency SP-7 preload");
       case_sp7(write_lines);
       case_sp7_line(write_lines);
+
+      // The same on lines whose tag has its twelve low bits set, so that the slice's line
+      // compares also meet ones in the key bits that tags 0 and 1 leave at zero
+      for (int set = 0; set < 80; set++) high_lines.push_back(line_addr(4095, set, 3));
+      preload(high_lines, "latency SP-7 high-tag preload");
+      case_sp7_line(high_lines);
+      case_sp7_every_line(high_lines[56:79]);
 
       // Misses for contrast, not judged
       lone_read(line_addr(7, 3, 2), latency);
