@@ -340,8 +340,16 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | that write's line. A third round sends   | read is in flight behind 64 or more      | section 4.6, O2, |
 |                   | 24 writes and two more to burst lines    | later reads, for single cycles 12 or     | O36, O39         |
 |                   | and reads seven burst lines as their     | more apart, or behind 96. Every read     |                  |
-|                   | writes are accepted                      | returns its pointer as the reference     |                  |
-|                   |                                          | model gives it                           |                  |
+|                   | writes are accepted. The three rounds    | returns its pointer as the reference     |                  |
+|                   | run again on lines of tag 4095, whose    | model gives it                           |                  |
+|                   | twelve low tag bits are set              |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7 every burst line: 24 writes to | Every read returns its pointer as the    | SP-7, O2         |
+|                   | lines of tag 4095 in slice 3, then a     | reference model gives it, and at least   |                  |
+|                   | read of each of those lines, one a       | one read is held                         |                  |
+|                   | cycle, once every write is accepted, so  |                                          |                  |
+|                   | that some reads meet their write at the  |                                          |                  |
+|                   | head of the slice's begin queue          |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
@@ -660,7 +668,7 @@ The workload over seeds 1 to 40 and case SP-7 were run on the RTL of release 1.4
 
 Case SP-7 fails on the RTL of release 1.4. At 16 entries a hit took 20 cycles beside 16 writes, 108 cycles with tl_rd_ready low for 87 cycles beside 24, and 153 cycles with tl_rd_ready low for 251 cycles beside 40. At 8 entries 16 writes gave 117 cycles, and at 20 entries 24 writes gave 63. On the current RTL the worst hit is 9 cycles at 8, 16 and 20 entries, tl_rd_ready never falls, and tl_wr_ready is low for 0, 0 and 48 cycles beside 16, 24 and 40 writes at 16 entries (0, 32 and 80 at 8 entries, 0, 0 and 36 at 20).
 
-Case SP-7 read of a burst line fails on the RTL of commit 3b4f184 at every count. At 16 entries a hit took 20 cycles beside 16 writes, 38 cycles beside 24 writes with tl_rd_ready low for 19 cycles, 18 of them outside what O36 and O39 allow, and 51 cycles in the round with seven reads of burst lines. At 8 entries the three rounds gave 45, 40 and 61 cycles, and at 20 entries 9, 30 and 38 cycles. On the current RTL every unheld hit takes at most 9 cycles at 8, 16 and 20 entries, and every read of a burst line is held. tl_rd_ready falls for one cycle beside 16 writes at every count, which O39 gives the held read. Beside 24 writes it falls for one cycle at 8 entries, and for 4 and 8 cycles at 16 and 20 entries while the held read waits behind 96 later reads (O36), because at 16 entries the write that it waits for reaches sch_wr about 95 cycles after its acceptance, behind the burst.
+Case SP-7 read of a burst line fails on the RTL of commit 3b4f184 at every count. At 16 entries a hit took 20 cycles beside 16 writes, 38 cycles beside 24 writes with tl_rd_ready low for 19 cycles, 18 of them outside what O36 and O39 allow, and 51 cycles in the round with seven reads of burst lines. At 8 entries the three rounds gave 45, 40 and 61 cycles, and at 20 entries 9, 30 and 38 cycles. On the current RTL every unheld hit takes at most 9 cycles at 8, 16 and 20 entries in the rounds on lines of tags 0 and 1, and every read of a burst line is held. On lines of tag 4095 the rounds pass at 16 and 20 entries, but at 8 entries the round with seven reads of burst lines fails: a hit took 95 cycles ("SP-7 read of a burst line: beside 26 writes and 7 reads of their lines a read hit took 95 cycles, more than 9"). That failure is not mended and stands as a listed miss. tl_rd_ready falls for one cycle beside 16 writes at every count, which O39 gives the held read. Beside 24 writes it falls for one cycle at 8 entries, and for 4 and 8 cycles at 16 and 20 entries while the held read waits behind 96 later reads (O36), because at 16 entries the write that it waits for reaches sch_wr about 95 cycles after its acceptance, behind the burst.
 
 7.2 Coverage and mutants
 ------------------------
