@@ -173,3 +173,42 @@ at the corner of the north middle channel's mouth and slice 6, in a band along t
 slices' pin edges that stands at capacity at that adjustment. Two changes tried on the same
 netlist moved the edge but did not clear it (spine route record, section 9). The layout's own
 global route and detailed route, and the sign-off's routing check, passed.
+
+8 Three more cases of the mended rules (runs R8 and R9)
+=======================================================
+
+Three cases of the same rules still failed on the RTL of commit 3b4f184, and were mended at
+their cause (Kokshetau-DTC design review, RF-4, RF-6 and SP-7). Each new case was run in the
+project's simulator with the testbench of the mended RTL on the RTL of 3b4f184 (rtl/ and
+design.json's file list replaced, at 16 entries). Each run ended in BENCH FAIL, with these
+first lines:
+
+============  ===========================================================================
+Run           First line on the RTL of 3b4f184
+============  ===========================================================================
+latency       SP-7 read of a burst line: beside 16 writes and a held read a read hit took
+              20 cycles, more than 9
+apb           flush invalidate round 0: STATUS 0000000f after 50 polls (2848 cycles),
+              FP_INV_BUSY still 1 with LP_FLUSH written and 15 writes waiting for a pointer
+writeback     flush victim round 0: LP_FLUSH_BUSY read 0 in cycle 35991, the walk write of
+              line 0000001e46, dirty at the command, was taken in cycle 36308
+============  ===========================================================================
+
+On the mended RTL (commit 0214400, the three mends merged) every run of the bench passed at
+16 and 20 entries. At 8 entries test=ordering failed on its chain-wake case and test=workload
+on 996 writes per 1,000 cycles in seed 1, as on 3b4f184 and as specification section 8.2
+gives for 8 entries; the other ten runs passed.
+
+The mends change the slice's pins (three more, rq_lookup_ahead), so both levels were laid out
+again, and the spine route check needed the placement changes of the spine record's
+section 10. Run R8, ``make signoff`` from a clean clone of commit 8292a1d, was stopped after
+its layout: the slice's mutant check in ``make ci`` on the same RTL (build of the clone
+/work/ci1) had caught 25 of 30 mutants (83.3%, against 85%). Of its survivors, the read's
+key bit 19 stuck at 0 in the slice's compare with the head begin lets a read pass the head
+begin of its own line when the key's bit 19 is set, which no line of the bench had. The case
+SP-7 read of a burst line now runs again on lines of tag 4095, and case SP-7 every burst line
+reads each line of a burst right after it; on a copy of the slice's ingress with that
+mutation, test=latency failed ("read tag c42 of line 00007ffa53 left before the write tag 0e6
+to it completed"). At 8 entries the repeated round with seven reads of burst lines fails
+("a read hit took 95 cycles, more than 9"); it is a listed miss, not mended. Run R9 is
+``make signoff`` from a clean clone of commit 6d11bd6, which holds those cases.
