@@ -202,8 +202,8 @@ gives for 8 entries; the other ten runs passed.
 The mends change the slice's pins (three more, rq_lookup_ahead), so both levels were laid out
 again, and the spine route check needed the placement changes of the spine record's
 section 10. Run R8, ``make signoff`` from a clean clone of commit 8292a1d, was stopped after
-its layout: the slice's mutant check in ``make ci`` on the same RTL (build of the clone
-/work/ci1) had caught 25 of 30 mutants (83.3%, against 85%). Of its survivors, the read's
+its layout: the slice's mutant check in ``make ci`` on the same RTL, in a clean clone,
+had caught 25 of 30 mutants (83.3%, against 85%). Of its survivors, the read's
 key bit 19 stuck at 0 in the slice's compare with the head begin lets a read pass the head
 begin of its own line when the key's bit 19 is set, which no line of the bench had. The case
 SP-7 read of a burst line now runs again on lines of tag 4095, and case SP-7 every burst line
