@@ -854,3 +854,25 @@ which delays by a cycle only a read behind an allocating begin of its own line, 
 or a read after 32 have passed a begin; the start-bound case no longer sees it since reads pass
 waiting begins of other lines), and the control mutants 99, 100 and 107, whose reasons were
 not worked out for this draw. The survivor proofs of section 7.3 stand for the earlier draw.
+
+7.5 Slice mutants of release 1.5
+--------------------------------
+
+The mends of the parked reads, the flush's wait for every write-back and FP_INV_BUSY's early
+end behind LP_FLUSH give the slice's mutant check a new draw. In ``make mutants-slice`` on
+commit 0214400 it caught 25 of the 30 mutants of the whole draw (83.3%, against 85%). Survivor
+2 (dtc_slice_ingress.sv:349, the read's key bit 19 stuck at 0 in the compare with the head
+begin) lets a read pass the head begin of its own line when bit 19 of the key is set, and no
+line of the bench had that bit set. The case SP-7 read of a burst line now also runs on lines
+of tag 4095, and the case SP-7 every burst line reads each line of a burst right after it. On
+a copy of the slice's ingress with that mutation test=latency failed with "read tag c42 of
+line 00007ffa53 left before the write tag 0e6 to it completed". With those cases (commit
+6d11bd6) the check caught 26 of 30 (86.7%) and 17 of the 20 of the control draw (85%), with
+one control mutant proved equivalent and one of the whole draw set aside by rule. The
+survivors are 1 (dtc_lp_pipe.sv:211, bit 0 of the victim way stuck at 1 where the victim's
+valid bit is read), 4 (dtc_held_reads.sv:113, bit 4 of a parked slot's count stuck at 0), 15
+(dtc_mshr.sv:1131, the hand-over flag of entry 10 inverted for its victim successor) and 28
+(dtc_mshr.sv:222, bit 7 of the lowest-free-entry pick of three_free stuck at 0), and the
+control mutants 103, 108 and 109. Survivor 4 changes a count only from 16 begins ahead, which
+needs nine begins waiting in the slice and seven more of its slice in the top's write queue;
+no case sets that up. The reasons of the others were not worked out for this draw.
