@@ -16,7 +16,8 @@ module dtc_gated_fifo #(
   output logic             full,
   output logic [$clog2(DEPTH+1)-1:0] count,
   output logic [DEPTH-1:0] held,
-  output logic [DEPTH*WIDTH-1:0] held_data
+  output logic [DEPTH*WIDTH-1:0] held_data,
+  output logic [DEPTH*($clog2(DEPTH)+1)-1:0] held_place
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -62,13 +63,14 @@ module dtc_gated_fifo #(
     assign held_data[e*WIDTH +: WIDTH] = entry_value;
   end
 
-  // Places that hold an entry, counted from the read pointer
+  // Places that hold an entry, and their order counted from the read pointer
   for (genvar e = 0; e < DEPTH; e++) begin : g_held
     logic [PTR_W:0] offset;
 
     assign offset  = (PTR_W'(e) >= read_ptr) ? (PTR_W+1)'(PTR_W'(e) - read_ptr)
                                              : (PTR_W+1)'(e + DEPTH) - (PTR_W+1)'(read_ptr);
     assign held[e] = offset < (PTR_W+1)'(count);
+    assign held_place[e*(PTR_W+1) +: PTR_W+1] = offset;
   end
 
   assign pop_data = store[read_ptr];

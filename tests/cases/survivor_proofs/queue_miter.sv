@@ -35,19 +35,25 @@ module queue_miter (
   logic              gold_backlog,     mutant_backlog;
   logic [3:0]        gold_pending,     mutant_pending;
   logic              gold_credit,      mutant_credit;
+  logic [8:0]        gold_held,        mutant_held;
+  logic [8:0]        gold_held_data,   mutant_held_data;
+  logic [35:0]       gold_held_order,  mutant_held_order;
+  logic [WIDTH-1:0]  gold_load_data,   mutant_load_data;
 
   queue_gold u_gold (
     .clk (clk), .reset_n (reset_n), .scan_en (1'b0),
     .in_valid (in_valid), .in_data (in_data), .take (take),
     .stage_valid (gold_stage_valid), .stage_fresh (gold_stage_fresh), .stage_data (gold_stage_data),
-    .backlog (gold_backlog), .pending (gold_pending), .credit (gold_credit)
+    .backlog (gold_backlog), .pending (gold_pending), .credit (gold_credit),
+    .held (gold_held), .held_data (gold_held_data), .held_order (gold_held_order), .load_data (gold_load_data)
   );
 
   queue_mutant u_mutant (
     .clk (clk), .reset_n (reset_n), .scan_en (1'b0),
     .in_valid (in_valid), .in_data (in_data), .take (take),
     .stage_valid (mutant_stage_valid), .stage_fresh (mutant_stage_fresh), .stage_data (mutant_stage_data),
-    .backlog (mutant_backlog), .pending (mutant_pending), .credit (mutant_credit)
+    .backlog (mutant_backlog), .pending (mutant_pending), .credit (mutant_credit),
+    .held (mutant_held), .held_data (mutant_held_data), .held_order (mutant_held_order), .load_data (mutant_load_data)
   );
 
   // Credit rule of the requester: eight credits from reset, one spent per request and one
@@ -73,6 +79,12 @@ module queue_miter (
     assert (gold_backlog     == mutant_backlog);
     assert (gold_pending     == mutant_pending);
     assert (gold_credit      == mutant_credit);
+    assert (gold_held        == mutant_held);
+    assert (gold_held_order  == mutant_held_order);
+    assert (gold_load_data   == mutant_load_data);
+    for (int place = 0; place < 9; place++) begin
+      if (gold_held[place]) assert (gold_held_data[place] == mutant_held_data[place]);
+    end
   end
 
 endmodule
