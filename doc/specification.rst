@@ -33,7 +33,7 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Die                        | 682.020 x 341.010 um, 232,576 um2, 2:1 (section 5.2) |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 402,778 placed cells planned and placed, against an  |
+| Cells                      | 425,007 placed cells planned and placed, against an  |
 |                            | estimate of about 200,000 (section 8)                |
 +----------------------------+------------------------------------------------------+
 
@@ -921,22 +921,22 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 | Level   | Synthesis              | Placed cells | Planned     | Estimate | Ceiling  | Runs                         |
 |         |                        |              | (measured)  |          |          |                              |
 +=========+========================+==============+=============+==========+==========+==============================+
-| Slice   | 35,692 cells (8,927    | 42,793       | 42,793      | 23,000   | 46,000   | Release 1.4, run K7          |
+| Slice   | 37,210 cells (9,054    | 44,785       | 44,785      | 23,000   | 46,000   | Release 1.5, run R9          |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Top     | 40,555 cells (15,626   | 60,434       | 60,434      | 17,000   | 34,000   | Release 1.4, run K7          |
+| Top     | 45,950 cells (16,854   | 66,727       | 66,727      | 17,000   | 34,000   | Release 1.5, run R9          |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Design  |                        | 402,778      | 402,778     | 200,000  |          | 60,434 + 8 x 42,793          |
+| Design  |                        | 425,007      | 425,007     | 200,000  |          | 66,727 + 8 x 44,785          |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 | Hash    | 7,135 cells (487       |              |             |          |          | make hash-count              |
 | (top)   | registers), 6,683 XOR2 |              |             |          |          |                              |
 |         | equivalents            |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 
-Release 1.4's synthesis of the top gives 40,553 cells, two fewer, because it reads the new slice views (run R5). The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 19% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+The synthesis figures are those of run R9's own synthesis of each level. The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 35% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 402,778 placed cells within 5% either way (382,639 to 422,917). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 425,007 placed cells within 5% either way (403,757 to 446,257). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The plan is release 1.5's count in run R9, whose own check, still against release 1.4's plan of 402,778, failed at 5.5% over it: the mends of release 1.5 (the parked reads, the flush's wait for every write-back, the drains) add 677 placed cells to each slice, and the top gained 6,293, in logic and in the buffers of a spine placed at a density of 0.25. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
 - Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 20% to the slice's synthesized cells and 49% to the top's, where 938 of the 60,434 placed cells are hold buffers (release 1.4).
@@ -982,7 +982,7 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed cells       | 402,778 planned and placed, about  | MSHR_ENTRIES 16          |
+| Placed cells       | 425,007 planned and placed, about  | MSHR_ENTRIES 16          |
 |                    | 200,000 estimated                  | (section 8.2)            |
 +--------------------+------------------------------------+--------------------------+
 | Slice utilization  | 56% finished, 53.1% placed         | Cells, taps and macros   |

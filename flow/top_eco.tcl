@@ -32,7 +32,7 @@ report_stage top_eco_before none
 # Each check is repaired only where it misses, hold before setup as on
 # global routes: the hold repair pads with a margin of its own, and put 910
 # buffers into a top whose hold was met by 7.9 ps
-if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $route_hold_margin} {
+if {[sta::worst_slack -max] >= $eco_setup_margin && [sta::worst_slack -min] >= $eco_hold_margin} {
     puts "eco: the routed top meets setup and hold with their margins; nothing to repair"
     report_stage top_eco none
     save_stage top_eco
@@ -54,8 +54,8 @@ global_route -start_incremental
 # at once: kept from breaking setup, hold repair left -1.3 ps there with
 # 21 ps of setup slack in hand, and allowed to, it met hold by 4.9 ps and
 # setup by 12.2 ps
-if {[sta::worst_slack -min] < $route_hold_margin} {
-    repair_hold_missed $route_hold_margin
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_hold_missed $eco_hold_margin
 }
 if {[sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp

@@ -233,6 +233,15 @@ set setup_margin       2
 set hold_margin        10
 set route_hold_margin  2.0
 
+# The ECO pads hold further. Flat timing takes the reference register of
+# the port budgets from the mean arrival of both levels' registers, and on
+# release 1.5's top (run R9) that register was clocked 6.3 ps earlier than
+# the top's own, so flat timing read the input ports' hold ends 6.3 ps
+# worse: walk_rsp_data[373] at -1.7 ps, where the ECO's view read +4.6 ps
+# after padding to 2 ps. The ECO's margin is the boundary figure and that
+# difference, rounded up.
+set eco_hold_margin    8.5
+
 # Surplus hold buffers leave the routed top where every end behind them keeps
 # this much hold slack at both corners. The estimate leaves out the joined
 # net's wire and the new load on its driver, which the ECO then makes good.
