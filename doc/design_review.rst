@@ -93,22 +93,25 @@ The following table gives each case, its severity, its fix and the test or run t
 |        |                                    |          | before the command are applied before  |                          |            |
 |        |                                    |          | the clear (MC-2).                      |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | still open |
+| DR-09  | Per-slice read buses, response     | serious  | A spine between the slice rows, the    | Spine route check (make  | covered    |
 |        | channels, broadcast requests and   |          | ingress and hash in a west block, the  | toplevel-dr09) at the    |            |
 |        | the 512-bit write line need 870 to |          | walker and egress in an east block,    | kit's 0.25: no overflow  |            |
 |        | 1,700 wires at one cut, against    |          | response channels chained with one     | on run T8 (release 1.1,  |            |
-|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | run R2), and none on the |            |
-|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | die up to an adjustment  |            |
-|        |                                    |          | specification, section 5.2). The       | of 0.32. Run T7 had left |            |
-|        |                                    |          | channels hold no cells, the spine's    | 5 edges one track over.  |            |
-|        |                                    |          | rows stop 2.16 um short of the slices' | Routed with no router    |            |
-|        |                                    |          | pin edges, and the top's own straps    | marker. On release 1.5   |            |
-|        |                                    |          | are on M3, so that their via stacks    | (run R7) it fails: one   |            |
-|        |                                    |          | leave M4 to the buses (Kokshetau-DTC   | M4 edge one track over   |            |
-|        |                                    |          | specification, section 5.3).           | by the north middle      |            |
-|        |                                    |          |                                        | channel (Kokshetau-DTC   |            |
-|        |                                    |          |                                        | runs, spine record,      |            |
-|        |                                    |          |                                        | section 9).              |            |
+|        | about 850 usable tracks in a 26 um |          | register per column, and a die derived | run R2). On release 1.5  |            |
+|        | spine.                             |          | from the slice outline (Kokshetau-DTC  | it failed in run R7 by   |            |
+|        |                                    |          | specification, section 5.2). The       | one track, and passes    |            |
+|        |                                    |          | channels hold no cells, the spine's    | after the placement's    |            |
+|        |                                    |          | rows stop 4.32 um short of the slices' | third round on the       |            |
+|        |                                    |          | pin edges and are placed at a density  | layout of runs R9 and    |            |
+|        |                                    |          | of 0.25, the slice's walk, write and   | R10 (Kokshetau-DTC runs, |            |
+|        |                                    |          | reference-count pins have a span of    | spine record, section    |            |
+|        |                                    |          | their own, and the top's own straps    | 10). Routed with no      |            |
+|        |                                    |          | are on M3, so that their via stacks    | router marker.           |            |
+|        |                                    |          | leave M4 to the buses (Kokshetau-DTC   |                          |            |
+|        |                                    |          | specification, sections 5.2, 5.3). The |                          |            |
+|        |                                    |          | placement is routed as the check       |                          |            |
+|        |                                    |          | routes it and spread round any spine   |                          |            |
+|        |                                    |          | gcell over capacity.                   |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | DR-10  | A plain parallel CRC-64 over 512   | serious  | The hash shares terms, the top is      | make hash-count: 7,135   | still open |
 |        | bits is about 16,500 XOR2, and the |          | budgeted by unit, and its planned size | cells, 487 registers and |            |
