@@ -711,7 +711,7 @@ The spine's own cells use most of M2. Taking 30% of M2 and 80% of M4 and M6 as u
 | Total                                            | 1,126      |
 +--------------------------------------------------+------------+
 
-The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2, and failed on run T7 with 4 gcell edges on M4 and 1 on M6 one track over. Those edges stood in the gcell columns of the top's M5 straps, whose via stacks from the rails took an M4 track in every row and filled 94% of M4 there, against 81% beside them. The top's own vertical straps are therefore on M3, joined to the rails by V2 alone and to the M6 straps by stacks with a single row of cuts (section 5.4). On grid G8 (commit 2afdb66) the check passes, and the same placement routes without overflow up to an adjustment of 0.32 (Kokshetau-DTC runs, spine record). On the layout of release 1.5 (run R7, grid G9) it fails: one M4 gcell edge one track over at the mouth of the north middle channel, in a band along the north slices' pin edges that the check's route holds at capacity on M6 and mostly on M2 and M4 (Kokshetau-DTC runs, spine record, section 9). The following table gives the spine's tracks at the check on G8, summed over its gcells.
+The cut needs about 1,130 of the 1,550 usable tracks, a margin of 27%. The spine route check (make toplevel-dr09) routes the placed top globally with the kit's adjustment of 0.25 on M2 to M7 and fails on any overflow in the spine (Kokshetau-DTC design review, DR-09). On the frozen slice outline it passed on run TS1 (commit eeb9e5d), with 1,323 nets across the widest column boundary, between columns 1 and 2, and failed on run T7 with 4 gcell edges on M4 and 1 on M6 one track over. Those edges stood in the gcell columns of the top's M5 straps, whose via stacks from the rails took an M4 track in every row and filled 94% of M4 there, against 81% beside them. The top's own vertical straps are therefore on M3, joined to the rails by V2 alone and to the M6 straps by stacks with a single row of cuts (section 5.4). On grid G8 (commit 2afdb66) the check passes, and the same placement routes without overflow up to an adjustment of 0.32 (Kokshetau-DTC runs, spine record). On release 1.5's layout of run R7 (grid G9) it failed by one M4 track at the mouth of the north middle channel, in a band along the north slices' pin edges that the check's route holds at capacity (Kokshetau-DTC runs, spine record, section 9). With the slice's walk, write and reference-count pins in a span of their own, the spine's rows stopped sixteen rows short of the slices, the spine placed at a density of 0.25 with the check's router adjustment, and the placement routed as the check routes it and spread round any gcell over capacity, it passes after the third round on the layout of runs R9 and R10 (Kokshetau-DTC runs, spine record, section 10). The check's route still holds the spine near capacity at 0.25, so a small move of cells shifts the gcells over capacity rather than removing them. The following table gives the spine's tracks at the check on G8, summed over its gcells.
 
 +----------+--------------+---------------+---------------+----------+----------+
 | Layer    | Direction    | Capacity      | Usage         | Share    | Overflow |
