@@ -876,3 +876,15 @@ valid bit is read), 4 (dtc_held_reads.sv:113, bit 4 of a parked slot's count stu
 control mutants 103, 108 and 109. Survivor 4 changes a count only from 16 begins ahead, which
 needs nine begins waiting in the slice and seven more of its slice in the top's write queue;
 no case sets that up. The reasons of the others were not worked out for this draw.
+
+The RTL of run R10 (commit 9b834a9) gives the top another draw. Its sign-off caught 26 of 30
+(86.7%) and 17 of the 20 of the control draw (85%), with two control mutants proved
+equivalent and one of the whole draw set aside by rule. The survivors are 2 (the busy bit of
+held-read slot 5 inverted in slice 4's age compare), 6 (bit 22 of one XOR input of the
+hash's first stage inverted, the change read above as no difference at the ports), 7 (bit 14
+of slice 2's arrival-order lead stuck at 0), 27 (read_next of slice 5 stuck at 0 in its order
+block) and the control mutants 100 (the FP insert queue's push of slice 1 stuck at 1 in an
+entry's gate), 101 (slice 5's LP read_fire stuck at 1 in a macro's enable) and 108 (the loop
+value inverted in slice 4's age compare). 100 and 101 make the same changes as 98 and 99 of
+section 7.3, whose proofs hold for the unit in any slice. The reasons of 2, 7, 27 and 108 were
+not worked out for this draw.

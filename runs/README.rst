@@ -15,7 +15,7 @@ and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make si
 make signoff of the release 1.5 candidate (commit b348b69), whose slice is N7's byte for byte;
 the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Run R7 is the make
 signoff of commit e24ee79, with the top's grid G9 (``top_grid.rst``, section 11), whose slice
-is R6's byte for byte. Its first attempt (R4a)
+is R6's byte for byte. Runs R8 and R9 are make signoff runs of release 1.5's RTL with the three later mends, stopped after the layout and after the own checks (``release15_layout.rst``, section 8), and run R10 is the make signoff of commit 9b834a9, whose slice and top are R9's trial's byte for byte. Release 1.3's first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -215,11 +215,12 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``flat_setup_trace.rst``         | F1, flat setup from +41.2 to +29.8 ps between releases 1.2  |
 |                                  | and 1.3: the liberty session's figure, and three ECO resizes|
 +----------------------------------+-------------------------------------------------------------+
-| ``release15_layout.rst``         | N0 to N7, R6 and R7, the layout of the mended RTL: global   |
+| ``release15_layout.rst``         | N0 to N7, R6 to R10, the layout of the mended RTL: global   |
 |                                  | route hot spots, the walk chain's counts, the routed        |
 |                                  | slice's hold, the top's RTL check, the new cases on release |
-|                                  | 1.4, the top's mutant survivors, the top's drop and the     |
-|                                  | spine route check                                           |
+|                                  | 1.4 and on 3b4f184, the top's mutant survivors, the top's   |
+|                                  | drop, the spine route check, the instance plan and the      |
+|                                  | ECO's hold margin                                           |
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_12.txt``         | R6, the slice's whole sign-off: SIGNOFF PASS                |
 +----------------------------------+-------------------------------------------------------------+
@@ -238,6 +239,12 @@ The following records hold the report lines, the diagnosis and the fix of each d
 | ``slice_release_6.txt``,         | R7, the release bars of both levels: SIGNOFF PASS           |
 | ``top_release_5.txt``            |                                                             |
 +----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_14.txt``         | R10, the slice's whole sign-off: SIGNOFF PASS               |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_9.txt``            | R10, the top's whole sign-off                               |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_9.txt``             | R10, the own checks: all 27 pass                            |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R7's, written by
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R10's, written by
 the sign-off command with ``--record``.
