@@ -885,6 +885,8 @@ hash's first stage inverted, the change read above as no difference at the ports
 of slice 2's arrival-order lead stuck at 0), 27 (read_next of slice 5 stuck at 0 in its order
 block) and the control mutants 100 (the FP insert queue's push of slice 1 stuck at 1 in an
 entry's gate), 101 (slice 5's LP read_fire stuck at 1 in a macro's enable) and 108 (the loop
-value inverted in slice 4's age compare). 100 and 101 make the same changes as 98 and 99 of
-section 7.3, whose proofs hold for the unit in any slice. The reasons of 2, 7, 27 and 108 were
+value inverted in slice 4's age compare). 100 is the change of 98 of section 7.3
+(entry 1 of slice 1's FP insert queue), whose proof stands for it. 101 is at the line of 99
+(dtc_lp_pipe.sv:105, slice 5), but its note does not name the macro's way and half, so the
+proof of 99 covers it only if they are those of the proof. The reasons of 2, 7, 27 and 108 were
 not worked out for this draw.

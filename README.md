@@ -191,7 +191,7 @@ of `fakeram7_128x64` and are estimates.
   bench's wait for quiet walks can return while a slow read response is still on its way.
 - **Mutant survivors.** The slice's survivors 1, 15 and 28 of the whole draw and 103, 108 and
   109 of the control draw were not worked out; 4 changes a count only from 16 begins ahead,
-  which no case sets up (`doc/verification.rst`, section 7.5). The top's survivors are 2, 6, 7 and 27 of the whole draw and 100, 101 and 108 of the control draw; 6 is the hash bit read as no difference at the ports before, and 100 and 101 make the same changes as the proved mutants 98 and 99 of an earlier draw, in other slices. The rest were not worked out for this draw. The survivor
+  which no case sets up (`doc/verification.rst`, section 7.5). The top's survivors are 2, 6, 7 and 27 of the whole draw and 100, 101 and 108 of the control draw; 6 is the hash bit read as no difference at the ports before, 100 is the change of the proved mutant 98 of an earlier draw, and 101 is at the line of the proved mutant 99 (`doc/verification.rst`, section 7.4). The rest were not worked out for this draw. The survivor
   proofs of `tests/cases/survivor_proofs` stand for an earlier draw of the top.
 - CI is over its 20-minute aim: `.ci/run` in a clean clone of 551ee79 passed every check in
   36 min 15 s with no other run on the machine (`runs/ci_time.rst`, section 15), and it was
