@@ -374,3 +374,11 @@ in its RTL read.
 for ``make ci``), started after run R7's release bars had ended, with no other run on the
 machine. It is 16 minutes over the 20-minute aim. The bench's runs over the workload's 40
 seeds, which every mutant run repeats, were not timed apart in this run.
+
+16 Release 1.5 with the three later mends
+=========================================
+
+``.ci/run`` in a clean clone of commit e9bc345 passed every check in 45 min 36 s (45 min 32 s
+for ``make ci``). The slice's release bars on run R10's build ran beside it for its whole
+length, so the figure does not measure CI on its own. It was not timed with nothing else
+running.

@@ -145,7 +145,7 @@ of `fakeram7_128x64` and are estimates.
 | Top abstract | bumps land from the abstract | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | 271 M9 strap pin shapes of VDD and VSS, none under the obstruction | `make top-supply-pins` |
 | Slice abstract | supply pins reachable | 54 M6 strap pin shapes, the M6 obstruction clear of each | 54 M6 strap pin shapes, the M6 obstruction 0.072 um clear of each | `make slice-supply-pins`; `runs/top_abstract.rst` |
 | Hash size (DR-10) | reported | 7,135 cells, 6,683 XOR2 equivalents | 7,135 cells, 6,683 XOR2 equivalents | 968177d, `make hash-count` |
-| CI time | 20 minutes | 36 min 15 s for `.ci/run` in a clean clone of 551ee79 with no other run on the machine, every check passing; over the aim; not measured on R10's commit | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
+| CI time | 20 minutes | 45 min 36 s for `.ci/run` in a clean clone of e9bc345 with the slice's release bars beside it, every check passing; 36 min 15 s at 551ee79 with no other run on the machine; over the aim | not measured on release 1.4 (see below); the top's mutant lane by hand 24 min 58 s with 6 processes on a loaded machine | `runs/ci_time.rst` |
 
 ## Open items
 
@@ -194,8 +194,9 @@ of `fakeram7_128x64` and are estimates.
   which no case sets up (`doc/verification.rst`, section 7.5). The top's survivors are 2, 6, 7 and 27 of the whole draw and 100, 101 and 108 of the control draw; 6 is the hash bit read as no difference at the ports before, 100 is the change of the proved mutant 98 of an earlier draw, and 101 is at the line of the proved mutant 99 (`doc/verification.rst`, section 7.4). The rest were not worked out for this draw. The survivor
   proofs of `tests/cases/survivor_proofs` stand for an earlier draw of the top.
 - CI is over its 20-minute aim: `.ci/run` in a clean clone of 551ee79 passed every check in
-  36 min 15 s with no other run on the machine (`runs/ci_time.rst`, section 15), and it was
-  not timed on R10's commit. The bench's runs take about 95 s at the slice in the sign-off's
+  36 min 15 s with no other run on the machine (`runs/ci_time.rst`, section 15). At e9bc345
+  it passed in 45 min 36 s beside the slice's release bars, which is not a figure of CI alone
+  (section 16). The bench's runs take about 95 s at the slice in the sign-off's
   simulator (R10), over the 40 s that the sign-off command advises, mostly the workload's 40
   seeds.
 - test=ordering's chain-wake case cannot be set up below 13 entries, since a begin leaves two
