@@ -241,7 +241,7 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_signoff_14.txt``         | R10, the slice's whole sign-off: SIGNOFF PASS               |
 +----------------------------------+-------------------------------------------------------------+
-| ``top_signoff_9.txt``            | R10, the top's whole sign-off: SIGNOFF PASS                |
+| ``top_signoff_9.txt``            | R10, the top's whole sign-off: SIGNOFF PASS                 |
 +----------------------------------+-------------------------------------------------------------+
 | ``own_checks_9.txt``             | R10, the own checks: all 27 pass                            |
 +----------------------------------+-------------------------------------------------------------+
