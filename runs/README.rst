@@ -247,6 +247,8 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``slice_release_7.txt``          | R10, the slice's release bars: SIGNOFF PASS                 |
 +----------------------------------+-------------------------------------------------------------+
+| ``top_release_6.txt``            | R10, the top's release bars: SIGNOFF PASS                   |
++----------------------------------+-------------------------------------------------------------+
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R10's, written by
 the sign-off command with ``--record``.

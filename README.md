@@ -10,13 +10,12 @@ the top (`dtc_top`).
 
 ![Routed top of release 1.5 with its eight slices](doc/images/top_routed.png)
 
-Release 1.5 is not yet released. Its `make signoff` ran from a clean checkout of commit
+Release 1.5 is commit 9b834a9, tagged `release-1.5`. Its `make signoff` ran from a clean checkout of commit
 9b834a9 with an empty build folder (run R10, 7,039 s): the slice gives **SIGNOFF PASS**
 with 28 checks, the top gives **SIGNOFF PASS** with 29 checks, `signoff/pending` is empty, **all 27 own checks
-pass** and both runs of DR-01 at 8 and 20 miss-status entries pass. Of the release bars
-(`signoff run --release`) on R10's build, the slice's give SIGNOFF PASS (29 checks); the top's
-have no result yet, so no `release-1.5` tag was made (see Open items). Release 1.4 (commit cb13a43, tag `release-1.4`) remains the last release. The commits
-after 9b834a9 change records and documents only.
+pass** and both runs of DR-01 at 8 and 20 miss-status entries pass. The release bars
+(`signoff run --release`) on R10's build give SIGNOFF PASS at both levels (slice 29 checks,
+top 30). The commits after 9b834a9 change records and documents only.
 
 Release 1.5 mends seven faults of release 1.4's RTL at their cause, each with testbench cases
 that fail on the RTL before the mend and pass on the mended RTL (Kokshetau-DTC design review,
@@ -77,7 +76,7 @@ cb13a43). The workload rows are the own checks' runs over the seed set of each r
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Release bars | `signoff run --release` | slice and top pass | slice SIGNOFF PASS, 29 checks; top: no result yet |
+| Release bars | `signoff run --release` | slice and top pass | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks |
 | Own checks | all pass | all pass | all 27 pass |
 | Slice setup, hold at sign-off | met | +51.0 ps, +8.0 ps | +63.1 ps (SS), +0.7 ps (FF) |
 | Top setup, hold at sign-off | met | +46.8 ps, +2.8 ps | +40.7 ps (SS), +8.1 ps (FF) |
@@ -114,7 +113,7 @@ of `fakeram7_128x64` and are estimates.
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_14.txt`; R5 `slice_signoff_11.txt` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `runs/top_signoff_9.txt`; R5 `top_signoff_6.txt` |
-| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top: no result yet (R7's build passed, 30 checks) | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_7.txt`; R7 `slice_release_6.txt`, `top_release_5.txt`; R5 `slice_release_5.txt`, `top_release_4.txt` |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/slice_release_7.txt`, `runs/top_release_6.txt`; R5 `slice_release_5.txt`, `top_release_4.txt` |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +63.1 ps setup slack (func, SS) | +51.0 ps setup slack (func, SS) | slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +0.7 ps (FF), at rq_complete_seq[3] | +8.0 ps (FF) | slice sign-off |
 | Core clock, top | 800 MHz at SS | +40.7 ps setup slack (func, SS) | +46.8 ps setup slack (func, SS) | top sign-off |
@@ -149,11 +148,6 @@ of `fakeram7_128x64` and are estimates.
 
 ## Open items
 
-- **The top's release bars (`signoff run --release`) on R10's build have no result yet**, so
-  release 1.5 is not tagged although both levels' `make signoff` results are in and the
-  slice's release bars pass (`runs/slice_release_7.txt`). The top's take about 104 minutes,
-  after the slice's, since the slice's beside the top's once stopped the top's for want of
-  memory (`runs/README.rst`). R7's build, with the earlier RTL, passed them.
 - **A listed miss at 8 entries.** The repeat of case SP-7 read of a burst line on lines of tag
   4095, in its round with seven reads of burst lines, fails at 8 miss-status entries: a hit
   took 95 cycles ("SP-7 read of a burst line: beside 26 writes and 7 reads of their lines a
