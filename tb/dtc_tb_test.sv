@@ -2910,6 +2910,160 @@ package dtc_tb_test_pkg;
       end
     endtask
 
+    // ========================================================================
+    // Cases SP-7 reads behind every burst write
+    // ========================================================================
+
+    // Per-read state of the cases below, kept as members for the simulator fault noted above
+    addr_t  follow_lines[$];
+    longint follow_placed[$];
+    longint follow_mark[$];
+    longint follow_left[$];
+    bit     follow_accepted[$];
+    bit     follow_in_flight[$];
+    int     follow_lows[string];
+
+    // A read every cycle, alternately of slice 3 and of the other seven, beside writes of fresh
+    // bytes to distinct lines of slice 3, one per cycle. The read taken one or two cycles after
+    // each write's handshake is of that write's line, so every write has a read held behind it
+    // (O2). Those reads may wait; every hit of an unwritten line must still take at most 9
+    // cycles, and tl_rd_ready may fall only as case SP-7 read of a burst line allows, judged
+    // against every held read in flight. With many writes the held reads take every held-read
+    // slot of the slice; with a few they come back late and can fill the slice's read buffer
+    // in the egress, which must not slow the other hits either.
+    task case_sp7_follow(addr_t burst[$], int reads, string name);
+      int     other;
+      int     writes_before;
+      int     held_before;
+      int     reads_before;
+      int     placed;
+      int     slot_last;
+      int     later_reads;
+      int     worst_other;
+      bit     low_before;
+      bit     allowed_window;
+      bit     allowed_single;
+      bit     is_burst;
+      longint low_seen;
+      longint last_single;
+
+      wait_idle(5000, {name, " start"});
+      host_hold = 1'b1;
+      for (int i = 0; i < reads; i++) begin
+        other = rand_range(0, 6);
+        rd(line_addr(0, rand_range(0, 31), i % 2 == 0 ? 3 : (other < 3 ? other : other + 1)));
+      end
+      foreach (burst[i]) wr(burst[i], rand_line());
+      follow_lines.delete();
+      follow_placed.delete();
+      follow_mark.delete();
+      follow_left.delete();
+      follow_accepted.delete();
+      follow_in_flight.delete();
+      follow_lows["window"] = 0;
+      follow_lows["single"] = 0;
+      follow_lows["stray"]  = 0;
+      rd_ready_low_cycles = 0;
+      held_before         = model.reads_held;
+      writes_before       = model.writes_accepted;
+      reads_before        = model.reads_accepted;
+      placed              = 0;
+      slot_last           = 0;
+      low_before          = 1'b0;
+      low_seen            = 0;
+      last_single         = -100;
+      read_shown_log.delete();
+      read_log_on = 1'b1;
+      cycles(1);
+      #(period_ns * 0.5);
+      host_hold      = 1'b0;
+      ready_count_on = 1'b1;
+      while (host_rd_q.size() != 0) begin
+        cycles(1);
+        #(period_ns * 0.5);
+
+        // The read on the port is host_rd_q[0], so the next one is offered at the next edge. A
+        // read already placed there is kept while the port is low.
+        if (placed < model.writes_accepted - writes_before && host_rd_q.size() > 1 &&
+            model.reads_accepted - reads_before + 1 > slot_last) begin
+          slot_last = model.reads_accepted - reads_before + 1;
+          host_rd_q[1].addr = burst[placed];
+          follow_lines.push_back(burst[placed]);
+          follow_placed.push_back(cycle);
+          follow_mark.push_back(0);
+          follow_left.push_back(-100);
+          follow_accepted.push_back(1'b0);
+          follow_in_flight.push_back(1'b0);
+          placed++;
+        end
+
+        // Held reads taken and left
+        foreach (follow_lines[i]) begin
+          if (!follow_accepted[i] && read_accept_last.exists(follow_lines[i]) &&
+              read_accept_last[follow_lines[i]] > follow_placed[i]) begin
+            follow_accepted[i]  = 1'b1;
+            follow_in_flight[i] = 1'b1;
+            follow_mark[i]      = model.reads_accepted;
+          end
+          if (follow_in_flight[i] && read_done_last.exists(follow_lines[i]) &&
+              read_done_last[follow_lines[i]] > read_accept_last[follow_lines[i]]) begin
+            follow_in_flight[i] = 1'b0;
+            follow_left[i]      = cycle;
+          end
+        end
+
+        // Classify this cycle's fall of tl_rd_ready; the port follows a leave within two cycles
+        if (rd_ready_low_cycles != low_seen) begin
+          allowed_window = 1'b0;
+          allowed_single = 1'b0;
+          foreach (follow_lines[i]) begin
+            if (!follow_in_flight[i] && cycle - follow_left[i] > 2) continue;
+            later_reads = model.reads_accepted - follow_mark[i];
+            if (later_reads >= 96) allowed_window = 1'b1;
+            if (later_reads >= 64) allowed_single = 1'b1;
+          end
+          if (allowed_window) begin
+            follow_lows["window"]++;
+          end else if (allowed_single && !low_before && cycle - last_single >= 12) begin
+            follow_lows["single"]++;
+            last_single = cycle;
+          end else begin
+            follow_lows["stray"]++;
+            if (follow_lows["stray"] == 1)
+              note($sformatf("%s: first disallowed fall of tl_rd_ready at cycle %0d", name, cycle));
+          end
+          low_before = 1'b1;
+        end else begin
+          low_before = 1'b0;
+        end
+        low_seen = rd_ready_low_cycles;
+      end
+      ready_count_on = 1'b0;
+      wait_idle(5000, name);
+      read_log_on = 1'b0;
+
+      // Hits of lines that no write of the burst named
+      worst_other = 0;
+      foreach (read_shown_log[i]) begin
+        is_burst = 1'b0;
+        foreach (burst[j]) if (burst[j] == read_shown_log[i].addr) is_burst = 1'b1;
+        if (!is_burst && read_shown_log[i].latency > worst_other) worst_other = read_shown_log[i].latency;
+      end
+
+      note($sformatf("case %s, %0d writes and %0d reads: %0d reads held, worst hit of an unwritten line %0d cycles, tl_rd_ready low %0d cycles (%0d single for a held read, %0d behind 96 later reads, %0d other)",
+                     name, burst.size(), reads, model.reads_held - held_before, worst_other,
+                     rd_ready_low_cycles, follow_lows["single"], follow_lows["window"], follow_lows["stray"]));
+      if (model.reads_held - held_before != burst.size())
+        fail($sformatf("%s: %0d reads held beside %0d writes, not one behind each write; the case did not set up",
+                       name, model.reads_held - held_before, burst.size()));
+      if (worst_other > 9)
+        fail($sformatf("%s: beside %0d writes and a held read of each a hit of an unwritten line took %0d cycles, more than 9",
+                       name, burst.size(), worst_other));
+      if (follow_lows["stray"] != 0)
+        fail($sformatf("%s: beside %0d writes and a held read of each tl_rd_ready fell for %0d cycles that O36 and O39 do not allow (%0d low in all)",
+                       name, burst.size(), follow_lows["stray"], rd_ready_low_cycles));
+    endtask
+
     task test_latency();
       addr_t lines[$];
       addr_t write_lines[$];
@@ -2959,6 +3113,11 @@ package dtc_tb_test_pkg;
       preload(high_lines, "latency SP-7 high-tag preload");
       case_sp7_line(high_lines);
       case_sp7_every_line(high_lines[56:79]);
+
+      // A held read behind every write of a burst, first many, then a few beside a long stream
+      case_sp7_follow(write_lines[0:23], 6 * 24 + 100, "SP-7 parked reads fill the slots");
+      case_sp7_follow(write_lines[24:63], 6 * 40 + 100, "SP-7 parked reads fill the slots");
+      case_sp7_follow(write_lines[64:69], 256, "SP-7 late reads fill the read buffer");
 
       // Misses for contrast, not judged
       lone_read(line_addr(7, 3, 2), latency);
@@ -3226,6 +3385,116 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Case O2 sixteen parked reads: reads of a line whose begin waits for a credit
+    // ========================================================================
+
+    // Sixteen dup writes to lines of slice 5 hold their compare results, so they keep the
+    // slice's entries, and the fresh writes behind them fill the slice's begin queue until the
+    // newest accepted one waits in the top for a begin credit. Sixteen reads of that write's
+    // line then leave the top ahead of its begin, followed by twelve reads of eight other lines
+    // of the slice, and the compare results are returned from cycle 730 of the case. Every
+    // request must complete (specification, section 4.10), and the model checks that each of
+    // the sixteen reads returns the pointer of its write (O2). The wait is bounded, so a hang
+    // fails here and ends the run instead of reaching the watchdog.
+    addr_t parked_wait_line;
+
+    task case_parked_sixteen();
+      localparam int SLICE = 5;
+      addr_t  dup_lines[$];
+      addr_t  fresh_lines[$];
+      addr_t  other_lines[$];
+      addr_t  source_lines[$];
+      addr_t  preload_lines[$];
+      line_t  dup_data[$];
+      longint start;
+      longint released;
+      int     held_before;
+      int     dups_before;
+      int     accepted;
+
+      for (int i = 0; i < 16; i++) begin
+        dup_lines.push_back(line_addr(8, 40 + i, SLICE));
+        fresh_lines.push_back(line_addr(9, 40 + i, SLICE));
+        source_lines.push_back(line_addr(7, 40 + i, (SLICE + 1 + i % 7) % 8));
+      end
+      for (int i = 0; i < 8; i++) other_lines.push_back(line_addr(8, 56 + i, SLICE));
+      preload_lines = {dup_lines, fresh_lines, other_lines, source_lines};
+      rd_ready_pct   = 100;
+      wr_ready_pct   = 100;
+      rc_ready_pct   = 100;
+      walk_ready_pct = 100;
+      cmp_gap_pct    = 0;
+      preload(preload_lines, "O2 sixteen parked reads preload");
+
+      // Bytes written first to lines of other slices, so the writes of slice 5 are duplicates
+      for (int i = 0; i < 16; i++) begin
+        dup_data.push_back(rand_line());
+        wr(source_lines[i], dup_data[i]);
+      end
+      wait_idle(5000, "O2 sixteen parked reads sources");
+
+      walk_lat_min = 20;
+      walk_lat_max = 20;
+      cmp_stall    = 1'b1;
+      held_before  = model.reads_held;
+      dups_before  = model.dup_sends;
+      start        = cycle + 2;
+      write_at(start, dup_lines[0], dup_data[0]);
+      for (int i = 1; i < 16; i++) wr(dup_lines[i], dup_data[i]);
+      write_at(start + 100, fresh_lines[0], rand_line());
+      for (int i = 1; i < 16; i++) wr(fresh_lines[i], rand_line());
+
+      // The newest fresh write accepted by cycle 398 names the line read
+      wait (cycle >= start + 398);
+      #(period_ns * 0.5);
+      accepted = 0;
+      foreach (fresh_lines[i])
+        if (model.last_write.exists(fresh_lines[i]) && model.last_write[fresh_lines[i]].accept_cycle >= start)
+          accepted = i + 1;
+      if (accepted == 0) begin
+        fail("O2 sixteen parked reads: no fresh write was accepted by cycle 398; the case did not set up");
+        accepted = 1;
+      end
+      parked_wait_line = fresh_lines[accepted - 1];
+      for (int i = 0; i < 16; i++) rd(parked_wait_line);
+      for (int i = 0; i < 12; i++) rd(other_lines[i % 8]);
+
+      wait (cycle >= start + 728);
+      #(period_ns * 0.5);
+      cmp_stall = 1'b0;
+      released  = cycle;
+      note($sformatf("case O2 sixteen parked reads: %0d of 16 fresh writes accepted by cycle 398, reads of write %0d; %0d dup writes sent by cycle 728",
+                     accepted, accepted - 1, model.dup_sends - dups_before));
+
+      while (cycle - released < 3000 && !(host_rd_q.size() == 0 && host_wr_q.size() == 0 &&
+                                          cmp_q.size() == 0 && model.idle()))
+        cycles(1);
+      if (!model.idle() || host_rd_q.size() != 0 || host_wr_q.size() != 0) begin
+        fail($sformatf("O2 sixteen parked reads: %0d reads and %0d writes still open %0d cycles after the compare results were released (%0d reads and %0d writes not yet accepted)",
+                       model.read_by_tag.size(), model.write_by_tag.size(), cycle - released,
+                       host_rd_q.size(), host_wr_q.size()));
+
+        // Nothing more is learnt from a slice that stopped answering
+        stop_now = 1'b1;
+        cycles(1);
+      end else begin
+        note($sformatf("case O2 sixteen parked reads: every request done %0d cycles after the release, %0d reads held, %0d dup writes",
+                       cycle - released, model.reads_held - held_before, model.dup_sends - dups_before));
+
+        // Above 16 entries the dup writes leave entries for the fresh writes, which then leave
+        // before the reads come, so the case is reached only at 16 entries or fewer
+        if (model.reads_held - held_before < 16 && dtc_pkg::MSHR_ENTRIES <= 16)
+          fail($sformatf("O2 sixteen parked reads: only %0d reads held behind the write of line %010h; the case did not set up",
+                         model.reads_held - held_before, parked_wait_line));
+        else if (model.reads_held - held_before < 16)
+          note($sformatf("case O2 sixteen parked reads: not reached at %0d entries, %0d reads held; its set-up is not judged",
+                         dtc_pkg::MSHR_ENTRIES, model.reads_held - held_before));
+      end
+      walk_lat_min = 1;
+      walk_lat_max = 40;
+    endtask
+
+    // ========================================================================
     // Test: ordering with full entry files, slow walks and late compares
     // ========================================================================
 
@@ -3290,6 +3559,10 @@ package dtc_tb_test_pkg;
 
       final_checks("ordering");
       flush_and_check("ordering");
+
+      // Last, because a hang ends the run
+      case_parked_sixteen();
+      final_checks("O2 sixteen parked reads");
     endtask
 
     // ========================================================================
@@ -3597,6 +3870,99 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Case O2 hot lines of one slice: random traffic with parked reads
+    // ========================================================================
+
+    // A read and a write offered every cycle, all to slice 6 and half of them to six hot lines,
+    // with walks of 40 cycles and compare results 3 cycles after their sends. One write in ten
+    // repeats the bytes of another, so some are dup writes. Reads of the hot lines often leave
+    // the top ahead of the begins of older writes of their lines, so they park in the slice's
+    // held-read slots. Each traffic seed must complete, and a stretch of 2,000 cycles in which
+    // no request completes fails the case.
+    addr_t  hot_lines[$];
+    line_t  hot_data[$];
+    addr_t  hot_draw;
+    line_t  hot_bytes;
+    int     hot_tag;
+    int     hot_set;
+    int     hot_done_seen;
+    longint hot_done_last;
+
+    task case_hot_lines(int traffic_seed);
+      localparam int SLICE = 6;
+      longint offered;
+
+      seed_rng(longint'(traffic_seed));
+      hot_lines.delete();
+      hot_data.delete();
+      for (int i = 0; i < 6; i++) begin
+        hot_set = rand_range(0, 23);
+        hot_lines.push_back(line_addr(i, hot_set, SLICE));
+      end
+      for (int i = 0; i < 12; i++) hot_data.push_back(rand_line());
+      rd_ready_pct   = 100;
+      wr_ready_pct   = 100;
+      rc_ready_pct   = 100;
+      walk_ready_pct = 100;
+      cmp_gap_pct    = 0;
+      cmp_delay_min  = 3;
+      cmp_delay_max  = 3;
+      walk_lat_min   = 40;
+      walk_lat_max   = 40;
+
+      // Each value is drawn in its own statement, as in the workload
+      for (int i = 0; i < 400; i++) begin
+        if (chance(50)) begin
+          hot_set  = rand_range(0, 5);
+          hot_draw = hot_lines[hot_set];
+        end else begin
+          hot_tag  = rand_range(0, 5);
+          hot_set  = rand_range(0, 23);
+          hot_draw = line_addr(hot_tag, hot_set, SLICE);
+        end
+        rd(hot_draw);
+        if (chance(50)) begin
+          hot_set  = rand_range(0, 5);
+          hot_draw = hot_lines[hot_set];
+        end else begin
+          hot_tag  = rand_range(0, 5);
+          hot_set  = rand_range(0, 23);
+          hot_draw = line_addr(hot_tag, hot_set, SLICE);
+        end
+        if (chance(10)) begin
+          hot_set   = rand_range(0, hot_data.size() - 1);
+          hot_bytes = hot_data[hot_set];
+        end else begin
+          hot_bytes = rand_line();
+        end
+        wr(hot_draw, hot_bytes);
+      end
+      offered = cycle;
+
+      // A hang is a stretch of 2,000 cycles in which no request completes
+      hot_done_seen = 0;
+      hot_done_last = cycle;
+      while (cycle - hot_done_last < 2000 && !(host_rd_q.size() == 0 && host_wr_q.size() == 0 &&
+                                           cmp_q.size() == 0 && model.idle())) begin
+        cycles(1);
+        if (model.reads_done + model.writes_done != hot_done_seen) begin
+          hot_done_seen = model.reads_done + model.writes_done;
+          hot_done_last = cycle;
+        end
+      end
+      if (!model.idle() || host_rd_q.size() != 0 || host_wr_q.size() != 0) begin
+        fail($sformatf("O2 hot lines of one slice, traffic seed %0d: no request completed for %0d cycles, %0d reads and %0d writes open and %0d reads and %0d writes not accepted",
+                       traffic_seed, cycle - hot_done_last, model.read_by_tag.size(), model.write_by_tag.size(),
+                       host_rd_q.size(), host_wr_q.size()));
+        stop_now = 1'b1;
+        cycles(1);
+      end else begin
+        note($sformatf("case O2 hot lines of one slice, traffic seed %0d: 400 reads and 400 writes done in %0d cycles",
+                       traffic_seed, cycle - offered));
+      end
+    endtask
+
+    // ========================================================================
     // Test: random traffic
     // ========================================================================
 
@@ -3653,6 +4019,13 @@ package dtc_tb_test_pkg;
                      walk_writes));
       final_checks("random");
       flush_and_check("random");
+
+      // Last, because a hang ends the run. Most traffic seeds pass on the release's RTL at 8
+      // entries, and whether one hangs depends on the state that the batches leave, so the seeds
+      // and their order are fixed: 1003 after 1001 hung slice 6 with seeds 1 and 2.
+      case_hot_lines(1001);
+      case_hot_lines(1003);
+      final_checks("O2 hot lines of one slice");
     endtask
 
     // ========================================================================
@@ -3847,7 +4220,7 @@ package dtc_tb_test_pkg;
         "miss":         watchdog_limit = 15000;
         "fp":           watchdog_limit = 25000;
         "remap":        watchdog_limit = 20000;
-        "ordering":     watchdog_limit = 25000;
+        "ordering":     watchdog_limit = 30000;
         "writeback":    watchdog_limit = 50000;
         "dr01":         watchdog_limit = 30000;
         "backpressure": watchdog_limit = 25000;
