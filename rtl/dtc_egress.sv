@@ -15,7 +15,9 @@ module dtc_egress
   input  logic [TAG_W-1:0]    rs_read_tag      [SLICES],
   input  logic                rs_read_unmapped [SLICES],
   input  logic [RSEQ_W-1:0]   rs_read_rseq     [SLICES],
+  input  logic                rs_read_late     [SLICES],
   output logic                rq_read_credit   [SLICES],
+  output logic                rq_read_late_credit [SLICES],
 
   // Ingress read counter in, merged reads back to the ingress
   input  logic [RSEQ_W-1:0]   read_count,
@@ -123,7 +125,8 @@ module dtc_egress
   // ==========================================================================
   // Every read lands in a buffer of its slice, one place per credit, and the
   // merge picks among the buffer heads one cycle later, so no wire from a far
-  // column feeds the merge. An order list of place numbers keeps the reads
+  // column feeds the merge. Replays and fills come on the slice's late
+  // credits, so they never take a place that a hit needs. An order list of place numbers keeps the reads
   // that can still make their deadline at the front, earliest first, and the
   // late reads behind them. The places are written only on arrival.
   typedef struct packed {
@@ -131,9 +134,10 @@ module dtc_egress
     logic [TAG_W-1:0]  tag;
     logic              unmapped;
     logic [RSEQ_W-1:0] rseq;
+    logic              late;
   } read_t;
 
-  localparam int PLACES   = READ_CREDITS;
+  localparam int PLACES   = READ_CREDITS + LATE_CREDITS;
   localparam int PLACE_W  = $clog2(PLACES);
   localparam int RD_COUNT = $clog2(PLACES + 1);
   localparam int STARVE   = 64;
@@ -168,6 +172,7 @@ module dtc_egress
     assign read_in[s].tag      = rs_read_tag[s];
     assign read_in[s].unmapped = rs_read_unmapped[s];
     assign read_in[s].rseq     = rs_read_rseq[s];
+    assign read_in[s].late     = rs_read_late[s];
 
     // Positions from buffer_count on hold the free places, so the place
     // that a pick frees goes to the back. A full buffer takes no read.
@@ -245,9 +250,11 @@ module dtc_egress
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rq_read_credit[s] <= 1'b0;
+        rq_read_credit[s]      <= 1'b0;
+        rq_read_late_credit[s] <= 1'b0;
       end else begin
-        rq_read_credit[s] <= grant[s];
+        rq_read_credit[s]      <= grant[s] & !read_head[s].late;
+        rq_read_late_credit[s] <= grant[s] & read_head[s].late;
       end
     end
 

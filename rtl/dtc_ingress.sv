@@ -83,6 +83,7 @@ module dtc_ingress
   localparam int SIDE_W    = SEQ_W + 1 + SLICE_W;
   localparam int FPQ_W     = 41 + SIDE_W;
   localparam int CNT_W     = 7;
+  localparam int MARK_W    = 16;
 
   typedef struct packed {
     logic [ADDR_W-1:0] addr;
@@ -95,7 +96,7 @@ module dtc_ingress
     logic [ADDR_W-1:0] addr;
     logic [TAG_W-1:0]  tag;
     logic [SEQ_W-1:0]  seq;
-    logic [RSEQ_W-1:0] rmark;
+    logic [MARK_W-1:0] rmark;
     logic              after_read;
   } write_entry_t;
 
@@ -111,6 +112,8 @@ module dtc_ingress
   logic [SEQ_W-1:0]    wr_in_seq;
   logic [RSEQ_W-1:0]   rd_out_seq;
   logic [SEQ_W-1:0]    wr_out_seq;
+  logic [MARK_W-1:0]   rd_in_mark;
+  logic [MARK_W-1:0]   rd_out_mark;
 
   assign rd_accept  = tl_rd_valid & tl_rd_ready;
   assign read_count = rd_in_seq;
@@ -119,19 +122,23 @@ module dtc_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_in_seq  <= '0;
-      wr_in_seq  <= '0;
-      rd_out_seq <= '0;
-      wr_out_seq <= '0;
+      rd_in_seq   <= '0;
+      wr_in_seq   <= '0;
+      rd_out_seq  <= '0;
+      wr_out_seq  <= '0;
+      rd_in_mark  <= '0;
+      rd_out_mark <= '0;
     end else begin
       if (rd_accept) begin
-        rd_in_seq <= rd_in_seq + 1'b1;
+        rd_in_seq  <= rd_in_seq + 1'b1;
+        rd_in_mark <= rd_in_mark + 1'b1;
       end
       if (wr_accept) begin
         wr_in_seq <= wr_in_seq + 1'b1;
       end
       if (lookup_send) begin
-        rd_out_seq <= rd_out_seq + 1'b1;
+        rd_out_seq  <= rd_out_seq + 1'b1;
+        rd_out_mark <= rd_out_mark + 1'b1;
       end
       if (begin_send) begin
         wr_out_seq <= wr_out_seq + 1'b1;
@@ -220,7 +227,7 @@ module dtc_ingress
   logic [$clog2(WR_FIFO+1)-1:0] wr_fifo_count;
   logic                wr_leave;
   logic                wr_head_free;
-  logic [RSEQ_W-1:0]   wr_older_reads;
+  logic [MARK_W-1:0]   wr_older_reads;
   logic                wr_reads_done;
   logic [WR_FIFO-1:0]  wr_fifo_held;
   logic [WR_FIFO*WR_W-1:0] wr_fifo_held_data;
@@ -229,7 +236,7 @@ module dtc_ingress
   assign wr_in_entry.addr  = tl_wr_addr;
   assign wr_in_entry.tag   = tl_wr_tag;
   assign wr_in_entry.seq   = wr_in_seq;
-  assign wr_in_entry.rmark = rd_in_seq;
+  assign wr_in_entry.rmark = rd_in_mark;
 
   // A write accepted beside a read is ordered after it. The flag is added
   // at the head, so the read handshake does not pass through an adder here.
@@ -275,12 +282,14 @@ module dtc_ingress
   // never see the remap of a younger write. The read at the head may leave
   // in the same cycle. The distance lies between 0 and the places of the
   // read queue.
-  assign wr_older_reads = wr_head.rmark + RSEQ_W'(wr_head.after_read) - rd_out_seq;
-  assign wr_reads_done  = wr_older_reads[RSEQ_W-1] | (wr_older_reads == '0) | ((wr_older_reads == RSEQ_W'(1)) & rd_leave);
+  assign wr_older_reads = wr_head.rmark + MARK_W'(wr_head.after_read) - rd_out_mark;
+  assign wr_reads_done  = wr_older_reads[MARK_W-1] | (wr_older_reads == '0) | ((wr_older_reads == MARK_W'(1)) & rd_leave);
 
-  // Reads pass a waiting write by at most 65 read numbers, so that its
-  // distance above never wraps
-  assign rd_pass_room = !wr_head_valid | (wr_older_reads[RSEQ_W-1 -: 2] != 2'b10);
+  // The marks count reads with more bits than the read numbers, so that a
+  // write that waits long for a begin credit of its slice does not stop the
+  // reads of every slice. Reads pass a waiting write by at most 16,385 marks,
+  // so that its distance above never wraps.
+  assign rd_pass_room = !wr_head_valid | (wr_older_reads[MARK_W-1 -: 2] != 2'b10);
 
   // ==========================================================================
   // Reads behind an older write of their line
@@ -647,7 +656,7 @@ module dtc_ingress
       assert (!(lookup_send & (lookup_ahead != AHEAD_W'($countones(ahead_if_stay)))))
         else $error("read left with %0d begins ahead, not the %0d of its line's older writes", lookup_ahead, $countones(ahead_if_stay));
       assert (!rd_head_valid | (rd_older_writes <= SEQ_W'(WR_FIFO + 1))) else $error("read head %0d writes ahead of the write queue", rd_older_writes);
-      assert (!wr_head_valid | ((wr_older_reads + RSEQ_W'(66)) <= RSEQ_W'(RD_FIFO + 1 + 66)))
+      assert (!wr_head_valid | wr_older_reads[MARK_W-1] | (wr_older_reads <= MARK_W'(RD_FIFO + 1)))
         else $error("write head %0d reads from the read queue", wr_older_reads);
       assert (fpq_empty | (fpq_left <= SEQ_W'(FPQ_DEPTH))) else $error("FP queue head %0d writes behind its remap begin", fpq_left);
       assert (!(rd_accept & (rd_in_seq[RSEQ_W-EPOCH_W-1:0] == '0) & (epoch_count[accept_back] != '0))) else $error("read accepted outside the read window");

@@ -21,6 +21,7 @@ module dtc_mshr
   input  logic [RSEQ_W-1:0]         read_rseq,
   input  logic [PARK_W-1:0]         read_wait_begins,
   output logic                      read_take,
+  output logic                      read_allocated,
 
   // Replayed reads
   input  logic                      replay_valid,
@@ -91,6 +92,7 @@ module dtc_mshr
   output logic                      lp_read_respond,
   output logic [TAG_W-1:0]          lp_read_tag,
   output logic [RSEQ_W-1:0]         lp_read_rseq,
+  output logic                      lp_read_late,
   input  logic                      lp_read_hit,
 
   // LP auxiliary lane
@@ -118,6 +120,7 @@ module dtc_mshr
 
   // Response queues
   input  logic                      read_space,
+  input  logic                      late_space,
   output logic                      read_in_flight,
   output logic                      fill_valid,
   output logic [PTR_W-1:0]          fill_ptr,
@@ -305,7 +308,13 @@ module dtc_mshr
   logic                 read_candidate;
 
   assign read_candidate = read_turn || read_next;
-  assign r_replay = replay_valid && (replay_urgent || !read_candidate);
+  // An urgent replay goes ahead of a new read only when its result has a
+  // place, so late reads waiting for a free cycle never stop new hits. A
+  // new read loses its lane for one cycle at most, to an urgent replay or an
+  // urgent auxiliary operation, because a hit has one cycle to spare.
+  logic                 read_delayed;
+
+  assign r_replay = replay_valid && ((replay_urgent && late_space && !read_delayed) || !read_candidate);
   assign r_valid  = read_candidate || replay_valid;
   assign r_key    = r_replay ? replay_key  : read_key;
   assign r_tag    = r_replay ? replay_tag  : read_tag;
@@ -423,6 +432,7 @@ module dtc_mshr
   logic                 same_cycle_r;
 
   assign m_allocates = m_valid && !m_waits && !lp_read_hit;
+  assign read_allocated = m_allocates && !m_replay;
   assign follow_r    = m_allocates && (m_key == r_key);
   assign follow_b    = m_allocates && (m_key == b_key);
 
@@ -507,8 +517,8 @@ module dtc_mshr
   assign rs_priority = (rs_wait >= WAIT_W'(BOUND_WAIT));
   assign ax_conflict = r_valid && (r_half == ax_half);
   assign rs_conflict = r_valid && (r_half == restart_key[SET_W-1]);
-  assign ax_can      = ax_ready && (!ax_conflict || ax_urgent);
-  assign rs_can      = b_restart && rs_ready && (!rs_conflict || rs_priority);
+  assign ax_can      = ax_ready && (!ax_conflict || (ax_urgent && !read_delayed));
+  assign rs_can      = b_restart && rs_ready && (!rs_conflict || (rs_priority && !read_delayed));
   assign ax_first    = (ax_op == OP_INSTALL_WRITE) || (ax_op == OP_FLUSH_WRITE) || ax_urgent;
   assign ax_fire     = ax_can && (ax_first || !rs_can);
   assign rs_go       = rs_can && !ax_fire;
@@ -519,8 +529,9 @@ module dtc_mshr
   assign order_block = read_valid && !read_turn && !(read_next && ba_go);
 
   assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));
-  assign r_go = r_valid && !init_active && !steal && (two_free || (any_free && !aux_takes_entry)) && read_space
-             && (r_replay || (slot_available && !order_block));
+  // Replays answer late, and their results queue apart from new reads' hits
+  assign r_go = r_valid && !init_active && !steal && (two_free || (any_free && !aux_takes_entry))
+             && (r_replay ? late_space : (read_space && slot_available && !order_block));
 
   assign read_take   = r_go && !r_replay;
   assign replay_take = r_go && r_replay;
@@ -546,9 +557,11 @@ module dtc_mshr
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      m_valid <= 1'b0;
+      m_valid      <= 1'b0;
+      read_delayed <= 1'b0;
     end else begin
-      m_valid <= r_go;
+      m_valid      <= r_go;
+      read_delayed <= read_candidate && !read_take && (steal || r_replay);
     end
   end
 
@@ -582,6 +595,7 @@ module dtc_mshr
   assign lp_read_respond = m_valid && !m_waits;
   assign lp_read_tag     = m_tag;
   assign lp_read_rseq    = m_rseq;
+  assign lp_read_late    = m_replay;
   assign read_in_flight  = m_valid;
 
   assign outcome_valid    = m_valid;

@@ -23,7 +23,7 @@ package dtc_pkg;
   localparam int MSHR_ENTRIES = 16;
 `endif
   localparam int ENTRY_W      = 5;
-  localparam int HELD_SLOTS   = 16;
+  localparam int HELD_SLOTS   = 32;
 
   // Order numbers
   localparam int SEQ_W  = 8;
@@ -54,6 +54,7 @@ package dtc_pkg;
 
   // Top response buffers per slice (credits held by the slice)
   localparam int READ_CREDITS     = 5;
+  localparam int LATE_CREDITS     = 2;
   localparam int WRITE_CREDITS    = 2;
   localparam int REFCNT_CREDITS   = 2;
   localparam int FPRESULT_CREDITS = 2;

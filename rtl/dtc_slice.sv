@@ -69,7 +69,9 @@ module dtc_slice
   output logic [TAG_W-1:0]    rs_read_tag,
   output logic                rs_read_unmapped,
   output logic [RSEQ_W-1:0]   rs_read_rseq,
+  output logic                rs_read_late,
   input  logic                rq_read_credit,
+  input  logic                rq_read_late_credit,
 
   // Translated write
   output logic                rs_write_valid,
@@ -153,6 +155,7 @@ module dtc_slice
   logic                 read_turn;
   logic                 read_next;
   logic                 read_take;
+  logic                 read_allocated;
   logic                 begin_turn;
   logic [KEY_W-1:0]     begin_key;
   logic [TAG_W-1:0]     begin_tag;
@@ -236,6 +239,7 @@ module dtc_slice
     .read_rseq          (read_rseq),
     .read_wait_begins   (read_wait_begins),
     .read_take          (read_take),
+    .read_allocated     (read_allocated),
     .begin_turn         (begin_turn),
     .begin_key          (begin_key),
     .begin_tag          (begin_tag),
@@ -384,7 +388,9 @@ module dtc_slice
   logic                 lp_flush_blocked;
   logic                 flush_done;
   logic                 read_space;
+  logic                 late_space;
   logic                 read_in_flight;
+  logic                 lp_read_late;
   logic                 fill_valid;
   logic [PTR_W-1:0]     fill_ptr;
   logic [TAG_W-1:0]     fill_tag;
@@ -427,6 +433,7 @@ module dtc_slice
     .read_rseq         (read_rseq),
     .read_wait_begins  (read_wait_begins),
     .read_take         (read_take),
+    .read_allocated    (read_allocated),
     .replay_valid      (replay_valid),
     .replay_urgent     (replay_urgent),
     .replay_slot       (replay_slot),
@@ -483,6 +490,7 @@ module dtc_slice
     .lp_read_respond   (lp_read_respond),
     .lp_read_tag       (lp_read_tag),
     .lp_read_rseq      (lp_read_rseq),
+    .lp_read_late      (lp_read_late),
     .lp_read_hit       (lp_read_hit),
     .lp_aux_fire       (lp_aux_fire),
     .lp_aux_half       (lp_aux_half),
@@ -506,6 +514,7 @@ module dtc_slice
     .lp_flush_ptr      (lp_flush_ptr),
     .lp_flush_blocked  (lp_flush_blocked),
     .read_space        (read_space),
+    .late_space        (late_space),
     .read_in_flight    (read_in_flight),
     .fill_valid        (fill_valid),
     .fill_ptr          (fill_ptr),
@@ -542,6 +551,7 @@ module dtc_slice
   logic [TAG_W-1:0]     result_tag;
   logic [RSEQ_W-1:0]    result_rseq;
   logic                 result_unmapped;
+  logic                 result_late;
   logic [7:0]           lp_ce;
   logic [7:0]           lp_we;
   logic [WORD_W-1:0]    lp_addr  [8];
@@ -560,12 +570,14 @@ module dtc_slice
     .read_respond    (lp_read_respond),
     .read_tag        (lp_read_tag),
     .read_rseq       (lp_read_rseq),
+    .read_late       (lp_read_late),
     .read_hit        (lp_read_hit),
     .result_valid    (result_valid),
     .result_ptr      (result_ptr),
     .result_tag      (result_tag),
     .result_rseq     (result_rseq),
     .result_unmapped (result_unmapped),
+    .result_late     (result_late),
     .aux_fire        (lp_aux_fire),
     .aux_half        (lp_aux_half),
     .aux_word        (lp_aux_word),
@@ -765,8 +777,11 @@ module dtc_slice
     .result_tag          (result_tag),
     .result_rseq         (result_rseq),
     .result_unmapped     (result_unmapped),
+    .result_late         (result_late),
     .read_in_flight      (read_in_flight),
+    .read_in_flight_late (lp_read_late),
     .read_space          (read_space),
+    .late_space          (late_space),
     .fill_valid          (fill_valid),
     .fill_ptr            (fill_ptr),
     .fill_tag            (fill_tag),
@@ -798,6 +813,7 @@ module dtc_slice
     .fp_ptr              (fp_ptr),
     .fp_grant            (fp_grant),
     .read_credit         (rq_read_credit),
+    .read_late_credit    (rq_read_late_credit),
     .write_credit        (rq_write_credit),
     .refcnt_credit       (rq_refcnt_credit),
     .fpresult_credit     (rq_fpresult_credit),
@@ -807,6 +823,7 @@ module dtc_slice
     .rs_read_tag         (rs_read_tag),
     .rs_read_unmapped    (rs_read_unmapped),
     .rs_read_rseq        (rs_read_rseq),
+    .rs_read_late        (rs_read_late),
     .rs_write_valid      (rs_write_valid),
     .rs_write_ptr        (rs_write_ptr),
     .rs_write_tag        (rs_write_tag),

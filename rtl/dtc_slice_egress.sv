@@ -14,8 +14,11 @@ module dtc_slice_egress
   input  logic [TAG_W-1:0]    result_tag,
   input  logic [RSEQ_W-1:0]   result_rseq,
   input  logic                result_unmapped,
+  input  logic                result_late,
   input  logic                read_in_flight,
+  input  logic                read_in_flight_late,
   output logic                read_space,
+  output logic                late_space,
 
   // Fill responses
   input  logic                fill_valid,
@@ -57,6 +60,7 @@ module dtc_slice_egress
 
   // Returned credits
   input  logic                read_credit,
+  input  logic                read_late_credit,
   input  logic                write_credit,
   input  logic                refcnt_credit,
   input  logic                fpresult_credit,
@@ -68,6 +72,7 @@ module dtc_slice_egress
   output logic [TAG_W-1:0]    rs_read_tag,
   output logic                rs_read_unmapped,
   output logic [RSEQ_W-1:0]   rs_read_rseq,
+  output logic                rs_read_late,
   output logic                rs_write_valid,
   output logic [PTR_W-1:0]    rs_write_ptr,
   output logic [TAG_W-1:0]    rs_write_tag,
@@ -92,11 +97,13 @@ module dtc_slice_egress
 );
 
   localparam int READ_DEPTH = 8;
+  localparam int LATE_DEPTH = 4;
   localparam int READ_W     = PTR_W + TAG_W + RSEQ_W + 1;
   localparam int COUNT_W    = $clog2(READ_DEPTH + 1);
   localparam int CREDIT_W   = 4;
 
   logic [CREDIT_W-1:0]  read_credits;
+  logic [CREDIT_W-1:0]  late_credits;
   logic [CREDIT_W-1:0]  write_credits;
   logic [CREDIT_W-1:0]  refcnt_credits;
   logic [CREDIT_W-1:0]  fpresult_credits;
@@ -112,20 +119,58 @@ module dtc_slice_egress
   logic [READ_W-1:0]    fifo_head;
   logic                 read_send;
   logic                 refcnt_send;
+  logic                 fresh_result;
+  logic                 fresh_send;
+  logic                 late_ok;
+  logic                 late_push;
+  logic                 late_pop;
+  logic                 late_empty;
+  logic                 late_full;
+  logic [$clog2(LATE_DEPTH+1)-1:0] late_count;
+  logic [READ_W-1:0]    late_head;
+  logic                 late_send;
 
   // ==========================================================================
   // Translated reads
   // ==========================================================================
-  assign read_ok     = (read_credits != '0);
-  assign read_direct = result_valid && read_ok && fifo_empty;
-  assign fifo_push   = result_valid && !read_direct;
-  assign fifo_pop    = read_ok && !fifo_empty;
-  assign fill_grant  = read_ok && fifo_empty && !result_valid && fill_valid;
-  assign read_send   = read_direct || fifo_pop || fill_grant;
+  // New reads' hits go first, on credits of their own. Replays and fills
+  // are late already and take the late credits in cycles that no hit uses,
+  // so a late read never holds a hit here or in the top's read buffer.
+  assign fresh_result = result_valid && !result_late;
+  assign read_ok      = (read_credits != '0);
+  assign read_direct  = fresh_result && read_ok && fifo_empty;
+  assign fifo_push    = fresh_result && !read_direct;
+  assign fifo_pop     = read_ok && !fifo_empty;
+  assign fresh_send   = read_direct || fifo_pop;
+
+  assign late_ok      = (late_credits != '0) && !fresh_send;
+  assign late_push    = result_valid && result_late;
+  assign late_pop     = late_ok && !late_empty;
+  assign fill_grant   = late_ok && late_empty && fill_valid;
+  assign late_send    = late_pop || fill_grant;
+  assign read_send    = fresh_send || late_send;
 
   // Reads in the macro stage and the result register may still need a place
-  assign read_space = (32'(fifo_count) + (read_in_flight ? 32'd1 : 32'd0)
-                       + (result_valid ? 32'd1 : 32'd0)) < READ_DEPTH;
+  assign read_space = (32'(fifo_count) + ((read_in_flight && !read_in_flight_late) ? 32'd1 : 32'd0)
+                       + (fresh_result ? 32'd1 : 32'd0)) < READ_DEPTH;
+  assign late_space = (32'(late_count) + ((read_in_flight && read_in_flight_late) ? 32'd1 : 32'd0)
+                       + (late_push ? 32'd1 : 32'd0)) < LATE_DEPTH;
+
+  dtc_gated_fifo #(
+    .WIDTH (READ_W),
+    .DEPTH (LATE_DEPTH)
+  ) u_late_fifo (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .scan_en   (scan_en),
+    .push      (late_push),
+    .push_data ({result_ptr, result_tag, result_rseq, result_unmapped}),
+    .pop       (late_pop),
+    .pop_data  (late_head),
+    .empty     (late_empty),
+    .full      (late_full),
+    .count     (late_count)
+  );
 
   dtc_gated_fifo #(
     .WIDTH (READ_W),
@@ -146,6 +191,8 @@ module dtc_slice_egress
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       {rs_read_ptr, rs_read_tag, rs_read_rseq, rs_read_unmapped} <= fifo_head;
+    end else if (late_pop) begin
+      {rs_read_ptr, rs_read_tag, rs_read_rseq, rs_read_unmapped} <= late_head;
     end else if (read_direct) begin
       rs_read_ptr      <= result_ptr;
       rs_read_tag      <= result_tag;
@@ -156,6 +203,12 @@ module dtc_slice_egress
       rs_read_tag      <= fill_tag;
       rs_read_rseq     <= fill_rseq;
       rs_read_unmapped <= fill_unmapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_send) begin
+      rs_read_late <= late_send;
     end
   end
 
@@ -214,6 +267,7 @@ module dtc_slice_egress
       rs_walk_valid     <= 1'b0;
       rs_fpresult_valid <= 1'b0;
       read_credits      <= CREDIT_W'(READ_CREDITS);
+      late_credits      <= CREDIT_W'(LATE_CREDITS);
       write_credits     <= CREDIT_W'(WRITE_CREDITS);
       refcnt_credits    <= CREDIT_W'(REFCNT_CREDITS);
       fpresult_credits  <= CREDIT_W'(FPRESULT_CREDITS);
@@ -224,7 +278,8 @@ module dtc_slice_egress
       rs_refcnt_valid   <= refcnt_send;
       rs_walk_valid     <= walk_grant;
       rs_fpresult_valid <= fp_grant;
-      read_credits      <= read_credits - CREDIT_W'(read_send) + CREDIT_W'(read_credit);
+      read_credits      <= read_credits - CREDIT_W'(fresh_send) + CREDIT_W'(read_credit);
+      late_credits      <= late_credits - CREDIT_W'(late_send) + CREDIT_W'(read_late_credit);
       write_credits     <= write_credits - CREDIT_W'(write_grant) + CREDIT_W'(write_credit);
       refcnt_credits    <= refcnt_credits - CREDIT_W'(refcnt_send) + CREDIT_W'(refcnt_credit);
       fpresult_credits  <= fpresult_credits - CREDIT_W'(fp_grant) + CREDIT_W'(fpresult_credit);
@@ -246,6 +301,10 @@ module dtc_slice_egress
     if (reset_n && checks_on) begin
       assert (read_credits <= CREDIT_W'(READ_CREDITS))
         else $error("read credits above their limit");
+      assert (late_credits <= CREDIT_W'(LATE_CREDITS))
+        else $error("late read credits above their limit");
+      assert (!(late_push && late_full && !late_pop))
+        else $error("late translated-read queue overflow");
       assert (write_credits <= CREDIT_W'(WRITE_CREDITS))
         else $error("write credits above their limit");
       assert (refcnt_credits <= CREDIT_W'(REFCNT_CREDITS))

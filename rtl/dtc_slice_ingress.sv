@@ -57,6 +57,7 @@ module dtc_slice_ingress
   output logic [RSEQ_W-1:0]   read_rseq,
   output logic [PARK_W-1:0]   read_wait_begins,
   input  logic                read_take,
+  input  logic                read_allocated,
 
   // Remap begins
   output logic                begin_turn,
@@ -101,7 +102,7 @@ module dtc_slice_ingress
   output logic                invalidate_start
 );
 
-  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + AHEAD_W;
+  localparam int LOOKUP_W   = KEY_W + TAG_W + RSEQ_W + 1 + AHEAD_W;
   localparam int BEGIN_W    = KEY_W + TAG_W + SEQ_W;
   localparam int COMPLETE_W = SEQ_W + PTR_W + 1;
   localparam int FPLOOKUP_W = SET_W + PFP_W + SEQ_W;
@@ -122,7 +123,10 @@ module dtc_slice_ingress
   logic begin_backlog;
   logic begin_valid;
   logic [LOOKUP_W-1:0]                     lookup_load;
-  logic [AHEAD_W-1:0]                      read_ahead;
+  logic                                    read_parked;
+  logic [AHEAD_W-1:0]                      read_surplus;
+  logic                                    lookup_parked;
+  logic [AHEAD_W-1:0]                      lookup_surplus;
   logic [BEGIN_CREDITS:0]                  begin_held;
   logic [(BEGIN_CREDITS+1)*BEGIN_W-1:0]    begin_held_data;
   logic [(BEGIN_CREDITS+1)*$clog2(BEGIN_CREDITS+1)-1:0] begin_held_order;
@@ -136,11 +140,11 @@ module dtc_slice_ingress
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (rq_lookup_valid),
-    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, rq_lookup_ahead}),
+    .in_data     ({rq_lookup_key, rq_lookup_tag, rq_lookup_rseq, lookup_parked, lookup_surplus}),
     .take        (read_take),
     .stage_valid (read_valid),
     .stage_fresh (read_fresh),
-    .stage_data  ({read_key, read_tag, read_rseq, read_ahead}),
+    .stage_data  ({read_key, read_tag, read_rseq, read_parked, read_surplus}),
     .backlog     (lookup_backlog),
     .pending     (lookup_pending),
     .credit      (rs_lookup_credit),
@@ -246,14 +250,18 @@ module dtc_slice_ingress
   // Arrival order of reads and remap begins
   // ==========================================================================
   // One kind bit per request waiting in either queue, oldest at position 0
-  // (1 = remap begin). A read and a begin that arrive together are recorded
-  // read first. When that begin is of an older write of the read's line, the
-  // top has counted it in the read's begins ahead. A begin and the read after
-  // it may leave together.
-  localparam int ORDER_DEPTH = LOOKUP_CREDITS + BEGIN_CREDITS;
-  localparam int ORDER_W     = $clog2(ORDER_DEPTH + 1);
-  localparam int PASS_LIMIT  = 32;
-  localparam int PASS_W      = $clog2(PASS_LIMIT + 1);
+  // (1 = remap begin). A read that the top sent ahead of the begins of older
+  // writes (rq_lookup_ahead) is recorded behind a place for each of them,
+  // and those begins fill the places as they arrive, so every begin stands
+  // ahead of the reads that wait for it. Places not yet filled are always
+  // the youngest begins, so a begin at position 0 has arrived when the begin
+  // queue holds one. A read and a begin that arrive together are recorded
+  // read first. A begin and the read after it may leave together.
+  localparam int UNFILLED_MAX = (1 << AHEAD_W) - 1;
+  localparam int ORDER_DEPTH  = LOOKUP_CREDITS + BEGIN_CREDITS + UNFILLED_MAX;
+  localparam int ORDER_W      = $clog2(ORDER_DEPTH + 1);
+  localparam int PASS_LIMIT   = 32;
+  localparam int PASS_W       = $clog2(PASS_LIMIT + 1);
 
   logic [ORDER_DEPTH-1:0] order_kind;
   logic [ORDER_DEPTH-1:0] order_lead;
@@ -265,9 +273,25 @@ module dtc_slice_ingress
   logic [ORDER_W-1:0]     order_count_next;
   logic                   read_passes;
 
+  // Places of begins that have not arrived
+  logic [AHEAD_W-1:0]     unfilled;
+  logic [AHEAD_W-1:0]     new_places;
+  logic [AHEAD_W-1:0]     unfilled_after_read;
+  logic                   begin_fills;
+  logic [ORDER_W-1:0]     read_at;
+  logic [ORDER_W-1:0]     begin_at;
+
+  assign new_places          = (rq_lookup_valid && (rq_lookup_ahead > unfilled)) ? (rq_lookup_ahead - unfilled) : '0;
+  assign unfilled_after_read = unfilled + new_places;
+  assign begin_fills         = rq_begin_valid && (unfilled_after_read != '0);
+  assign lookup_parked       = (rq_lookup_ahead != '0);
+  assign lookup_surplus      = (rq_lookup_ahead < unfilled) ? (unfilled - rq_lookup_ahead) : '0;
+
   assign order_pop        = 2'(read_take) + 2'(begin_take);
   assign order_base       = order_count - ORDER_W'(order_pop);
-  assign order_count_next = order_base + ORDER_W'(rq_lookup_valid) + ORDER_W'(rq_begin_valid);
+  assign read_at          = order_base + ORDER_W'(new_places);
+  assign begin_at         = read_at + ORDER_W'(rq_lookup_valid);
+  assign order_count_next = begin_at + ORDER_W'(rq_begin_valid && !begin_fills);
 
   // Begins ahead of the oldest read. A read that passes them leaves its own
   // place, so the begins close up behind the head.
@@ -284,11 +308,14 @@ module dtc_slice_ingress
       order_count <= '0;
       order_valid <= 1'b0;
       order_pair  <= 1'b0;
+      unfilled    <= '0;
     end else begin
       for (int place = 0; place < ORDER_DEPTH; place++) begin
-        if (rq_lookup_valid && (order_base == ORDER_W'(place))) begin
+        if ((ORDER_W'(place) >= order_base) && (ORDER_W'(place) < read_at)) begin
+          order_kind[place] <= 1'b1;
+        end else if (rq_lookup_valid && (read_at == ORDER_W'(place))) begin
           order_kind[place] <= 1'b0;
-        end else if (rq_begin_valid && (order_base + ORDER_W'(rq_lookup_valid) == ORDER_W'(place))) begin
+        end else if (rq_begin_valid && !begin_fills && (begin_at == ORDER_W'(place))) begin
           order_kind[place] <= 1'b1;
         end else if (order_pop == 2'd1) begin
           order_kind[place] <= (read_take && order_lead[place])
@@ -301,6 +328,7 @@ module dtc_slice_ingress
       order_count <= order_count_next;
       order_valid <= (order_count_next != '0);
       order_pair  <= (order_count_next > ORDER_W'(1));
+      unfilled    <= unfilled_after_read - AHEAD_W'(begin_fills);
     end
   end
 
@@ -312,6 +340,9 @@ module dtc_slice_ingress
   // is parked in a held-read slot until the begin of its line's youngest
   // older write has allocated, and waits on that entry. read_wait_begins
   // gives the begin takes, this cycle's included, until that begin's take.
+  // For a read sent ahead, that begin stands at the place that its count
+  // reached, and read_surplus gives the places recorded between it and the
+  // read for the counts of older reads.
   //
   // The begins of the read's line in the FIFO are compared a cycle early on
   // the read that the arrival register will hold, and registered by place,
@@ -348,17 +379,22 @@ module dtc_slice_ingress
 
   assign line_stage   = begin_valid && (begin_key == read_key);
 
-  // A begin lets at most PASS_LIMIT reads pass it, so read misses of other
-  // lines cannot keep two entries from coming free for it
+  // Reads that pass a begin may take at most PASS_LIMIT entries, so read
+  // misses of other lines cannot keep three entries from coming free for it.
+  // A read learns that it missed in its macro stage, a cycle after its take.
+  logic                   read_passed;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_places <= '0;
       pass_count  <= '0;
+      read_passed <= 1'b0;
     end else begin
       line_places[BEGIN_CREDITS:1] <= line_next[BEGIN_CREDITS:1];
+      read_passed <= read_take && order_kind[0] && !begin_take;
       if (begin_take) begin
         pass_count <= '0;
-      end else if (read_take && order_kind[0]) begin
+      end else if (read_passed && read_allocated) begin
         pass_count <= pass_count + 1'b1;
       end
     end
@@ -383,17 +419,23 @@ module dtc_slice_ingress
   always_comb begin
     lead_begins = '0;
     line_begins = '0;
-    for (int place = 0; place <= BEGIN_CREDITS; place++) begin
+    for (int place = 0; place < ORDER_DEPTH; place++) begin
       if (order_lead[place]) lead_begins = PARK_W'(place + 1);
+    end
+    for (int place = 0; place <= BEGIN_CREDITS; place++) begin
       if (line_older[place]) line_begins = PARK_W'(place + 1);
     end
   end
 
-  assign read_wait_begins = (read_ahead != '0) ? (lead_begins + PARK_W'(read_ahead)) : line_begins;
+  // A read sent ahead whose begin has allocated meanwhile finds that entry
+  // by its key, as any other read
+  assign read_wait_begins = !read_parked                         ? line_begins
+                          : (lead_begins > PARK_W'(read_surplus)) ? (lead_begins - PARK_W'(read_surplus))
+                          :                                         '0;
 
   assign read_passes = read_valid && (pass_count < PASS_W'(PASS_LIMIT));
   assign read_turn   = order_valid && (!order_kind[0] || read_passes);
-  assign begin_turn  = order_valid && order_kind[0];
+  assign begin_turn  = order_valid && order_kind[0] && begin_valid;
   assign read_next   = order_pair && order_kind[0] && !order_kind[1];
 
   // Notice registers
@@ -448,6 +490,8 @@ module dtc_slice_ingress
         else $error("request taken out of arrival order");
       assert (order_count <= ORDER_W'(ORDER_DEPTH))
         else $error("arrival order overflow");
+      assert (!(order_valid && order_kind[0] && !begin_valid && (unfilled == '0)))
+        else $error("arrival order leads with a begin that is not waiting");
     end
   end
 

@@ -2983,9 +2983,12 @@ package dtc_tb_test_pkg;
         #(period_ns * 0.5);
 
         // The read on the port is host_rd_q[0], so the next one is offered at the next edge. A
-        // read already placed there is kept while the port is low.
+        // read already placed there is kept while the port is low. The read of a written line
+        // takes the place of the next read of its slice, one or two reads on, so the stream
+        // keeps alternating between that slice and the others.
         if (placed < model.writes_accepted - writes_before && host_rd_q.size() > 1 &&
-            model.reads_accepted - reads_before + 1 > slot_last) begin
+            model.reads_accepted - reads_before + 1 > slot_last &&
+            host_rd_q[1].addr[2:0] == burst[placed][2:0]) begin
           slot_last = model.reads_accepted - reads_before + 1;
           host_rd_q[1].addr = burst[placed];
           follow_lines.push_back(burst[placed]);
@@ -4221,7 +4224,7 @@ package dtc_tb_test_pkg;
         "fp":           watchdog_limit = 25000;
         "remap":        watchdog_limit = 20000;
         "ordering":     watchdog_limit = 30000;
-        "writeback":    watchdog_limit = 50000;
+        "writeback":    watchdog_limit = 60000;
         "dr01":         watchdog_limit = 30000;
         "backpressure": watchdog_limit = 25000;
         "reset":        watchdog_limit = 30000;

@@ -63,7 +63,7 @@ set pin_layers {hor M4 ver M5}
 # their wires turned east, so they have a span of their own.
 set pin_groups {
     lp    {top 0.00 0.36 {rq_lookup_* rs_lookup_credit rq_begin_* rs_begin_credit
-                          rs_read_* rq_read_credit}}
+                          rs_read_* rq_read_credit rq_read_late_credit}}
     mshr  {top 0.36 0.56 {rq_complete_* rs_complete_credit rq_walkword_* rq_accepted_*
                           rq_compare_* rq_command_* rs_done rs_ready clk rst_n scan_*}}
     walk  {top 0.56 0.78 {rs_walk_* rq_walk_credit rs_write_* rq_write_credit rs_refcnt_*
