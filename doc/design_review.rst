@@ -276,33 +276,44 @@ The following table gives each case, its severity, its fix and the test or run t
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes at the top   | test=latency, case SP-7  | covered    |
 |        | write holds an entry of its LP     |          | and waiting begins in the slice,       | (16, 24 and 40 writes to |            |
-|        | slice for about 40 cycles, about 5 |          | whatever their lines (Kokshetau-DTC    | one slice) and case SP-7 |            |
+|        | slice for about 40 cycles, about 5 |          | whatever their lines (Kokshetau-DTC    | one slice), case SP-7    |            |
 |        | entries per slice on average. A    |          | specification, sections 3.8 and 4.3).  | read of a burst line (16 |            |
 |        | burst of writes to one slice (15   |          | A read behind a write of its line      | and 24 writes with a     |            |
 |        | of about 55 writes in              |          | leaves with the count of begins it     | read of the last line,   |            |
-|        | test=workload seed 27) fills its   |          | must wait for and is parked in a       | and 26 writes with seven |            |
-|        | 16 entries, a remap-begin waits    |          | held-read slot (section 4.5). A begin  | reads of their lines),   |            |
-|        | for two free ones, and the hits    |          | leaves two entries free, so reads      | at 8, 16 and 20 entries; |            |
-|        | behind it in arrival order wait    |          | issue every cycle beside a full entry  | test=workload over seeds |            |
-|        | too (seed 2: 58 cycles, seed 27:   |          | file, and a begin that cannot allocate | 1 to 40                  |            |
-|        | 14). On the RTL of commit 3b4f184  |          | leaves the begin compare to the        |                          |            |
-|        | a read of a burst line did the     |          | restart register, so starts go on      |                          |            |
-|        | same. It waited at the top's read  |          | while the file is full. The FP queue   |                          |            |
-|        | head while its write waited for a  |          | counts the reorder buffer's 32 writes  |                          |            |
-|        | begin credit, and in the slice's   |          | from its own issue, so a late FP       |                          |            |
-|        | arrival register while the begin   |          | result does not close tl_wr_ready.     |                          |            |
-|        | waited for entries, so the lookup  |          |                                        |                          |            |
-|        | credits ran out and hits of every  |          |                                        |                          |            |
-|        | slice took up to 45 cycles.        |          |                                        |                          |            |
+|        | test=workload seed 27) fills its   |          | must wait for, is recorded behind      | and 26 writes with seven |            |
+|        | 16 entries, a remap-begin waits    |          | those begins' places in the slice's    | reads of their lines),   |            |
+|        | for two free ones, and the hits    |          | arrival order and is parked in one of  | cases SP-7 parked reads  |            |
+|        | behind it in arrival order wait    |          | 32 held-read slots (section 4.5). A    | fill the slots (24 and   |            |
+|        | too (seed 2: 58 cycles, seed 27:   |          | begin leaves two entries free, and     | 40 writes with a read of |            |
+|        | 14). On the RTL of commit 3b4f184  |          | reads that pass it are limited by the  | each) and SP-7 late      |            |
+|        | a read of a burst line did the     |          | entries they take. Replays and fills   | reads fill the read      |            |
+|        | same. On the RTL of commit 9b834a9 |          | return on late credits of their own    | buffer, at 8, 16 and 20  |            |
+|        | sixteen reads sent ahead of a      |          | (section 3.11), and a new read loses   | entries; test=ordering,  |            |
+|        | begin that had no credit took      |          | its lane for one cycle at most. The FP | case O2 sixteen parked   |            |
+|        | every held-read slot, the next     |          | queue counts the reorder buffer's 32   | reads; test=random, case |            |
+|        | read then held that begin in the   |          | writes from its own issue, so a late   | O2 hot lines of one      |            |
+|        | arrival order and the slice hung,  |          | FP result does not close tl_wr_ready.  | slice; test=workload     |            |
+|        | parked reads of 24 burst lines     |          |                                        | over seeds 1 to 40       |            |
+|        | held the hits of every slice for   |          |                                        |                          |            |
+|        | up to 164 cycles, and their        |          |                                        |                          |            |
+|        | replays filled the top's read      |          |                                        |                          |            |
+|        | buffer of their slice so that its  |          |                                        |                          |            |
+|        | later hits took 17 to 19 cycles.   |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-8   | A held read needs a cycle of       | minor    | None. The skipped read acceptance of   | None                     | still open |
-|        | sch_rd, but the hits around it     |          | SP-3 makes the free cycles. The        |                          |            |
-|        | leave only one cycle of slack      |          | workload's reads and writes share no   |                          |            |
-|        | between 8 and 9 cycles. Where two  |          | line, so it holds no read and gives    |                          |            |
-|        | held reads overlap, the second     |          | 1000 reads per 1,000 cycles in each of |                          |            |
-|        | finds no free cycle, so one read   |          | seeds 1 to 40 without showing this     |                          |            |
-|        | and one write per cycle cannot     |          | case.                                  |                          |            |
-|        | both hold with held reads present. |          |                                        |                          |            |
+| SP-8   | A held read needs a cycle of       | minor    | None for the rate. The skipped read    | test=latency, case SP-7  | still open |
+|        | sch_rd, but the hits around it     |          | acceptance of SP-3 (O39) makes the     | late reads fill the read |            |
+|        | leave only one cycle of slack      |          | free cycles, so the read rate falls a  | buffer (hits of the      |            |
+|        | between 8 and 9 cycles. Where two  |          | little while reads are held. Replays   | slice stay at 8 or 9     |            |
+|        | held reads overlap, the second     |          | and fills wait for those cycles on     | cycles); the read rate   |            |
+|        | finds no free cycle, so one read   |          | late credits and places of their own   | is not measured with     |            |
+|        | and one write per cycle cannot     |          | (Kokshetau-DTC specification, section  | held reads               |            |
+|        | both hold with held reads present. |          | 3.11), so they no longer delay the     |                          |            |
+|        |                                    |          | later hits of their slice. The         |                          |            |
+|        |                                    |          | workload's reads and writes share no   |                          |            |
+|        |                                    |          | line, so it holds no read and gives    |                          |            |
+|        |                                    |          | 1000 reads per 1,000 cycles in each of |                          |            |
+|        |                                    |          | seeds 1 to 40 without showing this     |                          |            |
+|        |                                    |          | case.                                  |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | MC-1   | A read waits for a lookup credit   | serious  | OLDER_READ_FIRST. Built in a wider     | test=ordering, case      | covered    |
 |        | or an entry while a write to its   |          | form. The ingress holds every write    | MC-1, protocol models    |            |

@@ -301,7 +301,7 @@ The allocator hands out pointers next, next+1 and so on from the region [ALLOC_B
 
 The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines, the writes are spread over the slices and the allocator region holds enough pointers. A burst of writes to one slice can hold tl_wr_ready low while its remaps fill the slice's miss-status entries, each for about 40 cycles (Kokshetau-DTC specification, section 8.2). The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held. A read held behind an older write of its line (O2) holds no other read, even while that write waits for an entry of its slice, so every other hit keeps a latency of 8 or 9, and tl_rd_ready falls for the held read only as O36 and O39 give.
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines, the writes are spread over the slices and the allocator region holds enough pointers. A burst of writes to one slice can hold tl_wr_ready low while its remaps fill the slice's miss-status entries, each for about 40 cycles (Kokshetau-DTC specification, section 8.2). The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held. A read held behind an older write of its line (O2) holds no other read, even while that write waits for an entry of its slice, so long as fewer than 32 reads of its slice are held and reads alternate between that slice and the others. Every other hit then keeps a latency of 8 or 9, and tl_rd_ready falls for the held reads only as O36 and O39 give. A slice that holds 32 reads takes its next read once one of them leaves.
 
 5 Pointer table and walks
 =========================
@@ -773,8 +773,11 @@ A slice sends the responses in the following table to the top.
 +------------------+----------------------------------------------+------------------------+
 | Channel          | Fields                                       | Credit                 |
 +==================+==============================================+========================+
-| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (5)       |
-|                  | rseq[7:0]                                    |                        |
+| rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (5) for a |
+|                  | rseq[7:0], late (a replay or a fill)         | new read's hit,        |
+|                  |                                              | LATE_CREDITS (2) for a |
+|                  |                                              | late read, returned on |
+|                  |                                              | rq_read_late_credit    |
 +------------------+----------------------------------------------+------------------------+
 | rs_write         | valid, ptr[31:0], tag[11:0], dup, entry[4:0] | WRITE_CREDITS (2)      |
 +------------------+----------------------------------------------+------------------------+
@@ -792,7 +795,7 @@ A slice sends the responses in the following table to the top.
 |                  | has finished                                 |                        |
 +------------------+----------------------------------------------+------------------------+
 
-rs_refcnt leaves in the same cycle as the rs_write of its write, and a write with an update is sent only with both credits. inc_valid and dec_valid are low after a core reset, and the top reads them only with rs_refcnt_valid. The rs_read order of a slice is free, because a fill response gives way to hit results. FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
+rs_refcnt leaves in the same cycle as the rs_write of its write, and a write with an update is sent only with both credits. inc_valid and dec_valid are low after a core reset, and the top reads them only with rs_refcnt_valid. The rs_read order of a slice is free, because a replay or a fill gives way to hit results and is sent only in a cycle in which no hit is sent. FP results of one slice are sent in lookup arrival order. The top forms the walk address from rs_walk for slice s, with line = {key, s} (40 bits). A level-1 request goes to {TABLE_BASE + line[39:16], line[15:8]}, word line[7:4]. A level-2 request goes to {8'b0, base}, word line[3:0]. Only level-2 requests may write. The top returns a read's selected word on rq_walkword, by entry, and drops responses to ids with no read outstanding.
 
 9.4 Timing at the boundary
 --------------------------

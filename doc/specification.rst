@@ -132,7 +132,7 @@ Each slice contains the units in the following table. The twelve macros are inst
 |                        |                   | read and auxiliary issue, restart      |
 |                        |                   | register, flush sweep                  |
 +------------------------+-------------------+----------------------------------------+
-| u_held                 | dtc_held_reads    | 16 held-read slots, their age order,   |
+| u_held                 | dtc_held_reads    | 32 held-read slots, their age order,   |
 |                        |                   | the replay register and the line check |
 |                        |                   | of the restart register                |
 +------------------------+-------------------+----------------------------------------+
@@ -242,7 +242,7 @@ After a core reset each slice writes 0 to every word of its twelve macros in 128
 3.8 Ingress order and read window
 ---------------------------------
 
-The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves in its turn whatever writes wait, so it passes the waiting writes of every line. It carries its begins ahead (rq_lookup_ahead): the writes of its slice in the write queue that were accepted before it, up to and including the youngest such write of its line, or 0 when no write of its line waits there. The compare of the read's line address, slice and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered by place. The order of the places comes from the write numbers, so the address compare from the port is only two gates deeper than a plain match, and the count is taken from the registers. A head write that leaves in that cycle reaches the slice before the read, so it is not counted. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A write therefore never reaches its slice ahead of an older read, and a read reaches its slice ahead of an older write of its line only with that write counted in its begins ahead. Reads pass a waiting write by at most 65 read numbers, so the write's distance to its older reads never wraps.
+The ingress keeps a read queue and a write queue, each a head register and a 4-deep FIFO. A read leaves in its turn whatever writes wait, so it passes the waiting writes of every line. It carries its begins ahead (rq_lookup_ahead): the writes of its slice in the write queue that were accepted before it, up to and including the youngest such write of its line, or 0 when no write of its line waits there. The compare of the read's line address, slice and write number with the five places of the write queue is made one cycle ahead, on the read that the head register will hold, and registered by place. The order of the places comes from the write numbers, so the address compare from the port is only two gates deeper than a plain match, and the count is taken from the registers. A head write that leaves in that cycle reaches the slice before the read, so it is not counted. A write leaves only after every read accepted before it has left, or in the same cycle as the last such read. A read and a write accepted in one cycle are ordered read first. A write therefore never reaches its slice ahead of an older read, and a read reaches its slice ahead of an older write of its line only with that write counted in its begins ahead. A write finds its older reads by 16-bit marks that count reads like the read numbers, so reads pass a write that waits for a begin credit of its slice by up to 16,384 marks before its distance could wrap, and such a write does not stop the reads of other slices.
 
 The FP queue issues a write only while fewer than 32 writes lie between its issue and their retirement from the reorder buffer, because a write takes its reorder entry when it leaves the FP queue (section 3.9).
 
@@ -280,7 +280,7 @@ Each slice has its own translated-read bus into a read buffer in the egress, wit
 | Early      | 7 cycles ago                | Last. At most one read is early.         |
 +------------+-----------------------------+------------------------------------------+
 
-A late read (a replay, a fill, or a hit that its slice delayed) therefore takes only a cycle in which no read is due. The early read of that cycle is then picked a cycle later, at its deadline, and later hits follow at 9 cycles until a cycle without a read lets the stream return to 8. A late read never pushes a hit past its deadline. Each read buffer keeps an order list of its place numbers, with the reads that can still make their deadline at the front, earliest first, and the late reads behind them, so a due read is always at a head. The places are written only on arrival.
+A late read (a replay, a fill, or a hit that its slice delayed) therefore takes only a cycle in which no read is due. The early read of that cycle is then picked a cycle later, at its deadline, and later hits follow at 9 cycles until a cycle without a read lets the stream return to 8. A late read never pushes a hit past its deadline. A slice sends its new reads' hits on READ_CREDITS (5) credits and its replays and fills on LATE_CREDITS (2) credits of their own (rs_read_late), and sends a late read only in a cycle in which it sends no hit. The read buffer has a place for each credit, so a late read waiting for a free cycle never takes the place of a hit and its slice never falls behind. Each read buffer keeps an order list of its place numbers, with the reads that can still make their deadline at the front, earliest first, and the late reads behind them, so a due read is always at a head. The places are written only on arrival.
 
 While sch_rd takes a read every cycle, a late read finds a free cycle only where a held read or an idle tl_rd cycle left one. A late head that is 64 or more read numbers old therefore asks the ingress to skip one read acceptance, which frees a cycle of the merge 8 cycles later. The requests are at least 12 cycles apart, the time that one takes to arrive. The merge has 3 credits for the sch_rd port stage (its register and 2 places), because a place comes back three cycles after the pick.
 
@@ -310,8 +310,9 @@ The following table gives the buffers of the top and the reason for each depth.
 |                          |                   | 18, and 16 places lowered its write  |
 |                          |                   | rate to 986 per 1,000 cycles.        |
 +--------------------------+-------------------+--------------------------------------+
-| Translated-read buffer,  | READ_CREDITS (5)  | One place per credit                 |
-| per slice                |                   |                                      |
+| Translated-read buffer,  | READ_CREDITS +    | One place per credit. The two late   |
+| per slice                | LATE_CREDITS      | places take replays and fills, so    |
+|                          | (5 + 2)           | they never hold a hit                |
 +--------------------------+-------------------+--------------------------------------+
 | Write, refcnt, FP result | 2 each (the       | One place per credit                 |
 | and walk buffers, per    | response credits) |                                      |
@@ -389,18 +390,18 @@ When its own work is done, an entry with a dirty victim hands over to the victim
 4.2 LP lanes
 ------------
 
-Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A replay takes the read lane when no new read is present, or after it has waited 8 cycles.
+Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A replay takes the read lane when no new read is present, or after it has waited 8 cycles if its result has a place in the slice's late queue. A new read loses its lane for one cycle at most. In the cycle after an auxiliary access, a remap start or a replay took it, none of them may take it again, because a hit has one cycle to spare before its deadline.
 
-A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue and its turn in the arrival order (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
+A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue (new reads) or late queue (replays) and its turn in the arrival order (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
 
 4.3 Arrival order and arrival compare
 -------------------------------------
 
-Reads and remap-begins reach the slice on separate channels. A begin never arrives ahead of an older read, and a read arrives ahead of the begins of older writes of its line only with their count in its begins ahead (section 3.8). The slice ingress records the arrival order in a kind queue, one bit for each request waiting in either request queue (16 places). A read and a begin that arrive in one cycle are recorded read first. When that begin belongs to an older write of the read's line, the top has counted it. The slice keeps the order by four rules.
+Reads and remap-begins reach the slice on separate channels. A begin never arrives ahead of an older read, and a read arrives ahead of the begins of older writes of its line only with their count in its begins ahead (section 3.8). The slice ingress records the arrival order in a kind queue, one bit for each request waiting in either request queue and for each begin that a waiting read counted and that has not arrived (23 places). A read with begins ahead is recorded behind a place for each of them that earlier reads have not already recorded, and arriving begins fill the oldest such place, else join the end. A read and a begin that arrive in one cycle are recorded read first. When that begin belongs to an older write of the read's line, the top has counted it. A begin therefore stands ahead of every read that counted it, and the places not yet filled are always the youngest begins. The slice keeps the order by four rules.
 
 - A new read issues in its arrival turn, or in the cycle that the begin just ahead of it allocates. It is then compared with that begin as well.
-- A new read also issues ahead of its turn, passing the begins ahead of it. Its bit leaves the kind queue, and the begins ahead of it keep their order. A begin lets at most 32 reads pass it. A read that passes a begin of its line, or that arrived with begins ahead, is parked (section 4.5). Its count is the number of begin allocations up to that of its line's youngest older write: the place of that begin in the begin queue's order, counting from 1, or every begin ahead of the read plus the top's count. The key compare with the eight FIFO places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered by place, since a FIFO place keeps its begin until it leaves. Begins that arrive in that cycle are younger than every waiting read and are left out. The begin in the arrival register is compared in the read's own cycle, and the places are put in the queue's order after the register, so the compare from the port is no deeper than a plain match.
-- A new remap-begin allocates only in its arrival turn, so every older read has issued.
+- A new read also issues ahead of its turn, passing the begins ahead of it. Its bit leaves the kind queue, and the begins ahead of it keep their order. Reads that pass a begin may take at most 32 entries for their misses, so they cannot keep three entries from coming free for it, and reads that hit or are held pass it freely. A read that passes a begin of its line, or that arrived with begins ahead, is parked (section 4.5). Its count is the number of begin allocations up to that of its line's youngest older write: the place of that begin in the begin queue's order, counting from 1, or every begin ahead of the read less the places recorded behind its own begin for the counts of older reads. A read with begins ahead whose begin has allocated meanwhile is compared like any other read. The key compare with the eight FIFO places of the begin queue is made one cycle ahead, on the read that the arrival register will hold, and registered by place, since a FIFO place keeps its begin until it leaves. Begins that arrive in that cycle are younger than every waiting read and are left out. The begin in the arrival register is compared in the read's own cycle, and the places are put in the queue's order after the register, so the compare from the port is no deeper than a plain match.
+- A new remap-begin allocates only in its turn in the kind queue, so every older read has issued, and a read that counted it stands behind it.
 - A remap does not start from the restart register while a released read of its line is ready to replay or in the replay register. The key compare is registered, and a restart also waits one cycle after any read is released.
 
 No order numbers are compared, so the order holds however long an entry, a waiting begin or a held read lives. Together these rules keep one owner for a line that is not waiting. A read older than a remap can never miss after that remap has started, a read never passes an older begin of its line, because it waits on that begin's entry, and a remap-begin never passes an older read of its line (Kokshetau-DTC design review, SP-1, SR-4 and SP-2).
@@ -421,7 +422,7 @@ A start whose LP read hits pins the way and takes the old pointer. A miss walks 
 4.5 Held reads and replays
 --------------------------
 
-Each of the 16 held-read slots is free, reserved for a new read in flight, parked on a begin, held on an entry (on its key or its victim key), ready, or in replay. A parked slot counts the slice's begin allocations down from the count of section 4.3, and one cycle after the allocation that ends its count it is held on the key of that begin's entry. Parked slots take their age from their macro stage like held ones. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
+Each of the 32 held-read slots is free, reserved for a new read in flight, parked on a begin, held on an entry (on its key or its victim key), ready, or in replay. A parked slot counts the slice's begin allocations down from the count of section 4.3, and one cycle after the allocation that ends its count it is held on the key of that begin's entry. Parked slots take their age from their macro stage like held ones. A read held on an entry's key is released when that entry completes or hands over, and a read held on a victim key when the entry completes. A read whose target releases in the read's arrival cycle is not held. The target's line is final in the LP by then, so the read's own macro read is used, and a miss allocates the entry that the read reserved. This is the case of a read taken one cycle after the sch_wr handshake of a write to its line, which would otherwise pay a replay. A read held on an entry that releases in its macro-stage cycle goes straight to ready. Ready slots replay oldest first, by an age matrix, through one replay register. A replay enters the arrival compare again and keeps its slot when it is held again.
 
 No rule stops a remap from applying while replays wait. That rule deadlocked a full MSHR, because the blocked apply held the auxiliary register, fills needed it and the replay needed a free entry. Its purpose is met by the start rule of section 4.3, so no remap of the line of a pending replay can start.
 
@@ -451,7 +452,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read. A read may reach its slice ahead of the begins of older writes of its line, and it then carries their count (section 3.8). Reads pass waiting writes at the top and waiting begins in the slice, whatever their lines. The slice keeps the order of each line by the rules of section 4.3: a read behind an older write of its line that has not allocated its entry is parked until it has, and then waits on that entry. A read therefore never passes an older write to its line (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes, and those reads hold no other read (SP-7).
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read. A read may reach its slice ahead of the begins of older writes of its line, and it then carries their count (section 3.8). Reads pass waiting writes at the top and waiting begins in the slice, whatever their lines. The slice keeps the order of each line by the rules of section 4.3: a read behind an older write of its line that has not allocated its entry is parked until it has, and then waits on that entry. A read therefore never passes an older write to its line (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes, and those reads hold no other read while fewer than 32 reads of the slice are held (SP-7). Their replays return on the late credits, so they do not slow the slice's later hits either (section 3.11).
 
 4.10 Freedom from deadlock
 --------------------------
@@ -460,7 +461,8 @@ Every wait in the slice ends for one of the following reasons.
 
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
 - A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves two entries free for them.
-- A begin lets at most 32 reads pass it, so reads that miss cannot keep entries from coming free for it. A parked read takes no entry, and the begin that it waits for allocates behind older begins only, never behind a read.
+- Reads that pass a begin take at most 32 entries for their misses, so they cannot keep entries from coming free for it. A parked read takes no entry, and the begin that it waits for stands ahead of it in the kind queue, at a place recorded on the read's arrival when the begin had not yet arrived, so that begin allocates behind older begins only, never behind a read that waits for it. A new read that waits for a held-read slot therefore waits only for parked and held reads, each of which waits for a begin ahead of it in the kind queue or for an entry.
+- A late read waits for a late credit, which the top returns when the merge picks the read in a free cycle (section 3.11), and an urgent replay without a place in the late queue does not take the read lane.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - LP_FLUSH waits only for the write-backs held before its sweep ended.

@@ -351,6 +351,35 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | that some reads meet their write at the  |                                          |                  |
 |                   | head of the slice's begin queue          |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7 parked reads fill the slots:   | Every read of a written line is held,    | SP-7, O2, O36,   |
+|                   | as case SP-7, with 24 and then 40 writes | every hit of an unwritten line takes at  | O39, interface   |
+|                   | of fresh bytes to lines of slice 3, and  | most 9 cycles, and tl_rd_ready falls     | specification,   |
+|                   | the next read of slice 3 after each      | only as O36 and O39 allow                | section 4.6      |
+|                   | write's handshake reads that write's     |                                          |                  |
+|                   | line, so the stream still alternates     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7 late reads fill the read       | As the case above                        | SP-7, SP-8, O39  |
+|                   | buffer: as the case above with 6 writes  |                                          |                  |
+|                   | beside a stream of 256 reads, so six     |                                          |                  |
+|                   | replays reach the top late while the     |                                          |                  |
+|                   | stream runs                              |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=ordering     | Case O2 sixteen parked reads: 16 dup     | Every request completes within 3,000     | O2,              |
+|                   | writes with their compare results held,  | cycles of the results' release, at least | specification,   |
+|                   | then fresh writes to 16 other lines of   | 16 reads are held, and the 16 reads      | section 4.10     |
+|                   | slice 3 until the begins wait for        | return that write's pointer. At 20       |                  |
+|                   | credits, 16 reads of the newest accepted | entries the writes complete before the   |                  |
+|                   | write's line and 12 reads of 8 other     | reads, and only completion is judged     |                  |
+|                   | lines, and the results returned from     |                                          |                  |
+|                   | cycle 730                                |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=random       | Case O2 hot lines of one slice: a read   | Some request completes in every 2,000    | O2,              |
+|                   | and a write offered every cycle to slice | cycles, and all 400 reads and 400 writes | specification,   |
+|                   | 3, half of them to six hot lines, walks  | complete                                 | section 4.10     |
+|                   | of 40 cycles and compare results after   |                                          |                  |
+|                   | 3, two traffic seeds after the test's    |                                          |                  |
+|                   | random traffic                           |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=miss         | A read and a write of one uncached line  | One level-1 and one level-2 walk         | DR-02            |
 |                   | taken in one cycle, then reads of it     |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
@@ -668,7 +697,7 @@ The workload over seeds 1 to 40 and case SP-7 were run on the RTL of release 1.4
 
 Case SP-7 fails on the RTL of release 1.4. At 16 entries a hit took 20 cycles beside 16 writes, 108 cycles with tl_rd_ready low for 87 cycles beside 24, and 153 cycles with tl_rd_ready low for 251 cycles beside 40. At 8 entries 16 writes gave 117 cycles, and at 20 entries 24 writes gave 63. On the current RTL the worst hit is 9 cycles at 8, 16 and 20 entries, tl_rd_ready never falls, and tl_wr_ready is low for 0, 0 and 48 cycles beside 16, 24 and 40 writes at 16 entries (0, 32 and 80 at 8 entries, 0, 0 and 36 at 20).
 
-Case SP-7 read of a burst line fails on the RTL of commit 3b4f184 at every count. At 16 entries a hit took 20 cycles beside 16 writes, 38 cycles beside 24 writes with tl_rd_ready low for 19 cycles, 18 of them outside what O36 and O39 allow, and 51 cycles in the round with seven reads of burst lines. At 8 entries the three rounds gave 45, 40 and 61 cycles, and at 20 entries 9, 30 and 38 cycles. On the current RTL every unheld hit takes at most 9 cycles at 8, 16 and 20 entries in the rounds on lines of tags 0 and 1, and every read of a burst line is held. On lines of tag 4095 the rounds pass at 16 and 20 entries, but at 8 entries the round with seven reads of burst lines fails: a hit took 95 cycles ("SP-7 read of a burst line: beside 26 writes and 7 reads of their lines a read hit took 95 cycles, more than 9"). That failure is not mended and stands as a listed miss. tl_rd_ready falls for one cycle beside 16 writes at every count, which O39 gives the held read. Beside 24 writes it falls for one cycle at 8 entries, and for 4 and 8 cycles at 16 and 20 entries while the held read waits behind 96 later reads (O36), because at 16 entries the write that it waits for reaches sch_wr about 95 cycles after its acceptance, behind the burst.
+Case SP-7 read of a burst line fails on the RTL of commit 3b4f184 at every count. At 16 entries a hit took 20 cycles beside 16 writes, 38 cycles beside 24 writes with tl_rd_ready low for 19 cycles, 18 of them outside what O36 and O39 allow, and 51 cycles in the round with seven reads of burst lines. At 8 entries the three rounds gave 45, 40 and 61 cycles, and at 20 entries 9, 30 and 38 cycles. On the current RTL every unheld hit takes at most 9 cycles at 8, 16 and 20 entries in the rounds on lines of tags 0 and 1, and every read of a burst line is held. On lines of tag 4095 the rounds pass at 8, 16 and 20 entries. At 8 entries the round with seven reads of burst lines failed on commit 9b834a9 with a hit of 95 cycles, because the replays filled the top's read buffer of their slice. It passes since replays return on late credits of their own (Kokshetau-DTC specification, section 3.11). tl_rd_ready falls for one cycle beside 16 writes at every count, which O39 gives the held read. Beside 24 writes it falls for one cycle at 8 entries, and for 4 and 8 cycles at 16 and 20 entries while the held read waits behind 96 later reads (O36), because at 16 entries the write that it waits for reaches sch_wr about 95 cycles after its acceptance, behind the burst.
 
 7.2 Coverage and mutants
 ------------------------

@@ -148,11 +148,6 @@ of `fakeram7_128x64` and are estimates.
 
 ## Open items
 
-- **A listed miss at 8 entries.** The repeat of case SP-7 read of a burst line on lines of tag
-  4095, in its round with seven reads of burst lines, fails at 8 miss-status entries: a hit
-  took 95 cycles ("SP-7 read of a burst line: beside 26 writes and 7 reads of their lines a
-  read hit took 95 cycles, more than 9"). It passes at 16 and 20, and the rounds on lines of
-  tags 0 and 1 pass at 8. The cause was not traced (`doc/verification.rst`, section 7).
 - **Thin hold margins.** The slice signs off with hold +0.7 ps at FF, at rq_complete_seq[3]
   into its complete queue (R7: +8.0 ps), and flat timing reads +1.6 ps at FF at the top's
   input ports. Flat timing takes the port budgets' reference register from both levels'
@@ -166,12 +161,15 @@ of `fakeram7_128x64` and are estimates.
 - **The instance plan moved.** Run R9's count, 425,007 placed cells, failed release 1.4's plan
   of 402,778 by 5.5% and became release 1.5's plan (specification, section 8.1). The design is
   about 2.1 times the estimate of 200,000.
-- **Reads still leave the top in order.** A read behind an older write of its line is parked in
-  the slice, so this case no longer stops other slices, but one slice whose lookup credits run
-  out for another reason (for example all 16 held-read slots taken by parked reads) still
-  stops the reads of every slice, and a begin still lets at most 32 reads pass it. The
-  protocol models do not cover a read that reaches its slice ahead of an older begin of its
-  line with a count of begins ahead.
+- **Held reads are bounded by the slots.** A slice holds at most 32 reads. A read of a slice
+  that holds 32 waits for a slot in its arrival register, its slice's lookup credits run out,
+  and since reads leave the top in order the reads of every slice then stop until a held read
+  leaves. With 16 slots the mended RTL still gave hits of up to 174 cycles in the case with
+  40 writes, and the peak count of held reads in that case was not recorded. A hit
+  delayed twice by auxiliary accesses while one slice takes a read every cycle still misses
+  its deadline and waits for a free cycle (bank conflicts). The protocol models do not cover
+  a read that reaches its slice ahead of an older begin of its line, or the places that such
+  a read records for that begin.
 - **FP_INVALIDATE behind LP_FLUSH.** FP_INV_BUSY can read 0 before the FP cache is cleared
   while LP_FLUSH runs ahead of it; every FP candidate is then dropped until the clear has
   run, which loses deduplication for that time. CMD.LP_FLUSH alone still waits for the next
