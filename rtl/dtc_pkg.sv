@@ -54,7 +54,7 @@ package dtc_pkg;
 
   // Top response buffers per slice (credits held by the slice)
   localparam int READ_CREDITS     = 5;
-  localparam int LATE_CREDITS     = 2;
+  localparam int LATE_CREDITS     = 1;
   localparam int WRITE_CREDITS    = 2;
   localparam int REFCNT_CREDITS   = 2;
   localparam int FPRESULT_CREDITS = 2;
