@@ -775,7 +775,7 @@ A slice sends the responses in the following table to the top.
 +==================+==============================================+========================+
 | rs_read          | valid, ptr[31:0], tag[11:0], unmapped,       | READ_CREDITS (5) for a |
 |                  | rseq[7:0], late (a replay or a fill)         | new read's hit,        |
-|                  |                                              | LATE_CREDITS (2) for a |
+|                  |                                              | LATE_CREDITS (1) for a |
 |                  |                                              | late read, returned on |
 |                  |                                              | rq_read_late_credit    |
 +------------------+----------------------------------------------+------------------------+

@@ -280,7 +280,7 @@ Each slice has its own translated-read bus into a read buffer in the egress, wit
 | Early      | 7 cycles ago                | Last. At most one read is early.         |
 +------------+-----------------------------+------------------------------------------+
 
-A late read (a replay, a fill, or a hit that its slice delayed) therefore takes only a cycle in which no read is due. The early read of that cycle is then picked a cycle later, at its deadline, and later hits follow at 9 cycles until a cycle without a read lets the stream return to 8. A late read never pushes a hit past its deadline. A slice sends its new reads' hits on READ_CREDITS (5) credits and its replays and fills on LATE_CREDITS (2) credits of their own (rs_read_late), and sends a late read only in a cycle in which it sends no hit. The read buffer has a place for each credit, so a late read waiting for a free cycle never takes the place of a hit and its slice never falls behind. Each read buffer keeps an order list of its place numbers, with the reads that can still make their deadline at the front, earliest first, and the late reads behind them, so a due read is always at a head. The places are written only on arrival.
+A late read (a replay, a fill, or a hit that its slice delayed) therefore takes only a cycle in which no read is due. The early read of that cycle is then picked a cycle later, at its deadline, and later hits follow at 9 cycles until a cycle without a read lets the stream return to 8. A late read never pushes a hit past its deadline. A slice sends its new reads' hits on READ_CREDITS (5) credits and its replays and fills on LATE_CREDITS (1) credit of their own (rs_read_late), and sends a late read only in a cycle in which it sends no hit. The read buffer has a place for each credit, so a late read waiting for a free cycle never takes the place of a hit and its slice never falls behind. Each read buffer keeps an order list of its place numbers, with the reads that can still make their deadline at the front, earliest first, and the late reads behind them, so a due read is always at a head. The places are written only on arrival.
 
 While sch_rd takes a read every cycle, a late read finds a free cycle only where a held read or an idle tl_rd cycle left one. A late head that is 64 or more read numbers old therefore asks the ingress to skip one read acceptance, which frees a cycle of the merge 8 cycles later. The requests are at least 12 cycles apart, the time that one takes to arrive. The merge has 3 credits for the sch_rd port stage (its register and 2 places), because a place comes back three cycles after the pick.
 
@@ -310,9 +310,9 @@ The following table gives the buffers of the top and the reason for each depth.
 |                          |                   | 18, and 16 places lowered its write  |
 |                          |                   | rate to 986 per 1,000 cycles.        |
 +--------------------------+-------------------+--------------------------------------+
-| Translated-read buffer,  | READ_CREDITS +    | One place per credit. The two late   |
-| per slice                | LATE_CREDITS      | places take replays and fills, so    |
-|                          | (5 + 2)           | they never hold a hit                |
+| Translated-read buffer,  | READ_CREDITS +    | One place per credit. The late place |
+| per slice                | LATE_CREDITS      | takes replays and fills, so they     |
+|                          | (5 + 1)           | never hold a hit                     |
 +--------------------------+-------------------+--------------------------------------+
 | Write, refcnt, FP result | 2 each (the       | One place per credit                 |
 | and walk buffers, per    | response credits) |                                      |

@@ -91,7 +91,7 @@ check-reset-x-bad:
 # buffers, tie cells and clock gates included; taps, fillers, decaps, macros
 # and the slices themselves are counted apart. The plan per level is the
 # measured count of the specification's budgets (flow/README.rst, own checks)
-SLICE_PLAN    := 53214
+SLICE_PLAN    := 53388
 TOP_PLAN      := 66727
 DESIGN_CELLS  := $(shell echo $$(( $(TOP_PLAN) + 8 * $(SLICE_PLAN) )))
 CELLS_BELOW   := 5
