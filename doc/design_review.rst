@@ -287,7 +287,7 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | too (seed 2: 58 cycles, seed 27:   |          | begin leaves two entries free, and     | 40 writes with a read of |            |
 |        | 14). On the RTL of commit 3b4f184  |          | reads that pass it are limited by the  | each) and SP-7 late      |            |
 |        | a read of a burst line did the     |          | entries they take. Replays and fills   | reads fill the read      |            |
-|        | same. On the RTL of commit 9b834a9 |          | return on late credits of their own    | buffer, at 8, 16 and 20  |            |
+|        | same. On the RTL of commit 9b834a9 |          | return on a late credit of their own   | buffer, at 8, 16 and 20  |            |
 |        | sixteen reads sent ahead of a      |          | (section 3.11), and a new read loses   | entries; test=ordering,  |            |
 |        | begin that had no credit took      |          | its lane for one cycle at most. The FP | case O2 sixteen parked   |            |
 |        | every held-read slot, the next     |          | queue counts the reorder buffer's 32   | reads; test=random, case |            |
@@ -304,8 +304,8 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | sch_rd, but the hits around it     |          | acceptance of SP-3 (O39) makes the     | late reads fill the read |            |
 |        | leave only one cycle of slack      |          | free cycles, so the read rate falls a  | buffer (hits of the      |            |
 |        | between 8 and 9 cycles. Where two  |          | little while reads are held. Replays   | slice stay at 8 or 9     |            |
-|        | held reads overlap, the second     |          | and fills wait for those cycles on     | cycles); the read rate   |            |
-|        | finds no free cycle, so one read   |          | late credits and places of their own   | is not measured with     |            |
+|        | held reads overlap, the second     |          | and fills wait for those cycles on a   | cycles); the read rate   |            |
+|        | finds no free cycle, so one read   |          | late credit and place of their own     | is not measured with     |            |
 |        | and one write per cycle cannot     |          | (Kokshetau-DTC specification, section  | held reads               |            |
 |        | both hold with held reads present. |          | 3.11), so they no longer delay the     |                          |            |
 |        |                                    |          | later hits of their slice. The         |                          |            |

@@ -92,8 +92,10 @@ set hotspot_rounds  3
 # Rounds of the placement's spine route (top_place_spread.tcl)
 set place_spread_rounds 6
 
-# Edges that may then take one track of the reserve, each keeping a free one
-set grt_reserve_edges 2
+# Edges that may then take one track of the reserve, each keeping a free one.
+# With the late read places of release 1.6 the hot-spot rounds left 3, 4 and
+# 5 edges over, each by one track of 16 to 23, where the reserve holds 3 or 4.
+set grt_reserve_edges 6
 
 # ----------------------------------------------------------------------------
 # Power grid
