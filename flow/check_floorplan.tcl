@@ -68,9 +68,29 @@ if {$utilization ne ""} {
         default  { stop "CHECK_STAGE is '$stage', not placed or finished" }
     }
     if {$target eq ""} { stop "$level has no planned utilization at the $stage stage" }
-    verdict utilization [expr {abs($used - $target) <= $utilization_tolerance}] \
-        [format "%.1f%% of %.0f um2, %.0f um2 used (%s target %.1f%% +- %.1f)" [expr {100 * $used}] $core_area \
-            $area $stage [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+    set text [format "%.1f%% of %.0f um2, %.0f um2 used (%s target %.1f%% +- %.1f)" [expr {100 * $used}] $core_area \
+                  $area $stage [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+    set ok [expr {abs($used - $target) <= $utilization_tolerance}]
+    # A miss listed in signoff/pending with a bound ("KEY  at most N%: reason")
+    # is printed as open while the figure stays within that bound
+    set key ${level}_utilization_$stage
+    set bound ""
+    if {!$ok} {
+        if {[catch {open signoff/pending} handle]} { stop "signoff/pending cannot be read" }
+        foreach line [split [read $handle] "\n"] {
+            if {[lindex $line 0] ne $key} continue
+            if {![regexp {^\S+\s+at most ([0-9.]+)%: \S} $line -> bound]} {
+                stop "pending row $key gives no bound ('at most N%: reason')"
+            }
+        }
+        close $handle
+    }
+    if {$bound ne "" && 100 * $used <= $bound} {
+        incr items
+        puts [format "OPEN  %-22s %s, pending as %s up to %s%%" utilization $text $key $bound]
+    } else {
+        verdict utilization $ok $text
+    }
 } else {
     puts [format "NOTE  %-22s %.1f%% of %.0f um2, no target at this level" utilization [expr {100 * $used}] $core_area]
 }

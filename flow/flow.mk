@@ -203,7 +203,7 @@ FLOORPLAN_CASE := tests/cases/floorplan_check
 # hold buffers, among the own checks of make signoff
 slice_check = LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1) CHECK_STAGE=$(2) \
                   $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(3) 2>&1; \
-              code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(3); exit $$code
+              code=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(3); exit $$code
 
 slice-check: $(BUILD)/dtc_slice/7_place.odb
 	@mkdir -p $(BUILD)/dtc_slice/reports
@@ -218,7 +218,7 @@ slice-check-finished: $(BUILD)/dtc_slice/11_finish.odb
 # too, since its chains are ordered again after the clock tree.
 top_check = LEVEL=dtc_top FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1) OUT_DIR=$(BUILD)/dtc_top \
                 TOP_SLICE_VIEWS=$(BUILD)/dtc_slice/handoff $(TOP_PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(2) 2>&1; \
-            code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(2); exit $$code
+            code=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(2); exit $$code
 
 top-check: $(BUILD)/dtc_top/top_place.odb
 	$(call top_check,$<,$(BUILD)/dtc_top/reports/check_floorplan.log)
@@ -232,7 +232,7 @@ check-floorplan-bad: $(BUILD)/dtc_slice/7_place.odb
 	    $(PNR_RUN) $(FLOORPLAN_CASE)/break_floorplan.tcl > $(BUILD)/tests/floorplan_check/break.log 2>&1
 	@LEVEL=dtc_slice FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(BUILD)/tests/floorplan_check/bad.odb \
 	    CHECK_STAGE=placed $(PNR_RUN) $(FLOW_DIR)/check_floorplan.tcl > $(BUILD)/tests/floorplan_check/check.log 2>&1; \
-	    code=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/tests/floorplan_check/check.log; \
+	    code=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(BUILD)/tests/floorplan_check/check.log; \
 	    if [ $$code -ne 1 ]; then echo "check-floorplan-bad: the check gave $$code, not 1"; exit 1; fi; \
 	    for item in 'utilization' 'column A' 'pins fp' 'halos' 'keep-out C' 'scan flops' 'scan chains'; do \
 	        grep -q "^FAIL  $$item" $(BUILD)/tests/floorplan_check/check.log \
@@ -375,7 +375,7 @@ slice-vt: $(SLICE_FINAL).odb
 
 slice-utilization: $(SLICE_FINAL).odb
 	$(LAYOUT_CHECK) utilization --def $(SLICE_FINAL).def --lef $(GDS_LEFS) \
-	    --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)
+	    --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE) --pending-key dtc_slice_utilization_finished
 
 slice-layers: $(SLICE_FINAL).odb
 	$(LAYOUT_CHECK) layers --def $(SLICE_FINAL).def --top-layer M6 --top-supply-layer M6

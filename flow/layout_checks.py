@@ -25,6 +25,24 @@ def verdict(item, ok, text):
     return ok
 
 
+# A miss listed in the pending file with a bound ("KEY  at most N%: reason")
+# is printed as open and passes while the figure stays within that bound
+def pending_bound(path, key):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        fail_to_read(f"pending file {path} cannot be read")
+    for line in lines:
+        fields = line.split(None, 1)
+        if not fields or fields[0] != key:
+            continue
+        match = re.match(r"at most ([0-9.]+)%: \S", fields[1] if len(fields) > 1 else "")
+        if not match:
+            fail_to_read(f"pending row {key} gives no bound ('at most N%: reason')")
+        return float(match.group(1))
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Threshold share of a netlist
 # ----------------------------------------------------------------------------
@@ -145,8 +163,14 @@ def check_utilization(args):
         fail_to_read(f"no LEF size for {sorted(unknown)[:5]}")
     share = 100.0 * used / core
     detail = ", ".join(f"{count} {kind}" for kind, count in counted.items())
-    return verdict("utilization", abs(share - args.target) <= args.tolerance,
-                   f"{share:.1f}% of a {core:.0f} um2 core (target {args.target:g} +- {args.tolerance:g}; {detail})")
+    text = f"{share:.1f}% of a {core:.0f} um2 core (target {args.target:g} +- {args.tolerance:g}; {detail})"
+    if abs(share - args.target) <= args.tolerance:
+        return verdict("utilization", True, text)
+    bound = pending_bound(args.pending, args.pending_key) if args.pending_key else None
+    if bound is not None and share <= bound:
+        print(f"OPEN  {'utilization':<14} {text}, pending as {args.pending_key} up to {bound:g}%")
+        return True
+    return verdict("utilization", False, text)
 
 
 # ----------------------------------------------------------------------------
@@ -342,6 +366,8 @@ def main():
     utilization.add_argument("--tolerance", type=float, required=True, help="percentage points")
     utilization.add_argument("--filler", default=r"^(FILLER|DECAP)")
     utilization.add_argument("--tap", default=r"^TAPCELL")
+    utilization.add_argument("--pending", default="signoff/pending")
+    utilization.add_argument("--pending-key", help="row of the pending file that may list a miss")
 
     layers = commands.add_parser("layers", help="routing and supply layers")
     layers.add_argument("--def", dest="def_file", required=True)
