@@ -19,7 +19,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import write_models  # noqa: E402
 
-PAYLOAD = ("_ptr", "_tag", "_rseq", "_seq", "_key", "_entry", "_base", "_wdata", "_addr",
+PAYLOAD = ("_ptr", "_tag", "_rseq", "_seq", "_key", "_entry", "_base", "_wdata", "_addr", "_late",
            "_word", "_id", "_data", "_prdata", "_hit", "_dup", "_unmapped", "_write", "_level2")
 TEST_PORTS = ("scan_out",)
 

@@ -21,6 +21,7 @@ module lp_mutant
   input  logic                  read_respond,
   input  logic [TAG_W-1:0]      read_tag,
   input  logic [RSEQ_W-1:0]     read_rseq,
+  input  logic                  read_late,
   output logic                  read_hit,
 
   // Read result register
@@ -28,6 +29,7 @@ module lp_mutant
   output logic [PTR_W-1:0]      result_ptr,
   output logic [TAG_W-1:0]      result_tag,
   output logic [RSEQ_W-1:0]     result_rseq,
+  output logic                  result_late,
   output logic                  result_unmapped,
 
   // Auxiliary lane, arrival stage
@@ -157,6 +159,7 @@ module lp_mutant
     result_unmapped <= read_zero;
     result_tag      <= read_tag;
     result_rseq     <= read_rseq;
+    result_late     <= read_late;
   end
 
   // ==========================================================================

@@ -13,6 +13,7 @@ module lp_miter (
   input logic               read_respond,
   input logic [11:0]        read_tag,
   input logic [7:0]         read_rseq,
+  input logic               read_late,
   input logic               aux_fire,
   input logic               aux_half,
   input logic [6:0]         aux_word,
@@ -32,6 +33,7 @@ module lp_miter (
   logic [11:0]  gold_result_tag,      mutant_result_tag;
   logic [7:0]   gold_result_rseq,     mutant_result_rseq;
   logic         gold_result_unmapped, mutant_result_unmapped;
+  logic         gold_result_late,     mutant_result_late;
   logic         gold_aux_hit,         mutant_aux_hit;
   logic [1:0]   gold_aux_hit_way,     mutant_aux_hit_way;
   logic [31:0]  gold_aux_hit_ptr,     mutant_aux_hit_ptr;
@@ -54,9 +56,9 @@ module lp_miter (
   dtc_lp_pipe u_gold (
     .clk (clk), .reset_n (reset_n), .init_active (init_active), .init_word (init_word),
     .read_fire (read_fire), .read_half (read_half), .read_word (read_word), .read_lp_tag (read_lp_tag),
-    .read_respond (read_respond), .read_tag (read_tag), .read_rseq (read_rseq), .read_hit (gold_read_hit),
+    .read_respond (read_respond), .read_tag (read_tag), .read_rseq (read_rseq), .read_late (read_late), .read_hit (gold_read_hit),
     .result_valid (gold_result_valid), .result_ptr (gold_result_ptr), .result_tag (gold_result_tag),
-    .result_rseq (gold_result_rseq), .result_unmapped (gold_result_unmapped),
+    .result_rseq (gold_result_rseq), .result_unmapped (gold_result_unmapped), .result_late (gold_result_late),
     .aux_fire (aux_fire), .aux_half (aux_half), .aux_word (aux_word), .aux_write (aux_write),
     .aux_way_mask (aux_way_mask), .aux_wdata (aux_wdata), .aux_lp_tag (aux_lp_tag),
     .aux_pinned (aux_pinned), .aux_random (aux_random), .aux_hit (gold_aux_hit),
@@ -71,9 +73,9 @@ module lp_miter (
   lp_mutant u_mutant (
     .clk (clk), .reset_n (reset_n), .init_active (init_active), .init_word (init_word),
     .read_fire (read_fire), .read_half (read_half), .read_word (read_word), .read_lp_tag (read_lp_tag),
-    .read_respond (read_respond), .read_tag (read_tag), .read_rseq (read_rseq), .read_hit (mutant_read_hit),
+    .read_respond (read_respond), .read_tag (read_tag), .read_rseq (read_rseq), .read_late (read_late), .read_hit (mutant_read_hit),
     .result_valid (mutant_result_valid), .result_ptr (mutant_result_ptr), .result_tag (mutant_result_tag),
-    .result_rseq (mutant_result_rseq), .result_unmapped (mutant_result_unmapped),
+    .result_rseq (mutant_result_rseq), .result_unmapped (mutant_result_unmapped), .result_late (mutant_result_late),
     .aux_fire (aux_fire), .aux_half (aux_half), .aux_word (aux_word), .aux_write (aux_write),
     .aux_way_mask (aux_way_mask), .aux_wdata (aux_wdata), .aux_lp_tag (aux_lp_tag),
     .aux_pinned (aux_pinned), .aux_random (aux_random), .aux_hit (mutant_aux_hit),
@@ -127,6 +129,7 @@ module lp_miter (
     assert (gold_result_valid == mutant_result_valid);
     assert (gold_result_tag   == mutant_result_tag);
     assert (gold_result_rseq  == mutant_result_rseq);
+    assert (gold_result_late  == mutant_result_late);
     assert (gold_victim_ok    == mutant_victim_ok);
     if (read_fired) assert (gold_read_hit == mutant_read_hit);
     if (gold_result_valid) begin
