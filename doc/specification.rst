@@ -33,8 +33,8 @@ The ports, registers, pointer table and ordering rules are given in Kokshetau-DT
 +----------------------------+------------------------------------------------------+
 | Die                        | 682.020 x 341.010 um, 232,576 um2, 2:1 (section 5.2) |
 +----------------------------+------------------------------------------------------+
-| Cells                      | 425,007 placed cells planned and placed, against an  |
-|                            | estimate of about 200,000 (section 8)                |
+| Cells                      | 493,831 placed cells planned, 494,403 placed,        |
+|                            | against an estimate of about 200,000 (section 8)     |
 +----------------------------+------------------------------------------------------+
 
 2 Units
@@ -923,22 +923,22 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 | Level   | Synthesis              | Placed cells | Planned     | Estimate | Ceiling  | Runs                         |
 |         |                        |              | (measured)  |          |          |                              |
 +=========+========================+==============+=============+==========+==========+==============================+
-| Slice   | 37,210 cells (9,054    | 44,785       | 44,785      | 23,000   | 46,000   | Release 1.5, run R9          |
+| Slice   | 45,630 cells (11,206   | 53,388       | 53,388      | 23,000   | 46,000   | Release 1.6, run R14         |
 |         | registers)             |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Top     | 45,950 cells (16,854   | 66,727       | 66,727      | 17,000   | 34,000   | Release 1.5, run R9          |
-|         | registers)             |              |             |          |          |                              |
+| Top     | 47,105 cells (17,422   | 67,299       | 66,727      | 17,000   | 34,000   | Release 1.6, run R14; plan   |
+|         | registers)             |              |             |          |          | from release 1.5, run R9     |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Design  |                        | 425,007      | 425,007     | 200,000  |          | 66,727 + 8 x 44,785          |
+| Design  |                        | 494,403      | 493,831     | 200,000  |          | 67,299 + 8 x 53,388          |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 | Hash    | 7,135 cells (487       |              |             |          |          | make hash-count              |
 | (top)   | registers), 6,683 XOR2 |              |             |          |          |                              |
 |         | equivalents            |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 
-The synthesis figures are those of run R9's own synthesis of each level. The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling. The top's synthesized cells are 35% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+The synthesis figures are those of run R14's own synthesis of each level. The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling, by 370 cells in the sign-off's own count of 45,618. The top's synthesized cells are 39% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 425,007 placed cells within 5% either way (403,757 to 446,257). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The plan is release 1.5's count in run R9, whose own check, still against release 1.4's plan of 402,778, failed at 5.5% over it: the mends of release 1.5 (the parked reads, the flush's wait for every write-back, the drains) add 677 placed cells to each slice, and the top gained 6,293, in logic and in the buffers of a spine placed at a density of 0.25. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 493,831 placed cells within 5% either way (469,139 to 518,523). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The plan is release 1.6's slice count (53,388, the working layout of commit 8027edb, which run R14 rebuilt byte for byte) and release 1.5's top count. The 16 extra held-read slots, the late read queue and the places for begins not yet arrived add 8,603 placed cells to each slice (44,785 in release 1.5), beyond release 1.5's band, and the top gained 416 with its late read places. Release 1.5's count in run R9 was 425,007 with 44,785 cells per slice; its mends (the parked reads, the flush's wait for every write-back, the drains) added 677 placed cells to each slice against release 1.4, and the top gained 6,293, in logic and in the buffers of a spine placed at a density of 0.25. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
 - Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 20% to the slice's synthesized cells and 49% to the top's, where 938 of the 60,434 placed cells are hold buffers (release 1.4).
@@ -984,11 +984,11 @@ The main budgets are collected in the following table.
 +--------------------+------------------------------------+--------------------------+
 | Budget             | Value                              | Basis                    |
 +====================+====================================+==========================+
-| Placed cells       | 425,007 planned and placed, about  | MSHR_ENTRIES 16          |
-|                    | 200,000 estimated                  | (section 8.2)            |
+| Placed cells       | 493,831 planned, 494,403 placed,   | MSHR_ENTRIES 16          |
+|                    | about 200,000 estimated            | (section 8.2)            |
 +--------------------+------------------------------------+--------------------------+
-| Slice utilization  | 56% finished, 53.1% placed         | Cells, taps and macros   |
-|                    |                                    | over the core (section   |
+| Slice utilization  | 56% finished, 53.1% placed; 63.5%  | Cells, taps and macros   |
+|                    | and 61.6% in release 1.6, pending  | over the core (section   |
 |                    |                                    | 5.1)                     |
 +--------------------+------------------------------------+--------------------------+
 | Read hit latency   | 8 or 9 cycles, 9 allowed           | Section 3.1              |
@@ -1026,4 +1026,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend the faults RF-1 to RF-6 and SP-7 (Kokshetau-DTC design review): the slice's miss-status file, ingress and held reads, and the top's ingress, router, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. The slice gains three input pins (rq_lookup_ahead). Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained these steps for the new netlists, each part of every run: the top's global route spreads the cells round an edge over its adjusted capacity and lets at most two edges take one reserve track, the slice repairs hold on its routed wires, and the placed top is routed as the spine route check routes it and spread round any spine gcell over capacity, for up to six rounds. The top's grid gained the west strip's VDD straps of section 5.4, the slice's walk, write and reference-count pins have a span of their own, and the top's spine rows stop sixteen rows short of the slices and are placed at a density of 0.25 (section 5.2). Any further change to the RTL of release 1.5 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
+The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend the faults RF-1 to RF-6 and SP-7 (Kokshetau-DTC design review): the slice's miss-status file, ingress and held reads, and the top's ingress, router, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. The slice gains three input pins (rq_lookup_ahead). Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained these steps for the new netlists, each part of every run: the top's global route spreads the cells round an edge over its adjusted capacity and lets up to six edges take one reserve track (two up to release 1.5), the slice repairs hold on its routed wires, and the placed top is routed as the spine route check routes it and spread round any spine gcell over capacity, for up to six rounds. The top's grid gained the west strip's VDD straps of section 5.4, the slice's walk, write and reference-count pins have a span of their own, and the top's spine rows stop sixteen rows short of the slices and are placed at a density of 0.25 (section 5.2). Release 1.6 changes the RTL of both levels again, to mend parked reads that could hang a slice and held reads that slowed other hits (Kokshetau-DTC design review, SP-7): the slice's ingress, miss-status file, held reads (32 slots instead of 16), egress and LP pipe, and the top's ingress and egress. The slice gains two pins (rs_read_late and rq_read_late_credit). A change of that size is not an ECO on release 1.5's database either, so both levels were laid out again by the same scripts on the same outlines, and no ECO script or patch for release 1.5 stands in the tree. The top's reserve tracks and the slice's instance plan (section 8.1) changed for the new netlists. In the frozen outline the slice's utilization rises to 61.6% placed and 63.5% finished, above the specification's 56%, which stands in signoff/pending. Any further change to the RTL of release 1.6 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.

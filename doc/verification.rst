@@ -919,3 +919,34 @@ value inverted in slice 4's age compare). 100 is the change of 98 of section 7.3
 (dtc_lp_pipe.sv:105, slice 5), but its note does not name the macro's way and half, so the
 proof of 99 covers it only if they are those of the proof. The reasons of 2, 7, 27 and 108 were
 not worked out for this draw.
+7.6 Mutants of release 1.6
+--------------------------
+
+The mends of release 1.6 (32 held-read slots, the places of begins not yet arrived, the late
+read credit) give both levels a new draw. In run R14 (commit b10585a) the slice's check caught
+26 of the 30 mutants of the whole draw (86.7%) and 17 of the 20 of the control draw (85%), with
+one control mutant proved equivalent and four of the whole draw set aside by rule. The
+survivors are 1 (dtc_lp_pipe.sv:214, bit 0 of the victim way stuck at 1 where the victim's
+valid bit is read), 5 (dtc_held_reads.sv:102, the ready term of a slot's busy flag inverted
+in the age matrix), 15 (dtc_mshr.sv:1145, the hand-over flag of entry 10 inverted for its
+victim successor) and 28 (dtc_mshr.sv:225, bit 7 of the lowest-free-entry pick of three_free
+stuck at 0), and the control mutants 100 (dtc_held_reads.sv:112, the count compare of a
+newly parked read), 103 (dtc_held_reads.sv:169, the replay pick's compare inverted in the slot
+state) and 106 (dtc_mshr.sv:1081, the reset of the entries' wait targets stuck). 1, 15 and 28
+survived the draw of release 1.5 too. The reasons of the survivors were not worked out for
+this draw, and no case was added for them.
+
+The top's check in R14 caught 26 of the 30 mutants of the whole draw (86.7%) and 14 of the 20
+of the control draw (70%, the limit). The survivors are 5 (the busy flag of held-read slot 21
+inverted in slice 4's age matrix), 8 (bit 22 of one XOR input of the hash's first stage
+inverted), 14 (the test enable of a clock gate in the FP result chain stuck at 0) and 27
+(read_next of slice 5 stuck at 0 in its order block), and the control mutants 94 and 98
+(clock-gate enables of held-read slots stuck), 95 (the walker's source count compare stuck at
+0), 96 (the reset of slice 2's replay wait counter stuck), 101 (the FP insert queue's push of
+slice 1 stuck at 1 in an entry's gate) and 102 (slice 5's LP read_fire stuck at 1 in a macro's
+enable). The check's tries for equivalence and for unused differences were killed with code -9
+while the slice's release bars ran beside it, so none of the survivors was tried for
+equivalence. 101 and 102 are of the kind of the proved mutants 98 and 99 of section 7.3, and
+the proofs of ``tests/cases/survivor_proofs`` stand for an earlier draw. The reasons of the
+others were not worked out.
+

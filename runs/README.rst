@@ -15,7 +15,7 @@ and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make si
 make signoff of the release 1.5 candidate (commit b348b69), whose slice is N7's byte for byte;
 the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Run R7 is the make
 signoff of commit e24ee79, with the top's grid G9 (``top_grid.rst``, section 11), whose slice
-is R6's byte for byte. Runs R8 and R9 are make signoff runs of release 1.5's RTL with the three later mends, stopped after the layout and after the own checks (``release15_layout.rst``, section 8), and run R10 is the make signoff of commit 9b834a9, whose slice and top are R9's trial's byte for byte. Release 1.3's first attempt (R4a)
+is R6's byte for byte. Runs R8 and R9 are make signoff runs of release 1.5's RTL with the three later mends, stopped after the layout and after the own checks (``release15_layout.rst``, section 8), and run R10 is the make signoff of commit 9b834a9, whose slice and top are R9's trial's byte for byte. Runs R11 to R14 are the make signoff runs of release 1.6 (``release16_layout.rst``): R11 to R13 were stopped once their layouts or a trial showed a fault, and R14 is the make signoff of commit b10585a, whose slice is the trial of 8027edb byte for byte. Release 1.3's first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -249,6 +249,18 @@ The following records hold the report lines, the diagnosis and the fix of each d
 +----------------------------------+-------------------------------------------------------------+
 | ``top_release_6.txt``            | R10, the top's release bars: SIGNOFF PASS                   |
 +----------------------------------+-------------------------------------------------------------+
+| ``release16_layout.rst``         | R11 to R14, the layout of release 1.6: the spine with two   |
+|                                  | late places, the reserve tracks of the top's global route,  |
+|                                  | the slice's utilization, and run R14                        |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_15.txt``         | R14, the slice's whole sign-off: SIGNOFF PASS               |
++----------------------------------+-------------------------------------------------------------+
+| ``top_signoff_10.txt``           | R14, the top's whole sign-off: SIGNOFF PASS                 |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_10.txt``            | R14, the own checks: 24 of 27 pass; the three others failed |
+|                                  | on faults of the checks and pass on R14's build with the    |
+|                                  | mended checks                                               |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R10's, written by
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R14's, written by
 the sign-off command with ``--record``.
