@@ -18,7 +18,7 @@ four-state check took the new payload output rs_read_late for a control output, 
 survivor proofs' copies of the LP pipe lacked its new late bit. Commit 4c1afea mends both
 without touching the design, and the three checks pass on R14's build at that commit
 (`runs/own_checks_10.txt`). Both runs of DR-01 at 8 and 20 miss-status entries pass.
-The release bars (`signoff run --release`) were not run to the end on R14's build: the slice's run was stopped after 4 minutes, when it and the top's sign-off together left 3 GB of memory free, and the top's run, about 100 minutes long, did not fit before this record. The slice's utilization misses the specification's 56% and stands in
+The slice's release bars (`signoff run --release`) on R14's build give SIGNOFF PASS with 29 checks (`runs/slice_release_8.txt`). The top's release bars were not run. The slice's utilization misses the specification's 56% and stands in
 `signoff/pending` (see Open items). The commits after b10585a change checks, records and
 documents only.
 
@@ -63,7 +63,7 @@ release's RTL.
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | not run to the end (stopped for memory; see the top of this file) |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | slice SIGNOFF PASS, 29 checks; top not run |
 | Own checks | all pass | all 27 pass | 24 of 27 in R14; the 3 others pass on R14's build after mends of the checks |
 | Slice setup, hold at sign-off | met | +63.1 ps (SS), +0.7 ps (FF) | +32.0 ps (SS), +6.1 ps (FF) |
 | Top setup, hold at sign-off | met | +40.7 ps (SS), +8.1 ps (FF) | +47.5 ps (SS), +7.5 ps (FF) |
@@ -98,7 +98,7 @@ and the records named. Power and IR figures rest on the typical-only view of
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `runs/slice_signoff_15.txt`; R10 `slice_signoff_14.txt` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `runs/top_signoff_10.txt`; R10 `top_signoff_9.txt` |
-| Release bars | `signoff run --release` | not run to the end (stopped for memory; see the top of this file) | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/release16_layout.rst`, section 4 |
+| Release bars | `signoff run --release` | slice SIGNOFF PASS, 29 checks; top not run | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | `runs/release16_layout.rst`, section 4 |
 | Core clock, slice | 800 MHz at SS, 40 ps setup uncertainty | +32.0 ps setup slack (func, SS) | +63.1 ps setup slack (func, SS) | slice sign-off |
 | Hold, slice | 8 ps uncertainty at SS and FF | +6.1 ps (FF) | +0.7 ps (FF), at rq_complete_seq[3] | slice sign-off |
 | Core clock, top | 800 MHz at SS | +47.5 ps setup slack (func, SS) | +40.7 ps setup slack (func, SS) | top sign-off |
@@ -133,9 +133,9 @@ and the records named. Power and IR figures rest on the typical-only view of
 
 ## Open items
 
-- **The release bars of release 1.6 were not completed.** The slice's run on R14's build was
-  stopped after 4 minutes for want of memory beside the top's sign-off, and the top's was not
-  started (`runs/release16_layout.rst`, section 4).
+- **The top's release bars of release 1.6 were not run.** The slice's pass on R14's build
+  (`runs/slice_release_8.txt`); a first try beside the top's sign-off was stopped for want of
+  memory (`runs/release16_layout.rst`, section 4).
 - **The own checks passed in two steps.** In R14, 24 of 27 passed. The four-state check's
   payload list and the survivor proofs' copies were mended after it (commit 4c1afea), and the
   three failed checks pass on R14's build, but no whole make signoff has run them since.
