@@ -134,7 +134,7 @@ and the records named. Power and IR figures rest on the typical-only view of
 ## Open items
 
 - **The top's release bars of release 1.6 were not run.** The slice's pass on R14's build
-  (`runs/slice_release_8.txt`); a first try beside the top's sign-off was stopped for want of
+  (`runs/slice_release_8.txt`), after a first try beside the top's sign-off was stopped for want of
   memory (`runs/release16_layout.rst`, section 4).
 - **The own checks passed in two steps.** In R14, 24 of 27 passed. The four-state check's
   payload list and the survivor proofs' copies were mended after it (commit 4c1afea), and the
