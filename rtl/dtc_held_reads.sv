@@ -39,7 +39,6 @@ module dtc_held_reads
 
   // Replay register
   output logic                      replay_valid,
-  output logic                      replay_urgent,
   output logic [$clog2(SLOTS)-1:0]  replay_slot,
   output logic [KEY_W-1:0]          replay_key,
   output logic [TAG_W-1:0]          replay_tag,
@@ -53,7 +52,6 @@ module dtc_held_reads
 );
 
   localparam int SLOT_W = $clog2(SLOTS);
-  localparam int WAIT_W = $clog2(BOUND_WAIT + 1);
   localparam int IDX_W  = $clog2(ENTRIES);
 
   typedef enum logic [2:0] {
@@ -90,7 +88,6 @@ module dtc_held_reads
   logic [SLOTS-1:0]     gated_clock;
   logic                 replay_load;
   logic [SLOT_W-1:0]    replay_pick;
-  logic [WAIT_W-1:0]    replay_wait;
 
   // ==========================================================================
   // Slot status
@@ -252,24 +249,12 @@ module dtc_held_reads
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      replay_valid  <= 1'b0;
-      replay_wait   <= '0;
-      replay_urgent <= 1'b0;
+      replay_valid <= 1'b0;
     end else begin
       if (replay_load) begin
         replay_valid <= 1'b1;
       end else if (replay_take) begin
         replay_valid <= 1'b0;
-      end
-      // Registered priority keeps the counter off the arrival compare path
-      if (replay_valid && !replay_take) begin
-        if (!replay_urgent) begin
-          replay_wait <= replay_wait + 1'b1;
-        end
-        replay_urgent <= (replay_wait >= WAIT_W'(BOUND_WAIT - 1));
-      end else begin
-        replay_wait   <= '0;
-        replay_urgent <= 1'b0;
       end
     end
   end

@@ -25,7 +25,6 @@ module dtc_mshr
 
   // Replayed reads
   input  logic                      replay_valid,
-  input  logic                      replay_urgent,
   input  logic [$clog2(HELD_SLOTS)-1:0] replay_slot,
   input  logic [KEY_W-1:0]          replay_key,
   input  logic [TAG_W-1:0]          replay_tag,
@@ -308,13 +307,20 @@ module dtc_mshr
   logic                 read_candidate;
 
   assign read_candidate = read_turn || read_next;
-  // An urgent replay goes ahead of a new read only when its result has a
-  // place, so late reads waiting for a free cycle never stop new hits. A
-  // new read loses its lane for one cycle at most, to an urgent replay or an
-  // urgent auxiliary operation, because a hit has one cycle to spare.
+  // A replay takes the lane only from a new read that cannot issue. Each
+  // lane cycle that a replay took put every later read of a busy slice a
+  // cycle later, and two such cycles sent hits past their deadline. While
+  // reads come every cycle the replay waits until the read window stops
+  // tl_rd_ready. A new read without a slot or a read credit gives way at
+  // once, since the replay may be what frees them, and one that left the
+  // lane idle for its turn or an entry gives way in the next cycle. The
+  // idle cycle is registered to keep the begin's allocation off the key
+  // compare. A new read loses its lane for one cycle at most, to an urgent
+  // auxiliary operation, because a hit has one cycle to spare.
   logic                 read_delayed;
+  logic                 read_ready;
+  logic                 lane_idle;
 
-  assign r_replay = replay_valid && ((replay_urgent && late_space && !read_delayed) || !read_candidate);
   assign r_valid  = read_candidate || replay_valid;
   assign r_key    = r_replay ? replay_key  : read_key;
   assign r_tag    = r_replay ? replay_tag  : read_tag;
@@ -528,6 +534,10 @@ module dtc_mshr
   // A new read waits for its turn in arrival order
   assign order_block = read_valid && !read_turn && !(read_next && ba_go);
 
+  // Replay or new read, as the comment on read_candidate gives
+  assign read_ready = read_candidate && read_space && slot_available && !(lane_idle && late_space && !read_delayed);
+  assign r_replay   = replay_valid && !read_ready;
+
   assign aux_takes_entry = ba_go || (ax_fire && (ax_op == OP_FLUSH_READ));
   // Replays answer late, and their results queue apart from new reads' hits
   assign r_go = r_valid && !init_active && !steal && (two_free || (any_free && !aux_takes_entry))
@@ -559,9 +569,11 @@ module dtc_mshr
     if (!reset_n) begin
       m_valid      <= 1'b0;
       read_delayed <= 1'b0;
+      lane_idle    <= 1'b0;
     end else begin
       m_valid      <= r_go;
-      read_delayed <= read_candidate && !read_take && (steal || r_replay);
+      read_delayed <= read_candidate && !read_take && steal;
+      lane_idle    <= replay_valid && read_candidate && !r_go;
     end
   end
 

@@ -307,7 +307,6 @@ module dtc_slice
   logic [MSHR_ENTRIES-1:0]  release_primary;
   logic [MSHR_ENTRIES-1:0]  release_all;
   logic                     replay_valid;
-  logic                     replay_urgent;
   logic [SLOT_W-1:0]        replay_slot;
   logic [KEY_W-1:0]         replay_key;
   logic [TAG_W-1:0]         replay_tag;
@@ -343,7 +342,6 @@ module dtc_slice
     .release_primary  (release_primary),
     .release_all      (release_all),
     .replay_valid     (replay_valid),
-    .replay_urgent    (replay_urgent),
     .replay_slot      (replay_slot),
     .replay_key       (replay_key),
     .replay_tag       (replay_tag),
@@ -435,7 +433,6 @@ module dtc_slice
     .read_take         (read_take),
     .read_allocated    (read_allocated),
     .replay_valid      (replay_valid),
-    .replay_urgent     (replay_urgent),
     .replay_slot       (replay_slot),
     .replay_key        (replay_key),
     .replay_tag        (replay_tag),

@@ -1580,16 +1580,16 @@ package dtc_tb_test_pkg;
                      slice));
     endtask
 
-    // While new reads reach a slice in every cycle, a replay takes the read lane only after
-    // waiting 8 cycles. Two reads of X held behind one write replay into a stream of hits of the
-    // same slice, and each replay delays the later hits by one cycle, so the hits between the
-    // first and the second delay number at least 8. Both held reads are made older than 64 reads
-    // before they replay, so the merge passes them on at once and adds no delay of its own. Each
-    // slice has its own replay register, so the case runs once in every slice, and the filler
-    // reads keep out of the slice under test.
+    // While new reads reach a slice in every cycle, a replay waits for a cycle without a new
+    // read, so it delays no hit (Kokshetau-DTC specification, section 4.2). Two reads of X held
+    // behind one write are released into a stream of 48 hits of the same slice. Every hit keeps
+    // the latency of the first, and both held reads still leave. The held reads are made older
+    // than 64 reads before they are released, so the merge passes them on at once. Each slice
+    // has its own replay register, so the case runs once in every slice, and the filler reads
+    // keep out of the slice under test.
     int replay_base_latency;
-    int replay_first_step;
-    int replay_second_step;
+    int replay_worst_latency;
+    int replay_worst_index;
 
     task case_replay_bound(int slice);
       addr_t line;
@@ -1620,26 +1620,33 @@ package dtc_tb_test_pkg;
       wait_idle(2000, "replay bound");
       read_log_on = 1'b0;
       replay_base_latency = -1;
-      replay_first_step = -1;
-      replay_second_step = -1;
+      replay_worst_latency = -1;
+      replay_worst_index = -1;
       tally["replay bound index"] = 0;
+      tally["replay bound held shown"] = 0;
       foreach (read_shown_log[i]) begin
-        if (read_shown_log[i].addr == line) continue;
+        if (read_shown_log[i].addr == line) begin
+          tally["replay bound held shown"]++;
+          continue;
+        end
         index = tally["replay bound index"];
         if (replay_base_latency < 0) replay_base_latency = read_shown_log[i].latency;
-        if (replay_first_step < 0 && read_shown_log[i].latency > replay_base_latency) replay_first_step = index;
-        if (replay_second_step < 0 && read_shown_log[i].latency > replay_base_latency + 1) replay_second_step = index;
+        if (read_shown_log[i].latency > replay_worst_latency) begin
+          replay_worst_latency = read_shown_log[i].latency;
+          replay_worst_index = index;
+        end
         tally["replay bound index"]++;
       end
-      if (replay_first_step < 0 || replay_second_step < 0)
-        fail($sformatf("replay bound in slice %0d: the hits were delayed at reads %0d and %0d; the case needs two delays",
-                       slice, replay_first_step, replay_second_step));
-      else if (replay_second_step - replay_first_step < 8)
-        fail($sformatf("replay bound in slice %0d: %0d hits between the two replays; a replay must wait 8 cycles for them",
-                       slice, replay_second_step - replay_first_step));
+      if (tally["replay bound index"] != 48)
+        fail($sformatf("replay bound in slice %0d: %0d of the 48 hits seen on sch_rd", slice, tally["replay bound index"]));
+      if (tally["replay bound held shown"] != 2)
+        fail($sformatf("replay bound in slice %0d: %0d of the 2 held reads seen on sch_rd", slice, tally["replay bound held shown"]));
+      if (replay_worst_latency > replay_base_latency)
+        fail($sformatf("replay bound in slice %0d: hit %0d took %0d cycles against %0d for the first; a replay took the lane of a new read",
+                       slice, replay_worst_index, replay_worst_latency, replay_base_latency));
       else
-        note($sformatf("case replay bound in slice %0d: %0d hits between the two replays, delays from read %0d",
-                       slice, replay_second_step - replay_first_step, replay_first_step));
+        note($sformatf("case replay bound in slice %0d: all 48 hits at %0d cycles, both held reads left",
+                       slice, replay_base_latency));
     endtask
 
     // A remap start gives way to new reads of its LP half for 8 cycles, then takes the half and
