@@ -92,14 +92,22 @@ ci:
 # sign-off runs beside the top's layout and the own checks. The top's waits
 # for the slice's, whose verdict its check of the levels reads. Each step runs on after an earlier one failed, and the target
 # fails at the end.
-# The whole runs renew runs/signoff.csv; SIGNOFF_RECORD= leaves it as it is
-SIGNOFF_RECORD ?= --record
+# The slice's whole run renews its rows of runs/signoff.csv (SIGNOFF_RECORD=
+# leaves them as they are), and its release bars follow, which compare the
+# figures with that record. The top runs the release bars alone: they hold
+# every check of a plain run to the same or tighter limits, its figures are
+# compared with the committed record, and a plain run of the top takes about
+# 90 minutes more. The top's rows of runs/signoff.csv stay those of the last
+# plain run; SIGNOFF_TOP_BARS= gives the plain run with --record instead.
+SIGNOFF_RECORD   ?= --record
+SIGNOFF_TOP_BARS ?= --release
 
 signoff-slice: slice-handoff
 	signoff run signoff/dtc_slice.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dtc_slice_full
+	signoff run signoff/dtc_slice.toml --release --out $(SIGNOFF_OUT)/dtc_slice_release
 
 signoff-top: slice-handoff toplevel-handoff toplevel-sources
-	signoff run signoff/dtc_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dtc_top_full
+	signoff run signoff/dtc_top.toml $(if $(SIGNOFF_TOP_BARS),$(SIGNOFF_TOP_BARS),$(SIGNOFF_RECORD)) --out $(SIGNOFF_OUT)/dtc_top_full
 
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
