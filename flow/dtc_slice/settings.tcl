@@ -23,8 +23,8 @@ set macro_halo             {1.08 0.54}
 set pin_keepout            3.0
 set pin_keepout_density    50
 set pin_keepout_above      8.0
-set seam_keepout_width     6.0
-set seam_keepout_height    12.0
+set seam_keepout_width     10.0
+set seam_keepout_height    24.0
 
 # Port buffers, repair, the clock tree and hold buffers grew the cell area
 # by 13% from the scan netlist to the first routed slice, which then stood
