@@ -364,6 +364,15 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | replays reach the top late while the     |                                          |                  |
 |                   | stream runs                              |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case bank conflicts beside a write       | No read held, every read completes and   | SP-7, O36, O39,  |
+|                   | burst: as case SP-7 with 24, then 40     | tl_rd_ready falls only as O36 and O39    | interface        |
+|                   | writes to lines of slice 3 in LP sets    | allow. Every hit takes at most 9 cycles  | specification,   |
+|                   | 0x80 and up, and after each write's      | in the control rounds and at most 140 in | section 4.6      |
+|                   | handshake a read of slice 3 offered      | the bank-conflict rounds                 |                  |
+|                   | ahead of the stream, in sets 0xF0 to     |                                          |                  |
+|                   | 0xFF (bank-conflict round) or 0x10 to    |                                          |                  |
+|                   | 0x1F (control round)                     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=ordering     | Case O2 sixteen parked reads: 16 dup     | Every request completes within 3,000     | O2,              |
 |                   | writes with their compare results held,  | cycles of the results' release, at least | specification,   |
 |                   | then fresh writes to 16 other lines of   | 16 reads are held, and the 16 reads      | section 4.10     |

@@ -3074,10 +3074,153 @@ package dtc_tb_test_pkg;
                        name, burst.size(), follow_lows["stray"], rd_ready_low_cycles));
     endtask
 
+    // ========================================================================
+    // Case bank conflicts beside a write burst
+    // ========================================================================
+
+    // A read every cycle, alternately of slice 3 in LP sets 0x10 to 0x1F and of the other
+    // seven, beside writes of fresh bytes to lines of slice 3 in sets 0x80 and up, one per
+    // cycle. In the cycle after each write's handshake a read of an unwritten line of slice 3
+    // is offered ahead of the stream. In the bank-conflict round these reads are of sets 0xF0
+    // to 0xFF, so the slice takes a read every cycle in the half that the burst's remap starts
+    // use. In the control round they are of sets 0x10 to 0x1F. No read shares a line with a
+    // write, so none is held. A control hit takes at most 9 cycles. A bank-conflict hit can
+    // miss its deadline and then waits for a free cycle of sch_rd, so it is judged against
+    // BANK_CONFLICT_BOUND, the worst measured at 8, 16 and 20 entries rounded up to the next
+    // multiple of 10. tl_rd_ready may fall only as O36 and O39 allow, judged against the
+    // oldest read in flight in that cycle or the two before it.
+    localparam int BANK_CONFLICT_BOUND = 140;
+
+    task case_bank_conflict(addr_t burst[$], addr_t pushed_lines[$], bit conflict);
+      string   name;
+      int      other;
+      int      reads;
+      int      limit;
+      int      writes_before;
+      int      held_before;
+      int      reads_before;
+      int      later;
+      int      later_1;
+      int      later_2;
+      int      worst;
+      int      over;
+      bit      low_before;
+      longint  oldest;
+      longint  low_seen;
+      longint  last_single;
+      rd_req_t request;
+
+      name  = conflict ? "bank-conflict" : "control";
+      name  = $sformatf("bank conflicts beside a write burst, %0d writes, %s round", burst.size(), name);
+      reads = 6 * burst.size() + 100;
+      limit = conflict ? BANK_CONFLICT_BOUND : 9;
+
+      wait_idle(5000, {name, " start"});
+      host_hold = 1'b1;
+      for (int i = 0; i < reads; i++) begin
+        other = rand_range(0, 6);
+        rd(i % 2 == 0 ? line_addr(0, 16 + rand_range(0, 15), 3)
+                      : line_addr(0, rand_range(0, 31), other < 3 ? other : other + 1));
+      end
+      foreach (burst[i]) wr(burst[i], rand_line());
+      tally["bank pushed"] = 0;
+      tally["bank O36"]    = 0;
+      tally["bank O39"]    = 0;
+      tally["bank other"]  = 0;
+      rd_ready_low_cycles = 0;
+      wr_ready_low_cycles = 0;
+      held_before         = model.reads_held;
+      writes_before       = model.writes_accepted;
+      reads_before        = model.reads_accepted;
+      later_1             = 0;
+      later_2             = 0;
+      low_before          = 1'b0;
+      low_seen            = 0;
+      last_single         = -100;
+      read_shown_log.delete();
+      read_log.delete();
+      read_log_on = 1'b1;
+      cycles(1);
+      #(period_ns * 0.5);
+      host_hold      = 1'b0;
+      ready_count_on = 1'b1;
+      while (host_rd_q.size() != 0) begin
+        cycles(1);
+        #(period_ns * 0.5);
+
+        // The read on the port is host_rd_q[0], so a read put behind it is offered at the next edge
+        while (tally["bank pushed"] < model.writes_accepted - writes_before) begin
+          request.addr = pushed_lines[tally["bank pushed"] % pushed_lines.size()];
+          host_rd_q.insert(host_rd_q.size() != 0 ? 1 : 0, request);
+          host_rd_pushed++;
+          tally["bank pushed"]++;
+        end
+
+        // Later reads of the oldest read in flight
+        oldest = cycle + 1;
+        foreach (model.read_by_tag[tag])
+          if (model.read_by_tag[tag].accept_cycle < oldest) oldest = model.read_by_tag[tag].accept_cycle;
+        later = 0;
+        for (int i = read_log.size() - 1; i >= 0 && read_log[i] > oldest; i--) later++;
+
+        // Classify this cycle's fall of tl_rd_ready; the port follows a leave within two cycles
+        if (rd_ready_low_cycles != low_seen) begin
+          if (later >= 96 || later_1 >= 96 || later_2 >= 96) begin
+            tally["bank O36"]++;
+          end else if ((later >= 64 || later_1 >= 64 || later_2 >= 64) && !low_before &&
+                       cycle - last_single >= 12) begin
+            tally["bank O39"]++;
+            last_single = cycle;
+          end else begin
+            tally["bank other"]++;
+            if (tally["bank other"] == 1)
+              note($sformatf("%s: first disallowed fall of tl_rd_ready at cycle %0d, oldest read in flight %0d reads back",
+                             name, cycle, later));
+          end
+          low_before = 1'b1;
+        end else begin
+          low_before = 1'b0;
+        end
+        low_seen = rd_ready_low_cycles;
+        later_2  = later_1;
+        later_1  = later;
+      end
+      ready_count_on = 1'b0;
+      wait_idle(5000, name);
+      read_log_on = 1'b0;
+
+      worst = 0;
+      over  = 0;
+      foreach (read_shown_log[i]) begin
+        if (read_shown_log[i].latency > worst) worst = read_shown_log[i].latency;
+        if (read_shown_log[i].latency > 9) over++;
+      end
+
+      note($sformatf("case %s: %0d reads, %0d held, worst hit %0d cycles (limit %0d), %0d hits over 9 cycles, tl_rd_ready low %0d cycles (%0d O36, %0d O39, %0d other), tl_wr_ready low %0d cycles",
+                     name, model.reads_accepted - reads_before, model.reads_held - held_before, worst,
+                     limit, over, rd_ready_low_cycles, tally["bank O36"], tally["bank O39"],
+                     tally["bank other"], wr_ready_low_cycles));
+      if (tally["bank pushed"] != burst.size() || model.reads_held != held_before)
+        fail($sformatf("%s: %0d reads pushed and %0d held beside %0d writes; the case did not set up",
+                       name, tally["bank pushed"], model.reads_held - held_before, burst.size()));
+      if (read_shown_log.size() != model.reads_accepted - reads_before)
+        fail($sformatf("%s: %0d of %0d reads never reached sch_rd", name,
+                       model.reads_accepted - reads_before - read_shown_log.size(),
+                       model.reads_accepted - reads_before));
+      if (worst > limit)
+        fail($sformatf("%s: a read hit took %0d cycles, more than %0d", name, worst, limit));
+      if (tally["bank other"] != 0)
+        fail($sformatf("%s: tl_rd_ready fell for %0d cycles that O36 and O39 do not allow (%0d low in all)",
+                       name, tally["bank other"], rd_ready_low_cycles));
+    endtask
+
     task test_latency();
       addr_t lines[$];
       addr_t write_lines[$];
       addr_t high_lines[$];
+      addr_t bank_lines[$];
+      addr_t conflict_lines[$];
+      addr_t control_lines[$];
       int latency;
       int lone_max;
       int lone_min;
@@ -3128,6 +3271,18 @@ package dtc_tb_test_pkg;
       case_sp7_follow(write_lines[0:23], 6 * 24 + 100, "SP-7 parked reads fill the slots");
       case_sp7_follow(write_lines[24:63], 6 * 40 + 100, "SP-7 parked reads fill the slots");
       case_sp7_follow(write_lines[64:69], 256, "SP-7 late reads fill the read buffer");
+
+      // Bank conflicts beside a write burst, the pushed reads in the burst's LP half, then in the other
+      for (int set = 128; set < 256; set++) bank_lines.push_back(line_addr(1, set, 3));
+      for (int set = 240; set < 256; set++) conflict_lines.push_back(line_addr(0, set, 3));
+      for (int set = 16; set < 32; set++) control_lines.push_back(line_addr(0, set, 3));
+      preload(bank_lines, "latency bank conflict preload");
+      preload(conflict_lines, "latency bank conflict preload");
+      preload(control_lines, "latency bank conflict preload");
+      case_bank_conflict(bank_lines[0:23], conflict_lines, 1'b1);
+      case_bank_conflict(bank_lines[24:47], control_lines, 1'b0);
+      case_bank_conflict(bank_lines[48:87], conflict_lines, 1'b1);
+      case_bank_conflict(bank_lines[88:127], control_lines, 1'b0);
 
       // Misses for contrast, not judged
       lone_read(line_addr(7, 3, 2), latency);
