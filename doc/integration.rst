@@ -2,7 +2,7 @@
 Kokshetau-DTC integration notes
 ================================
 
-Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R5 is the whole make signoff of release 1.4 (commit cb13a43) from a clean checkout, whose slice repeats run K2 and whose top repeats run K7 byte for byte. Release 1.4 keeps the ports, pins and outlines of release 1.3 and rebuilds both levels with clock trees of LVT buffers, so its slice views and top layout are new. Run R4 is the whole make signoff of release 1.3 (commit 6042953) from a clean checkout, whose top layout repeats run P1 and whose slice repeats run S7 byte for byte, run R3 that of release 1.2 (commit 0027db4, top layout M4) and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Release 1.3 keeps the ports, pins, views and outline of release 1.2, and its slice views are byte-equal. Its top differs only in the hold buffers of the routed ECO. Both levels of releases 1.3 and 1.4 are signed off (section 11).
+Kokshetau-DTC is handed over as the hard block dtc_top, with its eight dtc_slice partitions (u_slice_0 to u_slice_7) placed and routed inside it. The block runs its core at 800 MHz on clk and its APB registers at 100 MHz on pclk, on ASAP7 with M1 to M9. The chip places the block, feeds its M9 power mesh from bumps and meets the port budgets below. The slice's own views are handed over as well, because the top's netlist and parasitics refer to them. Figures name the run that made them. Run R5 is the whole make signoff of release 1.4 (commit cb13a43) from a clean checkout, whose slice repeats run K2 and whose top repeats run K7 byte for byte. Release 1.4 keeps the ports, pins and outlines of release 1.3 and rebuilds both levels with clock trees of LVT buffers, so its slice views and top layout are new. Run R4 is the whole make signoff of release 1.3 (commit 6042953) from a clean checkout, whose top layout repeats run P1 and whose slice repeats run S7 byte for byte, run R3 that of release 1.2 (commit 0027db4, top layout M4) and run R2 that of release 1.1 (commit 0271755, top layout T8) (Kokshetau-DTC runs). Release 1.3 keeps the ports, pins, views and outline of release 1.2, and its slice views are byte-equal. Its top differs only in the hold buffers of the routed ECO. Section 11 says where the sign-off of the current release stands.
 
 1 Outlines and pins
 ===================
@@ -240,12 +240,4 @@ To leave the table complete, software stops the host's requests at their source 
 11 Open items
 =============
 
-Both levels are signed off in run R5 (release 1.4). The slice's whole sign-off ends SIGNOFF PASS with 28 checks and the top's with 29, every own check passes, and the release bars pass at both levels. The top's figures are a setup slack of +46.8 ps (func, SS) and a hold slack of +2.8 ps (FF) in its sign-off, and +38.6 ps setup with +15.0 ps (SS) and +3.6 ps (FF) hold in flat timing across the hierarchy. The finished top carries 938 hold buffers (2,397 in R4), and the design's power at TT reads 388.48 mW (391.58 mW in R4). The following item is still open.
-
-====================================  =============================================================  ======
-Item                                  Figure                                                         Run
-====================================  =============================================================  ======
-Slice views, setup at one input       1.1 ps optimistic at rq_lookup_key[25], at SS and FF, a loss   K2
-                                      inside the view writer; the top's repairs keep 2 ps of setup
-                                      in hand for it
-====================================  =============================================================  ======
+The sign-off of the current release, its figures and its open items are given once, in the project README (Kokshetau-DTC), sections Targets and measured results and Open items, each figure with the commit and run that made it. The figures in sections 1 to 10 name their own runs, and several of those runs are of earlier releases.

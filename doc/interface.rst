@@ -299,9 +299,9 @@ The allocator hands out pointers next, next+1 and so on from the region [ALLOC_B
 4.6 Latency and throughput
 --------------------------
 
-The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1 and 3.11). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
+The hit latency of a read is the number of cycles from its tl_rd handshake (cycle 0) to the first cycle in which sch_rd_valid is high with that read. A read that hits in the LP cache and is not held has a hit latency of 8 or 9 while sch_rd_ready is high, unless its slice has lost read-lane cycles to remap starts or auxiliary accesses of the same LP half (bank conflicts) while taking a read every cycle. It is 9 after the translated-read merge has given a cycle to a late read, until a cycle without a read comes (Kokshetau-DTC specification, sections 3.1, 3.11 and 4.2). After two cycles lost to bank conflicts, the slice's next hits miss their deadline and leave as late reads in free cycles of sch_rd. The merge asks for the free cycle of O39 only for a late read at the head of its slice's read buffer, so while newer hits of that slice keep arriving ahead of it, such a hit waits until O36 stops read acceptance. Beside a burst of 24 or 40 writes to one slice, with a read of the burst's LP half offered after each write, such hits took up to 127 and 132 cycles at 16 entries, 127 and 87 at 20 entries and 9 at 8 entries (test=latency, case bank conflicts beside a write burst, at commit 294968c). The testbench reports hit_latency_max, the largest hit latency over the read hits that were not held, and the specification's limit is 9.
 
-The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines, the writes are spread over the slices and the allocator region holds enough pointers. A burst of writes to one slice can hold tl_wr_ready low while its remaps fill the slice's miss-status entries, each for about 40 cycles (Kokshetau-DTC specification, section 8.2). The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held. A read held behind an older write of its line (O2) holds no other read, even while that write waits for an entry of its slice, so long as fewer than 32 reads of its slice are held and reads alternate between that slice and the others. Every other hit then keeps a latency of 8 or 9, and tl_rd_ready falls for the held reads only as O36 and O39 give. A slice that holds 32 reads takes its next read once one of them leaves.
+The block accepts one read and one write in every cycle when every output's ready is held high, every compare result is returned at once, reads and writes go to cached lines, the writes are spread over the slices and the allocator region holds enough pointers. A burst of writes to one slice can hold tl_wr_ready low while its remaps fill the slice's miss-status entries, each for about 40 cycles (Kokshetau-DTC specification, section 8.2). The testbench reports read_accepts_per_kcycle and write_accepts_per_kcycle, the transfers per 1,000 cycles over at least 2,000 cycles after warm-up, and the goal for each is 1,000. A read that stays in flight stops tl_rd_ready once 96 to 127 later reads have been accepted (O36). Because sch_rd can carry only one read a cycle, a held read finds a free cycle only where another held read or an idle tl_rd cycle left one, and tl_rd_ready falls for single cycles to make one (O39). The read rate is therefore somewhat below 1,000 when reads are held. A read held behind an older write of its line (O2) holds no other read, even while that write waits for an entry of its slice, so long as fewer than 32 reads of its slice are held. Every other hit then keeps a latency of 8 or 9, bank conflicts aside, and tl_rd_ready falls for the held reads only as O36 and O39 give. A slice that holds 32 reads takes its next read once one of them leaves, and until then the reads of every slice wait behind that read.
 
 5 Pointer table and walks
 =========================
@@ -717,8 +717,10 @@ The following table gives the outcome wherever requests can meet on one line, po
 |       | no result is owed              |                                               |
 +-------+--------------------------------+-----------------------------------------------+
 | O39   | Read waiting for a free cycle  | tl_rd_ready falls for one cycle, at most once |
-|       | of sch_rd after 64 or more     | in 12 cycles, while such a read waits.        |
-|       | later reads were accepted      |                                               |
+|       | of sch_rd after 64 or more     | in 12 cycles, while such a read waits at the  |
+|       | later reads were accepted      | head of its slice's read buffer in the        |
+|       |                                | egress. A late read behind newer hits of its  |
+|       |                                | slice waits for O36 instead (section 4.6).    |
 +-------+--------------------------------+-----------------------------------------------+
 | O40   | Write whose FP candidate names | The write takes a fresh pointer with dup low, |
 |       | a line whose filling write has | which is not inserted. No write is compared   |

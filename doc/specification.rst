@@ -390,7 +390,7 @@ When its own work is done, an entry with a dirty victim hands over to the victim
 4.2 LP lanes
 ------------
 
-Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A replay takes the read lane when no new read is present, or after it has waited 8 cycles if its result has a place in the slice's late queue. A new read loses its lane for one cycle at most. In the cycle after an auxiliary access, a remap start or a replay took it, none of them may take it again, because a hit has one cycle to spare before its deadline.
+Each LP half serves one access per cycle. The read lane (new reads and replays) has priority. One auxiliary access per cycle uses a half that the read candidate leaves free. The auxiliary accesses are the remap start's LP read, install reads and writes, apply writes and flush reads and writes. An auxiliary access or a remap start that has waited BOUND_WAIT (8) cycles takes the half, and the read waits one cycle. A new read loses its lane for one cycle at most. In the cycle after an auxiliary access or a remap start took it, neither may take it again, because a hit has one cycle to spare before its deadline. That rule limits what one read loses, not what the reads behind it lose: while a slice takes a read every cycle, each lane cycle lost puts its later reads a cycle later until a cycle without a read, and the second loss sends a hit past its deadline. These losses are bank conflicts, and such a hit leaves as a late read (section 3.11). A replay therefore takes the lane only from a new read that cannot issue: at once when the new read has no held-read slot or read credit, since the replay may be what frees them, and in the cycle after the new read left the lane idle while waiting for its turn or an entry. While new reads come every cycle, a replay waits until the read window stops tl_rd_ready (section 3.8).
 
 A read issues only with a free entry reserved for a miss, a held-read slot reserved (new reads), room in the slice's translated-read queue (new reads) or late queue (replays) and its turn in the arrival order (section 4.3). A read that finds no free entry waits even if it would hit. In the slice-level stream test (reads on 25% and writes on 12% of cycles, writes to cached lines of other sets) 99% of the hits took 4 cycles in the slice. The others waited for an auxiliary access that took the half, or behind an allocating begin.
 
@@ -452,7 +452,7 @@ FP_INVALIDATE first writes the inserts that were queued when the command arrived
 4.9 Order across the two channels
 ---------------------------------
 
-The top sends every read to its slice no later than the remap-begin of any write accepted after that read. A read may reach its slice ahead of the begins of older writes of its line, and it then carries their count (section 3.8). Reads pass waiting writes at the top and waiting begins in the slice, whatever their lines. The slice keeps the order of each line by the rules of section 4.3: a read behind an older write of its line that has not allocated its entry is parked until it has, and then waits on that entry. A read therefore never passes an older write to its line (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes, and those reads hold no other read while fewer than 32 reads of the slice are held (SP-7). Their replays return on the late credits, so they do not slow the slice's later hits either (section 3.11).
+The top sends every read to its slice no later than the remap-begin of any write accepted after that read. A read may reach its slice ahead of the begins of older writes of its line, and it then carries their count (section 3.8). Reads pass waiting writes at the top and waiting begins in the slice, whatever their lines. The slice keeps the order of each line by the rules of section 4.3: a read behind an older write of its line that has not allocated its entry is parked until it has, and then waits on that entry. A read therefore never passes an older write to its line (Kokshetau-DTC design review, SR-4), and a newer write never passes an older read of its line (SP-2). A write burst to one slice, which fills its entries, holds only the reads of the lines it writes, and those reads hold no other read while fewer than 32 reads of the slice are held (SP-7). Their replays take the read lane only from a new read that cannot issue (section 4.2) and return on the late credits (section 3.11), so they do not slow the slice's later hits either. A slice that holds 32 reads takes its next read once one of them leaves. That read waits in the slice's arrival register, the reads behind it wait with it, and once the slice's lookup credits run out the reads of every slice wait at the top, since reads leave the top in order.
 
 4.10 Freedom from deadlock
 --------------------------
@@ -462,7 +462,7 @@ Every wait in the slice ends for one of the following reasons.
 - An install never needs a free entry, because a fill or remap with a dirty victim becomes that victim's write-back.
 - A read or replay issues only with an entry reserved, and a new read only with a held-read slot reserved. A begin leaves two entries free for them.
 - Reads that pass a begin take at most 32 entries for their misses, so they cannot keep entries from coming free for it. A parked read takes no entry, and the begin that it waits for stands ahead of it in the kind queue, at a place recorded on the read's arrival when the begin had not yet arrived, so that begin allocates behind older begins only, never behind a read that waits for it. A new read that waits for a held-read slot therefore waits only for parked and held reads, each of which waits for a begin ahead of it in the kind queue or for an entry.
-- A late read waits for a late credit, which the top returns when the merge picks the read in a free cycle (section 3.11), and an urgent replay without a place in the late queue does not take the read lane.
+- A late read waits for a late credit, which the top returns when the merge picks the read in a free cycle (section 3.11). A replay waits for a new read only while that read can issue, and new reads stop once the read window closes (section 3.8), so a ready replay always gets the lane.
 - A flush read gives the auxiliary register back while no entry is free.
 - A write-back completes on sending its walk write, which needs only a walk credit.
 - LP_FLUSH waits only for the write-backs held before its sweep ended.
