@@ -19,6 +19,7 @@ help:
 	@echo "make model     protocol models, outside CI"
 	@echo "make bench     testbench runs of both levels through the sign-off command"
 	@echo "make bench-entries  case DR-01 at 8 and 20 miss-status entries"
+	@echo "make bench-listed   the listed miss test=held_burst, outside CI"
 	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off"
 
 # ----------------------------------------------------------------------------
@@ -66,6 +67,24 @@ bench-entries:
 	        || failed="$$failed $$entries"; \
 	    done; \
 	    if [ -n "$$failed" ]; then echo "bench-entries: failed at$$failed entries"; exit 1; fi
+
+# Listed misses: test=held_burst holds more reads in one slice than it has
+# held-read slots, and the RTL fails it at 8 and 20 miss-status entries
+# (README, Open items), so it is in neither the bench's runs nor CI. Every
+# count runs, and the target fails while any of them fails
+.PHONY: bench-listed
+bench-listed:
+	@folder=$(BUILD)/bench_listed; rm -rf $$folder \
+	    && $(PYTHON) $(FLOW_DIR)/workload.py files --out $$folder $(RTL_MODELS) || exit 1; \
+	    failed=""; \
+	    for entries in 8 16 20; do \
+	        $(SIM_RTL) -f $$folder/files.f +define+DTC_MSHR_ENTRIES=$$entries --top dtc_tb +test=held_burst \
+	            +period_ns=1.25 > $$folder/sim_$$entries.log 2>&1; \
+	        echo "== $$entries entries"; grep -E '^(NOTE|ERROR).*more than 32' $$folder/sim_$$entries.log; \
+	        grep -qx 'BENCH PASS' $$folder/sim_$$entries.log || failed="$$failed $$entries"; \
+	    done; \
+	    if [ -n "$$failed" ]; then echo "bench-listed: test=held_burst failed at$$failed entries, as listed"; exit 1; fi; \
+	    echo "bench-listed: test=held_burst passed at 8, 16 and 20 entries"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

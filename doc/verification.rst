@@ -373,6 +373,24 @@ The directed cases are those of Kokshetau-DTC design review (DR-NN, SP-N, RF-N a
 |                   | 0xFF (bank-conflict round) or 0x10 to    |                                          |                  |
 |                   | 0x1F (control round)                     |                                          |                  |
 +-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=latency      | Case SP-7 replays delay later hits: a    | Every read of a burst line is held,      | SP-7, O2, O36,   |
+|                   | read every cycle of lines of slice 3 in  | every unheld hit takes at most 9 cycles, | O39, interface   |
+|                   | LP sets 0x10 to 0x1F, beside 6 and then  | and tl_rd_ready falls only as O36 and    | specification,   |
+|                   | 24 writes of fresh bytes to lines of     | O39 allow                                | section 4.6      |
+|                   | slice 3 in LP sets 0x80 and up. The next |                                          |                  |
+|                   | read after each write's handshake reads  |                                          |                  |
+|                   | that write's line                        |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
+| test=held_burst   | Case SP-7 more than 32 held reads: reads | More than 32 reads of burst lines held   | SP-7, O2, O36,   |
+|                   | alternate between slice 3 and the other  | at once, and as the case above. The      | O39, interface   |
+|                   | seven in turn, on LP sets 0x10 to 0x1F,  | control round holds no read. Fails on    | specification,   |
+|                   | beside 40 writes to lines of slice 3 in  | the current RTL, so the test is not in   | section 4.6      |
+|                   | LP sets 0x80 and up. The next two reads  | the bench's list of runs                 |                  |
+|                   | of slice 3 after each write's handshake  |                                          |                  |
+|                   | read that write's line. A control round  |                                          |                  |
+|                   | runs the same burst and stream without   |                                          |                  |
+|                   | reads of burst lines                     |                                          |                  |
++-------------------+------------------------------------------+------------------------------------------+------------------+
 | test=ordering     | Case O2 sixteen parked reads: 16 dup     | Every request completes within 3,000     | O2,              |
 |                   | writes with their compare results held,  | cycles of the results' release, at least | specification,   |
 |                   | then fresh writes to 16 other lines of   | 16 reads are held, and the 16 reads      | section 4.10     |

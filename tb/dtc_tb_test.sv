@@ -3075,6 +3075,218 @@ package dtc_tb_test_pkg;
     endtask
 
     // ========================================================================
+    // Cases SP-7 held reads beside a read stream of their own slice
+    // ========================================================================
+
+    // Run state, kept as members for the simulator fault noted at the tallies
+    bit     stream_burst[addr_t];
+    longint stream_accept[int];
+    int     stream_mark[int];
+    int     stream_gone_mark[$];
+    longint stream_gone_cycle[$];
+    int     stream_gone_tags[$];
+    int     stream_placed;
+    int     stream_in_flight;
+    int     stream_held_max;
+    int     stream_lows[string];
+    bit     stream_low_before;
+    longint stream_low_seen;
+    longint stream_last_single;
+    longint stream_start;
+
+    // Every line is cached and every ready is high. Reads are offered every cycle, either all
+    // to lines of slice 3 in LP sets 0x10 to 0x1F or alternately to those and to the same sets
+    // of the other seven slices in turn. Writes of fresh bytes go to burst lines of slice 3 in
+    // LP sets 0x80 and up, one per cycle. In the cycle after each write's handshake, the next
+    // reads_per_line reads of slice 3 not yet offered become reads of its line, so they are held
+    // (O2). A held read may wait, but every unheld hit must take at most 9 cycles, and
+    // tl_rd_ready may fall only as O36 and O39 give for a held read in flight, as in case SP-7
+    // parked reads fill the slots. With reads_per_line 0 the round is the control.
+    // Without all_held the round must hold more reads at once than the slice has held-read
+    // slots. Every read of a burst line then cannot be demanded held, because O36 lets
+    // tl_rd_ready stay low while later writes of the burst complete.
+    // hit_bound is 9 except where the round's reads of burst lines meet the burst's remap
+    // starts and auxiliary accesses in their LP half: such bank conflicts may delay later hits
+    // of the slice as interface section 4.6 gives, and those rounds take the bound of case bank
+    // conflicts beside a write burst.
+    task case_sp7_stream(addr_t burst[$], int reads, int reads_per_line, bit alternate, bit all_held,
+                         int hit_bound, string name);
+      int         slice;
+      int         other;
+      int         index;
+      int         owed;
+      int         later_reads;
+      int         worst_own;
+      int         worst_other;
+      int         late_hits;
+      longint     first_late;
+      int         writes_before;
+      int         held_before;
+      longint     rd_low_before;
+      longint     wr_low_before;
+      bit         allowed_window;
+      bit         allowed_single;
+      dtc_read    read;
+      logic [11:0] tag;
+
+      slice = int'(burst[0][dtc_pkg::SLICE_W-1:0]);
+      stream_burst.delete();
+      foreach (burst[i]) stream_burst[burst[i]] = 1'b1;
+
+      wait_idle(5000, {name, " start"});
+      host_hold = 1'b1;
+      for (int i = 0; i < reads; i++) begin
+        other = (i / 2) % 7;
+        if (alternate && i % 2 == 1) rd(line_addr(0, rand_range(16, 31), other < slice ? other : other + 1));
+        else rd(line_addr(0, rand_range(16, 31), slice));
+      end
+      foreach (burst[i]) wr(burst[i], rand_line());
+
+      stream_accept.delete();
+      stream_mark.delete();
+      stream_gone_mark.delete();
+      stream_gone_cycle.delete();
+      stream_lows["window"] = 0;
+      stream_lows["single"] = 0;
+      stream_lows["stray"]  = 0;
+      stream_placed       = 0;
+      stream_held_max     = 0;
+      stream_low_before   = 1'b0;
+      stream_last_single  = -100;
+      latency_max_unheld  = 0;
+      rd_low_before       = rd_ready_low_cycles;
+      wr_low_before       = wr_ready_low_cycles;
+      stream_low_seen     = rd_ready_low_cycles;
+      held_before         = model.reads_held;
+      writes_before       = model.writes_accepted;
+      read_shown_log.delete();
+      read_log_on = 1'b1;
+      cycles(1);
+      #(period_ns * 0.5);
+      host_hold      = 1'b0;
+      ready_count_on = 1'b1;
+      stream_start   = cycle;
+      while (host_rd_q.size() != 0) begin
+        cycles(1);
+        #(period_ns * 0.5);
+
+        // The read on the port is host_rd_q[0], so host_rd_q[1] on are not yet offered
+        owed = reads_per_line * (model.writes_accepted - writes_before) - stream_placed;
+        index = 1;
+        while (owed > 0 && index < host_rd_q.size()) begin
+          if (int'(host_rd_q[index].addr[dtc_pkg::SLICE_W-1:0]) == slice &&
+              !stream_burst.exists(host_rd_q[index].addr)) begin
+            host_rd_q[index].addr = burst[stream_placed / reads_per_line];
+            stream_placed++;
+            owed--;
+          end
+          index++;
+        end
+
+        // Reads of burst lines that left, then those taken
+        stream_gone_tags.delete();
+        foreach (stream_accept[key]) begin
+          tag = 12'(key);
+          if (!model.read_by_tag.exists(tag) || model.read_by_tag[tag].accept_cycle != stream_accept[key])
+            stream_gone_tags.push_back(key);
+        end
+        foreach (stream_gone_tags[i]) begin
+          stream_gone_mark.push_back(stream_mark[stream_gone_tags[i]]);
+          stream_gone_cycle.push_back(cycle);
+          stream_accept.delete(stream_gone_tags[i]);
+          stream_mark.delete(stream_gone_tags[i]);
+        end
+        stream_in_flight = 0;
+        foreach (model.read_by_tag[key]) begin
+          read = model.read_by_tag[key];
+          if (!stream_burst.exists(read.addr)) continue;
+          if (read.held) stream_in_flight++;
+          if (!stream_accept.exists(int'(key))) begin
+            stream_accept[int'(key)] = read.accept_cycle;
+            stream_mark[int'(key)]   = model.reads_accepted;
+          end
+        end
+        if (stream_in_flight > stream_held_max) stream_held_max = stream_in_flight;
+
+        // Classify this cycle's fall of tl_rd_ready; the port follows a leave within two cycles
+        if (rd_ready_low_cycles != stream_low_seen) begin
+          allowed_window = 1'b0;
+          allowed_single = 1'b0;
+          foreach (stream_mark[key]) begin
+            later_reads = model.reads_accepted - stream_mark[key];
+            if (later_reads >= 96) allowed_window = 1'b1;
+            if (later_reads >= 64) allowed_single = 1'b1;
+          end
+          foreach (stream_gone_mark[i]) begin
+            if (cycle - stream_gone_cycle[i] > 2) continue;
+            later_reads = model.reads_accepted - stream_gone_mark[i];
+            if (later_reads >= 96) allowed_window = 1'b1;
+            if (later_reads >= 64) allowed_single = 1'b1;
+          end
+          if (allowed_window) begin
+            stream_lows["window"]++;
+          end else if (allowed_single && !stream_low_before && cycle - stream_last_single >= 12) begin
+            stream_lows["single"]++;
+            stream_last_single = cycle;
+          end else begin
+            stream_lows["stray"]++;
+            if (stream_lows["stray"] == 1)
+              note($sformatf("%s: first disallowed fall of tl_rd_ready at cycle %0d", name, cycle));
+          end
+          stream_low_before = 1'b1;
+        end else begin
+          stream_low_before = 1'b0;
+        end
+        stream_low_seen = rd_ready_low_cycles;
+      end
+      ready_count_on = 1'b0;
+      wait_idle(5000, name);
+      read_log_on = 1'b0;
+
+      // Hits of unwritten lines, in slice 3 and in the others
+      worst_own   = 0;
+      worst_other = 0;
+      late_hits   = 0;
+      first_late  = -1;
+      foreach (read_shown_log[i]) begin
+        if (stream_burst.exists(read_shown_log[i].addr)) continue;
+        if (read_shown_log[i].latency > 9) begin
+          if (late_hits == 0) first_late = read_shown_log[i].accept_cycle;
+          late_hits++;
+        end
+        if (int'(read_shown_log[i].addr[dtc_pkg::SLICE_W-1:0]) == slice) begin
+          if (read_shown_log[i].latency > worst_own) worst_own = read_shown_log[i].latency;
+        end else if (read_shown_log[i].latency > worst_other) begin
+          worst_other = read_shown_log[i].latency;
+        end
+      end
+
+      note($sformatf("case %s, %0d writes, %0d reads of each line: %0d of %0d reads of burst lines held, up to %0d held at once, worst unheld hit %0d cycles (%0d in slice %0d, %0d in the others), tl_rd_ready low %0d cycles (%0d single for a held read, %0d behind 96 later reads, %0d other), tl_wr_ready low %0d cycles",
+                     name, burst.size(), reads_per_line, model.reads_held - held_before, stream_placed,
+                     stream_held_max, latency_max_unheld, worst_own, slice, worst_other,
+                     rd_ready_low_cycles - rd_low_before, stream_lows["single"], stream_lows["window"],
+                     stream_lows["stray"], wr_ready_low_cycles - wr_low_before));
+      if (stream_placed != reads_per_line * burst.size())
+        fail($sformatf("%s: %0d of %0d reads of burst lines placed before the stream ran out; the case did not set up",
+                       name, stream_placed, reads_per_line * burst.size()));
+      if (all_held && model.reads_held - held_before != stream_placed)
+        fail($sformatf("%s: %0d of %0d reads of burst lines held; the case did not set up",
+                       name, model.reads_held - held_before, stream_placed));
+      if (!all_held && stream_held_max <= dtc_pkg::HELD_SLOTS)
+        fail($sformatf("%s: at most %0d reads of burst lines held at once, not more than %0d; the case did not set up",
+                       name, stream_held_max, dtc_pkg::HELD_SLOTS));
+      if (late_hits != 0)
+        note($sformatf("%s: %0d hits of unwritten lines took more than 9 cycles, the first taken at cycle %0d, %0d cycles into the round",
+                       name, late_hits, first_late, first_late - stream_start));
+      if (latency_max_unheld > hit_bound)
+        fail($sformatf("%s: beside %0d writes and %0d reads of their lines an unheld hit took %0d cycles, more than %0d",
+                       name, burst.size(), stream_placed, latency_max_unheld, hit_bound));
+      if (stream_lows["stray"] != 0)
+        fail($sformatf("%s: beside %0d writes and %0d reads of their lines tl_rd_ready fell for %0d cycles that O36 and O39 do not allow (%0d low in all)",
+                       name, burst.size(), stream_placed, stream_lows["stray"], rd_ready_low_cycles - rd_low_before));
+    endtask
+
+    // ========================================================================
     // Case bank conflicts beside a write burst
     // ========================================================================
 
@@ -3218,6 +3430,7 @@ package dtc_tb_test_pkg;
       addr_t lines[$];
       addr_t write_lines[$];
       addr_t high_lines[$];
+      addr_t replay_lines[$];
       addr_t bank_lines[$];
       addr_t conflict_lines[$];
       addr_t control_lines[$];
@@ -3272,6 +3485,14 @@ package dtc_tb_test_pkg;
       case_sp7_follow(write_lines[24:63], 6 * 40 + 100, "SP-7 parked reads fill the slots");
       case_sp7_follow(write_lines[64:69], 256, "SP-7 late reads fill the read buffer");
 
+      // Held reads whose replays meet a read of their own slice every cycle. With 24 writes,
+      // reads of burst lines lose their lane to the burst's remap starts in their half (bank
+      // conflicts), so that round is held to the bank-conflict bound and to O36 and O39
+      for (int set = 'h80; set < 'h9E; set++) replay_lines.push_back(line_addr(1, set, 3));
+      preload(replay_lines, "latency SP-7 replay preload");
+      case_sp7_stream(replay_lines[0:5], 256, 1, 1'b0, 1'b1, 9, "SP-7 replays delay later hits");
+      case_sp7_stream(replay_lines[6:29], 256, 1, 1'b0, 1'b1, BANK_CONFLICT_BOUND, "SP-7 replays delay later hits");
+
       // Bank conflicts beside a write burst, the pushed reads in the burst's LP half, then in the other
       for (int set = 128; set < 256; set++) bank_lines.push_back(line_addr(1, set, 3));
       for (int set = 240; set < 256; set++) conflict_lines.push_back(line_addr(0, set, 3));
@@ -3288,6 +3509,28 @@ package dtc_tb_test_pkg;
       lone_read(line_addr(7, 3, 2), latency);
       note($sformatf("lone read miss: latency %0d cycles", latency));
       final_checks("latency");
+    endtask
+
+    // ========================================================================
+    // Test: more than 32 held reads in one slice
+    // ========================================================================
+
+    // Not in the bench's list of runs, because the RTL fails it
+    task test_held_burst();
+      addr_t lines[$];
+      addr_t burst_lines[$];
+
+      build_lines(0, 2, 0, 256, 80, 5);
+      model.start_epoch();
+      bring_up(32'h0010_0000, REGION_BASE, REGION_BASE + 32'h0010_0000);
+      add_lines(lines, 0, 16, 16);
+      preload(lines, "held burst preload");
+      for (int set = 'h80; set < 'hD0; set++) burst_lines.push_back(line_addr(1, set, 3));
+      preload(burst_lines, "held burst line preload");
+
+      case_sp7_stream(burst_lines[40:79], 6 * 40 + 100, 0, 1'b1, 1'b1, 9, "SP-7 more than 32 held reads, control");
+      case_sp7_stream(burst_lines[0:39], 6 * 40 + 100, 2, 1'b1, 1'b0, 9, "SP-7 more than 32 held reads");
+      final_checks("held burst");
     endtask
 
     // ========================================================================
@@ -4382,6 +4625,7 @@ package dtc_tb_test_pkg;
       case (test_name)
         "apb":          watchdog_limit = 25000;
         "latency":      watchdog_limit = 15000;
+        "held_burst":   watchdog_limit = 15000;
         "miss":         watchdog_limit = 15000;
         "fp":           watchdog_limit = 25000;
         "remap":        watchdog_limit = 20000;
@@ -4398,6 +4642,7 @@ package dtc_tb_test_pkg;
       case (test_name)
         "apb":          test_apb();
         "latency":      test_latency();
+        "held_burst":   test_held_burst();
         "miss":         test_miss();
         "fp":           test_fp();
         "remap":        test_remap();
