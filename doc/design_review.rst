@@ -274,7 +274,7 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | pslverr and prdata 0 although the  |          |                                        |                          |            |
 |        | core is ready.                     |          |                                        |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
-| SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes at the top   | test=latency, case SP-7  | covered    |
+| SP-7   | Under the sustained workload each  | serious  | Reads pass waiting writes at the top   | test=latency, case SP-7  | still open |
 |        | write holds an entry of its LP     |          | and waiting begins in the slice,       | (16, 24 and 40 writes to |            |
 |        | slice for about 40 cycles, about 5 |          | whatever their lines (Kokshetau-DTC    | one slice), case SP-7    |            |
 |        | entries per slice on average. A    |          | specification, sections 3.8 and 4.3).  | read of a burst line (16 |            |
@@ -285,20 +285,28 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | for two free ones, and the hits    |          | arrival order and is parked in one of  | cases SP-7 parked reads  |            |
 |        | behind it in arrival order wait    |          | 32 held-read slots (section 4.5). A    | fill the slots (24 and   |            |
 |        | too (seed 2: 58 cycles, seed 27:   |          | begin leaves two entries free, and     | 40 writes with a read of |            |
-|        | 14). On the RTL of commit 3b4f184  |          | reads that pass it are limited by the  | each) and SP-7 late      |            |
-|        | a read of a burst line did the     |          | entries they take. Replays and fills   | reads fill the read      |            |
-|        | same. On the RTL of commit 9b834a9 |          | return on a late credit of their own   | buffer, at 8, 16 and 20  |            |
-|        | sixteen reads sent ahead of a      |          | (section 3.11), and a new read loses   | entries; test=ordering,  |            |
-|        | begin that had no credit took      |          | its lane for one cycle at most. The FP | case O2 sixteen parked   |            |
-|        | every held-read slot, the next     |          | queue counts the reorder buffer's 32   | reads; test=random, case |            |
-|        | read then held that begin in the   |          | writes from its own issue, so a late   | O2 hot lines of one      |            |
-|        | arrival order and the slice hung,  |          | FP result does not close tl_wr_ready.  | slice; test=workload     |            |
-|        | parked reads of 24 burst lines     |          |                                        | over seeds 1 to 40       |            |
-|        | held the hits of every slice for   |          |                                        |                          |            |
-|        | up to 164 cycles, and their        |          |                                        |                          |            |
-|        | replays filled the top's read      |          |                                        |                          |            |
-|        | buffer of their slice so that its  |          |                                        |                          |            |
-|        | later hits took 17 to 19 cycles.   |          |                                        |                          |            |
+|        | 14). On the RTL of commit 3b4f184  |          | reads that pass it are limited by the  | each), SP-7 late reads   |            |
+|        | a read of a burst line did the     |          | entries they take. Replays and fills   | fill the read buffer and |            |
+|        | same. On the RTL of commit 9b834a9 |          | return on a late credit of their own   | SP-7 replays delay later |            |
+|        | sixteen reads sent ahead of a      |          | (section 3.11), a replay takes the     | hits (6 and 24 writes),  |            |
+|        | begin that had no credit took      |          | read lane only from a new read that    | at 8, 16 and 20 entries; |            |
+|        | every held-read slot, the next     |          | cannot issue (section 4.2), and a new  | test=remap, replay-bound |            |
+|        | read then held that begin in the   |          | read loses its lane for one cycle at   | case; test=ordering,     |            |
+|        | arrival order and the slice hung,  |          | most. The FP queue counts the reorder  | case O2 sixteen parked   |            |
+|        | parked reads of 24 burst lines     |          | buffer's 32 writes from its own issue, | reads; test=random, case |            |
+|        | held the hits of every slice for   |          | so a late FP result does not close     | O2 hot lines of one      |            |
+|        | up to 164 cycles, and their        |          | tl_wr_ready. None yet for more than 32 | slice; test=workload     |            |
+|        | replays filled the top's read      |          | held reads in one slice: the next read | over seeds 1 to 40;      |            |
+|        | buffer of their slice so that its  |          | of that slice waits for a slot and the | test=held_burst, case    |            |
+|        | later hits took 17 to 19 cycles.   |          | reads of every slice wait behind it.   | SP-7 more than 32 held   |            |
+|        | On the RTL of commit ed1330d each  |          | Holding every read that the read       | reads, fails at 8 and 20 |            |
+|        | replay took a lane cycle from a    |          | window allows would take up to 128     | entries (listed miss)    |            |
+|        | slice that took a read every       |          | slots, each with 57 bits of key, tag   |                          |            |
+|        | cycle, so its later hits took up   |          | and read number: about 5,500           |                          |            |
+|        | to 14 cycles, and a slice that     |          | flip-flops more than 32 slots, against |                          |            |
+|        | held 32 reads stopped the reads of |          | 415 cells of headroom under the        |                          |            |
+|        | every slice.                       |          | slice's ceiling of 46,000 synthesized  |                          |            |
+|        |                                    |          | cells.                                 |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+
 | SP-8   | A held read needs a cycle of       | minor    | None for the rate. The skipped read    | test=latency, case SP-7  | still open |
 |        | sch_rd, but the hits around it     |          | acceptance of SP-3 (O39) makes the     | late reads fill the read |            |
@@ -307,8 +315,14 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | held reads overlap, the second     |          | and fills wait for those cycles on a   | cycles); the read rate   |            |
 |        | finds no free cycle, so one read   |          | late credit and place of their own     | is not measured with     |            |
 |        | and one write per cycle cannot     |          | (Kokshetau-DTC specification, section  | held reads               |            |
-|        | both hold with held reads present. |          | 3.11), so they no longer delay the     |                          |            |
-|        |                                    |          | later hits of their slice. The         |                          |            |
+|        | both hold with held reads present. |          | 3.11), and a replay takes the read     |                          |            |
+|        |                                    |          | lane only from a new read that cannot  |                          |            |
+|        |                                    |          | issue (section 4.2), so they do not    |                          |            |
+|        |                                    |          | delay the later hits of their slice.   |                          |            |
+|        |                                    |          | While new reads reach a slice every    |                          |            |
+|        |                                    |          | cycle, its replays wait until the read |                          |            |
+|        |                                    |          | window stops tl_rd_ready (O36), which  |                          |            |
+|        |                                    |          | lowers the read rate further. The      |                          |            |
 |        |                                    |          | workload's reads and writes share no   |                          |            |
 |        |                                    |          | line, so it holds no read and gives    |                          |            |
 |        |                                    |          | 1000 reads per 1,000 cycles in each of |                          |            |
