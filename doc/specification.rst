@@ -1026,4 +1026,4 @@ The MSHR and ordering rules are model-checked in two small models, one of the me
 10 RTL freeze
 =============
 
-The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend the faults RF-1 to RF-6 and SP-7 (Kokshetau-DTC design review): the slice's miss-status file, ingress and held reads, and the top's ingress, router, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. The slice gains three input pins (rq_lookup_ahead). Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained these steps for the new netlists, each part of every run: the top's global route spreads the cells round an edge over its adjusted capacity and lets up to six edges take one reserve track (two up to release 1.5), the slice repairs hold on its routed wires, and the placed top is routed as the spine route check routes it and spread round any spine gcell over capacity, for up to six rounds. The top's grid gained the west strip's VDD straps of section 5.4, the slice's walk, write and reference-count pins have a span of their own, and the top's spine rows stop sixteen rows short of the slices and are placed at a density of 0.25 (section 5.2). Release 1.6 changes the RTL of both levels again, to mend parked reads that could hang a slice and held reads that slowed other hits (Kokshetau-DTC design review, SP-7): the slice's ingress, miss-status file, held reads (32 slots instead of 16), egress and LP pipe, and the top's ingress and egress. The slice gains two pins (rs_read_late and rq_read_late_credit). A change of that size is not an ECO on release 1.5's database either, so both levels were laid out again by the same scripts on the same outlines, and no ECO script or patch for release 1.5 stands in the tree. The top's reserve tracks and the slice's instance plan (section 8.1) changed for the new netlists. In the frozen outline the slice's utilization rises to 61.6% placed and 63.5% finished, above the specification's 56%, which stands in signoff/pending. Any further change to the RTL of release 1.6 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
+The RTL was frozen at commit 968177d. Three later changes before release 1.5 made the slice's assertions wait for a reset that they have seen, linked the slices' scan chains at the top in the order of section 6.5, and let the testbench's extra runs set MSHR_ENTRIES by the define DTC_MSHR_ENTRIES. Release 1.5 changes the RTL of both levels to mend the faults RF-1 to RF-6 and SP-7 (Kokshetau-DTC design review): the slice's miss-status file, ingress and held reads, and the top's ingress, router, reorder buffer, egress, register file, walker, walk chain and reset synchronizers. The slice gains three input pins (rq_lookup_ahead). Changes of that size in both levels are not an ECO, so both levels are laid out again from the mended RTL by the same scripts, on the slice outline of section 5.1 as fixed at the freeze and the top's outline derived from it (section 5.2). No ECO script or RTL patch was made for the frozen database. The layout scripts gained these steps for the new netlists, each part of every run: the top's global route spreads the cells round an edge over its adjusted capacity and lets up to six edges take one reserve track (two up to release 1.5), the slice repairs hold on its routed wires, and the placed top is routed as the spine route check routes it and spread round any spine gcell over capacity, for up to six rounds. The top's grid gained the west strip's VDD straps of section 5.4, the slice's walk, write and reference-count pins have a span of their own, and the top's spine rows stop sixteen rows short of the slices and are placed at a density of 0.25 (section 5.2). Release 1.6 changes the RTL of both levels again, to mend parked reads that could hang a slice and held reads that slowed other hits (Kokshetau-DTC design review, SP-7): the slice's ingress, miss-status file, held reads (32 slots instead of 16), egress and LP pipe, and the top's ingress and egress. The slice gains two pins (rs_read_late and rq_read_late_credit). A change of that size is not an ECO on release 1.5's database either, so both levels were laid out again by the same scripts on the same outlines, and no ECO script or patch for release 1.5 stands in the tree. The top's reserve tracks and the slice's instance plan (section 8.1) changed for the new netlists. Release 1.7 changes the replay arbitration of the slice's miss-status file and drops the replay wait counter of its held reads (section 4.2), with no change of pins or of the top's RTL. An ECO needs release 1.6's database, which was not on the machine that made release 1.7, so both levels were laid out again by the same scripts on the same outlines, and no ECO script or patch stands in the tree. The new slice netlist left one gcell edge one track over capacity just above the seam keep-out of the back-to-back columns, and that keep-out grew from 6 by 12 um to 10 by 24 um. In the frozen outline the slice's utilization stands at 61.4% placed and 63.6% finished, above the specification's 56%, which stands in signoff/pending. Any further change to the RTL of release 1.7 is made as an ECO on its database, with any RTL or testbench change as a patch that make applies to a copy, and its own sign-off configuration with the same limits.
