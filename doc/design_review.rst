@@ -304,7 +304,7 @@ The following table gives each case, its severity, its fix and the test or run t
 |        | slice that took a read every       |          | slots, each with 57 bits of key, tag   |                          |            |
 |        | cycle, so its later hits took up   |          | and read number: about 5,500           |                          |            |
 |        | to 14 cycles, and a slice that     |          | flip-flops more than 32 slots, against |                          |            |
-|        | held 32 reads stopped the reads of |          | 415 cells of headroom under the        |                          |            |
+|        | held 32 reads stopped the reads of |          | 427 cells of headroom under the        |                          |            |
 |        | every slice.                       |          | slice's ceiling of 46,000 synthesized  |                          |            |
 |        |                                    |          | cells.                                 |                          |            |
 +--------+------------------------------------+----------+----------------------------------------+--------------------------+------------+

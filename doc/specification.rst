@@ -923,22 +923,22 @@ The cell counts are given in the following table. Synthesis counts the cells of 
 | Level   | Synthesis              | Placed cells | Planned     | Estimate | Ceiling  | Runs                         |
 |         |                        |              | (measured)  |          |          |                              |
 +=========+========================+==============+=============+==========+==========+==============================+
-| Slice   | 45,630 cells (11,206   | 53,388       | 53,388      | 23,000   | 46,000   | Release 1.6, run R14         |
-|         | registers)             |              |             |          |          |                              |
+| Slice   | 45,585 cells (11,202   | 53,837       | 53,388      | 23,000   | 46,000   | Release 1.7, run R17; plan   |
+|         | registers)             |              |             |          |          | from release 1.6             |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Top     | 47,105 cells (17,422   | 67,299       | 66,727      | 17,000   | 34,000   | Release 1.6, run R14; plan   |
+| Top     | 47,939 cells (17,422   | 66,963       | 66,727      | 17,000   | 34,000   | Release 1.7, run R17; plan   |
 |         | registers)             |              |             |          |          | from release 1.5, run R9     |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
-| Design  |                        | 494,403      | 493,831     | 200,000  |          | 67,299 + 8 x 53,388          |
+| Design  |                        | 497,659      | 493,831     | 200,000  |          | 66,963 + 8 x 53,837          |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 | Hash    | 7,135 cells (487       |              |             |          |          | make hash-count              |
 | (top)   | registers), 6,683 XOR2 |              |             |          |          |                              |
 |         | equivalents            |              |             |          |          |                              |
 +---------+------------------------+--------------+-------------+----------+----------+------------------------------+
 
-The synthesis figures are those of run R14's own synthesis of each level. The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling, by 370 cells in the sign-off's own count of 45,618. The top's synthesized cells are 39% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
+The synthesis figures are those of run R17's own synthesis of each level. The top's RTL is release 1.6's, and its synthesis gave 834 cells more than in run R14 because it maps against the new slice's timing views. The hash's XOR2 equivalents count a full adder's sum as a three-input XOR, against about 16,500 for a plain parallel CRC-64 and about 8,000 in the estimate. The slice is within its ceiling, by 427 cells in the sign-off's own count of 45,573. The top's synthesized cells are 41% over its ceiling of 34,000 (Kokshetau-DTC design review, SP-4).
 
-The own instance count (make design-instances) holds the whole design to the planned 493,831 placed cells within 5% either way (469,139 to 518,523). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The plan is release 1.6's slice count (53,388, the working layout of commit 8027edb, which run R14 rebuilt byte for byte) and release 1.5's top count. The 16 extra held-read slots, the late read queue and the places for begins not yet arrived add 8,603 placed cells to each slice (44,785 in release 1.5), beyond release 1.5's band, and the top gained 416 with its late read places. Release 1.5's count in run R9 was 425,007 with 44,785 cells per slice; its mends (the parked reads, the flush's wait for every write-back, the drains) added 677 placed cells to each slice against release 1.4, and the top gained 6,293, in logic and in the buffers of a spine placed at a density of 0.25. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
+The own instance count (make design-instances) holds the whole design to the planned 493,831 placed cells within 5% either way (469,139 to 518,523). The band covers the top's hold buffers and ECO cells, which move by some thousands between layouts of the same netlist. The plan is release 1.6's slice count (53,388, the working layout of commit 8027edb, which run R14 rebuilt byte for byte) and release 1.5's top count. Release 1.7 places 497,659 cells, 0.8% over the plan: its slice places 449 cells more than release 1.6's and its top 336 fewer. The 16 extra held-read slots, the late read queue and the places for begins not yet arrived add 8,603 placed cells to each slice (44,785 in release 1.5), beyond release 1.5's band, and the top gained 416 with its late read places. Release 1.5's count in run R9 was 425,007 with 44,785 cells per slice; its mends (the parked reads, the flush's wait for every write-back, the drains) added 677 placed cells to each slice against release 1.4, and the top gained 6,293, in logic and in the buffers of a spine placed at a density of 0.25. Release 1.4 places 402,778 cells, the plan, with 60,434 at the top: its trees of LVT buffers took 1,343 cells out of each slice and 3,050 out of the top (against release 1.3), most of them hold buffers (Kokshetau-DTC runs, clock tree record). Release 1.2 (run R3) placed 416,619 cells, the plan up to release 1.3. The plan was 425,109 up to release 1.1, whose run R2 placed 428,509 cells with 75,421 at the top; release 1.2 took 12,530 hold buffers out of the top (Kokshetau-DTC runs, top hold record). The whole design misses the estimate of about 200,000 by a factor of about 2.0, for three reasons.
 
 - The miss-status file. It is the one sizing parameter, and 16 entries are the fewest that meet the targets (section 8.2). Each entry costs about 1,100 to 1,400 synthesized cells.
 - Scan flops at full size. Every one of the 8,927 registers of a slice and the 15,626 of the top stays a full scan flop, and the kit's scan flops have only an inverted output, so most also carry an inverter. Placement, the clock tree and hold repair add about 20% to the slice's synthesized cells and 49% to the top's, where 938 of the 60,434 placed cells are hold buffers (release 1.4).

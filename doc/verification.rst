@@ -1012,3 +1012,31 @@ Release 1.7 lets a replay take the read lane only from a new read that cannot is
 The control rounds (no reads of burst lines, or the pushed reads in the other LP half) gave 8 cycles with no fall of tl_rd_ready outside O36 and O39 on both RTLs. In the 24-write round of the replay case at 16 entries, a probe in a scratch copy of the RTL, not in the tree, counted the cycles in which slice 3's new read could not issue: three, each lost to a remap start or an auxiliary access of the read's LP half (bank conflicts), and none to a replay. In the 40-write round of the held-burst case the same probe found slice 3's new read unable to issue in 47 cycles at 8 entries and 90 at 20, for want of a held-read slot in 44 and 85 of them; while it waited, the reads of other slices waited at the top. The replay-bound case of test=remap fails on ed1330d in every slice with a hit of 10 cycles against 8 for the first, and passes on 39ce255. All twelve runs pass at 16 and 20 entries on 39ce255; at 8 entries test=ordering's chain-wake case and test=workload's write rate fail as on ed1330d.
 
 In case bank conflicts beside a write burst, the delayed hits are reads of slice 3 taken after the pushed reads, not the pushed reads themselves (10 to 12 cycles). They wait as late reads behind newer hits of their slice in its read buffer, where the merge does not ask for a skipped acceptance (O39), and leave once O36 stops read acceptance. The case's bound of 140 cycles is the worst figure rounded up to the next ten. It was seen to fail with the bank-conflict bound set to 100 and the control bound to 7, and with the thresholds of O36 and O39 raised tenfold.
+
+7.8 Mutants of release 1.7
+--------------------------
+
+Release 1.7's RTL gives both levels a new draw. In run R17 (commit 39ce255) the slice's check
+caught 26 of the 30 mutants of the whole draw (86.7%) and 17 of the 20 of the control draw (85%),
+with one control mutant proved equivalent and four of the whole draw set aside by rule. The
+survivors are 1 (dtc_lp_pipe.sv:214, bit 0 of the victim way stuck at 1 where the victim's valid
+bit is read), 5 (dtc_held_reads.sv:99, the ready term of a slot's busy flag inverted), 15
+(dtc_mshr.sv:1157, the hand-over flag of entry 10 inverted for its victim successor) and 27
+(dtc_mshr.sv:224, bit 7 of the lowest-free-entry pick of three_free stuck at 0), and the control
+mutants 100 (dtc_held_reads.sv:109, the count compare of a newly parked read), 103
+(dtc_held_reads.sv:166, the replay pick's compare inverted in the slot state) and 106
+(dtc_mshr.sv:1093, the reset of the entries' wait targets stuck). They are the mutations that
+survived release 1.6's draw, at their new lines (27 was numbered 28 there).
+
+The top's release bars in R17 caught 26 of the 30 mutants of the whole draw (86.7%) and 16 of
+the 20 of the control draw (80%). The survivors are 5 (the busy flag of held-read slot 21
+inverted in slice 4's age matrix), 8 (bit 22 of one XOR input of the hash's first stage
+inverted), 14 (the test enable of a clock gate in the FP result chain stuck at 0) and 27
+(read_next of slice 5 stuck at 0 in its order block), and the control mutants 94 and 97
+(clock-gate enables of held-read slots 2 of slice 1 and 21 of slice 0 stuck), 100 (the FP
+insert queue's push of slice 1 stuck at 1 in an entry's gate) and 101 (slice 5's LP read_fire
+stuck at 1 in a macro's enable). The check's tries for equivalence and for unused differences
+were killed by the system for want of memory (a synthesis process of 24 GB) while its other
+checks ran, with no other run on the machine, so none of the survivors was tried. The reasons
+of the survivors of either level were not worked out for this draw, and no case was added for
+them.

@@ -15,7 +15,7 @@ and M4's top (``top_hold.rst``, section 10) byte for byte. Run R4 is the make si
 make signoff of the release 1.5 candidate (commit b348b69), whose slice is N7's byte for byte;
 the trial runs N0 to N7 of that release are in ``release15_layout.rst``. Run R7 is the make
 signoff of commit e24ee79, with the top's grid G9 (``top_grid.rst``, section 11), whose slice
-is R6's byte for byte. Runs R8 and R9 are make signoff runs of release 1.5's RTL with the three later mends, stopped after the layout and after the own checks (``release15_layout.rst``, section 8), and run R10 is the make signoff of commit 9b834a9, whose slice and top are R9's trial's byte for byte. Runs R11 to R14 are the make signoff runs of release 1.6 (``release16_layout.rst``): R11 to R13 were stopped once their layouts or a trial showed a fault, and R14 is the make signoff of commit b10585a, whose slice is the trial of 8027edb byte for byte. Release 1.3's first attempt (R4a)
+is R6's byte for byte. Runs R8 and R9 are make signoff runs of release 1.5's RTL with the three later mends, stopped after the layout and after the own checks (``release15_layout.rst``, section 8), and run R10 is the make signoff of commit 9b834a9, whose slice and top are R9's trial's byte for byte. Runs R11 to R14 are the make signoff runs of release 1.6 (``release16_layout.rst``): R11 to R13 were stopped once their layouts or a trial showed a fault, and R14 is the make signoff of commit b10585a, whose slice is the trial of 8027edb byte for byte. Runs R15 to R17 are the make signoff runs of release 1.7 (``release17_layout.rst``): R15 stopped in the slice's global route, R16 was stopped after both layouts to take the testbench of 39ce255, and R17 is the make signoff of commit 39ce255, whose slice and top are R16's byte for byte. Release 1.3's first attempt (R4a)
 ended when the system stopped the top's sign-off for want of memory, because the slice's
 release bars were started beside it, and R4 was then run again from a new clone with an empty
 build folder. Setup and hold are the worst slack of the func mode at the stage's own report (setup at
@@ -67,6 +67,17 @@ with the utilization the flow's legalizer or the own utilization check reports.
 |     |                           | route     | +34.1   | 0         | +9.2       | 0        | 0    | 21,904.4 um2, 55.8%    |
 |     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
 |     |                           | sign-off  | +47.2   | 0         | +8.0       | 0        | 0    | 21,904.4 um2, 55.8%    |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| R15 | release 1.7 RTL (96159ca),| route     | fails   |           |            | 1        |      |                        |
+|     | seam keep-out 6 x 12 um   |           |         |           |            |          |      |                        |
++-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
+| R17 | release 1.7 (39ce255),    | place     | +50.9   | 0         | +2.9       |          |      | 61.4%                  |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | seam keep-out 10 x 24 um; | cts       | +28.5   | 0         | +9.9       |          |      |                        |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     | R16 the same              | route     | +24.2   | 0         | +9.2       | 0        | 0    | 63.6%                  |
+|     |                           +-----------+---------+-----------+------------+----------+------+------------------------+
+|     |                           | sign-off  | +29.3   | 0         | +8.5       | 0        | 0    | 21,904.4 um2, 63.6%    |
 +-----+---------------------------+-----------+---------+-----------+------------+----------+------+------------------------+
 
 2 Records
@@ -261,6 +272,18 @@ The following records hold the report lines, the diagnosis and the fix of each d
 |                                  | on faults of the checks and pass on R14's build with the    |
 |                                  | mended checks                                               |
 +----------------------------------+-------------------------------------------------------------+
+| ``release17_layout.rst``         | R15 to R17, the layout of release 1.7: the slice's seam     |
+|                                  | keep-out and run R17                                        |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_signoff_16.txt``         | R17, the slice's whole sign-off: SIGNOFF PASS               |
++----------------------------------+-------------------------------------------------------------+
+| ``slice_release_9.txt``          | R17, the slice's release bars: SIGNOFF PASS                 |
++----------------------------------+-------------------------------------------------------------+
+| ``top_release_7.txt``            | R17, the top's release bars, in place of its whole          |
+|                                  | sign-off: SIGNOFF PASS                                      |
++----------------------------------+-------------------------------------------------------------+
+| ``own_checks_11.txt``            | R17, the own checks: all 27 pass                            |
++----------------------------------+-------------------------------------------------------------+
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R14's, written by
+``signoff.csv`` holds the main figures of the last recorded whole sign-off of each level, run R17's for the slice and run R14's for the top, whose R17 run was its release bars, written by
 the sign-off command with ``--record``.

@@ -2,18 +2,18 @@ name,figure,value
 dtc_slice,bench_hit_latency_max,8
 dtc_slice,bench_read_accepts_per_kcycle,1000
 dtc_slice,bench_write_accepts_per_kcycle,1000
-dtc_slice,cell_area_um2,8696.14
+dtc_slice,cell_area_um2,8719.77
 dtc_slice,core_area_um2,20644.2
 dtc_slice,die_area_um2,21904.4
 dtc_slice,excepted_endpoints,0
 dtc_slice,exceptions,2
-dtc_slice,hold_slack_ns,0.006137
+dtc_slice,hold_slack_ns,0.00847
 dtc_slice,period_ns,1.25
-dtc_slice,power_mw,48.6062
-dtc_slice,setup_slack_ns,0.031999
-dtc_slice,synth_cells,45618
-dtc_slice,timed_endpoints,47560
-dtc_slice,wire_length_um,549935
+dtc_slice,power_mw,48.6814
+dtc_slice,setup_slack_ns,0.029259
+dtc_slice,synth_cells,45573
+dtc_slice,timed_endpoints,47544
+dtc_slice,wire_length_um,546346
 dtc_top,bench_hit_latency_max,8
 dtc_top,bench_read_accepts_per_kcycle,1000
 dtc_top,bench_write_accepts_per_kcycle,1000
