@@ -1009,7 +1009,7 @@ Release 1.7 lets a replay take the read lane only from a new read that cannot is
 | The same, 40 writes                   | 39ce255   | 9, 0             | 132, 0           | 87, 0            |
 +---------------------------------------+-----------+------------------+------------------+------------------+
 
-The control rounds (no reads of burst lines, or the pushed reads in the other LP half) gave 8 cycles with no fall of tl_rd_ready outside O36 and O39 on both RTLs. In the 24-write round of the replay case at 16 entries, a probe in a scratch copy of the RTL, not in the tree, counted the cycles in which slice 3's new read could not issue: three, each lost to a remap start or an auxiliary access of the read's LP half (bank conflicts), and none to a replay. In the 40-write round of the held-burst case the same probe found slice 3's new read unable to issue in 47 cycles at 8 entries and 90 at 20, for want of a held-read slot in 44 and 85 of them; while it waited, the reads of other slices waited at the top. The replay-bound case of test=remap fails on ed1330d in every slice with a hit of 10 cycles against 8 for the first, and passes on 39ce255. All twelve runs pass at 16 and 20 entries on 39ce255; at 8 entries test=ordering's chain-wake case and test=workload's write rate fail as on ed1330d.
+The control rounds (no reads of burst lines, or the pushed reads in the other LP half) gave 8 cycles with no fall of tl_rd_ready outside O36 and O39 on both RTLs. In the 24-write round of the replay case at 16 entries, a probe in a scratch copy of the RTL, not in the tree, counted the cycles in which slice 3's new read could not issue: three, each lost to a remap start or an auxiliary access of the read's LP half (bank conflicts), and none to a replay. In the 40-write round of the held-burst case the same probe found slice 3's new read unable to issue in 47 cycles at 8 entries and 90 at 20, for want of a held-read slot in 44 and 85 of them; while it waited, the reads of other slices waited at the top. The replay-bound case of test=remap fails on ed1330d at 16 entries in every slice with a hit of 10 cycles against 8 for the first (it was not run on ed1330d at 8 and 20), and passes on 39ce255 at 8, 16 and 20. All twelve runs pass at 16 and 20 entries on 39ce255; at 8 entries test=ordering's chain-wake case and test=workload's write rate fail as on ed1330d.
 
 In case bank conflicts beside a write burst, the delayed hits are reads of slice 3 taken after the pushed reads, not the pushed reads themselves (10 to 12 cycles). They wait as late reads behind newer hits of their slice in its read buffer, where the merge does not ask for a skipped acceptance (O39), and leave once O36 stops read acceptance. The case's bound of 140 cycles is the worst figure rounded up to the next ten. It was seen to fail with the bank-conflict bound set to 100 and the control bound to 7, and with the thresholds of O36 and O39 raised tenfold.
 

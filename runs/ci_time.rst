@@ -382,3 +382,12 @@ seeds, which every mutant run repeats, were not timed apart in this run.
 for ``make ci``). The slice's release bars on run R10's build ran beside it for its whole
 length, so the figure does not measure CI on its own. It was not timed with nothing else
 running.
+
+17 Release 1.7
+==============
+
+``.ci/run`` in a clean clone of commit 14bdde7 (release 1.7's tests, with part of its records)
+passed every check in 29 min 2 s (28 min 55 s for ``make ci``), started after run R17 had
+ended, with no other run on the machine. It is 9 minutes over the 20-minute aim. The bench's
+runs take about 124 to 127 s at each level in the sign-off's simulator (R17), and the mutant
+and gate-level checks repeat them.
